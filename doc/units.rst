@@ -138,11 +138,121 @@ Reference and clocking:
      - clock muxes, the port clock gate and its enable, reset synchronizers,
        port link reset into each PHY clock, the core-domain idle handshake
 
+Power management, core side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``link_power``
+     - sends and answers ``LGO_U``, ``LAU`` and ``LXU``, reports link idle,
+       exchanges requests with the reference controller through synchronizers
+
 Partition ports
 ~~~~~~~~~~~~~~~
 
 ``rtl/port_link/port_link.v`` holds the port list; it is the contract with the
-top.
+top. ``doc/interface.rst`` gives their meaning.
+
+Signals between partition units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Resets, from ``port_clocking``, all active high and synchronous to the clock
+named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - clock
+     - asserted while
+   * - ``core_reset``
+     - ungated core
+     - ``core_rst_n`` is low (synchronized); every gated register still sees
+       edges, since the gate is open during core reset
+   * - ``link_reset_core``
+     - core
+     - the port link reset is requested, or a PHY-side domain has not yet
+       acknowledged a reset taken on a running clock
+   * - ``rx0_reset``, ``rx1_reset``, ``tx_reset``
+     - the lane and transmit clocks
+     - the port link reset, synchronized into that clock
+   * - ``ref_reset``
+     - ``ref_clk``
+     - ``ref_rst_n`` is low (synchronized)
+
+The port link reset is requested by ``core_reset``, by the link reset bit of
+the port control register and by the reference controller (link state
+inactive). Both sides of each asynchronous FIFO are reset by it; the core
+side stays empty, and ``tx_stream_ready`` low, until ``link_reset_core``
+falls, so a FIFO never holds pointers from two different resets.
+
+Receive stream, from ``rx_cdc_fifo`` to ``rx_framer`` (core):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``rx_stream_valid``
+     - 1
+     - one link word this cycle, taken always
+   * - ``rx_stream_data``
+     - 32
+     - the word (idle words included), first byte in bits 7:0
+   * - ``rx_lanes_locked``
+     - 1
+     - both lanes have block lock (synchronized into core)
+
+Transmit stream, from ``tx_framer`` to ``tx_cdc_fifo`` (core):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``tx_stream_valid``
+     - 1
+     - one link word offered
+   * - ``tx_stream_data``
+     - 32
+     - the word, first byte in bits 7:0
+   * - ``tx_stream_ready``
+     - 1
+     - the FIFO has room; the framer writes idle words whenever it has
+       nothing else, so the FIFO stays full in U0
+
+The transmit lanes send an idle word only when the FIFO is empty, which
+happens only after a link reset.
+
+Link commands, core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - meaning
+   * - ``lc_received_valid``, ``lc_received_command[10:0]``
+     - ``rx_framer`` to ``link_tracker`` and ``link_power``
+     - a link command with a good CRC-5
+   * - ``pm_send_valid``, ``pm_send_command[10:0]``, ``pm_send_ready``
+     - ``link_power`` to ``tx_framer``
+     - a power-management link command to send
+   * - ``link_active``
+     - ``link_power`` to ``tx_framer`` and ``link_tracker``
+     - the link is in U0; packets are sent only then
+   * - ``link_idle``
+     - ``link_tracker`` to ``link_power``
+     - no header unacknowledged, no link command or credit return pending,
+       nothing offered on ``tx_word_*``, and the receive framer between
+       packets
+
+The remaining signals between ``rx_framer``, ``tx_framer`` and
+``link_tracker`` are internal to those three units.
 
 Top ``link_top`` (``rtl/link_top``)
 -----------------------------------
