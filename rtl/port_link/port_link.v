@@ -93,4 +93,242 @@ module port_link #(
     output wire         wake_clock_on
 );
 
+    // clocks and resets
+    wire         core_clock;
+    wire         core_free_clock;
+    wire         rx0_clock;
+    wire         rx1_clock;
+    wire         tx_clock;
+    wire         ref_clock;
+    wire         core_reset;
+    wire         link_reset_core;
+    wire         rx0_reset;
+    wire         rx1_reset;
+    wire         tx_reset;
+    wire         ref_reset;
+    wire         core_link_reset;
+    wire         host_wake;
+    wire         rx0_dropped;
+    wire         rx1_dropped;
+    wire         partition_idle;
+
+    // port registers
+    wire         control_link_reset;
+    wire         u1_enable;
+    wire         u2_enable;
+    wire         command_request;
+    wire         command_resume;
+    wire         command_suspend;
+    wire         command_ack;
+    wire         limits_request;
+    wire [23:0]  u1_inactivity_limit;
+    wire [23:0]  u2_inactivity_limit;
+    wire [23:0]  lfps_response_limit;
+    wire [23:0]  exit_limit;
+    wire [23:0]  lfps_burst_length;
+    wire         limits_ack;
+    wire         status_dropped;
+
+    // reference controller
+    wire         clock_request;
+    wire         ref_link_reset;
+    wire [2:0]   ref_link_state;
+    wire         entry_request;
+    wire [1:0]   entry_target;
+    wire         entry_done;
+    wire         entry_accepted;
+    wire         partner_entry;
+    wire [1:0]   partner_target;
+    wire         partner_ack;
+
+    // power management
+    wire         power_idle;
+    wire         link_quiet;
+    wire         link_active;
+    wire         pm_send_valid;
+    wire [10:0]  pm_send_command;
+    wire         pm_send_ready;
+
+    // framer and tracker
+    wire         lc_received_valid;
+    wire [10:0]  lc_received_command;
+    wire         link_idle;
+    wire [2:0]   framer_events;
+
+    // receive and transmit streams
+    wire         rx_lanes_locked;
+
+    // Clocks, resets and the clock stop
+    port_clocking u_clocking (
+        .core_clk           (core_clk),
+        .pipe_rx0_clk       (pipe_rx0_clk),
+        .pipe_rx1_clk       (pipe_rx1_clk),
+        .pipe_tx_clk        (pipe_tx_clk),
+        .ref_clk            (ref_clk),
+        .scan_clk           (scan_clk),
+        .test_mode          (test_mode),
+        .scan_en            (scan_en),
+        .core_rst_n         (core_rst_n),
+        .ref_rst_n          (ref_rst_n),
+        .core_clock         (core_clock),
+        .core_free_clock    (core_free_clock),
+        .rx0_clock          (rx0_clock),
+        .rx1_clock          (rx1_clock),
+        .tx_clock           (tx_clock),
+        .ref_clock          (ref_clock),
+        .core_reset         (core_reset),
+        .link_reset_core    (link_reset_core),
+        .rx0_reset          (rx0_reset),
+        .rx1_reset          (rx1_reset),
+        .tx_reset           (tx_reset),
+        .ref_reset          (ref_reset),
+        .control_link_reset (control_link_reset),
+        .ref_link_reset     (ref_link_reset),
+        .core_link_reset    (core_link_reset),
+        .clock_request      (clock_request),
+        .partition_idle     (partition_idle),
+        .config_valid       (config_valid),
+        .wake_request       (wake_request),
+        .wake_engine_quiet  (wake_engine_quiet),
+        .wake_stop_request  (wake_stop_request),
+        .wake_clock_on      (wake_clock_on),
+        .host_wake          (host_wake),
+        .pipe_rx0_valid     (pipe_rx0_valid),
+        .pipe_rx1_valid     (pipe_rx1_valid),
+        .rx0_dropped        (rx0_dropped),
+        .rx1_dropped        (rx1_dropped)
+    );
+
+    assign partition_idle = link_idle & power_idle;
+
+    // Reference controller
+    ref_controller u_ref_controller (
+        .clock               (ref_clock),
+        .reset               (ref_reset),
+        .sb_lfps_detect      (sb_lfps_detect),
+        .sb_phy_ready        (sb_phy_ready),
+        .sb_lfps_send        (sb_lfps_send),
+        .sb_power_down       (sb_power_down),
+        .clock_request       (clock_request),
+        .link_reset_request  (ref_link_reset),
+        .link_state          (ref_link_state),
+        .core_link_reset     (core_link_reset),
+        .link_in_reset       (link_reset_core),
+        .link_quiet          (link_quiet),
+        .lanes_locked        (rx_lanes_locked),
+        .host_wake           (host_wake),
+        .u1_enable           (u1_enable),
+        .u2_enable           (u2_enable),
+        .command_request     (command_request),
+        .command_resume      (command_resume),
+        .command_suspend     (command_suspend),
+        .command_ack         (command_ack),
+        .limits_request      (limits_request),
+        .u1_inactivity_limit (u1_inactivity_limit),
+        .u2_inactivity_limit (u2_inactivity_limit),
+        .lfps_response_limit (lfps_response_limit),
+        .exit_limit          (exit_limit),
+        .lfps_burst_length   (lfps_burst_length),
+        .limits_ack          (limits_ack),
+        .entry_request       (entry_request),
+        .entry_target        (entry_target),
+        .entry_done          (entry_done),
+        .entry_accepted      (entry_accepted),
+        .partner_entry       (partner_entry),
+        .partner_target      (partner_target),
+        .partner_ack         (partner_ack)
+    );
+
+    // Port registers and status
+    port_config u_config (
+        .clock               (core_clock),
+        .free_clock          (core_free_clock),
+        .reset               (core_reset),
+        .config_valid        (config_valid),
+        .config_address      (config_address),
+        .config_data         (config_data),
+        .config_ack          (config_ack),
+        .control_link_reset  (control_link_reset),
+        .u1_enable           (u1_enable),
+        .u2_enable           (u2_enable),
+        .command_request     (command_request),
+        .command_resume      (command_resume),
+        .command_suspend     (command_suspend),
+        .command_ack         (command_ack),
+        .limits_request      (limits_request),
+        .u1_inactivity_limit (u1_inactivity_limit),
+        .u2_inactivity_limit (u2_inactivity_limit),
+        .lfps_response_limit (lfps_response_limit),
+        .exit_limit          (exit_limit),
+        .lfps_burst_length   (lfps_burst_length),
+        .limits_ack          (limits_ack),
+        .ref_link_state      (ref_link_state),
+        .rx0_dropped         (rx0_dropped),
+        .rx1_dropped         (rx1_dropped),
+        .link_reset_core     (link_reset_core),
+        .status_link_state   (status_link_state),
+        .status_dropped      (status_dropped)
+    );
+
+    assign status_in_reset = link_reset_core;
+    assign status_event = {status_dropped, framer_events};
+
+    // Power management commands
+    link_power u_link_power (
+        .clock               (core_clock),
+        .reset               (core_reset),
+        .link_reset          (link_reset_core),
+        .link_state          (status_link_state),
+        .u1_enable           (u1_enable),
+        .u2_enable           (u2_enable),
+        .link_idle           (link_idle),
+        .lc_received_valid   (lc_received_valid),
+        .lc_received_command (lc_received_command),
+        .pm_send_valid       (pm_send_valid),
+        .pm_send_command     (pm_send_command),
+        .pm_send_ready       (pm_send_ready),
+        .link_active         (link_active),
+        .power_idle          (power_idle),
+        .link_quiet          (link_quiet),
+        .entry_request       (entry_request),
+        .entry_target        (entry_target),
+        .entry_done          (entry_done),
+        .entry_accepted      (entry_accepted),
+        .partner_entry       (partner_entry),
+        .partner_target      (partner_target),
+        .partner_ack         (partner_ack)
+    );
+
+    // Stand-ins for the receive path, framers and tracker
+    assign rx_lanes_locked = 1'b0;
+    assign lc_received_valid = 1'b0;
+    assign lc_received_command = 11'd0;
+    assign link_idle = 1'b1;
+    assign pm_send_ready = 1'b1;
+    assign framer_events = 3'd0;
+
+    assign pipe_tx0_data = 32'd0;
+    assign pipe_tx0_header = 4'd0;
+    assign pipe_tx0_valid = 1'b0;
+    assign pipe_tx1_data = 32'd0;
+    assign pipe_tx1_header = 4'd0;
+    assign pipe_tx1_valid = 1'b0;
+
+    assign rx_word_valid = 1'b0;
+    assign rx_word_data = 32'd0;
+    assign rx_word_kind = 2'd0;
+    assign rx_word_bytes = 2'd0;
+    assign rx_word_error = 1'b0;
+    assign tx_word_ready = 1'b0;
+
+    assign retry_write_valid = 1'b0;
+    assign retry_write_entry = 2'd0;
+    assign retry_write_word = 2'd0;
+    assign retry_write_data = 32'd0;
+    assign retry_read_valid = 1'b0;
+    assign retry_read_entry = 2'd0;
+
+    // Scan chains are stitched after synthesis
+    assign scan_out = 4'd0;
+
 endmodule
