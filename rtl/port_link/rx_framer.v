@@ -1,0 +1,671 @@
+// Receive framer
+
+module rx_framer (
+    input  wire         clock,
+    input  wire         reset,
+    input  wire         link_reset,
+
+    // link words from the receive FIFO
+    input  wire         rx_stream_valid,
+    input  wire [31:0]  rx_stream_data,
+    input  wire         rx_lanes_locked,
+
+    // received words to the port engine
+    output reg          rx_word_valid,
+    output reg  [31:0]  rx_word_data,
+    output reg  [1:0]   rx_word_kind,
+    output reg  [1:0]   rx_word_bytes,
+    output reg          rx_word_error,
+
+    // received link commands
+    output reg          lc_received_valid,
+    output reg  [10:0]  lc_received_command,
+
+    // header checks with the tracker
+    input  wire [2:0]   header_expected_sequence,
+    input  wire         header_accept,
+    output reg          header_event_valid,
+    output reg          header_event_good,
+    output reg          header_event_crc_good,
+    output reg  [2:0]   header_event_sequence,
+
+    // status
+    output reg  [2:0]   status_event,
+    output wire         rx_idle
+);
+
+    localparam [2:0] STATE_BETWEEN = 3'd0;
+    localparam [2:0] STATE_HEADER  = 3'd1;
+    localparam [2:0] STATE_PAYLOAD = 3'd2;
+    localparam [2:0] STATE_CRC     = 3'd3;
+    localparam [2:0] STATE_END     = 3'd4;
+    localparam [2:0] STATE_COMMAND = 3'd5;
+
+    localparam [1:0] KIND_HEADER  = 2'd0;
+    localparam [1:0] KIND_PAYLOAD = 2'd1;
+    localparam [1:0] KIND_LAST    = 2'd2;
+    localparam [1:0] KIND_ABORT   = 2'd3;
+
+    integer i;
+
+    wire framer_reset;
+
+    assign framer_reset = reset | link_reset;
+
+    // ------------------------------------------------------------------
+    // Entry registers
+    // ------------------------------------------------------------------
+
+    reg         in_valid;
+    reg  [31:0] in_data;
+
+    always @(posedge clock) begin
+        if (framer_reset) begin
+            in_valid <= 1'b0;
+        end else begin
+            in_valid <= rx_stream_valid;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (rx_stream_valid) begin
+            in_data <= rx_stream_data;
+        end
+    end
+
+    // Classify every byte against the token byte values
+    reg  [3:0]  in_is_hp;
+    reg  [3:0]  in_is_dps;
+    reg  [3:0]  in_is_dpe;
+    reg  [3:0]  in_is_lc;
+    reg  [3:0]  in_is_f7;
+
+    always @(*) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            in_is_hp[i] = in_data[8 * i +: 8] == 8'h5C;
+            in_is_dps[i] = in_data[8 * i +: 8] == 8'h3C;
+            in_is_dpe[i] = in_data[8 * i +: 8] == 8'hFE;
+            in_is_lc[i] = in_data[8 * i +: 8] == 8'h7C;
+            in_is_f7[i] = in_data[8 * i +: 8] == 8'hF7;
+        end
+    end
+
+    // Hold the last two words and their byte classes
+    reg         step;
+    reg  [63:0] window_data;
+    reg  [7:0]  window_hp;
+    reg  [7:0]  window_dps;
+    reg  [7:0]  window_dpe;
+    reg  [7:0]  window_lc;
+    reg  [7:0]  window_f7;
+
+    always @(posedge clock) begin
+        if (framer_reset) begin
+            step <= 1'b0;
+        end else begin
+            step <= in_valid;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (framer_reset) begin
+            window_data <= 64'd0;
+            window_hp <= 8'd0;
+            window_dps <= 8'd0;
+            window_dpe <= 8'd0;
+            window_lc <= 8'd0;
+            window_f7 <= 8'd0;
+        end else if (in_valid) begin
+            window_data <= {in_data, window_data[63:32]};
+            window_hp <= {in_is_hp, window_hp[7:4]};
+            window_dps <= {in_is_dps, window_dps[7:4]};
+            window_dpe <= {in_is_dpe, window_dpe[7:4]};
+            window_lc <= {in_is_lc, window_lc[7:4]};
+            window_f7 <= {in_is_f7, window_f7[7:4]};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Lock loop: rotation select, framing state, CRC-5 checks
+    // ------------------------------------------------------------------
+
+    reg  [2:0]  state;
+    reg  [1:0]  rotation;
+    reg  [1:0]  header_index;
+    reg  [7:0]  word_count;
+    reg         count_zero;
+    reg         payload_allowed;
+    reg         payload_required;
+    reg  [1:0]  end_rotation;
+    reg         end_now;
+
+    // Header length fields, prepared off the loop from header word 0
+    reg         length_ok;
+    reg  [7:0]  length_words;
+    reg         length_words_zero;
+    reg  [1:0]  length_tail;
+
+    // Match the four tokens at the four rotations
+    reg  [3:0]  match_hp;
+    reg  [3:0]  match_dps;
+    reg  [3:0]  match_dpe;
+    reg  [3:0]  match_lc;
+    reg  [3:0]  match_any;
+
+    always @(*) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            match_hp[i] = window_hp[i] & window_hp[i + 1] & window_hp[i + 2] & window_f7[i + 3];
+            match_dps[i] = window_dps[i] & window_dps[i + 1] & window_dps[i + 2] & window_f7[i + 3];
+            match_dpe[i] = window_dpe[i] & window_dpe[i + 1] & window_dpe[i + 2] & window_f7[i + 3];
+            match_lc[i] = window_lc[i] & window_lc[i + 1] & window_lc[i + 2] & window_f7[i + 3];
+            match_any[i] = match_hp[i] | match_dps[i] | match_dpe[i] | match_lc[i];
+        end
+    end
+
+    // Encode the matching rotation; at most one can match
+    wire [1:0]  match_rotation;
+    wire        match_found;
+    wire        match_is_hp;
+    wire        match_is_lc;
+
+    assign match_rotation[0] = match_any[1] | match_any[3];
+    assign match_rotation[1] = match_any[2] | match_any[3];
+    assign match_found = |match_any;
+    assign match_is_hp = |match_hp;
+    assign match_is_lc = |match_lc;
+
+    // Select the word at the current rotation
+    reg  [31:0] aligned;
+
+    always @(*) begin
+        case (rotation)
+            2'd0: aligned = window_data[31:0];
+            2'd1: aligned = window_data[39:8];
+            2'd2: aligned = window_data[47:16];
+            default: aligned = window_data[55:24];
+        endcase
+    end
+
+    // Check the CRC-5 of both 16-bit halves
+    wire [4:0]  crc5_low;
+    wire [4:0]  crc5_high;
+    wire        crc5_low_ok;
+    wire        crc5_high_ok;
+
+    crc5_word u_crc5_low (
+        .data (aligned[10:0]),
+        .crc  (crc5_low)
+    );
+
+    crc5_word u_crc5_high (
+        .data (aligned[26:16]),
+        .crc  (crc5_high)
+    );
+
+    assign crc5_low_ok = crc5_low == aligned[15:11];
+    assign crc5_high_ok = crc5_high == aligned[31:27];
+
+    // Loop outputs, registered as the exit leg
+    reg         tag_header;
+    reg         tag_pstart;
+    reg         tag_payload;
+    reg         tag_last;
+    reg         tag_crc;
+    reg         tag_end;
+    reg         tag_error;
+    reg         tag_command;
+
+    wire        in_payload;
+    wire        dpe_at_end_rotation;
+
+    assign in_payload = (state == STATE_PAYLOAD) | (state == STATE_CRC) | (state == STATE_END) | payload_required;
+    assign dpe_at_end_rotation = match_dpe[end_rotation];
+
+    always @(*) begin
+        tag_header = 1'b0;
+        tag_pstart = 1'b0;
+        tag_payload = 1'b0;
+        tag_last = 1'b0;
+        tag_crc = 1'b0;
+        tag_end = 1'b0;
+        tag_error = 1'b0;
+        tag_command = 1'b0;
+        if (!rx_lanes_locked) begin
+            tag_error = in_payload;
+        end else if (step) begin
+            case (state)
+                STATE_BETWEEN: begin
+                    if (payload_allowed && match_dps[rotation]) begin
+                        tag_pstart = 1'b1;
+                    end else begin
+                        tag_error = payload_required;
+                    end
+                end
+                STATE_HEADER: begin
+                    tag_header = 1'b1;
+                end
+                STATE_PAYLOAD: begin
+                    tag_payload = !count_zero;
+                    tag_last = count_zero;
+                end
+                STATE_CRC: begin
+                    tag_crc = 1'b1;
+                    tag_end = end_now && dpe_at_end_rotation;
+                    tag_error = end_now && !dpe_at_end_rotation;
+                end
+                STATE_END: begin
+                    tag_end = match_dpe[rotation];
+                    tag_error = !match_dpe[rotation];
+                end
+                default: begin
+                    tag_command = 1'b1;
+                end
+            endcase
+        end
+    end
+
+    // Framing state
+    always @(posedge clock) begin
+        if (framer_reset || !rx_lanes_locked) begin
+            state <= STATE_BETWEEN;
+            payload_allowed <= 1'b0;
+            payload_required <= 1'b0;
+        end else if (step) begin
+            case (state)
+                STATE_BETWEEN: begin
+                    payload_allowed <= 1'b0;
+                    payload_required <= 1'b0;
+                    if (payload_allowed && match_dps[rotation]) begin
+                        state <= STATE_PAYLOAD;
+                    end else if (match_is_hp) begin
+                        state <= STATE_HEADER;
+                    end else if (match_is_lc) begin
+                        state <= STATE_COMMAND;
+                    end
+                end
+                STATE_HEADER: begin
+                    if (header_index == 2'd3) begin
+                        state <= STATE_BETWEEN;
+                        payload_allowed <= length_ok;
+                        payload_required <= length_ok & crc5_high_ok & ~aligned[19];
+                    end
+                end
+                STATE_PAYLOAD: begin
+                    if (count_zero) begin
+                        state <= STATE_CRC;
+                    end
+                end
+                STATE_CRC: begin
+                    if (end_now) begin
+                        state <= STATE_BETWEEN;
+                    end else begin
+                        state <= STATE_END;
+                    end
+                end
+                default: begin
+                    state <= STATE_BETWEEN;
+                end
+            endcase
+        end
+    end
+
+    // Rotation moves on a token found elsewhere or after a short payload
+    always @(posedge clock) begin
+        if (framer_reset) begin
+            rotation <= 2'd0;
+        end else if (step) begin
+            if (state == STATE_BETWEEN && match_found) begin
+                rotation <= match_rotation;
+            end else if (state == STATE_CRC) begin
+                rotation <= end_rotation;
+            end
+        end
+    end
+
+    // Header word index
+    always @(posedge clock) begin
+        if (framer_reset) begin
+            header_index <= 2'd0;
+        end else if (step) begin
+            if (state == STATE_HEADER) begin
+                header_index <= header_index + 2'd1;
+            end else begin
+                header_index <= 2'd0;
+            end
+        end
+    end
+
+    // Payload word count, loaded at the payload token
+    always @(posedge clock) begin
+        if (framer_reset) begin
+            word_count <= 8'd0;
+            count_zero <= 1'b0;
+            end_rotation <= 2'd0;
+            end_now <= 1'b0;
+        end else if (step) begin
+            if (state == STATE_BETWEEN) begin
+                word_count <= length_words;
+                count_zero <= length_words_zero;
+                end_rotation <= rotation + length_tail;
+                end_now <= (length_tail != 2'd0) && ({1'b0, rotation} + {1'b0, length_tail} < 3'd4);
+            end else if (state == STATE_PAYLOAD) begin
+                word_count <= word_count - 8'd1;
+                count_zero <= word_count == 8'd1;
+            end
+        end
+    end
+
+    // Stage A: loop outputs
+    reg         a_header;
+    reg  [1:0]  a_index;
+    reg         a_pstart;
+    reg         a_payload;
+    reg         a_last;
+    reg         a_crc;
+    reg         a_end;
+    reg         a_error;
+    reg         a_command;
+    reg  [31:0] a_word;
+    reg         a_crc5_low_ok;
+    reg         a_crc5_high_ok;
+    reg  [1:0]  a_tail;
+
+    always @(posedge clock) begin
+        if (framer_reset) begin
+            a_header <= 1'b0;
+            a_pstart <= 1'b0;
+            a_payload <= 1'b0;
+            a_last <= 1'b0;
+            a_crc <= 1'b0;
+            a_end <= 1'b0;
+            a_error <= 1'b0;
+            a_command <= 1'b0;
+        end else begin
+            a_header <= tag_header;
+            a_pstart <= tag_pstart;
+            a_payload <= tag_payload;
+            a_last <= tag_last;
+            a_crc <= tag_crc;
+            a_end <= tag_end;
+            a_error <= tag_error;
+            a_command <= tag_command;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (step) begin
+            a_index <= header_index;
+            a_word <= aligned;
+            a_crc5_low_ok <= crc5_low_ok;
+            a_crc5_high_ok <= crc5_high_ok;
+            a_tail <= length_tail;
+        end
+    end
+
+    // Prepare the length fields of a data packet header
+    wire [15:0] a_length;
+    wire [7:0]  a_length_words;
+
+    assign a_length = a_word[31:16];
+    assign a_length_words = a_length[9:2] - {7'd0, a_length[1:0] == 2'd0};
+
+    always @(posedge clock) begin
+        if (framer_reset) begin
+            length_ok <= 1'b0;
+            length_words <= 8'd0;
+            length_words_zero <= 1'b0;
+            length_tail <= 2'd0;
+        end else if (a_header && a_index == 2'd0) begin
+            length_ok <= (a_word[4:0] == 5'b01000) && (a_length != 16'd0) && (a_length <= 16'd1024);
+            length_words <= a_length_words;
+            length_words_zero <= a_length_words == 8'd0;
+            length_tail <= a_length[1:0];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Stage B: header and payload checks, output queue writes
+    // ------------------------------------------------------------------
+
+    // Run the header CRC-16 over words 0 to 2
+    reg  [15:0] header_crc;
+    wire [15:0] header_crc_base;
+    wire [15:0] header_crc_next;
+
+    assign header_crc_base = (a_index == 2'd0) ? 16'hFFFF : header_crc;
+
+    crc16_step u_header_crc (
+        .crc_in  (header_crc_base),
+        .data    (a_word),
+        .crc_out (header_crc_next)
+    );
+
+    always @(posedge clock) begin
+        if (a_header && a_index != 2'd3) begin
+            header_crc <= header_crc_next;
+        end
+    end
+
+    // Keep the word 0 fields until the verdict
+    reg         header_dph;
+    reg         header_has_payload;
+    reg         header_too_long;
+
+    always @(posedge clock) begin
+        if (a_header && a_index == 2'd0) begin
+            header_dph <= a_word[4:0] == 5'b01000;
+            header_has_payload <= a_length != 16'd0;
+            header_too_long <= a_length > 16'd1024;
+        end
+    end
+
+    // Judge the header on word 3
+    wire        verdict_valid;
+    wire        verdict_crc_good;
+    wire        verdict_good;
+    wire        verdict_opens;
+
+    assign verdict_valid = a_header && a_index == 2'd3;
+    assign verdict_crc_good = ((header_crc ^ 16'hFFFF) == a_word[15:0]) && a_crc5_high_ok;
+    assign verdict_good = verdict_crc_good && header_accept && (a_word[18:16] == header_expected_sequence) && !(header_dph && header_too_long);
+    assign verdict_opens = header_dph && header_has_payload && !a_word[19];
+
+    // Run the payload CRC-32 over payload and CRC bytes
+    reg  [31:0] payload_crc;
+    wire [31:0] payload_crc_word;
+    wire [31:0] payload_crc_1;
+    wire [31:0] payload_crc_2;
+    wire [31:0] payload_crc_3;
+
+    crc32_step #(.BYTES(4)) u_payload_crc_4 (
+        .crc_in  (payload_crc),
+        .data    (a_word),
+        .crc_out (payload_crc_word)
+    );
+
+    crc32_step #(.BYTES(1)) u_payload_crc_1 (
+        .crc_in  (payload_crc),
+        .data    (a_word),
+        .crc_out (payload_crc_1)
+    );
+
+    crc32_step #(.BYTES(2)) u_payload_crc_2 (
+        .crc_in  (payload_crc),
+        .data    (a_word),
+        .crc_out (payload_crc_2)
+    );
+
+    crc32_step #(.BYTES(3)) u_payload_crc_3 (
+        .crc_in  (payload_crc),
+        .data    (a_word),
+        .crc_out (payload_crc_3)
+    );
+
+    always @(posedge clock) begin
+        if (a_pstart) begin
+            payload_crc <= 32'hFFFF_FFFF;
+        end else if (a_payload || a_last || (a_crc && a_tail == 2'd0)) begin
+            payload_crc <= payload_crc_word;
+        end else if (a_crc && a_tail == 2'd1) begin
+            payload_crc <= payload_crc_1;
+        end else if (a_crc && a_tail == 2'd2) begin
+            payload_crc <= payload_crc_2;
+        end else if (a_crc) begin
+            payload_crc <= payload_crc_3;
+        end
+    end
+
+    // Track a payload owed to the engine and hold its last word
+    reg         owed;
+    reg         finish;
+    reg  [31:0] last_word;
+    reg  [1:0]  last_bytes;
+
+    wire        abort_now;
+
+    assign abort_now = owed && (link_reset || a_error);
+
+    always @(posedge clock) begin
+        if (reset) begin
+            owed <= 1'b0;
+            finish <= 1'b0;
+        end else if (abort_now || finish) begin
+            owed <= 1'b0;
+            finish <= 1'b0;
+        end else if (link_reset) begin
+            owed <= 1'b0;
+            finish <= 1'b0;
+        end else if (verdict_valid && verdict_good && verdict_opens) begin
+            owed <= 1'b1;
+        end else if (owed && a_end) begin
+            finish <= 1'b1;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (a_last) begin
+            last_word <= a_word;
+            last_bytes <= a_tail - 2'd1;
+        end
+    end
+
+    // Choose this cycle's queue write
+    reg         write_valid;
+    reg         write_commit;
+    reg  [36:0] write_entry;
+
+    always @(*) begin
+        write_valid = 1'b0;
+        write_commit = 1'b1;
+        write_entry = {1'b0, 2'd0, KIND_HEADER, a_word};
+        if (abort_now) begin
+            write_valid = 1'b1;
+            write_entry = {1'b0, 2'd0, KIND_ABORT, 32'd0};
+        end else if (finish) begin
+            write_valid = 1'b1;
+            write_entry = {payload_crc != 32'hDEBB_20E3, last_bytes, KIND_LAST, last_word};
+        end else if (a_header && !link_reset) begin
+            write_valid = 1'b1;
+            write_commit = verdict_valid && verdict_good;
+            write_entry = {1'b0, 2'd0, KIND_HEADER, a_word};
+        end else if (a_payload && owed && !link_reset) begin
+            write_valid = 1'b1;
+            write_entry = {1'b0, 2'd3, KIND_PAYLOAD, a_word};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Output queue with a commit point for unchecked header words
+    // ------------------------------------------------------------------
+
+    reg  [36:0] queue [0:7];
+    reg  [3:0]  write_pointer;
+    reg  [3:0]  commit_pointer;
+    reg  [3:0]  read_pointer;
+
+    wire        queue_ready;
+
+    assign queue_ready = read_pointer != commit_pointer;
+
+    always @(posedge clock) begin
+        if (write_valid) begin
+            queue[write_pointer[2:0]] <= write_entry;
+        end
+    end
+
+    // Drop unchecked header words on a failed check or a link reset
+    always @(posedge clock) begin
+        if (reset) begin
+            write_pointer <= 4'd0;
+            commit_pointer <= 4'd0;
+        end else if (write_valid && write_commit) begin
+            write_pointer <= write_pointer + 4'd1;
+            commit_pointer <= write_pointer + 4'd1;
+        end else if (write_valid && verdict_valid) begin
+            write_pointer <= commit_pointer;
+        end else if (write_valid) begin
+            write_pointer <= write_pointer + 4'd1;
+        end else if (link_reset) begin
+            write_pointer <= commit_pointer;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (reset) begin
+            read_pointer <= 4'd0;
+        end else if (queue_ready) begin
+            read_pointer <= read_pointer + 4'd1;
+        end
+    end
+
+    // Register the outputs
+    wire [36:0] queue_head;
+
+    assign queue_head = queue[read_pointer[2:0]];
+
+    always @(posedge clock) begin
+        if (reset) begin
+            rx_word_valid <= 1'b0;
+        end else begin
+            rx_word_valid <= queue_ready;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (queue_ready) begin
+            rx_word_data <= queue_head[31:0];
+            rx_word_kind <= queue_head[33:32];
+            rx_word_bytes <= queue_head[35:34];
+            rx_word_error <= queue_head[36];
+        end
+    end
+
+    // Report link commands, header verdicts and errors
+    always @(posedge clock) begin
+        if (framer_reset) begin
+            lc_received_valid <= 1'b0;
+            header_event_valid <= 1'b0;
+            status_event <= 3'd0;
+        end else begin
+            lc_received_valid <= a_command && (a_crc5_low_ok || a_crc5_high_ok);
+            header_event_valid <= verdict_valid;
+            status_event[0] <= verdict_valid && !verdict_good;
+            status_event[1] <= finish && !abort_now && payload_crc != 32'hDEBB_20E3;
+            status_event[2] <= a_command && !a_crc5_low_ok && !a_crc5_high_ok;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (a_command) begin
+            lc_received_command <= a_crc5_low_ok ? a_word[10:0] : a_word[26:16];
+        end
+        if (verdict_valid) begin
+            header_event_good <= verdict_good;
+            header_event_crc_good <= verdict_crc_good;
+            header_event_sequence <= a_word[18:16];
+        end
+    end
+
+    assign rx_idle = (state == STATE_BETWEEN) && !payload_required && !owed && (read_pointer == write_pointer) && !rx_word_valid;
+
+endmodule

@@ -1,0 +1,479 @@
+// Transmit framer
+
+module tx_framer (
+    input  wire         clock,
+    input  wire         reset,
+    input  wire         link_reset,
+
+    // transmit words from the port engine
+    input  wire         tx_word_valid,
+    input  wire [31:0]  tx_word_data,
+    input  wire [1:0]   tx_word_kind,
+    input  wire [1:0]   tx_word_bytes,
+    output wire         tx_word_ready,
+
+    // link state and power-management commands
+    input  wire         link_active,
+    input  wire         pm_send_valid,
+    input  wire [10:0]  pm_send_command,
+    output wire         pm_send_ready,
+
+    // tracker link commands
+    input  wire         lc_send_valid,
+    input  wire [10:0]  lc_send_command,
+    output wire         lc_send_ready,
+
+    // new headers with the tracker
+    input  wire [1:0]   header_allowed,
+    input  wire         header_hold,
+    input  wire [2:0]   header_sequence,
+    output wire         header_taken,
+    output wire         header_taken_class,
+    output reg          header_word_valid,
+    output reg  [1:0]   header_word_entry,
+    output reg  [1:0]   header_word_index,
+    output reg  [31:0]  header_word_data,
+
+    // replayed headers from the retry entries
+    input  wire         replay_valid,
+    input  wire [114:0] replay_data,
+    output wire         replay_sent,
+
+    // link stream to the transmit FIFO
+    output reg          tx_stream_valid,
+    output reg  [31:0]  tx_stream_data,
+    input  wire         tx_stream_ready,
+
+    // activity
+    output wire         tx_packet_start,
+    output wire         tx_idle
+);
+
+    localparam [31:0] TOKEN_HPSTART  = 32'hF75C_5C5C;
+    localparam [31:0] TOKEN_DPPSTART = 32'hF73C_3C3C;
+    localparam [31:0] TOKEN_DPPEND   = 32'hF7FE_FEFE;
+    localparam [31:0] TOKEN_LCSTART  = 32'hF77C_7C7C;
+
+    localparam [1:0] INTAKE_DW0     = 2'd0;
+    localparam [1:0] INTAKE_DW1     = 2'd1;
+    localparam [1:0] INTAKE_DW2     = 2'd2;
+    localparam [1:0] INTAKE_PAYLOAD = 2'd3;
+
+    localparam [3:0] SEND_SLOT     = 4'd0;
+    localparam [3:0] SEND_COMMAND  = 4'd1;
+    localparam [3:0] SEND_HEADER0  = 4'd2;
+    localparam [3:0] SEND_HEADER1  = 4'd3;
+    localparam [3:0] SEND_HEADER2  = 4'd4;
+    localparam [3:0] SEND_HEADER3  = 4'd5;
+    localparam [3:0] SEND_DPPSTART = 4'd6;
+    localparam [3:0] SEND_PAYLOAD  = 4'd7;
+    localparam [3:0] SEND_CRC      = 4'd8;
+    localparam [3:0] SEND_DPPEND   = 4'd9;
+
+    wire framer_reset;
+
+    assign framer_reset = reset | link_reset;
+
+    // ------------------------------------------------------------------
+    // Intake of engine words
+    // ------------------------------------------------------------------
+
+    reg  [1:0]  intake;
+    reg         discard;
+    reg         buffer_full;
+    reg  [31:0] buffer_word0;
+    reg  [31:0] buffer_word1;
+    reg  [31:0] buffer_word2;
+    reg         buffer_payload;
+    reg  [2:0]  buffer_sequence;
+    reg  [15:0] header_crc;
+
+    reg  [3:0]  send;
+    reg         advance;
+    reg         unit_valid;
+
+    wire        offered_payload_class;
+    wire        take;
+    wire        take_payload;
+    reg         ready;
+
+    assign offered_payload_class = (tx_word_data[4:0] == 5'b01000) && (tx_word_data[31:16] != 16'd0);
+
+    // Hold a header until its credit class is allowed
+    always @(*) begin
+        ready = 1'b0;
+        if (framer_reset) begin
+            ready = 1'b0;
+        end else if (discard) begin
+            ready = 1'b1;
+        end else begin
+            case (intake)
+                INTAKE_DW0: ready = !buffer_full && header_allowed[offered_payload_class];
+                INTAKE_DW1: ready = 1'b1;
+                INTAKE_DW2: ready = 1'b1;
+                default: ready = (send == SEND_PAYLOAD) && advance;
+            endcase
+        end
+    end
+
+    assign tx_word_ready = ready;
+    assign take = tx_word_valid && ready;
+    assign take_payload = take && !discard && (intake == INTAKE_PAYLOAD);
+
+    assign header_taken = take && !discard && (intake == INTAKE_DW0);
+    assign header_taken_class = offered_payload_class;
+
+    // Follow the engine's packet structure, also across a link reset
+    always @(posedge clock) begin
+        if (reset) begin
+            intake <= INTAKE_DW0;
+        end else if (take) begin
+            case (intake)
+                INTAKE_DW0: intake <= INTAKE_DW1;
+                INTAKE_DW1: intake <= INTAKE_DW2;
+                INTAKE_DW2: intake <= buffer_payload ? INTAKE_PAYLOAD : INTAKE_DW0;
+                default: intake <= (tx_word_kind == 2'd2) ? INTAKE_DW0 : INTAKE_PAYLOAD;
+            endcase
+        end
+    end
+
+    // Drop the rest of a packet cut by a link reset
+    always @(posedge clock) begin
+        if (reset) begin
+            discard <= 1'b0;
+        end else if (link_reset) begin
+            discard <= discard || (intake != INTAKE_DW0);
+        end else if (take && intake == INTAKE_PAYLOAD && tx_word_kind == 2'd2) begin
+            discard <= 1'b0;
+        end else if (take && intake == INTAKE_DW2 && !buffer_payload) begin
+            discard <= 1'b0;
+        end
+    end
+
+    // Buffer the three header words
+    wire [15:0] header_crc_base;
+    wire [15:0] header_crc_next;
+
+    assign header_crc_base = (intake == INTAKE_DW0) ? 16'hFFFF : header_crc;
+
+    crc16_step u_header_crc (
+        .crc_in  (header_crc_base),
+        .data    (tx_word_data),
+        .crc_out (header_crc_next)
+    );
+
+    always @(posedge clock) begin
+        if (take && !discard && intake != INTAKE_PAYLOAD) begin
+            header_crc <= header_crc_next;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (take && !discard && intake == INTAKE_DW0) begin
+            buffer_word0 <= tx_word_data;
+            buffer_payload <= offered_payload_class;
+            buffer_sequence <= header_sequence;
+        end
+        if (take && !discard && intake == INTAKE_DW1) begin
+            buffer_word1 <= tx_word_data;
+        end
+        if (take && !discard && intake == INTAKE_DW2) begin
+            buffer_word2 <= tx_word_data;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Replay register
+    // ------------------------------------------------------------------
+
+    reg         replay_full;
+    reg  [114:0] replay_entry;
+
+    always @(posedge clock) begin
+        if (replay_valid) begin
+            replay_entry <= replay_data;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Packet sequencer
+    // ------------------------------------------------------------------
+
+    reg         source_replay;
+    reg         command_last;
+    reg  [10:0] command;
+    reg  [31:0] payload_crc;
+
+    wire        want_pm;
+    wire        want_lc;
+    wire        want_replay;
+    wire        want_new;
+    wire        want_header;
+    wire        choose_command;
+    wire        choose_header;
+
+    assign want_pm = pm_send_valid;
+    assign want_lc = lc_send_valid && link_active;
+    assign want_replay = replay_full && link_active;
+    assign want_new = buffer_full && link_active && !header_hold && (!buffer_payload || (tx_word_valid && intake == INTAKE_PAYLOAD));
+    assign want_header = want_replay || want_new;
+
+    // Alternate link commands and headers while both wait
+    assign choose_command = (want_pm || want_lc) && !(want_header && command_last);
+    assign choose_header = want_header && !choose_command;
+
+    always @(*) begin
+        advance = (!tx_stream_valid || tx_stream_ready) && !framer_reset;
+    end
+
+    assign pm_send_ready = advance && (send == SEND_SLOT) && choose_command && want_pm;
+    assign lc_send_ready = advance && (send == SEND_SLOT) && choose_command && !want_pm;
+    assign tx_packet_start = advance && (send == SEND_SLOT) && (choose_command || choose_header);
+
+    // Form the LCW and the link command word
+    wire [10:0] header_lcw;
+    wire [4:0]  header_lcw_crc;
+    wire [15:0] header_check;
+    wire [4:0]  command_crc;
+
+    assign header_lcw = source_replay ? {7'd0, 1'b1, replay_entry[114:112]} : {7'd0, 1'b0, buffer_sequence};
+    assign header_check = source_replay ? replay_entry[111:96] : (header_crc ^ 16'hFFFF);
+
+    crc5_word u_lcw_crc (
+        .data (header_lcw),
+        .crc  (header_lcw_crc)
+    );
+
+    crc5_word u_command_crc (
+        .data (command),
+        .crc  (command_crc)
+    );
+
+    // Payload CRC-32 over the words as they are taken
+    wire [31:0] payload_crc_4;
+    wire [31:0] payload_crc_1;
+    wire [31:0] payload_crc_2;
+    wire [31:0] payload_crc_3;
+    reg  [31:0] payload_crc_next;
+
+    crc32_step #(.BYTES(4)) u_payload_crc_4 (
+        .crc_in  (payload_crc),
+        .data    (tx_word_data),
+        .crc_out (payload_crc_4)
+    );
+
+    crc32_step #(.BYTES(1)) u_payload_crc_1 (
+        .crc_in  (payload_crc),
+        .data    (tx_word_data),
+        .crc_out (payload_crc_1)
+    );
+
+    crc32_step #(.BYTES(2)) u_payload_crc_2 (
+        .crc_in  (payload_crc),
+        .data    (tx_word_data),
+        .crc_out (payload_crc_2)
+    );
+
+    crc32_step #(.BYTES(3)) u_payload_crc_3 (
+        .crc_in  (payload_crc),
+        .data    (tx_word_data),
+        .crc_out (payload_crc_3)
+    );
+
+    always @(*) begin
+        if (tx_word_kind != 2'd2) begin
+            payload_crc_next = payload_crc_4;
+        end else begin
+            case (tx_word_bytes)
+                2'd0: payload_crc_next = payload_crc_1;
+                2'd1: payload_crc_next = payload_crc_2;
+                2'd2: payload_crc_next = payload_crc_3;
+                default: payload_crc_next = payload_crc_4;
+            endcase
+        end
+    end
+
+    always @(posedge clock) begin
+        if (send == SEND_DPPSTART) begin
+            payload_crc <= 32'hFFFF_FFFF;
+        end else if (take_payload) begin
+            payload_crc <= payload_crc_next;
+        end
+    end
+
+    // Pick this cycle's unit: four bytes, or fewer at the end of a payload
+    reg  [31:0] unit_data;
+    reg  [1:0]  unit_bytes;
+
+    always @(*) begin
+        unit_valid = 1'b1;
+        unit_bytes = 2'd3;
+        unit_data = 32'd0;
+        case (send)
+            SEND_SLOT: begin
+                if (choose_command) begin
+                    unit_data = TOKEN_LCSTART;
+                end else if (choose_header) begin
+                    unit_data = TOKEN_HPSTART;
+                end
+            end
+            SEND_COMMAND: unit_data = {command_crc, command, command_crc, command};
+            SEND_HEADER0: unit_data = source_replay ? replay_entry[31:0] : buffer_word0;
+            SEND_HEADER1: unit_data = source_replay ? replay_entry[63:32] : buffer_word1;
+            SEND_HEADER2: unit_data = source_replay ? replay_entry[95:64] : buffer_word2;
+            SEND_HEADER3: unit_data = {header_lcw_crc, header_lcw, header_check};
+            SEND_DPPSTART: unit_data = TOKEN_DPPSTART;
+            SEND_PAYLOAD: begin
+                unit_valid = tx_word_valid;
+                unit_data = tx_word_data;
+                unit_bytes = (tx_word_kind == 2'd2) ? tx_word_bytes : 2'd3;
+            end
+            SEND_CRC: unit_data = payload_crc ^ 32'hFFFF_FFFF;
+            default: unit_data = TOKEN_DPPEND;
+        endcase
+    end
+
+    wire        step;
+
+    assign step = advance && unit_valid;
+
+    always @(posedge clock) begin
+        if (framer_reset) begin
+            send <= SEND_SLOT;
+        end else if (step) begin
+            case (send)
+                SEND_SLOT: begin
+                    if (choose_command) begin
+                        send <= SEND_COMMAND;
+                    end else if (choose_header) begin
+                        send <= SEND_HEADER0;
+                    end
+                end
+                SEND_COMMAND: send <= SEND_SLOT;
+                SEND_HEADER0: send <= SEND_HEADER1;
+                SEND_HEADER1: send <= SEND_HEADER2;
+                SEND_HEADER2: send <= SEND_HEADER3;
+                SEND_HEADER3: send <= (!source_replay && buffer_payload) ? SEND_DPPSTART : SEND_SLOT;
+                SEND_DPPSTART: send <= SEND_PAYLOAD;
+                SEND_PAYLOAD: send <= (tx_word_kind == 2'd2) ? SEND_CRC : SEND_PAYLOAD;
+                SEND_CRC: send <= SEND_DPPEND;
+                default: send <= SEND_SLOT;
+            endcase
+        end
+    end
+
+    // Latch the chosen command and header source
+    always @(posedge clock) begin
+        if (framer_reset) begin
+            command_last <= 1'b0;
+            source_replay <= 1'b0;
+        end else if (step && send == SEND_SLOT) begin
+            if (choose_command) begin
+                command_last <= 1'b1;
+            end else if (choose_header) begin
+                command_last <= 1'b0;
+                source_replay <= want_replay;
+            end
+        end
+    end
+
+    always @(posedge clock) begin
+        if (step && send == SEND_SLOT && choose_command) begin
+            command <= want_pm ? pm_send_command : lc_send_command;
+        end
+    end
+
+    // Free the header buffer and the replay register after word 3
+    wire        header_done;
+
+    assign header_done = step && (send == SEND_HEADER3);
+    assign replay_sent = header_done && source_replay;
+
+    always @(posedge clock) begin
+        if (framer_reset) begin
+            buffer_full <= 1'b0;
+        end else if (take && !discard && intake == INTAKE_DW2) begin
+            buffer_full <= 1'b1;
+        end else if (header_done && !source_replay) begin
+            buffer_full <= 1'b0;
+        end
+    end
+
+    always @(posedge clock) begin
+        if (framer_reset) begin
+            replay_full <= 1'b0;
+        end else if (replay_valid) begin
+            replay_full <= 1'b1;
+        end else if (replay_sent) begin
+            replay_full <= 1'b0;
+        end
+    end
+
+    // Report the words of each new header for its retry entry
+    always @(posedge clock) begin
+        if (framer_reset) begin
+            header_word_valid <= 1'b0;
+        end else begin
+            header_word_valid <= step && !source_replay && (send == SEND_HEADER0 || send == SEND_HEADER1 || send == SEND_HEADER2 || send == SEND_HEADER3);
+        end
+    end
+
+    always @(posedge clock) begin
+        if (step) begin
+            header_word_entry <= buffer_sequence[1:0];
+            header_word_index <= send[1:0] - 2'd2;
+            header_word_data <= unit_data;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Byte packer at the current rotation
+    // ------------------------------------------------------------------
+
+    reg  [1:0]  rotation;
+    reg  [23:0] residual;
+    reg         residual_idle;
+    reg  [55:0] combined;
+    wire [2:0]  combined_bytes;
+    wire        combined_full;
+
+    always @(*) begin
+        case (rotation)
+            2'd0: combined = {24'd0, unit_data};
+            2'd1: combined = {16'd0, unit_data, residual[7:0]};
+            2'd2: combined = {8'd0, unit_data, residual[15:0]};
+            default: combined = {unit_data, residual[23:0]};
+        endcase
+    end
+
+    assign combined_bytes = {1'b0, rotation} + {1'b0, unit_bytes} + 3'd1;
+    assign combined_full = combined_bytes[2];
+
+    always @(posedge clock) begin
+        if (framer_reset) begin
+            tx_stream_valid <= 1'b0;
+            rotation <= 2'd0;
+            residual_idle <= 1'b1;
+        end else if (advance) begin
+            tx_stream_valid <= unit_valid && combined_full;
+            if (unit_valid) begin
+                rotation <= combined_bytes[1:0];
+                residual_idle <= (send == SEND_SLOT) && !choose_command && !choose_header;
+            end
+        end
+    end
+
+    always @(posedge clock) begin
+        if (step) begin
+            if (combined_full) begin
+                tx_stream_data <= combined[31:0];
+                residual <= combined[55:32];
+            end else begin
+                residual <= combined[23:0];
+            end
+        end
+    end
+
+    assign tx_idle = (send == SEND_SLOT) && !buffer_full && !replay_full && (intake == INTAKE_DW0) && !discard && (residual_idle || rotation == 2'd0);
+
+endmodule
