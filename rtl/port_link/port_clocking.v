@@ -33,6 +33,7 @@ module port_clocking (
     input  wire control_link_reset,
     input  wire ref_link_reset,
     output reg  core_link_reset,
+    input  wire core_link_reset_ack,
 
     // clock stop
     input  wire clock_request,
@@ -59,6 +60,7 @@ module port_clocking (
     wire stop_allowed;
     reg  link_reset_applied;
     wire ref_link_reset_sync;
+    wire core_link_reset_ack_sync;
     wire link_reset_wanted;
     reg  phy_reset_request;
     reg  rx0_reset_taken;
@@ -189,8 +191,17 @@ module port_clocking (
         .data_out (ref_link_reset_sync)
     );
 
+    // Hold a core-ordered link reset until the reference controller has
+    // seen it, since a core reset pulse can be shorter than a ref_clk cycle.
+    sync_bit u_core_link_reset_ack_sync (
+        .clock    (core_free_clock),
+        .reset    (core_reset),
+        .data_in  (core_link_reset_ack),
+        .data_out (core_link_reset_ack_sync)
+    );
+
     always @(posedge core_free_clock) begin
-        core_link_reset <= core_reset | control_link_reset;
+        core_link_reset <= core_reset | control_link_reset | (core_link_reset & ~core_link_reset_ack_sync);
     end
 
     assign link_reset_wanted = core_reset | core_link_reset | ref_link_reset_sync;

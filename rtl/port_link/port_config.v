@@ -28,6 +28,7 @@ module port_config (
     output reg  [23:0] exit_limit,
     output reg  [23:0] lfps_burst_length,
     input  wire        limits_ack,
+    output wire        config_idle,
 
     // status
     input  wire [2:0]  ref_link_state,
@@ -57,6 +58,7 @@ module port_config (
     wire        rx1_dropped_sync;
     wire        dropped_sync;
     reg         dropped_reported;
+    reg         limits_dirty;
 
     // Synchronize the controller's acknowledges
     sync_bit u_command_ack_sync (
@@ -152,6 +154,19 @@ module port_config (
             limits_request <= ~limits_ack_sync;
         end
     end
+
+    // Keep the clock running until a written limit has been copied
+    always @(posedge clock) begin
+        if (reset) begin
+            limits_dirty <= 1'b0;
+        end else if (write_taken & limits_write) begin
+            limits_dirty <= 1'b1;
+        end else if (limits_request & limits_ack_sync) begin
+            limits_dirty <= 1'b0;
+        end
+    end
+
+    assign config_idle = ~limits_dirty & ~command_request & ~command_ack_sync;
 
     // Synchronize the link state on the ungated clock
     sync_bit u_state0_sync (

@@ -107,6 +107,7 @@ module port_link #(
     wire         tx_reset;
     wire         ref_reset;
     wire         core_link_reset;
+    wire         core_link_reset_ack;
     wire         host_wake;
     wire         rx0_dropped;
     wire         rx1_dropped;
@@ -128,6 +129,7 @@ module port_link #(
     wire [23:0]  lfps_burst_length;
     wire         limits_ack;
     wire         status_dropped;
+    wire         config_idle;
 
     // reference controller
     wire         clock_request;
@@ -185,6 +187,7 @@ module port_link #(
         .control_link_reset (control_link_reset),
         .ref_link_reset     (ref_link_reset),
         .core_link_reset    (core_link_reset),
+        .core_link_reset_ack(core_link_reset_ack),
         .clock_request      (clock_request),
         .partition_idle     (partition_idle),
         .config_valid       (config_valid),
@@ -199,44 +202,45 @@ module port_link #(
         .rx1_dropped        (rx1_dropped)
     );
 
-    assign partition_idle = link_idle & power_idle;
+    assign partition_idle = link_idle & power_idle & config_idle;
 
     // Reference controller
     ref_controller u_ref_controller (
-        .clock               (ref_clock),
-        .reset               (ref_reset),
-        .sb_lfps_detect      (sb_lfps_detect),
-        .sb_phy_ready        (sb_phy_ready),
-        .sb_lfps_send        (sb_lfps_send),
-        .sb_power_down       (sb_power_down),
-        .clock_request       (clock_request),
-        .link_reset_request  (ref_link_reset),
-        .link_state          (ref_link_state),
-        .core_link_reset     (core_link_reset),
-        .link_in_reset       (link_reset_core),
-        .link_quiet          (link_quiet),
-        .lanes_locked        (rx_lanes_locked),
-        .host_wake           (host_wake),
-        .u1_enable           (u1_enable),
-        .u2_enable           (u2_enable),
-        .command_request     (command_request),
-        .command_resume      (command_resume),
-        .command_suspend     (command_suspend),
-        .command_ack         (command_ack),
-        .limits_request      (limits_request),
-        .u1_inactivity_limit (u1_inactivity_limit),
-        .u2_inactivity_limit (u2_inactivity_limit),
-        .lfps_response_limit (lfps_response_limit),
-        .exit_limit          (exit_limit),
-        .lfps_burst_length   (lfps_burst_length),
-        .limits_ack          (limits_ack),
-        .entry_request       (entry_request),
-        .entry_target        (entry_target),
-        .entry_done          (entry_done),
-        .entry_accepted      (entry_accepted),
-        .partner_entry       (partner_entry),
-        .partner_target      (partner_target),
-        .partner_ack         (partner_ack)
+        .clock              (ref_clock),
+        .reset              (ref_reset),
+        .sb_lfps_detect     (sb_lfps_detect),
+        .sb_phy_ready       (sb_phy_ready),
+        .sb_lfps_send       (sb_lfps_send),
+        .sb_power_down      (sb_power_down),
+        .clock_request      (clock_request),
+        .link_reset_request (ref_link_reset),
+        .link_state         (ref_link_state),
+        .core_link_reset    (core_link_reset),
+        .core_link_reset_ack(core_link_reset_ack),
+        .link_in_reset      (link_reset_core),
+        .link_quiet         (link_quiet),
+        .lanes_locked       (rx_lanes_locked),
+        .host_wake          (host_wake),
+        .u1_enable          (u1_enable),
+        .u2_enable          (u2_enable),
+        .command_request    (command_request),
+        .command_resume     (command_resume),
+        .command_suspend    (command_suspend),
+        .command_ack        (command_ack),
+        .limits_request     (limits_request),
+        .u1_inactivity_limit(u1_inactivity_limit),
+        .u2_inactivity_limit(u2_inactivity_limit),
+        .lfps_response_limit(lfps_response_limit),
+        .exit_limit         (exit_limit),
+        .lfps_burst_length  (lfps_burst_length),
+        .limits_ack         (limits_ack),
+        .entry_request      (entry_request),
+        .entry_target       (entry_target),
+        .entry_done         (entry_done),
+        .entry_accepted     (entry_accepted),
+        .partner_entry      (partner_entry),
+        .partner_target     (partner_target),
+        .partner_ack        (partner_ack)
     );
 
     // Port registers and status
@@ -262,6 +266,7 @@ module port_link #(
         .exit_limit          (exit_limit),
         .lfps_burst_length   (lfps_burst_length),
         .limits_ack          (limits_ack),
+        .config_idle         (config_idle),
         .ref_link_state      (ref_link_state),
         .rx0_dropped         (rx0_dropped),
         .rx1_dropped         (rx1_dropped),

@@ -17,6 +17,7 @@ module ref_controller (
 
     // levels from the core domain
     input  wire        core_link_reset,
+    output reg         core_link_reset_ack,
     input  wire        link_in_reset,
     input  wire        link_quiet,
     input  wire        lanes_locked,
@@ -199,6 +200,15 @@ module ref_controller (
         .data_in  (partner_entry),
         .data_out (partner_entry_sync)
     );
+
+    // Acknowledge a link reset ordered by the core
+    always @(posedge clock) begin
+        if (reset) begin
+            core_link_reset_ack <= 1'b0;
+        end else begin
+            core_link_reset_ack <= core_link_reset_sync;
+        end
+    end
 
     // Copy the timer limits while the core holds them
     always @(posedge clock) begin
