@@ -39,19 +39,23 @@ module port_config (
     output reg         status_dropped
 );
 
-    localparam ADDRESS_CONTROL  = 4'd0;
-    localparam ADDRESS_U1_LIMIT = 4'd1;
-    localparam ADDRESS_U2_LIMIT = 4'd2;
-    localparam ADDRESS_RESPONSE = 4'd3;
-    localparam ADDRESS_EXIT     = 4'd4;
-    localparam ADDRESS_BURST    = 4'd5;
+    localparam ADDRESS_CONTROL  = 0;
+    localparam ADDRESS_U1_LIMIT = 1;
+    localparam ADDRESS_U2_LIMIT = 2;
+    localparam ADDRESS_RESPONSE = 3;
+    localparam ADDRESS_EXIT     = 4;
+    localparam ADDRESS_BURST    = 5;
 
     wire        command_ack_sync;
     wire        limits_ack_sync;
     wire        command_write;
     wire        limits_write;
     wire        write_blocked;
-    wire        write_taken;
+    wire        write_start;
+    reg         write_taken;
+    reg  [5:0]  write_select;
+    reg         command_taken;
+    wire        limits_taken;
     wire [2:0]  state_sync;
     reg  [2:0]  state_previous;
     wire        rx0_dropped_sync;
@@ -75,17 +79,25 @@ module port_config (
         .data_out (limits_ack_sync)
     );
 
-    // Hold a write while its crossing is busy
+    // Hold a write while its crossing is busy. Limits are written only
+    // while the controller acknowledges, so the request rises after the data.
     assign command_write = (config_address == ADDRESS_CONTROL) & (config_data[3] | config_data[4]);
     assign limits_write = (config_address >= ADDRESS_U1_LIMIT) & (config_address <= ADDRESS_BURST);
     assign write_blocked = (command_write & (command_request | command_ack_sync)) |
-                           (limits_write & limits_request & ~limits_ack_sync);
-    assign write_taken = config_valid & ~config_ack & ~write_blocked;
+                           (limits_write & ~limits_ack_sync);
+    assign write_start = config_valid & ~write_taken & ~config_ack & ~write_blocked;
 
+    // Decode the register now and write it one cycle later from the held data
     always @(posedge clock) begin
         if (reset) begin
+            write_taken <= 1'b0;
+            write_select <= 6'd0;
+            command_taken <= 1'b0;
             config_ack <= 1'b0;
         end else begin
+            write_taken <= write_start;
+            write_select <= write_start ? (6'd1 << config_address[2:0]) & {6{config_address[3] == 1'b0}} : 6'd0;
+            command_taken <= write_start & command_write;
             config_ack <= write_taken;
         end
     end
@@ -96,7 +108,7 @@ module port_config (
             control_link_reset <= 1'b0;
             u1_enable <= 1'b0;
             u2_enable <= 1'b0;
-        end else if (write_taken & (config_address == ADDRESS_CONTROL)) begin
+        end else if (write_select[ADDRESS_CONTROL]) begin
             control_link_reset <= config_data[0];
             u1_enable <= config_data[1];
             u2_enable <= config_data[2];
@@ -109,7 +121,7 @@ module port_config (
             command_request <= 1'b0;
             command_resume <= 1'b0;
             command_suspend <= 1'b0;
-        end else if (write_taken & command_write) begin
+        end else if (command_taken) begin
             command_request <= 1'b1;
             command_resume <= config_data[3];
             command_suspend <= config_data[4];
@@ -125,21 +137,21 @@ module port_config (
             u2_inactivity_limit <= 24'd24000;
             lfps_response_limit <= 24'd48000;
             exit_limit <= 24'd144000;
-            lfps_burst_length <= 24'd48;
-        end else if (write_taken) begin
-            if (config_address == ADDRESS_U1_LIMIT) begin
+            lfps_burst_length <= 24'd1920;
+        end else begin
+            if (write_select[ADDRESS_U1_LIMIT]) begin
                 u1_inactivity_limit <= config_data;
             end
-            if (config_address == ADDRESS_U2_LIMIT) begin
+            if (write_select[ADDRESS_U2_LIMIT]) begin
                 u2_inactivity_limit <= config_data;
             end
-            if (config_address == ADDRESS_RESPONSE) begin
+            if (write_select[ADDRESS_RESPONSE]) begin
                 lfps_response_limit <= config_data;
             end
-            if (config_address == ADDRESS_EXIT) begin
+            if (write_select[ADDRESS_EXIT]) begin
                 exit_limit <= config_data;
             end
-            if (config_address == ADDRESS_BURST) begin
+            if (write_select[ADDRESS_BURST]) begin
                 lfps_burst_length <= config_data;
             end
         end
@@ -156,10 +168,12 @@ module port_config (
     end
 
     // Keep the clock running until a written limit has been copied
+    assign limits_taken = |write_select[ADDRESS_BURST:ADDRESS_U1_LIMIT];
+
     always @(posedge clock) begin
         if (reset) begin
             limits_dirty <= 1'b0;
-        end else if (write_taken & limits_write) begin
+        end else if (limits_taken) begin
             limits_dirty <= 1'b1;
         end else if (limits_request & limits_ack_sync) begin
             limits_dirty <= 1'b0;

@@ -151,14 +151,43 @@ module port_link #(
     wire [10:0]  pm_send_command;
     wire         pm_send_ready;
 
-    // framer and tracker
+    // framers and tracker
     wire         lc_received_valid;
     wire [10:0]  lc_received_command;
     wire         link_idle;
     wire [2:0]   framer_events;
+    wire         rx_idle;
+    wire         tx_idle;
+    wire         lc_send_valid;
+    wire [10:0]  lc_send_command;
+    wire         lc_send_ready;
+    wire [1:0]   header_allowed;
+    wire         header_hold;
+    wire [2:0]   header_sequence;
+    wire         header_taken;
+    wire         header_taken_class;
+    wire         header_word_valid;
+    wire [1:0]   header_word_entry;
+    wire [1:0]   header_word_index;
+    wire [31:0]  header_word_data;
+    wire         replay_valid;
+    wire [114:0] replay_data;
+    wire         replay_sent;
+    wire         tx_packet_start;
+    wire [2:0]   header_expected_sequence;
+    wire         header_accept;
+    wire         header_event_valid;
+    wire         header_event_good;
+    wire         header_event_crc_good;
+    wire [2:0]   header_event_sequence;
 
     // receive and transmit streams
+    wire         rx_stream_valid;
+    wire [31:0]  rx_stream_data;
     wire         rx_lanes_locked;
+    wire         tx_stream_valid;
+    wire [31:0]  tx_stream_data;
+    wire         tx_stream_ready;
 
     // Clocks, resets and the clock stop
     port_clocking u_clocking (
@@ -304,27 +333,78 @@ module port_link #(
         .partner_ack         (partner_ack)
     );
 
-    // Stand-ins for the receive path, framers and tracker
-    assign rx_lanes_locked = 1'b0;
-    assign lc_received_valid = 1'b0;
-    assign lc_received_command = 11'd0;
-    assign link_idle = 1'b1;
-    assign pm_send_ready = 1'b1;
-    assign framer_events = 3'd0;
+    // Receive framer
+    rx_framer u_rx_framer (
+        .clock                    (core_clock),
+        .reset                    (core_reset),
+        .link_reset               (link_reset_core),
+        .rx_stream_valid          (rx_stream_valid),
+        .rx_stream_data           (rx_stream_data),
+        .rx_lanes_locked          (rx_lanes_locked),
+        .rx_word_valid            (rx_word_valid),
+        .rx_word_data             (rx_word_data),
+        .rx_word_kind             (rx_word_kind),
+        .rx_word_bytes            (rx_word_bytes),
+        .rx_word_error            (rx_word_error),
+        .lc_received_valid        (lc_received_valid),
+        .lc_received_command      (lc_received_command),
+        .header_expected_sequence (header_expected_sequence),
+        .header_accept            (header_accept),
+        .header_event_valid       (header_event_valid),
+        .header_event_good        (header_event_good),
+        .header_event_crc_good    (header_event_crc_good),
+        .header_event_sequence    (header_event_sequence),
+        .status_event             (framer_events),
+        .rx_idle                  (rx_idle)
+    );
 
-    assign pipe_tx0_data = 32'd0;
-    assign pipe_tx0_header = 4'd0;
-    assign pipe_tx0_valid = 1'b0;
-    assign pipe_tx1_data = 32'd0;
-    assign pipe_tx1_header = 4'd0;
-    assign pipe_tx1_valid = 1'b0;
+    // Transmit framer
+    tx_framer u_tx_framer (
+        .clock              (core_clock),
+        .reset              (core_reset),
+        .link_reset         (link_reset_core),
+        .tx_word_valid      (tx_word_valid),
+        .tx_word_data       (tx_word_data),
+        .tx_word_kind       (tx_word_kind),
+        .tx_word_bytes      (tx_word_bytes),
+        .tx_word_ready      (tx_word_ready),
+        .link_active        (link_active),
+        .pm_send_valid      (pm_send_valid),
+        .pm_send_command    (pm_send_command),
+        .pm_send_ready      (pm_send_ready),
+        .lc_send_valid      (lc_send_valid),
+        .lc_send_command    (lc_send_command),
+        .lc_send_ready      (lc_send_ready),
+        .header_allowed     (header_allowed),
+        .header_hold        (header_hold),
+        .header_sequence    (header_sequence),
+        .header_taken       (header_taken),
+        .header_taken_class (header_taken_class),
+        .header_word_valid  (header_word_valid),
+        .header_word_entry  (header_word_entry),
+        .header_word_index  (header_word_index),
+        .header_word_data   (header_word_data),
+        .replay_valid       (replay_valid),
+        .replay_data        (replay_data),
+        .replay_sent        (replay_sent),
+        .tx_stream_valid    (tx_stream_valid),
+        .tx_stream_data     (tx_stream_data),
+        .tx_stream_ready    (tx_stream_ready),
+        .tx_packet_start    (tx_packet_start),
+        .tx_idle            (tx_idle)
+    );
 
-    assign rx_word_valid = 1'b0;
-    assign rx_word_data = 32'd0;
-    assign rx_word_kind = 2'd0;
-    assign rx_word_bytes = 2'd0;
-    assign rx_word_error = 1'b0;
-    assign tx_word_ready = 1'b0;
+    // Stand-in for the tracker: no credits, no commands, no replays
+    assign lc_send_valid = 1'b0;
+    assign lc_send_command = 11'd0;
+    assign header_allowed = 2'd0;
+    assign header_hold = 1'b1;
+    assign header_sequence = 3'd0;
+    assign replay_valid = 1'b0;
+    assign replay_data = 115'd0;
+    assign header_expected_sequence = 3'd0;
+    assign header_accept = 1'b0;
+    assign link_idle = rx_idle & tx_idle;
 
     assign retry_write_valid = 1'b0;
     assign retry_write_entry = 2'd0;
@@ -332,6 +412,19 @@ module port_link #(
     assign retry_write_data = 32'd0;
     assign retry_read_valid = 1'b0;
     assign retry_read_entry = 2'd0;
+
+    // Stand-in for the receive and transmit paths: no words in, a sink out
+    assign rx_stream_valid = 1'b0;
+    assign rx_stream_data = 32'd0;
+    assign rx_lanes_locked = 1'b0;
+    assign tx_stream_ready = 1'b1;
+
+    assign pipe_tx0_data = 32'd0;
+    assign pipe_tx0_header = 4'd0;
+    assign pipe_tx0_valid = 1'b0;
+    assign pipe_tx1_data = 32'd0;
+    assign pipe_tx1_header = 4'd0;
+    assign pipe_tx1_valid = 1'b0;
 
     // Scan chains are stitched after synthesis
     assign scan_out = 4'd0;

@@ -225,7 +225,7 @@ module ref_controller (
             u2_limit <= 24'd24000;
             response_limit <= 24'd48000;
             ux_exit_limit <= 24'd144000;
-            burst_length <= 24'd48;
+            burst_length <= 24'd1920;
         end else if (limits_request_sync & ~limits_ack) begin
             u1_limit <= u1_inactivity_limit;
             u2_limit <= u2_inactivity_limit;
@@ -427,7 +427,7 @@ module ref_controller (
             clock_request <= 1'b1;
             link_reset_request <= 1'b1;
         end else begin
-            sb_lfps_send <= (next_state == EXIT) & (next_timer < burst_length);
+            sb_lfps_send <= (state == EXIT) & (next_state == EXIT) & ~burst_done;
             case (next_state)
                 U1: sb_power_down <= 2'd1;
                 U2: sb_power_down <= 2'd2;
