@@ -34,13 +34,6 @@ module rx_framer (
     output wire         rx_idle
 );
 
-    localparam [2:0] STATE_BETWEEN = 3'd0;
-    localparam [2:0] STATE_HEADER  = 3'd1;
-    localparam [2:0] STATE_PAYLOAD = 3'd2;
-    localparam [2:0] STATE_CRC     = 3'd3;
-    localparam [2:0] STATE_END     = 3'd4;
-    localparam [2:0] STATE_COMMAND = 3'd5;
-
     localparam [1:0] KIND_HEADER  = 2'd0;
     localparam [1:0] KIND_PAYLOAD = 2'd1;
     localparam [1:0] KIND_LAST    = 2'd2;
@@ -90,14 +83,50 @@ module rx_framer (
         end
     end
 
+    // Check CRC-5 on every 16-bit field that a rotation can select
+    reg  [63:0] window_data;
+    wire [4:0]  field_crc0;
+    wire [4:0]  field_crc1;
+    wire [4:0]  field_crc2;
+    wire [4:0]  field_crc3;
+    wire [15:0] field_link;
+    wire [3:0]  in_crc5_ok;
+
+    assign field_link = {in_data[7:0], window_data[63:56]};
+
+    crc5_word u_field_crc0 (
+        .data (in_data[10:0]),
+        .crc  (field_crc0)
+    );
+
+    crc5_word u_field_crc1 (
+        .data (in_data[18:8]),
+        .crc  (field_crc1)
+    );
+
+    crc5_word u_field_crc2 (
+        .data (in_data[26:16]),
+        .crc  (field_crc2)
+    );
+
+    crc5_word u_field_crc3 (
+        .data (field_link[10:0]),
+        .crc  (field_crc3)
+    );
+
+    assign in_crc5_ok[0] = field_crc0 == in_data[15:11];
+    assign in_crc5_ok[1] = field_crc1 == in_data[23:19];
+    assign in_crc5_ok[2] = field_crc2 == in_data[31:27];
+    assign in_crc5_ok[3] = field_crc3 == field_link[15:11];
+
     // Hold the last two words and their byte classes
     reg         step;
-    reg  [63:0] window_data;
     reg  [7:0]  window_hp;
     reg  [7:0]  window_dps;
     reg  [7:0]  window_dpe;
     reg  [7:0]  window_lc;
     reg  [7:0]  window_f7;
+    reg  [6:0]  window_crc5;
 
     always @(posedge clock) begin
         if (framer_reset) begin
@@ -115,6 +144,7 @@ module rx_framer (
             window_dpe <= 8'd0;
             window_lc <= 8'd0;
             window_f7 <= 8'd0;
+            window_crc5 <= 7'd0;
         end else if (in_valid) begin
             window_data <= {in_data, window_data[63:32]};
             window_hp <= {in_is_hp, window_hp[7:4]};
@@ -122,6 +152,7 @@ module rx_framer (
             window_dpe <= {in_is_dpe, window_dpe[7:4]};
             window_lc <= {in_is_lc, window_lc[7:4]};
             window_f7 <= {in_is_f7, window_f7[7:4]};
+            window_crc5 <= {in_crc5_ok, window_crc5[5:3]};
         end
     end
 
@@ -129,14 +160,20 @@ module rx_framer (
     // Lock loop: rotation select, framing state, CRC-5 checks
     // ------------------------------------------------------------------
 
-    reg  [2:0]  state;
-    reg  [1:0]  rotation;
+    // One-hot state and rotation
+    reg         state_between;
+    reg         state_header;
+    reg         state_payload;
+    reg         state_crc;
+    reg         state_end;
+    reg         state_command;
+    reg  [3:0]  rotation;
     reg  [1:0]  header_index;
     reg  [7:0]  word_count;
     reg         count_zero;
     reg         payload_allowed;
     reg         payload_required;
-    reg  [1:0]  end_rotation;
+    reg  [3:0]  end_rotation;
     reg         end_now;
 
     // Header length fields, prepared off the loop from header word 0
@@ -162,48 +199,37 @@ module rx_framer (
         end
     end
 
-    // Encode the matching rotation; at most one can match
-    wire [1:0]  match_rotation;
+    // At most one rotation can match, so match_any is already one-hot
     wire        match_found;
     wire        match_is_hp;
     wire        match_is_lc;
+    wire        take_dps;
+    wire        dpe_here;
+    wire        dpe_at_end;
 
-    assign match_rotation[0] = match_any[1] | match_any[3];
-    assign match_rotation[1] = match_any[2] | match_any[3];
     assign match_found = |match_any;
     assign match_is_hp = |match_hp;
     assign match_is_lc = |match_lc;
+    assign take_dps = payload_allowed && |(match_dps & rotation);
+    assign dpe_here = |(match_dpe & rotation);
+    assign dpe_at_end = |(match_dpe & end_rotation);
 
-    // Select the word at the current rotation
+    // Select the word and its CRC-5 results at the current rotation
     reg  [31:0] aligned;
-
-    always @(*) begin
-        case (rotation)
-            2'd0: aligned = window_data[31:0];
-            2'd1: aligned = window_data[39:8];
-            2'd2: aligned = window_data[47:16];
-            default: aligned = window_data[55:24];
-        endcase
-    end
-
-    // Check the CRC-5 of both 16-bit halves
-    wire [4:0]  crc5_low;
-    wire [4:0]  crc5_high;
+    wire [5:0]  field_ok;
     wire        crc5_low_ok;
     wire        crc5_high_ok;
 
-    crc5_word u_crc5_low (
-        .data (aligned[10:0]),
-        .crc  (crc5_low)
-    );
+    always @(*) begin
+        aligned = 32'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+            aligned = aligned | ({32{rotation[i]}} & window_data[8 * i +: 32]);
+        end
+    end
 
-    crc5_word u_crc5_high (
-        .data (aligned[26:16]),
-        .crc  (crc5_high)
-    );
-
-    assign crc5_low_ok = crc5_low == aligned[15:11];
-    assign crc5_high_ok = crc5_high == aligned[31:27];
+    assign field_ok = {window_crc5[4], window_crc5[3], window_crc5[6], window_crc5[2:0]};
+    assign crc5_low_ok = |(field_ok[3:0] & rotation);
+    assign crc5_high_ok = |(field_ok[5:2] & rotation);
 
     // Loop outputs, registered as the exit leg
     reg         tag_header;
@@ -216,10 +242,8 @@ module rx_framer (
     reg         tag_command;
 
     wire        in_payload;
-    wire        dpe_at_end_rotation;
 
-    assign in_payload = (state == STATE_PAYLOAD) | (state == STATE_CRC) | (state == STATE_END) | payload_required;
-    assign dpe_at_end_rotation = match_dpe[end_rotation];
+    assign in_payload = state_payload | state_crc | state_end | payload_required;
 
     always @(*) begin
         tag_header = 1'b0;
@@ -233,90 +257,55 @@ module rx_framer (
         if (!rx_lanes_locked) begin
             tag_error = in_payload;
         end else if (step) begin
-            case (state)
-                STATE_BETWEEN: begin
-                    if (payload_allowed && match_dps[rotation]) begin
-                        tag_pstart = 1'b1;
-                    end else begin
-                        tag_error = payload_required;
-                    end
-                end
-                STATE_HEADER: begin
-                    tag_header = 1'b1;
-                end
-                STATE_PAYLOAD: begin
-                    tag_payload = !count_zero;
-                    tag_last = count_zero;
-                end
-                STATE_CRC: begin
-                    tag_crc = 1'b1;
-                    tag_end = end_now && dpe_at_end_rotation;
-                    tag_error = end_now && !dpe_at_end_rotation;
-                end
-                STATE_END: begin
-                    tag_end = match_dpe[rotation];
-                    tag_error = !match_dpe[rotation];
-                end
-                default: begin
-                    tag_command = 1'b1;
-                end
-            endcase
+            tag_pstart = state_between & take_dps;
+            tag_header = state_header;
+            tag_payload = state_payload & !count_zero;
+            tag_last = state_payload & count_zero;
+            tag_crc = state_crc;
+            tag_end = (state_crc & end_now & dpe_at_end) | (state_end & dpe_here);
+            tag_error = (state_between & !take_dps & payload_required) | (state_crc & end_now & !dpe_at_end) | (state_end & !dpe_here);
+            tag_command = state_command;
         end
     end
 
     // Framing state
     always @(posedge clock) begin
         if (framer_reset || !rx_lanes_locked) begin
-            state <= STATE_BETWEEN;
+            state_between <= 1'b1;
+            state_header <= 1'b0;
+            state_payload <= 1'b0;
+            state_crc <= 1'b0;
+            state_end <= 1'b0;
+            state_command <= 1'b0;
+        end else if (step) begin
+            state_between <= (state_between & !take_dps & !match_is_hp & !match_is_lc) | (state_header & header_index == 2'd3) | (state_crc & end_now) | state_end | state_command;
+            state_header <= (state_between & match_is_hp) | (state_header & header_index != 2'd3);
+            state_payload <= (state_between & take_dps) | (state_payload & !count_zero);
+            state_crc <= state_payload & count_zero;
+            state_end <= state_crc & !end_now;
+            state_command <= state_between & match_is_lc;
+        end
+    end
+
+    // Expect a payload only right after a data packet header
+    always @(posedge clock) begin
+        if (framer_reset || !rx_lanes_locked) begin
             payload_allowed <= 1'b0;
             payload_required <= 1'b0;
         end else if (step) begin
-            case (state)
-                STATE_BETWEEN: begin
-                    payload_allowed <= 1'b0;
-                    payload_required <= 1'b0;
-                    if (payload_allowed && match_dps[rotation]) begin
-                        state <= STATE_PAYLOAD;
-                    end else if (match_is_hp) begin
-                        state <= STATE_HEADER;
-                    end else if (match_is_lc) begin
-                        state <= STATE_COMMAND;
-                    end
-                end
-                STATE_HEADER: begin
-                    if (header_index == 2'd3) begin
-                        state <= STATE_BETWEEN;
-                        payload_allowed <= length_ok;
-                        payload_required <= length_ok & crc5_high_ok & ~aligned[19];
-                    end
-                end
-                STATE_PAYLOAD: begin
-                    if (count_zero) begin
-                        state <= STATE_CRC;
-                    end
-                end
-                STATE_CRC: begin
-                    if (end_now) begin
-                        state <= STATE_BETWEEN;
-                    end else begin
-                        state <= STATE_END;
-                    end
-                end
-                default: begin
-                    state <= STATE_BETWEEN;
-                end
-            endcase
+            payload_allowed <= state_header & (header_index == 2'd3) & length_ok;
+            payload_required <= state_header & (header_index == 2'd3) & length_ok & crc5_high_ok & !aligned[19];
         end
     end
 
     // Rotation moves on a token found elsewhere or after a short payload
     always @(posedge clock) begin
         if (framer_reset) begin
-            rotation <= 2'd0;
+            rotation <= 4'b0001;
         end else if (step) begin
-            if (state == STATE_BETWEEN && match_found) begin
-                rotation <= match_rotation;
-            end else if (state == STATE_CRC) begin
+            if (state_between && match_found) begin
+                rotation <= match_any;
+            end else if (state_crc) begin
                 rotation <= end_rotation;
             end
         end
@@ -327,7 +316,7 @@ module rx_framer (
         if (framer_reset) begin
             header_index <= 2'd0;
         end else if (step) begin
-            if (state == STATE_HEADER) begin
+            if (state_header) begin
                 header_index <= header_index + 2'd1;
             end else begin
                 header_index <= 2'd0;
@@ -335,20 +324,34 @@ module rx_framer (
         end
     end
 
-    // Payload word count, loaded at the payload token
+    // Payload word count and end rotation, loaded at the payload token
+    reg  [3:0]  tail_rotation;
+    wire        tail_no_wrap;
+
+    always @(*) begin
+        case (length_tail)
+            2'd1: tail_rotation = {rotation[2:0], rotation[3]};
+            2'd2: tail_rotation = {rotation[1:0], rotation[3:2]};
+            2'd3: tail_rotation = {rotation[0], rotation[3:1]};
+            default: tail_rotation = rotation;
+        endcase
+    end
+
+    assign tail_no_wrap = ((length_tail == 2'd1) & !rotation[3]) | ((length_tail == 2'd2) & (rotation[0] | rotation[1])) | ((length_tail == 2'd3) & rotation[0]);
+
     always @(posedge clock) begin
         if (framer_reset) begin
             word_count <= 8'd0;
             count_zero <= 1'b0;
-            end_rotation <= 2'd0;
+            end_rotation <= 4'b0001;
             end_now <= 1'b0;
         end else if (step) begin
-            if (state == STATE_BETWEEN) begin
+            if (state_between) begin
                 word_count <= length_words;
                 count_zero <= length_words_zero;
-                end_rotation <= rotation + length_tail;
-                end_now <= (length_tail != 2'd0) && ({1'b0, rotation} + {1'b0, length_tail} < 3'd4);
-            end else if (state == STATE_PAYLOAD) begin
+                end_rotation <= tail_rotation;
+                end_now <= tail_no_wrap;
+            end else if (state_payload) begin
                 word_count <= word_count - 8'd1;
                 count_zero <= word_count == 8'd1;
             end
@@ -666,6 +669,6 @@ module rx_framer (
         end
     end
 
-    assign rx_idle = (state == STATE_BETWEEN) && !payload_required && !owed && (read_pointer == write_pointer) && !rx_word_valid;
+    assign rx_idle = state_between && !payload_required && !owed && (read_pointer == write_pointer) && !rx_word_valid;
 
 endmodule
