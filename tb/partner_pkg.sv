@@ -1,0 +1,586 @@
+// Link partner and delivery scoreboard
+
+`timescale 1ns/1ps
+
+package partner_pkg;
+
+  import link_pkg::*;
+
+  // Expected deliveries of one port in one direction, in send order
+  class packet_scoreboard;
+    string      name;
+    link_packet expected[$];
+    bit         delivered_ids[int unsigned];
+    bit         rejected_ids[int unsigned];
+    int         delivered_count;
+    int         lost_count;
+    longint     payload_bytes;
+
+    function new(input string scoreboard_name);
+      name = scoreboard_name;
+    endfunction
+
+    function void add(input link_packet packet);
+      expected.push_back(packet);
+    endfunction
+
+    // A link reset may lose every packet already handed to the link
+    function void link_reset();
+      foreach (expected[i])
+        if (expected[i].sent_at > 0)
+          expected[i].optional = 1;
+    endfunction
+
+    // The receiver refused this copy, so only a replay can deliver it
+    function void mark_rejected(input int unsigned id);
+      rejected_ids[id] = 1;
+    endfunction
+
+    function int outstanding();
+      int count;
+      count = 0;
+      foreach (expected[i])
+        if (!expected[i].optional)
+          count++;
+      return count;
+    endfunction
+
+    // Check one delivered header with its payload against the next expected packet
+    function void deliver(input logic [127:0] entry, input bit check_link_fields, input bit with_payload,
+                          input logic [7:0] payload[$], input bit payload_error);
+      int unsigned id;
+      link_packet packet;
+      bit delayed;
+      id = entry[63:32];
+      delayed = entry[115];
+      if (delivered_ids.exists(id)) begin
+        fail($sformatf("%s: packet %08h delivered twice", name, id));
+        return;
+      end
+      while (expected.size() > 0 && expected[0].id != id && expected[0].optional) begin
+        lost_count++;
+        void'(expected.pop_front());
+      end
+      if (expected.size() == 0) begin
+        fail($sformatf("%s: unexpected packet %08h delivered", name, id));
+        return;
+      end
+      if (expected[0].id != id) begin
+        fail($sformatf("%s: packet %08h delivered while %s is still due", name, id, expected[0].describe()));
+        foreach (expected[i])
+          if (expected[i].id == id) begin
+            packet = expected[i];
+            expected.delete(i);
+            break;
+          end
+        if (packet == null)
+          return;
+      end else
+        packet = expected.pop_front();
+      delivered_ids[id] = 1;
+      delivered_count++;
+
+      // Header fields
+      check(entry[95:0] == {packet.dw[2], packet.dw[1], packet.dw[0]},
+            $sformatf("%s: %s delivered with header %h", name, packet.describe(), entry[95:0]));
+      check(entry[111:96] == header_crc16(entry[95:0]),
+            $sformatf("%s: %s delivered with a wrong CRC-16 field", name, packet.describe()));
+      check(lcw_ok(entry[127:112]), $sformatf("%s: %s delivered with a bad LCW", name, packet.describe()));
+      if (check_link_fields)
+        check(entry[127:112] == make_lcw(packet.seq, packet.replayed),
+              $sformatf("%s: %s delivered with LCW %04h", name, packet.describe(), entry[127:112]));
+      if (delayed && !packet.replayed && !rejected_ids.exists(id))
+        fail($sformatf("%s: %s delivered as a replay, but no copy was refused", name, packet.describe()));
+
+      // Payload
+      if (packet.credit_class() && !delayed) begin
+        if (!with_payload) begin
+          fail($sformatf("%s: %s delivered without its payload", name, packet.describe()));
+          return;
+        end
+        if (payload.size() != packet.length()) begin
+          fail($sformatf("%s: %s delivered with %0d payload bytes", name, packet.describe(), payload.size()));
+          return;
+        end
+        for (int i = 0; i < payload.size(); i++)
+          if (payload[i] !== packet.payload_byte(i)) begin
+            fail($sformatf("%s: %s payload byte %0d is %02h, expected %02h", name, packet.describe(), i,
+                           payload[i], packet.payload_byte(i)));
+            break;
+          end
+        check(payload_error == packet.corrupt_crc32,
+              $sformatf("%s: %s payload error flag %0d, expected %0d", name, packet.describe(), payload_error,
+                        packet.corrupt_crc32));
+        payload_bytes += payload.size();
+      end else if (with_payload)
+        fail($sformatf("%s: %s delivered with a payload", name, packet.describe()));
+      packet.delivered = 1;
+    endfunction
+
+    // Every packet that had to arrive has arrived
+    function void final_check();
+      foreach (expected[i])
+        if (!expected[i].optional) begin
+          fail($sformatf("%s: %s never delivered", name, expected[i].describe()));
+          break;
+        end
+    endfunction
+  endclass
+
+  typedef enum {POWER_U0, POWER_ENTRY, POWER_LOW} partner_power;
+
+  // Device side of one port: lane transmitters, lane receivers and the link layer
+  class usb_partner;
+    int               port;
+    string            name;
+    link_random       random;
+    packet_scoreboard to_dut;
+    packet_scoreboard from_dut;
+
+    // Transmit lanes toward the port under test
+    link_byte_queue   out;
+    logic [22:0]      tx_lfsr[2];
+    bit               tx_enabled;
+    int               tx_position;
+    bit               tx_block_data;
+    int               tx_data_blocks;
+    int               tx_warmup;
+    bit               tx_force_skp;
+    int               tx_cycles;
+    int               valid_low_slot;
+    int               valid_cluster;
+
+    // Receive lanes from the port under test
+    lane_receiver     lane_in[2];
+    link_parser       parser;
+    bit               seen_transmitter;
+
+    // Link layer, our headers to the port
+    link_packet       send_queue[$];
+    link_packet       unacked[$];
+    link_packet       replay[$];
+    logic [2:0]       tx_seq;
+    int               remote_credit[2];
+    logic [1:0]       remote_index[2];
+    logic [15:0]      commands[$];
+    bit [1:0]         command_corrupt[$];
+    bit               hold_packets;
+
+    // Link layer, the port's headers to us
+    logic [2:0]       rx_seq;
+    bit               waiting_lrty;
+    int               local_free[2];
+    logic [1:0]       local_index[2];
+    int               free_delay;
+    int               free_timer[$];
+    bit               free_class[$];
+    int               expect_payload;
+    logic [127:0]     pending_entry;
+    bit               corrupt_next_header;
+
+    // Power management
+    partner_power     power;
+    bit               refuse_low_power;
+    int               low_power_requests;
+    int               low_power_accepted;
+
+    // Counters for the checks of a run
+    int               lbad_received;
+    int               lbad_sent;
+    int               lrty_received;
+    int               replays_sent;
+    int               link_starts;
+    int               headers_received;
+    realtime          last_lbad_at;
+    realtime          first_replay_at;
+
+    function new(input int port_number, input int unsigned seed);
+      port = port_number;
+      name = $sformatf("port %0d", port_number);
+      random = new(seed * 97 + port_number);
+      to_dut = new($sformatf("port %0d partner to host", port_number));
+      from_dut = new($sformatf("port %0d host to partner", port_number));
+      out = new();
+      parser = new();
+      lane_in[0] = new($sformatf("port %0d lane 0", port_number));
+      lane_in[1] = new($sformatf("port %0d lane 1", port_number));
+      free_delay = 4;
+      valid_low_slot = int'(random.below(33));
+      tx_enabled = 0;
+      power = POWER_U0;
+    endfunction
+
+    // Fresh link: sequence numbers, credits and scramblers start again
+    function void start_link();
+      link_starts++;
+      out.clear();
+      commands.delete();
+      command_corrupt.delete();
+      unacked.delete();
+      replay.delete();
+      tx_seq = 0;
+      remote_credit[0] = 0;
+      remote_credit[1] = 0;
+      remote_index[0] = 0;
+      remote_index[1] = 0;
+      rx_seq = 0;
+      waiting_lrty = 0;
+      local_free[0] = CLASS0_BUFFERS;
+      local_free[1] = CLASS1_BUFFERS;
+      local_index[0] = 0;
+      local_index[1] = 0;
+      free_timer.delete();
+      free_class.delete();
+      expect_payload = 0;
+      parser.reset();
+      power = POWER_U0;
+      for (int i = 0; i < CLASS0_BUFFERS; i++)
+        queue_command(make_command(LC_LCRD, {1'b0, local_index[0]++}), 2'b00);
+      for (int i = 0; i < CLASS1_BUFFERS; i++)
+        queue_command(make_command(LC_LCRD, {1'b1, local_index[1]++}), 2'b00);
+      restart_transmitter();
+      tx_enabled = 1;
+    endfunction
+
+    // The port dropped its link: whatever was in flight may be lost
+    function void link_down();
+      to_dut.link_reset();
+      from_dut.link_reset();
+      foreach (unacked[i])
+        unacked[i].optional = 1;
+      unacked.delete();
+      replay.delete();
+      out.clear();
+      commands.delete();
+      command_corrupt.delete();
+      tx_enabled = 0;
+      parser.reset();
+    endfunction
+
+    // Idle blocks and a SKP ordered set before any packet, so the port can lock and sync
+    function void restart_transmitter();
+      tx_lfsr[0] = SCRAMBLER_SEED;
+      tx_lfsr[1] = SCRAMBLER_SEED;
+      tx_position = 0;
+      tx_data_blocks = 0;
+      tx_warmup = 8;
+      tx_force_skp = 0;
+    endfunction
+
+    // Resume after a low-power exit; the scrambler carries on
+    function void resume_transmitter();
+      tx_position = 0;
+      tx_warmup = 4;
+      power = POWER_U0;
+    endfunction
+
+    function void send(input link_packet packet);
+      send_queue.push_back(packet);
+      to_dut.add(packet);
+    endfunction
+
+    function void queue_command(input logic [15:0] command, input bit [1:0] corrupt);
+      commands.push_back(command);
+      command_corrupt.push_back(corrupt);
+    endfunction
+
+    function bit idle();
+      return send_queue.size() == 0 && unacked.size() == 0 && replay.size() == 0 && commands.size() == 0
+             && free_timer.size() == 0 && expect_payload == 0 && out.size() == 0 && parser.between_packets();
+    endfunction
+
+    // Choose what follows on the link once the byte queue runs short
+    function void fill();
+      link_packet packet;
+      bit packet_class;
+      if (out.size() >= 4)
+        return;
+      if (commands.size() > 0) begin
+        out.push_command(commands.pop_front(), command_corrupt.pop_front());
+        return;
+      end
+      if (power != POWER_U0 || hold_packets)
+        return;
+      if (replay.size() > 0) begin
+        packet = replay.pop_front();
+        packet.delayed = 1;
+        packet.replayed = 1;
+        packet.corrupt_crc16 = 0;
+        packet.corrupt_lcw = 0;
+        out.push_header(packet);
+        replays_sent++;
+        return;
+      end
+      if (send_queue.size() == 0 || unacked.size() >= RETRY_ENTRIES)
+        return;
+      packet_class = send_queue[0].credit_class();
+      if (remote_credit[packet_class] == 0)
+        return;
+      packet = send_queue.pop_front();
+      remote_credit[packet_class]--;
+      packet.seq = tx_seq;
+      tx_seq++;
+      packet.sent_at = $realtime;
+      out.push_header(packet);
+      if (packet.has_payload())
+        out.push_payload(packet);
+      packet.corrupt_crc16 = 0;
+      packet.corrupt_lcw = 0;
+      unacked.push_back(packet);
+    endfunction
+
+    function logic [31:0] next_link_word();
+      fill();
+      return out.pop_word();
+    endfunction
+
+    // One cycle of lane 0's clock: both lanes' words for this slot
+    function void tx_cycle(output logic valid, output logic [3:0] header0, output logic [31:0] data0,
+                           output logic [3:0] header1, output logic [31:0] data1);
+      bit low;
+      valid = 0;
+      header0 = 0;
+      header1 = 0;
+      data0 = 0;
+      data1 = 0;
+      if (!tx_enabled)
+        return;
+      tx_cycles++;
+      if (valid_cluster > 1)
+        low = (tx_cycles % (33 * valid_cluster)) < valid_cluster;
+      else
+        low = (tx_cycles % 33) == valid_low_slot;
+      if (low)
+        return;
+      valid = 1;
+      if (tx_position == 0) begin
+        if (tx_warmup > 0) begin
+          tx_warmup--;
+          tx_block_data = 1;
+          if (tx_warmup == 0)
+            tx_force_skp = 1;
+        end else if (tx_force_skp || tx_data_blocks >= SKP_INTERVAL) begin
+          tx_block_data = 0;
+          tx_force_skp = 0;
+          tx_data_blocks = 0;
+        end else begin
+          tx_block_data = 1;
+          tx_data_blocks++;
+        end
+        header0 = tx_block_data ? BLOCK_DATA : BLOCK_CONTROL;
+        header1 = header0;
+      end
+      if (tx_block_data) begin
+        if (tx_warmup > 0 || tx_force_skp) begin
+          data0 = scramble(tx_lfsr[0], 32'h0);
+          data1 = scramble(tx_lfsr[1], 32'h0);
+        end else begin
+          data0 = scramble(tx_lfsr[0], next_link_word());
+          data1 = scramble(tx_lfsr[1], next_link_word());
+        end
+      end else if (tx_position == 3) begin
+        data0 = {1'b0, tx_lfsr[0], SKPEND_BYTE};
+        data1 = {1'b0, tx_lfsr[1], SKPEND_BYTE};
+      end else begin
+        data0 = SKP_WORD;
+        data1 = SKP_WORD;
+      end
+      tx_position = (tx_position + 1) % 4;
+      tick_buffers();
+    endfunction
+
+    // Buffers that the device frees, each answered by an LCRD
+    function void tick_buffers();
+      for (int i = 0; i < free_timer.size(); i++)
+        if (free_timer[i] > 0)
+          free_timer[i]--;
+      while (free_timer.size() > 0 && free_timer[0] == 0) begin
+        bit buffer_class;
+        void'(free_timer.pop_front());
+        buffer_class = free_class.pop_front();
+        local_free[buffer_class]++;
+        queue_command(make_command(LC_LCRD, {buffer_class, local_index[buffer_class]++}), 2'b00);
+      end
+    endfunction
+
+    // One cycle of the transmit clock: both lanes from the port under test
+    function void rx_cycle(input logic valid0, input logic [3:0] header0, input logic [31:0] data0,
+                           input logic valid1, input logic [3:0] header1, input logic [31:0] data1);
+      bit was_silent;
+      was_silent = lane_in[0].low_run >= 2;
+      if (valid0 !== valid1)
+        fail($sformatf("%s: transmit lanes disagree on valid", name));
+      lane_in[0].cycle(valid0 === 1'b1, header0, data0);
+      lane_in[1].cycle(valid1 === 1'b1, header1, data1);
+      if (lane_in[0].low_run == 2) begin
+        if (seen_transmitter)
+          $display("%0.3f ns: %s transmitter silent, link down", $realtime, name);
+        link_down();
+        lane_in[1].restart();
+      end
+      if (was_silent && valid0 === 1'b1) begin
+        seen_transmitter = 1;
+        $display("%0.3f ns: %s transmitter running, link starts", $realtime, name);
+        start_link();
+      end
+      bond();
+    endfunction
+
+    // Join the lanes block by block; both must carry SKP in the same slot
+    function void bond();
+      bit skp[2];
+      bit data[2];
+      while (lane_in[0].out_skp.size() > 0 && lane_in[1].out_skp.size() > 0) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          skp[lane] = lane_in[lane].out_skp.pop_front();
+          data[lane] = lane_in[lane].out_data.pop_front();
+        end
+        if (skp[0] != skp[1] || data[0] != data[1])
+          fail($sformatf("%s: lanes carry different blocks in one slot", name));
+        if (data[0] && data[1])
+          for (int i = 0; i < 4; i++) begin
+            parser.push_word(lane_in[0].out_words.pop_front());
+            parser.push_word(lane_in[1].out_words.pop_front());
+          end
+        else begin
+          for (int lane = 0; lane < 2; lane++)
+            if (data[lane])
+              for (int i = 0; i < 4; i++)
+                void'(lane_in[lane].out_words.pop_front());
+        end
+      end
+      while (parser.events.size() > 0)
+        handle(parser.events.pop_front());
+    endfunction
+
+    function void handle(input link_event item);
+      case (item.kind)
+        EVENT_COMMAND: handle_command(item);
+        EVENT_HEADER: handle_header(item);
+        EVENT_PAYLOAD: handle_payload(item);
+        default: fail($sformatf("%s: framing error from the port: %s", name, item.text));
+      endcase
+    endfunction
+
+    function void handle_command(input link_event item);
+      logic [10:0] command;
+      bit packet_class;
+      if (!item.copy_ok[0] || !item.copy_ok[1] || item.copy[0] != item.copy[1])
+        fail($sformatf("%s: link command copies %04h %04h", name, item.copy[0], item.copy[1]));
+      if (!item.command_ok())
+        return;
+      command = item.command();
+      check(command[7:3] == 0, $sformatf("%s: link command %03h has bits 7:3 set", name, command));
+      case (command[10:8])
+        LC_LGOOD: begin
+          if (unacked.size() == 0)
+            fail($sformatf("%s: %s with no header outstanding", name, command_name(command)));
+          else if (command[2:0] != unacked[0].seq)
+            fail($sformatf("%s: %s, expected LGOOD%0d", name, command_name(command), unacked[0].seq));
+          else begin
+            foreach (replay[i])
+              if (replay[i] == unacked[0])
+                fail($sformatf("%s: %s for a header not yet replayed", name, command_name(command)));
+            void'(unacked.pop_front());
+          end
+        end
+        LC_LCRD: begin
+          packet_class = command[2];
+          check(command[1:0] == remote_index[packet_class],
+                $sformatf("%s: %s, expected index %0d", name, command_name(command), remote_index[packet_class]));
+          remote_index[packet_class] = command[1:0] + 2'd1;
+          remote_credit[packet_class]++;
+          check(remote_credit[packet_class] <= (packet_class ? CLASS1_BUFFERS : CLASS0_BUFFERS),
+                $sformatf("%s: port advertised more class %0d credits than the device has", name, packet_class));
+        end
+        LC_LRTY: begin
+          lrty_received++;
+          if (!waiting_lrty)
+            fail($sformatf("%s: LRTY without an LBAD", name));
+          waiting_lrty = 0;
+        end
+        LC_LBAD: begin
+          lbad_received++;
+          last_lbad_at = $realtime;
+          if (unacked.size() == 0)
+            fail($sformatf("%s: LBAD with no header outstanding", name));
+          replay.delete();
+          foreach (unacked[i])
+            replay.push_back(unacked[i]);
+          queue_command(make_command(LC_LRTY, 3'd0), 2'b00);
+        end
+        LC_LGO_U: begin
+          low_power_requests++;
+          if (command[2:0] < 1 || command[2:0] > 3)
+            fail($sformatf("%s: LGO_U%0d", name, command[2:0]));
+          if (!refuse_low_power && (idle() || command[2:0] == 3)) begin
+            queue_command(make_command(LC_LAU, 3'd0), 2'b00);
+            power = POWER_ENTRY;
+            low_power_accepted++;
+          end else
+            queue_command(make_command(LC_LXU, 3'd0), 2'b00);
+        end
+        LC_LAU, LC_LXU:
+          fail($sformatf("%s: %s received, the device never asks for low power", name, command_name(command)));
+        default: ;
+      endcase
+    endfunction
+
+    function void handle_header(input link_event item);
+      int unsigned id;
+      bit packet_class;
+      bit follows;
+      id = item.entry[63:32];
+      headers_received++;
+      follows = item.entry[4:0] == TYPE_DPH && item.entry[31:16] != 0 && !item.entry[115];
+      expect_payload = follows ? 2 : 0;
+      if (corrupt_next_header) begin
+        corrupt_next_header = 0;
+        item.crc16_ok = 0;
+      end else begin
+        check(item.crc16_ok, $sformatf("%s: header %08h from the port fails its CRC-16", name, id));
+        check(item.lcw_ok, $sformatf("%s: header %08h from the port fails its LCW CRC-5", name, id));
+      end
+      if (waiting_lrty) begin
+        from_dut.mark_rejected(id);
+        return;
+      end
+      if (!item.crc16_ok || !item.lcw_ok || item.entry[114:112] != rx_seq) begin
+        if (item.crc16_ok && item.lcw_ok)
+          fail($sformatf("%s: header %08h carries sequence %0d, expected %0d", name, id, item.entry[114:112], rx_seq));
+        from_dut.mark_rejected(id);
+        queue_command(make_command(LC_LBAD, 3'd0), 2'b00);
+        lbad_sent++;
+        waiting_lrty = 1;
+        return;
+      end
+      packet_class = item.entry[4:0] == TYPE_DPH && item.entry[31:16] != 0;
+      if (local_free[packet_class] == 0)
+        fail($sformatf("%s: header %08h sent without a class %0d credit", name, id, packet_class));
+      else
+        local_free[packet_class]--;
+      queue_command(make_command(LC_LGOOD, rx_seq), 2'b00);
+      rx_seq++;
+      free_timer.push_back(free_delay);
+      free_class.push_back(packet_class);
+      if (follows) begin
+        expect_payload = 1;
+        pending_entry = item.entry;
+      end else begin
+        logic [7:0] none[$];
+        from_dut.deliver(item.entry, 0, 0, none, 0);
+      end
+    endfunction
+
+    function void handle_payload(input link_event item);
+      if (expect_payload == 0)
+        fail($sformatf("%s: data payload without a header", name));
+      else if (expect_payload == 1) begin
+        check(item.end_ok, $sformatf("%s: DPPEND missing after payload", name));
+        from_dut.deliver(pending_entry, 0, 1, item.payload, !item.crc32_ok);
+      end
+      expect_payload = 0;
+    endfunction
+  endclass
+
+endpackage

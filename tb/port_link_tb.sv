@@ -1,0 +1,490 @@
+// Port partition testbench
+
+`timescale 1ns/1ps
+
+module port_link_tb;
+
+  import link_pkg::*;
+  import partner_pkg::*;
+
+  // Clocks and resets
+  real  core_period_ns = 1.0;
+  logic core_clk = 0;
+  logic ref_clk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 0;
+  logic ref_rst_n = 0;
+  logic engine_reset = 1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial
+    forever begin
+      #20.833;
+      ref_clk = 1;
+      #20.834;
+      ref_clk = 0;
+    end
+
+  // Partition under test
+  logic         pipe_rx0_clk;
+  logic         pipe_rx1_clk;
+  logic         pipe_tx_clk;
+  logic [31:0]  pipe_rx0_data;
+  logic [3:0]   pipe_rx0_header;
+  logic         pipe_rx0_valid;
+  logic [31:0]  pipe_rx1_data;
+  logic [3:0]   pipe_rx1_header;
+  logic         pipe_rx1_valid;
+  logic [31:0]  pipe_tx0_data;
+  logic [3:0]   pipe_tx0_header;
+  logic         pipe_tx0_valid;
+  logic [31:0]  pipe_tx1_data;
+  logic [3:0]   pipe_tx1_header;
+  logic         pipe_tx1_valid;
+  logic         sb_lfps_detect;
+  logic         sb_phy_ready;
+  logic         sb_lfps_send;
+  logic [1:0]   sb_power_down;
+  logic         rx_word_valid;
+  logic [31:0]  rx_word_data;
+  logic [1:0]   rx_word_kind;
+  logic [1:0]   rx_word_bytes;
+  logic         rx_word_error;
+  logic         tx_word_valid;
+  logic [31:0]  tx_word_data;
+  logic [1:0]   tx_word_kind;
+  logic [1:0]   tx_word_bytes;
+  logic         tx_word_ready;
+  logic         retry_write_valid;
+  logic [1:0]   retry_write_entry;
+  logic [1:0]   retry_write_word;
+  logic [31:0]  retry_write_data;
+  logic         retry_read_valid;
+  logic [1:0]   retry_read_entry;
+  logic         retry_return_valid;
+  logic [127:0] retry_return_data;
+  logic         credit_return_valid;
+  logic         credit_return_class;
+  logic         config_valid;
+  logic [3:0]   config_address;
+  logic [23:0]  config_data;
+  logic         config_ack;
+  logic [2:0]   status_link_state;
+  logic         status_in_reset;
+  logic [3:0]   status_event;
+  logic         wake_request;
+  logic         wake_engine_quiet;
+  logic         wake_stop_request;
+  logic         wake_clock_on;
+  logic [3:0]   scan_out;
+
+  port_link dut (
+    .core_clk            (core_clk),
+    .pipe_rx0_clk        (pipe_rx0_clk),
+    .pipe_rx1_clk        (pipe_rx1_clk),
+    .pipe_tx_clk         (pipe_tx_clk),
+    .ref_clk             (ref_clk),
+    .scan_clk            (scan_clk),
+    .core_rst_n          (core_rst_n),
+    .ref_rst_n           (ref_rst_n),
+    .test_mode           (1'b0),
+    .scan_en             (1'b0),
+    .scan_in             (4'd0),
+    .scan_out            (scan_out),
+    .pipe_rx0_data       (pipe_rx0_data),
+    .pipe_rx0_header     (pipe_rx0_header),
+    .pipe_rx0_valid      (pipe_rx0_valid),
+    .pipe_rx1_data       (pipe_rx1_data),
+    .pipe_rx1_header     (pipe_rx1_header),
+    .pipe_rx1_valid      (pipe_rx1_valid),
+    .pipe_tx0_data       (pipe_tx0_data),
+    .pipe_tx0_header     (pipe_tx0_header),
+    .pipe_tx0_valid      (pipe_tx0_valid),
+    .pipe_tx1_data       (pipe_tx1_data),
+    .pipe_tx1_header     (pipe_tx1_header),
+    .pipe_tx1_valid      (pipe_tx1_valid),
+    .sb_lfps_detect      (sb_lfps_detect),
+    .sb_phy_ready        (sb_phy_ready),
+    .sb_lfps_send        (sb_lfps_send),
+    .sb_power_down       (sb_power_down),
+    .rx_word_valid       (rx_word_valid),
+    .rx_word_data        (rx_word_data),
+    .rx_word_kind        (rx_word_kind),
+    .rx_word_bytes       (rx_word_bytes),
+    .rx_word_error       (rx_word_error),
+    .tx_word_valid       (tx_word_valid),
+    .tx_word_data        (tx_word_data),
+    .tx_word_kind        (tx_word_kind),
+    .tx_word_bytes       (tx_word_bytes),
+    .tx_word_ready       (tx_word_ready),
+    .retry_write_valid   (retry_write_valid),
+    .retry_write_entry   (retry_write_entry),
+    .retry_write_word    (retry_write_word),
+    .retry_write_data    (retry_write_data),
+    .retry_read_valid    (retry_read_valid),
+    .retry_read_entry    (retry_read_entry),
+    .retry_return_valid  (retry_return_valid),
+    .retry_return_data   (retry_return_data),
+    .credit_return_valid (credit_return_valid),
+    .credit_return_class (credit_return_class),
+    .config_valid        (config_valid),
+    .config_address      (config_address),
+    .config_data         (config_data),
+    .config_ack          (config_ack),
+    .status_link_state   (status_link_state),
+    .status_in_reset     (status_in_reset),
+    .status_event        (status_event),
+    .wake_request        (wake_request),
+    .wake_engine_quiet   (wake_engine_quiet),
+    .wake_stop_request   (wake_stop_request),
+    .wake_clock_on       (wake_clock_on)
+  );
+
+  // PHY and device
+  usb_port_model #(.PORT(0)) phy (
+    .rx0_clk     (pipe_rx0_clk),
+    .rx1_clk     (pipe_rx1_clk),
+    .tx_clk      (pipe_tx_clk),
+    .rx0_data    (pipe_rx0_data),
+    .rx0_header  (pipe_rx0_header),
+    .rx0_valid   (pipe_rx0_valid),
+    .rx1_data    (pipe_rx1_data),
+    .rx1_header  (pipe_rx1_header),
+    .rx1_valid   (pipe_rx1_valid),
+    .tx0_data    (pipe_tx0_data),
+    .tx0_header  (pipe_tx0_header),
+    .tx0_valid   (pipe_tx0_valid),
+    .tx1_data    (pipe_tx1_data),
+    .tx1_header  (pipe_tx1_header),
+    .tx1_valid   (pipe_tx1_valid),
+    .ref_clk     (ref_clk),
+    .lfps_detect (sb_lfps_detect),
+    .phy_ready   (sb_phy_ready),
+    .lfps_send   (sb_lfps_send),
+    .power_down  (sb_power_down)
+  );
+
+  // Top side of the partition
+  port_engine_model #(.PORT(0)) engine (
+    .core_clk            (core_clk),
+    .engine_reset        (engine_reset),
+    .rx_word_valid       (rx_word_valid),
+    .rx_word_data        (rx_word_data),
+    .rx_word_kind        (rx_word_kind),
+    .rx_word_bytes       (rx_word_bytes),
+    .rx_word_error       (rx_word_error),
+    .tx_word_valid       (tx_word_valid),
+    .tx_word_data        (tx_word_data),
+    .tx_word_kind        (tx_word_kind),
+    .tx_word_bytes       (tx_word_bytes),
+    .tx_word_ready       (tx_word_ready),
+    .retry_write_valid   (retry_write_valid),
+    .retry_write_entry   (retry_write_entry),
+    .retry_write_word    (retry_write_word),
+    .retry_write_data    (retry_write_data),
+    .retry_read_valid    (retry_read_valid),
+    .retry_read_entry    (retry_read_entry),
+    .retry_return_valid  (retry_return_valid),
+    .retry_return_data   (retry_return_data),
+    .credit_return_valid (credit_return_valid),
+    .credit_return_class (credit_return_class),
+    .config_valid        (config_valid),
+    .config_address      (config_address),
+    .config_data         (config_data),
+    .config_ack          (config_ack),
+    .status_link_state   (status_link_state),
+    .status_in_reset     (status_in_reset),
+    .status_event        (status_event),
+    .wake_request        (wake_request),
+    .wake_engine_quiet   (wake_engine_quiet),
+    .wake_stop_request   (wake_stop_request),
+    .wake_clock_on       (wake_clock_on)
+  );
+
+  // Run settings
+  string       test = "workload";
+  int unsigned seed = 1;
+  int          ppm = 300;
+  int          skew = 1;
+  int          watchdog_us = 60;
+  link_random  random;
+  int unsigned next_id = 1;
+  bit          feeding = 0;
+  int          feed_length_min = 1017;
+  int          feed_length_max = 1024;
+
+  // Port register addresses
+  localparam logic [3:0] REG_CONTROL = 4'd0;
+  localparam logic [3:0] REG_U1_LIMIT = 4'd1;
+  localparam logic [3:0] REG_U2_LIMIT = 4'd2;
+  localparam logic [3:0] REG_LFPS_LIMIT = 4'd3;
+  localparam logic [3:0] REG_EXIT_LIMIT = 4'd4;
+  localparam logic [3:0] REG_LFPS_BURST = 4'd5;
+  localparam logic [23:0] CONTROL_LINK_RESET = 24'h1;
+  localparam logic [23:0] CONTROL_U1 = 24'h2;
+  localparam logic [23:0] CONTROL_U2 = 24'h4;
+  localparam logic [23:0] CONTROL_RESUME = 24'h8;
+  localparam logic [23:0] CONTROL_SUSPEND = 24'h10;
+
+  // Link states as reported
+  localparam logic [2:0] STATE_RESET = 3'd0;
+  localparam logic [2:0] STATE_U0 = 3'd1;
+  localparam logic [2:0] STATE_U1 = 3'd2;
+  localparam logic [2:0] STATE_U2 = 3'd3;
+  localparam logic [2:0] STATE_U3 = 3'd4;
+
+  function automatic link_packet new_packet(input bit to_host, input int length);
+    link_packet packet;
+    logic [4:0] kind;
+    kind = length < 0 ? TYPE_TP : TYPE_DPH;
+    packet = new({to_host, 3'd0, 28'(next_id)}, kind, length < 0 ? 0 : length);
+    next_id++;
+    return packet;
+  endfunction
+
+  // Traffic each way
+  task automatic partner_sends(input int count, input int length_min, input int length_max);
+    for (int i = 0; i < count; i++) begin
+      int length;
+      length = int'(random.range(length_min + 1, length_max + 1)) - 1;
+      phy.partner.send(new_packet(1, length));
+    end
+  endtask
+
+  task automatic engine_sends(input int count, input int length_min, input int length_max);
+    for (int i = 0; i < count; i++) begin
+      int length;
+      length = int'(random.range(length_min + 1, length_max + 1)) - 1;
+      engine.send(new_packet(0, length));
+    end
+  endtask
+
+  // Keep both directions busy while feeding is set
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      if (feeding) begin
+        if (phy.partner.send_queue.size() < 3)
+          partner_sends(1, feed_length_min, feed_length_max);
+        if (engine.tx_queue.size() < 3)
+          engine_sends(1, feed_length_min, feed_length_max);
+      end
+    end
+  end
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ref(input int cycles);
+    repeat (cycles) @(posedge ref_clk);
+  endtask
+
+  // Wait until every packet that must arrive has arrived
+  task automatic drain(input int limit_cycles);
+    int waited;
+    waited = 0;
+    while ((phy.partner.to_dut.outstanding() > 0 || phy.partner.from_dut.outstanding() > 0) &&
+           waited < limit_cycles) begin
+      wait_core(16);
+      waited += 16;
+    end
+    if (waited >= limit_cycles)
+      fail($sformatf("traffic did not drain: %0d to the host and %0d to the device outstanding",
+                     phy.partner.to_dut.outstanding(), phy.partner.from_dut.outstanding()));
+  endtask
+
+  // Credits each side holds once the link is quiet
+  task automatic check_credits_settled(input string when);
+    wait_core(400);
+    check(phy.partner.remote_credit[0] == CLASS0_BUFFERS && phy.partner.remote_credit[1] == CLASS1_BUFFERS,
+          $sformatf("%s: device holds %0d class 0 and %0d class 1 credits, expected %0d and %0d", when,
+                    phy.partner.remote_credit[0], phy.partner.remote_credit[1], CLASS0_BUFFERS, CLASS1_BUFFERS));
+    check(phy.partner.local_free[0] == CLASS0_BUFFERS && phy.partner.local_free[1] == CLASS1_BUFFERS,
+          $sformatf("%s: device buffers still in use", when));
+  endtask
+
+  task automatic wait_state(input logic [2:0] state, input int limit_cycles, input string what);
+    int waited;
+    waited = 0;
+    while (status_link_state !== state && waited < limit_cycles) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (status_link_state !== state)
+      fail($sformatf("%s: link state %0d, expected %0d", what, status_link_state, state));
+    else
+      $display("%0.3f ns: %s, link state %0d", $realtime, what, state);
+  endtask
+
+  // Link up after reset with both sides' credits advertised
+  task automatic wait_link_up(input string what);
+    int waited;
+    waited = 0;
+    while ((status_in_reset !== 1'b0 || status_link_state !== STATE_U0 || phy.partner.remote_credit[0] == 0)
+           && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 20000)
+      fail($sformatf("%s: link not up (state %0d, in reset %0d)", what, status_link_state, status_in_reset));
+    else
+      $display("%0.3f ns: %s, link up", $realtime, what);
+  endtask
+
+  task automatic configure_timers();
+    engine.config_write(REG_U1_LIMIT, 24'd6);
+    engine.config_write(REG_U2_LIMIT, 24'd6);
+    engine.config_write(REG_LFPS_LIMIT, 24'd40);
+    engine.config_write(REG_EXIT_LIMIT, 24'd80);
+    engine.config_write(REG_LFPS_BURST, 24'd3);
+  endtask
+
+  task automatic apply_reset();
+    core_rst_n = 0;
+    ref_rst_n = 0;
+    engine_reset = 1;
+    wait_ref(4);
+    engine.enabled = 1;
+    phy.enable();
+    wait_ref(2);
+    @(posedge core_clk);
+    core_rst_n <= 1;
+    ref_rst_n <= 1;
+    engine_reset <= 0;
+    $display("%0.3f ns: resets released", $realtime);
+  endtask
+
+  // Line rate over a window, both directions
+  longint window_rx_busy;
+  longint window_rx_idle;
+  longint window_tx_busy;
+  longint window_tx_idle;
+
+  task automatic window_open();
+    window_rx_busy = phy.partner.out.busy_bytes;
+    window_rx_idle = phy.partner.out.idle_bytes;
+    window_tx_busy = phy.partner.parser.busy_bytes;
+    window_tx_idle = phy.partner.parser.idle_bytes;
+  endtask
+
+  task automatic window_close(output real rx_pct, output real tx_pct);
+    longint rx_busy;
+    longint rx_idle;
+    longint tx_busy;
+    longint tx_idle;
+    rx_busy = phy.partner.out.busy_bytes - window_rx_busy;
+    rx_idle = phy.partner.out.idle_bytes - window_rx_idle;
+    tx_busy = phy.partner.parser.busy_bytes - window_tx_busy;
+    tx_idle = phy.partner.parser.idle_bytes - window_tx_idle;
+    rx_pct = rx_busy + rx_idle > 0 ? 100.0 * rx_busy / (rx_busy + rx_idle) : 0.0;
+    tx_pct = tx_busy + tx_idle > 0 ? 100.0 * tx_busy / (tx_busy + tx_idle) : 0.0;
+    $display("%0.3f ns: window: to the host %0d of %0d bytes, to the device %0d of %0d bytes", $realtime,
+             rx_busy, rx_busy + rx_idle, tx_busy, tx_busy + tx_idle);
+  endtask
+
+  // Enter U2 through U1 by the inactivity timers
+  task automatic enter_u2(input string what);
+    engine.config_write(REG_CONTROL, CONTROL_U1 | CONTROL_U2);
+    wait_state(STATE_U2, 20000, what);
+    wait_core(40);
+    check(phy.power_state == 2, $sformatf("%s: PHY in P%0d, expected P2", what, phy.power_state));
+    check(wake_clock_on === 1'b0, $sformatf("%s: port core clock still running in U2", what));
+  endtask
+
+  // Device wakes the port by LFPS; report the time to a running clock
+  task automatic device_wake(output real wake_ns);
+    realtime started;
+    int waited;
+    phy.device_wake();
+    started = phy.wake_started_at;
+    waited = 0;
+    while (wake_clock_on !== 1'b1 && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wake_ns = $realtime - started;
+    check(wake_clock_on === 1'b1, "port clock did not restart after LFPS");
+    $display("%0.3f ns: clock running %0.1f ns after the LFPS report", $realtime, wake_ns);
+    check(wake_ns <= 500.0, $sformatf("wake took %0.1f ns, the specification's limit is 500 ns", wake_ns));
+  endtask
+
+  // Workload: line rate both ways, then U2 and wake
+  task automatic run_workload();
+    real rx_pct;
+    real tx_pct;
+    real wake_ns;
+    real idle_start;
+    real idle_end;
+    wait_link_up("after reset");
+    configure_timers();
+    engine.config_write(REG_CONTROL, 24'd0);
+    feeding = 1;
+    wait_core(1500);
+    $display("FIGURE load_start_ns %0d", int'($realtime));
+    window_open();
+    wait_core(4000);
+    window_close(rx_pct, tx_pct);
+    $display("FIGURE load_end_ns %0d", int'($realtime));
+    feeding = 0;
+    $display("FIGURE line_rate_pct %0.2f", rx_pct < tx_pct ? rx_pct : tx_pct);
+    check(rx_pct >= 99.5 && tx_pct >= 99.5,
+          $sformatf("line rate %0.2f%% to the host, %0.2f%% to the device, below 99.5%%", rx_pct, tx_pct));
+    drain(20000);
+    check_credits_settled("after the workload");
+
+    enter_u2("idle entry");
+    idle_start = $realtime;
+    $display("FIGURE idle_start_ns %0d", int'(idle_start));
+    wait_core(1500);
+    idle_end = $realtime;
+    $display("FIGURE idle_end_ns %0d", int'(idle_end));
+    device_wake(wake_ns);
+    $display("FIGURE wake_ns %0d", int'(wake_ns + 0.5));
+    wait_state(STATE_U0, 20000, "after wake");
+    partner_sends(4, 0, 300);
+    engine_sends(4, 0, 300);
+    drain(20000);
+    check_credits_settled("after wake");
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("ppm=%d", ppm));
+    void'($value$plusargs("skew=%d", skew));
+    random = new(seed);
+    $display("port_link_tb: test %s, seed %0d", test, seed);
+    self_test();
+    phy.lane1_skew = skew;
+    phy.partner.random = new(seed + 5);
+    engine.to_engine = phy.partner.to_dut;
+    engine.from_engine = phy.partner.from_dut;
+    apply_reset();
+    case (test)
+      "workload": run_workload();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    phy.partner.to_dut.final_check();
+    phy.partner.from_dut.final_check();
+    $display("%0.3f ns: %0d packets to the host, %0d to the device", $realtime,
+             phy.partner.to_dut.delivered_count, phy.partner.from_dut.delivered_count);
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0d us", test, watchdog_us));
+    finish_run();
+  end
+
+endmodule
