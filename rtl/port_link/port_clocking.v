@@ -32,6 +32,7 @@ module port_clocking (
     // link reset sources
     input  wire control_link_reset,
     input  wire ref_link_reset,
+    output wire ref_link_reset_sync,
     output reg  core_link_reset,
     input  wire core_link_reset_ack,
 
@@ -59,7 +60,6 @@ module port_clocking (
     wire stop_wanted;
     wire stop_allowed;
     reg  link_reset_applied;
-    wire ref_link_reset_sync;
     wire core_link_reset_ack_sync;
     wire link_reset_wanted;
     reg  phy_reset_request;
@@ -184,7 +184,9 @@ module port_clocking (
     end
 
     // Collect the link reset requests
-    sync_bit u_ref_link_reset_sync (
+    sync_bit #(
+        .RESET_VALUE (1'b1)
+    ) u_ref_link_reset_sync (
         .clock    (core_free_clock),
         .reset    (core_reset),
         .data_in  (ref_link_reset),

@@ -35,6 +35,7 @@ module port_config (
     input  wire        rx0_dropped,
     input  wire        rx1_dropped,
     input  wire        link_reset_core,
+    input  wire        phy_reset_ordered,
     output reg  [2:0]  status_link_state,
     output reg         status_dropped
 );
@@ -235,10 +236,12 @@ module port_config (
 
     assign dropped_sync = rx0_dropped_sync | rx1_dropped_sync;
 
+    // Ignore the flags while the controller orders the reset, because the
+    // PHY clocks may not have run yet and the flags may hold any value.
     always @(posedge free_clock) begin
         if (reset | ~link_reset_core) begin
             dropped_reported <= 1'b0;
-        end else if (dropped_sync) begin
+        end else if (dropped_sync & ~phy_reset_ordered) begin
             dropped_reported <= 1'b1;
         end
     end
@@ -247,7 +250,7 @@ module port_config (
         if (reset) begin
             status_dropped <= 1'b0;
         end else begin
-            status_dropped <= dropped_sync & ~dropped_reported;
+            status_dropped <= dropped_sync & ~dropped_reported & ~phy_reset_ordered;
         end
     end
 

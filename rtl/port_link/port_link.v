@@ -107,6 +107,7 @@ module port_link #(
     wire         tx_reset;
     wire         ref_reset;
     wire         core_link_reset;
+    wire         ref_link_reset_sync;
     wire         core_link_reset_ack;
     wire         host_wake;
     wire         rx0_dropped;
@@ -191,44 +192,45 @@ module port_link #(
 
     // Clocks, resets and the clock stop
     port_clocking u_clocking (
-        .core_clk           (core_clk),
-        .pipe_rx0_clk       (pipe_rx0_clk),
-        .pipe_rx1_clk       (pipe_rx1_clk),
-        .pipe_tx_clk        (pipe_tx_clk),
-        .ref_clk            (ref_clk),
-        .scan_clk           (scan_clk),
-        .test_mode          (test_mode),
-        .scan_en            (scan_en),
-        .core_rst_n         (core_rst_n),
-        .ref_rst_n          (ref_rst_n),
-        .core_clock         (core_clock),
-        .core_free_clock    (core_free_clock),
-        .rx0_clock          (rx0_clock),
-        .rx1_clock          (rx1_clock),
-        .tx_clock           (tx_clock),
-        .ref_clock          (ref_clock),
-        .core_reset         (core_reset),
-        .link_reset_core    (link_reset_core),
-        .rx0_reset          (rx0_reset),
-        .rx1_reset          (rx1_reset),
-        .tx_reset           (tx_reset),
-        .ref_reset          (ref_reset),
-        .control_link_reset (control_link_reset),
-        .ref_link_reset     (ref_link_reset),
-        .core_link_reset    (core_link_reset),
-        .core_link_reset_ack(core_link_reset_ack),
-        .clock_request      (clock_request),
-        .partition_idle     (partition_idle),
-        .config_valid       (config_valid),
-        .wake_request       (wake_request),
-        .wake_engine_quiet  (wake_engine_quiet),
-        .wake_stop_request  (wake_stop_request),
-        .wake_clock_on      (wake_clock_on),
-        .host_wake          (host_wake),
-        .pipe_rx0_valid     (pipe_rx0_valid),
-        .pipe_rx1_valid     (pipe_rx1_valid),
-        .rx0_dropped        (rx0_dropped),
-        .rx1_dropped        (rx1_dropped)
+        .core_clk            (core_clk),
+        .pipe_rx0_clk        (pipe_rx0_clk),
+        .pipe_rx1_clk        (pipe_rx1_clk),
+        .pipe_tx_clk         (pipe_tx_clk),
+        .ref_clk             (ref_clk),
+        .scan_clk            (scan_clk),
+        .test_mode           (test_mode),
+        .scan_en             (scan_en),
+        .core_rst_n          (core_rst_n),
+        .ref_rst_n           (ref_rst_n),
+        .core_clock          (core_clock),
+        .core_free_clock     (core_free_clock),
+        .rx0_clock           (rx0_clock),
+        .rx1_clock           (rx1_clock),
+        .tx_clock            (tx_clock),
+        .ref_clock           (ref_clock),
+        .core_reset          (core_reset),
+        .link_reset_core     (link_reset_core),
+        .rx0_reset           (rx0_reset),
+        .rx1_reset           (rx1_reset),
+        .tx_reset            (tx_reset),
+        .ref_reset           (ref_reset),
+        .control_link_reset  (control_link_reset),
+        .ref_link_reset      (ref_link_reset),
+        .ref_link_reset_sync (ref_link_reset_sync),
+        .core_link_reset     (core_link_reset),
+        .core_link_reset_ack (core_link_reset_ack),
+        .clock_request       (clock_request),
+        .partition_idle      (partition_idle),
+        .config_valid        (config_valid),
+        .wake_request        (wake_request),
+        .wake_engine_quiet   (wake_engine_quiet),
+        .wake_stop_request   (wake_stop_request),
+        .wake_clock_on       (wake_clock_on),
+        .host_wake           (host_wake),
+        .pipe_rx0_valid      (pipe_rx0_valid),
+        .pipe_rx1_valid      (pipe_rx1_valid),
+        .rx0_dropped         (rx0_dropped),
+        .rx1_dropped         (rx1_dropped)
     );
 
     assign partition_idle = link_idle & power_idle & config_idle;
@@ -300,6 +302,7 @@ module port_link #(
         .rx0_dropped         (rx0_dropped),
         .rx1_dropped         (rx1_dropped),
         .link_reset_core     (link_reset_core),
+        .phy_reset_ordered   (ref_link_reset_sync),
         .status_link_state   (status_link_state),
         .status_dropped      (status_dropped)
     );

@@ -112,26 +112,33 @@ module ref_controller (
     wire        entry_start;
     reg  [1:0]  entry_choice;
 
-    // Register the sideband inputs
+    // Register the sideband inputs. PHY ready is sampled through reset, so
+    // that a reference reset alone does not order a link reset.
     always @(posedge clock) begin
         if (reset) begin
             lfps_detect_reg <= 1'b0;
-            phy_ready_reg <= 1'b0;
         end else begin
             lfps_detect_reg <= sb_lfps_detect;
-            phy_ready_reg <= sb_phy_ready;
         end
     end
 
-    // Synchronize the core levels
-    sync_bit u_core_link_reset_sync (
+    always @(posedge clock) begin
+        phy_ready_reg <= sb_phy_ready;
+    end
+
+    // Synchronize the core levels, taking the link as in reset until known
+    sync_bit #(
+        .RESET_VALUE (1'b1)
+    ) u_core_link_reset_sync (
         .clock    (clock),
         .reset    (reset),
         .data_in  (core_link_reset),
         .data_out (core_link_reset_sync)
     );
 
-    sync_bit u_link_in_reset_sync (
+    sync_bit #(
+        .RESET_VALUE (1'b1)
+    ) u_link_in_reset_sync (
         .clock    (clock),
         .reset    (reset),
         .data_in  (link_in_reset),
@@ -425,7 +432,7 @@ module ref_controller (
             sb_lfps_send <= 1'b0;
             sb_power_down <= 2'd0;
             clock_request <= 1'b1;
-            link_reset_request <= 1'b1;
+            link_reset_request <= 1'b0;
         end else begin
             sb_lfps_send <= (state == EXIT) & (next_state == EXIT) & ~burst_done;
             case (next_state)
