@@ -10,7 +10,7 @@ module tx_framer (
     input  wire [31:0]  tx_word_data,
     input  wire [1:0]   tx_word_kind,
     input  wire [1:0]   tx_word_bytes,
-    output wire         tx_word_ready,
+    output reg          tx_word_ready,
 
     // link state and power-management commands
     input  wire         link_active,
@@ -27,8 +27,8 @@ module tx_framer (
     input  wire [1:0]   header_allowed,
     input  wire         header_hold,
     input  wire [2:0]   header_sequence,
-    output wire         header_taken,
-    output wire         header_taken_class,
+    output reg          header_taken,
+    output reg          header_taken_class,
     output reg          header_word_valid,
     output reg  [1:0]   header_word_entry,
     output reg  [1:0]   header_word_index,
@@ -74,111 +74,200 @@ module tx_framer (
 
     assign framer_reset = reset | link_reset;
 
+    reg  [3:0]  send;
+    reg         advance;
+    reg         unit_valid;
+    wire        step;
+    wire        header_done;
+
     // ------------------------------------------------------------------
     // Intake of engine words
     // ------------------------------------------------------------------
 
     reg  [1:0]  intake;
+    reg         intake_payload;
     reg         discard;
     reg         buffer_full;
     reg  [31:0] buffer_word0;
     reg  [31:0] buffer_word1;
     reg  [31:0] buffer_word2;
-    reg         buffer_payload;
     reg  [2:0]  buffer_sequence;
-    reg  [15:0] header_crc;
 
-    reg  [3:0]  send;
-    reg         advance;
-    reg         unit_valid;
+    // Payload words wait in two entries, so the ready output is a register
+    reg  [34:0] queue0;
+    reg  [34:0] queue1;
+    reg  [1:0]  queue_count;
 
-    wire        offered_payload_class;
     wire        take;
-    wire        take_payload;
-    reg         ready;
+    wire        take_last;
+    wire        keep;
+    wire        offered_payload_class;
+    wire        pop;
 
+    assign take = tx_word_valid && tx_word_ready;
+    assign take_last = take && tx_word_kind == 2'd2;
+    assign keep = take && !discard;
     assign offered_payload_class = (tx_word_data[4:0] == 5'b01000) && (tx_word_data[31:16] != 16'd0);
+    assign pop = step && (send == SEND_PAYLOAD);
 
-    // Hold a header until its credit class is allowed
+    // Follow the engine's packet structure, also across a link reset
+    reg  [1:0]  intake_next;
+
     always @(*) begin
-        ready = 1'b0;
-        if (framer_reset) begin
-            ready = 1'b0;
-        end else if (discard) begin
-            ready = 1'b1;
-        end else begin
+        intake_next = intake;
+        if (take) begin
             case (intake)
-                INTAKE_DW0: ready = !buffer_full && header_allowed[offered_payload_class];
-                INTAKE_DW1: ready = 1'b1;
-                INTAKE_DW2: ready = 1'b1;
-                default: ready = (send == SEND_PAYLOAD) && advance;
+                INTAKE_DW0: intake_next = INTAKE_DW1;
+                INTAKE_DW1: intake_next = INTAKE_DW2;
+                INTAKE_DW2: intake_next = intake_payload ? INTAKE_PAYLOAD : INTAKE_DW0;
+                default: intake_next = take_last ? INTAKE_DW0 : INTAKE_PAYLOAD;
             endcase
         end
     end
 
-    assign tx_word_ready = ready;
-    assign take = tx_word_valid && ready;
-    assign take_payload = take && !discard && (intake == INTAKE_PAYLOAD);
-
-    assign header_taken = take && !discard && (intake == INTAKE_DW0);
-    assign header_taken_class = offered_payload_class;
-
-    // Follow the engine's packet structure, also across a link reset
     always @(posedge clock) begin
         if (reset) begin
             intake <= INTAKE_DW0;
-        end else if (take) begin
-            case (intake)
-                INTAKE_DW0: intake <= INTAKE_DW1;
-                INTAKE_DW1: intake <= INTAKE_DW2;
-                INTAKE_DW2: intake <= buffer_payload ? INTAKE_PAYLOAD : INTAKE_DW0;
-                default: intake <= (tx_word_kind == 2'd2) ? INTAKE_DW0 : INTAKE_PAYLOAD;
-            endcase
+            intake_payload <= 1'b0;
+        end else begin
+            intake <= intake_next;
+            if (take && intake == INTAKE_DW0) begin
+                intake_payload <= offered_payload_class;
+            end
         end
     end
 
     // Drop the rest of a packet cut by a link reset
+    wire        discard_next;
+
+    assign discard_next = link_reset ? (discard || intake != INTAKE_DW0) : (discard && intake_next != INTAKE_DW0);
+
     always @(posedge clock) begin
         if (reset) begin
             discard <= 1'b0;
-        end else if (link_reset) begin
-            discard <= discard || (intake != INTAKE_DW0);
-        end else if (take && intake == INTAKE_PAYLOAD && tx_word_kind == 2'd2) begin
-            discard <= 1'b0;
-        end else if (take && intake == INTAKE_DW2 && !buffer_payload) begin
-            discard <= 1'b0;
+        end else begin
+            discard <= discard_next;
         end
     end
 
     // Buffer the three header words
-    wire [15:0] header_crc_base;
-    wire [15:0] header_crc_next;
+    always @(posedge clock) begin
+        if (keep && intake == INTAKE_DW0) begin
+            buffer_word0 <= tx_word_data;
+            buffer_sequence <= header_sequence;
+        end
+        if (keep && intake == INTAKE_DW1) begin
+            buffer_word1 <= tx_word_data;
+        end
+        if (keep && intake == INTAKE_DW2) begin
+            buffer_word2 <= tx_word_data;
+        end
+    end
 
-    assign header_crc_base = (intake == INTAKE_DW0) ? 16'hFFFF : header_crc;
+    wire        buffer_full_next;
 
-    crc16_step u_header_crc (
-        .crc_in  (header_crc_base),
-        .data    (tx_word_data),
-        .crc_out (header_crc_next)
-    );
+    assign buffer_full_next = !framer_reset && ((keep && intake == INTAKE_DW2) || (buffer_full && !header_done));
 
     always @(posedge clock) begin
-        if (take && !discard && intake != INTAKE_PAYLOAD) begin
-            header_crc <= header_crc_next;
+        if (reset) begin
+            buffer_full <= 1'b0;
+        end else begin
+            buffer_full <= buffer_full_next;
         end
     end
 
     always @(posedge clock) begin
-        if (take && !discard && intake == INTAKE_DW0) begin
-            buffer_word0 <= tx_word_data;
-            buffer_payload <= offered_payload_class;
-            buffer_sequence <= header_sequence;
+        if (framer_reset) begin
+            header_taken <= 1'b0;
+        end else begin
+            header_taken <= keep && intake == INTAKE_DW0;
         end
-        if (take && !discard && intake == INTAKE_DW1) begin
-            buffer_word1 <= tx_word_data;
+    end
+
+    always @(posedge clock) begin
+        if (keep && intake == INTAKE_DW0) begin
+            header_taken_class <= offered_payload_class;
         end
-        if (take && !discard && intake == INTAKE_DW2) begin
-            buffer_word2 <= tx_word_data;
+    end
+
+    // Queue payload words
+    wire        push;
+    wire [1:0]  queue_count_next;
+
+    assign push = keep && intake == INTAKE_PAYLOAD;
+    assign queue_count_next = framer_reset ? 2'd0 : queue_count + {1'b0, push} - {1'b0, pop};
+
+    always @(posedge clock) begin
+        queue_count <= queue_count_next;
+    end
+
+    always @(posedge clock) begin
+        if (pop) begin
+            queue0 <= (queue_count == 2'd2) ? queue1 : {take_last, tx_word_bytes, tx_word_data};
+        end else if (push && queue_count == 2'd0) begin
+            queue0 <= {take_last, tx_word_bytes, tx_word_data};
+        end
+        if (push) begin
+            queue1 <= {take_last, tx_word_bytes, tx_word_data};
+        end
+    end
+
+    // Ready for the next cycle: a header needs its class allowed and an empty buffer.
+    // Both outcomes of this cycle's take are formed first, so the late valid only selects.
+    reg  [1:0]  intake_taken;
+    reg         ready_taken;
+    reg         ready_kept;
+    wire        discard_taken;
+    wire        queue_full_taken;
+    wire        queue_full_kept;
+    wire        ready_next;
+
+    always @(*) begin
+        case (intake)
+            INTAKE_DW0: intake_taken = INTAKE_DW1;
+            INTAKE_DW1: intake_taken = INTAKE_DW2;
+            INTAKE_DW2: intake_taken = intake_payload ? INTAKE_PAYLOAD : INTAKE_DW0;
+            default: intake_taken = (tx_word_kind == 2'd2) ? INTAKE_DW0 : INTAKE_PAYLOAD;
+        endcase
+    end
+
+    assign discard_taken = discard && intake_taken != INTAKE_DW0;
+    assign queue_full_taken = (intake == INTAKE_PAYLOAD && !discard) ? (queue_count == 2'd1 && !pop) : (queue_count == 2'd2 && !pop);
+    assign queue_full_kept = queue_count == 2'd2 && !pop;
+
+    always @(*) begin
+        if (discard_taken) begin
+            ready_taken = 1'b1;
+        end else begin
+            case (intake_taken)
+                INTAKE_DW0: ready_taken = 1'b0;
+                INTAKE_DW1: ready_taken = 1'b1;
+                INTAKE_DW2: ready_taken = 1'b1;
+                default: ready_taken = !queue_full_taken;
+            endcase
+        end
+    end
+
+    always @(*) begin
+        if (discard) begin
+            ready_kept = 1'b1;
+        end else begin
+            case (intake)
+                INTAKE_DW0: ready_kept = tx_word_valid && !(buffer_full && !header_done) && header_allowed[offered_payload_class];
+                INTAKE_DW1: ready_kept = 1'b1;
+                INTAKE_DW2: ready_kept = 1'b1;
+                default: ready_kept = !queue_full_kept;
+            endcase
+        end
+    end
+
+    assign ready_next = !framer_reset && (take ? ready_taken : ready_kept);
+
+    always @(posedge clock) begin
+        if (reset) begin
+            tx_word_ready <= 1'b0;
+        end else begin
+            tx_word_ready <= ready_next;
         end
     end
 
@@ -202,6 +291,7 @@ module tx_framer (
     reg         source_replay;
     reg         command_last;
     reg  [10:0] command;
+    reg  [15:0] header_crc;
     reg  [31:0] payload_crc;
 
     wire        want_pm;
@@ -215,7 +305,7 @@ module tx_framer (
     assign want_pm = pm_send_valid;
     assign want_lc = lc_send_valid && link_active;
     assign want_replay = replay_full && link_active;
-    assign want_new = buffer_full && link_active && !header_hold && (!buffer_payload || (tx_word_valid && intake == INTAKE_PAYLOAD));
+    assign want_new = buffer_full && link_active && !header_hold && (!intake_payload || queue_count != 2'd0);
     assign want_header = want_replay || want_new;
 
     // Alternate link commands and headers while both wait
@@ -223,12 +313,43 @@ module tx_framer (
     assign choose_header = want_header && !choose_command;
 
     always @(*) begin
-        advance = (!tx_stream_valid || tx_stream_ready) && !framer_reset;
+        advance = !tx_stream_valid || tx_stream_ready;
     end
 
-    assign pm_send_ready = advance && (send == SEND_SLOT) && choose_command && want_pm;
-    assign lc_send_ready = advance && (send == SEND_SLOT) && choose_command && !want_pm;
-    assign tx_packet_start = advance && (send == SEND_SLOT) && (choose_command || choose_header);
+    // Take no command while in reset
+    wire        slot_step;
+
+    assign slot_step = advance && (send == SEND_SLOT) && !framer_reset;
+    assign pm_send_ready = slot_step && choose_command && want_pm;
+    assign lc_send_ready = slot_step && choose_command && !want_pm;
+    assign tx_packet_start = slot_step && (choose_command || choose_header);
+
+    // Run the header CRC-16 over the buffered words as they go out
+    reg  [31:0] header_word;
+    wire [15:0] header_crc_base;
+    wire [15:0] header_crc_next;
+
+    always @(*) begin
+        case (send)
+            SEND_HEADER0: header_word = buffer_word0;
+            SEND_HEADER1: header_word = buffer_word1;
+            default: header_word = buffer_word2;
+        endcase
+    end
+
+    assign header_crc_base = (send == SEND_HEADER0) ? 16'hFFFF : header_crc;
+
+    crc16_step u_header_crc (
+        .crc_in  (header_crc_base),
+        .data    (header_word),
+        .crc_out (header_crc_next)
+    );
+
+    always @(posedge clock) begin
+        if (step && (send == SEND_HEADER0 || send == SEND_HEADER1 || send == SEND_HEADER2)) begin
+            header_crc <= header_crc_next;
+        end
+    end
 
     // Form the LCW and the link command word
     wire [10:0] header_lcw;
@@ -249,42 +370,49 @@ module tx_framer (
         .crc  (command_crc)
     );
 
-    // Payload CRC-32 over the words as they are taken
+    // Run the payload CRC-32 over the queued words as they go out
+    wire [31:0] queue_data;
+    wire [1:0]  queue_bytes;
+    wire        queue_last;
     wire [31:0] payload_crc_4;
     wire [31:0] payload_crc_1;
     wire [31:0] payload_crc_2;
     wire [31:0] payload_crc_3;
     reg  [31:0] payload_crc_next;
 
+    assign queue_data = queue0[31:0];
+    assign queue_bytes = queue0[33:32];
+    assign queue_last = queue0[34];
+
     crc32_step #(.BYTES(4)) u_payload_crc_4 (
         .crc_in  (payload_crc),
-        .data    (tx_word_data),
+        .data    (queue_data),
         .crc_out (payload_crc_4)
     );
 
     crc32_step #(.BYTES(1)) u_payload_crc_1 (
         .crc_in  (payload_crc),
-        .data    (tx_word_data),
+        .data    (queue_data),
         .crc_out (payload_crc_1)
     );
 
     crc32_step #(.BYTES(2)) u_payload_crc_2 (
         .crc_in  (payload_crc),
-        .data    (tx_word_data),
+        .data    (queue_data),
         .crc_out (payload_crc_2)
     );
 
     crc32_step #(.BYTES(3)) u_payload_crc_3 (
         .crc_in  (payload_crc),
-        .data    (tx_word_data),
+        .data    (queue_data),
         .crc_out (payload_crc_3)
     );
 
     always @(*) begin
-        if (tx_word_kind != 2'd2) begin
+        if (!queue_last) begin
             payload_crc_next = payload_crc_4;
         end else begin
-            case (tx_word_bytes)
+            case (queue_bytes)
                 2'd0: payload_crc_next = payload_crc_1;
                 2'd1: payload_crc_next = payload_crc_2;
                 2'd2: payload_crc_next = payload_crc_3;
@@ -296,7 +424,7 @@ module tx_framer (
     always @(posedge clock) begin
         if (send == SEND_DPPSTART) begin
             payload_crc <= 32'hFFFF_FFFF;
-        end else if (take_payload) begin
+        end else if (pop) begin
             payload_crc <= payload_crc_next;
         end
     end
@@ -324,16 +452,14 @@ module tx_framer (
             SEND_HEADER3: unit_data = {header_lcw_crc, header_lcw, header_check};
             SEND_DPPSTART: unit_data = TOKEN_DPPSTART;
             SEND_PAYLOAD: begin
-                unit_valid = tx_word_valid;
-                unit_data = tx_word_data;
-                unit_bytes = (tx_word_kind == 2'd2) ? tx_word_bytes : 2'd3;
+                unit_valid = queue_count != 2'd0;
+                unit_data = queue_data;
+                unit_bytes = queue_last ? queue_bytes : 2'd3;
             end
             SEND_CRC: unit_data = payload_crc ^ 32'hFFFF_FFFF;
             default: unit_data = TOKEN_DPPEND;
         endcase
     end
-
-    wire        step;
 
     assign step = advance && unit_valid;
 
@@ -353,9 +479,9 @@ module tx_framer (
                 SEND_HEADER0: send <= SEND_HEADER1;
                 SEND_HEADER1: send <= SEND_HEADER2;
                 SEND_HEADER2: send <= SEND_HEADER3;
-                SEND_HEADER3: send <= (!source_replay && buffer_payload) ? SEND_DPPSTART : SEND_SLOT;
+                SEND_HEADER3: send <= (!source_replay && intake_payload) ? SEND_DPPSTART : SEND_SLOT;
                 SEND_DPPSTART: send <= SEND_PAYLOAD;
-                SEND_PAYLOAD: send <= (tx_word_kind == 2'd2) ? SEND_CRC : SEND_PAYLOAD;
+                SEND_PAYLOAD: send <= queue_last ? SEND_CRC : SEND_PAYLOAD;
                 SEND_CRC: send <= SEND_DPPEND;
                 default: send <= SEND_SLOT;
             endcase
@@ -383,21 +509,9 @@ module tx_framer (
         end
     end
 
-    // Free the header buffer and the replay register after word 3
-    wire        header_done;
-
-    assign header_done = step && (send == SEND_HEADER3);
-    assign replay_sent = header_done && source_replay;
-
-    always @(posedge clock) begin
-        if (framer_reset) begin
-            buffer_full <= 1'b0;
-        end else if (take && !discard && intake == INTAKE_DW2) begin
-            buffer_full <= 1'b1;
-        end else if (header_done && !source_replay) begin
-            buffer_full <= 1'b0;
-        end
-    end
+    // Free the header buffer or the replay register after word 3
+    assign header_done = step && (send == SEND_HEADER3) && !source_replay;
+    assign replay_sent = step && (send == SEND_HEADER3) && source_replay;
 
     always @(posedge clock) begin
         if (framer_reset) begin
