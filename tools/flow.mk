@@ -1,0 +1,108 @@
+# Synthesis, place and route
+
+SYNTHESIS    ?= gatesyn
+PNR          ?= /usr/local/bin/laypnr
+VIEWER       ?= openroad
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_THREADS ?= 6
+SDC_HELPERS  ?= /opt/signoff
+
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
+RESULTS       = $(abspath $(BUILD))/results/asap7/$(LEVEL)/base
+REPORTS       = $(abspath $(BUILD))/reports/asap7/$(LEVEL)/base
+LOGS          = $(abspath $(BUILD))/logs/asap7/$(LEVEL)/base
+NETLIST       = $(BUILD)/synth/$(LEVEL).v
+
+# Cells barred from synthesis and placement: the platform's, and the flops without a scan twin
+DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# Slow-corner libraries for synthesis, RVT ahead of LVT so that flops stay RVT, macros last
+SYNTH_LIBS    = $(foreach vt,RVT LVT,\
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+                $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+CELL_LEFS     = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS    = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+TECH_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# The stock flow on the router, from our netlist; -o keeps it from synthesizing again
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
+  WORK_HOME=$(abspath $(BUILD)) \
+  OPENROAD_EXE=$(PNR) \
+  NUM_CORES=$(FLOW_THREADS) \
+  SDC_FILE=$(abspath $(SDC)) \
+  SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
+  DONT_USE_CELLS='$(DONT_USE)' \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place timing place-def layout-image check-floorplan ci-place flow-versions
+
+# Synthesis, with a fresh start for the layout when the netlist changes
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL) $(SDC) tools/synth.tcl
+	@mkdir -p $(BUILD)/synth $(RESULTS)
+	SYNTH_TOP=$(LEVEL) SYNTH_RTL='$(RTL)' SYNTH_BLACKBOXES='$(BLACKBOXES)' \
+	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(DONT_USE)' SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=$(SDC_HELPERS) \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS='$(filter-out %_SL_1x_220121a.lef,$(CELL_LEFS))' \
+	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_REPORTS=$(BUILD)/synth SYNTH_NETLIST=$(NETLIST).new \
+	  $(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(BUILD)/synth/synth.log
+	@grep -E '^(cells|registers|area|worst slack) ' $(BUILD)/synth/synth.log | sed 's/^/$(LEVEL) /'
+	mv $(NETLIST).new $@
+	cp $@ $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
+
+# Floorplan and placement; FROM=stage restarts at that stage
+floorplan place: $(NETLIST)
+	$(if $(FROM),$(ORFS) clean_$(FROM))
+	$(ORFS) $@
+
+# Setup slack by clock, failing paths and threshold voltage mix of the placed design
+timing: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl TIMING_REPORT=$(abspath $(BUILD))/place_timing.txt \
+	  RUN_LOG_NAME_STEM=timing_report
+	@sed -n '1,/^$$/p' $(BUILD)/place_timing.txt
+
+# Placed database as DEF, for the early sign-off run and the picture
+place-def: $(BUILD)/placed.def
+
+$(BUILD)/placed.def: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/export_def.tcl PLACED_DEF=$(abspath $@)
+
+# Picture of the placed layout
+layout-image: $(BUILD)/placed.def
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/placed.def LAYOUT_IMAGE=runs/$(LEVEL)_placed.png \
+	LAYOUT_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+	  $(VIEWER) -exit -no_init flow/layout_image.tcl
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  CHECK_ODB=$(RESULTS)/3_place.odb CHECK_LEVEL=$(LEVEL) RUN_LOG_NAME_STEM=check_floorplan
+
+# CI: the partition through global placement, stopped by any constraint or placement fault
+ci-place:
+	$(MAKE) --no-print-directory LEVEL=port_link synth
+	$(MAKE) --no-print-directory LEVEL=port_link ci-global-place
+
+ci-global-place: $(NETLIST)
+	$(ORFS) 3_3_place_gp
+	for sdc in $(abspath $(MODE_SDCS)); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_placement.tcl CHECK_ODB=$(RESULTS)/3_3_place_gp.odb \
+	    CHECK_SDC=$$sdc RUN_LOG_NAME_STEM=check_placement_$$(basename $$sdc .sdc) || exit 1; \
+	done
+
+# Versions of the tools for tools/README.rst
+flow-versions:
+	@$(SYNTHESIS) --version
+	@$(PNR) -version
+	@poppy --version
+	@eqcheck --version
