@@ -1,0 +1,37 @@
+# Ijolite-LL link layer
+
+LEVEL ?= port_link
+BUILD ?= build/$(LEVEL)
+
+.DEFAULT_GOAL := help
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+# Sources, constraints and macros of each level
+RTL_port_link        = $(sort $(wildcard rtl/port_link/*.v)) $(sort $(wildcard rtl/common/*.v))
+RTL_link_top         = $(sort $(wildcard rtl/link_top/*.v)) $(sort $(wildcard rtl/common/*.v)) rtl/port_link/port_link.v
+BLACKBOXES_link_top  = port_link
+MACROS_link_top      = fakeram_256x128 fakeregfile_128x64
+
+RTL        = $(RTL_$(LEVEL))
+BLACKBOXES = $(BLACKBOXES_$(LEVEL))
+MACROS     = $(MACROS_$(LEVEL))
+SDC       ?= constraints/$(LEVEL).func.sdc
+MODE_SDCS  = $(wildcard constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc)
+
+.PHONY: help
+help:
+	@echo "make synth LEVEL=port_link|link_top    synthesis, prints cells, registers and area"
+	@echo "make floorplan LEVEL=...               floorplan with pins, taps, grid and scan flops"
+	@echo "make place LEVEL=... [FROM=stage]      placement with stitched scan chains; FROM restarts a stage"
+	@echo "make place-def LEVEL=...               placed database as DEF in build/LEVEL/placed.def"
+	@echo "make layout-image LEVEL=...            picture of the placed layout in runs/LEVEL_placed.png"
+	@echo "make check-floorplan LEVEL=...         floorplan and scan targets on the placed design"
+	@echo "make ci-place                          the partition through global placement, with its checks"
+	@echo "Builds go to build/LEVEL; BUILD=folder and SDC=file change that."
+
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+endif
+-include mk/*.mk
+include tools/flow.mk

@@ -1,0 +1,21 @@
+# Port link partition
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME         = port_link
+export DESIGN_NICKNAME     = port_link
+export MACRO_LIBS          =
+
+# Floorplan
+export OUTLINE_UTILIZATION = 58
+export OUTLINE_ASPECT      = 2
+export OUTLINE_MARGIN      = 1.08
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/port_link/outline.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/port_link/pins.tcl
+export PDN_TCL             = $(FLOW_DIR)/port_link/pdn.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY       = 0.62
