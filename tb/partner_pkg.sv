@@ -165,6 +165,9 @@ package partner_pkg;
     logic [15:0]      commands[$];
     bit [1:0]         command_corrupt[$];
     bit               hold_packets;
+    logic [2:0]       corrupt_code;
+    bit [1:0]         corrupt_mask;
+    int               corrupt_armed;
 
     // Link layer, the port's headers to us
     logic [2:0]       rx_seq;
@@ -192,7 +195,10 @@ package partner_pkg;
     int               link_starts;
     int               headers_received;
     realtime          last_lbad_at;
-    realtime          first_replay_at;
+    realtime          last_lbad_sent_at;
+    realtime          last_turnaround;
+    realtime          worst_turnaround;
+    bit               replay_pending;
 
     function new(input int port_number, input int unsigned seed);
       port = port_number;
@@ -296,7 +302,15 @@ package partner_pkg;
       if (out.size() >= 4)
         return;
       if (commands.size() > 0) begin
-        out.push_command(commands.pop_front(), command_corrupt.pop_front());
+        logic [15:0] command;
+        bit [1:0] corrupt;
+        command = commands.pop_front();
+        corrupt = command_corrupt.pop_front();
+        if (corrupt_armed > 0 && command[10:8] == corrupt_code) begin
+          corrupt = corrupt_mask;
+          corrupt_armed--;
+        end
+        out.push_command(command, corrupt);
         return;
       end
       if (power != POWER_U0 || hold_packets)
@@ -545,12 +559,20 @@ package partner_pkg;
         from_dut.mark_rejected(id);
         return;
       end
+      if (item.entry[115] && replay_pending) begin
+        replay_pending = 0;
+        last_turnaround = $realtime - last_lbad_sent_at;
+        if (last_turnaround > worst_turnaround)
+          worst_turnaround = last_turnaround;
+      end
       if (!item.crc16_ok || !item.lcw_ok || item.entry[114:112] != rx_seq) begin
         if (item.crc16_ok && item.lcw_ok)
           fail($sformatf("%s: header %08h carries sequence %0d, expected %0d", name, id, item.entry[114:112], rx_seq));
         from_dut.mark_rejected(id);
         queue_command(make_command(LC_LBAD, 3'd0), 2'b00);
         lbad_sent++;
+        last_lbad_sent_at = $realtime;
+        replay_pending = 1;
         waiting_lrty = 1;
         return;
       end

@@ -57,7 +57,7 @@ module port_engine_model #(
   int  free_delay = 6;
   bit  hold_credits = 0;
   int  tx_gap_percent = 0;
-  link_random random;
+  link_random random = new(PORT + 17);
   packet_scoreboard to_engine;
   packet_scoreboard from_engine;
 
@@ -72,7 +72,6 @@ module port_engine_model #(
   int  link_resets_seen;
   int  words_while_stopped;
 
-  initial random = new(PORT + 17);
 
   // Retry store, starting from arbitrary contents
   logic [31:0] store[4][4];

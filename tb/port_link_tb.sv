@@ -213,6 +213,8 @@ module port_link_tb;
   int unsigned seed = 1;
   int          ppm = 300;
   int          skew = 1;
+  int          phase_ps = 900;
+  int          cluster = 1;
   int          watchdog_us = 60;
   link_random  random;
   int unsigned next_id = 1;
@@ -455,21 +457,320 @@ module port_link_tb;
     check_credits_settled("after wake");
   endtask
 
+  // Retry both ways, with the store's return latency up to the contended case
+  task automatic run_retry();
+    int corrupted;
+    int device_bad;
+    wait_link_up("after reset");
+    engine.config_write(REG_CONTROL, 24'd0);
+    corrupted = 0;
+    device_bad = 0;
+    for (int round = 0; round < 8; round++) begin
+      if (round == 4) begin
+        engine.retry_latency_min = 6;
+        engine.retry_latency_max = 14;
+        $display("%0.3f ns: retry returns now take 6 to 14 cycles", $realtime);
+      end
+      // A burst of small headers, so that several are unacknowledged at the error
+      engine_sends(6, -1, 40);
+      engine_sends(1, 1000, 1024);
+      wait_core(20 + round * 7);
+      if (!phy.partner.waiting_lrty) begin
+        phy.partner.corrupt_next_header = 1;
+        corrupted++;
+      end
+      // The device's headers fail at the port in turn
+      begin
+        link_packet packet;
+        packet = new_packet(1, round % 2 ? 600 : -1);
+        if (round % 3 == 2)
+          packet.corrupt_lcw = 1;
+        else
+          packet.corrupt_crc16 = 1;
+        phy.partner.send(packet);
+        partner_sends(3, -1, 200);
+        device_bad++;
+      end
+      drain(30000);
+    end
+    $display("%0.3f ns: %0d headers refused by the device, %0d by the port; worst replay turnaround %0.1f ns",
+             $realtime, phy.partner.lbad_sent, phy.partner.lbad_received, phy.partner.worst_turnaround);
+    check(phy.partner.lbad_sent == corrupted, $sformatf("device sent %0d LBAD for %0d bad headers",
+                                                         phy.partner.lbad_sent, corrupted));
+    check(phy.partner.lrty_received == corrupted, $sformatf("port sent %0d LRTY for %0d LBAD",
+                                                             phy.partner.lrty_received, corrupted));
+    check(phy.partner.lbad_received == device_bad, $sformatf("port sent %0d LBAD for %0d bad headers",
+                                                              phy.partner.lbad_received, device_bad));
+    check(engine.event_count[0] == device_bad, $sformatf("port reported %0d header errors for %0d",
+                                                          engine.event_count[0], device_bad));
+    check(engine.max_retry_outstanding <= RETRY_ENTRIES, "too many retry reads outstanding");
+    check(engine.retry_reads >= corrupted, $sformatf("only %0d retry reads for %0d replays", engine.retry_reads,
+                                                      corrupted));
+    check_credits_settled("after retries");
+  endtask
+
+  // CRC errors in headers, payloads and link commands from the device
+  task automatic run_crc();
+    link_packet packet;
+    wait_link_up("after reset");
+    engine.config_write(REG_CONTROL, 24'd0);
+    feed_length_min = 100;
+    feed_length_max = 1024;
+    feeding = 1;
+    wait_core(600);
+
+    // Header CRC-16 and LCW CRC-5
+    packet = new_packet(1, 333);
+    packet.corrupt_crc16 = 1;
+    phy.partner.send(packet);
+    wait_core(700);
+    packet = new_packet(1, -1);
+    packet.corrupt_lcw = 1;
+    phy.partner.send(packet);
+    wait_core(700);
+
+    // Payload CRC-32, whole and ragged lengths
+    packet = new_packet(1, 1024);
+    packet.corrupt_crc32 = 1;
+    phy.partner.send(packet);
+    packet = new_packet(1, 7);
+    packet.corrupt_crc32 = 1;
+    phy.partner.send(packet);
+    wait_core(1500);
+
+    // One bad copy of a link command is repaired by the other
+    phy.partner.corrupt_code = LC_LGOOD;
+    phy.partner.corrupt_mask = 2'b01;
+    phy.partner.corrupt_armed = 2;
+    wait_core(800);
+    phy.partner.corrupt_code = LC_LCRD;
+    phy.partner.corrupt_mask = 2'b10;
+    phy.partner.corrupt_armed = 2;
+    wait_core(800);
+    phy.partner.corrupt_code = LC_LGOOD;
+    phy.partner.corrupt_mask = 2'b10;
+    phy.partner.corrupt_armed = 1;
+    wait_core(800);
+    check(phy.partner.corrupt_armed == 0, "the device sent no link command to corrupt");
+
+    // Both copies bad: dropped and counted
+    phy.partner.queue_command(make_command(LC_LUP, 3'd0), 2'b11);
+    wait_core(800);
+    feeding = 0;
+    drain(30000);
+    check(engine.event_count[0] == 2, $sformatf("%0d header errors reported, expected 2", engine.event_count[0]));
+    check(engine.event_count[1] == 2, $sformatf("%0d payload CRC errors reported, expected 2", engine.event_count[1]));
+    check(engine.event_count[2] == 1, $sformatf("%0d link command errors reported, expected 1",
+                                                engine.event_count[2]));
+    check(phy.partner.lbad_received == 2, $sformatf("port sent %0d LBAD, expected 2", phy.partner.lbad_received));
+    check_credits_settled("after CRC errors");
+  endtask
+
+  // SKP compensation with the lane clocks off the transmit clock, and lane skew
+  task automatic run_skp();
+    real rx_pct;
+    real tx_pct;
+    wait_link_up("after reset");
+    engine.config_write(REG_CONTROL, 24'd0);
+    feeding = 1;
+    wait_core(1000);
+    window_open();
+    wait_core(16000);
+    window_close(rx_pct, tx_pct);
+    feeding = 0;
+    $display("%0.3f ns: lanes at %0d ppm, about %0d words of drift in the window", $realtime, ppm,
+             int'(16000.0 * ppm / 1.0e6 / 3.2));
+    drain(30000);
+    check_credits_settled("after SKP run");
+  endtask
+
+  // Resets alone in mid-traffic, each followed at once by an access
+  task automatic run_resets();
+    int starts;
+    wait_link_up("after reset");
+    configure_timers();
+    engine.config_write(REG_CONTROL, 24'd0);
+    feed_length_min = 0;
+    feed_length_max = 1024;
+    feeding = 1;
+    wait_core(1200);
+
+    // Core reset alone; the first access after it holds the link in reset
+    $display("%0.3f ns: core reset in mid-traffic", $realtime);
+    @(posedge core_clk);
+    core_rst_n <= 0;
+    engine_reset <= 1;
+    wait_core(20);
+    engine_reset <= 0;
+    @(posedge core_clk);
+    core_rst_n <= 1;
+    engine.config_write(REG_CONTROL, CONTROL_LINK_RESET);
+    wait_core(60);
+    check(status_in_reset === 1'b1, "port control written in the first cycle after core reset did not hold link reset");
+    engine.config_write(REG_CONTROL, 24'd0);
+    wait_link_up("after core reset");
+    wait_core(1500);
+
+    // Reference reset alone: the link stays up and nothing is lost
+    $display("%0.3f ns: reference reset in mid-traffic", $realtime);
+    starts = phy.partner.link_starts;
+    @(posedge ref_clk);
+    ref_rst_n <= 0;
+    wait_ref(3);
+    ref_rst_n <= 1;
+    @(posedge core_clk);
+    engine.config_write(REG_U1_LIMIT, 24'd6);
+    engine.config_write(REG_U2_LIMIT, 24'd6);
+    wait_core(1500);
+    check(phy.partner.link_starts == starts, "reference reset alone restarted the link");
+    check(status_link_state === STATE_U0, $sformatf("link state %0d after reference reset", status_link_state));
+
+    // Port link reset through the port control register
+    $display("%0.3f ns: port link reset in mid-traffic", $realtime);
+    starts = phy.partner.link_starts;
+    engine.config_write(REG_CONTROL, CONTROL_LINK_RESET);
+    wait_core(200);
+    check(status_in_reset === 1'b1, "port control link reset not reported");
+    engine.config_write(REG_CONTROL, 24'd0);
+    wait_link_up("after port link reset");
+    check(phy.partner.link_starts == starts + 1, "port link reset did not restart the link");
+    check(engine.event_count[3] > 0, "data received in link reset was not reported");
+    wait_core(1500);
+    feeding = 0;
+    drain(30000);
+    check_credits_settled("after resets in traffic");
+
+    // Core reset while the port sleeps in U2, then traffic on it
+    enter_u2("U2 before core reset");
+    $display("%0.3f ns: core reset in U2", $realtime);
+    @(posedge core_clk);
+    core_rst_n <= 0;
+    engine_reset <= 1;
+    wait_core(20);
+    engine_reset <= 0;
+    @(posedge core_clk);
+    core_rst_n <= 1;
+    engine.config_write(REG_CONTROL, 24'd0);
+    wait_link_up("after core reset in U2");
+    partner_sends(20, -1, 1024);
+    engine_sends(20, -1, 1024);
+    drain(30000);
+    check_credits_settled("after core reset in U2");
+
+    // The limits written after the reference reset still act
+    engine.config_write(REG_CONTROL, CONTROL_U1 | CONTROL_U2);
+    wait_state(STATE_U2, 3000, "U2 with limits written after reference reset");
+  endtask
+
+  // Queue a packet for the device as the port's clock stops
+  task automatic send_at_stop(input int edge_kind);
+    int waited;
+    waited = 0;
+    case (edge_kind)
+      0: while (wake_stop_request !== 1'b1 && waited < 30000) begin @(posedge core_clk); waited++; end
+      1: while (wake_engine_quiet !== 1'b1 && waited < 30000) begin @(posedge core_clk); waited++; end
+      default: while (wake_clock_on !== 1'b0 && waited < 30000) begin @(posedge core_clk); waited++; end
+    endcase
+    check(waited < 30000, $sformatf("clock stop step %0d never came", edge_kind));
+    engine_sends(1, 1, 64);
+    $display("%0.3f ns: packet queued at clock stop step %0d", $realtime, edge_kind);
+    drain(30000);
+  endtask
+
+  // U1, U2 and U3 entry and exit from every source
+  task automatic run_power();
+    real wake_ns;
+    int bursts;
+    wait_link_up("after reset");
+    configure_timers();
+    engine.config_write(REG_CONTROL, 24'd0);
+    partner_sends(6, 0, 1024);
+    engine_sends(6, 0, 1024);
+    drain(20000);
+
+    // Inactivity timers take the link to U1 and then U2
+    enter_u2("U2 by the timers");
+    check(phy.partner.low_power_accepted >= 1, "no LGO_U reached the device");
+
+    // Transmit data for a port in U2 wakes it
+    bursts = phy.lfps_bursts_seen;
+    engine_sends(2, 10, 500);
+    drain(20000);
+    check(phy.lfps_bursts_seen > bursts, "port sent no LFPS to wake for transmit data");
+
+    // Credits freed while in U2 wake the port and reach the device
+    engine.hold_credits = 1;
+    partner_sends(3, 0, 1024);
+    drain(20000);
+    enter_u2("U2 with buffers held");
+    bursts = phy.lfps_bursts_seen;
+    engine.hold_credits = 0;
+    wait_core(3000);
+    check(phy.lfps_bursts_seen > bursts, "port sent no LFPS to return credits");
+    check_credits_settled("credits freed in U2");
+
+    // Transmit data arriving at each step of the clock stop
+    for (int step = 0; step < 3; step++)
+      send_at_stop(step);
+
+    // The device refuses, the link stays usable
+    phy.partner.refuse_low_power = 1;
+    wait_core(3000);
+    phy.partner.refuse_low_power = 0;
+    partner_sends(2, 0, 100);
+    engine_sends(2, 0, 100);
+    drain(20000);
+
+    // Suspend, a limit write in U3, resume by software
+    engine.config_write(REG_CONTROL, CONTROL_SUSPEND);
+    wait_state(STATE_U3, 20000, "suspend");
+    wait_core(300);
+    check(phy.power_state == 3, $sformatf("PHY in P%0d in U3", phy.power_state));
+    engine.config_write(REG_U1_LIMIT, 24'd8);
+    $display("%0.3f ns: limit write in U3 acknowledged", $realtime);
+    engine.config_write(REG_CONTROL, CONTROL_RESUME);
+    wait_state(STATE_U0, 20000, "resume");
+    partner_sends(3, 0, 1024);
+    engine_sends(3, 0, 1024);
+    drain(20000);
+
+    // Device wake from U2
+    enter_u2("U2 before device wake");
+    device_wake(wake_ns);
+    $display("FIGURE wake_ns %0d", int'(wake_ns + 0.5));
+    wait_state(STATE_U0, 20000, "device wake");
+    partner_sends(3, 0, 1024);
+    engine_sends(3, 0, 1024);
+    drain(20000);
+    check_credits_settled("after power states");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("ppm=%d", ppm));
     void'($value$plusargs("skew=%d", skew));
+    void'($value$plusargs("phase_ps=%d", phase_ps));
+    void'($value$plusargs("cluster=%d", cluster));
     random = new(seed);
     $display("port_link_tb: test %s, seed %0d", test, seed);
     self_test();
     phy.lane1_skew = skew;
+    phy.lane1_phase_ps = phase_ps;
+    phy.rx_period_ps = int'(3200.0 / (1.0 + ppm * 1.0e-6));
     phy.partner.random = new(seed + 5);
+    phy.partner.valid_cluster = cluster;
+    $display("lane clocks %0d ps, lane 1 %0d ps and %0d words behind lane 0", phy.rx_period_ps, phase_ps, skew);
     engine.to_engine = phy.partner.to_dut;
     engine.from_engine = phy.partner.from_dut;
     apply_reset();
     case (test)
       "workload": run_workload();
+      "retry": run_retry();
+      "crc": run_crc();
+      "skp": run_skp();
+      "resets": run_resets();
+      "power": run_power();
       default: fail($sformatf("unknown test %s", test));
     endcase
     phy.partner.to_dut.final_check();

@@ -30,7 +30,7 @@ module usb_port_model #(
   import link_pkg::*;
   import partner_pkg::*;
 
-  usb_partner partner;
+  usb_partner partner = new(PORT, 1);
 
   // Settings, changed by the bench before it enables the model
   int  rx_period_ps = 3199;
@@ -53,7 +53,6 @@ module usb_port_model #(
   int      power_state;
   int      deepest_power_state;
 
-  initial partner = new(PORT, 1);
 
   // Lane 0 receive clock
   initial begin
