@@ -1,0 +1,68 @@
+{
+  "top": "link_top",
+  "files": [
+    "rtl/common/clock_gate.v",
+    "rtl/common/clock_mux.v",
+    "rtl/common/regfile_128x64.v",
+    "rtl/common/reset_sync.v",
+    "rtl/common/sram_256x128.v",
+    "rtl/common/sync_bit.v",
+    "rtl/macros/fakeram_256x128.v",
+    "rtl/macros/fakeregfile_128x64.v",
+    "rtl/port_link/crc16_step.v",
+    "rtl/port_link/crc32_step.v",
+    "rtl/port_link/crc5_word.v",
+    "rtl/port_link/link_power.v",
+    "rtl/port_link/port_clocking.v",
+    "rtl/port_link/port_config.v",
+    "rtl/port_link/port_link.v",
+    "rtl/port_link/ref_controller.v",
+    "rtl/port_link/rx_framer.v",
+    "rtl/port_link/tx_framer.v",
+    "rtl/link_top/link_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "ref_clk", "period_ns": 41.667, "target_ns": 41.667},
+    {"port": "pipe0_rx0_clk", "period_ns": 3.199, "target_ns": 3.199},
+    {"port": "pipe0_rx1_clk", "period_ns": 3.199, "target_ns": 3.199},
+    {"port": "pipe0_tx_clk", "period_ns": 3.2, "target_ns": 3.2},
+    {"port": "pipe1_rx0_clk", "period_ns": 3.199, "target_ns": 3.199},
+    {"port": "pipe1_rx1_clk", "period_ns": 3.199, "target_ns": 3.199},
+    {"port": "pipe1_tx_clk", "period_ns": 3.2, "target_ns": 3.2},
+    {"port": "pipe2_rx0_clk", "period_ns": 3.199, "target_ns": 3.199},
+    {"port": "pipe2_rx1_clk", "period_ns": 3.199, "target_ns": 3.199},
+    {"port": "pipe2_tx_clk", "period_ns": 3.2, "target_ns": 3.2},
+    {"port": "pipe3_rx0_clk", "period_ns": 3.199, "target_ns": 3.199},
+    {"port": "pipe3_rx1_clk", "period_ns": 3.199, "target_ns": 3.199},
+    {"port": "pipe3_tx_clk", "period_ns": 3.2, "target_ns": 3.2},
+    {"port": "pipe4_rx0_clk", "period_ns": 3.199, "target_ns": 3.199},
+    {"port": "pipe4_rx1_clk", "period_ns": 3.199, "target_ns": 3.199},
+    {"port": "pipe4_tx_clk", "period_ns": 3.2, "target_ns": 3.2},
+    {"port": "pipe5_rx0_clk", "period_ns": 3.199, "target_ns": 3.199},
+    {"port": "pipe5_rx1_clk", "period_ns": 3.199, "target_ns": 3.199},
+    {"port": "pipe5_tx_clk", "period_ns": 3.2, "target_ns": 3.2},
+    {"port": "pipe6_rx0_clk", "period_ns": 3.199, "target_ns": 3.199},
+    {"port": "pipe6_rx1_clk", "period_ns": 3.199, "target_ns": 3.199},
+    {"port": "pipe6_tx_clk", "period_ns": 3.2, "target_ns": 3.2},
+    {"port": "pipe7_rx0_clk", "period_ns": 3.199, "target_ns": 3.199},
+    {"port": "pipe7_rx1_clk", "period_ns": 3.199, "target_ns": 3.199},
+    {"port": "pipe7_tx_clk", "period_ns": 3.2, "target_ns": 3.2},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "apb_rst_n", "active": "low", "sync": false},
+    {"port": "ref_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": "tb/link_pkg.sv",
+  "macros": ["fakeram_256x128", "fakeregfile_128x64", "port_link"],
+  "platform": "asap7",
+  "flow": {"config": "flow/link_top/config.mk", "sdc": ["constraints/link_top.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,53 @@
+{
+  "top": "port_link",
+  "files": [
+    "rtl/common/clock_gate.v",
+    "rtl/common/clock_mux.v",
+    "rtl/common/reset_sync.v",
+    "rtl/common/sync_bit.v",
+    "rtl/port_link/crc16_step.v",
+    "rtl/port_link/crc32_step.v",
+    "rtl/port_link/crc5_word.v",
+    "rtl/port_link/link_power.v",
+    "rtl/port_link/port_clocking.v",
+    "rtl/port_link/port_config.v",
+    "rtl/port_link/port_link.v",
+    "rtl/port_link/ref_controller.v",
+    "rtl/port_link/rx_framer.v",
+    "rtl/port_link/tx_framer.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "pipe_rx0_clk", "period_ns": 3.199, "target_ns": 3.199},
+    {"port": "pipe_rx1_clk", "period_ns": 3.199, "target_ns": 3.199},
+    {"port": "pipe_tx_clk", "period_ns": 3.2, "target_ns": 3.2},
+    {"port": "ref_clk", "period_ns": 41.667, "target_ns": 41.667},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ref_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "port_link_tb",
+    "files": [
+      "tb/link_pkg.sv",
+      "tb/partner_pkg.sv",
+      "tb/usb_port_model.sv",
+      "tb/port_engine_model.sv",
+      "tb/port_link_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/link_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/port_link/config.mk", "sdc": ["constraints/port_link.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
