@@ -40,7 +40,13 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=retry +seed=2",
+      "+test=crc +seed=3",
+      "+test=skp +ppm=300 +skew=1 +phase_ps=1500 +cluster=3 +seed=4",
+      "+test=skp +ppm=-300 +skew=3 +phase_ps=300 +seed=5",
+      "+test=resets +seed=6",
+      "+test=power +seed=7"
     ]
   },
   "spec": "doc/plan.rst",

@@ -6,6 +6,12 @@ synth = "build/port_link/synth/port_link.v"
 def = "build/port_link/results/asap7/port_link/base/6_final.def"
 gds = "build/port_link/results/asap7/port_link/base/6_final.gds"
 
+# Full load of the workload run, between the marks that the testbench prints
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/port_link.func.sdc"]
