@@ -204,13 +204,14 @@ module rx_framer (
     wire        match_is_hp;
     wire        match_is_lc;
     wire        take_dps;
+    wire        header_trusted;
     wire        dpe_here;
     wire        dpe_at_end;
 
     assign match_found = |match_any;
     assign match_is_hp = |match_hp;
     assign match_is_lc = |match_lc;
-    assign take_dps = payload_allowed && |(match_dps & rotation);
+    assign take_dps = payload_allowed && header_trusted && |(match_dps & rotation);
     assign dpe_here = |(match_dpe & rotation);
     assign dpe_at_end = |(match_dpe & end_rotation);
 
@@ -470,6 +471,20 @@ module rx_framer (
 
     assign verdict_valid = a_header && a_index == 2'd3;
     assign verdict_crc_good = ((header_crc ^ 16'hFFFF) == a_word[15:0]) && a_crc5_high_ok;
+    // Trust a payload length only from a header that passed its CRCs; the
+    // payload token can follow word 3 at once, so the fresh verdict is used
+    reg         header_trusted_hold;
+
+    assign header_trusted = verdict_valid ? verdict_crc_good : header_trusted_hold;
+
+    always @(posedge clock) begin
+        if (framer_reset) begin
+            header_trusted_hold <= 1'b0;
+        end else begin
+            header_trusted_hold <= header_trusted;
+        end
+    end
+
     assign verdict_good = verdict_crc_good && header_accept && (a_word[18:16] == header_expected_sequence) && !(header_dph && header_too_long);
     assign verdict_opens = header_dph && header_has_payload && !a_word[19];
 
