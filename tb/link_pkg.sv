@@ -36,6 +36,10 @@ package link_pkg;
   localparam int MAX_PAYLOAD    = 1024;
   localparam int RETRY_ENTRIES  = 4;
 
+  // Idle bytes that the partition sends between LRTY and the first replayed header when the
+  // retry store answers at the specification's limit; the partition bench measures it
+  localparam int RETRY_GAP_LIMIT_BYTES = 64;
+
   // Error reporting
   int unsigned error_count = 0;
   int unsigned error_limit = 30;
@@ -378,6 +382,7 @@ package link_pkg;
     logic [15:0]    copy[2];
     bit             copy_ok[2];
     string          text;
+    longint         idle_mark;
 
     function logic [10:0] command();
       return copy_ok[0] ? copy[0][10:0] : copy[1][10:0];
@@ -419,6 +424,7 @@ package link_pkg;
     function void framing_error(input string text);
       link_event item;
       item = new();
+      item.idle_mark = idle_bytes;
       item.kind = EVENT_FRAMING;
       item.text = text;
       events.push_back(item);
@@ -462,6 +468,7 @@ package link_pkg;
         PARSE_HEADER: begin
           if (collected.size() == 16) begin
             item = new();
+            item.idle_mark = idle_bytes;
             item.kind = EVENT_HEADER;
             for (int i = 0; i < 16; i++)
               item.entry[8*i +: 8] = collected[i];
@@ -496,6 +503,7 @@ package link_pkg;
         PARSE_END: begin
           if (collected.size() == payload_length + 8) begin
             item = new();
+            item.idle_mark = idle_bytes;
             item.kind = EVENT_PAYLOAD;
             c = 32'hFFFF_FFFF;
             for (int i = 0; i < payload_length; i++) begin
@@ -515,6 +523,7 @@ package link_pkg;
         PARSE_COMMAND: begin
           if (collected.size() == 4) begin
             item = new();
+            item.idle_mark = idle_bytes;
             item.kind = EVENT_COMMAND;
             item.copy[0] = {collected[1], collected[0]};
             item.copy[1] = {collected[3], collected[2]};

@@ -187,6 +187,20 @@ package partner_pkg;
     int               low_power_requests;
     int               low_power_accepted;
 
+    // PHY settings and observations, shared with the port model
+    int               rx_period_ps;
+    int               tx_period_ps;
+    int               lane1_phase_ps;
+    int               lane1_skew;
+    bit               phy_enabled;
+    bit               wake_requested;
+    realtime          wake_started_at;
+    realtime          clocks_restarted_at;
+    int               lfps_bursts_seen;
+    int               last_lfps_cycles;
+    int               clock_stops;
+    int               power_state;
+
     // Counters for the checks of a run
     int               lbad_received;
     int               lbad_sent;
@@ -199,6 +213,10 @@ package partner_pkg;
     realtime          last_turnaround;
     realtime          worst_turnaround;
     bit               replay_pending;
+    longint           lrty_idle_mark;
+    bit               gap_armed;
+    int               last_replay_gap;
+    int               worst_replay_gap;
 
     function new(input int port_number, input int unsigned seed);
       port = port_number;
@@ -211,6 +229,10 @@ package partner_pkg;
       lane_in[0] = new($sformatf("port %0d lane 0", port_number));
       lane_in[1] = new($sformatf("port %0d lane 1", port_number));
       free_delay = 4;
+      rx_period_ps = 3199;
+      tx_period_ps = 3200;
+      lane1_phase_ps = 900;
+      lane1_skew = 1;
       valid_low_slot = int'(random.below(33));
       tx_enabled = 0;
       power = POWER_U0;
@@ -509,6 +531,8 @@ package partner_pkg;
         end
         LC_LRTY: begin
           lrty_received++;
+          lrty_idle_mark = item.idle_mark;
+          gap_armed = 1;
           if (!waiting_lrty)
             fail($sformatf("%s: LRTY without an LBAD", name));
           waiting_lrty = 0;
@@ -558,6 +582,12 @@ package partner_pkg;
       if (waiting_lrty) begin
         from_dut.mark_rejected(id);
         return;
+      end
+      if (item.entry[115] && gap_armed) begin
+        gap_armed = 0;
+        last_replay_gap = int'(item.idle_mark - lrty_idle_mark);
+        if (last_replay_gap > worst_replay_gap)
+          worst_replay_gap = last_replay_gap;
       end
       if (item.entry[115] && replay_pending) begin
         replay_pending = 0;

@@ -355,7 +355,7 @@ module port_link_tb;
     engine_reset = 1;
     wait_ref(4);
     engine.enabled = 1;
-    phy.enable();
+    phy.partner.phy_enabled = 1;
     wait_ref(2);
     @(posedge core_clk);
     core_rst_n <= 1;
@@ -397,7 +397,7 @@ module port_link_tb;
     engine.config_write(REG_CONTROL, CONTROL_U1 | CONTROL_U2);
     wait_state(STATE_U2, 20000, what);
     wait_core(40);
-    check(phy.power_state == 2, $sformatf("%s: PHY in P%0d, expected P2", what, phy.power_state));
+    check(phy.partner.power_state == 2, $sformatf("%s: PHY in P%0d, expected P2", what, phy.partner.power_state));
     check(wake_clock_on === 1'b0, $sformatf("%s: port core clock still running in U2", what));
   endtask
 
@@ -405,8 +405,10 @@ module port_link_tb;
   task automatic device_wake(output real wake_ns);
     realtime started;
     int waited;
-    phy.device_wake();
-    started = phy.wake_started_at;
+    phy.partner.wake_requested = 1;
+    while (phy.partner.wake_requested)
+      @(posedge core_clk);
+    started = phy.partner.wake_started_at;
     waited = 0;
     while (wake_clock_on !== 1'b1 && waited < 5000) begin
       @(posedge core_clk);
@@ -461,12 +463,21 @@ module port_link_tb;
   task automatic run_retry();
     int corrupted;
     int device_bad;
+    int limit_gap;
     wait_link_up("after reset");
     engine.config_write(REG_CONTROL, 24'd0);
     corrupted = 0;
     device_bad = 0;
+    // Returns at the specification's limit first, seven cycles after the request leaves the partition
+    engine.retry_latency_min = 6;
+    engine.retry_latency_max = 6;
     for (int round = 0; round < 8; round++) begin
       if (round == 4) begin
+        limit_gap = phy.partner.worst_replay_gap;
+        $display("%0.3f ns: replay gap with the store at its limit: %0d idle bytes", $realtime, limit_gap);
+        check(limit_gap <= RETRY_GAP_LIMIT_BYTES,
+              $sformatf("replay gap %0d bytes with the store at its limit exceeds %0d", limit_gap,
+                        RETRY_GAP_LIMIT_BYTES));
         engine.retry_latency_min = 6;
         engine.retry_latency_max = 14;
         $display("%0.3f ns: retry returns now take 6 to 14 cycles", $realtime);
@@ -693,20 +704,20 @@ module port_link_tb;
     check(phy.partner.low_power_accepted >= 1, "no LGO_U reached the device");
 
     // Transmit data for a port in U2 wakes it
-    bursts = phy.lfps_bursts_seen;
+    bursts = phy.partner.lfps_bursts_seen;
     engine_sends(2, 10, 500);
     drain(20000);
-    check(phy.lfps_bursts_seen > bursts, "port sent no LFPS to wake for transmit data");
+    check(phy.partner.lfps_bursts_seen > bursts, "port sent no LFPS to wake for transmit data");
 
     // Credits freed while in U2 wake the port and reach the device
     engine.hold_credits = 1;
     partner_sends(3, 0, 1024);
     drain(20000);
     enter_u2("U2 with buffers held");
-    bursts = phy.lfps_bursts_seen;
+    bursts = phy.partner.lfps_bursts_seen;
     engine.hold_credits = 0;
     wait_core(3000);
-    check(phy.lfps_bursts_seen > bursts, "port sent no LFPS to return credits");
+    check(phy.partner.lfps_bursts_seen > bursts, "port sent no LFPS to return credits");
     check_credits_settled("credits freed in U2");
 
     // Transmit data arriving at each step of the clock stop
@@ -725,7 +736,7 @@ module port_link_tb;
     engine.config_write(REG_CONTROL, CONTROL_SUSPEND);
     wait_state(STATE_U3, 20000, "suspend");
     wait_core(300);
-    check(phy.power_state == 3, $sformatf("PHY in P%0d in U3", phy.power_state));
+    check(phy.partner.power_state == 3, $sformatf("PHY in P%0d in U3", phy.partner.power_state));
     engine.config_write(REG_U1_LIMIT, 24'd8);
     $display("%0.3f ns: limit write in U3 acknowledged", $realtime);
     engine.config_write(REG_CONTROL, CONTROL_RESUME);
@@ -755,12 +766,12 @@ module port_link_tb;
     random = new(seed);
     $display("port_link_tb: test %s, seed %0d", test, seed);
     self_test();
-    phy.lane1_skew = skew;
-    phy.lane1_phase_ps = phase_ps;
-    phy.rx_period_ps = int'(3200.0 / (1.0 + ppm * 1.0e-6));
+    phy.partner.lane1_skew = skew;
+    phy.partner.lane1_phase_ps = phase_ps;
+    phy.partner.rx_period_ps = int'(3200.0 / (1.0 + ppm * 1.0e-6));
     phy.partner.random = new(seed + 5);
     phy.partner.valid_cluster = cluster;
-    $display("lane clocks %0d ps, lane 1 %0d ps and %0d words behind lane 0", phy.rx_period_ps, phase_ps, skew);
+    $display("lane clocks %0d ps, lane 1 %0d ps and %0d words behind lane 0", phy.partner.rx_period_ps, phase_ps, skew);
     engine.to_engine = phy.partner.to_dut;
     engine.from_engine = phy.partner.from_dut;
     apply_reset();

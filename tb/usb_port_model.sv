@@ -30,38 +30,22 @@ module usb_port_model #(
   import link_pkg::*;
   import partner_pkg::*;
 
+  // The bench sets the PHY's clocks and lanes through the partner object
   usb_partner partner = new(PORT, 1);
 
-  // Settings, changed by the bench before it enables the model
-  int  rx_period_ps = 3199;
-  int  tx_period_ps = 3200;
-  int  lane1_phase_ps = 900;
-  int  lane1_skew = 1;
   int  restart_delay = 1;
   int  lfps_response_delay = 2;
   int  lfps_burst = 4;
-  bit  enabled = 0;
   bit  clocks_on = 1;
-
-  // Measurements
-  realtime wake_started_at;
-  realtime clocks_restarted_at;
-  int      lfps_send_cycles;
-  int      last_lfps_send_cycles;
-  int      lfps_bursts_seen;
-  int      clock_stops;
-  int      power_state;
-  int      deepest_power_state;
-
 
   // Lane 0 receive clock
   initial begin
     rx0_clk = 0;
     forever begin
       wait (clocks_on);
-      #((rx_period_ps / 2) * 1ps);
+      #((partner.rx_period_ps / 2) * 1ps);
       rx0_clk = 1;
-      #((rx_period_ps - rx_period_ps / 2) * 1ps);
+      #((partner.rx_period_ps - partner.rx_period_ps / 2) * 1ps);
       rx0_clk = 0;
     end
   end
@@ -69,14 +53,15 @@ module usb_port_model #(
   // Lane 1 receive clock, same rate, its own phase
   initial begin
     rx1_clk = 0;
+    #(partner.lane1_phase_ps * 1ps);
     forever begin
       if (!clocks_on) begin
         wait (clocks_on);
-        #(lane1_phase_ps * 1ps);
+        #(partner.lane1_phase_ps * 1ps);
       end
-      #((rx_period_ps / 2) * 1ps);
+      #((partner.rx_period_ps / 2) * 1ps);
       rx1_clk = 1;
-      #((rx_period_ps - rx_period_ps / 2) * 1ps);
+      #((partner.rx_period_ps - partner.rx_period_ps / 2) * 1ps);
       rx1_clk = 0;
     end
   end
@@ -86,9 +71,9 @@ module usb_port_model #(
     tx_clk = 0;
     forever begin
       wait (clocks_on);
-      #((tx_period_ps / 2) * 1ps);
+      #((partner.tx_period_ps / 2) * 1ps);
       tx_clk = 1;
-      #((tx_period_ps - tx_period_ps / 2) * 1ps);
+      #((partner.tx_period_ps - partner.tx_period_ps / 2) * 1ps);
       tx_clk = 0;
     end
   end
@@ -98,18 +83,6 @@ module usb_port_model #(
   logic [3:0]  lane1_header[$];
   logic [31:0] lane1_data[$];
 
-  task automatic set_skew(input int words);
-    lane1_skew = words;
-    lane1_valid.delete();
-    lane1_header.delete();
-    lane1_data.delete();
-    for (int i = 0; i < words; i++) begin
-      lane1_valid.push_back(0);
-      lane1_header.push_back(0);
-      lane1_data.push_back(0);
-    end
-  endtask
-
   initial begin
     rx0_valid = 0;
     rx0_header = 0;
@@ -117,6 +90,12 @@ module usb_port_model #(
     rx1_valid = 0;
     rx1_header = 0;
     rx1_data = 0;
+    wait (partner.phy_enabled);
+    for (int i = 0; i < partner.lane1_skew; i++) begin
+      lane1_valid.push_back(0);
+      lane1_header.push_back(0);
+      lane1_data.push_back(0);
+    end
   end
 
   // Send toward the port
@@ -126,7 +105,7 @@ module usb_port_model #(
     logic [3:0] header1;
     logic [31:0] data0;
     logic [31:0] data1;
-    if (enabled)
+    if (partner.phy_enabled)
       partner.tx_cycle(valid, header0, data0, header1, data1);
     else begin
       valid = 0;
@@ -138,13 +117,15 @@ module usb_port_model #(
     rx0_valid <= valid;
     rx0_header <= valid ? header0 : 4'd0;
     rx0_data <= data0;
-    lane1_valid.push_back(valid);
-    lane1_header.push_back(valid ? header1 : 4'd0);
-    lane1_data.push_back(data1);
+    if (partner.phy_enabled) begin
+      lane1_valid.push_back(valid);
+      lane1_header.push_back(valid ? header1 : 4'd0);
+      lane1_data.push_back(data1);
+    end
   end
 
   always @(posedge rx1_clk) begin
-    if (lane1_valid.size() > lane1_skew) begin
+    if (lane1_valid.size() > partner.lane1_skew) begin
       rx1_valid <= lane1_valid.pop_front();
       rx1_header <= lane1_header.pop_front();
       rx1_data <= lane1_data.pop_front();
@@ -154,7 +135,7 @@ module usb_port_model #(
 
   // Receive from the port
   always @(posedge tx_clk) begin
-    if (enabled)
+    if (partner.phy_enabled)
       partner.rx_cycle(tx0_valid, tx0_header, tx0_data, tx1_valid, tx1_header, tx1_data);
   end
 
@@ -162,10 +143,11 @@ module usb_port_model #(
   int  restart_count;
   int  response_count;
   int  burst_count;
+  int  send_cycles;
   bit  answering;
   bit  initiating;
   int  initiate_timeout;
-  bit  lfps_send_seen;
+  bit  send_seen;
 
   initial begin
     lfps_detect = 0;
@@ -177,26 +159,24 @@ module usb_port_model #(
     logic send;
     requested = (power_down === 2'd1 || power_down === 2'd2 || power_down === 2'd3) ? power_down : 2'd0;
     send = lfps_send === 1'b1;
-    if (!enabled) begin
+    if (!partner.phy_enabled) begin
       requested = 0;
       send = 0;
     end
-    power_state = requested;
-    if (requested > deepest_power_state)
-      deepest_power_state = requested;
+    partner.power_state = requested;
 
     // Clocks stop in P1 to P3 and come back in P0
     if (requested != 0 && clocks_on) begin
       clocks_on = 0;
       phy_ready <= 0;
-      clock_stops++;
+      partner.clock_stops++;
       partner.power = POWER_LOW;
       restart_count = 0;
     end else if (requested == 0 && !clocks_on) begin
       restart_count++;
       if (restart_count >= restart_delay) begin
         clocks_on = 1;
-        clocks_restarted_at = $realtime;
+        partner.clocks_restarted_at = $realtime;
         partner.resume_transmitter();
       end
     end else if (requested == 0 && clocks_on && !phy_ready)
@@ -204,16 +184,16 @@ module usb_port_model #(
 
     // Length of each LFPS burst from the port
     if (send) begin
-      lfps_send_cycles++;
-      if (!lfps_send_seen)
-        lfps_bursts_seen++;
-    end else if (lfps_send_seen) begin
-      last_lfps_send_cycles = lfps_send_cycles;
-      lfps_send_cycles = 0;
+      send_cycles++;
+      if (!send_seen)
+        partner.lfps_bursts_seen++;
+    end else if (send_seen) begin
+      partner.last_lfps_cycles = send_cycles;
+      send_cycles = 0;
     end
 
     // Answer the port's LFPS with a burst of our own
-    if (send && !lfps_send_seen && !initiating && !answering) begin
+    if (send && !send_seen && !initiating && !answering) begin
       answering = 1;
       response_count = 0;
       burst_count = 0;
@@ -231,7 +211,14 @@ module usb_port_model #(
     end
 
     // Our own wake: LFPS until the port answers, then one more burst length
-    if (initiating) begin
+    if (partner.wake_requested && !initiating && !answering) begin
+      partner.wake_requested = 0;
+      initiating = 1;
+      initiate_timeout = 0;
+      burst_count = 0;
+      lfps_detect <= 1;
+      partner.wake_started_at = $realtime;
+    end else if (initiating) begin
       initiate_timeout++;
       if (send)
         burst_count++;
@@ -244,22 +231,7 @@ module usb_port_model #(
         initiating = 0;
       end
     end
-    lfps_send_seen = send;
+    send_seen = send;
   end
-
-  // Device-initiated exit from U1, U2 or U3
-  task automatic device_wake();
-    @(posedge ref_clk);
-    initiating = 1;
-    initiate_timeout = 0;
-    burst_count = 0;
-    lfps_detect <= 1;
-    wake_started_at = $realtime;
-  endtask
-
-  task automatic enable();
-    set_skew(lane1_skew);
-    enabled = 1;
-  endtask
 
 endmodule
