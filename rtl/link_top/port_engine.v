@@ -1,0 +1,296 @@
+// Port engine
+
+module port_engine #(
+    parameter [2:0] PORT = 3'd0
+) (
+    input  wire          clock,
+    input  wire          reset,
+    input  wire          scan_enable,
+
+    // received words
+    input  wire          rx_word_valid,
+    input  wire [31:0]   rx_word_data,
+    input  wire [1:0]    rx_word_kind,
+    input  wire [1:0]    rx_word_bytes,
+    input  wire          rx_word_error,
+
+    // transmit words
+    output wire          tx_word_valid,
+    output wire [31:0]   tx_word_data,
+    output wire [1:0]    tx_word_kind,
+    output wire [1:0]    tx_word_bytes,
+    input  wire          tx_word_ready,
+
+    // credits, status and clock stop
+    output wire          credit_return_valid,
+    output wire          credit_return_class,
+    input  wire          status_in_reset,
+    input  wire          wake_stop_request,
+    input  wire          wake_clock_on,
+    output reg           wake_request,
+    output reg           wake_engine_quiet,
+
+    // payload pool
+    output reg  [3:0]    pool_request_pair,
+    output wire          pool_request_write,
+    output wire          pool_request_fabric,
+    output reg  [7:0]    pool_request_row,
+    output wire [255:0]  pool_write_data,
+    input  wire          pool_grant,
+    input  wire [1023:0] pool_read_data,
+
+    // received header store
+    output wire          header_write_request,
+    output wire [3:0]    header_write_entry,
+    output wire [127:0]  header_write_data,
+    input  wire          header_write_grant,
+    output wire          header_read_request,
+    output wire [3:0]    header_read_entry,
+    input  wire          header_read_grant,
+
+    // fabric link
+    input  wire          tx_beat_valid,
+    input  wire [255:0]  tx_beat_data,
+    input  wire          tx_beat_header,
+    input  wire          tx_beat_last,
+    input  wire [4:0]    tx_beat_bytes,
+    output wire          tx_beat_free,
+    output wire          tx_beat_release,
+    input  wire          delivery_space_one,
+    input  wire          delivery_space_two,
+    output wire          deliver_pending,
+    output wire [5:0]    deliver_lines,
+    output wire [4:0]    deliver_bytes,
+    output wire          deliver_error,
+    input  wire          deliver_start,
+    output wire          deliver_done
+);
+
+
+    wire         engine_clock;
+    wire         clock_enable;
+    wire         receive_busy;
+    wire         transmit_busy;
+    wire         transmit_pending;
+    wire         credit_owed;
+    wire         nothing_pending;
+
+    // receive streams
+    wire         rx_write_want;
+    wire         rx_write_from_b;
+    wire [5:0]   rx_write_line;
+    wire [255:0] rx_line_a;
+    wire [255:0] rx_line_b;
+    wire         rx_read_want;
+    wire [5:0]   rx_read_line;
+    wire         rx_read_want_after_grant;
+    wire [5:0]   rx_read_line_after_grant;
+
+    // transmit streams
+    wire         tx_write_want;
+    wire [5:0]   tx_write_line;
+    wire [255:0] tx_write_data;
+    wire         tx_read_want;
+    wire [5:0]   tx_read_line;
+    wire [1:0]   tx_read_in_flight;
+    wire [255:0] tx_read_return_data;
+
+    // pool request, one stream at a time
+    reg  [3:0]   request_stream;
+    reg          request_from_b;
+    wire [3:0]   stream_granted;
+    wire         choose_tx_read;
+    wire         choose_rx_write;
+    wire         choose_rx_read;
+    wire         choose_tx_write;
+    wire [5:0]   rx_read_line_next;
+    reg  [3:0]   stream_next;
+    reg  [6:0]   line_next;
+    wire [1:0]   pair_next;
+
+    // transmit read returns
+    reg          return_first_valid;
+    reg  [3:0]   return_first_pair;
+    reg          return_second_valid;
+    reg  [3:0]   return_second_pair;
+
+    // Run the engine while its partition runs, and while it has work
+    assign clock_enable = reset | wake_clock_on | receive_busy | transmit_busy | tx_beat_valid
+                        | deliver_start | wake_request | (|request_stream)
+                        | return_first_valid | return_second_valid;
+
+    clock_gate u_gate (
+        .clock_in    (clock),
+        .enable      (clock_enable),
+        .test_enable (scan_enable),
+        .clock_out   (engine_clock)
+    );
+
+    engine_receive u_receive (
+        .clock                 (engine_clock),
+        .reset                 (reset),
+        .scan_enable           (scan_enable),
+        .link_reset            (status_in_reset),
+        .word_valid            (rx_word_valid),
+        .word_data             (rx_word_data),
+        .word_kind             (rx_word_kind),
+        .word_bytes            (rx_word_bytes),
+        .word_error            (rx_word_error),
+        .write_want            (rx_write_want),
+        .write_from_b          (rx_write_from_b),
+        .write_line            (rx_write_line),
+        .write_grant           (stream_granted[0]),
+        .write_granted_b       (request_from_b),
+        .line_a                (rx_line_a),
+        .line_b                (rx_line_b),
+        .read_want             (rx_read_want),
+        .read_line             (rx_read_line),
+        .read_want_after_grant (rx_read_want_after_grant),
+        .read_line_after_grant (rx_read_line_after_grant),
+        .read_grant            (stream_granted[1]),
+        .header_write_request  (header_write_request),
+        .header_write_entry    (header_write_entry),
+        .header_write_data     (header_write_data),
+        .header_write_grant    (header_write_grant),
+        .header_read_request   (header_read_request),
+        .header_read_entry     (header_read_entry),
+        .header_read_grant     (header_read_grant),
+        .delivery_space_one    (delivery_space_one),
+        .delivery_space_two    (delivery_space_two),
+        .deliver_pending       (deliver_pending),
+        .deliver_lines         (deliver_lines),
+        .deliver_bytes         (deliver_bytes),
+        .deliver_error         (deliver_error),
+        .deliver_start         (deliver_start),
+        .deliver_done          (deliver_done),
+        .credit_hold           (wake_engine_quiet),
+        .credit_valid          (credit_return_valid),
+        .credit_class          (credit_return_class),
+        .credit_owed           (credit_owed),
+        .busy                  (receive_busy)
+    );
+
+    engine_transmit u_transmit (
+        .clock          (engine_clock),
+        .reset          (reset),
+        .scan_enable    (scan_enable),
+        .link_reset     (status_in_reset),
+        .quiet          (wake_engine_quiet),
+        .beat_valid     (tx_beat_valid),
+        .beat_data      (tx_beat_data),
+        .beat_header    (tx_beat_header),
+        .beat_last      (tx_beat_last),
+        .beat_bytes     (tx_beat_bytes),
+        .beat_free      (tx_beat_free),
+        .beat_release   (tx_beat_release),
+        .write_want     (tx_write_want),
+        .write_line     (tx_write_line),
+        .write_data     (tx_write_data),
+        .write_grant    (stream_granted[2]),
+        .read_want      (tx_read_want),
+        .read_line      (tx_read_line),
+        .read_grant     (stream_granted[3]),
+        .read_in_flight (tx_read_in_flight),
+        .read_return    (return_second_valid),
+        .read_data      (tx_read_return_data),
+        .word_valid     (tx_word_valid),
+        .word_data      (tx_word_data),
+        .word_kind      (tx_word_kind),
+        .word_bytes     (tx_word_bytes),
+        .word_ready     (tx_word_ready),
+        .pending        (transmit_pending),
+        .busy           (transmit_busy)
+    );
+
+    // Choose next cycle's request: transmit reads, receive writes, receive
+    // reads, transmit writes. A granted stream sits out one cycle, except
+    // receive reads, which know their next line ahead.
+    assign stream_granted = request_stream & {4{pool_grant}};
+    assign choose_tx_read = tx_read_want & ~stream_granted[3];
+    assign choose_rx_write = rx_write_want & ~stream_granted[0];
+    assign choose_rx_read = stream_granted[1] ? rx_read_want_after_grant : rx_read_want;
+    assign choose_tx_write = tx_write_want & ~stream_granted[2];
+    assign rx_read_line_next = stream_granted[1] ? rx_read_line_after_grant : rx_read_line;
+
+    always @(*) begin
+        stream_next = 4'b0000;
+        line_next = {1'b1, tx_write_line};
+        if (choose_tx_read) begin
+            stream_next = 4'b1000;
+            line_next = {1'b1, tx_read_line};
+        end else if (choose_rx_write) begin
+            stream_next = 4'b0001;
+            line_next = {1'b0, rx_write_line};
+        end else if (choose_rx_read) begin
+            stream_next = 4'b0010;
+            line_next = {1'b0, rx_read_line_next};
+        end else if (choose_tx_write) begin
+            stream_next = 4'b0100;
+        end
+    end
+
+    // Pair = line bits 1:0 plus the port number, modulo 4
+    assign pair_next = line_next[1:0] + PORT[1:0];
+
+    always @(posedge engine_clock) begin
+        if (reset) begin
+            request_stream <= 4'b0000;
+            request_from_b <= 1'b0;
+            pool_request_pair <= 4'b0000;
+            pool_request_row <= 8'd0;
+        end else begin
+            request_stream <= stream_next;
+            request_from_b <= rx_write_from_b;
+            pool_request_pair <= (|stream_next) ? (4'b0001 << pair_next) : 4'b0000;
+            pool_request_row <= {PORT, line_next[6], line_next[5:2]};
+        end
+    end
+
+    assign pool_request_write = request_stream[0] | request_stream[2];
+    assign pool_request_fabric = request_stream[1];
+    assign pool_write_data = ({256{request_stream[0] & ~request_from_b}} & rx_line_a)
+                           | ({256{request_stream[0] & request_from_b}} & rx_line_b)
+                           | ({256{request_stream[2]}} & tx_write_data);
+
+    // Follow transmit reads to the pair's capture register
+    always @(posedge engine_clock) begin
+        if (reset | status_in_reset) begin
+            return_first_valid <= 1'b0;
+            return_second_valid <= 1'b0;
+        end else begin
+            return_first_valid <= stream_granted[3];
+            return_second_valid <= return_first_valid;
+        end
+    end
+
+    always @(posedge engine_clock) begin
+        return_first_pair <= pool_request_pair;
+        return_second_pair <= return_first_pair;
+    end
+
+    assign tx_read_in_flight = {1'b0, return_first_valid} + {1'b0, return_second_valid};
+    assign tx_read_return_data = ({256{return_second_pair[0]}} & pool_read_data[255:0])
+                               | ({256{return_second_pair[1]}} & pool_read_data[511:256])
+                               | ({256{return_second_pair[2]}} & pool_read_data[767:512])
+                               | ({256{return_second_pair[3]}} & pool_read_data[1023:768]);
+
+    // Clock stop handshake with the partition
+    assign nothing_pending = ~receive_busy & ~transmit_busy & ~(|request_stream)
+                           & ~return_first_valid & ~return_second_valid;
+
+    always @(posedge engine_clock) begin
+        if (reset) begin
+            wake_engine_quiet <= 1'b0;
+            wake_request <= 1'b0;
+        end else begin
+            if (wake_engine_quiet) begin
+                wake_engine_quiet <= ~(wake_clock_on & ~wake_stop_request);
+            end else begin
+                wake_engine_quiet <= wake_stop_request & nothing_pending;
+            end
+            wake_request <= (wake_stop_request | wake_engine_quiet | ~wake_clock_on)
+                          & (transmit_pending | credit_owed);
+        end
+    end
+
+endmodule
