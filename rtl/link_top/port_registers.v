@@ -1,0 +1,223 @@
+// Port registers, core side
+
+module port_registers (
+    input  wire        clock,
+    input  wire        reset,
+    input  wire        scan_enable,
+
+    // register access
+    input  wire        access_valid,
+    input  wire        access_write,
+    input  wire [3:0]  access_index,
+    input  wire [31:0] access_data,
+    output reg  [31:0] read_data,
+    output wire        config_busy,
+
+    // partition configuration
+    output reg         config_valid,
+    output reg  [3:0]  config_address,
+    output reg  [23:0] config_data,
+    input  wire        config_ack,
+
+    // partition status and events
+    input  wire [2:0]  status_link_state,
+    input  wire        status_in_reset,
+    input  wire [3:0]  status_event,
+    input  wire        clock_on,
+    input  wire        tx_discard,
+
+    output reg         interrupt_request
+);
+
+    // Timer limits in 24 MHz reference cycles
+    localparam [23:0] U1_LIMIT_RESET    = 24'd768;
+    localparam [23:0] U2_LIMIT_RESET    = 24'd24000;
+    localparam [23:0] LFPS_LIMIT_RESET  = 24'd48000;
+    localparam [23:0] EXIT_LIMIT_RESET  = 24'd144000;
+    localparam [23:0] BURST_RESET       = 24'd2400;
+
+    genvar index;
+    integer bit_index;
+
+    wire        write_access;
+    wire [15:0] write_select;
+    wire [4:0]  counter_event;
+    wire [5:0]  interrupt_event;
+    wire        counter_clock;
+    wire        counter_enable;
+    wire [5:0]  dirty_select;
+
+    reg  [2:0]  control;
+    reg  [1:0]  command;
+    wire [119:0] limit;
+    reg  [15:0] counter [0:4];
+    reg  [5:0]  interrupt_status;
+    reg  [5:0]  interrupt_enable;
+    reg  [2:0]  previous_state;
+    reg  [5:0]  dirty;
+    reg  [2:0]  forward_index;
+    reg  [23:0] forward_data;
+
+    assign write_access = access_valid & access_write;
+    assign write_select = write_access ? (16'd1 << access_index) : 16'd0;
+
+    // Port control; resume and suspend are commands and read as 0
+    always @(posedge clock) begin
+        if (reset) begin
+            control <= 3'd0;
+            command <= 2'd0;
+        end else if (write_select[0]) begin
+            control <= access_data[2:0];
+            command <= access_data[4:3];
+        end else if (config_valid & config_ack & (config_address == 4'd0)) begin
+            command <= 2'd0;
+        end
+    end
+
+    // Timer limits
+    generate
+        for (index = 1; index <= 5; index = index + 1) begin : g_limit
+            wire        limit_clock;
+            wire [23:0] reset_value;
+            reg  [23:0] limit_value;
+
+            assign reset_value = (index == 1) ? U1_LIMIT_RESET
+                               : (index == 2) ? U2_LIMIT_RESET
+                               : (index == 3) ? LFPS_LIMIT_RESET
+                               : (index == 4) ? EXIT_LIMIT_RESET
+                               : BURST_RESET;
+
+            clock_gate u_gate (
+                .clock_in    (clock),
+                .enable      (reset | write_select[index]),
+                .test_enable (scan_enable),
+                .clock_out   (limit_clock)
+            );
+
+            always @(posedge limit_clock) begin
+                if (reset) begin
+                    limit_value <= reset_value;
+                end else begin
+                    limit_value <= access_data[23:0];
+                end
+            end
+
+            assign limit[(index-1)*24 +: 24] = limit_value;
+        end
+    endgenerate
+
+    // Forward each changed register to the partition, lowest first.
+    // All six go out after reset, so the partition holds these values.
+    always @(*) begin
+        forward_index = 3'd5;
+        for (bit_index = 5; bit_index >= 0; bit_index = bit_index - 1) begin
+            if (dirty[bit_index]) begin
+                forward_index = bit_index[2:0];
+            end
+        end
+    end
+
+    always @(*) begin
+        case (forward_index)
+            3'd0: forward_data = {19'd0, command, control};
+            3'd1: forward_data = limit[23:0];
+            3'd2: forward_data = limit[47:24];
+            3'd3: forward_data = limit[71:48];
+            3'd4: forward_data = limit[95:72];
+            default: forward_data = limit[119:96];
+        endcase
+    end
+
+    assign dirty_select = (~config_valid & (|dirty)) ? (6'd1 << forward_index) : 6'd0;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            dirty <= 6'b111111;
+            config_valid <= 1'b0;
+        end else begin
+            dirty <= (dirty & ~dirty_select) | write_select[5:0];
+            if (|dirty_select) begin
+                config_valid <= 1'b1;
+            end else if (config_ack) begin
+                config_valid <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clock) begin
+        if (|dirty_select) begin
+            config_address <= {1'b0, forward_index};
+            config_data <= forward_data;
+        end
+    end
+
+    assign config_busy = (|dirty) | config_valid;
+
+    // Error counters saturate; a write clears one
+    assign counter_event = {tx_discard, status_event};
+    assign counter_enable = reset | (|counter_event) | (|write_select[11:7]);
+
+    clock_gate u_counter_gate (
+        .clock_in    (clock),
+        .enable      (counter_enable),
+        .test_enable (scan_enable),
+        .clock_out   (counter_clock)
+    );
+
+    generate
+        for (index = 0; index < 5; index = index + 1) begin : g_counter
+            always @(posedge counter_clock) begin
+                if (reset | write_select[index + 7]) begin
+                    counter[index] <= {15'd0, counter_event[index] & ~reset};
+                end else if (counter_event[index] & ~(&counter[index])) begin
+                    counter[index] <= counter[index] + 1'b1;
+                end
+            end
+        end
+    endgenerate
+
+    // Interrupts; a new event wins over a clear in the same cycle
+    assign interrupt_event = {previous_state != status_link_state, counter_event};
+
+    always @(posedge clock) begin
+        if (reset) begin
+            previous_state <= 3'd0;
+            interrupt_status <= 6'd0;
+            interrupt_enable <= 6'd0;
+            interrupt_request <= 1'b0;
+        end else begin
+            previous_state <= status_link_state;
+            if (write_select[12]) begin
+                interrupt_status <= (interrupt_status & ~access_data[5:0]) | interrupt_event;
+            end else begin
+                interrupt_status <= interrupt_status | interrupt_event;
+            end
+            if (write_select[13]) begin
+                interrupt_enable <= access_data[5:0];
+            end
+            interrupt_request <= |(interrupt_status & interrupt_enable);
+        end
+    end
+
+    // Read the addressed register
+    always @(*) begin
+        case (access_index)
+            4'd0: read_data = {29'd0, control};
+            4'd1: read_data = {8'd0, limit[23:0]};
+            4'd2: read_data = {8'd0, limit[47:24]};
+            4'd3: read_data = {8'd0, limit[71:48]};
+            4'd4: read_data = {8'd0, limit[95:72]};
+            4'd5: read_data = {8'd0, limit[119:96]};
+            4'd6: read_data = {27'd0, clock_on, status_in_reset, status_link_state};
+            4'd7: read_data = {16'd0, counter[0]};
+            4'd8: read_data = {16'd0, counter[1]};
+            4'd9: read_data = {16'd0, counter[2]};
+            4'd10: read_data = {16'd0, counter[3]};
+            4'd11: read_data = {16'd0, counter[4]};
+            4'd12: read_data = {26'd0, interrupt_status};
+            4'd13: read_data = {26'd0, interrupt_enable};
+            default: read_data = 32'd0;
+        endcase
+    end
+
+endmodule
