@@ -43,7 +43,7 @@ ci-lock:
 	$(SIGNOFF) lock
 
 # Design descriptions and testbenches on the RTL
-ci-function-%:
+$(addprefix ci-function-,$(PARTITION) $(TOP)): ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CHECKS_OUT)/$*.function
 
 # The partition through global placement, as a DEF for the early run
@@ -72,5 +72,5 @@ signoff: signoff-$(PARTITION) signoff-$(TOP)
 
 signoff-$(TOP): signoff-$(PARTITION)
 
-signoff-%:
+$(addprefix signoff-,$(PARTITION) $(TOP)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
