@@ -114,10 +114,11 @@ module port_engine #(
     reg          return_second_valid;
     reg  [3:0]   return_second_pair;
 
-    // Run the engine while its partition runs, and while it has work
-    assign clock_enable = reset | wake_clock_on | receive_busy | transmit_busy | tx_beat_valid
-                        | deliver_start | wake_request | (|request_stream)
-                        | return_first_valid | return_second_valid;
+    // Run the engine while its partition runs or the engine is not quiet.
+    // A stopped port can only be handed transmit beats, so that side's
+    // work is the only other reason to run.
+    assign clock_enable = reset | wake_clock_on | ~wake_engine_quiet | wake_request
+                        | tx_beat_valid | transmit_busy;
 
     clock_gate u_gate (
         .clock_in    (clock),

@@ -44,6 +44,10 @@ module retry_staging (
     reg  [1:0]   read_next;
     reg  [2:0]   read_count;
     reg  [1:0]   chosen_entry;
+    reg          request_pending;
+    reg  [1:0]   request_entry;
+    wire [3:0]   request_clear;
+    wire [3:0]   request_candidate;
 
     // Decode the arriving word
     assign word_arrival = write_valid ? (16'd1 << {write_entry, write_word}) : 16'd0;
@@ -76,26 +80,40 @@ module retry_staging (
         end
     endgenerate
 
-    // Lowest entry first
+    // Register the next write, lowest entry first; the entry just written
+    // sits out a cycle
+    assign request_clear = store_write_grant ? (4'd1 << request_entry) : 4'd0;
+    assign request_candidate = entry_request & ~request_clear;
+
     always @(*) begin
-        if (entry_request[0]) begin
+        if (request_candidate[0]) begin
             chosen_entry = 2'd0;
-        end else if (entry_request[1]) begin
+        end else if (request_candidate[1]) begin
             chosen_entry = 2'd1;
-        end else if (entry_request[2]) begin
+        end else if (request_candidate[2]) begin
             chosen_entry = 2'd2;
         end else begin
             chosen_entry = 2'd3;
         end
     end
 
-    assign store_write_request = |entry_request;
-    assign store_write_entry = chosen_entry;
-    assign store_write_words = present[chosen_entry*4 +: 4];
-    assign store_write_data = staged[chosen_entry*128 +: 128];
+    always @(posedge clock) begin
+        if (reset) begin
+            request_pending <= 1'b0;
+            request_entry <= 2'd0;
+        end else begin
+            request_pending <= |request_candidate;
+            request_entry <= chosen_entry;
+        end
+    end
+
+    assign store_write_request = request_pending;
+    assign store_write_entry = request_entry;
+    assign store_write_words = present[request_entry*4 +: 4];
+    assign store_write_data = staged[request_entry*128 +: 128];
 
     // A word that arrives with the grant stays pending
-    assign word_clear = store_write_grant ? (16'hF << {chosen_entry, 2'b00}) : 16'd0;
+    assign word_clear = store_write_grant ? (16'hF << {request_entry, 2'b00}) : 16'd0;
 
     always @(posedge clock) begin
         if (reset) begin
