@@ -308,16 +308,18 @@ module engine_transmit (
         end
     end
 
-    // Offer a packet once its first two lines are here, then its words
-    // without a gap. Two lines cover a fetch while the partition takes
-    // words at the link rate, as it does with its transmit FIFO full.
+    // Offer a packet once its first two lines are here or granted, then
+    // its words without a gap. A granted line lands before the three
+    // header words are out, and two lines cover a fetch while the
+    // partition takes words at the link rate, as it does with its
+    // transmit FIFO full.
     assign head_valid = (queue_first != queue_next);
     assign head_entry = queue_first[0];
     assign head_lines = entry_lines[head_entry];
     assign head_bytes = entry_bytes[head_entry];
     assign head_has_lines = entry_payload[head_entry] & (head_lines != 6'd0);
     assign head_ready = head_valid & entry_complete[head_entry] & ~quiet & ~link_reset
-                      & (~head_has_lines | (line_count >= ((head_lines == 6'd1) ? 2'd1 : 2'd2)));
+                      & (~head_has_lines | (fill_level >= ((head_lines == 6'd1) ? 3'd1 : 3'd2)));
 
     assign send_line_data = line_store[line_first[0]*256 +: 256];
     assign send_last_line = ({1'b0, send_line} + 1'b1 == head_lines);
