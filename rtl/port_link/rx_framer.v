@@ -11,9 +11,9 @@ module rx_framer (
     input  wire         rx_lanes_locked,
 
     // received words to the port engine
-    output reg          rx_word_valid,
+    output wire         rx_word_valid,
     output reg  [31:0]  rx_word_data,
-    output reg  [1:0]   rx_word_kind,
+    output wire [1:0]   rx_word_kind,
     output reg  [1:0]   rx_word_bytes,
     output reg          rx_word_error,
 
@@ -26,7 +26,7 @@ module rx_framer (
     input  wire         header_accept,
     output reg          header_event_valid,
     output reg          header_event_good,
-    output reg          header_event_crc_good,
+    output reg          header_event_duplicate,
     output reg  [2:0]   header_event_sequence,
 
     // status
@@ -256,7 +256,7 @@ module rx_framer (
         tag_error = 1'b0;
         tag_command = 1'b0;
         if (!rx_lanes_locked) begin
-            tag_error = in_payload;
+            tag_error = in_payload | state_header;
         end else if (step) begin
             tag_pstart = state_between & take_dps;
             tag_header = state_header;
@@ -485,7 +485,14 @@ module rx_framer (
         end
     end
 
-    assign verdict_good = verdict_crc_good && header_accept && (a_word[18:16] == header_expected_sequence) && !(header_dph && header_too_long);
+    // A header one to four behind the expected number is a replay of one
+    // already taken; any other number, a failed CRC or a length over 1024 is bad
+    wire [2:0]  sequence_distance;
+    wire        verdict_bad;
+
+    assign sequence_distance = header_expected_sequence - a_word[18:16];
+    assign verdict_bad = !verdict_crc_good || (header_dph && header_too_long) || sequence_distance > 3'd4;
+    assign verdict_good = !verdict_bad && header_accept && sequence_distance == 3'd0;
     assign verdict_opens = header_dph && header_has_payload && !a_word[19];
 
     // Run the payload CRC-32 over payload and CRC bytes
@@ -541,16 +548,13 @@ module rx_framer (
 
     wire        abort_now;
 
-    assign abort_now = owed && (link_reset || a_error);
+    assign abort_now = owed && a_error;
 
     always @(posedge clock) begin
-        if (reset) begin
+        if (framer_reset) begin
             owed <= 1'b0;
             finish <= 1'b0;
         end else if (abort_now || finish) begin
-            owed <= 1'b0;
-            finish <= 1'b0;
-        end else if (link_reset) begin
             owed <= 1'b0;
             finish <= 1'b0;
         end else if (verdict_valid && verdict_good && verdict_opens) begin
@@ -570,25 +574,25 @@ module rx_framer (
     // Choose this cycle's queue write
     reg         write_valid;
     reg         write_commit;
-    reg  [36:0] write_entry;
+    reg  [37:0] write_entry;
 
     always @(*) begin
         write_valid = 1'b0;
         write_commit = 1'b1;
-        write_entry = {1'b0, 2'd0, KIND_HEADER, a_word};
+        write_entry = {1'b0, 1'b0, 2'd0, KIND_HEADER, a_word};
         if (abort_now) begin
             write_valid = 1'b1;
-            write_entry = {1'b0, 2'd0, KIND_ABORT, 32'd0};
+            write_entry = {1'b0, 1'b0, 2'd0, KIND_ABORT, 32'd0};
         end else if (finish) begin
             write_valid = 1'b1;
-            write_entry = {payload_crc != 32'hDEBB_20E3, last_bytes, KIND_LAST, last_word};
-        end else if (a_header && !link_reset) begin
+            write_entry = {1'b0, payload_crc != 32'hDEBB_20E3, last_bytes, KIND_LAST, last_word};
+        end else if (a_header) begin
             write_valid = 1'b1;
             write_commit = verdict_valid && verdict_good;
-            write_entry = {1'b0, 2'd0, KIND_HEADER, a_word};
-        end else if (a_payload && owed && !link_reset) begin
+            write_entry = {verdict_valid && verdict_opens, 1'b0, 2'd0, KIND_HEADER, a_word};
+        end else if (a_payload && owed) begin
             write_valid = 1'b1;
-            write_entry = {1'b0, 2'd3, KIND_PAYLOAD, a_word};
+            write_entry = {1'b0, 1'b0, 2'd3, KIND_PAYLOAD, a_word};
         end
     end
 
@@ -596,7 +600,7 @@ module rx_framer (
     // Output queue with a commit point for unchecked header words
     // ------------------------------------------------------------------
 
-    reg  [36:0] queue [0:7];
+    reg  [37:0] queue [0:7];
     reg  [3:0]  write_pointer;
     reg  [3:0]  commit_pointer;
     reg  [3:0]  read_pointer;
@@ -611,9 +615,10 @@ module rx_framer (
         end
     end
 
-    // Drop unchecked header words on a failed check or a link reset
+    // Drop unchecked header words on a failed check or a header cut short;
+    // a link reset empties the queue
     always @(posedge clock) begin
-        if (reset) begin
+        if (framer_reset) begin
             write_pointer <= 4'd0;
             commit_pointer <= 4'd0;
         end else if (write_valid && write_commit) begin
@@ -623,13 +628,13 @@ module rx_framer (
             write_pointer <= commit_pointer;
         end else if (write_valid) begin
             write_pointer <= write_pointer + 4'd1;
-        end else if (link_reset) begin
+        end else if (a_error) begin
             write_pointer <= commit_pointer;
         end
     end
 
     always @(posedge clock) begin
-        if (reset) begin
+        if (framer_reset) begin
             read_pointer <= 4'd0;
         end else if (queue_ready) begin
             read_pointer <= read_pointer + 4'd1;
@@ -637,26 +642,48 @@ module rx_framer (
     end
 
     // Register the outputs
-    wire [36:0] queue_head;
+    wire [37:0] queue_head;
+    reg         out_valid;
+    reg  [1:0]  out_kind;
+    reg         out_opens;
 
     assign queue_head = queue[read_pointer[2:0]];
 
     always @(posedge clock) begin
-        if (reset) begin
-            rx_word_valid <= 1'b0;
+        if (framer_reset) begin
+            out_valid <= 1'b0;
         end else begin
-            rx_word_valid <= queue_ready;
+            out_valid <= queue_ready;
         end
     end
 
     always @(posedge clock) begin
         if (queue_ready) begin
             rx_word_data <= queue_head[31:0];
-            rx_word_kind <= queue_head[33:32];
+            out_kind <= queue_head[33:32];
             rx_word_bytes <= queue_head[35:34];
             rx_word_error <= queue_head[36];
+            out_opens <= queue_head[37];
         end
     end
+
+    // Follow the payload that the engine has open
+    reg         engine_open;
+
+    always @(posedge clock) begin
+        if (framer_reset) begin
+            engine_open <= 1'b0;
+        end else if (out_valid && out_opens) begin
+            engine_open <= 1'b1;
+        end else if (out_valid && out_kind[1]) begin
+            engine_open <= 1'b0;
+        end
+    end
+
+    // In the first cycle of a link reset, end an open payload with an abort and
+    // hold back any other word
+    assign rx_word_valid = link_reset ? engine_open : out_valid;
+    assign rx_word_kind = link_reset ? KIND_ABORT : out_kind;
 
     // Report link commands, header verdicts and errors
     always @(posedge clock) begin
@@ -666,8 +693,8 @@ module rx_framer (
             status_event <= 3'd0;
         end else begin
             lc_received_valid <= a_command && (a_crc5_low_ok || a_crc5_high_ok);
-            header_event_valid <= verdict_valid;
-            status_event[0] <= verdict_valid && !verdict_good;
+            header_event_valid <= verdict_valid && header_accept;
+            status_event[0] <= verdict_valid && header_accept && verdict_bad;
             status_event[1] <= finish && !abort_now && payload_crc != 32'hDEBB_20E3;
             status_event[2] <= a_command && !a_crc5_low_ok && !a_crc5_high_ok;
         end
@@ -679,11 +706,11 @@ module rx_framer (
         end
         if (verdict_valid) begin
             header_event_good <= verdict_good;
-            header_event_crc_good <= verdict_crc_good;
+            header_event_duplicate <= !verdict_bad && !verdict_good;
             header_event_sequence <= a_word[18:16];
         end
     end
 
-    assign rx_idle = state_between && !payload_required && !owed && (read_pointer == write_pointer) && !rx_word_valid;
+    assign rx_idle = state_between && !payload_required && !owed && (read_pointer == write_pointer) && !out_valid;
 
 endmodule

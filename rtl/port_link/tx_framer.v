@@ -10,7 +10,7 @@ module tx_framer (
     input  wire [31:0]  tx_word_data,
     input  wire [1:0]   tx_word_kind,
     input  wire [1:0]   tx_word_bytes,
-    output reg          tx_word_ready,
+    output wire         tx_word_ready,
 
     // link state and power-management commands
     input  wire         link_active,
@@ -86,7 +86,6 @@ module tx_framer (
 
     reg  [1:0]  intake;
     reg         intake_payload;
-    reg         discard;
     reg         buffer_full;
     reg  [31:0] buffer_word0;
     reg  [31:0] buffer_word1;
@@ -100,17 +99,16 @@ module tx_framer (
 
     wire        take;
     wire        take_last;
-    wire        keep;
     wire        offered_payload_class;
     wire        pop;
 
     assign take = tx_word_valid && tx_word_ready;
     assign take_last = take && tx_word_kind == 2'd2;
-    assign keep = take && !discard;
     assign offered_payload_class = (tx_word_data[4:0] == 5'b01000) && (tx_word_data[31:16] != 16'd0);
     assign pop = step && (send == SEND_PAYLOAD);
 
-    // Follow the engine's packet structure, also across a link reset
+    // Follow the engine's packet structure; after a link reset the engine
+    // starts again with a header
     reg  [1:0]  intake_next;
 
     always @(*) begin
@@ -126,7 +124,7 @@ module tx_framer (
     end
 
     always @(posedge clock) begin
-        if (reset) begin
+        if (framer_reset) begin
             intake <= INTAKE_DW0;
             intake_payload <= 1'b0;
         end else begin
@@ -137,39 +135,26 @@ module tx_framer (
         end
     end
 
-    // Drop the rest of a packet cut by a link reset
-    wire        discard_next;
-
-    assign discard_next = link_reset ? (discard || intake != INTAKE_DW0) : (discard && intake_next != INTAKE_DW0);
-
-    always @(posedge clock) begin
-        if (reset) begin
-            discard <= 1'b0;
-        end else begin
-            discard <= discard_next;
-        end
-    end
-
     // Buffer the three header words
     always @(posedge clock) begin
-        if (keep && intake == INTAKE_DW0) begin
+        if (take && intake == INTAKE_DW0) begin
             buffer_word0 <= tx_word_data;
             buffer_sequence <= header_sequence;
         end
-        if (keep && intake == INTAKE_DW1) begin
+        if (take && intake == INTAKE_DW1) begin
             buffer_word1 <= tx_word_data;
         end
-        if (keep && intake == INTAKE_DW2) begin
+        if (take && intake == INTAKE_DW2) begin
             buffer_word2 <= tx_word_data;
         end
     end
 
     wire        buffer_full_next;
 
-    assign buffer_full_next = !framer_reset && ((keep && intake == INTAKE_DW2) || (buffer_full && !header_done));
+    assign buffer_full_next = (take && intake == INTAKE_DW2) || (buffer_full && !header_done);
 
     always @(posedge clock) begin
-        if (reset) begin
+        if (framer_reset) begin
             buffer_full <= 1'b0;
         end else begin
             buffer_full <= buffer_full_next;
@@ -180,12 +165,12 @@ module tx_framer (
         if (framer_reset) begin
             header_taken <= 1'b0;
         end else begin
-            header_taken <= keep && intake == INTAKE_DW0;
+            header_taken <= take && intake == INTAKE_DW0;
         end
     end
 
     always @(posedge clock) begin
-        if (keep && intake == INTAKE_DW0) begin
+        if (take && intake == INTAKE_DW0) begin
             header_taken_class <= offered_payload_class;
         end
     end
@@ -194,7 +179,7 @@ module tx_framer (
     wire        push;
     wire [1:0]  queue_count_next;
 
-    assign push = keep && intake == INTAKE_PAYLOAD;
+    assign push = take && intake == INTAKE_PAYLOAD;
     assign queue_count_next = framer_reset ? 2'd0 : queue_count + {1'b0, push} - {1'b0, pop};
 
     always @(posedge clock) begin
@@ -217,7 +202,6 @@ module tx_framer (
     reg  [1:0]  intake_taken;
     reg         ready_taken;
     reg         ready_kept;
-    wire        discard_taken;
     wire        queue_full_taken;
     wire        queue_full_kept;
     wire        ready_next;
@@ -231,45 +215,41 @@ module tx_framer (
         endcase
     end
 
-    assign discard_taken = discard && intake_taken != INTAKE_DW0;
-    assign queue_full_taken = (intake == INTAKE_PAYLOAD && !discard) ? (queue_count == 2'd1 && !pop) : (queue_count == 2'd2 && !pop);
+    assign queue_full_taken = (intake == INTAKE_PAYLOAD) ? (queue_count == 2'd1 && !pop) : (queue_count == 2'd2 && !pop);
     assign queue_full_kept = queue_count == 2'd2 && !pop;
 
     always @(*) begin
-        if (discard_taken) begin
-            ready_taken = 1'b1;
-        end else begin
-            case (intake_taken)
-                INTAKE_DW0: ready_taken = 1'b0;
-                INTAKE_DW1: ready_taken = 1'b1;
-                INTAKE_DW2: ready_taken = 1'b1;
-                default: ready_taken = !queue_full_taken;
-            endcase
-        end
+        case (intake_taken)
+            INTAKE_DW0: ready_taken = 1'b0;
+            INTAKE_DW1: ready_taken = 1'b1;
+            INTAKE_DW2: ready_taken = 1'b1;
+            default: ready_taken = !queue_full_taken;
+        endcase
     end
 
     always @(*) begin
-        if (discard) begin
-            ready_kept = 1'b1;
-        end else begin
-            case (intake)
-                INTAKE_DW0: ready_kept = tx_word_valid && !(buffer_full && !header_done) && header_allowed[offered_payload_class];
-                INTAKE_DW1: ready_kept = 1'b1;
-                INTAKE_DW2: ready_kept = 1'b1;
-                default: ready_kept = !queue_full_kept;
-            endcase
-        end
+        case (intake)
+            INTAKE_DW0: ready_kept = tx_word_valid && !(buffer_full && !header_done) && header_allowed[offered_payload_class];
+            INTAKE_DW1: ready_kept = 1'b1;
+            INTAKE_DW2: ready_kept = 1'b1;
+            default: ready_kept = !queue_full_kept;
+        endcase
     end
 
     assign ready_next = !framer_reset && (take ? ready_taken : ready_kept);
 
+    reg         ready;
+
     always @(posedge clock) begin
-        if (reset) begin
-            tx_word_ready <= 1'b0;
+        if (framer_reset) begin
+            ready <= 1'b0;
         end else begin
-            tx_word_ready <= ready_next;
+            ready <= ready_next;
         end
     end
+
+    // Take nothing in the first cycle of a reset either
+    assign tx_word_ready = ready && !framer_reset;
 
     // ------------------------------------------------------------------
     // Replay register
@@ -588,6 +568,6 @@ module tx_framer (
         end
     end
 
-    assign tx_idle = (send == SEND_SLOT) && !buffer_full && !replay_full && (intake == INTAKE_DW0) && !discard && (residual_idle || rotation == 2'd0);
+    assign tx_idle = (send == SEND_SLOT) && !buffer_full && !replay_full && (intake == INTAKE_DW0) && (residual_idle || rotation == 2'd0);
 
 endmodule
