@@ -38,6 +38,7 @@ module engine_transmit (
     input  wire         word_ready,
 
     output wire         pending,
+    output wire         beat_held,
     output wire         busy
 );
 
@@ -406,6 +407,7 @@ module engine_transmit (
         end
     end
 
+    assign beat_held = held_valid | beat_release;
     assign pending = held_valid | head_valid | in_packet | word_valid;
     assign busy = pending | beat_release | (line_count != 2'd0) | (read_in_flight != 2'd0);
 

@@ -30,6 +30,7 @@ module fabric_link (
     output reg  [7:0]    tx_discard,
 
     // beats to the engines
+    output wire [7:0]    tx_beat_present,
     output wire [7:0]    tx_beat_valid,
     output wire [255:0]  tx_beat_data,
     output wire          tx_beat_header,
@@ -145,6 +146,7 @@ module fabric_link (
     assign input_pass = input_valid & ~input_discard & tx_beat_free[input_port];
     assign input_leave = input_discard | input_pass;
 
+    assign tx_beat_present = input_target;
     assign tx_beat_valid = input_discard ? 8'd0 : input_target;
     assign tx_beat_data = input_data;
     assign tx_beat_header = input_header;
@@ -200,6 +202,7 @@ module fabric_link (
     ) u_deliver_arbiter (
         .clock   (clock),
         .reset   (reset),
+        .advance (1'b1),
         .request (deliver_pending & {8{select_allowed}}),
         .grant   (deliver_grant)
     );

@@ -88,6 +88,7 @@ module header_store (
     ) u_retry_write_arbiter (
         .clock   (clock),
         .reset   (reset),
+        .advance (1'b1),
         .request (staging_write_request),
         .grant   (retry_write_grant)
     );
@@ -97,6 +98,7 @@ module header_store (
     ) u_retry_read_arbiter (
         .clock   (clock),
         .reset   (reset),
+        .advance (1'b1),
         .request (staging_read_request),
         .grant   (retry_read_grant)
     );
@@ -107,6 +109,7 @@ module header_store (
     ) u_received_write_arbiter (
         .clock   (clock),
         .reset   (reset),
+        .advance (1'b1),
         .request (received_write_request),
         .grant   (received_write_grant)
     );
@@ -116,6 +119,7 @@ module header_store (
     ) u_received_read_arbiter (
         .clock   (clock),
         .reset   (reset),
+        .advance (1'b1),
         .request (received_read_request),
         .grant   (received_read_grant)
     );

@@ -281,6 +281,7 @@ module link_top (
     wire [127:0]  received_return_data;
 
     // engines to fabric link
+    wire [7:0]    tx_beat_present;
     wire [7:0]    tx_beat_valid;
     wire [255:0]  tx_beat_data;
     wire          tx_beat_header;
@@ -423,6 +424,7 @@ module link_top (
         .header_read_request  (received_read_request[0]),
         .header_read_entry    (received_read_entry[3:0]),
         .header_read_grant    (received_read_grant[0]),
+        .tx_beat_present      (tx_beat_present[0]),
         .tx_beat_valid        (tx_beat_valid[0]),
         .tx_beat_data         (tx_beat_data),
         .tx_beat_header       (tx_beat_header),
@@ -540,6 +542,7 @@ module link_top (
         .header_read_request  (received_read_request[1]),
         .header_read_entry    (received_read_entry[7:4]),
         .header_read_grant    (received_read_grant[1]),
+        .tx_beat_present      (tx_beat_present[1]),
         .tx_beat_valid        (tx_beat_valid[1]),
         .tx_beat_data         (tx_beat_data),
         .tx_beat_header       (tx_beat_header),
@@ -657,6 +660,7 @@ module link_top (
         .header_read_request  (received_read_request[2]),
         .header_read_entry    (received_read_entry[11:8]),
         .header_read_grant    (received_read_grant[2]),
+        .tx_beat_present      (tx_beat_present[2]),
         .tx_beat_valid        (tx_beat_valid[2]),
         .tx_beat_data         (tx_beat_data),
         .tx_beat_header       (tx_beat_header),
@@ -774,6 +778,7 @@ module link_top (
         .header_read_request  (received_read_request[3]),
         .header_read_entry    (received_read_entry[15:12]),
         .header_read_grant    (received_read_grant[3]),
+        .tx_beat_present      (tx_beat_present[3]),
         .tx_beat_valid        (tx_beat_valid[3]),
         .tx_beat_data         (tx_beat_data),
         .tx_beat_header       (tx_beat_header),
@@ -891,6 +896,7 @@ module link_top (
         .header_read_request  (received_read_request[4]),
         .header_read_entry    (received_read_entry[19:16]),
         .header_read_grant    (received_read_grant[4]),
+        .tx_beat_present      (tx_beat_present[4]),
         .tx_beat_valid        (tx_beat_valid[4]),
         .tx_beat_data         (tx_beat_data),
         .tx_beat_header       (tx_beat_header),
@@ -1008,6 +1014,7 @@ module link_top (
         .header_read_request  (received_read_request[5]),
         .header_read_entry    (received_read_entry[23:20]),
         .header_read_grant    (received_read_grant[5]),
+        .tx_beat_present      (tx_beat_present[5]),
         .tx_beat_valid        (tx_beat_valid[5]),
         .tx_beat_data         (tx_beat_data),
         .tx_beat_header       (tx_beat_header),
@@ -1125,6 +1132,7 @@ module link_top (
         .header_read_request  (received_read_request[6]),
         .header_read_entry    (received_read_entry[27:24]),
         .header_read_grant    (received_read_grant[6]),
+        .tx_beat_present      (tx_beat_present[6]),
         .tx_beat_valid        (tx_beat_valid[6]),
         .tx_beat_data         (tx_beat_data),
         .tx_beat_header       (tx_beat_header),
@@ -1242,6 +1250,7 @@ module link_top (
         .header_read_request  (received_read_request[7]),
         .header_read_entry    (received_read_entry[31:28]),
         .header_read_grant    (received_read_grant[7]),
+        .tx_beat_present      (tx_beat_present[7]),
         .tx_beat_valid        (tx_beat_valid[7]),
         .tx_beat_data         (tx_beat_data),
         .tx_beat_header       (tx_beat_header),
@@ -1321,6 +1330,7 @@ module link_top (
         .fab_tx_bytes        (fab_tx_bytes),
         .port_in_reset       (status_in_reset),
         .tx_discard          (tx_discard),
+        .tx_beat_present     (tx_beat_present),
         .tx_beat_valid       (tx_beat_valid),
         .tx_beat_data        (tx_beat_data),
         .tx_beat_header      (tx_beat_header),

@@ -18,7 +18,8 @@ module pool_pair (
     integer engine;
 
     wire [7:0]   fabric_request;
-    wire [7:0]   arbiter_request;
+    wire         fabric_first;
+    wire [7:0]   round_robin_grant;
     wire         bank_clock;
     wire         capture_clock;
     wire [127:0] west_read;
@@ -34,19 +35,23 @@ module pool_pair (
     reg          read_issued;
     reg          fabric_read_issued;
 
-    // A fabric read goes ahead of the round robin. Only the delivering
-    // engine makes such reads, and their rate sets the receive throughput.
+    // A fabric read goes ahead of the round robin, which then keeps its
+    // place. Only the delivering engine makes such reads, and their rate
+    // sets the receive throughput.
     assign fabric_request = request & request_fabric;
-    assign arbiter_request = (|fabric_request) ? fabric_request : request;
+    assign fabric_first = |fabric_request;
 
     round_robin_arbiter #(
         .WIDTH (8)
     ) u_arbiter (
         .clock   (clock),
         .reset   (reset),
-        .request (arbiter_request),
-        .grant   (grant)
+        .advance (~fabric_first),
+        .request (request),
+        .grant   (round_robin_grant)
     );
+
+    assign grant = fabric_first ? fabric_request : round_robin_grant;
 
     // One-hot selects, one set a bank. Hold pads for the early request
     // clock go on these nets, ahead of the address and data fan-out.

@@ -49,6 +49,7 @@ module port_engine #(
     input  wire          header_read_grant,
 
     // fabric link
+    input  wire          tx_beat_present,
     input  wire          tx_beat_valid,
     input  wire [255:0]  tx_beat_data,
     input  wire          tx_beat_header,
@@ -68,10 +69,12 @@ module port_engine #(
 
 
     wire         engine_clock;
+    reg          engine_reset;
     wire         clock_enable;
     wire         receive_busy;
     wire         transmit_busy;
     wire         transmit_pending;
+    wire         transmit_beat_held;
     wire         credit_owed;
     wire         nothing_pending;
 
@@ -114,11 +117,17 @@ module port_engine #(
     reg          return_second_valid;
     reg  [3:0]   return_second_pair;
 
+    // Take a local copy of the core reset, which also opens the gate
+    always @(posedge clock) begin
+        engine_reset <= reset;
+    end
+
     // Run the engine while its partition runs or the engine is not quiet.
-    // A stopped port can only be handed transmit beats, so that side's
-    // work is the only other reason to run.
-    assign clock_enable = reset | wake_clock_on | ~wake_engine_quiet | wake_request
-                        | tx_beat_valid | transmit_busy;
+    // A stopped port can only be handed transmit beats: a beat present in
+    // the fabric input register, or held here, runs the clock until the
+    // wake request, registered a cycle later, takes over.
+    assign clock_enable = engine_reset | wake_clock_on | ~wake_engine_quiet | wake_request
+                        | tx_beat_present | transmit_beat_held;
 
     clock_gate u_gate (
         .clock_in    (clock),
@@ -129,7 +138,7 @@ module port_engine #(
 
     engine_receive u_receive (
         .clock                 (engine_clock),
-        .reset                 (reset),
+        .reset                 (engine_reset),
         .scan_enable           (scan_enable),
         .link_reset            (status_in_reset),
         .word_valid            (rx_word_valid),
@@ -173,7 +182,7 @@ module port_engine #(
 
     engine_transmit u_transmit (
         .clock          (engine_clock),
-        .reset          (reset),
+        .reset          (engine_reset),
         .scan_enable    (scan_enable),
         .link_reset     (status_in_reset),
         .quiet          (wake_engine_quiet),
@@ -200,6 +209,7 @@ module port_engine #(
         .word_bytes     (tx_word_bytes),
         .word_ready     (tx_word_ready),
         .pending        (transmit_pending),
+        .beat_held      (transmit_beat_held),
         .busy           (transmit_busy)
     );
 
@@ -234,7 +244,7 @@ module port_engine #(
     assign pair_next = line_next[1:0] + PORT[1:0];
 
     always @(posedge engine_clock) begin
-        if (reset) begin
+        if (engine_reset) begin
             request_stream <= 4'b0000;
             request_from_b <= 1'b0;
             pool_request_pair <= 4'b0000;
@@ -255,7 +265,7 @@ module port_engine #(
 
     // Follow transmit reads to the pair's capture register
     always @(posedge engine_clock) begin
-        if (reset | status_in_reset) begin
+        if (engine_reset | status_in_reset) begin
             return_first_valid <= 1'b0;
             return_second_valid <= 1'b0;
         end else begin
@@ -280,7 +290,7 @@ module port_engine #(
                            & ~return_first_valid & ~return_second_valid;
 
     always @(posedge engine_clock) begin
-        if (reset) begin
+        if (engine_reset) begin
             wake_engine_quiet <= 1'b0;
             wake_request <= 1'b0;
         end else begin

@@ -39,9 +39,8 @@ module retry_staging (
     wire         read_pop;
 
     reg  [15:0]  present;
-    reg  [1:0]   read_queue [0:3];
-    reg  [1:0]   read_first;
-    reg  [1:0]   read_next;
+    wire [2:0]   read_slot;
+    reg  [7:0]   read_queue;
     reg  [2:0]   read_count;
     reg  [1:0]   chosen_entry;
     reg          request_pending;
@@ -123,32 +122,29 @@ module retry_staging (
         end
     end
 
-    // Read requests in order; a read waits for its entry's staged words
-    assign read_head = read_queue[read_first];
+    // Read requests in order, the oldest in slot 0; a read waits for its
+    // entry's staged words
+    assign read_head = read_queue[1:0];
     assign read_head_valid = (read_count != 3'd0);
     assign store_read_request = read_head_valid & ~(|present[read_head*4 +: 4]);
     assign store_read_entry = read_head;
     assign read_push = read_valid & (read_count != 3'd4);
     assign read_pop = store_read_grant;
+    assign read_slot = read_count - read_pop;
 
     always @(posedge clock) begin
+        if (read_pop) begin
+            read_queue <= {2'b00, read_queue[7:2]};
+        end
         if (read_push) begin
-            read_queue[read_next] <= read_entry;
+            read_queue[read_slot*2 +: 2] <= read_entry;
         end
     end
 
     always @(posedge clock) begin
         if (reset) begin
-            read_first <= 2'd0;
-            read_next <= 2'd0;
             read_count <= 3'd0;
         end else begin
-            if (read_push) begin
-                read_next <= read_next + 1'b1;
-            end
-            if (read_pop) begin
-                read_first <= read_first + 1'b1;
-            end
             read_count <= read_count + read_push - read_pop;
         end
     end

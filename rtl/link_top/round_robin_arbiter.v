@@ -5,6 +5,7 @@ module round_robin_arbiter #(
 ) (
     input  wire             clock,
     input  wire             reset,
+    input  wire             advance,
     input  wire [WIDTH-1:0] request,
     output wire [WIDTH-1:0] grant
 );
@@ -28,7 +29,7 @@ module round_robin_arbiter #(
     always @(posedge clock) begin
         if (reset) begin
             priority_mask <= {WIDTH{1'b1}};
-        end else if (|request) begin
+        end else if (advance & (|request)) begin
             priority_mask <= ~(grant_shifted - 1'b1);
         end
     end
