@@ -80,10 +80,11 @@ module engine_receive (
     wire         header_class;
     wire         header_expects_payload;
     wire         header_allocate;
+    wire [3:0]   queue_first_entry;
 
     reg  [1:0]   header_word_count;
     reg          header_lost;
-    reg  [1:0]   queue_first;
+    reg  [2:0]   queue_first;
     reg  [1:0]   queue_next;
     reg  [1:0]   queue_count;
     reg  [3:0]   queue_entry [0:2];
@@ -144,6 +145,7 @@ module engine_receive (
     wire         send_data;
 
     reg  [1:0]   deliver_state;
+    reg  [5:0]   delivery_lines;
     reg  [4:0]   read_counter;
     reg  [3:0]   owed_plain;
     reg  [1:0]   owed_data;
@@ -199,10 +201,15 @@ module engine_receive (
         end
     end
 
-    // Header queue toward the store
+    // Header queue toward the store; the oldest slot is held one-hot
+    assign queue_first_entry = ({4{queue_first[0]}} & queue_entry[0])
+                             | ({4{queue_first[1]}} & queue_entry[1])
+                             | ({4{queue_first[2]}} & queue_entry[2]);
     assign header_write_request = (queue_count != 2'd0);
-    assign header_write_entry = queue_entry[queue_first];
-    assign header_write_data = queue_data[queue_first*128 +: 128];
+    assign header_write_entry = queue_first_entry;
+    assign header_write_data = ({128{queue_first[0]}} & queue_data[127:0])
+                             | ({128{queue_first[1]}} & queue_data[255:128])
+                             | ({128{queue_first[2]}} & queue_data[383:256]);
 
     always @(posedge clock) begin
         if (header_allocate) begin
@@ -212,7 +219,7 @@ module engine_receive (
 
     always @(posedge clock) begin
         if (reset) begin
-            queue_first <= 2'd0;
+            queue_first <= 3'b001;
             queue_next <= 2'd0;
             queue_count <= 2'd0;
         end else begin
@@ -220,7 +227,7 @@ module engine_receive (
                 queue_next <= (queue_next == 2'd2) ? 2'd0 : queue_next + 1'b1;
             end
             if (header_write_grant) begin
-                queue_first <= (queue_first == 2'd2) ? 2'd0 : queue_first + 1'b1;
+                queue_first <= {queue_first[1:0], queue_first[2]};
             end
             queue_count <= queue_count + header_allocate - header_write_grant;
         end
@@ -409,7 +416,7 @@ module engine_receive (
     // same entry; the match below then holds delivery until both are written.
     assign head_class = entry_class[head_pointer[3:0]];
     assign head_slot = slot_head[0];
-    assign head_written = (queue_count == 2'd0) | (queue_entry[queue_first] != head_pointer[3:0]);
+    assign head_written = (queue_count == 2'd0) | (queue_first_entry != head_pointer[3:0]);
     assign deliverable = (head_pointer != complete_pointer) & head_written;
     assign deliver_pending = deliverable & (deliver_state == DELIVER_IDLE);
     assign deliver_lines = head_class ? slot_lines[head_slot] : 6'd0;
@@ -417,12 +424,18 @@ module engine_receive (
     assign deliver_error = head_class & slot_error[head_slot];
 
     assign header_read_entry = head_pointer[3:0];
-    assign read_last = ({1'b0, read_counter} + 1'b1 == deliver_lines);
+    // The head packet cannot change between its selection and its last
+    // read, so the read loop uses a registered copy of its line count
+    always @(posedge clock) begin
+        delivery_lines <= deliver_lines;
+    end
+
+    assign read_last = ({1'b0, read_counter} + 1'b1 == delivery_lines);
     assign read_want = (deliver_state == DELIVER_LINES) & delivery_space_one;
     assign read_line = {head_slot, read_counter};
     assign read_want_after_grant = (deliver_state == DELIVER_LINES) & ~read_last & delivery_space_two;
     assign read_line_after_grant = {head_slot, read_counter + 1'b1};
-    assign deliver_finish = (header_read_request & header_read_grant & (deliver_lines == 6'd0))
+    assign deliver_finish = (header_read_request & header_read_grant & (delivery_lines == 6'd0))
                           | (read_grant & read_last);
 
     always @(posedge clock) begin
@@ -445,7 +458,7 @@ module engine_receive (
                     end else if (header_read_grant) begin
                         header_read_request <= 1'b0;
                         read_counter <= 5'd0;
-                        deliver_state <= (deliver_lines == 6'd0) ? DELIVER_IDLE : DELIVER_LINES;
+                        deliver_state <= (delivery_lines == 6'd0) ? DELIVER_IDLE : DELIVER_LINES;
                     end
                 end
                 default: begin
