@@ -39,9 +39,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(abspath $(SDC)) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
   DONT_USE_CELLS='$(DONT_USE)' \
+  PARTITION_LEF=$(abspath $(PARTITION_LEF)) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place timing place-def layout-image check-floorplan ci-place flow-versions
+.PHONY: synth floorplan place timing abstract place-def layout-image check-floorplan ci-place flow-versions
 
 # Synthesis, with a fresh start for the layout when the netlist changes
 synth: $(NETLIST)
@@ -99,6 +100,11 @@ ci-global-place: $(NETLIST)
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_placement.tcl CHECK_ODB=$(RESULTS)/3_3_place_gp.odb \
 	    CHECK_SDC=$$sdc RUN_LOG_NAME_STEM=check_placement_$$(basename $$sdc .sdc) || exit 1; \
 	done
+
+# Abstract of the partition's floorplan, outline and pins, for the top
+abstract: $(RESULTS)/2_floorplan.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_abstract.tcl ABSTRACT_STAGE=2_floorplan \
+	  ABSTRACT_LEF=$(abspath $(BUILD))/$(LEVEL).lef RUN_LOG_NAME_STEM=abstract
 
 # Versions of the tools for tools/README.rst
 flow-versions:
