@@ -12,6 +12,7 @@ RTL_port_link        = $(sort $(wildcard rtl/port_link/*.v)) $(sort $(wildcard r
 RTL_link_top         = $(sort $(wildcard rtl/link_top/*.v)) $(sort $(wildcard rtl/common/*.v)) rtl/port_link/port_link.v
 BLACKBOXES_link_top  = port_link
 MACROS_link_top      = fakeram_256x128 fakeregfile_128x64
+PARTITION_LEF       ?= build/port_link/port_link.lef
 
 RTL        = $(RTL_$(LEVEL))
 BLACKBOXES = $(BLACKBOXES_$(LEVEL))

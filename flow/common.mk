@@ -18,6 +18,8 @@ export TAPCELL_TCL           = $(FLOW_DIR)/tapcell.tcl
 export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan/replace.tcl
 
 # Placement
+# Buffer ports with RVT cells; repair may still pick faster ones where timing needs it
+export BUFFER_PORTS_ARGS     = -buffer_cell BUFx2_ASAP7_75t_R
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan/stitch.tcl
 export SCAN_CHAINS           = 4

@@ -13,12 +13,15 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   set paths [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 100000 \
     -slack_max 0 -corner slow]
   set worst [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1 -corner slow]
-  set wns [expr { [llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0 }]
+  if { ![llength $worst] } {
+    puts $output [format "%-16s %10s" $clock "no paths"]
+    continue
+  }
   set tns 0.0
   foreach path $paths {
     set tns [expr { $tns + [get_property $path slack] }]
   }
-  puts $output [format "%-16s %10.1f %10.1f %8d" $clock $wns $tns [llength $paths]]
+  puts $output [format "%-16s %10.1f %10.1f %8d" $clock [get_property [lindex $worst 0] slack] $tns [llength $paths]]
 }
 
 # List the failing paths of each clock with their ends and cell count

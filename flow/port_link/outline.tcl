@@ -30,6 +30,20 @@ set core_area [expr { ($cell_area + $scan_area) / $utilization }]
 set linear [expr { 2 * $margin * ($aspect - 1) }]
 set core_width [expr { (-$linear + sqrt($linear * $linear + 4 * $aspect * $core_area)) / (2 * $aspect) }]
 
+# Keep the die wide enough for the north edge, which takes every pin but PIPE, at two M5 tracks a pin
+set north 0
+foreach bterm [$block getBTerms] {
+  if { ![string match pipe_* [$bterm getName]] && [$bterm getSigType] ni { POWER GROUND } } {
+    incr north
+  }
+}
+set pin_width [expr { $north * 2 * 0.048 / 0.8 + 2 * $margin }]
+if { $core_width + 2 * $margin < $pin_width } {
+  puts [format "outline: %d north pins need %.1f um, more than the %.1f um that the cells need" \
+    $north $pin_width [expr { $core_width + 2 * $margin }]]
+  set core_width [expr { $pin_width - 2 * $margin }]
+}
+
 # Keep the width on the site and M5 track grid and the height on rows
 set width_step 0.432
 set row 0.27

@@ -1,46 +1,9 @@
 # Partition pins
 
+source [file join [file dirname [info script]] .. pin_edges.tcl]
+
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die_width [expr { [[$block getDieArea] xMax] / double($dbu) }]
-
-# List the ports that match each pattern in turn, buses from bit 0 up
-proc ports { args } {
-  set names {}
-  foreach pattern $args {
-    set found {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      if { [string match $pattern [$bterm getName]] } {
-        lappend found [$bterm getName]
-      }
-    }
-    if { ![llength $found] } {
-      error "pins: no port matches $pattern"
-    }
-    lappend names {*}[lsort -dictionary $found]
-  }
-  return $names
-}
-
-# Spread pins evenly over a stretch of the south or north edge, on M5 tracks
-proc place_edge { edge from to names } {
-  set pitch 0.048
-  set offset 0.012
-  set step [expr { ($to - $from) / [llength $names] }]
-  if { $step < 2 * $pitch } {
-    error "pins: [llength $names] pins do not fit between $from and $to on the $edge edge"
-  }
-  set block [ord::get_db_block]
-  set y [expr { $edge eq "south" ? 0.0 : [[$block getDieArea] yMax] / double([$block getDbUnitsPerMicron]) }]
-  set index 0
-  foreach name $names {
-    set x [expr { $from + ($index + 0.5) * $step }]
-    set x [expr { $offset + round(($x - $offset) / $pitch) * $pitch }]
-    place_pin -pin_name $name -layer M5 -location [list $x $y] -force_to_die_boundary
-    incr index
-  }
-  puts "pins: [llength $names] on the $edge edge from $from to $to um"
-}
+set die_width [expr { [[$block getDieArea] xMax] / double([$block getDbUnitsPerMicron]) }]
 
 # Place PIPE south in lane order, each lane's receive beside its transmit
 set middle [expr { $die_width / 2 }]

@@ -15,7 +15,8 @@ proc scan_driver { net } {
   return NULL
 }
 
-# Follow a clock net back through buffers and inverters to the root of its tree
+# Follow a clock net back through buffers, inverters and clock gates to the root of its tree,
+# the clock mux or port whose tree the clock tree builder balances as one
 proc scan_clock_root { net } {
   while { 1 } {
     set driver [scan_driver $net]
@@ -23,10 +24,14 @@ proc scan_clock_root { net } {
       return $net
     }
     set inst [$driver getInst]
-    if { ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] } {
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } elseif { [string match ICG* $master] } {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
       return $net
     }
-    set net [[$inst findITerm A] getNet]
   }
 }
 
