@@ -199,6 +199,82 @@ foreach inst $macros {
 }
 note "[llength $macros] macros checked for halos"
 
+# Return the side of a macro that its signal pins face, after its orientation
+proc pin_side { inst } {
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] eq "SIGNAL" && [llength [[$iterm getMTerm] getMPins]] } {
+      set box [$iterm getBBox]
+      set sum [expr { $sum + ([$box xMin] + [$box xMax]) / 2.0 }]
+      incr count
+    }
+  }
+  set box [$inst getBBox]
+  return [expr { $sum / $count < ([$box xMin] + [$box xMax]) / 2.0 ? "west" : "east" }]
+}
+
+# Top: partitions in a row on the south edge, bank pairs facing their arbiter, regfiles facing the pool
+if { $level eq "link_top" } {
+  set previous ""
+  for { set port 0 } { $port < 8 } { incr port } {
+    set inst [$block findInst u_port$port]
+    if { $inst eq "NULL" } {
+      fail "partition u_port$port is missing"
+      continue
+    }
+    set box [$inst getBBox]
+    if { [$inst getOrient] ne "R0" } {
+      fail "u_port$port is [$inst getOrient], not R0"
+    }
+    if { [$box yMin] - [$die yMin] > 10 * $dbu } {
+      fail "u_port$port is [expr { ([$box yMin] - [$die yMin]) / double($dbu) }] um off the south edge"
+    }
+    if { $previous ne "" } {
+      set channel [expr { ([$box xMin] - [$previous xMax]) / double($dbu) }]
+      if { $channel <= 0 || $channel > 12 } {
+        fail "channel west of u_port$port is $channel um, not above 0 and at most 12"
+      }
+    }
+    set previous $box
+
+    # Each PIPE pin of the partition right above the top's own
+    set misplaced 0
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if { ![regsub {^pipe_} $name "pipe${port}_" top] || ![dict exists $pin_x $top] } {
+        continue
+      }
+      set box [$iterm getBBox]
+      if { abs(([$box xMin] + [$box xMax]) / 2 - [dict get $pin_x $top]) > 0.05 * $dbu } {
+        incr misplaced
+      }
+    }
+    if { $misplaced } {
+      fail "$misplaced PIPE pins of u_port$port are not right above the top's pins"
+    }
+  }
+  note "partitions checked for row, channels and PIPE pins"
+
+  foreach inst $macros {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if { $master eq "fakeram_256x128" && [regexp {u_(west|east)\.} $name -> side] } {
+      set want [expr { $side eq "west" ? "east" : "west" }]
+      if { [pin_side $inst] ne $want } {
+        fail "bank $name ([$inst getOrient]) has its pins on the [pin_side $inst] side, not facing its arbiter"
+      }
+    } elseif { $master eq "fakeregfile_128x64" } {
+      set box [$inst getBBox]
+      set want [expr { [$box xMin] < [$die dx] / 2 ? "east" : "west" }]
+      if { [pin_side $inst] ne $want } {
+        fail "regfile $name has its pins on the [pin_side $inst] side, away from the pool"
+      }
+    }
+  }
+  note "macro orientations checked"
+}
+
 # Scan chains: trace each from scan_in to scan_out
 set flops {}
 foreach inst [$block getInsts] {
@@ -218,7 +294,7 @@ proc loads { net } {
   return $result
 }
 
-# Follow a clock net back through buffers and inverters to the root of its tree
+# Follow a clock net back through buffers, inverters and clock gates to the root of its tree
 proc clock_root { net } {
   while { 1 } {
     set driver NULL
@@ -231,10 +307,14 @@ proc clock_root { net } {
       return [$net getName]
     }
     set inst [$driver getInst]
-    if { ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] } {
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } elseif { [string match ICG* $master] } {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
       return [$net getName]
     }
-    set net [[$inst findITerm A] getNet]
   }
 }
 
