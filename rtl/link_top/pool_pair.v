@@ -15,25 +15,21 @@ module pool_pair (
     output reg  [255:0]  read_data
 );
 
-    integer engine;
+    genvar engine;
 
-    wire [7:0]   fabric_request;
-    wire         fabric_first;
-    wire [7:0]   round_robin_grant;
-    wire         bank_clock;
-    wire         capture_clock;
-    wire [127:0] west_read;
-    wire [127:0] east_read;
-    wire         granted_write;
+    wire [7:0]    fabric_request;
+    wire          fabric_first;
+    wire [7:0]    round_robin_grant;
+    wire          bank_clock;
+    wire          capture_clock;
+    wire [1023:0] west_data;
+    wire [1023:0] east_data;
+    wire [127:0]  west_read;
+    wire [127:0]  east_read;
+    wire          granted_write;
 
-    reg  [7:0]   west_row;
-    reg  [7:0]   east_row;
-    reg          west_write;
-    reg          east_write;
-    reg  [127:0] west_data;
-    reg  [127:0] east_data;
-    reg          read_issued;
-    reg          fabric_read_issued;
+    reg           read_issued;
+    reg           fabric_read_issued;
 
     // A fabric read goes ahead of the round robin, which then keeps its
     // place. Only the delivering engine makes such reads, and their rate
@@ -51,33 +47,9 @@ module pool_pair (
         .grant   (round_robin_grant)
     );
 
+    // The engines' grants; each bank makes its own selects from the same
+    // terms
     assign grant = fabric_first ? fabric_request : round_robin_grant;
-
-    // One-hot selects, one set a bank. Hold pads for the early request
-    // clock go on these nets, ahead of the address and data fan-out.
-    (* keep *) wire [7:0] select_west;
-    (* keep *) wire [7:0] select_east;
-
-    assign select_west = grant;
-    assign select_east = grant;
-
-    // Select the granted engine's address and data
-    always @(*) begin
-        west_row = 8'd0;
-        east_row = 8'd0;
-        west_write = 1'b0;
-        east_write = 1'b0;
-        west_data = 128'd0;
-        east_data = 128'd0;
-        for (engine = 0; engine < 8; engine = engine + 1) begin
-            west_row = west_row | ({8{select_west[engine]}} & request_row[engine*8 +: 8]);
-            east_row = east_row | ({8{select_east[engine]}} & request_row[engine*8 +: 8]);
-            west_write = west_write | (select_west[engine] & request_write[engine]);
-            east_write = east_write | (select_east[engine] & request_write[engine]);
-            west_data = west_data | ({128{select_west[engine]}} & write_data[engine*256 +: 128]);
-            east_data = east_data | ({128{select_east[engine]}} & write_data[engine*256+128 +: 128]);
-        end
-    end
 
     assign granted_write = |(grant & request_write);
     assign fabric_grant = |(grant & request_fabric);
@@ -90,22 +62,34 @@ module pool_pair (
         .clock_out   (bank_clock)
     );
 
-    sram_256x128 u_west (
-        .clock        (bank_clock),
-        .chip_enable  (|select_west),
-        .write_enable (west_write),
-        .address      (west_row),
-        .write_data   (west_data),
-        .read_data    (west_read)
+    // West bank holds bytes 0 to 15 of each line, east bank 16 to 31
+    generate
+        for (engine = 0; engine < 8; engine = engine + 1) begin : g_split
+            assign west_data[engine*128 +: 128] = write_data[engine*256 +: 128];
+            assign east_data[engine*128 +: 128] = write_data[engine*256+128 +: 128];
+        end
+    endgenerate
+
+    pool_bank u_west (
+        .clock             (bank_clock),
+        .fabric_first      (fabric_first),
+        .fabric_request    (fabric_request),
+        .round_robin_grant (round_robin_grant),
+        .request_write     (request_write),
+        .request_row       (request_row),
+        .write_data        (west_data),
+        .read_data         (west_read)
     );
 
-    sram_256x128 u_east (
-        .clock        (bank_clock),
-        .chip_enable  (|select_east),
-        .write_enable (east_write),
-        .address      (east_row),
-        .write_data   (east_data),
-        .read_data    (east_read)
+    pool_bank u_east (
+        .clock             (bank_clock),
+        .fabric_first      (fabric_first),
+        .fabric_request    (fabric_request),
+        .round_robin_grant (round_robin_grant),
+        .request_write     (request_write),
+        .request_row       (request_row),
+        .write_data        (east_data),
+        .read_data         (east_read)
     );
 
     // Mark the cycle after a read
