@@ -13,6 +13,7 @@ RESULTS       = $(abspath $(BUILD))/results/asap7/$(LEVEL)/base
 REPORTS       = $(abspath $(BUILD))/reports/asap7/$(LEVEL)/base
 LOGS          = $(abspath $(BUILD))/logs/asap7/$(LEVEL)/base
 NETLIST       = $(BUILD)/synth/$(LEVEL).v
+FLOW_CONFIG  ?= flow/$(LEVEL)/config.mk
 
 # Cells barred from synthesis and placement: the platform's, and the flops without a scan twin
 DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
@@ -32,7 +33,7 @@ TECH_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 # The stock flow on the router, from our netlist; -o keeps it from synthesizing again
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   WORK_HOME=$(abspath $(BUILD)) \
   OPENROAD_EXE=$(PNR) \
   NUM_CORES=$(FLOW_THREADS) \
@@ -42,7 +43,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PARTITION_LEF=$(abspath $(PARTITION_LEF)) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place timing abstract place-def layout-image check-floorplan ci-place flow-versions
+.PHONY: synth floorplan place timing abstract place-def layout-image check-floorplan ci-place ci-check-placement flow-versions
 
 # Synthesis, with a fresh start for the layout when the netlist changes
 synth: $(NETLIST)
@@ -61,7 +62,7 @@ $(NETLIST): $(RTL) $(SDC) tools/synth.tcl
 	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
 
 # Floorplan and placement; FROM=stage restarts at that stage
-floorplan place: $(NETLIST)
+floorplan place: $(NETLIST) $(if $(BLACKBOXES),$(PARTITION_LEF))
 	$(if $(FROM),$(ORFS) clean_$(FROM))
 	$(ORFS) $@
 
@@ -89,22 +90,28 @@ check-floorplan: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  CHECK_ODB=$(RESULTS)/3_place.odb CHECK_LEVEL=$(LEVEL) RUN_LOG_NAME_STEM=check_floorplan
 
-# CI: the partition through global placement, stopped by any constraint or placement fault
+# CI: the partition through placement, stopped by any constraint or placement fault in either mode
 ci-place:
 	$(MAKE) --no-print-directory LEVEL=port_link synth
-	$(MAKE) --no-print-directory LEVEL=port_link ci-global-place
+	$(MAKE) --no-print-directory LEVEL=port_link ci-check-placement
 
-ci-global-place: $(NETLIST)
-	$(ORFS) 3_3_place_gp
+ci-check-placement: $(RESULTS)/3_place.odb
 	for sdc in $(abspath $(MODE_SDCS)); do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_placement.tcl CHECK_ODB=$(RESULTS)/3_3_place_gp.odb \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_placement.tcl CHECK_ODB=$(RESULTS)/3_place.odb \
 	    CHECK_SDC=$$sdc RUN_LOG_NAME_STEM=check_placement_$$(basename $$sdc .sdc) || exit 1; \
 	done
+
+# Stage databases, made by the flow when missing or older than the netlist
+$(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb: $(NETLIST) $(if $(BLACKBOXES),$(PARTITION_LEF))
+	$(ORFS) $@
 
 # Abstract of the partition's floorplan, outline and pins, for the top
 abstract: $(RESULTS)/2_floorplan.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_abstract.tcl ABSTRACT_STAGE=2_floorplan \
 	  ABSTRACT_LEF=$(abspath $(BUILD))/$(LEVEL).lef RUN_LOG_NAME_STEM=abstract
+
+$(PARTITION_LEF):
+	$(MAKE) --no-print-directory LEVEL=port_link BUILD=$(patsubst %/,%,$(dir $@)) abstract
 
 # Versions of the tools for tools/README.rst
 flow-versions:
