@@ -88,10 +88,10 @@ if { $open > 10 } {
   fail "[expr { $open - 10 }] more supply pins are unconnected"
 }
 
-# Check that each supply net is one connected grid; cells are not legal yet, so only the grid counts
+# Check that each supply net is one connected grid
 foreach net [$block getNets] {
   if { [$net getSigType] in { POWER GROUND } } {
-    if { [catch { check_power_grid -floorplanning -net [$net getName] } why] } {
+    if { [catch { check_power_grid -net [$net getName] } why] } {
       fail "supply net [$net getName]: $why"
     }
   }
