@@ -6,8 +6,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and M5 and M6 straps for the top's own cells, M7 to M9 as the mesh over everything
-define_pdn_grid -name top -voltage_domains CORE
+# Rails and M5 and M6 straps for the top's own cells, M7 to M9 as the mesh over everything, with the
+# M9 straps as the pins where the supply comes in
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
