@@ -26,7 +26,7 @@ set targets {
   link_top {
     routing {M2 M7}
     supply {M1 M2 M5 M6 M7 M8 M9}
-    supply_pins {}
+    supply_pins M9
     chains 4
     sides {
       pipe* south
@@ -403,11 +403,13 @@ if { [llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::mi
   fail "chains are unbalanced: $lengths"
 }
 
-# Scan enable: every SE pin reached from scan_en through buffers and inverters alone
+# Scan enable: every SE pin reached from scan_en through a tree of buffers and inverters alone
 set reached 0
+set widest 0
 set pending [list [[$block findBTerm scan_en] getNet]]
 while { [llength $pending] } {
   set pending [lassign $pending net]
+  set widest [expr { max($widest, [llength [loads $net]]) }]
   foreach iterm [loads $net] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
@@ -421,8 +423,10 @@ while { [llength $pending] } {
 if { $reached != [dict size $flops] } {
   fail "scan_en reaches $reached of [dict size $flops] scan enable pins"
 }
-set fanout [llength [loads [[$block findBTerm scan_en] getNet]]]
-note "scan_en reaches $reached scan flops, $fanout loads on the port"
+if { $widest > 128 } {
+  fail "a scan_en net drives $widest pins; the enable needs a buffer tree"
+}
+note "scan_en reaches $reached scan flops, at most $widest loads on a net of its tree"
 
 if { $failures } {
   note "$failures failures"
