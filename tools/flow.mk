@@ -82,7 +82,7 @@ $(BUILD)/placed.def: $(RESULTS)/3_place.odb
 layout-image: $(BUILD)/placed.def
 	@mkdir -p runs
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/placed.def LAYOUT_IMAGE=runs/$(LEVEL)_placed.png \
-	LAYOUT_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+	LAYOUT_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(BLACKBOXES),$(abspath $(PARTITION_LEF)))' \
 	  $(VIEWER) -exit -no_init flow/layout_image.tcl
 
 # Floorplan and scan targets on the placed design
