@@ -1,0 +1,5 @@
+run,level,rtl,stage,cells,synth_area_um2,utilization_pct,core_wns_ps,core_tns_ps,other_wns_ps,hold_ps,overflow,drc,slvt_pct,record
+1,port_link,partial (framers and clocking),place,4737,655,27.5,273.3,0,-132.3 (pipe_rx1_clk),not run,0.099,not run,5.3,port_link_first_placement.rst
+2,link_top,partitions as abstracts,place,80337,24577,30.0,72.6,0,3974.6 (apb_clk),not run,0.100,not run,4.5,link_top_trial_placement.rst
+3,port_link,partial (framers and clocking),place,4737,655,27.6,,,,not run,,not run,,check_floorplan_bad_setting.rst
+4,port_link,partial (framers and clocking),place,4737,655,27.5,,,,not run,,not run,,ci_gate_constraints.rst
