@@ -179,8 +179,38 @@ module port_link #(
     wire         header_accept;
     wire         header_event_valid;
     wire         header_event_good;
-    wire         header_event_crc_good;
+    wire         header_event_duplicate;
     wire [2:0]   header_event_sequence;
+
+    // lanes and elastic buffers
+    wire         lane0_locked;
+    wire         lane1_locked;
+    wire         lane0_write_valid;
+    wire [31:0]  lane0_write_data;
+    wire [1:0]   lane0_write_kind;
+    wire         lane1_write_valid;
+    wire [31:0]  lane1_write_data;
+    wire [1:0]   lane1_write_kind;
+    wire         lane0_read_valid;
+    wire [31:0]  lane0_read_data;
+    wire [1:0]   lane0_read_kind;
+    wire         lane1_read_valid;
+    wire [31:0]  lane1_read_data;
+    wire [1:0]   lane1_read_kind;
+    wire         lane0_hold;
+    wire         lane1_hold;
+    wire [4:0]   lane0_fill;
+    wire [4:0]   lane1_fill;
+    wire         elastic_read_enable;
+    wire         skp_add;
+    wire         skp_drop;
+    wire         ordered_set_end;
+    wire         bond_valid;
+    wire [63:0]  bond_data;
+    wire         pair_valid;
+    wire [63:0]  pair_data;
+    wire         pair_take;
+    wire         core_link_clear;
 
     // receive and transmit streams
     wire         rx_stream_valid;
@@ -233,7 +263,9 @@ module port_link #(
         .rx1_dropped         (rx1_dropped)
     );
 
-    assign partition_idle = link_idle & power_idle & config_idle;
+    // Count a port held in link reset as idle, since the tracker reports
+    // busy throughout its reset and the inactive state holds the link reset.
+    assign partition_idle = (link_idle | link_reset_core) & power_idle & config_idle;
 
     // Reference controller
     ref_controller u_ref_controller (
@@ -336,6 +368,151 @@ module port_link #(
         .partner_ack         (partner_ack)
     );
 
+    // Lane receivers
+    lane_receiver u_lane0 (
+        .clock          (rx0_clock),
+        .reset          (rx0_reset),
+        .pipe_rx_data   (pipe_rx0_data),
+        .pipe_rx_header (pipe_rx0_header),
+        .pipe_rx_valid  (pipe_rx0_valid),
+        .lane_locked    (lane0_locked),
+        .write_valid    (lane0_write_valid),
+        .write_data     (lane0_write_data),
+        .write_kind     (lane0_write_kind)
+    );
+
+    lane_receiver u_lane1 (
+        .clock          (rx1_clock),
+        .reset          (rx1_reset),
+        .pipe_rx_data   (pipe_rx1_data),
+        .pipe_rx_header (pipe_rx1_header),
+        .pipe_rx_valid  (pipe_rx1_valid),
+        .lane_locked    (lane1_locked),
+        .write_valid    (lane1_write_valid),
+        .write_data     (lane1_write_data),
+        .write_kind     (lane1_write_kind)
+    );
+
+    // Elastic buffers, read on the transmit clock
+    elastic_buffer #(
+        .ELASTIC_DEPTH (ELASTIC_DEPTH)
+    ) u_elastic0 (
+        .write_clock (rx0_clock),
+        .write_reset (rx0_reset),
+        .write_valid (lane0_write_valid),
+        .write_data  (lane0_write_data),
+        .write_kind  (lane0_write_kind),
+        .read_clock  (tx_clock),
+        .read_reset  (tx_reset),
+        .read_enable (elastic_read_enable),
+        .read_hold   (lane0_hold),
+        .skp_add     (skp_add),
+        .skp_drop    (skp_drop),
+        .read_valid  (lane0_read_valid),
+        .read_data   (lane0_read_data),
+        .read_kind   (lane0_read_kind),
+        .fill        (lane0_fill)
+    );
+
+    elastic_buffer #(
+        .ELASTIC_DEPTH (ELASTIC_DEPTH)
+    ) u_elastic1 (
+        .write_clock (rx1_clock),
+        .write_reset (rx1_reset),
+        .write_valid (lane1_write_valid),
+        .write_data  (lane1_write_data),
+        .write_kind  (lane1_write_kind),
+        .read_clock  (tx_clock),
+        .read_reset  (tx_reset),
+        .read_enable (elastic_read_enable),
+        .read_hold   (lane1_hold),
+        .skp_add     (skp_add),
+        .skp_drop    (skp_drop),
+        .read_valid  (lane1_read_valid),
+        .read_data   (lane1_read_data),
+        .read_kind   (lane1_read_kind),
+        .fill        (lane1_fill)
+    );
+
+    // One SKP decision for both lanes
+    skp_control #(
+        .ELASTIC_DEPTH (ELASTIC_DEPTH)
+    ) u_skp_control (
+        .clock           (tx_clock),
+        .reset           (tx_reset),
+        .lane0_fill      (lane0_fill),
+        .lane1_fill      (lane1_fill),
+        .ordered_set_end (ordered_set_end),
+        .read_enable     (elastic_read_enable),
+        .skp_add         (skp_add),
+        .skp_drop        (skp_drop)
+    );
+
+    // Deskew and bonding
+    rx_deskew_bond #(
+        .ELASTIC_DEPTH (ELASTIC_DEPTH)
+    ) u_deskew (
+        .clock           (tx_clock),
+        .reset           (tx_reset),
+        .lane0_valid     (lane0_read_valid),
+        .lane0_data      (lane0_read_data),
+        .lane0_kind      (lane0_read_kind),
+        .lane0_hold      (lane0_hold),
+        .lane1_valid     (lane1_read_valid),
+        .lane1_data      (lane1_read_data),
+        .lane1_kind      (lane1_read_kind),
+        .lane1_hold      (lane1_hold),
+        .ordered_set_end (ordered_set_end),
+        .bond_valid      (bond_valid),
+        .bond_data       (bond_data)
+    );
+
+    // Receive and transmit clock crossings, reset on the core side until
+    // every PHY clock has acknowledged the link reset
+    assign core_link_clear = core_reset | link_reset_core;
+
+    rx_cdc_fifo u_rx_fifo (
+        .write_clock     (tx_clock),
+        .write_reset     (tx_reset),
+        .bond_valid      (bond_valid),
+        .bond_data       (bond_data),
+        .lane0_locked    (lane0_locked),
+        .lane1_locked    (lane1_locked),
+        .read_clock      (core_clock),
+        .read_reset      (core_link_clear),
+        .rx_stream_valid (rx_stream_valid),
+        .rx_stream_data  (rx_stream_data),
+        .rx_lanes_locked (rx_lanes_locked)
+    );
+
+    tx_cdc_fifo u_tx_fifo (
+        .write_clock     (core_clock),
+        .write_reset     (core_link_clear),
+        .tx_stream_valid (tx_stream_valid),
+        .tx_stream_data  (tx_stream_data),
+        .tx_stream_ready (tx_stream_ready),
+        .read_clock      (tx_clock),
+        .read_reset      (tx_reset),
+        .pair_take       (pair_take),
+        .pair_valid      (pair_valid),
+        .pair_data       (pair_data)
+    );
+
+    // Transmit lanes
+    tx_lane_path u_tx_lanes (
+        .clock           (tx_clock),
+        .reset           (tx_reset),
+        .pair_valid      (pair_valid),
+        .pair_data       (pair_data),
+        .pair_take       (pair_take),
+        .pipe_tx0_data   (pipe_tx0_data),
+        .pipe_tx0_header (pipe_tx0_header),
+        .pipe_tx0_valid  (pipe_tx0_valid),
+        .pipe_tx1_data   (pipe_tx1_data),
+        .pipe_tx1_header (pipe_tx1_header),
+        .pipe_tx1_valid  (pipe_tx1_valid)
+    );
+
     // Receive framer
     rx_framer u_rx_framer (
         .clock                    (core_clock),
@@ -355,7 +532,7 @@ module port_link #(
         .header_accept            (header_accept),
         .header_event_valid       (header_event_valid),
         .header_event_good        (header_event_good),
-        .header_event_crc_good    (header_event_crc_good),
+        .header_event_duplicate   (header_event_duplicate),
         .header_event_sequence    (header_event_sequence),
         .status_event             (framer_events),
         .rx_idle                  (rx_idle)
@@ -397,37 +574,53 @@ module port_link #(
         .tx_idle            (tx_idle)
     );
 
-    // Stand-in for the tracker: no credits, no commands, no replays
-    assign lc_send_valid = 1'b0;
-    assign lc_send_command = 11'd0;
-    assign header_allowed = 2'd0;
-    assign header_hold = 1'b1;
-    assign header_sequence = 3'd0;
-    assign replay_valid = 1'b0;
-    assign replay_data = 115'd0;
-    assign header_expected_sequence = 3'd0;
-    assign header_accept = 1'b0;
-    assign link_idle = rx_idle & tx_idle;
+    // Retry and credit tracker
+    link_tracker u_tracker (
+        .clock                    (core_clock),
+        .reset                    (core_reset),
+        .link_reset               (link_reset_core),
+        .link_active              (link_active),
+        .lc_received_valid        (lc_received_valid),
+        .lc_received_command      (lc_received_command),
+        .header_event_valid       (header_event_valid),
+        .header_event_good        (header_event_good),
+        .header_event_duplicate   (header_event_duplicate),
+        .header_event_sequence    (header_event_sequence),
+        .header_expected_sequence (header_expected_sequence),
+        .header_accept            (header_accept),
+        .lc_send_valid            (lc_send_valid),
+        .lc_send_command          (lc_send_command),
+        .lc_send_ready            (lc_send_ready),
+        .header_allowed           (header_allowed),
+        .header_hold              (header_hold),
+        .header_sequence          (header_sequence),
+        .header_taken             (header_taken),
+        .header_taken_class       (header_taken_class),
+        .header_word_valid        (header_word_valid),
+        .header_word_entry        (header_word_entry),
+        .header_word_index        (header_word_index),
+        .header_word_data         (header_word_data),
+        .retry_read_valid         (retry_read_valid),
+        .retry_read_entry         (retry_read_entry),
+        .retry_return_valid       (retry_return_valid),
+        .replay_valid             (replay_valid),
+        .replay_sent              (replay_sent),
+        .retry_write_valid        (retry_write_valid),
+        .retry_write_entry        (retry_write_entry),
+        .retry_write_word         (retry_write_word),
+        .retry_write_data         (retry_write_data),
+        .credit_return_valid      (credit_return_valid),
+        .credit_return_class      (credit_return_class),
+        .tx_packet_start          (tx_packet_start),
+        .tx_word_valid            (tx_word_valid),
+        .tx_idle                  (tx_idle),
+        .rx_idle                  (rx_idle),
+        .link_idle                (link_idle)
+    );
 
-    assign retry_write_valid = 1'b0;
-    assign retry_write_entry = 2'd0;
-    assign retry_write_word = 2'd0;
-    assign retry_write_data = 32'd0;
-    assign retry_read_valid = 1'b0;
-    assign retry_read_entry = 2'd0;
-
-    // Stand-in for the receive and transmit paths: no words in, a sink out
-    assign rx_stream_valid = 1'b0;
-    assign rx_stream_data = 32'd0;
-    assign rx_lanes_locked = 1'b0;
-    assign tx_stream_ready = 1'b1;
-
-    assign pipe_tx0_data = 32'd0;
-    assign pipe_tx0_header = 4'd0;
-    assign pipe_tx0_valid = 1'b0;
-    assign pipe_tx1_data = 32'd0;
-    assign pipe_tx1_header = 4'd0;
-    assign pipe_tx1_valid = 1'b0;
+    // Replay the returned entry without its delayed bit and CRC-5, which the
+    // transmit framer makes anew
+    assign replay_data = retry_return_data[114:0];
 
     // Scan chains are stitched after synthesis
     assign scan_out = 4'd0;
