@@ -54,8 +54,10 @@ module port_config (
     wire        write_blocked;
     wire        write_start;
     reg         write_taken;
-    reg  [5:0]  write_select;
-    reg         command_taken;
+    reg  [5:0]  address_select;
+    reg         command_select;
+    wire [5:0]  write_select;
+    wire        command_taken;
     wire        limits_taken;
     wire [2:0]  state_sync;
     reg  [2:0]  state_previous;
@@ -92,16 +94,20 @@ module port_config (
     always @(posedge clock) begin
         if (reset) begin
             write_taken <= 1'b0;
-            write_select <= 6'd0;
-            command_taken <= 1'b0;
             config_ack <= 1'b0;
         end else begin
             write_taken <= write_start;
-            write_select <= write_start ? (6'd1 << config_address[2:0]) & {6{config_address[3] == 1'b0}} : 6'd0;
-            command_taken <= write_start & command_write;
             config_ack <= write_taken;
         end
     end
+
+    always @(posedge clock) begin
+        address_select <= (6'd1 << config_address[2:0]) & {6{config_address[3] == 1'b0}};
+        command_select <= command_write;
+    end
+
+    assign write_select = {6{write_taken}} & address_select;
+    assign command_taken = write_taken & command_select;
 
     // Write the port control register
     always @(posedge clock) begin
