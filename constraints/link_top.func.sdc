@@ -126,11 +126,3 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clo
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
-
-# APB and reference clocks
-# The same handshake serves the reference domain. Bound each path to one APB
-# cycle and leave out the hold check.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks ref_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks ref_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks apb_clk]

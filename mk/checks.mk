@@ -3,38 +3,54 @@
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 2
 CHECKS_OUT    = build/signoff-cfg/ci
+CI_LOGS       = $(CHECKS_OUT)/logs
 PARTITION     = port_link
 TOP           = link_top
-
-# Steps of CI in order; those after the partition's layout need it
-CI_STEPS        = lock function-$(PARTITION) function-$(TOP) early-$(TOP) layout-$(PARTITION) \
-                  equivalence-$(PARTITION) early-$(PARTITION) floorplan-$(PARTITION)
-CI_AFTER_LAYOUT = equivalence-$(PARTITION) early-$(PARTITION) floorplan-$(PARTITION)
 
 # Rules of the tool-specific checks, beside the flow's own
 -include $(filter-out tools/flow.mk $(MAKEFILE_LIST),$(wildcard tools/*.mk))
 
+# CI runs two lanes side by side. The top's early run is as long as the
+# partition's whole lane, and the steps after the partition's layout need it.
+CI_TOP_LANE       = function-$(TOP) early-$(TOP)
+CI_PARTITION_LANE = lock function-$(PARTITION) layout-$(PARTITION) \
+                    equivalence-$(PARTITION) early-$(PARTITION) floorplan-$(PARTITION)
+CI_STEPS          = $(CI_TOP_LANE) $(CI_PARTITION_LANE)
+
 .PHONY: ci signoff $(addprefix ci-,$(CI_STEPS)) $(addprefix signoff-,$(PARTITION) $(TOP))
 
-# Run every step, skip those whose layout failed, and fail at the end if any failed
+# Each step writes its own log; a failed one shows its last lines
 ci:
-	@passed=0; failed=0; failures=""; layout=ok; begin=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if [ $$layout != ok ] && echo " $(CI_AFTER_LAYOUT) " | grep -q " $$step "; then \
-	    echo "ci: $$step skipped, since the partition's layout failed"; \
-	    failed=$$((failed + 1)); failures="$$failures $$step"; continue; \
-	  fi; \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory ci-$$step; then \
-	    passed=$$((passed + 1)); echo "ci: $$step passed in $$(($$(date +%s) - start)) s"; \
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@begin=$$(date +%s); \
+	step() { \
+	  start=$$(date +%s); echo "ci: $$1 started"; \
+	  if $(MAKE) --no-print-directory ci-$$1 > $(CI_LOGS)/$$1.log 2>&1 < /dev/null; then \
+	    grep -h "^SIGNOFF\|^LOCK\|^equivalence: .* passed\|^check_" $(CI_LOGS)/$$1.log | tail -n 3 | sed "s/^/ci: $$1: /"; \
+	    echo "ci: $$1 passed in $$(($$(date +%s) - start)) s"; echo $$1 >> $(CI_LOGS)/passed; \
 	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED after $$(($$(date +%s) - start)) s"; \
-	    case $$step in layout-*) layout=failed;; esac; \
+	    tail -n 40 $(CI_LOGS)/$$1.log | sed "s/^/ci: $$1: /"; \
+	    echo "ci: $$1 FAILED after $$(($$(date +%s) - start)) s, log in $(CI_LOGS)/$$1.log"; echo $$1 >> $(CI_LOGS)/failed; \
+	    return 1; \
 	  fi; \
-	done; \
+	}; \
+	lane() { \
+	  broken=""; \
+	  for name in "$$@"; do \
+	    if [ -n "$$broken" ]; then \
+	      echo "ci: $$name not run, since $$broken failed"; echo $$name >> $(CI_LOGS)/failed; \
+	    elif ! step $$name; then \
+	      case $$name in layout-*) broken=$$name;; esac; \
+	    fi; \
+	  done; \
+	}; \
+	lane $(CI_TOP_LANE) & \
+	lane $(CI_PARTITION_LANE); \
+	wait; \
+	passed=$$(cat $(CI_LOGS)/passed 2>/dev/null | wc -l); failed=$$(cat $(CI_LOGS)/failed 2>/dev/null | wc -l); \
 	echo "ci: $$(($$(date +%s) - begin)) s in all"; \
-	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
+	[ $$failed -eq 0 ] || echo "ci: failed: $$(tr '\n' ' ' < $(CI_LOGS)/failed)"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
