@@ -72,7 +72,7 @@ module port_clocking (
     wire all_acknowledged;
     wire any_acknowledged;
 
-    // Scan clock muxes
+    // Select scan_clk in test mode
     clock_mux u_core_mux (
         .clock_in   (core_clk),
         .scan_clock (scan_clk),
@@ -159,8 +159,8 @@ module port_clocking (
     // Make the gate enable on the ungated clock
     assign stop_allowed = wake_stop_request & wake_engine_quiet & stop_wanted & ~config_valid;
 
-    // The enable register is the only stage between the asynchronous reset
-    // assertion and the gate's latch, which closes a full period later.
+    // Register the enable. It is the only stage between the asynchronous
+    // reset assertion and the gate's latch, which has a full period to settle.
     always @(posedge core_free_clock) begin
         wake_clock_on <= core_reset | ~stop_allowed;
     end

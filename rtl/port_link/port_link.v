@@ -467,8 +467,8 @@ module port_link #(
         .bond_data       (bond_data)
     );
 
-    // Receive and transmit clock crossings, reset on the core side until
-    // every PHY clock has acknowledged the link reset
+    // Hold the FIFOs' core sides in reset until every PHY clock has
+    // acknowledged the link reset
     assign core_link_clear = core_reset | link_reset_core;
 
     rx_cdc_fifo u_rx_fifo (
