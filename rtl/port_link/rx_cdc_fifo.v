@@ -14,7 +14,7 @@ module rx_cdc_fifo (
     // core side
     input  wire        read_clock,
     input  wire        read_reset,
-    output reg         rx_stream_valid,
+    output wire        rx_stream_valid,
     output reg  [31:0] rx_stream_data,
     output wire        rx_lanes_locked
 );
@@ -84,6 +84,7 @@ module rx_cdc_fifo (
     // Step through the words of each pair, lane 0's first. A one-hot word
     // select keeps the pointer decode out of the 1 GHz read path.
     reg  [15:0] word_select;
+    reg         read_valid;
     wire        read_empty = (read_gray == write_gray_seen);
     wire        read_high  = |(word_select & 16'hAAAA);
     wire [3:0]  read_next  = read_pointer + 4'd1;
@@ -93,9 +94,9 @@ module rx_cdc_fifo (
             read_pointer <= 4'd0;
             read_gray <= 4'd0;
             word_select <= 16'h0001;
-            rx_stream_valid <= 1'b0;
+            read_valid <= 1'b0;
         end else begin
-            rx_stream_valid <= ~read_empty;
+            read_valid <= ~read_empty;
             if (!read_empty) begin
                 word_select <= {word_select[14:0], word_select[15]};
                 if (read_high) begin
@@ -105,6 +106,9 @@ module rx_cdc_fifo (
             end
         end
     end
+
+    // Keep the stream empty from the first cycle of reset
+    assign rx_stream_valid = read_valid & ~read_reset;
 
     reg [31:0] word_out;
 

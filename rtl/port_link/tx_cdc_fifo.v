@@ -6,7 +6,7 @@ module tx_cdc_fifo (
     input  wire        write_reset,
     input  wire        tx_stream_valid,
     input  wire [31:0] tx_stream_data,
-    output reg         tx_stream_ready,
+    output wire        tx_stream_ready,
 
     // transmit clock side
     input  wire        read_clock,
@@ -45,6 +45,7 @@ module tx_cdc_fifo (
     // Fill a pair, even word first, then publish it. A one-hot word select
     // keeps the pointer decode out of the 1 GHz write-enable path.
     wire       write_odd    = |(word_select & 16'hAAAA);
+    reg        write_ready;
     wire       write_accept = tx_stream_valid & tx_stream_ready;
     wire       pair_done    = write_accept & write_odd;
     wire [3:0] write_next   = write_pointer + 4'd1;
@@ -69,25 +70,28 @@ module tx_cdc_fifo (
     // one replaces, and valid stays out of the write-enable fan-out.
     always @(posedge write_clock) begin
         for (slot = 0; slot < 16; slot = slot + 1) begin
-            if (tx_stream_ready && word_select[slot]) begin
+            if (write_ready && word_select[slot]) begin
                 words[slot] <= tx_stream_data;
             end
         end
     end
 
     // Register ready against the older read pointer, which only errs
-    // toward full. A half-written pair always has its entry.
+    // toward full. A half-written pair always has its entry. Ready drops
+    // in the first cycle of reset too.
     wire [3:0] gray_after = pair_done ? gray_next : write_gray;
     wire       odd_after  = write_accept ? ~write_odd : write_odd;
     wire       full_after = (gray_after == {~read_gray_seen[3:2], read_gray_seen[1:0]});
 
     always @(posedge write_clock) begin
         if (write_reset) begin
-            tx_stream_ready <= 1'b0;
+            write_ready <= 1'b0;
         end else begin
-            tx_stream_ready <= odd_after | ~full_after;
+            write_ready <= odd_after | ~full_after;
         end
     end
+
+    assign tx_stream_ready = write_ready & ~write_reset;
 
     // Read side
 
