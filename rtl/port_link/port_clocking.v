@@ -42,6 +42,7 @@ module port_clocking (
     input  wire config_valid,
     input  wire wake_request,
     input  wire wake_engine_quiet,
+    input  wire link_active,
     output reg  wake_stop_request,
     output reg  wake_clock_on,
     output reg  host_wake,
@@ -174,12 +175,14 @@ module port_clocking (
         .clock_out   (core_clock)
     );
 
-    // Hold the engine's wake request for the reference controller
+    // Hold the engine's wake request for the reference controller until the
+    // link is active again. The engine may drop it within a few core cycles,
+    // far sooner than ref_clk can sample it.
     always @(posedge core_free_clock) begin
         if (core_reset) begin
             host_wake <= 1'b0;
         end else begin
-            host_wake <= wake_request;
+            host_wake <= wake_request | (host_wake & ~link_active);
         end
     end
 

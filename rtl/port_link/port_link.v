@@ -254,6 +254,7 @@ module port_link #(
         .config_valid        (config_valid),
         .wake_request        (wake_request),
         .wake_engine_quiet   (wake_engine_quiet),
+        .link_active         (link_active),
         .wake_stop_request   (wake_stop_request),
         .wake_clock_on       (wake_clock_on),
         .host_wake           (host_wake),
