@@ -46,7 +46,7 @@ module tx_cdc_fifo (
     // keeps the pointer decode out of the 1 GHz write-enable path.
     wire       write_odd    = |(word_select & 16'hAAAA);
     reg        write_ready;
-    wire       write_accept = tx_stream_valid & tx_stream_ready;
+    wire       write_accept = tx_stream_valid & write_ready;
     wire       pair_done    = write_accept & write_odd;
     wire [3:0] write_next   = write_pointer + 4'd1;
     wire [3:0] gray_next    = write_next ^ (write_next >> 1);
