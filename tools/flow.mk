@@ -96,10 +96,12 @@ ci-place:
 	$(MAKE) --no-print-directory LEVEL=port_link ci-check-placement
 
 ci-check-placement: $(RESULTS)/3_place.odb
+	status=0; \
 	for sdc in $(abspath $(MODE_SDCS)); do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_placement.tcl CHECK_ODB=$(RESULTS)/3_place.odb \
-	    CHECK_SDC=$$sdc RUN_LOG_NAME_STEM=check_placement_$$(basename $$sdc .sdc) || exit 1; \
-	done
+	    CHECK_SDC=$$sdc RUN_LOG_NAME_STEM=check_placement_$$(basename $$sdc .sdc) || status=1; \
+	done; \
+	exit $$status
 
 # Stage databases, made by the flow when missing or older than the netlist
 $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb: $(NETLIST) $(if $(BLACKBOXES),$(PARTITION_LEF))
