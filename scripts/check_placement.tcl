@@ -23,7 +23,7 @@ foreach line $warnings {
 puts "check_placement: [llength $warnings] warnings from $::env(CHECK_SDC)"
 
 # Find endpoints that no constraint times
-set report $::env(LOG_DIR)/check_placement_setup.txt
+set report $::env(LOG_DIR)/check_setup_[file rootname [file tail $::env(CHECK_SDC)]].txt
 check_setup -verbose -unconstrained_endpoints > $report
 set stream [open $report]
 set text [read $stream]
