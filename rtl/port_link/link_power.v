@@ -17,7 +17,7 @@ module link_power (
     output wire        pm_send_valid,
     output wire [10:0] pm_send_command,
     input  wire        pm_send_ready,
-    output wire        link_active,
+    output reg         link_active,
 
     // idle reports
     output wire        power_idle,
@@ -66,6 +66,7 @@ module link_power (
     reg         answer_accept;
     reg  [1:0]  answer_target;
     reg         packets_held;
+    reg         packets_held_next;
 
     assign clear = reset | link_reset;
 
@@ -91,7 +92,6 @@ module link_power (
     assign received_target = lc_received_command[1:0];
 
     assign in_u0 = link_state == STATE_U0;
-    assign link_active = in_u0 & ~link_reset & ~packets_held;
 
     // Accept a partner's U1 or U2 request only when enabled and idle
     assign partner_busy = answer_valid | partner_entry | partner_ack_sync;
@@ -184,16 +184,25 @@ module link_power (
     end
 
     // Stop packets from an entry decision until the state leaves U0
-    always @(posedge clock) begin
+    always @* begin
         if (clear | ~in_u0) begin
-            packets_held <= 1'b0;
+            packets_held_next = 1'b0;
         end else if ((own_state == IDLE) & own_start & link_active & link_idle) begin
-            packets_held <= 1'b1;
+            packets_held_next = 1'b1;
         end else if (received_lgo & ~partner_busy & partner_allowed) begin
-            packets_held <= 1'b1;
+            packets_held_next = 1'b1;
         end else if ((own_state == WAIT) & ~received_lau & (received_lxu | answer_timeout)) begin
-            packets_held <= 1'b0;
+            packets_held_next = 1'b0;
+        end else begin
+            packets_held_next = packets_held;
         end
+    end
+
+    // Register link_active, which the framers and tracker use deep in their
+    // own cycle. It lags a change of state or link reset by one cycle.
+    always @(posedge clock) begin
+        packets_held <= packets_held_next;
+        link_active <= in_u0 & ~clear & ~packets_held_next;
     end
 
     // Report idle to the clock stop and the inactivity timers

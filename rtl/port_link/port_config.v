@@ -66,6 +66,7 @@ module port_config (
     wire        dropped_sync;
     reg         dropped_reported;
     reg         limits_dirty;
+    reg         limits_reset;
 
     // Synchronize the controller's acknowledges
     sync_bit u_command_ack_sync (
@@ -137,9 +138,15 @@ module port_config (
         end
     end
 
+    // Give the limits a reset register of their own, off the reset tree's
+    // critical fan-out. No write can be taken in the cycle it adds.
+    always @(posedge free_clock) begin
+        limits_reset <= reset;
+    end
+
     // Write the timer limits
     always @(posedge clock) begin
-        if (reset) begin
+        if (limits_reset) begin
             u1_inactivity_limit <= 24'd240;
             u2_inactivity_limit <= 24'd24000;
             lfps_response_limit <= 24'd48000;
