@@ -260,9 +260,12 @@ module elastic_buffer #(
         end
     end
 
+    // Capture only published entries, so no flop samples a word in flight
     always @(posedge read_clock) begin
-        read_data <= head[31:0];
-        read_kind <= head[33:32];
+        if (emit) begin
+            read_data <= head[31:0];
+            read_kind <= head[33:32];
+        end
     end
 
 endmodule

@@ -119,8 +119,11 @@ module rx_cdc_fifo (
         end
     end
 
+    // Capture only published words, so no flop samples a word in flight
     always @(posedge read_clock) begin
-        rx_stream_data <= word_out;
+        if (!read_empty) begin
+            rx_stream_data <= word_out;
+        end
     end
 
     // Synchronize both lock flags
