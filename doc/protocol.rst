@@ -49,7 +49,9 @@ The receiver counts valid words modulo 4 and checks the header on the word
 that it takes as a block start. Lock is gained after four consecutive good
 headers (1100 or 0011) and lost after four consecutive bad ones. While not
 locked, each bad header makes the receiver slip its block phase by one word.
-Words are passed on only while locked.
+Words are passed on only while locked. A locked receiver takes a block with a
+bad header as a data block, so its descrambler stays in step, and the fourth
+bad header in a row drops the lock.
 
 Control blocks
 ~~~~~~~~~~~~~~

@@ -70,9 +70,11 @@ Receive path, per lane on ``pipe_rxL_clk`` unless stated:
        writes tagged words into the elastic buffer
    * - ``elastic_buffer``
      - lane write, transmit read
-     - ``ELASTIC_DEPTH`` entries of flops, Gray pointers of a cyclic sequence
-       of length 2 x ``ELASTIC_DEPTH``, fill level on the read side, drop or
-       add of one SKP word on command
+     - ``ELASTIC_DEPTH`` entries of flops; the write pointer, which crosses
+       to the transmit clock, steps through a cyclic Gray sequence of length
+       2 x ``ELASTIC_DEPTH``; the read pointer stays on the transmit clock and
+       is binary; fill level on the read side; drop or add of one SKP word on
+       command
    * - ``skp_control``
      - transmit
      - one add or drop decision per port from both lanes' fills, applied to
