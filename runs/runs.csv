@@ -3,3 +3,5 @@ run,level,rtl,stage,cells,synth_area_um2,utilization_pct,core_wns_ps,core_tns_ps
 2,link_top,partitions as abstracts,place,80337,24577,30.0,72.6,0,3974.6 (apb_clk),not run,0.100,not run,4.5,link_top_trial_placement.rst
 3,port_link,partial (framers and clocking),place,4737,655,27.6,,,,not run,,not run,,check_floorplan_bad_setting.rst
 4,port_link,partial (framers and clocking),place,4737,655,27.5,,,,not run,,not run,,ci_gate_constraints.rst
+5,port_link,lane paths and FIFOs added,place,16542,2446,60.5,65.8,0,601.0 (pipe_tx_clk),not run,0.100,not run,0.8,placements_with_lane_paths.rst
+6,link_top,partitions as abstracts of run 5,place,81588,24582,23.8,-13.8,-13.8,3600.3 (apb_clk),not run,0.100,not run,5.8,placements_with_lane_paths.rst
