@@ -23,13 +23,15 @@ MODE_SDCS  = $(wildcard constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift
 .PHONY: help
 help:
 	@echo "make synth LEVEL=port_link|link_top    synthesis, prints cells, registers and area"
-	@echo "make floorplan LEVEL=...               floorplan with pins, taps, grid and scan flops"
-	@echo "make place LEVEL=... [FROM=stage]      placement with stitched scan chains; FROM restarts a stage"
+	@echo "make floorplan LEVEL=...               floorplan with pins, macros, taps, grid and scan flops"
+	@echo "make place LEVEL=... [FROM=stage]      placement with stitched scan chains; FROM restarts at a stage"
+	@echo "make timing LEVEL=...                  setup slack by clock and failing paths of the placement"
+	@echo "make abstract                          LEF abstract of the partition's floorplan, for the top"
 	@echo "make place-def LEVEL=...               placed database as DEF in build/LEVEL/placed.def"
 	@echo "make layout-image LEVEL=...            picture of the placed layout in runs/LEVEL_placed.png"
 	@echo "make check-floorplan LEVEL=...         floorplan and scan targets on the placed design"
-	@echo "make ci-place                          the partition through global placement, with its checks"
-	@echo "Builds go to build/LEVEL; BUILD=folder and SDC=file change that."
+	@echo "make ci-place                          the partition through placement, checked in every mode"
+	@echo "Builds go to build/LEVEL; BUILD=folder, SDC=file and FLOW_CONFIG=file change that."
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
