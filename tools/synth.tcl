@@ -35,8 +35,8 @@ set_design_rules -same_polarity -keep_tap_names -keep_macros
 # Let the constraints source the sign-off helper beside them
 read_sdc -read_dir [setting SYNTH_SDC_DIR [file dirname [setting SYNTH_SDC]]] [setting SYNTH_SDC]
 
-# Keep the instantiated clock gates, also where an enable is constant
-set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+# Keep the clock gates that the wrapper instantiates as u_icg, also where an enable is constant
+set gates [get_cells -quiet -hierarchical *u_icg]
 if { [llength $gates] } {
   set_dont_touch $gates
 }
