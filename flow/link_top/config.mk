@@ -15,6 +15,8 @@ export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 export GDS_ALLOW_EMPTY     = fake.*
 
 # Floorplan
+# Channels and edges stay on the 0.432 um grid of sites and M5 tracks, so that the
+# partitions' pins fall on the top's tracks; channels stay under the 12 um limit
 export TOP_CHANNEL         = 10.368
 export TOP_EDGE            = 14.688
 export TOP_SOUTH_GAP       = 4.32
