@@ -20,6 +20,14 @@ fails::
 
     check_placement: FAIL 4 unconstrained endpoints (scan_out[0] to scan_out[3])
 
+The early sign-off run on the placed DEF of run 1 (``signoff run
+signoff/port_link.toml --early build/flow/p1/placed.def``) agrees, and passes
+the taps::
+
+    PASS  placement    2 of 2 items passed
+    FAIL  exceptions   fail paths: 1 of 26 exceptions match no path in any mode: set_false_path at constraints/port_link.func.sdc:105
+    FAIL  constrained  fail output_delay/func: 4 outputs have no set_output_delay: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+
 Once the chains are stitched, ``scan_out`` is driven by the last flop of each
 chain, and the functional constraints cut it with a full false path, which
 leaves it unconstrained. The same constraints also time the shift paths out
