@@ -269,7 +269,6 @@ module tx_framer (
     // ------------------------------------------------------------------
 
     reg         source_replay;
-    reg         command_last;
     reg  [10:0] command;
     reg  [15:0] header_crc;
     reg  [31:0] payload_crc;
@@ -288,8 +287,9 @@ module tx_framer (
     assign want_new = buffer_full && link_active && !header_hold && (!intake_payload || queue_count != 2'd0);
     assign want_header = want_replay || want_new;
 
-    // Alternate link commands and headers while both wait
-    assign choose_command = (want_pm || want_lc) && !(want_header && command_last);
+    // Link commands go first: they are short, and a credit or an
+    // acknowledgement that waits behind a payload stalls the partner
+    assign choose_command = want_pm || want_lc;
     assign choose_header = want_header && !choose_command;
 
     always @(*) begin
@@ -471,15 +471,9 @@ module tx_framer (
     // Latch the chosen command and header source
     always @(posedge clock) begin
         if (framer_reset) begin
-            command_last <= 1'b0;
             source_replay <= 1'b0;
-        end else if (step && send == SEND_SLOT) begin
-            if (choose_command) begin
-                command_last <= 1'b1;
-            end else if (choose_header) begin
-                command_last <= 1'b0;
-                source_replay <= want_replay;
-            end
+        end else if (step && send == SEND_SLOT && choose_header) begin
+            source_replay <= want_replay;
         end
     end
 
