@@ -7,6 +7,20 @@ module clock_mux (
     output wire clock_out
 );
 
-    assign clock_out = test_mode ? scan_clock : clock_in;
+    wire functional_select;
+
+    // Use fixed cells so that the clock tree sees one known mux
+    INVx2_ASAP7_75t_R u_select_inverter (
+        .A (test_mode),
+        .Y (functional_select)
+    );
+
+    AO22x2_ASAP7_75t_R u_mux (
+        .A1 (clock_in),
+        .A2 (functional_select),
+        .B1 (scan_clock),
+        .B2 (test_mode),
+        .Y  (clock_out)
+    );
 
 endmodule
