@@ -132,13 +132,12 @@ set_false_path -hold -from [get_clocks {pipe_rx0_clk pipe_rx1_clk}] -to [get_clo
 
 # Lane and transmit clocks
 # The elastic buffers cross here: words written on a lane clock are read on
-# the transmit clock once the synchronized Gray write pointer covers them, and
-# the read pointer goes back the same way. Bound each path to one lane cycle
-# and leave out the hold check.
+# the transmit clock once the synchronized Gray write pointer covers them.
+# Nothing goes back, since the read side alone measures the fill and adds
+# or drops SKP words.
+# Bound each path to one lane cycle and leave out the hold check.
 set_max_delay 3199 -ignore_clock_latency -from [get_clocks {pipe_rx0_clk pipe_rx1_clk}] -to [get_clocks pipe_tx_clk]
 set_false_path -hold -from [get_clocks {pipe_rx0_clk pipe_rx1_clk}] -to [get_clocks pipe_tx_clk]
-set_max_delay 3199 -ignore_clock_latency -from [get_clocks pipe_tx_clk] -to [get_clocks {pipe_rx0_clk pipe_rx1_clk}]
-set_false_path -hold -from [get_clocks pipe_tx_clk] -to [get_clocks {pipe_rx0_clk pipe_rx1_clk}]
 
 # Core and reference clocks
 # The clock request, link state, power requests and the timer limits cross

@@ -65,3 +65,50 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and chained after global placement"
+
+# Clock crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ref_rst_n"]
+modes = ["func"]
+reason = "the pin resets assert at once and are released through their own two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+    "u_clocking.core_link_reset", "u_clocking.host_wake", "u_clocking.link_reset_core",
+    "u_clocking.phy_reset_request", "u_clocking.rx0_dropped", "u_clocking.rx1_dropped",
+    "u_clocking.rx0_reset_taken", "u_clocking.rx1_reset_taken", "u_clocking.tx_reset_taken",
+    "u_config.command_request", "u_config.limits_request", "u_config.u1_enable", "u_config.u2_enable",
+    "u_link_power.entry_done", "u_link_power.link_quiet", "u_link_power.partner_entry",
+    "u_ref_controller.clock_request", "u_ref_controller.command_ack", "u_ref_controller.core_link_reset_ack",
+    "u_ref_controller.entry_request", "u_ref_controller.limits_ack", "u_ref_controller.link_reset_request",
+    "u_ref_controller.partner_ack", "u_ref_controller.state",
+    "u_lane0.lane_locked", "u_lane1.lane_locked",
+    "u_rx_fifo.u_lane0_locked_sync.stage2", "u_rx_fifo.u_lane1_locked_sync.stage2",
+]
+gated_by = ["u_clocking.link_reset_core", "u_clocking.u_tx_reset_sync.stage2"]
+reason = "levels, requests and acknowledges, each bit through its own sync_bit, which the port link reset of its own clock clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+    "u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_rx_fifo.write_gray", "u_rx_fifo.read_gray",
+    "u_elastic0.write_gray", "u_elastic1.write_gray",
+]
+gated_by = ["u_clocking.link_reset_core", "u_clocking.u_tx_reset_sync.stage2"]
+reason = "Gray pointers of the clock-crossing FIFOs and elastic buffers, one sync_bit a bit, cleared by the port link reset of the reading clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.words", "u_rx_fifo.words", "u_elastic0.entries", "u_elastic1.entries"]
+reason = "a FIFO word is read only once the synchronized write pointer covers it"
+
+[[crossing]]
+scheme = "qualified"
+from = [
+    "u_config.u1_inactivity_limit", "u_config.u2_inactivity_limit", "u_config.lfps_response_limit",
+    "u_config.lfps_burst_length", "u_config.exit_limit", "u_config.command_suspend", "u_config.command_resume",
+    "u_link_power.partner_target", "u_link_power.entry_accepted", "u_ref_controller.entry_target",
+]
+reason = "held while the synchronized request that announces them is up, and taken only then"
