@@ -12,14 +12,36 @@
     "rtl/port_link/crc16_step.v",
     "rtl/port_link/crc32_step.v",
     "rtl/port_link/crc5_word.v",
+    "rtl/port_link/elastic_buffer.v",
+    "rtl/port_link/lane_receiver.v",
     "rtl/port_link/link_power.v",
+    "rtl/port_link/link_tracker.v",
     "rtl/port_link/port_clocking.v",
     "rtl/port_link/port_config.v",
     "rtl/port_link/port_link.v",
     "rtl/port_link/ref_controller.v",
+    "rtl/port_link/rx_cdc_fifo.v",
+    "rtl/port_link/rx_deskew_bond.v",
     "rtl/port_link/rx_framer.v",
+    "rtl/port_link/scrambler_lfsr.v",
+    "rtl/port_link/skp_control.v",
+    "rtl/port_link/tx_cdc_fifo.v",
     "rtl/port_link/tx_framer.v",
-    "rtl/link_top/link_top.v"
+    "rtl/port_link/tx_lane_path.v",
+    "rtl/link_top/apb_registers.v",
+    "rtl/link_top/engine_receive.v",
+    "rtl/link_top/engine_transmit.v",
+    "rtl/link_top/fabric_link.v",
+    "rtl/link_top/header_store.v",
+    "rtl/link_top/link_top.v",
+    "rtl/link_top/payload_pool.v",
+    "rtl/link_top/pool_bank.v",
+    "rtl/link_top/pool_pair.v",
+    "rtl/link_top/port_engine.v",
+    "rtl/link_top/port_registers.v",
+    "rtl/link_top/retry_staging.v",
+    "rtl/link_top/round_robin_arbiter.v",
+    "rtl/link_top/top_clocking.v"
   ],
   "inc": [],
   "clocks": [
@@ -57,7 +79,21 @@
     {"port": "apb_rst_n", "active": "low", "sync": false},
     {"port": "ref_rst_n", "active": "low", "sync": false}
   ],
-  "bench": null,
+  "bench": {
+    "top": "link_top_tb",
+    "files": [
+      "tb/link_pkg.sv",
+      "tb/partner_pkg.sv",
+      "tb/usb_port_model.sv",
+      "tb/soc_fabric_model.sv",
+      "tb/apb_master_model.sv",
+      "tb/link_top_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "tb/link_pkg.sv",
   "macros": ["fakeram_256x128", "fakeregfile_128x64", "port_link"],

@@ -8,13 +8,22 @@
     "rtl/port_link/crc16_step.v",
     "rtl/port_link/crc32_step.v",
     "rtl/port_link/crc5_word.v",
+    "rtl/port_link/elastic_buffer.v",
+    "rtl/port_link/lane_receiver.v",
     "rtl/port_link/link_power.v",
+    "rtl/port_link/link_tracker.v",
     "rtl/port_link/port_clocking.v",
     "rtl/port_link/port_config.v",
     "rtl/port_link/port_link.v",
     "rtl/port_link/ref_controller.v",
+    "rtl/port_link/rx_cdc_fifo.v",
+    "rtl/port_link/rx_deskew_bond.v",
     "rtl/port_link/rx_framer.v",
-    "rtl/port_link/tx_framer.v"
+    "rtl/port_link/scrambler_lfsr.v",
+    "rtl/port_link/skp_control.v",
+    "rtl/port_link/tx_cdc_fifo.v",
+    "rtl/port_link/tx_framer.v",
+    "rtl/port_link/tx_lane_path.v"
   ],
   "inc": [],
   "clocks": [
