@@ -16,7 +16,7 @@ module rx_cdc_fifo (
     input  wire        read_reset,
     output wire        rx_stream_valid,
     output reg  [31:0] rx_stream_data,
-    output wire        rx_lanes_locked
+    output reg         rx_lanes_locked
 );
 
     reg [31:0] words [0:15];
@@ -144,6 +144,13 @@ module rx_cdc_fifo (
         .data_out (lane1_locked_core)
     );
 
-    assign rx_lanes_locked = lane0_locked_core & lane1_locked_core;
+    // Register the combined flag, since it crosses again to ref_clk
+    always @(posedge read_clock) begin
+        if (read_reset) begin
+            rx_lanes_locked <= 1'b0;
+        end else begin
+            rx_lanes_locked <= lane0_locked_core & lane1_locked_core;
+        end
+    end
 
 endmodule
