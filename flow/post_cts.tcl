@@ -1,0 +1,15 @@
+# Timing repair behind the clock tree
+
+# Read the constraints again with the tree built. The port delays then count
+# from the mean clock arrival at the registers, which the tree has just set.
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC_FILE)
+estimate_parasitics -placement
+
+# Repair setup, then hold at every corner with the flow's margins
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
