@@ -38,12 +38,16 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR) \
   NUM_CORES=$(FLOW_THREADS) \
   SDC_FILE=$(abspath $(SDC)) \
+  MODE_SDC_FILE=$(abspath $(SDC)) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
   DONT_USE_CELLS='$(DONT_USE)' \
   PARTITION_LEF=$(abspath $(PARTITION_LEF)) \
+  CTS_ARGS='-buf_list $$(CTS_BUF_LIST) -root_buf $$(CTS_ROOT_BUF) -max_skew $$(CTS_MAX_SKEW) \
+    -max_slew $$(CTS_MAX_SLEW) -repair_clock_nets' \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place timing abstract place-def layout-image check-floorplan ci-place ci-check-placement flow-versions
+.PHONY: cts grt route finish stage-report views routed-image
 
 # Synthesis, with a fresh start for the layout when the netlist changes
 synth: $(NETLIST)
@@ -61,8 +65,8 @@ $(NETLIST): $(RTL) $(SDC) tools/synth.tcl
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
 	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
 
-# Floorplan and placement; FROM=stage restarts at that stage
-floorplan place: $(NETLIST) $(if $(BLACKBOXES),$(PARTITION_LEF))
+# Layout stages up to the GDS; FROM=stage restarts at that stage
+floorplan place cts grt route finish: $(NETLIST) $(if $(BLACKBOXES),$(PARTITION_LEF))
 	$(if $(FROM),$(ORFS) clean_$(FROM))
 	$(ORFS) $@
 
@@ -71,6 +75,13 @@ timing: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl TIMING_REPORT=$(abspath $(BUILD))/place_timing.txt \
 	  RUN_LOG_NAME_STEM=timing_report
 	@sed -n '1,/^$$/p' $(BUILD)/place_timing.txt
+
+# Slack by corner, clock trees and hold buffers of a later stage, for example STAGE=4_cts
+STAGE ?= 6_final
+stage-report: $(RESULTS)/$(STAGE).odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl REPORT_STAGE=$(STAGE) \
+	  STAGE_REPORT=$(abspath $(BUILD))/$(STAGE)_report.txt RUN_LOG_NAME_STEM=stage_report_$(STAGE)
+	@cat $(BUILD)/$(STAGE)_report.txt
 
 # Placed database as DEF, for the early sign-off run and the picture
 place-def: $(BUILD)/placed.def
@@ -84,6 +95,29 @@ layout-image: $(BUILD)/placed.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/placed.def LAYOUT_IMAGE=runs/$(LEVEL)_placed.png \
 	LAYOUT_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(BLACKBOXES),$(abspath $(PARTITION_LEF)))' \
 	  $(VIEWER) -exit -no_init flow/layout_image.tcl
+
+# Picture of the routed layout
+routed-image: $(RESULTS)/6_final.def
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_IMAGE=runs/$(LEVEL)_routed.png \
+	LAYOUT_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(BLACKBOXES),$(abspath $(PARTITION_LEF)))' \
+	  $(VIEWER) -exit -no_init flow/layout_image.tcl
+
+# Hand-off views of the routed partition: abstract, timing at each corner in a session of its own,
+# layout and netlist
+VIEWS    = $(BUILD)/views
+VIEW_SDC = constraints/$(LEVEL).views.sdc
+views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(VIEW_SDC)
+	@mkdir -p $(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_abstract.tcl ABSTRACT_STAGE=6_final \
+	  ABSTRACT_LEF=$(abspath $(VIEWS))/$(LEVEL).lef RUN_LOG_NAME_STEM=views_abstract
+	for corner in ss tt ff; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_CORNER=$$corner VIEW_SDC=$(abspath $(VIEW_SDC)) \
+	    VIEW_LIB=$(abspath $(VIEWS))/$(LEVEL)_$$corner.lib RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(LEVEL).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(LEVEL).v
+	@ls -l $(VIEWS)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(RESULTS)/3_place.odb
