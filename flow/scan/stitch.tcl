@@ -107,9 +107,23 @@ foreach entry [lsort -real -index 1 $ranked] {
     set x [lindex $flop 2]
     lappend keyed [list $row [expr { $row % 2 ? -$x : $x }] $flop]
   }
+  set members {}
   foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend order [lindex $item 2]
+    lappend members [lindex $item 2]
   }
+
+  # End the tree on a flop that is no synchronizer's first stage. The lockup
+  # latch behind the last flop is a second load on its output, which the
+  # crossing check refuses even in functional mode.
+  for { set index [expr { [llength $members] - 1 }] } { $index > 0 } { incr index -1 } {
+    if { ![string match $::env(SCAN_SYNC_FIRST_STAGE) [[lindex $members $index 0] getName]] } {
+      break
+    }
+  }
+  if { $index < [llength $members] - 1 } {
+    set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+  }
+  lappend order {*}$members
 }
 puts "scan: [llength $flops] scan flops on [dict size $trees] clock trees"
 
