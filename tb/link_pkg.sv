@@ -46,6 +46,8 @@ package link_pkg;
   int unsigned note_count  = 0;
 
   function automatic void fail(string message);
+    if (error_count >= error_limit)
+      return;
     error_count++;
     $display("ERROR at %0.3f ns: %s", $realtime, message);
     if (error_count >= error_limit) begin
@@ -293,6 +295,13 @@ package link_pkg;
 
     function int size();
       return bytes.size();
+    endfunction
+
+    function bit holds_packet();
+      foreach (busy[i])
+        if (busy[i])
+          return 1;
+      return 0;
     endfunction
 
     function void push_byte(input logic [7:0] value, input bit is_busy);

@@ -161,10 +161,11 @@ package partner_pkg;
     link_packet       replay[$];
     logic [2:0]       tx_seq;
     int               remote_credit[2];
-    logic [1:0]       remote_index[2];
+    logic [1:0]       remote_last[2];
     logic [15:0]      commands[$];
     bit [1:0]         command_corrupt[$];
     bit               hold_packets;
+    bit               trace;
     logic [2:0]       corrupt_code;
     bit [1:0]         corrupt_mask;
     int               corrupt_armed;
@@ -173,7 +174,7 @@ package partner_pkg;
     logic [2:0]       rx_seq;
     bit               waiting_lrty;
     int               local_free[2];
-    logic [1:0]       local_index[2];
+    logic [1:0]       local_last[2];
     int               free_delay;
     int               free_timer[$];
     bit               free_class[$];
@@ -205,6 +206,9 @@ package partner_pkg;
     int               lbad_received;
     int               lbad_sent;
     int               lrty_received;
+    int               timed_replays;
+    int               repeated_lgood;
+    int               duplicates_received;
     int               replays_sent;
     int               link_starts;
     int               headers_received;
@@ -249,23 +253,24 @@ package partner_pkg;
       tx_seq = 0;
       remote_credit[0] = 0;
       remote_credit[1] = 0;
-      remote_index[0] = 0;
-      remote_index[1] = 0;
+      remote_last[0] = 2'd3;
+      remote_last[1] = 2'd3;
       rx_seq = 0;
       waiting_lrty = 0;
       local_free[0] = CLASS0_BUFFERS;
       local_free[1] = CLASS1_BUFFERS;
-      local_index[0] = 0;
-      local_index[1] = 0;
+      local_last[0] = 2'd3;
+      local_last[1] = 2'd3;
       free_timer.delete();
       free_class.delete();
       expect_payload = 0;
       parser.reset();
       power = POWER_U0;
+      // Every buffer starts held, so the first LCRDs advertise them
       for (int i = 0; i < CLASS0_BUFFERS; i++)
-        queue_command(make_command(LC_LCRD, {1'b0, local_index[0]++}), 2'b00);
+        advertise(0);
       for (int i = 0; i < CLASS1_BUFFERS; i++)
-        queue_command(make_command(LC_LCRD, {1'b1, local_index[1]++}), 2'b00);
+        advertise(1);
       restart_transmitter();
       tx_enabled = 1;
     endfunction
@@ -307,6 +312,12 @@ package partner_pkg;
       to_dut.add(packet);
     endfunction
 
+    // An LCRD carries the running count of freed buffers of its class, modulo 4
+    function void advertise(input bit buffer_class);
+      local_last[buffer_class] = local_last[buffer_class] + 2'd1;
+      queue_command(make_command(LC_LCRD, {buffer_class, local_last[buffer_class]}), 2'b00);
+    endfunction
+
     function void queue_command(input logic [15:0] command, input bit [1:0] corrupt);
       commands.push_back(command);
       command_corrupt.push_back(corrupt);
@@ -314,7 +325,7 @@ package partner_pkg;
 
     function bit idle();
       return send_queue.size() == 0 && unacked.size() == 0 && replay.size() == 0 && commands.size() == 0
-             && free_timer.size() == 0 && expect_payload == 0 && out.size() == 0 && parser.between_packets();
+             && free_timer.size() == 0 && expect_payload == 0 && !out.holds_packet() && parser.between_packets();
     endfunction
 
     // Choose what follows on the link once the byte queue runs short
@@ -435,7 +446,7 @@ package partner_pkg;
         void'(free_timer.pop_front());
         buffer_class = free_class.pop_front();
         local_free[buffer_class]++;
-        queue_command(make_command(LC_LCRD, {buffer_class, local_index[buffer_class]++}), 2'b00);
+        advertise(buffer_class);
       end
     endfunction
 
@@ -474,9 +485,12 @@ package partner_pkg;
         if (skp[0] != skp[1] || data[0] != data[1])
           fail($sformatf("%s: lanes carry different blocks in one slot", name));
         if (data[0] && data[1])
-          for (int i = 0; i < 4; i++) begin
-            parser.push_word(lane_in[0].out_words.pop_front());
-            parser.push_word(lane_in[1].out_words.pop_front());
+          for (int i = 0; i < 8; i++) begin
+            logic [31:0] word;
+            word = lane_in[i % 2].out_words.pop_front();
+            if (trace)
+              $display("%0.3f ns: %s link word %08h", $realtime, name, word);
+            parser.push_word(word);
           end
         else begin
           for (int lane = 0; lane < 2; lane++)
@@ -506,26 +520,32 @@ package partner_pkg;
       if (!item.command_ok())
         return;
       command = item.command();
+      if (trace)
+        $display("%0.3f ns: %s received %s", $realtime, name, command_name(command));
       check(command[7:3] == 0, $sformatf("%s: link command %03h has bits 7:3 set", name, command));
       case (command[10:8])
         LC_LGOOD: begin
-          if (unacked.size() == 0)
-            fail($sformatf("%s: %s with no header outstanding", name, command_name(command)));
-          else if (command[2:0] != unacked[0].seq)
-            fail($sformatf("%s: %s, expected LGOOD%0d", name, command_name(command), unacked[0].seq));
-          else begin
-            foreach (replay[i])
-              if (replay[i] == unacked[0])
-                fail($sformatf("%s: %s for a header not yet replayed", name, command_name(command)));
+          logic [2:0] behind;
+          behind = tx_seq - command[2:0];
+          if (unacked.size() > 0 && command[2:0] == unacked[0].seq) begin
+            for (int i = 0; i < replay.size(); i++)
+              if (replay[i] == unacked[0]) begin
+                replay.delete(i);
+                break;
+              end
             void'(unacked.pop_front());
-          end
+          end else if (behind == 0 || behind > unacked.size() + RETRY_ENTRIES)
+            fail($sformatf("%s: %s for a header never sent (next sequence %0d)", name, command_name(command),
+                           tx_seq));
+          else
+            repeated_lgood++;
         end
         LC_LCRD: begin
+          logic [1:0] gain;
           packet_class = command[2];
-          check(command[1:0] == remote_index[packet_class],
-                $sformatf("%s: %s, expected index %0d", name, command_name(command), remote_index[packet_class]));
-          remote_index[packet_class] = command[1:0] + 2'd1;
-          remote_credit[packet_class]++;
+          gain = command[1:0] - remote_last[packet_class];
+          remote_last[packet_class] = command[1:0];
+          remote_credit[packet_class] += gain;
           check(remote_credit[packet_class] <= (packet_class ? CLASS1_BUFFERS : CLASS0_BUFFERS),
                 $sformatf("%s: port advertised more class %0d credits than the device has", name, packet_class));
         end
@@ -533,9 +553,14 @@ package partner_pkg;
           lrty_received++;
           lrty_idle_mark = item.idle_mark;
           gap_armed = 1;
-          if (!waiting_lrty)
-            fail($sformatf("%s: LRTY without an LBAD", name));
+          if (!waiting_lrty) begin
+            timed_replays++;
+            $display("%0.3f ns: %s port replays without an LBAD", $realtime, name);
+          end
           waiting_lrty = 0;
+          // Answer a replay with both classes' counts, so a lost LCRD is made good
+          queue_command(make_command(LC_LCRD, {1'b0, local_last[0]}), 2'b00);
+          queue_command(make_command(LC_LCRD, {1'b1, local_last[1]}), 2'b00);
         end
         LC_LBAD: begin
           lbad_received++;
@@ -594,6 +619,17 @@ package partner_pkg;
         last_turnaround = $realtime - last_lbad_sent_at;
         if (last_turnaround > worst_turnaround)
           worst_turnaround = last_turnaround;
+      end
+      if (item.crc16_ok && item.lcw_ok && item.entry[114:112] != rx_seq &&
+          3'(rx_seq - item.entry[114:112]) <= RETRY_ENTRIES) begin
+        // A replay of a header already delivered is acknowledged again
+        check(item.entry[115], $sformatf("%s: header %08h sent again without the delayed bit", name, id));
+        check(from_dut.delivered_ids.exists(id),
+              $sformatf("%s: replay of sequence %0d is header %08h, which was never delivered", name,
+                        item.entry[114:112], id));
+        queue_command(make_command(LC_LGOOD, item.entry[114:112]), 2'b00);
+        duplicates_received++;
+        return;
       end
       if (!item.crc16_ok || !item.lcw_ok || item.entry[114:112] != rx_seq) begin
         if (item.crc16_ok && item.lcw_ok)

@@ -128,6 +128,7 @@ module port_engine_model #(
   endfunction
 
   function automatic void free_buffer(input bit buffer_class);
+    buffers_held[buffer_class]--;
     credit_due.push_back(cycle + free_delay);
     credit_class.push_back(buffer_class);
   endfunction
@@ -177,10 +178,8 @@ module port_engine_model #(
     if (rx_word_kind == 2'd3) begin
       if (!rx_in_payload)
         fail($sformatf("engine %0d: payload abort outside a payload", PORT));
-      else begin
-        buffers_held[1]--;
+      else
         free_buffer(1);
-      end
       drop_received();
       return;
     end
@@ -334,10 +333,16 @@ module port_engine_model #(
         if (tx_index == tx_word_count(tx_current))
           tx_current = null;
       end
-      if (tx_current == null && tx_queue.size() > 0 && !quiet &&
-          (tx_word_valid == 0 || random.below(100) >= tx_gap_percent)) begin
-        tx_current = tx_queue.pop_front();
-        tx_index = 0;
+      // Start the next packet, now and then after a gap
+      if (tx_current == null) begin
+        bit start;
+        start = tx_queue.size() > 0 && !quiet;
+        if (start && tx_gap_percent > 0)
+          start = random.below(100) >= tx_gap_percent;
+        if (start) begin
+          tx_current = tx_queue.pop_front();
+          tx_index = 0;
+        end
       end
       if (tx_current != null && !quiet) begin
         tx_word_valid <= 1;

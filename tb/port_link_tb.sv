@@ -321,7 +321,8 @@ module port_link_tb;
       waited++;
     end
     if (status_link_state !== state)
-      fail($sformatf("%s: link state %0d, expected %0d", what, status_link_state, state));
+      fail($sformatf("%s: link state %0d, expected %0d (device saw %0d LGO_U, accepted %0d)", what,
+                     status_link_state, state, phy.partner.low_power_requests, phy.partner.low_power_accepted));
     else
       $display("%0.3f ns: %s, link state %0d", $realtime, what, state);
   endtask
@@ -771,6 +772,7 @@ module port_link_tb;
     phy.partner.rx_period_ps = int'(3200.0 / (1.0 + ppm * 1.0e-6));
     phy.partner.random = new(seed + 5);
     phy.partner.valid_cluster = cluster;
+    phy.partner.trace = $test$plusargs("trace");
     $display("lane clocks %0d ps, lane 1 %0d ps and %0d words behind lane 0", phy.partner.rx_period_ps, phase_ps, skew);
     engine.to_engine = phy.partner.to_dut;
     engine.from_engine = phy.partner.from_dut;
