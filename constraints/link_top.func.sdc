@@ -107,8 +107,9 @@ foreach port $ports {
 
 # Scan outputs
 # In functional mode the scan outputs follow the last flop of each chain, and
-# nothing reads them. The shift mode times them.
-set_false_path -to [get_ports scan_out]
+# nothing reads them. Bound their wires to one core cycle, so that they are
+# not left unconstrained; the shift mode times them against the tester.
+set_max_delay 1000 -to [get_ports scan_out]
 
 # Resets
 # The three resets assert asynchronously and are released through

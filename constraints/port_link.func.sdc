@@ -101,8 +101,9 @@ set_output_delay {*}$reference_outside -min 0 $sideband_outputs
 
 # Scan outputs
 # In functional mode the scan outputs follow the last flop of each chain, and
-# nothing reads them. The shift mode times them.
-set_false_path -to [get_ports scan_out]
+# nothing reads them. Bound their wires to one core cycle, so that they are
+# not left unconstrained; the shift mode times them against the tester.
+set_max_delay 1000 -to [get_ports scan_out]
 
 # Resets
 # Both resets assert asynchronously and are released through synchronizers.

@@ -83,10 +83,11 @@ ci-early-$(TOP):
 ci-floorplan-$(PARTITION):
 	$(MAKE) --no-print-directory LEVEL=$(PARTITION) check-floorplan
 
-# Whole sign-off run of each level, the partition first since the top reads its views
+# Each level built to GDS and run whole, the partition first since the top reads its views
 signoff: signoff-$(PARTITION) signoff-$(TOP)
 
 signoff-$(TOP): signoff-$(PARTITION)
 
 $(addprefix signoff-,$(PARTITION) $(TOP)): signoff-%:
+	$(MAKE) --no-print-directory LEVEL=$* finish
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
