@@ -1,0 +1,167 @@
+# Standard-cell power of each bench window
+
+package require json
+
+proc say { message } {
+  puts "power_ratio: $message"
+}
+
+# Silence the kit's notes on output-pin timing groups, repeated for every cell
+suppress_message STA 1212
+
+# Read the placed design at the slow corner
+foreach lef $::env(MEASURE_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(MEASURE_LIBS) {
+  read_liberty $lib
+}
+read_def $::env(MEASURE_DEF)
+read_sdc $::env(MEASURE_SDC)
+source $::env(MEASURE_RC)
+estimate_parasitics -placement
+say "read [llength [get_cells *]] cells from $::env(MEASURE_DEF)"
+
+# Take every clock net as ideal until the tree is built. The analysis caps a pin's
+# activity at one toggle per slew, and an unbuffered gated clock net has a slew of
+# many nanoseconds, which would hide most of the clock's power at full load.
+set clock_nets [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if { [get_property $pin is_clock] } {
+    foreach net [get_nets -quiet -of_objects $pin] {
+      dict set clock_nets [get_full_name $net] $net
+    }
+  }
+}
+set clock_pins {}
+foreach net [dict values $clock_nets] {
+  lappend clock_pins {*}[get_pins -of_objects $net]
+}
+set_assigned_transition 0 $clock_pins
+say "clock nets taken as ideal: [dict size $clock_nets] nets, [llength $clock_pins] pins"
+
+# Set one pin's activity from a density per second and a duty
+proc annotate { pin density duty } {
+  set per_unit [expr { $density * [sta::time_ui_sta 1.0] }]
+  set_power_activity -pins $pin -density $per_unit -duty $duty
+}
+
+set results [dict create]
+set windows [json::json2dict $::env(MEASURE_WINDOWS)]
+foreach window [dict keys $windows] {
+  set setup [dict get $windows $window]
+
+  # Stop the clocks that the bench stopped at their pins
+  foreach port [dict get $setup stopped] {
+    foreach clock [all_clocks] {
+      if { [lsearch -exact [lmap source [get_property $clock sources] { get_full_name $source }] $port] >= 0 } {
+        say "$window: clock [get_name $clock] deleted, since $port does not toggle"
+        delete_clock $clock
+      }
+    }
+  }
+
+  # Ports straight from the trace
+  read_vcd -scope $::env(MEASURE_SCOPE) [dict get $setup vcd]
+
+  # Activity of every traced bit, by its name in the RTL
+  set activity [dict create]
+  set table [open [dict get $setup activity]]
+  while { [gets $table line] >= 0 } {
+    lassign $line key density duty
+    dict set activity $key [list $density $duty]
+  }
+  close $table
+
+  # Register outputs by the register's name, and pins of cells kept from the RTL by theirs
+  set registers 0
+  set matched 0
+  set kept 0
+  set unmatched {}
+  set inserted {}
+  foreach cell [get_cells *] {
+    set name [string map {\\ {}} [get_full_name $cell]]
+    set master [get_property $cell ref_name]
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if { [regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $master] } {
+      incr registers
+      set key [regsub {\$.*$} $name {}]
+      if { [dict exists $activity $key] } {
+        lassign [dict get $activity $key] density duty
+        foreach pin $outputs {
+          if { [string match *N [get_property $pin lib_pin_name]] } {
+            annotate $pin $density [expr { 1.0 - $duty }]
+          } else {
+            annotate $pin $density $duty
+          }
+        }
+        incr matched
+      } elseif { [string first {$} $name] < 0 } {
+        lappend inserted "$name $master"
+      } else {
+        lappend unmatched "$name $master"
+      }
+      continue
+    }
+    foreach pin $outputs {
+      set key "$name.[get_property $pin lib_pin_name]"
+      if { [dict exists $activity $key] } {
+        lassign [dict get $activity $key] density duty
+        annotate $pin $density $duty
+        incr kept
+      }
+    }
+  }
+  set list [file join [file dirname $::env(MEASURE_RESULT)] $window.unannotated]
+  set output [open $list w]
+  puts $output [join [concat $unmatched $inserted] \n]
+  close $output
+  say "$window: $matched of $registers registers annotated by name, [llength $unmatched] renamed\
+    by synthesis, [llength $inserted] inserted by the flow (listed in $list), $kept outputs of kept cells"
+
+  # Clock gate outputs, to show that gating reached the analysis
+  foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      lassign [get_property $pin activity] density duty origin
+      say [format "%s: clock gate %s at %.3g toggles/ns, duty %.2f (%s)" $window [get_full_name $pin] \
+        [expr { $density * 1e-9 }] $duty $origin]
+    }
+  }
+
+  # Power by group; standard cells are all but macros and pads
+  set report [file join [file dirname $::env(MEASURE_RESULT)] $window.power.json]
+  report_power -format json -digits 6 > $report
+  report_power -digits 4
+  set file [open $report]
+  set groups [json::json2dict [read $file]]
+  close $file
+  set cells [dict create]
+  foreach component { total leakage internal switching } {
+    set value [dict get $groups Total $component]
+    foreach other { Macro Pad } {
+      set value [expr { $value - [dict get $groups $other $component] }]
+    }
+    dict set cells $component $value
+  }
+  dict set results $window [dict create cells $cells groups $groups registers $registers \
+    annotated $matched renamed [llength $unmatched] inserted [llength $inserted] kept $kept]
+}
+
+# Hand the figures back as JSON
+proc to_json { value } {
+  if { [string is double -strict $value] } {
+    return $value
+  }
+  if { [llength $value] % 2 == 0 && [llength $value] > 0 } {
+    set items {}
+    foreach { key item } $value {
+      lappend items "\"$key\": [to_json $item]"
+    }
+    return "\{[join $items {, }]\}"
+  }
+  return "\"$value\""
+}
+set output [open $::env(MEASURE_RESULT) w]
+puts $output [to_json $results]
+close $output
+say "wrote $::env(MEASURE_RESULT)"
