@@ -334,20 +334,23 @@ module link_tracker (
 
     assign header_accept = !waiting;
 
-    // Queue LGOODs, one for each good or repeated header
-    reg  [2:0]  lgood_queue [0:7];
-    reg  [3:0]  lgood_write;
-    reg  [3:0]  lgood_read;
+    // Queue the answers to received headers in their order: LGOOD for a
+    // good or repeated header, LBAD for a bad one
+    reg  [3:0]  answer_queue [0:7];
+    reg  [3:0]  answer_write;
+    reg  [3:0]  answer_read;
 
-    wire        lgood_push;
-    wire        lgood_waiting;
+    wire        answer_push;
+    wire        answer_waiting;
+    wire [3:0]  answer_head;
 
-    assign lgood_push = header_event_valid && (header_event_good || header_event_duplicate);
-    assign lgood_waiting = lgood_write != lgood_read;
+    assign answer_push = header_event_valid;
+    assign answer_waiting = answer_write != answer_read;
+    assign answer_head = answer_queue[answer_read[2:0]];
 
     always @(posedge clock) begin
-        if (lgood_push) begin
-            lgood_queue[lgood_write[2:0]] <= header_event_sequence;
+        if (answer_push) begin
+            answer_queue[answer_write[2:0]] <= {!header_event_good && !header_event_duplicate, header_event_sequence};
         end
     end
 
@@ -355,7 +358,6 @@ module link_tracker (
     // Link commands to send
     // ------------------------------------------------------------------
 
-    reg         lbad_wanted;
     reg  [4:0]  lcrd_count0;
     reg  [4:0]  lcrd_count1;
     reg  [1:0]  lcrd_index0;
@@ -365,54 +367,51 @@ module link_tracker (
     reg         alive_wanted;
     reg  [13:0] alive_timer;
 
-    // Load the send register when it is empty: LRTY, LBAD, LGOOD, LCRD, LUP
+    // Load the send register when it is empty: answers, LCRD, LRTY, LUP
     wire        load;
-    wire        load_lrty;
-    wire        load_lbad;
-    wire        load_lgood;
+    wire        load_answer;
     wire        load_lcrd0;
     wire        load_lcrd1;
-    wire        load_repeat0;
-    wire        load_repeat1;
+    wire        load_lrty;
     wire        load_alive;
+    wire        lcrd_wanted0;
+    wire        lcrd_wanted1;
     wire        lcrd_waiting;
 
-    assign load = !lc_send_valid || lc_send_ready;
-    assign load_lrty = load && link_active && lrty_wanted && !lrty_queued;
-    assign load_lbad = load && link_active && !load_lrty && lbad_wanted;
-    assign load_lgood = load && link_active && !load_lrty && !lbad_wanted && lgood_waiting;
-    assign load_repeat0 = load && link_active && !load_lrty && !lbad_wanted && !lgood_waiting && repeat_wanted0;
-    assign load_repeat1 = load && link_active && !load_lrty && !lbad_wanted && !lgood_waiting && !repeat_wanted0 && repeat_wanted1;
-    assign load_lcrd0 = load && link_active && !load_lrty && !lbad_wanted && !lgood_waiting && !repeat_wanted0 && !repeat_wanted1 && lcrd_count0 != 5'd0;
-    assign load_lcrd1 = load && link_active && !load_lrty && !lbad_wanted && !lgood_waiting && !repeat_wanted0 && !repeat_wanted1 && lcrd_count0 == 5'd0 && lcrd_count1 != 5'd0;
-    assign lcrd_waiting = repeat_wanted0 || repeat_wanted1 || lcrd_count0 != 5'd0 || lcrd_count1 != 5'd0;
-    assign load_alive = load && link_active && !load_lrty && !lbad_wanted && !lgood_waiting && !lcrd_waiting && alive_wanted;
+    assign lcrd_wanted0 = repeat_wanted0 || lcrd_count0 != 5'd0;
+    assign lcrd_wanted1 = repeat_wanted1 || lcrd_count1 != 5'd0;
+    assign lcrd_waiting = lcrd_wanted0 || lcrd_wanted1;
+
+    assign load = (!lc_send_valid || lc_send_ready) && link_active;
+    assign load_answer = load && answer_waiting;
+    assign load_lcrd0 = load && !answer_waiting && lcrd_wanted0;
+    assign load_lcrd1 = load && !answer_waiting && !lcrd_wanted0 && lcrd_wanted1;
+    assign load_lrty = load && !answer_waiting && !lcrd_waiting && lrty_wanted && !lrty_queued;
+    assign load_alive = load && !answer_waiting && !lcrd_waiting && !(lrty_wanted && !lrty_queued) && alive_wanted;
 
     assign lrty_taken = lc_send_valid && lc_send_ready && lc_send_command[10:8] == COMMAND_LRTY;
 
     always @(posedge clock) begin
         if (clear) begin
             lc_send_valid <= 1'b0;
-        end else if (load) begin
-            lc_send_valid <= load_lrty || load_lbad || load_lgood || load_repeat0 || load_repeat1 || load_lcrd0 || load_lcrd1 || load_alive;
+        end else if (!lc_send_valid || lc_send_ready) begin
+            lc_send_valid <= load_answer || load_lcrd0 || load_lcrd1 || load_lrty || load_alive;
         end
     end
 
+    // An LCRD carries the count of buffers freed in its class, modulo 4; with
+    // none owed it repeats the last count
     always @(posedge clock) begin
-        if (load_lrty) begin
-            lc_send_command <= {COMMAND_LRTY, 8'd0};
-        end else if (load_lbad) begin
+        if (load_answer && answer_head[3]) begin
             lc_send_command <= {COMMAND_LBAD, 8'd0};
-        end else if (load_lgood) begin
-            lc_send_command <= {COMMAND_LGOOD, 5'd0, lgood_queue[lgood_read[2:0]]};
-        end else if (load_repeat0) begin
-            lc_send_command <= {COMMAND_LCRD, 5'd0, 1'b0, lcrd_index0 - 2'd1};
-        end else if (load_repeat1) begin
-            lc_send_command <= {COMMAND_LCRD, 5'd0, 1'b1, lcrd_index1 - 2'd1};
+        end else if (load_answer) begin
+            lc_send_command <= {COMMAND_LGOOD, 5'd0, answer_head[2:0]};
         end else if (load_lcrd0) begin
-            lc_send_command <= {COMMAND_LCRD, 5'd0, 1'b0, lcrd_index0};
+            lc_send_command <= {COMMAND_LCRD, 5'd0, 1'b0, (lcrd_count0 != 5'd0) ? lcrd_index0 : lcrd_index0 - 2'd1};
         end else if (load_lcrd1) begin
-            lc_send_command <= {COMMAND_LCRD, 5'd0, 1'b1, lcrd_index1};
+            lc_send_command <= {COMMAND_LCRD, 5'd0, 1'b1, (lcrd_count1 != 5'd0) ? lcrd_index1 : lcrd_index1 - 2'd1};
+        end else if (load_lrty) begin
+            lc_send_command <= {COMMAND_LRTY, 8'd0};
         end else if (load_alive) begin
             lc_send_command <= {COMMAND_LUP, 8'd0};
         end
@@ -431,34 +430,28 @@ module link_tracker (
 
     always @(posedge clock) begin
         if (clear) begin
-            lgood_write <= 4'd0;
-            lgood_read <= 4'd0;
+            answer_write <= 4'd0;
+            answer_read <= 4'd0;
         end else begin
-            if (lgood_push) begin
-                lgood_write <= lgood_write + 4'd1;
+            if (answer_push) begin
+                answer_write <= answer_write + 4'd1;
             end
-            if (load_lgood) begin
-                lgood_read <= lgood_read + 4'd1;
+            if (load_answer) begin
+                answer_read <= answer_read + 4'd1;
             end
-        end
-    end
-
-    always @(posedge clock) begin
-        if (clear) begin
-            lbad_wanted <= 1'b0;
-        end else if (header_event_valid && !header_event_good && !header_event_duplicate) begin
-            lbad_wanted <= 1'b1;
-        end else if (load_lbad) begin
-            lbad_wanted <= 1'b0;
         end
     end
 
     // Answer every credit return with one LCRD of its class
     wire        return0;
     wire        return1;
+    wire        fresh0;
+    wire        fresh1;
 
     assign return0 = credit_return_valid && !credit_return_class;
     assign return1 = credit_return_valid && credit_return_class;
+    assign fresh0 = load_lcrd0 && lcrd_count0 != 5'd0;
+    assign fresh1 = load_lcrd1 && lcrd_count1 != 5'd0;
 
     always @(posedge clock) begin
         if (clear) begin
@@ -467,19 +460,19 @@ module link_tracker (
             lcrd_index0 <= 2'd0;
             lcrd_index1 <= 2'd0;
         end else begin
-            lcrd_count0 <= lcrd_count0 + {4'd0, return0} - {4'd0, load_lcrd0};
-            lcrd_count1 <= lcrd_count1 + {4'd0, return1} - {4'd0, load_lcrd1};
-            if (load_lcrd0) begin
+            lcrd_count0 <= lcrd_count0 + {4'd0, return0} - {4'd0, fresh0};
+            lcrd_count1 <= lcrd_count1 + {4'd0, return1} - {4'd0, fresh1};
+            if (fresh0) begin
                 lcrd_index0 <= lcrd_index0 + 2'd1;
             end
-            if (load_lcrd1) begin
+            if (fresh1) begin
                 lcrd_index1 <= lcrd_index1 + 2'd1;
             end
         end
     end
 
-    // Repeat the last LCRD of each class after LRTY, so the partner can
-    // recover credits whose LCRD was lost
+    // Repeat the count of each class after LRTY, so the partner can recover
+    // credits whose LCRD was lost
     always @(posedge clock) begin
         if (clear) begin
             repeat_wanted0 <= 1'b0;
@@ -487,12 +480,12 @@ module link_tracker (
         end else begin
             if (received_lrty) begin
                 repeat_wanted0 <= 1'b1;
-            end else if (load_repeat0) begin
+            end else if (load_lcrd0) begin
                 repeat_wanted0 <= 1'b0;
             end
             if (received_lrty) begin
                 repeat_wanted1 <= 1'b1;
-            end else if (load_repeat1) begin
+            end else if (load_lcrd1) begin
                 repeat_wanted1 <= 1'b0;
             end
         end
@@ -525,7 +518,7 @@ module link_tracker (
         if (clear) begin
             link_idle <= 1'b0;
         end else begin
-            link_idle <= unacked == 3'd0 && !header_hold && !lc_send_valid && !lbad_wanted && !lgood_waiting && !lcrd_waiting && !credit_return_valid && !tx_word_valid && tx_idle && rx_idle;
+            link_idle <= unacked == 3'd0 && !header_hold && !lc_send_valid && !answer_waiting && !lcrd_waiting && !credit_return_valid && !tx_word_valid && tx_idle && rx_idle;
         end
     end
 
