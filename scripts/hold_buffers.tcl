@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
       if { [$iterm isOutputSignal] && [set net [$iterm getNet]] ne "NULL" } {
         foreach load [$net getITerms] {
-          if { [[$load getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF|ASYNC_DFF)} [[$load getMaster] getName]] } {
+          if { [[$load getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF|ASYNC_DFF)} [[[$load getInst] getMaster] getName]] } {
             incr tree_drivers
             break
           }

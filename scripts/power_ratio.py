@@ -307,9 +307,11 @@ def main():
     for name in WINDOWS:
         counts = power[name]
         say(f"{name}: {counts['annotated']} of {counts['registers']} registers carry the trace's activity, "
-            f"{counts['renamed']} renamed by synthesis and {counts['inserted']} inserted by the flow do not; "
+            f"{counts['renamed']} whose name is not in the trace (renamed by synthesis, or RTL changed since) "
+            f"and {counts['inserted']} inserted by the flow do not; "
             f"ports come from read_vcd, all other nets are propagated from these")
-    say("clock nets are taken as ideal: the tree is not built, so its buffers are in neither window")
+    if not power["full"]["tree"]:
+        say("clock nets are taken as ideal: the tree is not built, so its buffers are in neither window")
     print()
     print(f"{'standard cells (mW)':<22}{'total':>10}{'leakage':>10}{'internal':>10}{'switching':>10}")
     for name in WINDOWS:

@@ -17,28 +17,49 @@ foreach lib $::env(MEASURE_LIBS) {
   read_liberty $lib
 }
 read_def $::env(MEASURE_DEF)
+
+# Find the clock tree: buffers or inverters that drive register clock pins
+set tree_drivers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![regexp {^(BUF|INV|CKINV|CKBUF)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [set net [$iterm getNet]] ne "NULL" } {
+      foreach load [$net getITerms] {
+        if { [[$load getMTerm] getName] eq "CLK" } {
+          incr tree_drivers
+          break
+        }
+      }
+    }
+  }
+}
+set ::clock_tree_built [expr { $tree_drivers > 0 }]
 read_sdc $::env(MEASURE_SDC)
 source $::env(MEASURE_RC)
 estimate_parasitics -placement
-say "read [llength [get_cells *]] cells from $::env(MEASURE_DEF)"
+say "read [llength [get_cells *]] cells from $::env(MEASURE_DEF), $tree_drivers clock tree drivers"
 
 # Take every clock net as ideal until the tree is built. The analysis caps a pin's
 # activity at one toggle per slew, and an unbuffered gated clock net has a slew of
 # many nanoseconds, which would hide most of the clock's power at full load.
-set clock_nets [dict create]
-foreach pin [get_pins -hierarchical *] {
-  if { [get_property $pin is_clock] } {
-    foreach net [get_nets -quiet -of_objects $pin] {
-      dict set clock_nets [get_full_name $net] $net
+if { !$::clock_tree_built } {
+  set clock_nets [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if { [get_property $pin is_clock] } {
+      foreach net [get_nets -quiet -of_objects $pin] {
+        dict set clock_nets [get_full_name $net] $net
+      }
     }
   }
+  set clock_pins {}
+  foreach net [dict values $clock_nets] {
+    lappend clock_pins {*}[get_pins -of_objects $net]
+  }
+  set_assigned_transition 0 $clock_pins
+  say "no clock tree: clock nets taken as ideal, [dict size $clock_nets] nets, [llength $clock_pins] pins"
 }
-set clock_pins {}
-foreach net [dict values $clock_nets] {
-  lappend clock_pins {*}[get_pins -of_objects $net]
-}
-set_assigned_transition 0 $clock_pins
-say "clock nets taken as ideal: [dict size $clock_nets] nets, [llength $clock_pins] pins"
 
 # Set one pin's activity from a density per second and a duty
 proc annotate { pin density duty } {
@@ -116,8 +137,8 @@ foreach window [dict keys $windows] {
   set output [open $list w]
   puts $output [join [concat $unmatched $inserted] \n]
   close $output
-  say "$window: $matched of $registers registers annotated by name, [llength $unmatched] renamed\
-    by synthesis, [llength $inserted] inserted by the flow (listed in $list), $kept outputs of kept cells"
+  say "$window: $matched of $registers registers annotated by name, [llength $unmatched] with no such\
+    name in the trace, [llength $inserted] inserted by the flow (listed in $list), $kept outputs of kept cells"
 
   # Clock gate outputs, to show that gating reached the analysis
   foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
@@ -143,7 +164,7 @@ foreach window [dict keys $windows] {
     }
     dict set cells $component $value
   }
-  dict set results $window [dict create cells $cells groups $groups registers $registers \
+  dict set results $window [dict create cells $cells groups $groups tree $::clock_tree_built registers $registers \
     annotated $matched renamed [llength $unmatched] inserted [llength $inserted] kept $kept]
 }
 
