@@ -1,7 +1,7 @@
 // Port link partition
 
 module port_link #(
-    parameter ELASTIC_DEPTH = 12
+    parameter ELASTIC_DEPTH = 16
 ) (
     // clocks
     input  wire         core_clk,
