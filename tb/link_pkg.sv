@@ -38,7 +38,7 @@ package link_pkg;
 
   // Idle bytes that the partition sends between LRTY and the first replayed header when the
   // retry store answers at the specification's limit; the partition bench measures it
-  localparam int RETRY_GAP_LIMIT_BYTES = 64;
+  localparam int RETRY_GAP_LIMIT_BYTES = 16;
 
   // Error reporting
   int unsigned error_count = 0;

@@ -300,10 +300,10 @@ package partner_pkg;
       tx_force_skp = 0;
     endfunction
 
-    // Resume after a low-power exit; the scrambler carries on
+    // Resume after a low-power exit; blocks and scrambler carry on where the clocks stopped
     function void resume_transmitter();
-      tx_position = 0;
-      tx_warmup = 4;
+      if (tx_warmup == 0)
+        tx_warmup = 4;
       power = POWER_U0;
     endfunction
 

@@ -108,7 +108,7 @@ module port_engine_model #(
   endfunction
 
   function automatic bit has_work();
-    return tx_queue.size() > 0 || tx_current != null || credit_due.size() > 0;
+    return tx_queue.size() > 0 || tx_current != null || (credit_due.size() > 0 && !hold_credits);
   endfunction
 
   function automatic logic [31:0] tx_word_at(input link_packet packet, input int index);

@@ -215,6 +215,7 @@ module port_link_tb;
   int          skew = 1;
   int          phase_ps = 900;
   int          cluster = 1;
+  int          retry_latency = 6;
   int          watchdog_us = 60;
   link_random  random;
   int unsigned next_id = 1;
@@ -470,8 +471,8 @@ module port_link_tb;
     corrupted = 0;
     device_bad = 0;
     // Returns at the specification's limit first, seven cycles after the request leaves the partition
-    engine.retry_latency_min = 6;
-    engine.retry_latency_max = 6;
+    engine.retry_latency_min = retry_latency;
+    engine.retry_latency_max = retry_latency;
     for (int round = 0; round < 8; round++) begin
       if (round == 4) begin
         limit_gap = phy.partner.worst_replay_gap;
@@ -521,6 +522,17 @@ module port_link_tb;
     check_credits_settled("after retries");
   endtask
 
+  task automatic wait_lbad(input int count);
+    int waited;
+    waited = 0;
+    while (phy.partner.lbad_received < count && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check(phy.partner.lbad_received >= count, $sformatf("no LBAD for bad header %0d", count));
+    wait_core(300);
+  endtask
+
   // CRC errors in headers, payloads and link commands from the device
   task automatic run_crc();
     link_packet packet;
@@ -531,15 +543,15 @@ module port_link_tb;
     feeding = 1;
     wait_core(600);
 
-    // Header CRC-16 and LCW CRC-5
+    // Header CRC-16 and LCW CRC-5, each answered by an LBAD before the next
     packet = new_packet(1, 333);
     packet.corrupt_crc16 = 1;
     phy.partner.send(packet);
-    wait_core(700);
+    wait_lbad(1);
     packet = new_packet(1, -1);
     packet.corrupt_lcw = 1;
     phy.partner.send(packet);
-    wait_core(700);
+    wait_lbad(2);
 
     // Payload CRC-32, whole and ragged lengths
     packet = new_packet(1, 1024);
@@ -636,6 +648,16 @@ module port_link_tb;
     wait_core(1500);
     check(phy.partner.link_starts == starts, "reference reset alone restarted the link");
     check(status_link_state === STATE_U0, $sformatf("link state %0d after reference reset", status_link_state));
+    feeding = 0;
+    drain(30000);
+
+    // The limits written after the reference reset act
+    engine.config_write(REG_CONTROL, CONTROL_U1 | CONTROL_U2);
+    wait_state(STATE_U2, 3000, "U2 with limits written after reference reset");
+    feeding = 1;
+    wait_state(STATE_U0, 3000, "exit for transmit data");
+    engine.config_write(REG_CONTROL, 24'd0);
+    wait_core(1000);
 
     // Port link reset through the port control register
     $display("%0.3f ns: port link reset in mid-traffic", $realtime);
@@ -668,10 +690,6 @@ module port_link_tb;
     engine_sends(20, -1, 1024);
     drain(30000);
     check_credits_settled("after core reset in U2");
-
-    // The limits written after the reference reset still act
-    engine.config_write(REG_CONTROL, CONTROL_U1 | CONTROL_U2);
-    wait_state(STATE_U2, 3000, "U2 with limits written after reference reset");
   endtask
 
   // Queue a packet for the device as the port's clock stops
@@ -712,7 +730,7 @@ module port_link_tb;
 
     // Credits freed while in U2 wake the port and reach the device
     engine.hold_credits = 1;
-    partner_sends(3, 0, 1024);
+    partner_sends(3, -1, -1);
     drain(20000);
     enter_u2("U2 with buffers held");
     bursts = phy.partner.lfps_bursts_seen;
@@ -764,6 +782,7 @@ module port_link_tb;
     void'($value$plusargs("skew=%d", skew));
     void'($value$plusargs("phase_ps=%d", phase_ps));
     void'($value$plusargs("cluster=%d", cluster));
+    void'($value$plusargs("retry_latency=%d", retry_latency));
     random = new(seed);
     $display("port_link_tb: test %s, seed %0d", test, seed);
     self_test();
