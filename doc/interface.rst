@@ -1,6 +1,296 @@
 Interface
 =========
 
+The block ``link_top`` connects eight USB ports to one SoC fabric. Each port
+has its own PIPE interface, sideband and clocks, and all ports share the
+256-bit fabric link, the APB slave and the test ports. This page gives
+every port of the top and of the ``port_link`` partition, and the outcome
+wherever two requests can meet on one resource. The link formats are in
+`Link protocol as implemented`, and the retry and credit rules in
+`Retry and credit tracker`.
+
+Top ports
+---------
+
+*P* is the port number, 0 to 7. Port *P* is served by partition
+``u_portP``.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - meaning
+   * - ``core_clk``
+     - 1.0 GHz core clock, shared by the top and the eight partitions
+   * - ``pipeP_rx0_clk``, ``pipeP_rx1_clk``
+     - 312.5 MHz (±300 ppm) clocks recovered by the PHY, one a lane
+   * - ``pipeP_tx_clk``
+     - 312.5 MHz transmit clock of the port's PHY
+   * - ``ref_clk``
+     - 24 MHz reference clock, always running
+   * - ``apb_clk``
+     - 100 MHz APB clock
+   * - ``scan_clk``
+     - 100 MHz shift clock, used only with ``test_mode`` high
+   * - ``core_rst_n``
+     - resets the core logic of the top and of every partition, and with it
+       every port's link (see `Resets`_)
+   * - ``apb_rst_n``
+     - resets the APB slave and the APB-domain registers
+   * - ``ref_rst_n``
+     - resets the reference controllers of all ports
+
+The clocks are mutually asynchronous. The resets are active low, may
+assert at any time and must be released on a running clock.
+
+Fabric, received packets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On ``core_clk``, to the SoC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - meaning
+   * - ``fab_rx_valid``
+     - 1
+     - out
+     - a beat is offered
+   * - ``fab_rx_ready``
+     - 1
+     - in
+     - the SoC takes the beat in a cycle with valid and ready both high
+   * - ``fab_rx_data``
+     - 256
+     - out
+     - the beat, first byte in bits 7:0
+   * - ``fab_rx_port``
+     - 3
+     - out
+     - the port that received the packet
+   * - ``fab_rx_header``
+     - 1
+     - out
+     - this is the header beat of a packet
+   * - ``fab_rx_last``
+     - 1
+     - out
+     - last beat of the packet
+   * - ``fab_rx_bytes``
+     - 5
+     - out
+     - on the last payload beat, the number of valid bytes minus one
+   * - ``fab_rx_error``
+     - 1
+     - out
+     - on the last beat, the payload failed its CRC-32 or was cut short
+
+A packet is one header beat followed by its payload beats. The header beat
+has ``fab_rx_header`` high and the 128-bit header entry as received (header
+DW0 to DW2, CRC-16 and LCW, byte 0 in bits 7:0) in ``fab_rx_data[127:0]``.
+Each payload beat carries 32 bytes, and ``fab_rx_last`` marks the final
+beat, which is the header beat for a packet without payload. A data packet
+header whose LCW has bit 3 (delayed) set comes without payload, because the
+link does not resend payload; the transfer must be repeated by the
+protocol layer. A payload that fails its CRC-32, or that a link reset or a
+framing error cut short, is delivered with ``fab_rx_error`` high on its last
+beat.
+
+Once the top offers a beat, the beat and its signals stay unchanged until
+it is taken. A packet is sent whole: its beats follow each other, and the
+next packet is chosen round robin among the ports that have one ready.
+Packets of one port leave in the order in which they were received.
+
+Fabric, packets to transmit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On ``core_clk``, from the SoC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - meaning
+   * - ``fab_tx_valid``
+     - 1
+     - in
+     - a beat is presented
+   * - ``fab_tx_ready``
+     - 1
+     - out
+     - the block accepts beats; low during core reset
+   * - ``fab_tx_port_ready``
+     - 8
+     - out
+     - bit *P*: room is reserved for a beat for port *P* presented in this
+       cycle
+   * - ``fab_tx_data``
+     - 256
+     - in
+     - the beat, first byte in bits 7:0
+   * - ``fab_tx_port``
+     - 3
+     - in
+     - the port that sends the packet
+   * - ``fab_tx_header``
+     - 1
+     - in
+     - this is the header beat of a packet
+   * - ``fab_tx_last``
+     - 1
+     - in
+     - last beat of the packet
+   * - ``fab_tx_bytes``
+     - 5
+     - in
+     - on the last payload beat, the number of valid bytes minus one
+
+The beat format is that of the receive side, except that the header beat
+carries only header DW0 to DW2, in ``fab_tx_data[95:0]``; the partition adds
+the CRC-16, the sequence number and the LCW. A data packet header with a
+non-zero length is followed by exactly that many payload bytes.
+
+A beat is accepted in a cycle in which ``fab_tx_valid`` and
+``fab_tx_ready`` are both high, and only then. ``fab_tx_ready`` is low only
+during core reset. Bit *P* of ``fab_tx_port_ready`` high in a cycle
+promises that a beat for port *P* presented in that cycle has space
+reserved behind the input register, counting the beats already in flight.
+If you send for port *P* only while its bit is high, a port that is
+stalled or in link reset never holds up the other ports. Beats of
+different ports may interleave; the beats of each port must form whole
+packets in order.
+
+A beat for a port in link reset is accepted, discarded and counted in the
+port's ``TX_DISCARD_COUNT``, and so are the remaining beats of a packet that
+a link reset cut, up to the next header beat. A beat that was sent while
+its port's bit was low and finds no room is discarded and counted in the
+same way, with the rest of its packet.
+
+APB
+~~~
+
+On ``apb_clk``: ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``,
+``apb_pready``, ``apb_pslverr`` and ``apb_irq``. The slave follows the AMBA
+APB protocol with wait states (``apb_pready``) and error response
+(``apb_pslverr``). An access completes with ``apb_pslverr`` high when its
+address is not in the register map, and when it is to a core-side register
+while the core domain is in reset or enters reset before the access
+completes. A write that completes with ``apb_pslverr`` has no effect, and
+a read returns 0. ``apb_irq`` is a level, high while an enabled interrupt
+is pending. The registers are in `APB registers`_.
+
+Reference sideband
+~~~~~~~~~~~~~~~~~~
+
+On ``ref_clk``, for each port: ``sbP_lfps_detect`` (in), ``sbP_phy_ready``
+(in), ``sbP_lfps_send`` (out) and ``sbP_power_down[1:0]`` (out). They reach
+the partition's ``sb_*`` ports directly, and their meaning is in
+`Sideband`_ below.
+
+PIPE
+~~~~
+
+For each port *P* and lane *L* (0 or 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+   * - ``pipeP_rxL_data``
+     - 32
+     - in
+     - ``pipeP_rxL_clk``
+   * - ``pipeP_rxL_header``
+     - 4
+     - in
+     - ``pipeP_rxL_clk``
+   * - ``pipeP_rxL_valid``
+     - 1
+     - in
+     - ``pipeP_rxL_clk``
+   * - ``pipeP_txL_data``
+     - 32
+     - out
+     - ``pipeP_tx_clk``
+   * - ``pipeP_txL_header``
+     - 4
+     - out
+     - ``pipeP_tx_clk``
+   * - ``pipeP_txL_valid``
+     - 1
+     - out
+     - ``pipeP_tx_clk``
+
+The words, block headers and valid follow `Link protocol as implemented`,
+section "Blocks". The PHY must keep ``pipeP_rx0_clk``, ``pipeP_rx1_clk`` and
+``pipeP_tx_clk`` running in P0 and may stop them in P1 to P3.
+
+Test
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - meaning
+   * - ``test_mode``
+     - 1 selects ``scan_clk`` for every clock and bypasses the reset
+       synchronizers; 0 in functional mode
+   * - ``scan_en``
+     - 1 shifts the scan chains
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``
+     - bits 3:0 are the top's own chains; bits 4 *P* + 7 to 4 *P* + 4 are
+       the four chains of partition ``u_portP``
+
+Resets
+~~~~~~
+
+Each reset acts on its own domain, and no port accepts a transfer while
+the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does alone
+   * - ``core_rst_n``
+     - clears the top's core logic, the payload pool's pointers, the header
+       stores' arbiters and every partition's core logic, and puts every
+       port in link reset. ``fab_tx_ready`` is low, ``fab_rx_valid`` is low,
+       and core-side APB accesses complete with ``apb_pslverr``. The
+       partition's clock gate is held open, so every gated register is
+       reset. After the release, each port stays in link reset until its
+       PHY-side domains have taken the reset on a running clock, and the
+       port configuration is sent again
+   * - ``apb_rst_n``
+     - clears the APB slave and the APB-domain registers. A core-side
+       access in progress is abandoned; the core side finishes its half of
+       the handshake, and the next access waits for it. The link is not
+       disturbed
+   * - ``ref_rst_n``
+     - clears the reference controllers: the link-state timers restart,
+       ``sbP_lfps_send`` is low and the PHY is requested in P0. The
+       controller's reset state requests the core clock, so a stopped port
+       restarts its clock and nothing from the top is lost
+   * - port link reset (``PORT_CONTROL`` bit 0, core reset or the link
+       state inactive)
+     - clears one port's lane, transmit and tracker logic and both sides of
+       its asynchronous FIFOs. Received data of the port is dropped and
+       reported, and fabric beats for the port are discarded and counted.
+       The other ports do not notice it
+
 Partition ports
 ---------------
 
@@ -276,3 +566,69 @@ On ``ref_clk``:
 
 The PHY stops ``pipe_rx0_clk``, ``pipe_rx1_clk`` and ``pipe_tx_clk`` in P1, P2
 and P3, and raises ``sb_phy_ready`` once they run again in P0.
+
+Contention outcomes
+-------------------
+
+Where two requests can meet on one resource, the table gives who wins and
+what the loser sees. Wherever a case is not listed, requests cannot meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requesters
+     - outcome
+   * - payload bank pair (one of four)
+     - the eight port engines, the fabric link's transmit beat write and
+       its delivery read
+     - one access a pair a cycle. A transmit beat write goes first; the
+       others are granted round robin, engines 0 to 7 and then the delivery
+       read, and the pointer moves past the granted requester. The grant
+       drives address and write data in the same cycle, and a requester
+       that loses asks again in the next cycle, so it waits at most eight
+       grants plus the beat writes in between
+   * - retry pair, write port
+     - the retry writes of the eight ports
+     - every word is taken into the port's staging in the cycle it
+       arrives; complete entries are written round robin among the ports
+   * - retry pair, read port
+     - the replay reads of the eight ports
+     - round robin among the ports. A port's returns come in its request
+       order, 7 core cycles after the request without contention and later
+       by one cycle for each grant to another port
+   * - one retry entry
+     - the port's write of the entry and a replay read of it
+     - the read returns the words written before the request: it waits in
+       the staging until those words are in the store. The tracker never
+       writes an entry that a replay can read, so the wait only covers the
+       staging delay
+   * - received pair, write port
+     - the eight port engines writing received headers
+     - round robin; an engine holds its header until granted, so each
+       port's headers are written in order
+   * - received pair, read port
+     - the fabric link only
+     - no contention
+   * - fabric receive
+     - the ports with a packet ready
+     - whole packets, round robin among the ports; order within a port kept
+   * - fabric transmit
+     - beats for the eight ports on one input
+     - taken in the order presented; see `Fabric, packets to transmit`_
+       for beats of a port in link reset or without room
+   * - APB and core reset
+     - an access to a core-side register and the core reset
+     - the access completes with ``apb_pslverr``; the other cases are in
+       `Core reset and other concurrent requests`_
+   * - port clock stop
+     - a configuration write, a credit return or transmit data, and the
+       gate closing
+     - each is a wake source, so the gate does not close while one is
+       pending and opens again for one that arrives (see `Clock stop`_)
+   * - received header and credits
+     - the partner's headers and the port's receive buffers
+     - a header arrives only with a free buffer of its class, by the credit
+       rules; no order to resolve
+
+.. include:: registers.rst
