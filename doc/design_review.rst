@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it, working from the requirements and the plan alone. Each finding below
+comes with the case that fails, and the plan was corrected for every one.
+A second review, after the interfaces were written, found the cases S1 to
+S5, and the specification now settles them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The port's clock gate blocks the partition's synchronous resets. A
+       port in U2 during a core reset keeps its sequence numbers and credit
+       counts while the top clears its side, and at power-up with the clock
+       request low no gated register is reset at all.
+     - high
+     - The gate enable is the OR of the synchronized request and the
+       partition's core reset; its synchronizer resets to 1; the
+       controller's reset state requests the clock.
+     - Bench: core reset alone while one port is in U2, then traffic on it.
+       Four-state run after reset.
+   * - R2
+     - The clock stops when only the partition is idle. Credits freed by
+       the top or transmit data for a port in U2 are lost or never wake the
+       port, and a reference reset alone freezes a request held at the
+       partition's pins.
+     - high
+     - The clock stops only through a core-domain handshake with the
+       partition and its engine idle; the engine's wake request (transmit
+       data, freed credits) starts an exit; the controller's reset state
+       keeps the clock requested.
+     - Bench: credits freed and transmit data for a port in U2;
+       ``ref_rst_n`` alone in mid-traffic.
+   * - R3
+     - One ``fab_tx_ready`` serves eight ports. A port held in link reset
+       fills its 2 KB transmit area after 64 beats and then blocks the
+       other seven, or the top takes data for a port in reset.
+     - medium
+     - Per-port ready bits ``fab_tx_port_ready[7:0]``; the SoC sends for a
+       port only while its bit is high.
+     - Bench: one port in link reset while the others send at line rate.
+   * - R4
+     - Gray pointers fail at depths that are not powers of two: at depth 12
+       the wrap from 11 to 0 changes three bits, and odd depths have no
+       single-step cycle.
+     - medium
+     - Even depths only (8 to 16); the crossing pointer steps through a
+       cyclic Gray sequence of length 2 x depth.
+     - RTL assertion that every pointer step changes one bit, active in
+       every bench run.
+   * - R5
+     - Each lane decides SKP add or drop alone. With fills one word apart
+       at an ordered set, one lane drops and the other does not, bonding
+       joins words 4 bytes apart and every later packet fails its CRC.
+     - medium
+     - One decision per port from both fills, applied to both lanes in the
+       same ordered set.
+     - Bench: SKP run at +300 and -300 ppm with lane skew and fills one
+       word apart.
+   * - R6
+     - The pool cannot be placed as drawn: four 16.72 x 84 um banks side by
+       side leave only the innermost near the spine, and a column of four
+       is 336 um tall in a band of about 128 um.
+     - medium
+     - One row of four mirrored bank pairs, each pair's arbiter in the
+       channel between its pin edges, outer wires over the banks on M5 to
+       M7.
+     - First top placement; CI floorplan check of macro orientation and
+       pin edges.
+   * - R7
+     - Idle power does not fit with 32% SLVT: at SS and 100 C the SLVT
+       cells alone leak about 4 mW against a budget of 5.2 mW (15% of 35
+       mW).
+     - high
+     - Threshold-voltage mix from the idle budget: RVT flops off critical
+       paths, SLVT below 15%, recovery by slack after repair.
+     - Idle-power script at SS on the first placed netlist and at every
+       sign-off run.
+   * - R8
+     - The early-clocked arbiter's hold cost also falls on the 1,024 write
+       data pins, since the grant selects the data; padding each costs
+       more than the top's hold-buffer budget.
+     - medium
+     - The write data is counted in the offset's hold cost; the 64 one-hot
+       select nets are padded ahead of their fan-out and the setup path is
+       timed with the pads.
+     - Offset table with hold costs from the routed top; hold-buffer area
+       script.
+   * - R9
+     - Late capture offsets overrun the 600 ps core insertion: the normal
+       path is 450 to 500 ps, so registers clocked 150 ps late reach 600 to
+       650 ps.
+     - medium
+     - Budget split 150 ps to each partition pin, 300 ps inside, 150 ps for
+       late offsets; partitions take ``core_clk`` ahead of the top's mux.
+     - Insertion script on flat timing at SS, late registers checked
+       against 600 ps.
+   * - R10
+     - A 256-bit beat takes two 128-bit accesses of an engine that makes
+       one a cycle, so the fabric carries at most 128 Gb/s against 155
+       needed, and receive areas overflow within a few microseconds.
+     - high
+     - The banks work as four 256-bit pairs, one access a beat; an engine
+       needs 0.30 accesses a cycle.
+     - Bench: sustained workload on all ports, ``line_rate_pct`` of 99.5 at
+       least.
+   * - R11
+     - Every stream starts in bank 0 after reset and all run at one rate, so
+       they stay in phase and the arbiters serve one bank at a time; a cycle
+       model gave 0.16 to 0.36 accesses per engine-cycle against 0.61
+       needed.
+     - high
+     - The pair of a line is its address bits 1:0 plus the port number,
+       modulo 4.
+     - Bench: contention run with every port's streams aligned at the
+       start; ``line_rate_pct``.
+   * - S1
+     - Receive credits covered headers only, so three 1,024-byte packets
+       could overflow a port's 2 KB receive space while ``fab_rx_ready`` is
+       low.
+     - high
+     - Two credit classes; a class 1 credit is advertised and returned only
+       with a header entry and 1,024 bytes reserved.
+     - Bench: long fabric stall while the partner sends data packets
+       (``class1_stall``).
+   * - S2
+     - A transfer from the top could be lost while the port clock stops.
+     - high
+     - Clock-stop handshake: the engine stays quiet after reporting quiet
+       until clock-on returns, and the gate enable includes engine quiet.
+     - Bench: a credit freed and transmit data arriving at the moment the
+       clock stops.
+   * - S3
+     - Software could not wake a port in U3, because an APB command was
+       not a wake source.
+     - medium
+     - A pending configuration write is a wake source, held until it is
+       acknowledged with the clock running.
+     - Bench: resume and a timer-limit write to a port in U3.
+   * - S4
+     - A core reset while the PHY clocks are stopped left the two sides of
+       each asynchronous FIFO disagreeing.
+     - high
+     - Both sides are reset by the port link reset; the core side stays
+       empty and not ready until every PHY-side domain acknowledges a reset
+       taken on a running clock.
+     - Bench: core reset while the port is in U2.
+   * - S5
+     - ``fab_tx_ready`` and ``fab_tx_port_ready`` gave no single acceptance
+       rule.
+     - medium
+     - A beat is accepted when ``fab_tx_valid`` and ``fab_tx_ready`` are
+       high; a port-ready bit is a promise of reserved space; beats for a
+       port in link reset are discarded and counted.
+     - Bench: one port enters link reset while the SoC sends to it and to
+       the others at line rate.

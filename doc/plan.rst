@@ -1,0 +1,188 @@
+Design plan
+===========
+
+Ijolite-LL is the SuperSpeedPlus x2 link layer of an eight-port USB 3.2 Gen
+2x2 host controller, built in ASAP7 with a 1.0 GHz core clock. One hardened
+partition, ``port_link``, serves one USB port and its two lanes and is
+placed eight times along the south edge of the top, ``link_top``. The top
+holds what the ports share: the header stores, the 32 KB payload pool, the
+256-bit fabric link to the SoC and the APB registers.
+
+This plan is the specification. The ports and their behaviour are in
+`Interface`, the link formats in `Link protocol as implemented`, the retry
+and credit rules in `Retry and credit tracker`, and the units in `Units and
+their interfaces`. Clocking, floorplan and power have pages of their own
+(`Clocking`, `Floorplan`, `Power`). The findings of the design review and
+their fixes are in `Design review`.
+
+Data flow
+---------
+
+Each lane's receiver locks on the 128b/132b blocks on its recovered clock,
+descrambles them and writes the words into a flop elastic buffer. The
+buffers are read on the port's transmit clock, where the two lanes are
+deskewed and bonded into 64 bits a cycle, and an asynchronous FIFO carries
+them into the core domain at up to one 32-bit word a core cycle. The
+receive framer finds packets and link commands, checks CRC-5, CRC-16 and
+CRC-32, and passes headers and payload words to the port's engine at the
+top. The engine gathers them into header entries and 32-byte pool lines,
+and the fabric link sends each packet to the SoC.
+
+On transmit, the fabric link writes the SoC's beats into the port's 2 KB
+transmit area and gives the header to the engine, which offers words to
+the partition. The transmit framer adds the framing tokens, the CRCs, the
+sequence number and the link commands of the tracker, and an asynchronous
+FIFO carries the stream to the transmit clock, where it is striped over
+the two lanes, scrambled and sent with its SKP ordered sets.
+
+The retry and credit tracker keeps every sent header in one of the port's
+four retry entries at the top until the partner acknowledges it. The
+reference controller on the always-running 24 MHz clock times the U1, U2
+and U3 entries and exits, and stops the port's core clock at its gate
+while the port is idle.
+
+Main sizes and margins
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - derivation
+   * - line rate of a port
+     - 19.39 Gb/s each way
+     - 2 lanes x 32 bits x 312.5 MHz x 32/33 (valid low one cycle in 33)
+   * - core words a cycle
+     - 0.606 (61 cycles in 100)
+     - 19.39 Gb/s / 32 bits / 1.0 GHz; the port's limit is 1 word a cycle,
+       so each direction has a margin of 39%
+   * - pool accesses of an engine
+     - 0.30 a cycle
+     - four streams (receive write, delivery read, transmit write,
+       transmit read) x 0.606 words / 8 words a 256-bit line
+   * - requests at one bank pair
+     - 0.61 a cycle
+     - 8 engines x 0.303 / 4 pairs, with streams spread over the pairs by
+       the per-port offset; 39% of the pair's cycles stay free
+   * - fabric load
+     - 155 of 256 Gb/s each way (61%)
+     - 8 ports x 19.39 Gb/s against 256 bits at 1.0 GHz
+   * - received-header writes
+     - 0.97 a cycle
+     - a header packet is 5 link words, so 0.606 / 5 = 0.121 headers a
+       cycle a port, times 8 ports, against one write port
+   * - retry return
+     - 7 core cycles, 4 used
+     - `Retry and credit tracker`, section "Retry latency"; 3 cycles spare
+       for wire stages between the partitions and the store
+   * - wake from U2
+     - 2 reference cycles and 4 core cycles (about 87 ns)
+     - against 12 reference cycles (0.5 us); see `Clocking`, section
+       "Wake path"
+   * - partition die
+     - 66.0 x 132.0 um at 0.2 um2 an instance, 57.0 x 114.0 um at 0.148
+     - 24,000 instances at 58% utilization, aspect 1:2, 1.08 um margin;
+       see `Floorplan`
+   * - top die
+     - 630 x 271 um at 0.2 um2, 558 x 253 um at 0.148
+     - eight partitions and seven channels across, the north band above;
+       see `Floorplan`
+   * - core insertion
+     - 150 + 300 + 150 ps
+     - top pin to partition pin, inside the partition, late offsets;
+       600 ps in total at SS; see `Clocking`
+   * - idle power
+     - at most 15% of full load, 5.3 mW at the low full-load estimate
+     - leakage of about 2.6 mW with SLVT at 15%; see `Power`
+
+The 0.2 um2 average per ASAP7 instance is the first estimate. The first
+synthesis of the partition with its lane paths, FIFOs and tracker gave
+16,542 cells in 2,446 um2, which is 0.148 um2 a cell (an estimate from
+incomplete RTL), and the outline scripts size each level from its
+synthesized area, so the figures that the first full synthesis gives
+replace the ones above.
+
+Throughput
+----------
+
+A port moves at most one 32-bit word a core cycle each way, and the link
+needs 0.606, so neither framer limits the rate. The bank pairs carry 0.61
+requests a cycle each, and a request waits at most eight grants. A stream
+fills a 32-byte line in 13 cycles at the line rate (8 words / 0.606), so
+one line of buffering a stream beside the line being filled covers the
+longest wait. The fabric runs at
+61% of its capacity each way. The testbench measures ``line_rate_pct``, the
+lowest share over the eight ports and both directions of the data that the
+lanes could carry after 128b/132b and SKP overhead, and the target is
+99.5%.
+
+The received-header write port is the tightest resource. It takes 0.97
+headers a cycle only when all eight ports receive back-to-back headers
+without payload; any payload lowers the rate, and each engine holds its
+header until granted, so a burst delays a header by a few cycles and loses
+nothing.
+
+Resets
+------
+
+Every domain has its own reset, and a reset of one domain alone leaves the
+others running. No port accepts a transfer while the logic behind it is in
+reset: ``fab_tx_ready`` is low during core reset, APB accesses to
+core-side registers during core reset complete with ``apb_pslverr``, and a
+port in link reset drops the data it receives and reports it. The
+port-level outcome is in `Interface`, section "Resets"; this section says
+what happens inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain and reset
+     - what a reset of it alone does
+   * - core (``core_rst_n``)
+     - One synchronizer a level on the ungated core clock. The partition's
+       clock gate is forced open while its core reset is asserted, and the
+       enable synchronizer resets to 1, so every gated register sees edges
+       and is reset even in U2. The core reset requests the port link
+       reset of every port. The pool, header stores, engines, fabric link
+       and core-side registers are cleared; after the release, the
+       configuration registers are sent to each partition again with their
+       reset values.
+   * - lane receive and transmit (port link reset)
+     - The port link reset, requested by the core reset, by
+       ``PORT_CONTROL`` bit 0 or by the link state inactive, is synchronized
+       into ``pipe_rx0_clk``, ``pipe_rx1_clk`` and ``pipe_tx_clk``. Each
+       domain acknowledges a reset taken on a running clock, and the core
+       side of both asynchronous FIFOs stays empty and not ready until
+       every acknowledgement has returned, so a FIFO never holds pointers
+       from two different resets. A port whose PHY clocks are stopped in U2
+       stays in link reset until they run again.
+   * - reference (``ref_rst_n``)
+     - The reference controllers restart their timers, stop sending LFPS
+       and request P0 and the core clock, so a port in U2 wakes; the
+       partition's core logic keeps its state and the link goes through an
+       exit. Nothing that the top holds for a port is lost, because the
+       clock request stays high during and after the reset.
+   * - APB (``apb_rst_n``)
+     - The APB slave and the APB-domain registers are cleared. A core-side
+       access in flight is abandoned; the core side completes its half of
+       the handshake, and the next access waits for it. The link and the
+       fabric are not disturbed.
+
+The testbench resets each domain alone in mid-traffic and makes an access
+in the first cycle after each reset ends.
+
+Verification
+------------
+
+The retry and credit rules were checked in two Murphi models before their
+RTL (`Retry and credit tracker`, ``make model``). The partition has its own
+testbench for fast gate-level simulation and mutants. The top testbench is
+written from this specification by an engineer other than the RTL's
+author, and has at most twelve runs: a sustained workload with every port
+at line rate both ways (throughput and power activity, then all ports to
+U2 for idle power and back for wake time), retry, CRC errors, SKP with
+±300 ppm clocks and lane skew, each reset alone in mid-traffic, and
+contention on banks and header stores including a start with every port's
+streams aligned. The directed cases of the models and of the design review
+are listed in `Retry and credit tracker` and `Design review`.
