@@ -422,9 +422,10 @@ Credit return
      - 1
      - 0 a header entry, 1 a header entry and 1,024 bytes of payload space
 
-The partition answers each pulse with one ``LCRD`` of that class. After link
-reset the engine returns all of its buffers again, 14 of class 0 and 2 of
-class 1.
+The partition answers each pulse with one ``LCRD`` of that class, and after
+each received ``LRTY`` it sends the current index of both classes again
+(see `Retry and credit tracker`). After link reset the engine returns all of
+its buffers again, 14 of class 0 and 2 of class 1.
 
 Configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~

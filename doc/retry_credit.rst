@@ -219,6 +219,13 @@ It runs these steps:
    (delayed) set and the CRC-5 of the LCW recomputed, and no payload. The
    pointer counts up and the replay goes on at step 3.
 
+An ``LBAD`` during a replay does not cut it short. If the next ``LRTY``
+went out while a read was still outstanding, the returned header would
+follow that ``LRTY``, the partner could take it as ahead of its expected
+sequence number and answer ``LBAD`` again, and with a fixed round trip this
+can repeat for ever. No header of a running replay is therefore sent after
+the ``LRTY`` of the next one.
+
 A returned entry whose ``LGOOD`` came in while its read was outstanding is
 still sent; the partner answers the duplicate with ``LGOOD`` and the
 tracker ignores it. New headers wait until the replay ends, so no entry is
@@ -472,9 +479,11 @@ the partition and top testbenches.
      - force a replay of headers that were all delivered
      - each duplicate answered with ``LGOOD`` and not delivered again
    * - ``lbad_during_replay``
-     - ``LBAD`` while a replay read is outstanding
+     - ``LBAD`` while a replay read is outstanding, at several delays of
+       the partner's answer
      - the replay completes, then one more ``LRTY`` and a replay from the
-       oldest unacknowledged header
+       oldest unacknowledged header; no header of the first replay follows
+       the second ``LRTY``
    * - ``lgood_during_replay``
      - ``LGOOD`` for the entry whose read is outstanding
      - the returned header is still sent; the next read skips freed
