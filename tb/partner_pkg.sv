@@ -169,6 +169,12 @@ package partner_pkg;
     logic [2:0]       corrupt_code;
     bit [1:0]         corrupt_mask;
     int               corrupt_armed;
+    int               corrupt_class;
+    bit               drop_next_header;
+    int               ignore_armed;
+    logic [2:0]       ignore_code;
+    link_packet       acked[$];
+    link_packet       forced[$];
 
     // Link layer, the port's headers to us
     logic [2:0]       rx_seq;
@@ -233,6 +239,7 @@ package partner_pkg;
       lane_in[0] = new($sformatf("port %0d lane 0", port_number));
       lane_in[1] = new($sformatf("port %0d lane 1", port_number));
       free_delay = 4;
+      corrupt_class = -1;
       rx_period_ps = 3199;
       tx_period_ps = 3200;
       lane1_phase_ps = 900;
@@ -250,6 +257,8 @@ package partner_pkg;
       command_corrupt.delete();
       unacked.delete();
       replay.delete();
+      acked.delete();
+      forced.delete();
       tx_seq = 0;
       remote_credit[0] = 0;
       remote_credit[1] = 0;
@@ -287,6 +296,7 @@ package partner_pkg;
       commands.delete();
       command_corrupt.delete();
       tx_enabled = 0;
+      forced.delete();
       parser.reset();
     endfunction
 
@@ -318,6 +328,18 @@ package partner_pkg;
       queue_command(make_command(LC_LCRD, {buffer_class, local_last[buffer_class]}), 2'b00);
     endfunction
 
+    // Replay headers the port has already acknowledged, as after an early timer
+    function void force_replay(input int count);
+      queue_command(make_command(LC_LRTY, 3'd0), 2'b00);
+      for (int i = acked.size() - count; i < acked.size(); i++) begin
+        link_packet copy;
+        copy = new(acked[i].id, acked[i].dw[0][4:0], acked[i].length());
+        copy.seq = acked[i].seq;
+        copy.delayed = 1;
+        forced.push_back(copy);
+      end
+    endfunction
+
     function void queue_command(input logic [15:0] command, input bit [1:0] corrupt);
       commands.push_back(command);
       command_corrupt.push_back(corrupt);
@@ -339,7 +361,8 @@ package partner_pkg;
         bit [1:0] corrupt;
         command = commands.pop_front();
         corrupt = command_corrupt.pop_front();
-        if (corrupt_armed > 0 && command[10:8] == corrupt_code) begin
+        if (corrupt_armed > 0 && command[10:8] == corrupt_code &&
+            (corrupt_code != LC_LCRD || corrupt_class < 0 || command[2] == corrupt_class[0])) begin
           corrupt = corrupt_mask;
           corrupt_armed--;
         end
@@ -348,6 +371,10 @@ package partner_pkg;
       end
       if (power != POWER_U0 || hold_packets)
         return;
+      if (forced.size() > 0) begin
+        out.push_header(forced.pop_front());
+        return;
+      end
       if (replay.size() > 0) begin
         packet = replay.pop_front();
         packet.delayed = 1;
@@ -368,9 +395,14 @@ package partner_pkg;
       packet.seq = tx_seq;
       tx_seq++;
       packet.sent_at = $realtime;
-      out.push_header(packet);
-      if (packet.has_payload())
-        out.push_payload(packet);
+      if (drop_next_header) begin
+        drop_next_header = 0;
+        $display("%0.3f ns: %s drops %s on the wire", $realtime, name, packet.describe());
+      end else begin
+        out.push_header(packet);
+        if (packet.has_payload())
+          out.push_payload(packet);
+      end
       packet.corrupt_crc16 = 0;
       packet.corrupt_lcw = 0;
       unacked.push_back(packet);
@@ -522,6 +554,11 @@ package partner_pkg;
       command = item.command();
       if (trace)
         $display("%0.3f ns: %s received %s", $realtime, name, command_name(command));
+      if (ignore_armed > 0 && command[10:8] == ignore_code) begin
+        ignore_armed--;
+        $display("%0.3f ns: %s loses %s", $realtime, name, command_name(command));
+        return;
+      end
       check(command[7:3] == 0, $sformatf("%s: link command %03h has bits 7:3 set", name, command));
       case (command[10:8])
         LC_LGOOD: begin
@@ -533,7 +570,9 @@ package partner_pkg;
                 replay.delete(i);
                 break;
               end
-            void'(unacked.pop_front());
+            acked.push_back(unacked.pop_front());
+            if (acked.size() > RETRY_ENTRIES)
+              void'(acked.pop_front());
           end else if (behind == 0 || behind > unacked.size() + RETRY_ENTRIES)
             fail($sformatf("%s: %s for a header never sent (next sequence %0d)", name, command_name(command),
                            tx_seq));
@@ -597,16 +636,15 @@ package partner_pkg;
       headers_received++;
       follows = item.entry[4:0] == TYPE_DPH && item.entry[31:16] != 0 && !item.entry[115];
       expect_payload = follows ? 2 : 0;
-      if (corrupt_next_header) begin
-        corrupt_next_header = 0;
-        item.crc16_ok = 0;
-      end else begin
-        check(item.crc16_ok, $sformatf("%s: header %08h from the port fails its CRC-16", name, id));
-        check(item.lcw_ok, $sformatf("%s: header %08h from the port fails its LCW CRC-5", name, id));
-      end
+      check(item.crc16_ok, $sformatf("%s: header %08h from the port fails its CRC-16", name, id));
+      check(item.lcw_ok, $sformatf("%s: header %08h from the port fails its LCW CRC-5", name, id));
       if (waiting_lrty) begin
         from_dut.mark_rejected(id);
         return;
+      end
+      if (corrupt_next_header) begin
+        corrupt_next_header = 0;
+        item.crc16_ok = 0;
       end
       if (item.entry[115] && gap_armed) begin
         gap_armed = 0;

@@ -294,8 +294,8 @@ module port_engine_model #(
         retry_reads++;
         if (read_due.size() > max_retry_outstanding)
           max_retry_outstanding = read_due.size();
-        if (read_due.size() > RETRY_ENTRIES)
-          fail($sformatf("engine %0d: more than four retry reads outstanding", PORT));
+        if (read_due.size() > 1)
+          fail($sformatf("engine %0d: a second retry read while one is outstanding", PORT));
       end
       if (read_due.size() > 0 && read_due[0] <= cycle + 1) begin
         void'(read_due.pop_front());

@@ -506,6 +506,33 @@ module port_link_tb;
       end
       drain(30000);
     end
+    // LBAD while a replay runs: the first replayed header fails too
+    engine_sends(6, -1, 40);
+    wait_core(25);
+    phy.partner.corrupt_next_header = 1;
+    corrupted++;
+    while (phy.partner.lbad_sent < corrupted)
+      @(posedge core_clk);
+    phy.partner.corrupt_next_header = 1;
+    corrupted++;
+    drain(30000);
+
+    // A replay of headers the port already delivered
+    begin
+      int repeats;
+      repeats = phy.partner.repeated_lgood;
+      phy.partner.force_replay(3);
+      wait_core(600);
+      check(phy.partner.repeated_lgood == repeats + 3,
+            $sformatf("port answered %0d of 3 duplicates", phy.partner.repeated_lgood - repeats));
+    end
+
+    // A header lost on the wire: the next is ahead of the port's sequence
+    phy.partner.drop_next_header = 1;
+    partner_sends(4, -1, 300);
+    device_bad++;
+    drain(30000);
+
     $display("%0.3f ns: %0d headers refused by the device, %0d by the port; worst replay turnaround %0.1f ns",
              $realtime, phy.partner.lbad_sent, phy.partner.lbad_received, phy.partner.worst_turnaround);
     check(phy.partner.lbad_sent == corrupted, $sformatf("device sent %0d LBAD for %0d bad headers",
@@ -531,6 +558,116 @@ module port_link_tb;
     end
     check(phy.partner.lbad_received >= count, $sformatf("no LBAD for bad header %0d", count));
     wait_core(300);
+  endtask
+
+  // Wait for a timer replay of the port, LRTY with or without an LBAD before it
+  // The timer starts after the test's first step, so the replay comes no sooner than its limit
+  task automatic wait_replay(input int lrty_before, input int timer_cycles, input string what);
+    int waited;
+    int limit;
+    waited = 0;
+    limit = timer_cycles + 1500;
+    while (phy.partner.lrty_received == lrty_before && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check(phy.partner.lrty_received > lrty_before, $sformatf("%s: no replay within %0d cycles", what, limit));
+    check(waited >= timer_cycles, $sformatf("%s: replay after %0d cycles, before the %0d-cycle timer", what, waited,
+                                            timer_cycles));
+    $display("%0.3f ns: %s: replay after %0d cycles", $realtime, what, waited);
+  endtask
+
+  // Lost link commands recovered by the cumulative index and the port's timers
+  task automatic run_timers();
+    int lrty;
+    int replays;
+    wait_link_up("after reset");
+    configure_timers();
+    engine.config_write(REG_CONTROL, 24'd0);
+
+    // The first two class 0 LCRD of the advertisement are lost; the third makes them good
+    phy.partner.corrupt_code = LC_LCRD;
+    phy.partner.corrupt_class = 0;
+    phy.partner.corrupt_mask = 2'b11;
+    phy.partner.corrupt_armed = 2;
+    engine.config_write(REG_CONTROL, CONTROL_LINK_RESET);
+    wait_core(100);
+    engine.config_write(REG_CONTROL, 24'd0);
+    wait_link_up("advertisement with two class 0 LCRD lost");
+    replays = phy.partner.timed_replays;
+    engine_sends(16, -1, -1);
+    drain(20000);
+    check(phy.partner.timed_replays == replays, "a timer expired although the next LCRD made good the lost ones");
+
+    // Both class 1 LCRD of the advertisement are lost; the credit timer recovers them
+    phy.partner.corrupt_class = 1;
+    phy.partner.corrupt_armed = 2;
+    engine.config_write(REG_CONTROL, CONTROL_LINK_RESET);
+    wait_core(100);
+    engine.config_write(REG_CONTROL, 24'd0);
+    wait_link_up("advertisement with both class 1 LCRD lost");
+    lrty = phy.partner.lrty_received;
+    engine_sends(1, 500, 500);
+    wait_replay(lrty, 5000, "class 1 credits lost");
+    drain(20000);
+    phy.partner.corrupt_class = -1;
+
+    // One and then two LCRD lost in traffic: gains of 2 and 3, no timer
+    replays = phy.partner.timed_replays;
+    phy.partner.corrupt_class = 0;
+    phy.partner.corrupt_armed = 1;
+    engine_sends(12, -1, -1);
+    partner_sends(6, -1, -1);
+    drain(20000);
+    phy.partner.corrupt_armed = 2;
+    engine_sends(12, -1, -1);
+    partner_sends(6, -1, -1);
+    drain(20000);
+    phy.partner.corrupt_class = -1;
+    check(phy.partner.timed_replays == replays, "a timer expired after LCRD were lost in traffic");
+    wait_core(400);
+    check(phy.partner.corrupt_armed == 0, "the device sent too few LCRD to lose");
+
+    // A lost LGOOD in a stream: later ones are ignored and the pending timer replays
+    lrty = phy.partner.lrty_received;
+    phy.partner.corrupt_code = LC_LGOOD;
+    phy.partner.corrupt_armed = 1;
+    engine_sends(6, -1, 100);
+    wait_replay(lrty, 3000, "lost LGOOD");
+    drain(20000);
+    check(phy.partner.duplicates_received > 0, "no duplicate reached the device after a lost LGOOD");
+
+    // The LGOOD of the last header before idle is lost; the entry is freed and the link can sleep
+    lrty = phy.partner.lrty_received;
+    phy.partner.corrupt_armed = 1;
+    engine_sends(1, -1, -1);
+    wait_replay(lrty, 3000, "lost last LGOOD");
+    drain(20000);
+    enter_u2("U2 after the last LGOOD was lost");
+    feeding = 1;
+    wait_state(STATE_U0, 5000, "exit for traffic");
+    engine.config_write(REG_CONTROL, 24'd0);
+    feeding = 0;
+    drain(20000);
+
+    // The device's LBAD is lost; the port's pending timer replays
+    lrty = phy.partner.lrty_received;
+    phy.partner.corrupt_code = LC_LBAD;
+    phy.partner.corrupt_armed = 1;
+    phy.partner.corrupt_next_header = 1;
+    engine_sends(4, -1, 100);
+    wait_replay(lrty, 3000, "lost LBAD");
+    drain(20000);
+
+    // The port's LRTY is lost; the device keeps ignoring headers until the next replay
+    lrty = phy.partner.lrty_received;
+    phy.partner.ignore_code = LC_LRTY;
+    phy.partner.ignore_armed = 1;
+    phy.partner.corrupt_next_header = 1;
+    engine_sends(4, -1, 100);
+    wait_replay(lrty, 3000, "lost LRTY");
+    drain(20000);
+    check_credits_settled("after lost link commands");
   endtask
 
   // CRC errors in headers, payloads and link commands from the device
@@ -799,6 +936,7 @@ module port_link_tb;
     case (test)
       "workload": run_workload();
       "retry": run_retry();
+      "timers": run_timers();
       "crc": run_crc();
       "skp": run_skp();
       "resets": run_resets();
