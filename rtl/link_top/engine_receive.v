@@ -15,38 +15,26 @@ module engine_receive (
 
     // pool writes of gathered lines
     output wire         write_want,
-    output wire         write_from_b,
+    output wire         write_urgent,
     output wire [5:0]   write_line,
     input  wire         write_grant,
-    input  wire         write_granted_b,
-    output wire [255:0] line_a,
-    output wire [255:0] line_b,
-
-    // pool reads for delivery
-    output wire         read_want,
-    output wire [5:0]   read_line,
-    output wire         read_want_after_grant,
-    output wire [5:0]   read_line_after_grant,
-    input  wire         read_grant,
+    output wire [255:0] write_data,
 
     // received header store
     output wire         header_write_request,
     output wire [3:0]   header_write_entry,
     output wire [127:0] header_write_data,
     input  wire         header_write_grant,
-    output reg          header_read_request,
-    output wire [3:0]   header_read_entry,
-    input  wire         header_read_grant,
 
-    // delivery to the fabric
-    input  wire         delivery_space_one,
-    input  wire         delivery_space_two,
+    // delivery to the fabric, which reads the header and lines itself
     output wire         deliver_pending,
+    output wire [3:0]   deliver_entry,
+    output wire         deliver_slot,
     output wire [5:0]   deliver_lines,
     output wire [4:0]   deliver_bytes,
     output wire         deliver_error,
     input  wire         deliver_start,
-    output reg          deliver_done,
+    input  wire         deliver_done,
 
     // credit return
     input  wire         credit_hold,
@@ -56,10 +44,6 @@ module engine_receive (
 
     output wire         busy
 );
-
-    localparam DELIVER_IDLE   = 2'd0;
-    localparam DELIVER_HEADER = 2'd1;
-    localparam DELIVER_LINES  = 2'd2;
 
     genvar slot;
 
@@ -105,11 +89,14 @@ module engine_receive (
     reg  [1:0]   held_data;
 
     // payload gathering
-    wire [15:0]  line_word_enable;
-    wire         fill_pending;
+    wire [7:0]   line_word_enable;
+    wire [255:0] line_gather;
+    wire         line_copy;
+    wire         line_blocked;
     wire         payload_accept;
     wire         line_complete;
     wire         payload_active;
+    wire         copy_clock;
 
     reg          in_payload;
     reg          payload_drop;
@@ -117,11 +104,11 @@ module engine_receive (
     reg          payload_slot;
     reg  [5:0]   line_index;
     reg  [2:0]   word_index;
-    reg          fill_b;
-    reg          pending_a;
-    reg          pending_b;
-    reg  [5:0]   address_a;
-    reg  [5:0]   address_b;
+    reg          line_full;
+    reg          write_pending;
+    reg  [5:0]   address_full;
+    reg  [5:0]   address_write;
+    reg  [255:0] line_write_n;
 
     // completion and delivery
     wire         complete_class;
@@ -131,8 +118,6 @@ module engine_receive (
     wire         head_slot;
     wire         head_written;
     wire         deliverable;
-    wire         read_last;
-    wire         deliver_finish;
     wire         rollback;
     wire         free_plain;
     wire         free_data;
@@ -144,9 +129,7 @@ module engine_receive (
     wire         send_plain;
     wire         send_data;
 
-    reg  [1:0]   deliver_state;
-    reg  [5:0]   delivery_lines;
-    reg  [4:0]   read_counter;
+    reg          delivering;
     reg  [3:0]   owed_plain;
     reg  [1:0]   owed_data;
 
@@ -233,15 +216,17 @@ module engine_receive (
         end
     end
 
-    // Gather payload words into two line buffers
-    assign fill_pending = fill_b ? pending_b : pending_a;
+    // Gather payload words into a line, then copy the line to the write
+    // buffer, where it waits for the pool while the next line gathers
     assign payload_active = payload_word & in_payload;
-    assign payload_accept = payload_active & ~fill_pending & ~line_index[5];
+    assign line_copy = line_full & (~write_pending | write_grant);
+    assign line_blocked = line_full & ~line_copy;
+    assign payload_accept = payload_active & ~line_blocked & ~line_index[5];
     assign line_complete = payload_accept & ((word_index == 3'd7) | last_word);
-    assign line_word_enable = payload_accept ? (16'd1 << {fill_b, word_index}) : 16'd0;
+    assign line_word_enable = payload_accept ? (8'd1 << word_index) : 8'd0;
 
     generate
-        for (slot = 0; slot < 16; slot = slot + 1) begin : g_line_word
+        for (slot = 0; slot < 8; slot = slot + 1) begin : g_line_word
             wire       word_clock;
             reg [31:0] word_store;
 
@@ -256,13 +241,24 @@ module engine_receive (
                 word_store <= word_data;
             end
 
-            if (slot < 8) begin : g_a
-                assign line_a[slot*32 +: 32] = word_store;
-            end else begin : g_b
-                assign line_b[(slot-8)*32 +: 32] = word_store;
-            end
+            assign line_gather[slot*32 +: 32] = word_store;
         end
     endgenerate
+
+    // The write buffer holds its line inverted, so the copy from the
+    // gathering words' inverted outputs needs no inverters
+    clock_gate u_copy_gate (
+        .clock_in    (clock),
+        .enable      (line_copy),
+        .test_enable (scan_enable),
+        .clock_out   (copy_clock)
+    );
+
+    always @(posedge copy_clock) begin
+        line_write_n <= ~line_gather;
+    end
+
+    assign write_data = ~line_write_n;
 
     // Track the payload of the packet being received
     assign rollback = link_reset & in_payload;
@@ -299,44 +295,32 @@ module engine_receive (
     always @(posedge clock) begin
         if (allocate_data) begin
             payload_lost <= 1'b0;
-        end else if (payload_active & fill_pending) begin
+        end else if (payload_active & line_blocked) begin
             payload_lost <= 1'b1;
         end
     end
 
-    // Line buffers wait for their pool write
-    assign write_want = pending_a | pending_b;
-    assign write_from_b = ~pending_a;
-    assign write_line = pending_a ? address_a : address_b;
+    // Lines wait for the copy, then for their pool write
+    assign write_want = write_pending;
+    assign write_urgent = line_full | word_index[2];
+    assign write_line = address_write;
 
     always @(posedge clock) begin
-        if (line_complete & ~fill_b) begin
-            address_a <= {payload_slot, line_index[4:0]};
+        if (line_complete) begin
+            address_full <= {payload_slot, line_index[4:0]};
         end
-        if (line_complete & fill_b) begin
-            address_b <= {payload_slot, line_index[4:0]};
+        if (line_copy) begin
+            address_write <= address_full;
         end
     end
 
     always @(posedge clock) begin
         if (reset) begin
-            pending_a <= 1'b0;
-            pending_b <= 1'b0;
-            fill_b <= 1'b0;
+            line_full <= 1'b0;
+            write_pending <= 1'b0;
         end else begin
-            if (line_complete & ~fill_b) begin
-                pending_a <= 1'b1;
-            end else if (write_grant & ~write_granted_b) begin
-                pending_a <= 1'b0;
-            end
-            if (line_complete & fill_b) begin
-                pending_b <= 1'b1;
-            end else if (write_grant & write_granted_b) begin
-                pending_b <= 1'b0;
-            end
-            if (line_complete) begin
-                fill_b <= ~fill_b;
-            end
+            line_full <= line_complete | (line_full & ~line_copy);
+            write_pending <= line_copy | (write_pending & ~write_grant);
         end
     end
 
@@ -350,7 +334,7 @@ module engine_receive (
             slot_error[slot_allocate[0]] <= 1'b0;
         end else if (in_payload & last_word) begin
             slot_done[payload_slot] <= 1'b1;
-            slot_error[payload_slot] <= word_error | payload_lost | line_index[5] | fill_pending;
+            slot_error[payload_slot] <= word_error | payload_lost | line_index[5] | line_blocked;
         end else if (in_payload & abort_word) begin
             slot_done[payload_slot] <= 1'b1;
             slot_error[payload_slot] <= 1'b1;
@@ -398,8 +382,8 @@ module engine_receive (
     assign complete_ready = (complete_pointer != allocate_pointer)
                           & (~complete_class
                              | (slot_done[complete_slot]
-                                & ~(pending_a & (address_a[5] == complete_slot))
-                                & ~(pending_b & (address_b[5] == complete_slot))));
+                                & ~(line_full & (address_full[5] == complete_slot))
+                                & ~(write_pending & (address_write[5] == complete_slot))));
 
     always @(posedge clock) begin
         if (reset) begin
@@ -418,58 +402,21 @@ module engine_receive (
     assign head_slot = slot_head[0];
     assign head_written = (queue_count == 2'd0) | (queue_first_entry != head_pointer[3:0]);
     assign deliverable = (head_pointer != complete_pointer) & head_written;
-    assign deliver_pending = deliverable & (deliver_state == DELIVER_IDLE);
+    assign deliver_pending = deliverable & ~delivering;
+    assign deliver_entry = head_pointer[3:0];
+    assign deliver_slot = head_slot;
     assign deliver_lines = head_class ? slot_lines[head_slot] : 6'd0;
     assign deliver_bytes = slot_bytes[head_slot];
     assign deliver_error = head_class & slot_error[head_slot];
 
-    assign header_read_entry = head_pointer[3:0];
-    // The head packet cannot change between its selection and its last
-    // read, so the read loop uses a registered copy of its line count
-    always @(posedge clock) begin
-        delivery_lines <= deliver_lines;
-    end
-
-    assign read_last = ({1'b0, read_counter} + 1'b1 == delivery_lines);
-    assign read_want = (deliver_state == DELIVER_LINES) & delivery_space_one;
-    assign read_line = {head_slot, read_counter};
-    assign read_want_after_grant = (deliver_state == DELIVER_LINES) & ~read_last & delivery_space_two;
-    assign read_line_after_grant = {head_slot, read_counter + 1'b1};
-    assign deliver_finish = (header_read_request & header_read_grant & (delivery_lines == 6'd0))
-                          | (read_grant & read_last);
-
+    // The head packet stays put from its selection until its last read
     always @(posedge clock) begin
         if (reset) begin
-            deliver_state <= DELIVER_IDLE;
-            header_read_request <= 1'b0;
-            read_counter <= 5'd0;
-            deliver_done <= 1'b0;
-        end else begin
-            deliver_done <= deliver_finish;
-            case (deliver_state)
-                DELIVER_IDLE: begin
-                    if (deliver_start) begin
-                        deliver_state <= DELIVER_HEADER;
-                    end
-                end
-                DELIVER_HEADER: begin
-                    if (~header_read_request) begin
-                        header_read_request <= delivery_space_one;
-                    end else if (header_read_grant) begin
-                        header_read_request <= 1'b0;
-                        read_counter <= 5'd0;
-                        deliver_state <= (delivery_lines == 6'd0) ? DELIVER_IDLE : DELIVER_LINES;
-                    end
-                end
-                default: begin
-                    if (read_grant) begin
-                        read_counter <= read_counter + 1'b1;
-                        if (read_last) begin
-                            deliver_state <= DELIVER_IDLE;
-                        end
-                    end
-                end
-            endcase
+            delivering <= 1'b0;
+        end else if (deliver_start) begin
+            delivering <= 1'b1;
+        end else if (deliver_done) begin
+            delivering <= 1'b0;
         end
     end
 
@@ -477,15 +424,15 @@ module engine_receive (
         if (reset) begin
             head_pointer <= 5'd0;
             slot_head <= 2'd0;
-        end else if (deliver_finish) begin
+        end else if (deliver_done) begin
             head_pointer <= head_pointer + 1'b1;
             slot_head <= slot_head + head_class;
         end
     end
 
     // Count held buffers of each credit class
-    assign free_plain = deliver_finish & ~head_class;
-    assign free_data = deliver_finish & head_class;
+    assign free_plain = deliver_done & ~head_class;
+    assign free_data = deliver_done & head_class;
     assign held_plain_next = held_plain + allocate_plain - free_plain;
     assign held_data_next = held_data + allocate_data - free_data - rollback;
 
@@ -528,7 +475,7 @@ module engine_receive (
     assign credit_owed = ~link_reset & ((owed_plain != 4'd0) | (owed_data != 2'd0) | credit_valid);
 
     assign busy = (header_word_count != 2'd0) | in_payload | payload_drop | (queue_count != 2'd0)
-                | pending_a | pending_b | (head_pointer != allocate_pointer)
-                | (deliver_state != DELIVER_IDLE) | deliver_done | credit_owed;
+                | line_full | write_pending | (head_pointer != allocate_pointer)
+                | delivering | credit_owed;
 
 endmodule

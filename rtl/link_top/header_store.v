@@ -15,15 +15,13 @@ module header_store (
     output reg  [7:0]    retry_return_valid,
     output reg  [127:0]  retry_return_data,
 
-    // received headers, from the engines
+    // received headers, written by the engines, read by the fabric link
     input  wire [7:0]    received_write_request,
     input  wire [31:0]   received_write_entry,
     input  wire [1023:0] received_write_data,
     output wire [7:0]    received_write_grant,
-    input  wire [7:0]    received_read_request,
-    input  wire [31:0]   received_read_entry,
-    output wire [7:0]    received_read_grant,
-    output wire          received_read_granted,
+    input  wire          received_read_valid,
+    input  wire [6:0]    received_read_address,
     output reg           received_return_valid,
     output reg  [127:0]  received_return_data
 );
@@ -53,7 +51,6 @@ module header_store (
     reg  [4:0]    retry_read_address;
     reg  [6:0]    received_write_address;
     reg  [127:0]  received_write_bits;
-    reg  [6:0]    received_read_address;
     reg  [7:0]    retry_read_pending;
     reg           received_read_pending;
 
@@ -103,7 +100,7 @@ module header_store (
         .grant   (retry_read_grant)
     );
 
-    // Received pair arbiters
+    // Received pair write arbiter
     round_robin_arbiter #(
         .WIDTH (8)
     ) u_received_write_arbiter (
@@ -114,18 +111,6 @@ module header_store (
         .grant   (received_write_grant)
     );
 
-    round_robin_arbiter #(
-        .WIDTH (8)
-    ) u_received_read_arbiter (
-        .clock   (clock),
-        .reset   (reset),
-        .advance (1'b1),
-        .request (received_read_request),
-        .grant   (received_read_grant)
-    );
-
-    assign received_read_granted = |received_read_grant;
-
     // Drive the granted address and data
     always @(*) begin
         retry_write_address = 5'd0;
@@ -134,7 +119,6 @@ module header_store (
         retry_read_address = 5'd0;
         received_write_address = 7'd0;
         received_write_bits = 128'd0;
-        received_read_address = 7'd0;
         for (index = 0; index < 8; index = index + 1) begin
             retry_write_address = retry_write_address | ({5{retry_write_grant[index]}} & {index[2:0], staging_write_entry[index*2 +: 2]});
             retry_write_words = retry_write_words | ({4{retry_write_grant[index]}} & staging_write_words[index*4 +: 4]);
@@ -142,7 +126,6 @@ module header_store (
             retry_read_address = retry_read_address | ({5{retry_read_grant[index]}} & {index[2:0], staging_read_entry[index*2 +: 2]});
             received_write_address = received_write_address | ({7{received_write_grant[index]}} & {index[2:0], received_write_entry[index*4 +: 4]});
             received_write_bits = received_write_bits | ({128{received_write_grant[index]}} & received_write_data[index*128 +: 128]);
-            received_read_address = received_read_address | ({7{received_read_grant[index]}} & {index[2:0], received_read_entry[index*4 +: 4]});
         end
     end
 
@@ -158,7 +141,7 @@ module header_store (
 
     clock_gate u_received_gate (
         .clock_in    (clock),
-        .enable      ((|received_write_request) | (|received_read_request)),
+        .enable      ((|received_write_request) | received_read_valid),
         .test_enable (scan_enable),
         .clock_out   (received_clock)
     );
@@ -193,7 +176,7 @@ module header_store (
         .write_address (received_write_address),
         .write_data    (received_write_bits[63:0]),
         .write_mask    ({64{1'b1}}),
-        .read_enable   (|received_read_grant),
+        .read_enable   (received_read_valid),
         .read_address  (received_read_address),
         .read_data     (received_read_data[63:0])
     );
@@ -204,7 +187,7 @@ module header_store (
         .write_address (received_write_address),
         .write_data    (received_write_bits[127:64]),
         .write_mask    ({64{1'b1}}),
-        .read_enable   (|received_read_grant),
+        .read_enable   (received_read_valid),
         .read_address  (received_read_address),
         .read_data     (received_read_data[127:64])
     );
@@ -219,7 +202,7 @@ module header_store (
         end else begin
             retry_read_pending <= retry_read_grant;
             retry_return_valid <= retry_read_pending;
-            received_read_pending <= |received_read_grant;
+            received_read_pending <= received_read_valid;
             received_return_valid <= received_read_pending;
         end
     end

@@ -4,14 +4,16 @@ module payload_pool (
     input  wire          clock,
     input  wire          reset,
     input  wire          scan_enable,
+    input  wire [3:0]    fabric_request,
+    input  wire [3:0]    fabric_write,
+    input  wire [31:0]   fabric_row,
+    input  wire [255:0]  beat_data,
     input  wire [31:0]   request_pair,
     input  wire [7:0]    request_write,
-    input  wire [7:0]    request_fabric,
     input  wire [63:0]   request_row,
     input  wire [2047:0] write_data,
     output wire [7:0]    grant,
-    output wire          fabric_grant,
-    output wire [3:0]    read_fabric_valid,
+    output wire [3:0]    fabric_read_grant,
     output wire [1023:0] read_data
 );
 
@@ -20,7 +22,6 @@ module payload_pool (
 
     wire [7:0] pair_request [0:3];
     wire [7:0] pair_grant [0:3];
-    wire [3:0] pair_fabric_grant;
 
     generate
         for (pair = 0; pair < 4; pair = pair + 1) begin : g_pair
@@ -31,17 +32,19 @@ module payload_pool (
             end
 
             pool_pair u_pair (
-                .clock             (clock),
-                .reset             (reset),
-                .scan_enable       (scan_enable),
-                .request           (pair_request[pair]),
-                .request_write     (request_write),
-                .request_fabric    (request_fabric),
-                .request_row       (request_row),
-                .write_data        (write_data),
+                .clock          (clock),
+                .reset          (reset),
+                .scan_enable    (scan_enable),
+                .fabric_request (fabric_request[pair]),
+                .fabric_write   (fabric_write[pair]),
+                .fabric_row     (fabric_row[pair*8 +: 8]),
+                .beat_data      (beat_data),
+                .request        (pair_request[pair]),
+                .request_write  (request_write),
+                .request_row    (request_row),
+                .write_data     (write_data),
                 .grant             (pair_grant[pair]),
-                .fabric_grant      (pair_fabric_grant[pair]),
-                .read_fabric_valid (read_fabric_valid[pair]),
+                .fabric_read_grant (fabric_read_grant[pair]),
                 .read_data         (read_data[pair*256 +: 256])
             );
         end
@@ -49,6 +52,5 @@ module payload_pool (
 
     // An engine asks one pair at a time
     assign grant = pair_grant[0] | pair_grant[1] | pair_grant[2] | pair_grant[3];
-    assign fabric_grant = |pair_fabric_grant;
 
 endmodule

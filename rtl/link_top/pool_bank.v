@@ -2,9 +2,11 @@
 
 module pool_bank (
     input  wire          clock,
-    input  wire          fabric_first,
-    input  wire [7:0]    fabric_request,
-    input  wire [7:0]    round_robin_grant,
+    input  wire          fabric_request,
+    input  wire          fabric_write,
+    input  wire [7:0]    fabric_row,
+    input  wire [127:0]  beat_data,
+    input  wire [8:0]    round_robin_grant,
     input  wire [7:0]    request_write,
     input  wire [63:0]   request_row,
     input  wire [1023:0] write_data,
@@ -13,21 +15,23 @@ module pool_bank (
 
     integer engine;
 
-    // This bank's own one-hot selects. The early request clock's hold pads
-    // go on these eight nets, ahead of the address and data fan-out.
-    (* keep *) wire [7:0] select;
+    // This bank's own one-hot selects: the fabric link's access, or an
+    // engine. The early request clock's hold pads go on these nine nets,
+    // ahead of the address and data fan-out.
+    (* keep *) wire [8:0] select;
 
     reg  [7:0]   row;
     reg          write;
     reg  [127:0] data;
 
-    assign select = fabric_first ? fabric_request : round_robin_grant;
+    assign select[8] = (fabric_request & fabric_write) | round_robin_grant[8];
+    assign select[7:0] = round_robin_grant[7:0] & {8{~(fabric_request & fabric_write)}};
 
-    // Select the granted engine's address and data
+    // Select the granted address and data
     always @(*) begin
-        row = 8'd0;
-        write = 1'b0;
-        data = 128'd0;
+        row = {8{select[8]}} & fabric_row;
+        write = select[8] & fabric_write;
+        data = {128{select[8]}} & beat_data;
         for (engine = 0; engine < 8; engine = engine + 1) begin
             row = row | ({8{select[engine]}} & request_row[engine*8 +: 8]);
             write = write | (select[engine] & request_write[engine]);

@@ -4,60 +4,50 @@ module pool_pair (
     input  wire          clock,
     input  wire          reset,
     input  wire          scan_enable,
+    input  wire          fabric_request,
+    input  wire          fabric_write,
+    input  wire [7:0]    fabric_row,
+    input  wire [255:0]  beat_data,
     input  wire [7:0]    request,
     input  wire [7:0]    request_write,
-    input  wire [7:0]    request_fabric,
     input  wire [63:0]   request_row,
     input  wire [2047:0] write_data,
     output wire [7:0]    grant,
-    output wire          fabric_grant,
-    output reg           read_fabric_valid,
-    output reg  [255:0]  read_data
+    output wire          fabric_read_grant,
+    output wire [255:0]  read_data
 );
 
     genvar engine;
 
-    wire [7:0]    fabric_request;
-    wire          fabric_first;
-    wire [7:0]    round_robin_grant;
+    wire [8:0]    round_robin_grant;
+    wire          beat_write;
     wire          bank_clock;
-    wire          capture_clock;
     wire [1023:0] west_data;
     wire [1023:0] east_data;
-    wire [127:0]  west_read;
-    wire [127:0]  east_read;
-    wire          granted_write;
 
-    reg           read_issued;
-    reg           fabric_read_issued;
-
-    // A fabric read goes ahead of the round robin, which then keeps its
-    // place. Only the delivering engine makes such reads, and their rate
-    // sets the receive throughput.
-    assign fabric_request = request & request_fabric;
-    assign fabric_first = |fabric_request;
+    // The fabric link's beat write goes first, and the round robin then
+    // keeps its place. Its delivery read takes a turn in the round robin
+    // after the eight engines.
+    assign beat_write = fabric_request & fabric_write;
 
     round_robin_arbiter #(
-        .WIDTH (8)
+        .WIDTH (9)
     ) u_arbiter (
         .clock   (clock),
         .reset   (reset),
-        .advance (~fabric_first),
-        .request (request),
+        .advance (~beat_write),
+        .request ({fabric_request & ~fabric_write, request}),
         .grant   (round_robin_grant)
     );
 
-    // The engines' grants; each bank makes its own selects from the same
-    // terms
-    assign grant = fabric_first ? fabric_request : round_robin_grant;
-
-    assign granted_write = |(grant & request_write);
-    assign fabric_grant = |(grant & request_fabric);
+    // The grants; each bank makes its own selects from the same terms
+    assign grant = round_robin_grant[7:0] & {8{~beat_write}};
+    assign fabric_read_grant = round_robin_grant[8];
 
     // Clock the banks only when asked
     clock_gate u_bank_gate (
         .clock_in    (clock),
-        .enable      (|request),
+        .enable      (fabric_request | (|request)),
         .test_enable (scan_enable),
         .clock_out   (bank_clock)
     );
@@ -70,51 +60,33 @@ module pool_pair (
         end
     endgenerate
 
+    // A read's data stays on the bank outputs until the bank's next read,
+    // so the fabric link and the engines take it from there in the next
+    // cycle
     pool_bank u_west (
         .clock             (bank_clock),
-        .fabric_first      (fabric_first),
         .fabric_request    (fabric_request),
+        .fabric_write      (fabric_write),
+        .fabric_row        (fabric_row),
+        .beat_data         (beat_data[127:0]),
         .round_robin_grant (round_robin_grant),
         .request_write     (request_write),
         .request_row       (request_row),
         .write_data        (west_data),
-        .read_data         (west_read)
+        .read_data         (read_data[127:0])
     );
 
     pool_bank u_east (
         .clock             (bank_clock),
-        .fabric_first      (fabric_first),
         .fabric_request    (fabric_request),
+        .fabric_write      (fabric_write),
+        .fabric_row        (fabric_row),
+        .beat_data         (beat_data[255:128]),
         .round_robin_grant (round_robin_grant),
         .request_write     (request_write),
         .request_row       (request_row),
         .write_data        (east_data),
-        .read_data         (east_read)
+        .read_data         (read_data[255:128])
     );
-
-    // Mark the cycle after a read
-    always @(posedge clock) begin
-        if (reset) begin
-            read_issued <= 1'b0;
-            fabric_read_issued <= 1'b0;
-            read_fabric_valid <= 1'b0;
-        end else begin
-            read_issued <= (|grant) & ~granted_write;
-            fabric_read_issued <= fabric_grant;
-            read_fabric_valid <= fabric_read_issued;
-        end
-    end
-
-    // Capture read data at the pair; these registers take the late clock
-    clock_gate u_capture_gate (
-        .clock_in    (clock),
-        .enable      (read_issued),
-        .test_enable (scan_enable),
-        .clock_out   (capture_clock)
-    );
-
-    always @(posedge capture_clock) begin
-        read_data <= {east_read, west_read};
-    end
 
 endmodule

@@ -33,7 +33,6 @@ module port_engine #(
     // payload pool
     output reg  [3:0]    pool_request_pair,
     output wire          pool_request_write,
-    output wire          pool_request_fabric,
     output reg  [7:0]    pool_request_row,
     output wire [255:0]  pool_write_data,
     input  wire          pool_grant,
@@ -44,27 +43,28 @@ module port_engine #(
     output wire [3:0]    header_write_entry,
     output wire [127:0]  header_write_data,
     input  wire          header_write_grant,
-    output wire          header_read_request,
-    output wire [3:0]    header_read_entry,
-    input  wire          header_read_grant,
 
     // fabric link
     input  wire          tx_beat_present,
     input  wire          tx_beat_valid,
-    input  wire [255:0]  tx_beat_data,
     input  wire          tx_beat_header,
     input  wire          tx_beat_last,
     input  wire [4:0]    tx_beat_bytes,
-    output wire          tx_beat_free,
-    output wire          tx_beat_release,
-    input  wire          delivery_space_one,
-    input  wire          delivery_space_two,
+    output wire          tx_header_room,
+    output wire          tx_payload_room,
+    output wire          tx_packet_open,
+    output wire          tx_accept,
+    output wire          tx_beat_write,
+    output wire [3:0]    tx_beat_pair,
+    output wire [7:0]    tx_beat_row,
     output wire          deliver_pending,
+    output wire [3:0]    deliver_entry,
+    output wire          deliver_slot,
     output wire [5:0]    deliver_lines,
     output wire [4:0]    deliver_bytes,
     output wire          deliver_error,
     input  wire          deliver_start,
-    output wire          deliver_done
+    input  wire          deliver_done
 );
 
 
@@ -74,48 +74,34 @@ module port_engine #(
     wire         receive_busy;
     wire         transmit_busy;
     wire         transmit_pending;
-    wire         transmit_beat_held;
     wire         credit_owed;
     wire         nothing_pending;
 
     // receive streams
     wire         rx_write_want;
-    wire         rx_write_from_b;
+    wire         rx_write_urgent;
     wire [5:0]   rx_write_line;
-    wire [255:0] rx_line_a;
-    wire [255:0] rx_line_b;
-    wire         rx_read_want;
-    wire [5:0]   rx_read_line;
-    wire         rx_read_want_after_grant;
-    wire [5:0]   rx_read_line_after_grant;
 
     // transmit streams
-    wire         tx_write_want;
-    wire [5:0]   tx_write_line;
-    wire [255:0] tx_write_data;
+    wire [5:0]   tx_beat_line;
+    wire [1:0]   tx_beat_pair_index;
     wire         tx_read_want;
+    wire         tx_read_urgent;
     wire [5:0]   tx_read_line;
-    wire [1:0]   tx_read_in_flight;
     wire [255:0] tx_read_return_data;
 
     // pool request, one stream at a time
-    reg  [3:0]   request_stream;
-    reg          request_from_b;
-    wire [3:0]   stream_granted;
+    reg  [1:0]   request_stream;
+    wire [1:0]   stream_granted;
     wire         choose_tx_read;
     wire         choose_rx_write;
-    wire         choose_rx_read;
-    wire         choose_tx_write;
-    wire [5:0]   rx_read_line_next;
-    reg  [3:0]   stream_next;
-    reg  [6:0]   line_next;
+    wire [1:0]   stream_next;
+    wire [6:0]   line_next;
     wire [1:0]   pair_next;
 
     // transmit read returns
-    reg          return_first_valid;
-    reg  [3:0]   return_first_pair;
-    reg          return_second_valid;
-    reg  [3:0]   return_second_pair;
+    reg          return_valid;
+    reg  [3:0]   return_pair;
 
     // Take a local copy of the core reset, which also opens the gate
     always @(posedge clock) begin
@@ -124,10 +110,10 @@ module port_engine #(
 
     // Run the engine while its partition runs or the engine is not quiet.
     // A stopped port can only be handed transmit beats: a beat present in
-    // the fabric input register, or held here, runs the clock until the
-    // wake request, registered a cycle later, takes over.
+    // the fabric input register runs the clock until the wake request,
+    // registered a cycle later, takes over.
     assign clock_enable = engine_reset | wake_clock_on | ~wake_engine_quiet | wake_request
-                        | tx_beat_present | transmit_beat_held;
+                        | tx_beat_present | (|request_stream);
 
     clock_gate u_gate (
         .clock_in    (clock),
@@ -147,27 +133,17 @@ module port_engine #(
         .word_bytes            (rx_word_bytes),
         .word_error            (rx_word_error),
         .write_want            (rx_write_want),
-        .write_from_b          (rx_write_from_b),
+        .write_urgent          (rx_write_urgent),
         .write_line            (rx_write_line),
         .write_grant           (stream_granted[0]),
-        .write_granted_b       (request_from_b),
-        .line_a                (rx_line_a),
-        .line_b                (rx_line_b),
-        .read_want             (rx_read_want),
-        .read_line             (rx_read_line),
-        .read_want_after_grant (rx_read_want_after_grant),
-        .read_line_after_grant (rx_read_line_after_grant),
-        .read_grant            (stream_granted[1]),
+        .write_data            (pool_write_data),
         .header_write_request  (header_write_request),
         .header_write_entry    (header_write_entry),
         .header_write_data     (header_write_data),
         .header_write_grant    (header_write_grant),
-        .header_read_request   (header_read_request),
-        .header_read_entry     (header_read_entry),
-        .header_read_grant     (header_read_grant),
-        .delivery_space_one    (delivery_space_one),
-        .delivery_space_two    (delivery_space_two),
         .deliver_pending       (deliver_pending),
+        .deliver_entry         (deliver_entry),
+        .deliver_slot          (deliver_slot),
         .deliver_lines         (deliver_lines),
         .deliver_bytes         (deliver_bytes),
         .deliver_error         (deliver_error),
@@ -187,21 +163,20 @@ module port_engine #(
         .link_reset     (status_in_reset),
         .quiet          (wake_engine_quiet),
         .beat_valid     (tx_beat_valid),
-        .beat_data      (tx_beat_data),
         .beat_header    (tx_beat_header),
         .beat_last      (tx_beat_last),
         .beat_bytes     (tx_beat_bytes),
-        .beat_free      (tx_beat_free),
-        .beat_release   (tx_beat_release),
-        .write_want     (tx_write_want),
-        .write_line     (tx_write_line),
-        .write_data     (tx_write_data),
-        .write_grant    (stream_granted[2]),
+        .header_room    (tx_header_room),
+        .payload_room   (tx_payload_room),
+        .packet_open    (tx_packet_open),
+        .accept         (tx_accept),
+        .beat_write     (tx_beat_write),
+        .beat_line      (tx_beat_line),
         .read_want      (tx_read_want),
+        .read_urgent    (tx_read_urgent),
         .read_line      (tx_read_line),
-        .read_grant     (stream_granted[3]),
-        .read_in_flight (tx_read_in_flight),
-        .read_return    (return_second_valid),
+        .read_grant     (stream_granted[1]),
+        .read_return    (return_valid),
         .read_data      (tx_read_return_data),
         .word_valid     (tx_word_valid),
         .word_data      (tx_word_data),
@@ -209,85 +184,62 @@ module port_engine #(
         .word_bytes     (tx_word_bytes),
         .word_ready     (tx_word_ready),
         .pending        (transmit_pending),
-        .beat_held      (transmit_beat_held),
         .busy           (transmit_busy)
     );
 
-    // Choose next cycle's request: transmit reads, receive writes, receive
-    // reads, transmit writes. A granted stream sits out one cycle, except
-    // receive reads, which know their next line ahead.
-    assign stream_granted = request_stream & {4{pool_grant}};
-    assign choose_tx_read = tx_read_want & ~stream_granted[3];
-    assign choose_rx_write = rx_write_want & ~stream_granted[0];
-    assign choose_rx_read = stream_granted[1] ? rx_read_want_after_grant : rx_read_want;
-    assign choose_tx_write = tx_write_want & ~stream_granted[2];
-    assign rx_read_line_next = stream_granted[1] ? rx_read_line_after_grant : rx_read_line;
+    // Address of a payload beat's pool write, which the fabric link makes
+    assign tx_beat_pair_index = tx_beat_line[1:0] + PORT[1:0];
+    assign tx_beat_pair = 4'b0001 << tx_beat_pair_index;
+    assign tx_beat_row = {PORT, 1'b1, tx_beat_line[5:2]};
 
-    always @(*) begin
-        stream_next = 4'b0000;
-        line_next = {1'b1, tx_write_line};
-        if (choose_tx_read) begin
-            stream_next = 4'b1000;
-            line_next = {1'b1, tx_read_line};
-        end else if (choose_rx_write) begin
-            stream_next = 4'b0001;
-            line_next = {1'b0, rx_write_line};
-        end else if (choose_rx_read) begin
-            stream_next = 4'b0010;
-            line_next = {1'b0, rx_read_line_next};
-        end else if (choose_tx_write) begin
-            stream_next = 4'b0100;
-        end
-    end
+    // Choose next cycle's request: a transmit read, else a receive write,
+    // unless only the write is close to its deadline. A granted stream sits
+    // out one cycle.
+    assign stream_granted = request_stream & {2{pool_grant}};
+    assign choose_rx_write = rx_write_want & ~stream_granted[0]
+                           & (~tx_read_want | stream_granted[1] | (rx_write_urgent & ~tx_read_urgent));
+    assign choose_tx_read = tx_read_want & ~stream_granted[1] & ~choose_rx_write;
+    assign stream_next = {choose_tx_read, choose_rx_write};
+    assign line_next = choose_tx_read ? {1'b1, tx_read_line} : {1'b0, rx_write_line};
 
     // Pair = line bits 1:0 plus the port number, modulo 4
     assign pair_next = line_next[1:0] + PORT[1:0];
 
     always @(posedge engine_clock) begin
         if (engine_reset) begin
-            request_stream <= 4'b0000;
-            request_from_b <= 1'b0;
+            request_stream <= 2'b00;
             pool_request_pair <= 4'b0000;
             pool_request_row <= 8'd0;
         end else begin
             request_stream <= stream_next;
-            request_from_b <= rx_write_from_b;
             pool_request_pair <= (|stream_next) ? (4'b0001 << pair_next) : 4'b0000;
             pool_request_row <= {PORT, line_next[6], line_next[5:2]};
         end
     end
 
-    assign pool_request_write = request_stream[0] | request_stream[2];
-    assign pool_request_fabric = request_stream[1];
-    assign pool_write_data = ({256{request_stream[0] & ~request_from_b}} & rx_line_a)
-                           | ({256{request_stream[0] & request_from_b}} & rx_line_b)
-                           | ({256{request_stream[2]}} & tx_write_data);
+    assign pool_request_write = request_stream[0];
 
-    // Follow transmit reads to the pair's capture register
+    // A transmit read's line is on its pair's bank outputs in the cycle
+    // after the grant
     always @(posedge engine_clock) begin
         if (engine_reset | status_in_reset) begin
-            return_first_valid <= 1'b0;
-            return_second_valid <= 1'b0;
+            return_valid <= 1'b0;
         end else begin
-            return_first_valid <= stream_granted[3];
-            return_second_valid <= return_first_valid;
+            return_valid <= stream_granted[1];
         end
     end
 
     always @(posedge engine_clock) begin
-        return_first_pair <= pool_request_pair;
-        return_second_pair <= return_first_pair;
+        return_pair <= pool_request_pair;
     end
 
-    assign tx_read_in_flight = {1'b0, return_first_valid} + {1'b0, return_second_valid};
-    assign tx_read_return_data = ({256{return_second_pair[0]}} & pool_read_data[255:0])
-                               | ({256{return_second_pair[1]}} & pool_read_data[511:256])
-                               | ({256{return_second_pair[2]}} & pool_read_data[767:512])
-                               | ({256{return_second_pair[3]}} & pool_read_data[1023:768]);
+    assign tx_read_return_data = ({256{return_pair[0]}} & pool_read_data[255:0])
+                               | ({256{return_pair[1]}} & pool_read_data[511:256])
+                               | ({256{return_pair[2]}} & pool_read_data[767:512])
+                               | ({256{return_pair[3]}} & pool_read_data[1023:768]);
 
     // Clock stop handshake with the partition
-    assign nothing_pending = ~receive_busy & ~transmit_busy & ~(|request_stream)
-                           & ~return_first_valid & ~return_second_valid;
+    assign nothing_pending = ~receive_busy & ~transmit_busy & ~(|request_stream) & ~return_valid;
 
     always @(posedge engine_clock) begin
         if (engine_reset) begin
