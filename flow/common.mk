@@ -44,6 +44,7 @@ export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 10
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_DIR)/pre_global_route.tcl
 # The ASAP7 technology has no antenna rules, so there is nothing to repair
 export SKIP_ANTENNA_REPAIR           = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1

@@ -1,10 +1,10 @@
 # Timing repair behind the clock tree
 
+source [file join [file dirname [info script]] modes.tcl]
+
 # Read the constraints again with the tree built. The port delays then count
 # from the mean clock arrival at the registers, which the tree has just set.
-set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC_FILE)
-estimate_parasitics -placement
+read_modes -placement
 
 # Repair setup, then hold at every corner with the flow's margins
 repair_timing_helper

@@ -159,10 +159,28 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     set source [odb::dbNet_create $block "scan_in\[$chain\]"]
     $port connect $source
   }
+  set buffered 0
   foreach iterm [$source getITerms] {
     if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
       set source [[[$iterm getInst] findITerm Y] getNet]
+      set buffered 1
+      break
     }
+  }
+
+  # Buffer the scan input here, since the port buffering skips inputs under
+  # case analysis; keep the buffer from later repair, which may drop it
+  if { !$buffered } {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $source
+    set source [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    [$buffer findITerm Y] connect $source
+    set core [$block getCoreArea]
+    set width [[$buffer getMaster] getWidth]
+    set x [expr { min(max([[$port getBBox] xMin], [$core xMin]), [$core xMax] - $width) }]
+    $buffer setLocation $x [expr { [$core yMax] - [[$buffer getMaster] getHeight] }]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
   }
 
   # Link the flops, with a lockup latch where the clock tree changes
