@@ -39,6 +39,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_THREADS) \
   SDC_FILE=$(abspath $(SDC)) \
   MODE_SDC_FILE=$(abspath $(SDC)) \
+  OTHER_MODE_SDC_FILES='$(abspath $(filter-out $(SDC),$(MODE_SDCS)))' \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
   DONT_USE_CELLS='$(DONT_USE)' \
   PARTITION_LEF=$(abspath $(PARTITION_LEF)) \
