@@ -181,17 +181,19 @@ as an error when neither is.
      - command
      - bits 2:0
    * - 3'd0
-     - ``LGOOD``: header received in order and good
+     - ``LGOOD``: header received in order and good, or a duplicate of one
+       already taken
      - its sequence number
    * - 3'd1
-     - ``LCRD``: one receive buffer freed
-     - bit 2 the credit class (0 header only, 1 data), bits 1:0 a rolling
-       index per class
+     - ``LCRD``: receive buffers freed
+     - bit 2 the credit class (0 header only, 1 data), bits 1:0 the count of
+       buffers of that class freed since link reset, modulo 4
    * - 3'd2
      - ``LRTY``: a replay follows
      - zero
    * - 3'd3
-     - ``LBAD``: a header failed its CRC or its sequence
+     - ``LBAD``: a header failed its CRC, or came ahead of the expected
+       sequence number
      - zero
    * - 3'd4
      - ``LGO_U``: request to enter U1, U2 or U3
@@ -254,6 +256,8 @@ entry and 1,024 bytes of free receive payload space, so a port with 16
 header entries and 2 KB of payload space advertises 14 class 0 credits and 2
 class 1 credits. A DPH with a non-zero length needs a class 1 credit; every
 other header needs a class 0 credit. After link reset, each side starts with
-no credits for the other and sends one ``LCRD`` for every free buffer. The
-retry and credit rules are checked in the protocol models, and the
-specification gives their outcome.
+no credits for the other and advertises every free buffer with ``LCRD``.
+Because an ``LCRD`` carries a count, the receiver of one adds the difference
+from the last count it saw, so up to three lost ``LCRD`` of a class are made
+up by the next. The full rules are in the retry and credit tracker
+specification.
