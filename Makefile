@@ -12,7 +12,7 @@ RTL_port_link        = $(sort $(wildcard rtl/port_link/*.v)) $(sort $(wildcard r
 RTL_link_top         = $(sort $(wildcard rtl/link_top/*.v)) $(sort $(wildcard rtl/common/*.v)) rtl/port_link/port_link.v
 BLACKBOXES_link_top  = port_link
 MACROS_link_top      = fakeram_256x128 fakeregfile_128x64
-PARTITION_LEF       ?= build/port_link/port_link.lef
+PARTITION_LEF       ?= build/port_link/views/port_link.lef
 
 RTL        = $(RTL_$(LEVEL))
 BLACKBOXES = $(BLACKBOXES_$(LEVEL))
@@ -26,7 +26,11 @@ help:
 	@echo "make floorplan LEVEL=...               floorplan with pins, macros, taps, grid and scan flops"
 	@echo "make place LEVEL=... [FROM=stage]      placement with stitched scan chains; FROM restarts at a stage"
 	@echo "make timing LEVEL=...                  setup slack by clock and failing paths of the placement"
-	@echo "make abstract                          LEF abstract of the partition's floorplan, for the top"
+	@echo "make cts|grt|route|finish LEVEL=...    clock tree, global route, detailed route and fill, GDS; FROM restarts"
+	@echo "make stage-report LEVEL=... STAGE=...  slack by corner, clock trees and hold buffers of 4_cts, 5_1_grt or 6_final"
+	@echo "make views                             the routed partition's LEF, Liberty at SS, TT and FF, GDS and netlist"
+	@echo "make routed-image LEVEL=...            picture of the routed layout in runs/LEVEL_routed.png"
+	@echo "make abstract                          LEF abstract of the partition's floorplan, for an early top"
 	@echo "make place-def LEVEL=...               placed database as DEF in build/LEVEL/placed.def"
 	@echo "make layout-image LEVEL=...            picture of the placed layout in runs/LEVEL_placed.png"
 	@echo "make check-floorplan LEVEL=...         floorplan and scan targets on the placed design"
