@@ -147,8 +147,11 @@ abstract: $(RESULTS)/2_floorplan.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_abstract.tcl ABSTRACT_STAGE=2_floorplan \
 	  ABSTRACT_LEF=$(abspath $(BUILD))/$(LEVEL).lef RUN_LOG_NAME_STEM=abstract
 
+# The routed partition's abstract from its views folder, else the floorplan's
 $(PARTITION_LEF):
-	$(MAKE) --no-print-directory LEVEL=port_link BUILD=$(patsubst %/,%,$(dir $@)) abstract
+	$(if $(filter %/views/,$(dir $@)), \
+	  $(MAKE) --no-print-directory LEVEL=port_link BUILD=$(patsubst %/views/,%,$(dir $@)) finish views, \
+	  $(MAKE) --no-print-directory LEVEL=port_link BUILD=$(patsubst %/,%,$(dir $@)) abstract)
 
 # Versions of the tools for tools/README.rst
 flow-versions:
