@@ -43,6 +43,15 @@ foreach corner $::env(CORNERS) {
   puts $output [format "%-8s %10.1f %10.1f %10.1f %10.1f" $corner $setup $late_total $hold $early_total]
 }
 
+# Worst setup slack of each clock at the slow corner
+puts $output [format "\n%-16s %10s" clock "setup WNS"]
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  set worst [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1 -corner slow]
+  if { [llength $worst] } {
+    puts $output [format "%-16s %10.1f" $clock [get_property [lindex $worst 0] slack]]
+  }
+}
+
 # Insertion and skew of each clock at the slow corner, from its partition pin
 close $output
 report_clock_latency -corner slow -digits 1 >> $::env(STAGE_REPORT)
