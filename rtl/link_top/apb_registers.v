@@ -12,16 +12,17 @@ module apb_registers (
     input  wire         apb_pwrite,
     input  wire [11:0]  apb_paddr,
     input  wire [31:0]  apb_pwdata,
-    output reg  [31:0]  apb_prdata,
-    output reg          apb_pready,
-    output reg          apb_pslverr,
+    output wire [31:0]  apb_prdata,
+    output wire         apb_pready,
+    output wire         apb_pslverr,
     output wire         apb_irq,
 
     // core-side port registers
     output reg  [7:0]   port_access,
-    output reg          port_write,
-    output reg  [3:0]   port_index,
-    output reg  [31:0]  port_data,
+    output wire         port_write,
+    output wire [3:0]   port_index,
+    output wire [31:0]  port_data,
+    output wire [119:0] port_limit_load,
     input  wire [255:0] port_read_data,
     input  wire [7:0]   port_config_busy,
     input  wire [7:0]   port_interrupt
@@ -29,13 +30,21 @@ module apb_registers (
 
     localparam [31:0] BLOCK_ID = 32'h494C_0100;
 
+    // Timer limits after core reset, in 24 MHz reference cycles
+    localparam [23:0] U1_LIMIT_RESET   = 24'd768;
+    localparam [23:0] U2_LIMIT_RESET   = 24'd24000;
+    localparam [23:0] LFPS_LIMIT_RESET = 24'd48000;
+    localparam [23:0] EXIT_LIMIT_RESET = 24'd144000;
+    localparam [23:0] BURST_RESET      = 24'd2400;
+
     localparam APB_IDLE = 1'b0;
     localparam APB_WAIT = 1'b1;
 
-    localparam CORE_IDLE   = 2'd0;
-    localparam CORE_ACCESS = 2'd1;
-    localparam CORE_CONFIG = 2'd2;
-    localparam CORE_ACK    = 2'd3;
+    localparam CORE_IDLE   = 3'd0;
+    localparam CORE_HOLD   = 3'd1;
+    localparam CORE_ACCESS = 3'd2;
+    localparam CORE_CONFIG = 3'd3;
+    localparam CORE_ACK    = 3'd4;
 
     // APB side
     wire        access_start;
@@ -45,59 +54,65 @@ module apb_registers (
     wire        select_port;
     wire        ack_synced;
     wire        ready_synced;
+    wire        interrupt_synced_n;
 
     reg         apb_state;
     reg         core_request;
     reg  [9:0]  request_address;
     reg         request_write;
     reg  [31:0] request_data;
+    reg  [31:0] prdata_n;
+    reg         pready_n;
+    reg         pslverr_n;
 
     // core side
     wire        request_synced;
     wire [2:0]  request_port;
     wire        request_summary;
+    wire        request_config;
+    wire        port_busy;
 
-    reg  [1:0]  core_state;
+    reg  [2:0]  core_state;
     reg         core_ack;
     reg         core_ready;
-    reg         core_interrupt;
+    reg         core_interrupt_n;
     reg  [31:0] core_reply;
-    reg  [2:0]  access_port;
-    reg         access_summary;
 
     // Decode the APB address
-    assign access_start = apb_psel & apb_penable & ~apb_pready & (apb_state == APB_IDLE);
+    assign access_start = apb_psel & apb_penable & pready_n & (apb_state == APB_IDLE);
     assign select_id = (apb_paddr[11:2] == 10'd0);
     assign select_status = (apb_paddr[11:2] == 10'd1);
     assign select_summary = (apb_paddr[11:2] == 10'd2);
     assign select_port = (apb_paddr[11:10] == 2'b00) & ((apb_paddr[9:8] == 2'b01) | (apb_paddr[9:8] == 2'b10))
                        & (apb_paddr[5:2] <= 4'd13);
 
-    // Serve APB-side registers at once; pass the rest to the core domain
+    // Serve APB-side registers at once; pass the rest to the core domain.
+    // The outputs are held inverted, so that each pin hangs on a flop's
+    // inverted output.
     always @(posedge apb_clock) begin
         if (apb_reset) begin
             apb_state <= APB_IDLE;
             core_request <= 1'b0;
-            apb_pready <= 1'b0;
-            apb_pslverr <= 1'b0;
-            apb_prdata <= 32'd0;
+            pready_n <= 1'b1;
+            pslverr_n <= 1'b1;
+            prdata_n <= 32'hFFFF_FFFF;
         end else begin
-            apb_pready <= 1'b0;
+            pready_n <= 1'b1;
             case (apb_state)
                 APB_IDLE: begin
                     if (access_start) begin
                         if (select_id) begin
-                            apb_prdata <= BLOCK_ID;
-                            apb_pslverr <= 1'b0;
-                            apb_pready <= 1'b1;
+                            prdata_n <= ~BLOCK_ID;
+                            pslverr_n <= 1'b1;
+                            pready_n <= 1'b0;
                         end else if (select_status) begin
-                            apb_prdata <= {31'd0, ready_synced};
-                            apb_pslverr <= 1'b0;
-                            apb_pready <= 1'b1;
+                            prdata_n <= {31'h7FFF_FFFF, ~ready_synced};
+                            pslverr_n <= 1'b1;
+                            pready_n <= 1'b0;
                         end else if (~(select_summary | select_port) | ~ready_synced) begin
-                            apb_prdata <= 32'd0;
-                            apb_pslverr <= 1'b1;
-                            apb_pready <= 1'b1;
+                            prdata_n <= 32'hFFFF_FFFF;
+                            pslverr_n <= 1'b0;
+                            pready_n <= 1'b0;
                         end else if (~ack_synced) begin
                             core_request <= 1'b1;
                             apb_state <= APB_WAIT;
@@ -106,15 +121,15 @@ module apb_registers (
                 end
                 default: begin
                     if (ack_synced) begin
-                        apb_prdata <= request_write ? 32'd0 : core_reply;
-                        apb_pslverr <= 1'b0;
-                        apb_pready <= 1'b1;
+                        prdata_n <= request_write ? 32'hFFFF_FFFF : ~core_reply;
+                        pslverr_n <= 1'b1;
+                        pready_n <= 1'b0;
                         core_request <= 1'b0;
                         apb_state <= APB_IDLE;
                     end else if (~ready_synced) begin
-                        apb_prdata <= 32'd0;
-                        apb_pslverr <= 1'b1;
-                        apb_pready <= 1'b1;
+                        prdata_n <= 32'hFFFF_FFFF;
+                        pslverr_n <= 1'b0;
+                        pready_n <= 1'b0;
                         core_request <= 1'b0;
                         apb_state <= APB_IDLE;
                     end
@@ -123,7 +138,12 @@ module apb_registers (
         end
     end
 
-    // Hold the access stable while the request crosses
+    assign apb_prdata = ~prdata_n;
+    assign apb_pready = ~pready_n;
+    assign apb_pslverr = ~pslverr_n;
+
+    // Hold the access stable while the request crosses; the core side reads
+    // these registers while it sees the request
     always @(posedge apb_clock) begin
         if (access_start & (apb_state == APB_IDLE)) begin
             request_address <= apb_paddr[11:2];
@@ -160,41 +180,65 @@ module apb_registers (
         .data_out (ready_synced)
     );
 
+    // The interrupt crosses inverted, so the pin hangs on the last stage's
+    // inverted output
     sync_bit #(
-        .RESET_VALUE (1'b0)
+        .RESET_VALUE (1'b1)
     ) u_interrupt_sync (
         .clock    (apb_clock),
         .reset    (apb_reset),
-        .data_in  (core_interrupt),
-        .data_out (apb_irq)
+        .data_in  (core_interrupt_n),
+        .data_out (interrupt_synced_n)
     );
+
+    assign apb_irq = ~interrupt_synced_n;
 
     // Port p sits at 0x100 + p * 0x40
     assign request_port = {~request_address[6], request_address[5:4]};
     assign request_summary = (request_address == 10'd2);
+    assign request_config = request_write & ~request_summary & (request_address[3:0] <= 4'd5);
+    assign port_busy = |(port_config_busy & (8'd1 << request_port));
 
-    // Core side of the access. A configuration write completes once the
-    // partition has taken it. A request dropped by an APB reset is left.
+    assign port_write = request_write;
+    assign port_index = request_address[3:0];
+    assign port_data = request_data;
+
+    // Load values of the ports' timer limits: the written data, or the
+    // reset values while the core is in reset
+    assign port_limit_load = core_reset ? {BURST_RESET, EXIT_LIMIT_RESET, LFPS_LIMIT_RESET, U2_LIMIT_RESET, U1_LIMIT_RESET}
+                                        : {5{request_data[23:0]}};
+
+    // Core side of the access. A configuration write waits until the port
+    // has sent every earlier value, so that the value on its way stays
+    // still, and completes once the partition has taken it. A request
+    // dropped by an APB reset is left.
     always @(posedge core_clock) begin
         if (core_reset) begin
             core_state <= CORE_IDLE;
             core_ack <= 1'b0;
             core_ready <= 1'b0;
-            core_interrupt <= 1'b0;
+            core_interrupt_n <= 1'b1;
             port_access <= 8'd0;
         end else begin
             core_ready <= 1'b1;
-            core_interrupt <= |port_interrupt;
+            core_interrupt_n <= ~(|port_interrupt);
             port_access <= 8'd0;
             case (core_state)
                 CORE_IDLE: begin
                     if (request_synced & ~core_ack) begin
+                        core_state <= CORE_HOLD;
+                    end
+                end
+                CORE_HOLD: begin
+                    if (~request_synced) begin
+                        core_state <= CORE_IDLE;
+                    end else if (~(request_config & port_busy)) begin
                         port_access <= request_summary ? 8'd0 : (8'd1 << request_port);
                         core_state <= CORE_ACCESS;
                     end
                 end
                 CORE_ACCESS: begin
-                    if (port_write & ~access_summary & (port_index <= 4'd5)) begin
+                    if (request_config) begin
                         core_state <= CORE_CONFIG;
                     end else begin
                         core_ack <= 1'b1;
@@ -204,7 +248,7 @@ module apb_registers (
                 CORE_CONFIG: begin
                     if (~request_synced) begin
                         core_state <= CORE_IDLE;
-                    end else if (~port_config_busy[access_port]) begin
+                    end else if (~port_busy) begin
                         core_ack <= 1'b1;
                         core_state <= CORE_ACK;
                     end
@@ -219,20 +263,9 @@ module apb_registers (
         end
     end
 
-    // Copy the access into the core domain
-    always @(posedge core_clock) begin
-        if ((core_state == CORE_IDLE) & request_synced & ~core_ack) begin
-            port_write <= request_write;
-            port_index <= request_address[3:0];
-            port_data <= request_data;
-            access_port <= request_port;
-            access_summary <= request_summary;
-        end
-    end
-
     always @(posedge core_clock) begin
         if (core_state == CORE_ACCESS) begin
-            core_reply <= access_summary ? {24'd0, port_interrupt} : port_read_data[access_port*32 +: 32];
+            core_reply <= request_summary ? {24'd0, port_interrupt} : port_read_data[request_port*32 +: 32];
         end
     end
 

@@ -50,8 +50,7 @@ module engine_transmit (
     // line for its header beat, then a line for each payload beat
     reg  [6:0]   write_pointer;
     reg  [6:0]   read_pointer;
-    wire [6:0]   lines_used;
-    wire [6:0]   lines_used_next;
+    reg  [6:0]   lines_used;
 
     // packet queue, four entries
     reg  [3:0]   entry_used;
@@ -60,8 +59,7 @@ module engine_transmit (
     reg  [4:0]   entry_bytes [0:3];
     reg  [3:0]   queue_first;
     reg  [3:0]   queue_next;
-    wire [3:0]   entry_used_next;
-    wire [2:0]   entries_used_next;
+    reg  [2:0]   entries_used;
 
     wire         take_header;
     wire         take_payload;
@@ -98,13 +96,15 @@ module engine_transmit (
 
     // word output
     reg  [1:0]   send_state;
-    reg  [4:0]   send_line;
+    reg  [5:0]   send_lines_left;
+    reg  [4:0]   send_bytes;
     reg  [2:0]   send_word;
 
     wire         head_valid;
     wire         head_complete;
     wire         head_has_lines;
     wire         head_ready;
+    wire         send_has_lines;
     wire [5:0]   head_lines;
     wire [4:0]   head_bytes;
     wire         send_last_line;
@@ -122,7 +122,6 @@ module engine_transmit (
     // Take the beat: a header opens a packet, payload beats follow it, and
     // each takes the next line of the ring. The fabric link passes a beat
     // only where it finds room. Payload past 32 lines is dropped.
-    assign lines_used = write_pointer - read_pointer;
     assign header_room = ~(&entry_used) & ~lines_used[6];
     assign packet_full = (packet_lines == 6'd33);
     assign payload_room = in_packet & (packet_full | ~lines_used[6]);
@@ -142,12 +141,20 @@ module engine_transmit (
     // fabric may have presented two more unseen here, so the promise covers
     // three beats: three lines, and three entries, or two while a packet is
     // open, since its next beat cannot be a header unless it is its last.
-    assign lines_used_next = lines_used + {6'd0, beat_write} - {6'd0, read_grant};
-    assign entry_used_next = (entry_used & ~(pop_entry ? queue_first : 4'd0)) | (take_header ? queue_next : 4'd0);
-    assign entries_used_next = {2'd0, entry_used_next[0]} + {2'd0, entry_used_next[1]}
-                             + {2'd0, entry_used_next[2]} + {2'd0, entry_used_next[3]};
+    // Lines and entries freed this cycle count from the next.
     assign open_next = take_header ? ~beat_last : (in_packet & ~close_packet);
-    assign accept = (lines_used_next <= 7'd61) & (entries_used_next <= (open_next ? 3'd2 : 3'd1));
+    assign accept = ((lines_used + {6'd0, beat_write}) <= 7'd61)
+                  & ((entries_used + {2'd0, take_header}) <= (open_next ? 3'd2 : 3'd1));
+
+    always @(posedge clock) begin
+        if (reset | link_reset) begin
+            lines_used <= 7'd0;
+            entries_used <= 3'd0;
+        end else begin
+            lines_used <= lines_used + {6'd0, beat_write} - {6'd0, read_grant};
+            entries_used <= entries_used + {2'd0, take_header} - {2'd0, pop_entry};
+        end
+    end
 
     // Packet queue entries
     generate
@@ -308,8 +315,10 @@ module engine_transmit (
     assign head_ready = head_valid & head_complete & current_full & ~quiet & ~link_reset
                       & (~head_has_lines | next_full | read_return);
 
-    assign send_last_line = ({1'b0, send_line} + 6'd2 == head_lines);
-    assign send_line_words = send_last_line ? head_bytes[4:2] : 3'd7;
+    // The packet's line count and last bytes are copied when it starts
+    assign send_has_lines = (send_lines_left != 6'd0);
+    assign send_last_line = (send_lines_left == 6'd1);
+    assign send_line_words = send_last_line ? send_bytes[4:2] : 3'd7;
     assign send_line_end = (send_word == send_line_words);
     assign send_packet_end = send_last_line & send_line_end;
     assign header_end = (send_state == SEND_HEADER) & (send_word == 3'd2);
@@ -317,11 +326,11 @@ module engine_transmit (
     // Header words are words 0 to 2 of the packet's first line
     assign next_valid = (send_state == SEND_IDLE) ? head_ready : current_full;
     assign next_kind = (send_state != SEND_PAYLOAD) ? 2'd0 : (send_packet_end ? 2'd2 : 2'd1);
-    assign next_bytes = ((send_state == SEND_PAYLOAD) & send_packet_end) ? head_bytes[1:0] : 2'd3;
+    assign next_bytes = ((send_state == SEND_PAYLOAD) & send_packet_end) ? send_bytes[1:0] : 2'd3;
 
     assign output_load = ~word_valid | word_ready;
     assign take_next = output_load & next_valid;
-    assign pop_entry = take_next & ((header_end & ~head_has_lines) | ((send_state == SEND_PAYLOAD) & send_packet_end));
+    assign pop_entry = take_next & ((header_end & ~send_has_lines) | ((send_state == SEND_PAYLOAD) & send_packet_end));
 
     always @(posedge clock) begin
         if (reset | link_reset) begin
@@ -340,29 +349,35 @@ module engine_transmit (
     end
 
     always @(posedge clock) begin
+        if (take_next & (send_state == SEND_IDLE)) begin
+            send_bytes <= head_bytes;
+        end
+    end
+
+    always @(posedge clock) begin
         if (reset | link_reset) begin
             send_state <= SEND_IDLE;
-            send_line <= 5'd0;
+            send_lines_left <= 6'd0;
             send_word <= 3'd0;
         end else if (take_next) begin
             case (send_state)
                 SEND_IDLE: begin
                     send_state <= SEND_HEADER;
+                    send_lines_left <= head_lines - 1'b1;
                     send_word <= 3'd1;
                 end
                 SEND_HEADER: begin
                     send_word <= send_word + 1'b1;
-                    send_line <= 5'd0;
                     if (header_end) begin
                         send_word <= 3'd0;
-                        send_state <= head_has_lines ? SEND_PAYLOAD : SEND_IDLE;
+                        send_state <= send_has_lines ? SEND_PAYLOAD : SEND_IDLE;
                     end
                 end
                 default: begin
                     send_word <= send_word + 1'b1;
                     if (send_line_end) begin
                         send_word <= 3'd0;
-                        send_line <= send_line + 1'b1;
+                        send_lines_left <= send_lines_left - 1'b1;
                     end
                     if (send_packet_end) begin
                         send_state <= SEND_IDLE;

@@ -308,6 +308,7 @@ module link_top (
     wire          port_write;
     wire [3:0]    port_index;
     wire [31:0]   port_data;
+    wire [119:0]  port_limit_load;
     wire [255:0]  port_read_data;
     wire [7:0]    port_config_busy;
     wire [7:0]    port_interrupt;
@@ -1384,6 +1385,7 @@ module link_top (
         .port_write       (port_write),
         .port_index       (port_index),
         .port_data        (port_data),
+        .port_limit_load  (port_limit_load),
         .port_read_data   (port_read_data),
         .port_config_busy (port_config_busy),
         .port_interrupt   (port_interrupt)
@@ -1400,6 +1402,7 @@ module link_top (
                 .access_write      (port_write),
                 .access_index      (port_index),
                 .access_data       (port_data),
+                .limit_load        (port_limit_load),
                 .read_data         (port_read_data[port*32 +: 32]),
                 .config_busy       (port_config_busy[port]),
                 .config_valid      (config_valid[port]),

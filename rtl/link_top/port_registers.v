@@ -10,12 +10,13 @@ module port_registers (
     input  wire        access_write,
     input  wire [3:0]  access_index,
     input  wire [31:0] access_data,
+    input  wire [119:0] limit_load,
     output reg  [31:0] read_data,
     output wire        config_busy,
 
     // partition configuration
     output reg         config_valid,
-    output reg  [3:0]  config_address,
+    output wire [3:0]  config_address,
     output reg  [23:0] config_data,
     input  wire        config_ack,
 
@@ -28,13 +29,6 @@ module port_registers (
 
     output reg         interrupt_request
 );
-
-    // Timer limits in 24 MHz reference cycles
-    localparam [23:0] U1_LIMIT_RESET    = 24'd768;
-    localparam [23:0] U2_LIMIT_RESET    = 24'd24000;
-    localparam [23:0] LFPS_LIMIT_RESET  = 24'd48000;
-    localparam [23:0] EXIT_LIMIT_RESET  = 24'd144000;
-    localparam [23:0] BURST_RESET       = 24'd2400;
 
     genvar index;
     integer bit_index;
@@ -50,13 +44,13 @@ module port_registers (
     reg  [2:0]  control;
     reg  [1:0]  command;
     wire [119:0] limit;
-    reg  [15:0] counter [0:4];
+    wire [79:0] counter;
     reg  [5:0]  interrupt_status;
     reg  [5:0]  interrupt_enable;
     reg  [2:0]  previous_state;
     reg  [5:0]  dirty;
     reg  [2:0]  forward_index;
-    reg  [23:0] forward_data;
+    reg  [2:0]  config_index;
 
     assign write_access = access_valid & access_write;
     assign write_select = write_access ? (16'd1 << access_index) : 16'd0;
@@ -74,18 +68,12 @@ module port_registers (
         end
     end
 
-    // Timer limits
+    // Timer limits, loaded with a write or, in reset, with their reset
+    // values; the load values are shared by all ports
     generate
         for (index = 1; index <= 5; index = index + 1) begin : g_limit
             wire        limit_clock;
-            wire [23:0] reset_value;
             reg  [23:0] limit_value;
-
-            assign reset_value = (index == 1) ? U1_LIMIT_RESET
-                               : (index == 2) ? U2_LIMIT_RESET
-                               : (index == 3) ? LFPS_LIMIT_RESET
-                               : (index == 4) ? EXIT_LIMIT_RESET
-                               : BURST_RESET;
 
             clock_gate u_gate (
                 .clock_in    (clock),
@@ -95,11 +83,7 @@ module port_registers (
             );
 
             always @(posedge limit_clock) begin
-                if (reset) begin
-                    limit_value <= reset_value;
-                end else begin
-                    limit_value <= access_data[23:0];
-                end
+                limit_value <= limit_load[(index-1)*24 +: 24];
             end
 
             assign limit[(index-1)*24 +: 24] = limit_value;
@@ -108,6 +92,8 @@ module port_registers (
 
     // Forward each changed register to the partition, lowest first.
     // All six go out after reset, so the partition holds these values.
+    // The data comes straight from the register, which no write changes
+    // while the port is busy forwarding.
     always @(*) begin
         forward_index = 3'd5;
         for (bit_index = 5; bit_index >= 0; bit_index = bit_index - 1) begin
@@ -118,13 +104,13 @@ module port_registers (
     end
 
     always @(*) begin
-        case (forward_index)
-            3'd0: forward_data = {19'd0, command, control};
-            3'd1: forward_data = limit[23:0];
-            3'd2: forward_data = limit[47:24];
-            3'd3: forward_data = limit[71:48];
-            3'd4: forward_data = limit[95:72];
-            default: forward_data = limit[119:96];
+        case (config_index)
+            3'd0: config_data = {19'd0, command, control};
+            3'd1: config_data = limit[23:0];
+            3'd2: config_data = limit[47:24];
+            3'd3: config_data = limit[71:48];
+            3'd4: config_data = limit[95:72];
+            default: config_data = limit[119:96];
         endcase
     end
 
@@ -146,10 +132,11 @@ module port_registers (
 
     always @(posedge clock) begin
         if (|dirty_select) begin
-            config_address <= {1'b0, forward_index};
-            config_data <= forward_data;
+            config_index <= forward_index;
         end
     end
+
+    assign config_address = {1'b0, config_index};
 
     assign config_busy = (|dirty) | config_valid;
 
@@ -166,13 +153,17 @@ module port_registers (
 
     generate
         for (index = 0; index < 5; index = index + 1) begin : g_counter
+            reg [15:0] count;
+
             always @(posedge counter_clock) begin
                 if (reset | write_select[index + 7]) begin
-                    counter[index] <= {15'd0, counter_event[index] & ~reset};
-                end else if (counter_event[index] & ~(&counter[index])) begin
-                    counter[index] <= counter[index] + 1'b1;
+                    count <= {15'd0, counter_event[index] & ~reset};
+                end else if (counter_event[index] & ~(&count)) begin
+                    count <= count + 1'b1;
                 end
             end
+
+            assign counter[index*16 +: 16] = count;
         end
     endgenerate
 
@@ -209,11 +200,11 @@ module port_registers (
             4'd4: read_data = {8'd0, limit[95:72]};
             4'd5: read_data = {8'd0, limit[119:96]};
             4'd6: read_data = {27'd0, clock_on, status_in_reset, status_link_state};
-            4'd7: read_data = {16'd0, counter[0]};
-            4'd8: read_data = {16'd0, counter[1]};
-            4'd9: read_data = {16'd0, counter[2]};
-            4'd10: read_data = {16'd0, counter[3]};
-            4'd11: read_data = {16'd0, counter[4]};
+            4'd7: read_data = {16'd0, counter[15:0]};
+            4'd8: read_data = {16'd0, counter[31:16]};
+            4'd9: read_data = {16'd0, counter[47:32]};
+            4'd10: read_data = {16'd0, counter[63:48]};
+            4'd11: read_data = {16'd0, counter[79:64]};
             4'd12: read_data = {26'd0, interrupt_status};
             4'd13: read_data = {26'd0, interrupt_enable};
             default: read_data = 32'd0;
