@@ -22,16 +22,23 @@ equivalence_space := $(equivalence_empty) $(equivalence_empty)
 
 .PHONY: equivalence
 
-# Reference from the RTL, netlist from the placed DEF, then the proof in the real
-# folder (the tool refuses a path through a link) with its inputs one folder below
+# Reference from the RTL, stages of the same synthesis as hints, netlist from the
+# placed DEF, then the proof in the real folder (the tool refuses a path through a
+# link) with its inputs one folder below
 equivalence: $(EQUIVALENCE_DEF)
 	@echo "equivalence: $(LEVEL), reference from the RTL"
 	@rm -rf $(EQUIVALENCE_WORK)
 	@mkdir -p $(EQUIVALENCE_WORK)/in $(EQUIVALENCE_WORK)/out
-	@gatesyn ref --top $(LEVEL) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) \
+	@$(SYNTHESIS) ref --top $(LEVEL) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) \
 	  $(addprefix --blackbox ,$(BLACKBOXES)) $(addprefix --remove-port ,$(EQUIVALENCE_DROP)) \
 	  --findings $(EQUIVALENCE_WORK)/in/reference.findings -o $(EQUIVALENCE_WORK)/in/reference.v $(RTL) \
 	  > $(EQUIVALENCE_WORK)/out/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_WORK)/out/reference.log; exit 1; }
+	@echo "equivalence: $(LEVEL), synthesis again for its stages"
+	@EQUIVALENCE_STAGES=$(abspath $(EQUIVALENCE_WORK))/in/stages $(MAKE) --no-print-directory LEVEL=$(LEVEL) \
+	  BUILD=$(EQUIVALENCE_WORK)/synthesis SYNTHESIS='$(SYNTHESIS) tools/eqcheck_stages.tcl' synth \
+	  > $(EQUIVALENCE_WORK)/out/synthesis.log 2>&1 || { tail -20 $(EQUIVALENCE_WORK)/out/synthesis.log; exit 1; }
+	@cmp -s $(EQUIVALENCE_WORK)/synthesis/synth/$(LEVEL).v $(NETLIST) \
+	  || echo "equivalence: $(LEVEL), note: the netlist of this synthesis differs from $(NETLIST)"
 	@echo "equivalence: $(LEVEL), netlist from $(EQUIVALENCE_DEF)"
 	@EQUIVALENCE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' EQUIVALENCE_DEF=$(EQUIVALENCE_DEF) \
 	EQUIVALENCE_DROP_PORTS='$(EQUIVALENCE_DROP)' EQUIVALENCE_NETLIST=$(EQUIVALENCE_WORK)/in/netlist.v \
