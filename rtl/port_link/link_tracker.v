@@ -22,11 +22,13 @@ module link_tracker (
     input  wire         lc_send_ready,
 
     // new headers
-    output reg  [1:0]   header_allowed,
-    output wire         header_hold,
+    output wire [1:0]   header_allowed,
     output reg  [2:0]   header_sequence,
     input  wire         header_taken,
     input  wire         header_taken_class,
+    input  wire         header_waiting,
+    input  wire         header_waiting_class,
+    input  wire         header_pending,
     input  wire         header_word_valid,
     input  wire [1:0]   header_word_entry,
     input  wire [1:0]   header_word_index,
@@ -40,10 +42,10 @@ module link_tracker (
     input  wire         replay_sent,
 
     // retry entry writes
-    output reg          retry_write_valid,
-    output reg  [1:0]   retry_write_entry,
-    output reg  [1:0]   retry_write_word,
-    output reg  [31:0]  retry_write_data,
+    output wire         retry_write_valid,
+    output wire [1:0]   retry_write_entry,
+    output wire [1:0]   retry_write_word,
+    output wire [31:0]  retry_write_data,
 
     // receive buffers freed at the top
     input  wire         credit_return_valid,
@@ -63,6 +65,10 @@ module link_tracker (
     localparam [2:0] COMMAND_LBAD  = 3'd3;
     localparam [2:0] COMMAND_LUP   = 3'd7;
 
+    localparam [1:0] REPLAY_IDLE = 2'd0;
+    localparam [1:0] REPLAY_LRTY = 2'd1;
+    localparam [1:0] REPLAY_WAIT = 2'd2;
+
     // Timer limits in core cycles
     localparam [13:0] PENDING_LIMIT = 14'd3000;
     localparam [13:0] CREDIT_LIMIT  = 14'd5000;
@@ -76,12 +82,12 @@ module link_tracker (
     // Received link commands
     // ------------------------------------------------------------------
 
+    wire        received_ok;
     wire        received_lgood;
     wire        received_lcrd;
     wire        received_lrty;
     wire        received_lbad;
     wire [2:0]  received_argument;
-    wire        received_ok;
 
     // Drop a command whose unused bits are set
     assign received_ok = lc_received_valid && lc_received_command[7:3] == 5'd0;
@@ -97,39 +103,19 @@ module link_tracker (
 
     reg  [2:0]  ack_sequence;
     reg  [2:0]  unacked;
-    reg         new_pending;
-    reg         lrty_wanted;
-    reg         lrty_queued;
-    reg  [2:0]  replay_left;
-    reg         replay_busy;
+    reg  [1:0]  replay_state;
+    reg         replay_again;
+    reg  [2:0]  replay_pointer;
 
     wire        acknowledge;
-    wire        new_sent;
-    wire [2:0]  unacked_sent;
-    wire [1:0]  sent_sequence;
-    wire [1:0]  replay_sequence;
-    wire        start_replay;
-    wire        replay_read;
-    wire        lrty_taken;
-    wire        pending_timeout;
-    wire        credit_timeout;
 
-    assign acknowledge = received_lgood && (unacked_sent != 3'd0) && (received_argument == ack_sequence);
-    assign new_sent = header_word_valid && header_word_index == 2'd3;
-    assign unacked_sent = unacked - {2'd0, new_pending};
-    assign sent_sequence = header_sequence[1:0] - {1'b0, new_pending};
-    assign replay_sequence = sent_sequence - replay_left[1:0];
-
-    // Replay on LBAD, also in the middle of a replay, or on a timeout outside one
-    assign start_replay = received_lbad || ((pending_timeout || credit_timeout) && !header_hold);
-    assign replay_read = !lrty_wanted && !lrty_queued && replay_left != 3'd0 && !replay_busy;
+    assign acknowledge = received_lgood && unacked != 3'd0 && received_argument == ack_sequence;
 
     always @(posedge clock) begin
         if (clear) begin
             header_sequence <= 3'd0;
             ack_sequence <= 3'd0;
             unacked <= 3'd0;
-            new_pending <= 1'b0;
         end else begin
             if (header_taken) begin
                 header_sequence <= header_sequence + 3'd1;
@@ -138,45 +124,84 @@ module link_tracker (
                 ack_sequence <= ack_sequence + 3'd1;
             end
             unacked <= unacked + {2'd0, header_taken} - {2'd0, acknowledge};
-            if (header_taken) begin
-                new_pending <= 1'b1;
-            end else if (new_sent) begin
-                new_pending <= 1'b0;
-            end
         end
     end
 
-    // Send LRTY first, then read and resend every unacknowledged header in order
+    // ------------------------------------------------------------------
+    // Replay: LRTY, then each unacknowledged entry in order, one read at a time
+    // ------------------------------------------------------------------
+
+    wire        pending_timeout;
+    wire        credit_timeout;
+    wire        start_replay;
+    wire        lrty_taken;
+    wire [2:0]  read_from;
+    wire [2:0]  read_skip;
+    wire [2:0]  read_pointer;
+    wire        read_step;
+    wire        read_now;
+    wire        replay_end;
+
+    assign start_replay = replay_state == REPLAY_IDLE && (received_lbad || pending_timeout || credit_timeout);
+
+    // Move a pointer that fell behind ack_seq up to it. Behind means further
+    // from next_seq than the unacknowledged headers reach; a distance to
+    // ack_seq alone cannot tell a pointer four behind from one at next_seq.
+    // An LGOOD of the same cycle is seen a cycle later, which at most resends
+    // a header that was just acknowledged.
+    assign read_from = (replay_state == REPLAY_LRTY) ? ack_sequence : replay_pointer + 3'd1;
+    assign read_skip = header_sequence - read_from;
+    assign read_pointer = (read_skip > unacked) ? ack_sequence : read_from;
+
+    // Read at LRTY and after each replayed header has been sent
+    assign read_step = (replay_state == REPLAY_LRTY && lrty_taken) || (replay_state == REPLAY_WAIT && replay_sent);
+    assign read_now = read_step && read_pointer != header_sequence;
+    assign replay_end = read_step && read_pointer == header_sequence;
+
     always @(posedge clock) begin
         if (clear) begin
-            lrty_wanted <= 1'b0;
-            replay_left <= 3'd0;
-        end else if (start_replay) begin
-            lrty_wanted <= !lrty_queued;
-            replay_left <= unacked_sent - {2'd0, acknowledge};
+            replay_state <= REPLAY_IDLE;
+            replay_again <= 1'b0;
+            replay_pointer <= 3'd0;
         end else begin
-            if (lrty_wanted && lrty_queued) begin
-                lrty_wanted <= 1'b0;
-            end
-            if (replay_read) begin
-                replay_left <= replay_left - 3'd1;
-            end else if (acknowledge && replay_left > unacked_sent - 3'd1) begin
-                replay_left <= unacked_sent - 3'd1;
+            case (replay_state)
+                REPLAY_IDLE: begin
+                    if (start_replay) begin
+                        replay_state <= REPLAY_LRTY;
+                    end
+                end
+                default: begin
+                    if (read_now) begin
+                        replay_state <= REPLAY_WAIT;
+                        replay_pointer <= read_pointer;
+                    end else if (replay_end && (replay_again || received_lbad)) begin
+                        replay_state <= REPLAY_LRTY;
+                    end else if (replay_end) begin
+                        replay_state <= REPLAY_IDLE;
+                    end
+                end
+            endcase
+            if (replay_end) begin
+                replay_again <= 1'b0;
+            end else if (received_lbad && replay_state != REPLAY_IDLE) begin
+                replay_again <= 1'b1;
             end
         end
     end
 
     always @(posedge clock) begin
         if (clear) begin
-            replay_busy <= 1'b0;
-        end else if (replay_read) begin
-            replay_busy <= 1'b1;
-        end else if (replay_sent) begin
-            replay_busy <= 1'b0;
+            retry_read_valid <= 1'b0;
+        end else begin
+            retry_read_valid <= read_now;
         end
     end
 
-    assign header_hold = lrty_wanted || lrty_queued || replay_left != 3'd0 || replay_busy;
+    always @(posedge clock) begin
+        if (read_now) begin
+            retry_read_entry <= read_pointer[1:0];
+        end
+    end
 
     // A read still out at a link reset returns into a cleared framer; drop it
     reg         read_outstanding;
@@ -202,113 +227,91 @@ module link_tracker (
 
     assign replay_valid = retry_return_valid && !return_stale;
 
-    always @(posedge clock) begin
-        if (clear) begin
-            retry_read_valid <= 1'b0;
-        end else begin
-            retry_read_valid <= replay_read;
-        end
-    end
-
-    always @(posedge clock) begin
-        if (replay_read) begin
-            retry_read_entry <= replay_sequence;
-        end
-    end
-
-    // Write each new header's entry as it is sent
-    always @(posedge clock) begin
-        if (clear) begin
-            retry_write_valid <= 1'b0;
-        end else begin
-            retry_write_valid <= header_word_valid;
-        end
-    end
-
-    always @(posedge clock) begin
-        if (header_word_valid) begin
-            retry_write_entry <= header_word_entry;
-            retry_write_word <= header_word_index;
-            retry_write_data <= header_word_data;
-        end
-    end
+    // The framer registers each word of a new header as it leaves; write it
+    assign retry_write_valid = header_word_valid;
+    assign retry_write_entry = header_word_entry;
+    assign retry_write_word = header_word_index;
+    assign retry_write_data = header_word_data;
 
     // ------------------------------------------------------------------
     // Partner credits
     // ------------------------------------------------------------------
 
-    reg  [4:0]  credits0;
-    reg  [4:0]  credits1;
-    reg  [1:0]  credit_index0;
-    reg  [1:0]  credit_index1;
+    reg  [3:0]  credits0;
+    reg  [1:0]  credits1;
+    reg  [1:0]  credit_seen0;
+    reg  [1:0]  credit_seen1;
 
-    // A lost LCRD shows as a jump in the rolling index
+    // A lost LCRD shows as a jump in the running count
     wire [1:0]  credit_gain0;
     wire [1:0]  credit_gain1;
     wire        take0;
     wire        take1;
 
-    assign credit_gain0 = (received_lcrd && !received_argument[2]) ? received_argument[1:0] - credit_index0 : 2'd0;
-    assign credit_gain1 = (received_lcrd && received_argument[2]) ? received_argument[1:0] - credit_index1 : 2'd0;
+    assign credit_gain0 = (received_lcrd && !received_argument[2]) ? received_argument[1:0] - credit_seen0 : 2'd0;
+    assign credit_gain1 = (received_lcrd && received_argument[2]) ? received_argument[1:0] - credit_seen1 : 2'd0;
     assign take0 = header_taken && !header_taken_class;
     assign take1 = header_taken && header_taken_class;
 
     always @(posedge clock) begin
         if (clear) begin
-            credits0 <= 5'd0;
-            credits1 <= 5'd0;
-            credit_index0 <= 2'd3;
-            credit_index1 <= 2'd3;
+            credits0 <= 4'd0;
+            credits1 <= 2'd0;
+            credit_seen0 <= 2'd3;
+            credit_seen1 <= 2'd3;
         end else begin
-            credits0 <= credits0 + {3'd0, credit_gain0} - {4'd0, take0};
-            credits1 <= credits1 + {3'd0, credit_gain1} - {4'd0, take1};
+            credits0 <= credits0 + {2'd0, credit_gain0} - {3'd0, take0};
+            credits1 <= credits1 + credit_gain1 - {1'b0, take1};
             if (received_lcrd && !received_argument[2]) begin
-                credit_index0 <= received_argument[1:0];
+                credit_seen0 <= received_argument[1:0];
             end
             if (received_lcrd && received_argument[2]) begin
-                credit_index1 <= received_argument[1:0];
+                credit_seen1 <= received_argument[1:0];
             end
         end
     end
 
-    // A new header needs its class's credit and a free retry entry
-    always @(posedge clock) begin
-        if (clear) begin
-            header_allowed <= 2'b00;
-        end else begin
-            header_allowed[0] <= link_active && !header_hold && unacked < 3'd4 && credits0 != 5'd0 && !header_taken;
-            header_allowed[1] <= link_active && !header_hold && unacked < 3'd4 && credits1 != 5'd0 && !header_taken;
-        end
-    end
+    // A new header needs its class's credit and a free retry entry, and
+    // waits while a replay runs
+    wire        header_room;
+
+    assign header_room = link_active && replay_state == REPLAY_IDLE && unacked < 3'd4;
+    assign header_allowed[0] = header_room && credits0 != 4'd0;
+    assign header_allowed[1] = header_room && credits1 != 2'd0;
 
     // ------------------------------------------------------------------
-    // Timers
+    // Timers, held while the link is not active
     // ------------------------------------------------------------------
 
-    reg  [13:0] pending_timer;
-    reg  [13:0] credit_timer;
+    reg  [11:0] pending_timer;
+    reg  [12:0] credit_timer;
 
-    // Restart the acknowledgement timer on progress
     always @(posedge clock) begin
-        if (clear || unacked_sent == 3'd0 || acknowledge || header_hold) begin
-            pending_timer <= 14'd0;
-        end else if (pending_timer != PENDING_LIMIT) begin
-            pending_timer <= pending_timer + 14'd1;
+        if (clear || acknowledge || replay_end) begin
+            pending_timer <= 12'd0;
+        end else if (link_active && unacked != 3'd0 && replay_state == REPLAY_IDLE) begin
+            pending_timer <= pending_timer + 12'd1;
         end
     end
 
-    assign pending_timeout = pending_timer == PENDING_LIMIT;
+    assign pending_timeout = pending_timer == PENDING_LIMIT[11:0];
 
-    // Restart the credit timer while a header waits for a missing class
+    // Count while an offered header lacks a credit of its class
+    wire        credit_missing;
+    wire        credit_gained;
+
+    assign credit_missing = header_waiting && (header_waiting_class ? credits1 == 2'd0 : credits0 == 4'd0);
+    assign credit_gained = header_waiting_class ? credit_gain1 != 2'd0 : credit_gain0 != 2'd0;
+
     always @(posedge clock) begin
-        if (clear || header_hold || !(credits0 == 5'd0 || credits1 == 5'd0) || received_lcrd) begin
-            credit_timer <= 14'd0;
-        end else if (credit_timer != CREDIT_LIMIT) begin
-            credit_timer <= credit_timer + 14'd1;
+        if (clear || credit_gained || header_taken || credit_timeout) begin
+            credit_timer <= 13'd0;
+        end else if (link_active && credit_missing && replay_state == REPLAY_IDLE) begin
+            credit_timer <= credit_timer + 13'd1;
         end
     end
 
-    assign credit_timeout = credit_timer == CREDIT_LIMIT;
+    assign credit_timeout = credit_timer == CREDIT_LIMIT[12:0];
 
     // ------------------------------------------------------------------
     // Received headers
@@ -334,23 +337,21 @@ module link_tracker (
 
     assign header_accept = !waiting;
 
-    // Queue the answers to received headers in their order: LGOOD for a
-    // good or repeated header, LBAD for a bad one
-    reg  [3:0]  answer_queue [0:7];
-    reg  [3:0]  answer_write;
-    reg  [3:0]  answer_read;
+    // Queue the answers in the order of the headers: LGOOD for a good or
+    // repeated header, LBAD for a bad one
+    reg  [3:0]  answer_queue [0:3];
+    reg  [2:0]  answer_write;
+    reg  [2:0]  answer_read;
 
-    wire        answer_push;
     wire        answer_waiting;
     wire [3:0]  answer_head;
 
-    assign answer_push = header_event_valid;
     assign answer_waiting = answer_write != answer_read;
-    assign answer_head = answer_queue[answer_read[2:0]];
+    assign answer_head = answer_queue[answer_read[1:0]];
 
     always @(posedge clock) begin
-        if (answer_push) begin
-            answer_queue[answer_write[2:0]] <= {!header_event_good && !header_event_duplicate, header_event_sequence};
+        if (header_event_valid) begin
+            answer_queue[answer_write[1:0]] <= {!header_event_good && !header_event_duplicate, header_event_sequence};
         end
     end
 
@@ -358,16 +359,18 @@ module link_tracker (
     // Link commands to send
     // ------------------------------------------------------------------
 
-    reg  [4:0]  lcrd_count0;
-    reg  [4:0]  lcrd_count1;
-    reg  [1:0]  lcrd_index0;
-    reg  [1:0]  lcrd_index1;
-    reg         repeat_wanted0;
-    reg         repeat_wanted1;
+    reg  [3:0]  lcrd_owed0;
+    reg  [1:0]  lcrd_owed1;
+    reg  [1:0]  lcrd_sent0;
+    reg  [1:0]  lcrd_sent1;
+    reg         lcrd_repeat0;
+    reg         lcrd_repeat1;
+    reg         lrty_queued;
     reg         alive_wanted;
-    reg  [13:0] alive_timer;
 
-    // Load the send register when it is empty: answers, LCRD, LRTY, LUP
+    // Load the send register in the order answers, LCRD, LRTY, LUP. LRTY
+    // waits for a header that the framer has taken to be sent, so that the
+    // replay reads only complete entries.
     wire        load;
     wire        load_answer;
     wire        load_lcrd0;
@@ -376,18 +379,18 @@ module link_tracker (
     wire        load_alive;
     wire        lcrd_wanted0;
     wire        lcrd_wanted1;
-    wire        lcrd_waiting;
+    wire        lrty_wanted;
 
-    assign lcrd_wanted0 = repeat_wanted0 || lcrd_count0 != 5'd0;
-    assign lcrd_wanted1 = repeat_wanted1 || lcrd_count1 != 5'd0;
-    assign lcrd_waiting = lcrd_wanted0 || lcrd_wanted1;
+    assign lcrd_wanted0 = lcrd_repeat0 || lcrd_owed0 != 4'd0;
+    assign lcrd_wanted1 = lcrd_repeat1 || lcrd_owed1 != 2'd0;
+    assign lrty_wanted = replay_state == REPLAY_LRTY && !lrty_queued && !header_pending;
 
     assign load = (!lc_send_valid || lc_send_ready) && link_active;
     assign load_answer = load && answer_waiting;
     assign load_lcrd0 = load && !answer_waiting && lcrd_wanted0;
     assign load_lcrd1 = load && !answer_waiting && !lcrd_wanted0 && lcrd_wanted1;
-    assign load_lrty = load && !answer_waiting && !lcrd_waiting && lrty_wanted && !lrty_queued;
-    assign load_alive = load && !answer_waiting && !lcrd_waiting && !(lrty_wanted && !lrty_queued) && alive_wanted;
+    assign load_lrty = load && !answer_waiting && !lcrd_wanted0 && !lcrd_wanted1 && lrty_wanted;
+    assign load_alive = load && !answer_waiting && !lcrd_wanted0 && !lcrd_wanted1 && !lrty_wanted && alive_wanted;
 
     assign lrty_taken = lc_send_valid && lc_send_ready && lc_send_command[10:8] == COMMAND_LRTY;
 
@@ -407,9 +410,9 @@ module link_tracker (
         end else if (load_answer) begin
             lc_send_command <= {COMMAND_LGOOD, 5'd0, answer_head[2:0]};
         end else if (load_lcrd0) begin
-            lc_send_command <= {COMMAND_LCRD, 5'd0, 1'b0, (lcrd_count0 != 5'd0) ? lcrd_index0 : lcrd_index0 - 2'd1};
+            lc_send_command <= {COMMAND_LCRD, 5'd0, 1'b0, lcrd_sent0 + {1'b0, lcrd_owed0 != 4'd0}};
         end else if (load_lcrd1) begin
-            lc_send_command <= {COMMAND_LCRD, 5'd0, 1'b1, (lcrd_count1 != 5'd0) ? lcrd_index1 : lcrd_index1 - 2'd1};
+            lc_send_command <= {COMMAND_LCRD, 5'd0, 1'b1, lcrd_sent1 + {1'b0, lcrd_owed1 != 2'd0}};
         end else if (load_lrty) begin
             lc_send_command <= {COMMAND_LRTY, 8'd0};
         end else if (load_alive) begin
@@ -417,7 +420,6 @@ module link_tracker (
         end
     end
 
-    // Track LRTY from its request until the framer takes it
     always @(posedge clock) begin
         if (clear) begin
             lrty_queued <= 1'b0;
@@ -430,19 +432,19 @@ module link_tracker (
 
     always @(posedge clock) begin
         if (clear) begin
-            answer_write <= 4'd0;
-            answer_read <= 4'd0;
+            answer_write <= 3'd0;
+            answer_read <= 3'd0;
         end else begin
-            if (answer_push) begin
-                answer_write <= answer_write + 4'd1;
+            if (header_event_valid) begin
+                answer_write <= answer_write + 3'd1;
             end
             if (load_answer) begin
-                answer_read <= answer_read + 4'd1;
+                answer_read <= answer_read + 3'd1;
             end
         end
     end
 
-    // Answer every credit return with one LCRD of its class
+    // Count each freed buffer until its LCRD is sent
     wire        return0;
     wire        return1;
     wire        fresh0;
@@ -450,62 +452,64 @@ module link_tracker (
 
     assign return0 = credit_return_valid && !credit_return_class;
     assign return1 = credit_return_valid && credit_return_class;
-    assign fresh0 = load_lcrd0 && lcrd_count0 != 5'd0;
-    assign fresh1 = load_lcrd1 && lcrd_count1 != 5'd0;
+    assign fresh0 = load_lcrd0 && lcrd_owed0 != 4'd0;
+    assign fresh1 = load_lcrd1 && lcrd_owed1 != 2'd0;
 
     always @(posedge clock) begin
         if (clear) begin
-            lcrd_count0 <= 5'd0;
-            lcrd_count1 <= 5'd0;
-            lcrd_index0 <= 2'd0;
-            lcrd_index1 <= 2'd0;
+            lcrd_owed0 <= 4'd0;
+            lcrd_owed1 <= 2'd0;
+            lcrd_sent0 <= 2'd3;
+            lcrd_sent1 <= 2'd3;
         end else begin
-            lcrd_count0 <= lcrd_count0 + {4'd0, return0} - {4'd0, fresh0};
-            lcrd_count1 <= lcrd_count1 + {4'd0, return1} - {4'd0, fresh1};
+            lcrd_owed0 <= lcrd_owed0 + {3'd0, return0} - {3'd0, fresh0};
+            lcrd_owed1 <= lcrd_owed1 + {1'b0, return1} - {1'b0, fresh1};
             if (fresh0) begin
-                lcrd_index0 <= lcrd_index0 + 2'd1;
+                lcrd_sent0 <= lcrd_sent0 + 2'd1;
             end
             if (fresh1) begin
-                lcrd_index1 <= lcrd_index1 + 2'd1;
+                lcrd_sent1 <= lcrd_sent1 + 2'd1;
             end
         end
     end
 
-    // Repeat the count of each class after LRTY, so the partner can recover
-    // credits whose LCRD was lost
+    // Repeat both counts after LRTY, so the partner can recover credits
+    // whose LCRD was lost
     always @(posedge clock) begin
         if (clear) begin
-            repeat_wanted0 <= 1'b0;
-            repeat_wanted1 <= 1'b0;
+            lcrd_repeat0 <= 1'b0;
+            lcrd_repeat1 <= 1'b0;
         end else begin
             if (received_lrty) begin
-                repeat_wanted0 <= 1'b1;
+                lcrd_repeat0 <= 1'b1;
             end else if (load_lcrd0) begin
-                repeat_wanted0 <= 1'b0;
+                lcrd_repeat0 <= 1'b0;
             end
             if (received_lrty) begin
-                repeat_wanted1 <= 1'b1;
+                lcrd_repeat1 <= 1'b1;
             end else if (load_lcrd1) begin
-                repeat_wanted1 <= 1'b0;
+                lcrd_repeat1 <= 1'b0;
             end
         end
     end
 
-    // Send LUP after a long time without any packet
+    // Send LUP after 10 us without any packet
+    reg  [13:0] alive_timer;
+
     always @(posedge clock) begin
-        if (clear || !link_active || tx_packet_start) begin
+        if (clear || tx_packet_start) begin
             alive_timer <= 14'd0;
-        end else if (alive_timer != ALIVE_LIMIT) begin
+        end else if (link_active && alive_timer != ALIVE_LIMIT) begin
             alive_timer <= alive_timer + 14'd1;
         end
     end
 
     always @(posedge clock) begin
-        if (clear) begin
+        if (clear || tx_packet_start) begin
             alive_wanted <= 1'b0;
         end else if (alive_timer == ALIVE_LIMIT - 14'd1) begin
             alive_wanted <= 1'b1;
-        end else if (load_alive || tx_packet_start) begin
+        end else if (load_alive) begin
             alive_wanted <= 1'b0;
         end
     end
@@ -518,7 +522,7 @@ module link_tracker (
         if (clear) begin
             link_idle <= 1'b0;
         end else begin
-            link_idle <= unacked == 3'd0 && !header_hold && !lc_send_valid && !answer_waiting && !lcrd_waiting && !credit_return_valid && !tx_word_valid && tx_idle && rx_idle;
+            link_idle <= unacked == 3'd0 && replay_state == REPLAY_IDLE && !lc_send_valid && !answer_waiting && !lcrd_wanted0 && !lcrd_wanted1 && !credit_return_valid && !tx_word_valid && tx_idle && rx_idle;
         end
     end
 

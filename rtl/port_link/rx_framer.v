@@ -486,12 +486,14 @@ module rx_framer (
     end
 
     // A header one to four behind the expected number is a replay of one
-    // already taken; any other number, a failed CRC or a length over 1024 is bad
+    // already taken; any other number, a failed CRC or a payload over 1024
+    // bytes is bad. A delayed header carries no payload, so its length is
+    // not checked, which also keeps its replays from failing again.
     wire [2:0]  sequence_distance;
     wire        verdict_bad;
 
     assign sequence_distance = header_expected_sequence - a_word[18:16];
-    assign verdict_bad = !verdict_crc_good || (header_dph && header_too_long) || sequence_distance > 3'd4;
+    assign verdict_bad = !verdict_crc_good || (header_dph && header_too_long && !a_word[19]) || sequence_distance > 3'd4;
     assign verdict_good = !verdict_bad && header_accept && sequence_distance == 3'd0;
     assign verdict_opens = header_dph && header_has_payload && !a_word[19];
 

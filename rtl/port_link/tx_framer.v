@@ -25,10 +25,12 @@ module tx_framer (
 
     // new headers with the tracker
     input  wire [1:0]   header_allowed,
-    input  wire         header_hold,
     input  wire [2:0]   header_sequence,
-    output reg          header_taken,
-    output reg          header_taken_class,
+    output wire         header_taken,
+    output wire         header_taken_class,
+    output reg          header_waiting,
+    output reg          header_waiting_class,
+    output wire         header_pending,
     output reg          header_word_valid,
     output reg  [1:0]   header_word_entry,
     output reg  [1:0]   header_word_index,
@@ -161,19 +163,25 @@ module tx_framer (
         end
     end
 
+    // The tracker numbers a header in the cycle its first word is taken
+    assign header_taken = take && intake == INTAKE_DW0;
+    assign header_taken_class = offered_payload_class;
+
+    // Tell the tracker of a header offered and not taken, for its credit timer
     always @(posedge clock) begin
         if (framer_reset) begin
-            header_taken <= 1'b0;
+            header_waiting <= 1'b0;
         end else begin
-            header_taken <= take && intake == INTAKE_DW0;
+            header_waiting <= tx_word_valid && intake == INTAKE_DW0 && !take;
         end
     end
 
     always @(posedge clock) begin
-        if (take && intake == INTAKE_DW0) begin
-            header_taken_class <= offered_payload_class;
-        end
+        header_waiting_class <= offered_payload_class;
     end
+
+    // A taken header goes out before a replay's LRTY
+    assign header_pending = buffer_full || intake != INTAKE_DW0;
 
     // Queue payload words
     wire        push;
@@ -240,6 +248,9 @@ module tx_framer (
 
     reg         ready;
 
+    reg         ready_header;
+    reg         ready_class;
+
     always @(posedge clock) begin
         if (framer_reset) begin
             ready <= 1'b0;
@@ -248,8 +259,14 @@ module tx_framer (
         end
     end
 
-    // Take nothing in the first cycle of a reset either
-    assign tx_word_ready = ready && !framer_reset;
+    always @(posedge clock) begin
+        ready_header <= intake_next == INTAKE_DW0;
+        ready_class <= offered_payload_class;
+    end
+
+    // Take nothing in the first cycle of a reset either, and recheck the
+    // tracker's registered state for a header, which may have changed
+    assign tx_word_ready = ready && !framer_reset && (!ready_header || header_allowed[ready_class]);
 
     // ------------------------------------------------------------------
     // Replay register
@@ -275,6 +292,7 @@ module tx_framer (
 
     wire        want_pm;
     wire        want_lc;
+    wire        alive_only;
     wire        want_replay;
     wire        want_new;
     wire        want_header;
@@ -284,12 +302,13 @@ module tx_framer (
     assign want_pm = pm_send_valid;
     assign want_lc = lc_send_valid && link_active;
     assign want_replay = replay_full && link_active;
-    assign want_new = buffer_full && link_active && !header_hold && (!intake_payload || queue_count != 2'd0);
+    assign want_new = buffer_full && link_active && (!intake_payload || queue_count != 2'd0);
     assign want_header = want_replay || want_new;
+    assign alive_only = lc_send_command[10:8] == 3'd7;
 
-    // Link commands go first: they are short, and a credit or an
+    // Link commands go first, LUP last: they are short, and a credit or an
     // acknowledgement that waits behind a payload stalls the partner
-    assign choose_command = want_pm || want_lc;
+    assign choose_command = want_pm || (want_lc && !(alive_only && want_header));
     assign choose_header = want_header && !choose_command;
 
     always @(*) begin
