@@ -383,6 +383,8 @@ module link_top_tb;
   bit [7:0]    feeding = 0;
   int          feed_length_min = 1017;
   int          feed_length_max = 1024;
+  int          warmup_cycles = 2000;
+  int          window_cycles = 5000;
 
   function automatic logic [11:0] port_address(input int port, input logic [11:0] offset);
     return 12'h100 + 12'(port) * 12'h40 + offset;
@@ -630,10 +632,10 @@ module link_top_tb;
     for (int p = 0; p < PORTS; p++)
       configure_port(p);
     feeding = 8'hFF;
-    wait_core(2000);
+    wait_core(warmup_cycles);
     $display("FIGURE load_start_ns %0d", int'($realtime));
     window_open();
-    wait_core(5000);
+    wait_core(window_cycles);
     window_close(8'hFF, lowest);
     $display("FIGURE load_end_ns %0d", int'($realtime));
     feeding = 0;
@@ -653,7 +655,10 @@ module link_top_tb;
         worst_wake = wake_ns;
     end
     $display("FIGURE wake_ns %0d", int'(worst_wake + 0.5));
-    wait_links_up(8'hFF, "after wake");
+
+    // The short limits send idle ports back to U2; traffic wakes them again
+    for (int p = 0; p < PORTS; p++)
+      port_write(p, PORT_CONTROL, 32'd0);
     all_send(3, 0, 1024);
     drain(30000);
     check_all_settled("after wake");
@@ -663,6 +668,8 @@ module link_top_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    void'($value$plusargs("warmup_cycles=%d", warmup_cycles));
+    void'($value$plusargs("window_cycles=%d", window_cycles));
     random = new(seed);
     $display("link_top_tb: test %s, seed %0d", test, seed);
     self_test();
