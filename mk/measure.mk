@@ -14,6 +14,7 @@ MEASURE_LIBS    = $(foreach vt,RVT LVT SLVT,\
 MEASURE_CELLS   = $(foreach group,AO INVBUF OA SIMPLE,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v)
 MEASURE_RTL     = $(sort $(RTL_port_link) $(RTL_link_top) $(wildcard rtl/macros/*.v))
 PARTITION_POWER = build/measure/port_link/power/figures.json
+MEASURE_REVISION ?=
 
 .PHONY: power-ratio vt-share utilization hold-buffers
 
@@ -24,8 +25,10 @@ power-ratio:
 	  --lefs $(MEASURE_LEFS) --libs $(MEASURE_LIBS) \
 	  --rtl $(MEASURE_RTL) \
 	  --bench $$(cat tb/$(LEVEL)_tb.f) --bench-top $(LEVEL)_tb --scope TOP.$(LEVEL)_tb.dut \
+	  $(if $(BLACKBOXES),--trace-off '$(LEVEL)_tb.dut.u_port*') \
 	  --cell-models scripts/power_ratio.v --cell-libraries $(MEASURE_CELLS) --harness scripts/power_ratio.cpp \
 	  --power-script scripts/power_ratio.tcl --platform $(PLATFORM_DIR) --rc flow/stage_timing.tcl \
+	  $(if $(MEASURE_REVISION),--revision $(MEASURE_REVISION)) \
 	  $(if $(BLACKBOXES),--partition-result $(PARTITION_POWER)) --out $(MEASURE_OUT)/power
 
 # Share of each threshold voltage among the cells

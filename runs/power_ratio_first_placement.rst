@@ -114,6 +114,10 @@ The idle budget does not bound the threshold-voltage mix at this full load.
 for an SLVT gate would leak about 1.0 mW. The specification's 32% of cells
 is the tighter limit.
 
+The run was repeated with the RTL and bench of a later commit
+(``MEASURE_REVISION=facab48``), whose tracker and framers no longer hold 34
+of the netlist's registers. It gave 20.207 mW, 0.179 mW and 0.89%.
+
 A routed trial of the partition, from a later netlist with its clock trees
 and 1,078 hold buffers, gave 22.84 mW at full load and 0.273 mW idle
 (1.20%), with 33 registers not in the trace because the tracker's RTL had

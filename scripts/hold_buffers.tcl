@@ -29,7 +29,7 @@ if { [catch { read_def $def } message] } {
 set block [ord::get_db_block]
 say "$level from $def"
 
-# Hold buffers are the repair's, named hold*; delay cells are counted as well
+# Count hold buffers by the repair's names, and delay cells by type
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set hold_area 0.0
@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
     set delay_area [expr { $delay_area + $area }]
   }
 
-  # Note buffers and inverters that drive register clock pins: a clock tree
+  # Count clock tree drivers
   if { [regexp {^(BUF|INV|CKINV|CKBUF)} $name] } {
     foreach iterm [$inst getITerms] {
       if { [$iterm isOutputSignal] && [set net [$iterm getNet]] ne "NULL" } {

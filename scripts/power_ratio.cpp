@@ -1,4 +1,4 @@
-// Windowed trace of the partition bench
+// Windowed trace of a bench
 
 #include <cstdint>
 #include <cstdio>

@@ -29,15 +29,26 @@ def newest(paths):
     return max(os.path.getmtime(path) for path in paths)
 
 
-# Simulator build and bench runs
+# Bench build and runs
 
 def build_bench(args, folder):
     binary = os.path.join(folder, "obj", "Vbench")
     sources = args.rtl + args.bench + args.cell_libraries + [args.cell_models, args.harness]
-    if os.path.exists(binary) and os.path.getmtime(binary) > newest(sources):
+    listing = os.path.join(folder, "sources.txt")
+    same = os.path.exists(listing) and open(listing).read() == "\n".join(sources)
+    if same and os.path.exists(binary) and os.path.getmtime(binary) > newest(sources):
         say(f"bench binary {binary} is up to date")
         return binary
+    if os.path.exists(listing):
+        os.remove(listing)
     say(f"building the bench {args.bench_top} with tracing in {folder}")
+
+    # Leave the netlist's blocks out of the trace
+    settings = os.path.join(folder, "trace.vlt")
+    with open(settings, "w") as text:
+        text.write("`verilator_config\n")
+        for scope in args.trace_off:
+            text.write(f'tracing_off -scope "{scope}"\n')
     command = [
         "verilator", "--cc", "--exe", "--build", "--timing", "--trace",
         "--timescale", "1ns/1ps", "-j", "2", "-O2",
@@ -46,7 +57,7 @@ def build_bench(args, folder):
         "--x-initial", "unique", "--x-assign", "unique",
         "--top-module", args.bench_top, "--prefix", "Vbench",
         "-Mdir", os.path.join(folder, "obj"), "-o", "Vbench",
-        args.cell_models, *args.rtl, *args.bench, args.harness,
+        settings, args.cell_models, *args.rtl, *args.bench, args.harness,
     ]
     for library in args.cell_libraries:
         command += ["-v", library]
@@ -55,6 +66,8 @@ def build_bench(args, folder):
         result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT)
     if result.returncode != 0 or not os.path.exists(binary):
         fail(f"the bench did not build, see {log}")
+    with open(listing, "w") as text:
+        text.write("\n".join(sources))
     return binary
 
 
@@ -77,7 +90,7 @@ def bench_marks(lines):
     return marks
 
 
-# Activity of every traced bit in one window
+# Activity of each traced bit
 
 class Trace:
     def __init__(self):
@@ -93,7 +106,7 @@ def read_vcd(path, scope):
     inside = scope.split(".")
     with open(path) as vcd:
 
-        # Declarations below the design's scope
+        # Read the design's declarations
         for line in vcd:
             words = line.split()
             if not words:
@@ -113,7 +126,7 @@ def read_vcd(path, scope):
             elif words[0] == "$enddefinitions":
                 break
 
-        # Value, toggles, high time and last rise of each bit
+        # Value, toggles, high time, last rise
         state = {}
         for code, names in variables.items():
             width = names[0][1]
@@ -179,10 +192,6 @@ def write_activity(trace, path, seconds_per_unit):
     return span
 
 
-def port_toggles(trace, port):
-    return trace.bits.get(port, (None, None))[0]
-
-
 # Command line
 
 def arguments():
@@ -196,7 +205,9 @@ def arguments():
     parser.add_argument("--bench", nargs="+", required=True)
     parser.add_argument("--bench-top", required=True)
     parser.add_argument("--run", default="+test=workload")
+    parser.add_argument("--revision", help="commit to take the RTL and bench from")
     parser.add_argument("--scope", required=True)
+    parser.add_argument("--trace-off", nargs="*", default=[], help="scopes left out of the trace")
     parser.add_argument("--cell-models", required=True, help="models of the sequential kit cells")
     parser.add_argument("--cell-libraries", nargs="*", default=[], help="kit models of the other cells")
     parser.add_argument("--harness", required=True)
@@ -214,7 +225,20 @@ def main():
     args = arguments()
     os.makedirs(args.out, exist_ok=True)
 
-    # Check every input before the long steps
+    # Take the RTL and the bench from a commit, so that edits in progress stay out
+    if args.revision:
+        source = os.path.join(args.out, "source")
+        commit = subprocess.run(["git", "rev-parse", "--short", args.revision], capture_output=True,
+                                text=True).stdout.strip()
+        if not commit:
+            fail(f"no commit {args.revision}")
+        subprocess.run(f"rm -rf {source} && mkdir -p {source} && git archive {commit} rtl tb | tar -x -C {source}",
+                       shell=True, check=True)
+        args.rtl = [os.path.join(source, path) for path in args.rtl]
+        args.bench = [os.path.join(source, path) for path in args.bench]
+        say(f"RTL and bench from commit {commit}")
+
+    # Check the inputs
     inputs = [args.def_file, args.sdc, args.cell_models, args.harness, args.power_script, args.rc,
               *args.lefs, *args.libs, *args.rtl, *args.bench, *args.cell_libraries]
     missing = [path for path in inputs if not os.path.isfile(path)]
@@ -222,7 +246,7 @@ def main():
         fail("missing input: " + " ".join(missing))
     say(f"{args.level}: placed design {args.def_file}")
 
-    # Run the bench once for the window marks
+    # Find the windows
     binary = build_bench(args, args.out)
     plusargs = args.run.split()
     say(f"running the bench with {args.run} for the window marks")
@@ -243,7 +267,7 @@ def main():
         windows[name] = (int(marks[start] * 1000), int(marks[end] * 1000))
         say(f"window {name}: {marks[start]:.0f} to {marks[end]:.0f} ns")
 
-    # Trace each window in its own run, side by side
+    # Trace each window in a run of its own
     def trace_window(name):
         start, end = windows[name]
         vcd = os.path.join(os.path.abspath(args.out), f"{name}.vcd")
@@ -257,21 +281,17 @@ def main():
     with ThreadPoolExecutor(max_workers=2) as pool:
         vcds = dict(zip(WINDOWS, pool.map(trace_window, WINDOWS)))
 
-    # Activity tables and the clocks that stop in each window
+    # Write activity tables
     setup = {}
     for name, vcd in vcds.items():
         say(f"reading {vcd} ({os.path.getsize(vcd) / 1e6:.1f} MB)")
         trace = read_vcd(vcd, args.scope)
         table = os.path.join(args.out, f"{name}.activity")
         span = write_activity(trace, table, 1e-12)
-        stopped = sorted(port for port in ("core_clk", "pipe_rx0_clk", "pipe_rx1_clk", "pipe_tx_clk",
-                                           "ref_clk", "apb_clk", "scan_clk")
-                         if port_toggles(trace, port) == 0)
-        say(f"window {name}: {span * 1e9:.0f} ns traced, {len(trace.bits)} bits, "
-            f"clocks stopped at the pins: {' '.join(stopped) or 'none'}")
-        setup[name] = {"vcd": vcd, "activity": table, "stopped": stopped}
+        say(f"window {name}: {span * 1e9:.0f} ns traced, {len(trace.bits)} bits")
+        setup[name] = {"vcd": vcd, "activity": table}
 
-    # Power of each window at the slow corner
+    # Analyse power at the slow corner
     result = os.path.join(args.out, "power.json")
     environment = dict(os.environ)
     environment.update({
@@ -303,7 +323,7 @@ def main():
     with open(result) as text:
         power = json.load(text)
 
-    # Figures, with how the activity reached the netlist
+    # Report annotation and figures
     for name in WINDOWS:
         counts = power[name]
         say(f"{name}: {counts['annotated']} of {counts['registers']} registers carry the trace's activity, "
@@ -332,7 +352,7 @@ def main():
         json.dump({"level": args.level, "full_w": full, "idle_w": idle, "ratio_pct": ratio,
                    "power": power}, text, indent=1)
 
-    # Whole block: eight partitions and the top's own cells
+    # Scale to the whole block
     block_ratio = None
     if args.partition_result:
         if not os.path.isfile(args.partition_result):

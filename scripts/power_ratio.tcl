@@ -18,7 +18,7 @@ foreach lib $::env(MEASURE_LIBS) {
 }
 read_def $::env(MEASURE_DEF)
 
-# Find the clock tree: buffers or inverters that drive register clock pins
+# Find clock tree drivers
 set tree_drivers 0
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![regexp {^(BUF|INV|CKINV|CKBUF)} [[$inst getMaster] getName]] } {
@@ -72,20 +72,7 @@ set windows [json::json2dict $::env(MEASURE_WINDOWS)]
 foreach window [dict keys $windows] {
   set setup [dict get $windows $window]
 
-  # Stop the clocks that the bench stopped at their pins
-  foreach port [dict get $setup stopped] {
-    foreach clock [all_clocks] {
-      if { [lsearch -exact [lmap source [get_property $clock sources] { get_full_name $source }] $port] >= 0 } {
-        say "$window: clock [get_name $clock] deleted, since $port does not toggle"
-        delete_clock $clock
-      }
-    }
-  }
-
-  # Ports straight from the trace
-  read_vcd -scope $::env(MEASURE_SCOPE) [dict get $setup vcd]
-
-  # Activity of every traced bit, by its name in the RTL
+  # Read the activity table
   set activity [dict create]
   set table [open [dict get $setup activity]]
   while { [gets $table line] >= 0 } {
@@ -94,7 +81,22 @@ foreach window [dict keys $windows] {
   }
   close $table
 
-  # Register outputs by the register's name, and pins of cells kept from the RTL by theirs
+  # Delete the clocks whose pins have no edge in the window, so that their zero activity propagates
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [get_full_name $source]
+      if { [dict exists $activity $port] && [lindex [dict get $activity $port] 0] == 0 } {
+        say "$window: clock [get_name $clock] deleted, since $port has no edge"
+        delete_clock $clock
+        break
+      }
+    }
+  }
+
+  # Annotate the ports
+  read_vcd -scope $::env(MEASURE_SCOPE) [dict get $setup vcd]
+
+  # Annotate registers and kept cells by name
   set registers 0
   set matched 0
   set kept 0
@@ -140,7 +142,7 @@ foreach window [dict keys $windows] {
   say "$window: $matched of $registers registers annotated by name, [llength $unmatched] with no such\
     name in the trace, [llength $inserted] inserted by the flow (listed in $list), $kept outputs of kept cells"
 
-  # Clock gate outputs, to show that gating reached the analysis
+  # Show the clock gates' activity
   foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
       lassign [get_property $pin activity] density duty origin
@@ -149,7 +151,7 @@ foreach window [dict keys $windows] {
     }
   }
 
-  # Power by group; standard cells are all but macros and pads
+  # Sum standard cells, leaving out macros and pads
   set report [file join [file dirname $::env(MEASURE_RESULT)] $window.power.json]
   report_power -format json -digits 6 > $report
   report_power -digits 4

@@ -25,7 +25,7 @@ if { [catch { read_def $def } message] } {
 set block [ord::get_db_block]
 say "$level from $def"
 
-# Standard cells with their taps, against the core less its blocks
+# Sum standard cells with their taps, against the core less its blocks
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr { double([$core dx]) * [$core dy] / $dbu / $dbu }]
@@ -57,7 +57,7 @@ say [format "core %.2f um2, blocks %.2f um2, %d cells (%d taps) of %.2f um2" \
   $core_area $block_area $cells $taps $cell_area]
 puts [format "FIGURE %s_utilization_pct %.2f" $level $utilization]
 
-# The partition is sized at 58%; placement repair may add up to 70%
+# Check the partition
 if { $level ne "port_link" } {
   say "the top has no utilization target; figure only"
   exit 0

@@ -24,7 +24,7 @@ if { [catch { read_def $def } message] } {
 set block [ord::get_db_block]
 say "$::env(MEASURE_LEVEL) from $def"
 
-# Count cells and area by threshold voltage, leaving out taps, fill, decap and blocks
+# Count cells by threshold voltage, leaving out taps, fill, decap and blocks
 set cells [dict create R 0 L 0 SL 0]
 set areas [dict create R 0.0 L 0.0 SL 0.0]
 set total 0
@@ -70,7 +70,7 @@ set output [open $::env(MEASURE_COUNTS) w]
 puts $output $cells
 close $output
 
-# Whole block: each placed partition adds its own cells, when they have been counted
+# Add the placed partitions' cells
 set slvt [expr { 100.0 * [dict get $cells SL] / $total }]
 set partitions 0
 foreach inst [$block getInsts] {
@@ -97,7 +97,7 @@ if { $partitions } {
   puts [format "FIGURE block_slvt_share_pct %.2f" $slvt]
 }
 
-# The specification's limit is 32% of cells; the plan aims below 15%
+# Check the SLVT share
 if { $slvt > 32.0 } {
   fail [format "SLVT is %.2f%% of cells, above the specification's 32%%" $slvt]
 }
