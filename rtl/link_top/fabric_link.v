@@ -416,17 +416,20 @@ module fabric_link (
             header_sent <= 1'b0;
             out_line <= 6'd0;
             slot_full <= 4'd0;
-            ready_seen <= 1'b0;
-            valid_seen <= 1'b0;
             offer_seen <= 1'b0;
         end else begin
             header_sent <= (|deliver_grant) ? 1'b0 : header_sent_now;
             out_line <= (|deliver_grant) ? 6'd0 : out_line_now;
             slot_full <= slot_full_now | read_arrival;
-            ready_seen <= fab_rx_ready;
-            valid_seen <= fab_rx_valid;
             offer_seen <= offer;
         end
+    end
+
+    // The ready pin goes straight into its copy; the copies need no reset,
+    // since no offer is seen in reset
+    always @(posedge clock) begin
+        ready_seen <= fab_rx_ready;
+        valid_seen <= fab_rx_valid;
     end
 
     always @(posedge clock) begin
