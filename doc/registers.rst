@@ -220,9 +220,11 @@ the partition uses. The two commands in ``PORT_CONTROL`` read as 0.
 The counters count the same events as ``IRQ_STATUS`` bits 0 to 4, one
 count per event. ``TX_DISCARD_COUNT`` counts the fabric beats for the port
 that arrive while it is in link reset, and after the reset the beats of a
-packet that it cut, up to the next header beat. Packets that already wait in
-the port's transmit queue when a link reset starts are dropped with it and
-are not counted.
+packet that it cut, up to the next header beat. It also counts a beat sent
+while the port's ready bit was low that finds no room, with the rest of its
+packet up to the next header beat. Packets that already wait in the port's
+transmit queue when a link reset starts are dropped with it and are not
+counted.
 
 Timer limits
 ~~~~~~~~~~~~
@@ -318,3 +320,13 @@ crossing.
    * - resume and suspend both written as 1 in one write
      - both are sent to the partition in the same configuration write; the
        partition's order decides
+
+The payload pool is shared the same way. In each cycle a bank pair takes
+one access. A transmit beat that the fabric link writes goes first, because
+the fabric input register holds the only copy of the beat and loads the
+next one in the following cycle. The eight port engines and the fabric
+link's reads for delivery then share the pair in one round robin, in which
+the delivery read takes its turn after engine 7, and the order moves on
+only in a cycle that the round robin grants. A request from an engine
+therefore waits at its pair for at most eight other round-robin accesses
+and the beat writes in between.
