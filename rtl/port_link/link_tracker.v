@@ -78,9 +78,7 @@ module link_tracker (
 
     assign clear = reset | link_reset;
 
-    // ------------------------------------------------------------------
-    // Received link commands
-    // ------------------------------------------------------------------
+    // Decode received link commands
 
     wire        received_ok;
     wire        received_lgood;
@@ -97,9 +95,7 @@ module link_tracker (
     assign received_lbad = received_ok && lc_received_command[10:8] == COMMAND_LBAD;
     assign received_argument = lc_received_command[2:0];
 
-    // ------------------------------------------------------------------
-    // Transmitted headers: sequence numbers and retry entries
-    // ------------------------------------------------------------------
+    // Number transmitted headers
 
     reg  [2:0]  ack_sequence;
     reg  [2:0]  unacked;
@@ -127,9 +123,7 @@ module link_tracker (
         end
     end
 
-    // ------------------------------------------------------------------
-    // Replay: LRTY, then each unacknowledged entry in order, one read at a time
-    // ------------------------------------------------------------------
+    // Replay LRTY, then each unacknowledged entry in order, one read at a time
 
     wire        pending_timeout;
     wire        credit_timeout;
@@ -233,9 +227,7 @@ module link_tracker (
     assign retry_write_word = header_word_index;
     assign retry_write_data = header_word_data;
 
-    // ------------------------------------------------------------------
-    // Partner credits
-    // ------------------------------------------------------------------
+    // Count the partner's credits
 
     reg  [3:0]  credits0;
     reg  [1:0]  credits1;
@@ -279,9 +271,7 @@ module link_tracker (
     assign header_allowed[0] = header_room && credits0 != 4'd0;
     assign header_allowed[1] = header_room && credits1 != 2'd0;
 
-    // ------------------------------------------------------------------
-    // Timers, held while the link is not active
-    // ------------------------------------------------------------------
+    // Run the timers, held while the link is not active
 
     reg  [11:0] pending_timer;
     reg  [12:0] credit_timer;
@@ -313,9 +303,7 @@ module link_tracker (
 
     assign credit_timeout = credit_timer == CREDIT_LIMIT[12:0];
 
-    // ------------------------------------------------------------------
-    // Received headers
-    // ------------------------------------------------------------------
+    // Track received headers
 
     reg         waiting;
 
@@ -355,9 +343,7 @@ module link_tracker (
         end
     end
 
-    // ------------------------------------------------------------------
-    // Link commands to send
-    // ------------------------------------------------------------------
+    // Choose link commands to send
 
     reg  [3:0]  lcrd_owed0;
     reg  [1:0]  lcrd_owed1;
@@ -514,9 +500,7 @@ module link_tracker (
         end
     end
 
-    // ------------------------------------------------------------------
-    // Idle
-    // ------------------------------------------------------------------
+    // Report idle
 
     always @(posedge clock) begin
         if (clear) begin

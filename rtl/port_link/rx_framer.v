@@ -45,9 +45,7 @@ module rx_framer (
 
     assign framer_reset = reset | link_reset;
 
-    // ------------------------------------------------------------------
-    // Entry registers
-    // ------------------------------------------------------------------
+    // Register the stream
 
     reg         in_valid;
     reg  [31:0] in_data;
@@ -156,9 +154,7 @@ module rx_framer (
         end
     end
 
-    // ------------------------------------------------------------------
     // Lock loop: rotation select, framing state, CRC-5 checks
-    // ------------------------------------------------------------------
 
     // One-hot state and rotation
     reg         state_between;
@@ -269,7 +265,7 @@ module rx_framer (
         end
     end
 
-    // Framing state
+    // Step the framing state
     always @(posedge clock) begin
         if (framer_reset || !rx_lanes_locked) begin
             state_between <= 1'b1;
@@ -299,7 +295,7 @@ module rx_framer (
         end
     end
 
-    // Rotation moves on a token found elsewhere or after a short payload
+    // Move the rotation to a token found elsewhere or past a short payload
     always @(posedge clock) begin
         if (framer_reset) begin
             rotation <= 4'b0001;
@@ -312,7 +308,7 @@ module rx_framer (
         end
     end
 
-    // Header word index
+    // Count header words
     always @(posedge clock) begin
         if (framer_reset) begin
             header_index <= 2'd0;
@@ -325,7 +321,7 @@ module rx_framer (
         end
     end
 
-    // Payload word count and end rotation, loaded at the payload token
+    // Load the payload count and end rotation at the payload token
     reg  [3:0]  tail_rotation;
     wire        tail_no_wrap;
 
@@ -359,7 +355,7 @@ module rx_framer (
         end
     end
 
-    // Stage A: loop outputs
+    // Register the loop outputs
     reg         a_header;
     reg  [1:0]  a_index;
     reg         a_pstart;
@@ -427,9 +423,7 @@ module rx_framer (
         end
     end
 
-    // ------------------------------------------------------------------
-    // Stage B: header and payload checks, output queue writes
-    // ------------------------------------------------------------------
+    // Header and payload checks
 
     // Run the header CRC-16 over words 0 to 2
     reg  [15:0] header_crc;
@@ -598,9 +592,7 @@ module rx_framer (
         end
     end
 
-    // ------------------------------------------------------------------
     // Output queue with a commit point for unchecked header words
-    // ------------------------------------------------------------------
 
     reg  [37:0] queue [0:7];
     reg  [3:0]  write_pointer;

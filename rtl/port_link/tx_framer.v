@@ -82,9 +82,7 @@ module tx_framer (
     wire        step;
     wire        header_done;
 
-    // ------------------------------------------------------------------
-    // Intake of engine words
-    // ------------------------------------------------------------------
+    // Engine word intake
 
     reg  [1:0]  intake;
     reg         intake_payload;
@@ -268,9 +266,7 @@ module tx_framer (
     // tracker's registered state for a header, which may have changed
     assign tx_word_ready = ready && !framer_reset && (!ready_header || header_allowed[ready_class]);
 
-    // ------------------------------------------------------------------
-    // Replay register
-    // ------------------------------------------------------------------
+    // Hold a returned retry entry
 
     reg         replay_full;
     reg  [114:0] replay_entry;
@@ -281,9 +277,7 @@ module tx_framer (
         end
     end
 
-    // ------------------------------------------------------------------
     // Packet sequencer
-    // ------------------------------------------------------------------
 
     reg         source_replay;
     reg  [10:0] command;
@@ -533,9 +527,7 @@ module tx_framer (
         end
     end
 
-    // ------------------------------------------------------------------
-    // Byte packer at the current rotation
-    // ------------------------------------------------------------------
+    // Pack units into words at the current rotation
 
     reg  [1:0]  rotation;
     reg  [23:0] residual;
