@@ -85,22 +85,32 @@ On ``core_clk``, to the SoC:
    * - ``fab_rx_bytes``
      - 5
      - out
-     - on the last payload beat, the number of valid bytes minus one
+     - the number of valid bytes minus one: 15 on a header beat, 31 on a
+       payload beat before the last
    * - ``fab_rx_error``
      - 1
      - out
-     - on the last beat, the payload failed its CRC-32 or was cut short
+     - on the last beat, the payload failed its CRC-32 or was aborted
 
 A packet is one header beat followed by its payload beats. The header beat
 has ``fab_rx_header`` high and the 128-bit header entry as received (header
-DW0 to DW2, CRC-16 and LCW, byte 0 in bits 7:0) in ``fab_rx_data[127:0]``.
-Each payload beat carries 32 bytes, and ``fab_rx_last`` marks the final
-beat, which is the header beat for a packet without payload. A data packet
-header whose LCW has bit 3 (delayed) set comes without payload, because the
-link does not resend payload; the transfer must be repeated by the
-protocol layer. A payload that fails its CRC-32, or that a link reset or a
-framing error cut short, is delivered with ``fab_rx_error`` high on its last
-beat.
+DW0 to DW2, CRC-16 and LCW, byte 0 in bits 7:0) in ``fab_rx_data[127:0]``,
+with bits 255:128 zero. Each payload beat carries 32 bytes, and
+``fab_rx_last`` marks the final beat, which is the header beat for a packet
+without payload. A data packet header whose LCW has bit 3 (delayed) set
+comes without payload, because the link does not resend payload, so the
+protocol layer must repeat the transfer.
+
+A packet is delivered only once the port has received all of it. Damaged
+payloads are handled as follows:
+
+- A payload that fails its CRC-32 is delivered whole with ``fab_rx_error``
+  high on its last beat. One longer than 1,024 bytes is cut to its first
+  1,024 bytes and delivered in the same way.
+- A payload that a framing error aborted (``rx_word_kind`` 3) is not
+  delivered. Its header beat comes alone, with ``fab_rx_last`` and
+  ``fab_rx_error`` high.
+- A packet that a port link reset cut short is dropped, header included.
 
 Once the top offers a beat, the beat and its signals stay unchanged until
 it is taken. A packet is sent whole: its beats follow each other, and the
@@ -165,8 +175,16 @@ promises that a beat for port *P* presented in that cycle has space
 reserved behind the input register, counting the beats already in flight.
 If you send for port *P* only while its bit is high, a port that is
 stalled or in link reset never holds up the other ports. Beats of
-different ports may interleave; the beats of each port must form whole
+different ports may interleave, but the beats of each port must form whole
 packets in order.
+
+Each port keeps its transmit packets in a ring of 64 lines of 32 bytes (one
+line for each header beat and one for each payload beat) with a queue of
+four packets. Bit *P* is high while port *P* is in link reset, and
+otherwise while the ring and the queue have room for three more beats, so
+a port takes beats in consecutive cycles until its ring is nearly full. A
+line is freed when the engine reads it back from the pool to send it, at
+most two lines ahead of the words that the partition takes.
 
 A beat for a port in link reset is accepted, discarded and counted in the
 port's ``TX_DISCARD_COUNT``, and so are the remaining beats of a packet that
@@ -271,21 +289,27 @@ the logic behind it is in reset.
        port in link reset. ``fab_tx_ready`` is low, ``fab_rx_valid`` is low,
        and core-side APB accesses complete with ``apb_pslverr``. The
        partition's clock gate is held open, so every gated register is
-       reset. After the release, each port stays in link reset until its
-       PHY-side domains have taken the reset on a running clock, and the
-       port configuration is sent again
+       reset. Each port's link state reads 0 (link reset) with P0
+       requested on ``sbP_power_down``, even from U2. After the release,
+       each port stays in link reset until its PHY-side domains have taken
+       the reset on a running clock, the port configuration is sent again,
+       and the link enters U0 once ``sbP_phy_ready`` is high
    * - ``apb_rst_n``
      - clears the APB slave and the APB-domain registers. A core-side
        access in progress is abandoned; the core side finishes its half of
        the handshake, and the next access waits for it. The link is not
        disturbed
    * - ``ref_rst_n``
-     - clears the reference controllers: the link-state timers restart,
-       ``sbP_lfps_send`` is low and the PHY is requested in P0. The
-       controller's reset state requests the core clock, so a stopped port
-       restarts its clock and nothing from the top is lost
-   * - port link reset (``PORT_CONTROL`` bit 0, core reset or the link
-       state inactive)
+     - clears the reference controllers: the link state reads 0 for about
+       three reference cycles, the timers restart, ``sbP_lfps_send`` is
+       low and the PHY is requested in P0. The controller's reset state
+       requests the core clock, so a stopped port restarts its clock and
+       nothing from the top is lost. A port in U0, whose PHY stays ready,
+       returns to U0 without a link reset, and its packets only pause. A
+       port in U1, U2 or U3, whose PHY is not ready, is held in link reset
+       until ``sbP_phy_ready`` rises and then enters U0
+   * - port link reset (``PORT_CONTROL`` bit 0, core reset, the link state
+       inactive, or link state 0 with ``sbP_phy_ready`` low)
      - clears one port's lane, transmit and tracker logic and both sides of
        its asynchronous FIFOs. Received data of the port is dropped and
        reported, and fabric beats for the port are discarded and counted.
@@ -329,8 +353,11 @@ A header is four header words in a row (gaps allowed), word 0 carrying bytes
 CRC-5 and the expected sequence number are passed on. A data packet header
 with a non-zero length that is not delayed is followed by its payload words;
 any other packet may come between them only after a payload abort. A payload
-abort (kind 3) ends a payload that was cut short by a link reset or a framing
-error, and the engine drops what it holds of it.
+abort (kind 3) ends a payload that a framing error cut short, and the engine
+drops the payload that it holds and delivers the header alone, marked as an
+error. The partition also sends an abort in the first cycle of a link reset
+while a payload is open, but the engine takes no word while
+``status_in_reset`` is high, and drops the whole packet instead.
 
 Credits make overflow impossible: the partition advertises only the buffers
 that the engine has freed (see the credit return below).
@@ -458,11 +485,23 @@ Configuration and status
      - 4
      - one-cycle pulses: bit 0 header error (CRC-16, CRC-5 or sequence), bit
        1 payload CRC-32 error, bit 2 link command CRC-5 error, bit 3 received
-       data dropped in link reset
+       words dropped in link reset (see below)
 
-A pending ``config_valid`` is a wake source: the partition restarts its core
-clock to take the write, so a write to a port in U3 is never lost and always
-acknowledged.
+``config_ack`` follows two core cycles after ``config_valid`` rises with the
+clock running. A write of a timer limit (addresses 1 to 5) also waits for the
+reference controller's next copy of the limits, up to about three reference
+cycles, and a write with resume or suspend set waits while the previous
+command is still crossing to ``ref_clk``, up to about six reference cycles.
+
+A pending ``config_valid`` restarts a stopped core clock to take the write,
+so a write to a port in U1, U2 or U3 is never lost and always acknowledged.
+The write alone does not start a link exit, and the link stays in its state,
+so you can change the limits of a suspended port without resuming it. The
+resume command starts a host-initiated exit (see `Link states`_).
+
+Bit 3 of ``status_event`` pulses once in each port link reset during which
+either lane delivered a valid word, and never while the reference controller
+itself holds the reset (PHY not ready, or link inactive).
 
 .. list-table::
    :header-rows: 1
@@ -470,26 +509,40 @@ acknowledged.
    * - ``config_address``
      - register
      - bits
+     - partition reset value
    * - 0
      - port control
      - bit 0 link reset (held while 1), bit 1 U1 enable, bit 2 U2 enable, bit
        3 resume (a command: start an exit to U0), bit 4 suspend (a command:
        enter U3)
+     - 0
    * - 1
      - U1 inactivity limit
      - reference cycles of idle link in U0 before U1 entry
+     - 240
    * - 2
      - U2 inactivity limit
      - reference cycles in U1 (or idle U0 with U1 disabled) before U2 entry
+     - 24,000
    * - 3
      - LFPS response limit
      - tNoLFPSResponseTimeout in reference cycles
+     - 48,000
    * - 4
      - Ux exit limit
      - Ux_EXIT_TIMER in reference cycles
+     - 144,000
    * - 5
      - LFPS burst length
      - reference cycles of LFPS sent when waking or answering a wake
+     - 1,920
+
+The top sends all six registers after every core reset (see `Configuration
+forwarding`_), so in the block every port runs with the top's reset values,
+given in `Timer limits`_. The partition's own values hold only until those
+writes are taken, in a testbench of the partition alone, and in the
+reference controller after a reference reset alone, until its next copy of
+the limits a few reference cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -511,6 +564,111 @@ acknowledged.
    * - 6
      - inactive (an exit timed out)
 
+Link states
+~~~~~~~~~~~
+
+The reference controller keeps the link state on ``ref_clk``, and
+``status_link_state`` shows a change three to four core cycles later. Link
+training is outside this block: after a port link reset the link enters U0
+once ``sb_phy_ready`` is high. Each timer counts reference cycles from the
+entry to its state, except the U0 inactivity timer, which restarts whenever
+the link is not quiet. The link is quiet in U0 when no header is
+unacknowledged, no link command, credit return or power command is pending,
+nothing is offered on ``tx_word_*`` and the receive framer is between
+packets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - event
+     - outcome
+   * - 0 (link reset)
+     - ``sb_phy_ready`` high and the port link reset over
+     - U0
+   * - U0
+     - quiet for the U1 limit, U1 enabled
+     - the port sends ``LGO_U`` for U1
+   * - U0
+     - quiet for the U2 limit, U1 disabled and U2 enabled
+     - the port sends ``LGO_U`` for U2
+   * - U0
+     - suspend command, once the link is quiet
+     - the port sends ``LGO_U`` for U3, and again after each refusal until
+       it is accepted or a resume cancels it
+   * - U0, own ``LGO_U`` sent
+     - ``LAU``
+     - U1, U2 or U3 as requested
+   * - U0, own ``LGO_U`` sent
+     - ``LXU``, or neither within 4,096 core cycles
+     - stays in U0, and the inactivity timer starts again
+   * - U0
+     - the partner's ``LGO_U`` for U1 or U2
+     - ``LAU`` and that state, if the state is enabled, the link is quiet
+       and no own request is pending; ``LXU`` otherwise
+   * - U0
+     - the partner's ``LGO_U`` for U3
+     - ``LXU``
+   * - U1
+     - U2 enabled and the U2 limit reached
+     - U2, with no link command
+   * - U1, U2, U3
+     - LFPS report (``sb_lfps_detect``)
+     - exit, answering the partner
+   * - U1, U2, U3
+     - resume command or the engine's ``wake_request``; in U1 and U2 also a
+       pending suspend, which passes through U0 on its way to U3
+     - exit, started by the port
+   * - exit
+     - ``sb_phy_ready`` high, both lanes in block lock, the port's burst
+       over and the partner's LFPS seen
+     - U0
+   * - exit started by the port
+     - no LFPS from the partner within the LFPS response limit
+     - inactive
+   * - exit
+     - the Ux exit limit reached
+     - inactive
+   * - inactive
+     - the link reset bit, a core reset or a reference reset
+     - 0 (link reset)
+
+In an exit the port sends LFPS (``sb_lfps_send`` high) for the LFPS burst
+length from the start of the exit, whether it answers the partner or starts
+the exit itself, and requests P0. Where an exit meets another request, the
+outcome is in `Contention outcomes`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - ``sb_power_down``
+     - core clock request
+     - port link reset
+   * - 0, U0, exit
+     - 0 (P0)
+     - on
+     - in state 0 while ``sb_phy_ready`` is low
+   * - U1
+     - 1 (P1)
+     - off
+     - no
+   * - U2
+     - 2 (P2)
+     - off
+     - no
+   * - U3
+     - 3 (P3)
+     - off
+     - no
+   * - inactive
+     - 3 (P3)
+     - off
+     - held
+
+With the request off, the core clock stops only through the handshake in
+`Clock stop`_.
+
 Clock stop
 ~~~~~~~~~~
 
@@ -529,7 +687,8 @@ Clock stop
        while this is high
    * - ``wake_request``
      - in
-     - the engine needs the port (transmit data pending, credits freed)
+     - the engine needs the port (transmit data pending, credits freed); a
+       pulse is enough
    * - ``wake_clock_on``
      - out
      - the port's core clock is running; made on the ungated clock
@@ -540,6 +699,10 @@ high and ``wake_stop_request`` is low. The gate closes only while the
 reference controller withdraws its request, the partition is idle, no
 configuration write is pending, ``wake_request`` is low and
 ``wake_engine_quiet`` is high. Any wake source opens it again.
+
+The partition holds a ``wake_request`` until the link is back in U0, so the
+engine may lower it as soon as the clock runs. In U1, U2 and U3 it starts an
+exit, as the resume command does (see `Link states`_).
 
 Sideband
 ~~~~~~~~
@@ -583,12 +746,15 @@ what the loser sees. Wherever a case is not listed, requests cannot meet.
    * - payload bank pair (one of four)
      - the eight port engines, the fabric link's transmit beat write and
        its delivery read
-     - one access a pair a cycle. A transmit beat write goes first; the
-       others are granted round robin, engines 0 to 7 and then the delivery
-       read, and the pointer moves past the granted requester. The grant
-       drives address and write data in the same cycle, and a requester
-       that loses asks again in the next cycle, so it waits at most eight
-       grants plus the beat writes in between
+     - one access a pair a cycle. A transmit beat write always wins, and
+       the round-robin pointer then holds its place. Otherwise the grant
+       goes to the first requester above the last one granted, in the order
+       engines 0 to 7 and then the delivery read, wrapping round to the
+       lowest; after core reset engine 0 comes first. The grant drives
+       address and write data in the same cycle. A requester that loses
+       asks again in the next cycle, so it waits at most eight grants plus
+       the beat writes in between. A read's data stays on the bank outputs
+       until the pair's next read and is taken in the cycle after the grant
    * - retry pair, write port
      - the retry writes of the eight ports
      - every word is taken into the port's staging in the cycle it
@@ -627,6 +793,20 @@ what the loser sees. Wherever a case is not listed, requests cannot meet.
        gate closing
      - each is a wake source, so the gate does not close while one is
        pending and opens again for one that arrives (see `Clock stop`_)
+   * - link power commands
+     - the port's own ``LGO_U`` and the partner's
+     - the partner gets ``LXU``, and the port's own request goes on. A
+       partner's ``LGO_U`` that arrives while the answer to its previous
+       one is unsent, or while an accepted entry is still passing to the
+       reference controller, gets no answer
+   * - link exit
+     - an LFPS report and a host exit in the same reference cycle; an exit
+       that completes as a timer expires
+     - the exit counts as the partner's; the exit completes and the link
+       enters U0
+   * - port control write
+     - resume and suspend set together
+     - resume wins, and the suspend is dropped
    * - received header and credits
      - the partner's headers and the port's receive buffers
      - a header arrives only with a free buffer of its class, by the credit
