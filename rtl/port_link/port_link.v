@@ -163,7 +163,9 @@ module port_link #(
     wire [10:0]  lc_send_command;
     wire         lc_send_ready;
     wire [1:0]   header_allowed;
-    wire         header_hold;
+    wire         header_waiting;
+    wire         header_waiting_class;
+    wire         header_pending;
     wire [2:0]   header_sequence;
     wire         header_taken;
     wire         header_taken_class;
@@ -557,7 +559,9 @@ module port_link #(
         .lc_send_command    (lc_send_command),
         .lc_send_ready      (lc_send_ready),
         .header_allowed     (header_allowed),
-        .header_hold        (header_hold),
+        .header_waiting       (header_waiting),
+        .header_waiting_class (header_waiting_class),
+        .header_pending       (header_pending),
         .header_sequence    (header_sequence),
         .header_taken       (header_taken),
         .header_taken_class (header_taken_class),
@@ -593,7 +597,9 @@ module port_link #(
         .lc_send_command          (lc_send_command),
         .lc_send_ready            (lc_send_ready),
         .header_allowed           (header_allowed),
-        .header_hold              (header_hold),
+        .header_waiting           (header_waiting),
+        .header_waiting_class     (header_waiting_class),
+        .header_pending           (header_pending),
         .header_sequence          (header_sequence),
         .header_taken             (header_taken),
         .header_taken_class       (header_taken_class),
