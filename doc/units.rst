@@ -1,9 +1,11 @@
 Units and their interfaces
 ==========================
 
-This page lists the RTL units of both levels, their files and the signals
-between them. Names of levels, clocks, modes and top ports are fixed by the
-plan. Every unit is one module in one file under ``rtl/``.
+Each level is built from units of one module in one file under ``rtl/``,
+with the level's own module on top. The partition's units sit in
+``rtl/port_link`` and the top's in ``rtl/link_top``, and both use the
+wrappers in ``rtl/common``. Names of levels, clocks, modes and top ports
+are fixed by the plan.
 
 Conventions
 -----------
@@ -14,8 +16,9 @@ Conventions
   reset synchronizers assert asynchronously.
 - Clock muxes, clock gates, synchronizers and SRAMs are instantiated only
   through the wrappers in ``rtl/common``.
-- ``ELASTIC_DEPTH`` is a parameter of ``port_link`` (even, 8 to 16, default
-  12) and is never overridden at an instantiation.
+- ``ELASTIC_DEPTH`` is a parameter of ``port_link``, set to 16 (even
+  values from 8 to 16 are allowed). The lane units take it from
+  ``port_link``, and ``link_top`` does not override it.
 
 Common wrappers (``rtl/common``)
 --------------------------------
@@ -56,7 +59,7 @@ The macro models in ``rtl/macros`` have the LEF's pins exactly.
 Partition ``port_link`` (``rtl/port_link``)
 -------------------------------------------
 
-Receive path, per lane on ``pipe_rxL_clk`` unless stated:
+Receive lanes, one set per lane:
 
 .. list-table::
    :header-rows: 1
@@ -67,26 +70,51 @@ Receive path, per lane on ``pipe_rxL_clk`` unless stated:
    * - ``lane_receiver``
      - lane
      - input register, block lock, descrambler, SKP ordered-set detection;
-       writes tagged words into the elastic buffer
+       under lock, writes each word with its kind (data, control, SKP,
+       SKPEND) into the elastic buffer
    * - ``elastic_buffer``
      - lane write, transmit read
-     - ``ELASTIC_DEPTH`` entries of flops; the write pointer, which crosses
-       to the transmit clock, steps through a cyclic Gray sequence of length
-       2 x ``ELASTIC_DEPTH``; the read pointer stays on the transmit clock and
-       is binary; fill level on the read side; drop or add of one SKP word on
-       command
+     - ``ELASTIC_DEPTH`` entries of flops, each a word and its 2-bit kind;
+       add or drop of one SKP word on command
+   * - ``scrambler_lfsr``
+     - none
+     - one word's step of the 23-bit LFSR: 32 keystream bits and the next
+       state; used by ``lane_receiver`` and ``tx_lane_path``
+
+The elastic buffer's write pointer crosses to the transmit clock in a cyclic
+Gray code of 2 x ``ELASTIC_DEPTH`` steps, one ``sync_bit`` per bit, and an
+assertion checks that every step changes one bit. The read pointer stays on
+the transmit clock and is binary. The lane cannot be stalled, so the buffer
+has no full check, and the read side keeps the fill in range instead. Reads
+start once two words are in and stop on underflow. An add repeats a SKP
+word. A drop skips one, and the lane makes up the lost read in the next
+empty slot.
+
+Transmit clock side of the receive path, one per port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - clock
+     - function
    * - ``skp_control``
      - transmit
-     - one add or drop decision per port from both lanes' fills, applied to
-       both lanes in the same SKP ordered set
+     - reads both buffers 32 cycles in 33; sums both fills over the 32
+       cycles after each ordered set and, at the next ordered set, sends one
+       add or drop to both lanes when the average sum is more than one word
+       from ``ELASTIC_DEPTH`` - 2; skips the decision that follows a command
    * - ``rx_deskew_bond``
      - transmit
-     - aligns the lanes on the SKP ordered sets, removes control blocks,
-       merges data words into 64 bits (lane 0 in bits 31:0)
+     - holds the earlier lane at its SKPEND until the other lane reaches
+       its own, gives up after ``ELASTIC_DEPTH``/2 cycles and tries again
+       at the next ordered set; pairs data words only while both lanes carry
+       data, lane 0 in bits 31:0 of 64
    * - ``rx_cdc_fifo``
      - transmit write, core read
-     - asynchronous FIFO, 64-bit entries, read as 32-bit words, at most one
-       a core cycle
+     - eight 64-bit entries with Gray pointers, read as 32-bit words, at
+       most one a core cycle; carries both lanes' block lock into the core
+       domain as ``rx_lanes_locked``
 
 Core path, on the gated ``core_clk``:
 
@@ -101,16 +129,25 @@ Core path, on the gated ``core_clk``:
        received link commands and header events to the tracker
    * - ``tx_framer``
      - builds the outgoing byte stream: framing tokens, CRC-16, LCW with
-       sequence number and CRC-5, CRC-32, link commands from the tracker,
-       replays from the retry store, idle
+       sequence number and CRC-5, CRC-32, link commands from the tracker and
+       from ``link_power``, replays from the retry store, idle
+   * - ``crc5_word``, ``crc16_step``, ``crc32_step``
+     - combinational CRC steps of both framers: the CRC-5 of an 11-bit
+       field, and one 32-bit word (or ``BYTES`` bytes) of CRC-16 and CRC-32
    * - ``link_tracker``
      - retry and credit tracker: sequence numbers, retry entries at the top,
        ``LGOOD``, ``LBAD``, ``LRTY``, ``LCRD``, replay, both credit classes
+   * - ``link_power``
+     - sends and answers ``LGO_U``, ``LAU`` and ``LXU``, times out an
+       unanswered ``LGO_U`` after 4,096 cycles, holds packets from an entry
+       decision, drives ``link_active`` and reports the link quiet
    * - ``port_config``
-     - ``config_*`` write channel, port registers, ``status_*``
+     - ``config_*`` write channel, port control and timer-limit registers,
+       ``status_link_state`` and event bit 3; the link state and the drop
+       flags are taken on the ungated clock
    * - ``tx_cdc_fifo``
-     - asynchronous FIFO from core (32-bit words) to ``pipe_tx_clk`` (read as
-       pairs of words)
+     - eight 64-bit entries with Gray pointers, written as 32-bit words on
+       the core clock and read as pairs on ``pipe_tx_clk``
 
 Transmit lanes, on ``pipe_tx_clk``:
 
@@ -120,8 +157,13 @@ Transmit lanes, on ``pipe_tx_clk``:
    * - module
      - function
    * - ``tx_lane_path``
-     - striping, per-lane scrambling, block headers, SKP scheduler, valid low
-       one cycle in 33, output registers
+     - striping, scrambling, block headers, SKP ordered sets after every 40
+       data blocks, valid low one cycle in 33, output registers
+
+Both transmit lanes share one scrambler, because their LFSR states are
+always equal: both start from the seed together and advance on the same
+words. In the empty cycle of each 33 the header is 0 and the data bits are
+left as they are, not cleared.
 
 Reference and clocking:
 
@@ -133,29 +175,24 @@ Reference and clocking:
      - function
    * - ``ref_controller``
      - ``ref_clk``
-     - U1, U2 and U3 entry and exit timing, LFPS handshake, sideband, core
-       clock request, wake sources
+     - the link state, U1, U2 and U3 entry and exit timing, LFPS and power
+       state on the sideband, core clock request, link reset request, the
+       reference-domain copy of the timer limits
    * - ``port_clocking``
      - all
      - clock muxes, the port clock gate and its enable, reset synchronizers,
-       port link reset into each PHY clock, the core-domain idle handshake
+       port link reset into each PHY clock, the clock stop handshake, the
+       hold on the engine's wake request, the drop flags of the lanes
 
-Power management, core side:
-
-.. list-table::
-   :header-rows: 1
-
-   * - module
-     - function
-   * - ``link_power``
-     - sends and answers ``LGO_U``, ``LAU`` and ``LXU``, reports link idle,
-       exchanges requests with the reference controller through synchronizers
+The clock gate's test enable is ``scan_en``, so shift clocks every gated
+register, while capture still tests the enable logic.
 
 Partition ports
 ~~~~~~~~~~~~~~~
 
-``rtl/port_link/port_link.v`` holds the port list; it is the contract with the
-top. ``doc/interface.rst`` gives their meaning.
+``rtl/port_link/port_link.v`` holds the port list, which is the contract
+with the top, and `Interface`, section "Partition ports", gives their
+meaning.
 
 Signals between partition units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,7 +223,7 @@ named:
 
 The port link reset is requested by ``core_reset``, by the link reset bit of
 the port control register and by the reference controller (link state
-inactive). Both sides of each asynchronous FIFO are reset by it; the core
+inactive, or state 0 while ``sb_phy_ready`` is low). Both sides of each asynchronous FIFO are reset by it; the core
 side stays empty, and ``tx_stream_ready`` low, until ``link_reset_core``
 falls, so a FIFO never holds pointers from two different resets.
 
@@ -256,31 +293,171 @@ Link commands, core:
 The remaining signals between ``rx_framer``, ``tx_framer`` and
 ``link_tracker`` are internal to those three units.
 
+Power, configuration and reference handshakes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ref_controller`` runs on ``ref_clk`` and ``link_power`` and
+``port_config`` on the gated core clock, so every signal between them
+crosses through a ``sync_bit`` on the receiving side. The requests are
+four-phase: the requester raises its request with the data held stable, the
+other side takes the data on the first cycle that it sees the request and
+raises its acknowledge, the requester lowers the request, and the
+acknowledge falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request, data
+     - acknowledge
+     - between
+     - use
+   * - ``command_request``, ``command_resume``, ``command_suspend``
+     - ``command_ack``
+     - ``port_config`` to ``ref_controller``
+     - a resume or suspend written to the port control register; resume
+       wins when both are set. A further command write waits for the
+       acknowledge to fall
+   * - ``limits_request``, the five timer limits (24 bits each)
+     - ``limits_ack``
+     - ``port_config`` to ``ref_controller``
+     - runs continuously: ``port_config`` raises the request whenever it
+       sees the acknowledge low, and the controller copies all five limits
+       on each request. ``port_config`` writes a limit only while it sees
+       the acknowledge high, and keeps the core clock running until a
+       written limit has been copied
+   * - ``entry_request``, ``entry_target[1:0]``
+     - ``entry_done``, ``entry_accepted``
+     - ``ref_controller`` to ``link_power``
+     - the controller asks for U1, U2 or U3. ``link_power`` sends
+       ``LGO_U``, or refuses at once when the link is not quiet, and
+       answers accepted on ``LAU``, refused on ``LXU`` or after 4,096
+       cycles
+   * - ``partner_entry``, ``partner_target[1:0]``
+     - ``partner_ack``
+     - ``link_power`` to ``ref_controller``
+     - the partner's ``LGO_U`` was answered with ``LAU``; the controller
+       enters the state
+   * - ``core_link_reset``
+     - ``core_link_reset_ack``
+     - ``port_clocking`` to ``ref_controller``
+     - a core reset or the link reset bit. The core side holds the request
+       until the acknowledge arrives, since a core reset pulse can be
+       shorter than a reference cycle, and the controller holds link
+       state 0 while it sees it
+
+Levels, each through one ``sync_bit`` on the receiving side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``clock_request``
+     - ``ref_controller``, ``port_clocking``
+     - the controller wants the core clock; its synchronizer resets to 1
+   * - ``link_reset_request``
+     - ``ref_controller``, ``port_clocking``
+     - the controller orders the port link reset (inactive, or state 0
+       with the PHY not ready); its synchronizer resets to 1, and while it
+       is high ``port_config`` reports no dropped words
+   * - ``link_state[2:0]``
+     - ``ref_controller``, ``port_config``
+     - the link state, taken on the ungated core clock once two samples
+       agree, since its bits can resolve a cycle apart
+   * - ``u1_enable``, ``u2_enable``
+     - ``port_config``, ``ref_controller``
+     - bits 1 and 2 of the port control register
+   * - ``link_in_reset``
+     - ``port_clocking``, ``ref_controller``
+     - ``link_reset_core``; the controller leaves state 0 only once it is
+       low
+   * - ``lanes_locked``
+     - ``rx_cdc_fifo``, ``ref_controller``
+     - both lanes have block lock, a condition of every exit
+   * - ``link_quiet``
+     - ``link_power``, ``ref_controller``
+     - the link is quiet in U0; the inactivity timer counts only then
+   * - ``host_wake``
+     - ``port_clocking``, ``ref_controller``
+     - the engine's ``wake_request``, held on the ungated clock until
+       ``link_active`` is high; starts an exit from U1, U2 or U3
+
+``link_power`` reads the link state from ``port_config``
+(``status_link_state``). The partition counts as idle for the clock stop
+when ``link_tracker`` reports ``link_idle`` (or the port is in link reset),
+``link_power`` has no command exchange under way and ``port_config`` has no
+command or limit waiting to cross.
+
 Top ``link_top`` (``rtl/link_top``)
 -----------------------------------
+
+All top units run on ``core_clk`` behind the top's clock mux, except where
+the table says otherwise.
 
 .. list-table::
    :header-rows: 1
 
    * - module
      - function
-   * - ``port_engine``
-     - one a port: gathers received words into 256-bit pool lines and header
-       entries, scatters transmit lines into words, at most one pool access a
-       cycle for its four streams, credit returns and the wake request
-   * - ``header_store``
-     - retry pair and received pair of ``regfile_128x64``, one round-robin
-       arbiter for each port of each pair
-   * - ``payload_pool``
-     - eight ``sram_256x128`` as four 256-bit pairs, one arbiter a pair that
-       grants and drives address and write data in the same cycle
-   * - ``fabric_link``
-     - 256-bit valid/ready each way, registered at the pins,
-       ``fab_tx_port_ready``
-   * - ``apb_registers``
-     - APB slave on ``apb_clk``, register file, handshake synchronizers into
-       the core and reference domains
-   * - ``top_clocking``
-     - the top's core clock mux, reset synchronizers
    * - ``link_top``
-     - structure: eight ``port_link``, the units above, scan pass-through
+     - structure: eight ``port_link``, eight ``port_engine`` and
+       ``port_registers``, the shared units below, scan pass-through
+   * - ``top_clocking``
+     - core and APB clock muxes, core and APB reset synchronizers;
+       ``ref_rst_n`` goes to the partitions directly
+   * - ``apb_registers``
+     - ``apb_clk`` and core: APB slave, ``ID`` and ``CORE_STATUS``,
+       ``IRQ_SUMMARY``, the four-phase crossing of each core-side access,
+       the synchronizer of ``apb_irq``
+   * - ``port_registers``
+     - one a port: the port's registers, counters and interrupts, and the
+       forwarding of changed configuration registers on ``config_*``
+   * - ``port_engine``
+     - one a port, behind its own clock gate: one pool request a cycle for
+       its streams (a granted stream sits out the next cycle), the clock
+       stop handshake and ``wake_request``; holds the two units below
+   * - ``engine_receive``
+     - gathers header words into a queue of three toward the received
+       pair and payload words into 32-byte lines with one write buffer;
+       allocates the 16 header entries and two 1 KB payload slots in order,
+       drops a packet cut by link reset, hands complete packets to the
+       fabric link and returns credits
+   * - ``engine_transmit``
+     - sorts fabric beats into the port's 64-line transmit ring and a
+       queue of four packets, reads lines back at most two ahead, offers
+       header and payload words to the partition, and makes the promise of
+       ``fab_tx_port_ready``
+   * - ``header_store``
+     - retry pair and received pair of ``regfile_128x64``; round-robin
+       arbiters for the retry write port, the retry read port and the
+       received write port; the received read port serves the fabric link
+       alone
+   * - ``retry_staging``
+     - one a port: collects the tracker's words into its four retry entries,
+       asks the store to write an entry once it is complete, and queues
+       replay reads, holding each until the words written before it are in
+       the store
+   * - ``payload_pool``
+     - four ``pool_pair``; passes each engine's request to the pair that
+       it addresses
+   * - ``pool_pair``
+     - two banks (west bytes 0 to 15, east 16 to 31 of each line), the
+       pair's round-robin arbiter over the eight engines and the fabric
+       link's delivery read, with the fabric link's beat write ahead of it,
+       and the banks' clock gate
+   * - ``pool_bank``
+     - one ``sram_256x128`` with its own one-hot selects and the address,
+       write enable and write data multiplexers behind them; the hold pads
+       of the early request clock go on the nine select nets
+   * - ``round_robin_arbiter``
+     - grants the first request above the last grant, else the lowest;
+       the pointer moves only when told to advance
+   * - ``fabric_link``
+     - fabric pins registered both ways; transmit input register, discards,
+       per-port ready and the pool write stage of the beats; delivery round
+       robin among the ports, the header read and one line slot a pair for
+       reading the packet, and the receive output register
+
+The contention outcomes of the arbiters are in `Interface`, section
+"Contention outcomes".
