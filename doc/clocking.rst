@@ -157,7 +157,11 @@ stop": the controller withdraws its request, the partition reports idle,
 no configuration write is pending, and the port engine reports quiet and
 sends nothing until the clock runs again. A wake source (LFPS, a pending
 configuration write, the engine's wake request for transmit data or freed
-credits) opens the gate again.
+credits) opens the gate again. A configuration write only runs the clock
+until it is taken, and leaves the link in its low-power state.
+
+The gate's test enable is ``scan_en``. Shift therefore clocks every gated
+register, while capture still tests the enable logic.
 
 Wake path
 ~~~~~~~~~
@@ -172,15 +176,14 @@ receiver ready within 0.5 us, which is 12 reference cycles.
      - time
    * - ``sb_lfps_detect`` into the sideband input register
      - 1 reference cycle
-   * - controller state and clock request register
+   * - controller state (exit) and clock request register
      - 1 reference cycle
-   * - two-flop synchronizer on the ungated core clock, one more cycle for
-       phase
+   * - first flop of the synchronizer on the ungated core clock, by phase
+     - 0 to 1 core cycle
+   * - second flop, gate enable register, first edge through the gate
      - 3 core cycles
-   * - gate enable register; the gated clock runs
-     - 1 core cycle
    * - total
-     - 2 reference cycles and 4 core cycles, about 87 ns
+     - 2 reference cycles and 3 to 4 core cycles, 86 to 88 ns
 
 The PHY's clocks are requested in the same reference cycle (P0 on
 ``sb_power_down``). The margin of about 10 reference cycles is left for the
@@ -208,8 +211,17 @@ Crossings
      - ``tx_cdc_fifo``, asynchronous FIFO with Gray pointers
    * - core and reference
      - each other
-     - ``sync_bit`` on request and acknowledge levels (power requests,
-       clock request, wake, configuration)
+     - ``sync_bit`` on request and acknowledge levels, listed in `Units and
+       their interfaces`, section "Power, configuration and reference
+       handshakes"
+   * - core
+     - lane and transmit clocks
+     - the port link reset, one ``sync_bit`` into each clock, and an
+       acknowledge back from each once a clock edge has applied it
+   * - lane clock
+     - core
+     - block lock through ``rx_cdc_fifo``, and the flags of words dropped in
+       link reset into ``port_config``
    * - APB
      - core and reference
      - handshake synchronizers; data held stable until acknowledged

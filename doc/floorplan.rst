@@ -20,23 +20,22 @@ netlist (with the area that the scan swap adds).
    :header-rows: 1
 
    * - step
-     - at 0.2 um2 an instance
-     - at 0.148 um2 a cell
-   * - cell area of 24,000 instances
+     - planned, 24,000 instances at 0.2 um2
+     - as synthesized at depth 16
+   * - cell area
      - 4,800 um2
-     - 3,552 um2
+     - 2,633 um2, and 327 um2 that the scan swap adds
    * - core at 58%
      - 8,276 um2
-     - 6,124 um2
+     - 5,104 um2
    * - die, height twice the width, 1.08 um margin
      - 66.0 x 132.0 um
-     - 57.0 x 114.0 um
+     - 52.272 x 104.490 um
 
-The 0.2 um2 average is the first estimate for ASAP7; the partition's first
-synthesis with lane paths, FIFOs and tracker gave 0.148 um2 a cell, and the
-full RTL's first synthesis fixes the outline. The north edge carries 309
-pins (every port but PIPE); at two M5 tracks a pin with 80% of the edge
-usable they need 37 um, so the cells, not the pins, set the width.
+The die is rounded to the site and M5 track grid in width and to rows in
+height. The north edge carries 309 pins (every port but PIPE), which at two
+M5 tracks a pin with 80% of the edge usable need 39.2 um, so the cells, not
+the pins, set the width.
 
 .. list-table::
    :header-rows: 1
@@ -64,29 +63,31 @@ partitions plus the north band.
    :header-rows: 1
 
    * - figure
-     - at 0.2 um2
-     - at 0.148 um2
+     - planned, 0.2 um2
+     - depth 16
      - derivation
    * - width
      - 630 um
-     - 558 um
-     - 8 partitions, 7 channels of 10.4 um (12 um at most) and 14.7 um at
-       each edge for the west pins and the power ring
+     - 520.1 um
+     - 8 partitions, 7 channels of 10.368 um (12 um at most) and
+       14.688 um at each edge for the west pins and the power ring
    * - height
      - 271 um
-     - 253 um
-     - 4.3 um south gap, the partition, a 10.4 um channel and a north band
-       of 124 um
+     - 244.1 um
+     - 4.32 um south gap, the partition, a 10.368 um channel and a north
+       band of 124 um, rounded up to eight rows
    * - north band
      - 124 um
      - 124 um
-     - the 84 um bank row, the port-engine row below it and the fabric row
-       above it
+     - the 84 um bank row with 20 um above and below for the port-engine
+       row and the fabric row
 
-The plan's figure of about 540 by 250 um assumed a partition of about 55
-by 110 um. The pool row is far narrower than the die: eight banks of 16.72
-um, four channels between facing pin edges and four regfiles of 8.36 um
-take about 210 um.
+The depth-16 figures are computed from the partition's outline by the
+rules of the top's outline script, since no top has yet been placed with
+that partition. The plan's figure of about 540 by 250 um assumed a
+partition of about 55 by 110 um. The pool row is far narrower than the
+die: eight banks of 16.72 um, four channels between facing pin edges and
+four regfiles of 8.36 um take about 210 um.
 
 .. list-table::
    :header-rows: 1
@@ -112,12 +113,11 @@ take about 210 um.
        ``ref_clk`` and test on the west edge; ``core_clk`` at the north
        centre
 
-The top's standard cells have room. The plan estimates 15,000 instances,
-and the trial synthesis with the partitions as black boxes gave 69,460
-cells (12,218 um2 without its 12,359 um2 of macros), most of them
-registers in the port engines and the retry staging. In a north band of
-558 by 124 um less the macros that is 22% utilization, so the top is bound
-by the partitions' width, not by its own cells.
+The top's standard cells have room. At the latest synthesis they take
+10,054 um2 beside the 12,359 um2 of macros (the cell counts are in `Design
+plan`, section "Size of the top"). In a north band of 520 by 124 um less
+the macros that is about 19% utilization before the scan swap, so the top
+is bound by the partitions' width, not by its own cells.
 
 The CI floorplan check holds the placed design to these rules:
 utilization, macro orientation and pin edges, pin sides, and routing

@@ -28,12 +28,13 @@ CRC-32, and passes headers and payload words to the port's engine at the
 top. The engine gathers them into header entries and 32-byte pool lines,
 and the fabric link sends each packet to the SoC.
 
-On transmit, the fabric link writes the SoC's beats into the port's 2 KB
-transmit area and gives the header to the engine, which offers words to
-the partition. The transmit framer adds the framing tokens, the CRCs, the
-sequence number and the link commands of the tracker, and an asynchronous
-FIFO carries the stream to the transmit clock, where it is striped over
-the two lanes, scrambled and sent with its SKP ordered sets.
+On transmit, the fabric link writes the SoC's beats, header beats
+included, into the port's 2 KB transmit ring, and the engine reads them
+back and offers their words to the partition. The transmit framer adds the
+framing tokens, the CRCs, the sequence number and the link commands of the
+tracker, and an asynchronous FIFO carries the stream to the transmit
+clock, where it is striped over the two lanes, scrambled and sent with its
+SKP ordered sets.
 
 The retry and credit tracker keeps every sent header in one of the port's
 four retry entries at the top until the partner acknowledges it. The
@@ -57,13 +58,15 @@ Main sizes and margins
      - 0.606 (61 cycles in 100)
      - 19.39 Gb/s / 32 bits / 1.0 GHz; the port's limit is 1 word a cycle,
        so each direction has a margin of 39%
-   * - pool accesses of an engine
+   * - pool accesses of a port
      - 0.30 a cycle
-     - four streams (receive write, delivery read, transmit write,
-       transmit read) x 0.606 words / 8 words a 256-bit line
+     - four streams x 0.606 words / 8 words a 256-bit line. The engine
+       makes two (receive line writes, transmit line reads) and the fabric
+       link the other two (transmit beat writes, delivery reads); a
+       transmit header beat adds one line a packet
    * - requests at one bank pair
      - 0.61 a cycle
-     - 8 engines x 0.303 / 4 pairs, with streams spread over the pairs by
+     - 8 ports x 0.303 / 4 pairs, with streams spread over the pairs by
        the per-port offset; 39% of the pair's cycles stay free
    * - fabric load
      - 155 of 256 Gb/s each way (61%)
@@ -77,17 +80,19 @@ Main sizes and margins
      - `Retry and credit tracker`, section "Retry latency"; 3 cycles spare
        for wire stages between the partitions and the store
    * - wake from U2
-     - 2 reference cycles and 4 core cycles (about 87 ns)
+     - 2 reference cycles and 3 to 4 core cycles
      - against 12 reference cycles (0.5 us); see `Clocking`, section
        "Wake path"
-   * - partition die
-     - 66.0 x 132.0 um at 0.2 um2 an instance, 57.0 x 114.0 um at 0.148
-     - 24,000 instances at 58% utilization, aspect 1:2, 1.08 um margin;
-       see `Floorplan`
-   * - top die
-     - 630 x 271 um at 0.2 um2, 558 x 253 um at 0.148
-     - eight partitions and seven channels across, the north band above;
-       see `Floorplan`
+   * - elastic depth
+     - 16 entries a lane
+     - the largest accepted depth; see `Elastic depth`_
+   * - partition
+     - 16,964 cells at synthesis
+     - planned at 24,000 instances; the die follows from the synthesized
+       area, see `Floorplan`
+   * - top's own logic
+     - about 69,000 cells at the first synthesis, 55,209 at the latest
+     - planned at 15,000 instances; see `Size of the top`_
    * - core insertion
      - 150 + 300 + 150 ps
      - top pin to partition pin, inside the partition, late offsets;
@@ -96,23 +101,36 @@ Main sizes and margins
      - at most 15% of full load, 5.3 mW at the low full-load estimate
      - leakage of about 2.6 mW with SLVT at 15%; see `Power`
 
-The 0.2 um2 average per ASAP7 instance is the first estimate. The first
-synthesis of the partition with its lane paths, FIFOs and tracker gave
-16,542 cells in 2,446 um2, which is 0.148 um2 a cell (an estimate from
-incomplete RTL), and the outline scripts size each level from its
-synthesized area, so the figures that the first full synthesis gives
-replace the ones above.
+Elastic depth
+~~~~~~~~~~~~~
+
+The plan set ``ELASTIC_DEPTH`` to 12 and accepted 8 to 16 after the first
+synthesis. At depth 12 the partition synthesized to 14,999 cells, well
+under the 24,000 planned, and depth 16 gives 16,964. Depth 16 tolerates
+about seven words of skew between the lanes, against about four at depth
+12, so the partition uses 16 and stays well under its planned size.
+
+Size of the top
+~~~~~~~~~~~~~~~
+
+The first synthesis of the top, with the partitions as black boxes, gave
+about 69,000 cells, 4.6 times the 15,000 estimated. Most of them are
+registers in the port engines and the retry staging. That size is being
+reduced, and the latest synthesis (``make synth LEVEL=link_top``) gives
+55,209 cells, 22,418 of them registers, in 22,414 um2 with the macros. The
+floorplan has room for either, because the row of partitions, not the
+top's own cells, sets the top's width (see `Floorplan`).
 
 Throughput
 ----------
 
 A port moves at most one 32-bit word a core cycle each way, and the link
 needs 0.606, so neither framer limits the rate. The bank pairs carry 0.61
-requests a cycle each, and a request waits at most eight grants. A stream
-fills a 32-byte line in 13 cycles at the line rate (8 words / 0.606), so
-one line of buffering a stream beside the line being filled covers the
-longest wait. The fabric runs at
-61% of its capacity each way. The testbench measures ``line_rate_pct``, the
+requests a cycle each, and a request waits at most eight grants and the
+beat writes between them. A stream fills a 32-byte line in 13 cycles at
+the line rate (8 words / 0.606), so one line of buffering a stream beside
+the line being filled covers the longest wait. The fabric runs at 61% of
+its capacity each way. The testbench measures ``line_rate_pct``, the
 lowest share over the eight ports and both directions of the data that the
 lanes could carry after 128b/132b and SKP overhead, and the target is
 99.5%.
@@ -158,11 +176,12 @@ what happens inside.
        from two different resets. A port whose PHY clocks are stopped in U2
        stays in link reset until they run again.
    * - reference (``ref_rst_n``)
-     - The reference controllers restart their timers, stop sending LFPS
-       and request P0 and the core clock, so a port in U2 wakes; the
-       partition's core logic keeps its state and the link goes through an
-       exit. Nothing that the top holds for a port is lost, because the
-       clock request stays high during and after the reset.
+     - The reference controllers restart in link state 0 with the core
+       clock requested, so a stopped port restarts its clock and nothing
+       that the top holds for it is lost. The controller orders the port
+       link reset only while ``sb_phy_ready`` is low, so only a port that
+       was in U1 to U3 takes one. The partition's core logic keeps its
+       state otherwise.
    * - APB (``apb_rst_n``)
      - The APB slave and the APB-domain registers are cleared. A core-side
        access in flight is abandoned; the core side completes its half of
@@ -175,8 +194,10 @@ in the first cycle after each reset ends.
 Verification
 ------------
 
-The retry and credit rules were checked in two Murphi models before their
-RTL (`Retry and credit tracker`, ``make model``). The partition has its own
+The retry and credit rules were checked in two Murphi models
+(`Retry and credit tracker`, ``make model``). The tracker's RTL was written
+alongside the models rather than after them, and was then brought in line
+with the rules that the models checked. The partition has its own
 testbench for fast gate-level simulation and mutants. The top testbench is
 written from this specification by an engineer other than the RTL's
 author, and has at most twelve runs: a sustained workload with every port

@@ -184,9 +184,6 @@ Reference and clocking:
        port link reset into each PHY clock, the clock stop handshake, the
        hold on the engine's wake request, the drop flags of the lanes
 
-The clock gate's test enable is ``scan_en``, so shift clocks every gated
-register, while capture still tests the enable logic.
-
 Partition ports
 ~~~~~~~~~~~~~~~
 
