@@ -91,7 +91,16 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=retry +seed=2",
+      "+test=timers +seed=3",
+      "+test=crc +seed=4",
+      "+test=skp +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=other_resets +seed=7",
+      "+test=power +seed=8",
+      "+test=contention +seed=9",
+      "+test=stall +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

@@ -51,6 +51,7 @@
     "plusargs": [
       "+test=workload",
       "+test=retry +seed=2",
+      "+test=timers +seed=8",
       "+test=crc +seed=3",
       "+test=skp +ppm=300 +skew=1 +phase_ps=1500 +cluster=3 +seed=4",
       "+test=skp +ppm=-300 +skew=3 +phase_ps=300 +seed=5",

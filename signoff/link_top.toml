@@ -6,6 +6,12 @@ synth = "build/link_top/synth/link_top.v"
 def = "build/link_top/results/asap7/link_top/base/6_final.def"
 gds = "build/link_top/results/asap7/link_top/base/6_final.gds"
 
+# Full load of the workload run, between the marks that the testbench prints
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/link_top.func.sdc"]
@@ -48,3 +54,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and chained after global placement"
+
+# Clock crossings of the top's own logic
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "the pin resets assert at once and are released through their own two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.core_request", "u_registers.core_ack", "u_registers.core_ready", "u_registers.core_interrupt_n"]
+reason = "the register handshake's request and acknowledge, the core-ready level and the interrupt, each through its own sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.request_address", "u_registers.request_data", "u_registers.request_write", "u_registers.core_reply"]
+reason = "held from the request until its acknowledge returns, and taken only while the synchronized request or acknowledge is up"
