@@ -143,7 +143,8 @@ S5, and the specification now settles them.
        not a wake source.
      - medium
      - A pending configuration write is a wake source, held until it is
-       acknowledged with the clock running.
+       acknowledged with the clock running. It restarts the clock only,
+       and the resume command starts the link exit.
      - Bench: resume and a timer-limit write to a port in U3.
    * - S4
      - A core reset while the PHY clocks are stopped left the two sides of

@@ -587,10 +587,10 @@ packets.
      - ``sb_phy_ready`` high and the port link reset over
      - U0
    * - U0
-     - quiet for the U1 limit, U1 enabled
+     - quiet for the U1 inactivity limit, U1 enabled
      - the port sends ``LGO_U`` for U1
    * - U0
-     - quiet for the U2 limit, U1 disabled and U2 enabled
+     - quiet for the U2 inactivity limit, U1 disabled and U2 enabled
      - the port sends ``LGO_U`` for U2
    * - U0
      - suspend command, once the link is quiet
@@ -610,7 +610,7 @@ packets.
      - the partner's ``LGO_U`` for U3
      - ``LXU``
    * - U1
-     - U2 enabled and the U2 limit reached
+     - U2 enabled and the U2 inactivity limit reached
      - U2, with no link command
    * - U1, U2, U3
      - LFPS report (``sb_lfps_detect``)
@@ -762,8 +762,8 @@ what the loser sees. Wherever a case is not listed, requests cannot meet.
    * - retry pair, read port
      - the replay reads of the eight ports
      - round robin among the ports. A port's returns come in its request
-       order, 7 core cycles after the request without contention and later
-       by one cycle for each grant to another port
+       order, within 7 core cycles of the request without contention and
+       one cycle later for each grant to another port ahead of it
    * - one retry entry
      - the port's write of the entry and a replay read of it
      - the read returns the words written before the request: it waits in
