@@ -324,9 +324,11 @@ crossing.
 The payload pool is shared the same way. In each cycle a bank pair takes
 one access. A transmit beat that the fabric link writes goes first, because
 the fabric input register holds the only copy of the beat and loads the
-next one in the following cycle. The eight port engines and the fabric
-link's reads for delivery then share the pair in one round robin, in which
-the delivery read takes its turn after engine 7, and the order moves on
-only in a cycle that the round robin grants. A request from an engine
-therefore waits at its pair for at most eight other round-robin accesses
-and the beat writes in between.
+next one in the following cycle. Urgent engine requests come next, in round
+robin among the eight engines: every receive line write, and a transmit
+line read that the engine needs within four words. A read of the fabric
+link for delivery follows, and then the other engine requests in the same
+round robin, which moves on only in a cycle that it grants. An engine's
+receive write or late transmit read therefore waits at its pair for at most
+seven other such requests and the beat writes in between, which keeps both
+within the eight words that their buffers hold.

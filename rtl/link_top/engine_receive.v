@@ -15,7 +15,6 @@ module engine_receive (
 
     // pool writes of gathered lines
     output wire         write_want,
-    output wire         write_urgent,
     output wire [5:0]   write_line,
     input  wire         write_grant,
     output wire [255:0] write_data,
@@ -302,7 +301,6 @@ module engine_receive (
 
     // Lines wait for the copy, then for their pool write
     assign write_want = write_pending;
-    assign write_urgent = line_full | word_index[2];
     assign write_line = address_write;
 
     always @(posedge clock) begin

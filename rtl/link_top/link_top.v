@@ -262,6 +262,7 @@ module link_top (
     // engines to pool and header store
     wire [31:0]   pool_request_pair;
     wire [7:0]    pool_request_write;
+    wire [7:0]    pool_request_urgent;
     wire [63:0]   pool_request_row;
     wire [2047:0] pool_write_data;
     wire [7:0]    pool_grant;
@@ -417,6 +418,7 @@ module link_top (
         .wake_engine_quiet    (wake_engine_quiet[0]),
         .pool_request_pair    (pool_request_pair[3:0]),
         .pool_request_write   (pool_request_write[0]),
+        .pool_request_urgent  (pool_request_urgent[0]),
         .pool_request_row     (pool_request_row[7:0]),
         .pool_write_data      (pool_write_data[255:0]),
         .pool_grant           (pool_grant[0]),
@@ -535,6 +537,7 @@ module link_top (
         .wake_engine_quiet    (wake_engine_quiet[1]),
         .pool_request_pair    (pool_request_pair[7:4]),
         .pool_request_write   (pool_request_write[1]),
+        .pool_request_urgent  (pool_request_urgent[1]),
         .pool_request_row     (pool_request_row[15:8]),
         .pool_write_data      (pool_write_data[511:256]),
         .pool_grant           (pool_grant[1]),
@@ -653,6 +656,7 @@ module link_top (
         .wake_engine_quiet    (wake_engine_quiet[2]),
         .pool_request_pair    (pool_request_pair[11:8]),
         .pool_request_write   (pool_request_write[2]),
+        .pool_request_urgent  (pool_request_urgent[2]),
         .pool_request_row     (pool_request_row[23:16]),
         .pool_write_data      (pool_write_data[767:512]),
         .pool_grant           (pool_grant[2]),
@@ -771,6 +775,7 @@ module link_top (
         .wake_engine_quiet    (wake_engine_quiet[3]),
         .pool_request_pair    (pool_request_pair[15:12]),
         .pool_request_write   (pool_request_write[3]),
+        .pool_request_urgent  (pool_request_urgent[3]),
         .pool_request_row     (pool_request_row[31:24]),
         .pool_write_data      (pool_write_data[1023:768]),
         .pool_grant           (pool_grant[3]),
@@ -889,6 +894,7 @@ module link_top (
         .wake_engine_quiet    (wake_engine_quiet[4]),
         .pool_request_pair    (pool_request_pair[19:16]),
         .pool_request_write   (pool_request_write[4]),
+        .pool_request_urgent  (pool_request_urgent[4]),
         .pool_request_row     (pool_request_row[39:32]),
         .pool_write_data      (pool_write_data[1279:1024]),
         .pool_grant           (pool_grant[4]),
@@ -1007,6 +1013,7 @@ module link_top (
         .wake_engine_quiet    (wake_engine_quiet[5]),
         .pool_request_pair    (pool_request_pair[23:20]),
         .pool_request_write   (pool_request_write[5]),
+        .pool_request_urgent  (pool_request_urgent[5]),
         .pool_request_row     (pool_request_row[47:40]),
         .pool_write_data      (pool_write_data[1535:1280]),
         .pool_grant           (pool_grant[5]),
@@ -1125,6 +1132,7 @@ module link_top (
         .wake_engine_quiet    (wake_engine_quiet[6]),
         .pool_request_pair    (pool_request_pair[27:24]),
         .pool_request_write   (pool_request_write[6]),
+        .pool_request_urgent  (pool_request_urgent[6]),
         .pool_request_row     (pool_request_row[55:48]),
         .pool_write_data      (pool_write_data[1791:1536]),
         .pool_grant           (pool_grant[6]),
@@ -1243,6 +1251,7 @@ module link_top (
         .wake_engine_quiet    (wake_engine_quiet[7]),
         .pool_request_pair    (pool_request_pair[31:28]),
         .pool_request_write   (pool_request_write[7]),
+        .pool_request_urgent  (pool_request_urgent[7]),
         .pool_request_row     (pool_request_row[63:56]),
         .pool_write_data      (pool_write_data[2047:1792]),
         .pool_grant           (pool_grant[7]),
@@ -1284,6 +1293,7 @@ module link_top (
         .beat_data         (beat_data),
         .request_pair      (pool_request_pair),
         .request_write     (pool_request_write),
+        .request_urgent    (pool_request_urgent),
         .request_row       (pool_request_row),
         .write_data        (pool_write_data),
         .grant             (pool_grant),

@@ -10,6 +10,7 @@ module pool_pair (
     input  wire [255:0]  beat_data,
     input  wire [7:0]    request,
     input  wire [7:0]    request_write,
+    input  wire [7:0]    request_urgent,
     input  wire [63:0]   request_row,
     input  wire [2047:0] write_data,
     output wire [7:0]    grant,
@@ -20,15 +21,21 @@ module pool_pair (
     genvar engine;
 
     wire [8:0]    round_robin_grant;
+    wire [7:0]    urgent_request;
+    wire [8:0]    round_robin_request;
     wire          beat_write;
     wire          bank_clock;
     wire [1023:0] west_data;
     wire [1023:0] east_data;
 
     // The fabric link's beat write goes first, and the round robin then
-    // keeps its place. Its delivery read takes a turn in the round robin
-    // after the eight engines.
+    // keeps its place. The engines' urgent requests, receive writes and
+    // transmit reads near their deadline, share the round robin next, then
+    // comes the fabric link's delivery read, then the other engines.
     assign beat_write = fabric_request & fabric_write;
+    assign urgent_request = request & request_urgent;
+    assign round_robin_request = (|urgent_request) ? {1'b0, urgent_request}
+                               : ((fabric_request & ~fabric_write) ? 9'h100 : {1'b0, request});
 
     round_robin_arbiter #(
         .WIDTH (9)
@@ -36,7 +43,7 @@ module pool_pair (
         .clock   (clock),
         .reset   (reset),
         .advance (~beat_write),
-        .request ({fabric_request & ~fabric_write, request}),
+        .request (round_robin_request),
         .grant   (round_robin_grant)
     );
 

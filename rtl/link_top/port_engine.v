@@ -33,6 +33,7 @@ module port_engine #(
     // payload pool
     output reg  [3:0]    pool_request_pair,
     output wire          pool_request_write,
+    output reg           pool_request_urgent,
     output reg  [7:0]    pool_request_row,
     output wire [255:0]  pool_write_data,
     input  wire          pool_grant,
@@ -79,7 +80,6 @@ module port_engine #(
 
     // receive streams
     wire         rx_write_want;
-    wire         rx_write_urgent;
     wire [5:0]   rx_write_line;
 
     // transmit streams
@@ -133,7 +133,6 @@ module port_engine #(
         .word_bytes            (rx_word_bytes),
         .word_error            (rx_word_error),
         .write_want            (rx_write_want),
-        .write_urgent          (rx_write_urgent),
         .write_line            (rx_write_line),
         .write_grant           (stream_granted[0]),
         .write_data            (pool_write_data),
@@ -192,13 +191,11 @@ module port_engine #(
     assign tx_beat_pair = 4'b0001 << tx_beat_pair_index;
     assign tx_beat_row = {PORT, 1'b1, tx_beat_line[5:2]};
 
-    // Choose next cycle's request: a transmit read, else a receive write,
-    // unless only the write is close to its deadline. A granted stream sits
-    // out one cycle.
+    // Choose next cycle's request: a receive write, unless a transmit read
+    // is close to its deadline. A granted stream sits out one cycle.
     assign stream_granted = request_stream & {2{pool_grant}};
-    assign choose_rx_write = rx_write_want & ~stream_granted[0]
-                           & (~tx_read_want | stream_granted[1] | (rx_write_urgent & ~tx_read_urgent));
-    assign choose_tx_read = tx_read_want & ~stream_granted[1] & ~choose_rx_write;
+    assign choose_tx_read = tx_read_want & ~stream_granted[1] & (tx_read_urgent | ~rx_write_want | stream_granted[0]);
+    assign choose_rx_write = rx_write_want & ~stream_granted[0] & ~choose_tx_read;
     assign stream_next = {choose_tx_read, choose_rx_write};
     assign line_next = choose_tx_read ? {1'b1, tx_read_line} : {1'b0, rx_write_line};
 
@@ -208,10 +205,12 @@ module port_engine #(
     always @(posedge engine_clock) begin
         if (engine_reset) begin
             request_stream <= 2'b00;
+            pool_request_urgent <= 1'b0;
             pool_request_pair <= 4'b0000;
             pool_request_row <= 8'd0;
         end else begin
             request_stream <= stream_next;
+            pool_request_urgent <= choose_rx_write | (choose_tx_read & tx_read_urgent);
             pool_request_pair <= (|stream_next) ? (4'b0001 << pair_next) : 4'b0000;
             pool_request_row <= {PORT, line_next[6], line_next[5:2]};
         end
