@@ -85,7 +85,7 @@ from = [
     "u_ref_controller.entry_request", "u_ref_controller.limits_ack", "u_ref_controller.link_reset_request",
     "u_ref_controller.partner_ack", "u_ref_controller.state",
     "u_lane0.lane_locked", "u_lane1.lane_locked",
-    "u_rx_fifo.u_lane0_locked_sync.stage2", "u_rx_fifo.u_lane1_locked_sync.stage2",
+    "u_rx_fifo.rx_lanes_locked",
 ]
 gated_by = ["u_clocking.link_reset_core", "u_clocking.u_tx_reset_sync.stage2"]
 reason = "levels, requests and acknowledges, each bit through its own sync_bit, which the port link reset of its own clock clears"
