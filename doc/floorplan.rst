@@ -114,7 +114,7 @@ four regfiles of 8.36 um take about 210 um.
        centre
 
 The top's standard cells have room. At the latest synthesis they take
-10,054 um2 beside the 12,359 um2 of macros (the cell counts are in `Design
+10,087 um2 beside the 12,359 um2 of macros (the cell counts are in `Design
 plan`, section "Size of the top"). In a north band of 520 by 124 um less
 the macros that is about 19% utilization before the scan swap, so the top
 is bound by the partitions' width, not by its own cells.

@@ -746,15 +746,19 @@ what the loser sees. Wherever a case is not listed, requests cannot meet.
    * - payload bank pair (one of four)
      - the eight port engines, the fabric link's transmit beat write and
        its delivery read
-     - one access a pair a cycle. A transmit beat write always wins, and
-       the round-robin pointer then holds its place. Otherwise the grant
-       goes to the first requester above the last one granted, in the order
-       engines 0 to 7 and then the delivery read, wrapping round to the
-       lowest; after core reset engine 0 comes first. The grant drives
-       address and write data in the same cycle. A requester that loses
-       asks again in the next cycle, so it waits at most eight grants plus
-       the beat writes in between. A read's data stays on the bank outputs
-       until the pair's next read and is taken in the cycle after the grant
+     - one access a pair a cycle, in this order. A transmit beat write
+       always wins, and the round-robin pointer then holds its place. Next
+       come the engines' urgent requests (every receive line write, and a
+       transmit line read that the engine needs within four words), then
+       the delivery read, then the engines' other requests. Among engines
+       the grant goes to the first requester above the last engine granted,
+       wrapping round to engine 0; after core reset, and after each grant to
+       the delivery read, engine 0 comes first. The grant drives address
+       and write data in the same cycle. A requester that loses asks again
+       in the next cycle, so an urgent request waits at most seven other
+       urgent grants plus the beat writes in between. A read's data stays
+       on the bank outputs until the pair's next read and is taken in the
+       cycle after the grant
    * - retry pair, write port
      - the retry writes of the eight ports
      - every word is taken into the port's staging in the cycle it

@@ -91,7 +91,7 @@ Main sizes and margins
      - planned at 24,000 instances; the die follows from the synthesized
        area, see `Floorplan`
    * - top's own logic
-     - about 69,000 cells at the first synthesis, 55,209 at the latest
+     - about 69,000 cells at the first synthesis, 56,480 at the latest
      - planned at 15,000 instances; see `Size of the top`_
    * - core insertion
      - 150 + 300 + 150 ps
@@ -117,7 +117,7 @@ The first synthesis of the top, with the partitions as black boxes, gave
 about 69,000 cells, 4.6 times the 15,000 estimated. Most of them are
 registers in the port engines and the retry staging. That size is being
 reduced, and the latest synthesis (``make synth LEVEL=link_top``) gives
-55,209 cells, 22,418 of them registers, in 22,414 um2 with the macros. The
+56,480 cells, 22,303 of them registers, in 22,446 um2 with the macros. The
 floorplan has room for either, because the row of partitions, not the
 top's own cells, sets the top's width (see `Floorplan`).
 
@@ -126,8 +126,9 @@ Throughput
 
 A port moves at most one 32-bit word a core cycle each way, and the link
 needs 0.606, so neither framer limits the rate. The bank pairs carry 0.61
-requests a cycle each, and a request waits at most eight grants and the
-beat writes between them. A stream fills a 32-byte line in 13 cycles at
+requests a cycle each, and an urgent request (a receive line write, or a
+transmit line read needed within four words) waits at most seven other
+urgent grants and the beat writes between them. A stream fills a 32-byte line in 13 cycles at
 the line rate (8 words / 0.606), so one line of buffering a stream beside
 the line being filled covers the longest wait. The fabric runs at 61% of
 its capacity each way. The testbench measures ``line_rate_pct``, the

@@ -411,9 +411,10 @@ the table says otherwise.
      - one a port: the port's registers, counters and interrupts, and the
        forwarding of changed configuration registers on ``config_*``
    * - ``port_engine``
-     - one a port, behind its own clock gate: one pool request a cycle for
-       its streams (a granted stream sits out the next cycle), the clock
-       stop handshake and ``wake_request``; holds the two units below
+     - one a port, behind its own clock gate: one pool request a cycle,
+       a receive line write unless a transmit line read is urgent (a
+       granted stream sits out the next cycle), marked urgent or not; the
+       clock stop handshake and ``wake_request``; holds the two units below
    * - ``engine_receive``
      - gathers header words into a queue of three toward the received
        pair and payload words into 32-byte lines with one write buffer;
@@ -440,9 +441,10 @@ the table says otherwise.
        it addresses
    * - ``pool_pair``
      - two banks (west bytes 0 to 15, east 16 to 31 of each line), the
-       pair's round-robin arbiter over the eight engines and the fabric
-       link's delivery read, with the fabric link's beat write ahead of it,
-       and the banks' clock gate
+       pair's arbiter (the fabric link's beat write, then the engines'
+       urgent requests, the delivery read and the other engine requests,
+       with one round-robin pointer among the engines), and the banks'
+       clock gate
    * - ``pool_bank``
      - one ``sram_256x128`` with its own one-hot selects and the address,
        write enable and write data multiplexers behind them; the hold pads
