@@ -39,8 +39,8 @@ foreach memory {fakeram_256x128 fakeregfile_128x64} {
 # clock and every scan flop takes its D input.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-# Tie the scan inputs low: they reach only the scan inputs of the chains,
-# which the shift mode times.
+# Tie the scan inputs low, since they reach only the scan inputs of the
+# chains, which the shift mode times.
 set_case_analysis 0 [get_ports scan_in]
 # Stop the scan clock, which only the shift mode runs.
 set_case_analysis 0 [get_ports scan_clk]
@@ -107,8 +107,8 @@ foreach port $ports {
 
 # Scan outputs
 # In functional mode the scan outputs follow the last flop of each chain, and
-# nothing reads them. Bound their wires to one core cycle, so that they are
-# not left unconstrained; the shift mode times them against the tester.
+# nothing reads them. Bound their wires to one core cycle so that they are
+# not left unconstrained. The shift mode times them against the tester.
 set_max_delay 1000 -to [get_ports scan_out]
 
 # Resets

@@ -27,8 +27,8 @@ set_timing_derate -late 1.05
 # clock and every scan flop takes its D input.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-# Tie the scan inputs low: they reach only the scan inputs of the chains,
-# which the shift mode times.
+# Tie the scan inputs low, since they reach only the scan inputs of the
+# chains, which the shift mode times.
 set_case_analysis 0 [get_ports scan_in]
 # Stop the scan clock, which only the shift mode runs.
 set_case_analysis 0 [get_ports scan_clk]
@@ -101,8 +101,8 @@ set_output_delay {*}$reference_outside -min 0 $sideband_outputs
 
 # Scan outputs
 # In functional mode the scan outputs follow the last flop of each chain, and
-# nothing reads them. Bound their wires to one core cycle, so that they are
-# not left unconstrained; the shift mode times them against the tester.
+# nothing reads them. Bound their wires to one core cycle so that they are
+# not left unconstrained. The shift mode times them against the tester.
 set_max_delay 1000 -to [get_ports scan_out]
 
 # Resets
@@ -132,11 +132,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks {pipe_rx0_clk pipe_rx
 set_false_path -hold -from [get_clocks {pipe_rx0_clk pipe_rx1_clk}] -to [get_clocks core_clk]
 
 # Lane and transmit clocks
-# The elastic buffers cross here: words written on a lane clock are read on
-# the transmit clock once the synchronized Gray write pointer covers them.
-# Nothing goes back, since the read side alone measures the fill and adds
-# or drops SKP words.
-# Bound each path to one lane cycle and leave out the hold check.
+# Words written into an elastic buffer on a lane clock are read on the
+# transmit clock once the synchronized Gray write pointer covers them.
+# Nothing goes back, since the read side alone measures the fill and adds or
+# drops SKP words. Bound each path to one lane cycle and leave out the hold
+# check.
 set_max_delay 3199 -ignore_clock_latency -from [get_clocks {pipe_rx0_clk pipe_rx1_clk}] -to [get_clocks pipe_tx_clk]
 set_false_path -hold -from [get_clocks {pipe_rx0_clk pipe_rx1_clk}] -to [get_clocks pipe_tx_clk]
 
