@@ -433,9 +433,9 @@ the table says otherwise.
        alone
    * - ``retry_staging``
      - one a port: collects the tracker's words into its four retry entries,
-       asks the store to write an entry once it is complete, and queues
-       replay reads, holding each until the words written before it are in
-       the store
+       asks the store to write an entry once it is complete, or earlier when
+       a read waits for it, and queues up to four replay reads, holding each
+       until the words written before it are in the store
    * - ``payload_pool``
      - four ``pool_pair``; passes each engine's request to the pair that
        it addresses
