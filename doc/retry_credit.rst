@@ -12,9 +12,10 @@ the protocol layer above the fabric repeats the transfer.
 
 The formats of the link commands and of the link control word are in
 `Link protocol as implemented`, section "Link command". This page gives the
-rules. They were checked in two models before the RTL was written (see
-`What the models checked`_), and you can build the tracker from this page
-and the partition ports in `Interface`.
+rules. They were checked in two models (see `What the models checked`_).
+The tracker's first RTL was written alongside the models and then brought in
+line with these rules. You can build the tracker from this page and the
+partition ports in `Interface`.
 
 Counters
 --------
