@@ -25,6 +25,10 @@ set options {}
 foreach module [setting SYNTH_BLACKBOXES] {
   lappend options -blackbox $module
 }
+# Keep the modules whose nets the layout works on by name
+foreach module [setting SYNTH_KEEP] {
+  set_keep_hierarchy $module
+}
 read_rtl -top $top {*}$options {*}[setting SYNTH_RTL]
 
 # Keep registers as written so that the RTL check can pair them
