@@ -11,11 +11,13 @@ SHELL := /bin/bash
 RTL_port_link        = $(sort $(wildcard rtl/port_link/*.v)) $(sort $(wildcard rtl/common/*.v))
 RTL_link_top         = $(sort $(wildcard rtl/link_top/*.v)) $(sort $(wildcard rtl/common/*.v)) rtl/port_link/port_link.v
 BLACKBOXES_link_top  = port_link
+KEEP_MODULES_link_top = pool_bank
 MACROS_link_top      = fakeram_256x128 fakeregfile_128x64
 PARTITION_LEF       ?= build/port_link/views/port_link.lef
 
 RTL        = $(RTL_$(LEVEL))
 BLACKBOXES = $(BLACKBOXES_$(LEVEL))
+KEEP_MODULES = $(KEEP_MODULES_$(LEVEL))
 MACROS     = $(MACROS_$(LEVEL))
 SDC       ?= constraints/$(LEVEL).func.sdc
 MODE_SDCS  = $(wildcard constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc)
