@@ -108,6 +108,6 @@
   "macros": ["fakeram_256x128", "fakeregfile_128x64", "port_link"],
   "platform": "asap7",
   "flow": {"config": "flow/link_top/config.mk", "sdc": ["constraints/link_top.func.sdc"]},
-  "goal": null,
+  "goal": {"figure": "bench_line_rate_pct", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -64,6 +64,6 @@
   "macros": [],
   "platform": "asap7",
   "flow": {"config": "flow/port_link/config.mk", "sdc": ["constraints/port_link.func.sdc"]},
-  "goal": null,
+  "goal": {"figure": "bench_line_rate_pct", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
