@@ -1,0 +1,139 @@
+First routed partition and its whole sign-off
+=============================================
+
+The partition ``port_link`` was taken from placement through the clock
+tree, global and detailed routing, fill and the GDS merge, and the whole
+sign-off was run on the result. Run 7 used the RTL of commit 5f8d744, run 8
+that of commit a0584bb, each built from a clean export of the commit with
+``make synth finish LEVEL=port_link`` and judged with ``signoff run
+signoff/port_link.toml``. The stages after placement take about 90 seconds
+on six threads, and a whole sign-off run about 36 minutes. The routed
+layout of run 8 is drawn in ``port_link_routed.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 7
+     - run 8
+   * - synthesis
+     - 14,995 cells, 2,453 um2
+     - 16,964 cells, 2,633 um2
+   * - placed cells, utilization
+     - 17,684, 63.3%
+     - 19,828, 63.4%
+   * - setup, func SS
+     - +73.2 ps
+     - +31.9 ps
+   * - hold, func FF
+     - +4.9 ps
+     - +7.4 ps
+   * - hold, shift SS / FF
+     - -49.6 / -31.6 ps, 84 endpoints
+     - +9.0 / +6.4 ps
+   * - hold buffers
+     - 1,077, 86.3 um2, 2.9% of the cell area
+     - 1,420, 120.1 um2, 3.7% of the cell area
+   * - global route overflow
+     - 0
+     - 0
+   * - router and DRC markers
+     - 0 and 0 (11,121 stock markers not judged)
+     - 0 and 0 (11,762 stock markers not judged)
+   * - SLVT share
+     - 0.4%
+     - 0.4%
+   * - IR drop, power
+     - not run (workload failed on the netlist)
+     - 0.29%, 6.83 mW
+
+Clock trees
+-----------
+
+Each tree is built of LVT ``BUFx12f`` cells with its skew bounded at 50 ps
+and its register slew at 60 ps. The latencies below are sign-off's clock
+arrivals at the register pins in run 8, counted from the partition pins, so
+the core figure includes the clock mux and the port's clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion SS (ps)
+     - skew SS (ps)
+     - target
+   * - ``core_clk``
+     - 190.8 to 206.8
+     - 16.0
+     - 300 insertion, 100 skew
+   * - ``pipe_rx0_clk``, ``pipe_rx1_clk``
+     - 104.2 to 109.1
+     - 4.7
+     - 350, 80
+   * - ``pipe_tx_clk``
+     - 143.6 to 158.3
+     - 14.7
+     - 350, 80
+   * - ``ref_clk``
+     - 96.0 to 99.2
+     - 3.1
+     - none
+
+The clock slew at the registers is at most 39.5 ps at TT (limit 60). The
+figure ``clock_skew_ns`` of the report (107 ps) is the shift mode's: there
+``scan_clk`` feeds every tree, and the core tree is about 100 ps longer than
+the lane trees. The lockup latches between trees cover that.
+
+Faults found by run 7 and fixed
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off item
+     - cause
+     - fix
+   * - ``slack`` hold/shift and removal/shift, -49.6 ps at SS, 84 endpoints
+     - the flow timed only the functional mode, so the shift mode's short
+       paths were never repaired: PIPE inputs into the lane input registers
+       (the tester's delays count from the mean ``scan_clk`` arrival, which
+       the core tree sets), crossings that share ``scan_clk`` in shift, and
+       ``core_rst_n`` at its synchronizer
+     - ``flow/modes.tcl`` adds each other mode's constraints with a scene at
+       each corner, after the tree (``flow/post_cts.tcl``) and before global
+       routing (``flow/pre_global_route.tcl``), so that both repairs see them
+   * - ``electrical`` port_buffers on ``scan_in[3:0]``
+     - port buffering skips inputs under case analysis
+     - the chain stitcher puts a buffer on each scan input
+   * - ``crossings`` synchroniser, stage 1 of ``u_rx0_reset_sync``,
+       ``u_rx1_reset_sync`` and a transmit FIFO pointer bit feeding a lockup
+       latch
+     - a clock tree's part of a chain ended on a synchronizer's first stage,
+       and the lockup latch behind it was a second load
+     - the stitcher ends each tree's part on another flop
+
+Run 8 meets both modes at every corner with 6 ps or more of hold in hand.
+Its hold buffers grew from 1,077 to 1,420, partly from the shift mode and
+partly from the larger netlist, and stay at 3.7% of the cell area against
+the 8% limit.
+
+What still fails in run 8
+-------------------------
+
+Every layout, timing, deck and power check passes on its own items. The
+items that remain are outside the flow:
+
+- ``bench``, ``coverage``, ``mutants`` and ``gatesim``: the run
+  ``test=resets,seed=6`` fails on the RTL and on both netlists (link state 5
+  where 1 is expected, at 10,400 ns).
+- ``structure``: the four lockup latches (``scan_lockup_*``) and the 13
+  unread inputs ``retry_return_data[127:115]`` are not listed as allowed.
+- ``crossings``: ``u_rx_fifo.rx_lanes_locked`` (``core_clk`` to
+  ``ref_clk``) has no crossing entry, and the synchronizer entry still names
+  the two lane lock synchronizers, which no longer cross.
+- ``record``: ``runs/signoff.csv`` has no row for the partition yet.
+- Every other failing item is a pending row under which nothing fails any
+  more.
+
+Not run: a flat timing of the partition inside the top, and the scan shift
+simulation through the chains.
