@@ -15,6 +15,8 @@ MEASURE_CELLS   = $(foreach group,AO INVBUF OA SIMPLE,$(PLATFORM_DIR)/verilog/st
 MEASURE_RTL     = $(sort $(RTL_port_link) $(RTL_link_top) $(wildcard rtl/macros/*.v))
 PARTITION_POWER = build/measure/port_link/power/figures.json
 MEASURE_REVISION ?=
+MEASURE_INITIAL  ?= 2
+MEASURE_ESTIMATE ?=
 
 .PHONY: power-ratio vt-share utilization hold-buffers
 
@@ -28,7 +30,8 @@ power-ratio:
 	  $(if $(BLACKBOXES),--trace-off '$(LEVEL)_tb.dut.u_port*') \
 	  --cell-models scripts/power_ratio.v --cell-libraries $(MEASURE_CELLS) --harness scripts/power_ratio.cpp \
 	  --power-script scripts/power_ratio.tcl --platform $(PLATFORM_DIR) --rc flow/stage_timing.tcl \
-	  $(if $(MEASURE_REVISION),--revision $(MEASURE_REVISION)) \
+	  $(if $(MEASURE_REVISION),--revision $(MEASURE_REVISION)) --initial $(MEASURE_INITIAL) \
+	  $(if $(MEASURE_ESTIMATE),--allow-failing-bench) \
 	  $(if $(BLACKBOXES),--partition-result $(PARTITION_POWER)) --out $(MEASURE_OUT)/power
 
 # Share of each threshold voltage among the cells

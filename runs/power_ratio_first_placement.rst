@@ -10,8 +10,8 @@ change it under the run::
 
     make power-ratio LEVEL=port_link MEASURE_DEF=build/measure/port_link/placed_first.def
 
-The top has no placed database yet, so the whole block (eight partitions
-and the top's own cells) was not measured.
+The whole block (eight partitions and the top's own cells) was not
+measured, for the reasons given at the end.
 
 Method
 ------
@@ -130,4 +130,11 @@ Not counted
   database.
 - Glitches, since the combinational activity is propagated and not
   simulated. The full load may therefore be too high or too low.
-- The top's own cells and the whole block, for want of a placed top.
+- The top's own cells and the whole block. The top's first placed database
+  exists, but its testbench does not pass: its workload reaches a line rate
+  of 93.43% against 99.5%, and with random initial values an assertion in
+  ``elastic_buffer.v`` fails at 2 ns, before reset. Moreover 12,176 of the
+  top's 26,743 registers have no signal in the current RTL, since the top's
+  units changed after that synthesis. An estimate from that run
+  (``MEASURE_ESTIMATE=1 MEASURE_INITIAL=0``) would rest on too little to
+  judge by.

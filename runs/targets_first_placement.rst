@@ -54,10 +54,33 @@ inverter drives a register's clock pin. On a routed trial of the partition
 the same script found 1,078 hold buffers of 87.13 um2, 2.90% of
 3,001.76 um2, which passes.
 
-On the trial placement of the top (``link_top_trial_placement.rst``) the
-scripts ran as well. The top's own cells are 4.52% SLVT, and with eight
-partitions as counted above the whole block is 2.21% SLVT. The top's
-utilization, 43.29%, has no target.
+The top's first placed database (``build/link_top/placed.def``, with the
+partition abstract ``build/port_link/port_link.lef``) was measured the same
+way, with ``LEVEL=link_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top's own cells
+     - whole block
+   * - cells without taps
+     - 81,588
+     - 213,924
+   * - SLVT
+     - 5.82%
+     - 2.72%
+   * - LVT
+     - 11.19%
+     -
+   * - utilization outside the partitions and SRAMs
+     - 23.80% (no target)
+     -
+   * - hold-buffer area
+     - not checked, no clock tree
+     -
+
+The whole block counts the eight placed partitions with the cells above.
 
 Failure on bad input
 --------------------

@@ -72,7 +72,7 @@ def build_bench(args, folder):
 
 
 def run_bench(binary, plusargs, log, extra=()):
-    command = [os.path.abspath(binary), *plusargs, "+verilator+rand+reset+2", *extra]
+    command = [os.path.abspath(binary), *plusargs, *extra]
     with open(log, "w") as output:
         result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT,
                                 cwd=os.path.dirname(log))
@@ -206,6 +206,10 @@ def arguments():
     parser.add_argument("--bench-top", required=True)
     parser.add_argument("--run", default="+test=workload")
     parser.add_argument("--revision", help="commit to take the RTL and bench from")
+    parser.add_argument("--initial", type=int, default=2, choices=(0, 1, 2),
+                        help="initial register values: zeros, ones or random")
+    parser.add_argument("--allow-failing-bench", action="store_true",
+                        help="give estimates from a failing bench run, and fail")
     parser.add_argument("--scope", required=True)
     parser.add_argument("--trace-off", nargs="*", default=[], help="scopes left out of the trace")
     parser.add_argument("--cell-models", required=True, help="models of the sequential kit cells")
@@ -248,7 +252,7 @@ def main():
 
     # Find the windows
     binary = build_bench(args, args.out)
-    plusargs = args.run.split()
+    plusargs = args.run.split() + [f"+verilator+rand+reset+{args.initial}"]
     say(f"running the bench with {args.run} for the window marks")
     started = time.time()
     status, lines = run_bench(binary, plusargs, os.path.join(args.out, "marks.log"))
@@ -256,10 +260,12 @@ def main():
     verdict = next((line for line in lines if line.startswith("BENCH ")), "no verdict")
     say(f"bench ended with exit {status} after {time.time() - started:.0f} s: {verdict}")
     if verdict != "BENCH PASS":
-        errors = [line for line in lines if line.startswith("ERROR")][:3]
+        errors = [line for line in lines if line.startswith("ERROR") or "%Error" in line][:3]
         for line in errors:
             say(f"  {line}")
-        fail(f"the bench run did not pass ({verdict}), so its activity is not a workload")
+        if not args.allow_failing_bench:
+            fail(f"the bench run did not pass ({verdict}), so its activity is not a workload")
+        say(f"WARNING the bench run did not pass ({verdict}): the figures below are estimates and the check fails")
     windows = {}
     for name, (start, end) in WINDOWS.items():
         if start not in marks or end not in marks:
@@ -366,6 +372,8 @@ def main():
         print(f"FIGURE block_idle_mw {block_idle * 1e3:.3f}")
         print(f"FIGURE block_idle_ratio_pct {block_ratio:.2f}")
 
+    if verdict != "BENCH PASS":
+        fail("the figures rest on a bench run that did not pass")
     worst = max(ratio, block_ratio or 0.0)
     if worst > args.limit_pct:
         fail(f"idle is {worst:.2f}% of full load, above the specification's {args.limit_pct:.0f}%")

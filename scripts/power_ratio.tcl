@@ -41,12 +41,24 @@ source $::env(MEASURE_RC)
 estimate_parasitics -placement
 say "read [llength [get_cells *]] cells from $::env(MEASURE_DEF), $tree_drivers clock tree drivers"
 
+# Leave out the partitions, which have an abstract and no Liberty here
+set liberty [dict create]
+foreach lib_cell [get_lib_cells */*] {
+  dict set liberty [get_name $lib_cell] 1
+}
+set cells {}
+foreach cell [get_cells *] {
+  if { [dict exists $liberty [get_property $cell ref_name]] } {
+    lappend cells $cell
+  }
+}
+
 # Take every clock net as ideal until the tree is built. The analysis caps a pin's
 # activity at one toggle per slew, and an unbuffered gated clock net has a slew of
 # many nanoseconds, which would hide most of the clock's power at full load.
 if { !$::clock_tree_built } {
   set clock_nets [dict create]
-  foreach pin [get_pins -hierarchical *] {
+  foreach pin [get_pins -of_objects $cells] {
     if { [get_property $pin is_clock] } {
       foreach net [get_nets -quiet -of_objects $pin] {
         dict set clock_nets [get_full_name $net] $net
@@ -55,7 +67,11 @@ if { !$::clock_tree_built } {
   }
   set clock_pins {}
   foreach net [dict values $clock_nets] {
-    lappend clock_pins {*}[get_pins -of_objects $net]
+    foreach pin [get_pins -of_objects $net] {
+      if { [dict exists $liberty [get_property [get_cells -of_objects $pin] ref_name]] } {
+        lappend clock_pins $pin
+      }
+    }
   }
   set_assigned_transition 0 $clock_pins
   say "no clock tree: clock nets taken as ideal, [dict size $clock_nets] nets, [llength $clock_pins] pins"
@@ -102,7 +118,7 @@ foreach window [dict keys $windows] {
   set kept 0
   set unmatched {}
   set inserted {}
-  foreach cell [get_cells *] {
+  foreach cell $cells {
     set name [string map {\\ {}} [get_full_name $cell]]
     set master [get_property $cell ref_name]
     set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
@@ -143,13 +159,22 @@ foreach window [dict keys $windows] {
     name in the trace, [llength $inserted] inserted by the flow (listed in $list), $kept outputs of kept cells"
 
   # Show the clock gates' activity
+  set gates [file join [file dirname $::env(MEASURE_RESULT)] $window.clock_gates]
+  set output [open $gates w]
+  set running 0
+  set total 0
   foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
       lassign [get_property $pin activity] density duty origin
-      say [format "%s: clock gate %s at %.3g toggles/ns, duty %.2f (%s)" $window [get_full_name $pin] \
-        [expr { $density * 1e-9 }] $duty $origin]
+      puts $output [format "%s %.4g %.3f %s" [get_full_name $pin] [expr { $density * 1e-9 }] $duty $origin]
+      incr total
+      if { $density > 0 } {
+        incr running
+      }
     }
   }
+  close $output
+  say "$window: $running of $total clock gates pass edges (toggles per ns in $gates)"
 
   # Sum standard cells, leaving out macros and pads
   set report [file join [file dirname $::env(MEASURE_RESULT)] $window.power.json]
@@ -158,15 +183,15 @@ foreach window [dict keys $windows] {
   set file [open $report]
   set groups [json::json2dict [read $file]]
   close $file
-  set cells [dict create]
+  set standard [dict create]
   foreach component { total leakage internal switching } {
     set value [dict get $groups Total $component]
     foreach other { Macro Pad } {
       set value [expr { $value - [dict get $groups $other $component] }]
     }
-    dict set cells $component $value
+    dict set standard $component $value
   }
-  dict set results $window [dict create cells $cells groups $groups tree $::clock_tree_built registers $registers \
+  dict set results $window [dict create cells $standard groups $groups tree $::clock_tree_built registers $registers \
     annotated $matched renamed [llength $unmatched] inserted [llength $inserted] kept $kept]
 }
 
