@@ -25,7 +25,7 @@ placed database as the idle power (``power_ratio_first_placement.rst``)::
    * - hold-buffer area
      - 8% of the standard-cell area
      - 0.00%
-     - not checked: no clock tree, so hold repair has not run
+     - not checked, since hold repair has not run without a clock tree
 
 Cells are counted without taps, fill and decap. Utilization counts the
 taps, against the core less any blocks, as the floorplan check does.
