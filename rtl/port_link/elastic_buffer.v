@@ -129,12 +129,15 @@ module elastic_buffer #(
         end
     end
 
-    // Check that the write pointer changes one bit a step
+    // Check that the write pointer changes one bit a step. The check waits
+    // for a pointer that matches its index, since a start from random state
+    // holds no valid code until the first reset.
     wire [WIDTH-1:0] write_step        = write_gray ^ write_gray_next;
     wire             write_step_single = (write_step != 0) && ((write_step & (write_step - 1'b1)) == 0);
+    wire             write_code_valid  = (write_gray == gray_of(position_from(write_lap, write_index)));
 
     always @(posedge write_clock) begin
-        if (!write_reset && write_valid) begin
+        if (!write_reset && write_valid && write_code_valid) begin
             assert (write_step_single);
         end
     end
