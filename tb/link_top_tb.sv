@@ -583,7 +583,7 @@ module link_top_tb;
   endtask
 
   // Every port into U2 by its inactivity timers
-  task automatic all_into_u2(input bit [7:0] ports, input string what);
+  task automatic all_into_u2(input bit [7:0] ports, input string what, input bit [7:0] clock_may_run = 0);
     for (int p = 0; p < PORTS; p++)
       if (ports[p])
         port_write(p, PORT_CONTROL, CONTROL_U1 | CONTROL_U2);
@@ -593,7 +593,13 @@ module link_top_tb;
         logic [31:0] status;
         wait_state(p, STATE_U2, 20000, what);
         read_state(p, state, status);
-        check(status[4] === 1'b0, $sformatf("%s: port %0d core clock still running in U2", what, p));
+        for (int i = 0; i < 10 && status[4] === 1'b1; i++)
+          read_state(p, state, status);
+        if (clock_may_run[p] && status[4] === 1'b1)
+          $display("%0.3f ns: %s: port %0d core clock runs in U2 while it holds received packets", $realtime,
+                   what, p);
+        else
+          check(status[4] === 1'b0, $sformatf("%s: port %0d core clock still running in U2", what, p));
         check(partners[p].power_state == 2, $sformatf("%s: port %0d PHY in P%0d", what, p, partners[p].power_state));
       end
     $display("%0.3f ns: %s, ports in U2", $realtime, what);
@@ -664,6 +670,418 @@ module link_top_tb;
     check_all_settled("after wake");
   endtask
 
+  task automatic check_counter(input int port, input logic [11:0] offset, input int expected, input string what);
+    logic [31:0] value;
+    port_read(port, offset, value);
+    check(value[15:0] == expected, $sformatf("port %0d %s counter reads %0d, expected %0d", port, what, value[15:0],
+                                             expected));
+  endtask
+
+  // Retry: the store's latency without contention, then every port replaying at once
+  task automatic run_retry();
+    int lbad;
+    wait_links_up(8'hFF, "after reset");
+
+    // One port alone: the gap between LRTY and the replay bounds the store's latency
+    for (int round = 0; round < 4; round++) begin
+      fabric_sends(3, 6, -1, 40);
+      wait_core(30 + round * 5);
+      partners[3].corrupt_next_header = 1;
+      drain(20000);
+    end
+    $display("%0.3f ns: port 3 alone: replay gap %0d idle bytes, at most %0d with the store at its limit", $realtime,
+             partners[3].worst_replay_gap, RETRY_GAP_LIMIT_BYTES);
+    check(partners[3].worst_replay_gap <= RETRY_GAP_LIMIT_BYTES,
+          $sformatf("replay gap %0d bytes: the retry header returns later than 7 cycles", partners[3].worst_replay_gap));
+    check(partners[3].lrty_received == 4, $sformatf("port 3 sent %0d LRTY for 4 LBAD", partners[3].lrty_received));
+
+    // Every port replays at once, in both directions
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        link_packet packet;
+        fabric_sends(p, 5, -1, 300);
+        packet = new_packet(p, 1, round == 1 ? 700 : -1);
+        if (round == 2)
+          packet.corrupt_lcw = 1;
+        else
+          packet.corrupt_crc16 = 1;
+        partners[p].send(packet);
+        partner_sends(p, 3, -1, 200);
+      end
+      wait_core(40);
+      for (int p = 0; p < PORTS; p++)
+        partners[p].corrupt_next_header = 1;
+      drain(30000);
+    end
+
+    // A header lost on the wire and a replay of delivered headers
+    partners[5].drop_next_header = 1;
+    partner_sends(5, 4, -1, 300);
+    partners[6].force_replay(3);
+    drain(30000);
+    check(partners[6].repeated_lgood >= 3, "port 6 did not answer the duplicates");
+    for (int p = 0; p < PORTS; p++) begin
+      check(partners[p].lbad_received == (p == 5 ? 4 : 3), $sformatf("port %0d sent %0d LBAD", p,
+                                                                     partners[p].lbad_received));
+      check_counter(p, PORT_HEADER_ERRORS, p == 5 ? 4 : 3, "header error");
+    end
+    check_all_settled("after retries");
+  endtask
+
+  // Lost link commands on different ports at once, recovered by the ports' timers
+  task automatic run_timers();
+    int lrty[PORTS];
+    wait_links_up(8'hFF, "after reset");
+    port_write(1, PORT_LFPS_BURST, 32'd3);
+
+    // Port 1 loses both class 1 LCRD of its advertisement
+    partners[1].corrupt_code = LC_LCRD;
+    partners[1].corrupt_class = 1;
+    partners[1].corrupt_mask = 2'b11;
+    partners[1].corrupt_armed = 2;
+    port_write(1, PORT_CONTROL, CONTROL_LINK_RESET);
+    wait_core(100);
+    port_write(1, PORT_CONTROL, 32'd0);
+    wait_links_up(8'h02, "port 1 after link reset");
+    for (int p = 0; p < PORTS; p++)
+      lrty[p] = partners[p].lrty_received;
+    fabric_sends(1, 1, 500, 500);
+
+    // Port 0 loses an LGOOD, port 2 its LBAD, port 4 the port's LRTY
+    partners[0].corrupt_code = LC_LGOOD;
+    partners[0].corrupt_mask = 2'b11;
+    partners[0].corrupt_armed = 1;
+    fabric_sends(0, 6, -1, 100);
+    partners[2].corrupt_code = LC_LBAD;
+    partners[2].corrupt_mask = 2'b11;
+    partners[2].corrupt_armed = 1;
+    partners[2].corrupt_next_header = 1;
+    fabric_sends(2, 4, -1, 100);
+    partners[4].ignore_code = LC_LRTY;
+    partners[4].ignore_armed = 1;
+    partners[4].corrupt_next_header = 1;
+    fabric_sends(4, 4, -1, 100);
+
+    // Port 6 loses LCRD in traffic; port 7 replays across the sequence wrap
+    partners[6].corrupt_code = LC_LCRD;
+    partners[6].corrupt_mask = 2'b11;
+    partners[6].corrupt_armed = 3;
+    fabric_sends(6, 14, -1, -1);
+    fabric_sends(7, 7, -1, 60);
+    wait_core(200);
+    partners[7].corrupt_next_header = 1;
+    wait_core(6500);
+    for (int p = 0; p < 5; p++)
+      if (p != 3)
+        check(partners[p].lrty_received > lrty[p], $sformatf("port %0d: no replay by its timer", p));
+    check(partners[6].timed_replays == 0, "port 6: a timer expired after LCRD were lost in traffic");
+    drain(30000);
+    check_all_settled("after lost link commands");
+  endtask
+
+  // CRC errors of every kind, one kind a port, read back from the counters
+  task automatic run_crc();
+    link_packet packet;
+    wait_links_up(8'hFF, "after reset");
+    for (int p = 0; p < PORTS; p++)
+      port_write(p, PORT_IRQ_ENABLE, 32'h07);
+    feed_length_min = 100;
+    feed_length_max = 1024;
+    feeding = 8'hFF;
+    wait_core(500);
+    packet = new_packet(0, 1, 333);
+    packet.corrupt_crc16 = 1;
+    partners[0].send(packet);
+    packet = new_packet(1, 1, -1);
+    packet.corrupt_lcw = 1;
+    partners[1].send(packet);
+    packet = new_packet(2, 1, 1024);
+    packet.corrupt_crc32 = 1;
+    partners[2].send(packet);
+    packet = new_packet(3, 1, 7);
+    packet.corrupt_crc32 = 1;
+    partners[3].send(packet);
+    partners[4].corrupt_code = LC_LGOOD;
+    partners[4].corrupt_mask = 2'b01;
+    partners[4].corrupt_armed = 2;
+    partners[5].corrupt_code = LC_LCRD;
+    partners[5].corrupt_mask = 2'b10;
+    partners[5].corrupt_armed = 2;
+    partners[6].queue_command(make_command(LC_LUP, 3'd0), 2'b11);
+    wait_core(1500);
+    feeding = 0;
+    drain(30000);
+    check(apb_irq === 1'b1, "no interrupt for the CRC errors");
+    for (int p = 0; p < PORTS; p++) begin
+      logic [31:0] value;
+      check_counter(p, PORT_HEADER_ERRORS, p < 2 ? 1 : 0, "header error");
+      check_counter(p, PORT_PAYLOAD_ERRORS, p == 2 || p == 3 ? 1 : 0, "payload error");
+      check_counter(p, PORT_COMMAND_ERRORS, p == 6 ? 1 : 0, "link command error");
+      port_read(p, PORT_IRQ_STATUS, value);
+      check(value[2:0] == (p < 2 ? 3'b001 : p < 4 ? 3'b010 : p == 6 ? 3'b100 : 3'b000),
+            $sformatf("port %0d interrupt status %02h", p, value));
+      port_write(p, PORT_HEADER_ERRORS, 32'd0);
+      port_write(p, PORT_IRQ_STATUS, 32'hFF);
+      check_counter(p, PORT_HEADER_ERRORS, 0, "cleared header error");
+    end
+    wait_core(20);
+    check(apb_irq === 1'b0, "interrupt still pending after the status was cleared");
+    check(partners[4].corrupt_armed == 0 && partners[5].corrupt_armed == 0, "too few link commands to corrupt");
+    check_all_settled("after CRC errors");
+  endtask
+
+  // SKP with ports at both lane-clock offsets, lane skew and bunched valid gaps
+  task automatic run_skp();
+    real lowest;
+    wait_links_up(8'hFF, "after reset");
+    feeding = 8'hFF;
+    wait_core(1000);
+    window_open();
+    wait_core(13000);
+    window_close(8'hFF, lowest);
+    feeding = 0;
+    drain(30000);
+    check_all_settled("after SKP run");
+  endtask
+
+  // Core reset in mid-traffic and in U2, with accesses during and right after it
+  task automatic run_core_reset();
+    logic [31:0] value;
+    bit error;
+    wait_links_up(8'hFF, "after reset");
+    feed_length_min = 0;
+    feed_length_max = 1024;
+    feeding = 8'hFF;
+    wait_core(1500);
+
+    // Accesses during core reset fail; the first access after it is tried at once
+    $display("%0.3f ns: core reset in mid-traffic", $realtime);
+    @(posedge core_clk);
+    core_rst_n <= 0;
+    for (int p = 0; p < PORTS; p++)
+      fabric.allow_cut[p] = 1;
+    wait_core(30);
+    apb.read(port_address(4, PORT_STATUS), value, error);
+    check(error, "PORT_STATUS read during core reset completed without an error");
+    apb.write(port_address(4, PORT_U1_LIMIT), 32'd9, error);
+    check(error, "U1_LIMIT write during core reset completed without an error");
+    apb.read_ok(REG_CORE_STATUS, value);
+    check(value[0] === 1'b0, "CORE_STATUS shows the core out of reset during core reset");
+    @(posedge apb_clk);
+    core_rst_n <= 1;
+    apb.write(port_address(4, PORT_U1_LIMIT), 32'd6, error);
+    port_read(4, PORT_U1_LIMIT, value);
+    check(value == (error ? 32'h300 : 32'd6), $sformatf("U1_LIMIT reads %0d after a write %s", value,
+                                                        error ? "that failed" : "that completed"));
+    wait_links_up(8'hFF, "after core reset");
+    wait_core(1500);
+    feeding = 0;
+    drain(30000);
+    check_all_settled("after core reset in traffic");
+
+    // Port 5 sleeps in U2 while the others carry traffic, then core reset
+    configure_port(5);
+    port_write(5, PORT_CONTROL, CONTROL_U1 | CONTROL_U2);
+    wait_state(5, STATE_U2, 20000, "port 5 into U2");
+    feeding = 8'hDF;
+    wait_core(800);
+    $display("%0.3f ns: core reset with port 5 in U2", $realtime);
+    @(posedge core_clk);
+    core_rst_n <= 0;
+    for (int p = 0; p < PORTS; p++)
+      fabric.allow_cut[p] = 1;
+    wait_core(30);
+    @(posedge core_clk);
+    core_rst_n <= 1;
+    wait_links_up(8'hFF, "after core reset with port 5 in U2");
+    partner_sends(5, 20, -1, 1024);
+    fabric_sends(5, 20, -1, 1024);
+    wait_core(1000);
+    feeding = 0;
+    drain(30000);
+    check_all_settled("after core reset in U2");
+  endtask
+
+  // APB and reference resets alone, and one port's link reset among busy ports
+  task automatic run_other_resets();
+    logic [31:0] value;
+    int starts[PORTS];
+    real lowest;
+    wait_links_up(8'hFF, "after reset");
+    feeding = 8'hFF;
+    wait_core(1500);
+    for (int p = 0; p < PORTS; p++)
+      starts[p] = partners[p].link_starts;
+
+    // APB reset alone: traffic goes on, the first access after it works
+    $display("%0.3f ns: APB reset in mid-traffic", $realtime);
+    @(posedge apb_clk);
+    apb_rst_n <= 0;
+    repeat (3) @(posedge apb_clk);
+    apb_rst_n <= 1;
+    apb.read_ok(REG_ID, value);
+    check(value == 32'h494C_0100, $sformatf("ID reads %08h right after APB reset", value));
+    port_read(0, PORT_STATUS, value);
+    check(value[2:0] == STATE_U0, $sformatf("port 0 state %0d after APB reset", value[2:0]));
+
+    // Reference reset alone: every link stays up and nothing is lost
+    $display("%0.3f ns: reference reset in mid-traffic", $realtime);
+    @(posedge ref_clk);
+    ref_rst_n <= 0;
+    wait_ref(3);
+    ref_rst_n <= 1;
+    port_write(6, PORT_U1_LIMIT, 32'd7);
+    port_read(6, PORT_U1_LIMIT, value);
+    check(value == 32'd7, $sformatf("U1_LIMIT reads %0d after a write right after reference reset", value));
+    wait_core(1500);
+    for (int p = 0; p < PORTS; p++)
+      check(partners[p].link_starts == starts[p], $sformatf("port %0d link restarted by a reset of another domain", p));
+
+    // Port 2 in link reset while the others run at line rate; the SoC sends to it regardless
+    $display("%0.3f ns: port 2 link reset in mid-traffic", $realtime);
+    fabric.allow_cut[2] = 1;
+    port_write(2, PORT_CONTROL, CONTROL_LINK_RESET);
+    fabric.ignore_port_ready[2] = 1;
+    window_open();
+    wait_core(3000);
+    window_close(8'hFB, lowest);
+    check(lowest >= 99.5, $sformatf("other ports at %0.2f%% while port 2 is in link reset", lowest));
+    fabric.ignore_port_ready[2] = 0;
+    port_write(2, PORT_CONTROL, 32'd0);
+    wait_links_up(8'h04, "port 2 after its link reset");
+    check(fabric.tx_taken_unready[2] > 0, "the block took no beat for port 2 while it was in link reset");
+    port_read(2, PORT_TX_DISCARDS, value);
+    check(value[15:0] > 0, "no fabric beat counted as discarded for port 2");
+    wait_core(1500);
+    feeding = 0;
+    drain(30000);
+    check_all_settled("after resets of single domains");
+  endtask
+
+  // Wake sources of ports in U2 and U3
+  task automatic run_power();
+    logic [31:0] value;
+    int bursts;
+    wait_links_up(8'hFF, "after reset");
+    for (int p = 0; p < PORTS; p++)
+      configure_port(p);
+    all_send(2, 0, 1024);
+    drain(20000);
+
+    // Credits freed while the port sleeps: the SoC holds more received packets than the fabric stage takes
+    fabric.rx_hold = 1;
+    partner_sends(1, 12, -1, -1);
+    wait_core(600);
+    all_into_u2(8'hFF, "U2 with port 1's buffers held", 8'h02);
+    bursts = partners[1].lfps_bursts_seen;
+    fabric.rx_hold = 0;
+    drain(20000);
+    wait_core(2000);
+    check(partners[1].lfps_bursts_seen > bursts, "port 1 sent no LFPS to return credits");
+    check_credits_settled(1, "credits freed in U2");
+
+    // Transmit data for a port in U2
+    bursts = partners[0].lfps_bursts_seen;
+    fabric_sends(0, 2, 10, 500);
+    drain(20000);
+    check(partners[0].lfps_bursts_seen > bursts, "port 0 sent no LFPS for transmit data");
+
+    // Transmit data as the port's clocks stop, at three moments of U1 and U2 entry
+    for (int step = 0; step < 3; step++) begin
+      int waited;
+      fabric_sends(2, 1, -1, -1);
+      drain(20000);
+      waited = 0;
+      while (partners[2].power_state != (step == 0 ? 1 : 2) && waited < 40000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      check(waited < 40000, $sformatf("port 2 reached no P%0d", step == 0 ? 1 : 2));
+      wait_core(step == 2 ? 40 : 0);
+      fabric_sends(2, 1, 1, 64);
+      drain(20000);
+    end
+
+    // Suspend, a limit write in U3, resume by software
+    port_write(3, PORT_CONTROL, CONTROL_SUSPEND);
+    wait_state(3, STATE_U3, 20000, "suspend");
+    port_write(3, PORT_U1_LIMIT, 32'd8);
+    port_read(3, PORT_U1_LIMIT, value);
+    check(value == 32'd8, $sformatf("U1_LIMIT written in U3 reads %0d", value));
+    port_write(3, PORT_CONTROL, CONTROL_RESUME);
+    wait_state(3, STATE_U0, 20000, "resume");
+    partner_sends(3, 2, 0, 1024);
+    fabric_sends(3, 2, 0, 1024);
+
+    // The device refuses low power; the link stays usable
+    partners[4].refuse_low_power = 1;
+    port_write(4, PORT_CONTROL, CONTROL_U1 | CONTROL_U2);
+    wait_core(3000);
+    partners[4].refuse_low_power = 0;
+    partner_sends(4, 2, 0, 100);
+    fabric_sends(4, 2, 0, 100);
+    drain(20000);
+    for (int p = 0; p < PORTS; p++)
+      port_write(p, PORT_CONTROL, 32'd0);
+    all_send(2, -1, 1024);
+    drain(20000);
+    check_all_settled("after power states");
+  endtask
+
+  // Every port's streams aligned from one cycle, and back-to-back headers on all ports
+  task automatic run_contention();
+    real lowest;
+    wait_links_up(8'hFF, "after reset");
+    for (int p = 0; p < PORTS; p++)
+      port_write(p, PORT_CONTROL, CONTROL_LINK_RESET);
+    wait_core(200);
+    for (int p = 0; p < PORTS; p++)
+      port_write(p, PORT_CONTROL, 32'd0);
+    wait_links_up(8'hFF, "after link reset of every port");
+    feed_length_min = 1024;
+    feed_length_max = 1024;
+    @(posedge core_clk);
+    feeding = 8'hFF;
+    wait_core(1500);
+    window_open();
+    wait_core(4000);
+    window_close(8'hFF, lowest);
+    $display("%0.3f ns: lowest line rate with aligned streams %0.2f%%", $realtime, lowest);
+    check(lowest >= 99.5, $sformatf("lowest line rate with aligned streams %0.2f%%, below 99.5%%", lowest));
+    feeding = 0;
+    drain(30000);
+
+    // Header stores: every port receives and sends back-to-back headers
+    for (int p = 0; p < PORTS; p++) begin
+      partner_sends(p, 24, -1, -1);
+      fabric_sends(p, 24, -1, -1);
+    end
+    drain(30000);
+    check_all_settled("after contention");
+  endtask
+
+  // The SoC stops taking received packets while every device sends data
+  task automatic run_stall();
+    int sent[PORTS];
+    wait_links_up(8'hFF, "after reset");
+    all_send(2, 900, 1024);
+    drain(20000);
+    fabric.rx_hold = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      partner_sends(p, 8, 1000, 1024);
+      fabric_sends(p, 4, 0, 1024);
+    end
+    wait_core(8000);
+    for (int p = 0; p < PORTS; p++) begin
+      check(partners[p].send_queue.size() >= 6, $sformatf("port %0d device sent %0d data packets during the stall",
+                                                          p, 8 - partners[p].send_queue.size()));
+      check(partners[p].from_dut.outstanding() == 0, $sformatf("port %0d transmit stopped by the receive stall", p));
+    end
+    fabric.rx_hold = 0;
+    drain(40000);
+    check_all_settled("after the receive stall");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -676,12 +1094,28 @@ module link_top_tb;
     wait (partners[PORTS - 1] != null);
     for (int p = 0; p < PORTS; p++) begin
       partners[p].random = new(seed * 8 + p);
+      partners[p].trace = $test$plusargs("trace");
+      if (test == "skp") begin
+        partners[p].rx_period_ps = p < 4 ? 3199 : 3201;
+        partners[p].lane1_skew = p % 4;
+        partners[p].lane1_phase_ps = 200 + 400 * p;
+        partners[p].valid_cluster = p % 2 ? 3 : 1;
+      end
       fabric.to_soc[p] = partners[p].to_dut;
       fabric.from_soc[p] = partners[p].from_dut;
     end
     apply_reset();
     case (test)
       "workload": run_workload();
+      "retry": run_retry();
+      "timers": run_timers();
+      "crc": run_crc();
+      "skp": run_skp();
+      "core_reset": run_core_reset();
+      "other_resets": run_other_resets();
+      "power": run_power();
+      "contention": run_contention();
+      "stall": run_stall();
       default: fail($sformatf("unknown test %s", test));
     endcase
     for (int p = 0; p < PORTS; p++) begin

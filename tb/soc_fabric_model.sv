@@ -37,6 +37,8 @@ module soc_fabric_model (
   int  rx_stall_percent = 0;
   bit  rx_hold = 0;
   int  tx_gap_percent = 0;
+  bit  ignore_port_ready[8];
+  bit  allow_cut[8];
   link_random random = new(31);
 
   // Counters
@@ -44,7 +46,8 @@ module soc_fabric_model (
   int     rx_beats[8];
   int     tx_beats[8];
   int     rx_packets[8];
-  int     tx_taken_in_reset;
+  int     tx_taken_unready[8];
+  int     cut_packets;
   int     beats_refused;
 
   // Packets waiting to go out, per port
@@ -103,8 +106,11 @@ module soc_fabric_model (
     port = fab_rx_port;
     rx_beats[port]++;
     if (fab_rx_header) begin
-      if (rx_in_packet[port])
+      if (rx_in_packet[port] && allow_cut[port])
+        cut_packets++;
+      else if (rx_in_packet[port])
         fail($sformatf("fabric: port %0d header beat inside a packet", port));
+      allow_cut[port] = 0;
       rx_entry[port] = fab_rx_data[127:0];
       rx_payload[port].delete();
       needs_payload = rx_entry[port][4:0] == TYPE_DPH && rx_entry[port][31:16] != 0 && !rx_entry[port][115];
@@ -159,8 +165,12 @@ module soc_fabric_model (
       if (fab_tx_valid && fab_tx_ready === 1'b1) begin
         int port;
         port = fab_tx_port;
-        if (fab_tx_port_ready[port] !== 1'b1)
-          tx_taken_in_reset++;
+        // A beat sent on purpose against a low ready bit may be discarded, and its packet with it
+        if (fab_tx_port_ready[port] !== 1'b1) begin
+          tx_taken_unready[port]++;
+          if (ignore_port_ready[port])
+            tx_current[port].optional = 1;
+        end
         tx_beats[port]++;
         if (tx_beat_index[port] == 0)
           tx_current[port].sent_at = $realtime;
@@ -181,7 +191,7 @@ module soc_fabric_model (
               tx_current[p] = tx_queue[p].pop_front();
               tx_beat_index[p] = 0;
             end
-            if (chosen < 0 && tx_current[p] != null && fab_tx_port_ready[p] === 1'b1)
+            if (chosen < 0 && tx_current[p] != null && (fab_tx_port_ready[p] === 1'b1 || ignore_port_ready[p]))
               chosen = p;
           end
         if (chosen >= 0) begin
