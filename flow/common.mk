@@ -40,8 +40,9 @@ export CTS_MAX_SLEW           = 60
 # 100 ps spans the whole chip, so a partition keeps half of it
 export CTS_MAX_SKEW           = 50
 export SETUP_SLACK_MARGIN     = 10
-# Hold in a block reads 4 to 6 ps worse in flat timing of the chip, so keep 10 ps in hand
-export HOLD_SLACK_MARGIN      = 10
+# Hold in a block reads 4 to 6 ps worse in flat timing of the chip, and routing
+# takes back up to 4 ps of what the repair left, so aim 15 ps past hold
+export HOLD_SLACK_MARGIN      = 15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_DIR)/pre_global_route.tcl
