@@ -117,6 +117,42 @@ Its hold buffers grew from 1,077 to 1,420, partly from the shift mode and
 partly from the larger netlist, and stay at 3.7% of the cell area against
 the 8% limit.
 
+Hold margin
+-----------
+
+Run 8 kept 9.7 ps of hold between registers at FF, the worst on scan inputs
+inside the receive FIFO. Flat timing of the partition inside the top reads
+such paths 4 to 6 ps worse, and routing took back up to 4 ps of the 10 ps
+that the repair aimed for. Run 9 repeated run 8 from the clock tree on with
+``HOLD_SLACK_MARGIN = 15`` and was judged with ``--only
+slack,electrical,clocks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 8 (10 ps)
+     - run 9 (15 ps)
+   * - hold between registers, func FF
+     - +9.7 ps
+     - +13.1 ps
+   * - hold, func FF / shift SS / shift FF
+     - +7.4 / +9.0 / +6.4 ps
+     - +9.9 / +2.6 / +7.3 ps
+   * - setup, func SS
+     - +31.9 ps
+     - +65.2 ps
+   * - hold buffers
+     - 1,420, 120.1 um2, 3.7%
+     - 1,670, 136.8 um2, 4.2%
+
+The port paths stay where the budgets put them (the scan input into the
+first flop of chain 2 at +2.6 ps in shift at SS, the transmit outputs at
++9.9 ps), and the shift mode's worst register pair is a crossing that only
+shift times. The flow keeps the 15 ps margin. Setup is not compared here,
+since one run of each setting cannot tell the margin's effect on it from
+the spread of the repair.
+
 What still fails in run 8
 -------------------------
 
