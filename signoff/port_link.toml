@@ -66,6 +66,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and chained after global placement"
 
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next, so that the shifted bit is held for half a cycle"
+
+[[allow]]
+what = "unread_input"
+names = ["retry_return_data[115]", "retry_return_data[116]", "retry_return_data[117]", "retry_return_data[118]", "retry_return_data[119]", "retry_return_data[120]", "retry_return_data[121]", "retry_return_data[122]", "retry_return_data[123]", "retry_return_data[124]", "retry_return_data[125]", "retry_return_data[126]", "retry_return_data[127]"]
+reason = "the partition replays a retry entry without its delayed bit and LCW CRC-5, which the transmit framer makes anew"
+
 # Clock crossings
 [[crossing]]
 scheme = "reset"
