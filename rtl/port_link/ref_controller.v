@@ -426,13 +426,16 @@ module ref_controller (
         end
     end
 
-    // Drive the sideband and the core requests
+    // Drive the sideband and the core requests. In reset, order the link
+    // reset while the PHY is not ready, as state 0 does. The core ignores the
+    // lanes' dropped-word flags only while this is high, and at power-up
+    // those flags stay unknown until the PHY clocks first run.
     always @(posedge clock) begin
         if (reset) begin
             sb_lfps_send <= 1'b0;
             sb_power_down <= 2'd0;
             clock_request <= 1'b1;
-            link_reset_request <= 1'b0;
+            link_reset_request <= ~phy_ready_reg;
         end else begin
             sb_lfps_send <= (state == EXIT) & (next_state == EXIT) & ~burst_done;
             case (next_state)
