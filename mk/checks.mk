@@ -58,9 +58,12 @@ ci:
 ci-lock:
 	$(SIGNOFF) lock
 
-# Design descriptions and testbenches on the RTL
+# Design descriptions and testbenches on the RTL, with mutants where the bench is ready for them
+CI_FUNCTION_$(PARTITION) = lock,design,bench,mutants
+CI_FUNCTION_$(TOP)       = lock,design,bench
+
 $(addprefix ci-function-,$(PARTITION) $(TOP)): ci-function-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CHECKS_OUT)/$*.function
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_$*) --out $(CHECKS_OUT)/$*.function
 
 # The partition through global placement, as a DEF for the early run
 ci-layout-$(PARTITION):
