@@ -504,6 +504,9 @@ module link_top_tb;
   task automatic wait_links_up(input bit [7:0] ports, input string what);
     logic [2:0] state;
     logic [31:0] status;
+    do
+      apb.read_ok(REG_CORE_STATUS, status);
+    while (status[0] !== 1'b1);
     for (int p = 0; p < PORTS; p++)
       if (ports[p]) begin
         wait_state(p, STATE_U0, 40000, what);
@@ -861,6 +864,8 @@ module link_top_tb;
     for (int p = 0; p < PORTS; p++)
       fabric.allow_cut[p] = 1;
     wait_core(30);
+    for (int p = 0; p < PORTS; p++)
+      fabric.drop_partial(p);
     apb.read(port_address(4, PORT_STATUS), value, error);
     check(error, "PORT_STATUS read during core reset completed without an error");
     apb.write(port_address(4, PORT_U1_LIMIT), 32'd9, error);
@@ -874,6 +879,8 @@ module link_top_tb;
     check(value == (error ? 32'h300 : 32'd6), $sformatf("U1_LIMIT reads %0d after a write %s", value,
                                                         error ? "that failed" : "that completed"));
     wait_links_up(8'hFF, "after core reset");
+    for (int p = 0; p < PORTS; p++)
+      fabric.allow_cut[p] = 0;
     wait_core(1500);
     feeding = 0;
     drain(30000);
@@ -891,9 +898,13 @@ module link_top_tb;
     for (int p = 0; p < PORTS; p++)
       fabric.allow_cut[p] = 1;
     wait_core(30);
+    for (int p = 0; p < PORTS; p++)
+      fabric.drop_partial(p);
     @(posedge core_clk);
     core_rst_n <= 1;
     wait_links_up(8'hFF, "after core reset with port 5 in U2");
+    for (int p = 0; p < PORTS; p++)
+      fabric.allow_cut[p] = 0;
     partner_sends(5, 20, -1, 1024);
     fabric_sends(5, 20, -1, 1024);
     wait_core(1000);
@@ -949,6 +960,8 @@ module link_top_tb;
     fabric.ignore_port_ready[2] = 0;
     port_write(2, PORT_CONTROL, 32'd0);
     wait_links_up(8'h04, "port 2 after its link reset");
+    fabric.allow_cut[2] = 0;
+    fabric.drop_partial(2);
     check(fabric.tx_taken_unready[2] > 0, "the block took no beat for port 2 while it was in link reset");
     port_read(2, PORT_TX_DISCARDS, value);
     check(value[15:0] > 0, "no fabric beat counted as discarded for port 2");

@@ -66,17 +66,25 @@ package partner_pkg;
         return;
       end
       if (expected[0].id != id) begin
-        fail($sformatf("%s: packet %08h delivered while %s is still due", name, id, expected[0].describe()));
+        int position;
+        position = -1;
         foreach (expected[i])
-          if (expected[i].id == id) begin
-            packet = expected[i];
-            expected.delete(i);
-            break;
-          end
-        if (packet == null)
+          if (expected[i].id == id && position < 0)
+            position = i;
+        if (position < 0) begin
+          fail($sformatf("%s: packet %08h delivered out of order, while %s is still due", name, id,
+                         expected[0].describe()));
           return;
-      end else
-        packet = expected.pop_front();
+        end
+        // Report what was skipped once, then go on from the delivered packet
+        for (int i = 0; i < position; i++)
+          if (!expected[i].optional)
+            fail($sformatf("%s: %s lost, packet %08h delivered after it", name, expected[i].describe(), id));
+        lost_count += position;
+        for (int i = 0; i < position; i++)
+          void'(expected.pop_front());
+      end
+      packet = expected.pop_front();
       delivered_ids[id] = 1;
       delivered_count++;
 
@@ -634,6 +642,10 @@ package partner_pkg;
       bit follows;
       id = item.entry[63:32];
       headers_received++;
+      if (trace)
+        $display("%0.3f ns: %s received header %08h sequence %0d%s%s%s", $realtime, name, id, item.entry[114:112],
+                 item.entry[115] ? " delayed" : "", waiting_lrty ? " while waiting" : "",
+                 corrupt_next_header ? " to corrupt" : "");
       follows = item.entry[4:0] == TYPE_DPH && item.entry[31:16] != 0 && !item.entry[115];
       expect_payload = follows ? 2 : 0;
       check(item.crc16_ok, $sformatf("%s: header %08h from the port fails its CRC-16", name, id));

@@ -66,6 +66,13 @@ module soc_fabric_model (
     from_soc[port].add(packet);
   endfunction
 
+  // Forget a packet that a reset cut short
+  function automatic void drop_partial(input int port);
+    if (rx_in_packet[port])
+      cut_packets++;
+    rx_in_packet[port] = 0;
+  endfunction
+
   function automatic int pending(input int port);
     return tx_queue[port].size() + (tx_current[port] != null ? 1 : 0);
   endfunction
@@ -110,7 +117,6 @@ module soc_fabric_model (
         cut_packets++;
       else if (rx_in_packet[port])
         fail($sformatf("fabric: port %0d header beat inside a packet", port));
-      allow_cut[port] = 0;
       rx_entry[port] = fab_rx_data[127:0];
       rx_payload[port].delete();
       needs_payload = rx_entry[port][4:0] == TYPE_DPH && rx_entry[port][31:16] != 0 && !rx_entry[port][115];
