@@ -1,0 +1,77 @@
+# Scan shift, unknown outputs after reset, flat timing and clock trees
+
+CHECKS_WORK       = build/checks
+CHECK_BUILD      ?= $(BUILD)
+CHECK_RESULTS     = $(CHECK_BUILD)/results/asap7/$(LEVEL)/base
+CHECK_NETLIST    ?= $(CHECK_RESULTS)/6_final.v
+CHECK_SPEF       ?= $(CHECK_RESULTS)/6_final.spef
+CHECK_CHAINS     ?= $(CHECK_BUILD)/reports/asap7/$(LEVEL)/base/scan_chains.txt
+PARTITION_BUILD  ?= build/port_link
+PARTITION_RESULTS = $(PARTITION_BUILD)/results/asap7/port_link/base
+PARTITION_CHAINS  = $(PARTITION_BUILD)/reports/asap7/port_link/base/scan_chains.txt
+TOP_BUILD        ?= build/link_top
+TOP_RESULTS       = $(TOP_BUILD)/results/asap7/link_top/base
+CHECK_STA        ?= sta -no_init -no_splash -exit -threads 2
+
+# Standard cells of every threshold voltage at one corner, and the macros' only views
+check_cells = $(foreach vt,RVT LVT SLVT,\
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+CHECK_MACRO_LIBS  = $(foreach macro,$(MACROS_link_top),$(LIB_DIR)/$(macro).lib)
+CHECK_MODELS      = $(sort $(wildcard rtl/macros/*.v))
+
+.PHONY: scan-shift xcheck flat-timing clock-tree
+
+# Shift through every chain of the routed netlist; the top's chains run through the partitions
+scan-shift:
+	@mkdir -p $(CHECKS_WORK)/scan_shift
+	python3 scripts/scan_shift.py --level $(LEVEL) --netlist $(CHECK_NETLIST) --report $(CHECK_CHAINS) \
+	  $(if $(BLACKBOXES),--partition-netlist $(PARTITION_RESULTS)/6_final.v --partition-report $(PARTITION_CHAINS)) \
+	  --libraries $(call check_cells,SS) $(if $(BLACKBOXES),--models $(CHECK_MODELS)) --simulator '$(CHECK_SIMULATOR)' \
+	  --out $(CHECKS_WORK)/scan_shift/$(LEVEL) 2>&1 | tee $(CHECKS_WORK)/scan_shift/$(LEVEL).log
+
+# Four states after reset, on the RTL (XCHECK_FROM=rtl), synthesis (synth) or the routed netlist (final)
+XCHECK_FROM          ?= rtl
+xcheck_sources_rtl    = $(sort $(RTL_port_link) $(RTL_$(LEVEL)))
+xcheck_sources_synth  = $(NETLIST) $(if $(BLACKBOXES),build/port_link/synth/port_link.v)
+xcheck_sources_final  = $(CHECK_NETLIST) $(if $(BLACKBOXES),$(PARTITION_RESULTS)/6_final.v)
+XCHECK_SOURCES       ?= $(xcheck_sources_$(XCHECK_FROM))
+XCHECK_PORTS         ?= $(if $(filter rtl,$(XCHECK_FROM)),rtl/$(LEVEL)/$(LEVEL).v,$(firstword $(XCHECK_SOURCES)))
+XCHECK_NAME          ?= $(LEVEL)_$(XCHECK_FROM)
+
+xcheck:
+	@mkdir -p $(CHECKS_WORK)/xcheck
+	python3 scripts/xcheck.py --level $(LEVEL) --ports $(XCHECK_PORTS) \
+	  --sources $(XCHECK_SOURCES) $(if $(BLACKBOXES),$(CHECK_MODELS)) \
+	  --libraries $(call check_cells,SS) --simulator '$(CHECK_SIMULATOR)' \
+	  --out $(CHECKS_WORK)/xcheck/$(XCHECK_NAME) 2>&1 | tee $(CHECKS_WORK)/xcheck/$(XCHECK_NAME).log
+
+# The top with every partition copy flat, at SS and FF; the partition alone, marked
+# incomplete, until the top has a netlist and parasitics
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF    ?= $(TOP_RESULTS)/6_final.spef
+FLAT_TOP_WIRES   ?= extracted
+
+flat-timing:
+	@mkdir -p $(CHECKS_WORK)/flat_timing
+	@status=0; \
+	for corner in SS FF; do \
+	  FLAT_CORNER=$$corner FLAT_LIBS="$(call check_cells,$$corner) $(CHECK_MACRO_LIBS)" \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TOP_WIRES='$(FLAT_TOP_WIRES)' \
+	  FLAT_PARTITION_NETLIST=$(PARTITION_RESULTS)/6_final.v FLAT_PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+	  FLAT_SDC=constraints/link_top.func.sdc FLAT_PARTITION_SDC=constraints/port_link.func.sdc \
+	  FLAT_REPORT=$(CHECKS_WORK)/flat_timing/boundary_$$corner.txt \
+	    $(CHECK_STA) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS_WORK)/flat_timing/$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# Insertion and skew of each clock at SS from the routed netlist and its parasitics
+clock-tree:
+	@mkdir -p $(CHECKS_WORK)/clock_tree
+	CLOCK_LEVEL=$(LEVEL) CLOCK_LIBS="$(call check_cells,SS) $(if $(BLACKBOXES),$(CHECK_MACRO_LIBS))" \
+	CLOCK_NETLISTS="$(CHECK_NETLIST) $(if $(BLACKBOXES),$(PARTITION_RESULTS)/6_final.v)" \
+	CLOCK_SPEF=$(CHECK_SPEF) CLOCK_PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef CLOCK_SDC=$(SDC) \
+	  $(CHECK_STA) scripts/clock_tree.tcl 2>&1 | tee $(CHECKS_WORK)/clock_tree/$(LEVEL).log
