@@ -101,21 +101,41 @@ without payload. A data packet header whose LCW has bit 3 (delayed) set
 comes without payload, because the link does not resend payload, so the
 protocol layer must repeat the transfer.
 
-A packet is delivered only once the port has received all of it. Damaged
-payloads are handled as follows:
+The payload reaches you while the port still receives it. A packet's
+header beat is not offered before the header and the first 32-byte line of
+its payload are in the top, or the whole packet if the payload has no full
+line. A payload beat is not offered before the line after it has arrived
+too, or the payload has ended, so the last beat always comes after the
+payload's end and its ``fab_rx_bytes`` and ``fab_rx_error`` are final. The
+port's payload space is freed, and its credit returned, when you take the
+last beat.
+
+Beats of different ports may interleave, so you must gather each packet by
+``fab_rx_port``, which each beat carries. The beats of one port keep their
+order: a port's packets leave in the order in which they were received, and
+the beats of one packet are not interleaved with those of another packet
+of the same port. The top offers at most one beat a cycle, and the ports
+that have a beat ready take turns round robin. Once the top offers a beat,
+the beat and its signals stay unchanged until it is taken.
+
+Damaged payloads are handled as follows:
 
 - A payload that fails its CRC-32 is delivered whole with ``fab_rx_error``
   high on its last beat. One longer than 1,024 bytes is cut to its first
   1,024 bytes and delivered in the same way.
-- A payload that a framing error aborted (``rx_word_kind`` 3) is not
-  delivered. Its header beat comes alone, with ``fab_rx_last`` and
+- A payload that a framing error aborted (``rx_word_kind`` 3) is delivered
+  up to its last whole 32-byte line. The beat of that line is the last,
+  with ``fab_rx_error`` high and ``fab_rx_bytes`` 31. If no whole line
+  arrived, the header beat comes alone, with ``fab_rx_last`` and
   ``fab_rx_error`` high.
-- A packet that a port link reset cut short is dropped, header included.
-
-Once the top offers a beat, the beat and its signals stay unchanged until
-it is taken. A packet is sent whole: its beats follow each other, and the
-next packet is chosen round robin among the ports that have one ready.
-Packets of one port leave in the order in which they were received.
+- A port link reset drops the packet that the port was receiving. If the
+  top had begun to deliver it, the beats already offered stand, one more
+  beat may follow that was on its way to the pins when the reset began,
+  and no last beat comes. The port's next beat is then the header beat of
+  a later packet, so you must discard a port's open packet when a header
+  beat of that port arrives.
+- A core reset stops the delivery of all ports, so you must discard all
+  open packets when the core reset asserts.
 
 Fabric, packets to transmit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -745,7 +765,7 @@ what the loser sees. Wherever a case is not listed, requests cannot meet.
      - outcome
    * - payload bank pair (one of four)
      - the eight port engines, the fabric link's transmit beat write and
-       its delivery read
+       its delivery read (at most one waits at each pair)
      - one access a pair a cycle, in this order. A transmit beat write
        always wins, and the round-robin pointer then holds its place. Next
        come the engines' urgent requests (every receive line write, and a
@@ -782,8 +802,10 @@ what the loser sees. Wherever a case is not listed, requests cannot meet.
      - the fabric link only
      - no contention
    * - fabric receive
-     - the ports with a packet ready
-     - whole packets, round robin among the ports; order within a port kept
+     - the ports with a beat ready
+     - one beat a cycle, round robin among the ports. A port's beats keep
+       their order, and its packets are not interleaved with each other;
+       see `Fabric, received packets`_
    * - fabric transmit
      - beats for the eight ports on one input
      - taken in the order presented; see `Fabric, packets to transmit`_

@@ -1,6 +1,8 @@
 // Port engine, receive side
 
-module engine_receive (
+module engine_receive #(
+    parameter [2:0] PORT = 3'd0
+) (
     input  wire         clock,
     input  wire         reset,
     input  wire         scan_enable,
@@ -25,14 +27,17 @@ module engine_receive (
     output wire [127:0] header_write_data,
     input  wire         header_write_grant,
 
-    // delivery to the fabric, which reads the header and lines itself
-    output wire         deliver_pending,
+    // delivery to the fabric, one beat a request; the fabric link reads
+    // the header and lines itself
+    output reg          deliver_request,
+    output wire         deliver_header,
     output wire [3:0]   deliver_entry,
-    output wire         deliver_slot,
-    output wire [5:0]   deliver_lines,
+    output wire [3:0]   deliver_row,
+    output wire [3:0]   deliver_pair,
+    output wire         deliver_last,
     output wire [4:0]   deliver_bytes,
     output wire         deliver_error,
-    input  wire         deliver_start,
+    input  wire         deliver_grant,
     input  wire         deliver_done,
 
     // credit return
@@ -74,14 +79,13 @@ module engine_receive (
 
     // header entries and payload slots
     reg  [4:0]   allocate_pointer;
-    reg  [4:0]   complete_pointer;
     reg  [4:0]   head_pointer;
     reg  [15:0]  entry_class;
     reg  [1:0]   slot_allocate;
-    reg  [1:0]   slot_complete;
     reg  [1:0]   slot_head;
     reg  [1:0]   slot_done;
     reg  [5:0]   slot_lines [0:1];
+    reg  [5:0]   slot_written [0:1];
     reg  [4:0]   slot_bytes [0:1];
     reg  [1:0]   slot_error;
     reg  [3:0]   held_plain;
@@ -110,13 +114,19 @@ module engine_receive (
     reg  [255:0] line_write_n;
 
     // completion and delivery
-    wire         complete_class;
-    wire         complete_slot;
-    wire         complete_ready;
     wire         head_class;
     wire         head_slot;
-    wire         head_written;
-    wire         deliverable;
+    wire         head_stored;
+    wire         head_present;
+    wire         head_complete;
+    wire         head_cut;
+    wire [5:0]   head_lines;
+    wire [5:0]   head_written;
+    wire [5:0]   line_after;
+    wire         offer_header;
+    wire         offer_line;
+    wire         offer_last;
+    wire [1:0]   offer_pair;
     wire         rollback;
     wire         free_plain;
     wire         free_data;
@@ -128,7 +138,9 @@ module engine_receive (
     wire         send_plain;
     wire         send_data;
 
-    reg          delivering;
+    reg          header_sent;
+    reg  [5:0]   lines_sent;
+    reg          cut_seen;
     reg  [3:0]   owed_plain;
     reg  [1:0]   owed_data;
 
@@ -350,7 +362,18 @@ module engine_receive (
             slot_lines[payload_slot] <= line_index + 1'b1;
             slot_bytes[payload_slot] <= {word_index, word_bytes};
         end else if (in_payload & abort_word) begin
-            slot_lines[payload_slot] <= 6'd0;
+            slot_lines[payload_slot] <= line_index;
+            slot_bytes[payload_slot] <= 5'd31;
+        end
+    end
+
+    // Count the lines of each slot that are in the pool
+    always @(posedge clock) begin
+        if (allocate_data) begin
+            slot_written[slot_allocate[0]] <= 6'd0;
+        end
+        if (write_grant) begin
+            slot_written[address_write[5]] <= slot_written[address_write[5]] + 1'b1;
         end
     end
 
@@ -374,47 +397,67 @@ module engine_receive (
         end
     end
 
-    // A packet is complete once its last line is in the pool
-    assign complete_class = entry_class[complete_pointer[3:0]];
-    assign complete_slot = slot_complete[0];
-    assign complete_ready = (complete_pointer != allocate_pointer)
-                          & (~complete_class
-                             | (slot_done[complete_slot]
-                                & ~(line_full & (address_full[5] == complete_slot))
-                                & ~(write_pending & (address_write[5] == complete_slot))));
-
-    always @(posedge clock) begin
-        if (reset) begin
-            complete_pointer <= 5'd0;
-            slot_complete <= 2'd0;
-        end else if (complete_ready) begin
-            complete_pointer <= complete_pointer + 1'b1;
-            slot_complete <= slot_complete + complete_class;
-        end
-    end
-
-    // Deliver the oldest complete packet once its header is in the store.
+    // Deliver the oldest packet beat by beat once its header is in the store.
     // A header dropped by a link reset may still wait in the queue under the
     // same entry; the match below then holds delivery until both are written.
     assign head_class = entry_class[head_pointer[3:0]];
     assign head_slot = slot_head[0];
-    assign head_written = (queue_count == 2'd0) | (queue_first_entry != head_pointer[3:0]);
-    assign deliverable = (head_pointer != complete_pointer) & head_written;
-    assign deliver_pending = deliverable & ~delivering;
-    assign deliver_entry = head_pointer[3:0];
-    assign deliver_slot = head_slot;
-    assign deliver_lines = head_class ? slot_lines[head_slot] : 6'd0;
-    assign deliver_bytes = slot_bytes[head_slot];
-    assign deliver_error = head_class & slot_error[head_slot];
+    assign head_stored = (queue_count == 2'd0) | (queue_first_entry != head_pointer[3:0]);
+    assign head_present = (head_pointer != allocate_pointer) & head_stored;
 
-    // The head packet stays put from its selection until its last read
+    // A packet is complete once its last line is in the pool
+    assign head_complete = ~head_class
+                         | (slot_done[head_slot]
+                            & ~(line_full & (address_full[5] == head_slot))
+                            & ~(write_pending & (address_write[5] == head_slot)));
+    assign head_lines = head_class ? slot_lines[head_slot] : 6'd0;
+    assign head_written = slot_written[head_slot];
+    assign line_after = lines_sent + 1'b1;
+
+    // A payload still arriving is sent one whole line behind the pool, so
+    // that an abort always leaves a line to carry the last beat; its last
+    // line waits for the packet's end
+    assign offer_header = head_present & ~header_sent & (head_complete | (head_class & (head_written != 6'd0)));
+    assign offer_line = head_present & header_sent & head_class
+                      & (head_complete ? (lines_sent != head_lines) : (line_after < head_written));
+    assign offer_last = head_complete & (header_sent ? (line_after == head_lines) : (head_lines == 6'd0));
+    assign offer_pair = lines_sent[1:0] + PORT[1:0];
+
+    // A link reset that drops the packet being delivered abandons it; a
+    // grant already under way for it is ignored
+    assign head_cut = rollback & (head_pointer + 1'b1 == allocate_pointer);
+
+    // Only the request is registered. The beat that it names comes from the
+    // delivery state, which holds still from the request to its grant,
+    // since the fabric link takes no second beat of a port before the
+    // first is out.
     always @(posedge clock) begin
         if (reset) begin
-            delivering <= 1'b0;
-        end else if (deliver_start) begin
-            delivering <= 1'b1;
-        end else if (deliver_done) begin
-            delivering <= 1'b0;
+            deliver_request <= 1'b0;
+            cut_seen <= 1'b0;
+        end else begin
+            deliver_request <= (offer_header | offer_line) & ~head_cut;
+            cut_seen <= head_cut;
+        end
+    end
+
+    assign deliver_header = ~header_sent;
+    assign deliver_entry = head_pointer[3:0];
+    assign deliver_row = {head_slot, lines_sent[4:2]};
+    assign deliver_pair = 4'b0001 << offer_pair;
+    assign deliver_last = offer_last;
+    assign deliver_bytes = offer_last ? slot_bytes[head_slot] : 5'd31;
+    assign deliver_error = offer_last & head_class & slot_error[head_slot];
+
+    // Step on each grant; the pop of the last beat moves the head on
+    always @(posedge clock) begin
+        if (reset | head_cut | deliver_done) begin
+            header_sent <= 1'b0;
+            lines_sent <= 6'd0;
+        end else if (deliver_grant & ~cut_seen & ~header_sent) begin
+            header_sent <= 1'b1;
+        end else if (deliver_grant & ~cut_seen) begin
+            lines_sent <= line_after;
         end
     end
 
@@ -474,6 +517,6 @@ module engine_receive (
 
     assign busy = (header_word_count != 2'd0) | in_payload | payload_drop | (queue_count != 2'd0)
                 | line_full | write_pending | (head_pointer != allocate_pointer)
-                | delivering | credit_owed;
+                | credit_owed;
 
 endmodule

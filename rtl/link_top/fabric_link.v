@@ -52,14 +52,16 @@ module fabric_link (
     input  wire [3:0]    pool_read_grant,
     input  wire [1023:0] pool_read_data,
 
-    // deliveries from the engines
-    input  wire [7:0]    deliver_pending,
+    // deliveries from the engines, one beat a request
+    input  wire [7:0]    deliver_request,
+    input  wire [7:0]    deliver_header,
     input  wire [31:0]   deliver_entry,
-    input  wire [7:0]    deliver_slot,
-    input  wire [47:0]   deliver_lines,
+    input  wire [31:0]   deliver_row,
+    input  wire [31:0]   deliver_pair,
+    input  wire [7:0]    deliver_last,
     input  wire [39:0]   deliver_bytes,
     input  wire [7:0]    deliver_error,
-    output reg  [7:0]    deliver_start,
+    output reg  [7:0]    deliver_grant,
     output reg  [7:0]    deliver_done,
 
     // received header reads
@@ -71,6 +73,7 @@ module fabric_link (
 
     genvar index;
     integer port;
+    integer pair;
 
     // transmit input register
     wire         input_clock;
@@ -104,56 +107,61 @@ module fabric_link (
     reg  [7:0]   stage_row;
     reg  [255:0] stage_data_n;
 
-    // packet being delivered
-    wire [7:0]   deliver_grant;
-    reg  [2:0]   grant_port;
-    reg  [3:0]   grant_entry;
-    reg          grant_slot;
-    reg  [5:0]   grant_lines;
-    reg  [4:0]   grant_bytes;
-    reg          grant_error;
-    reg          active;
-    reg  [2:0]   packet_port;
-    reg          packet_slot;
-    reg  [5:0]   packet_lines;
-    reg  [4:0]   packet_bytes;
-    reg          packet_error;
-    reg          header_ready;
-    reg          header_sent;
-    reg  [5:0]   out_line;
+    // beat issue, one beat of a port in flight at a time
+    wire [7:0]   eligible;
+    wire [7:0]   issue;
+    wire         issue_any;
+    wire         issue_header_read;
+    wire [3:0]   pair_busy;
+    reg  [7:0]   port_busy;
+    reg          header_busy;
+    reg  [2:0]   issue_port;
+    reg          issue_header;
+    reg  [3:0]   issue_entry;
+    reg  [3:0]   issue_row;
+    reg  [3:0]   issue_pair;
+    reg          issue_last;
+    reg  [4:0]   issue_bytes;
+    reg          issue_error;
 
-    // line reads, one slot a pair
+    // beats in flight: one line slot a pair, and the header store's return
+    // register
     reg  [3:0]   read_pending;
     reg  [3:0]   read_arrival;
     reg  [3:0]   slot_full;
+    reg          header_full;
+    reg  [15:0]  slot_row;
+    reg  [11:0]  slot_port;
+    reg  [3:0]   slot_last;
+    reg  [19:0]  slot_bytes;
+    reg  [3:0]   slot_error;
+    reg  [2:0]   header_port;
+    reg          header_last;
+    reg          header_error;
     wire [1023:0] slot_data;
-    wire [3:0]   read_new;
-    wire [31:0]  read_row;
 
     // output register and its delayed bookkeeping
     wire         output_clock;
     wire         output_load;
     wire         output_pop;
-    wire         header_sent_now;
-    wire [5:0]   out_line_now;
-    wire [3:0]   slot_full_now;
-    wire [1:0]   out_pair_index;
-    wire [3:0]   out_pair;
-    wire         offer_header;
-    wire         offer_line;
+    wire [4:0]   offer_request;
+    wire [4:0]   offer_select;
+    wire [4:0]   popped;
     wire         offer;
-    wire         offer_last;
-    wire [4:0]   offer_bytes;
     reg  [255:0] offer_data;
+    reg  [2:0]   offer_port;
+    reg          offer_last;
+    reg  [4:0]   offer_bytes;
+    reg          offer_error;
     reg  [255:0] output_data_n;
     reg  [10:0]  output_side_n;
     reg          output_valid_n;
     reg          ready_seen;
     reg          valid_seen;
     reg          offer_seen;
-    reg          offer_header_seen;
+    reg  [4:0]   offer_select_seen;
+    reg  [2:0]   offer_port_seen;
     reg          offer_last_seen;
-    reg  [3:0]   offer_pair_seen;
 
     // Register the transmit beat straight from the pins; the data only
     // on a valid beat
@@ -265,89 +273,97 @@ module fabric_link (
 
     assign beat_data = ~stage_data_n;
 
-    // Pick the next engine to deliver once the last packet is out
+    // Take one beat request a cycle, round robin, from a port with no beat
+    // in flight whose slot is free: the header store's return register for
+    // a header, else the slot of the line's pair
+    assign pair_busy = read_pending | read_arrival | slot_full;
+
+    generate
+        for (index = 0; index < 8; index = index + 1) begin : g_eligible
+            assign eligible[index] = deliver_request[index] & ~port_busy[index]
+                                   & (deliver_header[index] ? ~header_busy
+                                                            : ~(|(deliver_pair[index*4 +: 4] & pair_busy)));
+        end
+    endgenerate
+
     round_robin_arbiter #(
         .WIDTH (8)
-    ) u_deliver_arbiter (
+    ) u_issue_arbiter (
         .clock   (clock),
         .reset   (reset),
         .advance (1'b1),
-        .request (deliver_pending & {8{~active}}),
-        .grant   (deliver_grant)
+        .request (eligible),
+        .grant   (issue)
     );
 
     always @(*) begin
-        grant_port = 3'd0;
-        grant_entry = 4'd0;
-        grant_slot = 1'b0;
-        grant_lines = 6'd0;
-        grant_bytes = 5'd0;
-        grant_error = 1'b0;
+        issue_port = 3'd0;
+        issue_header = 1'b0;
+        issue_entry = 4'd0;
+        issue_row = 4'd0;
+        issue_pair = 4'd0;
+        issue_last = 1'b0;
+        issue_bytes = 5'd0;
+        issue_error = 1'b0;
         for (port = 0; port < 8; port = port + 1) begin
-            grant_port = grant_port | ({3{deliver_grant[port]}} & port[2:0]);
-            grant_entry = grant_entry | ({4{deliver_grant[port]}} & deliver_entry[port*4 +: 4]);
-            grant_slot = grant_slot | (deliver_grant[port] & deliver_slot[port]);
-            grant_lines = grant_lines | ({6{deliver_grant[port]}} & deliver_lines[port*6 +: 6]);
-            grant_bytes = grant_bytes | ({5{deliver_grant[port]}} & deliver_bytes[port*5 +: 5]);
-            grant_error = grant_error | (deliver_grant[port] & deliver_error[port]);
+            issue_port = issue_port | ({3{issue[port]}} & port[2:0]);
+            issue_header = issue_header | (issue[port] & deliver_header[port]);
+            issue_entry = issue_entry | ({4{issue[port]}} & deliver_entry[port*4 +: 4]);
+            issue_row = issue_row | ({4{issue[port]}} & deliver_row[port*4 +: 4]);
+            issue_pair = issue_pair | ({4{issue[port] & ~deliver_header[port]}} & deliver_pair[port*4 +: 4]);
+            issue_last = issue_last | (issue[port] & deliver_last[port]);
+            issue_bytes = issue_bytes | ({5{issue[port]}} & deliver_bytes[port*5 +: 5]);
+            issue_error = issue_error | (issue[port] & deliver_error[port]);
         end
     end
 
+    assign issue_any = |issue;
+    assign issue_header_read = issue_any & issue_header;
+
     always @(posedge clock) begin
-        if (|deliver_grant) begin
-            packet_port <= grant_port;
-            packet_slot <= grant_slot;
-            packet_lines <= grant_lines;
-            packet_bytes <= grant_bytes;
-            packet_error <= grant_error;
-            header_read_address <= {grant_port, grant_entry};
+        if (reset) begin
+            port_busy <= 8'd0;
+            header_busy <= 1'b0;
+            header_read_valid <= 1'b0;
+            deliver_grant <= 8'd0;
+            deliver_done <= 8'd0;
+        end else begin
+            port_busy <= (port_busy & ~(output_pop ? (8'd1 << offer_port_seen) : 8'd0)) | issue;
+            header_busy <= (header_busy & ~popped[4]) | issue_header_read;
+            header_read_valid <= issue_header_read;
+            deliver_grant <= issue;
+            deliver_done <= (output_pop & offer_last_seen) ? (8'd1 << offer_port_seen) : 8'd0;
         end
     end
 
     // Read the header from the store, whose return register then holds it
     // until it is sent
     always @(posedge clock) begin
-        if (reset) begin
-            active <= 1'b0;
-            header_read_valid <= 1'b0;
-            header_ready <= 1'b0;
-            deliver_start <= 8'd0;
-            deliver_done <= 8'd0;
-        end else begin
-            header_read_valid <= |deliver_grant;
-            deliver_start <= deliver_grant;
-            deliver_done <= (output_pop & offer_last_seen) ? (8'd1 << packet_port) : 8'd0;
-            if (|deliver_grant) begin
-                active <= 1'b1;
-            end else if (output_pop & offer_last_seen) begin
-                active <= 1'b0;
-            end
-            if (|deliver_grant) begin
-                header_ready <= 1'b0;
-            end else if (header_return_valid) begin
-                header_ready <= 1'b1;
-            end
+        if (issue_header_read) begin
+            header_read_address <= {issue_port, issue_entry};
+            header_port <= issue_port;
+            header_last <= issue_last;
+            header_error <= issue_error;
         end
     end
 
-    // Keep a read out at every pair whose slot is free, for the next line
-    // of the packet that lives there. The line at pair k is the first from
-    // the next one to send whose pair number is k, at most three ahead.
+    // Read a line into its pair's slot, tagged with the beat's side signals
     generate
         for (index = 0; index < 4; index = index + 1) begin : g_read
-            wire [1:0] offset;
-            wire [5:0] line;
-
-            assign offset = index[1:0] - packet_port[1:0] - out_line_now[1:0];
-            assign line = out_line_now + {4'd0, offset};
-            assign read_new[index] = active & (line < packet_lines) & ~slot_full_now[index]
-                                   & ~read_pending[index] & ~read_arrival[index];
-            assign read_row[index*8 +: 8] = {packet_port, 1'b0, packet_slot, line[4:2]};
-
-            // Take the line from the bank outputs in the cycle after its grant
             wire        slot_clock;
             reg [255:0] slot_store;
 
+            always @(posedge clock) begin
+                if (issue_pair[index]) begin
+                    slot_row[index*4 +: 4] <= issue_row;
+                    slot_port[index*3 +: 3] <= issue_port;
+                    slot_last[index] <= issue_last;
+                    slot_bytes[index*5 +: 5] <= issue_bytes;
+                    slot_error[index] <= issue_error;
+                end
+            end
+
+            // Take the line from the bank outputs in the cycle after its grant
             clock_gate u_slot_gate (
                 .clock_in    (clock),
                 .enable      (read_arrival[index]),
@@ -374,7 +390,7 @@ module fabric_link (
             read_arrival <= 4'd0;
         end else begin
             pool_write <= {4{stage_write}} & stage_pair;
-            read_pending <= (read_pending & ~pool_read_grant) | read_new;
+            read_pending <= (read_pending & ~pool_read_grant) | issue_pair;
             read_arrival <= pool_read_grant;
         end
     end
@@ -382,7 +398,13 @@ module fabric_link (
     generate
         for (index = 0; index < 4; index = index + 1) begin : g_row
             always @(posedge clock) begin
-                pool_row[index*8 +: 8] <= (stage_write & stage_pair[index]) ? stage_row : read_row[index*8 +: 8];
+                if (stage_write & stage_pair[index]) begin
+                    pool_row[index*8 +: 8] <= stage_row;
+                end else if (issue_pair[index]) begin
+                    pool_row[index*8 +: 8] <= {issue_port, 1'b0, issue_row};
+                end else begin
+                    pool_row[index*8 +: 8] <= {slot_port[index*3 +: 3], 1'b0, slot_row[index*4 +: 4]};
+                end
             end
         end
     endgenerate
@@ -391,37 +413,51 @@ module fabric_link (
     // The rest sees each load a cycle later, through registered copies of
     // the ready pin and the output state, so the pin meets no other logic.
     assign output_pop = (ready_seen | ~valid_seen) & offer_seen;
-    assign header_sent_now = header_sent | (output_pop & offer_header_seen);
-    assign out_line_now = out_line + {5'd0, output_pop & ~offer_header_seen};
-    assign slot_full_now = slot_full & ~((output_pop & ~offer_header_seen) ? offer_pair_seen : 4'd0);
+    assign popped = output_pop ? offer_select_seen : 5'd0;
 
-    // Offer the header, then the lines in order as their slots fill
-    assign out_pair_index = out_line_now[1:0] + packet_port[1:0];
-    assign out_pair = 4'b0001 << out_pair_index;
-    assign offer_header = active & ~header_sent_now & (header_ready | header_return_valid);
-    assign offer_line = active & header_sent_now & (out_line_now != packet_lines) & (|(slot_full_now & out_pair));
-    assign offer = offer_header | offer_line;
-    assign offer_last = offer_header ? (packet_lines == 6'd0) : (out_line_now + 1'b1 == packet_lines);
-    assign offer_bytes = offer_header ? 5'd15 : (offer_last ? packet_bytes : 5'd31);
+    // Offer a full slot, round robin, but never the one offered in the cycle
+    // before, whose pop is not known yet. Beats of different ports may
+    // interleave; a port has one beat in flight, so its own stay in order.
+    assign offer_request = {header_full | header_return_valid, slot_full} & ~offer_select_seen;
+
+    round_robin_arbiter #(
+        .WIDTH (5)
+    ) u_offer_arbiter (
+        .clock   (clock),
+        .reset   (reset),
+        .advance (1'b1),
+        .request (offer_request),
+        .grant   (offer_select)
+    );
+
+    assign offer = |offer_select;
 
     always @(*) begin
-        offer_data = {256{offer_header}} & {128'd0, header_return_data};
-        for (port = 0; port < 4; port = port + 1) begin
-            offer_data = offer_data | ({256{~offer_header & out_pair[port]}} & slot_data[port*256 +: 256]);
+        offer_data = {256{offer_select[4]}} & {128'd0, header_return_data};
+        offer_port = {3{offer_select[4]}} & header_port;
+        offer_last = offer_select[4] & header_last;
+        offer_bytes = {5{offer_select[4]}} & 5'd15;
+        offer_error = offer_select[4] & header_error;
+        for (pair = 0; pair < 4; pair = pair + 1) begin
+            offer_data = offer_data | ({256{offer_select[pair]}} & slot_data[pair*256 +: 256]);
+            offer_port = offer_port | ({3{offer_select[pair]}} & slot_port[pair*3 +: 3]);
+            offer_last = offer_last | (offer_select[pair] & slot_last[pair]);
+            offer_bytes = offer_bytes | ({5{offer_select[pair]}} & slot_bytes[pair*5 +: 5]);
+            offer_error = offer_error | (offer_select[pair] & slot_error[pair]);
         end
     end
 
     always @(posedge clock) begin
         if (reset) begin
-            header_sent <= 1'b0;
-            out_line <= 6'd0;
             slot_full <= 4'd0;
+            header_full <= 1'b0;
             offer_seen <= 1'b0;
+            offer_select_seen <= 5'd0;
         end else begin
-            header_sent <= (|deliver_grant) ? 1'b0 : header_sent_now;
-            out_line <= (|deliver_grant) ? 6'd0 : out_line_now;
-            slot_full <= slot_full_now | read_arrival;
+            slot_full <= (slot_full & ~popped[3:0]) | read_arrival;
+            header_full <= (header_full & ~popped[4]) | header_return_valid;
             offer_seen <= offer;
+            offer_select_seen <= offer_select;
         end
     end
 
@@ -433,9 +469,8 @@ module fabric_link (
     end
 
     always @(posedge clock) begin
-        offer_header_seen <= offer_header;
+        offer_port_seen <= offer_port;
         offer_last_seen <= offer_last;
-        offer_pair_seen <= out_pair;
     end
 
     // Register the received beat at the pins, held inverted so that each
@@ -453,7 +488,7 @@ module fabric_link (
 
     always @(posedge output_clock) begin
         output_data_n <= ~offer_data;
-        output_side_n <= ~{packet_port, offer_header, offer_last, offer_bytes, offer_last & packet_error};
+        output_side_n <= ~{offer_port, offer_select[4], offer_last, offer_bytes, offer_error};
         if (reset) begin
             output_valid_n <= 1'b1;
         end else begin

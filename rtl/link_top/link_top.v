@@ -295,13 +295,15 @@ module link_top (
     wire [31:0]   fabric_pool_row;
     wire [255:0]  beat_data;
     wire [7:0]    tx_discard;
-    wire [7:0]    deliver_pending;
+    wire [7:0]    deliver_request;
+    wire [7:0]    deliver_header;
     wire [31:0]   deliver_entry;
-    wire [7:0]    deliver_slot;
-    wire [47:0]   deliver_lines;
+    wire [31:0]   deliver_row;
+    wire [31:0]   deliver_pair;
+    wire [7:0]    deliver_last;
     wire [39:0]   deliver_bytes;
     wire [7:0]    deliver_error;
-    wire [7:0]    deliver_start;
+    wire [7:0]    deliver_grant;
     wire [7:0]    deliver_done;
 
     // register access
@@ -439,13 +441,15 @@ module link_top (
         .tx_beat_write        (tx_beat_write[0]),
         .tx_beat_pair         (tx_beat_pair[3:0]),
         .tx_beat_row          (tx_beat_row[7:0]),
-        .deliver_pending      (deliver_pending[0]),
+        .deliver_request      (deliver_request[0]),
+        .deliver_header       (deliver_header[0]),
         .deliver_entry        (deliver_entry[3:0]),
-        .deliver_slot         (deliver_slot[0]),
-        .deliver_lines        (deliver_lines[5:0]),
+        .deliver_row          (deliver_row[3:0]),
+        .deliver_pair         (deliver_pair[3:0]),
+        .deliver_last         (deliver_last[0]),
         .deliver_bytes        (deliver_bytes[4:0]),
         .deliver_error        (deliver_error[0]),
-        .deliver_start        (deliver_start[0]),
+        .deliver_grant        (deliver_grant[0]),
         .deliver_done         (deliver_done[0])
     );
 
@@ -558,13 +562,15 @@ module link_top (
         .tx_beat_write        (tx_beat_write[1]),
         .tx_beat_pair         (tx_beat_pair[7:4]),
         .tx_beat_row          (tx_beat_row[15:8]),
-        .deliver_pending      (deliver_pending[1]),
+        .deliver_request      (deliver_request[1]),
+        .deliver_header       (deliver_header[1]),
         .deliver_entry        (deliver_entry[7:4]),
-        .deliver_slot         (deliver_slot[1]),
-        .deliver_lines        (deliver_lines[11:6]),
+        .deliver_row          (deliver_row[7:4]),
+        .deliver_pair         (deliver_pair[7:4]),
+        .deliver_last         (deliver_last[1]),
         .deliver_bytes        (deliver_bytes[9:5]),
         .deliver_error        (deliver_error[1]),
-        .deliver_start        (deliver_start[1]),
+        .deliver_grant        (deliver_grant[1]),
         .deliver_done         (deliver_done[1])
     );
 
@@ -677,13 +683,15 @@ module link_top (
         .tx_beat_write        (tx_beat_write[2]),
         .tx_beat_pair         (tx_beat_pair[11:8]),
         .tx_beat_row          (tx_beat_row[23:16]),
-        .deliver_pending      (deliver_pending[2]),
+        .deliver_request      (deliver_request[2]),
+        .deliver_header       (deliver_header[2]),
         .deliver_entry        (deliver_entry[11:8]),
-        .deliver_slot         (deliver_slot[2]),
-        .deliver_lines        (deliver_lines[17:12]),
+        .deliver_row          (deliver_row[11:8]),
+        .deliver_pair         (deliver_pair[11:8]),
+        .deliver_last         (deliver_last[2]),
         .deliver_bytes        (deliver_bytes[14:10]),
         .deliver_error        (deliver_error[2]),
-        .deliver_start        (deliver_start[2]),
+        .deliver_grant        (deliver_grant[2]),
         .deliver_done         (deliver_done[2])
     );
 
@@ -796,13 +804,15 @@ module link_top (
         .tx_beat_write        (tx_beat_write[3]),
         .tx_beat_pair         (tx_beat_pair[15:12]),
         .tx_beat_row          (tx_beat_row[31:24]),
-        .deliver_pending      (deliver_pending[3]),
+        .deliver_request      (deliver_request[3]),
+        .deliver_header       (deliver_header[3]),
         .deliver_entry        (deliver_entry[15:12]),
-        .deliver_slot         (deliver_slot[3]),
-        .deliver_lines        (deliver_lines[23:18]),
+        .deliver_row          (deliver_row[15:12]),
+        .deliver_pair         (deliver_pair[15:12]),
+        .deliver_last         (deliver_last[3]),
         .deliver_bytes        (deliver_bytes[19:15]),
         .deliver_error        (deliver_error[3]),
-        .deliver_start        (deliver_start[3]),
+        .deliver_grant        (deliver_grant[3]),
         .deliver_done         (deliver_done[3])
     );
 
@@ -915,13 +925,15 @@ module link_top (
         .tx_beat_write        (tx_beat_write[4]),
         .tx_beat_pair         (tx_beat_pair[19:16]),
         .tx_beat_row          (tx_beat_row[39:32]),
-        .deliver_pending      (deliver_pending[4]),
+        .deliver_request      (deliver_request[4]),
+        .deliver_header       (deliver_header[4]),
         .deliver_entry        (deliver_entry[19:16]),
-        .deliver_slot         (deliver_slot[4]),
-        .deliver_lines        (deliver_lines[29:24]),
+        .deliver_row          (deliver_row[19:16]),
+        .deliver_pair         (deliver_pair[19:16]),
+        .deliver_last         (deliver_last[4]),
         .deliver_bytes        (deliver_bytes[24:20]),
         .deliver_error        (deliver_error[4]),
-        .deliver_start        (deliver_start[4]),
+        .deliver_grant        (deliver_grant[4]),
         .deliver_done         (deliver_done[4])
     );
 
@@ -1034,13 +1046,15 @@ module link_top (
         .tx_beat_write        (tx_beat_write[5]),
         .tx_beat_pair         (tx_beat_pair[23:20]),
         .tx_beat_row          (tx_beat_row[47:40]),
-        .deliver_pending      (deliver_pending[5]),
+        .deliver_request      (deliver_request[5]),
+        .deliver_header       (deliver_header[5]),
         .deliver_entry        (deliver_entry[23:20]),
-        .deliver_slot         (deliver_slot[5]),
-        .deliver_lines        (deliver_lines[35:30]),
+        .deliver_row          (deliver_row[23:20]),
+        .deliver_pair         (deliver_pair[23:20]),
+        .deliver_last         (deliver_last[5]),
         .deliver_bytes        (deliver_bytes[29:25]),
         .deliver_error        (deliver_error[5]),
-        .deliver_start        (deliver_start[5]),
+        .deliver_grant        (deliver_grant[5]),
         .deliver_done         (deliver_done[5])
     );
 
@@ -1153,13 +1167,15 @@ module link_top (
         .tx_beat_write        (tx_beat_write[6]),
         .tx_beat_pair         (tx_beat_pair[27:24]),
         .tx_beat_row          (tx_beat_row[55:48]),
-        .deliver_pending      (deliver_pending[6]),
+        .deliver_request      (deliver_request[6]),
+        .deliver_header       (deliver_header[6]),
         .deliver_entry        (deliver_entry[27:24]),
-        .deliver_slot         (deliver_slot[6]),
-        .deliver_lines        (deliver_lines[41:36]),
+        .deliver_row          (deliver_row[27:24]),
+        .deliver_pair         (deliver_pair[27:24]),
+        .deliver_last         (deliver_last[6]),
         .deliver_bytes        (deliver_bytes[34:30]),
         .deliver_error        (deliver_error[6]),
-        .deliver_start        (deliver_start[6]),
+        .deliver_grant        (deliver_grant[6]),
         .deliver_done         (deliver_done[6])
     );
 
@@ -1272,13 +1288,15 @@ module link_top (
         .tx_beat_write        (tx_beat_write[7]),
         .tx_beat_pair         (tx_beat_pair[31:28]),
         .tx_beat_row          (tx_beat_row[63:56]),
-        .deliver_pending      (deliver_pending[7]),
+        .deliver_request      (deliver_request[7]),
+        .deliver_header       (deliver_header[7]),
         .deliver_entry        (deliver_entry[31:28]),
-        .deliver_slot         (deliver_slot[7]),
-        .deliver_lines        (deliver_lines[47:42]),
+        .deliver_row          (deliver_row[31:28]),
+        .deliver_pair         (deliver_pair[31:28]),
+        .deliver_last         (deliver_last[7]),
         .deliver_bytes        (deliver_bytes[39:35]),
         .deliver_error        (deliver_error[7]),
-        .deliver_start        (deliver_start[7]),
+        .deliver_grant        (deliver_grant[7]),
         .deliver_done         (deliver_done[7])
     );
 
@@ -1363,13 +1381,15 @@ module link_top (
         .beat_data           (beat_data),
         .pool_read_grant     (fabric_read_grant),
         .pool_read_data      (pool_read_data),
-        .deliver_pending     (deliver_pending),
+        .deliver_request     (deliver_request),
+        .deliver_header      (deliver_header),
         .deliver_entry       (deliver_entry),
-        .deliver_slot        (deliver_slot),
-        .deliver_lines       (deliver_lines),
+        .deliver_row         (deliver_row),
+        .deliver_pair        (deliver_pair),
+        .deliver_last        (deliver_last),
         .deliver_bytes       (deliver_bytes),
         .deliver_error       (deliver_error),
-        .deliver_start       (deliver_start),
+        .deliver_grant       (deliver_grant),
         .deliver_done        (deliver_done),
         .header_read_valid   (received_read_valid),
         .header_read_address (received_read_address),

@@ -58,13 +58,15 @@ module port_engine #(
     output wire          tx_beat_write,
     output wire [3:0]    tx_beat_pair,
     output wire [7:0]    tx_beat_row,
-    output wire          deliver_pending,
+    output wire          deliver_request,
+    output wire          deliver_header,
     output wire [3:0]    deliver_entry,
-    output wire          deliver_slot,
-    output wire [5:0]    deliver_lines,
+    output wire [3:0]    deliver_row,
+    output wire [3:0]    deliver_pair,
+    output wire          deliver_last,
     output wire [4:0]    deliver_bytes,
     output wire          deliver_error,
-    input  wire          deliver_start,
+    input  wire          deliver_grant,
     input  wire          deliver_done
 );
 
@@ -122,7 +124,9 @@ module port_engine #(
         .clock_out   (engine_clock)
     );
 
-    engine_receive u_receive (
+    engine_receive #(
+        .PORT (PORT)
+    ) u_receive (
         .clock                 (engine_clock),
         .reset                 (engine_reset),
         .scan_enable           (scan_enable),
@@ -140,13 +144,15 @@ module port_engine #(
         .header_write_entry    (header_write_entry),
         .header_write_data     (header_write_data),
         .header_write_grant    (header_write_grant),
-        .deliver_pending       (deliver_pending),
+        .deliver_request       (deliver_request),
+        .deliver_header        (deliver_header),
         .deliver_entry         (deliver_entry),
-        .deliver_slot          (deliver_slot),
-        .deliver_lines         (deliver_lines),
+        .deliver_row           (deliver_row),
+        .deliver_pair          (deliver_pair),
+        .deliver_last          (deliver_last),
         .deliver_bytes         (deliver_bytes),
         .deliver_error         (deliver_error),
-        .deliver_start         (deliver_start),
+        .deliver_grant         (deliver_grant),
         .deliver_done          (deliver_done),
         .credit_hold           (wake_engine_quiet),
         .credit_valid          (credit_return_valid),
