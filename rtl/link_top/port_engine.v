@@ -112,10 +112,11 @@ module port_engine #(
 
     // Run the engine while its partition runs or the engine is not quiet.
     // A stopped port can only be handed transmit beats: a beat present in
-    // the fabric input register runs the clock until the wake request,
-    // registered a cycle later, takes over.
+    // the fabric input register runs the clock, and the packet it leaves
+    // pending keeps it running until the wake request, registered a cycle
+    // later, takes over. A lone header beat leaves no later beat to do that.
     assign clock_enable = engine_reset | wake_clock_on | ~wake_engine_quiet | wake_request
-                        | tx_beat_present | (|request_stream);
+                        | tx_beat_present | transmit_pending | (|request_stream);
 
     clock_gate u_gate (
         .clock_in    (clock),
