@@ -8,11 +8,20 @@ export DESIGN_NAME         = link_top
 export DESIGN_NICKNAME     = link_top
 export MACRO_LIBS          = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                              $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-export PARTITION_LEF      ?= $(PROJECT_DIR)/build/port_link/port_link.lef
+export PARTITION_LEF      ?= $(PROJECT_DIR)/build/port_link/views/port_link.lef
 export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                              $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                              $(PARTITION_LEF)
-export GDS_ALLOW_EMPTY     = fake.*
+
+# Timing views and layout of the routed partition, where they have been built.
+# The memories have no layout of their own, and neither has a partition that
+# is still a floorplan abstract.
+PARTITION_VIEWS           := $(dir $(PARTITION_LEF))
+PARTITION_GDS             := $(wildcard $(PARTITION_VIEWS)port_link.gds)
+export SLOW_LIB_FILES     += $(wildcard $(PARTITION_VIEWS)port_link_ss.lib)
+export FAST_LIB_FILES     += $(wildcard $(PARTITION_VIEWS)port_link_ff.lib)
+export ADDITIONAL_GDS      = $(PARTITION_GDS)
+export GDS_ALLOW_EMPTY     = fake.*$(if $(PARTITION_GDS),,|port_link)
 
 # Floorplan
 # Channels and edges stay on the 0.432 um grid of sites and M5 tracks, so that the
@@ -34,3 +43,29 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
 export PLACE_DENSITY       = 0.55
+
+# Clock tree
+# The core clock mux moves to the core_clk pin and the memories leave their
+# gates until the tree stands, then the offsets go in ahead of repair
+export PRE_CTS_TCL         = $(FLOW_DIR)/top_cts.tcl
+export POST_CTS_TCL        = $(FLOW_DIR)/top_post_cts.tcl
+export TOP_MEMORY_BUFFER   = BUFx16f_ASAP7_75t_L
+export TOP_MEMORY_LEAD     = 10
+export TOP_HOLD_CELLS      = */HB*xp67_ASAP7_75t_*
+
+# Scheduled offsets (ps at SS) and the limits that they keep to
+export TOP_EARLY_OFFSET    = 100
+export TOP_LATE_OFFSET     = 0
+export TOP_OFFSET_LIMIT    = 150
+export TOP_INSERTION_LIMIT = 600
+export TOP_OFFSET_BUFFER   = BUFx4f_ASAP7_75t_L
+export TOP_OFFSET_TOLERANCE = 15
+
+# Hold pads on the bank selects: the margin at FF, the cell and the most per net
+export TOP_SELECT_HOLD_MARGIN = 20
+export TOP_SELECT_PAD_CELL    = HB4xp67_ASAP7_75t_R
+export TOP_SELECT_PADS        = 4
+
+# Final report
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/top_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/top_final_clocks.tcl

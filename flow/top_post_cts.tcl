@@ -1,0 +1,146 @@
+# Top after the clock tree
+
+set flow_dir [file dirname [info script]]
+set block [ord::get_db_block]
+source [file join $flow_dir top_clock_groups.tcl]
+
+set_opt_config -keep_logic 0
+
+# Feed the core clock mux straight from the core_clk pin beside it. The tree
+# builder counts the mux as one sink of the root among the partitions' pins
+# and puts its levels ahead of it too, which the top's own tree does not need.
+set mux_input [[$block findInst u_clocking.u_core_mux.u_mux] findITerm A1]
+set net [$mux_input getNet]
+set root [$block findNet core_clk]
+if { $net ne $root } {
+  $mux_input disconnect
+  $mux_input connect $root
+  set removed 0
+  while { $net ne $root && [llength [$net getITerms]] == 1 } {
+    set buffer [[$net getFirstOutput] getInst]
+    set net [[input_pin $buffer] getNet]
+    odb::dbInst_destroy $buffer
+    incr removed
+  }
+  puts "top_post_cts: core clock mux on the core_clk pin, $removed buffers ahead of it removed"
+}
+
+# Hang the memories back on their clock gates, now on the register tree, and
+# give each gate a buffer for the memory pins, which a gate is too weak to
+# drive at the register tree's slew
+set list [open $::env(RESULTS_DIR)/top_memory_clock_pins.txt]
+set memory_pins [split [string trim [read $list]] \n]
+close $list
+set gate_memories {}
+foreach entry $memory_pins {
+  lassign $entry inst_name pin_name net_name
+  set net [$block findNet $net_name]
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  $iterm connect $net
+  dict lappend gate_memories [[$net getFirstOutput] getInst] $iterm
+}
+set memory_buffers {}
+foreach gate [dict keys $gate_memories] {
+  lappend memory_buffers [insert_buffer -net [sta::db_to_sta_net [[$gate findITerm GCLK] getNet]] \
+    -buffer_cell $::env(TOP_MEMORY_BUFFER) -buffer_name memory_clock -net_name memory_clock]
+}
+set_dont_touch $memory_buffers
+puts "top_post_cts: [llength $memory_pins] memory clock pins back on [dict size $gate_memories] gates"
+estimate_parasitics -placement
+
+# Move each memory gate up its branch by what its memories lag the registers,
+# since the gate and its buffer come on top of the leaf that the tree gave it.
+# Aim a little early, which eases hold at their inputs.
+proc register_mean { clock } {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock"] {
+    if { [lsearch -exact [get_property $pin clocks] [get_clocks $clock]] >= 0
+         && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [mean $arrivals]
+}
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  set registers [expr { [register_mean core_clk] - $::env(TOP_MEMORY_LEAD) }]
+  dict for {gate iterms} $gate_memories {
+    set excess [expr { [mean [lmap iterm $iterms { late_arrival $iterm }]] - $registers }]
+    set chain [clock_nets_above [[$gate findITerm CLK] getNet]]
+    set here [lindex $chain 0 1]
+    set best [lindex $chain 0 0]
+    set best_error [expr { abs($excess) }]
+    foreach entry [lrange $chain 1 end] {
+      lassign $entry net arrival
+      set error [expr { abs($excess - ($here - $arrival)) }]
+      if { $error < $best_error } {
+        set best $net
+        set best_error $error
+      }
+    }
+    if { $best ne [[$gate findITerm CLK] getNet] } {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $best
+    }
+    puts [format "top_post_cts: %s %+.1f ps from the registers, clocked from %s" [$gate getName] $excess [$best getName]]
+  }
+  estimate_parasitics -placement
+}
+
+# Give the test clock one buffer for both muxes, so that it reaches them
+# together, and repeaters from its pin. The functional mode holds scan_clk
+# by case analysis, so it is made a clock only while the repeaters go in.
+set muxes [lmap name { u_clocking.u_core_mux.u_mux u_clocking.u_apb_mux.u_mux } { $block findInst $name }]
+lassign [pins_centre [lmap mux $muxes { $mux findITerm B1 }]] x y
+set scan_buffer [insert_buffer -net [get_nets scan_clk] -buffer_cell $::env(TOP_MEMORY_BUFFER) \
+  -load_pins [lmap mux $muxes { sta::db_to_sta_pin [$mux findITerm B1] }] \
+  -buffer_name scan_clock -net_name scan_clock -location [list $x [expr { $y - 1.0 }]]]
+set_dont_touch $scan_buffer
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+unset_case_analysis [get_ports scan_clk]
+estimate_parasitics -placement
+repair_clock_nets
+delete_clock [get_clocks scan_clk]
+set_case_analysis 0 [get_ports scan_clk]
+estimate_parasitics -placement
+
+# Delay the APB tree to the depth of the core tree. In the shift mode the
+# test clock enters both through their muxes side by side, and the paths
+# between the two domains are timed on that one clock.
+proc tree_depth { clock mux } {
+  set output [[[ord::get_db_block] findInst $mux] findITerm Y]
+  return [expr { [register_mean $clock] - [late_arrival $output] }]
+}
+set apb_mux u_clocking.u_apb_mux.u_mux
+set shortfall [expr { [tree_depth core_clk u_clocking.u_core_mux.u_mux] - [tree_depth apb_clk $apb_mux] }]
+set delays {}
+proc add_apb_delay { } {
+  set net [[[[ord::get_db_block] findInst u_clocking.u_apb_mux.u_mux] findITerm Y] getNet]
+  return [insert_buffer -net [sta::db_to_sta_net $net] -buffer_cell $::env(TOP_OFFSET_BUFFER) \
+    -buffer_name apb_tree_delay -net_name apb_tree_delay]
+}
+if { $shortfall > $::env(TOP_OFFSET_TOLERANCE) } {
+  lappend delays [add_apb_delay]
+  estimate_parasitics -placement
+  set remaining [expr { [tree_depth core_clk u_clocking.u_core_mux.u_mux] - [tree_depth apb_clk $apb_mux] }]
+  set step [expr { max($shortfall - $remaining, 5.0) }]
+  for { set count [expr { int(floor($remaining / $step + 0.5)) }] } { $count > 0 } { incr count -1 } {
+    lappend delays [add_apb_delay]
+  }
+  estimate_parasitics -placement
+  set shortfall [expr { [tree_depth core_clk u_clocking.u_core_mux.u_mux] - [tree_depth apb_clk $apb_mux] }]
+  set_dont_touch $delays
+}
+puts [format "top_post_cts: %d buffers behind the APB mux, %.1f ps short of the core tree" [llength $delays] $shortfall]
+
+# Offsets and their hold pads
+source [file join $flow_dir top_offsets.tcl]
+
+# Report the clock groups before the scan mode joins the session, since its
+# test clock takes the same tree
+source [file join $flow_dir top_clock_report.tcl]
+top_clock_report $::env(REPORTS_DIR)/top_clocks_cts.txt
+
+# Repair in every mode, with the delay cells free for hold, which
+# pad a scan hop for a fraction of the area of buffers
+unset_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]
+source [file join $flow_dir post_cts.tcl]
