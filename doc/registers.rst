@@ -299,6 +299,10 @@ crossing.
    * - access to a core-side register while the core domain is in reset
      - completes with ``apb_pslverr``; a write is ignored and a read returns
        0
+   * - access to a core-side register just after ``core_rst_n`` is released
+     - the core side counts as in reset until ``CORE_STATUS`` bit 0 reads 1,
+       at most three APB cycles after the release, so an access that
+       begins before then may complete with ``apb_pslverr``
    * - core reset asserted while a core-side access waits for the core
      - completes with ``apb_pslverr`` about three APB cycles after the core
        reset asserts; a write may have taken effect before the reset cleared
