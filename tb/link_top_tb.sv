@@ -875,6 +875,8 @@ module link_top_tb;
     @(posedge apb_clk);
     core_rst_n <= 1;
     apb.write(port_address(4, PORT_U1_LIMIT), 32'd6, error);
+    apb.read_ok(REG_CORE_STATUS, value);
+    check(value[0] === 1'b1, "CORE_STATUS still shows core reset more than three APB cycles after its release");
     port_read(4, PORT_U1_LIMIT, value);
     check(value == (error ? 32'h300 : 32'd6), $sformatf("U1_LIMIT reads %0d after a write %s", value,
                                                         error ? "that failed" : "that completed"));
@@ -1098,7 +1100,6 @@ module link_top_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("watchdog_us=%d", watchdog_us));
     void'($value$plusargs("warmup_cycles=%d", warmup_cycles));
     void'($value$plusargs("window_cycles=%d", window_cycles));
     random = new(seed);
@@ -1138,9 +1139,15 @@ module link_top_tb;
     finish_run();
   end
 
-  // Watchdog
+  // Watchdog, about twice each test's own length
   initial begin
     #1;
+    case (test)
+      "workload", "power": watchdog_us = 50;
+      "skp", "core_reset", "other_resets": watchdog_us = 40;
+      default: watchdog_us = 30;
+    endcase
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: test %s still running after %0d us", test, watchdog_us));
     finish_run();

@@ -950,8 +950,10 @@ module port_link_tb;
     finish_run();
   end
 
-  // Watchdog
+  // Watchdog, about twice each test's own length
   initial begin
+    #1;
+    watchdog_us = test == "timers" || test == "skp" || test == "resets" ? 50 : 30;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: test %s still running after %0d us", test, watchdog_us));
