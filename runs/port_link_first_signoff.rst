@@ -153,23 +153,56 @@ shift times. The flow keeps the 15 ps margin. Setup is not compared here,
 since one run of each setting cannot tell the margin's effect on it from
 the spread of the repair.
 
-What still fails in run 8
--------------------------
+Run on the latest RTL
+---------------------
 
-Every layout, timing, deck and power check passes on its own items. The
-items that remain are outside the flow:
+Run 10 took commit 185a094, with the margin of 15 ps, through the same
+flow and a whole sign-off run (44 minutes on a loaded machine).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 10
+   * - synthesis, placed cells, utilization
+     - 16,768 cells and 2,579 um2, 20,316 placed, 64.2%
+   * - setup, func SS
+     - +25.3 ps
+   * - hold, func FF, shift SS, shift FF
+     - +10.1, +10.4, +4.5 ps
+   * - hold buffers
+     - 2,020, 163.8 um2, 5.1% of the cell area
+   * - core insertion and skew at SS
+     - 196.9 to 218.2 ps, 21.3 ps
+   * - lane and transmit insertion at SS
+     - at most 129.4 ps, skew at most 3.9 ps
+   * - clock slew at TT, port skew
+     - 38.6 ps, 72.9 ps
+   * - power, IR drop
+     - 6.70 mW, 0.29%
+   * - router and DRC markers
+     - 0 and 0 (11,640 stock markers not judged)
+
+The worst hold in shift at FF is the crossing from ``u_clocking.rx1_dropped``
+into its synchronizer, which only the shift mode times.
+
+What still fails
+----------------
+
+Every layout, timing, deck and power check of run 10 passes on its own
+items. What remains lies outside the flow:
 
 - ``bench``, ``coverage``, ``mutants`` and ``gatesim``: the run
   ``test=resets,seed=6`` fails on the RTL and on both netlists (link state 5
-  where 1 is expected, at 10,400 ns).
+  where 1 is expected, at 10,442 ns).
 - ``structure``: the four lockup latches (``scan_lockup_*``) and the 13
   unread inputs ``retry_return_data[127:115]`` are not listed as allowed.
-- ``crossings``: ``u_rx_fifo.rx_lanes_locked`` (``core_clk`` to
-  ``ref_clk``) has no crossing entry, and the synchronizer entry still names
-  the two lane lock synchronizers, which no longer cross.
 - ``record``: ``runs/signoff.csv`` has no row for the partition yet.
 - Every other failing item is a pending row under which nothing fails any
   more.
+
+In run 8 the crossing check also missed an entry for
+``u_rx_fifo.rx_lanes_locked``, which the constraints' owner has since added.
 
 Not run: a flat timing of the partition inside the top, and the scan shift
 simulation through the chains.

@@ -8,3 +8,4 @@ run,level,rtl,stage,cells,synth_area_um2,utilization_pct,core_wns_ps,core_tns_ps
 7,port_link,lane paths with FIFOs and tracker (5f8d744),GDS and whole sign-off,17684,2453,63.3,73.2,0,680.0 (pipe_tx_clk),+4.9 func FF / -49.6 shift SS,0,0,0.4,port_link_first_signoff.rst
 8,port_link,registered lane lock and elastic depth 16 (a0584bb),GDS and whole sign-off,19828,2633,63.4,31.9,0,774.0 (pipe_tx_clk),+7.4 func FF / +6.4 shift FF,0,0,0.4,port_link_first_signoff.rst
 9,port_link,as run 8 (a0584bb) with a hold margin of 15 ps,GDS and slack/electrical/clocks only,20078,2633,63.8,65.2,0,754.4 (pipe_tx_clk),+9.9 func FF / +2.6 shift SS,0,not run,0.7,port_link_first_signoff.rst
+10,port_link,185a094,GDS and whole sign-off,20316,2579,64.2,25.3,0,834.9 (pipe_tx_clk),+10.1 func FF / +4.5 shift FF,0,0,0.8,port_link_first_signoff.rst
