@@ -45,9 +45,9 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 # The partition, hardened once and placed eight times
 [[macro]]
 name = "port_link"
-lef = "build/port_link/port_link.lef"
-gds = "build/port_link/results/asap7/port_link/base/6_final.gds"
-lib = { slow = "build/port_link/port_link_slow.lib", typical = "build/port_link/port_link_typical.lib", fast = "build/port_link/port_link_fast.lib" }
+lef = "build/port_link/views/port_link.lef"
+gds = "build/port_link/views/port_link.gds"
+lib = { slow = "build/port_link/views/port_link_ss.lib", typical = "build/port_link/views/port_link_tt.lib", fast = "build/port_link/views/port_link_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
