@@ -467,6 +467,16 @@ module link_top_tb;
                          partners[p].to_dut.outstanding(), partners[p].from_dut.outstanding()));
   endtask
 
+  task automatic drain_port(input int port, input int limit_cycles);
+    int waited;
+    waited = 0;
+    while (partners[port].to_dut.outstanding() + partners[port].from_dut.outstanding() > 0 && waited < limit_cycles) begin
+      wait_core(32);
+      waited += 32;
+    end
+    check(waited < limit_cycles, $sformatf("port %0d did not drain", port));
+  endtask
+
   // Credits each side holds once the link is quiet
   task automatic check_credits_settled(input int port, input string when);
     check(partners[port].remote_credit[0] == CLASS0_BUFFERS && partners[port].remote_credit[1] == CLASS1_BUFFERS,
@@ -921,6 +931,7 @@ module link_top_tb;
     int starts[PORTS];
     real lowest;
     wait_links_up(8'hFF, "after reset");
+    configure_port(6);
     feeding = 8'hFF;
     wait_core(1500);
     for (int p = 0; p < PORTS; p++)
@@ -949,6 +960,16 @@ module link_top_tb;
     wait_core(1500);
     for (int p = 0; p < PORTS; p++)
       check(partners[p].link_starts == starts[p], $sformatf("port %0d link restarted by a reset of another domain", p));
+
+    // Port 6 sleeps and wakes on the limits written before the reference reset
+    feeding[6] = 0;
+    drain_port(6, 20000);
+    port_write(6, PORT_CONTROL, CONTROL_U1 | CONTROL_U2);
+    wait_state(6, STATE_U2, 5000, "port 6 into U2 after reference reset");
+    fabric_sends(6, 1, 1, 100);
+    wait_state(6, STATE_U0, 3000, "port 6 exit for transmit data after reference reset");
+    port_write(6, PORT_CONTROL, 32'd0);
+    feeding[6] = 1;
 
     // Port 2 in link reset while the others run at line rate; the SoC sends to it regardless
     $display("%0.3f ns: port 2 link reset in mid-traffic", $realtime);
