@@ -239,7 +239,8 @@ module engine_transmit (
     assign reader_last = (reader_count + 1'b1 == reader_lines);
     assign read_want = reader_valid & (fill_level <= 2'd1) & ~link_reset;
     assign read_line = read_pointer[5:0];
-    assign read_urgent = ~next_full & ~read_return & (~current_full | ((send_state == SEND_PAYLOAD) & send_word[2]));
+    assign read_urgent = ~next_full & ~read_return
+                       & (~current_full | (send_state == SEND_IDLE) | ((send_state == SEND_PAYLOAD) & send_word[2]));
 
     always @(posedge clock) begin
         if (reset | link_reset) begin
