@@ -33,6 +33,13 @@ scan-shift:
 	  --libraries $(call check_cells,SS) $(if $(BLACKBOXES),--models $(CHECK_MODELS)) --simulator '$(CHECK_SIMULATOR)' \
 	  --out $(CHECKS_WORK)/scan_shift/$(LEVEL) 2>&1 | tee $(CHECKS_WORK)/scan_shift/$(LEVEL).log
 
+# Netlist of the placed layout, for a shift before routing
+CHECK_PLACED_DEF ?= $(BUILD)/placed.def
+$(CHECKS_WORK)/$(LEVEL)_placed.v: $(CHECK_PLACED_DEF)
+	@mkdir -p $(CHECKS_WORK)
+	CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(BLACKBOXES),$(PARTITION_LEF))' \
+	CHECK_DEF=$< CHECK_PLACED_NETLIST=$@ openroad -no_init -exit scripts/scan_shift.tcl
+
 # Four states after reset, on the RTL (XCHECK_FROM=rtl), synthesis (synth) or the routed netlist (final)
 XCHECK_FROM          ?= rtl
 xcheck_sources_rtl    = $(sort $(RTL_port_link) $(RTL_$(LEVEL)))
@@ -55,17 +62,18 @@ FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF    ?= $(TOP_RESULTS)/6_final.spef
 FLAT_TOP_WIRES   ?= extracted
 
+flat_run = FLAT_CORNER=$(1) FLAT_LIBS="$(call check_cells,$(1)) $(CHECK_MACRO_LIBS)" \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TOP_WIRES='$(FLAT_TOP_WIRES)' \
+  FLAT_PARTITION_NETLIST=$(PARTITION_RESULTS)/6_final.v FLAT_PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+  FLAT_SDC=constraints/link_top.func.sdc FLAT_PARTITION_SDC=constraints/port_link.func.sdc \
+  FLAT_REPORT=$(CHECKS_WORK)/flat_timing/boundary_$(1).txt \
+    $(CHECK_STA) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS_WORK)/flat_timing/$(1).log
+
 flat-timing:
 	@mkdir -p $(CHECKS_WORK)/flat_timing
 	@status=0; \
-	for corner in SS FF; do \
-	  FLAT_CORNER=$$corner FLAT_LIBS="$(call check_cells,$$corner) $(CHECK_MACRO_LIBS)" \
-	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TOP_WIRES='$(FLAT_TOP_WIRES)' \
-	  FLAT_PARTITION_NETLIST=$(PARTITION_RESULTS)/6_final.v FLAT_PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef \
-	  FLAT_SDC=constraints/link_top.func.sdc FLAT_PARTITION_SDC=constraints/port_link.func.sdc \
-	  FLAT_REPORT=$(CHECKS_WORK)/flat_timing/boundary_$$corner.txt \
-	    $(CHECK_STA) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS_WORK)/flat_timing/$$corner.log || status=1; \
-	done; \
+	$(call flat_run,SS) || status=$$?; \
+	$(call flat_run,FF) || status=$$?; \
 	exit $$status
 
 # Insertion and skew of each clock at SS from the routed netlist and its parasitics

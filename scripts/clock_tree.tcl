@@ -172,13 +172,15 @@ puts [format "\n%-24s %6s %6s %9s %9s %9s %7s %9s %6s  %s" clock sinks offset "m
 
 if { $level eq "port_link" } {
   # The partition's share: core from its pin through mux, gate and tree
+  puts "clock_tree: port_link alone, so core_clk is held to the partition's 300 ps share and the 600 ps from the top's pin is not measured"
   measure core_clk core_clk 0.0 [clock_sinks core_clk] 300 100 $offsets
   foreach clock {pipe_rx0_clk pipe_rx1_clk pipe_tx_clk} {
     measure $clock $clock 0.0 [clock_sinks $clock] 350 80 $offsets
   }
 } else {
   # Core from the top's pin to every register and memory, flat
-  measure core_clk core_clk 0.0 [clock_sinks core_clk] 600 100 $offsets
+  set core_sinks [clock_sinks core_clk]
+  measure core_clk core_clk 0.0 $core_sinks 600 100 $offsets
 
   # Each partition's share of the core clock, and its lane and transmit clocks
   foreach copy $partition_copies {
@@ -196,7 +198,7 @@ if { $level eq "port_link" } {
       lappend failures "$copy core_clk pin"
     }
     set inside {}
-    foreach pin [clock_sinks core_clk] {
+    foreach pin $core_sinks {
       if { [string match $copy/* [get_full_name $pin]] } {
         lappend inside $pin
       }

@@ -126,16 +126,16 @@ if { $flat } {
   set boundary [get_pins -quiet [lmap copy $copies { string cat $copy /* }]]
   puts "\nflat_timing: worst paths across the partition boundary ([llength $boundary] pins)"
   foreach kind {max min} {
-    set paths [find_timing_paths -path_delay $kind -through $boundary -sort_by_slack -group_path_count 5 \
-      -endpoint_path_count 1]
-    foreach path $paths {
-      puts [format "  %-5s %8.1f  %s -> %s" [expr { $kind eq "max" ? "setup" : "hold" }] \
-        [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    set label [expr { $kind eq "max" ? "setup" : "hold" }]
+    set paths [find_timing_paths -path_delay $kind -through $boundary -group_path_count 1 -endpoint_path_count 1]
+    set ranked [lsort -real -index 0 [lmap path $paths { list [get_property $path slack] $path }]]
+    foreach entry [lrange $ranked 0 9] {
+      lassign $entry slack path
+      puts [format "  %-5s %8.1f  %s -> %s" $label $slack [get_full_name [get_property $path startpoint]] \
         [get_full_name [get_property $path endpoint]]]
     }
-    if { [llength $paths] } {
-      set label [expr { $kind eq "max" ? "setup" : "hold" }]
-      puts "FIGURE flat_boundary_${label}_wns_ps.$corner [format %.1f [get_property [lindex $paths 0] slack]]"
+    if { [llength $ranked] } {
+      puts "FIGURE flat_boundary_${label}_wns_ps.$corner [format %.1f [lindex $ranked 0 0]]"
     }
   }
   report_checks -path_delay min_max -through $boundary -format full_clock_expanded -digits 1 \

@@ -439,7 +439,7 @@ endmodule
 """
 
 
-def cell_models(libraries, folder, needed):
+def cell_models(libraries, folder, needed, physical=()):
     os.makedirs(folder, exist_ok=True)
     script = os.path.join(folder, "models.ys")
     models = os.path.join(folder, "cells.v")
@@ -459,6 +459,8 @@ def cell_models(libraries, folder, needed):
         for name in sorted(needed):
             if name.startswith("ICG") and name not in cells:
                 text.write(CLOCK_GATE.format(name=name))
+            elif name in physical and name not in cells:
+                text.write(f"\nmodule {name};\nendmodule\n")
     return models, read_verilog(models, {}, header_only=True)
 
 
@@ -558,13 +560,16 @@ def main():
             sources.append(args.partition_netlist)
         macro_modules = read_verilog_all(args.models)
         needed = set()
+        connected = set()
         for module in modules.values():
             needed |= {cell for cell, _ in module.instances.values()}
+            connected |= {cell for cell, pins in module.instances.values() if pins}
         needed -= set(modules)
 
         # Build the cell models
         say(f"building cell models from {len(args.libraries)} Liberty files")
-        models, cells = cell_models(args.libraries, os.path.join(args.out, "models"), needed)
+        models, cells = cell_models(args.libraries, os.path.join(args.out, "models"), needed,
+                                    physical=needed - connected)
         cells.update(macro_modules)
         missing = sorted(needed - set(cells))
         if missing:
