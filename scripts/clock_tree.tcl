@@ -16,7 +16,7 @@ foreach name {CLOCK_LIBS CLOCK_NETLISTS CLOCK_SPEF CLOCK_SDC} {
 }
 
 # Read the slow corner and the routed netlists
-suppress_msg 1212
+suppress_msg 1212 1010
 foreach library $::env(CLOCK_LIBS) {
   read_liberty $library
 }

@@ -24,7 +24,7 @@ if { $flat } {
 }
 
 # Read the corner's libraries and the netlists
-suppress_msg 1212
+suppress_msg 1212 1010
 foreach library $::env(FLAT_LIBS) {
   read_liberty $library
 }
