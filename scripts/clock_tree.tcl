@@ -27,11 +27,8 @@ foreach netlist $::env(CLOCK_NETLISTS) {
 link_design $level
 
 # Read each level's extracted wires, the partition's once for every copy
-set spef $::env(CLOCK_SPEF)
-if { $level eq "port_link" } {
-  read_spef $spef
-} else {
-  read_spef $spef
+read_spef $::env(CLOCK_SPEF)
+if { $level ne "port_link" } {
   set partition_spef $::env(CLOCK_PARTITION_SPEF)
   if { ![file exists $partition_spef] } {
     puts "clock_tree: FAIL missing input $partition_spef"
@@ -64,36 +61,45 @@ proc arrival { pin } {
 }
 
 # Clock pins of the registers and memories that a clock reaches. Clock gates
-# are left out, since their outputs carry the clock on.
+# are left out, since their outputs carry the clock on. A register file's
+# write clock is no register clock to the timer, so memories are added pin by pin.
 proc clock_sinks { clock } {
   set sinks {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-    set cell [get_cells -of_objects $pin]
     set carries 0
-    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
       if { [sta::is_clock $output] } {
         set carries 1
       }
     }
     if { !$carries } {
-      lappend sinks $pin
+      dict set sinks [get_full_name $pin] $pin
     }
   }
-  return $sinks
+  foreach memory [get_cells -hierarchical -quiet -filter "ref_name =~ fake*"] {
+    foreach pin [get_pins -of_objects $memory -filter "direction == input"] {
+      if { [get_property $pin is_clock] && $clock in [lmap found [get_property $pin clocks] { get_name $found }] } {
+        dict set sinks [get_full_name $pin] $pin
+      }
+    }
+  }
+  return [dict values $sinks]
 }
 
 # Clock pins below the cells of the scheduled offsets, which the top's clock
 # tree script names offset_*
 proc offset_sinks { } {
   set found {}
-  set queue [get_pins -of_objects [get_cells -quiet offset_*] -filter "direction == output"]
-  while { [llength $queue] } {
-    set queue [lassign $queue pin]
-    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-      if { [get_property $load is_register_clock] } {
-        dict set found [get_full_name $load] 1
-      } else {
-        lappend queue {*}[get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+  foreach cell [get_cells -quiet offset_*] {
+    set queue [get_pins -of_objects $cell -filter "direction == output"]
+    while { [llength $queue] } {
+      set queue [lassign $queue pin]
+      foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        if { [get_property $load is_register_clock] } {
+          dict set found [get_full_name $load] [get_name $cell]
+        } else {
+          lappend queue {*}[get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+        }
       }
     }
   }
@@ -129,7 +135,7 @@ proc measure { name clock source_arrival sinks insertion_limit skew_limit offset
     }
     set insertion [expr { $time - $source_arrival }]
     if { [dict exists $offsets [get_full_name $pin]] } {
-      lappend offset [list [get_full_name $pin] $insertion]
+      dict lappend offset [dict get $offsets [get_full_name $pin]] $insertion
     } else {
       lappend normal [list [get_full_name $pin] $insertion]
     }
@@ -148,15 +154,18 @@ proc measure { name clock source_arrival sinks insertion_limit skew_limit offset
   lassign [lindex $ordered end] late_pin late
   set skew [expr { $late - $early }]
   set latest $late
-  foreach entry $offset {
-    set latest [expr { max($latest, [lindex $entry 1]) }]
+  set offset_count 0
+  dict for { cell times } $offset {
+    set latest [expr { max($latest, [tcl::mathfunc::max {*}$times]) }]
+    incr offset_count [llength $times]
   }
   set result [expr { $latest <= $insertion_limit && $skew <= $skew_limit ? "PASS" : "FAIL" }]
   puts [format "%-24s %6d %6d %9.1f %9.1f %9.1f %7.1f %9.0f %6.0f  %s" $name [llength $normal] \
-    [llength $offset] $early $late $latest $skew $insertion_limit $skew_limit $result]
+    $offset_count $early $late $latest $skew $insertion_limit $skew_limit $result]
   puts "  earliest $early_pin, latest $late_pin"
-  foreach entry [lsort -real -index 1 $offset] {
-    puts [format "  offset %-60s %9.1f" {*}$entry]
+  dict for { cell times } $offset {
+    puts [format "  offset %-24s %5d registers %9.1f to %9.1f ps" $cell [llength $times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
   puts "FIGURE clock_insertion_ps.$name [format %.1f $latest]"
   puts "FIGURE clock_skew_ps.$name [format %.1f $skew]"
@@ -166,13 +175,16 @@ proc measure { name clock source_arrival sinks insertion_limit skew_limit offset
 }
 
 set offsets [offset_sinks]
+if { $level eq "port_link" } {
+  puts "clock_tree: port_link alone, so core_clk is held to the partition's 300 ps share;"
+  puts "clock_tree: the 600 ps from the top's pin and the block's skew need the routed top"
+}
 puts "clock_tree: [dict size $offsets] register clock pins below scheduled offset cells"
 puts [format "\n%-24s %6s %6s %9s %9s %9s %7s %9s %6s  %s" clock sinks offset "min ps" "max ps" \
   "offset ps" "skew ps" limit skew result]
 
 if { $level eq "port_link" } {
   # The partition's share: core from its pin through mux, gate and tree
-  puts "clock_tree: port_link alone, so core_clk is held to the partition's 300 ps share and the 600 ps from the top's pin is not measured"
   measure core_clk core_clk 0.0 [clock_sinks core_clk] 300 100 $offsets
   foreach clock {pipe_rx0_clk pipe_rx1_clk pipe_tx_clk} {
     measure $clock $clock 0.0 [clock_sinks $clock] 350 80 $offsets

@@ -523,6 +523,126 @@ def chain_pattern(length, margin, generator):
     return bits, walk
 
 
+def read_level(args):
+    """Read the netlists and build the models; return the level, its sources and the models file."""
+    for path in [args.netlist] + args.libraries + args.models:
+        if not os.path.exists(path):
+            raise Unparsed(f"missing input {path}")
+    say(f"reading {args.netlist}")
+    modules = read_verilog(args.netlist, {})
+    if args.level not in modules:
+        raise Unparsed(f"{args.netlist} has no module {args.level}")
+    sources = [args.netlist]
+    if any(cell == args.partition for cell, _ in modules[args.level].instances.values()):
+        if not args.partition_netlist or not os.path.exists(args.partition_netlist):
+            raise Unparsed(f"the partition's netlist is missing ({args.partition_netlist})")
+        say(f"reading {args.partition_netlist}")
+        read_verilog(args.partition_netlist, modules)
+        sources.append(args.partition_netlist)
+
+    # Cells that connect nothing are physical only and get empty models
+    needed = set()
+    connected = set()
+    for module in modules.values():
+        needed |= {cell for cell, _ in module.instances.values()}
+        connected |= {cell for cell, pins in module.instances.values() if pins}
+    needed -= set(modules)
+    say(f"building cell models from {len(args.libraries)} Liberty files")
+    models, cells = cell_models(args.libraries, os.path.join(args.out, "models"), needed,
+                                physical=needed - connected)
+    cells.update(read_verilog_all(args.models))
+    missing = sorted(needed - set(cells))
+    if missing:
+        raise Unparsed(f"no model for {len(missing)} cells: {' '.join(missing[:8])}")
+    return Level(modules, cells), sources, models
+
+
+def expected_chains(args, top):
+    """Chains as the stitcher reported them, the partition's under each copy's scan bits."""
+    expected = {}
+    if args.report:
+        expected.update(read_stitch_report(args.report))
+    else:
+        say("no chain report of the stitcher, so the lengths come from the netlist alone")
+    for instance, (cell, pins) in top.instances.items():
+        if cell != args.partition:
+            continue
+        if not args.partition_report:
+            raise Unparsed("the partition's chain report is missing")
+        port = int(re.search(r"(\d+)$", instance).group(1))
+        for chain, entry in read_stitch_report(args.partition_report, f"{instance}/").items():
+            expected[4 * port + 4 + chain] = entry
+    return expected
+
+
+def trace_chains(level, name, chain_count, expected):
+    """Trace every chain and hold it to the report; return the chains and the faults."""
+    top = level.modules[name]
+    chains = []
+    problems = []
+    seen = {}
+    for index in range(chain_count):
+        out_bit = f"scan_out[{index}]" if "scan_out" in top.ranges else "scan_out"
+        source, flops, inversions, lockups = level.trace(name, out_bit)
+        chains.append(dict(index=index, flops=flops, inversions=inversions, lockups=lockups))
+        for flop in flops:
+            if flop in seen:
+                problems.append(f"{flop} sits on chains {seen[flop]} and {index}")
+            seen[flop] = index
+        if source != f"scan_in[{index}]":
+            problems.append(f"chain {index} starts at {source}, not at scan_in[{index}]")
+    unchained = sorted(set(level.scan_flops(name)) - set(seen))
+    if unchained:
+        problems.append(f"{len(unchained)} scan flops on no chain, for example {unchained[0]}")
+    for chain in chains:
+        entry = expected.get(chain["index"])
+        if entry is None:
+            if expected:
+                problems.append(f"chain {chain['index']} is missing from the chain report")
+            continue
+        flops = chain["flops"]
+        found = (len(flops), flops[0] if flops else "", flops[-1] if flops else "")
+        wanted = (entry["length"], entry["first"], entry["last"])
+        if found != wanted:
+            problems.append(f"chain {chain['index']} has {found[0]} flops from {found[1]} to {found[2]}, "
+                            f"the report {wanted[0]} from {wanted[1]} to {wanted[2]}")
+    for index in sorted(expected):
+        if index >= chain_count:
+            problems.append(f"chain {index} of the report has no scan output")
+    say(f"{chain_count} chains, {len(seen)} scan flops, "
+        f"{sum(chain['lockups'] for chain in chains)} lockup latches traced")
+    return chains, problems
+
+
+def simulate(args, ports, plans, sources, models):
+    """Shift every chain's pattern at once; return the scan outputs of each cycle, bit 0 first."""
+    chain_count = len(plans)
+    cycles = len(plans[0]["bits"])
+    with open(os.path.join(args.out, "patterns.mem"), "w") as memory:
+        for cycle in range(cycles):
+            memory.write("".join(str(plans[index]["bits"][cycle]) for index in reversed(range(chain_count))))
+            memory.write("\n")
+    bench = write_bench(args.out, args.level, ports, cycles)
+    files = [os.path.abspath(path) for path in [bench, models] + sources + args.models]
+    command = shlex.split(args.simulator) + files + ["--top", "scan_shift_tb"]
+    with open(os.path.join(args.out, "command.txt"), "w") as text:
+        text.write(" ".join(shlex.quote(word) for word in command) + "\n")
+    say(f"shifting {cycles} cycles on scan_clk at 100 MHz")
+    result = subprocess.run(command, cwd=args.out, capture_output=True, text=True)
+    with open(os.path.join(args.out, "simulation.log"), "w") as log:
+        log.write(result.stdout + result.stderr)
+    seen = {}
+    for line in result.stdout.splitlines():
+        match = re.fullmatch(r"shift (\d+) ([01xzXZ]+)", line.strip())
+        if match:
+            seen[int(match.group(1))] = match.group(2)[::-1].lower()
+    if result.returncode or "shift done" not in result.stdout:
+        raise Unparsed(f"the simulation stopped (exit {result.returncode}); see {args.out}/simulation.log")
+    if len(seen) != cycles:
+        raise Unparsed(f"the simulation printed {len(seen)} of {cycles} cycles")
+    return seen
+
+
 def main():
     parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of a netlist")
     parser.add_argument("--level", required=True)
@@ -539,99 +659,19 @@ def main():
     parser.add_argument("--margin", type=int, default=64)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    problems = []
 
     try:
-        # Read the netlists
-        for path in [args.netlist] + args.libraries + args.models:
-            if not os.path.exists(path):
-                raise Unparsed(f"missing input {path}")
-        say(f"reading {args.netlist}")
-        modules = read_verilog(args.netlist, {})
-        if args.level not in modules:
-            raise Unparsed(f"{args.netlist} has no module {args.level}")
-        sources = [args.netlist]
-        partition_used = any(cell == args.partition for cell, _ in modules[args.level].instances.values())
-        if partition_used:
-            if not args.partition_netlist or not os.path.exists(args.partition_netlist):
-                raise Unparsed(f"the partition's netlist is missing ({args.partition_netlist})")
-            say(f"reading {args.partition_netlist}")
-            read_verilog(args.partition_netlist, modules)
-            sources.append(args.partition_netlist)
-        macro_modules = read_verilog_all(args.models)
-        needed = set()
-        connected = set()
-        for module in modules.values():
-            needed |= {cell for cell, _ in module.instances.values()}
-            connected |= {cell for cell, pins in module.instances.values() if pins}
-        needed -= set(modules)
-
-        # Build the cell models
-        say(f"building cell models from {len(args.libraries)} Liberty files")
-        models, cells = cell_models(args.libraries, os.path.join(args.out, "models"), needed,
-                                    physical=needed - connected)
-        cells.update(macro_modules)
-        missing = sorted(needed - set(cells))
-        if missing:
-            raise Unparsed(f"no model for {len(missing)} cells: {' '.join(missing[:8])}")
-        level = Level(modules, cells)
-
-        # Trace each chain back from its scan output
-        top = modules[args.level]
+        level, sources, models = read_level(args)
+        top = level.modules[args.level]
         ports = {name: (direction, bits) for name, direction, bits in top.port_bits()}
         for name in ("scan_in", "scan_out", "scan_clk", "scan_en", "test_mode"):
             if name not in ports:
                 raise Unparsed(f"{args.level} has no port {name}")
         chain_count = len(ports["scan_out"][1])
-        expected = {}
-        if args.report:
-            expected.update(read_stitch_report(args.report))
-        elif not partition_used:
-            say("no chain report of the stitcher, so the lengths come from the netlist alone")
-        if partition_used:
-            if not args.partition_report:
-                raise Unparsed("the partition's chain report is missing")
-            for instance, (cell, pins) in top.instances.items():
-                if cell != args.partition:
-                    continue
-                port = int(re.search(r"(\d+)$", instance).group(1))
-                for chain, entry in read_stitch_report(args.partition_report, f"{instance}/").items():
-                    expected[4 * port + 4 + chain] = entry
+        expected = expected_chains(args, top)
+        chains, problems = trace_chains(level, args.level, chain_count, expected)
 
-        chains = []
-        seen = {}
-        for index in range(chain_count):
-            out_bit = f"scan_out[{index}]" if "scan_out" in top.ranges else "scan_out"
-            source, flops, inversions, lockups = level.trace(args.level, out_bit)
-            chains.append(dict(index=index, source=source, flops=flops, inversions=inversions, lockups=lockups))
-            for flop in flops:
-                if flop in seen:
-                    problems.append(f"{flop} sits on chains {seen[flop]} and {index}")
-                seen[flop] = index
-            if source != f"scan_in[{index}]":
-                problems.append(f"chain {index} starts at {source}, not at scan_in[{index}]")
-        unchained = sorted(set(level.scan_flops(args.level)) - set(seen))
-        if unchained:
-            problems.append(f"{len(unchained)} scan flops on no chain, for example {unchained[0]}")
-        for chain in chains:
-            entry = expected.get(chain["index"])
-            if entry is None:
-                if expected:
-                    problems.append(f"chain {chain['index']} is missing from the chain report")
-                continue
-            found = (len(chain["flops"]), chain["flops"][0] if chain["flops"] else "",
-                     chain["flops"][-1] if chain["flops"] else "")
-            wanted = (entry["length"], entry["first"], entry["last"])
-            if found != wanted:
-                problems.append(f"chain {chain['index']} has {found[0]} flops from {found[1]} to {found[2]}, "
-                                f"the report {wanted[0]} from {wanted[1]} to {wanted[2]}")
-        for index in sorted(expected):
-            if index >= chain_count:
-                problems.append(f"chain {index} of the report has no scan output")
-        say(f"{chain_count} chains, {len(seen)} scan flops, "
-            f"{sum(chain['lockups'] for chain in chains)} lockup latches traced")
-
-        # Lay out each chain's patterns, long enough for the longest chain
+        # Lay out each chain's pattern, all as long as the longest chain needs
         generator = random.Random(args.seed)
         plans = []
         for chain in chains:
@@ -641,36 +681,13 @@ def main():
         cycles = max(len(plan["bits"]) for plan in plans) + max(plan["length"] for plan in plans)
         for plan in plans:
             plan["bits"] += [0] * (cycles - len(plan["bits"]))
-        with open(os.path.join(args.out, "patterns.mem"), "w") as memory:
-            for cycle in range(cycles):
-                memory.write("".join(str(plans[index]["bits"][cycle]) for index in reversed(range(chain_count))))
-                memory.write("\n")
-
-        # Simulate
-        bench = write_bench(args.out, args.level, ports, cycles)
-        files = [os.path.abspath(path) for path in [bench, models] + sources + args.models]
-        command = shlex.split(args.simulator) + files + ["--top", "scan_shift_tb"]
-        say(f"shifting {cycles} cycles on scan_clk at 100 MHz")
-        with open(os.path.join(args.out, "command.txt"), "w") as text:
-            text.write(" ".join(shlex.quote(word) for word in command) + "\n")
-        result = subprocess.run(command, cwd=args.out, capture_output=True, text=True)
-        with open(os.path.join(args.out, "simulation.log"), "w") as log:
-            log.write(result.stdout + result.stderr)
-        seen_bits = {}
-        for line in result.stdout.splitlines():
-            match = re.fullmatch(r"shift (\d+) ([01xzXZ]+)", line.strip())
-            if match:
-                seen_bits[int(match.group(1))] = match.group(2)[::-1].lower()
-        if result.returncode or "shift done" not in result.stdout:
-            raise Unparsed(f"the simulation stopped (exit {result.returncode}); see {args.out}/simulation.log")
-        if len(seen_bits) != cycles:
-            raise Unparsed(f"the simulation printed {len(seen_bits)} of {cycles} cycles")
+        seen = simulate(args, ports, plans, sources, models)
     except Unparsed as error:
         say(f"FAIL {error}")
         print("FIGURE scan_chains_failed unparsed")
         return 1
 
-    # Check every bit of every chain once its first pattern bit has arrived
+    # Check every bit of every chain from the cycle its first pattern bit arrives
     failed = 0
     print(f"{'chain':>5} {'flops':>6} {'traced':>6} {'lockups':>7} {'inverts':>7} {'shifted':>7} {'wrong':>6}  result")
     for chain, plan in zip(chains, plans):
@@ -680,20 +697,17 @@ def main():
         first_wrong = None
         for cycle in range(delay, cycles):
             want = str(plan["bits"][cycle - delay] ^ plan["invert"])
-            got = seen_bits[cycle][index]
+            got = seen[cycle][index]
             if got != want:
                 wrong += 1
                 if first_wrong is None:
                     first_wrong = (cycle, want, got)
-        arrival = [cycle for cycle in range(plan["walk"], cycles)
-                   if seen_bits[cycle][index] == str(1 ^ plan["invert"])]
-        shifted = arrival[0] - plan["walk"] + 1 if arrival else None
-        passed = wrong == 0
-        result = "PASS" if passed else "FAIL"
+        arrival = [cycle for cycle in range(plan["walk"], cycles) if seen[cycle][index] == str(1 ^ plan["invert"])]
+        shifted = arrival[0] - plan["walk"] + 1 if arrival else "-"
+        result = "PASS" if wrong == 0 else "FAIL"
         print(f"{index:>5} {plan['length']:>6} {len(chain['flops']):>6} {chain['lockups']:>7} "
-              f"{'yes' if plan['invert'] else 'no':>7} "
-              f"{shifted if shifted is not None else '-':>7} {wrong:>6}  {result}")
-        if not passed:
+              f"{'yes' if plan['invert'] else 'no':>7} {shifted:>7} {wrong:>6}  {result}")
+        if wrong:
             failed += 1
             cycle, want, got = first_wrong
             say(f"chain {index}: first wrong bit at cycle {cycle}, expected {want}, seen {got}")
