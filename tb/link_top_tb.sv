@@ -423,6 +423,23 @@ module link_top_tb;
     end
   endtask
 
+  // Beats for a port in link reset are discarded, so the SoC's packets of that time may be lost;
+  // the device sees the link down and up a few cycles apart from the top, hence the margin
+  initial begin
+    int starts[PORTS];
+    wait (partners[PORTS - 1] != null);
+    forever begin
+      @(posedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        fabric.lossy[p] = partners[p].phy_enabled && !partners[p].tx_enabled;
+        if (partners[p].link_starts != starts[p]) begin
+          starts[p] = partners[p].link_starts;
+          fabric.lossy_until[p] = $realtime + 300.0;
+        end
+      end
+    end
+  end
+
   // Keep the ports in feeding busy both ways
   initial
     forever begin
@@ -948,7 +965,13 @@ module link_top_tb;
     port_read(0, PORT_STATUS, value);
     check(value[2:0] == STATE_U0, $sformatf("port 0 state %0d after APB reset", value[2:0]));
 
-    // Reference reset alone: every link stays up and nothing is lost
+    // Reference reset alone: links in U0 stay up and nothing is lost; port 5 sleeps in U2
+    feeding[5] = 0;
+    drain_port(5, 20000);
+    configure_port(5);
+    port_write(5, PORT_CONTROL, CONTROL_U1 | CONTROL_U2);
+    wait_state(5, STATE_U2, 5000, "port 5 into U2 before reference reset");
+    port_write(5, PORT_CONTROL, 32'd0);
     $display("%0.3f ns: reference reset in mid-traffic", $realtime);
     @(posedge ref_clk);
     ref_rst_n <= 0;
@@ -959,7 +982,12 @@ module link_top_tb;
     check(value == 32'd7, $sformatf("U1_LIMIT reads %0d after a write right after reference reset", value));
     wait_core(1500);
     for (int p = 0; p < PORTS; p++)
-      check(partners[p].link_starts == starts[p], $sformatf("port %0d link restarted by a reset of another domain", p));
+      if (p == 5)
+        check(partners[p].link_starts == starts[p] + 1, "port 5, in U2 at the reference reset, did not pass link reset");
+      else
+        check(partners[p].link_starts == starts[p], $sformatf("port %0d link restarted by a reset of another domain", p));
+    wait_state(5, STATE_U0, 3000, "port 5 after the reference reset");
+    feeding[5] = 1;
 
     // Port 6 sleeps and wakes on the limits written before the reference reset
     feeding[6] = 0;
@@ -970,24 +998,25 @@ module link_top_tb;
     wait_state(6, STATE_U0, 3000, "port 6 exit for transmit data after reference reset");
     port_write(6, PORT_CONTROL, 32'd0);
     feeding[6] = 1;
+    wait_core(1500);
 
-    // Port 2 in link reset while the others run at line rate; the SoC sends to it regardless
+    // Port 2 in link reset while the others run at line rate; the SoC keeps sending to it
     $display("%0.3f ns: port 2 link reset in mid-traffic", $realtime);
     fabric.allow_cut[2] = 1;
     port_write(2, PORT_CONTROL, CONTROL_LINK_RESET);
-    fabric.ignore_port_ready[2] = 1;
     window_open();
     wait_core(3000);
     window_close(8'hFB, lowest);
     check(lowest >= 99.5, $sformatf("other ports at %0.2f%% while port 2 is in link reset", lowest));
-    fabric.ignore_port_ready[2] = 0;
+    check(fab_tx_port_ready[2] === 1'b1, "port 2's ready bit low in link reset");
     port_write(2, PORT_CONTROL, 32'd0);
     wait_links_up(8'h04, "port 2 after its link reset");
     fabric.allow_cut[2] = 0;
     fabric.drop_partial(2);
-    check(fabric.tx_taken_unready[2] > 0, "the block took no beat for port 2 while it was in link reset");
     port_read(2, PORT_TX_DISCARDS, value);
-    check(value[15:0] > 0, "no fabric beat counted as discarded for port 2");
+    check(value[15:0] > 0, "no fabric beat counted as discarded for port 2 in link reset");
+    port_read(2, PORT_RX_DROPS, value);
+    check(value[15:0] > 0, "no received data counted as dropped for port 2 in link reset");
     wait_core(1500);
     feeding = 0;
     drain(30000);

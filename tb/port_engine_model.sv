@@ -254,6 +254,7 @@ module port_engine_model #(
       if (status_in_reset === 1'b1 && !in_reset_seen) begin
         in_reset_seen = 1;
         link_resets_seen++;
+        drop_received();
         credit_due.delete();
         credit_class.delete();
         from_engine.link_reset();
@@ -262,21 +263,20 @@ module port_engine_model #(
           tx_current = null;
       end else if (status_in_reset === 1'b0 && in_reset_seen) begin
         in_reset_seen = 0;
-        if (rx_in_payload)
-          fail($sformatf("engine %0d: payload cut by a link reset without an abort", PORT));
         drop_received();
         from_engine.link_reset();
         to_engine.link_reset();
         return_all_buffers();
       end
 
-      // Received words; only an abort may come during link reset
+      // Received words; none is taken in link reset, where only an abort may come
       if (rx_word_valid === 1'b1) begin
         if (wake_clock_on !== 1'b1)
           fail($sformatf("engine %0d: received word held while the port clock is stopped", PORT));
-        if (in_reset_seen && rx_word_kind !== 2'd3)
-          fail($sformatf("engine %0d: received word during link reset", PORT));
-        else
+        if (status_in_reset === 1'b1) begin
+          if (rx_word_kind !== 2'd3)
+            fail($sformatf("engine %0d: received word during link reset", PORT));
+        end else
           take_word();
       end
 

@@ -15,7 +15,7 @@ module soc_fabric_model (
     input  logic [4:0]   fab_rx_bytes,
     input  logic         fab_rx_error,
 
-    output logic         fab_tx_valid,
+    output wire          fab_tx_valid,
     input  logic         fab_tx_ready,
     input  logic [7:0]   fab_tx_port_ready,
     output logic [255:0] fab_tx_data,
@@ -39,6 +39,8 @@ module soc_fabric_model (
   int  tx_gap_percent = 0;
   bit  ignore_port_ready[8];
   bit  allow_cut[8];
+  bit  lossy[8];
+  realtime lossy_until[8];
   link_random random = new(31);
 
   // Counters
@@ -50,11 +52,24 @@ module soc_fabric_model (
   int     cut_packets;
   int     beats_refused;
 
+  // A beat counts only in a cycle in which its port's bit is high, unless sent against it on purpose
+  logic offer_valid;
+  assign fab_tx_valid = offer_valid && (fab_tx_port_ready[fab_tx_port] === 1'b1 || ignore_port_ready[fab_tx_port]);
+
   // Packets waiting to go out, per port
   link_packet tx_queue[8][$];
   link_packet tx_current[8];
   int         tx_beat_index[8];
   int         tx_turn;
+
+  // Beat offered and not yet taken
+  bit           rx_offered;
+  logic [255:0] rx_held_data;
+  logic [2:0]   rx_held_port;
+  logic         rx_held_header;
+  logic         rx_held_last;
+  logic [4:0]   rx_held_bytes;
+  logic         rx_held_error;
 
   // Packets being gathered, per port
   logic [127:0] rx_entry[8];
@@ -113,6 +128,8 @@ module soc_fabric_model (
     port = fab_rx_port;
     rx_beats[port]++;
     if (fab_rx_header) begin
+      check(fab_rx_bytes == 5'd15 && fab_rx_data[255:128] == '0,
+            $sformatf("fabric: port %0d header beat with %0d bytes or upper bits set", port, fab_rx_bytes));
       if (rx_in_packet[port] && allow_cut[port])
         cut_packets++;
       else if (rx_in_packet[port])
@@ -134,6 +151,8 @@ module soc_fabric_model (
       fail($sformatf("fabric: port %0d payload beat without a header", port));
       return;
     end
+    check(fab_rx_last || fab_rx_bytes == 5'd31, $sformatf("fabric: port %0d payload beat with %0d bytes before the last",
+                                                          port, fab_rx_bytes + 1));
     for (int i = 0; i < 32; i++)
       if (!fab_rx_last || i <= fab_rx_bytes)
         rx_payload[port].push_back(fab_rx_data[8*i +: 8]);
@@ -146,7 +165,7 @@ module soc_fabric_model (
 
   initial begin
     fab_rx_ready = 0;
-    fab_tx_valid = 0;
+    offer_valid = 0;
     fab_tx_data = 0;
     fab_tx_port = 0;
     fab_tx_header = 0;
@@ -158,11 +177,22 @@ module soc_fabric_model (
     cycle++;
     if (fabric_reset || !enabled) begin
       fab_rx_ready <= 0;
-      fab_tx_valid <= 0;
+      offer_valid <= 0;
       for (int p = 0; p < 8; p++)
         rx_in_packet[p] = 0;
     end else begin
-      // Receive
+      // Receive; an offered beat holds until it is taken
+      if (rx_offered && (fab_rx_valid !== 1'b1 || fab_rx_data !== rx_held_data || fab_rx_port !== rx_held_port ||
+                         fab_rx_header !== rx_held_header || fab_rx_last !== rx_held_last ||
+                         fab_rx_bytes !== rx_held_bytes || fab_rx_error !== rx_held_error))
+        fail($sformatf("fabric: port %0d beat changed or withdrawn before it was taken", rx_held_port));
+      rx_offered = fab_rx_valid === 1'b1 && !fab_rx_ready;
+      rx_held_data = fab_rx_data;
+      rx_held_port = fab_rx_port;
+      rx_held_header = fab_rx_header;
+      rx_held_last = fab_rx_last;
+      rx_held_bytes = fab_rx_bytes;
+      rx_held_error = fab_rx_error;
       if (fab_rx_valid === 1'b1 && fab_rx_ready)
         take_beat();
       fab_rx_ready <= !rx_hold && random.below(100) >= rx_stall_percent;
@@ -171,12 +201,13 @@ module soc_fabric_model (
       if (fab_tx_valid && fab_tx_ready === 1'b1) begin
         int port;
         port = fab_tx_port;
-        // A beat sent on purpose against a low ready bit may be discarded, and its packet with it
+        // A beat sent against a low bit, or to a port in link reset, may be discarded with its packet
         if (fab_tx_port_ready[port] !== 1'b1) begin
           tx_taken_unready[port]++;
-          if (ignore_port_ready[port])
-            tx_current[port].optional = 1;
+          tx_current[port].optional = 1;
         end
+        if (lossy[port] || $realtime < lossy_until[port])
+          tx_current[port].optional = 1;
         tx_beats[port]++;
         if (tx_beat_index[port] == 0)
           tx_current[port].sent_at = $realtime;
@@ -206,7 +237,7 @@ module soc_fabric_model (
           logic last;
           logic [4:0] bytes;
           make_beat(tx_current[chosen], tx_beat_index[chosen], data, header, last, bytes);
-          fab_tx_valid <= 1;
+          offer_valid <= 1;
           fab_tx_data <= data;
           fab_tx_port <= 3'(chosen);
           fab_tx_header <= header;
@@ -214,7 +245,7 @@ module soc_fabric_model (
           fab_tx_bytes <= bytes;
           tx_turn = (chosen + 1) % 8;
         end else begin
-          fab_tx_valid <= 0;
+          offer_valid <= 0;
           fab_tx_data <= {8{mix32(32'(cycle))}};
         end
       end
