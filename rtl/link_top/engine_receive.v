@@ -34,9 +34,9 @@ module engine_receive #(
     output wire [3:0]   deliver_entry,
     output wire [3:0]   deliver_row,
     output wire [3:0]   deliver_pair,
-    output wire         deliver_last,
-    output wire [4:0]   deliver_bytes,
-    output wire         deliver_error,
+    output reg          deliver_last,
+    output reg  [4:0]   deliver_bytes,
+    output reg          deliver_error,
     input  wire         deliver_grant,
     input  wire         deliver_done,
 
@@ -427,10 +427,10 @@ module engine_receive #(
     // grant already under way for it is ignored
     assign head_cut = rollback & (head_pointer + 1'b1 == allocate_pointer);
 
-    // Only the request is registered. The beat that it names comes from the
-    // delivery state, which holds still from the request to its grant,
-    // since the fabric link takes no second beat of a port before the
-    // first is out.
+    // The request and the end of the beat are registered; the address
+    // comes from the delivery state. Both hold still from the request to
+    // its grant, since the fabric link takes no second beat of a port
+    // before the first is out.
     always @(posedge clock) begin
         if (reset) begin
             deliver_request <= 1'b0;
@@ -441,13 +441,16 @@ module engine_receive #(
         end
     end
 
+    always @(posedge clock) begin
+        deliver_last <= offer_last;
+        deliver_bytes <= offer_last ? slot_bytes[head_slot] : 5'd31;
+        deliver_error <= offer_last & head_class & slot_error[head_slot];
+    end
+
     assign deliver_header = ~header_sent;
     assign deliver_entry = head_pointer[3:0];
     assign deliver_row = {head_slot, lines_sent[4:2]};
     assign deliver_pair = 4'b0001 << offer_pair;
-    assign deliver_last = offer_last;
-    assign deliver_bytes = offer_last ? slot_bytes[head_slot] : 5'd31;
-    assign deliver_error = offer_last & head_class & slot_error[head_slot];
 
     // Step on each grant; the pop of the last beat moves the head on
     always @(posedge clock) begin
