@@ -374,10 +374,12 @@ CRC-5 and the expected sequence number are passed on. A data packet header
 with a non-zero length that is not delayed is followed by its payload words;
 any other packet may come between them only after a payload abort. A payload
 abort (kind 3) ends a payload that a framing error cut short, and the engine
-drops the payload that it holds and delivers the header alone, marked as an
-error. The partition also sends an abort in the first cycle of a link reset
-while a payload is open, but the engine takes no word while
-``status_in_reset`` is high, and drops the whole packet instead.
+delivers the header and the whole 32-byte lines that it holds, the last one
+marked as an error (see `Fabric, received packets`_). The partition also
+sends an abort in the first cycle of a link reset while a payload is open,
+but the engine takes no word while ``status_in_reset`` is high, and drops the
+packet instead. If its delivery has begun, the delivery ends without a last
+beat.
 
 Credits make overflow impossible: the partition advertises only the buffers
 that the engine has freed (see the credit return below).

@@ -419,8 +419,8 @@ the table says otherwise.
      - gathers header words into a queue of three toward the received
        pair and payload words into 32-byte lines with one write buffer;
        allocates the 16 header entries and two 1 KB payload slots in order,
-       drops a packet cut by link reset, hands complete packets to the
-       fabric link and returns credits
+       drops a packet cut by link reset, hands each packet to the fabric
+       link beat by beat as its lines reach the pool, and returns credits
    * - ``engine_transmit``
      - sorts fabric beats into the port's 64-line transmit ring and a
        queue of four packets, reads lines back at most two ahead, offers
@@ -454,9 +454,10 @@ the table says otherwise.
        the pointer moves only when told to advance
    * - ``fabric_link``
      - fabric pins registered both ways; transmit input register, discards,
-       per-port ready and the pool write stage of the beats; delivery round
-       robin among the ports, the header read and one line slot a pair for
-       reading the packet, and the receive output register
+       per-port ready and the pool write stage of the beats; delivery of one
+       beat a cycle, round robin among the ports with one beat of a port in
+       flight, the header read and one tagged line slot a pair, and the
+       receive output register
 
 The contention outcomes of the arbiters are in `Interface`, section
 "Contention outcomes".
