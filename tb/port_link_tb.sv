@@ -733,14 +733,15 @@ module port_link_tb;
     real tx_pct;
     wait_link_up("after reset");
     engine.config_write(REG_CONTROL, 24'd0);
+    // Long enough for several words of drift, which a buffer without SKP compensation cannot absorb
     feeding = 1;
     wait_core(1000);
     window_open();
-    wait_core(16000);
+    wait_core(70000);
     window_close(rx_pct, tx_pct);
     feeding = 0;
     $display("%0.3f ns: lanes at %0d ppm, about %0d words of drift in the window", $realtime, ppm,
-             int'(16000.0 * ppm / 1.0e6 / 3.2));
+             int'(70000.0 * ppm / 1.0e6 / 3.2));
     drain(30000);
     check_credits_settled("after SKP run");
   endtask
@@ -953,7 +954,7 @@ module port_link_tb;
   // Watchdog, about twice each test's own length
   initial begin
     #1;
-    watchdog_us = test == "timers" || test == "skp" || test == "resets" ? 50 : 30;
+    watchdog_us = test == "skp" ? 150 : test == "timers" || test == "resets" ? 50 : 30;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: test %s still running after %0d us", test, watchdog_us));
