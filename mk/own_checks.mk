@@ -62,6 +62,24 @@ FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF    ?= $(TOP_RESULTS)/6_final.spef
 FLAT_TOP_WIRES   ?= extracted
 
+# The top's netlist and wires estimated from a copy of a stage before routing, for example
+# make flat-timing FLAT_STAGE=4_cts TOP_BUILD=...; the run then reads as an estimate
+FLAT_STAGE ?=
+ifneq ($(FLAT_STAGE),)
+FLAT_TOP_NETLIST  = $(CHECKS_WORK)/flat_timing/link_top_$(FLAT_STAGE).v
+FLAT_TOP_SPEF     = $(CHECKS_WORK)/flat_timing/link_top_$(FLAT_STAGE).spef
+FLAT_TOP_WIRES    = estimated from the placement of $(FLAT_STAGE)
+flat-timing: $(FLAT_TOP_SPEF)
+
+$(FLAT_TOP_SPEF): $(TOP_RESULTS)/$(FLAT_STAGE).odb
+	@mkdir -p $(CHECKS_WORK)/flat_timing
+	cp $< $(CHECKS_WORK)/flat_timing/link_top_$(FLAT_STAGE).odb
+	FLAT_ESTIMATE_DB=$(CHECKS_WORK)/flat_timing/link_top_$(FLAT_STAGE).odb FLAT_RC=flow/stage_timing.tcl \
+	FLAT_LIBS="$(call check_cells,SS) $(CHECK_MACRO_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLAT_TOP_SPEF=$@ FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  $(PNR) -no_init -exit -threads 2 scripts/flat_timing.tcl
+endif
+
 flat_run = FLAT_CORNER=$(1) FLAT_LIBS="$(call check_cells,$(1)) $(CHECK_MACRO_LIBS)" \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TOP_WIRES='$(FLAT_TOP_WIRES)' \
   FLAT_PARTITION_NETLIST=$(PARTITION_RESULTS)/6_final.v FLAT_PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef \
@@ -76,10 +94,14 @@ flat-timing:
 	$(call flat_run,FF) || status=$$?; \
 	exit $$status
 
-# Insertion and skew of each clock at SS from the routed netlist and its parasitics
+# Insertion and skew of each clock at SS from the routed netlist and its parasitics; other
+# wires (CHECK_WIRES) make the run an estimate
+CHECK_WIRES ?= extracted
+
 clock-tree:
 	@mkdir -p $(CHECKS_WORK)/clock_tree
 	CLOCK_LEVEL=$(LEVEL) CLOCK_LIBS="$(call check_cells,SS) $(if $(BLACKBOXES),$(CHECK_MACRO_LIBS))" \
 	CLOCK_NETLISTS="$(CHECK_NETLIST) $(if $(BLACKBOXES),$(PARTITION_RESULTS)/6_final.v)" \
 	CLOCK_SPEF=$(CHECK_SPEF) CLOCK_PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef CLOCK_SDC=$(SDC) \
+	CLOCK_WIRES='$(CHECK_WIRES)' \
 	  $(CHECK_STA) scripts/clock_tree.tcl 2>&1 | tee $(CHECKS_WORK)/clock_tree/$(LEVEL).log

@@ -126,6 +126,8 @@ proc measure { name clock source_arrival sinks insertion_limit skew_limit offset
   upvar failures failures
   set normal {}
   set offset {}
+  set memories {}
+  set registers {}
   set unknown 0
   foreach pin $sinks {
     set time [arrival $pin]
@@ -136,8 +138,13 @@ proc measure { name clock source_arrival sinks insertion_limit skew_limit offset
     set insertion [expr { $time - $source_arrival }]
     if { [dict exists $offsets [get_full_name $pin]] } {
       dict lappend offset [dict get $offsets [get_full_name $pin]] $insertion
+      continue
+    }
+    lappend normal [list [get_full_name $pin] $insertion]
+    if { [string match fake* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      lappend memories $insertion
     } else {
-      lappend normal [list [get_full_name $pin] $insertion]
+      lappend registers $insertion
     }
   }
   if { [llength $normal] == 0 } {
@@ -163,6 +170,11 @@ proc measure { name clock source_arrival sinks insertion_limit skew_limit offset
   puts [format "%-24s %6d %6d %9.1f %9.1f %9.1f %7.1f %9.0f %6.0f  %s" $name [llength $normal] \
     $offset_count $early $late $latest $skew $insertion_limit $skew_limit $result]
   puts "  earliest $early_pin, latest $late_pin"
+  if { [llength $memories] } {
+    puts [format "  %d memory clock pins %.1f to %.1f ps, registers alone %.1f to %.1f ps" [llength $memories] \
+      [tcl::mathfunc::min {*}$memories] [tcl::mathfunc::max {*}$memories] \
+      [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers]]
+  }
   dict for { cell times } $offset {
     puts [format "  offset %-24s %5d registers %9.1f to %9.1f ps" $cell [llength $times] \
       [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
@@ -233,6 +245,10 @@ puts "FIGURE clock_tree_failed [llength $failures]"
 if { [llength $failures] } {
   puts "clock_tree: FAIL [join $failures {, }]"
   exit 1
+}
+if { $::env(CLOCK_WIRES) ne "extracted" } {
+  puts "clock_tree: INCOMPLETE the wires are $::env(CLOCK_WIRES), so the figures are estimates"
+  exit 2
 }
 puts "clock_tree: PASS every clock within its insertion and skew limits at SS"
 exit 0

@@ -1,5 +1,19 @@
 # Flat timing across the hierarchy
 
+# Write the top's netlist and its wires estimated from a stage before
+# routing, when asked, for a flat run ahead of the routed top
+if { [info exists ::env(FLAT_ESTIMATE_DB)] } {
+  read_db $::env(FLAT_ESTIMATE_DB)
+  foreach library $::env(FLAT_LIBS) {
+    read_liberty $library
+  }
+  source $::env(FLAT_RC)
+  estimate_parasitics -placement -spef_file $::env(FLAT_TOP_SPEF)
+  write_verilog $::env(FLAT_TOP_NETLIST)
+  puts "flat_timing: wrote $::env(FLAT_TOP_NETLIST) and $::env(FLAT_TOP_SPEF)"
+  exit 0
+}
+
 set corner $::env(FLAT_CORNER)
 set top_netlist $::env(FLAT_TOP_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
@@ -125,6 +139,8 @@ puts "FIGURE flat_hold_tns_ps.$corner [format %.1f [sta::total_negative_slack_cm
 if { $flat } {
   set boundary [get_pins -quiet [lmap copy $copies { string cat $copy /* }]]
   puts "\nflat_timing: worst paths across the partition boundary ([llength $boundary] pins)"
+  set report [open $::env(FLAT_REPORT) w]
+  close $report
   foreach kind {max min} {
     set label [expr { $kind eq "max" ? "setup" : "hold" }]
     set paths [find_timing_paths -path_delay $kind -through $boundary -group_path_count 1 -endpoint_path_count 1]
@@ -136,15 +152,23 @@ if { $flat } {
     }
     if { [llength $ranked] } {
       puts "FIGURE flat_boundary_${label}_wns_ps.$corner [format %.1f [lindex $ranked 0 0]]"
+
+      # Write the worst path in full, found again by its ends alone
+      set worst [lindex $ranked 0 1]
+      report_checks -path_delay $kind -through [get_property $worst startpoint] -to [get_property $worst endpoint] \
+        -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT)
     }
   }
-  report_checks -path_delay min_max -through $boundary -format full_clock_expanded -digits 1 \
-    > $::env(FLAT_REPORT)
 }
 
 puts "FIGURE flat_timing_failed_groups.$corner $failed"
 if { !$flat } {
   puts "flat_timing: INCOMPLETE only the partition was timed, so the flat check fails until the top is routed"
+  exit 2
+}
+if { $top_wires ne "extracted" } {
+  puts "flat_timing: INCOMPLETE the top's wires are $top_wires, so these figures are estimates and the check"
+  puts "flat_timing: fails until the top is routed ($failed path groups with negative slack at $corner)"
   exit 2
 }
 if { $failed } {
