@@ -43,7 +43,6 @@ package link_pkg;
   // Error reporting
   int unsigned error_count = 0;
   int unsigned error_limit = 30;
-  int unsigned note_count  = 0;
 
   function automatic void fail(string message);
     if (error_count >= error_limit)
@@ -55,11 +54,6 @@ package link_pkg;
       $display("BENCH FAIL (%0d errors)", error_count);
       $finish;
     end
-  endfunction
-
-  function automatic void note(string message);
-    note_count++;
-    $display("NOTE at %0.3f ns: %s", $realtime, message);
   endfunction
 
   function automatic void check(bit condition, string message);
@@ -566,7 +560,6 @@ package link_pkg;
     bit         lfsr_known;
     int         data_blocks;
     bit         skp_seen;
-    longint     block_count;
     // decoded output, one entry a block: kind and words
     bit         out_skp[$];
     bit         out_data[$];
@@ -677,7 +670,6 @@ package link_pkg;
 
     function void end_block();
       logic [22:0] state;
-      block_count++;
       if (block_header == BLOCK_DATA) begin
         out_skp.push_back(0);
         out_data.push_back(1);

@@ -1185,7 +1185,11 @@ module link_top_tb;
     for (int p = 0; p < PORTS; p++) begin
       partners[p].to_dut.final_check();
       partners[p].from_dut.final_check();
+      $display("%0.3f ns: port %0d: %0d packets to the host, %0d to the device, %0d lost to resets", $realtime, p,
+               partners[p].to_dut.delivered_count, partners[p].from_dut.delivered_count,
+               partners[p].to_dut.lost_count + partners[p].from_dut.lost_count);
     end
+    $display("%0.3f ns: %0d received packets cut by resets", $realtime, fabric.cut_packets);
     finish_run();
   end
 

@@ -14,7 +14,6 @@ package partner_pkg;
     bit         rejected_ids[int unsigned];
     int         delivered_count;
     int         lost_count;
-    longint     payload_bytes;
 
     function new(input string scoreboard_name);
       name = scoreboard_name;
@@ -119,7 +118,6 @@ package partner_pkg;
         check(payload_error == packet.corrupt_crc32,
               $sformatf("%s: %s payload error flag %0d, expected %0d", name, packet.describe(), payload_error,
                         packet.corrupt_crc32));
-        payload_bytes += payload.size();
       end else if (with_payload)
         fail($sformatf("%s: %s delivered with a payload", name, packet.describe()));
       packet.delivered = 1;
@@ -172,7 +170,6 @@ package partner_pkg;
     logic [1:0]       remote_last[2];
     logic [15:0]      commands[$];
     bit [1:0]         command_corrupt[$];
-    bit               hold_packets;
     bit               trace;
     logic [2:0]       corrupt_code;
     bit [1:0]         corrupt_mask;
@@ -210,10 +207,7 @@ package partner_pkg;
     bit               phy_enabled;
     bit               wake_requested;
     realtime          wake_started_at;
-    realtime          clocks_restarted_at;
     int               lfps_bursts_seen;
-    int               last_lfps_cycles;
-    int               clock_stops;
     int               power_state;
 
     // Counters for the checks of a run
@@ -223,10 +217,7 @@ package partner_pkg;
     int               timed_replays;
     int               repeated_lgood;
     int               duplicates_received;
-    int               replays_sent;
     int               link_starts;
-    int               headers_received;
-    realtime          last_lbad_at;
     realtime          last_lbad_sent_at;
     realtime          last_turnaround;
     realtime          worst_turnaround;
@@ -377,7 +368,7 @@ package partner_pkg;
         out.push_command(command, corrupt);
         return;
       end
-      if (power != POWER_U0 || hold_packets)
+      if (power != POWER_U0)
         return;
       if (forced.size() > 0) begin
         out.push_header(forced.pop_front());
@@ -390,7 +381,6 @@ package partner_pkg;
         packet.corrupt_crc16 = 0;
         packet.corrupt_lcw = 0;
         out.push_header(packet);
-        replays_sent++;
         return;
       end
       if (send_queue.size() == 0 || unacked.size() >= RETRY_ENTRIES)
@@ -611,7 +601,6 @@ package partner_pkg;
         end
         LC_LBAD: begin
           lbad_received++;
-          last_lbad_at = $realtime;
           if (unacked.size() == 0)
             fail($sformatf("%s: LBAD with no header outstanding", name));
           replay.delete();
@@ -641,7 +630,6 @@ package partner_pkg;
       bit packet_class;
       bit follows;
       id = item.entry[63:32];
-      headers_received++;
       if (trace)
         $display("%0.3f ns: %s received header %08h sequence %0d%s%s%s", $realtime, name, id, item.entry[114:112],
                  item.entry[115] ? " delayed" : "", waiting_lrty ? " while waiting" : "",

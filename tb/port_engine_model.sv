@@ -64,13 +64,9 @@ module port_engine_model #(
   // Counters
   longint cycle;
   int  event_count[4];
-  int  config_acks;
   int  retry_reads;
   int  max_retry_outstanding;
-  int  credit_returns;
   int  buffers_held[2];
-  int  link_resets_seen;
-  int  words_while_stopped;
 
 
   // Retry store, starting from arbitrary contents
@@ -253,7 +249,6 @@ module port_engine_model #(
           event_count[i]++;
       if (status_in_reset === 1'b1 && !in_reset_seen) begin
         in_reset_seen = 1;
-        link_resets_seen++;
         drop_received();
         credit_due.delete();
         credit_class.delete();
@@ -319,7 +314,6 @@ module port_engine_model #(
         void'(credit_due.pop_front());
         credit_return_valid <= 1;
         credit_return_class <= credit_class.pop_front();
-        credit_returns++;
       end else
         credit_return_valid <= 0;
 
@@ -369,7 +363,6 @@ module port_engine_model #(
     end while (config_ack !== 1'b1 && waited < 20000);
     if (config_ack !== 1'b1)
       fail($sformatf("engine %0d: configuration write %0d not acknowledged", PORT, address));
-    config_acks++;
     config_valid <= 0;
   endtask
 

@@ -45,12 +45,7 @@ module soc_fabric_model (
 
   // Counters
   longint cycle;
-  int     rx_beats[8];
-  int     tx_beats[8];
-  int     rx_packets[8];
-  int     tx_taken_unready[8];
   int     cut_packets;
-  int     beats_refused;
 
   // A beat counts only in a cycle in which its port's bit is high, unless sent against it on purpose
   logic offer_valid;
@@ -126,7 +121,6 @@ module soc_fabric_model (
     logic [7:0] none[$];
     bit needs_payload;
     port = fab_rx_port;
-    rx_beats[port]++;
     if (fab_rx_header) begin
       check(fab_rx_bytes == 5'd15 && fab_rx_data[255:128] == '0,
             $sformatf("fabric: port %0d header beat with %0d bytes or upper bits set", port, fab_rx_bytes));
@@ -141,7 +135,6 @@ module soc_fabric_model (
         if (needs_payload)
           fail($sformatf("fabric: port %0d packet %08h ends without its payload", port, rx_entry[port][63:32]));
         to_soc[port].deliver(rx_entry[port], 1, 0, none, 0);
-        rx_packets[port]++;
         rx_in_packet[port] = 0;
       end else
         rx_in_packet[port] = 1;
@@ -158,7 +151,6 @@ module soc_fabric_model (
         rx_payload[port].push_back(fab_rx_data[8*i +: 8]);
     if (fab_rx_last) begin
       to_soc[port].deliver(rx_entry[port], 1, 1, rx_payload[port], fab_rx_error);
-      rx_packets[port]++;
       rx_in_packet[port] = 0;
     end
   endfunction
@@ -202,13 +194,10 @@ module soc_fabric_model (
         int port;
         port = fab_tx_port;
         // A beat sent against a low bit, or to a port in link reset, may be discarded with its packet
-        if (fab_tx_port_ready[port] !== 1'b1) begin
-          tx_taken_unready[port]++;
+        if (fab_tx_port_ready[port] !== 1'b1)
           tx_current[port].optional = 1;
-        end
         if (lossy[port] || $realtime < lossy_until[port])
           tx_current[port].optional = 1;
-        tx_beats[port]++;
         if (tx_beat_index[port] == 0)
           tx_current[port].sent_at = $realtime;
         tx_beat_index[port]++;

@@ -143,7 +143,6 @@ module usb_port_model #(
   int  restart_count;
   int  response_count;
   int  burst_count;
-  int  send_cycles;
   bit  answering;
   bit  initiating;
   int  initiate_timeout;
@@ -169,28 +168,20 @@ module usb_port_model #(
     if (requested != 0 && clocks_on) begin
       clocks_on = 0;
       phy_ready <= 0;
-      partner.clock_stops++;
       partner.power = POWER_LOW;
       restart_count = 0;
     end else if (requested == 0 && !clocks_on) begin
       restart_count++;
       if (restart_count >= restart_delay) begin
         clocks_on = 1;
-        partner.clocks_restarted_at = $realtime;
         partner.resume_transmitter();
       end
     end else if (requested == 0 && clocks_on && !phy_ready)
       phy_ready <= 1;
 
-    // Length of each LFPS burst from the port
-    if (send) begin
-      send_cycles++;
-      if (!send_seen)
-        partner.lfps_bursts_seen++;
-    end else if (send_seen) begin
-      partner.last_lfps_cycles = send_cycles;
-      send_cycles = 0;
-    end
+    // Count the port's LFPS bursts
+    if (send && !send_seen)
+      partner.lfps_bursts_seen++;
 
     // Answer the port's LFPS with a burst of our own
     if (send && !send_seen && !initiating && !answering) begin
