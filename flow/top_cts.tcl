@@ -29,6 +29,9 @@ puts [format "top_cts: clock muxes at %.1f %.1f" $pin_x $pin_y]
 # find them where they were put
 set_opt_config -keep_logic 1
 
+# Price and route the clock trunks on the layers of the level's settings
+set_routing_layers -clock $::env(TOP_CLOCK_LAYERS)
+
 # Move each memory's clock gate to the memory's clock pins, so that the tree
 # reaches the gate there and the gate drives a short net
 set memory_pins {}

@@ -30,7 +30,10 @@ export TOP_CHANNEL         = 10.368
 export TOP_EDGE            = 14.688
 export TOP_SOUTH_GAP       = 4.32
 export TOP_ARBITER_CHANNEL = 20.304
-export TOP_BAND_MARGIN     = 20
+# Room around the pool row: at 20 um each way, global routing overflowed on
+# the horizontal layers south of the pool and in the bank pairs' columns
+export TOP_POOL_SOUTH_MARGIN = 48
+export TOP_POOL_NORTH_MARGIN = 28
 export TOP_UTILIZATION     = 50
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/link_top/outline.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/link_top/pins.tcl
@@ -42,18 +45,38 @@ export MAX_ROUTING_LAYER   = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
-export PLACE_DENSITY       = 0.55
+# Spread the cells over the whole north band; at 0.55 they packed into its
+# western three quarters
+export PLACE_DENSITY       = 0.38
 
 # Clock tree
 # The core clock mux moves to the core_clk pin and the memories leave their
 # gates until the tree stands, then the offsets go in ahead of repair
 export PRE_CTS_TCL         = $(FLOW_DIR)/top_cts.tcl
 export POST_CTS_TCL        = $(FLOW_DIR)/top_post_cts.tcl
+
+# Build the tree of SLVT buffers, with its trunks on M6 and M7, whose
+# resistance is about half that of M4 and M5. With LVT buffers and trunks on
+# M4 the top's registers came 480 ps and the partitions' pins 220 ps after
+# the core_clk pin at global routing.
+export CTS_BUF_LIST        = BUFx12f_ASAP7_75t_SL
+export CTS_ROOT_BUF        = BUFx12f_ASAP7_75t_SL
+export TOP_CLOCK_LAYERS    = M6-M7
+
+# Memory clocks: the buffer behind each memory gate, and how far ahead of the
+# registers the memories aim
 export TOP_MEMORY_BUFFER   = BUFx16f_ASAP7_75t_L
 export TOP_MEMORY_LEAD     = 10
+
+# Keep 5 ps of hold in hand, and let the repair after the tree use the delay
+# cells. The partitions keep more for flat timing, which the top's own paths
+# do not need; at their 15 ps nearly every scan hop of the top took a buffer.
+export HOLD_SLACK_MARGIN   = 5
 export TOP_HOLD_CELLS      = */HB*xp67_ASAP7_75t_*
 
-# Scheduled offsets (ps at SS) and the limits that they keep to
+# Scheduled offsets (ps at SS) and the limits that they keep to. The bank
+# reads meet setup by some 150 ps at SS without a late offset, so the late
+# group stays where the tree put it.
 export TOP_EARLY_OFFSET    = 100
 export TOP_LATE_OFFSET     = 0
 export TOP_OFFSET_LIMIT    = 150
@@ -65,6 +88,9 @@ export TOP_OFFSET_TOLERANCE = 15
 export TOP_SELECT_HOLD_MARGIN = 20
 export TOP_SELECT_PAD_CELL    = HB4xp67_ASAP7_75t_R
 export TOP_SELECT_PADS        = 4
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top_global_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/top_final_report.tcl

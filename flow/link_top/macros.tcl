@@ -23,9 +23,10 @@ proc size_of { inst } {
   return [list [expr { [$master getWidth] / double($dbu) }] [expr { [$master getHeight] / double($dbu) }]]
 }
 
-# Place and fix one macro, with its origin snapped to a grid
-proc put { inst x y orientation } {
-  set x [expr { round($x / 0.432) * 0.432 }]
+# Place and fix one macro, with its origin snapped to a grid and then moved by
+# a nudge in x where one is given
+proc put { inst x y orientation { nudge 0.0 } } {
+  set x [expr { round($x / 0.432) * 0.432 + $nudge }]
   set y [expr { round($y / 2.16) * 2.16 }]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
@@ -48,13 +49,20 @@ foreach inst $partitions {
   put $inst [expr { $edge + $port * ($partition_width + $channel) }] $south R0
 }
 
-# Centre the pool row in the north band
+# Put the pool row in the north band, with the larger share of the room on its
+# south side, where the engines and the buses between the partitions, the
+# banks and the header stores run
 set band_bottom [expr { $south + $partition_height + $channel }]
 set banks [instances_of fakeram_256x128]
 lassign [size_of [lindex $banks 0]] bank_width bank_height
-set row_y [expr { $band_bottom + ($die_height - $band_bottom - $bank_height) / 2 }]
+set south_share [expr { double($::env(TOP_POOL_SOUTH_MARGIN)) / ($::env(TOP_POOL_SOUTH_MARGIN) + $::env(TOP_POOL_NORTH_MARGIN)) }]
+set row_y [expr { $band_bottom + ($die_height - $band_bottom - $bank_height) * $south_share }]
 
-# Put the header-store regfiles at the ends of the row, pins towards the pool
+# Put the header-store regfiles at the ends of the row, pins towards the pool.
+# The east ones move 16 nm west, which puts their 24 nm pins at the same place
+# between the M3 to M5 tracks as the mirrored west ones. On the grid itself
+# the router reached them through vias whose M4 meets the regfile's own
+# supply rails, and left some 650 violations at their pin edge.
 set regfiles [instances_of fakeregfile_128x64]
 lassign [size_of [lindex $regfiles 0]] regfile_width regfile_height
 set ends { retry west received east }
@@ -69,7 +77,7 @@ foreach inst $regfiles {
   if { [dict get $ends $kind] eq "west" } {
     put $inst $edge $y MY
   } else {
-    put $inst [expr { $die_width - $edge - $regfile_width }] $y R0
+    put $inst [expr { $die_width - $edge - $regfile_width }] $y R0 -0.016
   }
 }
 

@@ -45,7 +45,7 @@ set die_width [expr { 8 * $partition_width + 7 * $channel + 2 * $edge }]
 
 # Give the north band the pool row with margins, or more where the cells need it
 set utilization [expr { $::env(TOP_UTILIZATION) / 100.0 }]
-set band [expr { max($bank_height + 2 * $::env(TOP_BAND_MARGIN), \
+set band [expr { max($bank_height + $::env(TOP_POOL_SOUTH_MARGIN) + $::env(TOP_POOL_NORTH_MARGIN), \
   ($cell_area / $utilization + $macro_area) / $die_width) }]
 set row 0.27
 set die_height [expr { ceil(($south + $partition_height + $channel + $band) / (8 * $row)) * 8 * $row }]
