@@ -83,14 +83,31 @@ proc top_clock_report { file } {
       }
     }
   }
+
+  # Worst slack of the paths that the offsets serve
+  set banks [pool_banks]
+  set inputs [get_pins -of_objects $banks -filter "direction == input"]
+  set outputs [get_pins -of_objects $banks -filter "direction == output"]
+  puts $output "\nWorst slack of the bank paths, ps"
+  foreach { name delay corner option pins } [list \
+      "setup into the bank inputs, SS" max slow -to $inputs \
+      "hold into the bank inputs, FF" min fast -to $inputs \
+      "setup from the bank outputs, SS" max slow -from $outputs \
+      "hold from the bank outputs, FF" min fast -from $outputs] {
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner $option $pins] 0]
+    if { $path ne "" } {
+      puts $output [format "%-34s %8.1f  from %s" $name [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]]]
+    }
+  }
   close $output
 
   # Latency and skew of each clock, the partitions' internal latency included
   sta::redirect_file_append_begin $file
   puts "\nClock latency with the partitions' internal latency"
-  report_clock_latency -include_internal_latency -digits 1
+  report_clock_latency -clock [get_clocks {core_clk apb_clk}] -include_internal_latency -digits 1
   puts "\nClock skew with the partitions' internal latency"
-  report_clock_skew -include_internal_latency -digits 1
+  report_clock_skew -clock [get_clocks {core_clk apb_clk}] -include_internal_latency -digits 1
   sta::redirect_file_end
 
   # Offset cells and hold buffers, and the hold buffers that each offset
@@ -126,7 +143,22 @@ proc top_clock_report { file } {
     }
   }
   set late_cells [lmap cell [get_fanin -to $late_inputs -only_cells] { sta::sta_to_db_inst $cell }]
-  lassign [named_cells [lsearch -all -inline -not $early_cells NULL] hold*] early_hold early_hold_area
+  set early_cells [lsearch -all -inline -not $early_cells NULL]
+  lassign [named_cells $early_cells hold*] early_hold early_hold_area
+  set write_data_hold 0
+  set write_data_area 0.0
+  foreach inst $early_cells {
+    if { ![string match hold* [lindex [split [$inst getName] /] end]] } {
+      continue
+    }
+    foreach load [[[output_pin $inst] getNet] getITerms] {
+      if { [[[$load getInst] getMaster] isBlock] && [string match wd_in* [[$load getMTerm] getName]] } {
+        incr write_data_hold
+        set write_data_area [expr { $write_data_area + [cell_area $inst] }]
+        break
+      }
+    }
+  }
   lassign [named_cells [lsearch -all -inline -not $late_cells NULL] hold*] late_hold late_hold_area
   puts $output "\nOffset cells and hold buffers"
   puts $output [format "%-44s %6s %10s" item count "area um2"]
@@ -134,6 +166,7 @@ proc top_clock_report { file } {
   puts $output [format "%-44s %6d %10.2f" "late offset cells" $late_count $late_area]
   puts $output [format "%-44s %6d %10.2f" "hold pads on the select nets" $pad_count $pad_area]
   puts $output [format "%-44s %6d %10.2f" "hold buffers after the early registers" $early_hold $early_hold_area]
+  puts $output [format "%-44s %6d %10.2f" "  of which at bank write-data pins" $write_data_hold $write_data_area]
   puts $output [format "%-44s %6d %10.2f" "hold buffers ahead of the late registers" $late_hold $late_hold_area]
   puts $output [format "%-44s %6d %10.2f" "hold buffers, all" $hold_count $hold_area]
   puts $output [format "%-44s %6s %10.2f" "standard cells" "" $cell_area]
