@@ -86,17 +86,17 @@ proc clock_sinks { clock } {
   return [dict values $sinks]
 }
 
-# Clock pins below the cells of the scheduled offsets, which the top's clock
-# tree script names offset_*
+# Clock pins below the cells of the scheduled offsets, which the clock
+# scripts name offset_*
 proc offset_sinks { } {
   set found {}
-  foreach cell [get_cells -quiet offset_*] {
+  foreach cell [get_cells -hierarchical -quiet offset_*] {
     set queue [get_pins -of_objects $cell -filter "direction == output"]
     while { [llength $queue] } {
       set queue [lassign $queue pin]
       foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
         if { [get_property $load is_register_clock] } {
-          dict set found [get_full_name $load] [get_name $cell]
+          dict set found [get_full_name $load] [get_full_name $cell]
         } else {
           lappend queue {*}[get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
         }

@@ -111,10 +111,14 @@ proc group_slack { group kind } {
 }
 
 set failed 0
+set setup_sum 0.0
+set hold_sum 0.0
 puts [format "\n%-20s %10s %10s %6s %10s %10s %6s" group "setup WNS" "setup TNS" fails "hold WNS" "hold TNS" fails]
 foreach group [lsort [sta::path_group_names]] {
   lassign [group_slack $group max] setup setup_total setup_count
   lassign [group_slack $group min] hold hold_total hold_count
+  set setup_sum [expr { $setup_sum + $setup_total }]
+  set hold_sum [expr { $hold_sum + $hold_total }]
   if { $setup eq "" && $hold eq "" } {
     continue
   }
@@ -132,8 +136,8 @@ foreach group [lsort [sta::path_group_names]] {
     incr failed
   }
 }
-puts "FIGURE flat_setup_tns_ps.$corner [format %.1f [sta::total_negative_slack_cmd max]]"
-puts "FIGURE flat_hold_tns_ps.$corner [format %.1f [sta::total_negative_slack_cmd min]]"
+puts "FIGURE flat_setup_tns_ps.$corner [format %.1f $setup_sum]"
+puts "FIGURE flat_hold_tns_ps.$corner [format %.1f $hold_sum]"
 
 # Worst paths through the partition pins, each way
 if { $flat } {
