@@ -57,8 +57,6 @@ def classify(outputs):
 
 
 def input_value(name, width):
-    if name.endswith("_rst_n"):
-        return None
     if name.endswith("ready"):
         return f"{width}'b" + "1" * width
     return f"{width}'b0"
@@ -74,6 +72,8 @@ def write_bench(path, top, ports, kinds):
         period = next((value for pattern, value in PERIODS if re.fullmatch(pattern, name)), None)
         if period is not None:
             clocks.append((name, period))
+        elif name.endswith("_clk"):
+            raise Unparsed(f"no period for the clock input {name}")
         elif name.endswith("_rst_n"):
             resets.append(name)
     if not any(name == "ref_clk" for name, _ in clocks):
