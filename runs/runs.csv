@@ -9,3 +9,7 @@ run,level,rtl,stage,cells,synth_area_um2,utilization_pct,core_wns_ps,core_tns_ps
 8,port_link,registered lane lock and elastic depth 16 (a0584bb),GDS and whole sign-off,19828,2633,63.4,31.9,0,774.0 (pipe_tx_clk),+7.4 func FF / +6.4 shift FF,0,0,0.4,port_link_first_signoff.rst
 9,port_link,as run 8 (a0584bb) with a hold margin of 15 ps,GDS and slack/electrical/clocks only,20078,2633,63.8,65.2,0,754.4 (pipe_tx_clk),+9.9 func FF / +2.6 shift SS,0,not run,0.7,port_link_first_signoff.rst
 10,port_link,185a094,GDS and whole sign-off,20316,2579,64.2,25.3,0,834.9 (pipe_tx_clk),+10.1 func FF / +4.5 shift FF,0,0,0.8,port_link_first_signoff.rst
+11,link_top,partitions as floorplan abstracts (ba3387b),global route stopped (band 124 um),,22448,,,,,,15094 tracks after 9 iterations,not run,,link_top_global_route_congestion.rst
+12,link_top,partitions as floorplan abstracts (ba3387b),global route (band 160 um),,22448,,49.0,0,3594.6 (apb_clk),+14.8 FF,0,not run,,link_top_global_route_congestion.rst
+13,link_top,partitions as floorplan abstracts (b9e4d99),global route (SLVT tree on M6 and M7),,,,105.6,0,,+8.3 FF,0,not run,,link_top_clock_tree.rst
+14,link_top,partitions as floorplan abstracts (5392e7e),GDS,82868,22519,16.9,98.6,0,3584.9 (apb_clk),+1.1 func FF,0,0,5.8,link_top_first_route.rst

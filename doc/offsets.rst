@@ -1,0 +1,106 @@
+Scheduled clock offsets
+=======================
+
+The top's core registers are balanced to one insertion delay, except the
+registers listed here, which are clocked early or late on purpose. Each
+offset serves one path that the clock period alone does not fit, and each
+costs hold at FF on the paths that start or end at the moved registers.
+The framer lock loop's offsets sit inside the partition and are not part
+of the top.
+
+Offsets of the top
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - registers
+     - offset at SS (FF)
+     - reason
+     - hold buffers at FF
+   * - bank arbiter to bank address, enables and write data
+     - the engines' and the fabric link's pool request registers and the
+       four arbiters' pointers, 80 registers
+     - -116 ps (-65 ps) on average, -99 to -134 ps at SS by register;
+       target 100 ps, limit 150 ps
+     - the arbiter grants and drives the bank's address, enables and write
+       data in the cycle in which it sees the requests
+     - 176 buffers, 14.8 um2, of which 3 pads on the select nets (0.3 um2)
+       and 13 at write-data pins (1.0 um2)
+   * - bank read to its capture registers
+     - the engines' transmit lines and the fabric link's delivery slots,
+       3,072 registers
+     - none
+     - the read path has +250 ps of setup slack at SS without an
+       offset, so a late clock would only spend insertion and hold
+     - none
+
+The offsets are measured against the mean arrival of the top's other core
+registers (381 ps at SS) at SS and at FF. You find them, with the worst
+slack of the bank paths and the hold buffers of each group, in
+``top_clocks_final.txt`` among the routed top's reports. The bank figures rest on the typical-only SRAM model and are
+estimates.
+
+How the offsets are built
+-------------------------
+
+The offsets go in after the clock tree and ahead of timing repair
+(``flow/top_offsets.tcl``), since the tree builder ignores a latency set
+on a pin. The early group is every register in the fan-in of the banks'
+one-hot select nets, found by query, so that it follows the RTL. Its
+registers are taken off their leaf nets one leaf net at a time and hung on
+a net further up their branch, whose arrival plus one buffer comes nearest
+to the target, through a buffer of their own. The way up ends at the
+branch's clock gate. If the target lies above the gate, the group gets a
+copy of the gate with the same enable, fed from the gate's own clock
+path. A second pass moves a group one net further up where it fell more
+than 15 ps short.
+
+The late group is every register that captures bank read data. Its
+mechanism is the same, with buffers on each leaf net ahead of the group's
+pins, and it stays unused while ``TOP_LATE_OFFSET`` is 0.
+
+Hold cost
+---------
+
+The grant selects the write data, so an early request reaches every bank
+input pin, write data included. The hold for those pins is paid once on
+each of the one-hot select nets (71 in the latest netlist), ahead of their
+fan-out, with HB4 delay cells (``hold_select_*``), until the worst path
+through the net has 20 ps of hold at FF. Setup is then timed with the pads in place. Repair adds
+buffers only where a path from an early register still misses hold, such
+as the scan hop from an early register to the next flop of its chain.
+
+The hold buffers of an offset are those in the fan-out of its registers
+(early) or in the fan-in of their inputs (late), counted on the routed
+top. The top's hold buffers together take 7.96% of its standard-cell
+area, against a limit of 10%.
+
+Settings
+--------
+
+You set the offsets in ``flow/link_top/config.mk`` and rebuild from the
+clock tree (``make finish LEVEL=link_top FROM=cts``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - meaning
+   * - ``TOP_EARLY_OFFSET``
+     - 100
+     - target of the early group, ps at SS
+   * - ``TOP_LATE_OFFSET``
+     - 0
+     - target of the late group, ps at SS
+   * - ``TOP_OFFSET_LIMIT``
+     - 150
+     - largest offset of any group
+   * - ``TOP_INSERTION_LIMIT``
+     - 600
+     - latest arrival of a late register
+   * - ``TOP_SELECT_HOLD_MARGIN``
+     - 20
+     - hold that a select pad leaves at FF, ps
