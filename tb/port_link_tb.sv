@@ -830,9 +830,14 @@ module port_link_tb;
     check_credits_settled("after core reset in U2");
   endtask
 
-  // Queue a packet for the device as the port's clock stops
-  task automatic send_at_stop(input int edge_kind);
+  // Queue a packet for the device, or free a held buffer, as the port's clock stops
+  task automatic send_at_stop(input int edge_kind, input bit credit);
     int waited;
+    if (credit) begin
+      engine.hold_credits = 1;
+      partner_sends(1, -1, -1);
+      drain(30000);
+    end
     waited = 0;
     case (edge_kind)
       0: while (wake_stop_request !== 1'b1 && waited < 30000) begin @(posedge core_clk); waited++; end
@@ -840,9 +845,16 @@ module port_link_tb;
       default: while (wake_clock_on !== 1'b0 && waited < 30000) begin @(posedge core_clk); waited++; end
     endcase
     check(waited < 30000, $sformatf("clock stop step %0d never came", edge_kind));
-    engine_sends(1, 1, 64);
-    $display("%0.3f ns: packet queued at clock stop step %0d", $realtime, edge_kind);
-    drain(30000);
+    if (credit) begin
+      engine.hold_credits = 0;
+      $display("%0.3f ns: buffer freed at clock stop step %0d", $realtime, edge_kind);
+      wait_core(3000);
+      check_credits_settled($sformatf("buffer freed at clock stop step %0d", edge_kind));
+    end else begin
+      engine_sends(1, 1, 64);
+      $display("%0.3f ns: packet queued at clock stop step %0d", $realtime, edge_kind);
+      drain(30000);
+    end
   endtask
 
   // U1, U2 and U3 entry and exit from every source
@@ -878,8 +890,8 @@ module port_link_tb;
     check_credits_settled("credits freed in U2");
 
     // Transmit data arriving at each step of the clock stop
-    for (int step = 0; step < 3; step++)
-      send_at_stop(step);
+    for (int step = 0; step < 6; step++)
+      send_at_stop(step % 3, step >= 3);
 
     // The device refuses, the link stays usable
     phy.partner.refuse_low_power = 1;
@@ -954,7 +966,7 @@ module port_link_tb;
   // Watchdog, about twice each test's own length
   initial begin
     #1;
-    watchdog_us = test == "skp" ? 150 : test == "timers" || test == "resets" ? 50 : 30;
+    watchdog_us = test == "skp" ? 150 : test == "timers" || test == "resets" || test == "power" ? 60 : 30;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: test %s still running after %0d us", test, watchdog_us));

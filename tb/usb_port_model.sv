@@ -201,7 +201,12 @@ module usb_port_model #(
       end
     end
 
-    // Our own wake: LFPS until the port answers, then one more burst length
+    // A device with packets to send wakes a sleeping link itself
+    if (!clocks_on && partner.power == POWER_LOW && partner.send_queue.size() > 0 && !send && !initiating &&
+        !answering)
+      partner.wake_requested = 1;
+
+    // Our own wake: LFPS until the port's answer is over or has lasted our burst length
     if (partner.wake_requested && !initiating && !answering) begin
       partner.wake_requested = 0;
       initiating = 1;
@@ -213,7 +218,7 @@ module usb_port_model #(
       initiate_timeout++;
       if (send)
         burst_count++;
-      if (burst_count >= lfps_burst) begin
+      if (burst_count >= lfps_burst || (burst_count > 0 && !send)) begin
         lfps_detect <= 0;
         initiating = 0;
       end else if (initiate_timeout > 400) begin
