@@ -198,6 +198,10 @@ package partner_pkg;
     bit               refuse_low_power;
     int               low_power_requests;
     int               low_power_accepted;
+    int               asked_state;
+    int               lau_received;
+    int               lxu_received;
+    int               lup_received;
 
     // PHY settings and observations, shared with the port model
     int               rx_period_ps;
@@ -206,6 +210,8 @@ package partner_pkg;
     int               lane1_skew;
     bit               phy_enabled;
     bit               wake_requested;
+    bit               ignore_lfps;
+    int               bad_block_headers;
     realtime          wake_started_at;
     int               lfps_bursts_seen;
     int               power_state;
@@ -330,13 +336,19 @@ package partner_pkg;
     // Replay headers the port has already acknowledged, as after an early timer
     function void force_replay(input int count);
       queue_command(make_command(LC_LRTY, 3'd0), 2'b00);
-      for (int i = acked.size() - count; i < acked.size(); i++) begin
+      for (int i = acked.size() > count ? acked.size() - count : 0; i < acked.size(); i++) begin
         link_packet copy;
         copy = new(acked[i].id, acked[i].dw[0][4:0], acked[i].length());
         copy.seq = acked[i].seq;
         copy.delayed = 1;
         forced.push_back(copy);
       end
+    endfunction
+
+    // Ask the port for a low-power state, as a device may
+    function void request_low_power(input int state);
+      asked_state = state;
+      queue_command(make_command(LC_LGO_U, 3'(state)), 2'b00);
     endfunction
 
     function void queue_command(input logic [15:0] command, input bit [1:0] corrupt);
@@ -446,6 +458,10 @@ package partner_pkg;
         end
         header0 = tx_block_data ? BLOCK_DATA : BLOCK_CONTROL;
         header1 = header0;
+        if (bad_block_headers > 0) begin
+          bad_block_headers--;
+          header0 = 4'b1111;
+        end
       end
       if (tx_block_data) begin
         if (tx_warmup > 0 || tx_force_skp) begin
@@ -619,9 +635,18 @@ package partner_pkg;
           end else
             queue_command(make_command(LC_LXU, 3'd0), 2'b00);
         end
-        LC_LAU, LC_LXU:
-          fail($sformatf("%s: %s received, the device never asks for low power", name, command_name(command)));
-        default: ;
+        LC_LAU, LC_LXU: begin
+          if (asked_state == 0)
+            fail($sformatf("%s: %s received without an LGO_U", name, command_name(command)));
+          else if (command[10:8] == LC_LAU) begin
+            lau_received++;
+            power = POWER_ENTRY;
+          end else
+            lxu_received++;
+          asked_state = 0;
+        end
+        default:
+          lup_received++;
       endcase
     endfunction
 

@@ -466,6 +466,8 @@ module port_link_tb;
     int corrupted;
     int device_bad;
     int limit_gap;
+    int lrty_before_reset;
+    int lrty_lost;
     wait_link_up("after reset");
     engine.config_write(REG_CONTROL, 24'd0);
     corrupted = 0;
@@ -517,7 +519,49 @@ module port_link_tb;
     corrupted++;
     drain(30000);
 
+    // A slow store keeps the replay running when the next LBAD comes
+    engine.retry_latency_min = 80;
+    engine.retry_latency_max = 80;
+    engine_sends(5, -1, 40);
+    wait_core(25);
+    phy.partner.corrupt_next_header = 1;
+    corrupted++;
+    while (phy.partner.lbad_sent < corrupted)
+      @(posedge core_clk);
+    phy.partner.corrupt_next_header = 1;
+    corrupted++;
+    drain(30000);
+
+    // Link reset while a retry read is outstanding; its return must be dropped
+    engine.retry_latency_min = 150;
+    engine.retry_latency_max = 150;
+    engine_sends(4, -1, 40);
+    wait_core(25);
+    lrty_before_reset = phy.partner.lrty_received;
+    phy.partner.corrupt_next_header = 1;
+    corrupted++;
+    begin
+      int waited;
+      waited = 0;
+      while (engine.read_due.size() == 0 && waited < 5000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      check(waited < 5000, "no retry read to interrupt");
+    end
+    engine.config_write(REG_CONTROL, CONTROL_LINK_RESET);
+    wait_core(300);
+    engine.config_write(REG_CONTROL, 24'd0);
+    engine.retry_latency_min = 6;
+    engine.retry_latency_max = 14;
+    wait_link_up("after a link reset during a replay");
+    lrty_lost = 1 - (phy.partner.lrty_received - lrty_before_reset);
+    engine_sends(6, -1, 300);
+    drain(30000);
+
     // A replay of headers the port already delivered
+    partner_sends(4, -1, 100);
+    drain(30000);
     begin
       int repeats;
       repeats = phy.partner.repeated_lgood;
@@ -537,8 +581,9 @@ module port_link_tb;
              $realtime, phy.partner.lbad_sent, phy.partner.lbad_received, phy.partner.worst_turnaround);
     check(phy.partner.lbad_sent == corrupted, $sformatf("device sent %0d LBAD for %0d bad headers",
                                                          phy.partner.lbad_sent, corrupted));
-    check(phy.partner.lrty_received == corrupted, $sformatf("port sent %0d LRTY for %0d LBAD",
-                                                             phy.partner.lrty_received, corrupted));
+    // The LRTY of the replay that link reset cut may never come
+    check(phy.partner.lrty_received + lrty_lost == corrupted, $sformatf("port sent %0d LRTY for %0d LBAD",
+                                                                        phy.partner.lrty_received, corrupted));
     check(phy.partner.lbad_received == device_bad, $sformatf("port sent %0d LBAD for %0d bad headers",
                                                               phy.partner.lbad_received, device_bad));
     check(engine.event_count[0] == device_bad, $sformatf("port reported %0d header errors for %0d",
@@ -668,6 +713,14 @@ module port_link_tb;
     wait_replay(lrty, 3000, "lost LRTY");
     drain(20000);
     check_credits_settled("after lost link commands");
+
+    // Ten microseconds without a packet bring LUP
+    begin
+      int lups;
+      lups = phy.partner.lup_received;
+      wait_core(10500);
+      check(phy.partner.lup_received > lups, "no LUP after 10 us without a packet");
+    end
   endtask
 
   // CRC errors in headers, payloads and link commands from the device
@@ -713,6 +766,20 @@ module port_link_tb;
     phy.partner.corrupt_armed = 1;
     wait_core(800);
     check(phy.partner.corrupt_armed == 0, "the device sent no link command to corrupt");
+
+    // A single bad block header keeps lock and the link
+    begin
+      int starts;
+      feeding = 0;
+      drain(30000);
+      starts = phy.partner.link_starts;
+      phy.partner.bad_block_headers = 1;
+      wait_core(500);
+      check(phy.partner.link_starts == starts, "a single bad block header restarted the link");
+      partner_sends(3, 0, 500);
+      drain(30000);
+      feeding = 1;
+    end
 
     // Both copies bad: dropped and counted
     phy.partner.queue_command(make_command(LC_LUP, 3'd0), 2'b11);
@@ -893,12 +960,64 @@ module port_link_tb;
     for (int step = 0; step < 6; step++)
       send_at_stop(step % 3, step >= 3);
 
-    // The device refuses, the link stays usable
-    phy.partner.refuse_low_power = 1;
-    wait_core(3000);
-    phy.partner.refuse_low_power = 0;
-    partner_sends(2, 0, 100);
-    engine_sends(2, 0, 100);
+    // The device refuses the port's requests, the link stays awake and usable
+    begin
+      int requests;
+      phy.partner.refuse_low_power = 1;
+      partner_sends(2, 0, 100);
+      drain(20000);
+      requests = phy.partner.low_power_requests;
+      wait_core(3000);
+      check(phy.partner.low_power_requests > requests, "port asked for no low-power state while U1 was enabled");
+      check(status_link_state === STATE_U0, $sformatf("link state %0d after refused requests", status_link_state));
+      phy.partner.refuse_low_power = 0;
+      partner_sends(2, 0, 100);
+      engine_sends(2, 0, 100);
+      drain(20000);
+    end
+
+    // The device asks: U1 while it is enabled, then U1 disabled and U3, both refused.
+    // A long U1 limit keeps the port's own request out of the way.
+    engine.config_write(REG_CONTROL, 24'd0);
+    engine.config_write(REG_U1_LIMIT, 24'd400);
+    wait_core(400);
+    engine.config_write(REG_CONTROL, CONTROL_U1);
+    phy.partner.request_low_power(1);
+    wait_state(STATE_U1, 3000, "U1 asked by the device");
+    check(phy.partner.lau_received == 1, "device's LGO_U1 not answered with LAU");
+    phy.partner.wake_requested = 1;
+    wait_state(STATE_U0, 5000, "device wake from U1");
+    engine.config_write(REG_CONTROL, 24'd0);
+    wait_core(400);
+    phy.partner.request_low_power(1);
+    wait_core(600);
+    phy.partner.request_low_power(3);
+    wait_core(600);
+    check(phy.partner.lxu_received == 2, $sformatf("%0d of 2 requests refused with U1 disabled and for U3",
+                                                   phy.partner.lxu_received));
+    check(status_link_state === STATE_U0, $sformatf("link state %0d after refused device requests",
+                                                     status_link_state));
+    engine.config_write(REG_U1_LIMIT, 24'd6);
+
+    // Remote wake from U3
+    engine.config_write(REG_CONTROL, CONTROL_SUSPEND);
+    wait_state(STATE_U3, 20000, "suspend before remote wake");
+    phy.partner.wake_requested = 1;
+    wait_state(STATE_U0, 5000, "device wake from U3");
+    partner_sends(2, 0, 300);
+    engine_sends(2, 0, 300);
+    drain(20000);
+
+    // An exit that the device never answers ends inactive, and link reset recovers the port
+    enter_u2("U2 before an unanswered exit");
+    phy.partner.ignore_lfps = 1;
+    engine_sends(1, 1, 100);
+    wait_state(3'd6, 8000, "exit without an answer");
+    phy.partner.ignore_lfps = 0;
+    engine.config_write(REG_CONTROL, CONTROL_LINK_RESET);
+    wait_core(100);
+    engine.config_write(REG_CONTROL, 24'd0);
+    wait_link_up("after the inactive state");
     drain(20000);
 
     // Suspend, a limit write in U3, resume by software

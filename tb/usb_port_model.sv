@@ -184,7 +184,7 @@ module usb_port_model #(
       partner.lfps_bursts_seen++;
 
     // Answer the port's LFPS with a burst of our own
-    if (send && !send_seen && !initiating && !answering) begin
+    if (send && !send_seen && !initiating && !answering && !partner.ignore_lfps) begin
       answering = 1;
       response_count = 0;
       burst_count = 0;
