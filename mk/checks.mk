@@ -60,7 +60,7 @@ ci-lock:
 
 # Design descriptions and testbenches on the RTL, with mutants where the bench is ready for them
 CI_FUNCTION_$(PARTITION) = lock,design,bench,mutants
-CI_FUNCTION_$(TOP)       = lock,design,bench
+CI_FUNCTION_$(TOP)       = lock,design,bench,mutants
 
 $(addprefix ci-function-,$(PARTITION) $(TOP)): ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_$*) --out $(CHECKS_OUT)/$*.function
