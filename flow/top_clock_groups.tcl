@@ -143,6 +143,23 @@ proc pins_centre { iterms } {
   return [list [expr { [mean $xs] / $dbu }] [expr { [mean $ys] / $dbu }]]
 }
 
+# Remove the buffers that drive nothing, from a net up to the first driver
+# that still has a load; returns how many went
+proc remove_unloaded_buffers { net } {
+  set removed 0
+  while { $net ne "NULL" && [llength [$net getITerms]] == 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set buffer [$driver getInst]
+    set net [[input_pin $buffer] getNet]
+    odb::dbInst_destroy $buffer
+    incr removed
+  }
+  return $removed
+}
+
 # Mean of a list
 proc mean { values } {
   if { [llength $values] == 0 } {

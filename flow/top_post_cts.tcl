@@ -15,13 +15,7 @@ set root [$block findNet core_clk]
 if { $net ne $root } {
   $mux_input disconnect
   $mux_input connect $root
-  set removed 0
-  while { $net ne $root && [llength [$net getITerms]] == 1 } {
-    set buffer [[$net getFirstOutput] getInst]
-    set net [[input_pin $buffer] getNet]
-    odb::dbInst_destroy $buffer
-    incr removed
-  }
+  set removed [remove_unloaded_buffers $net]
   puts "top_post_cts: core clock mux on the core_clk pin, $removed buffers ahead of it removed"
 }
 
@@ -90,11 +84,73 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
 # together, and repeaters from its pin. The functional mode holds scan_clk
 # by case analysis, so it is made a clock only while the repeaters go in.
 set muxes [lmap name { u_clocking.u_core_mux.u_mux u_clocking.u_apb_mux.u_mux } { $block findInst $name }]
+set scan_net [[[lindex $muxes 0] findITerm B1] getNet]
+set apb_input [[lindex $muxes 1] findITerm B1]
+set apb_net [$apb_input getNet]
+if { $apb_net ne $scan_net } {
+  $apb_input disconnect
+  $apb_input connect $scan_net
+  remove_unloaded_buffers $apb_net
+}
 lassign [pins_centre [lmap mux $muxes { $mux findITerm B1 }]] x y
-set scan_buffer [insert_buffer -net [get_nets scan_clk] -buffer_cell $::env(TOP_MEMORY_BUFFER) \
+set scan_buffer [insert_buffer -net [sta::db_to_sta_net $scan_net] -buffer_cell $::env(TOP_MEMORY_BUFFER) \
   -load_pins [lmap mux $muxes { sta::db_to_sta_pin [$mux findITerm B1] }] \
   -buffer_name scan_clock -net_name scan_clock -location [list $x [expr { $y - 1.0 }]]]
 set_dont_touch $scan_buffer
+
+# Feed the partitions' scan_clk pins from the same point through a copy of
+# their core_clk branch, buffer for buffer, so that the shift mode sees the
+# partitions' flops where the functional mode does against the top's own.
+# Fed from the west pin instead, they came some 450 ps ahead of the top's
+# registers in the shift mode, and hold repair put that on the partitions'
+# outputs, where it broke setup in the functional mode.
+set twins {}
+proc twin_of { buffer scan_root } {
+  upvar twins twins
+  set block [ord::get_db_block]
+  if { [dict exists $twins [$buffer getName]] } {
+    return [dict get $twins [$buffer getName]]
+  }
+  set input_net [[input_pin $buffer] getNet]
+  set driver [$input_net getFirstOutput]
+  if { $driver eq "NULL" } {
+    set feed $scan_root
+  } else {
+    set feed [[output_pin [twin_of [$driver getInst] $scan_root]] getNet]
+  }
+  set name scan_[$buffer getName]
+  lassign [$buffer getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  place_inst -name $name -cell [[$buffer getMaster] getName] -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+  set twin [$block findInst $name]
+  [input_pin $twin] connect $feed
+  [output_pin $twin] connect [odb::dbNet_create $block ${name}_net]
+  dict set twins [$buffer getName] $twin
+  return $twin
+}
+set partitions {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "port_link" } {
+    lappend partitions $inst
+  }
+}
+set moved 0
+foreach inst $partitions {
+  set driver [[[$inst findITerm core_clk] getNet] getFirstOutput]
+  if { $driver eq "NULL" } {
+    continue
+  }
+  set scan_input [$inst findITerm scan_clk]
+  set old_net [$scan_input getNet]
+  $scan_input disconnect
+  $scan_input connect [[output_pin [twin_of [$driver getInst] $scan_net]] getNet]
+  remove_unloaded_buffers $old_net
+  incr moved
+}
+set_dont_touch [lmap twin [dict values $twins] { sta::db_inst_to_sta $twin }]
+set_dont_touch [lmap twin [dict values $twins] { sta::db_net_to_sta [[output_pin $twin] getNet] }]
+puts "top_post_cts: scan_clk to $moved partitions through [dict size $twins] buffers beside their core_clk branch"
+
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 unset_case_analysis [get_ports scan_clk]
 estimate_parasitics -placement

@@ -77,7 +77,7 @@ export TOP_HOLD_CELLS      = */HB*xp67_ASAP7_75t_*
 # Scheduled offsets (ps at SS) and the limits that they keep to. The bank
 # reads meet setup by some 150 ps at SS without a late offset, so the late
 # group stays where the tree put it.
-export TOP_EARLY_OFFSET    = 100
+export TOP_EARLY_OFFSET    = 130
 export TOP_LATE_OFFSET     = 0
 export TOP_OFFSET_LIMIT    = 150
 export TOP_INSERTION_LIMIT = 600
