@@ -7,24 +7,37 @@ eight times. The top, `link_top`, holds what the ports share: the header stores,
 the 32 KB payload pool with its bank arbiters, the 256-bit fabric link and the
 APB registers.
 
-The design is not signed off. The state of each target is in the table below,
-and every open item is listed in `signoff/pending`.
+![The routed top, with the eight partitions along the south edge as abstracts](runs/link_top_routed.png)
+
+The design is not signed off. Both levels are routed to GDS, and the
+partition's layout, timing, deck and power checks pass in its whole sign-off
+run, but items of both levels are still open. Every open item is listed with
+its figure in `signoff/pending`, and the RTL is not frozen yet.
 
 ## Targets
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core insertion from block pin | ≤ 600 ps | not measured yet | |
-| lane and transmit insertion from partition pin | ≤ 350 ps | not measured yet | |
-| skew, core | ≤ 100 ps | not measured yet | |
-| skew, lane and transmit | ≤ 80 ps | not measured yet | |
-| hold buffers, partition | ≤ 8% of cell area | not measured yet | |
-| hold buffers, top | ≤ 10% of cell area | not measured yet | |
-| SLVT share | ≤ 32% of cells | not measured yet | |
-| idle power | ≤ 15% of full load | not measured yet | |
-| static IR drop | ≤ 1% partition, 2% top | not measured yet | |
-| line rate | ≥ 99.5% | not measured yet | |
-| wake from U2 | ≤ 0.5 us | not measured yet | |
+Figures come from the runs named in the last column, which are recorded in
+`runs/runs.csv` and the `.rst` records beside it. Figures on the payload banks
+and regfiles rest on their typical-only models and are estimates.
+
+| target | limit | measured | state | run |
+|---|---|---|---|---|
+| core insertion, top's registers | ≤ 600 ps | 355 to 444 ps | met | top run 14 |
+| core insertion, to each partition pin | ≤ 150 ps | 151 to 166 ps | missed by 16 ps | top run 14 |
+| core insertion inside the partition | ≤ 300 ps | 197 to 218 ps | met | partition run 10 |
+| lane and transmit insertion | ≤ 350 ps | at most 129 ps | met | partition run 10 |
+| skew, core, flat over the block | ≤ 100 ps | top's registers 89 ps, partition 21 ps; not measured flat | open | top run 14, partition run 10 |
+| skew, lane and transmit | ≤ 80 ps | at most 3.9 ps | met | partition run 10 |
+| scheduled offsets | ≤ 150 ps each | bank requests 99 to 134 ps early; none else needed | met | top run 14, `doc/offsets.rst` |
+| hold buffers, partition | ≤ 8% of cell area | 5.1% | met | partition run 10 |
+| hold buffers, top | ≤ 10% of cell area | 7.96% | met | top run 14 |
+| SLVT share | ≤ 32% of cells | partition 0.8%, top 5.8% | met | partition run 10, top run 14 |
+| idle power against full load | ≤ 15% | 0.88% for the partition at SS | met for the partition; whole block not measured | `runs/power_ratio_first_placement.rst` |
+| static IR drop | ≤ 1% partition, ≤ 2% top | partition 0.29%; top 3.3% by the flow's own estimate | partition met; top open | partition run 10, top run 14 |
+| line rate | ≥ 99.5% | partition bench 99.83%, top bench 100% | met | sign-off bench check |
+| wake from U2 | ≤ 0.5 us | 88 ns partition, 106 ns top | met | sign-off bench check |
+| setup at SS, hold at FF | ≥ 0 | partition +25.3 / +10.1 ps; top +98.6 / +1.1 ps with the partitions as abstracts | met at each level; flat not run | partition run 10, top run 14 |
+| size, top | ≤ 45,000 cells at synthesis | 56,316 | missed | `doc/plan.rst` |
 
 ## Using the repository
 
@@ -32,22 +45,31 @@ The test command, which CI runs, is:
 
     make ci
 
-It checks the locked limits, the design descriptions and the testbenches of
-both levels, takes the partition through global placement, proves the placed
-netlist equal to the RTL, and runs the early sign-off checks on both levels.
+It checks the locked limits, the design descriptions, the testbenches and
+their mutants for both levels, takes the partition through placement, proves
+the placed netlist equal to the RTL, runs the early sign-off checks on both
+levels, and holds the placed partition to its floorplan and scan targets.
+
+`make signoff` is the whole sign-off of both levels; see `make help` for the
+flow's stages (`synth`, `place`, `cts`, `route`, `finish`, `views`) and the
+project's own measurements (`power-ratio`, `vt-share`, `utilization`,
+`hold-buffers`, `scan-shift`, `xcheck`, `flat-timing`, `clock-tree`).
+`make model` runs the protocol models outside CI.
 
 You need the installed sign-off command `signoff`, OpenROAD-flow-scripts with
 the ASAP7 platform, Verilator and the team's synthesis, place-and-route,
 simulation and equivalence tools. Which tool runs each step, and their
-versions, is in `tools/README.rst`.
+versions, is in `tools/README.rst`. The sign-off command's own checks are not
+repeated here.
 
 | folder | contents |
 |---|---|
 | `rtl/` | RTL of the partition (`rtl/port_link`), the top (`rtl/link_top`), wrappers and SRAM models |
 | `tb/` | testbenches and reference model |
-| `doc/` | specification, interface, protocol, design review |
+| `doc/` | specification (`plan.rst`), interface and registers, protocol, retry and credit rules, clocking, floorplan, power, offsets, design review |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, pin, power-grid, scan, clock and repair scripts by level |
+| `scripts/` | the project's own checks and measurements |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table, run records and layout pictures |
-| `model/` | protocol models (`make model`) |
+| `model/` | protocol models |
