@@ -836,6 +836,8 @@ module port_link_tb;
     engine.config_write(REG_CONTROL, CONTROL_LINK_RESET);
     wait_core(60);
     check(status_in_reset === 1'b1, "port control written in the first cycle after core reset did not hold link reset");
+    // Core reset returns the limits to the partition's values, so send them again as the top does
+    configure_timers();
     engine.config_write(REG_CONTROL, 24'd0);
     wait_link_up("after core reset");
     wait_core(1500);
@@ -890,6 +892,7 @@ module port_link_tb;
     @(posedge core_clk);
     core_rst_n <= 1;
     engine.config_write(REG_CONTROL, 24'd0);
+    configure_timers();
     wait_link_up("after core reset in U2");
     partner_sends(20, -1, 1024);
     engine_sends(20, -1, 1024);
