@@ -1,7 +1,7 @@
 First routed top
 ================
 
-The top was built from the RTL at commit 5392e7e through detailed routing,
+The top was built from the RTL of commit 1bff42a through detailed routing,
 fill, extraction and the GDS merge, with the partitions still as abstracts
 of their floorplan (``PARTITION_LEF=build/port_link/port_link.lef``). It is
 the layout of the top's first whole sign-off run. The figures are the

@@ -12,4 +12,6 @@ run,level,rtl,stage,cells,synth_area_um2,utilization_pct,core_wns_ps,core_tns_ps
 11,link_top,partitions as floorplan abstracts (ba3387b),global route stopped (band 124 um),,22448,,,,,,15094 tracks after 9 iterations,not run,,link_top_global_route_congestion.rst
 12,link_top,partitions as floorplan abstracts (ba3387b),global route (band 160 um),,22448,,49.0,0,3594.6 (apb_clk),+14.8 FF,0,not run,,link_top_global_route_congestion.rst
 13,link_top,partitions as floorplan abstracts (b9e4d99),global route (SLVT tree on M6 and M7),,,,105.6,0,,+8.3 FF,0,not run,,link_top_clock_tree.rst
-14,link_top,partitions as floorplan abstracts (5392e7e),GDS,82868,22519,16.9,98.6,0,3584.9 (apb_clk),+1.1 func FF,0,0,5.8,link_top_first_route.rst
+14,link_top,partitions as floorplan abstracts (RTL of 1bff42a),GDS,82868,22519,16.9,98.6,0,3584.9 (apb_clk),+1.1 func FF,0,0,5.8,link_top_first_route.rst
+15,link_top,partition views of 185a094 before publication (RTL of 1bff42a),GDS,,22519,,-142.9,-10923.4,3939.4 (apb_clk),+2.3 func FF,0,0,,link_top_partition_views.rst
+16,link_top,as run 15 with M5 straps at 5.4 um (RTL of 1bff42a),GDS,,22519,,-110.2,-3706.8,,-0.2 func FF,0,0,,link_top_partition_views.rst
