@@ -4,6 +4,7 @@
 
 module apb_master_model (
     input  logic        apb_clk,
+    input  logic        preset_n,
     output logic        psel,
     output logic        penable,
     output logic        pwrite,
@@ -18,6 +19,7 @@ module apb_master_model (
 
   int unsigned accesses;
   int unsigned errors_seen;
+  int unsigned abandoned;
   bit          busy;
 
   initial begin
@@ -46,7 +48,17 @@ module apb_master_model (
     do begin
       @(posedge apb_clk);
       waited++;
-    end while (pready !== 1'b1 && waited < 2000);
+    end while (pready !== 1'b1 && preset_n !== 1'b0 && waited < 2000);
+    // An APB reset abandons the transfer on both sides
+    if (preset_n === 1'b0) begin
+      abandoned++;
+      data = 0;
+      error = 1;
+      psel <= 0;
+      penable <= 0;
+      busy = 0;
+      return;
+    end
     if (pready !== 1'b1)
       fail($sformatf("APB %s of %03h never completed", write ? "write" : "read", address));
     data = prdata;

@@ -332,6 +332,7 @@ module link_top_tb;
 
   apb_master_model apb (
     .apb_clk (apb_clk),
+    .preset_n(apb_rst_n),
     .psel    (apb_psel),
     .penable (apb_penable),
     .pwrite  (apb_pwrite),
@@ -856,6 +857,35 @@ module link_top_tb;
     end
     wait_core(20);
     check(apb_irq === 1'b0, "interrupt still pending after the status was cleared");
+
+    // Addresses outside the map fail and read 0; writes to read-only registers are ignored
+    begin
+      logic [31:0] value;
+      bit error;
+      apb.read(12'h00C, value, error);
+      check(error && value == 0, "global address 0x00C answered");
+      apb.read(port_address(2, 12'h38), value, error);
+      check(error && value == 0, "port address 0x38 answered");
+      apb.read(12'h400, value, error);
+      check(error && value == 0, "address 0x400 answered");
+      apb.write(REG_ID, 32'h0, error);
+      check(!error, "a write to ID failed");
+      apb.read_ok(REG_ID, value);
+      check(value == 32'h494C_0100, "ID changed by a write");
+      apb.write(port_address(2, PORT_STATUS), 32'h0, error);
+      check(!error, "a write to PORT_STATUS failed");
+    end
+
+    // A single bad block header on an idle link keeps lock and the link
+    begin
+      int starts;
+      starts = partners[7].link_starts;
+      partners[7].bad_block_headers = 1;
+      wait_core(500);
+      check(partners[7].link_starts == starts, "a single bad block header restarted port 7's link");
+      partner_sends(7, 3, 0, 500);
+      drain(30000);
+    end
     check(partners[4].corrupt_armed == 0 && partners[5].corrupt_armed == 0, "too few link commands to corrupt");
     check_all_settled("after CRC errors");
   endtask
@@ -867,7 +897,7 @@ module link_top_tb;
     feeding = 8'hFF;
     wait_core(1000);
     window_open();
-    wait_core(13000);
+    wait_core(9000);
     window_close(8'hFF, lowest);
     feeding = 0;
     drain(30000);
@@ -884,12 +914,18 @@ module link_top_tb;
     feeding = 8'hFF;
     wait_core(1500);
 
-    // Accesses during core reset fail; the first access after it is tried at once
-    $display("%0.3f ns: core reset in mid-traffic", $realtime);
-    @(posedge core_clk);
-    core_rst_n <= 0;
+    // Core reset asserts while a core-side access waits; accesses during it fail
+    $display("%0.3f ns: core reset in mid-traffic, with an access waiting for the core", $realtime);
     for (int p = 0; p < PORTS; p++)
       fabric.allow_cut[p] = 1;
+    fork
+      apb.write(port_address(3, PORT_U1_LIMIT), 32'd9, error);
+      begin
+        repeat (2) @(posedge apb_clk);
+        core_rst_n <= 0;
+      end
+    join
+    check(error, "a core-side write waiting at the core reset completed without an error");
     wait_core(30);
     for (int p = 0; p < PORTS; p++)
       fabric.drop_partial(p);
@@ -954,12 +990,22 @@ module link_top_tb;
     for (int p = 0; p < PORTS; p++)
       starts[p] = partners[p].link_starts;
 
-    // APB reset alone: traffic goes on, the first access after it works
+    // APB reset alone, during a core-side access: traffic goes on, the access is abandoned,
+    // and the first accesses after it work
     $display("%0.3f ns: APB reset in mid-traffic", $realtime);
-    @(posedge apb_clk);
-    apb_rst_n <= 0;
-    repeat (3) @(posedge apb_clk);
-    apb_rst_n <= 1;
+    begin
+      bit error;
+      fork
+        apb.read(port_address(0, PORT_STATUS), value, error);
+        begin
+          repeat (2) @(posedge apb_clk);
+          apb_rst_n <= 0;
+        end
+      join
+      check(apb.abandoned == 1, "the core-side access under way at the APB reset was not abandoned");
+      repeat (2) @(posedge apb_clk);
+      apb_rst_n <= 1;
+    end
     apb.read_ok(REG_ID, value);
     check(value == 32'h494C_0100, $sformatf("ID reads %08h right after APB reset", value));
     port_read(0, PORT_STATUS, value);
@@ -1090,6 +1136,41 @@ module link_top_tb;
       port_write(p, PORT_CONTROL, 32'd0);
     all_send(2, -1, 1024);
     drain(20000);
+
+    // Port 5's device asks for U1 while it is enabled, then with U1 disabled and for U3
+    port_write(5, PORT_U1_LIMIT, 32'd400);
+    port_write(5, PORT_CONTROL, CONTROL_U1);
+    partners[5].request_low_power(1);
+    wait_state(5, STATE_U1, 3000, "U1 asked by port 5's device");
+    check(partners[5].lau_received == 1, "port 5 did not answer its device's LGO_U1 with LAU");
+    partners[5].wake_requested = 1;
+    wait_state(5, STATE_U0, 5000, "device wake of port 5 from U1");
+    port_write(5, PORT_CONTROL, 32'd0);
+    partners[5].request_low_power(1);
+    wait_core(600);
+    partners[5].request_low_power(3);
+    wait_core(600);
+    check(partners[5].lxu_received == 2, $sformatf("port 5 refused %0d of 2 device requests", partners[5].lxu_received));
+
+    // Remote wake of port 6 from U3
+    port_write(6, PORT_CONTROL, CONTROL_SUSPEND);
+    wait_state(6, STATE_U3, 20000, "suspend of port 6");
+    partners[6].wake_requested = 1;
+    wait_state(6, STATE_U0, 5000, "remote wake of port 6");
+
+    // Port 7's exit goes unanswered, ends inactive, and a link reset recovers it
+    port_write(7, PORT_CONTROL, CONTROL_U1 | CONTROL_U2);
+    wait_state(7, STATE_U2, 20000, "port 7 into U2");
+    partners[7].ignore_lfps = 1;
+    fabric_sends(7, 1, 1, 100);
+    wait_state(7, 3'd6, 8000, "port 7 exit without an answer");
+    partners[7].ignore_lfps = 0;
+    port_write(7, PORT_CONTROL, CONTROL_LINK_RESET);
+    wait_core(100);
+    port_write(7, PORT_CONTROL, 32'd0);
+    wait_links_up(8'h80, "port 7 after the inactive state");
+    all_send(2, -1, 1024);
+    drain(20000);
     check_all_settled("after power states");
   endtask
 
@@ -1136,11 +1217,12 @@ module link_top_tb;
       partner_sends(p, 8, 1000, 1024);
       fabric_sends(p, 4, 0, 1024);
     end
-    wait_core(8000);
+    wait_core(13000);
     for (int p = 0; p < PORTS; p++) begin
       check(partners[p].send_queue.size() >= 6, $sformatf("port %0d device sent %0d data packets during the stall",
                                                           p, 8 - partners[p].send_queue.size()));
       check(partners[p].from_dut.outstanding() == 0, $sformatf("port %0d transmit stopped by the receive stall", p));
+      check(partners[p].lup_received > 0, $sformatf("port %0d sent no LUP in 10 us without a packet", p));
     end
     fabric.rx_hold = 0;
     drain(40000);
