@@ -15,3 +15,4 @@ run,level,rtl,stage,cells,synth_area_um2,utilization_pct,core_wns_ps,core_tns_ps
 14,link_top,partitions as floorplan abstracts (RTL of 1bff42a),GDS,82868,22519,16.9,98.6,0,3584.9 (apb_clk),+1.1 func FF,0,0,5.8,link_top_first_route.rst
 15,link_top,partition views of 185a094 before publication (RTL of 1bff42a),GDS,,22519,,-142.9,-10923.4,3939.4 (apb_clk),+2.3 func FF,0,0,,link_top_partition_views.rst
 16,link_top,as run 15 with M5 straps at 5.4 um (RTL of 1bff42a),GDS,,22519,,-110.2,-3706.8,,-0.2 func FF,0,0,,link_top_partition_views.rst
+17,port_link,54125fe,GDS and whole sign-off,20246,,64.2,46.6,0,,+9.7 func FF / +12.3 shift FF,0,0,,port_link_signoff_pass.rst
