@@ -9,10 +9,13 @@ APB registers.
 
 ![The routed top, with the eight partitions along the south edge as abstracts](runs/link_top_routed.png)
 
-The design is not signed off. Both levels are routed to GDS, and the
-partition's layout, timing, deck and power checks pass in its whole sign-off
-run, but items of both levels are still open. Every open item is listed with
-its figure in `signoff/pending`, and the RTL is not frozen yet.
+The design is not signed off. Both levels are routed to GDS. In the
+partition's last whole sign-off run every check passed, and the run failed
+only on two rows of `signoff/pending` that had nothing left under them; they
+are removed, and a repeat of the run is needed for a PASS on record
+(`runs/port_link_signoff_pass.rst`). The top has had no whole sign-off run
+yet. Every open item is listed with its figure in `signoff/pending`, and the
+RTL is not frozen yet.
 
 ## Targets
 
@@ -36,7 +39,7 @@ and regfiles rest on their typical-only models and are estimates.
 | static IR drop | ≤ 1% partition, ≤ 2% top | partition 0.29%; top 3.3% by the flow's own estimate | partition met; top open | partition run 10, top run 14 |
 | line rate | ≥ 99.5% | partition bench 99.83%, top bench 100% | met | sign-off bench check |
 | wake from U2 | ≤ 0.5 us | 88 ns partition, 106 ns top | met | sign-off bench check |
-| setup at SS, hold at FF | ≥ 0 | partition +25.3 / +10.1 ps; top +98.6 / +1.1 ps with the partitions as abstracts | met at each level; flat not run | partition run 10, top run 14 |
+| setup at SS, hold at FF | ≥ 0 | partition +46.6 / +9.7 ps; top +98.6 / +1.1 ps with the partitions as abstracts | met at each level; flat not run | partition run 17, top run 14 |
 | size, top | ≤ 45,000 cells at synthesis | 56,316 | missed | `doc/plan.rst` |
 
 ## Using the repository
