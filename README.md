@@ -33,13 +33,13 @@ and regfiles rest on their typical-only models and are estimates.
 | skew, lane and transmit | ≤ 80 ps | at most 3.9 ps | met | partition run 10 |
 | scheduled offsets | ≤ 150 ps each | bank requests 99 to 134 ps early; none else needed | met | top run 14, `doc/offsets.rst` |
 | hold buffers, partition | ≤ 8% of cell area | 5.1% | met | partition run 10 |
-| hold buffers, top | ≤ 10% of cell area | 7.96% | met | top run 14 |
+| hold buffers, top | ≤ 10% of cell area | 9.59% with the partitions' views | met | top run 16 |
 | SLVT share | ≤ 32% of cells | partition 0.8%, top 5.8% | met | partition run 10, top run 14 |
 | idle power against full load | ≤ 15% | 0.88% for the partition at SS | met for the partition; whole block not measured | `runs/power_ratio_first_placement.rst` |
-| static IR drop | ≤ 1% partition, ≤ 2% top | partition 0.29%; top 3.3% by the flow's own estimate | partition met; top open | partition run 10, top run 14 |
+| static IR drop | ≤ 1% partition, ≤ 2% top | partition 0.31%; top 2.5% by the flow's own estimate | partition met; top open | partition run 17, top run 16 |
 | line rate | ≥ 99.5% | partition bench 99.83%, top bench 100% | met | sign-off bench check |
 | wake from U2 | ≤ 0.5 us | 88 ns partition, 106 ns top | met | sign-off bench check |
-| setup at SS, hold at FF | ≥ 0 | partition +46.6 / +9.7 ps; top +98.6 / +1.1 ps with the partitions as abstracts | met at each level; flat not run | partition run 17, top run 14 |
+| setup at SS, hold at FF | ≥ 0 | partition +46.6 / +9.7 ps; top +98.6 / +1.1 ps with the partitions as abstracts, −110.2 / −0.2 ps with their timing views | partition met; top missed on paths across the partition pins; flat not run | partition run 17, top runs 14 and 16 |
 | size, top | ≤ 45,000 cells at synthesis | 56,316 | missed | `doc/plan.rst` |
 
 ## Using the repository
