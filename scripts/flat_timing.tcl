@@ -103,11 +103,14 @@ proc group_slack { group kind } {
   foreach path $paths {
     set total [expr { $total + [get_property $path slack] }]
   }
+  if { [llength $paths] } {
+    return [list [get_property [lindex $paths 0] slack] $total [llength $paths]]
+  }
   set worst [find_timing_paths -path_delay $kind -path_group [list $group] -group_path_count 1]
   if { [llength $worst] == 0 } {
     return [list "" 0.0 0]
   }
-  return [list [get_property [lindex $worst 0] slack] $total [llength $paths]]
+  return [list [get_property [lindex $worst 0] slack] 0.0 0]
 }
 
 set failed 0
@@ -148,18 +151,28 @@ if { $flat } {
   foreach kind {max min} {
     set label [expr { $kind eq "max" ? "setup" : "hold" }]
     set paths [find_timing_paths -path_delay $kind -through $boundary -group_path_count 1 -endpoint_path_count 1]
-    set ranked [lsort -real -index 0 [lmap path $paths { list [get_property $path slack] $path }]]
-    foreach entry [lrange $ranked 0 9] {
-      lassign $entry slack path
-      puts [format "  %-5s %8.1f  %s -> %s" $label $slack [get_full_name [get_property $path startpoint]] \
-        [get_full_name [get_property $path endpoint]]]
+    set ranked {}
+    foreach path $paths {
+      lappend ranked [list [get_property $path slack] [get_property $path startpoint] [get_property $path endpoint]]
     }
-    if { [llength $ranked] } {
-      puts "FIGURE flat_boundary_${label}_wns_ps.$corner [format %.1f [lindex $ranked 0 0]]"
+    set ranked [lsort -real -index 0 $ranked]
+    foreach entry [lrange $ranked 0 9] {
+      lassign $entry slack start end
+      puts [format "  %-5s %8.1f  %s -> %s" $label $slack [get_full_name $start] [get_full_name $end]]
+    }
 
-      # Write the worst path in full, found again by its ends alone
-      set worst [lindex $ranked 0 1]
-      report_checks -path_delay $kind -through [get_property $worst startpoint] -to [get_property $worst endpoint] \
+    # Count the failing endpoints behind the boundary. Each search frees the
+    # paths of the one before, so only their pins are kept from the first.
+    set failing [llength [find_timing_paths -path_delay $kind -through $boundary -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0]]
+    puts "flat_timing: $failing $label endpoints fail on paths across the boundary"
+    puts "FIGURE flat_boundary_${label}_failing.$corner $failing"
+    if { [llength $ranked] } {
+      lassign [lindex $ranked 0] slack start end
+      puts "FIGURE flat_boundary_${label}_wns_ps.$corner [format %.1f $slack]"
+
+      # Write the worst path in full, found again by its ends
+      report_checks -path_delay $kind -through $start -to $end \
         -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT)
     }
   }
