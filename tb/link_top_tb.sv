@@ -546,11 +546,17 @@ module link_top_tb;
 
   task automatic configure_port(input int port);
     port_write(port, PORT_U1_LIMIT, 32'd6);
-    port_write(port, PORT_U2_LIMIT, 32'd6);
+    port_write(port, PORT_U2_LIMIT, 32'd10);
     port_write(port, PORT_LFPS_LIMIT, 32'd40);
     port_write(port, PORT_EXIT_LIMIT, 32'd80);
     port_write(port, PORT_LFPS_BURST, 32'd3);
   endtask
+
+  // A measured time in reference cycles against its limit, allowing for the synchronizers
+  function automatic void check_timer(input int measured, input int limit, input string what);
+    check(measured >= limit && measured <= limit + 3,
+          $sformatf("%s took %0d reference cycles, the limit is %0d", what, measured, limit));
+  endfunction
 
   task automatic apply_reset();
     logic [31:0] value;
@@ -632,6 +638,8 @@ module link_top_tb;
         else
           check(status[4] === 1'b0, $sformatf("%s: port %0d core clock still running in U2", what, p));
         check(partners[p].power_state == 2, $sformatf("%s: port %0d PHY in P%0d", what, p, partners[p].power_state));
+        wait_ref(2);
+        check_timer(partners[p].u1_to_u2_cycles, 10, $sformatf("port %0d U1 to U2", p));
       end
     $display("%0.3f ns: %s, ports in U2", $realtime, what);
   endtask
@@ -653,6 +661,8 @@ module link_top_tb;
     disable fork;
     wake_ns = $realtime - started;
     check(apb_irq === 1'b1, $sformatf("port %0d reported no link state change after LFPS", port));
+    wait_ref(8);
+    check_timer(partners[port].last_lfps_cycles, 3, $sformatf("port %0d answering LFPS burst", port));
     $display("%0.3f ns: port %0d running %0.1f ns after the LFPS report", $realtime, port, wake_ns);
     check(wake_ns <= 500.0, $sformatf("port %0d wake took %0.1f ns, the specification's limit is 500 ns", port,
                                       wake_ns));
@@ -1035,24 +1045,14 @@ module link_top_tb;
     wait_state(5, STATE_U0, 3000, "port 5 after the reference reset");
     feeding[5] = 1;
 
-    // Port 6 sleeps and wakes on the limits written before the reference reset
-    feeding[6] = 0;
-    drain_port(6, 20000);
-    port_write(6, PORT_CONTROL, CONTROL_U1 | CONTROL_U2);
-    wait_state(6, STATE_U2, 5000, "port 6 into U2 after reference reset");
-    fabric_sends(6, 1, 1, 100);
-    wait_state(6, STATE_U0, 3000, "port 6 exit for transmit data after reference reset");
-    port_write(6, PORT_CONTROL, 32'd0);
-    feeding[6] = 1;
-    wait_core(1500);
-
-    // Port 2 in link reset while the others run at line rate; the SoC keeps sending to it
+    // Port 2 in link reset while the others run at line rate; the SoC keeps sending to it.
+    // Port 5, just back from its own link reset, is left out of the measure.
     $display("%0.3f ns: port 2 link reset in mid-traffic", $realtime);
     fabric.allow_cut[2] = 1;
     port_write(2, PORT_CONTROL, CONTROL_LINK_RESET);
     window_open();
     wait_core(3000);
-    window_close(8'hFB, lowest);
+    window_close(8'hDB, lowest);
     check(lowest >= 99.5, $sformatf("other ports at %0.2f%% while port 2 is in link reset", lowest));
     check(fab_tx_port_ready[2] === 1'b1, "port 2's ready bit low in link reset");
     port_write(2, PORT_CONTROL, 32'd0);
@@ -1063,6 +1063,17 @@ module link_top_tb;
     check(value[15:0] > 0, "no fabric beat counted as discarded for port 2 in link reset");
     port_read(2, PORT_RX_DROPS, value);
     check(value[15:0] > 0, "no received data counted as dropped for port 2 in link reset");
+
+    // Port 6 sleeps and wakes on the limits written before the reference reset
+    feeding[6] = 0;
+    drain_port(6, 20000);
+    port_write(6, PORT_CONTROL, CONTROL_U1 | CONTROL_U2);
+    wait_state(6, STATE_U2, 5000, "port 6 into U2 after reference reset");
+    fabric_sends(6, 1, 1, 100);
+    wait_state(6, STATE_U0, 3000, "port 6 exit for transmit data after reference reset");
+    port_write(6, PORT_CONTROL, 32'd0);
+    feeding[6] = 1;
+
     wait_core(1500);
     feeding = 0;
     drain(30000);
@@ -1164,6 +1175,7 @@ module link_top_tb;
     partners[7].ignore_lfps = 1;
     fabric_sends(7, 1, 1, 100);
     wait_state(7, 3'd6, 8000, "port 7 exit without an answer");
+    check_timer(partners[7].lfps_to_p3_cycles, 40, "port 7 exit without an LFPS answer");
     partners[7].ignore_lfps = 0;
     port_write(7, PORT_CONTROL, CONTROL_LINK_RESET);
     wait_core(100);
@@ -1212,6 +1224,23 @@ module link_top_tb;
     wait_links_up(8'hFF, "after reset");
     all_send(2, 900, 1024);
     drain(20000);
+
+    // Devices 0 to 3 hold every buffer: each port sends exactly as many headers as it has credits
+    for (int p = 0; p < 4; p++) begin
+      sent[p] = partners[p].from_dut.delivered_count;
+      partners[p].hold_buffers = 1;
+      fabric_sends(p, 2, 200, 1024);
+      fabric_sends(p, 20, -1, -1);
+    end
+    wait_core(2500);
+    for (int p = 0; p < 4; p++) begin
+      check(partners[p].from_dut.delivered_count - sent[p] == CLASS0_BUFFERS + CLASS1_BUFFERS,
+            $sformatf("port %0d sent %0d headers against %0d credits", p,
+                      partners[p].from_dut.delivered_count - sent[p], CLASS0_BUFFERS + CLASS1_BUFFERS));
+      partners[p].hold_buffers = 0;
+    end
+    drain(20000);
+
     fabric.rx_hold = 1;
     for (int p = 0; p < PORTS; p++) begin
       partner_sends(p, 8, 1000, 1024);
@@ -1245,7 +1274,7 @@ module link_top_tb;
         partners[p].rx_period_ps = p < 4 ? 3199 : 3201;
         partners[p].lane1_skew = p % 4;
         partners[p].lane1_phase_ps = 200 + 400 * p;
-        partners[p].valid_cluster = p % 2 ? 3 : 1;
+        partners[p].valid_cluster = p == 6 ? 8 : p % 2 ? 3 : 1;
       end
       fabric.to_soc[p] = partners[p].to_dut;
       fabric.from_soc[p] = partners[p].from_dut;

@@ -214,6 +214,10 @@ package partner_pkg;
     int               bad_block_headers;
     realtime          wake_started_at;
     int               lfps_bursts_seen;
+    int               last_lfps_cycles;
+    int               u1_to_u2_cycles;
+    int               lfps_to_p3_cycles;
+    bit               hold_buffers;
     int               power_state;
 
     // Counters for the checks of a run
@@ -487,7 +491,7 @@ package partner_pkg;
       for (int i = 0; i < free_timer.size(); i++)
         if (free_timer[i] > 0)
           free_timer[i]--;
-      while (free_timer.size() > 0 && free_timer[0] == 0) begin
+      while (free_timer.size() > 0 && free_timer[0] == 0 && !hold_buffers) begin
         bit buffer_class;
         void'(free_timer.pop_front());
         buffer_class = free_class.pop_front();

@@ -345,11 +345,17 @@ module port_link_tb;
 
   task automatic configure_timers();
     engine.config_write(REG_U1_LIMIT, 24'd6);
-    engine.config_write(REG_U2_LIMIT, 24'd6);
+    engine.config_write(REG_U2_LIMIT, 24'd10);
     engine.config_write(REG_LFPS_LIMIT, 24'd40);
     engine.config_write(REG_EXIT_LIMIT, 24'd80);
     engine.config_write(REG_LFPS_BURST, 24'd3);
   endtask
+
+  // A measured time in reference cycles against its limit, allowing for the synchronizers
+  function automatic void check_timer(input int measured, input int limit, input string what);
+    check(measured >= limit && measured <= limit + 3,
+          $sformatf("%s took %0d reference cycles, the limit is %0d", what, measured, limit));
+  endfunction
 
   task automatic apply_reset();
     core_rst_n = 0;
@@ -398,7 +404,8 @@ module port_link_tb;
   task automatic enter_u2(input string what);
     engine.config_write(REG_CONTROL, CONTROL_U1 | CONTROL_U2);
     wait_state(STATE_U2, 20000, what);
-    wait_core(40);
+    wait_ref(2);
+    check_timer(phy.partner.u1_to_u2_cycles, 10, "U1 to U2");
     check(phy.partner.power_state == 2, $sformatf("%s: PHY in P%0d, expected P2", what, phy.partner.power_state));
     check(wake_clock_on === 1'b0, $sformatf("%s: port core clock still running in U2", what));
   endtask
@@ -418,6 +425,8 @@ module port_link_tb;
     end
     wake_ns = $realtime - started;
     check(wake_clock_on === 1'b1, "port clock did not restart after LFPS");
+    wait_ref(8);
+    check_timer(phy.partner.last_lfps_cycles, 3, "the port's answering LFPS burst");
     $display("%0.3f ns: clock running %0.1f ns after the LFPS report", $realtime, wake_ns);
     check(wake_ns <= 500.0, $sformatf("wake took %0.1f ns, the specification's limit is 500 ns", wake_ns));
   endtask
@@ -781,6 +790,24 @@ module port_link_tb;
       feeding = 1;
     end
 
+    // The device holds every buffer: the port sends exactly as many headers as it has credits
+    begin
+      int delivered;
+      feeding = 0;
+      drain(30000);
+      delivered = phy.partner.from_dut.delivered_count;
+      phy.partner.hold_buffers = 1;
+      engine_sends(2, 200, 1024);
+      engine_sends(20, -1, -1);
+      wait_core(2000);
+      check(phy.partner.from_dut.delivered_count - delivered == CLASS0_BUFFERS + CLASS1_BUFFERS,
+            $sformatf("port sent %0d headers against %0d credits", phy.partner.from_dut.delivered_count - delivered,
+                      CLASS0_BUFFERS + CLASS1_BUFFERS));
+      phy.partner.hold_buffers = 0;
+      drain(30000);
+      feeding = 1;
+    end
+
     // Both copies bad: dropped and counted
     phy.partner.queue_command(make_command(LC_LUP, 3'd0), 2'b11);
     wait_core(800);
@@ -851,7 +878,7 @@ module port_link_tb;
     ref_rst_n <= 1;
     @(posedge core_clk);
     engine.config_write(REG_U1_LIMIT, 24'd6);
-    engine.config_write(REG_U2_LIMIT, 24'd6);
+    engine.config_write(REG_U2_LIMIT, 24'd10);
     wait_core(1500);
     check(phy.partner.link_starts == starts, "reference reset alone restarted the link");
     check(status_link_state === STATE_U0, $sformatf("link state %0d after reference reset", status_link_state));
@@ -1016,6 +1043,8 @@ module port_link_tb;
     phy.partner.ignore_lfps = 1;
     engine_sends(1, 1, 100);
     wait_state(3'd6, 8000, "exit without an answer");
+    wait_ref(2);
+    check_timer(phy.partner.lfps_to_p3_cycles, 40, "an exit without an LFPS answer");
     phy.partner.ignore_lfps = 0;
     engine.config_write(REG_CONTROL, CONTROL_LINK_RESET);
     wait_core(100);

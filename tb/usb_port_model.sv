@@ -143,6 +143,10 @@ module usb_port_model #(
   int  restart_count;
   int  response_count;
   int  burst_count;
+  int  send_cycles;
+  int  p1_cycles;
+  int  since_lfps;
+  int  last_requested;
   bit  answering;
   bit  initiating;
   int  initiate_timeout;
@@ -179,9 +183,25 @@ module usb_port_model #(
     end else if (requested == 0 && clocks_on && !phy_ready)
       phy_ready <= 1;
 
-    // Count the port's LFPS bursts
-    if (send && !send_seen)
+    // Count the port's LFPS bursts and time them, and the states that follow timers
+    if (send && !send_seen) begin
       partner.lfps_bursts_seen++;
+      send_cycles = 0;
+      since_lfps = 0;
+    end
+    if (send)
+      send_cycles++;
+    else if (send_seen)
+      partner.last_lfps_cycles = send_cycles;
+    since_lfps++;
+    if (requested == 1 && last_requested != 1)
+      p1_cycles = 0;
+    p1_cycles++;
+    if (requested == 2 && last_requested == 1)
+      partner.u1_to_u2_cycles = p1_cycles;
+    if (requested == 3 && last_requested == 0)
+      partner.lfps_to_p3_cycles = since_lfps;
+    last_requested = requested;
 
     // Answer the port's LFPS with a burst of our own
     if (send && !send_seen && !initiating && !answering && !partner.ignore_lfps) begin
