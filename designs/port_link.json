@@ -55,6 +55,7 @@
       "+test=crc +seed=3",
       "+test=skp +ppm=300 +skew=1 +phase_ps=1500 +cluster=3 +seed=4",
       "+test=skp +ppm=-300 +skew=3 +phase_ps=300 +seed=5",
+      "+test=skp +ppm=-300 +skew=2 +phase_ps=2100 +cluster=8 +seed=9",
       "+test=resets +seed=6",
       "+test=power +seed=7"
     ]
