@@ -13,8 +13,10 @@ The design is not signed off. Both levels are routed to GDS. In the
 partition's last whole sign-off run every check passed, and the run failed
 only on two rows of `signoff/pending` that had nothing left under them; they
 are removed, and a repeat of the run is needed for a PASS on record
-(`runs/port_link_signoff_pass.rst`). The top has had no whole sign-off run
-yet. Every open item is listed with its figure in `signoff/pending`, and the
+(`runs/port_link_signoff_pass.rst`). Since that run, a
+partition bench run with seven or more valid-low cycles in a row on the
+receive lanes fails, which shows a design bug in the receive path; it is
+listed as a miss. The top has had no whole sign-off run yet. Every open item is listed with its figure in `signoff/pending`, and the
 RTL is not frozen yet.
 
 ## Targets
