@@ -17,7 +17,8 @@ puts "top_offsets: [llength $early_pins] early and [llength $late_pins] late reg
 
 # Early group, one leaf net at a time. Its registers move up the tree to the
 # net whose arrival, plus one cell, comes closest to the target, and take a
-# buffer of their own there. Behind a clock gate, the way up ends at the gate,
+# buffer of their own there, placed at the net's driver so that the tree's
+# net carries no long wire to them. Behind a clock gate, the way up ends at the gate,
 # so the group gets a copy of the gate, with the same enable, fed from the
 # gate's own clock net further up.
 set count 0
@@ -84,11 +85,12 @@ dict for {leaf_name iterms} [pins_by_net $early_pins] {
     foreach iterm $iterms {
       $iterm connect $best
     }
+    lassign [[[$best getFirstOutput] getInst] getLocation] tap_x tap_y
     set copy [insert_buffer -net [sta::db_to_sta_net $best] \
       -load_pins [lmap iterm $iterms { sta::db_to_sta_pin $iterm }] \
-      -buffer_cell $::env(TOP_OFFSET_BUFFER) -buffer_name offset_early_$count -net_name offset_early_$count]
+      -buffer_cell $::env(TOP_TAP_BUFFER) -buffer_name offset_early_$count -net_name offset_early_$count \
+      -location [list [expr { double($tap_x) / $dbu }] [expr { double($tap_y) / $dbu }]]]
     set copy [sta::sta_to_db_inst $copy]
-    $copy setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
   }
   lappend ::top_offset_cells [$copy getName]
   lappend early_groups [list [$copy getName] $iterms $current $candidates $best_index]

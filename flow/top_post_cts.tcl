@@ -44,7 +44,10 @@ estimate_parasitics -placement
 
 # Move each memory gate up its branch by what its memories lag the registers,
 # since the gate and its buffer come on top of the leaf that the tree gave it.
-# Aim a little early, which eases hold at their inputs.
+# Aim a little early, which eases hold at their inputs. A buffer at the tap
+# takes the long wire to the gate, which on the tree's net itself made every
+# register below that net later (the header stores' by 60 ps).
+set dbu [$block getDbUnitsPerMicron]
 proc register_mean { clock } {
   set arrivals {}
   foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock"] {
@@ -55,25 +58,33 @@ proc register_mean { clock } {
   }
   return [mean $arrivals]
 }
-for { set pass 0 } { $pass < 3 } { incr pass } {
+for { set pass 0 } { $pass < $::env(TOP_MEMORY_PASSES) } { incr pass } {
   set registers [expr { [register_mean core_clk] - $::env(TOP_MEMORY_LEAD) }]
   dict for {gate iterms} $gate_memories {
     set excess [expr { [mean [lmap iterm $iterms { late_arrival $iterm }]] - $registers }]
     set chain [clock_nets_above [[$gate findITerm CLK] getNet]]
     set here [lindex $chain 0 1]
+    set leaf_driver [[[lindex $chain 0 0] getFirstOutput] getInst]
+    set tap_delay [expr { [late_arrival [output_pin $leaf_driver]] - [late_arrival [input_pin $leaf_driver]] }]
     set best [lindex $chain 0 0]
     set best_error [expr { abs($excess) }]
     foreach entry [lrange $chain 1 end] {
       lassign $entry net arrival
-      set error [expr { abs($excess - ($here - $arrival)) }]
+      set error [expr { abs($excess - ($here - $arrival - $tap_delay)) }]
       if { $error < $best_error } {
         set best $net
         set best_error $error
       }
     }
-    if { $best ne [[$gate findITerm CLK] getNet] } {
+    set old [[$gate findITerm CLK] getNet]
+    if { $best ne $old } {
       [$gate findITerm CLK] disconnect
       [$gate findITerm CLK] connect $best
+      remove_unloaded_buffers $old
+      lassign [[[$best getFirstOutput] getInst] getLocation] x y
+      insert_buffer -net [sta::db_to_sta_net $best] -load_pins [list [sta::db_to_sta_pin [$gate findITerm CLK]]] \
+        -buffer_cell $::env(TOP_TAP_BUFFER) -buffer_name memory_tap -net_name memory_tap \
+        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
     }
     puts [format "top_post_cts: %s %+.1f ps from the registers, clocked from %s" [$gate getName] $excess [$best getName]]
   }

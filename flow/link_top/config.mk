@@ -67,6 +67,8 @@ export TOP_CLOCK_LAYERS    = M6-M7
 # registers the memories aim
 export TOP_MEMORY_BUFFER   = BUFx16f_ASAP7_75t_L
 export TOP_MEMORY_LEAD     = 10
+export TOP_MEMORY_PASSES   = 4
+export TOP_TAP_BUFFER      = BUFx12f_ASAP7_75t_SL
 
 # Keep 5 ps of hold in hand, and let the repair after the tree use the delay
 # cells. The partitions keep more for flat timing, which the top's own paths
@@ -77,9 +79,11 @@ export TOP_HOLD_CELLS      = */HB*xp67_ASAP7_75t_*
 # Scheduled offsets (ps at SS) and the limits that they keep to. The bank
 # reads meet setup by some 150 ps at SS without a late offset, so the late
 # group stays where the tree put it.
-export TOP_EARLY_OFFSET    = 130
+export TOP_EARLY_OFFSET    = 110
 export TOP_LATE_OFFSET     = 0
-export TOP_OFFSET_LIMIT    = 150
+# A group's registers spread over some 40 ps, so the groups keep 20 ps below
+# the 150 ps limit
+export TOP_OFFSET_LIMIT    = 130
 export TOP_INSERTION_LIMIT = 600
 export TOP_OFFSET_BUFFER   = BUFx4f_ASAP7_75t_L
 export TOP_OFFSET_TOLERANCE = 15
