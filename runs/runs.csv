@@ -16,3 +16,6 @@ run,level,rtl,stage,cells,synth_area_um2,utilization_pct,core_wns_ps,core_tns_ps
 15,link_top,partition views of 185a094 before publication (RTL of 1bff42a),GDS,,22519,,-142.9,-10923.4,3939.4 (apb_clk),+2.3 func FF,0,0,,link_top_partition_views.rst
 16,link_top,as run 15 with M5 straps at 5.4 um (RTL of 1bff42a),GDS,,22519,,-110.2,-3706.8,,-0.2 func FF,0,0,,link_top_partition_views.rst
 17,port_link,54125fe,GDS and whole sign-off,20246,,64.2,46.6,0,,+9.7 func FF / +12.3 shift FF,0,0,,port_link_signoff_pass.rst
+18,link_top,as run 16 with early groups at 110 ps and stopped at 130 ps (RTL of 1bff42a),GDS,,22519,,-106.2,-5804.9,,-0.6 func FF,0,0,,link_top_taps_and_regions.rst
+19,link_top,as run 18 with taps for the early groups and memory gates (RTL of 1bff42a),GDS,,22519,,-164.7,-23452.8,,+1.4 func FF,0,0,,link_top_taps_and_regions.rst
+20,link_top,as run 19 with each bank pair held in its channel (RTL of 1bff42a),global route failed,,22519,,,,,,41354 tracks over capacity,not run,,link_top_taps_and_regions.rst

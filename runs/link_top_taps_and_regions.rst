@@ -1,0 +1,65 @@
+Clock taps and bank pair regions
+================================
+
+Two runs of the top with the partition's unpublished views (see the record
+of the top with the partition's timing views) tried to close the clock
+spread and the arbiter path.
+
+Clock taps (run 19)
+-------------------
+
+After runs 16 and 18 the top's registers spread from 364 to 460 ps at SS, and the
+5,500 registers above 420 ps were nearly all in the header stores. Moving
+the regfiles' clock gates up the tree had hung their long wires on the
+tree's own nets, which slowed every register below those nets. The same
+held for the early groups' buffers, which sat at their registers. Both now
+take a buffer at the tap, where the tree's net is driven, and the long
+wire hangs on that buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after the tree, before repair
+     - gates moved on the tree's nets
+     - gates moved through a tap buffer
+   * - header-store registers, mean and worst, ps at SS
+     - 455 and 473
+     - 397 and 413
+   * - top registers at SS, range
+     - 373 to 473 ps
+     - 363 to 413 ps
+   * - memory clock pins against the top's registers, SS
+     - +8 ps
+     - +4 ps
+
+On the routed top the registers spread from 362 to 425 ps, the memories
+came 8 ps ahead of them and the early registers 98 ps. Setup got worse
+than in run 18 (WNS -164.7 ps and TNS -23.5 ns, against -106.2 ps and
+-5.8 ns). Besides the paths through the partitions' reset arc, 122 retry returns from the header stores missed
+the partitions' inputs by up to 73 ps, and 58 write-data bits missed the
+banks by up to 91 ps. On those the last gate of the bank's multiplexer sat
+far from the bank's pin and reached it through a dozen buffers::
+
+   902.37 v u_pool.g_pair[0].u_pair.u_east/_0976_/Y (AO332x1_ASAP7_75t_R)
+   ... 12 buffers (rebuffer, load_slew, max_length) ...
+  1360.50 v u_pool.g_pair[0].u_pair.u_east/u_bank.u_ram/wd_in[85] (fakeram_256x128)
+
+Bank pair regions (run 20, stopped)
+-----------------------------------
+
+The placed top showed each bank's multiplexer cells spread over 270 um of
+the pool row. Each pair's logic was then held in its channel by a region
+(the channel between the banks' pin edges and 10 um past the banks' ends,
+some 1,150 cells a pair). Placement kept them there, but the engines'
+write data then all converged on the four 20 um channels, and global
+routing failed::
+
+   [INFO GRT-9038] Overflow of the first routes: 493610 tracks on 158726 gcell edges, 92201 edges short of tracks.
+   [INFO GRT-9010] 36068 gcell edges exceed the adjusted capacity by 41354 tracks; all have free tracks.
+
+The regions were taken out again. The multiplexer's place is a trade
+between its 1,024 inputs from the engines and its 137 outputs to the bank,
+and the placer, left free, routes the top without overflow.
+
+Not done: placing only the multiplexers' last gates at the bank pins, and
+any change of the pool's multiplexing, which is the RTL's.
