@@ -22,25 +22,28 @@ Offsets of the top
    * - bank arbiter to bank address, enables and write data
      - the engines' and the fabric link's pool request registers and the
        four arbiters' pointers, 80 registers
-     - -116 ps (-65 ps) on average, -99 to -134 ps at SS by register;
-       target 100 ps, limit 150 ps
+     - -98 ps (-51 ps) on average, -63 to -140 ps at SS by register;
+       target 110 ps, each group at most 130 ps
      - the arbiter grants and drives the bank's address, enables and write
        data in the cycle in which it sees the requests
-     - 176 buffers, 14.8 um2, of which 3 pads on the select nets (0.3 um2)
-       and 13 at write-data pins (1.0 um2)
+     - 675 buffers, 53.6 um2, of which 17 pads on the select nets
+       (1.7 um2) and 38 at write-data pins (3.6 um2)
    * - bank read to its capture registers
      - the engines' transmit lines and the fabric link's delivery slots,
        3,072 registers
      - none
-     - the read path has +250 ps of setup slack at SS without an
-       offset, so a late clock would only spend insertion and hold
+     - the read path has +122 ps of setup slack at SS without an offset,
+       so a late clock would only spend insertion and hold
      - none
 
 The offsets are measured against the mean arrival of the top's other core
-registers (381 ps at SS) at SS and at FF. You find them, with the worst
+registers (392 ps at SS) at SS and at FF. You find them, with the worst
 slack of the bank paths and the hold buffers of each group, in
-``top_clocks_final.txt`` among the routed top's reports. The bank figures rest on the typical-only SRAM model and are
-estimates.
+``top_clocks_final.txt`` among the routed top's reports, here of the
+layout built with the partition's timing views. The bank figures rest on
+the typical-only SRAM model and are estimates. In that layout the arbiter
+path still misses setup by 91 ps at SS, where the last gate of a bank's
+write-data multiplexer sits far from the bank's pin.
 
 How the offsets are built
 -------------------------
@@ -51,7 +54,8 @@ on a pin. The early group is every register in the fan-in of the banks'
 one-hot select nets, found by query, so that it follows the RTL. Its
 registers are taken off their leaf nets one leaf net at a time and hung on
 a net further up their branch, whose arrival plus one buffer comes nearest
-to the target, through a buffer of their own. The way up ends at the
+to the target, through a buffer of their own placed where that net is
+driven, so that the tree's net carries no long wire. The way up ends at the
 branch's clock gate. If the target lies above the gate, the group gets a
 copy of the gate with the same enable, fed from the gate's own clock
 path. A second pass moves a group one net further up where it fell more
@@ -66,7 +70,7 @@ Hold cost
 
 The grant selects the write data, so an early request reaches every bank
 input pin, write data included. The hold for those pins is paid once on
-each of the one-hot select nets (71 in the latest netlist), ahead of their
+each of the one-hot select nets (64 in the latest netlist), ahead of their
 fan-out, with HB4 delay cells (``hold_select_*``), until the worst path
 through the net has 20 ps of hold at FF. Setup is then timed with the pads in place. Repair adds
 buffers only where a path from an early register still misses hold, such
@@ -74,8 +78,9 @@ as the scan hop from an early register to the next flop of its chain.
 
 The hold buffers of an offset are those in the fan-out of its registers
 (early) or in the fan-in of their inputs (late), counted on the routed
-top. The top's hold buffers together take 7.96% of its standard-cell
-area, against a limit of 10%.
+top. The top's hold buffers together take 9.56% of its standard-cell
+area, against a limit of 10%. Most of them sit on scan hops, not on the
+offsets' paths.
 
 Settings
 --------
@@ -90,14 +95,15 @@ clock tree (``make finish LEVEL=link_top FROM=cts``):
      - value
      - meaning
    * - ``TOP_EARLY_OFFSET``
-     - 100
-     - target of the early group, ps at SS
+     - 110
+     - target of the early groups, ps at SS
    * - ``TOP_LATE_OFFSET``
      - 0
      - target of the late group, ps at SS
    * - ``TOP_OFFSET_LIMIT``
-     - 150
-     - largest offset of any group
+     - 130
+     - largest offset of any group, which keeps every register within
+       150 ps
    * - ``TOP_INSERTION_LIMIT``
      - 600
      - latest arrival of a late register
