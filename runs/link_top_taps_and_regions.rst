@@ -35,8 +35,9 @@ wire hangs on that buffer.
 On the routed top the registers spread from 362 to 425 ps, the memories
 came 8 ps ahead of them and the early registers 98 ps. Setup got worse
 than in run 18 (WNS -164.7 ps and TNS -23.5 ns, against -106.2 ps and
--5.8 ns). Besides the paths through the partitions' reset arc, 122 retry returns from the header stores missed
-the partitions' inputs by up to 73 ps, and 58 write-data bits missed the
+-5.8 ns). Besides the paths through the partitions' reset arc, 122 retry
+returns from the header stores missed the partitions' inputs by up to
+73 ps, and 58 write-data bits missed the
 banks by up to 91 ps. On those the last gate of the bank's multiplexer sat
 far from the bank's pin and reached it through a dozen buffers::
 
@@ -62,4 +63,19 @@ between its 1,024 inputs from the engines and its 137 outputs to the bank,
 and the placer, left free, routes the top without overflow.
 
 Not done: placing only the multiplexers' last gates at the bank pins, and
-any change of the pool's multiplexing, which is the RTL's.
+any change of the pool's multiplexing, which is the RTL's. In run 19 the
+last gates of pair 0's east bank stood at x = 376 um, 265 um east of the
+bank, and engine 0's request registers at x = 306 um, far from its
+partition at the west end: the placer keeps the engines near the middle of
+the pool row, which all their buses reach.
+
+Layout handed to sign-off
+-------------------------
+
+The flow was run once more from the floorplan with the settings of run 19,
+and gave the same layout to the last figure, so the flow is repeatable
+from its inputs. That layout stands in ``build/link_top`` for the top's
+sign-off. It was built with the partition's views of commit 185a094,
+copied before their publication; once the partition's own views stand in
+``build/port_link/views``, the top must be built again with them (``make
+finish LEVEL=link_top``), since sign-off reads those.
