@@ -27,7 +27,8 @@ puts [format "top_cts: clock muxes at %.1f %.1f" $pin_x $pin_y]
 
 # Keep the muxes and gates single, so that the offsets and the test clock
 # find them where they were put
-set_opt_config -keep_logic 1
+source $::env(TOP_ROUTER_HOOKS)
+keep_clock_logic 1
 
 # Price and route the clock trunks on the layers of the level's settings
 set_routing_layers -clock $::env(TOP_CLOCK_LAYERS)

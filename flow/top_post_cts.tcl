@@ -4,7 +4,8 @@ set flow_dir [file dirname [info script]]
 set block [ord::get_db_block]
 source [file join $flow_dir top_clock_groups.tcl]
 
-set_opt_config -keep_logic 0
+source $::env(TOP_ROUTER_HOOKS)
+keep_clock_logic 0
 
 # Feed the core clock mux straight from the core_clk pin beside it. The tree
 # builder counts the mux as one sink of the root among the partitions' pins

@@ -54,6 +54,7 @@ export PLACE_DENSITY       = 0.38
 # gates until the tree stands, then the offsets go in ahead of repair
 export PRE_CTS_TCL         = $(FLOW_DIR)/top_cts.tcl
 export POST_CTS_TCL        = $(FLOW_DIR)/top_post_cts.tcl
+export TOP_ROUTER_HOOKS    = $(PROJECT_DIR)/tools/top_router.tcl
 
 # Build the tree of SLVT buffers, with its trunks on M6 and M7, whose
 # resistance is about half that of M4 and M5. With LVT buffers and trunks on
