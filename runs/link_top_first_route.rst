@@ -12,12 +12,10 @@ Detailed routing
 ----------------
 
 The first route of this floorplan ended with 646 violations after four
-rounds, all at the pin edge of the east (received) regfiles, at x = 483.4
-um::
-
-   [WARNING DRT-9910] 646 violations are left after 4 rounds; this layout does not close.
-   Violations left: 360 Metal Spacing on M4, 156 Short on M4, 102 Lef58EolKeepOut on M4, ...
-     22 at ( 483.40 185.70 ) - ( 483.51 187.18 ): pins or wires hemmed in by obstructions or supply wires
+rounds (360 spacing, 156 shorts and 102 end-of-line keep-outs on M4, the
+rest on M5 and M6), all at the pin edge of the east (received) regfiles,
+at x = 483.4 um. The router named them pins hemmed in by obstructions or
+supply wires; its lines are in the route excerpts of the tools folder.
 
 The regfile pins are 24 nm squares on M4, 24 nm from the regfile's own M4
 supply rails. The west regfiles are mirrored, which puts their pins between

@@ -11,13 +11,9 @@ What failed
 
 With the pool row centred in a north band of 124 um (20 um above and below
 the banks), the first routes overflowed by 167,500 tracks. After nine
-extra iterations 15,500 tracks on 14,500 gcell edges were still over, and
-the count fell by about 3% an iteration.
-
-::
-
-   [INFO GRT-9038] Overflow of the first routes: 167509 tracks on 46261 gcell edges, 21460 edges short of tracks.
-   [INFO GRT-9038] Overflow: 16793 tracks on 15614 gcell edges, 977 edges short of tracks.
+extra iterations 17,400 tracks on 16,100 gcell edges were still over, and
+the count fell by about 3% an iteration (the router's lines are in the
+route excerpts of the tools folder).
 
 Nearly all of it (11,500 of 11,550 in the report of the twentieth
 iteration) was on the horizontal layers, in two columns: over the arbiter

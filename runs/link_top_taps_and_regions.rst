@@ -53,10 +53,9 @@ the pool row. Each pair's logic was then held in its channel by a region
 (the channel between the banks' pin edges and 10 um past the banks' ends,
 some 1,150 cells a pair). Placement kept them there, but the engines'
 write data then all converged on the four 20 um channels, and global
-routing failed::
-
-   [INFO GRT-9038] Overflow of the first routes: 493610 tracks on 158726 gcell edges, 92201 edges short of tracks.
-   [INFO GRT-9010] 36068 gcell edges exceed the adjusted capacity by 41354 tracks; all have free tracks.
+routing failed: the first routes overflowed by 493,610 tracks, and after
+the extra iterations 36,068 gcell edges were still over their adjusted
+capacity by 41,354 tracks.
 
 The regions were taken out again. The multiplexer's place is a trade
 between its 1,024 inputs from the engines and its 137 outputs to the bank,
