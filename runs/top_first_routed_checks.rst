@@ -110,8 +110,9 @@ Flat timing
      - 1,419.2 ps or more
      - 13.8 ps or more
 
-The top's own final report, which sees the partitions as boxes, read
--142.9 ps of setup at SS. Every failing endpoint lies on a path across the
+The top's own final report, which sees the partitions as boxes without
+timing, read +98.6 ps of setup at SS and +1.1 ps of hold at FF. Every
+failing endpoint lies on a path across the
 partition boundary: 4,986 for setup at SS, 258 for setup and one for hold
 at FF. Most of each corner's run time goes into listing them. The worst runs from a received word
 bit of ``u_port0`` into the port engine's word queue. The partition's
