@@ -1,5 +1,5 @@
 Unknown outputs after reset, first runs
-======================================
+=======================================
 
 ``make xcheck`` simulates a level in four states with every clock running,
 holds ``core_rst_n``, ``ref_rst_n`` and ``apb_rst_n`` low for eight
