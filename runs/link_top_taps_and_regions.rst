@@ -61,8 +61,19 @@ The regions were taken out again. The multiplexer's place is a trade
 between its 1,024 inputs from the engines and its 137 outputs to the bank,
 and the placer, left free, routes the top without overflow.
 
-Not done: placing only the multiplexers' last gates at the bank pins, and
-any change of the pool's multiplexing, which is the RTL's. In run 19 the
+A narrower region was tried next (run 21): only the 277 gates of each pair
+that drive its banks' pins, in the same channel. Global routing failed
+again, with 15,000 gcell edges over their adjusted capacity after its extra
+iterations, on the horizontal layers in the columns of pairs 1 and 2, as
+in the first routes of the 124 um band. Each last gate takes three inputs
+from the multiplexer's other gates, so the channel drew three wires for
+each one it saved. The pool's multiplexing is the RTL's.
+
+Run 22 held only the retry header return register (128 flops) in a
+region in the middle of the partitions' row, 450 um from u_port7 at its
+regfiles' end. The return bus then ran from there as one chain of buffers
+past the partitions, 43 buffers to u_port7, and missed by 128 ps instead
+of 73. That region was taken out too. In run 19 the
 last gates of pair 0's east bank stood at x = 376 um, 265 um east of the
 bank, and engine 0's request registers at x = 306 um, far from its
 partition at the west end: the placer keeps the engines near the middle of
