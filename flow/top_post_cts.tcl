@@ -93,8 +93,7 @@ for { set pass 0 } { $pass < $::env(TOP_MEMORY_PASSES) } { incr pass } {
 }
 
 # Give the test clock one buffer for both muxes, so that it reaches them
-# together, and repeaters from its pin. The functional mode holds scan_clk
-# by case analysis, so it is made a clock only while the repeaters go in.
+# together
 set muxes [lmap name { u_clocking.u_core_mux.u_mux u_clocking.u_apb_mux.u_mux } { $block findInst $name }]
 set scan_net [[[lindex $muxes 0] findITerm B1] getNet]
 set apb_input [[lindex $muxes 1] findITerm B1]
@@ -163,6 +162,8 @@ set_dont_touch [lmap twin [dict values $twins] { sta::db_inst_to_sta $twin }]
 set_dont_touch [lmap twin [dict values $twins] { sta::db_net_to_sta [[output_pin $twin] getNet] }]
 puts "top_post_cts: scan_clk to $moved partitions through [dict size $twins] buffers beside their core_clk branch"
 
+# Repeat the test clock from its pin. The functional mode holds scan_clk by
+# case analysis, so it is made a clock only while the repeaters go in.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 unset_case_analysis [get_ports scan_clk]
 estimate_parasitics -placement
