@@ -92,3 +92,38 @@ figures.
 The stage report of the first column counted 21,850 hold buffers, since it
 matched only names without a module path, and missed those that repair put
 into the kept bank modules. The top's own clock report counts them all.
+
+Gates in SLVT (run 23)
+----------------------
+
+With the partition's views loaded (runs 15 to 19), the partitions' pins
+still came at 155 to 205 ps. Run 23 swapped the clock muxes and the 383
+clock gates to SLVT before the tree, to take the depth of the top's tree
+down and the partitions' pins with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure on the routed top, SS
+     - gates in RVT (run 19)
+     - gates in SLVT (run 23)
+   * - top registers
+     - 362 to 425 ps
+     - 288 to 347 ps
+   * - partitions' core_clk pins
+     - 159 to 207 ps
+     - 179 to 195 ps
+   * - partitions' flops (pin and some 200 ps inside)
+     - about 359 to 407 ps
+     - about 379 to 395 ps
+   * - setup WNS / TNS
+     - -164.7 ps / -23.5 ns
+     - -181.5 ps / -19.3 ns
+
+The top's registers came 70 ps earlier, but the partitions' pins did not:
+175 to 195 ps is the trunk's own delay from the north centre to the
+partitions' north edges, up to 370 um away, and no balancing on top of
+it. The partitions' flops then came some 60 ps after the top's registers,
+and the flat spread grew to about 107 ps. The swap was taken out. Meeting
+the 150 ps share needs a faster trunk or a pin nearer the partitions, not
+a shallower tree.

@@ -21,3 +21,4 @@ run,level,rtl,stage,cells,synth_area_um2,utilization_pct,core_wns_ps,core_tns_ps
 20,link_top,as run 19 with each bank pair held in its channel (RTL of 1bff42a),global route failed,,22519,,,,,,41354 tracks over capacity,not run,,link_top_taps_and_regions.rst
 21,link_top,as run 19 with the banks' last gates held in their channels (RTL of 1bff42a),global route failed,,22519,,,,,,about 16800 tracks over capacity,not run,,link_top_taps_and_regions.rst
 22,link_top,as run 19 with the retry return register held in the middle (RTL of 1bff42a),GDS,,22519,,-241.9,-45119.6,,+0.5 func FF,0,0,,link_top_taps_and_regions.rst
+23,link_top,as run 19 with the clock muxes and gates in SLVT (RTL of 1bff42a),GDS,,22519,,-181.5,-19256.0,,+3.1 func FF,0,0,,link_top_clock_tree.rst
