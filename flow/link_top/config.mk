@@ -64,8 +64,9 @@ export CTS_BUF_LIST        = BUFx12f_ASAP7_75t_SL
 export CTS_ROOT_BUF        = BUFx12f_ASAP7_75t_SL
 export TOP_CLOCK_LAYERS    = M6-M7
 
-# Memory clocks: the buffer behind each memory gate, and how far ahead of the
-# registers the memories aim
+# Memory clocks: the buffer behind each memory gate, how far ahead of the
+# registers the memories aim and in how many passes, and the buffer that
+# takes a moved gate's or early group's wire off the tree's net
 export TOP_MEMORY_BUFFER   = BUFx16f_ASAP7_75t_L
 export TOP_MEMORY_LEAD     = 10
 export TOP_MEMORY_PASSES   = 4
@@ -78,7 +79,7 @@ export HOLD_SLACK_MARGIN   = 5
 export TOP_HOLD_CELLS      = */HB*xp67_ASAP7_75t_*
 
 # Scheduled offsets (ps at SS) and the limits that they keep to. The bank
-# reads meet setup by some 150 ps at SS without a late offset, so the late
+# reads meet setup by some 120 ps at SS without a late offset, so the late
 # group stays where the tree put it.
 export TOP_EARLY_OFFSET    = 110
 export TOP_LATE_OFFSET     = 0
