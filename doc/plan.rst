@@ -110,6 +110,17 @@ under the 24,000 planned, and depth 16 gives 16,964. Depth 16 tolerates
 about seven words of skew between the lanes, against about four at depth
 12, so the partition uses 16 and stays well under its planned size.
 
+A PHY may bunch its valid-low cycles, one in 33 on average, into runs of
+several. Each run lowers the fill by as many words on that lane alone, so
+the depth has to hold the run, the skew and the two words by which the read
+side sees the write pointer late. With both lanes reading in the same slots
+and the SKP decision taken from the peak fill, the partition's bench passes
+at ±300 ppm with runs of N valid-low cycles and up to 10 - N words of skew
+(runs of 1 to at least 7 words, 4 to 6, 6 to 4, 8 to 2; ``make
+skp-envelope``, recorded in runs/receive_valid_gaps.rst). Runs of 8 with 3
+words of skew pass at -300 ppm and lose a payload at +300 ppm: that is the
+depth's limit, and no bench run asks for it.
+
 Size of the top
 ~~~~~~~~~~~~~~~
 

@@ -86,9 +86,12 @@ Gray code of 2 x ``ELASTIC_DEPTH`` steps, one ``sync_bit`` per bit, and an
 assertion checks that every step changes one bit. The read pointer stays on
 the transmit clock and is binary. The lane cannot be stalled, so the buffer
 has no full check, and the read side keeps the fill in range instead. Reads
-start once two words are in and stop on underflow. An add repeats a SKP
-word. A drop skips one, and the lane makes up the lost read in the next
-empty slot.
+start once two words are in. Both lanes read in the same slots: a lane reads
+only while the other has a word or is held by deskew, so an empty buffer
+skips a slot on both lanes and the bonded pairs stay aligned across a run of
+valid-low cycles on one lane. A fill out of range stops the reads until the
+start level returns. An add repeats a SKP word. A drop skips one, and the
+lane makes up the lost read in the next empty slot.
 
 Transmit clock side of the receive path, one per port:
 
@@ -100,10 +103,11 @@ Transmit clock side of the receive path, one per port:
      - function
    * - ``skp_control``
      - transmit
-     - reads both buffers 32 cycles in 33; sums both fills over the 32
-       cycles after each ordered set and, at the next ordered set, sends one
-       add or drop to both lanes when the average sum is more than one word
-       from ``ELASTIC_DEPTH`` - 2; skips the decision that follows a command
+     - reads both buffers 32 cycles in 33; keeps the peak of both fills
+       between two ordered sets and, at the second, sends one drop to both
+       lanes when the peak is over ``ELASTIC_DEPTH`` - 5, or one add when it
+       is under ``ELASTIC_DEPTH``/2 - 1; skips the decision that follows a
+       command
    * - ``rx_deskew_bond``
      - transmit
      - holds the earlier lane at its SKPEND until the other lane reaches

@@ -23,7 +23,7 @@ check_cells = $(foreach vt,RVT LVT SLVT,\
 CHECK_MACRO_LIBS  = $(foreach macro,$(MACROS_link_top),$(LIB_DIR)/$(macro).lib)
 CHECK_MODELS      = $(sort $(wildcard rtl/macros/*.v))
 
-.PHONY: scan-shift xcheck flat-timing clock-tree
+.PHONY: scan-shift xcheck flat-timing clock-tree skp-envelope
 
 # Shift through every chain of the routed netlist; the top's chains run through the partitions
 scan-shift:
@@ -105,3 +105,13 @@ clock-tree:
 	CLOCK_SPEF=$(CHECK_SPEF) CLOCK_PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef CLOCK_SDC=$(SDC) \
 	CLOCK_WIRES='$(CHECK_WIRES)' \
 	  $(CHECK_STA) scripts/clock_tree.tcl 2>&1 | tee $(CHECKS_WORK)/clock_tree/$(LEVEL).log
+
+# Receive tolerance: the partition bench's SKP run over runs of valid-low
+# cycles and lane skew. SKP_EXPECT lists run:skew pairs that must pass at
+# both offsets; the defaults are the limits that doc/plan.rst gives.
+SKP_EXPECT ?= 1:7,4:6,6:4,8:2
+skp-envelope:
+	@mkdir -p $(CHECKS_WORK)/skp_envelope
+	python3 scripts/skp_envelope.py --sources $(RTL_port_link) $(shell cat tb/port_link_tb.f) \
+	  --top port_link_tb --libraries $(call check_cells,SS) --simulator '$(CHECK_SIMULATOR)' \
+	  --expect '$(SKP_EXPECT)' --out $(CHECKS_WORK)/skp_envelope 2>&1 | tee $(CHECKS_WORK)/skp_envelope.log

@@ -15,6 +15,7 @@ module elastic_buffer #(
     input  wire        read_reset,
     input  wire        read_enable,
     input  wire        read_hold,
+    input  wire        read_allow,
     input  wire        skp_add,
     input  wire        skp_drop,
     output reg         read_valid,
@@ -194,15 +195,18 @@ module elastic_buffer #(
     // Decide the read
     wire        head_skp = (head[33:32] == KIND_SKP);
     wire        slot     = read_enable | slot_owed;
-    wire        do_read  = running & slot & ~read_hold & ~fill_empty & fill_sane;
+    wire        do_read  = running & slot & read_allow & ~read_hold & ~fill_empty & fill_sane;
     wire        repeat_skp = do_read & head_skp & add_armed;
     wire        skip_skp   = do_read & head_skp & drop_armed;
     wire        advance    = do_read & ~repeat_skp;
     wire        emit       = do_read & ~skip_skp;
 
-    // Start at the start level, stop on underflow
+    // Start at the start level. An empty buffer only skips the slot, and the
+    // other lane skips it too through read_allow, so the lanes stay paired
+    // across a run of valid-low cycles on the lane; a fill out of range
+    // stops the reads until the start level comes back.
     wire start     = ~running & fill_sane & (read_fill >= START_FILL[WIDTH-1:0]);
-    wire underflow = running & read_enable & ~read_hold & (fill_empty | ~fill_sane);
+    wire underflow = running & read_enable & ~read_hold & ~fill_sane;
 
     // Step the read pointer
     wire                   read_wrap       = (read_index == LAST_INDEX);

@@ -396,7 +396,14 @@ module port_link #(
         .write_kind     (lane1_write_kind)
     );
 
-    // Elastic buffers, read on the transmit clock
+    // Elastic buffers, read on the transmit clock. A lane reads only while
+    // the other lane has a word or is held by deskew, so a run of valid-low
+    // cycles on one lane skips the same slot on both and the bonded pairs
+    // stay aligned.
+    wire         lane0_ready = (lane0_fill != 5'd0) | lane0_hold;
+    wire         lane1_ready = (lane1_fill != 5'd0) | lane1_hold;
+    wire         elastic_read_allow = lane0_ready & lane1_ready;
+
     elastic_buffer #(
         .ELASTIC_DEPTH (ELASTIC_DEPTH)
     ) u_elastic0 (
@@ -409,6 +416,7 @@ module port_link #(
         .read_reset  (tx_reset),
         .read_enable (elastic_read_enable),
         .read_hold   (lane0_hold),
+        .read_allow  (elastic_read_allow),
         .skp_add     (skp_add),
         .skp_drop    (skp_drop),
         .read_valid  (lane0_read_valid),
@@ -429,6 +437,7 @@ module port_link #(
         .read_reset  (tx_reset),
         .read_enable (elastic_read_enable),
         .read_hold   (lane1_hold),
+        .read_allow  (elastic_read_allow),
         .skp_add     (skp_add),
         .skp_drop    (skp_drop),
         .read_valid  (lane1_read_valid),

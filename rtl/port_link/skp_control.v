@@ -15,15 +15,18 @@ module skp_control #(
     output reg        skp_drop
 );
 
-    // The read side sees the write pointer about two words late, so the
-    // fill it reads midway between underflow and overrun is DEPTH/2 - 1.
-    // The sum of both fills is averaged over 32 cycles and held within
-    // one word of twice that.
-    localparam integer TARGET_SUM = ELASTIC_DEPTH - 2;
-    localparam integer HIGH_LIMIT = (TARGET_SUM + 1) * 32;
-    localparam integer LOW_LIMIT  = (TARGET_SUM - 1) * 32;
-    localparam [10:0]  HIGH_TOTAL = HIGH_LIMIT[10:0];
-    localparam [10:0]  LOW_TOTAL  = LOW_LIMIT[10:0];
+    // The fill that matters is its peak: an empty buffer only skips a read
+    // slot on both lanes, but a full one loses words. The lane may bunch its
+    // valid-low cycles, so the fill rises and falls by up to that many words
+    // between ordered sets, on each lane at its own phase. The peak of both
+    // fills between two ordered sets is held between the two limits: a drop
+    // when it is over HIGH_PEAK, an add when it is under LOW_PEAK. The read
+    // side sees the write pointer about two words late, and the peak leaves
+    // three more entries for the words that arrive while a drop is pending.
+    localparam integer HIGH_LIMIT = ELASTIC_DEPTH - 5;
+    localparam integer LOW_LIMIT  = ELASTIC_DEPTH / 2 - 1;
+    localparam [4:0]   HIGH_PEAK  = HIGH_LIMIT[4:0];
+    localparam [4:0]   LOW_PEAK   = LOW_LIMIT[4:0];
 
     // Read 32 of every 33 cycles, as the lanes deliver
     reg [5:0] slot_count;
@@ -40,32 +43,21 @@ module skp_control #(
 
     assign read_enable = (slot_count != 6'd32);
 
-    // Sum both fills over the 32 cycles after each ordered set
-    reg  [10:0] fill_total;
-    reg  [4:0]  window_count;
-    reg         window_open;
-    reg         window_ready;
-    reg         cooling;
-    wire [5:0]  fill_sum = {1'b0, lane0_fill} + {1'b0, lane1_fill};
+    // Peak of both fills since the last ordered set
+    reg        [4:0] peak;
+    reg              window_ready;
+    reg              cooling;
+    wire       [4:0] lane_peak = (lane0_fill > lane1_fill) ? lane0_fill : lane1_fill;
 
     always @(posedge clock) begin
         if (reset) begin
-            fill_total <= 11'd0;
-            window_count <= 5'd0;
-            window_open <= 1'b0;
+            peak <= 5'd0;
             window_ready <= 1'b0;
         end else if (ordered_set_end) begin
-            fill_total <= 11'd0;
-            window_count <= 5'd0;
-            window_open <= 1'b1;
-            window_ready <= 1'b0;
-        end else if (window_open) begin
-            fill_total <= fill_total + {5'd0, fill_sum};
-            window_count <= window_count + 5'd1;
-            if (window_count == 5'd31) begin
-                window_open <= 1'b0;
-                window_ready <= 1'b1;
-            end
+            peak <= lane_peak;
+            window_ready <= 1'b1;
+        end else if (lane_peak > peak) begin
+            peak <= lane_peak;
         end
     end
 
@@ -73,8 +65,8 @@ module skp_control #(
     // words just ahead of that set's end, after its window was taken, so
     // the decision that follows a command is skipped.
     wire decide = ordered_set_end & window_ready & ~cooling;
-    wire too_full  = (fill_total > HIGH_TOTAL);
-    wire too_empty = (fill_total < LOW_TOTAL);
+    wire too_full  = (peak > HIGH_PEAK);
+    wire too_empty = (peak < LOW_PEAK);
 
     always @(posedge clock) begin
         if (reset) begin

@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+# Receive tolerance of the partition: its bench's SKP run over runs of
+# valid-low cycles and lane skew, at both ends of the clock offset
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_shift import Unparsed, cell_models  # noqa: E402
+
+
+def say(message):
+    print(f"skp_envelope: {message}", flush=True)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Bench SKP runs over valid-low runs and lane skew")
+    parser.add_argument("--sources", nargs="+", required=True, help="RTL and bench files, in order")
+    parser.add_argument("--top", required=True, help="the bench's module")
+    parser.add_argument("--libraries", nargs="*", default=[], help="Liberty of the standard cells")
+    parser.add_argument("--simulator", required=True, help="command that compiles and runs a bench")
+    parser.add_argument("--clusters", default="1,4,6,8", help="lengths of the valid-low runs")
+    parser.add_argument("--skews", default="0,1,2,3,4,5,6,7", help="lane skews in words")
+    parser.add_argument("--ppm", default="300,-300", help="clock offsets")
+    parser.add_argument("--phase-ps", default="1700")
+    parser.add_argument("--seed", default="21")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--expect", default="", help="cluster:skew pairs that must pass at every offset")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    clusters = [int(value) for value in args.clusters.split(",")]
+    skews = [int(value) for value in args.skews.split(",")]
+    offsets = [int(value) for value in args.ppm.split(",")]
+
+    try:
+        sources = [os.path.abspath(path) for path in args.sources]
+        if args.libraries:
+            needed = set()
+            for source in args.sources:
+                with open(source, errors="replace") as text:
+                    needed |= set(re.findall(r"\b(\w+_ASAP7_75t_[A-Z]+)\b", text.read()))
+            models, _ = cell_models(args.libraries, os.path.join(args.out, "models"), needed)
+            sources.insert(0, os.path.abspath(models))
+    except Unparsed as error:
+        say(f"FAIL {error}")
+        return 1
+
+    def one(point):
+        cluster, skew, ppm = point
+        name = f"cluster{cluster}_skew{skew}_ppm{ppm}"
+        plusargs = ["+test=skp", f"+ppm={ppm}", f"+skew={skew}", f"+phase_ps={args.phase_ps}",
+                    f"+cluster={cluster}", f"+seed={args.seed}"]
+        command = shlex.split(args.simulator) + sources + ["--top", args.top] + plusargs
+        result = subprocess.run(command, cwd=args.out, capture_output=True, text=True)
+        with open(os.path.join(args.out, name + ".log"), "w") as log:
+            log.write(" ".join(shlex.quote(word) for word in command) + "\n")
+            log.write(result.stdout + result.stderr)
+        if "BENCH PASS" in result.stdout and result.returncode == 0:
+            return point, "pass"
+        if "BENCH FAIL" in result.stdout:
+            return point, "fail"
+        return point, "error"
+
+    points = [(cluster, skew, ppm) for cluster in clusters for skew in skews for ppm in offsets]
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = dict(pool.map(one, points))
+
+    # One row per run length, one column per skew; P or F for each offset
+    print(f"{'run':>4}  " + "  ".join(f"skew {skew:<{len(offsets)}}" for skew in skews))
+    for cluster in clusters:
+        cells = []
+        for skew in skews:
+            cells.append("".join({"pass": "P", "fail": "F", "error": "E"}[results[(cluster, skew, ppm)]]
+                                 for ppm in offsets).ljust(len(offsets) + 5))
+        print(f"{cluster:>4}  " + "  ".join(cells))
+    print("offsets in each column: " + ", ".join(f"{ppm:+d} ppm" for ppm in offsets))
+
+    errors = [point for point, result in results.items() if result == "error"]
+    if errors:
+        say(f"FAIL {len(errors)} runs stopped without a verdict, for example {errors[0]}")
+        return 1
+    missed = []
+    for pair in filter(None, args.expect.split(",")):
+        cluster, skew = (int(value) for value in pair.split(":"))
+        for ppm in offsets:
+            if results.get((cluster, skew, ppm)) != "pass":
+                missed.append(f"run {cluster}, skew {skew}, {ppm:+d} ppm")
+    if missed:
+        say("FAIL expected to pass: " + "; ".join(missed))
+        return 1
+    say("done")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
