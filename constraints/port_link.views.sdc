@@ -14,3 +14,14 @@ unset_case_analysis [get_ports {test_mode scan_en scan_in scan_clk}]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 100 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# Reset bypass
+# The bypass hands core_rst_n and ref_rst_n straight to the partition's
+# resets only while test_mode is 1. The top holds test_mode at 0 in its
+# functional mode, and in its shift mode the tester holds both resets
+# still, so the pin-to-reset arcs of the bypass cells are disabled here. A
+# path exception would not reach the view, which keeps none with -through.
+# Left in, the arcs gave every core_rst_n path in the top a 450 ps arc to
+# tx_word_ready that the functional mode never sees. The partition's own
+# shift mode times them.
+set_disable_timing -from A1 -to Y [get_cells {u_clocking.u_core_reset_sync.u_bypass u_clocking.u_ref_reset_sync.u_bypass}]

@@ -108,9 +108,11 @@ four regfiles of 8.36 um take about 210 um.
      - the retry pair of regfiles at the west end of the row, the received
        pair at the east end, pins towards the pool
    * - pins
-     - PIPE on the south edge right below each partition's pins; fabric on
-       the north edge, centred over the pool; APB, sideband, ``apb_clk``,
-       ``ref_clk`` and test on the west edge; ``core_clk`` at the north
+     - PIPE on the south edge right below each partition's pins; each
+       partition's four scan inputs and outputs on the south edge in the
+       channel west of it; fabric on the north edge, centred over the pool;
+       APB, sideband, ``apb_clk``, ``ref_clk``, the top's own four chains
+       and the other test pins on the west edge; ``core_clk`` at the north
        centre
 
 The top's standard cells have room. At the latest synthesis they take

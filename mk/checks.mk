@@ -17,7 +17,7 @@ CI_PARTITION_LANE = lock function-$(PARTITION) layout-$(PARTITION) \
                     equivalence-$(PARTITION) early-$(PARTITION) floorplan-$(PARTITION)
 CI_STEPS          = $(CI_TOP_LANE) $(CI_PARTITION_LANE)
 
-.PHONY: ci signoff $(addprefix ci-,$(CI_STEPS)) $(addprefix signoff-,$(PARTITION) $(TOP))
+.PHONY: ci signoff $(addprefix ci-,$(CI_STEPS))
 
 # Each step writes its own log; a failed one shows its last lines
 ci:
@@ -86,11 +86,30 @@ ci-early-$(TOP):
 ci-floorplan-$(PARTITION):
 	$(MAKE) --no-print-directory LEVEL=$(PARTITION) check-floorplan
 
-# Each level built to GDS and run whole, the partition first since the top reads its views
-signoff: signoff-$(PARTITION) signoff-$(TOP)
+# Each level built to GDS and run whole, the partition first since the top
+# reads its views, then the project's own checks on the routed levels. A
+# failing step does not stop the later ones, and the target fails at the end.
+SIGNOFF_RECORD ?= --record
+OWN_CHECKS_$(PARTITION) = scan-shift xcheck utilization vt-share hold-buffers power-ratio skp-envelope
+OWN_CHECKS_$(TOP)       = scan-shift xcheck vt-share hold-buffers clock-tree flat-timing power-ratio
+ROUTED_DEF              = build/$(1)/results/asap7/$(1)/base/6_final.def
 
-signoff-$(TOP): signoff-$(PARTITION)
-
-$(addprefix signoff-,$(PARTITION) $(TOP)): signoff-%:
-	$(MAKE) --no-print-directory LEVEL=$* finish
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+signoff:
+	@status=0; failed=""; \
+	step() { \
+	  echo "signoff: $$*"; \
+	  if ! "$$@"; then status=1; failed="$$failed [$$*]"; fi; \
+	}; \
+	for level in $(PARTITION) $(TOP); do \
+	  step $(MAKE) --no-print-directory LEVEL=$$level finish; \
+	  step $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); \
+	  if [ $$level = $(PARTITION) ]; then step $(MAKE) --no-print-directory LEVEL=$$level views; fi; \
+	done; \
+	for check in $(OWN_CHECKS_$(PARTITION)); do \
+	  step $(MAKE) --no-print-directory LEVEL=$(PARTITION) MEASURE_DEF=$(call ROUTED_DEF,$(PARTITION)) $$check; \
+	done; \
+	for check in $(OWN_CHECKS_$(TOP)); do \
+	  step $(MAKE) --no-print-directory LEVEL=$(TOP) MEASURE_DEF=$(call ROUTED_DEF,$(TOP)) $$check; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "signoff: failed:$$failed"; else echo "signoff: every step passed"; fi; \
+	exit $$status

@@ -32,6 +32,10 @@ set targets {
       pipe* south
       fab_* north
       core_clk north
+      {scan_in\[[0-3]\]} west
+      {scan_out\[[0-3]\]} west
+      scan_in* south
+      scan_out* south
       * west
     }
   }

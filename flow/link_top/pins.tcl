@@ -38,6 +38,25 @@ place_edge north $pool_left [expr { $middle - 1.0 }] [ports fab_rx_*]
 place_edge north [expr { $middle - 1.0 }] [expr { $middle + 1.0 }] [ports core_clk]
 place_edge north [expr { $middle + 1.0 }] $pool_right [ports fab_tx_*]
 
-# Put test, sideband, reference and APB pins west, from south to north
-set west [ports scan_clk test_mode scan_en scan_in* scan_out* sb* ref_clk ref_rst_n core_rst_n apb_clk apb_rst_n apb_*]
+# Put each partition's four chain inputs and outputs on the south edge in
+# the channel west of it. On the west edge, the chains of the eastern
+# partitions crossed the die to their pins and missed the functional
+# mode's one-cycle bound on scan_out.
+foreach inst [instances_of port_link] {
+  regexp {u_port(\d)$} [$inst getName] -> port
+  set left [expr { [[$inst getBBox] xMin] / double($dbu) }]
+  set names {}
+  for {set chain [expr { 4 * $port + 4 }]} {$chain < 4 * $port + 8} {incr chain} {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  place_edge south [expr { $left - 8.0 }] [expr { $left - 1.0 }] $names
+}
+
+# Put the top's own chains, test, sideband, reference and APB pins west, from south to north
+set top_chains {}
+for {set chain 0} {$chain < 4} {incr chain} {
+  lappend top_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set west [concat [ports scan_clk test_mode scan_en] $top_chains \
+  [ports sb* ref_clk ref_rst_n core_rst_n apb_clk apb_rst_n apb_*]]
 place_edge west 5.0 [expr { $die_height - 5.0 }] $west
