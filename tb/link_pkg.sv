@@ -227,6 +227,7 @@ package link_pkg;
     bit           corrupt_crc16;
     bit           corrupt_lcw;
     bit           corrupt_crc32;
+    bit           corrupt_dppend;
     bit           optional;
     bit           delivered;
     realtime      sent_at;
@@ -339,7 +340,7 @@ package link_pkg;
       if (packet.corrupt_crc32)
         c[0] = ~c[0];
       push_word(c);
-      push_word(TOKEN_DPPEND);
+      push_word(packet.corrupt_dppend ? TOKEN_DPPEND ^ 32'h0000_0100 : TOKEN_DPPEND);
     endfunction
 
     function void push_command(input logic [15:0] command, input bit [1:0] corrupt);
@@ -607,10 +608,8 @@ package link_pkg;
       end
       low_run = 0;
       valid_run++;
-      if (valid_run == 33 && pattern_armed) begin
+      if (valid_run == 33)
         fail($sformatf("%s: more than 32 valid cycles without a low one", name));
-        pattern_armed = 0;
-      end
       if (locked)
         take_word(header, data);
       else

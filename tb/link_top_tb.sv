@@ -853,6 +853,11 @@ module link_top_tb;
     feeding = 0;
     drain(30000);
     check(apb_irq === 1'b1, "no interrupt for the CRC errors");
+    begin
+      logic [31:0] value;
+      apb.read_ok(REG_IRQ_SUMMARY, value);
+      check(value == 32'h4F, $sformatf("IRQ_SUMMARY reads %02h with ports 0 to 3 and 6 pending", value));
+    end
     for (int p = 0; p < PORTS; p++) begin
       logic [31:0] value;
       check_counter(p, PORT_HEADER_ERRORS, p < 2 ? 1 : 0, "header error");
@@ -862,11 +867,18 @@ module link_top_tb;
       check(value[2:0] == (p < 2 ? 3'b001 : p < 4 ? 3'b010 : p == 6 ? 3'b100 : 3'b000),
             $sformatf("port %0d interrupt status %02h", p, value));
       port_write(p, PORT_HEADER_ERRORS, 32'd0);
+      port_write(p, PORT_COMMAND_ERRORS, 32'd0);
       port_write(p, PORT_IRQ_STATUS, 32'hFF);
       check_counter(p, PORT_HEADER_ERRORS, 0, "cleared header error");
+      check_counter(p, PORT_COMMAND_ERRORS, 0, "cleared link command error");
     end
     wait_core(20);
     check(apb_irq === 1'b0, "interrupt still pending after the status was cleared");
+    begin
+      logic [31:0] value;
+      apb.read_ok(REG_IRQ_SUMMARY, value);
+      check(value == 0, $sformatf("IRQ_SUMMARY reads %02h after the status was cleared", value));
+    end
 
     // Addresses outside the map fail and read 0; writes to read-only registers are ignored
     begin
@@ -885,6 +897,36 @@ module link_top_tb;
       apb.write(port_address(2, PORT_STATUS), 32'h0, error);
       check(!error, "a write to PORT_STATUS failed");
     end
+
+    // One bad copy of each LGOOD, first copies then second copies, at every byte offset: the
+    // short payloads move each device's stream through all four offsets, and no command is lost
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        partners[p].corrupt_code = LC_LGOOD;
+        partners[p].corrupt_mask = copy ? 2'b10 : 2'b01;
+        partners[p].corrupt_armed = 12;
+        fabric_sends(p, 12, -1, -1);
+        partner_sends(p, 12, 1, 15);
+      end
+      drain(30000);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      check_counter(p, PORT_COMMAND_ERRORS, 0, "link command error after single bad copies");
+      check_counter(p, PORT_HEADER_ERRORS, 0, "header error after single bad command copies");
+      check(partners[p].corrupt_armed == 0, $sformatf("port %0d sent too few headers to corrupt 12 LGOOD", p));
+    end
+
+    // Payloads that a framing error cuts short, by a broken DPPEND: each is delivered up to its last
+    // whole line with the error flag, or as its header beat alone
+    for (int p = 0; p < PORTS; p++) begin
+      link_packet packet;
+      partner_sends(p, 1, 0, 200);
+      packet = new_packet(p, 1, p == 0 ? 20 : p == 1 ? 100 : p == 2 ? 1000 : int'(random.range(1, 1025)));
+      packet.corrupt_dppend = 1;
+      partners[p].send(packet);
+      partner_sends(p, 2, -1, 300);
+    end
+    drain(30000);
 
     // A single bad block header on an idle link keeps lock and the link
     begin
@@ -950,6 +992,9 @@ module link_top_tb;
     apb.write(port_address(4, PORT_U1_LIMIT), 32'd6, error);
     apb.read_ok(REG_CORE_STATUS, value);
     check(value[0] === 1'b1, "CORE_STATUS still shows core reset more than three APB cycles after its release");
+    port_write(5, PORT_U2_LIMIT, 32'd10);
+    port_read(5, PORT_U2_LIMIT, value);
+    check(value == 32'd10, $sformatf("U2_LIMIT written while the reset values go out reads %0d", value));
     port_read(4, PORT_U1_LIMIT, value);
     check(value == (error ? 32'h300 : 32'd6), $sformatf("U1_LIMIT reads %0d after a write %s", value,
                                                         error ? "that failed" : "that completed"));
@@ -1074,6 +1119,34 @@ module link_top_tb;
     port_write(6, PORT_CONTROL, 32'd0);
     feeding[6] = 1;
 
+    // APB reset while a suspend waits behind a resume still crossing to the reference clock:
+    // the access is abandoned, but the suspend written on the core side stands
+    feeding[1] = 0;
+    drain_port(1, 20000);
+    configure_port(1);
+    port_write(1, PORT_CONTROL, CONTROL_RESUME);
+    $display("%0.3f ns: APB reset during a configuration write", $realtime);
+    begin
+      bit error;
+      fork
+        apb.write(port_address(1, PORT_CONTROL), CONTROL_SUSPEND, error);
+        begin
+          repeat (4) @(posedge apb_clk);
+          apb_rst_n <= 0;
+        end
+      join
+      check(apb.abandoned == 2, "the configuration write under way at the APB reset was not abandoned");
+      repeat (2) @(posedge apb_clk);
+      apb_rst_n <= 1;
+      do
+        apb.read_ok(REG_CORE_STATUS, value);
+      while (value[0] !== 1'b1);
+    end
+    wait_state(1, STATE_U3, 20000, "suspend written before the APB reset");
+    port_write(1, PORT_CONTROL, CONTROL_RESUME);
+    wait_state(1, STATE_U0, 20000, "resume after the APB reset");
+    feeding[1] = 1;
+
     wait_core(1500);
     feeding = 0;
     drain(30000);
@@ -1083,7 +1156,9 @@ module link_top_tb;
   // Wake sources of ports in U2 and U3
   task automatic run_power();
     logic [31:0] value;
+    logic [2:0] state;
     int bursts;
+    int requests;
     wait_links_up(8'hFF, "after reset");
     for (int p = 0; p < PORTS; p++)
       configure_port(p);
@@ -1124,8 +1199,13 @@ module link_top_tb;
       drain(20000);
     end
 
-    // Suspend, a limit write in U3, resume by software
+    // Suspend written while an earlier resume still crosses to the reference clock, and a control
+    // write right behind it: each write is taken in order, so the suspend stands
+    port_write(3, PORT_CONTROL, CONTROL_RESUME);
     port_write(3, PORT_CONTROL, CONTROL_SUSPEND);
+    port_write(3, PORT_CONTROL, 32'd0);
+
+    // A limit write in U3, resume by software
     wait_state(3, STATE_U3, 20000, "suspend");
     port_write(3, PORT_U1_LIMIT, 32'd8);
     port_read(3, PORT_U1_LIMIT, value);
@@ -1135,11 +1215,28 @@ module link_top_tb;
     partner_sends(3, 2, 0, 1024);
     fabric_sends(3, 2, 0, 1024);
 
-    // The device refuses low power; the link stays usable
+    // The device refuses low power: port 4 stays in U0 and asks again after its limit
+    port_write(4, PORT_CONTROL, CONTROL_RESUME);
+    wait_state(4, STATE_U0, 5000, "resume of port 4");
+    requests = partners[4].low_power_requests;
     partners[4].refuse_low_power = 1;
     port_write(4, PORT_CONTROL, CONTROL_U1 | CONTROL_U2);
     wait_core(3000);
+    check(partners[4].low_power_requests >= requests + 2,
+          $sformatf("port 4 asked %0d times for U1 against a refusing device", partners[4].low_power_requests - requests));
+    read_state(4, state, value);
+    check(state == STATE_U0, $sformatf("port 4 in link state %0d after refusals", state));
+
+    // A request that gets no answer lapses, and the next one is accepted
     partners[4].refuse_low_power = 0;
+    partners[4].ignore_code = LC_LGO_U;
+    partners[4].ignore_armed = 1;
+    while (partners[4].ignore_armed > 0)
+      wait_core(16);
+    wait_core(2000);
+    read_state(4, state, value);
+    check(state == STATE_U0, $sformatf("port 4 in link state %0d while its request goes unanswered", state));
+    wait_state(4, STATE_U2, 20000, "port 4 after an unanswered request");
     partner_sends(4, 2, 0, 100);
     fabric_sends(4, 2, 0, 100);
     drain(20000);
@@ -1163,6 +1260,17 @@ module link_top_tb;
     wait_core(600);
     check(partners[5].lxu_received == 2, $sformatf("port 5 refused %0d of 2 device requests", partners[5].lxu_received));
 
+    // Port 5's device asks for U2 while only U2 is enabled
+    port_write(5, PORT_U2_LIMIT, 32'd400);
+    port_write(5, PORT_CONTROL, CONTROL_U2);
+    partners[5].request_low_power(2);
+    wait_state(5, STATE_U2, 3000, "U2 asked by port 5's device");
+    check(partners[5].lau_received == 2, "port 5 did not answer its device's LGO_U2 with LAU");
+    check(partners[5].power_state == 2, $sformatf("port 5 PHY in P%0d after its device's LGO_U2", partners[5].power_state));
+    partners[5].wake_requested = 1;
+    wait_state(5, STATE_U0, 5000, "device wake of port 5 from U2");
+    port_write(5, PORT_CONTROL, 32'd0);
+
     // Remote wake of port 6 from U3
     port_write(6, PORT_CONTROL, CONTROL_SUSPEND);
     wait_state(6, STATE_U3, 20000, "suspend of port 6");
@@ -1181,6 +1289,28 @@ module link_top_tb;
     wait_core(100);
     port_write(7, PORT_CONTROL, 32'd0);
     wait_links_up(8'h80, "port 7 after the inactive state");
+
+    // Ports 0 to 6 exit U2 by resume, the device answers, but the PHY never reports ready:
+    // each exit ends inactive at its Ux exit limit
+    for (int p = 0; p < 7; p++)
+      configure_port(p);
+    all_into_u2(8'h7F, "U2 before exits that time out");
+    for (int p = 0; p < 7; p++) begin
+      partners[p].phy_ready_withheld = 1;
+      port_write(p, PORT_CONTROL, CONTROL_RESUME);
+    end
+    for (int p = 0; p < 7; p++) begin
+      wait_state(p, 3'd6, 8000, $sformatf("port %0d exit without PHY ready", p));
+      check_timer(partners[p].lfps_to_p3_cycles, 80, $sformatf("port %0d exit without PHY ready", p));
+    end
+    for (int p = 0; p < 7; p++) begin
+      partners[p].phy_ready_withheld = 0;
+      port_write(p, PORT_CONTROL, CONTROL_LINK_RESET);
+    end
+    wait_core(100);
+    for (int p = 0; p < 7; p++)
+      port_write(p, PORT_CONTROL, 32'd0);
+    wait_links_up(8'h7F, "ports 0 to 6 after the inactive state");
     all_send(2, -1, 1024);
     drain(20000);
     check_all_settled("after power states");
@@ -1225,12 +1355,15 @@ module link_top_tb;
     all_send(2, 900, 1024);
     drain(20000);
 
-    // Devices 0 to 3 hold every buffer: each port sends exactly as many headers as it has credits
+    // Devices 0 to 3 hold every buffer: each port sends exactly as many headers as it has credits,
+    // and the third data packet waits for a class 1 credit with the headers behind it
     for (int p = 0; p < 4; p++) begin
       sent[p] = partners[p].from_dut.delivered_count;
       partners[p].hold_buffers = 1;
       fabric_sends(p, 2, 200, 1024);
-      fabric_sends(p, 20, -1, -1);
+      fabric_sends(p, CLASS0_BUFFERS, -1, -1);
+      fabric_sends(p, 1, 200, 1024);
+      fabric_sends(p, 6, -1, -1);
     end
     wait_core(2500);
     for (int p = 0; p < 4; p++) begin
@@ -1308,7 +1441,8 @@ module link_top_tb;
   initial begin
     #1;
     case (test)
-      "workload", "power": watchdog_us = 50;
+      "power": watchdog_us = 80;
+      "workload": watchdog_us = 50;
       "skp", "core_reset", "other_resets": watchdog_us = 40;
       default: watchdog_us = 30;
     endcase

@@ -99,13 +99,19 @@ package partner_pkg;
       if (delayed && !packet.replayed && !rejected_ids.exists(id))
         fail($sformatf("%s: %s delivered as a replay, but no copy was refused", name, packet.describe()));
 
-      // Payload
-      if (packet.credit_class() && !delayed) begin
+      // Payload; one that a framing error cut short keeps its whole 32-byte lines
+      if (packet.credit_class() && !delayed && packet.corrupt_dppend && packet.length() < 32) begin
+        check(!with_payload && payload_error,
+              $sformatf("%s: %s, aborted before its first whole line, delivered with %0d bytes and error flag %0d",
+                        name, packet.describe(), payload.size(), payload_error));
+      end else if (packet.credit_class() && !delayed) begin
+        int expected_length;
+        expected_length = packet.corrupt_dppend ? packet.length() / 32 * 32 : packet.length();
         if (!with_payload) begin
           fail($sformatf("%s: %s delivered without its payload", name, packet.describe()));
           return;
         end
-        if (payload.size() != packet.length()) begin
+        if (payload.size() != expected_length) begin
           fail($sformatf("%s: %s delivered with %0d payload bytes", name, packet.describe(), payload.size()));
           return;
         end
@@ -115,11 +121,14 @@ package partner_pkg;
                            payload[i], packet.payload_byte(i)));
             break;
           end
-        check(payload_error == packet.corrupt_crc32,
+        check(payload_error == (packet.corrupt_crc32 || packet.corrupt_dppend),
               $sformatf("%s: %s payload error flag %0d, expected %0d", name, packet.describe(), payload_error,
-                        packet.corrupt_crc32));
+                        packet.corrupt_crc32 || packet.corrupt_dppend));
       end else if (with_payload)
         fail($sformatf("%s: %s delivered with a payload", name, packet.describe()));
+      else
+        check(!payload_error, $sformatf("%s: %s delivered with the error flag and no payload", name,
+                                        packet.describe()));
       packet.delivered = 1;
     endfunction
 
@@ -209,6 +218,7 @@ package partner_pkg;
     int               lane1_phase_ps;
     int               lane1_skew;
     bit               phy_enabled;
+    bit               phy_ready_withheld;
     bit               wake_requested;
     bit               ignore_lfps;
     int               bad_block_headers;

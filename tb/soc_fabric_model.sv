@@ -119,7 +119,6 @@ module soc_fabric_model (
   function automatic void take_beat();
     int port;
     logic [7:0] none[$];
-    bit needs_payload;
     port = fab_rx_port;
     if (fab_rx_header) begin
       check(fab_rx_bytes == 5'd15 && fab_rx_data[255:128] == '0,
@@ -130,11 +129,10 @@ module soc_fabric_model (
         fail($sformatf("fabric: port %0d header beat inside a packet", port));
       rx_entry[port] = fab_rx_data[127:0];
       rx_payload[port].delete();
-      needs_payload = rx_entry[port][4:0] == TYPE_DPH && rx_entry[port][31:16] != 0 && !rx_entry[port][115];
+      // A header beat that ends a data packet is checked by the scoreboard: only a payload aborted
+      // before its first whole line ends there
       if (fab_rx_last) begin
-        if (needs_payload)
-          fail($sformatf("fabric: port %0d packet %08h ends without its payload", port, rx_entry[port][63:32]));
-        to_soc[port].deliver(rx_entry[port], 1, 0, none, 0);
+        to_soc[port].deliver(rx_entry[port], 1, 0, none, fab_rx_error);
         rx_in_packet[port] = 0;
       end else
         rx_in_packet[port] = 1;

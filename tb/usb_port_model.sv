@@ -180,7 +180,7 @@ module usb_port_model #(
         clocks_on = 1;
         partner.resume_transmitter();
       end
-    end else if (requested == 0 && clocks_on && !phy_ready)
+    end else if (requested == 0 && clocks_on && !phy_ready && !partner.phy_ready_withheld)
       phy_ready <= 1;
 
     // Count the port's LFPS bursts and time them, and the states that follow timers
