@@ -124,10 +124,14 @@ Damaged payloads are handled as follows:
   high on its last beat. One longer than 1,024 bytes is cut to its first
   1,024 bytes and delivered in the same way.
 - A payload that a framing error aborted (``rx_word_kind`` 3) is delivered
-  up to its last whole 32-byte line. The beat of that line is the last,
-  with ``fab_rx_error`` high and ``fab_rx_bytes`` 31. If no whole line
-  arrived, the header beat comes alone, with ``fab_rx_last`` and
-  ``fab_rx_error`` high.
+  up to the last whole 32-byte line of the words that the partition passed
+  on before the abort. The beat of that line is the last, with
+  ``fab_rx_error`` high and ``fab_rx_bytes`` 31. If no whole line arrived,
+  the header beat comes alone, with ``fab_rx_last`` and ``fab_rx_error``
+  high. The partition holds a payload's final word until it can mark it as
+  the last, so an aborted payload never includes that word, and one whose
+  length is a multiple of 32 bytes arrives a line short (a 96-byte payload
+  as 64 bytes).
 - A port link reset drops the packet that the port was receiving. If the
   top had begun to deliver it, the beats already offered stand, one more
   beat may follow that was on its way to the pins when the reset began,
@@ -317,8 +321,10 @@ the logic behind it is in reset.
    * - ``apb_rst_n``
      - clears the APB slave and the APB-domain registers. A core-side
        access in progress is abandoned; the core side finishes its half of
-       the handshake, and the next access waits for it. The link is not
-       disturbed
+       the handshake, and the next access waits for it. An access that
+       begins in the first two APB cycles after the release is held with
+       wait states until the core's state has crossed, so it completes
+       normally. The link is not disturbed
    * - ``ref_rst_n``
      - clears the reference controllers: the link state reads 0 for about
        three reference cycles, the timers restart, ``sbP_lfps_send`` is

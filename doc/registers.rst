@@ -309,8 +309,9 @@ crossing.
        it
    * - APB reset alone while a core-side access is under way
      - the access is abandoned; a write that the core side has begun still
-       takes effect. After the APB reset, the next core-side access waits
-       until the old handshake has returned to idle
+       takes effect. After the APB reset, an access waits two APB cycles
+       while the core's state crosses again, and the next core-side access
+       waits until the old handshake has returned to idle
    * - counter event in the same core cycle as a write that clears the
        counter
      - the counter reads 1 afterwards

@@ -78,8 +78,21 @@ module apb_registers (
     reg         core_interrupt_n;
     reg  [31:0] core_reply;
 
+    // Hold off accesses for two APB cycles after the APB reset, until the
+    // core's ready state has crossed again; an access answered before then
+    // would see the core in reset and fail
+    reg  [1:0]  ready_settle;
+
+    always @(posedge apb_clock) begin
+        if (apb_reset) begin
+            ready_settle <= 2'b00;
+        end else begin
+            ready_settle <= {ready_settle[0], 1'b1};
+        end
+    end
+
     // Decode the APB address
-    assign access_start = apb_psel & apb_penable & pready_n & (apb_state == APB_IDLE);
+    assign access_start = apb_psel & apb_penable & pready_n & (apb_state == APB_IDLE) & ready_settle[1];
     assign select_id = (apb_paddr[11:2] == 10'd0);
     assign select_status = (apb_paddr[11:2] == 10'd1);
     assign select_summary = (apb_paddr[11:2] == 10'd2);
