@@ -21,6 +21,8 @@ module apb_master_model (
   int unsigned errors_seen;
   int unsigned abandoned;
   bit          busy;
+  realtime     started_at;
+  int          wait_states;
 
   initial begin
     psel = 0;
@@ -37,6 +39,7 @@ module apb_master_model (
     while (busy)
       @(posedge apb_clk);
     busy = 1;
+    started_at = $realtime;
     psel <= 1;
     penable <= 0;
     pwrite <= write;
@@ -61,6 +64,7 @@ module apb_master_model (
     end
     if (pready !== 1'b1)
       fail($sformatf("APB %s of %03h never completed", write ? "write" : "read", address));
+    wait_states = waited - 1;
     data = prdata;
     error = pslverr === 1'b1;
     psel <= 0;

@@ -917,16 +917,26 @@ module link_top_tb;
     end
 
     // Payloads that a framing error cuts short, by a broken DPPEND: each is delivered up to its last
-    // whole line with the error flag, or as its header beat alone
-    for (int p = 0; p < PORTS; p++) begin
-      link_packet packet;
-      partner_sends(p, 1, 0, 200);
-      packet = new_packet(p, 1, p == 0 ? 20 : p == 1 ? 100 : p == 2 ? 1000 : int'(random.range(1, 1025)));
-      packet.corrupt_dppend = 1;
-      partners[p].send(packet);
-      partner_sends(p, 2, -1, 300);
+    // whole line with the error flag, or as its header beat alone. The 96 and 1,024 bytes of ports 3
+    // and 4 are whole lines, which arrive a line short.
+    begin
+      string lengths;
+      lengths = "";
+      for (int p = 0; p < PORTS; p++) begin
+        link_packet packet;
+        int length;
+        partner_sends(p, 1, 0, 200);
+        length = p == 0 ? 20 : p == 1 ? 100 : p == 2 ? 1000 : p == 3 ? 96 : p == 4 ? 1024
+                                                                                  : int'(random.range(1, 1025));
+        packet = new_packet(p, 1, length);
+        packet.corrupt_dppend = 1;
+        partners[p].send(packet);
+        partner_sends(p, 2, -1, 300);
+        lengths = {lengths, p == 0 ? "" : ", ", $sformatf("%0d", length)};
+      end
+      drain(30000);
+      $display("%0.3f ns: aborted payloads of %s bytes delivered", $realtime, lengths);
     end
-    drain(30000);
 
     // A single bad block header on an idle link keeps lock and the link
     begin
@@ -1033,6 +1043,14 @@ module link_top_tb;
     check_all_settled("after core reset in U2");
   endtask
 
+  // Access begun with the APB reset release
+  function automatic void check_first_access(input realtime released, input bit error, input string what);
+    check(apb.started_at == released, $sformatf("%s began %0.3f ns after the APB reset release", what,
+                                                apb.started_at - released));
+    check(!error, $sformatf("%s begun with the APB reset release ended with an error", what));
+    $display("%0.3f ns: %s begun with the APB reset release, %0d wait states", $realtime, what, apb.wait_states);
+  endfunction
+
   // APB and reference resets alone, and one port's link reset among busy ports
   task automatic run_other_resets();
     logic [31:0] value;
@@ -1046,10 +1064,11 @@ module link_top_tb;
       starts[p] = partners[p].link_starts;
 
     // APB reset alone, during a core-side access: traffic goes on, the access is abandoned,
-    // and the first accesses after it work
+    // and a port read begun with the release waits for the core and completes
     $display("%0.3f ns: APB reset in mid-traffic", $realtime);
     begin
       bit error;
+      realtime released;
       fork
         apb.read(port_address(0, PORT_STATUS), value, error);
         begin
@@ -1060,11 +1079,16 @@ module link_top_tb;
       check(apb.abandoned == 1, "the core-side access under way at the APB reset was not abandoned");
       repeat (2) @(posedge apb_clk);
       apb_rst_n <= 1;
+      released = $realtime;
+      apb.read(port_address(0, PORT_STATUS), value, error);
+      check_first_access(released, error, "port 0 PORT_STATUS read");
+      check(value[2:0] == STATE_U0, $sformatf("port 0 state %0d after APB reset", value[2:0]));
     end
     apb.read_ok(REG_ID, value);
     check(value == 32'h494C_0100, $sformatf("ID reads %08h right after APB reset", value));
-    port_read(0, PORT_STATUS, value);
-    check(value[2:0] == STATE_U0, $sformatf("port 0 state %0d after APB reset", value[2:0]));
+    port_write(3, PORT_U1_LIMIT, 32'd11);
+    port_read(3, PORT_U1_LIMIT, value);
+    check(value == 32'd11, $sformatf("U1_LIMIT reads %0d after a write right after APB reset", value));
 
     // Reference reset alone: links in U0 stay up and nothing is lost; port 5 sleeps in U2
     feeding[5] = 0;
@@ -1120,7 +1144,8 @@ module link_top_tb;
     feeding[6] = 1;
 
     // APB reset while a suspend waits behind a resume still crossing to the reference clock:
-    // the access is abandoned, but the suspend written on the core side stands
+    // the access is abandoned, but the suspend written on the core side stands. A limit write begun
+    // with the release waits for the core and for the suspend ahead of it.
     feeding[1] = 0;
     drain_port(1, 20000);
     configure_port(1);
@@ -1128,6 +1153,7 @@ module link_top_tb;
     $display("%0.3f ns: APB reset during a configuration write", $realtime);
     begin
       bit error;
+      realtime released;
       fork
         apb.write(port_address(1, PORT_CONTROL), CONTROL_SUSPEND, error);
         begin
@@ -1138,9 +1164,11 @@ module link_top_tb;
       check(apb.abandoned == 2, "the configuration write under way at the APB reset was not abandoned");
       repeat (2) @(posedge apb_clk);
       apb_rst_n <= 1;
-      do
-        apb.read_ok(REG_CORE_STATUS, value);
-      while (value[0] !== 1'b1);
+      released = $realtime;
+      apb.write(port_address(1, PORT_U1_LIMIT), 32'd9, error);
+      check_first_access(released, error, "port 1 U1_LIMIT write");
+      port_read(1, PORT_U1_LIMIT, value);
+      check(value == 32'd9, $sformatf("U1_LIMIT reads %0d after a write begun with the APB reset release", value));
     end
     wait_state(1, STATE_U3, 20000, "suspend written before the APB reset");
     port_write(1, PORT_CONTROL, CONTROL_RESUME);

@@ -50,6 +50,7 @@ package partner_pkg;
       int unsigned id;
       link_packet packet;
       bit delayed;
+      int aborted_length;
       id = entry[63:32];
       delayed = entry[115];
       if (delivered_ids.exists(id)) begin
@@ -99,14 +100,17 @@ package partner_pkg;
       if (delayed && !packet.replayed && !rejected_ids.exists(id))
         fail($sformatf("%s: %s delivered as a replay, but no copy was refused", name, packet.describe()));
 
-      // Payload; one that a framing error cut short keeps its whole 32-byte lines
-      if (packet.credit_class() && !delayed && packet.corrupt_dppend && packet.length() < 32) begin
+      // Payload; one that a framing error cut short keeps the whole 32-byte lines of the words passed
+      // before the abort. The partition holds back the final word until it can mark it last, so that word
+      // never arrives, and a payload of whole lines loses its last line.
+      aborted_length = ((packet.length() + 3) / 4 - 1) * 4 / 32 * 32;
+      if (packet.credit_class() && !delayed && packet.corrupt_dppend && aborted_length <= 0) begin
         check(!with_payload && payload_error,
               $sformatf("%s: %s, aborted before its first whole line, delivered with %0d bytes and error flag %0d",
                         name, packet.describe(), payload.size(), payload_error));
       end else if (packet.credit_class() && !delayed) begin
         int expected_length;
-        expected_length = packet.corrupt_dppend ? packet.length() / 32 * 32 : packet.length();
+        expected_length = packet.corrupt_dppend ? aborted_length : packet.length();
         if (!with_payload) begin
           fail($sformatf("%s: %s delivered without its payload", name, packet.describe()));
           return;
