@@ -5,3 +5,10 @@
 proc keep_clock_logic { on } {
   set_opt_config -keep_logic $on
 }
+
+# Repair timing on the routed layout with extracted wires; the router's own
+# command routes and extracts again after each round and undoes a bad one
+proc repair_routed_hold { margin } {
+  repair_routed_timing -rounds 2 -hold_margin $margin -skip_layers \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+}
