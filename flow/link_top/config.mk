@@ -76,6 +76,11 @@ export TOP_TAP_BUFFER      = BUFx12f_ASAP7_75t_SL
 # cells. The partitions keep more for flat timing, which the top's own paths
 # do not need; at their 15 ps nearly every scan hop of the top took a buffer.
 export HOLD_SLACK_MARGIN   = 5
+
+# Routing
+# Mend the last hold misses on the routed layout, with 3 ps in hand
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/top_post_route.tcl
+export TOP_ROUTED_HOLD_MARGIN = 3
 export TOP_HOLD_CELLS      = */HB*xp67_ASAP7_75t_*
 
 # Scheduled offsets (ps at SS) and the limits that they keep to. The bank
