@@ -15,6 +15,12 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 100 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
+# The clock muxes pass either scan_clk or the functional clocks, never both,
+# so no path runs between the two sets. Timed together, the lockup latches
+# borrowed across them and gave scan_clk a minimum period of 10.2 ns.
+set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
+  -group [get_clocks {core_clk pipe_rx0_clk pipe_rx1_clk pipe_tx_clk ref_clk}]
+
 # Reset bypass
 # The bypass hands core_rst_n and ref_rst_n straight to the partition's
 # resets only while test_mode is 1. The top holds test_mode at 0 in its

@@ -106,10 +106,10 @@ signoff:
 	  if [ $$level = $(PARTITION) ]; then step $(MAKE) --no-print-directory LEVEL=$$level views; fi; \
 	done; \
 	for check in $(OWN_CHECKS_$(PARTITION)); do \
-	  step $(MAKE) --no-print-directory LEVEL=$(PARTITION) MEASURE_DEF=$(call ROUTED_DEF,$(PARTITION)) $$check; \
+	  step $(MAKE) --no-print-directory LEVEL=$(PARTITION) MEASURE_DEF=$(call ROUTED_DEF,$(PARTITION)) XCHECK_FROM=final $$check; \
 	done; \
 	for check in $(OWN_CHECKS_$(TOP)); do \
-	  step $(MAKE) --no-print-directory LEVEL=$(TOP) MEASURE_DEF=$(call ROUTED_DEF,$(TOP)) $$check; \
+	  step $(MAKE) --no-print-directory LEVEL=$(TOP) MEASURE_DEF=$(call ROUTED_DEF,$(TOP)) XCHECK_FROM=final $$check; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: failed:$$failed"; else echo "signoff: every step passed"; fi; \
 	exit $$status

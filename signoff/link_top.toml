@@ -57,6 +57,13 @@ reason = "the flops are swapped for scan flops after the floorplan and chained a
 
 # Clock crossings of the top's own logic
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ref_rst_n"]
+to = ["u_port*.core_rst_n", "u_port*.ref_rst_n"]
+modes = ["func"]
+reason = "each partition takes the pin resets at its own pins and releases them through its own two-flop synchronizers, which the partition's sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
