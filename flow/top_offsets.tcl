@@ -85,11 +85,16 @@ dict for {leaf_name iterms} [pins_by_net $early_pins] {
     foreach iterm $iterms {
       $iterm connect $best
     }
+    # Put the tap halfway from the tree's buffer to the registers. At the
+    # buffer, it drove up to 126 um of wire, and the registers' clock slew
+    # reached 77 ps at TT against the 60 ps limit.
     lassign [[[$best getFirstOutput] getInst] getLocation] tap_x tap_y
+    set tap_x [expr { (double($tap_x) / $dbu + $x) / 2 }]
+    set tap_y [expr { (double($tap_y) / $dbu + $y) / 2 }]
     set copy [insert_buffer -net [sta::db_to_sta_net $best] \
       -load_pins [lmap iterm $iterms { sta::db_to_sta_pin $iterm }] \
       -buffer_cell $::env(TOP_TAP_BUFFER) -buffer_name offset_early_$count -net_name offset_early_$count \
-      -location [list [expr { double($tap_x) / $dbu }] [expr { double($tap_y) / $dbu }]]]
+      -location [list $tap_x $tap_y]]
     set copy [sta::sta_to_db_inst $copy]
   }
   lappend ::top_offset_cells [$copy getName]

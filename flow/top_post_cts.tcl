@@ -34,10 +34,19 @@ foreach entry $memory_pins {
   $iterm connect $net
   dict lappend gate_memories [[$net getFirstOutput] getInst] $iterm
 }
+# Give each memory a buffer of its own: a regfile pair's four clock pins
+# (25 fF each) behind one buffer came out at 72 ps of slew at TT, over the
+# 60 ps limit
 set memory_buffers {}
-foreach gate [dict keys $gate_memories] {
-  lappend memory_buffers [insert_buffer -net [sta::db_to_sta_net [[$gate findITerm GCLK] getNet]] \
-    -buffer_cell $::env(TOP_MEMORY_BUFFER) -buffer_name memory_clock -net_name memory_clock]
+dict for {gate iterms} $gate_memories {
+  set by_memory {}
+  foreach iterm $iterms {
+    dict lappend by_memory [[$iterm getInst] getName] [sta::db_to_sta_pin $iterm]
+  }
+  dict for {memory pins} $by_memory {
+    lappend memory_buffers [insert_buffer -net [sta::db_to_sta_net [[$gate findITerm GCLK] getNet]] \
+      -load_pins $pins -buffer_cell $::env(TOP_MEMORY_BUFFER) -buffer_name memory_clock -net_name memory_clock]
+  }
 }
 set_dont_touch $memory_buffers
 puts "top_post_cts: [llength $memory_pins] memory clock pins back on [dict size $gate_memories] gates"
@@ -82,10 +91,12 @@ for { set pass 0 } { $pass < $::env(TOP_MEMORY_PASSES) } { incr pass } {
       [$gate findITerm CLK] disconnect
       [$gate findITerm CLK] connect $best
       remove_unloaded_buffers $old
+      # Halfway to the gate, so that neither wire is long
       lassign [[[$best getFirstOutput] getInst] getLocation] x y
+      lassign [$gate getLocation] gate_x gate_y
       insert_buffer -net [sta::db_to_sta_net $best] -load_pins [list [sta::db_to_sta_pin [$gate findITerm CLK]]] \
         -buffer_cell $::env(TOP_TAP_BUFFER) -buffer_name memory_tap -net_name memory_tap \
-        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+        -location [list [expr { double($x + $gate_x) / 2 / $dbu }] [expr { double($y + $gate_y) / 2 / $dbu }]]
     }
     puts [format "top_post_cts: %s %+.1f ps from the registers, clocked from %s" [$gate getName] $excess [$best getName]]
   }
