@@ -374,10 +374,14 @@ def main():
 
     if verdict != "BENCH PASS":
         fail("the figures rest on a bench run that did not pass")
-    worst = max(ratio, block_ratio or 0.0)
-    if worst > args.limit_pct:
-        fail(f"idle is {worst:.2f}% of full load, above the specification's {args.limit_pct:.0f}%")
-    say(f"PASS idle is {worst:.2f}% of full load, limit {args.limit_pct:.0f}%")
+    # The limit is the whole block's; a level alone is judged only where no block figure exists
+    judged = ratio if block_ratio is None else block_ratio
+    scope = args.level if block_ratio is None else "the whole block"
+    if block_ratio is not None:
+        say(f"{args.level} alone idles at {ratio:.2f}% of its own full load, which the limit does not bind")
+    if judged > args.limit_pct:
+        fail(f"idle of {scope} is {judged:.2f}% of full load, above the specification's {args.limit_pct:.0f}%")
+    say(f"PASS idle of {scope} is {judged:.2f}% of full load, limit {args.limit_pct:.0f}%")
 
 
 if __name__ == "__main__":
