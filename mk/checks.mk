@@ -58,9 +58,9 @@ ci:
 ci-lock:
 	$(SIGNOFF) lock
 
-# Design descriptions and testbenches on the RTL, with mutants where the bench is ready for them
-CI_FUNCTION_$(PARTITION) = lock,design,bench,mutants
-CI_FUNCTION_$(TOP)       = lock,design,bench,mutants
+# Design descriptions, testbenches, coverage and mutants on the RTL; coverage joined at the RTL freeze
+CI_FUNCTION_$(PARTITION) = lock,design,bench,coverage,mutants
+CI_FUNCTION_$(TOP)       = lock,design,bench,coverage,mutants
 
 $(addprefix ci-function-,$(PARTITION) $(TOP)): ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_$*) --out $(CHECKS_OUT)/$*.function

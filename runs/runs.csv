@@ -22,3 +22,11 @@ run,level,rtl,stage,cells,synth_area_um2,utilization_pct,core_wns_ps,core_tns_ps
 21,link_top,as run 19 with the banks' last gates held in their channels (RTL of 1bff42a),global route failed,,22519,,,,,,about 16800 tracks over capacity,not run,,link_top_taps_and_regions.rst
 22,link_top,as run 19 with the retry return register held in the middle (RTL of 1bff42a),GDS,,22519,,-241.9,-45119.6,,+0.5 func FF,0,0,,link_top_taps_and_regions.rst
 23,link_top,as run 19 with the clock muxes and gates in SLVT (RTL of 1bff42a),GDS,,22519,,-181.5,-19256.0,,+3.1 func FF,0,0,,link_top_clock_tree.rst
+24,port_link,cbbdf15,GDS and whole sign-off,20292,2574,64.7,64.3,0,,+8.2,0,0,0.39,port_link_signoff_cbbdf15.rst
+25,link_top,cbbdf15 with the bypass arcs cut by a path exception in the views,GDS,124362,,51.5,-112.9,-3966.2,,-3.3 FF,0,0,,link_top_first_whole_signoff.rst
+26,link_top,cbbdf15 with the bypass arcs disabled in the views and scan pins beside the partitions,GDS and whole sign-off,,,,39.5,0,,-0.7 FF (sign-off -0.8),0,0,,link_top_first_whole_signoff.rst
+27,link_top,dc91b1e with 10 ps hold margin before routing,GDS,126301,22474,51.8,-1.5,-1.5,,+4.0 FF,0,0,,link_top_first_whole_signoff.rst
+28,link_top,dc91b1e with 7 ps hold margin at global routing,GDS,,22474,,12.0,0,,-1.7 FF,0,0,,link_top_first_whole_signoff.rst
+29,link_top,dc91b1e with the repair after routing (3 ps),GDS,,22474,,13.7,0,,+3.1 FF,0,0,,link_top_first_whole_signoff.rst
+30,link_top,dc91b1e with shorter tap and memory branches,GDS,,22474,,10.7,0,,+10.0 FF,0,0,,link_top_first_whole_signoff.rst
+31,link_top,dc91b1e with the capped repair after routing (1 ps),GDS,,22474,,10.7,0,,+6.4 FF,0,0,,link_top_first_whole_signoff.rst
