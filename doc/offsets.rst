@@ -21,29 +21,41 @@ Offsets of the top
      - hold buffers at FF
    * - bank arbiter to bank address, enables and write data
      - the engines' and the fabric link's pool request registers and the
-       four arbiters' pointers, 80 registers
-     - -98 ps (-51 ps) on average, -63 to -140 ps at SS by register;
-       target 110 ps, each group at most 130 ps
+       four arbiters' pointers, 80 registers in 15 groups
+     - -76.5 ps (-37.3 ps) on average, -50 to -150 ps at SS by register;
+       target 110 ps, each group at most 130 ps when it is placed
      - the arbiter grants and drives the bank's address, enables and write
        data in the cycle in which it sees the requests
-     - 675 buffers, 53.6 um2, of which 17 pads on the select nets
-       (1.7 um2) and 38 at write-data pins (3.6 um2)
+     - 426 buffers, 34.6 um2, of which 27 at write-data pins (2.3 um2),
+       and 15 pads on the select nets (1.5 um2)
    * - bank read to its capture registers
      - the engines' transmit lines and the fabric link's delivery slots,
        3,072 registers
      - none
-     - the read path has +122 ps of setup slack at SS without an offset,
+     - the read path has +124.8 ps of setup slack at SS without an offset,
        so a late clock would only spend insertion and hold
      - none
+   * - memory clock pins
+     - the eight banks' and four regfiles' clock pins
+     - -23.8 ps (-8.0 ps) on average, from the gates' taps
+     - each memory gate sits where its arrival comes nearest the
+       registers'; the remainder is what the tap leaves
+     - counted with the early group's write-data pins
 
 The offsets are measured against the mean arrival of the top's other core
-registers (392 ps at SS) at SS and at FF. You find them, with the worst
+registers (394.4 ps at SS) at SS and at FF. You find them, with the worst
 slack of the bank paths and the hold buffers of each group, in
-``top_clocks_final.txt`` among the routed top's reports, here of the
-layout built with the partition's timing views. The bank figures rest on
-the typical-only SRAM model and are estimates. In that layout the arbiter
-path still misses setup by 91 ps at SS, where the last gate of a bank's
-write-data multiplexer sits far from the bank's pin.
+``top_clocks_final.txt`` among the routed top's reports, here of run 33
+(``make signoff`` from a clean checkout of 494ce0a). The bank figures rest
+on the typical-only SRAM model and are estimates. In that layout the
+arbiter path meets setup at SS with 10.7 ps to spare (from
+``u_fabric.read_pending[1]``), and hold into the bank inputs at FF has
+27.6 ps.
+
+Each group's buffer sits halfway from the tree's net to its registers, so
+that neither wire is long. At the tree's buffer, the taps drove up to
+126 um of wire and broke the 60 ps clock slew limit at TT; halfway, the
+offsets came out about 20 ps smaller than the 98 ps of the earlier layout.
 
 How the offsets are built
 -------------------------
@@ -54,8 +66,8 @@ on a pin. The early group is every register in the fan-in of the banks'
 one-hot select nets, found by query, so that it follows the RTL. Its
 registers are taken off their leaf nets one leaf net at a time and hung on
 a net further up their branch, whose arrival plus one buffer comes nearest
-to the target, through a buffer of their own placed where that net is
-driven, so that the tree's net carries no long wire. The way up ends at the
+to the target, through a buffer of their own placed halfway between that
+net's driver and the registers. The way up ends at the
 branch's clock gate. If the target lies above the gate, the group gets a
 copy of the gate with the same enable, fed from the gate's own clock
 path. A second pass moves a group one net further up where it fell more

@@ -126,11 +126,13 @@ Size of the top
 
 The first synthesis of the top, with the partitions as black boxes, gave
 about 69,000 cells, 4.6 times the 15,000 estimated. Most of them are
-registers in the port engines and the retry staging. That size is being
-reduced, and the latest synthesis (``make synth LEVEL=link_top``) gives
-56,480 cells, 22,303 of them registers, in 22,446 um2 with the macros. The
-floorplan has room for either, because the row of partitions, not the
-top's own cells, sets the top's width (see `Floorplan`).
+registers in the port engines and the retry staging. Removing duplicated
+buffering brought it down, and synthesis of the frozen RTL (``make synth
+LEVEL=link_top``) gives 55,745 cells, 22,526 of them registers, in
+22,474 um2 with the macros. That is still over the size check's 45,000,
+and it stays open. The floorplan has room for it, because the row of
+partitions, not the top's own cells, sets the top's width (see
+`Floorplan`).
 
 Throughput
 ----------

@@ -30,3 +30,5 @@ run,level,rtl,stage,cells,synth_area_um2,utilization_pct,core_wns_ps,core_tns_ps
 29,link_top,dc91b1e with the repair after routing (3 ps),GDS,,22474,,13.7,0,,+3.1 FF,0,0,,link_top_first_whole_signoff.rst
 30,link_top,dc91b1e with shorter tap and memory branches,GDS,,22474,,10.7,0,,+10.0 FF,0,0,,link_top_first_whole_signoff.rst
 31,link_top,dc91b1e with the capped repair after routing (1 ps),GDS,,22474,,10.7,0,,+6.4 FF,0,0,,link_top_first_whole_signoff.rst
+32,port_link,dc91b1e (clean checkout of 494ce0a),GDS and whole sign-off from make signoff,20292,2574,64.7,64.3,0,,+8.2,0,0,0.39,signoff_clean_494ce0a.rst
+33,link_top,dc91b1e (clean checkout of 494ce0a),GDS and whole sign-off from make signoff,121767,22474,51.4,22.8,0,,+5.5,0,0,13.3 (5.92 over the block),signoff_clean_494ce0a.rst

@@ -1,4 +1,23 @@
 name,figure,value
+link_top,bench_idle_end_ns,17979
+link_top,bench_idle_start_ns,15979
+link_top,bench_line_rate_pct,100
+link_top,bench_load_end_ns,11285
+link_top,bench_load_start_ns,6285
+link_top,bench_wake_ns,108
+link_top,cell_area_um2,17925.2
+link_top,core_area_um2,141297
+link_top,die_area_um2,143003
+link_top,excepted_endpoints,3890
+link_top,exceptions,14
+link_top,hold_slack_ns,0.005535
+link_top,max_delays_ns,1
+link_top,period_ns,1
+link_top,power_mw,142.033
+link_top,setup_slack_ns,0.022803
+link_top,synth_cells,55725
+link_top,timed_endpoints,100098
+link_top,wire_length_um,1.53151e+06
 port_link,bench_idle_end_ns,10646
 port_link,bench_idle_start_ns,9146
 port_link,bench_line_rate_pct,99.83
