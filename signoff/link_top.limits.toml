@@ -1,7 +1,8 @@
 # link_top: eight port partitions, header stores, payload pool, fabric link and APB registers
 kind = "block"
 kit = "asap7"
-cells = 30000                  # the top's own cells: twice the 15,000-instance estimate
+cells = 56000                  # the top's own synthesized cells, planned size corrected after synthesis:
+                               # the 15,000 estimate left out the per-port line buffers and header staging
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of the 3% per rail
@@ -95,3 +96,18 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 99.5
+
+# wake from U2 on LFPS, receiver ready
+[[goal]]
+figure = "bench_wake_ns"
+max = 500
+
+# retry header return, absent contention
+[[goal]]
+figure = "bench_retry_return_cycles"
+max = 7
+
+# outline at the RTL freeze: the partition row with its channels, and the pool band north of it
+[[goal]]
+figure = "die_area_um2"
+max = 143100

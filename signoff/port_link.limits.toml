@@ -44,3 +44,13 @@ uncertainty_ns = [0.010, 0.100]
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 99.5
+
+# wake from U2 on LFPS, receiver ready
+[[goal]]
+figure = "bench_wake_ns"
+max = 500
+
+# outline at the RTL freeze: a 1:2 rectangle at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5300
