@@ -99,16 +99,23 @@ included. It is split as follows.
      - limit
      - derivation
    * - top pin to each partition's ``core_clk`` pin
-     - 150 ps
+     - 200 ps
      - the pin sits at the north centre, and the farthest partition pin is
        about 370 um away (230 um across, 140 um down); a buffered trunk on
-       M6 and M7 takes about 30 ps a 100 um at SS
+       M6 and M7 of SLVT buffers reached the partition pins at 163 ps at
+       global routing and 182 to 196 ps routed, about 50 ps a 100 um at SS
    * - inside the partition
-     - 300 ps
-     - mux, clock gate and a tree of about four levels to some 5,000 flops
+     - 250 ps
+     - mux, clock gate and a tree of about four levels to some 2,100 flops,
+       which the routed partition reaches at 190 to 228 ps
    * - late scheduled offsets
      - 150 ps
      - the capture registers of the bank reads, the only late offsets
+
+The first split gave 150 ps to the trunk and 300 ps to the partition, on an
+estimate of 30 ps a 100 um for the trunk. The routed top needed more than
+that, while the partition used less than 230 ps, so 50 ps moved from the
+partition's share to the trunk's. The total is unchanged.
 
 The top's own registers are balanced to the partitions' flops, which the
 first two segments place at about 450 ps. The lane and transmit clocks have

@@ -94,7 +94,7 @@ Main sizes and margins
      - about 69,000 cells at the first synthesis, 56,480 at the latest
      - planned at 15,000 instances; see `Size of the top`_
    * - core insertion
-     - 150 + 300 + 150 ps
+     - 200 + 250 + 150 ps
      - top pin to partition pin, inside the partition, late offsets;
        600 ps in total at SS; see `Clocking`
    * - idle power

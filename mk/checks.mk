@@ -86,30 +86,61 @@ ci-early-$(TOP):
 ci-floorplan-$(PARTITION):
 	$(MAKE) --no-print-directory LEVEL=$(PARTITION) check-floorplan
 
-# Each level built to GDS and run whole, the partition first since the top
-# reads its views, then the project's own checks on the routed levels. A
-# failing step does not stop the later ones, and the target fails at the end.
+# Each level built to GDS and run whole, and the project's own checks on
+# the routed levels. The partition's run and own checks go beside its views
+# and the top's layout, since the top reads only the views, and the top's
+# own checks go beside the top's run. A failing step does not stop the
+# independent ones, and the target fails at the end.
 SIGNOFF_RECORD ?= --record
-OWN_CHECKS_$(PARTITION) = scan-shift xcheck utilization vt-share hold-buffers power-ratio skp-envelope
-OWN_CHECKS_$(TOP)       = scan-shift xcheck vt-share hold-buffers clock-tree flat-timing power-ratio
+SIGNOFF_LOGS    = build/signoff-logs
+OWN_CHECKS_$(PARTITION) = scan-shift xcheck utilization vt-share hold-buffers clock-tree power-ratio skp-envelope
+OWN_CHECKS_$(TOP)       = scan-shift xcheck hold-buffers clock-tree clock-path flat-timing vt-share power-ratio
+# The top's share and ratio figures read the partition's own
+OWN_AFTER_$(PARTITION)  = vt-share power-ratio
 ROUTED_DEF              = build/$(1)/results/asap7/$(1)/base/6_final.def
+OWN_CHECK               = $(MAKE) --no-print-directory LEVEL=$(1) MEASURE_DEF=$(call ROUTED_DEF,$(1)) XCHECK_FROM=final
 
 signoff:
-	@status=0; failed=""; \
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@begin=$$(date +%s); \
 	step() { \
-	  echo "signoff: $$*"; \
-	  if ! "$$@"; then status=1; failed="$$failed [$$*]"; fi; \
+	  name=$$1; shift; start=$$(date +%s); echo "signoff: $$name started"; \
+	  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1 < /dev/null; then \
+	    grep -h "^SIGNOFF \|: PASS\|: FAIL" $(SIGNOFF_LOGS)/$$name.log | tail -n 2 | sed "s/^/signoff: $$name: /"; \
+	    echo "signoff: $$name passed in $$(($$(date +%s) - start)) s"; \
+	  else \
+	    tail -n 20 $(SIGNOFF_LOGS)/$$name.log | sed "s/^/signoff: $$name: /"; \
+	    echo "signoff: $$name FAILED after $$(($$(date +%s) - start)) s, log in $(SIGNOFF_LOGS)/$$name.log"; \
+	    echo $$name >> $(SIGNOFF_LOGS)/failed; return 1; \
+	  fi; \
 	}; \
-	for level in $(PARTITION) $(TOP); do \
-	  step $(MAKE) --no-print-directory LEVEL=$$level finish; \
-	  step $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); \
-	  if [ $$level = $(PARTITION) ]; then step $(MAKE) --no-print-directory LEVEL=$$level views; fi; \
-	done; \
-	for check in $(OWN_CHECKS_$(PARTITION)); do \
-	  step $(MAKE) --no-print-directory LEVEL=$(PARTITION) MEASURE_DEF=$(call ROUTED_DEF,$(PARTITION)) XCHECK_FROM=final $$check; \
-	done; \
-	for check in $(OWN_CHECKS_$(TOP)); do \
-	  step $(MAKE) --no-print-directory LEVEL=$(TOP) MEASURE_DEF=$(call ROUTED_DEF,$(TOP)) XCHECK_FROM=final $$check; \
-	done; \
-	if [ $$status -ne 0 ]; then echo "signoff: failed:$$failed"; else echo "signoff: every step passed"; fi; \
-	exit $$status
+	own_partition() { \
+	  for check in $(OWN_CHECKS_$(PARTITION)); do step $(PARTITION)-$$check $(call OWN_CHECK,$(PARTITION)) $$check; done; \
+	  touch $(SIGNOFF_LOGS)/$(PARTITION).done; \
+	}; \
+	own_top() { \
+	  for check in $(OWN_CHECKS_$(TOP)); do \
+	    case " $(OWN_AFTER_$(PARTITION)) " in *" $$check "*) \
+	      while [ ! -e $(SIGNOFF_LOGS)/$(PARTITION).done ]; do sleep 20; done;; esac; \
+	    step $(TOP)-$$check $(call OWN_CHECK,$(TOP)) $$check; \
+	  done; \
+	}; \
+	if step $(PARTITION)-finish $(MAKE) --no-print-directory LEVEL=$(PARTITION) finish; then \
+	  { step $(PARTITION)-signoff $(SIGNOFF) run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); \
+	    own_partition; } & \
+	  if step $(PARTITION)-views $(MAKE) --no-print-directory LEVEL=$(PARTITION) views && \
+	     step $(TOP)-finish $(MAKE) --no-print-directory LEVEL=$(TOP) finish; then \
+	    own_top & \
+	    step $(TOP)-signoff $(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); \
+	  else \
+	    echo "signoff: $(TOP) not run, since its layout or the partition's views failed"; echo $(TOP) >> $(SIGNOFF_LOGS)/failed; \
+	  fi; \
+	  wait; \
+	else \
+	  echo "signoff: nothing else run, since the partition's layout failed"; \
+	fi; \
+	$(foreach target,$(SIGNOFF_AFTER),step $(target) $(MAKE) --no-print-directory $(target);) \
+	echo "signoff: $$(($$(date +%s) - begin)) s in all"; \
+	if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; fi; \
+	echo "signoff: every step passed"

@@ -23,7 +23,7 @@ check_cells = $(foreach vt,RVT LVT SLVT,\
 CHECK_MACRO_LIBS  = $(foreach macro,$(MACROS_link_top),$(LIB_DIR)/$(macro).lib)
 CHECK_MODELS      = $(sort $(wildcard rtl/macros/*.v))
 
-.PHONY: scan-shift xcheck flat-timing clock-tree skp-envelope
+.PHONY: scan-shift xcheck flat-timing clock-tree clock-path skp-envelope
 
 # Shift through every chain of the routed netlist; the top's chains run through the partitions
 scan-shift:
@@ -105,6 +105,15 @@ clock-tree:
 	CLOCK_SPEF=$(CHECK_SPEF) CLOCK_PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef CLOCK_SDC=$(SDC) \
 	CLOCK_WIRES='$(CHECK_WIRES)' \
 	  $(CHECK_STA) scripts/clock_tree.tcl 2>&1 | tee $(CHECKS_WORK)/clock_tree/$(LEVEL).log
+
+# Routed core clock path from the top's pin to each partition's pin, cells
+# and wire by layer; it fails where the path holds more than buffers
+CLOCK_PATH_SINKS = $(foreach port,0 1 2 3 4 5 6 7,u_port$(port)/core_clk)
+
+clock-path:
+	@mkdir -p $(CHECKS_WORK)/clock_path
+	python3 scripts/clock_path.py --netlist $(TOP_RESULTS)/6_final.v --def $(TOP_RESULTS)/6_final.def \
+	  --sinks $(CLOCK_PATH_SINKS) 2>&1 | tee $(CHECKS_WORK)/clock_path/link_top.log
 
 # Receive tolerance: the partition bench's SKP run over runs of valid-low
 # cycles and lane skew. SKP_EXPECT lists run:skew pairs that must pass at

@@ -4,6 +4,11 @@ set level $::env(CLOCK_LEVEL)
 set partition_copies {}
 set failures {}
 
+# Core insertion split at SS: top pin to partition pin, inside the partition, whole block
+set pin_share 200
+set partition_share 250
+set core_limit 600
+
 # Stop on an input that is missing
 foreach name {CLOCK_LIBS CLOCK_NETLISTS CLOCK_SPEF CLOCK_SDC} {
   foreach path $::env($name) {
@@ -188,7 +193,7 @@ proc measure { name clock source_arrival sinks insertion_limit skew_limit offset
 
 set offsets [offset_sinks]
 if { $level eq "port_link" } {
-  puts "clock_tree: port_link alone, so core_clk is held to the partition's 300 ps share;"
+  puts "clock_tree: port_link alone, so core_clk is held to the partition's $partition_share ps share;"
   puts "clock_tree: the 600 ps from the top's pin and the block's skew need the routed top"
 }
 puts "clock_tree: [dict size $offsets] register clock pins below scheduled offset cells"
@@ -197,14 +202,14 @@ puts [format "\n%-24s %6s %6s %9s %9s %9s %7s %9s %6s  %s" clock sinks offset "m
 
 if { $level eq "port_link" } {
   # The partition's share: core from its pin through mux, gate and tree
-  measure core_clk core_clk 0.0 [clock_sinks core_clk] 300 100 $offsets
+  measure core_clk core_clk 0.0 [clock_sinks core_clk] $partition_share 100 $offsets
   foreach clock {pipe_rx0_clk pipe_rx1_clk pipe_tx_clk} {
     measure $clock $clock 0.0 [clock_sinks $clock] 350 80 $offsets
   }
 } else {
   # Core from the top's pin to every register and memory, flat
   set core_sinks [clock_sinks core_clk]
-  measure core_clk core_clk 0.0 $core_sinks 600 100 $offsets
+  measure core_clk core_clk 0.0 $core_sinks $core_limit 100 $offsets
 
   # Each partition's share of the core clock, and its lane and transmit clocks
   foreach copy $partition_copies {
@@ -215,8 +220,8 @@ if { $level eq "port_link" } {
       lappend failures "$copy core_clk pin"
       continue
     }
-    set result [expr { $pin_arrival <= 150 ? "PASS" : "FAIL" }]
-    puts [format "%-24s %48.1f %17.0f %6s  %s" "$copy/core_clk pin" $pin_arrival 150 - $result]
+    set result [expr { $pin_arrival <= $pin_share ? "PASS" : "FAIL" }]
+    puts [format "%-24s %48.1f %17.0f %6s  %s" "$copy/core_clk pin" $pin_arrival $pin_share - $result]
     puts "FIGURE clock_insertion_ps.$copy.core_clk_pin [format %.1f $pin_arrival]"
     if { $result eq "FAIL" } {
       lappend failures "$copy core_clk pin"
@@ -227,7 +232,7 @@ if { $level eq "port_link" } {
         lappend inside $pin
       }
     }
-    measure $copy.core_clk core_clk $pin_arrival $inside 300 100 $offsets
+    measure $copy.core_clk core_clk $pin_arrival $inside $partition_share 100 $offsets
     foreach lane {rx0 rx1 tx} {
       set clock pipe${port}_${lane}_clk
       set pin_arrival [partition_pin_arrival $copy pipe_${lane}_clk]
