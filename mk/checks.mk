@@ -93,7 +93,7 @@ ci-floorplan-$(PARTITION):
 # independent ones, and the target fails at the end.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_LOGS    = build/signoff-logs
-OWN_CHECKS_$(PARTITION) = scan-shift xcheck utilization vt-share hold-buffers clock-tree power-ratio skp-envelope
+OWN_CHECKS_$(PARTITION) = scan-shift xcheck utilization vt-share hold-buffers clock-tree lock-loop power-ratio skp-envelope
 OWN_CHECKS_$(TOP)       = scan-shift xcheck hold-buffers clock-tree clock-path flat-timing vt-share power-ratio
 # The top's share and ratio figures read the partition's own
 OWN_AFTER_$(PARTITION)  = vt-share power-ratio

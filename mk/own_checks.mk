@@ -23,7 +23,7 @@ check_cells = $(foreach vt,RVT LVT SLVT,\
 CHECK_MACRO_LIBS  = $(foreach macro,$(MACROS_link_top),$(LIB_DIR)/$(macro).lib)
 CHECK_MODELS      = $(sort $(wildcard rtl/macros/*.v))
 
-.PHONY: scan-shift xcheck flat-timing clock-tree clock-path skp-envelope
+.PHONY: scan-shift xcheck flat-timing clock-tree clock-path lock-loop skp-envelope
 
 # Shift through every chain of the routed netlist; the top's chains run through the partitions
 scan-shift:
@@ -114,6 +114,14 @@ clock-path:
 	@mkdir -p $(CHECKS_WORK)/clock_path
 	python3 scripts/clock_path.py --netlist $(TOP_RESULTS)/6_final.v --def $(TOP_RESULTS)/6_final.def \
 	  --sinks $(CLOCK_PATH_SINKS) 2>&1 | tee $(CHECKS_WORK)/clock_path/link_top.log
+
+# Setup slack at SS of the framer's lock loop and of its entry and exit
+# legs, by register group, on the routed partition
+lock-loop:
+	@mkdir -p $(CHECKS_WORK)/lock_loop
+	LOOP_LIBS="$(call check_cells,SS)" LOOP_NETLIST=$(PARTITION_RESULTS)/6_final.v \
+	LOOP_SPEF=$(PARTITION_RESULTS)/6_final.spef LOOP_SDC=constraints/port_link.func.sdc \
+	  $(CHECK_STA) scripts/lock_loop.tcl 2>&1 | tee $(CHECKS_WORK)/lock_loop/port_link.log
 
 # Receive tolerance: the partition bench's SKP run over runs of valid-low
 # cycles and lane skew. SKP_EXPECT lists run:skew pairs that must pass at
