@@ -204,17 +204,94 @@ packets in order.
 
 Each port keeps its transmit packets in a ring of 64 lines of 32 bytes (one
 line for each header beat and one for each payload beat) with a queue of
-four packets. Bit *P* is high while port *P* is in link reset, and
-otherwise while the ring and the queue have room for three more beats, so
-a port takes beats in consecutive cycles until its ring is nearly full. A
-line is freed when the engine reads it back from the pool to send it, at
-most two lines ahead of the words that the partition takes.
+four packets. Bit *P* is low while port *P* is in reset (see `Ready bits in
+a port reset`_), and otherwise high while the ring and the queue have room
+for three more beats, so a port takes beats in consecutive cycles until its
+ring is nearly full. A line is freed when the engine reads it back from the
+pool to send it, at most two lines ahead of the words that the partition
+takes.
 
-A beat for a port in link reset is accepted, discarded and counted in the
-port's ``TX_DISCARD_COUNT``, and so are the remaining beats of a packet that
-a link reset cut, up to the next header beat. A beat that was sent while
-its port's bit was low and finds no room is discarded and counted in the
-same way, with the rest of its packet.
+A beat that reaches a port in link reset is accepted, discarded and counted
+in the port's ``TX_DISCARD_COUNT``, and so are the remaining beats of a
+packet that a reset cut, up to the next header beat. A beat that was sent
+while its port's bit was low and finds no room is discarded and counted in
+the same way, with the rest of its packet. A discarded beat never takes a
+line, and the reset empties the ring and the queue, so every line that a
+bit reserved is free again exactly once when the reset ends. Packets that
+wait in the queue when the reset begins are dropped with it and are not
+counted.
+
+Ready bits in a port reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A port's reset begins at the ``core_clk`` edge after which the partition's
+``status_in_reset`` is high, called *E* below, and the port's registers take
+their reset values at the next edge. A beat sits in the input register in
+the cycle after the edge that accepted it, and it is discarded if
+``status_in_reset`` is high in that cycle. If ``status_in_reset`` falls at
+edge *X*, every beat accepted at an edge from *E* to the one before *X* is
+therefore discarded. The bit is registered at the pin, so it falls one
+cycle after ``status_in_reset`` rises, unless the block learns of the reset
+earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset of port *P*
+     - edge *E*
+     - bit *P* low from
+     - beats sent against a high bit and discarded
+   * - link reset from the link (state inactive, PHY not ready, or a
+       reference reset while the PHY is not ready)
+     - ``status_in_reset`` rises
+     - *E* + 1
+     - those accepted at *E* and *E* + 1, at most two
+   * - link reset written to ``PORT_CONTROL`` bit 0
+     - two edges after the partition's ``config_ack`` of the write
+     - *E* - 1, one cycle ahead of the reset
+     - none
+   * - core reset (``core_rst_n`` low)
+     - the first ``core_clk`` edge after ``core_rst_n`` falls
+     - *E*, together with ``fab_tx_ready``
+     - none counted, since the counters are cleared
+   * - transmit path on ``pipeP_tx_clk``
+     - the third ``pipeP_tx_clk`` edge after *E* of the link reset that
+       carries it, or later
+     - at least five core cycles before that edge
+     - none beyond those of the link reset
+
+The transmit path has no reset of its own. The engine's transmit side and
+the partition's core-side transmit logic are reset by the link reset at
+*E*, and the ``pipeP_tx_clk`` side takes the same reset through a
+synchronizer. A core reset puts every port in link reset, and
+``status_in_reset`` is still high when the top leaves the core reset, so
+every bit stays low until the port's link reset ends.
+
+A beat presented in the cycle before *E* of a core reset meets
+``fab_tx_ready`` high and is accepted, but the core reset clears it with
+everything else that the block holds for transmission. The lead of one
+cycle for a written link reset covers the one beat that can be in the input
+register when the bit falls, so every beat that you send against a high bit
+reaches the queue before the reset. The write completes on APB only after
+the reset has begun.
+
+To lose no beat to a reset, you must do the following:
+
+- Send a beat for port *P* only in a cycle in which bit *P* is high.
+- Restart a port after its reset with a header beat. The rest of a packet
+  that the reset cut is discarded and counted up to the next header beat,
+  so send that packet again whole, or drop it.
+- After a link reset that you write to ``PORT_CONTROL``, drop the port's
+  open packet once the write has completed. No beat of that reset is then
+  discarded.
+- Expect up to two discarded beats for a link reset that the link starts.
+  ``TX_DISCARD_COUNT`` and interrupt bit 4 report them, and ``PORT_STATUS``
+  shows the reset.
+
+For one reset of port *P*, the growth of ``TX_DISCARD_COUNT`` equals the
+beats for port *P* accepted at the edges from *E* to the one before *X*,
+plus the payload beats for port *P* accepted from *X* on, before its next
+header beat.
 
 APB
 ~~~
@@ -310,7 +387,8 @@ the logic behind it is in reset.
    * - ``core_rst_n``
      - clears the top's core logic, the payload pool's pointers, the header
        stores' arbiters and every partition's core logic, and puts every
-       port in link reset. ``fab_tx_ready`` is low, ``fab_rx_valid`` is low,
+       port in link reset. ``fab_tx_ready`` and every bit of
+       ``fab_tx_port_ready`` are low, ``fab_rx_valid`` is low,
        and core-side APB accesses complete with ``apb_pslverr``. The
        partition's clock gate is held open, so every gated register is
        reset. Each port's link state reads 0 (link reset) with P0
@@ -338,8 +416,9 @@ the logic behind it is in reset.
        inactive, or link state 0 with ``sbP_phy_ready`` low)
      - clears one port's lane, transmit and tracker logic and both sides of
        its asynchronous FIFOs. Received data of the port is dropped and
-       reported, and fabric beats for the port are discarded and counted.
-       The other ports do not notice it
+       reported. The port's bit of ``fab_tx_port_ready`` is low, and
+       fabric beats that reach the port are discarded and counted (see
+       `Ready bits in a port reset`_). The other ports do not notice it
 
 Partition ports
 ---------------
@@ -516,7 +595,10 @@ Configuration and status
        words dropped in link reset (see below)
 
 ``config_ack`` follows two core cycles after ``config_valid`` rises with the
-clock running. A write of a timer limit (addresses 1 to 5) also waits for the
+clock running. After the acknowledge of a write to register 0 with bit 0
+set, ``status_in_reset`` is high from the second core cycle on, whatever
+the clock gate did before. The top relies on this to drop the port's ready
+bit one cycle ahead of the reset. A write of a timer limit (addresses 1 to 5) also waits for the
 reference controller's next copy of the limits, up to about three reference
 cycles, and a write with resume or suspend set waits while the previous
 command is still crossing to ``ref_clk``, up to about six reference cycles.

@@ -226,6 +226,11 @@ packet up to the next header beat. Packets that already wait in the port's
 transmit queue when a link reset starts are dropped with it and are not
 counted.
 
+A write of 1 to ``PORT_CONTROL`` bit 0 completes once the port is in link
+reset. The port's bit of ``fab_tx_port_ready`` falls one core cycle before
+the reset begins, so no beat sent against a high bit is discarded in that
+reset (see Interface, Ready bits in a port reset).
+
 Timer limits
 ~~~~~~~~~~~~
 

@@ -27,6 +27,7 @@ module fabric_link (
 
     // port state
     input  wire [7:0]    port_in_reset,
+    input  wire [7:0]    port_reset_ahead,
     output reg  [7:0]    tx_discard,
 
     // beats to the engines
@@ -234,12 +235,15 @@ module fabric_link (
     end
 
     // A port's ready bit promises room for a beat presented against it.
-    // The engine counts in the beats that may be on their way unseen.
+    // The engine counts in the beats that may be on their way unseen. The
+    // bit is low in every port reset, and falls a cycle ahead of a link
+    // reset ordered over APB, so that the last beat sent against it still
+    // finds the port out of reset in the input register.
     always @(posedge clock) begin
         if (reset) begin
             port_ready_n <= 8'hFF;
         end else begin
-            port_ready_n <= ~(port_in_reset | tx_accept);
+            port_ready_n <= port_in_reset | port_reset_ahead | ~tx_accept;
         end
     end
 

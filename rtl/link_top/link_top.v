@@ -295,6 +295,7 @@ module link_top (
     wire [31:0]   fabric_pool_row;
     wire [255:0]  beat_data;
     wire [7:0]    tx_discard;
+    wire [7:0]    link_reset_ahead;
     wire [7:0]    deliver_request;
     wire [7:0]    deliver_header;
     wire [31:0]   deliver_entry;
@@ -1362,6 +1363,7 @@ module link_top (
         .fab_tx_last         (fab_tx_last),
         .fab_tx_bytes        (fab_tx_bytes),
         .port_in_reset       (status_in_reset),
+        .port_reset_ahead    (link_reset_ahead),
         .tx_discard          (tx_discard),
         .tx_beat_present     (tx_beat_present),
         .tx_beat_valid       (tx_beat_valid),
@@ -1444,6 +1446,7 @@ module link_top (
                 .status_event      (status_event[port*4 +: 4]),
                 .clock_on          (wake_clock_on[port]),
                 .tx_discard        (tx_discard[port]),
+                .link_reset_ahead  (link_reset_ahead[port]),
                 .interrupt_request (port_interrupt[port])
             );
         end

@@ -26,6 +26,7 @@ module port_registers (
     input  wire [3:0]  status_event,
     input  wire        clock_on,
     input  wire        tx_discard,
+    output wire        link_reset_ahead,
 
     output reg         interrupt_request
 );
@@ -51,6 +52,8 @@ module port_registers (
     reg  [5:0]  dirty;
     reg  [2:0]  forward_index;
     reg  [2:0]  config_index;
+    wire        link_reset_taken;
+    reg         link_reset_taken_seen;
 
     assign write_access = access_valid & access_write;
     assign write_select = write_access ? (16'd1 << access_index) : 16'd0;
@@ -139,6 +142,22 @@ module port_registers (
     assign config_address = {1'b0, config_index};
 
     assign config_busy = (|dirty) | config_valid;
+
+    // Warn the fabric link of a link reset that the partition has taken.
+    // The partition's status rises exactly two cycles after its acknowledge,
+    // whatever its clock gate did before, so the ready bit, registered from
+    // this, falls exactly one cycle ahead of the reset.
+    assign link_reset_taken = config_valid & config_ack & (config_address == 4'd0) & config_data[0];
+
+    always @(posedge clock) begin
+        if (reset) begin
+            link_reset_taken_seen <= 1'b0;
+        end else begin
+            link_reset_taken_seen <= link_reset_taken;
+        end
+    end
+
+    assign link_reset_ahead = link_reset_taken | link_reset_taken_seen;
 
     // Error counters saturate; a write clears one
     assign counter_event = {tx_discard, status_event};
