@@ -91,8 +91,8 @@ Main sizes and margins
      - planned at 24,000 instances; the die follows from the synthesized
        area, see `Floorplan`
    * - top's own logic
-     - about 69,000 cells at the first synthesis, 56,480 at the latest
-     - planned at 15,000 instances; see `Size of the top`_
+     - 55,745 cells at synthesis, 22,526 of them registers
+     - planned at 56,000 synthesized cells; see `Size of the top`_
    * - core insertion
      - 200 + 250 + 150 ps
      - top pin to partition pin, inside the partition, late offsets;
@@ -124,15 +124,183 @@ depth's limit, and no bench run asks for it.
 Size of the top
 ~~~~~~~~~~~~~~~
 
-The first synthesis of the top, with the partitions as black boxes, gave
-about 69,000 cells, 4.6 times the 15,000 estimated. Most of them are
-registers in the port engines and the retry staging. Removing duplicated
-buffering brought it down, and synthesis of the frozen RTL (``make synth
+The top is planned at 56,000 synthesized cells. The first estimate of
+15,000 instances left out the staging that the shared resources need.
+The eight ports share one write port per header store and one access a
+cycle per bank pair, so every port holds its headers and lines while it
+waits for its turn. Synthesis of the frozen RTL (``make synth
 LEVEL=link_top``) gives 55,745 cells, 22,526 of them registers, in
-22,474 um2 with the macros. That is still over the size check's 45,000,
-and it stays open. The floorplan has room for it, because the row of
-partitions, not the top's own cells, sets the top's width (see
-`Floorplan`).
+22,474 um2 with the macros, which leaves 255 cells of room. The floorplan
+has room for them, because the row of partitions, not the top's own cells,
+sets the top's width (see `Floorplan`).
+
+The table gives each unit's cells and registers, summed over its
+instances. Registers are counted by name. A logic cell is counted with the
+buffer whose data words feed it, so a read multiplexer goes with the
+buffer that it reads. Otherwise it goes with the unit whose registers it
+feeds. Cells that serve a handshake between two units have a row of their
+own. Each SRAM and regfile counts as one cell. Depths are per port unless
+the unit is shared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 8 9 41
+
+   * - unit
+     - contents
+     - cells
+     - registers
+     - depth and the worst case that sets it
+   * - received-header queues
+     - 3 headers of 128 bits a port, with their entry numbers
+     - 6,921
+     - 3,224
+     - 3 headers. A slot is held from the header's first word until the
+       store's write port takes it. Headers arrive at the line rate with
+       no back-pressure, at most one every 6.4 cycles (5 link words at two
+       words a lane cycle of 3.2 ns), and a header takes up to 7 cycles to
+       gather. With eight ports round robin the grant comes at most
+       8 cycles after the header is complete, so a slot is held for up to
+       15 cycles and 15 / 6.4 needs 3 slots (2 waiting, 1 gathering).
+   * - receive line buffers
+     - the line being gathered and the line waiting for its pool write,
+       256 bits each a port
+     - 4,547
+     - 4,208
+     - 2 lines. The words keep coming while a full line waits for its
+       pair. The write is urgent at once and waits at most seven other
+       urgent grants and the beat writes between them, which at 0.15 beat
+       writes a cycle a pair is 7 / 0.85 = 8.2 cycles, or 9 with the
+       request register. The next line takes 12.8 cycles to gather
+       (8 words at two words per 3.2 ns).
+   * - transmit line buffers
+     - the next line from the pool and the line being sent, 256 bits each a
+       port
+     - 9,502
+     - 4,112
+     - 2 lines. The next line is requested as soon as the one before it
+       moves on to be sent, so its fetch has the 13.2 cycles that a line
+       lasts at 0.606 words a cycle, the rate that the partition keeps once
+       its transmit FIFO is full. The read turns urgent with four words
+       left and then waits at most 9 cycles like the receive write, plus
+       the bank read.
+   * - retry staging
+     - 3 slots of four 32-bit words a port, each with the retry entry
+       number that it holds
+     - 6,298
+     - 3,352
+     - 3 slots. The core side can send a burst of header-only packets at
+       one word a cycle into the 16-word transmit FIFO, faster than the
+       0.606 words a cycle of the lanes, so headers are not evenly spaced.
+       One comes every 5 cycles (token and four words), four in a row fill
+       the retry window, and every port can do this at once. A port then
+       gets the write port once in 8 cycles. Headers complete at cycles 5,
+       10, 15 and 20 and are written by 13, 21, 29 and 37, so when the
+       fourth header starts at cycle 16, entry 0 has left its slot, entries
+       1 and 2 wait and entry 3 takes the free slot. A fifth header reuses
+       entry 0 only after the partner's LGOOD for it has come back.
+   * - header store
+     - four 128 x 64 regfiles as the retry and received pairs, three
+       round-robin arbiters, a 128-bit return register a pair
+     - 691
+     - 298
+     - 1 return register a pair. It holds a retry entry for the tracker's
+       input register, or a received header until the fabric link sends it,
+       and the fabric link reads the next header only once it is free.
+   * - fabric input register
+     - one transmit beat and its side signals, at the pins
+     - 362
+     - 277
+     - 1 beat, the pin register.
+   * - fabric write stage
+     - one transmit beat for its pool write
+     - 256
+     - 256
+     - 1 beat. A beat write goes ahead of every engine at its pair, so it
+       never waits.
+   * - fabric line slots
+     - one 256-bit slot a bank pair, with the beat's port, row and end
+     - 1,745
+     - 1,093
+     - 1 a pair. A delivery read is issued only into a free slot, so each
+       pair has at most one read in flight, which is all that one access a
+       cycle a pair allows.
+   * - fabric output register
+     - one received beat and its side signals, at the pins
+     - 284
+     - 270
+     - 1 beat, the pin register.
+   * - fabric link control
+     - issue and offer arbiters, ready bits, discard tracking
+     - 476
+     - 113
+     -
+   * - bank pairs
+     - four round-robin arbiters, the input selects of eight banks, eight
+       256 x 128 SRAMs
+     - 4,852
+     - 32
+     - No staging. The arbiter drives the bank's address and write data in
+       the grant's cycle from the engines' and the fabric link's own
+       registers. The count includes the eight bank wrappers, which
+       synthesis keeps.
+   * - port engines, other logic
+     - pool requests, header entries and payload slots, credits, a transmit
+       packet queue of 4 entries, the word output register
+     - 9,873
+     - 2,328
+     - 4 packets in the transmit queue. A port's ready bit promises room
+       for the three beats that may be on their way unseen, and each can
+       open a packet beside the one being sent.
+   * - port registers
+     - per port: control, five 24-bit timer limits, five 16-bit error
+       counters, interrupts, forwarding to the partition
+     - 5,983
+     - 1,848
+     - set by the register map (see `APB registers`)
+   * - APB registers
+     - APB slave, core-side handshake, synchronizers
+     - 1,558
+     - 127
+     -
+   * - clocking and resets
+     - clock muxes, reset synchronizers
+     - 15
+     - 4
+     -
+   * - handshakes between units
+     - grant, ready and issue logic shared by two units
+     - 1,105
+     - 0
+     -
+   * - total
+     -
+     - 55,745
+     - 22,526
+     -
+
+The receive and retry depths were checked in a cycle run of the port
+engines' receive side and the header store, with all eight ports in phase
+at the +300 ppm line rate and no valid-low cycles. The received-header
+queues held at most 3 headers and dropped none. Every port sent its four
+headers in a burst and then at the line rate, and the retry staging held
+at most 3 entries.
+
+The frozen RTL staged four retry entries a port, one for each retry entry
+number, although the worst wait uses three. The staging has therefore
+been reduced to three slots. A slot is taken by the first word of an
+entry that no slot holds and is freed when the store's write port takes
+the entry. Complete entries are written oldest first, and an entry that a
+replay read waits for is written without waiting for its last word. A
+header that a link reset cuts off leaves its slot partly filled. That slot
+is freed when the next header starts, because the tracker writes the entry
+again before a replay can read it. An assertion in the RTL fires if a word arrives with no free
+slot and no slot holding its entry.
+
+The retry staging's row counts the three slots. The other rows and the
+total are still those of the frozen RTL, whose four retry entries took
+7,575 cells and 4,336 registers. The reduction takes 1,316 cells and 984
+registers off the top's synthesis.
 
 Throughput
 ----------

@@ -436,8 +436,9 @@ the table says otherwise.
        received write port; the received read port serves the fabric link
        alone
    * - ``retry_staging``
-     - one a port: collects the tracker's words into its four retry entries,
-       asks the store to write an entry once it is complete, or earlier when
+     - one a port: collects the tracker's words into three slots, each
+       tagged with the retry entry it holds, asks the store to write the
+       oldest complete entry, or an entry earlier when
        a read waits for it, and queues up to four replay reads, holding each
        until the words written before it are in the store
    * - ``payload_pool``
