@@ -59,6 +59,9 @@ module retry_staging (
     reg  [1:0]   chosen_slot;
     reg          request_pending;
     reg  [1:0]   request_slot;
+    reg  [1:0]   write_entry_out;
+    reg  [3:0]   write_words_out;
+    reg  [127:0] write_data_out;
 
     // Decode each slot's state
     assign header_start = write_valid & (write_word == 2'd0);
@@ -163,9 +166,31 @@ module retry_staging (
     end
 
     assign store_write_request = request_pending;
-    assign store_write_entry = slot_entry[request_slot*2 +: 2];
-    assign store_write_words = present[request_slot*4 +: 4];
-    assign store_write_data = staged[request_slot*128 +: 128];
+
+    // Present the registered slot; the slot number never reaches 3
+    always @(*) begin
+        case (request_slot)
+            2'd0: begin
+                write_entry_out = slot_entry[1:0];
+                write_words_out = present[3:0];
+                write_data_out = staged[127:0];
+            end
+            2'd1: begin
+                write_entry_out = slot_entry[3:2];
+                write_words_out = present[7:4];
+                write_data_out = staged[255:128];
+            end
+            default: begin
+                write_entry_out = slot_entry[5:4];
+                write_words_out = present[11:8];
+                write_data_out = staged[383:256];
+            end
+        endcase
+    end
+
+    assign store_write_entry = write_entry_out;
+    assign store_write_words = write_words_out;
+    assign store_write_data = write_data_out;
 
     // A word that arrives with the grant stays pending
     generate
