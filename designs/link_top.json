@@ -72,7 +72,7 @@
     {"port": "pipe7_rx0_clk", "period_ns": 3.199, "target_ns": 3.199},
     {"port": "pipe7_rx1_clk", "period_ns": 3.199, "target_ns": 3.199},
     {"port": "pipe7_tx_clk", "period_ns": 3.2, "target_ns": 3.2},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

@@ -30,6 +30,12 @@ module link_top_tb;
 
   always #5.0 apb_clk = ~apb_clk;
 
+  // Run the scan clock in functional mode too: with test_mode low it must reach no register
+  initial begin
+    #2.5;
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
   initial
     forever begin
       #20.833;
@@ -436,6 +442,54 @@ module link_top_tb;
         if (partners[p].link_starts != starts[p]) begin
           starts[p] = partners[p].link_starts;
           fabric.lossy_until[p] = $realtime + 300.0;
+        end
+      end
+    end
+  end
+
+  // Transmit beats accepted for each port, and the cycles in which its ready bit fell and rose
+  typedef struct {
+    longint cycle;
+    bit     header;
+  } accepted_beat;
+
+  longint       core_cycle = 0;
+  accepted_beat accepted[PORTS][$];
+  longint       ready_fell_at[PORTS];
+  longint       ready_rose_at[PORTS];
+  logic [7:0]   ready_before = 8'hFF;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (fab_tx_valid === 1'b1 && fab_tx_ready === 1'b1)
+      accepted[fab_tx_port].push_back('{core_cycle, fab_tx_header === 1'b1});
+    for (int p = 0; p < PORTS; p++) begin
+      if (ready_before[p] === 1'b1 && fab_tx_port_ready[p] !== 1'b1)
+        ready_fell_at[p] = core_cycle;
+      if (ready_before[p] !== 1'b1 && fab_tx_port_ready[p] === 1'b1)
+        ready_rose_at[p] = core_cycle;
+    end
+    ready_before = fab_tx_port_ready;
+  end
+
+  // Packets and LUP that each device receives, by core cycle
+  longint last_packet_at[PORTS];
+  longint lup_at[PORTS][$];
+
+  initial begin
+    int packets[PORTS];
+    int lups[PORTS];
+    wait (partners[PORTS - 1] != null);
+    forever begin
+      @(posedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        if (partners[p].from_dut.delivered_count != packets[p]) begin
+          packets[p] = partners[p].from_dut.delivered_count;
+          last_packet_at[p] = core_cycle;
+        end
+        if (partners[p].lup_received != lups[p]) begin
+          lups[p] = partners[p].lup_received;
+          lup_at[p].push_back(core_cycle);
         end
       end
     end
@@ -1051,6 +1105,59 @@ module link_top_tb;
     $display("%0.3f ns: %s begun with the APB reset release, %0d wait states", $realtime, what, apb.wait_states);
   endfunction
 
+  // In a reset that the link starts, the beats accepted in at most the last two cycles before the bit
+  // is seen low reach the port in reset; a reset written over APB drops the bit a cycle ahead of itself
+  localparam int READY_FALL_CYCLES = 2;
+
+  function automatic int beats_between(input int port, input longint first_cycle, input longint end_cycle);
+    int count;
+    count = 0;
+    foreach (accepted[port][i])
+      if (accepted[port][i].cycle >= first_cycle && accepted[port][i].cycle < end_cycle)
+        count++;
+    return count;
+  endfunction
+
+  // Beats of a cut packet that the SoC finishes once the bit is high again, up to its next header beat
+  function automatic int beats_finishing(input int port, input longint first_cycle);
+    int count;
+    count = 0;
+    foreach (accepted[port][i])
+      if (accepted[port][i].cycle >= first_cycle) begin
+        if (accepted[port][i].header)
+          return count;
+        count++;
+      end
+    return count;
+  endfunction
+
+  // TX_DISCARD_COUNT after a link reset of one port that the SoC followed by the bit: the beats sent
+  // against the low bit on purpose, the rest of a packet that the reset cut, and for a reset that the
+  // link starts the beats of the last cycles before the bit was seen low, as many cycles as the reset
+  // led the bit by. Nothing accepted earlier may be counted.
+  task automatic check_reset_discards(input int port, input longint fell, input longint rose, input int forced,
+                                      input bit commanded, input string what);
+    logic [31:0] value;
+    int finishing;
+    int lead;
+    string allowed;
+    finishing = beats_finishing(port, rose);
+    port_read(port, PORT_TX_DISCARDS, value);
+    lead = -1;
+    allowed = "";
+    for (int cycles = commanded ? 0 : READY_FALL_CYCLES; cycles >= 0; cycles--) begin
+      int expected;
+      expected = forced + finishing + beats_between(port, fell - cycles, fell);
+      allowed = {allowed, cycles == READY_FALL_CYCLES || commanded ? "" : " or ", $sformatf("%0d", expected)};
+      if (value[15:0] == expected && lead < 0)
+        lead = cycles;
+    end
+    $display("%0.3f ns: %s: %0d beats discarded, %0d sent against the low bit, %0d finishing a cut packet, %0d of the last %0d cycles before the bit fell",
+             $realtime, what, value[15:0], forced, finishing, value[15:0] - forced - finishing, lead);
+    check(lead >= 0, $sformatf("%s: port %0d counted %0d discarded beats, expected %s", what, port, value[15:0],
+                               allowed));
+  endtask
+
   // APB and reference resets alone, and one port's link reset among busy ports
   task automatic run_other_resets();
     logic [31:0] value;
@@ -1116,18 +1223,44 @@ module link_top_tb;
 
     // Port 2 in link reset while the others run at line rate; the SoC keeps sending to it.
     // Port 5, just back from its own link reset, is left out of the measure.
+    // The bit falls before the commanded reset is applied, so the SoC loses no beat to it; beats sent
+    // against the low bit reach the port in reset and are counted
     $display("%0.3f ns: port 2 link reset in mid-traffic", $realtime);
-    fabric.allow_cut[2] = 1;
-    port_write(2, PORT_CONTROL, CONTROL_LINK_RESET);
-    window_open();
-    wait_core(3000);
-    window_close(8'hDB, lowest);
-    check(lowest >= 99.5, $sformatf("other ports at %0.2f%% while port 2 is in link reset", lowest));
-    check(fab_tx_port_ready[2] === 1'b1, "port 2's ready bit low in link reset");
-    port_write(2, PORT_CONTROL, 32'd0);
-    wait_links_up(8'h04, "port 2 after its link reset");
-    fabric.allow_cut[2] = 0;
-    fabric.drop_partial(2);
+    begin
+      longint written;
+      longint fell;
+      longint rose;
+      longint forced_from;
+      int forced;
+      port_write(2, PORT_TX_DISCARDS, 32'd0);
+      fabric.allow_cut[2] = 1;
+      port_write(2, PORT_CONTROL, CONTROL_LINK_RESET);
+      written = core_cycle;
+      fell = ready_fell_at[2];
+      check(fab_tx_port_ready[2] === 1'b0, "port 2's ready bit not low when its commanded link reset was written");
+      window_open();
+      wait_core(1000);
+      forced_from = core_cycle;
+      fabric.ignore_port_ready[2] = 1;
+      wait_core(100);
+      fabric.ignore_port_ready[2] = 0;
+      @(posedge core_clk);
+      forced = beats_between(2, forced_from, core_cycle + 1);
+      wait_core(1900);
+      window_close(8'hDB, lowest);
+      check(lowest >= 99.5, $sformatf("other ports at %0.2f%% while port 2 is in link reset", lowest));
+      check(fab_tx_port_ready[2] === 1'b0 && ready_rose_at[2] < fell, "port 2's ready bit high in link reset");
+      check(forced > 0, "no beat sent against port 2's low ready bit");
+      fabric.abandon_open(2);
+      port_write(2, PORT_CONTROL, 32'd0);
+      wait_links_up(8'h04, "port 2 after its link reset");
+      rose = ready_rose_at[2];
+      check(rose > written, "port 2's ready bit did not rise after its link reset");
+      fabric.allow_cut[2] = 0;
+      fabric.drop_partial(2);
+      wait_core(300);
+      check_reset_discards(2, fell, rose, forced, 1, "port 2 commanded link reset");
+    end
     port_read(2, PORT_TX_DISCARDS, value);
     check(value[15:0] > 0, "no fabric beat counted as discarded for port 2 in link reset");
     port_read(2, PORT_RX_DROPS, value);
@@ -1138,6 +1271,37 @@ module link_top_tb;
     drain_port(6, 20000);
     port_write(6, PORT_CONTROL, CONTROL_U1 | CONTROL_U2);
     wait_state(6, STATE_U2, 5000, "port 6 into U2 after reference reset");
+
+    // APB reset while a limit write waits for port 6's stopped clock. The core side has already sent
+    // the write to the port, so it takes effect, and the write alone keeps the link in U2.
+    begin
+      logic [2:0] state;
+      bit error;
+      realtime released;
+      int abandoned;
+      read_state(6, state, value);
+      for (int i = 0; i < 10 && value[4] === 1'b1; i++)
+        read_state(6, state, value);
+      check(value[4] === 1'b0, "port 6 core clock still running in U2");
+      $display("%0.3f ns: APB reset while a write waits for port 6's clock", $realtime);
+      abandoned = apb.abandoned;
+      fork
+        apb.write(port_address(6, PORT_U2_LIMIT), 32'd12, error);
+        begin
+          repeat (3) @(posedge apb_clk);
+          apb_rst_n <= 0;
+        end
+      join
+      check(apb.abandoned == abandoned + 1, "the write waiting for port 6's clock was not abandoned");
+      repeat (2) @(posedge apb_clk);
+      apb_rst_n <= 1;
+      released = $realtime;
+      apb.read(port_address(6, PORT_U2_LIMIT), value, error);
+      check_first_access(released, error, "port 6 U2_LIMIT read");
+      check(value == 32'd12, $sformatf("U2_LIMIT reads %0d after a write that the APB reset abandoned at port 6", value));
+      read_state(6, state, value);
+      check(state == STATE_U2, $sformatf("port 6 in link state %0d after a limit write in U2", state));
+    end
     fabric_sends(6, 1, 1, 100);
     wait_state(6, STATE_U0, 3000, "port 6 exit for transmit data after reference reset");
     port_write(6, PORT_CONTROL, 32'd0);
@@ -1154,6 +1318,8 @@ module link_top_tb;
     begin
       bit error;
       realtime released;
+      int abandoned;
+      abandoned = apb.abandoned;
       fork
         apb.write(port_address(1, PORT_CONTROL), CONTROL_SUSPEND, error);
         begin
@@ -1161,7 +1327,7 @@ module link_top_tb;
           apb_rst_n <= 0;
         end
       join
-      check(apb.abandoned == 2, "the configuration write under way at the APB reset was not abandoned");
+      check(apb.abandoned == abandoned + 1, "the configuration write under way at the APB reset was not abandoned");
       repeat (2) @(posedge apb_clk);
       apb_rst_n <= 1;
       released = $realtime;
@@ -1308,15 +1474,33 @@ module link_top_tb;
     // Port 7's exit goes unanswered, ends inactive, and a link reset recovers it
     port_write(7, PORT_CONTROL, CONTROL_U1 | CONTROL_U2);
     wait_state(7, STATE_U2, 20000, "port 7 into U2");
+    // The SoC trickles beats to port 7 across the timeout, following the bit
+    port_write(7, PORT_TX_DISCARDS, 32'd0);
     partners[7].ignore_lfps = 1;
     fabric_sends(7, 1, 1, 100);
+    wait (lfps_send[7] === 1'b1);
+    wait_ref(30);
+    fabric.tx_gap_percent = 95;
+    fabric_sends(7, 2, 300, 600);
     wait_state(7, 3'd6, 8000, "port 7 exit without an answer");
     check_timer(partners[7].lfps_to_p3_cycles, 40, "port 7 exit without an LFPS answer");
-    partners[7].ignore_lfps = 0;
-    port_write(7, PORT_CONTROL, CONTROL_LINK_RESET);
-    wait_core(100);
-    port_write(7, PORT_CONTROL, 32'd0);
-    wait_links_up(8'h80, "port 7 after the inactive state");
+    begin
+      longint fell;
+      longint rose;
+      check(fab_tx_port_ready[7] === 1'b0, "port 7's ready bit high while its inactive link holds it in reset");
+      fell = ready_fell_at[7];
+      partners[7].ignore_lfps = 0;
+      port_write(7, PORT_CONTROL, CONTROL_LINK_RESET);
+      wait_core(100);
+      check(fab_tx_port_ready[7] === 1'b0 && ready_rose_at[7] < fell, "port 7's ready bit high in link reset");
+      port_write(7, PORT_CONTROL, 32'd0);
+      wait_links_up(8'h80, "port 7 after the inactive state");
+      fabric.tx_gap_percent = 0;
+      rose = ready_rose_at[7];
+      check(rose > fell, "port 7's ready bit did not rise after its link reset");
+      drain(20000);
+      check_reset_discards(7, fell, rose, 0, 0, "port 7 inactive");
+    end
 
     // Ports 0 to 6 exit U2 by resume, the device answers, but the PHY never reports ready:
     // each exit ends inactive at its Ux exit limit
@@ -1379,25 +1563,29 @@ module link_top_tb;
   // The SoC stops taking received packets while every device sends data
   task automatic run_stall();
     int sent[PORTS];
+    int lrty[PORTS];
     wait_links_up(8'hFF, "after reset");
     all_send(2, 900, 1024);
     drain(20000);
 
-    // Devices 0 to 3 hold every buffer: each port sends exactly as many headers as it has credits,
-    // and the third data packet waits for a class 1 credit with the headers behind it
-    for (int p = 0; p < 4; p++) begin
+    // Every device holds every buffer: each port sends exactly as many headers as it has credits,
+    // and the third data packet waits for a class 1 credit with the headers behind it. After
+    // 5 us of waiting the port's credit timer starts a replay.
+    for (int p = 0; p < PORTS; p++) begin
       sent[p] = partners[p].from_dut.delivered_count;
+      lrty[p] = partners[p].lrty_received;
       partners[p].hold_buffers = 1;
       fabric_sends(p, 2, 200, 1024);
       fabric_sends(p, CLASS0_BUFFERS, -1, -1);
       fabric_sends(p, 1, 200, 1024);
       fabric_sends(p, 6, -1, -1);
     end
-    wait_core(2500);
-    for (int p = 0; p < 4; p++) begin
+    wait_core(7500);
+    for (int p = 0; p < PORTS; p++) begin
       check(partners[p].from_dut.delivered_count - sent[p] == CLASS0_BUFFERS + CLASS1_BUFFERS,
             $sformatf("port %0d sent %0d headers against %0d credits", p,
                       partners[p].from_dut.delivered_count - sent[p], CLASS0_BUFFERS + CLASS1_BUFFERS));
+      check(partners[p].lrty_received > lrty[p], $sformatf("port %0d: no replay by its credit timer", p));
       partners[p].hold_buffers = 0;
     end
     drain(20000);
@@ -1407,12 +1595,29 @@ module link_top_tb;
       partner_sends(p, 8, 1000, 1024);
       fabric_sends(p, 4, 0, 1024);
     end
-    wait_core(13000);
+    wait_core(23000);
     for (int p = 0; p < PORTS; p++) begin
       check(partners[p].send_queue.size() >= 6, $sformatf("port %0d device sent %0d data packets during the stall",
                                                           p, 8 - partners[p].send_queue.size()));
       check(partners[p].from_dut.outstanding() == 0, $sformatf("port %0d transmit stopped by the receive stall", p));
       check(partners[p].lup_received > 0, $sformatf("port %0d sent no LUP in 10 us without a packet", p));
+    end
+
+    // Each LUP also counts as sent, so a silence brings one LUP every 10 us
+    for (int p = 0; p < PORTS; p++) begin
+      int count;
+      longint previous;
+      count = 0;
+      previous = last_packet_at[p];
+      foreach (lup_at[p][i])
+        if (lup_at[p][i] > last_packet_at[p]) begin
+          check(lup_at[p][i] - previous >= 9000 && lup_at[p][i] - previous <= 11000,
+                $sformatf("port %0d sent LUP %0d cycles after its last packet or LUP", p, lup_at[p][i] - previous));
+          previous = lup_at[p][i];
+          count++;
+        end
+      check(count >= 2, $sformatf("port %0d sent %0d LUP in %0d cycles without a packet", p, count,
+                                  core_cycle - last_packet_at[p]));
     end
     fabric.rx_hold = 0;
     drain(40000);
@@ -1472,6 +1677,7 @@ module link_top_tb;
       "power": watchdog_us = 80;
       "workload": watchdog_us = 50;
       "skp", "core_reset", "other_resets": watchdog_us = 40;
+      "stall": watchdog_us = 60;
       default: watchdog_us = 30;
     endcase
     void'($value$plusargs("watchdog_us=%d", watchdog_us));

@@ -83,6 +83,14 @@ module soc_fabric_model (
     rx_in_packet[port] = 0;
   endfunction
 
+  // Give up the packet that a port's reset cut, so the port restarts with a header beat
+  function automatic void abandon_open(input int port);
+    if (tx_current[port] != null && tx_beat_index[port] > 0) begin
+      tx_current[port].optional = 1;
+      tx_current[port] = null;
+    end
+  endfunction
+
   function automatic int pending(input int port);
     return tx_queue[port].size() + (tx_current[port] != null ? 1 : 0);
   endfunction
@@ -188,7 +196,9 @@ module soc_fabric_model (
       fab_rx_ready <= !rx_hold && random.below(100) >= rx_stall_percent;
 
       // Transmit: a beat is taken with valid and ready both high
-      if (fab_tx_valid && fab_tx_ready === 1'b1) begin
+      if (fab_tx_valid && fab_tx_ready === 1'b1 && tx_current[fab_tx_port] == null)
+        fail($sformatf("fabric: port %0d beat taken after its packet was abandoned", fab_tx_port));
+      else if (fab_tx_valid && fab_tx_ready === 1'b1) begin
         int port;
         port = fab_tx_port;
         // A beat sent against a low bit, or to a port in link reset, may be discarded with its packet
