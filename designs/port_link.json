@@ -32,7 +32,7 @@
     {"port": "pipe_rx1_clk", "period_ns": 3.199, "target_ns": 3.199},
     {"port": "pipe_tx_clk", "period_ns": 3.2, "target_ns": 3.2},
     {"port": "ref_clk", "period_ns": 41.667, "target_ns": 41.667},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
@@ -49,15 +49,15 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload",
-      "+test=retry +seed=2",
-      "+test=timers +seed=8",
-      "+test=crc +seed=3",
-      "+test=skp +ppm=300 +skew=1 +phase_ps=1500 +cluster=3 +seed=4",
-      "+test=skp +ppm=-300 +skew=3 +phase_ps=300 +seed=5",
-      "+test=skp +ppm=-300 +skew=2 +phase_ps=2100 +cluster=8 +seed=9",
-      "+test=resets +seed=6",
-      "+test=power +seed=7"
+      "+test=workload +scan_clk",
+      "+test=retry +seed=2 +scan_clk",
+      "+test=timers +seed=8 +scan_clk",
+      "+test=crc +seed=3 +scan_clk",
+      "+test=skp +ppm=300 +skew=1 +phase_ps=1500 +cluster=3 +seed=4 +scan_clk",
+      "+test=skp +ppm=-300 +skew=3 +phase_ps=300 +seed=5 +scan_clk",
+      "+test=skp +ppm=-300 +skew=2 +phase_ps=2100 +cluster=8 +seed=9 +scan_clk",
+      "+test=resets +seed=6 +scan_clk",
+      "+test=power +seed=7 +scan_clk"
     ]
   },
   "spec": "doc/plan.rst",

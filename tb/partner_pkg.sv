@@ -168,6 +168,10 @@ package partner_pkg;
     int               tx_cycles;
     int               valid_low_slot;
     int               valid_cluster;
+    bit               tx_block_other;
+    int               other_control_blocks;
+    int               skpend_lost_lane;
+    int               skpend_lost_armed;
 
     // Receive lanes from the port under test
     lane_receiver     lane_in[2];
@@ -205,6 +209,8 @@ package partner_pkg;
     int               expect_payload;
     logic [127:0]     pending_entry;
     bit               corrupt_next_header;
+    int               corrupt_replayed;
+    int               replayed_since_lrty;
 
     // Power management
     partner_power     power;
@@ -237,6 +243,7 @@ package partner_pkg;
     // Counters for the checks of a run
     int               lbad_received;
     int               lbad_sent;
+    int               replayed_after_lbad;
     int               lrty_received;
     int               timed_replays;
     int               repeated_lgood;
@@ -263,6 +270,8 @@ package partner_pkg;
       lane_in[1] = new($sformatf("port %0d lane 1", port_number));
       free_delay = 4;
       corrupt_class = -1;
+      corrupt_replayed = -1;
+      skpend_lost_lane = -1;
       rx_period_ps = 3199;
       tx_period_ps = 3200;
       lane1_phase_ps = 900;
@@ -468,8 +477,14 @@ package partner_pkg;
             tx_force_skp = 1;
         end else if (tx_force_skp || tx_data_blocks >= SKP_INTERVAL) begin
           tx_block_data = 0;
+          tx_block_other = 0;
           tx_force_skp = 0;
           tx_data_blocks = 0;
+        end else if (other_control_blocks > 0 && tx_data_blocks % 8 == 5) begin
+          // A control block that is not a SKP ordered set, on both lanes, between two data blocks
+          tx_block_data = 0;
+          tx_block_other = 1;
+          other_control_blocks--;
         end else begin
           tx_block_data = 1;
           tx_data_blocks++;
@@ -489,9 +504,21 @@ package partner_pkg;
           data0 = scramble(tx_lfsr[0], next_link_word());
           data1 = scramble(tx_lfsr[1], next_link_word());
         end
+      end else if (tx_block_other) begin
+        data0 = 32'h5A0F_E1A5 ^ 32'(tx_position);
+        data1 = 32'h5A0F_E1A5 ^ 32'(tx_position);
       end else if (tx_position == 3) begin
         data0 = {1'b0, tx_lfsr[0], SKPEND_BYTE};
         data1 = {1'b0, tx_lfsr[1], SKPEND_BYTE};
+        // A SKPEND lost on one lane arrives as a word that ends the ordered set without it
+        if (skpend_lost_armed > 0 && tx_warmup == 0) begin
+          skpend_lost_armed--;
+          if (skpend_lost_lane == 0)
+            data0[7:0] = 8'h00;
+          else
+            data1[7:0] = 8'h00;
+          $display("%0.3f ns: %s loses the SKPEND of lane %0d", $realtime, name, skpend_lost_lane);
+        end
       end else begin
         data0 = SKP_WORD;
         data1 = SKP_WORD;
@@ -629,6 +656,7 @@ package partner_pkg;
             $display("%0.3f ns: %s port replays without an LBAD", $realtime, name);
           end
           waiting_lrty = 0;
+          replayed_since_lrty = 0;
           // Answer a replay with both classes' counts, so a lost LCRD is made good
           queue_command(make_command(LC_LCRD, {1'b0, local_last[0]}), 2'b00);
           queue_command(make_command(LC_LCRD, {1'b1, local_last[1]}), 2'b00);
@@ -682,8 +710,17 @@ package partner_pkg;
       check(item.crc16_ok, $sformatf("%s: header %08h from the port fails its CRC-16", name, id));
       check(item.lcw_ok, $sformatf("%s: header %08h from the port fails its LCW CRC-5", name, id));
       if (waiting_lrty) begin
+        if (item.entry[115])
+          replayed_after_lbad++;
         from_dut.mark_rejected(id);
         return;
+      end
+      if (item.entry[115]) begin
+        if (replayed_since_lrty == corrupt_replayed) begin
+          corrupt_replayed = -1;
+          corrupt_next_header = 1;
+        end
+        replayed_since_lrty++;
       end
       if (corrupt_next_header) begin
         corrupt_next_header = 0;

@@ -2,6 +2,19 @@
 
 `timescale 1ns/1ps
 
+// Counts shared by the checkers bound inside the partition
+package port_probe_pkg;
+  int  bound = 0;
+  int  skp_adds = 0;
+  int  skp_drops = 0;
+  int  skp_decisions = 0;
+  int  lane0_fill = 0;
+  int  lane0_skipped = 0;
+  int  deskew_give_ups = 0;
+  int  deskew_aligns = 0;
+  int  restarts[2] = '{0, 0};
+endpackage
+
 module port_link_tb;
 
   import link_pkg::*;
@@ -15,12 +28,16 @@ module port_link_tb;
   logic core_rst_n = 0;
   logic ref_rst_n = 0;
   logic engine_reset = 1;
+  logic test_mode = 0;
+  bit   core_clock_held = 0;
+  bit   ref_clock_held = 0;
 
+  // Clocks that test mode holds high, so that only scan_clk can drive the domains
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
     forever begin
       #(core_period_ns / 2.0);
-      core_clk = ~core_clk;
+      core_clk = core_clock_held ? 1'b1 : ~core_clk;
     end
   end
 
@@ -29,8 +46,20 @@ module port_link_tb;
       #20.833;
       ref_clk = 1;
       #20.834;
-      ref_clk = 0;
+      ref_clk = ref_clock_held;
     end
+
+  // The scan clock runs at 100 MHz with +scan_clk; in functional mode it must have no effect
+  bit scan_clock_on = 0;
+
+  initial begin
+    scan_clock_on = $test$plusargs("scan_clk");
+    if (scan_clock_on)
+      forever begin
+        #5.0;
+        scan_clk = ~scan_clk;
+      end
+  end
 
   // Partition under test
   logic         pipe_rx0_clk;
@@ -94,7 +123,7 @@ module port_link_tb;
     .scan_clk            (scan_clk),
     .core_rst_n          (core_rst_n),
     .ref_rst_n           (ref_rst_n),
-    .test_mode           (1'b0),
+    .test_mode           (test_mode),
     .scan_en             (1'b0),
     .scan_in             (4'd0),
     .scan_out            (scan_out),
@@ -370,7 +399,30 @@ module port_link_tb;
     ref_rst_n <= 1;
     engine_reset <= 0;
     $display("%0.3f ns: resets released", $realtime);
+    if (port_probe_pkg::bound > 0)
+      $display("%0d checkers bound inside the partition", port_probe_pkg::bound);
+    else
+      $display("note: no checker bound inside the partition, whose hierarchy is not there; only its pins are checked");
+    gate_checks = 1;
   endtask
+
+  // The partition's registers see core_clk only through the port's gate, and an edge passes it only
+  // after a cycle with wake_clock_on high. A configuration write takes two core cycles, so config_ack
+  // may rise only after two cycles with wake_clock_on high, also when the write itself restarted a
+  // stopped clock.
+  bit   gate_checks = 0;
+  bit   config_valid_before = 0;
+  logic [1:0] clock_on_before = 2'b11;
+  int   stopped_writes = 0;
+
+  always @(negedge core_clk) begin
+    if (gate_checks && config_ack === 1'b1)
+      check(clock_on_before == 2'b11, "config_ack came less than two cycles after the port clock restarted");
+    if (gate_checks && config_valid === 1'b1 && !config_valid_before && !clock_on_before[0])
+      stopped_writes++;
+    config_valid_before = config_valid === 1'b1;
+    clock_on_before = {clock_on_before[0], wake_clock_on === 1'b1};
+  end
 
   // Line rate over a window, both directions
   longint window_rx_busy;
@@ -585,6 +637,37 @@ module port_link_tb;
     partner_sends(4, -1, 300);
     device_bad++;
     drain(30000);
+
+    // LBAD for the first or second header of a running replay, at several store latencies: the replay
+    // runs to its end, then one more LRTY and a replay from the oldest unacknowledged header
+    begin
+      int latencies[3] = '{7, 30, 90};
+      int completed;
+      completed = 0;
+      foreach (latencies[i])
+        for (int position = 0; position < 2; position++) begin
+          int replayed_before;
+          engine.retry_latency_min = latencies[i];
+          engine.retry_latency_max = latencies[i];
+          replayed_before = phy.partner.replayed_after_lbad;
+          engine_sends(6, -1, 40);
+          wait_core(25);
+          phy.partner.corrupt_next_header = 1;
+          phy.partner.corrupt_replayed = position;
+          drain(30000);
+          check(phy.partner.corrupt_replayed < 0,
+                $sformatf("replay at latency %0d had no header %0d to refuse", latencies[i], position));
+          corrupted += phy.partner.corrupt_replayed < 0 ? 2 : 1;
+          phy.partner.corrupt_replayed = -1;
+          $display("%0.3f ns: LBAD for replayed header %0d at latency %0d, %0d replayed headers followed it",
+                   $realtime, position, latencies[i], phy.partner.replayed_after_lbad - replayed_before);
+          if (phy.partner.replayed_after_lbad > replayed_before)
+            completed++;
+        end
+      check(completed > 0, "no LBAD met a replay with headers still to send");
+      engine.retry_latency_min = 6;
+      engine.retry_latency_max = 14;
+    end
 
     $display("%0.3f ns: %0d headers refused by the device, %0d by the port; worst replay turnaround %0.1f ns",
              $realtime, phy.partner.lbad_sent, phy.partner.lbad_received, phy.partner.worst_turnaround);
@@ -808,6 +891,19 @@ module port_link_tb;
       feeding = 1;
     end
 
+    // Control blocks other than SKP ordered sets are discarded, and the stream around them is intact
+    phy.partner.other_control_blocks = 4;
+    begin
+      int waited;
+      waited = 0;
+      while (phy.partner.other_control_blocks > 0 && waited < 20000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      check(phy.partner.other_control_blocks == 0, "device sent no control block other than SKP");
+    end
+    wait_core(600);
+
     // Both copies bad: dropped and counted
     phy.partner.queue_command(make_command(LC_LUP, 3'd0), 2'b11);
     wait_core(800);
@@ -819,6 +915,80 @@ module port_link_tb;
                                                 engine.event_count[2]));
     check(phy.partner.lbad_received == 2, $sformatf("port sent %0d LBAD, expected 2", phy.partner.lbad_received));
     check_credits_settled("after CRC errors");
+
+    // A SKPEND lost on lane 1 while the port sends a stream of headers. Deskew gives up on the set and
+    // aligns the lanes again at the next one. The words in between cannot be paired and are discarded,
+    // so no link command from that stretch is taken as received with a bad CRC-5: the LGOOD and LCRD
+    // lost with them come back through the pending timer and the next LCRD index.
+    begin
+      int command_errors;
+      int starts;
+      int waited;
+      command_errors = engine.event_count[2];
+      starts = phy.partner.link_starts;
+      engine_sends(40, -1, 100);
+      wait_core(300);
+      phy.partner.skpend_lost_lane = 1;
+      phy.partner.skpend_lost_armed = 1;
+      waited = 0;
+      while (phy.partner.skpend_lost_armed > 0 && waited < 20000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      check(phy.partner.skpend_lost_armed == 0, "device lost no SKPEND");
+      drain(30000);
+      partner_sends(6, 0, 600);
+      engine_sends(6, 0, 600);
+      drain(30000);
+      check(phy.partner.link_starts == starts, "a lost SKPEND restarted the link");
+      check(engine.event_count[2] == command_errors,
+            $sformatf("%0d link commands with a bad CRC-5 after a lost SKPEND", engine.event_count[2] - command_errors));
+      check_credits_settled("after a lost SKPEND");
+    end
+  endtask
+
+  // SKP balance over a window. Lane and transmit clocks both carry 32 words in 33 cycles, so the
+  // lane gains (1/rx - 1/tx) * 32/33 words a nanosecond. Drops less adds, less the read slots that an
+  // empty buffer skips, must match that drift less the fill's own change, within the read side's late
+  // view of the write pointer and the PHY's run of valid-low cycles.
+  realtime skp_window_start;
+  int      skp_window_adds;
+  int      skp_window_drops;
+  int      skp_window_fill;
+  int      skp_window_skipped;
+
+  task automatic skp_window_open();
+    skp_window_start = $realtime;
+    skp_window_adds = port_probe_pkg::skp_adds;
+    skp_window_drops = port_probe_pkg::skp_drops;
+    skp_window_fill = port_probe_pkg::lane0_fill;
+    skp_window_skipped = port_probe_pkg::lane0_skipped;
+  endtask
+
+  task automatic skp_window_close();
+    real drift;
+    int  adds;
+    int  drops;
+    int  fill_change;
+    int  skipped;
+    int  tolerance;
+    drift = ($realtime - skp_window_start) * 32.0 / 33.0 * (1000.0 / phy.partner.rx_period_ps - 1.0 / 3.2);
+    if (port_probe_pkg::bound == 0) begin
+      $display("%0.3f ns: lanes at %0d ppm, %0.1f words of drift; SKP counts not checked without the checkers",
+               $realtime, ppm, drift);
+      return;
+    end
+    adds = port_probe_pkg::skp_adds - skp_window_adds;
+    drops = port_probe_pkg::skp_drops - skp_window_drops;
+    fill_change = port_probe_pkg::lane0_fill - skp_window_fill;
+    skipped = port_probe_pkg::lane0_skipped - skp_window_skipped;
+    tolerance = 3 + cluster;
+    $display("%0.3f ns: lanes at %0d ppm, %0.1f words of drift, %0d SKP drops, %0d adds, %0d read slots skipped, lane 0 fill %0d to %0d",
+             $realtime, ppm, drift, drops, adds, skipped, skp_window_fill, port_probe_pkg::lane0_fill);
+    check(drops - adds - skipped >= drift - fill_change - tolerance &&
+          drops - adds - skipped <= drift - fill_change + tolerance,
+          $sformatf("%0d SKP drops, %0d adds and %0d skipped slots against %0.1f words of drift and a fill change of %0d",
+                    drops, adds, skipped, drift, fill_change));
   endtask
 
   // SKP compensation with the lane clocks off the transmit clock, and lane skew
@@ -831,11 +1001,11 @@ module port_link_tb;
     feeding = 1;
     wait_core(1000);
     window_open();
+    skp_window_open();
     wait_core(70000);
     window_close(rx_pct, tx_pct);
+    skp_window_close();
     feeding = 0;
-    $display("%0.3f ns: lanes at %0d ppm, about %0d words of drift in the window", $realtime, ppm,
-             int'(70000.0 * ppm / 1.0e6 / 3.2));
     drain(30000);
     check_credits_settled("after SKP run");
   endtask
@@ -925,6 +1095,55 @@ module port_link_tb;
     engine_sends(20, -1, 1024);
     drain(30000);
     check_credits_settled("after core reset in U2");
+    if (scan_clock_on)
+      run_test_mode();
+    else
+      $display("%0.3f ns: test mode not run, since the scan clock is off (+scan_clk)", $realtime);
+  endtask
+
+  // Test mode selects scan_clk for every clock and bypasses the reset synchronizers. With core_clk and
+  // ref_clk held high, each reset must still act on its domain at the scan clock's pace.
+  task automatic run_test_mode();
+    bit seen;
+    int waited;
+    $display("%0.3f ns: test mode with core_clk and ref_clk held", $realtime);
+    gate_checks = 0;
+    engine.enabled = 0;
+    phy.partner.phy_enabled = 0;
+    wait_core(8);
+    test_mode = 1;
+    core_clock_held = 1;
+    ref_clock_held = 1;
+    repeat (8) @(posedge scan_clk);
+
+    // Reference reset: link state 0 while it is held
+    ref_rst_n = 0;
+    seen = 0;
+    repeat (12) begin
+      @(posedge scan_clk);
+      if (status_link_state === STATE_RESET)
+        seen = 1;
+    end
+    check(seen, "reference reset in test mode did not bring link state 0");
+    ref_rst_n = 1;
+
+    // Core reset: link reset at once, then U0 once every domain has taken it
+    core_rst_n = 0;
+    repeat (4) @(posedge scan_clk);
+    check(status_in_reset === 1'b1, "core reset in test mode did not put the port in link reset");
+    core_rst_n = 1;
+    waited = 0;
+    while ((status_in_reset !== 1'b0 || status_link_state !== STATE_U0) && waited < 300) begin
+      @(posedge scan_clk);
+      waited++;
+    end
+    check(status_in_reset === 1'b0 && status_link_state === STATE_U0,
+          $sformatf("test mode: link state %0d, in reset %0d, 300 scan cycles after core reset", status_link_state,
+                    status_in_reset));
+    $display("%0.3f ns: test mode: link reset over and U0 %0d scan cycles after core reset", $realtime, waited);
+    test_mode = 0;
+    core_clock_held = 0;
+    ref_clock_held = 0;
   endtask
 
   // Queue a packet for the device, or free a held buffer, as the port's clock stops
@@ -1052,6 +1271,29 @@ module port_link_tb;
     wait_link_up("after the inactive state");
     drain(20000);
 
+    // A resume that the device never answers ends inactive too. The port is then held in link reset
+    // with the clock request off, which counts as idle, so its clock stops.
+    enter_u2("U2 before an unanswered resume");
+    phy.partner.ignore_lfps = 1;
+    engine.config_write(REG_CONTROL, CONTROL_RESUME);
+    wait_state(3'd6, 8000, "resume without an answer");
+    begin
+      int waited;
+      waited = 0;
+      while (wake_clock_on !== 1'b0 && waited < 3000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      check(wake_clock_on === 1'b0, "port clock still running in the inactive state with nothing to send");
+      $display("%0.3f ns: port clock stopped %0d cycles into the inactive state", $realtime, waited);
+    end
+    phy.partner.ignore_lfps = 0;
+    engine.config_write(REG_CONTROL, CONTROL_LINK_RESET);
+    wait_core(100);
+    engine.config_write(REG_CONTROL, 24'd0);
+    wait_link_up("after the inactive state reached by resume");
+    drain(20000);
+
     // Suspend, a limit write in U3, resume by software
     engine.config_write(REG_CONTROL, CONTROL_SUSPEND);
     wait_state(STATE_U3, 20000, "suspend");
@@ -1074,6 +1316,8 @@ module port_link_tb;
     engine_sends(3, 0, 1024);
     drain(20000);
     check_credits_settled("after power states");
+    check(stopped_writes > 0, "no configuration write met a stopped port clock");
+    $display("%0.3f ns: %0d configuration writes restarted a stopped clock", $realtime, stopped_writes);
   endtask
 
   initial begin
@@ -1109,6 +1353,11 @@ module port_link_tb;
     endcase
     phy.partner.to_dut.final_check();
     phy.partner.from_dut.final_check();
+    if (port_probe_pkg::bound > 0)
+      $display("%0.3f ns: %0d SKP decisions, %0d adds, %0d drops; deskew %0d alignments, %0d give-ups; reads started %0d and %0d times",
+               $realtime, port_probe_pkg::skp_decisions, port_probe_pkg::skp_adds, port_probe_pkg::skp_drops,
+               port_probe_pkg::deskew_aligns, port_probe_pkg::deskew_give_ups, port_probe_pkg::restarts[0],
+               port_probe_pkg::restarts[1]);
     $display("%0.3f ns: %0d packets to the host, %0d to the device", $realtime,
              phy.partner.to_dut.delivered_count, phy.partner.from_dut.delivered_count);
     finish_run();
