@@ -8,8 +8,8 @@ proc keep_clock_logic { on } {
 
 # Repair timing on the routed layout with extracted wires; the router's own
 # command routes and extracts again after each round and undoes a bad one
-proc repair_routed_hold { margin } {
-  repair_routed_timing -rounds 2 -hold_margin $margin -skip_layers \
+proc repair_routed { setup_margin hold_margin } {
+  repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin -skip_layers \
     -hold_args [list -max_buffer_percent 0.5] \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 }
