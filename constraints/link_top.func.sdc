@@ -46,7 +46,11 @@ set_case_analysis 0 [get_ports scan_in]
 set_case_analysis 0 [get_ports scan_clk]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without drivers, since a driver on the clock pins
+# would be counted into every arc of the view.
+if {![info exists ::link_top_views] || !$::link_top_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -8,17 +8,137 @@ idle. Platform standby therefore leaves mostly leakage, the reference
 controllers on the 24 MHz clock and the ungated clock tree stubs, and the
 leakage sets the threshold-voltage mix.
 
+Every figure below names its run in ``runs/runs.csv``. Run 32 is the
+partition of a ``make signoff`` from a clean checkout, run 33 the top of
+the same run, and run 31 the same routed top netlist as run 33, measured
+separately.
+
+Idle and full load
+------------------
+
+Idle standard-cell power, with every port in U2 (partition core clocks
+gated, PHY clocks stopped) and the fabric idle, is at most 15% of the
+block's full load at SS (0.63 V, 100 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - scope
+     - full load
+     - idle
+     - idle share
+     - leakage, full / idle
+     - run
+   * - ``port_link``, one partition
+     - 23.01 mW
+     - 0.365 mW
+     - 1.59%
+     - 0.047 / 0.065 mW
+     - 32
+   * - ``link_top``, the top's own cells
+     - 29.23 mW
+     - 9.35 mW
+     - 32.0%
+     - 3.01 / 3.43 mW
+     - 31
+   * - the block, the top and eight partitions
+     - 213.3 mW
+     - 12.27 mW
+     - 5.75%
+     - 3.38 / 3.94 mW
+     - 31 and 32
+
+The limit applies to the whole block, which idles at 5.75% of its full
+load. The top alone idles at 32% of its own full load: of its 9.35 mW,
+3.43 mW is leakage and 2.30 mW the dynamic power of its clock trees up to
+the gates, which stay on while its own logic is gated (run 31). The block's
+full load is more than twice the upper end of the first estimate (35 to
+100 mW), so its 15% budget is 32 mW, and the measured idle power uses 38%
+of it.
+
+Method
+~~~~~~
+
+``make power-ratio`` measures each level on its routed DEF
+(``scripts/power_ratio.py``). It runs the level's own testbench once to
+find the window marks that the bench prints, then traces each window in a
+run of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - full load window
+     - idle window
+     - run
+   * - partition (``port_link_tb``)
+     - 2,042 to 6,042 ns, line rate both ways (99.83%)
+     - 9,146 to 10,646 ns, U2, core clock gated, PHY clocks stopped
+     - 32
+   * - top (``link_top_tb``)
+     - 6,285 to 11,285 ns, all eight ports at line rate both ways (100%)
+     - 15,979 to 17,979 ns, every port in U2, fabric idle
+     - 33
+
+OpenROAD then reads the DEF with the SS Liberty of RVT, LVT and SLVT and
+the functional constraints, and estimates the wires from the placement.
+Each register's output takes the activity of its RTL name in the trace,
+and every other net takes the activity that the analysis propagates from
+the ports and registers. The figure counts the standard cells' internal,
+switching and leakage power, clock trees and clock gates included. It
+leaves out the memories, whose typical-only views give no SS figure, and
+at the top the partitions, which the top's trace leaves out. The block's
+figure adds eight times the partition's, from the partition's own bench,
+to the top's.
+
+The sign-off command measures another figure: total power of the
+workload at TT, memories included, from its own trace. It gives 6.74 mW for
+the partition (run 32) and 142.0 mW for the block (run 33). That figure
+is not part of the idle ratio.
+
+Not measured: idle and full-load power at TT and FF, the memories' power
+at any corner beyond their planning figures, and idle power in U1 and U3.
+
+Wake
+----
+
+From U2, an LFPS report must restart the port's core clock with the
+receiver ready within 0.5 us. The path is the sideband input register,
+the controller's clock request, the two-flop synchronizer on the core
+clock and the gate, which `Clocking`, section "Wake path", computes at 86
+to 88 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - measured from
+     - to
+     - wake time
+     - run
+   * - partition (``port_link_tb``)
+     - the LFPS report on ``sb_lfps_detect``
+     - the partition's core clock running
+     - 87 ns
+     - 32, sign-off ``bench``
+   * - top (``link_top_tb``)
+     - the LFPS report on ``sbP_lfps_detect``
+     - the port's link state report, the slowest of the eight ports
+     - 108 ns
+     - 33, sign-off ``bench``
+
+Both benches measure the wake in the workload run, right after the idle
+window. No figure is on record for a wake that the host starts (a wake
+request from the port engine).
+
 Idle budget
 -----------
 
-Idle standard-cell power, with every port in U2 (partition core clocks
-gated, PHY clocks stopped) and the fabric idle, is at most 15% of full load
-at SS, 0.63 V and 100 C. Full load is estimated at 35 to 100 mW, so the
-budget is 5.3 to 15 mW, and the plan is held to the low end.
-
-At SS and 100 C a gate leaks about 60 nW in SLVT, 10 nW in LVT and 1.4 nW
-in RVT. The table assumes the 207,000 planned instances, with the cells
-that are not SLVT split one LVT to two RVT.
+Leakage sets most of the idle power. At SS and 100 C a gate leaks about
+60 nW in SLVT, 10 nW in LVT and 1.4 nW in RVT. The table assumes the
+207,000 instances of the plan, with the cells that are not SLVT split one
+LVT to two RVT, against the 5.3 mW that 15% of the first estimate's 35 mW
+gave.
 
 .. list-table::
    :header-rows: 1
@@ -45,16 +165,9 @@ planned from the idle budget and not from the ceiling:
 - a recovery pass after repair swaps cells back to higher thresholds by
   slack.
 
-That leaves about 2.6 mW for idle dynamic power: the eight reference
-controllers, the APB slave's clock tree and the core clock tree up to each
-gate. The idle-to-full ratio is computed from the first placed netlist of
-each level and at every full sign-off run.
-
-The first placed partition (lane paths, FIFOs and tracker, no clock tree
-yet) gave 20.2 mW at full load and 0.178 mW idle, which is 0.9%, with
-0.8% SLVT cells. Its full load alone suggests that the block's full load
-is above the 100 mW estimate; the ratio of the whole block waits for the
-first placed top.
+As built, SLVT is 0.39% of the partition's cells (run 32) and 13.3% of
+the top's own cells, 5.92% over the block (run 33). The block's idle
+leakage is 3.94 mW (runs 31 and 32).
 
 Static IR drop
 --------------
@@ -69,3 +182,23 @@ The partition carries its current on M1 and M2 rails and M5 straps to its
 M6 pins. The top's M8 and M9 mesh feeds the pins of every partition and
 the macros' straps, with the densest straps over the pool row, where the
 banks draw most of the top's current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - measured, sign-off ``ir``
+     - run
+   * - partition
+     - 1%
+     - 0.36%
+     - 32
+   * - top
+     - 2%
+     - 1.32% (``VDD``)
+     - 33
+
+Sign-off feeds the top over the whole length of every M9 strap, so the
+drop in the SoC's grid and bumps comes on top of these figures
+(`Integration`, section "Supply").

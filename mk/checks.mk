@@ -98,6 +98,7 @@ OWN_CHECKS_$(TOP)       = scan-shift xcheck hold-buffers clock-tree clock-path f
 # The top's share and ratio figures read the partition's own
 OWN_AFTER_$(PARTITION)  = vt-share power-ratio
 ROUTED_DEF              = build/$(1)/results/asap7/$(1)/base/6_final.def
+SIGNOFF_AFTER          ?= handoff
 OWN_CHECK               = $(MAKE) --no-print-directory LEVEL=$(1) MEASURE_DEF=$(call ROUTED_DEF,$(1)) XCHECK_FROM=final
 
 signoff:
