@@ -88,6 +88,11 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 400 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
+# The engine's transmit clock gate takes tx_word_ready at the top. Its clock
+# arrives about 190 ps ahead of the registers' and its setup is some 80 ps,
+# so the partition gives the top 150 ps more of the cycle on this output.
+set_output_delay {*}$core_outside -max 550 [get_ports tx_word_ready]
+
 # Reference sideband
 # The PHY takes 20 ns of the reference cycle at the top's west pins, and the
 # top's wires to the partition's north-west corner add at most 2 ns more.

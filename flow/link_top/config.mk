@@ -78,8 +78,10 @@ export TOP_TAP_BUFFER      = BUFx12f_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN   = 5
 
 # Routing
-# Mend the last hold misses on the routed layout, with 1 ps in hand
+# Mend the last setup and hold misses on the routed layout, with 15 ps of
+# setup and 1 ps of hold in hand
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/top_post_route.tcl
+export TOP_ROUTED_SETUP_MARGIN = 15
 export TOP_ROUTED_HOLD_MARGIN = 1
 export TOP_HOLD_CELLS      = */HB*xp67_ASAP7_75t_*
 

@@ -7,10 +7,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and M5 and M6 straps for the top's own cells, M7 to M9 as the mesh over everything, with the
-# M9 straps as the pins where the supply comes in. The M5 straps stand 5.4 um apart, half the pitch of
+# M8 and M9 straps as the pins where the supply comes in. The M5 straps stand 5.4 um apart, half the pitch of
 # the others, since the drop peaked on the rails of the dense logic in the arbiter channels and along
 # the pool row.
-define_pdn_grid -name top -voltage_domains CORE -pins M9
+define_pdn_grid -name top -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
