@@ -2,5 +2,6 @@
 
 POPPY ?= poppy
 
-# Four states from X, on two threads; the kit's cell models carry no timescale
-CHECK_SIMULATOR = $(POPPY) sim --threads 2 --timescale 1ns/1ps
+# Four states from X, on two threads to build and two to run; the kit's cell
+# models carry no timescale
+CHECK_SIMULATOR = $(POPPY) sim --threads 2 --build-threads 2 --timescale 1ns/1ps
