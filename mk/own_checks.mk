@@ -132,3 +132,28 @@ skp-envelope:
 	python3 scripts/skp_envelope.py --sources $(RTL_port_link) $(shell cat tb/port_link_tb.f) \
 	  --top port_link_tb --libraries $(call check_cells,SS) --simulator '$(CHECK_SIMULATOR)' \
 	  --expect '$(SKP_EXPECT)' --out $(CHECKS_WORK)/skp_envelope 2>&1 | tee $(CHECKS_WORK)/skp_envelope.log
+
+# Each level's bench with the white-box checkers bound by module name, which
+# the sign-off bench never compiles; PROBE_RUNS limits the runs by name
+PROBES_WORK      ?= build/probes
+PROBES_port_link  = tb/port_link_probes.sv
+PROBES_link_top   = tb/port_link_probes.sv tb/link_top_probes.sv
+PROBES_BOUND_port_link = 4
+PROBES_BOUND_link_top  = 57
+MUTANT_CASES     ?= tests/cases/mutants
+PROBE_RUNS       ?=
+PROBE_JOBS       ?= 2
+probe_args = --design designs/$(LEVEL).json --runs tests/cases/$(LEVEL)_tb.runs --probes $(PROBES_$(LEVEL)) \
+  --libraries $(call check_cells,SS) --simulator '$(CHECK_SIMULATOR)' --jobs $(PROBE_JOBS) --expect-bound $(PROBES_BOUND_$(LEVEL)) \
+  $(if $(PROBE_RUNS),--only $(PROBE_RUNS))
+
+.PHONY: bench-probes probe-mutants
+bench-probes:
+	@mkdir -p $(PROBES_WORK)
+	python3 scripts/bench_probes.py $(probe_args) --out $(PROBES_WORK)/$(LEVEL) 2>&1 | tee $(PROBES_WORK)/$(LEVEL).log
+
+# Every hand-written mutant of the level must make the checker bench fail
+probe-mutants:
+	@mkdir -p $(PROBES_WORK)
+	python3 scripts/probe_mutants.py --level $(LEVEL) --cases $(MUTANT_CASES) $(probe_args) \
+	  --out $(PROBES_WORK)/mutants_$(LEVEL) 2>&1 | tee $(PROBES_WORK)/mutants_$(LEVEL).log

@@ -1,0 +1,213 @@
+// Port partition checkers inside the design
+
+`timescale 1ns/1ps
+
+// SKP decisions against the fill bounds, bound into the SKP control
+module skp_decision_check #(
+  parameter int ELASTIC_DEPTH = 16
+) (
+  input logic       clock,
+  input logic       reset,
+  input logic [4:0] lane0_fill,
+  input logic [4:0] lane1_fill,
+  input logic       ordered_set_end,
+  input logic       skp_add,
+  input logic       skp_drop
+);
+  import link_pkg::*;
+
+  localparam int HIGH_BOUND = ELASTIC_DEPTH - 5;
+  localparam int LOW_BOUND = ELASTIC_DEPTH / 2 - 1;
+
+  int peak = 0;
+  bit window_started = 0;
+  bit after_command = 0;
+  bit want_add = 0;
+  bit want_drop = 0;
+
+  initial port_probe_pkg::bound++;
+
+  always @(posedge clock) begin
+    int lane_peak;
+    lane_peak = lane0_fill > lane1_fill ? int'(lane0_fill) : int'(lane1_fill);
+    port_probe_pkg::lane0_fill = int'(lane0_fill);
+    if (reset !== 1'b0) begin
+      peak = 0;
+      window_started = 0;
+      after_command = 0;
+      want_add = 0;
+      want_drop = 0;
+    end else begin
+      // Compare the command with the decision of the last ordered set
+      if (skp_add !== want_add || skp_drop !== want_drop)
+        fail($sformatf("SKP control: add %b drop %b, expected add %b drop %b (peak fill %0d, bounds %0d to %0d)",
+                       skp_add, skp_drop, want_add, want_drop, peak, LOW_BOUND, HIGH_BOUND));
+      if (skp_add === 1'b1)
+        port_probe_pkg::skp_adds++;
+      if (skp_drop === 1'b1)
+        port_probe_pkg::skp_drops++;
+      want_add = 0;
+      want_drop = 0;
+
+      // Decide at every ordered set that closes a whole window, except the one after a command
+      if (ordered_set_end === 1'b1) begin
+        if (window_started && !after_command) begin
+          port_probe_pkg::skp_decisions++;
+          want_drop = peak > HIGH_BOUND;
+          want_add = peak < LOW_BOUND;
+        end
+        after_command = want_add | want_drop;
+        window_started = 1;
+        peak = lane_peak;
+      end else if (lane_peak > peak) begin
+        peak = lane_peak;
+      end
+    end
+  end
+endmodule
+
+// Start level of an elastic buffer's reads, bound into each buffer
+module elastic_start_check #(
+  parameter int ELASTIC_DEPTH = 16
+) (
+  input logic       read_clock,
+  input logic       read_reset,
+  input logic       read_enable,
+  input logic       do_read,
+  input logic [4:0] fill
+);
+  import link_pkg::*;
+
+  localparam int START_LEVEL = 2;
+
+  int    lane;
+  bit    stopped = 1;
+  string path;
+
+  // Tell the lanes apart by the buffer's instance name
+  initial begin
+    path = $sformatf("%m");
+    lane = 0;
+    for (int i = 0; i + 8 <= path.len(); i++)
+      if (path.substr(i, i + 7) == "elastic1")
+        lane = 1;
+    port_probe_pkg::bound++;
+  end
+
+  always @(posedge read_clock) begin
+    if (read_reset !== 1'b0) begin
+      stopped = 1;
+    end else if (fill > ELASTIC_DEPTH) begin
+      stopped = 1;
+    end else if (stopped && do_read === 1'b1) begin
+      check(fill >= START_LEVEL, $sformatf("%s: reads started at fill %0d, the start level is %0d", path, fill, START_LEVEL));
+      port_probe_pkg::restarts[lane]++;
+      stopped = 0;
+    end
+
+    // Count the read slots that lane 0 leaves unused, since each keeps a word in the buffer
+    if (lane == 0 && read_reset === 1'b0 && read_enable === 1'b1 && do_read !== 1'b1)
+      port_probe_pkg::lane0_skipped++;
+  end
+endmodule
+
+// Deskew hold lengths and word pairing, bound into the deskew
+module deskew_check #(
+  parameter int ELASTIC_DEPTH = 16
+) (
+  input logic       clock,
+  input logic       reset,
+  input logic       lane0_valid,
+  input logic [1:0] lane0_kind,
+  input logic       lane0_hold,
+  input logic       lane1_valid,
+  input logic [1:0] lane1_kind,
+  input logic       lane1_hold,
+  input logic       ordered_set_end,
+  input logic       bond_valid
+);
+  import link_pkg::*;
+
+  localparam int WAIT_LIMIT = ELASTIC_DEPTH / 2;
+  localparam logic [1:0] KIND_DATA = 2'd0;
+
+  bit aligned = 0;
+  int index[2] = '{0, 0};
+  int held[2] = '{0, 0};
+
+  initial port_probe_pkg::bound++;
+
+  always @(posedge clock) begin
+    bit hold[2];
+    bit word[2];
+    hold = '{lane0_hold === 1'b1, lane1_hold === 1'b1};
+    word = '{lane0_valid === 1'b1 && lane0_kind === KIND_DATA, lane1_valid === 1'b1 && lane1_kind === KIND_DATA};
+    if (reset !== 1'b0) begin
+      aligned = 0;
+      index = '{0, 0};
+      held = '{0, 0};
+    end else begin
+      // Pair only the words of one slot, counted from the last ordered set that both lanes reached
+      if (bond_valid === 1'b1)
+        check(aligned && index[0] == index[1],
+              $sformatf("deskew: lane 0 word %0d bonded with lane 1 word %0d (lanes aligned %b)", index[0], index[1], aligned));
+      for (int i = 0; i < 2; i++)
+        if (word[i])
+          index[i]++;
+      if (ordered_set_end === 1'b1) begin
+        aligned = 1;
+        index = '{0, 0};
+        port_probe_pkg::deskew_aligns++;
+      end
+
+      // A lane held past the limit is let go without the other lane's SKPEND
+      for (int i = 0; i < 2; i++) begin
+        if (hold[i]) begin
+          held[i]++;
+          check(held[i] <= WAIT_LIMIT, $sformatf("deskew: lane %0d held %0d cycles", i, held[i]));
+        end else if (held[i] > 0) begin
+          if (ordered_set_end !== 1'b1) begin
+            check(held[i] == WAIT_LIMIT,
+                  $sformatf("deskew: lane %0d let go after %0d cycles, the limit is %0d", i, held[i], WAIT_LIMIT));
+            aligned = 0;
+            port_probe_pkg::deskew_give_ups++;
+          end
+          held[i] = 0;
+        end
+      end
+    end
+  end
+endmodule
+
+// Checkers inside the partition. The binds name modules rather than instances, so a design whose
+// hierarchy was flattened still builds, with these checks left out.
+bind skp_control skp_decision_check #(.ELASTIC_DEPTH(ELASTIC_DEPTH)) u_skp_check (
+  .clock           (clock),
+  .reset           (reset),
+  .lane0_fill      (lane0_fill),
+  .lane1_fill      (lane1_fill),
+  .ordered_set_end (ordered_set_end),
+  .skp_add         (skp_add),
+  .skp_drop        (skp_drop)
+);
+
+bind elastic_buffer elastic_start_check #(.ELASTIC_DEPTH(ELASTIC_DEPTH)) u_start_check (
+  .read_clock  (read_clock),
+  .read_reset  (read_reset),
+  .read_enable (read_enable),
+  .do_read     (do_read),
+  .fill        (fill)
+);
+
+bind rx_deskew_bond deskew_check #(.ELASTIC_DEPTH(ELASTIC_DEPTH)) u_deskew_check (
+  .clock           (clock),
+  .reset           (reset),
+  .lane0_valid     (lane0_valid),
+  .lane0_kind      (lane0_kind),
+  .lane0_hold      (lane0_hold),
+  .lane1_valid     (lane1_valid),
+  .lane1_kind      (lane1_kind),
+  .lane1_hold      (lane1_hold),
+  .ordered_set_end (ordered_set_end),
+  .bond_valid      (bond_valid)
+);
