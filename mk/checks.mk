@@ -12,7 +12,7 @@ TOP           = link_top
 
 # CI runs two lanes side by side. The top's early run is as long as the
 # partition's whole lane, and the steps after the partition's layout need it.
-CI_TOP_LANE       = function-$(TOP) early-$(TOP)
+CI_TOP_LANE       = function-$(TOP) early-$(TOP) probes
 CI_PARTITION_LANE = lock function-$(PARTITION) layout-$(PARTITION) \
                     equivalence-$(PARTITION) early-$(PARTITION) floorplan-$(PARTITION)
 CI_STEPS          = $(CI_TOP_LANE) $(CI_PARTITION_LANE)
@@ -82,6 +82,11 @@ ci-early-$(TOP):
 	$(MAKE) --no-print-directory LEVEL=$(TOP) synth
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --early build/$(TOP)/synth/$(TOP).v --out $(CHECKS_OUT)/$(TOP).early
 
+# White-box checkers on both levels' benches, and the mutants they must catch
+ci-probes:
+	$(MAKE) --no-print-directory LEVEL=$(PARTITION) bench-probes probe-mutants
+	$(MAKE) --no-print-directory LEVEL=$(TOP) bench-probes probe-mutants
+
 # Floorplan and scan targets on the placed partition
 ci-floorplan-$(PARTITION):
 	$(MAKE) --no-print-directory LEVEL=$(PARTITION) check-floorplan
@@ -93,8 +98,8 @@ ci-floorplan-$(PARTITION):
 # independent ones, and the target fails at the end.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_LOGS    = build/signoff-logs
-OWN_CHECKS_$(PARTITION) = scan-shift xcheck utilization vt-share hold-buffers clock-tree lock-loop power-ratio skp-envelope
-OWN_CHECKS_$(TOP)       = scan-shift xcheck hold-buffers clock-tree clock-path flat-timing vt-share power-ratio
+OWN_CHECKS_$(PARTITION) = scan-shift xcheck utilization vt-share hold-buffers clock-tree lock-loop power-ratio skp-envelope bench-probes probe-mutants
+OWN_CHECKS_$(TOP)       = scan-shift xcheck hold-buffers clock-tree clock-path flat-timing bench-probes probe-mutants vt-share power-ratio
 # The top's share and ratio figures read the partition's own
 OWN_AFTER_$(PARTITION)  = vt-share power-ratio
 ROUTED_DEF              = build/$(1)/results/asap7/$(1)/base/6_final.def
