@@ -113,6 +113,7 @@ module port_link #(
     wire         rx0_dropped;
     wire         rx1_dropped;
     wire         partition_idle;
+    wire         config_pending;
 
     // port registers
     wire         control_link_reset;
@@ -253,7 +254,7 @@ module port_link #(
         .core_link_reset_ack (core_link_reset_ack),
         .clock_request       (clock_request),
         .partition_idle      (partition_idle),
-        .config_valid        (config_valid),
+        .config_valid        (config_pending),
         .wake_request        (wake_request),
         .wake_engine_quiet   (wake_engine_quiet),
         .link_active         (link_active),
@@ -268,7 +269,13 @@ module port_link #(
 
     // Count a port held in link reset as idle, since the tracker reports
     // busy throughout its reset and the inactive state holds the link reset.
-    assign partition_idle = (link_idle | link_reset_core) & power_idle & config_idle;
+    assign partition_idle = (link_idle | link_reset_core) & power_idle;
+
+    // Hold the gate open for a limit copy or command still crossing, as for
+    // the write itself, but leave the stop request up. Dropping it would let
+    // the engine leave quiet and hand over transmit data with no wake
+    // request while the link stays in U1, U2 or U3.
+    assign config_pending = config_valid | ~config_idle;
 
     // Reference controller
     ref_controller u_ref_controller (
