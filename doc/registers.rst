@@ -112,6 +112,11 @@ inactivity limit is at 0x1C4. Any address not listed completes with
      - RW
      - 0x0000_0000
      - core
+   * - port + 0x3C
+     - ``RETRY_LATENCY``
+     - RO, write clears
+     - 0x0000_0000
+     - core
 
 A write to a read-only register is ignored and completes without an error.
 
@@ -216,6 +221,10 @@ the partition uses. The two commands in ``PORT_CONTROL`` read as 0.
    * -
      - 5
      - the link state changed
+   * - ``RETRY_LATENCY``
+     - 5:0
+     - the longest retry read since the last clear, in core cycles (see
+       below); it stops at 63
 
 The counters count the same events as ``IRQ_STATUS`` bits 0 to 4, one
 count per event. ``TX_DISCARD_COUNT`` counts the fabric beats for the port
@@ -225,6 +234,25 @@ while the port's ready bit was low that finds no room, with the rest of its
 packet up to the next header beat. Packets that already wait in the port's
 transmit queue when a link reset starts are dropped with it and are not
 counted.
+
+``RETRY_LATENCY`` gives the time that the header store takes to answer
+the port's retry reads, for bring-up. For each read it counts the core
+cycles from the one in which ``retry_read_valid`` is high at the partition's
+pins to the one in which the matching ``retry_return_valid`` is high there,
+plus one. The figure is therefore the edge at which the partition takes the
+header, in the numbering of Retry and credit tracker, Retry latency. A read
+that meets no other read reads 4, and the goal without contention is 7 or
+less. Reads of all eight ports at once reach the shared read port together
+and can take longer.
+
+The store answers a port's reads in the order they were made, and the n-th
+return is taken as the answer to the n-th read. A read queued behind an
+earlier read of the same port is timed from the return of that earlier read
+rather than from its own request, so the register shows the store's time
+for each read and leaves out the wait behind the port's own reads. The
+tracker makes one read at a time, so for its replays the two are the same.
+A write of any value clears the register, and a return in the same core
+cycle as the write is counted.
 
 A write of 1 to ``PORT_CONTROL`` bit 0 completes once the port is in link
 reset. The port's bit of ``fab_tx_port_ready`` falls one core cycle before

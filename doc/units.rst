@@ -412,8 +412,9 @@ the table says otherwise.
        ``IRQ_SUMMARY``, the four-phase crossing of each core-side access,
        the synchronizer of ``apb_irq``
    * - ``port_registers``
-     - one a port: the port's registers, counters and interrupts, and the
-       forwarding of changed configuration registers on ``config_*``
+     - one a port: the port's registers, counters and interrupts, the
+       retry latency monitor, and the forwarding of changed configuration
+       registers on ``config_*``
    * - ``port_engine``
      - one a port, behind its own clock gate: one pool request a cycle,
        a receive line write unless a transmit line read is urgent (a

@@ -97,7 +97,7 @@ module apb_registers (
     assign select_status = (apb_paddr[11:2] == 10'd1);
     assign select_summary = (apb_paddr[11:2] == 10'd2);
     assign select_port = (apb_paddr[11:10] == 2'b00) & ((apb_paddr[9:8] == 2'b01) | (apb_paddr[9:8] == 2'b10))
-                       & (apb_paddr[5:2] <= 4'd13);
+                       & (apb_paddr[5:2] != 4'd14);
 
     // Serve APB-side registers at once; pass the rest to the core domain.
     // The outputs are held inverted, so that each pin hangs on a flop's

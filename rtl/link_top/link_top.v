@@ -1447,6 +1447,8 @@ module link_top (
                 .clock_on          (wake_clock_on[port]),
                 .tx_discard        (tx_discard[port]),
                 .link_reset_ahead  (link_reset_ahead[port]),
+                .retry_read_valid  (retry_read_valid[port]),
+                .retry_return_valid(retry_return_valid[port]),
                 .interrupt_request (port_interrupt[port])
             );
         end

@@ -28,6 +28,10 @@ module port_registers (
     input  wire        tx_discard,
     output wire        link_reset_ahead,
 
+    // retry reads at the partition's pins
+    input  wire        retry_read_valid,
+    input  wire        retry_return_valid,
+
     output reg         interrupt_request
 );
 
@@ -54,6 +58,13 @@ module port_registers (
     reg  [2:0]  config_index;
     wire        link_reset_taken;
     reg         link_reset_taken_seen;
+    reg         retry_read_seen;
+    reg         retry_return_seen;
+    reg  [2:0]  retry_outstanding;
+    reg  [5:0]  retry_age;
+    reg  [5:0]  retry_latency;
+    wire        retry_answered;
+    wire        retry_head_start;
 
     assign write_access = access_valid & access_write;
     assign write_select = write_access ? (16'd1 << access_index) : 16'd0;
@@ -209,6 +220,56 @@ module port_registers (
         end
     end
 
+    // Time each retry read to its own return. The nets are registered
+    // first, so the monitor adds no load to the partition's pin paths, and
+    // both are late by the same cycle. Returns come in request order, and a
+    // queued read is timed from the return of the read ahead of it.
+    always @(posedge clock) begin
+        if (reset) begin
+            retry_read_seen <= 1'b0;
+            retry_return_seen <= 1'b0;
+        end else begin
+            retry_read_seen <= retry_read_valid;
+            retry_return_seen <= retry_return_valid;
+        end
+    end
+
+    assign retry_answered = retry_return_seen & (retry_outstanding != 3'd0);
+    assign retry_head_start = retry_answered ? (retry_read_seen | (retry_outstanding != 3'd1))
+                                             : (retry_read_seen & (retry_outstanding == 3'd0));
+
+    // Count from 2 at the edge after the request, so that a return seen
+    // three cycles after its request reads 4, the edge at which the
+    // partition takes it
+    always @(posedge clock) begin
+        if (reset) begin
+            retry_outstanding <= 3'd0;
+            retry_age <= 6'd0;
+        end else begin
+            if (retry_read_seen & ~retry_answered & ~(&retry_outstanding)) begin
+                retry_outstanding <= retry_outstanding + 1'b1;
+            end else if (~retry_read_seen & retry_answered) begin
+                retry_outstanding <= retry_outstanding - 1'b1;
+            end
+            if (retry_head_start) begin
+                retry_age <= 6'd2;
+            end else if ((retry_outstanding != 3'd0) & ~(&retry_age)) begin
+                retry_age <= retry_age + 1'b1;
+            end
+        end
+    end
+
+    // Keep the largest. A return in the cycle of a clearing write counts.
+    always @(posedge clock) begin
+        if (reset) begin
+            retry_latency <= 6'd0;
+        end else if (write_select[15]) begin
+            retry_latency <= retry_answered ? retry_age : 6'd0;
+        end else if (retry_answered & (retry_age > retry_latency)) begin
+            retry_latency <= retry_age;
+        end
+    end
+
     // Read the addressed register
     always @(*) begin
         case (access_index)
@@ -226,6 +287,7 @@ module port_registers (
             4'd11: read_data = {16'd0, counter[79:64]};
             4'd12: read_data = {26'd0, interrupt_status};
             4'd13: read_data = {26'd0, interrupt_enable};
+            4'd15: read_data = {26'd0, retry_latency};
             default: read_data = 32'd0;
         endcase
     end
