@@ -367,6 +367,7 @@ module link_top_tb;
   localparam logic [11:0] PORT_TX_DISCARDS = 12'h2C;
   localparam logic [11:0] PORT_IRQ_STATUS = 12'h30;
   localparam logic [11:0] PORT_IRQ_ENABLE = 12'h34;
+  localparam logic [11:0] PORT_RETRY_LATENCY = 12'h3C;
   localparam logic [31:0] CONTROL_LINK_RESET = 32'h1;
   localparam logic [31:0] CONTROL_U1 = 32'h2;
   localparam logic [31:0] CONTROL_U2 = 32'h4;
@@ -772,12 +773,44 @@ module link_top_tb;
                                              expected));
   endtask
 
+  // Check every port's retry latency; a port without a replay reads 0
+  task automatic check_retry_latency(input bit [7:0] replayed, input string when, output int worst);
+    logic [31:0] value;
+    worst = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      port_read(p, PORT_RETRY_LATENCY, value);
+      if (replayed[p]) begin
+        check(value >= 4 && value <= 63, $sformatf("%s: port %0d retry latency reads %08h, expected 4 to 63", when,
+                                                   p, value));
+        if (int'(value) > worst)
+          worst = int'(value);
+      end else
+        check(value == 0, $sformatf("%s: port %0d retry latency reads %08h without a replay", when, p, value));
+    end
+  endtask
+
+  // Clear a port's retry latency and read it back
+  task automatic clear_retry_latency(input int port, input logic [31:0] value, input string when);
+    logic [31:0] latency;
+    port_write(port, PORT_RETRY_LATENCY, value);
+    port_read(port, PORT_RETRY_LATENCY, latency);
+    check(latency == 0, $sformatf("%s: port %0d retry latency reads %08h after a write of %08h", when, port, latency,
+                                  value));
+  endtask
+
   // Retry: the store's latency without contention, then every port replaying at once
   task automatic run_retry();
     int lbad;
+    int alone;
+    int worst;
+
+    // Read the reset value before any link is up
+    check_retry_latency(8'h00, "after reset", worst);
     wait_links_up(8'hFF, "after reset");
 
-    // One port alone: the gap between LRTY and the replay bounds the store's latency
+    // One port alone: the gap between LRTY and the replay bounds the store's latency, and the
+    // port's retry latency register times each read at the partition's pins
+    clear_retry_latency(3, 32'hFFFF_FFFF, "before the replays of port 3");
     for (int round = 0; round < 4; round++) begin
       fabric_sends(3, 6, -1, 40);
       wait_core(30 + round * 5);
@@ -789,6 +822,18 @@ module link_top_tb;
     check(partners[3].worst_replay_gap <= RETRY_GAP_LIMIT_BYTES,
           $sformatf("replay gap %0d bytes: the retry header returns later than 7 cycles", partners[3].worst_replay_gap));
     check(partners[3].lrty_received == 4, $sformatf("port 3 sent %0d LRTY for 4 LBAD", partners[3].lrty_received));
+    for (int p = 0; p < PORTS; p++)
+      if (p != 3)
+        check(partners[p].lrty_received == 0 && partners[p].from_dut.delivered_count == 0 &&
+              partners[p].to_dut.delivered_count == 0, $sformatf("port %0d carried traffic while port 3 replayed", p));
+    check_retry_latency(8'h08, "port 3 alone", alone);
+    $display("%0.3f ns: port 3 alone: retry header taken %0d core cycles after the read, at most 7", $realtime,
+             alone);
+    $display("FIGURE retry_return_cycles %0d", alone);
+    check(alone != 0 && alone <= 7, $sformatf("port 3 alone: retry latency %0d core cycles, the goal is 7", alone));
+
+    // Clear it with a different value
+    clear_retry_latency(3, 32'h0000_0005, "after the replays of port 3");
 
     // Every port replays at once, in both directions
     for (int round = 0; round < 3; round++) begin
@@ -808,6 +853,10 @@ module link_top_tb;
         partners[p].corrupt_next_header = 1;
       drain(30000);
     end
+    check_retry_latency(8'hFF, "every port replaying", worst);
+    $display("%0.3f ns: every port replaying: longest retry latency %0d core cycles", $realtime, worst);
+    for (int p = 0; p < PORTS; p++)
+      clear_retry_latency(p, 32'd0, "after every port replayed");
 
     // A header lost on the wire and a replay of delivered headers
     partners[5].drop_next_header = 1;
@@ -815,6 +864,7 @@ module link_top_tb;
     partners[6].force_replay(3);
     drain(30000);
     check(partners[6].repeated_lgood >= 3, "port 6 did not answer the duplicates");
+    check_retry_latency(8'h00, "after the device's replays", worst);
     for (int p = 0; p < PORTS; p++) begin
       check(partners[p].lbad_received == (p == 5 ? 4 : 3), $sformatf("port %0d sent %0d LBAD", p,
                                                                      partners[p].lbad_received));
