@@ -84,5 +84,16 @@ puts $output [format "Cells %d, standard-cell area %.1f um2, %.1f%% of the core"
   $cells $cell_area [expr { 100 * $cell_area / $core_area }]]
 puts $output [format "Hold buffers %d, %.1f um2, %.2f%% of the standard-cell area" \
   $hold_count $hold_area [expr { 100 * $hold_area / $cell_area }]]
+
+# Sort the hold cells by the path that they pad
+source [file join [file dirname [info script]] .. scripts hold_classes.tcl]
+set standard_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
+    set standard_area [expr { $standard_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+  }
+}
+puts $output [join [hold_classes $block $standard_area] \n]
 close $output
 puts "report: wrote $::env(STAGE_REPORT)"

@@ -45,7 +45,8 @@ foreach inst [$block getInsts] {
   }
   set area [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
   set cell_area [expr { $cell_area + $area }]
-  if { [string match hold* [$inst getName]] } {
+  # Repair inside a kept module puts the module's path ahead of the name
+  if { [string match hold* [lindex [split [$inst getName] /] end]] } {
     incr hold_count
     set hold_area [expr { $hold_area + $area }]
   } elseif { [regexp {^HB[0-9]} $name] } {
@@ -69,6 +70,12 @@ foreach inst [$block getInsts] {
 }
 if { $cell_area <= 0 } {
   fail "no standard cells in $def"
+}
+
+# Sort the hold cells by the path that they pad
+source [file join [file dirname [info script]] hold_classes.tcl]
+foreach line [hold_classes $block $cell_area] {
+  say $line
 }
 
 # Shares
