@@ -220,6 +220,11 @@ source [file join $flow_dir top_offsets.tcl]
 source [file join $flow_dir top_clock_report.tcl]
 top_clock_report $::env(REPORTS_DIR)/top_clocks_cts.txt
 
+# Stitch the scan chains again along the tree, now that the leaves and the
+# offset groups are known. Stitched by location alone, three hops in four
+# joined two leaf nets, and those took nearly all of the hold buffers.
+source [file join $flow_dir scan clock_order.tcl]
+
 # Repair in every mode, with the delay cells free for hold, which
 # pad a scan hop for a fraction of the area of buffers
 unset_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]

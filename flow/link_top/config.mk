@@ -55,6 +55,9 @@ export PLACE_DENSITY       = 0.38
 export PRE_CTS_TCL         = $(FLOW_DIR)/top_cts.tcl
 export POST_CTS_TCL        = $(FLOW_DIR)/top_post_cts.tcl
 export TOP_ROUTER_HOOKS    = $(PROJECT_DIR)/tools/top_router.tcl
+# Scan chains are stitched again along the finished tree, with a lockup
+# latch between branches: the nets one level above the leaf nets
+export SCAN_BRANCH_LEVELS  = 1
 
 # Build the tree of SLVT buffers, with its trunks on M6 and M7, whose
 # resistance is about half that of M4 and M5. With LVT buffers and trunks on
