@@ -163,3 +163,105 @@ S5, and the specification now settles them.
        port in link reset are discarded and counted.
      - Bench: one port enters link reset while the SoC sends to it and to
        the others at line rate.
+
+Findings after the first routed top
+-----------------------------------
+
+The first routed top and its sign-off runs raised five more findings, L1 to
+L5, and a review of their fixes by a reviewer with no part in them raised
+V1 to V3. The specification was corrected for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The top's planned size of 15,000 instances left out the staging
+       that one write port per header store and one access a cycle per
+       bank pair need. Synthesis of the frozen RTL gave 55,745 cells,
+       22,526 of them registers, so the size check failed on the estimate.
+     - medium
+     - The planned size is 56,000 synthesized cells. The plan's size
+       table gives each unit's cells and registers and the worst-case
+       wait that sets each buffer's depth. The retry staging held four
+       entries where the worst case needs three, and was reduced to three.
+     - Sign-off ``size``; the table in the plan, section "Size of the
+       top".
+   * - L2
+     - The insertion split gave 150 ps from the top's pin to each
+       partition pin, which the routed trunk of SLVT buffers on M6 and M7
+       missed at 182 to 196 ps, while the partition used about 200 ps of
+       its 300 ps.
+     - low
+     - The split is 200 ps to the partition pin, 250 ps inside the
+       partition and 150 ps for late offsets, 600 ps in total as before.
+     - ``make clock-tree`` on both routed levels; ``make clock-path``
+       lists the routed path from the top's pin to each partition pin.
+   * - L3
+     - ``fab_tx_port_ready`` stayed high while its port was in link reset,
+       so a SoC that followed the bit lost every beat it sent during a
+       link reset.
+     - medium
+     - The bit is low in every port reset, registered once at the pins,
+       and falls one cycle ahead of a link reset written over APB. Every
+       beat that reaches a port in reset is discarded and counted, and
+       its reserved space is returned once. See `Interface`, section
+       "Ready bits in a port reset".
+     - Top bench run ``other_resets``: one port reset by the line and by
+       APB while the SoC sends to all ports by their bits.
+   * - L4
+     - The top's hold buffers took 9.78% of its cell area against 10%,
+       most of them on scan hops between registers on different clock
+       branches, so a later ECO of a few hundred buffers would break the
+       limit.
+     - low
+     - The top's chains are ordered by clock branch after the clock tree,
+       with a lockup latch where a hop crosses branches.
+     - ``make hold-buffers LEVEL=link_top``, which counts the buffers by
+       class.
+   * - L5
+     - The offset table listed only the top and was silent on the framer
+       lock loop, which the plan names as a scheduled-offset path.
+     - low
+     - The table has a partition section with each lock-loop register
+       group, its offset and its slack at SS.
+     - ``make lock-loop``; `Scheduled clock offsets`, section "Offsets
+       of the partition".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 50 45
+
+   * - id
+     - finding
+     - outcome
+   * - V1
+     - L3 as first written promised that no beat sent against a high bit
+       after the reset begins is discarded. The bit is registered at the
+       pins, so beats accepted between the reset's first edge and the bit
+       falling reach a port in reset, and a flush at reset entry plus a
+       later discard could return a beat's space twice.
+     - Accepted. L3 discards and counts every beat that reaches a port in
+       reset, and the bench counts the window instead of expecting none.
+       A discarded beat is never written, so it reserves nothing, and the
+       reset clears the port's line count once.
+   * - V2
+     - The trunk alone at 30 ps a 100 um explains only about 111 ps of
+       the 182 to 196 ps, so a clock gate might sit in a partition's
+       clock path and keep a port in U2 from waking.
+     - Checked and not shown. The partitions take ``core_clk`` ahead of
+       the top's mux and gates, and ``make clock-path`` shows buffers
+       alone on the way to each pin. The plan's 30 ps a 100 um was
+       optimistic.
+   * - V3
+     - L1's 56,000 was the synthesized count rather than a figure derived
+       from the staging, and four retry entries a port equal the whole
+       retry window.
+     - Partly accepted. The size table derives each depth from its
+       worst case, a header-only burst at one word a cycle included, and
+       the retry staging went from four entries to three.
