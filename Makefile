@@ -31,6 +31,7 @@ help:
 	@echo "make cts|grt|route|finish LEVEL=...    clock tree, global route, detailed route and fill, GDS; FROM restarts"
 	@echo "make stage-report LEVEL=... STAGE=...  slack by corner, clock trees and hold buffers of 4_cts, 5_1_grt or 6_final"
 	@echo "make views                             the routed partition's LEF, Liberty at SS, TT and FF, GDS and netlist"
+	@echo "make release                          the release bars of sign-off on both routed levels, side by side"
 	@echo "make handoff                          hand-off views of both routed levels in build/handoff, each read back"
 	@echo "make routed-image LEVEL=...            picture of the routed layout in runs/LEVEL_routed.png"
 	@echo "make abstract                          LEF abstract of the partition's floorplan, for an early top"

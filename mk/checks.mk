@@ -17,7 +17,7 @@ CI_PARTITION_LANE = lock function-$(PARTITION) layout-$(PARTITION) \
                     equivalence-$(PARTITION) early-$(PARTITION) floorplan-$(PARTITION)
 CI_STEPS          = $(CI_TOP_LANE) $(CI_PARTITION_LANE)
 
-.PHONY: ci signoff $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci signoff release $(addprefix ci-,$(CI_STEPS))
 
 # Each step writes its own log; a failed one shows its last lines
 ci:
@@ -150,3 +150,19 @@ signoff:
 	echo "signoff: $$(($$(date +%s) - begin)) s in all"; \
 	if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# The release bars on both routed levels of a make signoff build, side by
+# side: nothing may be open and no extra bench counts
+RELEASE_OUT = build/signoff-release
+
+release:
+	@rm -rf $(RELEASE_OUT)
+	@mkdir -p $(RELEASE_OUT)
+	@status=0; \
+	for level in $(PARTITION) $(TOP); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/$$level \
+	    > $(RELEASE_OUT)/$$level.log 2>&1 < /dev/null & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for level in $(PARTITION) $(TOP); do tail -n 1 $(RELEASE_OUT)/$$level.log | sed "s/^/release: /"; done; \
+	exit $$status
