@@ -8,7 +8,7 @@ gds = "build/port_link/results/asap7/port_link/base/6_final.gds"
 
 # Full load of the workload run, between the marks that the testbench prints
 [power]
-workload = "test=workload"
+workload = "test=workload,scan_clk"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 

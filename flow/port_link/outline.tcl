@@ -50,6 +50,13 @@ set row 0.27
 set die_width [expr { round(($core_width + 2 * $margin) / $width_step) * $width_step }]
 set die_height [expr { round($aspect * $die_width / $row) * $row }]
 
+# Keep a fixed outline where one is given, so that a later netlist does
+# not move the partition's pins and the top's floorplan
+if { [info exists ::env(OUTLINE_DIE)] && [llength $::env(OUTLINE_DIE)] == 2 } {
+  lassign $::env(OUTLINE_DIE) die_width die_height
+  puts [format "outline: the die is held at %.3f x %.3f um" $die_width $die_height]
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr { $die_width - $margin }] [expr { $die_height - $margin }]]
 
