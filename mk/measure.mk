@@ -15,7 +15,10 @@ MEASURE_CELLS   = $(foreach group,AO INVBUF OA SIMPLE,$(PLATFORM_DIR)/verilog/st
 MEASURE_RTL     = $(sort $(RTL_port_link) $(RTL_link_top) $(wildcard rtl/macros/*.v))
 PARTITION_POWER = build/measure/port_link/power/figures.json
 MEASURE_REVISION ?=
-MEASURE_INITIAL  ?= 2
+# Start the activity run from zeros, as the sign-off's power run does. From
+# random register values the retry staging's assertion, which only the
+# reset arms, fires in the first cycle, before the core reset reaches it.
+MEASURE_INITIAL  ?= 0
 MEASURE_ESTIMATE ?=
 
 .PHONY: power-ratio vt-share utilization hold-buffers
