@@ -5,8 +5,8 @@ The top's core registers are balanced to one insertion delay, except the
 registers listed here, which are clocked early or late on purpose. Each
 offset serves one path that the clock period alone does not fit, and each
 costs hold at FF on the paths that start or end at the moved registers.
-The framer lock loop's offsets sit inside the partition and are not part
-of the top.
+The framer's lock loop sits inside the partition, and its section follows
+the top's.
 
 Offsets of the top
 ------------------
@@ -56,6 +56,58 @@ Each group's buffer sits halfway from the tree's net to its registers, so
 that neither wire is long. At the tree's buffer, the taps drove up to
 126 um of wire and broke the 60 ps clock slew limit at TT; halfway, the
 offsets came out about 20 ps smaller than the 98 ps of the earlier layout.
+
+Offsets of the partition
+------------------------
+
+The receive framer's lock loop (rotation select, CRC-5 check and framing
+state) must close in one core cycle, because the alignment of the next
+word depends on it. It closes on its own registers, so an offset could not
+shorten it, and offsets could only serve the paths into and out of it. The
+routed partition meets every one of these paths at SS with no offset, so
+the partition has none, and no hold buffer is spent on one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register group
+     - registers
+     - offset
+     - slack at SS in the loop
+     - slack at SS into the group
+     - slack at SS out of the group
+   * - framing state (one-hot ``state_*``)
+     - 6
+     - none
+     - +548.6 ps
+     - +324.3 ps
+     - +496.5 ps
+   * - rotation select (``rotation``, ``end_rotation``, ``end_now``)
+     - 9
+     - none
+     - +438.5 ps
+     - +364.2 ps
+     - +422.5 ps
+   * - word count (``header_index``, ``word_count``, ``count_zero``,
+       ``payload_*``)
+     - 13
+     - none
+     - +546.5 ps
+     - +301.1 ps
+     - +578.1 ps
+   * - token window, the entry leg (``window_*``, ``step``)
+     - 109
+     - none
+     - +416.6 ps
+     - +190.4 ps
+     - +252.7 ps
+
+"In the loop" is the worst path from the group to any register of the
+first three groups, "into" the worst path from a register outside them,
+and "out of" the worst path to a register outside them. ``make lock-loop``
+measures them on the routed partition with its extracted wires and the
+functional constraints, and fails on a negative figure. The figures are
+those of run 38, the last ``make signoff`` from a clean checkout (``runs/runs.csv``).
 
 How the offsets are built
 -------------------------
