@@ -6,12 +6,11 @@ once in the SoC. It holds the eight ``port_link`` partitions along its south
 edge, the payload pool and header stores across its north band, and the
 fabric link and APB slave. You connect its PIPE pins from the south, the
 fabric from the north, and APB, sideband, resets and test from the west.
-Its supply comes in on M9.
+Its supply pins are its M8 and M9 straps.
 
 Every figure on this page names the run it was measured in, as listed in
-``runs/runs.csv``. Run 32 is the partition and run 33 the top of one
-``make signoff`` from a clean checkout, and run 31 is the top's routed
-netlist of run 33 measured separately.
+``runs/runs.csv``. Run 38 is the partition and run 39 the top of one
+``make signoff`` from a clean checkout.
 
 Outline and pins
 ----------------
@@ -26,11 +25,11 @@ Outline and pins
    * - ``link_top``
      - 513.216 x 278.640 um
      - 511.056 x 276.480 um, 1.08 um inside the die
-     - 33
+     - 39
    * - ``port_link`` (eight copies, ``u_port0`` west to ``u_port7`` east)
      - 51.408 x 102.870 um
      - 49.248 x 100.710 um
-     - 32
+     - 38
 
 Every signal pin stands on the die edge, on M5 on the south and north
 edges and on M4 on the west edge. The east edge has no pins.
@@ -78,7 +77,8 @@ Supply
 
 ``VDD`` and ``VSS`` are the block's only supplies, at 0.7 V nominal (0.63 V
 at SS). The supply pins are the block's M9 straps, which run north to
-south over the whole core.
+south over the whole core, and its M8 straps, which run west to east
+under them.
 
 .. list-table::
    :header-rows: 1
@@ -97,8 +97,9 @@ south over the whole core.
    * - M8
      - horizontal
      - 1.6 um
-     - 25 um
-     - the block's own mesh under M9, joined to it at every crossing
+     - 25 um, ``VSS`` at y = 5.28 um and ``VDD`` at y = 7.88 um, then every
+       25 um (11 straps each)
+     - supply pins as well, joined to M9 at every crossing
    * - M7
      - vertical
      - 0.544 um
@@ -106,12 +107,14 @@ south over the whole core.
      - joins M8 to the partitions' M6 pins and the top's M6 and M5 straps
 
 You connect the SoC's grid to every M9 strap, with bumps or with your own
-M9 straps overlapping the block's at the same x positions. The M8 mesh is
-internal and has no pin, because M9 covers it everywhere: it spreads the
-current between the M9 straps and down to the partitions and memories.
+M9 straps overlapping the block's at the same x positions. The M8 straps
+spread the current between the M9 straps and down to the partitions and
+memories. They are supply pins of the abstract too, and every one of them
+is joined to each M9 strap that crosses it, so a grid that reaches every
+M9 strap reaches them as well.
 
 Static IR drop is allowed 3% per rail for the block, 1% inside a partition
-and 2% at the top. The block uses 1.68% of it, with every M9 strap held at
+and 2% at the top. The block uses 1.73% of it, with every M9 strap held at
 the supply over its whole length:
 
 .. list-table::
@@ -123,12 +126,12 @@ the supply over its whole length:
      - run
    * - partition, M1 to M6
      - 1%
-     - 0.36%
-     - 32
+     - 0.31%
+     - 38
    * - top, from its rails up to the M9 straps
      - 2%
-     - 1.32% (``VDD``)
-     - 33
+     - 1.42% (``VDD``)
+     - 39
 
 The drop in your grid and bumps up to the M9 straps comes on top of these
 figures. The memories are counted at 4 mW a bank and 1.5 mW a regfile
@@ -193,35 +196,36 @@ partitions' flops.
      - run
    * - ``core_clk`` pin to every core register and memory, flat
      - 600 ps
-     - 336 to 408 ps
-     - 33, ``make clock-tree``
+     - 321.1 to 397.2 ps
+     - 39, ``make clock-tree``
    * - ``core_clk`` pin to each partition's ``core_clk`` pin
      - 200 ps
-     - 182 to 196 ps
-     - 33, ``make clock-tree``
-   * - inside the partition
+     - 150.8 to 187.9 ps
+     - 39, ``make clock-tree``
+   * - inside the partition, latest register of each copy
      - 250 ps
-     - 190 to 201 ps
-     - 33, ``make clock-tree``
+     - 189.8 to 192.3 ps
+     - 39, ``make clock-tree``
    * - late scheduled offsets
      - 150 ps
-     - none used; bank requests are clocked 50 to 150 ps early
-     - 33, `Scheduled clock offsets`
+     - none used; the bank requests are clocked 103.0 ps early on average
+     - 39, `Scheduled clock offsets`
    * - core skew over the whole block, flat
      - 100 ps
-     - 71.0 ps
-     - 33, ``make clock-tree``
+     - 76.1 ps
+     - 39, ``make clock-tree``
    * - lane and transmit insertion from the partition pin
      - 350 ps
-     - at most 99 ps, skew at most 5.8 ps
-     - 33, ``make clock-tree``
+     - at most 130.2 ps, skew at most 11.6 ps
+     - 39, ``make clock-tree``
 
 The fabric budgets count from the mean clock arrival at the block's
 registers, so you balance the ``core_clk`` branch of your fabric registers
-against that arrival, which lies within the 336 to 408 ps above, and not
-against the block's pin. The block's Liberty gives the shortest and longest
-insertion of every clock pin at each corner (``min_clock_tree_path`` and
-``max_clock_tree_path``), which your tree builder and timer read.
+against that arrival, and not against the block's pin. The top's core
+registers arrive at 380.8 ps on average at SS (run 39). The block's
+Liberty gives the shortest and longest insertion of every clock pin at
+each corner (``min_clock_tree_path`` and ``max_clock_tree_path``), which
+your tree builder and timer read.
 
 Resets
 ------
@@ -271,8 +275,10 @@ ready bit a port, so that a port that is stalled or in link reset holds up
 no other port as long as you send for a port only while its bit is high.
 The rules for ``fab_tx_ready``, ``fab_tx_port_ready`` and the beats of a
 port in reset are in `Interface`, sections "Fabric, received packets" and
-"Fabric, packets to transmit". Follow that page rather than this one where
-they differ.
+"Fabric, packets to transmit". Which beats a port in reset discards, and
+from which edge its ready bit is low, are in `Interface`, section "Ready
+bits in a port reset". Follow that page rather than this one where they
+differ.
 
 Test
 ----
@@ -291,25 +297,26 @@ synchronizers. ``scan_en`` = 1 shifts. In functional mode hold
      - run
    * - the top's own four
      - 3:0
-     - 5,630 to 5,631
-     - 33, ``make scan-shift``
+     - 5,420 to 5,421
+     - 39, ``make scan-shift``
    * - four of partition ``u_portP``
      - 4 P + 7 to 4 P + 4
      - 1,101 to 1,102
-     - 33, ``make scan-shift``
+     - 39, ``make scan-shift``
 
-The 36 chains hold 57,778 scan flops and 33 lockup latches (run 33). A
-lockup latch sits wherever a chain passes from one clock tree to the next.
-The scan flops have an inverted output, so a chain with an odd number of
-inversions delivers its bits inverted at ``scan_out``; ``make scan-shift``
-prints which chains invert. A full load takes 5,631 shift cycles, 56.3 us
-at 100 MHz.
+The 36 chains hold 56,938 scan flops and 452 lockup latches (run 39). The
+top's chains follow its clock tree, and a lockup latch sits wherever a
+chain passes from one clock tree or branch to another, 420 of them at the
+top and four in each partition. The scan flops have an inverted output, so a
+chain with an odd number of inversions delivers its bits inverted at
+``scan_out``; ``make scan-shift`` prints which chains invert. A full load
+takes 5,421 shift cycles, 54.2 us at 100 MHz.
 
 In shift mode (``test_mode`` = 1, ``scan_en`` = 1, the functional clocks
 held low) ``scan_clk`` runs at 100 MHz. The tester drives every input,
 resets included, within 4 ns of the ``scan_clk`` edge and samples every
 output within 4 ns before the next, both against the mean clock arrival at
-the block's registers. Shift setup slack at SS is +4,061 ps (run 33).
+the block's registers. Shift setup slack at SS is +4,494 ps (run 39).
 
 Estimates
 ---------
@@ -384,7 +391,8 @@ the routed files and run that it came from, and a ``readback.log``.
 
 The standard cells that both levels use stand in both merged layouts, so
 the top's GDS holds their shapes twice, exactly on top of one another. The
-sign-off checks of the top passed on a GDS merged this way (run 33).
+sign-off's LVS of the top passed on a GDS merged this way (run 39). Its DRC
+on that GDS had not ended when this page was written.
 
 The mode constraints are written out rather than copied. The committed
 files take each port budget against the register at the mean clock
@@ -403,7 +411,7 @@ pick another reference register.
 
 The partition's timing views are written from
 ``constraints/port_link.views.sdc``, the top's from
-``flow/handoff_top_views.tcl``, which reads the top's functional
+``constraints/link_top.views.sdc``, which reads the top's functional
 constraints without their ``set_driving_cell`` lines. A driver on a clock
 pin would be counted into every arc of the view. The resets' bypass arcs
 are disabled in both, since the SoC holds ``test_mode`` at 0 in functional
@@ -413,3 +421,6 @@ The top's timing views model the block as one macro, with the partitions
 inside it. To time the block flat, link ``link_top.v`` with
 ``port_link.v`` for each copy, and read ``link_top.spef`` and
 ``port_link.spef`` once for each copy with ``read_spef -path u_portP``.
+Timed flat this way with the functional constraints, the block meets
+setup at SS with 37.6 ps and hold at FF with 7.9 ps to spare, both in
+``core_clk`` (run 39, ``make flat-timing``).

@@ -21,36 +21,37 @@ Offsets of the top
      - hold buffers at FF
    * - bank arbiter to bank address, enables and write data
      - the engines' and the fabric link's pool request registers and the
-       four arbiters' pointers, 80 registers in 15 groups
-     - -76.5 ps (-37.3 ps) on average, -50 to -150 ps at SS by register;
-       target 110 ps, each group at most 130 ps when it is placed
+       four arbiters' pointers, 80 registers in 10 groups
+     - -103.0 ps (-53.6 ps) on average, -91.1 to -122.3 ps at SS by
+       register; target 110 ps, each group at most 130 ps when it is placed
      - the arbiter grants and drives the bank's address, enables and write
        data in the cycle in which it sees the requests
-     - 426 buffers, 34.6 um2, of which 27 at write-data pins (2.3 um2),
-       and 15 pads on the select nets (1.5 um2)
+     - 143 buffers, 11.37 um2, none of them at write-data pins, and 7 pads
+       on the select nets (0.71 um2)
    * - bank read to its capture registers
      - the engines' transmit lines and the fabric link's delivery slots,
        3,072 registers
-     - none
-     - the read path has +124.8 ps of setup slack at SS without an offset,
+     - none, +4.3 ps (-1.3 ps) on average as the tree left them
+     - the read path has +123.3 ps of setup slack at SS without an offset,
        so a late clock would only spend insertion and hold
-     - none
+     - none for an offset; 21 buffers (1.65 um2) ahead of these registers
+       pad their functional and scan inputs
    * - memory clock pins
      - the eight banks' and four regfiles' clock pins
-     - -23.8 ps (-8.0 ps) on average, from the gates' taps
+     - -25.6 ps (-12.8 ps) on average, from the gates' taps
      - each memory gate sits where its arrival comes nearest the
        registers'; the remainder is what the tap leaves
-     - counted with the early group's write-data pins
+     - counted with the early group's write-data pins, none in this layout
 
 The offsets are measured against the mean arrival of the top's other core
-registers (394.4 ps at SS) at SS and at FF. You find them, with the worst
+registers (380.8 ps at SS) at SS and at FF. You find them, with the worst
 slack of the bank paths and the hold buffers of each group, in
-``top_clocks_final.txt`` among the routed top's reports, here of run 33
-(``make signoff`` from a clean checkout of 494ce0a). The bank figures rest
+``top_clocks_final.txt`` among the routed top's reports, here of run 39
+(``make signoff`` from a clean checkout of c9eb18e). The bank figures rest
 on the typical-only SRAM model and are estimates. In that layout the
-arbiter path meets setup at SS with 10.7 ps to spare (from
-``u_fabric.read_pending[1]``), and hold into the bank inputs at FF has
-27.6 ps.
+arbiter path meets setup at SS with 40.8 ps to spare (from
+``u_engine6.pool_request_pair[2]``), and hold into the bank inputs at FF
+has 25.6 ps. Hold from the bank outputs at FF has 128.3 ps.
 
 Each group's buffer sits halfway from the tree's net to its registers, so
 that neither wire is long. At the tree's buffer, the taps drove up to
@@ -134,17 +135,54 @@ Hold cost
 
 The grant selects the write data, so an early request reaches every bank
 input pin, write data included. The hold for those pins is paid once on
-each of the one-hot select nets (64 in the latest netlist), ahead of their
-fan-out, with HB4 delay cells (``hold_select_*``), until the worst path
-through the net has 20 ps of hold at FF. Setup is then timed with the pads in place. Repair adds
+the one-hot select nets, ahead of their fan-out, with HB4 delay cells
+(``hold_select_*``), up to four on a net, until the worst path through
+the net has 20 ps of hold at FF. In run 39, 7 of the 64 select nets
+needed a pad. Setup is then timed with the pads in place. Repair adds
 buffers only where a path from an early register still misses hold, such
 as the scan hop from an early register to the next flop of its chain.
 
 The hold buffers of an offset are those in the fan-out of its registers
 (early) or in the fan-in of their inputs (late), counted on the routed
-top. The top's hold buffers together take 9.56% of its standard-cell
-area, against a limit of 10%. Most of them sit on scan hops, not on the
-offsets' paths.
+top. ``make hold-buffers`` sorts every hold cell of the top by the path
+that it pads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - cells
+     - area
+     - share of the standard-cell area
+   * - scan hops
+     - 522
+     - 31.06 um2
+     - 0.18%
+   * - early offset group
+     - 163
+     - 12.23 um2
+     - 0.07%
+   * - bank select pads
+     - 7
+     - 0.71 um2
+     - 0.00%
+   * - functional paths
+     - 12,271
+     - 980.10 um2
+     - 5.74%
+   * - all
+     - 12,963
+     - 1,024.10 um2
+     - 6.00%
+
+Together they take 6.00% of the top's 17,061.98 um2 of standard cells in
+run 39, against a limit of 10% and 9.85% in run 33 by the same count.
+This count takes delay cells of any name, and ``top_clocks_final.txt``
+only the repair's buffers named ``hold*``, so the early group has 163
+cells here and 143 buffers there. Nearly all of the hold cells pad
+functional paths, and the offsets cost 0.07% of the area. The partition
+has no offset, and its hold cells take 4.44% of its standard-cell area
+(run 38), against a limit of 8%.
 
 Settings
 --------

@@ -8,10 +8,9 @@ idle. Platform standby therefore leaves mostly leakage, the reference
 controllers on the 24 MHz clock and the ungated clock tree stubs, and the
 leakage sets the threshold-voltage mix.
 
-Every figure below names its run in ``runs/runs.csv``. Run 32 is the
-partition of a ``make signoff`` from a clean checkout, run 33 the top of
-the same run, and run 31 the same routed top netlist as run 33, measured
-separately.
+Every figure below names its run in ``runs/runs.csv``. Run 38 is the
+partition and run 39 the top of one ``make signoff`` from a clean
+checkout.
 
 Idle and full load
 ------------------
@@ -30,31 +29,31 @@ block's full load at SS (0.63 V, 100 C).
      - leakage, full / idle
      - run
    * - ``port_link``, one partition
-     - 23.01 mW
-     - 0.365 mW
-     - 1.59%
-     - 0.047 / 0.065 mW
-     - 32
+     - 22.54 mW
+     - 0.290 mW
+     - 1.28%
+     - 0.050 / 0.071 mW
+     - 38
    * - ``link_top``, the top's own cells
-     - 29.23 mW
-     - 9.35 mW
-     - 32.0%
-     - 3.01 / 3.43 mW
-     - 31
+     - 28.65 mW
+     - 8.85 mW
+     - 30.88%
+     - 2.62 / 3.01 mW
+     - 39
    * - the block, the top and eight partitions
-     - 213.3 mW
-     - 12.27 mW
-     - 5.75%
-     - 3.38 / 3.94 mW
-     - 31 and 32
+     - 208.93 mW
+     - 11.16 mW
+     - 5.34%
+     - 3.02 / 3.58 mW
+     - 38 and 39
 
-The limit applies to the whole block, which idles at 5.75% of its full
-load. The top alone idles at 32% of its own full load: of its 9.35 mW,
-3.43 mW is leakage and 2.30 mW the dynamic power of its clock trees up to
-the gates, which stay on while its own logic is gated (run 31). The block's
+The limit applies to the whole block, which idles at 5.34% of its full
+load. The top alone idles at 30.88% of its own full load. Of its 8.85 mW,
+3.01 mW is leakage and 2.14 mW the dynamic power of its clock trees up to
+the gates, which stay on while its own logic is gated (run 39). The block's
 full load is more than twice the upper end of the first estimate (35 to
-100 mW), so its 15% budget is 32 mW, and the measured idle power uses 38%
-of it.
+100 mW), so its 15% budget is 31.3 mW, and the measured idle power uses
+36% of it.
 
 Method
 ~~~~~~
@@ -62,7 +61,10 @@ Method
 ``make power-ratio`` measures each level on its routed DEF
 (``scripts/power_ratio.py``). It runs the level's own testbench once to
 find the window marks that the bench prints, then traces each window in a
-run of its own.
+run of its own. Every register starts from zero in these runs, as in the
+sign-off's power run, because the retry staging's assertion is armed only
+by the reset and would fire on random start values before the core reset
+reaches it.
 
 .. list-table::
    :header-rows: 1
@@ -74,11 +76,11 @@ run of its own.
    * - partition (``port_link_tb``)
      - 2,042 to 6,042 ns, line rate both ways (99.83%)
      - 9,146 to 10,646 ns, U2, core clock gated, PHY clocks stopped
-     - 32
+     - 38
    * - top (``link_top_tb``)
      - 6,285 to 11,285 ns, all eight ports at line rate both ways (100%)
      - 15,979 to 17,979 ns, every port in U2, fabric idle
-     - 33
+     - 39
 
 OpenROAD then reads the DEF with the SS Liberty of RVT, LVT and SLVT and
 the functional constraints, and estimates the wires from the placement.
@@ -92,9 +94,10 @@ figure adds eight times the partition's, from the partition's own bench,
 to the top's.
 
 The sign-off command measures another figure: total power of the
-workload at TT, memories included, from its own trace. It gives 6.74 mW for
-the partition (run 32) and 142.0 mW for the block (run 33). That figure
-is not part of the idle ratio.
+workload at TT, memories included, from its own trace. It gives 6.68 mW for
+the partition (run 38). The block's figure of run 39 is not given here,
+because the top's sign-off report was not yet written when these figures
+were taken. That figure is not part of the idle ratio.
 
 Not measured: idle and full-load power at TT and FF, the memories' power
 at any corner beyond their planning figures, and idle power in U1 and U3.
@@ -120,12 +123,12 @@ to 88 ns.
      - the LFPS report on ``sb_lfps_detect``
      - the partition's core clock running
      - 87 ns
-     - 32, sign-off ``bench``
+     - 38, sign-off ``bench``
    * - top (``link_top_tb``)
      - the LFPS report on ``sbP_lfps_detect``
      - the port's link state report, the slowest of the eight ports
      - 108 ns
-     - 33, sign-off ``bench``
+     - 39, sign-off ``bench``
 
 Both benches measure the wake in the workload run, right after the idle
 window. No figure is on record for a wake that the host starts (a wake
@@ -165,9 +168,9 @@ planned from the idle budget and not from the ceiling:
 - a recovery pass after repair swaps cells back to higher thresholds by
   slack.
 
-As built, SLVT is 0.39% of the partition's cells (run 32) and 13.3% of
-the top's own cells, 5.92% over the block (run 33). The block's idle
-leakage is 3.94 mW (runs 31 and 32).
+As built, SLVT is 0.68% of the partition's cells (run 38) and 14.43% of
+the top's own cells, 6.35% over the block (run 39). The block's idle
+leakage is 3.58 mW (runs 38 and 39).
 
 Static IR drop
 --------------
@@ -192,12 +195,12 @@ banks draw most of the top's current.
      - run
    * - partition
      - 1%
-     - 0.36%
-     - 32
+     - 0.31%
+     - 38
    * - top
      - 2%
-     - 1.32% (``VDD``)
-     - 33
+     - 1.42% (``VDD``)
+     - 39
 
 Sign-off feeds the top over the whole length of every M9 strap, so the
 drop in the SoC's grid and bumps comes on top of these figures
