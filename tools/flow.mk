@@ -103,6 +103,9 @@ routed-image: $(RESULTS)/6_final.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_IMAGE=runs/$(LEVEL)_routed.png \
 	LAYOUT_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(BLACKBOXES),$(abspath $(PARTITION_LEF)))' \
 	  $(VIEWER) -exit -no_init flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_IMAGE=runs/$(LEVEL)_blocks.png LAYOUT_BLOCKS=1 \
+	LAYOUT_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(BLACKBOXES),$(abspath $(PARTITION_LEF)))' \
+	  $(VIEWER) -exit -no_init flow/layout_image.tcl
 
 # Hand-off views of the routed partition: abstract, timing at each corner in a session of its own,
 # layout and netlist
