@@ -33,7 +33,7 @@ help:
 	@echo "make views                             the routed partition's LEF, Liberty at SS, TT and FF, GDS and netlist"
 	@echo "make release                          the release bars of sign-off on both routed levels, side by side"
 	@echo "make handoff                          hand-off views of both routed levels in build/handoff, each read back"
-	@echo "make routed-image LEVEL=...            picture of the routed layout in runs/LEVEL_routed.png"
+	@echo "make routed-image LEVEL=...            pictures of the routed layout in runs/LEVEL_routed.png and, without wires, LEVEL_blocks.png"
 	@echo "make abstract                          LEF abstract of the partition's floorplan, for an early top"
 	@echo "make place-def LEVEL=...               placed database as DEF in build/LEVEL/placed.def"
 	@echo "make layout-image LEVEL=...            picture of the placed layout in runs/LEVEL_placed.png"
