@@ -300,7 +300,10 @@ slot and no slot holding its entry.
 The retry staging's row counts the three slots. The other rows and the
 total are still those of the frozen RTL, whose four retry entries took
 7,575 cells and 4,336 registers. The reduction takes 1,316 cells and 984
-registers off the top's synthesis.
+registers off the top's synthesis. With the later changes to the port
+registers (the ready-bit warning and the retry latency monitor, 17 flops a
+port), the signed-off top synthesizes to 54,978 cells, 21,686 of them
+registers (run 39), against the planned 56,000.
 
 Throughput
 ----------
