@@ -31,7 +31,7 @@ block's full load at SS (0.63 V, 100 C).
    * - ``port_link``, one partition
      - 22.54 mW
      - 0.290 mW
-     - 1.28%
+     - 1.29%
      - 0.050 / 0.071 mW
      - 38
    * - ``link_top``, the top's own cells

@@ -32,3 +32,9 @@ run,level,rtl,stage,cells,synth_area_um2,utilization_pct,core_wns_ps,core_tns_ps
 31,link_top,dc91b1e with the capped repair after routing (1 ps),GDS,,22474,,10.7,0,,+6.4 FF,0,0,,link_top_first_whole_signoff.rst
 32,port_link,dc91b1e (clean checkout of 494ce0a),GDS and whole sign-off from make signoff,20292,2574,64.7,64.3,0,,+8.2,0,0,0.39,signoff_clean_494ce0a.rst
 33,link_top,dc91b1e (clean checkout of 494ce0a),GDS and whole sign-off from make signoff,121767,22474,51.4,22.8,0,,+5.5,0,0,13.3 (5.92 over the block),signoff_clean_494ce0a.rst
+34,link_top,e3335c2 and 13f5115 (ready bits in reset; three-slot retry staging) on run 33's partition views,GDS (trial),54704,22146,51.3,-11.7,-21.1,,+6.1 FF,0,,,signoff_clean_c9eb18e.rst
+35,link_top,the same with the wake fix and the retry latency monitor; tx_word_ready budgeted at 450 ps in the partition; routed repair aiming at 15 ps of setup,GDS (trial),54978,22209,51.6,18.5,0,,+6.1 FF,0,,,signoff_clean_c9eb18e.rst
+36,port_link,98ca5cc (clean checkout of 634a651),GDS and whole sign-off from make signoff,19852,2588,64.9,57.3,0,,+7.2,0,0,0.68,signoff_clean_c9eb18e.rst
+37,link_top,98ca5cc (clean checkout of 634a651),GDS and whole sign-off from make signoff (stopped in DRC; size failed on its stale pending row; netlist and figures as run 39),111311,22209,51.1,20.1,0,,+7.1 FF,0,,14.43 (6.35 over the block),signoff_clean_c9eb18e.rst
+38,port_link,98ca5cc (clean checkout of c9eb18e),GDS and whole sign-off from make signoff,19852,2588,64.9,57.3,0,,+7.2,0,0,0.68,signoff_clean_c9eb18e.rst
+39,link_top,98ca5cc (clean checkout of c9eb18e),GDS and whole sign-off from make signoff,111311,22209,51.1,20.1,0,,+7.1 FF,0,0,14.43 (6.35 over the block),signoff_clean_c9eb18e.rst

@@ -4,36 +4,37 @@ link_top,bench_idle_start_ns,15979
 link_top,bench_line_rate_pct,100
 link_top,bench_load_end_ns,11285
 link_top,bench_load_start_ns,6285
+link_top,bench_retry_return_cycles,4
 link_top,bench_wake_ns,108
-link_top,cell_area_um2,17925.2
+link_top,cell_area_um2,17062
 link_top,core_area_um2,141297
 link_top,die_area_um2,143003
-link_top,excepted_endpoints,3890
+link_top,excepted_endpoints,3988
 link_top,exceptions,14
-link_top,hold_slack_ns,0.005535
+link_top,hold_slack_ns,0.007083
 link_top,max_delays_ns,1
 link_top,period_ns,1
-link_top,power_mw,142.033
-link_top,setup_slack_ns,0.022803
-link_top,synth_cells,55725
-link_top,timed_endpoints,100098
-link_top,wire_length_um,1.53151e+06
+link_top,power_mw,141.894
+link_top,setup_slack_ns,0.020097
+link_top,synth_cells,54958
+link_top,timed_endpoints,97512
+link_top,wire_length_um,1.56509e+06
 port_link,bench_idle_end_ns,10646
 port_link,bench_idle_start_ns,9146
 port_link,bench_line_rate_pct,99.83
 port_link,bench_load_end_ns,6042
 port_link,bench_load_start_ns,2042
 port_link,bench_wake_ns,87
-port_link,cell_area_um2,3207.91
+port_link,cell_area_um2,3191.78
 port_link,core_area_um2,4959.77
 port_link,die_area_um2,5288.34
 port_link,excepted_endpoints,754
 port_link,exceptions,24
-port_link,hold_slack_ns,0.008201
+port_link,hold_slack_ns,0.007244
 port_link,max_delays_ns,4.199
 port_link,period_ns,1
-port_link,power_mw,6.74299
-port_link,setup_slack_ns,0.0643
-port_link,synth_cells,16660
+port_link,power_mw,6.68094
+port_link,setup_slack_ns,0.057333
+port_link,synth_cells,16606
 port_link,timed_endpoints,17990
-port_link,wire_length_um,86739.2
+port_link,wire_length_um,87451.1
