@@ -38,3 +38,5 @@ run,level,rtl,stage,cells,synth_area_um2,utilization_pct,core_wns_ps,core_tns_ps
 37,link_top,98ca5cc (clean checkout of 634a651),GDS and whole sign-off from make signoff (stopped in DRC; size failed on its stale pending row; netlist and figures as run 39),111311,22209,51.1,20.1,0,,+7.1 FF,0,,14.43 (6.35 over the block),signoff_clean_c9eb18e.rst
 38,port_link,98ca5cc (clean checkout of c9eb18e),GDS and whole sign-off from make signoff,19852,2588,64.9,57.3,0,,+7.2,0,0,0.68,signoff_clean_c9eb18e.rst
 39,link_top,98ca5cc (clean checkout of c9eb18e),GDS and whole sign-off from make signoff,111311,22209,51.1,20.1,0,,+7.1 FF,0,0,14.43 (6.35 over the block),signoff_clean_c9eb18e.rst
+40,port_link,98ca5cc (build of run 38; checkout of 77a9bac),release bars (make release) on the routed partition,19852,2588,64.9,57.3,0,,+7.2,0,0,0.68,release_1_0.rst
+41,link_top,98ca5cc (build of run 39; checkout of 77a9bac),release bars (make release) on the routed top,111311,22209,51.1,20.1,0,,+7.1 FF,0,0,14.43 (6.35 over the block),release_1_0.rst

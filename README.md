@@ -9,12 +9,14 @@ APB registers.
 
 ![The routed top without its wires: the eight partitions along the south edge, the eight payload banks in the north band and the four header-store regfiles in pairs at its west and east ends](runs/link_top_blocks.png)
 
-Both levels are signed off. One `make signoff` from a clean checkout of
-c9eb18e built the partition and the top to GDS and ended SIGNOFF PASS on
-`port_link` (run 38) and on `link_top` (run 39), and every one of the
-project's own checks passed on both routed levels
-(`runs/signoff_clean_c9eb18e.rst`; figures in `runs/signoff.csv`).
-`signoff/pending` is empty. The same run wrote the hand-off views of both
+Both levels are signed off, and this is release 1.0 (tag `v1.0`). One
+`make signoff` from a clean checkout of c9eb18e built the partition and the
+top to GDS and ended SIGNOFF PASS on `port_link` (run 38) and on `link_top`
+(run 39), and every one of the project's own checks passed on both routed
+levels (`runs/signoff_clean_c9eb18e.rst`; figures in `runs/signoff.csv`).
+`make release` then applied the sign-off's release bars to that build and
+ended SIGNOFF PASS on both levels (runs 40 and 41, `runs/release_1_0.rst`).
+`signoff/pending` is empty. The same build wrote the hand-off views of both
 levels and read each back (`make handoff`), and `doc/integration.rst` tells
 the SoC team how to use them.
 
@@ -72,13 +74,55 @@ regfiles rest on their typical-only models and are estimates.
 | coverage, lines and branches | ≥ 90% | partition 99.3 / 99.2%; top 98.8 / 98.2% | met | 38 and 39, sign-off `coverage` |
 | mutants caught | ≥ 85% (control ≥ 70%) | partition 29 / 30 (15 / 20); top 27 / 30 (19 / 20); every survivor caught by the white-box checkers | met | 38 and 39, sign-off `mutants`, `make probe-mutants` |
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its design is that of c9eb18e,
+the commit that runs 38 and 39 built from a clean checkout: the commits
+after it change only the documents, the run records and pictures, the
+picture script and the names of two mutant cases, and each file that the
+sign-off command reads hashes the same in the release run as in runs 38
+and 39 (the `inputs` of each report).
+
+| level | `make signoff`, clean checkout of c9eb18e | `make release` on that build |
+|---|---|---|
+| `port_link` | SIGNOFF PASS, 27 checks passed (run 38) | SIGNOFF PASS, 28 checks passed: the 27 and the record (run 40) |
+| `link_top` | SIGNOFF PASS, 29 checks passed (run 39) | SIGNOFF PASS, 30 checks passed: the 29 and the record (run 41) |
+
+Checks that had nothing to judge, at both levels: `frozen` (no ECO has
+frozen a database yet), `antenna` (the kit has no antenna rules),
+`rebuilt` (no committed view is compared), `faults` (no fault of the
+project's own is listed); and in the partition `macros` (it holds none)
+and `levels` (no hardened block inside). Nothing is open in
+`signoff/pending`; the known weaknesses are listed below.
+
+To rebuild the release, from a clean checkout of `v1.0` (about 2.5 hours
+for the first command and 2 for the second on 15 cores; the layout repeats
+exactly at `FLOW_THREADS=8`):
+
+    make signoff SIGNOFF_JOBS=4 FLOW_THREADS=8
+    make release SIGNOFF_JOBS=4
+
+The hand-off views are then in `build/handoff/port_link` and
+`build/handoff/link_top`, each with a `MANIFEST.txt` that names every file,
+the commit and the routed database it came from. A change to the released
+design goes as an ECO on the frozen databases, with a sign-off
+configuration of its own.
+
 ## Open items and known weaknesses
 
 Nothing is open in `signoff/pending`. These weaknesses are known:
 
-- Release 1.0 is not made yet: `make release` (the sign-off's release bars
-  on both levels) has not been run on the signed-off build, so there is no
-  `v1.0` tag.
+- The sign-off's DRC judges a draw of 10 um windows, not the whole die: 36
+  of the partition's 66 and 292 of the top's 1,456 in each run. Three
+  further draws of the partition (`--seed 1` to `3`) and two of the top
+  (`--seed 1` and `2`) passed as well (`runs/release_1_0.rst`). The draws
+  may overlap, so at least four fifths of the top's windows may never have
+  been through the deck.
+- The sign-off's `rtl` check, which compares the top's RTL as two front
+  ends read it, proves 70,360 of its 70,368 compare points; the top byte of
+  the APB read reply (`u_registers.core_reply[31:24]`) rests on 20,000
+  random cycles instead (runs 39 and 41). The `equiv` check, which holds
+  the netlist to the RTL, leaves no point to simulation.
 - The top alone idles at 30.9% of its own full load at SS (3.0 mW of
   leakage and the clock trunk up to its gates, against 28.6 mW). The limit
   is the whole block's, which idles at 5.34%.
