@@ -115,9 +115,9 @@ Nothing is open in `signoff/pending`. These weaknesses are known:
 - The sign-off's DRC judges a draw of 10 um windows, not the whole die: 36
   of the partition's 66 and 292 of the top's 1,456 in each run. Three
   further draws of the partition (`--seed 1` to `3`) and two of the top
-  (`--seed 1` and `2`) passed as well (`runs/release_1_0.rst`). The draws
-  may overlap, so at least four fifths of the top's windows may never have
-  been through the deck.
+  (`--seed 1` and `2`) passed as well (`runs/release_1_0.rst`). The three
+  draws of the top cover at most 876 of its windows, so at least 580 (two
+  fifths of the die) have not been through the deck.
 - The sign-off's `rtl` check, which compares the top's RTL as two front
   ends read it, proves 70,360 of its 70,368 compare points; the top byte of
   the APB read reply (`u_registers.core_reply[31:24]`) rests on 20,000
