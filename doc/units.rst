@@ -112,13 +112,75 @@ Transmit clock side of the receive path, one per port:
      - transmit
      - holds the earlier lane at its SKPEND until the other lane reaches
        its own, gives up after ``ELASTIC_DEPTH``/2 cycles and tries again
-       at the next ordered set; pairs data words only while both lanes carry
-       data, lane 0 in bits 31:0 of 64
+       at the next ordered set; ends the set in place when bonded lanes
+       meet a SKPEND on one lane and a lost one on the other (release 1.1);
+       pairs data words only while both lanes carry data, lane 0 in bits
+       31:0 of 64
    * - ``rx_cdc_fifo``
      - transmit write, core read
      - eight 64-bit entries with Gray pointers, read as 32-bit words, at
        most one a core cycle; carries both lanes' block lock into the core
        domain as ``rx_lanes_locked``
+
+Deskew
+~~~~~~
+
+The lanes are aligned at each SKP ordered set. The lane whose SKPEND is
+read first is held at it until the other lane's SKPEND is read, and the set
+ends (``ordered_set_end``) in the cycle in which both are read. The hold
+moves the held lane back against the other by as many words as it lasted,
+and the skew that this takes up stays in the elastic buffers' fills. From
+then on the lanes are bonded: both buffers read in the same slots, SKP adds
+and drops act on both lanes in the same slot, and word N of one lane is
+paired with word N of the other, so the difference between the words read
+on the two lanes stays constant. Bonding is dropped when the lanes differ
+in one slot: a word on one lane and none on the other, or a data word on
+one lane and another kind on the other. A lane held for
+``ELASTIC_DEPTH``/2 cycles is let go without an alignment, and the next
+ordered set tries again.
+
+A lane can lose its SKPEND to a bit error. Its receiver then closes the
+ordered set on the word that should have been the SKPEND and passes it on as
+a control word, without reloading its descrambler, which stays in step
+because only data words advance it. The deskew handles this as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 1.0
+     - release 1.1
+   * - lanes bonded, SKPEND on one lane, in the same slot a control word
+       that closes the other lane's ordered set
+     - the SKPEND lane is held for ``ELASTIC_DEPTH``/2 cycles (8) and let
+       go, which leaves the lanes eight words apart, more than depth 16
+       holds; at one word of skew the lane that was held overflows at the
+       next ordered set and the lanes align again at the third (about
+       1.1 us later); at seven words of skew both lanes overflow and the
+       lanes align again only at the fourth (about 1.7 us later); the link
+       recovers through a replay
+     - the set ends in that slot as if both SKPENDs had been read: no lane
+       is held, ``ordered_set_end`` is raised so that the SKP decision is
+       taken as usual, the lanes stay bonded with the alignment that they
+       had, and no word is lost
+   * - lanes not bonded (the first ordered set after lock, or after a
+       mismatch), one SKPEND lost
+     - hold and give up as above; at small skew the next ordered set
+       aligns the lanes, but at six or seven words of skew the leading
+       lane overflows during the hold and later sets give up too (see the
+       known weaknesses in the README)
+     - unchanged from release 1.0
+   * - both lanes lose the SKPEND of one set
+     - no lane is held, the lanes stay bonded, and that set's SKP decision
+       is not taken
+     - unchanged from release 1.0
+
+The case of release 1.1 does not depend on the lane skew or the clock
+offset, because bonded lanes read each slot together and the skew stays in
+the fills. It holds at the largest skew that the receive tolerance accepts
+(seven words with single valid-low cycles) at both ends of ±300 ppm, and
+with a run of valid-low cycles inside the ordered set, which skips the same
+slots on both lanes.
 
 Core path, on the gated ``core_clk``:
 
