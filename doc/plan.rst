@@ -87,11 +87,11 @@ Main sizes and margins
      - 16 entries a lane
      - the largest accepted depth; see `Elastic depth`_
    * - partition
-     - 16,964 cells at synthesis
+     - 16,606 cells at synthesis, 19,852 placed (run 38)
      - planned at 24,000 instances; the die follows from the synthesized
        area, see `Floorplan`
    * - top's own logic
-     - 55,745 cells at synthesis, 22,526 of them registers
+     - 54,978 cells at synthesis, 21,686 of them registers (run 39)
      - planned at 56,000 synthesized cells; see `Size of the top`_
    * - core insertion
      - 200 + 250 + 150 ps
@@ -106,9 +106,12 @@ Elastic depth
 
 The plan set ``ELASTIC_DEPTH`` to 12 and accepted 8 to 16 after the first
 synthesis. At depth 12 the partition synthesized to 14,999 cells, well
-under the 24,000 planned, and depth 16 gives 16,964. Depth 16 tolerates
-about seven words of skew between the lanes, against about four at depth
-12, so the partition uses 16 and stays well under its planned size.
+under the 24,000 planned, and depth 16 gave 16,964 on the RTL of that
+time (run 8). Depth 16 tolerates about seven words of skew between the
+lanes, against about four at depth 12, so the partition uses 16 and stays
+well under its planned size. The signed-off partition synthesizes to
+16,606 cells and has 19,852 cells placed after the clock tree and repairs
+(run 38).
 
 A PHY may bunch its valid-low cycles, one in 33 on average, into runs of
 several. Each run lowers the fill by as many words on that lane alone, so
@@ -129,8 +132,8 @@ The top is planned at 56,000 synthesized cells. The first estimate of
 The eight ports share one write port per header store and one access a
 cycle per bank pair, so every port holds its headers and lines while it
 waits for its turn. Synthesis of the frozen RTL (``make synth
-LEVEL=link_top``) gives 55,745 cells, 22,526 of them registers, in
-22,474 um2 with the macros, which leaves 255 cells of room. The floorplan
+LEVEL=link_top``) gave 55,745 cells, 22,526 of them registers (run 33), in
+22,474 um2 with the macros, which left 255 cells of room. The floorplan
 has room for them, because the row of partitions, not the top's own cells,
 sets the top's width (see `Floorplan`).
 
