@@ -165,10 +165,11 @@ because only data words advance it. The deskew handles this as follows.
        had, and no word is lost
    * - lanes not bonded (the first ordered set after lock, or after a
        mismatch), one SKPEND lost
-     - hold and give up as above; at small skew the next ordered set
-       aligns the lanes, but at six or seven words of skew the leading
-       lane overflows during the hold and later sets give up too (see the
-       known weaknesses in the README)
+     - hold and give up as above; at three words of skew the next
+       ordered set aligns the lanes, but at five to seven words both
+       buffers go out of range once and the lanes align only after four or
+       five give-ups, about 1.3 us after the link starts, so words sent in
+       that time are lost (see the known weaknesses in the README)
      - unchanged from release 1.0
    * - both lanes lose the SKPEND of one set
      - no lane is held, the lanes stay bonded, and that set's SKP decision
