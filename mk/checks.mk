@@ -5,6 +5,7 @@ SIGNOFF_JOBS ?= 2
 CHECKS_OUT    = build/signoff-cfg/ci
 CI_LOGS       = $(CHECKS_OUT)/logs
 PARTITION     = port_link
+ECO          ?= eco1
 TOP           = link_top
 
 # Rules of the tool-specific checks, beside the flow's own
@@ -12,7 +13,7 @@ TOP           = link_top
 
 # CI runs two lanes side by side. The top's early run is as long as the
 # partition's whole lane, and the steps after the partition's layout need it.
-CI_TOP_LANE       = function-$(TOP) early-$(TOP) probes
+CI_TOP_LANE       = function-$(TOP) early-$(TOP) probes function-$(ECO)
 CI_PARTITION_LANE = lock function-$(PARTITION) layout-$(PARTITION) \
                     equivalence-$(PARTITION) early-$(PARTITION) floorplan-$(PARTITION)
 CI_STEPS          = $(CI_TOP_LANE) $(CI_PARTITION_LANE)
@@ -65,6 +66,13 @@ CI_FUNCTION_$(TOP)       = lock,design,bench,coverage,mutants
 $(addprefix ci-function-,$(PARTITION) $(TOP)): ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_$*) --out $(CHECKS_OUT)/$*.function
 
+# The ECO's patches applied to a copy, and its partition bench, coverage and
+# mutants on the patched RTL
+ci-function-$(ECO):
+	$(MAKE) --no-print-directory eco-source
+	$(SIGNOFF) run signoff/$(PARTITION)_$(ECO).toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_$(PARTITION)) \
+	  --out $(CHECKS_OUT)/$(PARTITION)_$(ECO).function
+
 # The partition through global placement, as a DEF for the early run
 ci-layout-$(PARTITION):
 	$(MAKE) --no-print-directory ci-place
@@ -91,20 +99,23 @@ ci-probes:
 ci-floorplan-$(PARTITION):
 	$(MAKE) --no-print-directory LEVEL=$(PARTITION) check-floorplan
 
-# Each level built to GDS and run whole, and the project's own checks on
-# the routed levels. The partition's run and own checks go beside its views
-# and the top's layout, since the top reads only the views, and the top's
-# own checks go beside the top's run. A failing step does not stop the
-# independent ones, and the target fails at the end.
+# Release 1.0's databases built to GDS, the ECO on them, and the ECO judged
+# at both levels. The top's sign-off runs beside one lane that judges the
+# partition and then runs the project's own checks of the ECO's layouts, the
+# partition's first, since the top's share and ratio figures read them. The
+# own checks run in the ECO's copy of the project, where they read the
+# patched RTL. Keeping them in one lane leaves the top's timing runs, one
+# thread each, most of the machine. The hand-off views of the ECO's design
+# come last. A failing step does not stop the independent ones, and the target
+# fails at the end. Release 1.0's own configurations are judged again by
+# make signoff-1.0 on the same build.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_LOGS    = build/signoff-logs
 OWN_CHECKS_$(PARTITION) = scan-shift xcheck utilization vt-share hold-buffers clock-tree lock-loop power-ratio skp-envelope bench-probes probe-mutants
 OWN_CHECKS_$(TOP)       = scan-shift xcheck hold-buffers clock-tree clock-path flat-timing bench-probes probe-mutants vt-share power-ratio
-# The top's share and ratio figures read the partition's own
-OWN_AFTER_$(PARTITION)  = vt-share power-ratio
 ROUTED_DEF              = build/$(1)/results/asap7/$(1)/base/6_final.def
-SIGNOFF_AFTER          ?= handoff
-OWN_CHECK               = $(MAKE) --no-print-directory LEVEL=$(1) MEASURE_DEF=$(call ROUTED_DEF,$(1)) XCHECK_FROM=final
+SIGNOFF_AFTER          ?= eco-handoff
+ECO_CONFIGS             = $(PARTITION)_$(ECO) $(TOP)_$(ECO)
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
@@ -122,47 +133,58 @@ signoff:
 	  fi; \
 	}; \
 	own_partition() { \
-	  for check in $(OWN_CHECKS_$(PARTITION)); do step $(PARTITION)-$$check $(call OWN_CHECK,$(PARTITION)) $$check; done; \
-	  touch $(SIGNOFF_LOGS)/$(PARTITION).done; \
+	  for check in $(OWN_CHECKS_$(PARTITION)); do step $(PARTITION)-$$check $(call ECO_OWN_CHECK,$(PARTITION)) $$check; done; \
 	}; \
 	own_top() { \
-	  for check in $(OWN_CHECKS_$(TOP)); do \
-	    case " $(OWN_AFTER_$(PARTITION)) " in *" $$check "*) \
-	      while [ ! -e $(SIGNOFF_LOGS)/$(PARTITION).done ]; do sleep 20; done;; esac; \
-	    step $(TOP)-$$check $(call OWN_CHECK,$(TOP)) $$check; \
-	  done; \
+	  for check in $(OWN_CHECKS_$(TOP)); do step $(TOP)-$$check $(call ECO_OWN_CHECK,$(TOP)) $$check; done; \
 	}; \
-	if step $(PARTITION)-finish $(MAKE) --no-print-directory LEVEL=$(PARTITION) finish; then \
-	  { step $(PARTITION)-signoff $(SIGNOFF) run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); \
-	    own_partition; } & \
-	  if step $(PARTITION)-views $(MAKE) --no-print-directory LEVEL=$(PARTITION) views && \
-	     step $(TOP)-finish $(MAKE) --no-print-directory LEVEL=$(TOP) finish; then \
-	    own_top & \
-	    step $(TOP)-signoff $(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); \
-	  else \
-	    echo "signoff: $(TOP) not run, since its layout or the partition's views failed"; echo $(TOP) >> $(SIGNOFF_LOGS)/failed; \
-	  fi; \
+	if step $(PARTITION)-finish $(MAKE) --no-print-directory LEVEL=$(PARTITION) finish && \
+	   step $(PARTITION)-views $(MAKE) --no-print-directory LEVEL=$(PARTITION) views && \
+	   step $(TOP)-finish $(MAKE) --no-print-directory LEVEL=$(TOP) finish && \
+	   step $(ECO) $(MAKE) --no-print-directory eco; then \
+	  { step $(PARTITION)_$(ECO)-signoff $(SIGNOFF) run signoff/$(PARTITION)_$(ECO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); \
+	    own_partition; own_top; } & \
+	  step $(TOP)_$(ECO)-signoff $(SIGNOFF) run signoff/$(TOP)_$(ECO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); \
 	  wait; \
+	  $(foreach target,$(SIGNOFF_AFTER),step $(target) $(MAKE) --no-print-directory $(target);) \
 	else \
-	  echo "signoff: nothing else run, since the partition's layout failed"; \
+	  echo "signoff: nothing judged, since a layout, the partition's views or the ECO failed"; \
 	fi; \
-	$(foreach target,$(SIGNOFF_AFTER),step $(target) $(MAKE) --no-print-directory $(target);) \
 	echo "signoff: $$(($$(date +%s) - begin)) s in all"; \
 	if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# The release bars on both routed levels of a make signoff build, side by
-# side: nothing may be open and no extra bench counts
-RELEASE_OUT = build/signoff-release
+# Release 1.0's own configurations on the databases that make signoff built,
+# both levels side by side; the figures are held to the record
+SIGNOFF_1_0 = build/signoff-1.0
+
+.PHONY: signoff-1.0
+signoff-1.0:
+	@rm -rf $(SIGNOFF_1_0)
+	@mkdir -p $(SIGNOFF_1_0)
+	@status=0; \
+	for level in $(PARTITION) $(TOP); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_1_0)/$$level \
+	    > $(SIGNOFF_1_0)/$$level.log 2>&1 < /dev/null & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for level in $(PARTITION) $(TOP); do tail -n 1 $(SIGNOFF_1_0)/$$level.log | sed "s/^/signoff-1.0: /"; done; \
+	exit $$status
+
+# The release bars on the latest release's configurations (the ECO's) of a
+# make signoff build, side by side: nothing may be open and no extra bench
+# counts
+RELEASE_OUT      = build/signoff-release
+RELEASE_CONFIGS ?= $(ECO_CONFIGS)
 
 release:
 	@rm -rf $(RELEASE_OUT)
 	@mkdir -p $(RELEASE_OUT)
 	@status=0; \
-	for level in $(PARTITION) $(TOP); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/$$level \
-	    > $(RELEASE_OUT)/$$level.log 2>&1 < /dev/null & \
+	for config in $(RELEASE_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/$$config \
+	    > $(RELEASE_OUT)/$$config.log 2>&1 < /dev/null & \
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for level in $(PARTITION) $(TOP); do tail -n 1 $(RELEASE_OUT)/$$level.log | sed "s/^/release: /"; done; \
+	for config in $(RELEASE_CONFIGS); do tail -n 1 $(RELEASE_OUT)/$$config.log | sed "s/^/release: /"; done; \
 	exit $$status
