@@ -99,7 +99,9 @@ eco-partition-stages:
 eco-views:
 	$(MAKE) --no-print-directory LEVEL=port_link BUILD=$(ECO_PARTITION) views
 
-# The top keeps its layout; its GDS is merged again with the patched partition
+# The top keeps its layout; its GDS is merged again with the patched
+# partition. Sign-off takes the top as a database: its DEF, byte for byte
+# the release's, read with the patched partition's abstract.
 eco-top:
 	@mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP)/logs/asap7/link_top/base $(ECO_TOP)/reports/asap7/link_top/base
 	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_1_fill.odb 6_1_fill.sdc; do \
@@ -111,6 +113,9 @@ eco-top:
 .PHONY: eco-top-gds
 eco-top-gds:
 	$(ORFS) do-gds
+	ECO_TOP_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(PARTITION_LEF))' \
+	ECO_TOP_DEF=$(RESULTS)/6_final.def ECO_TOP_ODB=$(RESULTS)/6_final.eco.odb \
+	  $(VIEWER) -no_init -exit flow/eco_top_database.tcl
 
 # The whole ECO from the released databases
 eco: eco-layout

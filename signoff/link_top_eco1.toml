@@ -1,11 +1,11 @@
 include = ["signoff/link_top.limits.toml", "signoff/link_top.common.toml"]
 design = "build/eco1/designs/link_top.json"
 
-# The top's own layout is release 1.0's; only the partition's views and the
-# merged GDS are new
+# The top's own layout is release 1.0's, given as the database of its DEF
+# read with the patched partition's abstract; the merged GDS is new
 [files]
 synth = "build/link_top/synth/link_top.v"
-def = "build/link_top_eco1/results/asap7/link_top/base/6_final.def"
+odb = "build/link_top_eco1/results/asap7/link_top/base/6_final.eco.odb"
 gds = "build/link_top_eco1/results/asap7/link_top/base/6_final.gds"
 
 # The partition after the ECO, still placed eight times
