@@ -38,3 +38,22 @@ port_link,setup_slack_ns,0.057333
 port_link,synth_cells,16606
 port_link,timed_endpoints,17990
 port_link,wire_length_um,87451.1
+port_link_eco1,bench_idle_end_ns,10646
+port_link_eco1,bench_idle_start_ns,9146
+port_link_eco1,bench_line_rate_pct,99.83
+port_link_eco1,bench_load_end_ns,6042
+port_link_eco1,bench_load_start_ns,2042
+port_link_eco1,bench_wake_ns,87
+port_link_eco1,cell_area_um2,3187.6
+port_link_eco1,core_area_um2,4959.77
+port_link_eco1,die_area_um2,5288.34
+port_link_eco1,excepted_endpoints,754
+port_link_eco1,exceptions,24
+port_link_eco1,hold_slack_ns,0.008673
+port_link_eco1,max_delays_ns,4.199
+port_link_eco1,period_ns,1
+port_link_eco1,power_mw,6.69379
+port_link_eco1,setup_slack_ns,0.057332
+port_link_eco1,synth_cells,16572
+port_link_eco1,timed_endpoints,17990
+port_link_eco1,wire_length_um,92400.6
