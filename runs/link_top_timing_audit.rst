@@ -32,10 +32,13 @@ kept on this machine, so the audit's time in them is not known.
 Fix
 ---
 
-``patience = 4`` in ``signoff/link_top.common.toml``, which both the
+``patience = 10`` in ``signoff/link_top.common.toml``, which both the
 release's and the ECO's top configurations include, multiplies every
-time-out of the top's run by four. A machine at half this speed needs
-about 140 minutes for the audit and gets 240. The partition's audit takes
+time-out of the top's run by ten. Each tool's time-out is 20 minutes
+times the patience (patience 3 gave the 60 minutes above), so the audit
+gets 200 minutes. A machine at half this speed needs about 140. A first
+setting of 4 (80 minutes) was too small for such a machine, since it
+read the time-out as 60 minutes a unit. The partition's audit takes
 a few minutes and keeps the default.
 
 In ``make signoff`` the top's sign-off now runs beside one lane only: the

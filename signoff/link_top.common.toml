@@ -3,9 +3,10 @@
 # The timing audit at func/SS runs on one thread and, with the partition's
 # sign-off and own checks beside it, took over the 60-minute time-out on
 # this machine (about 70 minutes, at 1,539 of 1,841 ports of its second
-# census when it was stopped). A machine at half the speed needs about
-# 140 minutes; patience 4 allows 240.
-patience = 4
+# census when it was stopped). The time-out is 20 minutes a tool times the
+# patience (patience 3 gave the 60 minutes that stopped it). A machine at half
+# the speed needs about 140 minutes; patience 10 allows 200.
+patience = 10
 
 # Full load of the workload run, between the marks that the testbench prints
 [power]
