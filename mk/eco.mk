@@ -99,6 +99,15 @@ eco-partition-stages:
 eco-views:
 	$(MAKE) --no-print-directory LEVEL=port_link BUILD=$(ECO_PARTITION) views
 
+# Picture of the patched partition with the ECO's new cells marked
+# (generated into runs/ by this target)
+PYTHON_EXE ?= python3
+.PHONY: eco-picture
+eco-picture:
+	$(PYTHON_EXE) scripts/eco_picture.py --gds $(ECO_PARTITION_RESULTS)/6_final.gds \
+	  --def $(ECO_PARTITION_RESULTS)/6_final.def --start $(RELEASE_PARTITION_RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(CELL_LEFS)) --out runs/port_link_$(ECO)_routed.png
+
 # The top keeps its layout; its GDS is merged again with the patched
 # partition. Sign-off takes the top as a database: its DEF, byte for byte
 # the release's, read with the patched partition's abstract.
