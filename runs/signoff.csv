@@ -19,6 +19,26 @@ link_top,setup_slack_ns,0.020097
 link_top,synth_cells,54958
 link_top,timed_endpoints,97512
 link_top,wire_length_um,1.56509e+06
+link_top_eco1,bench_idle_end_ns,17979
+link_top_eco1,bench_idle_start_ns,15979
+link_top_eco1,bench_line_rate_pct,100
+link_top_eco1,bench_load_end_ns,11285
+link_top_eco1,bench_load_start_ns,6285
+link_top_eco1,bench_retry_return_cycles,4
+link_top_eco1,bench_wake_ns,108
+link_top_eco1,cell_area_um2,17062
+link_top_eco1,core_area_um2,141297
+link_top_eco1,die_area_um2,143003
+link_top_eco1,excepted_endpoints,3988
+link_top_eco1,exceptions,14
+link_top_eco1,hold_slack_ns,0.007083
+link_top_eco1,max_delays_ns,1
+link_top_eco1,period_ns,1
+link_top_eco1,power_mw,141.997
+link_top_eco1,setup_slack_ns,0.020097
+link_top_eco1,synth_cells,54958
+link_top_eco1,timed_endpoints,97512
+link_top_eco1,wire_length_um,1.56509e+06
 port_link,bench_idle_end_ns,10646
 port_link,bench_idle_start_ns,9146
 port_link,bench_line_rate_pct,99.83
