@@ -265,3 +265,45 @@ V1 to V3. The specification was corrected for each.
      - Partly accepted. The size table derives each depth from its
        worst case, a header-only burst at one word a cycle included, and
        the retry staging went from four entries to three.
+
+Findings after release 1.0
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A SKPEND lost on one lane of bonded lanes. The deskew held the other
+       lane for ``ELASTIC_DEPTH``/2 cycles and gave up, which left the
+       lanes eight words apart. A buffer overflowed at the next ordered
+       set, payloads were lost and the link recovered only through a
+       replay, up to the fourth ordered set after it at seven words of
+       skew.
+     - medium
+     - Release 1.1 (ECO 1): when bonded lanes read a SKPEND on one lane
+       and, in the same slot, a control word that closes the other lane's
+       ordered set, the set ends there on both lanes, no lane is held and
+       the alignment is kept. See `Units`, section "Deskew".
+     - Partition run ``skpend`` at seven words of skew and ±300 ppm, lane
+       0 then lane 1, and with a valid-low run inside the set; it fails on
+       release 1.0 (``runs/eco1_lost_skpend_test.rst``). The ECO's fault
+       ``eco1_give_up`` plants release 1.0's deskew and must fail it.
+   * - E2
+     - A SKPEND lost in the first ordered set after lock, before the lanes
+       are bonded, at five to seven words of skew. Both buffers go out of
+       range once and the lanes align only after four or five give-ups,
+       about 1.3 us after the link starts, so packets that the device sends
+       in that time are lost.
+     - low
+     - None in release 1.1. Telling a closing control word from another
+       control block without bonding needs a register a lane, and the case
+       needs a bit error in that one set. It stays a known weakness.
+     - A probe outside the bench (``runs/eco1_lost_skpend_test.rst``); the
+       crc run loses the first set's SKPEND at one word of skew, which
+       aligns at the next set.
