@@ -40,3 +40,14 @@ run,level,rtl,stage,cells,synth_area_um2,utilization_pct,core_wns_ps,core_tns_ps
 39,link_top,98ca5cc (clean checkout of c9eb18e),GDS and whole sign-off from make signoff,111311,22209,51.1,20.1,0,,+7.1 FF,0,0,14.43 (6.35 over the block),signoff_clean_c9eb18e.rst
 40,port_link,98ca5cc (build of run 38; checkout of 77a9bac),release bars (make release) on the routed partition,19852,2588,64.9,57.3,0,,+7.2,0,0,0.68,release_1_0.rst
 41,link_top,98ca5cc (build of run 39; checkout of 77a9bac),release bars (make release) on the routed top,111311,22209,51.1,20.1,0,,+7.1 FF,0,0,14.43 (6.35 over the block),release_1_0.rst
+42,link_top,98ca5cc (release 1.0's top rebuilt from its sources),"sign-off's timing audit alone (--only clocks,sdc,constrained,exceptions): time-out after 60 minutes",111311,22209,51.1,,,,,,,,link_top_timing_audit.rst
+43,port_link,98ca5cc with ECO 1 (eco/eco1 on release 1.0's routed partition),whole sign-off of port_link_eco1 on the working build,19793,2583,64.8,57.3,0,,+8.7,0,0,0.68,eco1_layout.rst
+44,link_top,98ca5cc with ECO 1 (top layout of release 1.0 with the ECO's partition views),sign-off of link_top_eco1 stopped after frozen refused the top's DEF as equal to its start,111311,22209,51.1,,,,,,,,eco1_layout.rst
+45,port_link,98ca5cc with ECO 1 (clean checkout of 43b8879),whole sign-off of port_link_eco1 from make signoff (its top run was killed for memory; reports not kept),19793,2583,64.8,57.3,0,,+8.7,0,0,0.68,eco1_layout.rst
+46,port_link,98ca5cc with ECO 1 (clean checkout of c4a2905),whole sign-off of port_link_eco1 from make signoff,19793,2583,64.8,57.3,0,,+8.7,0,0,0.68,eco1_signoff_clean.rst
+47,link_top,98ca5cc with ECO 1 (clean checkout of c4a2905),whole sign-off of link_top_eco1 from make signoff,111311,22209,51.1,20.1,0,,+7.1 FF,0,0,14.43 (6.36 over the block),eco1_signoff_clean.rst
+48,port_link,98ca5cc (release 1.0 rebuilt in the clean checkout of c4a2905),whole sign-off of port_link from make signoff-1.0,19852,2588,64.9,57.3,0,,+7.2,0,0,0.68,eco1_signoff_clean.rst
+49,link_top,98ca5cc (release 1.0 rebuilt in the clean checkout of c4a2905),whole sign-off of link_top from make signoff-1.0: killed twice for memory beside run 47; a third attempt at -j 2 stopped by hand in DRC,111311,22209,51.1,,,,,,,,eco1_signoff_clean.rst
+50,link_top,98ca5cc (release 1.0 rebuilt in the clean checkout of c4a2905),whole sign-off of link_top (make signoff-1.0's top run at -j 6),111311,22209,51.1,20.1,0,,+7.1 FF,0,0,14.43 (6.35 over the block),eco1_signoff_clean.rst
+51,port_link,98ca5cc with ECO 1 (build and checkout of run 46),release bars (make release) on port_link_eco1,19793,2583,64.8,57.3,0,,+8.7,0,0,0.68,eco1_signoff_clean.rst
+52,link_top,98ca5cc with ECO 1 (build of run 47; checkout of beac94a, which adds run 47's record),release bars (make release) on link_top_eco1,111311,22209,51.1,20.1,0,,+7.1 FF,0,0,14.43 (6.36 over the block),eco1_signoff_clean.rst
