@@ -110,6 +110,11 @@ ci-floorplan-$(PARTITION):
 # fails at the end. Release 1.0's own configurations are judged again by
 # make signoff-1.0 on the same build.
 SIGNOFF_RECORD ?= --record
+# The top's run gets more cores than the partition's lane: its DRC windows
+# and timing runs share them, and its one-thread audit sets the pace only
+# when enough are left for the DRC (6,231 and 6,274 s at 6 in runs 50 and
+# 52, 9,088 s at 4 in run 47)
+SIGNOFF_TOP_JOBS ?= 6
 SIGNOFF_LOGS    = build/signoff-logs
 OWN_CHECKS_$(PARTITION) = scan-shift xcheck utilization vt-share hold-buffers clock-tree lock-loop power-ratio skp-envelope bench-probes probe-mutants
 OWN_CHECKS_$(TOP)       = scan-shift xcheck hold-buffers clock-tree clock-path flat-timing bench-probes probe-mutants vt-share power-ratio
@@ -144,7 +149,7 @@ signoff:
 	   step $(ECO) $(MAKE) --no-print-directory eco; then \
 	  { step $(PARTITION)_$(ECO)-signoff $(SIGNOFF) run signoff/$(PARTITION)_$(ECO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); \
 	    own_partition; own_top; } & \
-	  step $(TOP)_$(ECO)-signoff $(SIGNOFF) run signoff/$(TOP)_$(ECO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); \
+	  step $(TOP)_$(ECO)-signoff $(SIGNOFF) run signoff/$(TOP)_$(ECO).toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD); \
 	  wait; \
 	  $(foreach target,$(SIGNOFF_AFTER),step $(target) $(MAKE) --no-print-directory $(target);) \
 	else \

@@ -127,8 +127,12 @@ To rebuild release 1.1 from a clean checkout (the layout repeats at
     make signoff-1.0 SIGNOFF_JOBS=6
 
 `make signoff` took 10,330 s (2.9 hours) on this machine's 15 cores, with
-the top's sign-off (9,088 s) the longest step; a machine at half the speed
-needs about six hours, inside a session but not well inside it.
+the top's sign-off (9,088 s at four jobs) the longest step: its DRC waited
+for cores until the one-thread timing audit ended. The target now gives the
+top's run six jobs (`SIGNOFF_TOP_JOBS`), at which runs 50 and 52 took
+6,231 and 6,274 s side by side; that brings `make signoff` to about 7,600 s
+here and about 4.2 hours at half the speed, an estimate from those runs
+that no `make signoff` has measured yet.
 
 `make signoff` builds release 1.0's databases, the ECO on them and its
 views, judges the ECO at both levels with `signoff/port_link_eco1.toml`
@@ -254,9 +258,8 @@ takes the partition through placement, proves the placed netlist equal to
 the RTL, runs the early sign-off checks on both levels, and holds the placed
 partition to its floorplan and scan targets, and applies ECO 1's patches
 to a copy and runs the ECO's partition bench, coverage and mutants. On a
-fresh clone of 4385644 with an empty home folder it passed its 10 steps in
-1,703 s at `SIGNOFF_JOBS=3 FLOW_THREADS=4`, beside two sign-off runs; CI
-itself runs it at 6 and 8.
+fresh clone of 88021d6 with an empty home folder it passed its 10 steps in
+1,108 s at CI's `SIGNOFF_JOBS=6 FLOW_THREADS=8`.
 
 `make signoff` is the whole sign-off of the current release. From a clean
 checkout it builds release 1.0's partition to GDS with its views and the
