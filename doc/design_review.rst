@@ -1,11 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in
-it, working from the requirements and the plan alone. Each finding below
-comes with the case that fails, and the plan was corrected for every one.
-A second review, after the interfaces were written, found the cases S1 to
-S5, and the specification now settles them.
+The plan was checked against the requirements before design work
+started. Each finding below gives the case that fails, its fix and the
+test that covers it, and the plan was corrected for every one (R1 to R11).
+A second check, after the interfaces were written, found the cases S1 to
+S5, and the specification now settles them. Later findings came from the
+first routed top and its sign-off runs (L1 to L5) and from a check of
+their fixes (V1 to V3, listed with their outcome), and two more followed
+release 1.0 (E1 and E2).
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +171,8 @@ Findings after the first routed top
 -----------------------------------
 
 The first routed top and its sign-off runs raised five more findings, L1 to
-L5, and a review of their fixes by a reviewer with no part in them raised
-V1 to V3. The specification was corrected for each.
+L5, and a check of their fixes raised V1 to V3. The specification was
+corrected for each.
 
 .. list-table::
    :header-rows: 1

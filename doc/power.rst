@@ -95,9 +95,10 @@ to the top's.
 
 The sign-off command measures another figure: total power of the
 workload at TT, memories included, from its own trace. It gives 6.68 mW for
-the partition (run 38). The block's figure of run 39 is not given here,
-because the top's sign-off report was not yet written when these figures
-were taken. That figure is not part of the idle ratio.
+the partition (run 38). The top's sign-off, which counts the eight
+partitions' views, gives 142.0 mW for the block in release 1.1 (run 47)
+against 141.9 mW in release 1.0 (run 39). These figures are not part of
+the idle ratio.
 
 Not measured: idle and full-load power at TT and FF, the memories' power
 at any corner beyond their planning figures, and idle power in U1 and U3.

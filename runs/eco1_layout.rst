@@ -129,6 +129,17 @@ The top's slacks do not move because its worst paths (the bank write
 data and the engines' clock-gate enables) do not reach the changed logic,
 which sits on the partition's transmit clock behind its pins.
 
+Size of the whole block
+-----------------------
+
+``make block-size`` on the layouts of runs 45 and 39, whose top release
+1.1 keeps, counts 269,655 placed standard cells: eight partitions of
+19,793 and the top's 111,311, of which 48,696 are buffers and 6,866 hold
+delay cells. Release 1.0 had 270,127. Taps (26,134), fill and decaps
+(454,391) are counted apart, and the 12 SRAMs are as required. The
+requirements give about 207,000 placed instances, and the top's repair
+buffers on its long wires make most of the difference.
+
 Notes
 -----
 

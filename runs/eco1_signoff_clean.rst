@@ -64,6 +64,11 @@ Excerpts of the top's release run (run 52)::
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS link_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
 
+The layout repeats at a fixed thread count. Release 1.0's partition,
+rebuilt from the clean checkout, gives every recorded figure of run 38 to
+the record's rounding (run 48), and the top every figure of run 39 but its
+power, which counts the ECO's partition views (run 47).
+
 The ECO's top configuration lists no fault of its own: release 1.0's
 give-up is planted in the partition's configuration (``eco1_give_up``),
 where the bench that must catch it runs.
@@ -81,6 +86,11 @@ never touched. With a 32 GB swap file, which is the machine's set-up and
 not the project's, the later attempts ran beside the ECO's top run and
 its release run without a kill. Run the top's sign-offs one at a time on
 a machine of this size without swap.
+
+For this reason ``make signoff`` does not judge release 1.0 again. That
+would add a second top run of about two hours, which does not fit beside
+the ECO's top run in this machine's memory, so ``make signoff-1.0`` is a
+target of its own.
 
 Wall time
 ---------
@@ -115,6 +125,13 @@ three hours; a third attempt at that setting was stopped by hand after
 two hours, with every check up to coverage passed and the DRC at 12 of 292
 windows, and the same command ran again at ``-j 6`` beside the ECO's top
 release run (run 50).
+
+The machine has 15 cores, and at four jobs the top's DRC waited for them
+until the one-thread timing audit ended. ``make signoff`` now gives the
+top's run six jobs (``SIGNOFF_TOP_JOBS``), at which runs 50 and 52 took
+6,231 and 6,274 s side by side. From those runs, ``make signoff`` would
+take about 7,600 s here and about 4.2 hours on a machine at half the
+speed. No ``make signoff`` has measured that yet.
 
 Own checks on the ECO's layouts
 -------------------------------
@@ -172,3 +189,31 @@ Figures of the top's own checks with the ECO's partition, against release
 The flat timing read each partition copy's netlist and parasitics from the
 ECO's layout (``build/port_link`` in the ECO's copy is the patched
 partition).
+
+Surviving mutants
+-----------------
+
+The sign-off bench may not look inside the design, so six mutants of the
+partition (SKP decisions, deskew and the elastic restart level) and four
+of the top (an elastic buffer's out-of-range hold, a fabric arbiter mask
+bit, an engine clock enable and the keep-alive timer) survive its draw.
+The white-box checkers catch each (``make probe-mutants``, cases in
+``tests/cases/mutants``). The top's elastic-buffer mutant is caught in the
+partition's bench, since no top run drains a receive lane, which is why
+the partition's ``probe_mutants`` line above counts 7 and the top's 3.
+
+Branches not covered
+--------------------
+
+An APB access that starts while an abandoned access's acknowledge is still
+high is not covered (``apb_registers.v``, two branches). At the 1 GHz
+core clock the acknowledge falls before the next access can start, so only
+a core clock below about 100 MHz reaches it, and no run uses one. The
+other branches left are listed in each level's coverage report:
+
+- at the top, three receive-engine corner cases, the third retry staging
+  slot, a saturated latency count, and partition branches that only the
+  partition's bench reaches (LBAD during a replay, the deskew give-up,
+  foreign control blocks),
+- in the partition, five branches of the power and reference controllers
+  and the framers.

@@ -45,4 +45,5 @@ In ``make signoff`` the top's sign-off now runs beside one lane only: the
 partition's sign-off, then the own checks of both levels one after the
 other. Before, the top's own checks ran in a lane of their own beside the
 top's sign-off, so up to three lanes shared the machine while the audit
-ran. The wall time of ``make signoff`` is given in the README.
+ran. The wall time of ``make signoff`` is given in
+``runs/eco1_signoff_clean.rst``.
