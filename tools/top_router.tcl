@@ -13,3 +13,15 @@ proc repair_routed { setup_margin hold_margin } {
     -hold_args [list -max_buffer_percent 0.5] \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 }
+
+# Leave out the repair against switching neighbours, which no limit asks for
+# and sign-off does not time: at the top it buffered every net into or over
+# the partitions
+proc skip_noise_repair { } {
+  set_signoff_parts -noise_cures 0
+}
+
+# Repair hold, padding only the ends that miss the margin
+proc repair_hold_missed { margin } {
+  repair_timing -hold -hold_margin $margin -hold_missed_only -verbose
+}
