@@ -80,6 +80,7 @@ def main():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--partition-name", default="port_link")
     parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--top-max", type=int, help="most placed standard cells of the top that a release allows")
     args = parser.parse_args()
 
     try:
@@ -106,6 +107,13 @@ def main():
           f"{whole['fill and decaps']:>16,} {memories:>7,}")
     for master, number in sorted(macros.items()):
         print(f"  {master}: {number}")
+    print(f"FIGURE top_standard_cells {top['standard cells']}")
+    print(f"FIGURE block_standard_cells {whole['standard cells']}")
+    if args.top_max is not None:
+        if top["standard cells"] > args.top_max:
+            say(f"FAIL the top has {top['standard cells']:,} placed standard cells, above the release's {args.top_max:,}")
+            return 1
+        say(f"the top's {top['standard cells']:,} placed standard cells are within the release's {args.top_max:,}")
     say(f"PASS {whole['standard cells']:,} placed standard cells and {memories} SRAM macros")
     return 0
 

@@ -88,6 +88,15 @@ if { $share > $limit } {
   fail [format "hold buffers take %.2f%% of the standard-cell area, above the specification's %.0f%%" $share $limit]
 }
 
+# A release may aim below the limit
+if { [info exists ::env(MEASURE_HOLD_TARGET)] && $::env(MEASURE_HOLD_TARGET) ne "" } {
+  set target $::env(MEASURE_HOLD_TARGET)
+  if { $share > $target } {
+    fail [format "hold buffers take %.2f%% of the standard-cell area, above the release's target of %.2f%%" $share $target]
+  }
+  say [format "hold buffers within the release's target of %.2f%%" $target]
+}
+
 # Before the clock tree no hold repair has run, so a zero is no measurement
 if { $tree_drivers == 0 && $hold_count == 0 } {
   fail "no clock tree in $def, so hold repair has not run and the target is not checked yet"

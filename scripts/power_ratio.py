@@ -220,6 +220,9 @@ def arguments():
     parser.add_argument("--rc", required=True, help="parasitics settings of the flow")
     parser.add_argument("--out", required=True)
     parser.add_argument("--limit-pct", type=float, default=15.0)
+    parser.add_argument("--max-full-mw", type=float, help="the level's own full-load power that a release allows")
+    parser.add_argument("--max-idle-mw", type=float, help="the level's own idle power that a release allows")
+    parser.add_argument("--max-idle-leakage-mw", type=float, help="the level's own idle leakage that a release allows")
     parser.add_argument("--partition-result", help="the partition's result, for the whole block")
     parser.add_argument("--partitions", type=int, default=8)
     return parser.parse_args()
@@ -379,6 +382,15 @@ def main():
     scope = args.level if block_ratio is None else "the whole block"
     if block_ratio is not None:
         say(f"{args.level} alone idles at {ratio:.2f}% of its own full load, which the limit does not bind")
+    release_bounds = (("full-load power", full, args.max_full_mw),
+                      ("idle power", idle, args.max_idle_mw),
+                      ("idle leakage", power["idle"]["cells"]["leakage"], args.max_idle_leakage_mw))
+    for name, value, bound in release_bounds:
+        if bound is None:
+            continue
+        if value * 1e3 > bound:
+            fail(f"{args.level}'s own {name} is {value * 1e3:.3f} mW, above the release's {bound:.3f} mW")
+        say(f"{args.level}'s own {name} of {value * 1e3:.3f} mW is within the release's {bound:.3f} mW")
     if judged > args.limit_pct:
         fail(f"idle of {scope} is {judged:.2f}% of full load, above the specification's {args.limit_pct:.0f}%")
     say(f"PASS idle of {scope} is {judged:.2f}% of full load, limit {args.limit_pct:.0f}%")
