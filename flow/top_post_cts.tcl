@@ -225,7 +225,15 @@ top_clock_report $::env(REPORTS_DIR)/top_clocks_cts.txt
 # joined two leaf nets, and those took nearly all of the hold buffers.
 source [file join $flow_dir scan clock_order.tcl]
 
+# Level the engines' line gates with their feeders, where the level asks for it
+if { [info exists ::env(TOP_LINE_GATES)] && $::env(TOP_LINE_GATES) } {
+  source [file join $flow_dir top_line_gates.tcl]
+}
+
 # Repair in every mode, with the delay cells free for hold, which
-# pad a scan hop for a fraction of the area of buffers
-unset_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]
+# pad a scan hop for a fraction of the area of buffers. Where hold waits
+# for global routes, setup repair keeps to plain buffers.
+if { ![info exists ::env(TREE_REPAIR_ARGS)] || "-setup" ni $::env(TREE_REPAIR_ARGS) } {
+  unset_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]
+}
 source [file join $flow_dir post_cts.tcl]

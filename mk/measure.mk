@@ -71,15 +71,21 @@ HOLD_NEEDS_OUT     ?= $(abspath $(MEASURE_OUT))/hold_needs
 HOLD_NEEDS_MARGIN  ?= 5
 HOLD_NEEDS_THREADS ?= 2
 HOLD_NEEDS_REMOVABLE ?=
-HOLD_NEEDS_CORNERS  = slow fast
+HOLD_NEEDS_CORNERS ?= slow fast
 HOLD_NEEDS_MODES   ?= $(abspath $(MODE_SDCS))
 HOLD_NEEDS_VIEW_slow = SS
 HOLD_NEEDS_VIEW_fast = FF
+HOLD_NEEDS_VIEW_typical = TT
 # The platform's extraction rules hold a single model, which both corners take
 HOLD_NEEDS_RC_MODEL_slow ?= 0
 HOLD_NEEDS_RC_MODEL_fast ?= 0
+HOLD_NEEDS_RC_MODEL_typical ?= 0
 HOLD_NEEDS_PARTITION_LIB_slow = $(if $(BLACKBOXES),$(abspath $(dir $(PARTITION_LEF)))/port_link_ss.lib)
 HOLD_NEEDS_PARTITION_LIB_fast = $(if $(BLACKBOXES),$(abspath $(dir $(PARTITION_LEF)))/port_link_ff.lib)
+HOLD_NEEDS_PARTITION_LIB_typical = $(if $(BLACKBOXES),$(abspath $(dir $(PARTITION_LEF)))/port_link_tt.lib)
+# The flow loads no typical corner, so its libraries are named here
+HOLD_NEEDS_TYPICAL_LIBS = $(call check_cells,TT) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib) \
+  $(HOLD_NEEDS_PARTITION_LIB_typical)
 
 hold_needs_mode = $(subst $(LEVEL).,,$(basename $(notdir $(1))))
 hold_needs_run = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_needs.tcl RUN_LOG_NAME_STEM=hold_needs_$(1) \
@@ -89,7 +95,8 @@ hold_needs_extract = $(call hold_needs_run,extract_$(1),$(1),HOLD_NEEDS_STEP=ext
   HOLD_NEEDS_RC_MODEL=$(HOLD_NEEDS_RC_MODEL_$(1)))
 hold_needs_time = $(call hold_needs_run,$(call hold_needs_mode,$(2))_$(1),$(1),HOLD_NEEDS_STEP=time \
   HOLD_NEEDS_SDC=$(2) HOLD_NEEDS_VIEW=$(HOLD_NEEDS_VIEW_$(1)) \
-  HOLD_NEEDS_PARTITION_LIB=$(HOLD_NEEDS_PARTITION_LIB_$(1)) HOLD_NEEDS_TABLE=$(HOLD_NEEDS_OUT)/$(call hold_needs_mode,$(2))_$(1).tsv)
+  HOLD_NEEDS_PARTITION_LIB=$(HOLD_NEEDS_PARTITION_LIB_$(1)) TYPICAL_LIB_FILES='$(HOLD_NEEDS_TYPICAL_LIBS)' \
+  HOLD_NEEDS_TABLE=$(HOLD_NEEDS_OUT)/$(call hold_needs_mode,$(2))_$(1).tsv)
 hold_needs_scenes = $(foreach corner,$(HOLD_NEEDS_CORNERS),$(foreach sdc,$(HOLD_NEEDS_MODES),\
   $(call hold_needs_mode,$(sdc))_$(corner)))
 

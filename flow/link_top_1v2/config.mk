@@ -1,0 +1,34 @@
+# Link layer top, release 1.2
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../link_top/config.mk
+
+# Estimates on the top's own layers, without the repair against switching neighbours
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/top_stage_timing.tcl
+
+# Placement
+export PLACE_DENSITY       = 0.45
+
+# Clock tree
+# Level the engines' line gates with their feeders, and repair only setup
+# behind the tree
+export TOP_LINE_GATES      = 1
+export TREE_REPAIR_ARGS    = -setup
+
+# Global route
+# Repair hold on global routes, with the delay cells
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/top_global_route_repair.tcl
+
+
+# Routing
+# Pad the ends that the routed wires leave short of hold, one delay cell an
+# end, before the repair on extracted wires: HB3 (about 26 ps at FF) for a
+# miss of up to 20 ps, else HB4 (about 35 ps)
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/top_post_route_pads.tcl
+export TOP_PAD_CELL_SMALL    = HB3xp67_ASAP7_75t_R
+export TOP_PAD_CELL_LARGE    = HB4xp67_ASAP7_75t_R
+export TOP_PAD_SMALL_DELAY   = 20
+export TOP_PAD_LARGE_DELAY   = 33
+# A pad stage after the hold trim takes no pad where the end's setup slack
+# at any corner is under its need and this much more
+export TOP_PAD_SETUP_MARGIN  = 10

@@ -1,0 +1,104 @@
+# Release 1.2's top: a new layout of the top on release 1.1's partition
+
+TOP_1V2_LAYOUT         = build/link_top_1v2_layout
+TOP_1V2_BUILD          = build/link_top_1v2
+TOP_1V2_LAYOUT_RESULTS = $(TOP_1V2_LAYOUT)/results/asap7/link_top/base
+TOP_1V2_RESULTS        = $(TOP_1V2_BUILD)/results/asap7/link_top/base
+TOP_1V2_TRIM           = $(abspath $(TOP_1V2_BUILD))/trim
+TOP_1V2_ARGS           = LEVEL=link_top FLOW_CONFIG=flow/link_top_1v2/config.mk \
+                         PARTITION_LEF=$(ECO_PARTITION)/views/port_link.lef
+TOP_1V2_MAKE           = $(MAKE) --no-print-directory $(TOP_1V2_ARGS) BUILD=$(TOP_1V2_BUILD)
+TOP_1V2_STAGE         ?= finish
+
+.PHONY: top-1v2 top-1v2-layout top-1v2-trim top-1v2-trim-stages top-1v2-pads top-1v2-pad-stages top-1v2-needs
+
+# The layout to GDS, then the hold strings that its routed wires do not
+# need taken out, and pads where that or routing left an end short of hold
+top-1v2: top-1v2-layout
+	$(MAKE) --no-print-directory top-1v2-trim
+	$(MAKE) --no-print-directory top-1v2-pads
+
+top-1v2-layout:
+	$(MAKE) --no-print-directory $(TOP_1V2_ARGS) BUILD=$(TOP_1V2_LAYOUT) $(TOP_1V2_STAGE)
+
+# Time every hold string of the routed layout in both modes at SS, TT and
+# FF, list those whose paths keep the repair's margin without them, and
+# take them out in a routed stage of their own
+top-1v2-trim:
+	@rm -rf $(TOP_1V2_BUILD)
+	@mkdir -p $(TOP_1V2_RESULTS) $(TOP_1V2_TRIM) $(TOP_1V2_BUILD)/reports/asap7/link_top/base $(TOP_1V2_BUILD)/synth
+	$(MAKE) --no-print-directory $(TOP_1V2_ARGS) BUILD=$(TOP_1V2_LAYOUT) HOLD_NEEDS_OUT=$(TOP_1V2_TRIM)/needs \
+	  HOLD_NEEDS_CORNERS='slow typical fast' HOLD_NEEDS_REMOVABLE=$(TOP_1V2_TRIM)/removable.txt hold-needs
+	cp -p $(TOP_1V2_LAYOUT)/synth/* $(TOP_1V2_BUILD)/synth/
+	cp -p $(TOP_1V2_LAYOUT)/reports/asap7/link_top/base/* $(TOP_1V2_BUILD)/reports/asap7/link_top/base/
+	cp $(TOP_1V2_LAYOUT_RESULTS)/6_final.odb $(TOP_1V2_RESULTS)/6_trim_start.odb
+	cp -p $(TOP_1V2_LAYOUT_RESULTS)/1_2_yosys.v $(TOP_1V2_LAYOUT_RESULTS)/1_2_yosys.sdc $(TOP_1V2_RESULTS)/
+	cp $(TOP_1V2_LAYOUT_RESULTS)/6_final.sdc $(TOP_1V2_RESULTS)/6_1_fill.sdc
+	$(TOP_1V2_MAKE) top-1v2-trim-stages
+
+top-1v2-trim-stages:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top_hold_trim.tcl RUN_LOG_NAME_STEM=6_trim \
+	  TRIM_LIST=$(TOP_1V2_TRIM)/removable.txt TRIM_REPORT=$(TOP_1V2_TRIM)/trim.txt
+	$(ORFS) do-6_report
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) do-gds
+
+# Ends short of hold in every mode at SS, TT and FF, each timed in a
+# session of its own with the constraints read on the extracted wires, as
+# sign-off times them
+HOLD_ENDS_MARGIN ?= 2
+HOLD_ENDS_OUT     = $(TOP_1V2_TRIM)/ends_$(HOLD_ENDS_ROUND)
+HOLD_ENDS_MODES   = func shift
+HOLD_ENDS_CORNERS = SS TT FF
+hold_ends_libs = $(call check_cells,$(1)) $(CHECK_MACRO_LIBS) \
+  $(abspath $(ECO_PARTITION))/views/port_link_$(shell echo $(1) | tr A-Z a-z).lib
+hold_ends_run = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_ends.tcl RUN_LOG_NAME_STEM=hold_ends_$(1) NUM_CORES=2 \
+  HOLD_ENDS_DB=$(abspath $(RESULTS))/6_final.odb HOLD_ENDS_SPEF=$(HOLD_ENDS_OUT)/routed.spef \
+  HOLD_ENDS_MARGIN=$(HOLD_ENDS_MARGIN) HOLD_ENDS_SCENE=$(1) HOLD_ENDS_OUT=$(HOLD_ENDS_OUT)/$(1).tsv $(2) \
+  > $(HOLD_ENDS_OUT)/$(1).log 2>&1
+
+.PHONY: hold-ends
+hold-ends:
+	@rm -rf $(HOLD_ENDS_OUT)
+	@mkdir -p $(HOLD_ENDS_OUT)
+	@status=0; jobs=""; \
+	$(call hold_ends_run,extract,HOLD_ENDS_STEP=extract HOLD_ENDS_SDC= HOLD_ENDS_LIBS=) || \
+	  { cat $(HOLD_ENDS_OUT)/extract.log | tail -n 5; exit 1; }; \
+	$(foreach mode,$(HOLD_ENDS_MODES),$(foreach corner,$(HOLD_ENDS_CORNERS),\
+	  $(call hold_ends_run,$(mode)_$(corner),HOLD_ENDS_STEP=time HOLD_ENDS_SDC=$(abspath constraints/link_top.$(mode).sdc) \
+	    HOLD_ENDS_LIBS='$(call hold_ends_libs,$(corner))') & jobs="$$jobs $$!"; )) \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	grep -h "^hold_ends:" $(HOLD_ENDS_OUT)/*_*.log; \
+	if [ $$status -ne 0 ]; then echo "hold_ends: FAIL timing, see the logs in $(HOLD_ENDS_OUT)"; exit 1; fi; \
+	python3 scripts/hold_ends.py --margin $(HOLD_ENDS_MARGIN) --out $(HOLD_ENDS_OUT)/ends.txt \
+	  $(if $(HOLD_ENDS_EXPECT_NONE),--expect-none) \
+	  --tables $(foreach mode,$(HOLD_ENDS_MODES),$(foreach corner,$(HOLD_ENDS_CORNERS),$(HOLD_ENDS_OUT)/$(mode)_$(corner).tsv))
+
+# Pads before the ends that the trimmed top leaves short of hold, routed in
+# a stage of their own, then every end timed again
+top-1v2-pads:
+	$(TOP_1V2_MAKE) HOLD_ENDS_ROUND=1 hold-ends
+	@if [ -s $(TOP_1V2_TRIM)/ends_1/ends.txt ]; then \
+	  cp $(TOP_1V2_RESULTS)/6_final.odb $(TOP_1V2_RESULTS)/6_pad_start.odb && \
+	  cp $(TOP_1V2_RESULTS)/6_final.sdc $(TOP_1V2_RESULTS)/6_1_fill.sdc && \
+	  $(TOP_1V2_MAKE) top-1v2-pad-stages || exit 1; \
+	fi
+	$(TOP_1V2_MAKE) HOLD_ENDS_ROUND=2 HOLD_ENDS_EXPECT_NONE=1 hold-ends
+
+top-1v2-pad-stages:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top_hold_pad_stage.tcl RUN_LOG_NAME_STEM=6_pads \
+	  PAD_LIST=$(TOP_1V2_TRIM)/ends_1/ends.txt PAD_REPORT=$(TOP_1V2_TRIM)/pads.txt
+	$(ORFS) do-6_report
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) do-gds
+
+# The hold strings of the finished top, timed again
+top-1v2-needs:
+	$(TOP_1V2_MAKE) HOLD_NEEDS_CORNERS='slow typical fast' hold-needs
+
+# Hand-off views of release 1.2, written and read back in the ECO's copy,
+# with the sign-off reports of make signoff; they land in build/ECO/root/handoff
+.PHONY: handoff-1v2
+handoff-1v2:
+	$(ECO_MAKE) handoff HANDOFF_SOURCE_link_top=build/link_top_1v2 \
+	  HANDOFF_REPORT_link_top=build/signoff/link_top_1v2/report.json
