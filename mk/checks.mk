@@ -99,16 +99,14 @@ ci-probes:
 ci-floorplan-$(PARTITION):
 	$(MAKE) --no-print-directory LEVEL=$(PARTITION) check-floorplan
 
-# Release 1.0's databases built to GDS, the ECO on them, and the ECO judged
-# at both levels. The top's sign-off runs beside one lane that judges the
-# partition and then runs the project's own checks of the ECO's layouts, the
+# Release 1.2 from a clean checkout: release 1.0's partition with ECO 1 and
+# its views, release 1.0's top for the pins that the new top keeps, and the
+# new top's layout. The top's sign-off runs beside one lane that judges the
+# partition and then runs the project's own checks of both levels, the
 # partition's first, since the top's share and ratio figures read them. The
 # own checks run in the ECO's copy of the project, where they read the
-# patched RTL. Keeping them in one lane leaves the top's timing runs, one
-# thread each, most of the machine. The hand-off views of the ECO's design
-# come last. A failing step does not stop the independent ones, and the target
-# fails at the end. Release 1.0's own configurations are judged again by
-# make signoff-1.0 on the same build.
+# patched RTL. The hand-off views come last. A failing step does not stop
+# the independent ones, and the target fails at the end.
 SIGNOFF_RECORD ?= --record
 # The top's run gets more cores than the partition's lane: its DRC windows
 # and timing runs share them, and its one-thread audit sets the pace only
@@ -116,11 +114,25 @@ SIGNOFF_RECORD ?= --record
 # 52, 9,088 s at 4 in run 47)
 SIGNOFF_TOP_JOBS ?= 6
 SIGNOFF_LOGS    = build/signoff-logs
+SIGNOFF_TOP     = link_top_1v2
 OWN_CHECKS_$(PARTITION) = scan-shift xcheck utilization vt-share hold-buffers clock-tree lock-loop power-ratio skp-envelope bench-probes probe-mutants
-OWN_CHECKS_$(TOP)       = scan-shift xcheck hold-buffers clock-tree clock-path flat-timing bench-probes probe-mutants vt-share power-ratio
+OWN_CHECKS_$(TOP)       = scan-shift xcheck hold-buffers clock-tree clock-path flat-timing bench-probes probe-mutants vt-share power-ratio block-size
 ROUTED_DEF              = build/$(1)/results/asap7/$(1)/base/6_final.def
-SIGNOFF_AFTER          ?= eco-handoff
-ECO_CONFIGS             = $(PARTITION)_$(ECO) $(TOP)_$(ECO)
+SIGNOFF_AFTER          ?= handoff-1v2
+RELEASE_1V2_CONFIGS     = $(PARTITION)_$(ECO) $(SIGNOFF_TOP)
+
+# Release 1.2's own bounds on the top, below the specification's limits:
+# the recovered size, hold cells and power against release 1.1's 111,311
+# cells, 6.00% and 28.65, 8.85 and 3.01 mW (runs 39 and 53)
+RELEASE_1V2_BOUNDS = SIZE_TOP_MAX=90000 MEASURE_HOLD_TARGET=2.0 \
+  POWER_MAX_FULL_MW=28.65 POWER_MAX_IDLE_MW=8.85 POWER_MAX_IDLE_LEAKAGE_MW=2.4
+
+# The partition's own checks on the ECO's layout, and the top's on the new
+# top, both in the ECO's copy
+OWN_CHECK_$(PARTITION) = $(call ECO_OWN_CHECK,$(PARTITION))
+OWN_CHECK_$(TOP) = $(ECO_MAKE) LEVEL=$(TOP) BUILD=build/$(SIGNOFF_TOP) TOP_BUILD=build/$(SIGNOFF_TOP) \
+  MEASURE_DEF=build/$(SIGNOFF_TOP)/results/asap7/$(TOP)/base/6_final.def \
+  SIZE_TOP_DEF=build/$(SIGNOFF_TOP)/results/asap7/$(TOP)/base/6_final.def XCHECK_FROM=final $(RELEASE_1V2_BOUNDS)
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
@@ -137,19 +149,19 @@ signoff:
 	    echo $$name >> $(SIGNOFF_LOGS)/failed; return 1; \
 	  fi; \
 	}; \
-	own_partition() { \
-	  for check in $(OWN_CHECKS_$(PARTITION)); do step $(PARTITION)-$$check $(call ECO_OWN_CHECK,$(PARTITION)) $$check; done; \
-	}; \
-	own_top() { \
-	  for check in $(OWN_CHECKS_$(TOP)); do step $(TOP)-$$check $(call ECO_OWN_CHECK,$(TOP)) $$check; done; \
+	own_checks() { \
+	  level=$$1; shift; \
+	  for check in "$$@"; do step $$level-$$check $(MAKE) --no-print-directory own-check-$$level CHECK=$$check; done; \
 	}; \
 	if step $(PARTITION)-finish $(MAKE) --no-print-directory LEVEL=$(PARTITION) finish && \
 	   step $(PARTITION)-views $(MAKE) --no-print-directory LEVEL=$(PARTITION) views && \
-	   step $(TOP)-finish $(MAKE) --no-print-directory LEVEL=$(TOP) finish && \
-	   step $(ECO) $(MAKE) --no-print-directory eco; then \
+	   step $(ECO)-layout $(MAKE) --no-print-directory eco-layout && \
+	   step $(ECO)-views $(MAKE) --no-print-directory eco-views && \
+	   step $(TOP)-1.0 $(MAKE) --no-print-directory LEVEL=$(TOP) finish && \
+	   step $(SIGNOFF_TOP) $(MAKE) --no-print-directory top-1v2; then \
 	  { step $(PARTITION)_$(ECO)-signoff $(SIGNOFF) run signoff/$(PARTITION)_$(ECO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); \
-	    own_partition; own_top; } & \
-	  step $(TOP)_$(ECO)-signoff $(SIGNOFF) run signoff/$(TOP)_$(ECO).toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD); \
+	    own_checks $(PARTITION) $(OWN_CHECKS_$(PARTITION)); own_checks $(TOP) $(OWN_CHECKS_$(TOP)); } & \
+	  step $(SIGNOFF_TOP)-signoff $(SIGNOFF) run signoff/$(SIGNOFF_TOP).toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD); \
 	  wait; \
 	  $(foreach target,$(SIGNOFF_AFTER),step $(target) $(MAKE) --no-print-directory $(target);) \
 	else \
@@ -159,28 +171,16 @@ signoff:
 	if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# Release 1.0's own configurations on the databases that make signoff built,
-# both levels side by side; the figures are held to the record
-SIGNOFF_1_0 = build/signoff-1.0
+# One own check of a level, as make signoff runs it: CHECK=name
+.PHONY: own-check-$(PARTITION) own-check-$(TOP)
+own-check-$(PARTITION) own-check-$(TOP): own-check-%:
+	$(OWN_CHECK_$*) $(CHECK)
 
-.PHONY: signoff-1.0
-signoff-1.0:
-	@rm -rf $(SIGNOFF_1_0)
-	@mkdir -p $(SIGNOFF_1_0)
-	@status=0; \
-	for level in $(PARTITION) $(TOP); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_1_0)/$$level \
-	    > $(SIGNOFF_1_0)/$$level.log 2>&1 < /dev/null & \
-	done; \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for level in $(PARTITION) $(TOP); do tail -n 1 $(SIGNOFF_1_0)/$$level.log | sed "s/^/signoff-1.0: /"; done; \
-	exit $$status
-
-# The release bars on the latest release's configurations (the ECO's) of a
-# make signoff build, side by side: nothing may be open and no extra bench
+# The release bars on the latest release's configurations of a make signoff
+# build, side by side: nothing may be open and no extra bench
 # counts
 RELEASE_OUT      = build/signoff-release
-RELEASE_CONFIGS ?= $(ECO_CONFIGS)
+RELEASE_CONFIGS ?= $(RELEASE_1V2_CONFIGS)
 
 release:
 	@rm -rf $(RELEASE_OUT)

@@ -44,6 +44,8 @@ eco-source:
 	@mkdir -p $(ECO_ROOT)/signoff
 	ln -sfn ../../../signoff/port_link_$(ECO) $(ECO_ROOT)/signoff/port_link
 	ln -sfn ../../../signoff/link_top_$(ECO) $(ECO_ROOT)/signoff/link_top
+	ln -sfn ../../link_top_1v2 $(ECO_ROOT)/link_top_1v2
+	ln -sfn ../../../signoff/link_top_1v2 $(ECO_ROOT)/signoff/link_top_1v2
 	ln -sfn ../root $(ECO_SOURCE)/build
 	for design in $(ECO_SOURCE)/designs/*.json; do \
 	  sed 's#"\(rtl\|tb\)/#"$(ECO_SOURCE)/\1/#' $$design > $(ECO_BUILD)/designs/$$(basename $$design).new; \

@@ -15,6 +15,8 @@ HANDOFF_SOURCE_port_link ?= build/port_link
 HANDOFF_SOURCE_link_top  ?= build/link_top
 HANDOFF_RUN_port_link    ?=
 HANDOFF_RUN_link_top     ?=
+HANDOFF_REPORT_port_link ?= build/signoff/port_link/report.json
+HANDOFF_REPORT_link_top  ?= build/signoff/link_top/report.json
 HANDOFF_ROUTED = $(HANDOFF_SOURCE_$(LEVEL))/results/asap7/$(LEVEL)/base
 HANDOFF_STAGE  = $(HANDOFF_WORK)/$(LEVEL)/results/asap7/$(LEVEL)/base
 
@@ -59,7 +61,7 @@ handoff-level:
 	cp $(HANDOFF_STAGE)/6_final.spef $(HANDOFF_OUT)/$(LEVEL).spef
 	$(MAKE) --no-print-directory handoff-readback
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --level $(LEVEL) --folder $(HANDOFF_OUT) \
-	  --routed $(HANDOFF_ROUTED) --run '$(HANDOFF_RUN_$(LEVEL))' --signoff-report build/signoff/$(LEVEL)/report.json \
+	  --routed $(HANDOFF_ROUTED) --run '$(HANDOFF_RUN_$(LEVEL))' --signoff-report $(HANDOFF_REPORT_$(LEVEL)) \
 	  --views-sdc $(HANDOFF_VIEW_SDC_$(LEVEL))
 
 # Constraints of each mode, written out by the timer that sign-off uses, so

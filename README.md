@@ -66,11 +66,14 @@ benches, coverage, mutants and white-box checkers, places the partition,
 proves it equal to the RTL, holds it to its floorplan and scan targets,
 and runs the early sign-off checks and ECO 1's partition bench.
 
-`make signoff` is release 1.1's whole sign-off. From a clean checkout it
-builds release 1.0's layouts, applies ECO 1, judges the ECO at both
-levels, runs the own checks and writes the hand-off views
+`make signoff` is release 1.2's whole sign-off. From a clean checkout it
+builds release 1.1's partition (release 1.0's with ECO 1) and its views,
+release 1.0's top for the pins that release 1.2 keeps, and release 1.2's
+top (`make top-1v2`, `runs/link_top_1v2.rst`). It judges
+`signoff/port_link_eco1.toml` and `signoff/link_top_1v2.toml`, runs every
+own check of both levels and writes the hand-off views
 (`doc/integration.rst`). `make release` applies the release bars on that
-build, and `make signoff-1.0` judges release 1.0's configurations on it.
+build. Older releases are built from their commits (`RELEASE_NOTES.rst`).
 A top sign-off takes about 18 GB plus up to 7 GB a tool, so on a 47 GB
 machine run top sign-offs one at a time or with swap
 (`runs/eco1_signoff_clean.rst`). `make help` lists the flow's stages.
