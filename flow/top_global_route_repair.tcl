@@ -19,6 +19,11 @@ unset_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]
 repair_hold_missed $::env(HOLD_SLACK_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Repair slew and load again on the nets that case analysis holds, which
+# setup repair sizes down as if free: on a trial layout the scan enable's
+# inverters came out up to 66 ps over the slew limit at SS
+repair_design -case_ports -verbose
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

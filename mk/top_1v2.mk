@@ -46,7 +46,10 @@ top-1v2-trim-stages:
 # Ends short of hold in every mode at SS, TT and FF, each timed in a
 # session of its own with the constraints read on the extracted wires, as
 # sign-off times them
-HOLD_ENDS_MARGIN ?= 2
+# The margin covers what the router's extraction and timing leave to
+# sign-off's: on a trial layout an APB input in the shift mode at FF had
+# 3.3 ps here and -3.0 ps in sign-off
+HOLD_ENDS_MARGIN ?= 10
 HOLD_ENDS_OUT     = $(TOP_1V2_TRIM)/ends_$(HOLD_ENDS_ROUND)
 HOLD_ENDS_MODES   = func shift
 HOLD_ENDS_CORNERS = SS TT FF
@@ -102,3 +105,14 @@ top-1v2-needs:
 handoff-1v2:
 	$(ECO_MAKE) handoff HANDOFF_SOURCE_link_top=build/link_top_1v2 \
 	  HANDOFF_REPORT_link_top=build/signoff/link_top_1v2/report.json
+
+# Pictures of release 1.2's routed top, with and without its wires
+# (generated into runs/ by this target)
+.PHONY: top-1v2-image
+top-1v2-image:
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_1V2_RESULTS)/6_final.def LAYOUT_IMAGE=runs/link_top_1v2_routed.png \
+	LAYOUT_LEFS='$(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS_link_top),$(PLATFORM_DIR)/lef/$(macro).lef) $(abspath $(ECO_PARTITION))/views/port_link.lef' \
+	  $(VIEWER) -exit -no_init flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_1V2_RESULTS)/6_final.def LAYOUT_IMAGE=runs/link_top_1v2_blocks.png LAYOUT_BLOCKS=1 \
+	LAYOUT_LEFS='$(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS_link_top),$(PLATFORM_DIR)/lef/$(macro).lef) $(abspath $(ECO_PARTITION))/views/port_link.lef' \
+	  $(VIEWER) -exit -no_init flow/layout_image.tcl
