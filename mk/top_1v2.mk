@@ -50,6 +50,9 @@ top-1v2-trim-stages:
 # sign-off's: on a trial layout an APB input in the shift mode at FF had
 # 3.3 ps here and -3.0 ps in sign-off
 HOLD_ENDS_MARGIN ?= 10
+# The pads aim at that margin, and the layout must then keep more than the
+# gap at every end; a pad moves other ends by up to a picosecond
+HOLD_ENDS_CHECK_MARGIN ?= 7
 HOLD_ENDS_OUT     = $(TOP_1V2_TRIM)/ends_$(HOLD_ENDS_ROUND)
 HOLD_ENDS_MODES   = func shift
 HOLD_ENDS_CORNERS = SS TT FF
@@ -86,7 +89,7 @@ top-1v2-pads:
 	  cp $(TOP_1V2_RESULTS)/6_final.sdc $(TOP_1V2_RESULTS)/6_1_fill.sdc && \
 	  $(TOP_1V2_MAKE) top-1v2-pad-stages || exit 1; \
 	fi
-	$(TOP_1V2_MAKE) HOLD_ENDS_ROUND=2 HOLD_ENDS_EXPECT_NONE=1 hold-ends
+	$(TOP_1V2_MAKE) HOLD_ENDS_ROUND=2 HOLD_ENDS_MARGIN=$(HOLD_ENDS_CHECK_MARGIN) HOLD_ENDS_EXPECT_NONE=1 hold-ends
 
 top-1v2-pad-stages:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top_hold_pad_stage.tcl RUN_LOG_NAME_STEM=6_pads \
