@@ -19,10 +19,13 @@ unset_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]
 repair_hold_missed $::env(HOLD_SLACK_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Repair slew and load again on the nets that case analysis holds, which
-# setup repair sizes down as if free: on a trial layout the scan enable's
-# inverters came out up to 66 ps over the slew limit at SS
+# Repair slew and load again on the scan enable's and test mode's trees
+# with their case analysis lifted, since the timer gives a net that case
+# analysis holds no slew, and sign-off does: on a trial layout the scan
+# enable's inverters came out up to 66 ps over the slew limit at SS
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -case_ports -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 global_route -start_incremental
 detailed_placement

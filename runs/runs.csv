@@ -55,3 +55,9 @@ run,level,rtl,stage,cells,synth_area_um2,utilization_pct,core_wns_ps,core_tns_ps
 54,link_top,98ca5cc,trial placement: release 1.1's flow with the repair against switching neighbours left out (setting on the command line),67545,22209,,,,,,,,,link_top_buffer_causes.rst
 55,link_top,98ca5cc,trial placement: run 54 with signal wires estimated on M4 and M5,65766,22209,,,,,,,,,link_top_buffer_causes.rst
 56,link_top,98ca5cc,trial placement and global route: run 55 at a placement density of 0.55,65023,22209,,,,,,1599 tracks after hold repair,,,link_top_buffer_causes.rst
+57,link_top,98ca5cc with ECO 1 (release 1.1's RTL and partition),routed trial of release 1.2's flow: no repair against switching neighbours; signal wires estimated on M4 and M5; density 0.45; hold repaired on global routes with delay cells; sign-off timing and electrical checks alone,69174,22209,,101.5,0,,-15.5 shift FF (203 ends); +11.2 func FF,,,6.00,link_top_1v2.rst
+58,link_top,98ca5cc with ECO 1,routed trial: run 57 at density 0.38; stopped by the repair after routing (buffer cap),71110,22209,,,,,,,,,link_top_1v2.rst
+59,link_top,98ca5cc with ECO 1,routed trial: run 57 with signal wires at the routed layers' resistance and the line gates levelled,68838,22209,,63.6 (router),0,,+5.6 func (router),,,,link_top_1v2.rst
+60,link_top,98ca5cc with ECO 1,routed trial: run 59 with pads after routing and the hold trim (SS and FF); sign-off timing and electrical checks alone,69135,22209,,,,,-27.9 shift FF (469 ends); -0.5 func FF,,,,link_top_1v2.rst
+61,link_top,98ca5cc with ECO 1,routed trial: run 60 with the trim at TT too and the pad stage at a 2 ps margin; sign-off timing and electrical checks alone,69614,22209,,,,,-3.0 shift FF (7 ends),,,,link_top_1v2.rst
+62,link_top,98ca5cc with ECO 1,routed trial: run 61 with pads at a 10 ps margin and slew repaired again at global routing with -case_ports; sign-off timing and electrical checks alone,70396,22209,,,,,slack passed in both modes at SS TT and FF,,,,link_top_1v2.rst
