@@ -119,3 +119,17 @@ top-1v2-image:
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_1V2_RESULTS)/6_final.def LAYOUT_IMAGE=runs/link_top_1v2_blocks.png LAYOUT_BLOCKS=1 \
 	LAYOUT_LEFS='$(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS_link_top),$(PLATFORM_DIR)/lef/$(macro).lef) $(abspath $(ECO_PARTITION))/views/port_link.lef' \
 	  $(VIEWER) -exit -no_init flow/layout_image.tcl
+
+# Buffers and delay cells of release 1.2's top by step and group: the
+# layout's stage databases, with the trimmed and padded top as the last
+TOP_1V2_STAGES = build/link_top_1v2_stages
+.PHONY: top-1v2-buffer-causes
+top-1v2-buffer-causes:
+	@rm -rf $(TOP_1V2_STAGES)
+	@mkdir -p $(TOP_1V2_STAGES)/results/asap7/link_top/base
+	for database in $(filter-out %/6_final.odb,$(wildcard $(abspath $(TOP_1V2_LAYOUT_RESULTS))/*.odb)) \
+	  $(abspath $(TOP_1V2_RESULTS))/6_final.odb; do \
+	  ln -s $$database $(TOP_1V2_STAGES)/results/asap7/link_top/base/; \
+	done
+	ln -s $(abspath $(TOP_1V2_LAYOUT))/synth $(TOP_1V2_STAGES)/synth
+	$(MAKE) --no-print-directory $(TOP_1V2_ARGS) BUILD=$(TOP_1V2_STAGES) buffer-causes
