@@ -101,9 +101,11 @@ ci-floorplan-$(PARTITION):
 
 # Release 1.2 from a clean checkout: release 1.0's partition with ECO 1 and
 # its views, release 1.0's top for the pins that the new top keeps, and the
-# new top's layout. The top's sign-off runs beside one lane that judges the
-# partition and then runs the project's own checks of both levels, the
-# partition's first, since the top's share and ratio figures read them. The
+# new top's layout. The partition is judged first, since the top's run looks
+# for the partition's own passing run on the same GDS as it starts; run side
+# by side, the top's levels check failed. The top's sign-off then runs beside
+# one lane with the project's own checks of both levels, the partition's
+# first, since the top's share and ratio figures read them. The
 # own checks run in the ECO's copy of the project, where they read the
 # patched RTL. The hand-off views come last. A failing step does not stop
 # the independent ones, and the target fails at the end.
@@ -159,8 +161,8 @@ signoff:
 	   step $(ECO)-views $(MAKE) --no-print-directory eco-views && \
 	   step $(TOP)-1.0 $(MAKE) --no-print-directory LEVEL=$(TOP) finish && \
 	   step $(SIGNOFF_TOP) $(MAKE) --no-print-directory top-1v2; then \
-	  { step $(PARTITION)_$(ECO)-signoff $(SIGNOFF) run signoff/$(PARTITION)_$(ECO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); \
-	    own_checks $(PARTITION) $(OWN_CHECKS_$(PARTITION)); own_checks $(TOP) $(OWN_CHECKS_$(TOP)); } & \
+	  step $(PARTITION)_$(ECO)-signoff $(SIGNOFF) run signoff/$(PARTITION)_$(ECO).toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD); \
+	  { own_checks $(PARTITION) $(OWN_CHECKS_$(PARTITION)); own_checks $(TOP) $(OWN_CHECKS_$(TOP)); } & \
 	  step $(SIGNOFF_TOP)-signoff $(SIGNOFF) run signoff/$(SIGNOFF_TOP).toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD); \
 	  wait; \
 	  $(foreach target,$(SIGNOFF_AFTER),step $(target) $(MAKE) --no-print-directory $(target);) \

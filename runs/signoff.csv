@@ -19,6 +19,26 @@ link_top,setup_slack_ns,0.020097
 link_top,synth_cells,54958
 link_top,timed_endpoints,97512
 link_top,wire_length_um,1.56509e+06
+link_top_1v2,bench_idle_end_ns,17979
+link_top_1v2,bench_idle_start_ns,15979
+link_top_1v2,bench_line_rate_pct,100
+link_top_1v2,bench_load_end_ns,11285
+link_top_1v2,bench_load_start_ns,6285
+link_top_1v2,bench_retry_return_cycles,4
+link_top_1v2,bench_wake_ns,108
+link_top_1v2,cell_area_um2,13245.3
+link_top_1v2,core_area_um2,141297
+link_top_1v2,die_area_um2,143003
+link_top_1v2,excepted_endpoints,3986
+link_top_1v2,exceptions,14
+link_top_1v2,hold_slack_ns,0.005386
+link_top_1v2,max_delays_ns,1
+link_top_1v2,period_ns,1
+link_top_1v2,power_mw,82.0806
+link_top_1v2,setup_slack_ns,0.061328
+link_top_1v2,synth_cells,54958
+link_top_1v2,timed_endpoints,97500
+link_top_1v2,wire_length_um,1.43772e+06
 link_top_eco1,bench_idle_end_ns,17979
 link_top_eco1,bench_idle_start_ns,15979
 link_top_eco1,bench_line_rate_pct,100
