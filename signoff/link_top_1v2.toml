@@ -20,6 +20,12 @@ lib = { slow = "build/port_link_eco1/views/port_link_ss.lib", typical = "build/p
 figure = "cell_area_um2"
 max = 17062
 
+# Release 1.2's bound on the top's placed standard cells, taps, fill and
+# decaps apart (111,311 in release 1.1)
+[[goal]]
+figure = "placed_cells"
+max = 90000
+
 [[goal]]
 figure = "power_mw"
 max = 142.0
