@@ -34,7 +34,7 @@ link_top_1v2,exceptions,14
 link_top_1v2,hold_slack_ns,0.005386
 link_top_1v2,max_delays_ns,1
 link_top_1v2,period_ns,1
-link_top_1v2,power_mw,82.0806
+link_top_1v2,power_mw,135.631
 link_top_1v2,setup_slack_ns,0.061328
 link_top_1v2,synth_cells,54958
 link_top_1v2,timed_endpoints,97500
