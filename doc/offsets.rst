@@ -184,6 +184,39 @@ functional paths, and the offsets cost 0.07% of the area. The partition
 has no offset, and its hold cells take 4.44% of its standard-cell area
 (run 38), against a limit of 8%.
 
+Release 1.2's top
+-----------------
+
+Release 1.2 lays out the top again with the same settings of the
+offsets (``runs/link_top_1v2.rst``). Its routed top, from
+``top_clocks_final.txt`` of run 66, against the mean arrival of the top's
+other core registers (372.1 ps at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - offset at SS (FF), on average
+     - by register at SS
+     - hold cells at FF
+   * - bank requests, 80 registers
+     - -104.4 ps (-57.1 ps)
+     - -89.8 to -119.6 ps
+     - 47 cells, 4.18 um2 (0.03% of the standard-cell area); no select
+       pad
+   * - bank read captures, 3,072 registers
+     - -6.9 ps (-11.7 ps), as the tree left them
+     - no offset
+     - none for an offset
+   * - memory clock pins
+     - -1.9 ps (-5.7 ps)
+     - from the gates' taps
+     - none
+
+The arbiter path meets setup into the bank inputs at SS by 88.0 ps, and
+hold into them at FF by 12.1 ps. From the bank outputs, setup has
+242.2 ps at SS and hold 130.7 ps at FF.
+
 Settings
 --------
 

@@ -93,6 +93,11 @@ Main sizes and margins
    * - top's own logic
      - 54,978 cells at synthesis, 21,686 of them registers (run 39)
      - planned at 56,000 synthesized cells; see `Size of the top`_
+   * - whole block, placed
+     - 228,520 standard cells and 12 SRAMs, taps, fill and decaps apart
+       (release 1.2, run 66)
+     - about 207,000 placed instances in the requirements; see `Placed
+       size of the block`_
    * - core insertion
      - 200 + 250 + 150 ps
      - top pin to partition pin, inside the partition, late offsets;
@@ -307,6 +312,24 @@ registers off the top's synthesis. With the later changes to the port
 registers (the ready-bit warning and the retry latency monitor, 17 flops a
 port), the signed-off top synthesizes to 54,978 cells, 21,686 of them
 registers (run 39), against the planned 56,000.
+
+Placed size of the block
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement, the clock tree and the repairs add cells to what synthesis
+gives. The partition grows 1.20 times, from 16,606 to 19,793 cells with
+ECO 1. In release 1.2 the top grows 1.28 times, from 54,978 to 70,176
+cells, against 2.02 times in release 1.1, whose repairs spent 24,465
+buffers against switching neighbours and padded hold on estimated wires
+(``runs/link_top_buffer_causes.rst``). Eight partitions and the top come
+to 228,520 placed standard cells and 12 SRAMs, taps, fill and decaps
+apart (``make block-size``). That is 10% over the 207,000 of the
+requirements. The partitions hold 158,344 of them, under the 192,000 that
+eight partitions of 24,000 planned instances allow, and the top the rest,
+against the 15,000 of the first estimate, which left out the ports'
+staging (see `Size of the top`_). The top's 70,176 cells include 13,704 buffers, inverters used as
+repeaters and delay cells, of which 1,365 build its clock tree
+(``runs/link_top_1v2.rst``).
 
 Throughput
 ----------

@@ -46,11 +46,31 @@ block's full load at SS (0.63 V, 100 C).
      - 5.34%
      - 3.02 / 3.58 mW
      - 38 and 39
+   * - ``port_link`` with ECO 1, release 1.1 and 1.2
+     - 22.55 mW
+     - 0.289 mW
+     - 1.28%
+     - 0.050 / 0.070 mW
+     - 65
+   * - ``link_top``, release 1.2's own cells
+     - 22.91 mW
+     - 6.17 mW
+     - 26.93%
+     - 1.05 / 1.22 mW
+     - 66
+   * - the block, release 1.2
+     - 203.32 mW
+     - 8.49 mW
+     - 4.17%
+     -
+     - 65 and 66
 
 The limit applies to the whole block, which idles at 5.34% of its full
 load. The top alone idles at 30.88% of its own full load. Of its 8.85 mW,
 3.01 mW is leakage and 2.14 mW the dynamic power of its clock trees up to
-the gates, which stay on while its own logic is gated (run 39). The block's
+the gates, which stay on while its own logic is gated (run 39). Release
+1.2's top has 41,135 fewer cells and idles at 6.17 mW, 1.22 mW of it
+leakage (run 66). The block's
 full load is more than twice the upper end of the first estimate (35 to
 100 mW), so its 15% budget is 31.3 mW, and the measured idle power uses
 36% of it.
@@ -97,8 +117,8 @@ The sign-off command measures another figure: total power of the
 workload at TT, memories included, from its own trace. It gives 6.68 mW for
 the partition (run 38). The top's sign-off, which counts the eight
 partitions' views, gives 142.0 mW for the block in release 1.1 (run 47)
-against 141.9 mW in release 1.0 (run 39). These figures are not part of
-the idle ratio.
+against 141.9 mW in release 1.0 (run 39), and 135.6 mW in release 1.2
+(run 66). These figures are not part of the idle ratio.
 
 Not measured: idle and full-load power at TT and FF, the memories' power
 at any corner beyond their planning figures, and idle power in U1 and U3.
@@ -171,7 +191,10 @@ planned from the idle budget and not from the ceiling:
 
 As built, SLVT is 0.68% of the partition's cells (run 38) and 14.43% of
 the top's own cells, 6.35% over the block (run 39). The block's idle
-leakage is 3.58 mW (runs 38 and 39).
+leakage is 3.58 mW (runs 38 and 39). In release 1.2 SLVT is 6.38% of the
+top's cells and 2.43% over the block (run 66). No recovery pass by slack
+has run on either level, since the repairs' own choice met the idle
+budget with room.
 
 Static IR drop
 --------------

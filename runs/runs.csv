@@ -61,3 +61,9 @@ run,level,rtl,stage,cells,synth_area_um2,utilization_pct,core_wns_ps,core_tns_ps
 60,link_top,98ca5cc with ECO 1,routed trial: run 59 with pads after routing and the hold trim (SS and FF); sign-off timing and electrical checks alone,69135,22209,,,,,-27.9 shift FF (469 ends); -0.5 func FF,,,,link_top_1v2.rst
 61,link_top,98ca5cc with ECO 1,routed trial: run 60 with the trim at TT too and the pad stage at a 2 ps margin; sign-off timing and electrical checks alone,69614,22209,,,,,-3.0 shift FF (7 ends),,,,link_top_1v2.rst
 62,link_top,98ca5cc with ECO 1,routed trial: run 61 with pads at a 10 ps margin and slew repaired again at global routing with -case_ports; sign-off timing and electrical checks alone,70396,22209,,,,,slack passed in both modes at SS TT and FF,,,,link_top_1v2.rst
+63,port_link,98ca5cc with ECO 1,whole sign-off of port_link_eco1 in make signoff from a clean checkout of 20335c6,19793,2583,64.8,57.3,0,,+8.7,0,0,0.68,link_top_1v2.rst
+64,link_top,98ca5cc with ECO 1 (release 1.2's top),whole sign-off of link_top_1v2 in make signoff from a clean checkout of 20335c6: SIGNOFF FAIL on levels alone (run beside the partition's),70176,22209,,61.3,0,,+5.4 shift FF,0,0,6.38 (2.43 over the block),link_top_1v2.rst
+65,port_link,98ca5cc with ECO 1,whole sign-off of port_link_eco1 in make signoff from a clean checkout of 808eb78,19793,2583,64.8,57.3,0,,+8.7,0,0,0.68,link_top_1v2.rst
+66,link_top,98ca5cc with ECO 1 (release 1.2's top),whole sign-off of link_top_1v2 in make signoff from a clean checkout of 808eb78,70176,22209,,61.3,0,,+5.4 shift FF,0,0,6.38 (2.43 over the block),link_top_1v2.rst
+67,port_link,98ca5cc with ECO 1 (build of runs 63 and 64),release bars (make release) on port_link_eco1,19793,2583,64.8,57.3,0,,+8.7,0,0,0.68,link_top_1v2.rst
+68,link_top,98ca5cc with ECO 1 (build of runs 63 and 64),release bars on link_top_1v2: SIGNOFF FAIL on record alone (block power against run 64's),70176,22209,,61.3,0,,+5.4 shift FF,0,0,6.38,link_top_1v2.rst
