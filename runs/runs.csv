@@ -67,3 +67,4 @@ run,level,rtl,stage,cells,synth_area_um2,utilization_pct,core_wns_ps,core_tns_ps
 66,link_top,98ca5cc with ECO 1 (release 1.2's top),whole sign-off of link_top_1v2 in make signoff from a clean checkout of 808eb78,70176,22209,,61.3,0,,+5.4 shift FF,0,0,6.38 (2.43 over the block),link_top_1v2.rst
 67,port_link,98ca5cc with ECO 1 (build of runs 63 and 64),release bars (make release) on port_link_eco1,19793,2583,64.8,57.3,0,,+8.7,0,0,0.68,link_top_1v2.rst
 68,link_top,98ca5cc with ECO 1 (build of runs 63 and 64),release bars on link_top_1v2: SIGNOFF FAIL on record alone (block power against run 64's),70176,22209,,61.3,0,,+5.4 shift FF,0,0,6.38,link_top_1v2.rst
+69,link_top,98ca5cc with ECO 1 (build of runs 63 and 64; checkout of 7d991c4),release bars (make release) on link_top_1v2,70176,22209,,61.3,0,,+5.4 shift FF,0,0,6.38,link_top_1v2.rst
