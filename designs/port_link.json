@@ -57,7 +57,10 @@
       "+test=skp +ppm=-300 +skew=3 +phase_ps=300 +seed=5 +scan_clk",
       "+test=skp +ppm=-300 +skew=2 +phase_ps=2100 +cluster=8 +seed=9 +scan_clk",
       "+test=resets +seed=6 +scan_clk",
-      "+test=power +seed=7 +scan_clk"
+      "+test=power +seed=7 +scan_clk",
+      "+test=skpend +ppm=300 +skew=7 +phase_ps=2700 +seed=10 +scan_clk",
+      "+test=skpend +ppm=-300 +skew=7 +phase_ps=1200 +seed=11 +scan_clk",
+      "+test=skpend +ppm=300 +skew=6 +phase_ps=600 +cluster=4 +seed=12 +scan_clk"
     ]
   },
   "spec": "doc/plan.rst",

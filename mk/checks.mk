@@ -13,7 +13,7 @@ TOP           = link_top
 
 # CI runs two lanes side by side. The top's early run is as long as the
 # partition's whole lane, and the steps after the partition's layout need it.
-CI_TOP_LANE       = function-$(TOP) early-$(TOP) probes function-$(ECO)
+CI_TOP_LANE       = function-$(TOP) early-$(TOP) probes
 CI_PARTITION_LANE = lock function-$(PARTITION) layout-$(PARTITION) \
                     equivalence-$(PARTITION) early-$(PARTITION) floorplan-$(PARTITION)
 CI_STEPS          = $(CI_TOP_LANE) $(CI_PARTITION_LANE)

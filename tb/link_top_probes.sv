@@ -13,6 +13,8 @@ package port_probe_pkg;
   int lane0_skipped = 0;
   int deskew_give_ups = 0;
   int deskew_aligns = 0;
+  int deskew_lost_ends = 0;
+  int deskew_offset = 0;
   int restarts[2] = '{0, 0};
 endpackage
 

@@ -165,13 +165,19 @@ package partner_pkg;
     int               tx_data_blocks;
     int               tx_warmup;
     bit               tx_force_skp;
+    int               extra_warmup_sets;
+    bit               tx_rewarm;
     int               tx_cycles;
     int               valid_low_slot;
     int               valid_cluster;
+    int               valid_low_shift;
+    int               valid_low_run;
     bit               tx_block_other;
     int               other_control_blocks;
     int               skpend_lost_lane;
     int               skpend_lost_armed;
+    bit               skpend_lost_in_run;
+    bit               skpend_run_placed;
 
     // Receive lanes from the port under test
     lane_receiver     lane_in[2];
@@ -340,6 +346,7 @@ package partner_pkg;
       tx_data_blocks = 0;
       tx_warmup = 8;
       tx_force_skp = 0;
+      tx_rewarm = 0;
     endfunction
 
     // Resume after a low-power exit; blocks and scrambler carry on where the clocks stopped
@@ -462,24 +469,40 @@ package partner_pkg;
       if (!tx_enabled)
         return;
       tx_cycles++;
+      // A run of valid-low cycles that the bench asks for, on both lanes
+      if (valid_low_run > 0) begin
+        valid_low_run--;
+        return;
+      end
       if (valid_cluster > 1)
-        low = (tx_cycles % (33 * valid_cluster)) < valid_cluster;
+        low = ((tx_cycles + valid_low_shift) % (33 * valid_cluster)) < valid_cluster;
       else
         low = (tx_cycles % 33) == valid_low_slot;
       if (low)
         return;
       valid = 1;
       if (tx_position == 0) begin
+        if (tx_rewarm) begin
+          tx_rewarm = 0;
+          tx_warmup = 4;
+        end
         if (tx_warmup > 0) begin
           tx_warmup--;
           tx_block_data = 1;
           if (tx_warmup == 0)
             tx_force_skp = 1;
         end else if (tx_force_skp || tx_data_blocks >= SKP_INTERVAL) begin
+          // Four more idle blocks and another SKP ordered set before the first link traffic
+          if (tx_force_skp && extra_warmup_sets > 0) begin
+            extra_warmup_sets--;
+            tx_rewarm = 1;
+          end
           tx_block_data = 0;
           tx_block_other = 0;
           tx_force_skp = 0;
           tx_data_blocks = 0;
+          if (skpend_lost_armed > 0 && skpend_lost_in_run && valid_cluster > 1)
+            place_run_in_set();
         end else if (other_control_blocks > 0 && tx_data_blocks % 8 == 5) begin
           // A control block that is not a SKP ordered set, on both lanes, between two data blocks
           tx_block_data = 0;
@@ -511,8 +534,9 @@ package partner_pkg;
         data0 = {1'b0, tx_lfsr[0], SKPEND_BYTE};
         data1 = {1'b0, tx_lfsr[1], SKPEND_BYTE};
         // A SKPEND lost on one lane arrives as a word that ends the ordered set without it
-        if (skpend_lost_armed > 0 && tx_warmup == 0) begin
+        if (skpend_lost_armed > 0 && tx_warmup == 0 && (skpend_run_placed || !skpend_lost_in_run)) begin
           skpend_lost_armed--;
+          skpend_run_placed = 0;
           if (skpend_lost_lane == 0)
             data0[7:0] = 8'h00;
           else
@@ -525,6 +549,22 @@ package partner_pkg;
       end
       tx_position = (tx_position + 1) % 4;
       tick_buffers();
+    endfunction
+
+    // Move the next run of valid-low cycles to just before the last word of this SKP ordered set. Only a
+    // run due within the next 33 cycles is moved, by at most 30 cycles; a set with no run that close keeps
+    // its SKPEND, and a later set is tried.
+    function void place_run_in_set();
+      int period;
+      int due;
+      period = 33 * valid_cluster;
+      due = period - (tx_cycles + valid_low_shift) % period;
+      if (due > 33)
+        return;
+      valid_low_shift = (valid_low_shift + due - 3 + period) % period;
+      skpend_run_placed = 1;
+      $display("%0.3f ns: %s moves its next run of %0d valid-low cycles by %0d cycles, into a SKP ordered set",
+               $realtime, name, valid_cluster, due - 3);
     endfunction
 
     // Buffers that the device frees, each answered by an LCRD

@@ -111,7 +111,7 @@ module elastic_start_check #(
   end
 endmodule
 
-// Deskew hold lengths and word pairing, bound into the deskew
+// Deskew hold lengths, word pairing and lost SKPENDs, bound into the deskew
 module deskew_check #(
   parameter int ELASTIC_DEPTH = 16
 ) (
@@ -130,22 +130,40 @@ module deskew_check #(
 
   localparam int WAIT_LIMIT = ELASTIC_DEPTH / 2;
   localparam logic [1:0] KIND_DATA = 2'd0;
+  localparam logic [1:0] KIND_CONTROL = 2'd1;
+  localparam logic [1:0] KIND_SKP = 2'd2;
+  localparam logic [1:0] KIND_SKP_END = 2'd3;
 
   bit aligned = 0;
   int index[2] = '{0, 0};
   int held[2] = '{0, 0};
+  bit in_set[2] = '{0, 0};
+  int offset = 0;
+  bit lost_pending = 0;
+  int lost_offset = 0;
 
   initial port_probe_pkg::bound++;
 
   always @(posedge clock) begin
     bit hold[2];
+    bit valid[2];
     bit word[2];
+    bit set_end[2];
+    bit set_closed[2];
+    int lost_lane;
     hold = '{lane0_hold === 1'b1, lane1_hold === 1'b1};
-    word = '{lane0_valid === 1'b1 && lane0_kind === KIND_DATA, lane1_valid === 1'b1 && lane1_kind === KIND_DATA};
+    valid = '{lane0_valid === 1'b1, lane1_valid === 1'b1};
+    word = '{valid[0] && lane0_kind === KIND_DATA, valid[1] && lane1_kind === KIND_DATA};
+    set_end = '{valid[0] && lane0_kind === KIND_SKP_END, valid[1] && lane1_kind === KIND_SKP_END};
+    set_closed = '{valid[0] && in_set[0] && lane0_kind === KIND_CONTROL,
+                   valid[1] && in_set[1] && lane1_kind === KIND_CONTROL};
     if (reset !== 1'b0) begin
       aligned = 0;
       index = '{0, 0};
       held = '{0, 0};
+      in_set = '{0, 0};
+      offset = 0;
+      lost_pending = 0;
     end else begin
       // Pair only the words of one slot, counted from the last ordered set that both lanes reached
       if (bond_valid === 1'b1)
@@ -154,11 +172,38 @@ module deskew_check #(
       for (int i = 0; i < 2; i++)
         if (word[i])
           index[i]++;
+
+      // Bonded lanes end a set that lost its SKPEND on one lane in that slot, without a hold
+      lost_lane = -1;
+      for (int i = 0; i < 2; i++)
+        if (aligned && set_closed[i] && set_end[1 - i])
+          lost_lane = i;
+      if (lost_lane >= 0) begin
+        check(ordered_set_end === 1'b1 && !hold[0] && !hold[1],
+              $sformatf("deskew: bonded lanes met a SKPEND lost on lane %0d, ordered_set_end %b, holds %b%b", lost_lane,
+                        ordered_set_end, hold[1], hold[0]));
+        port_probe_pkg::deskew_lost_ends++;
+        lost_pending = 1;
+        lost_offset = offset;
+      end else if (ordered_set_end === 1'b1 && lost_pending) begin
+        check(offset == lost_offset,
+              $sformatf("deskew: lane 1 %0d words ahead of lane 0 at the set after a lost SKPEND, %0d at it", offset,
+                        lost_offset));
+        lost_pending = 0;
+      end
       if (ordered_set_end === 1'b1) begin
         aligned = 1;
         index = '{0, 0};
         port_probe_pkg::deskew_aligns++;
-      end
+      end else if (word[0] != word[1])
+        aligned = 0;
+
+      // Words read on lane 1 less those on lane 0, which only a hold or a restart moves
+      offset += int'(valid[1]) - int'(valid[0]);
+      port_probe_pkg::deskew_offset = offset;
+      for (int i = 0; i < 2; i++)
+        if (valid[i])
+          in_set[i] = (i == 0 ? lane0_kind : lane1_kind) === KIND_SKP;
 
       // A lane held past the limit is let go without the other lane's SKPEND
       for (int i = 0; i < 2; i++) begin

@@ -124,7 +124,13 @@ module usb_port_model #(
     end
   end
 
+  // A lane 1 that trails by more than the skew skips its valid-low cycles and sends the next word in their place
   always @(posedge rx1_clk) begin
+    while (lane1_valid.size() > partner.lane1_skew + 1 && lane1_valid[0] === 1'b0) begin
+      void'(lane1_valid.pop_front());
+      void'(lane1_header.pop_front());
+      void'(lane1_data.pop_front());
+    end
     if (lane1_valid.size() > partner.lane1_skew) begin
       rx1_valid <= lane1_valid.pop_front();
       rx1_header <= lane1_header.pop_front();
