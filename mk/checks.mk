@@ -5,7 +5,6 @@ SIGNOFF_JOBS ?= 2
 CHECKS_OUT    = build/signoff-cfg/ci
 CI_LOGS       = $(CHECKS_OUT)/logs
 PARTITION     = port_link
-ECO          ?= eco1
 TOP           = link_top
 
 # Rules of the tool-specific checks, beside the flow's own
@@ -66,13 +65,6 @@ CI_FUNCTION_$(TOP)       = lock,design,bench,coverage,mutants
 $(addprefix ci-function-,$(PARTITION) $(TOP)): ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_$*) --out $(CHECKS_OUT)/$*.function
 
-# The ECO's patches applied to a copy, and its partition bench, coverage and
-# mutants on the patched RTL
-ci-function-$(ECO):
-	$(MAKE) --no-print-directory eco-source
-	$(SIGNOFF) run signoff/$(PARTITION)_$(ECO).toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_$(PARTITION)) \
-	  --out $(CHECKS_OUT)/$(PARTITION)_$(ECO).function
-
 # The partition through global placement, as a DEF for the early run
 ci-layout-$(PARTITION):
 	$(MAKE) --no-print-directory ci-place
@@ -99,16 +91,15 @@ ci-probes:
 ci-floorplan-$(PARTITION):
 	$(MAKE) --no-print-directory LEVEL=$(PARTITION) check-floorplan
 
-# Release 1.2 from a clean checkout: release 1.0's partition with ECO 1 and
-# its views, release 1.0's top for the pins that the new top keeps, and the
-# new top's layout. The partition is judged first, since the top's run looks
-# for the partition's own passing run on the same GDS as it starts; run side
-# by side, the top's levels check failed. The top's sign-off then runs beside
-# one lane with the project's own checks of both levels, the partition's
-# first, since the top's share and ratio figures read them. The
-# own checks run in the ECO's copy of the project, where they read the
-# patched RTL. The hand-off views come last. A failing step does not stop
-# the independent ones, and the target fails at the end.
+# The release from a clean checkout: the partition and its views, release
+# 1.0's top flow for the pins and outline that the new top keeps, and the
+# top's layout (make top-1v2). The partition is judged first, since the top's
+# run looks for the partition's own passing run on the same GDS as it starts;
+# run side by side, the top's levels check failed. The top's sign-off then
+# runs beside one lane with the project's own checks of both levels, the
+# partition's first, since the top's share and ratio figures read them. The
+# hand-off views come last. A failing step does not stop the independent
+# ones, and the target fails at the end.
 SIGNOFF_RECORD ?= --record
 # The top's run gets more cores than the partition's lane: its DRC windows
 # and timing runs share them, and its one-thread audit sets the pace only
@@ -116,25 +107,25 @@ SIGNOFF_RECORD ?= --record
 # 52, 9,088 s at 4 in run 47)
 SIGNOFF_TOP_JOBS ?= 6
 SIGNOFF_LOGS    = build/signoff-logs
-SIGNOFF_TOP     = link_top_1v2
+SIGNOFF_PARTITION = port_link_1v3
+SIGNOFF_TOP     = link_top_1v3
 OWN_CHECKS_$(PARTITION) = scan-shift xcheck utilization vt-share hold-buffers clock-tree lock-loop power-ratio skp-envelope bench-probes probe-mutants
 OWN_CHECKS_$(TOP)       = scan-shift xcheck hold-buffers clock-tree clock-path flat-timing bench-probes probe-mutants vt-share power-ratio block-size
 ROUTED_DEF              = build/$(1)/results/asap7/$(1)/base/6_final.def
-SIGNOFF_AFTER          ?= handoff-1v2
-RELEASE_1V2_CONFIGS     = $(PARTITION)_$(ECO) $(SIGNOFF_TOP)
+SIGNOFF_AFTER          ?= handoff-release
+RELEASE_SIGNOFF_CONFIGS = $(SIGNOFF_PARTITION) $(SIGNOFF_TOP)
 
-# Release 1.2's own bounds on the top, below the specification's limits:
-# the recovered size, hold cells and power against release 1.1's 111,311
-# cells, 6.00% and 28.65, 8.85 and 3.01 mW (runs 39 and 53)
-RELEASE_1V2_BOUNDS = SIZE_TOP_MAX=90000 MEASURE_HOLD_TARGET=2.0 \
+# The release's own bounds on the top, below the specification's limits:
+# the recovered size, hold cells and power of release 1.2 against release
+# 1.1's 111,311 cells, 6.00% and 28.65, 8.85 and 3.01 mW (runs 39 and 53)
+RELEASE_BOUNDS = SIZE_TOP_MAX=90000 MEASURE_HOLD_TARGET=2.0 \
   POWER_MAX_FULL_MW=28.65 POWER_MAX_IDLE_MW=8.85 POWER_MAX_IDLE_LEAKAGE_MW=2.4
 
-# The partition's own checks on the ECO's layout, and the top's on the new
-# top, both in the ECO's copy
-OWN_CHECK_$(PARTITION) = $(call ECO_OWN_CHECK,$(PARTITION))
-OWN_CHECK_$(TOP) = $(ECO_MAKE) LEVEL=$(TOP) BUILD=build/$(SIGNOFF_TOP) TOP_BUILD=build/$(SIGNOFF_TOP) \
-  MEASURE_DEF=build/$(SIGNOFF_TOP)/results/asap7/$(TOP)/base/6_final.def \
-  SIZE_TOP_DEF=build/$(SIGNOFF_TOP)/results/asap7/$(TOP)/base/6_final.def XCHECK_FROM=final $(RELEASE_1V2_BOUNDS)
+# The partition's own checks on its layout, and the top's on the new top
+OWN_CHECK_$(PARTITION) = $(MAKE) --no-print-directory LEVEL=$(PARTITION) MEASURE_DEF=$(call ROUTED_DEF,$(PARTITION)) XCHECK_FROM=final
+OWN_CHECK_$(TOP) = $(MAKE) --no-print-directory LEVEL=$(TOP) BUILD=build/link_top_1v2 TOP_BUILD=build/link_top_1v2 \
+  MEASURE_DEF=build/link_top_1v2/results/asap7/$(TOP)/base/6_final.def \
+  SIZE_TOP_DEF=build/link_top_1v2/results/asap7/$(TOP)/base/6_final.def XCHECK_FROM=final $(RELEASE_BOUNDS)
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
@@ -157,17 +148,15 @@ signoff:
 	}; \
 	if step $(PARTITION)-finish $(MAKE) --no-print-directory LEVEL=$(PARTITION) finish && \
 	   step $(PARTITION)-views $(MAKE) --no-print-directory LEVEL=$(PARTITION) views && \
-	   step $(ECO)-layout $(MAKE) --no-print-directory eco-layout && \
-	   step $(ECO)-views $(MAKE) --no-print-directory eco-views && \
 	   step $(TOP)-1.0 $(MAKE) --no-print-directory LEVEL=$(TOP) finish && \
 	   step $(SIGNOFF_TOP) $(MAKE) --no-print-directory top-1v2; then \
-	  step $(PARTITION)_$(ECO)-signoff $(SIGNOFF) run signoff/$(PARTITION)_$(ECO).toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD); \
+	  step $(SIGNOFF_PARTITION)-signoff $(SIGNOFF) run signoff/$(SIGNOFF_PARTITION).toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD); \
 	  { own_checks $(PARTITION) $(OWN_CHECKS_$(PARTITION)); own_checks $(TOP) $(OWN_CHECKS_$(TOP)); } & \
 	  step $(SIGNOFF_TOP)-signoff $(SIGNOFF) run signoff/$(SIGNOFF_TOP).toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD); \
 	  wait; \
 	  $(foreach target,$(SIGNOFF_AFTER),step $(target) $(MAKE) --no-print-directory $(target);) \
 	else \
-	  echo "signoff: nothing judged, since a layout, the partition's views or the ECO failed"; \
+	  echo "signoff: nothing judged, since a layout or the partition's views failed"; \
 	fi; \
 	echo "signoff: $$(($$(date +%s) - begin)) s in all"; \
 	if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; fi; \
@@ -182,7 +171,7 @@ own-check-$(PARTITION) own-check-$(TOP): own-check-%:
 # build, side by side: nothing may be open and no extra bench
 # counts
 RELEASE_OUT      = build/signoff-release
-RELEASE_CONFIGS ?= $(RELEASE_1V2_CONFIGS)
+RELEASE_CONFIGS ?= $(RELEASE_SIGNOFF_CONFIGS)
 
 release:
 	@rm -rf $(RELEASE_OUT)

@@ -1,4 +1,6 @@
-# Release 1.2's top: a new layout of the top on release 1.1's partition
+# The top's layout since release 1.2, on the partition laid out by make finish
+
+TOP_PARTITION         ?= build/port_link
 
 TOP_1V2_LAYOUT         = build/link_top_1v2_layout
 TOP_1V2_BUILD          = build/link_top_1v2
@@ -6,7 +8,7 @@ TOP_1V2_LAYOUT_RESULTS = $(TOP_1V2_LAYOUT)/results/asap7/link_top/base
 TOP_1V2_RESULTS        = $(TOP_1V2_BUILD)/results/asap7/link_top/base
 TOP_1V2_TRIM           = $(abspath $(TOP_1V2_BUILD))/trim
 TOP_1V2_ARGS           = LEVEL=link_top FLOW_CONFIG=flow/link_top_1v2/config.mk \
-                         PARTITION_LEF=$(ECO_PARTITION)/views/port_link.lef
+                         PARTITION_LEF=$(TOP_PARTITION)/views/port_link.lef
 TOP_1V2_MAKE           = $(MAKE) --no-print-directory $(TOP_1V2_ARGS) BUILD=$(TOP_1V2_BUILD)
 TOP_1V2_STAGE         ?= finish
 
@@ -57,7 +59,7 @@ HOLD_ENDS_OUT     = $(TOP_1V2_TRIM)/ends_$(HOLD_ENDS_ROUND)
 HOLD_ENDS_MODES   = func shift
 HOLD_ENDS_CORNERS = SS TT FF
 hold_ends_libs = $(call check_cells,$(1)) $(CHECK_MACRO_LIBS) \
-  $(abspath $(ECO_PARTITION))/views/port_link_$(shell echo $(1) | tr A-Z a-z).lib
+  $(abspath $(TOP_PARTITION))/views/port_link_$(shell echo $(1) | tr A-Z a-z).lib
 hold_ends_run = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_ends.tcl RUN_LOG_NAME_STEM=hold_ends_$(1) NUM_CORES=2 \
   HOLD_ENDS_DB=$(abspath $(RESULTS))/6_final.odb HOLD_ENDS_SPEF=$(HOLD_ENDS_OUT)/routed.spef \
   HOLD_ENDS_MARGIN=$(HOLD_ENDS_MARGIN) HOLD_ENDS_SCENE=$(1) HOLD_ENDS_OUT=$(HOLD_ENDS_OUT)/$(1).tsv $(2) \
@@ -102,22 +104,24 @@ top-1v2-pad-stages:
 top-1v2-needs:
 	$(TOP_1V2_MAKE) HOLD_NEEDS_CORNERS='slow typical fast' hold-needs
 
-# Hand-off views of release 1.2, written and read back in the ECO's copy,
-# with the sign-off reports of make signoff; they land in build/ECO/root/handoff
-.PHONY: handoff-1v2
-handoff-1v2:
-	$(ECO_MAKE) handoff HANDOFF_SOURCE_link_top=build/link_top_1v2 \
-	  HANDOFF_REPORT_link_top=build/signoff/link_top_1v2/report.json
+# Hand-off views of the release, written and read back, with the sign-off
+# reports of make signoff; they land in build/handoff
+.PHONY: handoff-release
+handoff-release:
+	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE_link_top=build/link_top_1v2 \
+	  HANDOFF_REPORT_port_link=build/signoff/$(SIGNOFF_PARTITION)/report.json \
+	  HANDOFF_REPORT_link_top=build/signoff/$(SIGNOFF_TOP)/report.json
 
-# Pictures of release 1.2's routed top, with and without its wires
+# Pictures of the routed top, with and without its wires
 # (generated into runs/ by this target)
+TOP_IMAGE ?= runs/$(SIGNOFF_TOP)
 .PHONY: top-1v2-image
 top-1v2-image:
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_1V2_RESULTS)/6_final.def LAYOUT_IMAGE=runs/link_top_1v2_routed.png \
-	LAYOUT_LEFS='$(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS_link_top),$(PLATFORM_DIR)/lef/$(macro).lef) $(abspath $(ECO_PARTITION))/views/port_link.lef' \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_1V2_RESULTS)/6_final.def LAYOUT_IMAGE=$(TOP_IMAGE)_routed.png \
+	LAYOUT_LEFS='$(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS_link_top),$(PLATFORM_DIR)/lef/$(macro).lef) $(abspath $(TOP_PARTITION))/views/port_link.lef' \
 	  $(VIEWER) -exit -no_init flow/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_1V2_RESULTS)/6_final.def LAYOUT_IMAGE=runs/link_top_1v2_blocks.png LAYOUT_BLOCKS=1 \
-	LAYOUT_LEFS='$(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS_link_top),$(PLATFORM_DIR)/lef/$(macro).lef) $(abspath $(ECO_PARTITION))/views/port_link.lef' \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_1V2_RESULTS)/6_final.def LAYOUT_IMAGE=$(TOP_IMAGE)_blocks.png LAYOUT_BLOCKS=1 \
+	LAYOUT_LEFS='$(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS_link_top),$(PLATFORM_DIR)/lef/$(macro).lef) $(abspath $(TOP_PARTITION))/views/port_link.lef' \
 	  $(VIEWER) -exit -no_init flow/layout_image.tcl
 
 # Buffers and delay cells of release 1.2's top by step and group: the

@@ -1,5 +1,9 @@
 # Engineering change orders on the released design
 
+# Release 1.3 laid out both levels again from the repaired RTL, which holds
+# ECO 1's change, so this file is no longer included by the Makefile. It
+# runs at commit 25a2416, where it was mk/eco.mk.
+
 # The release's sources and scripts stay as they are, so that make rebuilds
 # its databases. An ECO's RTL, model and bench changes are patches in
 # eco/NAME, applied in name order to a copy of the project. The project's own
