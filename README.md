@@ -131,7 +131,7 @@ weakness.
   (`runs/eco1_signoff_clean.rst`).
 - Power runs start from zeros, or the retry staging's assertion fires
   (`doc/power.rst`).
-- `RETRY_LATENCY` reads up to 8 when all ports replay at once
+- `RETRY_LATENCY` reads up to 11 when all ports replay at once
   (`doc/registers.rst`).
 - Packets queued at a link reset are dropped uncounted
   (`doc/interface.rst`).
