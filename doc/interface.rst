@@ -121,8 +121,7 @@ the beat and its signals stay unchanged until it is taken.
 Damaged payloads are handled as follows:
 
 - A payload that fails its CRC-32 is delivered whole with ``fab_rx_error``
-  high on its last beat. One longer than 1,024 bytes is cut to its first
-  1,024 bytes and delivered in the same way.
+  high on its last beat.
 - A payload that a framing error aborted (``rx_word_kind`` 3) is delivered
   up to the last whole 32-byte line of the words that the partition passed
   on before the abort. The beat of that line is the last, with
@@ -590,9 +589,9 @@ Configuration and status
      - the port is in link reset
    * - ``status_event``
      - 4
-     - one-cycle pulses: bit 0 header error (CRC-16, CRC-5 or sequence), bit
-       1 payload CRC-32 error, bit 2 link command CRC-5 error, bit 3 received
-       words dropped in link reset (see below)
+     - one-cycle pulses: bit 0 header error (CRC-16, CRC-5, sequence or
+       length), bit 1 payload CRC-32 error, bit 2 link command CRC-5 error,
+       bit 3 received words dropped in link reset (see below)
 
 ``config_ack`` follows two core cycles after ``config_valid`` rises with the
 clock running. After the acknowledge of a write to register 0 with bit 0

@@ -202,7 +202,7 @@ as an error when neither is.
      - zero
    * - 3'd3
      - ``LBAD``: a header failed its CRC, or came ahead of the expected
-       sequence number
+       sequence number, or a data packet header gave a length over 1,024
      - zero
    * - 3'd4
      - ``LGO_U``: request to enter U1, U2 or U3

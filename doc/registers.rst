@@ -205,7 +205,7 @@ the partition uses. The two commands in ``PORT_CONTROL`` read as 0.
      - events counted since the last clear; a counter stops at 0xFFFF
    * - ``IRQ_STATUS``, ``IRQ_ENABLE``
      - 0
-     - header error (CRC-16, CRC-5 or sequence)
+     - header error (CRC-16, CRC-5, sequence or length)
    * -
      - 1
      - payload CRC-32 error

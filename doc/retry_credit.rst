@@ -160,6 +160,9 @@ and its sequence number *s*. The tracker decides in this order:
    * - CRC-16 or CRC-5 failed
      - dropped
      - ``LBAD``, then ``waiting`` = 1
+   * - a data packet header, not delayed, with a length over 1,024
+     - dropped with its payload
+     - ``LBAD``, then ``waiting`` = 1
    * - *s* = ``expected_seq``
      - passed to the top
      - ``LGOOD`` *s*, ``expected_seq`` + 1
