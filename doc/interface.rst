@@ -107,8 +107,8 @@ its payload are in the top, or the whole packet if the payload has no full
 line. A payload beat is not offered before the line after it has arrived
 too, or the payload has ended, so the last beat always comes after the
 payload's end and its ``fab_rx_bytes`` and ``fab_rx_error`` are final. The
-port's payload space is freed, and its credit returned, when you take the
-last beat.
+port's payload space is freed, and its credit returned, when the last beat
+is offered. The beat then waits in the output register until you take it.
 
 Beats of different ports may interleave, so you must gather each packet by
 ``fab_rx_port``, which each beat carries. The beats of one port keep their
