@@ -114,8 +114,9 @@ Beats of different ports may interleave, so you must gather each packet by
 ``fab_rx_port``, which each beat carries. The beats of one port keep their
 order: a port's packets leave in the order in which they were received, and
 the beats of one packet are not interleaved with those of another packet
-of the same port. The top offers at most one beat a cycle, and the ports
-that have a beat ready take turns round robin. Once the top offers a beat,
+of the same port. The top offers at most one beat a cycle, and the order of
+beats between ports is free. A bank pair's line slot or the header register
+is offered at most every other cycle. Once the top offers a beat,
 the beat and its signals stay unchanged until it is taken.
 
 Damaged payloads are handled as follows:
@@ -892,9 +893,10 @@ what the loser sees. Wherever a case is not listed, requests cannot meet.
      - no contention
    * - fabric receive
      - the ports with a beat ready
-     - one beat a cycle, round robin among the ports. A port's beats keep
-       their order, and its packets are not interleaved with each other;
-       see `Fabric, received packets`_
+     - one beat a cycle. The order of beats between ports is free, and each
+       port's beats keep their order, with its packets not interleaved with
+       each other. A bank pair's line slot or the header register is offered
+       at most every other cycle (see `Fabric, received packets`_)
    * - fabric transmit
      - beats for the eight ports on one input
      - taken in the order presented; see `Fabric, packets to transmit`_
