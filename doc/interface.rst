@@ -392,7 +392,10 @@ the logic behind it is in reset.
        and core-side APB accesses complete with ``apb_pslverr``. The
        partition's clock gate is held open, so every gated register is
        reset. Each port's link state reads 0 (link reset) with P0
-       requested on ``sbP_power_down``, even from U2. After the release,
+       requested on ``sbP_power_down``, even from U2, within three
+       reference cycles of the assertion. Until then the reference
+       controller can still complete a step that it had begun, such as a
+       U1 entry accepted just before the reset. After the release,
        each port stays in link reset until its PHY-side domains have taken
        the reset on a running clock, the port configuration is sent again,
        and the link enters U0 once ``sbP_phy_ready`` is high
