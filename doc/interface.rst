@@ -683,7 +683,9 @@ Link states
 The reference controller keeps the link state on ``ref_clk``, and
 ``status_link_state`` shows a change three to four core cycles later. Link
 training is outside this block: after a port link reset the link enters U0
-once ``sb_phy_ready`` is high. Each timer counts reference cycles from the
+once ``sb_phy_ready`` is high. The partner must send at least two SKP
+ordered sets after a link reset or an exit before its first packet.
+Packets sent earlier can be lost. Each timer counts reference cycles from the
 entry to its state, except the U0 inactivity timer, which restarts whenever
 the link is not quiet. The link is quiet in U0 when no header is
 unacknowledged, no link command, credit return or power command is pending,
