@@ -598,13 +598,17 @@ Configuration and status
        bit 3 received words dropped in link reset (see below)
 
 ``config_ack`` follows two core cycles after ``config_valid`` rises with the
-clock running. After the acknowledge of a write to register 0 with bit 0
-set, ``status_in_reset`` is high from the second core cycle on, whatever
-the clock gate did before. The top relies on this to drop the port's ready
-bit one cycle ahead of the reset. A write of a timer limit (addresses 1 to 5) also waits for the
-reference controller's next copy of the limits, up to about three reference
-cycles, and a write with resume or suspend set waits while the previous
-command is still crossing to ``ref_clk``, up to about six reference cycles.
+clock running. The U1 and U2 enables reach the reference controller up to
+three reference cycles after the acknowledge, so an entry decided under the
+old enables can still start in that time. After the acknowledge of a write
+to register 0 with bit 0 set, ``status_in_reset`` is high from the second
+core cycle on, whatever the clock gate did before. The top relies on this to
+drop the port's ready bit one cycle ahead of the reset. A write of a timer
+limit (addresses 1 to 5) also waits for the reference controller's next copy
+of the limits, up to about three reference cycles, counted from the end of a
+reference reset if the write arrives during one. A write with resume or
+suspend set waits while the previous command is still crossing to
+``ref_clk``, up to about six reference cycles.
 
 A pending ``config_valid`` restarts a stopped core clock to take the write,
 so a write to a port in U1, U2 or U3 is never lost and always acknowledged.
