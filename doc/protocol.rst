@@ -127,7 +127,9 @@ starts with a 4-byte framing token:
 A token is recognized only when all four bytes match. Idle is always sent in
 whole 4-byte groups, so the byte offset of the next packet (the rotation)
 changes only at the end of a data payload packet whose length is not a
-multiple of four.
+multiple of four. A packet whose framing token is damaged is lost as if it
+was lost on the wire, and a data payload packet without its header is
+dropped. What the error counters count for such packets is free.
 
 Header packet
 ~~~~~~~~~~~~~
