@@ -107,22 +107,22 @@ its payload are in the top, or the whole packet if the payload has no full
 line. A payload beat is not offered before the line after it has arrived
 too, or the payload has ended, so the last beat always comes after the
 payload's end and its ``fab_rx_bytes`` and ``fab_rx_error`` are final. The
-port's payload space is freed, and its credit returned, when you take the
-last beat.
+port's payload space is freed, and its credit returned, when the last beat
+is offered. The beat then waits in the output register until you take it.
 
 Beats of different ports may interleave, so you must gather each packet by
 ``fab_rx_port``, which each beat carries. The beats of one port keep their
 order: a port's packets leave in the order in which they were received, and
 the beats of one packet are not interleaved with those of another packet
-of the same port. The top offers at most one beat a cycle, and the ports
-that have a beat ready take turns round robin. Once the top offers a beat,
+of the same port. The top offers at most one beat a cycle, and the order of
+beats between ports is free. A bank pair's line slot or the header register
+is offered at most every other cycle. Once the top offers a beat,
 the beat and its signals stay unchanged until it is taken.
 
 Damaged payloads are handled as follows:
 
 - A payload that fails its CRC-32 is delivered whole with ``fab_rx_error``
-  high on its last beat. One longer than 1,024 bytes is cut to its first
-  1,024 bytes and delivered in the same way.
+  high on its last beat.
 - A payload that a framing error aborted (``rx_word_kind`` 3) is delivered
   up to the last whole 32-byte line of the words that the partition passed
   on before the abort. The beat of that line is the last, with
@@ -392,7 +392,10 @@ the logic behind it is in reset.
        and core-side APB accesses complete with ``apb_pslverr``. The
        partition's clock gate is held open, so every gated register is
        reset. Each port's link state reads 0 (link reset) with P0
-       requested on ``sbP_power_down``, even from U2. After the release,
+       requested on ``sbP_power_down``, even from U2, within three
+       reference cycles of the assertion. Until then the reference
+       controller can still complete a step that it had begun, such as a
+       U1 entry accepted just before the reset. After the release,
        each port stays in link reset until its PHY-side domains have taken
        the reset on a running clock, the port configuration is sent again,
        and the link enters U0 once ``sbP_phy_ready`` is high
@@ -590,18 +593,22 @@ Configuration and status
      - the port is in link reset
    * - ``status_event``
      - 4
-     - one-cycle pulses: bit 0 header error (CRC-16, CRC-5 or sequence), bit
-       1 payload CRC-32 error, bit 2 link command CRC-5 error, bit 3 received
-       words dropped in link reset (see below)
+     - one-cycle pulses: bit 0 header error (CRC-16, CRC-5, sequence or
+       length), bit 1 payload CRC-32 error, bit 2 link command CRC-5 error,
+       bit 3 received words dropped in link reset (see below)
 
 ``config_ack`` follows two core cycles after ``config_valid`` rises with the
-clock running. After the acknowledge of a write to register 0 with bit 0
-set, ``status_in_reset`` is high from the second core cycle on, whatever
-the clock gate did before. The top relies on this to drop the port's ready
-bit one cycle ahead of the reset. A write of a timer limit (addresses 1 to 5) also waits for the
-reference controller's next copy of the limits, up to about three reference
-cycles, and a write with resume or suspend set waits while the previous
-command is still crossing to ``ref_clk``, up to about six reference cycles.
+clock running. The U1 and U2 enables reach the reference controller up to
+three reference cycles after the acknowledge, so an entry decided under the
+old enables can still start in that time. After the acknowledge of a write
+to register 0 with bit 0 set, ``status_in_reset`` is high from the second
+core cycle on, whatever the clock gate did before. The top relies on this to
+drop the port's ready bit one cycle ahead of the reset. A write of a timer
+limit (addresses 1 to 5) also waits for the reference controller's next copy
+of the limits, up to about three reference cycles, counted from the end of a
+reference reset if the write arrives during one. A write with resume or
+suspend set waits while the previous command is still crossing to
+``ref_clk``, up to about six reference cycles.
 
 A pending ``config_valid`` restarts a stopped core clock to take the write,
 so a write to a port in U1, U2 or U3 is never lost and always acknowledged.
@@ -680,7 +687,9 @@ Link states
 The reference controller keeps the link state on ``ref_clk``, and
 ``status_link_state`` shows a change three to four core cycles later. Link
 training is outside this block: after a port link reset the link enters U0
-once ``sb_phy_ready`` is high. Each timer counts reference cycles from the
+once ``sb_phy_ready`` is high. The partner must send at least two SKP
+ordered sets after a link reset or an exit before its first packet.
+Packets sent earlier can be lost. Each timer counts reference cycles from the
 entry to its state, except the U0 inactivity timer, which restarts whenever
 the link is not quiet. The link is quiet in U0 when no header is
 unacknowledged, no link command, credit return or power command is pending,
@@ -893,9 +902,10 @@ what the loser sees. Wherever a case is not listed, requests cannot meet.
      - no contention
    * - fabric receive
      - the ports with a beat ready
-     - one beat a cycle, round robin among the ports. A port's beats keep
-       their order, and its packets are not interleaved with each other;
-       see `Fabric, received packets`_
+     - one beat a cycle. The order of beats between ports is free, and each
+       port's beats keep their order, with its packets not interleaved with
+       each other. A bank pair's line slot or the header register is offered
+       at most every other cycle (see `Fabric, received packets`_)
    * - fabric transmit
      - beats for the eight ports on one input
      - taken in the order presented; see `Fabric, packets to transmit`_
