@@ -196,7 +196,8 @@ def main():
                 fields = line.split()
                 if fields:
                     members[fields[0]] = fields[1:]
-        removable = [row for row in rows if row[4] is not None and row[4] < -args.margin]
+        # Leave the bank select pads, which the offsets set fixed
+        removable = [row for row in rows if row[4] is not None and row[4] < -args.margin and row[1] != "select"]
         missing = [row[0] for row in removable if len(members.get(row[0], [])) != row[2]]
         if missing:
             fail(f"{len(missing)} strings have no or other cells in the members list, first {missing[0]}")
