@@ -22,12 +22,14 @@ module link_power (
     // idle reports
     output wire        power_idle,
     output reg         link_quiet,
+    input  wire        link_busy_seen,
 
     // entry exchange with the reference controller
     input  wire        entry_request,
     input  wire [1:0]  entry_target,
     output reg         entry_done,
     output reg         entry_accepted,
+    output reg         entry_unanswered,
     output reg         partner_entry,
     output reg  [1:0]  partner_target,
     input  wire        partner_ack
@@ -47,6 +49,7 @@ module link_power (
     wire        clear;
     wire        entry_request_sync;
     wire        partner_ack_sync;
+    wire        busy_seen_sync;
     wire        in_u0;
     wire        received_lgo;
     wire        received_lau;
@@ -57,7 +60,9 @@ module link_power (
     wire        own_start;
     wire        own_sent;
     wire        answer_sent;
+    wire        answer_leaving;
     wire        answer_timeout;
+    wire        quiet_now;
 
     reg  [1:0]  own_state;
     reg  [1:0]  own_target;
@@ -65,6 +70,8 @@ module link_power (
     reg         answer_valid;
     reg         answer_accept;
     reg  [1:0]  answer_target;
+    reg  [5:0]  answer_age;
+    reg         quiet_missed;
     reg         packets_held;
     reg         packets_held_next;
 
@@ -85,6 +92,13 @@ module link_power (
         .data_out (partner_ack_sync)
     );
 
+    sync_bit u_busy_seen_sync (
+        .clock    (clock),
+        .reset    (reset),
+        .data_in  (link_busy_seen),
+        .data_out (busy_seen_sync)
+    );
+
     // Decode received power commands
     assign received_lgo = lc_received_valid & (lc_received_command[10:8] == COMMAND_LGO_U);
     assign received_lau = lc_received_valid & (lc_received_command[10:8] == COMMAND_LAU);
@@ -94,7 +108,7 @@ module link_power (
     assign in_u0 = link_state == STATE_U0;
 
     // Accept a partner's U1 or U2 request only when enabled and idle
-    assign partner_busy = answer_valid | partner_entry | partner_ack_sync;
+    assign partner_busy = answer_valid | answer_leaving | partner_entry | partner_ack_sync;
     assign partner_allowed = (own_state == IDLE) & link_active & link_idle &
                              (((received_target == 2'd1) & u1_enable) | ((received_target == 2'd2) & u2_enable));
 
@@ -119,6 +133,20 @@ module link_power (
         end
     end
 
+    // Count an answer as unsent for 63 cycles after the framer takes it, the
+    // time that it needs to leave the port at most
+    always @(posedge clock) begin
+        if (clear) begin
+            answer_age <= 6'd0;
+        end else if (answer_sent) begin
+            answer_age <= 6'd1;
+        end else if (answer_leaving) begin
+            answer_age <= answer_age + 6'd1;
+        end
+    end
+
+    assign answer_leaving = answer_age != 6'd0;
+
     // Report an accepted partner entry
     always @(posedge clock) begin
         if (clear) begin
@@ -142,6 +170,7 @@ module link_power (
             own_target <= 2'd1;
             entry_done <= 1'b0;
             entry_accepted <= 1'b0;
+            entry_unanswered <= 1'b0;
             answer_timer <= 12'd0;
         end else begin
             case (own_state)
@@ -153,24 +182,37 @@ module link_power (
                         own_state <= REPORT;
                         entry_done <= 1'b1;
                         entry_accepted <= 1'b0;
+                        entry_unanswered <= 1'b0;
                     end
                 end
                 SEND: begin
                     answer_timer <= 12'd0;
-                    if (own_sent) begin
+                    if (~in_u0) begin
+                        own_state <= REPORT;
+                        entry_done <= 1'b1;
+                        entry_accepted <= 1'b0;
+                        entry_unanswered <= 1'b0;
+                    end else if (own_sent) begin
                         own_state <= WAIT;
                     end
                 end
                 WAIT: begin
                     answer_timer <= answer_timer + 12'd1;
-                    if (received_lau) begin
-                        own_state <= REPORT;
-                        entry_done <= 1'b1;
-                        entry_accepted <= 1'b1;
-                    end else if (received_lxu | answer_timeout) begin
+                    if (~in_u0 | received_lxu) begin
                         own_state <= REPORT;
                         entry_done <= 1'b1;
                         entry_accepted <= 1'b0;
+                        entry_unanswered <= 1'b0;
+                    end else if (received_lau) begin
+                        own_state <= REPORT;
+                        entry_done <= 1'b1;
+                        entry_accepted <= 1'b1;
+                        entry_unanswered <= 1'b0;
+                    end else if (answer_timeout) begin
+                        own_state <= REPORT;
+                        entry_done <= 1'b1;
+                        entry_accepted <= 1'b0;
+                        entry_unanswered <= 1'b1;
                     end
                 end
                 default: begin
@@ -191,7 +233,7 @@ module link_power (
             packets_held_next = 1'b1;
         end else if (received_lgo & ~partner_busy & partner_allowed) begin
             packets_held_next = 1'b1;
-        end else if ((own_state == WAIT) & ~received_lau & (received_lxu | answer_timeout)) begin
+        end else if ((own_state == WAIT) & received_lxu) begin
             packets_held_next = 1'b0;
         end else begin
             packets_held_next = packets_held;
@@ -208,11 +250,22 @@ module link_power (
     // Report idle to the clock stop and the inactivity timers
     assign power_idle = (own_state == IDLE) & ~entry_request_sync & ~answer_valid & ~partner_entry & ~partner_ack_sync;
 
+    // Hold each not-quiet interval until the reference controller has seen
+    // it, however short. Activity that comes before the controller has seen
+    // the last quiet edge waits in quiet_missed, as the handshake is four-phase.
+    assign quiet_now = link_idle & link_active & (own_state == IDLE) & ~answer_valid;
+
     always @(posedge clock) begin
-        if (clear) begin
+        if (reset) begin
             link_quiet <= 1'b0;
+            quiet_missed <= 1'b0;
+        end else if (~link_quiet) begin
+            link_quiet <= quiet_now & busy_seen_sync;
+        end else if (~busy_seen_sync) begin
+            link_quiet <= quiet_now & ~quiet_missed;
+            quiet_missed <= 1'b0;
         end else begin
-            link_quiet <= link_idle & link_active & (own_state == IDLE) & ~answer_valid;
+            quiet_missed <= quiet_missed | ~quiet_now;
         end
     end
 

@@ -43,6 +43,9 @@ module port_clocking (
     input  wire wake_request,
     input  wire wake_engine_quiet,
     input  wire link_active,
+    input  wire link_idle,
+    input  wire work_offered,
+    input  wire credit_return,
     output reg  wake_stop_request,
     output reg  wake_clock_on,
     output reg  host_wake,
@@ -72,6 +75,8 @@ module port_clocking (
     wire tx_acknowledge;
     wire all_acknowledged;
     wire any_acknowledged;
+    reg  credit_owed;
+    wire link_work;
 
     // Select scan_clk in test mode
     clock_mux u_core_mux (
@@ -175,14 +180,28 @@ module port_clocking (
         .clock_out   (core_clock)
     );
 
-    // Hold the engine's wake request for the reference controller until the
-    // link is active again. The engine may drop it within a few core cycles,
-    // far sooner than ref_clk can sample it.
+    // Note a freed buffer until the tracker reports idle, which it does only
+    // once no LCRD is owed
+    always @(posedge core_clock) begin
+        if (core_reset | link_reset_core) begin
+            credit_owed <= 1'b0;
+        end else begin
+            credit_owed <= credit_return | (credit_owed & ~link_idle);
+        end
+    end
+
+    assign link_work = (work_offered | credit_owed) & ~link_reset_core;
+
+    // Hold the engine's wake request, and any work that the partition holds
+    // while packets are stopped, for the reference controller until the link
+    // is active again. The engine may drop its request within a few core
+    // cycles, far sooner than ref_clk can sample it, and it raises none for
+    // work handed over while the clock runs.
     always @(posedge core_free_clock) begin
         if (core_reset) begin
             host_wake <= 1'b0;
         end else begin
-            host_wake <= wake_request | (host_wake & ~link_active);
+            host_wake <= wake_request | ((link_work | host_wake) & ~link_active);
         end
     end
 

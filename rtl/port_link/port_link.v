@@ -110,6 +110,7 @@ module port_link #(
     wire         ref_link_reset_sync;
     wire         core_link_reset_ack;
     wire         host_wake;
+    wire         work_offered;
     wire         rx0_dropped;
     wire         rx1_dropped;
     wire         partition_idle;
@@ -141,6 +142,7 @@ module port_link #(
     wire [1:0]   entry_target;
     wire         entry_done;
     wire         entry_accepted;
+    wire         entry_unanswered;
     wire         partner_entry;
     wire [1:0]   partner_target;
     wire         partner_ack;
@@ -148,6 +150,7 @@ module port_link #(
     // power management
     wire         power_idle;
     wire         link_quiet;
+    wire         link_busy_seen;
     wire         link_active;
     wire         pm_send_valid;
     wire [10:0]  pm_send_command;
@@ -258,6 +261,9 @@ module port_link #(
         .wake_request        (wake_request),
         .wake_engine_quiet   (wake_engine_quiet),
         .link_active         (link_active),
+        .link_idle           (link_idle),
+        .work_offered        (work_offered),
+        .credit_return       (credit_return_valid),
         .wake_stop_request   (wake_stop_request),
         .wake_clock_on       (wake_clock_on),
         .host_wake           (host_wake),
@@ -270,6 +276,10 @@ module port_link #(
     // Count a port held in link reset as idle, since the tracker reports
     // busy throughout its reset and the inactive state holds the link reset.
     assign partition_idle = (link_idle | link_reset_core) & power_idle;
+
+    // Count a word offered, or a header taken and not yet sent, as work that
+    // wakes the link
+    assign work_offered = tx_word_valid | header_pending;
 
     // Hold the gate open for a limit copy or command still crossing, as for
     // the write itself, but leave the stop request up. Dropping it would let
@@ -292,6 +302,7 @@ module port_link #(
         .core_link_reset_ack(core_link_reset_ack),
         .link_in_reset      (link_reset_core),
         .link_quiet         (link_quiet),
+        .link_busy_seen     (link_busy_seen),
         .lanes_locked       (rx_lanes_locked),
         .host_wake          (host_wake),
         .u1_enable          (u1_enable),
@@ -311,6 +322,7 @@ module port_link #(
         .entry_target       (entry_target),
         .entry_done         (entry_done),
         .entry_accepted     (entry_accepted),
+        .entry_unanswered   (entry_unanswered),
         .partner_entry      (partner_entry),
         .partner_target     (partner_target),
         .partner_ack        (partner_ack)
@@ -369,10 +381,12 @@ module port_link #(
         .link_active         (link_active),
         .power_idle          (power_idle),
         .link_quiet          (link_quiet),
+        .link_busy_seen      (link_busy_seen),
         .entry_request       (entry_request),
         .entry_target        (entry_target),
         .entry_done          (entry_done),
         .entry_accepted      (entry_accepted),
+        .entry_unanswered    (entry_unanswered),
         .partner_entry       (partner_entry),
         .partner_target      (partner_target),
         .partner_ack         (partner_ack)

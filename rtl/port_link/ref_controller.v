@@ -20,6 +20,7 @@ module ref_controller (
     output reg         core_link_reset_ack,
     input  wire        link_in_reset,
     input  wire        link_quiet,
+    output reg         link_busy_seen,
     input  wire        lanes_locked,
     input  wire        host_wake,
     input  wire        u1_enable,
@@ -45,6 +46,7 @@ module ref_controller (
     output reg  [1:0]  entry_target,
     input  wire        entry_done,
     input  wire        entry_accepted,
+    input  wire        entry_unanswered,
     input  wire        partner_entry,
     input  wire [1:0]  partner_target,
     output reg         partner_ack
@@ -59,6 +61,8 @@ module ref_controller (
     localparam INACTIVE   = 3'd6;
 
     reg         lfps_detect_reg;
+    reg         lfps_detect_last;
+    wire        lfps_rise;
     reg         phy_ready_reg;
 
     wire        core_link_reset_sync;
@@ -84,11 +88,15 @@ module ref_controller (
     reg         suspend_taken;
     wire        resume_event;
     wire        suspend_event;
+    reg         resume_wanted;
 
     reg         entry_result_taken;
     reg         entry_accept_taken;
+    reg         entry_unanswered_taken;
     reg         entry_done_seen;
+    reg         entry_live;
     wire        entry_idle;
+    wire        entry_settled;
 
     reg         partner_taken;
     reg  [1:0]  partner_target_taken;
@@ -117,10 +125,14 @@ module ref_controller (
     always @(posedge clock) begin
         if (reset) begin
             lfps_detect_reg <= 1'b0;
+            lfps_detect_last <= 1'b0;
         end else begin
             lfps_detect_reg <= sb_lfps_detect;
+            lfps_detect_last <= lfps_detect_reg;
         end
     end
+
+    assign lfps_rise = lfps_detect_reg & ~lfps_detect_last;
 
     always @(posedge clock) begin
         phy_ready_reg <= sb_phy_ready;
@@ -151,6 +163,15 @@ module ref_controller (
         .data_in  (link_quiet),
         .data_out (link_quiet_sync)
     );
+
+    // Acknowledge each not-quiet interval, which the core holds until then
+    always @(posedge clock) begin
+        if (reset) begin
+            link_busy_seen <= 1'b0;
+        end else begin
+            link_busy_seen <= ~link_quiet_sync;
+        end
+    end
 
     sync_bit u_lanes_locked_sync (
         .clock    (clock),
@@ -281,6 +302,7 @@ module ref_controller (
     always @(posedge clock) begin
         if (entry_done_sync & ~entry_done_seen) begin
             entry_accept_taken <= entry_accepted;
+            entry_unanswered_taken <= entry_unanswered;
         end
     end
 
@@ -298,7 +320,7 @@ module ref_controller (
     assign response_late = ~partner_seen & (timer >= response_limit);
     assign exit_late = timer >= ux_exit_limit;
     assign exit_ready = phy_ready_reg & lanes_locked_sync & partner_seen & burst_done;
-    assign host_exit = host_wake_sync | resume_event;
+    assign host_exit = host_wake_sync | resume_event | resume_wanted;
 
     // Choose the next link state
     always @* begin
@@ -315,8 +337,14 @@ module ref_controller (
                     end
                 end
                 U0: begin
-                    if (entry_result_taken & entry_accept_taken) begin
+                    if (lfps_rise) begin
+                        next_state = EXIT;
+                        next_partner_seen = 1'b1;
+                    end else if (entry_result_taken & entry_live & entry_accept_taken) begin
                         next_state = {1'b0, entry_target} + 3'd1;
+                    end else if (entry_result_taken & entry_live & entry_unanswered_taken) begin
+                        next_state = EXIT;
+                        next_partner_seen = 1'b0;
                     end else if (partner_taken & (partner_target_taken == 2'd1)) begin
                         next_state = U1;
                     end else if (partner_taken & (partner_target_taken == 2'd2)) begin
@@ -387,6 +415,21 @@ module ref_controller (
 
     assign link_state = state;
 
+    // Keep a resume while an entry is under way, so that an accepted entry
+    // leaves at once
+    assign entry_settled = entry_idle & ~partner_entry_sync & ~partner_taken;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            resume_wanted <= 1'b0;
+        end else if (resume_event) begin
+            resume_wanted <= 1'b1;
+        end else if (((state == U0) & entry_settled) | (state == EXIT) | (state == LINK_RESET) |
+                     (state == INACTIVE)) begin
+            resume_wanted <= 1'b0;
+        end
+    end
+
     // Remember a suspend until U3 is reached
     always @(posedge clock) begin
         if (reset) begin
@@ -411,8 +454,19 @@ module ref_controller (
         end
     end
 
-    assign entry_start = (state == U0) & (next_state == U0) & entry_idle & link_quiet_sync &
+    assign entry_start = (state == U0) & (next_state == U0) & entry_idle & link_quiet_sync & ~resume_event &
                          (suspend_wanted | u1_due | (~u1_enable_sync & u2_due));
+
+    // Act on a result only while the link has stayed in U0 since the request
+    always @(posedge clock) begin
+        if (reset) begin
+            entry_live <= 1'b0;
+        end else if (entry_start) begin
+            entry_live <= 1'b1;
+        end else if (entry_result_taken | (next_state != U0)) begin
+            entry_live <= 1'b0;
+        end
+    end
 
     always @(posedge clock) begin
         if (reset) begin
