@@ -681,8 +681,10 @@ The reference controller keeps the link state on ``ref_clk``, and
 ``status_link_state`` shows a change three to four core cycles later. Link
 training is outside this block: after a port link reset the link enters U0
 once ``sb_phy_ready`` is high. Each timer counts reference cycles from the
-entry to its state, except the U0 inactivity timer, which restarts whenever
-the link is not quiet. The link is quiet in U0 when no header is
+entry to its state, except the U0 inactivity timer. That timer restarts on
+every interval in which the link is not quiet, however short, and counts
+from the end of the interval as the reference controller sees it. The link
+is quiet in U0 when no header is
 unacknowledged, no link command, credit return or power command is pending,
 nothing is offered on ``tx_word_*`` and the receive framer is between
 packets.
@@ -708,10 +710,16 @@ packets.
        it is accepted or a resume cancels it
    * - U0, own ``LGO_U`` sent
      - ``LAU``
-     - U1, U2 or U3 as requested
+     - U1, U2 or U3 as requested. Until the answer comes, for up to 4,096
+       core cycles, the port sends no packet and no link command other
+       than ``LXU`` to a partner's ``LGO_U``
    * - U0, own ``LGO_U`` sent
-     - ``LXU``, or neither within 4,096 core cycles
+     - ``LXU``
      - stays in U0, and the inactivity timer starts again
+   * - U0, own ``LGO_U`` sent
+     - neither ``LAU`` nor ``LXU`` within 4,096 core cycles
+     - exit, started by the port, because the partner may have entered the
+       state
    * - U0
      - the partner's ``LGO_U`` for U1 or U2
      - ``LAU`` and that state, if the state is enabled, the link is quiet
@@ -719,6 +727,9 @@ packets.
    * - U0
      - the partner's ``LGO_U`` for U3
      - ``LXU``
+   * - U0, also with an own ``LGO_U`` sent
+     - a new LFPS report (``sb_lfps_detect`` rises)
+     - exit, answering the partner
    * - U1
      - U2 enabled and the U2 inactivity limit reached
      - U2, with no link command
@@ -726,8 +737,9 @@ packets.
      - LFPS report (``sb_lfps_detect``)
      - exit, answering the partner
    * - U1, U2, U3
-     - resume command or the engine's ``wake_request``; in U1 and U2 also a
-       pending suspend, which passes through U0 on its way to U3
+     - resume command, the engine's ``wake_request``, a word offered on
+       ``tx_word_*`` or an owed ``LCRD``; in U1 and U2 also a pending
+       suspend, which passes through U0 on its way to U3
      - exit, started by the port
    * - exit
      - ``sb_phy_ready`` high, both lanes in block lock, the port's burst
@@ -812,7 +824,11 @@ configuration write is pending, ``wake_request`` is low and
 
 The partition holds a ``wake_request`` until the link is back in U0, so the
 engine may lower it as soon as the clock runs. In U1, U2 and U3 it starts an
-exit, as the resume command does (see `Link states`_).
+exit, as the resume command does (see `Link states`_). A word offered on
+``tx_word_*`` and an owed ``LCRD`` (a credit return taken and not yet
+advertised) start the same exit in U1, U2 and U3, and the partition holds
+them as wake sources until the link is back in U0. For work handed over
+while the clock runs, the engine therefore only keeps offering the word.
 
 Sideband
 ~~~~~~~~
@@ -912,9 +928,16 @@ what the loser sees. Wherever a case is not listed, requests cannot meet.
    * - link power commands
      - the port's own ``LGO_U`` and the partner's
      - the partner gets ``LXU``, and the port's own request goes on. A
-       partner's ``LGO_U`` that arrives while the answer to its previous
-       one is unsent, or while an accepted entry is still passing to the
-       reference controller, gets no answer
+       partner's ``LGO_U`` that arrives before the answer to its previous
+       one has left the port, or while an accepted entry is still passing
+       to the reference controller, gets no answer. An answer counts as not
+       yet gone until 63 core cycles after the transmit framer takes it
+   * - link power state
+     - a resume, and an entry under way (an own ``LGO_U`` or its result,
+       or an accepted partner entry passing to the reference controller)
+     - the resume is kept until the entry is decided. After an accepted
+       entry the exit starts at once, and after a refusal the link stays in
+       U0 with the suspend cancelled, so the link always ends in U0
    * - link exit
      - an LFPS report and a host exit in the same reference cycle; an exit
        that completes as a timer expires

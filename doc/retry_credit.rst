@@ -292,9 +292,12 @@ value otherwise.
 
 An answer from the partner is late by at most one maximum packet (a
 1,024-byte payload takes about 430 ns at the line rate) plus both
-partitions' pipelines and the PHYs, well under 1 us, so the pending timer
-does not expire in normal operation. An early expiry is still safe: it
-only causes duplicates, which are acknowledged and dropped. The credit
+partitions' pipelines and the PHYs, well under 1 us, so the port's pending
+timer does not expire in normal operation. The partner's timer can, because
+the port sends no ``LGOOD`` while it waits up to 4,096 core cycles for the
+answer to its own ``LGO_U``, and the partner then replays its headers. An
+early expiry is still safe: it only causes duplicates, which are
+acknowledged and dropped. The credit
 timer also expires while the partner's top legitimately holds every
 buffer; the replay then repeats every 5 us and costs a few link commands.
 

@@ -205,8 +205,8 @@ Core path, on the gated ``core_clk``:
      - retry and credit tracker: sequence numbers, retry entries at the top,
        ``LGOOD``, ``LBAD``, ``LRTY``, ``LCRD``, replay, both credit classes
    * - ``link_power``
-     - sends and answers ``LGO_U``, ``LAU`` and ``LXU``, times out an
-       unanswered ``LGO_U`` after 4,096 cycles, holds packets from an entry
+     - sends and answers ``LGO_U``, ``LAU`` and ``LXU``, reports an own
+       ``LGO_U`` unanswered after 4,096 cycles, holds packets from an entry
        decision, drives ``link_active`` and reports the link quiet
    * - ``port_config``
      - ``config_*`` write channel, port control and timer-limit registers,
@@ -249,7 +249,7 @@ Reference and clocking:
      - all
      - clock muxes, the port clock gate and its enable, reset synchronizers,
        port link reset into each PHY clock, the clock stop handshake, the
-       hold on the engine's wake request, the drop flags of the lanes
+       hold on the wake sources, the drop flags of the lanes
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -390,12 +390,20 @@ acknowledge falls.
        the acknowledge high, and keeps the core clock running until a
        written limit has been copied
    * - ``entry_request``, ``entry_target[1:0]``
-     - ``entry_done``, ``entry_accepted``
+     - ``entry_done``, ``entry_accepted``, ``entry_unanswered``
      - ``ref_controller`` to ``link_power``
      - the controller asks for U1, U2 or U3. ``link_power`` sends
        ``LGO_U``, or refuses at once when the link is not quiet, and
-       answers accepted on ``LAU``, refused on ``LXU`` or after 4,096
-       cycles
+       answers accepted on ``LAU``, refused on ``LXU`` or when the link
+       leaves U0, and unanswered after 4,096 cycles. The controller acts
+       on the result only if the link has stayed in U0 since its request
+   * - ``link_quiet`` low
+     - ``link_busy_seen``
+     - ``link_power`` to ``ref_controller``
+     - the link is not quiet in U0, and the inactivity timer holds at 0.
+       ``link_power`` keeps ``link_quiet`` low until it sees the
+       acknowledge, and high until it sees the acknowledge fall, so that
+       the controller sees every interval however short
    * - ``partner_entry``, ``partner_target[1:0]``
      - ``partner_ack``
      - ``link_power`` to ``ref_controller``
@@ -439,13 +447,12 @@ Levels, each through one ``sync_bit`` on the receiving side:
    * - ``lanes_locked``
      - ``rx_cdc_fifo``, ``ref_controller``
      - both lanes have block lock, a condition of every exit
-   * - ``link_quiet``
-     - ``link_power``, ``ref_controller``
-     - the link is quiet in U0; the inactivity timer counts only then
    * - ``host_wake``
      - ``port_clocking``, ``ref_controller``
-     - the engine's ``wake_request``, held on the ungated clock until
-       ``link_active`` is high; starts an exit from U1, U2 or U3
+     - the engine's ``wake_request``, and while ``link_active`` is low a
+       word offered on ``tx_word_*``, a header taken and not yet sent or an
+       owed ``LCRD``, held on the ungated clock until ``link_active`` is
+       high; starts an exit from U1, U2 or U3
 
 ``link_power`` reads the link state from ``port_config``
 (``status_link_state``). The partition counts as idle for the clock stop
