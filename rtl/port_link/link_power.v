@@ -133,8 +133,8 @@ module link_power (
         end
     end
 
-    // Count an answer as unsent for 63 cycles after the framer takes it, the
-    // time that it needs to leave the port at most
+    // Count an answer as unsent for 63 cycles after the framer takes it,
+    // longer than the transmit path takes to bring it to the pins
     always @(posedge clock) begin
         if (clear) begin
             answer_age <= 6'd0;
