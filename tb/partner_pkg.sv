@@ -208,6 +208,7 @@ package partner_pkg;
     logic [2:0]       rx_seq;
     bit               waiting_lrty;
     int               local_free[2];
+    int               local_buffers[2];
     logic [1:0]       local_last[2];
     int               free_delay;
     int               free_timer[$];
@@ -221,6 +222,13 @@ package partner_pkg;
     // Power management
     partner_power     power;
     bit               refuse_low_power;
+    int               refuse_count;
+    bit               asleep;
+    int               ignored_asleep;
+    int               wakes_started;
+    realtime          lgo_received_at;
+    realtime          lcrd_sent_at;
+    realtime          lcrd_received_at;
     int               low_power_requests;
     int               low_power_accepted;
     int               asked_state;
@@ -275,6 +283,8 @@ package partner_pkg;
       lane_in[0] = new($sformatf("port %0d lane 0", port_number));
       lane_in[1] = new($sformatf("port %0d lane 1", port_number));
       free_delay = 4;
+      local_buffers[0] = CLASS0_BUFFERS;
+      local_buffers[1] = CLASS1_BUFFERS;
       corrupt_class = -1;
       corrupt_replayed = -1;
       skpend_lost_lane = -1;
@@ -304,8 +314,8 @@ package partner_pkg;
       remote_last[1] = 2'd3;
       rx_seq = 0;
       waiting_lrty = 0;
-      local_free[0] = CLASS0_BUFFERS;
-      local_free[1] = CLASS1_BUFFERS;
+      local_free[0] = local_buffers[0];
+      local_free[1] = local_buffers[1];
       local_last[0] = 2'd3;
       local_last[1] = 2'd3;
       free_timer.delete();
@@ -314,9 +324,9 @@ package partner_pkg;
       parser.reset();
       power = POWER_U0;
       // Every buffer starts held, so the first LCRDs advertise them
-      for (int i = 0; i < CLASS0_BUFFERS; i++)
+      for (int i = 0; i < local_buffers[0]; i++)
         advertise(0);
-      for (int i = 0; i < CLASS1_BUFFERS; i++)
+      for (int i = 0; i < local_buffers[1]; i++)
         advertise(1);
       restart_transmitter();
       tx_enabled = 1;
@@ -412,6 +422,8 @@ package partner_pkg;
           corrupt_armed--;
         end
         out.push_command(command, corrupt);
+        if (command[10:8] == LC_LCRD)
+          lcrd_sent_at = $realtime;
         return;
       end
       if (power != POWER_U0)
@@ -635,6 +647,15 @@ package partner_pkg;
     endfunction
 
     function void handle(input link_event item);
+      // A partner in U1 whose PHY is in P1 receives nothing; the bench's PHY keeps running when only the
+      // partner entered the state
+      if (asleep) begin
+        ignored_asleep++;
+        if (trace)
+          $display("%0.3f ns: %s asleep, ignores %s", $realtime, name,
+                   item.kind == EVENT_COMMAND ? "a link command" : "a packet");
+        return;
+      end
       case (item.kind)
         EVENT_COMMAND: handle_command(item);
         EVENT_HEADER: handle_header(item);
@@ -680,6 +701,7 @@ package partner_pkg;
         end
         LC_LCRD: begin
           logic [1:0] gain;
+          lcrd_received_at = $realtime;
           packet_class = command[2];
           gain = command[1:0] - remote_last[packet_class];
           remote_last[packet_class] = command[1:0];
@@ -712,9 +734,13 @@ package partner_pkg;
         end
         LC_LGO_U: begin
           low_power_requests++;
+          lgo_received_at = $realtime;
           if (command[2:0] < 1 || command[2:0] > 3)
             fail($sformatf("%s: LGO_U%0d", name, command[2:0]));
-          if (!refuse_low_power && (idle() || command[2:0] == 3)) begin
+          if (refuse_count > 0) begin
+            refuse_count--;
+            queue_command(make_command(LC_LXU, 3'd0), 2'b00);
+          end else if (!refuse_low_power && (idle() || command[2:0] == 3)) begin
             queue_command(make_command(LC_LAU, 3'd0), 2'b00);
             power = POWER_ENTRY;
             low_power_accepted++;
@@ -722,13 +748,14 @@ package partner_pkg;
             queue_command(make_command(LC_LXU, 3'd0), 2'b00);
         end
         LC_LAU, LC_LXU: begin
+          if (command[10:8] == LC_LAU)
+            lau_received++;
+          else
+            lxu_received++;
           if (asked_state == 0)
             fail($sformatf("%s: %s received without an LGO_U", name, command_name(command)));
-          else if (command[10:8] == LC_LAU) begin
-            lau_received++;
+          else if (command[10:8] == LC_LAU)
             power = POWER_ENTRY;
-          end else
-            lxu_received++;
           asked_state = 0;
         end
         default:

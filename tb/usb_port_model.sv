@@ -36,6 +36,7 @@ module usb_port_model #(
   int  restart_delay = 1;
   int  lfps_response_delay = 2;
   int  lfps_burst = 4;
+  int  entry_settle = 24;
   bit  clocks_on = 1;
 
   // Lane 0 receive clock
@@ -157,11 +158,23 @@ module usb_port_model #(
   bit  initiating;
   int  initiate_timeout;
   bit  send_seen;
+  int  entry_cycles;
 
   initial begin
     lfps_detect = 0;
     phy_ready = 1;
   end
+
+  // An LFPS exchange ends U1 to U3 at the partner. Where the PHY never left P0 the transmitter simply
+  // carries on, since the port's receiver kept its lock.
+  function automatic void leave_sleep();
+    if (clocks_on && partner.power != POWER_U0) begin
+      $display("%0.3f ns: port %0d partner back in U0 after an LFPS exchange in P0", $realtime, PORT);
+      partner.power = POWER_U0;
+      partner.asleep = 0;
+      entry_cycles = 0;
+    end
+  endfunction
 
   always @(posedge ref_clk) begin
     logic [1:0] requested;
@@ -209,7 +222,16 @@ module usb_port_model #(
       partner.lfps_to_p3_cycles = since_lfps;
     last_requested = requested;
 
-    // Answer the port's LFPS with a burst of our own
+    // The partner enters U1 on its own side once its LAU has had time to reach the port. The port
+    // leaves P0 within a few reference cycles of that, so a PHY still in P0 after entry_settle cycles
+    // means that the port did not follow, and the partner sleeps on with its receiver off.
+    if (partner.power == POWER_ENTRY && clocks_on)
+      entry_cycles++;
+    else
+      entry_cycles = 0;
+    partner.asleep = entry_cycles >= entry_settle;
+
+    // Answer every new LFPS burst of the port with a burst of our own, in U0 too
     if (send && !send_seen && !initiating && !answering && !partner.ignore_lfps) begin
       answering = 1;
       response_count = 0;
@@ -224,12 +246,13 @@ module usb_port_model #(
       end else begin
         lfps_detect <= 0;
         answering = 0;
+        leave_sleep();
       end
     end
 
     // A device with packets to send wakes a sleeping link itself
-    if (!clocks_on && partner.power == POWER_LOW && partner.send_queue.size() > 0 && !send && !initiating &&
-        !answering)
+    if (((!clocks_on && partner.power == POWER_LOW) || partner.asleep) && partner.send_queue.size() > 0 && !send &&
+        !initiating && !answering)
       partner.wake_requested = 1;
 
     // Our own wake: LFPS until the port's answer is over or has lasted our burst length
@@ -240,6 +263,7 @@ module usb_port_model #(
       burst_count = 0;
       lfps_detect <= 1;
       partner.wake_started_at = $realtime;
+      partner.wakes_started++;
     end else if (initiating) begin
       initiate_timeout++;
       if (send)
@@ -247,6 +271,7 @@ module usb_port_model #(
       if (burst_count >= lfps_burst || (burst_count > 0 && !send)) begin
         lfps_detect <= 0;
         initiating = 0;
+        leave_sleep();
       end else if (initiate_timeout > 400) begin
         fail($sformatf("port %0d: no LFPS answer to the device's wake", PORT));
         lfps_detect <= 0;
