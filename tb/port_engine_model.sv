@@ -57,6 +57,8 @@ module port_engine_model #(
   int  free_delay = 6;
   bit  hold_credits = 0;
   int  tx_gap_percent = 0;
+  bit  wake_at_stop = 0;
+  bit  unknown_idle_data = 0;
   link_random random = new(PORT + 17);
   packet_scoreboard to_engine;
   packet_scoreboard from_engine;
@@ -242,6 +244,13 @@ module port_engine_model #(
       drop_received();
       if (tx_current != null && tx_index > 0)
         tx_current = null;
+      if (unknown_idle_data) begin
+        tx_word_data <= 'x;
+        tx_word_kind <= 'x;
+        tx_word_bytes <= 'x;
+        retry_return_data <= 'x;
+        credit_return_class <= 1'bx;
+      end
     end else begin
       // Events and link reset
       for (int i = 0; i < 4; i++)
@@ -296,6 +305,9 @@ module port_engine_model #(
         void'(read_due.pop_front());
         retry_return_valid <= 1;
         retry_return_data <= read_value.pop_front();
+      end else if (unknown_idle_data) begin
+        retry_return_valid <= 0;
+        retry_return_data <= 'x;
       end else begin
         retry_return_valid <= 0;
         retry_return_data <= {mix32(32'(cycle)), mix32(32'(cycle + 1)), mix32(32'(cycle + 2)), mix32(32'(cycle + 3))};
@@ -307,15 +319,22 @@ module port_engine_model #(
       else if (quiet && wake_clock_on === 1'b1 && wake_stop_request === 1'b0)
         quiet = 0;
       wake_engine_quiet <= quiet;
-      wake_request <= has_work();
+      // The top's engine asks for the port only while a clock stop is under way or the clock is stopped
+      if (wake_at_stop)
+        wake_request <= has_work() && (wake_stop_request === 1'b1 || quiet || wake_clock_on !== 1'b1);
+      else
+        wake_request <= has_work();
 
       // Credit returns, one a cycle
       if (!quiet && !hold_credits && credit_due.size() > 0 && credit_due[0] <= cycle && !in_reset_seen) begin
         void'(credit_due.pop_front());
         credit_return_valid <= 1;
         credit_return_class <= credit_class.pop_front();
-      end else
+      end else begin
         credit_return_valid <= 0;
+        if (unknown_idle_data)
+          credit_return_class <= 1'bx;
+      end
 
       // Transmit words
       if (tx_word_valid && tx_word_ready === 1'b1) begin
@@ -343,6 +362,11 @@ module port_engine_model #(
         tx_word_data <= tx_word_at(tx_current, tx_index);
         tx_word_kind <= tx_index < 3 ? 2'd0 : (tx_index == tx_word_count(tx_current) - 1 ? 2'd2 : 2'd1);
         tx_word_bytes <= tx_index < 3 ? 2'd0 : 2'((tx_current.length() - 1) % 4);
+      end else if (unknown_idle_data) begin
+        tx_word_valid <= 0;
+        tx_word_data <= 'x;
+        tx_word_kind <= 'x;
+        tx_word_bytes <= 'x;
       end else begin
         tx_word_valid <= 0;
         tx_word_data <= mix32(32'(cycle));
@@ -364,6 +388,10 @@ module port_engine_model #(
     if (config_ack !== 1'b1)
       fail($sformatf("engine %0d: configuration write %0d not acknowledged", PORT, address));
     config_valid <= 0;
+    if (unknown_idle_data) begin
+      config_address <= 'x;
+      config_data <= 'x;
+    end
   endtask
 
 endmodule
