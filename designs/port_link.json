@@ -60,7 +60,16 @@
       "+test=power +seed=7 +scan_clk",
       "+test=skpend +ppm=300 +skew=7 +phase_ps=2700 +seed=10 +scan_clk",
       "+test=skpend +ppm=-300 +skew=7 +phase_ps=1200 +seed=11 +scan_clk",
-      "+test=skpend +ppm=300 +skew=6 +phase_ps=600 +cluster=4 +seed=12 +scan_clk"
+      "+test=skpend +ppm=300 +skew=6 +phase_ps=600 +cluster=4 +seed=12 +scan_clk",
+      "+test=u1_work +seed=21 +scan_clk",
+      "+test=u1_work +credit +seed=22 +scan_clk",
+      "+test=lost_lau +wake=device +seed=23 +scan_clk",
+      "+test=lost_lau +wake=port +seed=24 +scan_clk",
+      "+test=resume_u3 +seed=25 +scan_clk",
+      "+test=inactivity +seed=26 +scan_clk",
+      "+test=inactivity +credit +seed=27 +scan_clk",
+      "+test=lost_credits +seed=28 +scan_clk",
+      "+test=double_lgo +seed=29 +scan_clk"
     ]
   },
   "spec": "doc/plan.rst",

@@ -341,7 +341,8 @@ module port_link_tb;
     check(phy.partner.remote_credit[0] == CLASS0_BUFFERS && phy.partner.remote_credit[1] == CLASS1_BUFFERS,
           $sformatf("%s: device holds %0d class 0 and %0d class 1 credits, expected %0d and %0d", when,
                     phy.partner.remote_credit[0], phy.partner.remote_credit[1], CLASS0_BUFFERS, CLASS1_BUFFERS));
-    check(phy.partner.local_free[0] == CLASS0_BUFFERS && phy.partner.local_free[1] == CLASS1_BUFFERS,
+    check(phy.partner.local_free[0] == phy.partner.local_buffers[0] &&
+          phy.partner.local_free[1] == phy.partner.local_buffers[1],
           $sformatf("%s: device buffers still in use", when));
   endtask
 
@@ -1526,6 +1527,361 @@ module port_link_tb;
     $display("%0.3f ns: %0d configuration writes restarted a stopped clock", $realtime, stopped_writes);
   endtask
 
+  // Wait for the device to see the port's next LGO_U
+  task automatic wait_lgo(input int requests_before, input int limit_cycles, input string what);
+    int waited;
+    waited = 0;
+    while (phy.partner.low_power_requests == requests_before && waited < limit_cycles) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (phy.partner.low_power_requests == requests_before)
+      fail($sformatf("%s: no LGO_U reached the device within %0d cycles", what, limit_cycles));
+  endtask
+
+  // Wait for a count of packets at the device or the port
+  task automatic wait_delivered(input packet_scoreboard board, input int count, input int limit_cycles,
+                                output int waited);
+    waited = 0;
+    while (board.delivered_count < count && waited < limit_cycles) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // Work handed to the port while its LGO_U for U1 is under way: a header offered, or with +credit a held
+  // buffer freed, a swept number of cycles after the device took the LGO_U. The engine asks for the port
+  // only around a clock stop, so the partition itself must carry the work out of U1.
+  task automatic run_u1_work();
+    bit credit;
+    int delays[$];
+    credit = $test$plusargs("credit");
+    engine.wake_at_stop = 1;
+    wait_link_up("after reset");
+    configure_timers();
+    engine.config_write(REG_U1_LIMIT, 24'd30);
+    engine.config_write(REG_U2_LIMIT, 24'd100000);
+    engine.config_write(REG_CONTROL, CONTROL_U1);
+    delays = credit ? '{0, 15, 30, 45} : '{0, 40, 80, 120, 160, 200, 240};
+    foreach (delays[i]) begin
+      int requests;
+      int wakes;
+      int waited;
+      int expected;
+      string what;
+      what = $sformatf("%s %0d cycles after the device took LGO_U", credit ? "buffer freed" : "header offered",
+                       delays[i]);
+      if (credit) begin
+        engine.hold_credits = 1;
+        partner_sends(1, -1, -1);
+        drain(20000);
+      end
+      wait_state(STATE_U0, 20000, $sformatf("U0 before %s", what));
+      requests = phy.partner.low_power_requests;
+      wait_lgo(requests, 20000, what);
+      wait_core(delays[i]);
+      wakes = phy.partner.wakes_started;
+      if (credit) begin
+        expected = phy.partner.remote_credit[0] + 1;
+        engine.hold_credits = 0;
+        waited = 0;
+        while (phy.partner.remote_credit[0] < expected && waited < 4000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        check(phy.partner.remote_credit[0] >= expected,
+              $sformatf("%s: no LCRD within %0d cycles, link state %0d", what, waited, status_link_state));
+      end else begin
+        expected = phy.partner.from_dut.delivered_count + 1;
+        engine_sends(1, -1, -1);
+        wait_delivered(phy.partner.from_dut, expected, 4000, waited);
+        check(phy.partner.from_dut.delivered_count >= expected,
+              $sformatf("%s: not sent within %0d cycles, link state %0d", what, waited, status_link_state));
+      end
+      check(phy.partner.wakes_started == wakes, $sformatf("%s: the device had to wake the link", what));
+      $display("%0.3f ns: %s: done after %0d cycles, link state %0d", $realtime, what, waited, status_link_state);
+
+      // Let the device wake a link left in U1
+      if (status_link_state !== STATE_U0)
+        phy.partner.wake_requested = 1;
+      drain(20000);
+    end
+    engine.config_write(REG_CONTROL, 24'd0);
+    wait_state(STATE_U0, 20000, "after the sweep");
+    drain(20000);
+    check_credits_settled("after work handed over in U1 entry");
+  endtask
+
+  // Both copies of the device's LAU lost: the device sleeps in U1 while the port is left in U0. Then
+  // both sides get work; with +wake=device the device also has packets and wakes the link by LFPS,
+  // with +wake=port only the port has work.
+  task automatic run_lost_lau();
+    string wake;
+    int accepted;
+    int errors;
+    int to_host;
+    int to_device;
+    int waited;
+    wake = "device";
+    void'($value$plusargs("wake=%s", wake));
+    engine.wake_at_stop = 1;
+    wait_link_up("after reset");
+    configure_timers();
+    engine.config_write(REG_U1_LIMIT, 24'd10);
+    engine.config_write(REG_U2_LIMIT, 24'd100000);
+    phy.partner.corrupt_code = LC_LAU;
+    phy.partner.corrupt_mask = 2'b11;
+    phy.partner.corrupt_armed = 1;
+    accepted = phy.partner.low_power_accepted;
+    errors = engine.event_count[2];
+    engine.config_write(REG_CONTROL, CONTROL_U1);
+    while (phy.partner.low_power_accepted == accepted || !phy.partner.asleep)
+      @(posedge core_clk);
+    $display("%0.3f ns: device asleep in U1 after its LAU was lost; port link state %0d", $realtime,
+             status_link_state);
+    wait_core(200);
+    to_host = phy.partner.to_dut.delivered_count;
+    to_device = phy.partner.from_dut.delivered_count;
+    engine_sends(2, -1, 100);
+    if (wake == "device")
+      partner_sends(2, -1, 100);
+
+    // The port must bring both ends back to traffic without software
+    waited = 0;
+    while ((phy.partner.to_dut.outstanding() > 0 || phy.partner.from_dut.outstanding() > 0) && waited < 30000) begin
+      wait_core(16);
+      waited += 16;
+    end
+    check(phy.partner.from_dut.outstanding() == 0 && phy.partner.to_dut.outstanding() == 0,
+          $sformatf("LAU lost, %s wakes: %0d of 2 headers reached the device and %0d of %0d the port in %0d us; link state %0d, device %s",
+                    wake, phy.partner.from_dut.delivered_count - to_device, phy.partner.to_dut.delivered_count - to_host,
+                    wake == "device" ? 2 : 0, waited / 1000, status_link_state,
+                    phy.partner.asleep ? "still asleep" : "awake"));
+    check(engine.event_count[2] == errors + 1,
+          $sformatf("%0d link command errors for the lost LAU, expected 1", engine.event_count[2] - errors));
+    engine.config_write(REG_CONTROL, 24'd0);
+    wait_state(STATE_U0, 20000, "after the lost LAU");
+    drain(20000);
+    check_credits_settled("after a lost LAU");
+  endtask
+
+  // Resume written while the port repeats its LGO_U for U3: the device refuses the first and accepts the
+  // next, and the resume comes a swept time after the refused LGO_U reached the device
+  task automatic run_resume_u3();
+    engine.wake_at_stop = 1;
+    wait_link_up("after reset");
+    configure_timers();
+    engine.config_write(REG_CONTROL, 24'd0);
+    for (int delay = 180; delay <= 380; delay += 10) begin
+      int requests;
+      realtime refused_at;
+      string what;
+      what = $sformatf("resume %0d ns after the refused LGO_U for U3", delay);
+      phy.partner.refuse_count = 1;
+      requests = phy.partner.low_power_requests;
+      engine.config_write(REG_CONTROL, CONTROL_SUSPEND);
+      wait_lgo(requests, 20000, what);
+      refused_at = phy.partner.lgo_received_at;
+      while ($realtime < refused_at + delay)
+        @(posedge core_clk);
+      engine.config_write(REG_CONTROL, CONTROL_RESUME);
+      wait_core(3000);
+      check(status_link_state === STATE_U0,
+            $sformatf("%s: link state %0d 3 us later, device accepted %0d LGO_U", what, status_link_state,
+                      phy.partner.low_power_accepted));
+      $display("%0.3f ns: %s: link state %0d, %0d LGO_U seen", $realtime, what, status_link_state,
+               phy.partner.low_power_requests - requests);
+
+      // Bring a link left in U3 back for the next delay
+      if (status_link_state !== STATE_U0) begin
+        engine.config_write(REG_CONTROL, CONTROL_RESUME);
+        wait_state(STATE_U0, 20000, $sformatf("%s, second resume", what));
+      end
+      phy.partner.refuse_count = 0;
+      wait_core(300);
+    end
+    partner_sends(3, 0, 300);
+    engine_sends(3, 0, 300);
+    drain(20000);
+    check_credits_settled("after resumes during U3 entry");
+  endtask
+
+  // U0 inactivity timer against short activity: one header from the port, LGOOD at once and an LCRD about
+  // 300 ns later, from the device or with +credit from the port for a header it received. The LGO_U for U1
+  // must come no sooner than the 500 ns limit after that LCRD.
+  task automatic run_inactivity();
+    bit credit;
+    realtime limit_ns;
+    credit = $test$plusargs("credit");
+    engine.wake_at_stop = 1;
+    wait_link_up("after reset");
+    configure_timers();
+    engine.config_write(REG_U1_LIMIT, 24'd12);
+    engine.config_write(REG_U2_LIMIT, 24'd100000);
+    limit_ns = 12 * 41.667;
+    engine.config_write(REG_CONTROL, CONTROL_U1);
+    for (int round = 0; round < 10; round++) begin
+      int requests;
+      realtime last_lcrd;
+      realtime gap;
+      string what;
+      wait_state(STATE_U0, 20000, $sformatf("U0 before round %0d", round));
+      wait_core(300 + 7 * round);
+      requests = phy.partner.low_power_requests;
+      if (credit) begin
+        engine.free_delay = 290 + 3 * round;
+        partner_sends(1, -1, -1);
+      end else begin
+        phy.partner.free_delay = 90 + round;
+        engine_sends(1, -1, -1);
+      end
+      wait_lgo(requests, 20000, $sformatf("round %0d", round));
+      last_lcrd = credit ? phy.partner.lcrd_received_at : phy.partner.lcrd_sent_at;
+      gap = phy.partner.lgo_received_at - last_lcrd;
+      what = credit ? "the port's LCRD reached the device" : "the device sent its LCRD";
+      check(gap >= limit_ns, $sformatf("round %0d: LGO_U for U1 %0.1f ns after %s, the U1 limit is %0.1f ns",
+                                       round, gap, what, limit_ns));
+      $display("%0.3f ns: round %0d: LGO_U for U1 %0.1f ns after %s", $realtime, round, gap, what);
+      wait_state(STATE_U1, 5000, $sformatf("U1 in round %0d", round));
+      wait_core(200);
+      phy.partner.wake_requested = 1;
+    end
+    wait_state(STATE_U0, 20000, "after the last round");
+    engine.config_write(REG_CONTROL, 24'd0);
+    phy.partner.free_delay = 4;
+    engine.free_delay = 6;
+    drain(20000);
+    check_credits_settled("after the inactivity rounds");
+  endtask
+
+  // Three class 0 LCRD lost in a row: the device has four class 0 buffers and loses the first three LCRD
+  // after a link reset. The fourth must restore all four credits, so six class 0 headers go out well
+  // before the credit timer could act.
+  task automatic run_lost_credits();
+    int delivered;
+    int waited;
+    wait_link_up("after reset");
+    engine.config_write(REG_CONTROL, 24'd0);
+
+    // Arm the losses once the first advertisement is out
+    while (phy.partner.commands.size() > 0)
+      @(posedge core_clk);
+    wait_core(50);
+    phy.partner.local_buffers[0] = 4;
+    phy.partner.corrupt_code = LC_LCRD;
+    phy.partner.corrupt_class = 0;
+    phy.partner.corrupt_mask = 2'b11;
+    phy.partner.corrupt_armed = 3;
+    engine.config_write(REG_CONTROL, CONTROL_LINK_RESET);
+    wait_core(100);
+    engine.config_write(REG_CONTROL, 24'd0);
+    wait_link_up("link reset with the first three class 0 LCRD lost");
+    check(phy.partner.corrupt_armed == 0, $sformatf("device lost only %0d of 3 LCRD", 3 - phy.partner.corrupt_armed));
+    delivered = phy.partner.from_dut.delivered_count;
+    engine_sends(6, -1, -1);
+    wait_delivered(phy.partner.from_dut, delivered + 6, 4000, waited);
+    check(phy.partner.from_dut.delivered_count == delivered + 6,
+          $sformatf("three class 0 LCRD lost: %0d of 6 class 0 headers sent in 4 us, the fourth LCRD must give four credits",
+                    phy.partner.from_dut.delivered_count - delivered));
+    $display("%0.3f ns: %0d class 0 headers sent in %0d cycles after three lost LCRD", $realtime,
+             phy.partner.from_dut.delivered_count - delivered, waited);
+    phy.partner.corrupt_class = -1;
+    drain(20000);
+    check_credits_settled("after three lost LCRD");
+  endtask
+
+  // The device sends the same LGO_U twice in a row, for U3 and for U2 while U2 is disabled; one LXU answers
+  task automatic run_double_lgo();
+    int states[2] = '{3, 2};
+    wait_link_up("after reset");
+    configure_timers();
+    engine.config_write(REG_CONTROL, 24'd0);
+    foreach (states[i]) begin
+      int refused;
+      int accepted;
+      refused = phy.partner.lxu_received;
+      accepted = phy.partner.lau_received;
+      phy.partner.request_low_power(states[i]);
+      phy.partner.request_low_power(states[i]);
+      wait_core(1000);
+      check(phy.partner.lxu_received - refused == 1 && phy.partner.lau_received == accepted,
+            $sformatf("two LGO_U for U%0d back to back: %0d LXU and %0d LAU, expected one LXU", states[i],
+                      phy.partner.lxu_received - refused, phy.partner.lau_received - accepted));
+      check(status_link_state === STATE_U0, $sformatf("link state %0d after refused LGO_U", status_link_state));
+      phy.partner.asked_state = 0;
+    end
+    partner_sends(3, 0, 300);
+    engine_sends(3, 0, 300);
+    drain(20000);
+    check_credits_settled("after back-to-back LGO_U");
+  endtask
+
+  // Control outputs in a four-state run from unknown state. Data outputs count only while their valid is high;
+  // the retry store's entry and word numbers select at the top, so they count in every cycle.
+  bit watch_unknowns = 0;
+  bit unknown_seen[string];
+
+  function automatic void report_unknown(input bit unknown, input string output_name);
+    if (unknown && !unknown_seen.exists(output_name)) begin
+      unknown_seen[output_name] = 1;
+      fail($sformatf("%s is unknown after reset", output_name));
+    end
+  endfunction
+
+  always @(negedge core_clk)
+    if (watch_unknowns) begin
+      report_unknown($isunknown(pipe_tx0_valid), "pipe_tx0_valid");
+      report_unknown($isunknown(pipe_tx1_valid), "pipe_tx1_valid");
+      report_unknown(pipe_tx0_valid === 1'b1 && $isunknown({pipe_tx0_data, pipe_tx0_header}), "pipe_tx0_data");
+      report_unknown(pipe_tx1_valid === 1'b1 && $isunknown({pipe_tx1_data, pipe_tx1_header}), "pipe_tx1_data");
+      report_unknown($isunknown(sb_lfps_send), "sb_lfps_send");
+      report_unknown($isunknown(sb_power_down), "sb_power_down");
+      report_unknown($isunknown(rx_word_valid), "rx_word_valid");
+      report_unknown(rx_word_valid === 1'b1 && $isunknown({rx_word_data, rx_word_kind, rx_word_bytes, rx_word_error}),
+                     "rx_word_data");
+      report_unknown($isunknown(tx_word_ready), "tx_word_ready");
+      report_unknown($isunknown(retry_write_valid), "retry_write_valid");
+      report_unknown($isunknown({retry_write_entry, retry_write_word}), "retry_write_entry");
+      report_unknown(retry_write_valid === 1'b1 && $isunknown(retry_write_data), "retry_write_data");
+      report_unknown($isunknown(retry_read_valid), "retry_read_valid");
+      report_unknown($isunknown(retry_read_entry), "retry_read_entry");
+      report_unknown($isunknown(config_ack), "config_ack");
+      report_unknown($isunknown(status_link_state), "status_link_state");
+      report_unknown($isunknown(status_in_reset), "status_in_reset");
+      report_unknown($isunknown(status_event), "status_event");
+      report_unknown($isunknown(wake_stop_request), "wake_stop_request");
+      report_unknown($isunknown(wake_clock_on), "wake_clock_on");
+    end
+
+  // Reset sequence from unknown state, then a few packets each way with no control output unknown. The
+  // engine drives its data unknown while the matching valid is low. Only a four-state simulator can fail it.
+  task automatic run_unknowns();
+    wait_ref(16);
+    watch_unknowns = 1;
+    $display("%0.3f ns: watching the outputs for unknown values", $realtime);
+    wait_link_up("after reset");
+    configure_timers();
+    engine.config_write(REG_CONTROL, 24'd0);
+    for (int round = 0; round < 3; round++) begin
+      partner_sends(3, -1, 600);
+      engine_sends(3, -1, 600);
+      drain(20000);
+      wait_core(2000);
+    end
+
+    // Full load both ways, with a refused header and its replay
+    feed_length_min = 0;
+    feed_length_max = 1024;
+    feeding = 1;
+    wait_core(2000);
+    phy.partner.corrupt_next_header = 1;
+    wait_core(2000);
+    feeding = 0;
+    drain(20000);
+    check_credits_settled("after the first packets");
+    $display("%0.3f ns: %0d outputs went unknown", $realtime, unknown_seen.size());
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -1544,6 +1900,7 @@ module port_link_tb;
     phy.partner.valid_cluster = cluster;
     phy.partner.trace = $test$plusargs("trace");
     $display("lane clocks %0d ps, lane 1 %0d ps and %0d words behind lane 0", phy.partner.rx_period_ps, phase_ps, skew);
+    engine.unknown_idle_data = test == "unknowns";
     engine.to_engine = phy.partner.to_dut;
     engine.from_engine = phy.partner.from_dut;
     apply_reset();
@@ -1556,6 +1913,13 @@ module port_link_tb;
       "skpend": run_skpend();
       "resets": run_resets();
       "power": run_power();
+      "u1_work": run_u1_work();
+      "lost_lau": run_lost_lau();
+      "resume_u3": run_resume_u3();
+      "inactivity": run_inactivity();
+      "lost_credits": run_lost_credits();
+      "double_lgo": run_double_lgo();
+      "unknowns": run_unknowns();
       default: fail($sformatf("unknown test %s", test));
     endcase
     phy.partner.to_dut.final_check();
@@ -1574,7 +1938,8 @@ module port_link_tb;
   initial begin
     #1;
     watchdog_us = test == "skp" ? 150 : test == "timers" || test == "resets" || test == "power" ? 60
-                : test == "skpend" ? 40 : 30;
+                : test == "skpend" ? 40 : test == "resume_u3" || test == "u1_work" || test == "lost_lau" ? 150
+                : test == "inactivity" ? 80 : 30;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: test %s still running after %0d us", test, watchdog_us));
