@@ -157,3 +157,13 @@ probe-mutants:
 	@mkdir -p $(PROBES_WORK)
 	python3 scripts/probe_mutants.py --level $(LEVEL) --cases $(MUTANT_CASES) $(probe_args) \
 	  --out $(PROBES_WORK)/mutants_$(LEVEL) 2>&1 | tee $(PROBES_WORK)/mutants_$(LEVEL).log
+
+# Four states from unknown state through the first packets each way, in the partition's own
+# bench, on its RTL (XCHECK_FROM=rtl), synthesis (synth) or routed netlist (final)
+.PHONY: xcheck-traffic
+xcheck-traffic:
+	@test "$(LEVEL)" = port_link || { echo "xcheck-traffic: FAIL the bench is the partition's, LEVEL=port_link"; exit 1; }
+	@mkdir -p $(CHECKS_WORK)/xcheck_traffic
+	python3 scripts/xcheck_traffic.py --sources $(XCHECK_SOURCES) --bench $(shell cat tb/port_link_tb.f) \
+	  --libraries $(call check_cells,SS) --simulator '$(CHECK_SIMULATOR)' \
+	  --out $(CHECKS_WORK)/xcheck_traffic/$(XCHECK_NAME) 2>&1 | tee $(CHECKS_WORK)/xcheck_traffic/$(XCHECK_NAME).log
