@@ -88,7 +88,7 @@ from = [
     "u_link_power.entry_done", "u_link_power.link_quiet", "u_link_power.partner_entry",
     "u_ref_controller.clock_request", "u_ref_controller.command_ack", "u_ref_controller.core_link_reset_ack",
     "u_ref_controller.entry_request", "u_ref_controller.limits_ack", "u_ref_controller.link_reset_request",
-    "u_ref_controller.partner_ack", "u_ref_controller.state",
+    "u_ref_controller.link_busy_seen", "u_ref_controller.partner_ack", "u_ref_controller.state",
     "u_lane0.lane_locked", "u_lane1.lane_locked",
     "u_rx_fifo.rx_lanes_locked",
 ]
@@ -114,6 +114,7 @@ scheme = "qualified"
 from = [
     "u_config.u1_inactivity_limit", "u_config.u2_inactivity_limit", "u_config.lfps_response_limit",
     "u_config.lfps_burst_length", "u_config.exit_limit", "u_config.command_suspend", "u_config.command_resume",
-    "u_link_power.partner_target", "u_link_power.entry_accepted", "u_ref_controller.entry_target",
+    "u_link_power.partner_target", "u_link_power.entry_accepted", "u_link_power.entry_unanswered",
+    "u_ref_controller.entry_target",
 ]
 reason = "held while the synchronized request that announces them is up, and taken only then"
