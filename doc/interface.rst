@@ -864,11 +864,17 @@ what the loser sees. Wherever a case is not listed, requests cannot meet.
        the grant goes to the first requester above the last engine granted,
        wrapping round to engine 0; after core reset, and after each grant to
        the delivery read, engine 0 comes first. The grant drives address
-       and write data in the same cycle. A requester that loses asks again
-       in the next cycle, so an urgent request waits at most seven other
-       urgent grants plus the beat writes in between. A read's data stays
-       on the bank outputs until the pair's next read and is taken in the
-       cycle after the grant
+       and write data in the same cycle. An engine asks for its receive
+       write and its transmit read at the same time, each at its own pair,
+       and keeps asking for each until it is granted. Where both address
+       one pair, the write is asked for first. A receive write therefore
+       waits at most seven other urgent grants plus the beat writes in
+       between. An urgent transmit read waits the same, unless a receive
+       write of its own engine comes to the same pair while it waits. The
+       write is then granted in the engine's turn, and the read waits up to
+       seven further urgent grants, so 15 grants in all plus the beat
+       writes. A read's data stays on the bank outputs until the pair's
+       next read and is taken in the cycle after the grant
    * - retry pair, write port
      - the retry writes of the eight ports
      - every word is taken into the port's staging in the cycle it

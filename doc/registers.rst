@@ -366,7 +366,10 @@ next one in the following cycle. Urgent engine requests come next, in round
 robin among the eight engines: every receive line write, and a transmit
 line read that the engine needs within four words. A read of the fabric
 link for delivery follows, and then the other engine requests in the same
-round robin, which moves on only in a cycle that it grants. An engine's
-receive write or late transmit read therefore waits at its pair for at most
-seven other such requests and the beat writes in between, which keeps both
-within the eight words that their buffers hold.
+round robin, which moves on only in a cycle that it grants. An engine asks
+for its receive write and its transmit read side by side, and where both
+address one pair, the write goes first. A receive write therefore waits at
+its pair for at most seven other urgent requests and the beat writes in
+between, which keeps it within the eight words that its buffers hold. A
+late transmit read waits the same, or 15 urgent grants and the beat writes
+when a receive write of its own engine comes to its pair while it waits.

@@ -479,10 +479,11 @@ the table says otherwise.
        retry latency monitor, and the forwarding of changed configuration
        registers on ``config_*``
    * - ``port_engine``
-     - one a port, behind its own clock gate: one pool request a cycle,
-       a receive line write unless a transmit line read is urgent (a
-       granted stream sits out the next cycle), marked urgent or not; the
-       clock stop handshake and ``wake_request``; holds the two units below
+     - one a port, behind its own clock gate: a receive line write and a
+       transmit line read requested side by side, each at its own pair and
+       the write first where both address one pair (a granted stream sits
+       out the next cycle), each marked urgent or not; the clock stop
+       handshake and ``wake_request``; holds the two units below
    * - ``engine_receive``
      - gathers header words into a queue of three toward the received
        pair and payload words into 32-byte lines with one write buffer;
@@ -506,8 +507,9 @@ the table says otherwise.
        a read waits for it, and queues up to four replay reads, holding each
        until the words written before it are in the store
    * - ``payload_pool``
-     - four ``pool_pair``; passes each engine's request to the pair that
-       it addresses
+     - four ``pool_pair``; passes each engine's requests to the pairs that
+       they address, with the row of the write or the read, and returns a
+       grant for each
    * - ``pool_pair``
      - two banks (west bytes 0 to 15, east 16 to 31 of each line), the
        pair's arbiter (the fabric link's beat write, then the engines'

@@ -9,11 +9,12 @@ module payload_pool (
     input  wire [31:0]   fabric_row,
     input  wire [255:0]  beat_data,
     input  wire [31:0]   request_pair,
-    input  wire [7:0]    request_write,
-    input  wire [7:0]    request_urgent,
-    input  wire [63:0]   request_row,
+    input  wire [31:0]   request_write,
+    input  wire [31:0]   request_urgent,
+    input  wire [63:0]   write_row,
+    input  wire [63:0]   read_row,
     input  wire [2047:0] write_data,
-    output wire [7:0]    grant,
+    output wire [31:0]   grant,
     output wire [3:0]    fabric_read_grant,
     output wire [1023:0] read_data
 );
@@ -21,15 +22,24 @@ module payload_pool (
     genvar pair;
     genvar engine;
 
-    wire [7:0] pair_request [0:3];
-    wire [7:0] pair_grant [0:3];
+    wire [7:0]  pair_request [0:3];
+    wire [7:0]  pair_write [0:3];
+    wire [7:0]  pair_urgent [0:3];
+    wire [63:0] pair_row [0:3];
+    wire [7:0]  pair_grant [0:3];
 
     generate
         for (pair = 0; pair < 4; pair = pair + 1) begin : g_pair
 
-            // Gather the engines that address this pair
+            // Gather the engines' requests at this pair, each a line write
+            // or a line read, and hand back each engine's grant
             for (engine = 0; engine < 8; engine = engine + 1) begin : g_request
                 assign pair_request[pair][engine] = request_pair[engine*4 + pair];
+                assign pair_write[pair][engine] = request_write[engine*4 + pair];
+                assign pair_urgent[pair][engine] = request_urgent[engine*4 + pair];
+                assign pair_row[pair][engine*8 +: 8] = request_write[engine*4 + pair] ? write_row[engine*8 +: 8]
+                                                                                     : read_row[engine*8 +: 8];
+                assign grant[engine*4 + pair] = pair_grant[pair][engine];
             end
 
             pool_pair u_pair (
@@ -41,9 +51,9 @@ module payload_pool (
                 .fabric_row     (fabric_row[pair*8 +: 8]),
                 .beat_data      (beat_data),
                 .request        (pair_request[pair]),
-                .request_write  (request_write),
-                .request_urgent (request_urgent),
-                .request_row    (request_row),
+                .request_write  (pair_write[pair]),
+                .request_urgent (pair_urgent[pair]),
+                .request_row    (pair_row[pair]),
                 .write_data     (write_data),
                 .grant             (pair_grant[pair]),
                 .fabric_read_grant (fabric_read_grant[pair]),
@@ -51,8 +61,5 @@ module payload_pool (
             );
         end
     endgenerate
-
-    // An engine asks one pair at a time
-    assign grant = pair_grant[0] | pair_grant[1] | pair_grant[2] | pair_grant[3];
 
 endmodule

@@ -30,13 +30,14 @@ module port_engine #(
     output reg           wake_request,
     output reg           wake_engine_quiet,
 
-    // payload pool
+    // payload pool, one request a pair
     output reg  [3:0]    pool_request_pair,
-    output wire          pool_request_write,
-    output reg           pool_request_urgent,
-    output reg  [7:0]    pool_request_row,
+    output reg  [3:0]    pool_request_write,
+    output reg  [3:0]    pool_request_urgent,
+    output wire [7:0]    pool_write_row,
+    output wire [7:0]    pool_read_row,
     output wire [255:0]  pool_write_data,
-    input  wire          pool_grant,
+    input  wire [3:0]    pool_grant,
     input  wire [1023:0] pool_read_data,
 
     // received header store
@@ -92,14 +93,18 @@ module port_engine #(
     wire [5:0]   tx_read_line;
     wire [255:0] tx_read_return_data;
 
-    // pool request, one stream at a time
-    reg  [1:0]   request_stream;
-    wire [1:0]   stream_granted;
-    wire         choose_tx_read;
-    wire         choose_rx_write;
-    wire [1:0]   stream_next;
-    wire [6:0]   line_next;
-    wire [1:0]   pair_next;
+    // pool requests, the receive write and the transmit read each at its pair
+    reg  [3:0]   read_request_pair;
+    reg  [3:0]   write_line_row;
+    reg  [3:0]   read_line_row;
+    wire         write_granted;
+    wire         read_granted;
+    wire         write_next;
+    wire         read_next;
+    wire [1:0]   write_pair_index;
+    wire [1:0]   read_pair_index;
+    wire [3:0]   write_pair_next;
+    wire [3:0]   read_pair_next;
 
     // transmit read returns
     reg          return_valid;
@@ -116,7 +121,7 @@ module port_engine #(
     // pending keeps it running until the wake request, registered a cycle
     // later, takes over. A lone header beat leaves no later beat to do that.
     assign clock_enable = engine_reset | wake_clock_on | ~wake_engine_quiet | wake_request
-                        | tx_beat_present | transmit_pending | (|request_stream);
+                        | tx_beat_present | transmit_pending | (|pool_request_pair);
 
     clock_gate u_gate (
         .clock_in    (clock),
@@ -139,7 +144,7 @@ module port_engine #(
         .word_error            (rx_word_error),
         .write_want            (rx_write_want),
         .write_line            (rx_write_line),
-        .write_grant           (stream_granted[0]),
+        .write_grant           (write_granted),
         .write_data            (pool_write_data),
         .header_write_request  (header_write_request),
         .header_write_entry    (header_write_entry),
@@ -181,7 +186,7 @@ module port_engine #(
         .read_want      (tx_read_want),
         .read_urgent    (tx_read_urgent),
         .read_line      (tx_read_line),
-        .read_grant     (stream_granted[1]),
+        .read_grant     (read_granted),
         .read_return    (return_valid),
         .read_data      (tx_read_return_data),
         .word_valid     (tx_word_valid),
@@ -198,32 +203,41 @@ module port_engine #(
     assign tx_beat_pair = 4'b0001 << tx_beat_pair_index;
     assign tx_beat_row = {PORT, 1'b1, tx_beat_line[5:2]};
 
-    // Choose next cycle's request: a receive write, unless a transmit read
-    // is close to its deadline. A granted stream sits out one cycle.
-    assign stream_granted = request_stream & {2{pool_grant}};
-    assign choose_tx_read = tx_read_want & ~stream_granted[1] & (tx_read_urgent | ~rx_write_want | stream_granted[0]);
-    assign choose_rx_write = rx_write_want & ~stream_granted[0] & ~choose_tx_read;
-    assign stream_next = {choose_tx_read, choose_rx_write};
-    assign line_next = choose_tx_read ? {1'b1, tx_read_line} : {1'b0, rx_write_line};
+    // Ask for the receive write and the transmit read side by side, each at
+    // its own pair, so that neither waits for the other's grant. Where both
+    // address one pair, the write is asked first and the read follows it. A
+    // granted stream sits out one cycle while its state moves on.
+    assign write_granted = |(pool_grant & pool_request_write);
+    assign read_granted = |(pool_grant & read_request_pair);
+    assign write_next = rx_write_want & ~write_granted;
+    assign read_next = tx_read_want & ~read_granted;
 
     // Pair = line bits 1:0 plus the port number, modulo 4
-    assign pair_next = line_next[1:0] + PORT[1:0];
+    assign write_pair_index = rx_write_line[1:0] + PORT[1:0];
+    assign read_pair_index = tx_read_line[1:0] + PORT[1:0];
+    assign write_pair_next = {4{write_next}} & (4'b0001 << write_pair_index);
+    assign read_pair_next = {4{read_next}} & (4'b0001 << read_pair_index) & ~write_pair_next;
 
     always @(posedge engine_clock) begin
         if (engine_reset) begin
-            request_stream <= 2'b00;
-            pool_request_urgent <= 1'b0;
             pool_request_pair <= 4'b0000;
-            pool_request_row <= 8'd0;
+            pool_request_write <= 4'b0000;
+            pool_request_urgent <= 4'b0000;
+            read_request_pair <= 4'b0000;
+            write_line_row <= 4'd0;
+            read_line_row <= 4'd0;
         end else begin
-            request_stream <= stream_next;
-            pool_request_urgent <= choose_rx_write | (choose_tx_read & tx_read_urgent);
-            pool_request_pair <= (|stream_next) ? (4'b0001 << pair_next) : 4'b0000;
-            pool_request_row <= {PORT, line_next[6], line_next[5:2]};
+            pool_request_pair <= write_pair_next | read_pair_next;
+            pool_request_write <= write_pair_next;
+            pool_request_urgent <= write_pair_next | (read_pair_next & {4{tx_read_urgent}});
+            read_request_pair <= read_pair_next;
+            write_line_row <= rx_write_line[5:2];
+            read_line_row <= tx_read_line[5:2];
         end
     end
 
-    assign pool_request_write = request_stream[0];
+    assign pool_write_row = {PORT, 1'b0, write_line_row};
+    assign pool_read_row = {PORT, 1'b1, read_line_row};
 
     // A transmit read's line is on its pair's bank outputs in the cycle
     // after the grant
@@ -231,12 +245,12 @@ module port_engine #(
         if (engine_reset | status_in_reset) begin
             return_valid <= 1'b0;
         end else begin
-            return_valid <= stream_granted[1];
+            return_valid <= read_granted;
         end
     end
 
     always @(posedge engine_clock) begin
-        return_pair <= pool_request_pair;
+        return_pair <= read_request_pair;
     end
 
     assign tx_read_return_data = ({256{return_pair[0]}} & pool_read_data[255:0])
@@ -245,7 +259,7 @@ module port_engine #(
                                | ({256{return_pair[3]}} & pool_read_data[1023:768]);
 
     // Clock stop handshake with the partition
-    assign nothing_pending = ~receive_busy & ~transmit_busy & ~(|request_stream) & ~return_valid;
+    assign nothing_pending = ~receive_busy & ~transmit_busy & ~(|pool_request_pair) & ~return_valid;
 
     always @(posedge engine_clock) begin
         if (engine_reset) begin
