@@ -334,12 +334,14 @@ crossing.
        0
    * - access to a core-side register just after ``core_rst_n`` is released
      - the core side counts as in reset until ``CORE_STATUS`` bit 0 reads 1,
-       at most three APB cycles after the release, so an access that
+       at most four APB cycles after the release, so an access that
        begins before then may complete with ``apb_pslverr``
    * - core reset asserted while a core-side access waits for the core
-     - completes with ``apb_pslverr`` about three APB cycles after the core
-       reset asserts; a write may have taken effect before the reset cleared
-       it
+     - completes with ``apb_pslverr`` within three APB cycles after the
+       core reset asserts, however short the reset, and also when the core
+       side acknowledged it just before. The core side does not take the
+       access again after the reset. A write may have taken effect before
+       the reset, which then clears it
    * - APB reset alone while a core-side access is under way
      - the access is abandoned; a write that the core side has begun still
        takes effect. After the APB reset, an access waits two APB cycles

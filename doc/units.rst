@@ -468,8 +468,10 @@ the table says otherwise.
      - structure: eight ``port_link``, eight ``port_engine`` and
        ``port_registers``, the shared units below, scan pass-through
    * - ``top_clocking``
-     - core and APB clock muxes, core and APB reset synchronizers;
-       ``ref_rst_n`` goes to the partitions directly
+     - core and APB clock muxes, core and APB reset synchronizers, and a
+       second synchronizer of ``core_rst_n`` on ``apb_clk`` that shows the
+       APB side every core reset; ``ref_rst_n`` goes to the partitions
+       directly
    * - ``apb_registers``
      - ``apb_clk`` and core: APB slave, ``ID`` and ``CORE_STATUS``,
        ``IRQ_SUMMARY``, the four-phase crossing of each core-side access,

@@ -3,6 +3,7 @@
 module apb_registers (
     input  wire         apb_clock,
     input  wire         apb_reset,
+    input  wire         core_reset_apb,
     input  wire         core_clock,
     input  wire         core_reset,
 
@@ -133,15 +134,15 @@ module apb_registers (
                     end
                 end
                 default: begin
-                    if (ack_synced) begin
-                        prdata_n <= request_write ? 32'hFFFF_FFFF : ~core_reply;
-                        pslverr_n <= 1'b1;
+                    if (~ready_synced) begin
+                        prdata_n <= 32'hFFFF_FFFF;
+                        pslverr_n <= 1'b0;
                         pready_n <= 1'b0;
                         core_request <= 1'b0;
                         apb_state <= APB_IDLE;
-                    end else if (~ready_synced) begin
-                        prdata_n <= 32'hFFFF_FFFF;
-                        pslverr_n <= 1'b0;
+                    end else if (ack_synced) begin
+                        prdata_n <= request_write ? 32'hFFFF_FFFF : ~core_reply;
+                        pslverr_n <= 1'b1;
                         pready_n <= 1'b0;
                         core_request <= 1'b0;
                         apb_state <= APB_IDLE;
@@ -165,9 +166,11 @@ module apb_registers (
         end
     end
 
-    // Handshake synchronizers
+    // Handshake synchronizers. The request crosses as high while the core
+    // side is in reset, so that after the reset the core side first waits
+    // for the APB side to drop the request that the reset cut short.
     sync_bit #(
-        .RESET_VALUE (1'b0)
+        .RESET_VALUE (1'b1)
     ) u_request_sync (
         .clock    (core_clock),
         .reset    (core_reset),
@@ -184,11 +187,13 @@ module apb_registers (
         .data_out (ack_synced)
     );
 
+    // Clear the core's ready state with the core reset as the APB side
+    // sees it, which no pulse width escapes
     sync_bit #(
         .RESET_VALUE (1'b0)
     ) u_ready_sync (
         .clock    (apb_clock),
-        .reset    (apb_reset),
+        .reset    (apb_reset | core_reset_apb),
         .data_in  (core_ready),
         .data_out (ready_synced)
     );
@@ -224,10 +229,12 @@ module apb_registers (
     // Core side of the access. A configuration write waits until the port
     // has sent every earlier value, so that the value on its way stays
     // still, and completes once the partition has taken it. A request
-    // dropped by an APB reset is left.
+    // dropped by an APB reset is left. The core reset leaves the handshake
+    // waiting for the request to fall, as after an acknowledge, so that an
+    // access cut short by the reset is never carried out after it.
     always @(posedge core_clock) begin
         if (core_reset) begin
-            core_state <= CORE_IDLE;
+            core_state <= CORE_ACK;
             core_ack <= 1'b0;
             core_ready <= 1'b0;
             core_interrupt_n <= 1'b1;

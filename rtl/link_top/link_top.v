@@ -225,6 +225,7 @@ module link_top (
     wire          apb_clock;
     wire          core_reset;
     wire          apb_reset;
+    wire          core_reset_apb;
 
     // partition interfaces, one slice a port
     wire [7:0]    rx_word_valid;
@@ -319,16 +320,17 @@ module link_top (
     wire [7:0]    port_interrupt;
 
     top_clocking u_clocking (
-        .core_clk   (core_clk),
-        .apb_clk    (apb_clk),
-        .scan_clk   (scan_clk),
-        .test_mode  (test_mode),
-        .core_rst_n (core_rst_n),
-        .apb_rst_n  (apb_rst_n),
-        .core_clock (core_clock),
-        .apb_clock  (apb_clock),
-        .core_reset (core_reset),
-        .apb_reset  (apb_reset)
+        .core_clk       (core_clk),
+        .apb_clk        (apb_clk),
+        .scan_clk       (scan_clk),
+        .test_mode      (test_mode),
+        .core_rst_n     (core_rst_n),
+        .apb_rst_n      (apb_rst_n),
+        .core_clock     (core_clock),
+        .apb_clock      (apb_clock),
+        .core_reset     (core_reset),
+        .apb_reset      (apb_reset),
+        .core_reset_apb (core_reset_apb)
     );
 
     // The top's own chains are inserted after synthesis
@@ -1412,6 +1414,7 @@ module link_top (
     apb_registers u_registers (
         .apb_clock        (apb_clock),
         .apb_reset        (apb_reset),
+        .core_reset_apb   (core_reset_apb),
         .core_clock       (core_clock),
         .core_reset       (core_reset),
         .apb_psel         (apb_psel),

@@ -10,7 +10,8 @@ module top_clocking (
     output wire core_clock,
     output wire apb_clock,
     output wire core_reset,
-    output wire apb_reset
+    output wire apb_reset,
+    output wire core_reset_apb
 );
 
     // Scan clock muxes
@@ -41,6 +42,16 @@ module top_clocking (
         .reset_n_in (apb_rst_n),
         .test_mode  (test_mode),
         .reset_out  (apb_reset)
+    );
+
+    // Catch a core reset of any width on the APB side: the pin clears this
+    // synchronizer at once, and it holds the reset for two APB edges after
+    // the release, where a level sampled from the core domain could miss it
+    reset_sync u_core_reset_apb (
+        .clock      (apb_clock),
+        .reset_n_in (core_rst_n),
+        .test_mode  (test_mode),
+        .reset_out  (core_reset_apb)
     );
 
 endmodule
