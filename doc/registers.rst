@@ -334,12 +334,14 @@ crossing.
        0
    * - access to a core-side register just after ``core_rst_n`` is released
      - the core side counts as in reset until ``CORE_STATUS`` bit 0 reads 1,
-       at most three APB cycles after the release, so an access that
+       at most four APB cycles after the release, so an access that
        begins before then may complete with ``apb_pslverr``
    * - core reset asserted while a core-side access waits for the core
-     - completes with ``apb_pslverr`` about three APB cycles after the core
-       reset asserts; a write may have taken effect before the reset cleared
-       it
+     - completes with ``apb_pslverr`` within three APB cycles after the
+       core reset asserts, however short the reset, and also when the core
+       side acknowledged it just before. The core side does not take the
+       access again after the reset. A write may have taken effect before
+       the reset, which then clears it
    * - APB reset alone while a core-side access is under way
      - the access is abandoned; a write that the core side has begun still
        takes effect. After the APB reset, an access waits two APB cycles
@@ -366,7 +368,10 @@ next one in the following cycle. Urgent engine requests come next, in round
 robin among the eight engines: every receive line write, and a transmit
 line read that the engine needs within four words. A read of the fabric
 link for delivery follows, and then the other engine requests in the same
-round robin, which moves on only in a cycle that it grants. An engine's
-receive write or late transmit read therefore waits at its pair for at most
-seven other such requests and the beat writes in between, which keeps both
-within the eight words that their buffers hold.
+round robin, which moves on only in a cycle that it grants. An engine asks
+for its receive write and its transmit read side by side, and where both
+address one pair, the write goes first. A receive write therefore waits at
+its pair for at most seven other urgent requests and the beat writes in
+between, which keeps it within the eight words that its buffers hold. A
+late transmit read waits the same, or 15 urgent grants and the beat writes
+when a receive write of its own engine comes to its pair while it waits.

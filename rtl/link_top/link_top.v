@@ -225,6 +225,7 @@ module link_top (
     wire          apb_clock;
     wire          core_reset;
     wire          apb_reset;
+    wire          core_reset_apb;
 
     // partition interfaces, one slice a port
     wire [7:0]    rx_word_valid;
@@ -261,11 +262,12 @@ module link_top (
 
     // engines to pool and header store
     wire [31:0]   pool_request_pair;
-    wire [7:0]    pool_request_write;
-    wire [7:0]    pool_request_urgent;
-    wire [63:0]   pool_request_row;
+    wire [31:0]   pool_request_write;
+    wire [31:0]   pool_request_urgent;
+    wire [63:0]   pool_write_row;
+    wire [63:0]   pool_read_row;
     wire [2047:0] pool_write_data;
-    wire [7:0]    pool_grant;
+    wire [31:0]   pool_grant;
     wire [1023:0] pool_read_data;
     wire [7:0]    received_write_request;
     wire [31:0]   received_write_entry;
@@ -318,16 +320,17 @@ module link_top (
     wire [7:0]    port_interrupt;
 
     top_clocking u_clocking (
-        .core_clk   (core_clk),
-        .apb_clk    (apb_clk),
-        .scan_clk   (scan_clk),
-        .test_mode  (test_mode),
-        .core_rst_n (core_rst_n),
-        .apb_rst_n  (apb_rst_n),
-        .core_clock (core_clock),
-        .apb_clock  (apb_clock),
-        .core_reset (core_reset),
-        .apb_reset  (apb_reset)
+        .core_clk       (core_clk),
+        .apb_clk        (apb_clk),
+        .scan_clk       (scan_clk),
+        .test_mode      (test_mode),
+        .core_rst_n     (core_rst_n),
+        .apb_rst_n      (apb_rst_n),
+        .core_clock     (core_clock),
+        .apb_clock      (apb_clock),
+        .core_reset     (core_reset),
+        .apb_reset      (apb_reset),
+        .core_reset_apb (core_reset_apb)
     );
 
     // The top's own chains are inserted after synthesis
@@ -420,11 +423,12 @@ module link_top (
         .wake_request         (wake_request[0]),
         .wake_engine_quiet    (wake_engine_quiet[0]),
         .pool_request_pair    (pool_request_pair[3:0]),
-        .pool_request_write   (pool_request_write[0]),
-        .pool_request_urgent  (pool_request_urgent[0]),
-        .pool_request_row     (pool_request_row[7:0]),
+        .pool_request_write   (pool_request_write[3:0]),
+        .pool_request_urgent  (pool_request_urgent[3:0]),
+        .pool_write_row       (pool_write_row[7:0]),
+        .pool_read_row        (pool_read_row[7:0]),
         .pool_write_data      (pool_write_data[255:0]),
-        .pool_grant           (pool_grant[0]),
+        .pool_grant           (pool_grant[3:0]),
         .pool_read_data       (pool_read_data),
         .header_write_request (received_write_request[0]),
         .header_write_entry   (received_write_entry[3:0]),
@@ -541,11 +545,12 @@ module link_top (
         .wake_request         (wake_request[1]),
         .wake_engine_quiet    (wake_engine_quiet[1]),
         .pool_request_pair    (pool_request_pair[7:4]),
-        .pool_request_write   (pool_request_write[1]),
-        .pool_request_urgent  (pool_request_urgent[1]),
-        .pool_request_row     (pool_request_row[15:8]),
+        .pool_request_write   (pool_request_write[7:4]),
+        .pool_request_urgent  (pool_request_urgent[7:4]),
+        .pool_write_row       (pool_write_row[15:8]),
+        .pool_read_row        (pool_read_row[15:8]),
         .pool_write_data      (pool_write_data[511:256]),
-        .pool_grant           (pool_grant[1]),
+        .pool_grant           (pool_grant[7:4]),
         .pool_read_data       (pool_read_data),
         .header_write_request (received_write_request[1]),
         .header_write_entry   (received_write_entry[7:4]),
@@ -662,11 +667,12 @@ module link_top (
         .wake_request         (wake_request[2]),
         .wake_engine_quiet    (wake_engine_quiet[2]),
         .pool_request_pair    (pool_request_pair[11:8]),
-        .pool_request_write   (pool_request_write[2]),
-        .pool_request_urgent  (pool_request_urgent[2]),
-        .pool_request_row     (pool_request_row[23:16]),
+        .pool_request_write   (pool_request_write[11:8]),
+        .pool_request_urgent  (pool_request_urgent[11:8]),
+        .pool_write_row       (pool_write_row[23:16]),
+        .pool_read_row        (pool_read_row[23:16]),
         .pool_write_data      (pool_write_data[767:512]),
-        .pool_grant           (pool_grant[2]),
+        .pool_grant           (pool_grant[11:8]),
         .pool_read_data       (pool_read_data),
         .header_write_request (received_write_request[2]),
         .header_write_entry   (received_write_entry[11:8]),
@@ -783,11 +789,12 @@ module link_top (
         .wake_request         (wake_request[3]),
         .wake_engine_quiet    (wake_engine_quiet[3]),
         .pool_request_pair    (pool_request_pair[15:12]),
-        .pool_request_write   (pool_request_write[3]),
-        .pool_request_urgent  (pool_request_urgent[3]),
-        .pool_request_row     (pool_request_row[31:24]),
+        .pool_request_write   (pool_request_write[15:12]),
+        .pool_request_urgent  (pool_request_urgent[15:12]),
+        .pool_write_row       (pool_write_row[31:24]),
+        .pool_read_row        (pool_read_row[31:24]),
         .pool_write_data      (pool_write_data[1023:768]),
-        .pool_grant           (pool_grant[3]),
+        .pool_grant           (pool_grant[15:12]),
         .pool_read_data       (pool_read_data),
         .header_write_request (received_write_request[3]),
         .header_write_entry   (received_write_entry[15:12]),
@@ -904,11 +911,12 @@ module link_top (
         .wake_request         (wake_request[4]),
         .wake_engine_quiet    (wake_engine_quiet[4]),
         .pool_request_pair    (pool_request_pair[19:16]),
-        .pool_request_write   (pool_request_write[4]),
-        .pool_request_urgent  (pool_request_urgent[4]),
-        .pool_request_row     (pool_request_row[39:32]),
+        .pool_request_write   (pool_request_write[19:16]),
+        .pool_request_urgent  (pool_request_urgent[19:16]),
+        .pool_write_row       (pool_write_row[39:32]),
+        .pool_read_row        (pool_read_row[39:32]),
         .pool_write_data      (pool_write_data[1279:1024]),
-        .pool_grant           (pool_grant[4]),
+        .pool_grant           (pool_grant[19:16]),
         .pool_read_data       (pool_read_data),
         .header_write_request (received_write_request[4]),
         .header_write_entry   (received_write_entry[19:16]),
@@ -1025,11 +1033,12 @@ module link_top (
         .wake_request         (wake_request[5]),
         .wake_engine_quiet    (wake_engine_quiet[5]),
         .pool_request_pair    (pool_request_pair[23:20]),
-        .pool_request_write   (pool_request_write[5]),
-        .pool_request_urgent  (pool_request_urgent[5]),
-        .pool_request_row     (pool_request_row[47:40]),
+        .pool_request_write   (pool_request_write[23:20]),
+        .pool_request_urgent  (pool_request_urgent[23:20]),
+        .pool_write_row       (pool_write_row[47:40]),
+        .pool_read_row        (pool_read_row[47:40]),
         .pool_write_data      (pool_write_data[1535:1280]),
-        .pool_grant           (pool_grant[5]),
+        .pool_grant           (pool_grant[23:20]),
         .pool_read_data       (pool_read_data),
         .header_write_request (received_write_request[5]),
         .header_write_entry   (received_write_entry[23:20]),
@@ -1146,11 +1155,12 @@ module link_top (
         .wake_request         (wake_request[6]),
         .wake_engine_quiet    (wake_engine_quiet[6]),
         .pool_request_pair    (pool_request_pair[27:24]),
-        .pool_request_write   (pool_request_write[6]),
-        .pool_request_urgent  (pool_request_urgent[6]),
-        .pool_request_row     (pool_request_row[55:48]),
+        .pool_request_write   (pool_request_write[27:24]),
+        .pool_request_urgent  (pool_request_urgent[27:24]),
+        .pool_write_row       (pool_write_row[55:48]),
+        .pool_read_row        (pool_read_row[55:48]),
         .pool_write_data      (pool_write_data[1791:1536]),
-        .pool_grant           (pool_grant[6]),
+        .pool_grant           (pool_grant[27:24]),
         .pool_read_data       (pool_read_data),
         .header_write_request (received_write_request[6]),
         .header_write_entry   (received_write_entry[27:24]),
@@ -1267,11 +1277,12 @@ module link_top (
         .wake_request         (wake_request[7]),
         .wake_engine_quiet    (wake_engine_quiet[7]),
         .pool_request_pair    (pool_request_pair[31:28]),
-        .pool_request_write   (pool_request_write[7]),
-        .pool_request_urgent  (pool_request_urgent[7]),
-        .pool_request_row     (pool_request_row[63:56]),
+        .pool_request_write   (pool_request_write[31:28]),
+        .pool_request_urgent  (pool_request_urgent[31:28]),
+        .pool_write_row       (pool_write_row[63:56]),
+        .pool_read_row        (pool_read_row[63:56]),
         .pool_write_data      (pool_write_data[2047:1792]),
-        .pool_grant           (pool_grant[7]),
+        .pool_grant           (pool_grant[31:28]),
         .pool_read_data       (pool_read_data),
         .header_write_request (received_write_request[7]),
         .header_write_entry   (received_write_entry[31:28]),
@@ -1313,7 +1324,8 @@ module link_top (
         .request_pair      (pool_request_pair),
         .request_write     (pool_request_write),
         .request_urgent    (pool_request_urgent),
-        .request_row       (pool_request_row),
+        .write_row         (pool_write_row),
+        .read_row          (pool_read_row),
         .write_data        (pool_write_data),
         .grant             (pool_grant),
         .fabric_read_grant (fabric_read_grant),
@@ -1402,6 +1414,7 @@ module link_top (
     apb_registers u_registers (
         .apb_clock        (apb_clock),
         .apb_reset        (apb_reset),
+        .core_reset_apb   (core_reset_apb),
         .core_clock       (core_clock),
         .core_reset       (core_reset),
         .apb_psel         (apb_psel),
