@@ -24,4 +24,4 @@ set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
 # domain through the bypass and give each of them a setup arc from the pin.
 # The SoC holds test_mode at 0 in its functional mode and the tester holds
 # the resets still in shift, so the pin-to-reset arcs are disabled.
-set_disable_timing -from A1 -to Y [get_cells {u_clocking.u_core_reset.u_bypass u_clocking.u_apb_reset.u_bypass}]
+set_disable_timing -from A1 -to Y [get_cells {u_clocking.u_core_reset.u_bypass u_clocking.u_apb_reset.u_bypass u_clocking.u_core_reset_apb.u_bypass}]
