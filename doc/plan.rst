@@ -191,7 +191,10 @@ the unit is shared.
        lasts at 0.606 words a cycle, the rate that the partition keeps once
        its transmit FIFO is full. The read turns urgent with four words
        left and then waits at most 9 cycles like the receive write, plus
-       the bank read.
+       the bank read. Where a receive write of its own engine takes the
+       same pair first, the read waits up to 15 urgent grants and the beat
+       writes, about 18 cycles, and the partition's 16-word transmit FIFO,
+       full at the line rate, covers the 11 cycles beyond the four words.
    * - retry staging
      - 3 slots of four 32-bit words a port, each with the retry entry
        number that it holds
@@ -336,9 +339,10 @@ Throughput
 
 A port moves at most one 32-bit word a core cycle each way, and the link
 needs 0.606, so neither framer limits the rate. The bank pairs carry 0.61
-requests a cycle each, and an urgent request (a receive line write, or a
-transmit line read needed within four words) waits at most seven other
-urgent grants and the beat writes between them. A stream fills a 32-byte line in 13 cycles at
+requests a cycle each. An urgent receive line write waits at most seven
+other urgent grants and the beat writes between them, and so does a
+transmit line read needed within four words, unless its own engine's
+receive write takes the same pair first (15 grants). A stream fills a 32-byte line in 13 cycles at
 the line rate (8 words / 0.606), so one line of buffering a stream beside
 the line being filled covers the longest wait. The fabric runs at 61% of
 its capacity each way. The testbench measures ``line_rate_pct``, the
