@@ -24,6 +24,9 @@ package top_probe_pkg;
   int engine_stopped_cycles = 0;
   int contended_grants = 0;
   int alive_inactive_cycles = 0;
+  int longest_write_wait = 0;
+  int longest_read_wait = 0;
+  int withdrawn_writes = 0;
 endpackage
 
 // Engine clock against the port's clock stop, bound into each engine
@@ -129,6 +132,84 @@ module alive_timer_check (
   end
 endmodule
 
+// Wait of each engine's urgent pool requests, bound into the top. A pending
+// receive line write and an urgent transmit line read each wait at most seven
+// other urgent grants at their pair, plus the beat writes there. The engine
+// registers its request a cycle after the line is pending and is granted in
+// the ninth cycle at most, so at most nine cycles without a beat write at the
+// pair may pass from the first pending cycle to the grant, that one included.
+// A line write once requested keeps its request at its pair until granted.
+module pool_wait_check (
+  input logic        clock,
+  input logic        reset,
+  input logic [3:0]  beat_write,
+  input logic [31:0] request_pair,
+  input logic [7:0]  request_write,
+  input logic [7:0]  grant,
+  input logic [7:0]  write_pending,
+  input logic [47:0] write_line,
+  input logic [7:0]  write_grant,
+  input logic [7:0]  read_want,
+  input logic [7:0]  read_urgent,
+  input logic [47:0] read_line,
+  input logic [7:0]  read_grant
+);
+  import link_pkg::*;
+
+  localparam int WAIT_LIMIT = 9;
+
+  int write_wait[8];
+  int read_wait[8];
+  logic [3:0] asked_pair[8];
+
+  initial top_probe_pkg::bound++;
+
+  // Count waiting cycles free of beat writes at the line's pair
+  always @(posedge clock) begin
+    for (int engine = 0; engine < 8; engine++) begin
+      int pair;
+      if (reset !== 1'b0) begin
+        write_wait[engine] = 0;
+        read_wait[engine] = 0;
+        asked_pair[engine] = '0;
+        continue;
+      end
+
+      // Check that a requested line write is asked for again until granted
+      if (asked_pair[engine] != '0 && (request_write[engine] !== 1'b1 ||
+                                       request_pair[engine*4 +: 4] !== asked_pair[engine])) begin
+        top_probe_pkg::withdrawn_writes++;
+        check(0, $sformatf("%m: engine %0d withdrew its receive line write at pair mask %b before the grant (now %s at %b)",
+                           engine, asked_pair[engine], request_write[engine] === 1'b1 ? "write" : "read",
+                           request_pair[engine*4 +: 4]));
+      end
+      asked_pair[engine] = request_write[engine] === 1'b1 && grant[engine] !== 1'b1 ? request_pair[engine*4 +: 4] : '0;
+
+      pair = (int'(write_line[engine*6 +: 2]) + engine) % 4;
+      if (write_pending[engine] === 1'b1 && beat_write[pair] !== 1'b1)
+        write_wait[engine]++;
+      if (write_wait[engine] > top_probe_pkg::longest_write_wait)
+        top_probe_pkg::longest_write_wait = write_wait[engine];
+      check(write_wait[engine] <= WAIT_LIMIT,
+            $sformatf("%m: engine %0d receive line write to pair %0d pending %0d cycles without a beat write there, at most %0d",
+                      engine, pair, write_wait[engine], WAIT_LIMIT));
+      if (write_pending[engine] !== 1'b1 || write_grant[engine] === 1'b1)
+        write_wait[engine] = 0;
+
+      pair = (int'(read_line[engine*6 +: 2]) + engine) % 4;
+      if (read_want[engine] === 1'b1 && read_urgent[engine] === 1'b1 && beat_write[pair] !== 1'b1)
+        read_wait[engine]++;
+      if (read_wait[engine] > top_probe_pkg::longest_read_wait)
+        top_probe_pkg::longest_read_wait = read_wait[engine];
+      check(read_wait[engine] <= WAIT_LIMIT,
+            $sformatf("%m: engine %0d urgent transmit line read at pair %0d waiting %0d cycles without a beat write there, at most %0d",
+                      engine, pair, read_wait[engine], WAIT_LIMIT));
+      if (read_want[engine] !== 1'b1 || read_urgent[engine] !== 1'b1 || read_grant[engine] === 1'b1)
+        read_wait[engine] = 0;
+    end
+  end
+endmodule
+
 // Number of checkers, at the start so that a run without them shows
 module top_probe_report;
   initial begin
@@ -138,9 +219,10 @@ module top_probe_report;
   end
 
   final
-    $display("top checkers: %0d cycles with an engine stopped, %0d contended grants, %0d inactive keep-alive cycles; partition checkers: %0d SKP decisions, reads started %0d and %0d times",
+    $display("top checkers: %0d cycles with an engine stopped, %0d contended grants, %0d inactive keep-alive cycles, longest urgent waits %0d cycles for a receive write and %0d for a transmit read; partition checkers: %0d SKP decisions, reads started %0d and %0d times",
              top_probe_pkg::engine_stopped_cycles, top_probe_pkg::contended_grants,
-             top_probe_pkg::alive_inactive_cycles, port_probe_pkg::skp_decisions,
+             top_probe_pkg::alive_inactive_cycles, top_probe_pkg::longest_write_wait,
+             top_probe_pkg::longest_read_wait, port_probe_pkg::skp_decisions,
              port_probe_pkg::restarts[0], port_probe_pkg::restarts[1]);
 endmodule
 
@@ -172,4 +254,20 @@ bind link_tracker alive_timer_check u_alive_timer_check (
   .link_active     (link_active),
   .tx_packet_start (tx_packet_start),
   .alive_timer     (alive_timer)
+);
+
+bind link_top pool_wait_check u_pool_wait_check (
+  .clock         (core_clock),
+  .reset         (core_reset),
+  .beat_write    (fabric_pool_request & fabric_pool_write),
+  .request_pair  (pool_request_pair),
+  .request_write (pool_request_write),
+  .grant         (pool_grant),
+  .write_pending ({u_engine7.u_receive.write_want, u_engine6.u_receive.write_want, u_engine5.u_receive.write_want, u_engine4.u_receive.write_want, u_engine3.u_receive.write_want, u_engine2.u_receive.write_want, u_engine1.u_receive.write_want, u_engine0.u_receive.write_want}),
+  .write_line    ({u_engine7.u_receive.write_line, u_engine6.u_receive.write_line, u_engine5.u_receive.write_line, u_engine4.u_receive.write_line, u_engine3.u_receive.write_line, u_engine2.u_receive.write_line, u_engine1.u_receive.write_line, u_engine0.u_receive.write_line}),
+  .write_grant   ({u_engine7.u_receive.write_grant, u_engine6.u_receive.write_grant, u_engine5.u_receive.write_grant, u_engine4.u_receive.write_grant, u_engine3.u_receive.write_grant, u_engine2.u_receive.write_grant, u_engine1.u_receive.write_grant, u_engine0.u_receive.write_grant}),
+  .read_want     ({u_engine7.u_transmit.read_want, u_engine6.u_transmit.read_want, u_engine5.u_transmit.read_want, u_engine4.u_transmit.read_want, u_engine3.u_transmit.read_want, u_engine2.u_transmit.read_want, u_engine1.u_transmit.read_want, u_engine0.u_transmit.read_want}),
+  .read_urgent   ({u_engine7.u_transmit.read_urgent, u_engine6.u_transmit.read_urgent, u_engine5.u_transmit.read_urgent, u_engine4.u_transmit.read_urgent, u_engine3.u_transmit.read_urgent, u_engine2.u_transmit.read_urgent, u_engine1.u_transmit.read_urgent, u_engine0.u_transmit.read_urgent}),
+  .read_line     ({u_engine7.u_transmit.read_line, u_engine6.u_transmit.read_line, u_engine5.u_transmit.read_line, u_engine4.u_transmit.read_line, u_engine3.u_transmit.read_line, u_engine2.u_transmit.read_line, u_engine1.u_transmit.read_line, u_engine0.u_transmit.read_line}),
+  .read_grant    ({u_engine7.u_transmit.read_grant, u_engine6.u_transmit.read_grant, u_engine5.u_transmit.read_grant, u_engine4.u_transmit.read_grant, u_engine3.u_transmit.read_grant, u_engine2.u_transmit.read_grant, u_engine1.u_transmit.read_grant, u_engine0.u_transmit.read_grant})
 );
