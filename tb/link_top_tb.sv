@@ -391,8 +391,11 @@ module link_top_tb;
   bit [7:0]    feeding = 0;
   int          feed_length_min = 1017;
   int          feed_length_max = 1024;
+  int          feed_tx_length_min = -2;
+  int          feed_tx_length_max = -2;
   int          warmup_cycles = 2000;
   int          window_cycles = 5000;
+  int          pool_load_cycles = 12000;
 
   function automatic logic [11:0] port_address(input int port, input logic [11:0] offset);
     return 12'h100 + 12'(port) * 12'h40 + offset;
@@ -504,7 +507,9 @@ module link_top_tb;
         if (feeding[p]) begin
           if (partners[p].send_queue.size() < 3)
             partner_sends(p, 1, feed_length_min, feed_length_max);
-          if (fabric.pending(p) < 3)
+          if (fabric.pending(p) < 3 && feed_tx_length_min > -2)
+            fabric_sends(p, 1, feed_tx_length_min, feed_tx_length_max);
+          else if (fabric.pending(p) < 3)
             fabric_sends(p, 1, feed_length_min, feed_length_max);
         end
     end
@@ -1610,6 +1615,248 @@ module link_top_tb;
     check_all_settled("after contention");
   endtask
 
+  // Full load of the payload pool: every device sends 1,024-byte packets back to back with the
+  // streams aligned, and the SoC keeps every port busy with 64-byte packets
+  task automatic run_pool_load();
+    real lowest;
+    wait_links_up(8'hFF, "after reset");
+    for (int p = 0; p < PORTS; p++)
+      port_write(p, PORT_CONTROL, CONTROL_LINK_RESET);
+    wait_core(200);
+    for (int p = 0; p < PORTS; p++)
+      port_write(p, PORT_CONTROL, 32'd0);
+    wait_links_up(8'hFF, "after link reset of every port");
+    feed_length_min = 1024;
+    feed_length_max = 1024;
+    feed_tx_length_min = 64;
+    feed_tx_length_max = 64;
+    @(posedge core_clk);
+    feeding = 8'hFF;
+    wait_core(1000);
+    window_open();
+    wait_core(pool_load_cycles);
+    window_close(8'hFF, lowest);
+    $display("%0.3f ns: lowest line rate under full pool load %0.2f%%", $realtime, lowest);
+    feeding = 0;
+    drain(30000);
+    check_all_settled("after full pool load");
+  endtask
+
+  // Work handed to a port right after the device accepted the port's LGO_U for U1: the packet, or the
+  // LCRD for a freed buffer, must go out without the device waking the link
+  localparam int U1_WORK_LIMIT_CYCLES = 3000;
+
+  string u1_misses = "";
+  int    u1_accepted[PORTS];
+
+  // Bring the listed ports to U0 with low power disabled, then enable U1
+  task automatic u1_restart(input bit [7:0] ports);
+    logic [2:0] state;
+    logic [31:0] status;
+    // Let an entry already under way finish before the state is read
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p])
+        port_write(p, PORT_CONTROL, 32'd0);
+    wait_core(1000);
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p]) begin
+        read_state(p, state, status);
+        if (state != STATE_U0) begin
+          partners[p].wake_requested = 1;
+          wait_state(p, STATE_U0, 5000, "device wake before a U1 case");
+        end
+      end
+    wait_core(200);
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p]) begin
+        u1_accepted[p] = partners[p].low_power_accepted;
+        port_write(p, PORT_CONTROL, CONTROL_U1);
+      end
+  endtask
+
+  task automatic u1_wait_entry(input int port, output bit entered);
+    int waited;
+    waited = 0;
+    while (partners[port].low_power_accepted == u1_accepted[port] && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    entered = waited < 20000;
+    if (!entered) begin
+      logic [2:0] state;
+      logic [31:0] status;
+      read_state(port, state, status);
+      fail($sformatf("port %0d: the device accepted no LGO_U for U1 in 20,000 cycles (link state %0d, %0d requests, %0d accepted)",
+                     port, state, partners[port].low_power_requests, partners[port].low_power_accepted));
+    end
+  endtask
+
+  task automatic u1_transmit_case(input int port, input int delay);
+    int sent;
+    int waited;
+    bit entered;
+    realtime device_wake;
+    u1_wait_entry(port, entered);
+    if (!entered)
+      return;
+    wait_core(delay);
+    sent = partners[port].from_dut.delivered_count;
+    device_wake = partners[port].wake_started_at;
+    fabric_sends(port, 1, -1, -1);
+    waited = 0;
+    while (partners[port].from_dut.delivered_count == sent && waited < U1_WORK_LIMIT_CYCLES) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited < U1_WORK_LIMIT_CYCLES && partners[port].wake_started_at == device_wake) begin
+      $display("%0.3f ns: port %0d header presented %0d cycles after the LGO_U reached the device, sent %0d cycles later",
+               $realtime, port, delay, waited);
+      return;
+    end
+    $display("%0.3f ns: port %0d header presented %0d cycles after the LGO_U reached the device, not sent in %0d cycles",
+             $realtime, port, delay, waited);
+    u1_misses = {u1_misses, $sformatf(" %0d:%0d", port, delay)};
+    partners[port].wake_requested = 1;
+    drain_port(port, 20000);
+  endtask
+
+  task automatic u1_credit_case(input int port, input int delay);
+    int waited;
+    bit entered;
+    realtime device_wake;
+    fabric.rx_hold = 1;
+    partner_sends(port, 3, -1, -1);
+    wait (fab_rx_valid === 1'b1 && fab_rx_port == 3'(port));
+    u1_restart(8'(1) << port);
+    check(partners[port].remote_credit[0] < CLASS0_BUFFERS,
+          $sformatf("port %0d holds no receive buffer for the held beats", port));
+    u1_wait_entry(port, entered);
+    if (!entered) begin
+      fabric.rx_hold = 0;
+      return;
+    end
+    wait_core(delay);
+    device_wake = partners[port].wake_started_at;
+    fabric.rx_hold = 0;
+    waited = 0;
+    while ((partners[port].remote_credit[0] != CLASS0_BUFFERS || partners[port].remote_credit[1] != CLASS1_BUFFERS) &&
+           waited < U1_WORK_LIMIT_CYCLES) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited < U1_WORK_LIMIT_CYCLES && partners[port].wake_started_at == device_wake) begin
+      $display("%0.3f ns: port %0d received beat taken %0d cycles after the LGO_U reached the device, credit back %0d cycles later",
+               $realtime, port, delay, waited);
+      return;
+    end
+    $display("%0.3f ns: port %0d received beat taken %0d cycles after the LGO_U reached the device, no LCRD in %0d cycles",
+             $realtime, port, delay, waited);
+    u1_misses = {u1_misses, $sformatf(" %0d:%0d(LCRD)", port, delay)};
+    partners[port].wake_requested = 1;
+    drain_port(port, 20000);
+    wait_core(600);
+  endtask
+
+  task automatic run_u1_work();
+    wait_links_up(8'hFF, "after reset");
+    for (int p = 0; p < PORTS; p++) begin
+      configure_port(p);
+      port_write(p, PORT_U1_LIMIT, 32'd30);
+    end
+
+    // Header beats 0 to 240 cycles after the LGO_U, two rounds over the eight ports
+    for (int round = 0; round < 2; round++) begin
+      int done;
+      done = 0;
+      u1_restart(8'hFF);
+      for (int p = 0; p < PORTS; p++)
+        fork
+          automatic int port = p;
+          automatic int delay = (round * PORTS + p) * 16;
+          begin
+            u1_transmit_case(port, delay);
+            done++;
+          end
+        join_none
+      while (done < PORTS)
+        wait_core(16);
+    end
+
+    // A held received beat taken 0 to 45 cycles after the LGO_U, on port 2
+    for (int step = 0; step < 8; step++)
+      u1_credit_case(2, step * 45 / 7);
+
+    check(u1_misses == "", $sformatf("work handed to a port entering U1 went out only after the device woke the link (port:delay)%s",
+                                     u1_misses));
+    for (int p = 0; p < PORTS; p++)
+      port_write(p, PORT_CONTROL, 32'd0);
+    for (int p = 0; p < PORTS; p++)
+      partners[p].wake_requested = 1;
+    drain(30000);
+    check_all_settled("after work handed to ports entering U1");
+  endtask
+
+  // Short core resets while a U1_LIMIT access waits for the core: every access fails and has no effect
+  task automatic run_core_pulse();
+    int completed;
+    string landed;
+    completed = 0;
+    landed = "";
+    wait_links_up(8'hFF, "after reset");
+    for (int i = 0; i < 16; i++) begin
+      int port;
+      bit write;
+      real delay_ns;
+      real width_ns;
+      logic [31:0] value;
+      bit error;
+      port = i % PORTS;
+      write = i % 2 == 0;
+      delay_ns = 5.0 + i * 20.0 / 15.0;
+      width_ns = 1.0 + i % 3;
+      @(posedge apb_clk);
+      fork
+        if (write)
+          apb.write(port_address(port, PORT_U1_LIMIT), 32'd100 + 32'(i), error);
+        else
+          apb.read(port_address(port, PORT_U1_LIMIT), value, error);
+        begin
+          #(delay_ns);
+          core_rst_n = 0;
+          #(width_ns);
+          core_rst_n = 1;
+        end
+      join
+      wait_links_up(8'hFF, "after a short core reset");
+      port_read(port, PORT_U1_LIMIT, value);
+      $display("%0.3f ns: U1_LIMIT %s of port %0d with a %0.0f ns core reset %0.1f ns in: %s, reads %0d after",
+               $realtime, write ? "write" : "read", port, width_ns, delay_ns, error ? "apb_pslverr" : "completed",
+               value);
+      if (!error)
+        completed++;
+      if (value != 32'h300)
+        landed = {landed, $sformatf(" %0d", value)};
+    end
+    check(completed == 0, $sformatf("%0d of 16 accesses waiting at a short core reset completed without apb_pslverr",
+                                    completed));
+    check(landed == "", $sformatf("U1_LIMIT kept values written across a short core reset:%s", landed));
+    all_send(2, -1, 300);
+    drain(30000);
+    check_all_settled("after short core resets");
+  endtask
+
+  // A few packets each way on every port, for the four-state check; the pause lets the
+  // credit and keep-alive timers run past their first limits
+  task automatic run_traffic();
+    wait_links_up(8'hFF, "after reset");
+    all_send(3, -1, 300);
+    drain(30000);
+    wait_core(6000);
+    all_send(3, -1, 300);
+    drain(30000);
+    check_all_settled("after a few packets each way");
+  endtask
+
   // The SoC stops taking received packets while every device sends data
   task automatic run_stall();
     int sent[PORTS];
@@ -1679,6 +1926,7 @@ module link_top_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("warmup_cycles=%d", warmup_cycles));
     void'($value$plusargs("window_cycles=%d", window_cycles));
+    void'($value$plusargs("pool_load_cycles=%d", pool_load_cycles));
     random = new(seed);
     $display("link_top_tb: test %s, seed %0d", test, seed);
     self_test();
@@ -1692,6 +1940,8 @@ module link_top_tb;
         partners[p].lane1_phase_ps = 200 + 400 * p;
         partners[p].valid_cluster = p == 6 ? 8 : p % 2 ? 3 : 1;
       end
+      if (test == "pool_load")
+        partners[p].rx_period_ps = p % 2 ? 3201 : 3199;
       fabric.to_soc[p] = partners[p].to_dut;
       fabric.from_soc[p] = partners[p].from_dut;
     end
@@ -1707,6 +1957,10 @@ module link_top_tb;
       "power": run_power();
       "contention": run_contention();
       "stall": run_stall();
+      "pool_load": run_pool_load();
+      "u1_work": run_u1_work();
+      "core_pulse": run_core_pulse();
+      "traffic": run_traffic();
       default: fail($sformatf("unknown test %s", test));
     endcase
     for (int p = 0; p < PORTS; p++) begin
@@ -1724,10 +1978,10 @@ module link_top_tb;
   initial begin
     #1;
     case (test)
-      "power": watchdog_us = 80;
+      "power", "u1_work": watchdog_us = 80;
       "workload": watchdog_us = 50;
-      "skp", "core_reset", "other_resets": watchdog_us = 40;
-      "stall": watchdog_us = 60;
+      "skp", "core_reset", "other_resets", "core_pulse": watchdog_us = 40;
+      "stall", "pool_load": watchdog_us = 60;
       default: watchdog_us = 30;
     endcase
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
