@@ -40,7 +40,8 @@ $(CHECKS_WORK)/$(LEVEL)_placed.v: $(CHECK_PLACED_DEF)
 	CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(BLACKBOXES),$(PARTITION_LEF))' \
 	CHECK_DEF=$< CHECK_PLACED_NETLIST=$@ openroad -no_init -exit scripts/scan_shift.tcl
 
-# Four states after reset, on the RTL (XCHECK_FROM=rtl), synthesis (synth) or the routed netlist (final)
+# Four states after reset, on the RTL (XCHECK_FROM=rtl), synthesis (synth) or the routed netlist (final);
+# XCHECK_BENCH= leaves out the traffic run
 XCHECK_FROM          ?= rtl
 xcheck_sources_rtl    = $(sort $(RTL_port_link) $(RTL_$(LEVEL)))
 xcheck_sources_synth  = $(NETLIST) $(if $(BLACKBOXES),build/port_link/synth/port_link.v)
@@ -49,11 +50,17 @@ XCHECK_SOURCES       ?= $(xcheck_sources_$(XCHECK_FROM))
 XCHECK_PORTS         ?= $(if $(filter rtl,$(XCHECK_FROM)),rtl/$(LEVEL)/$(LEVEL).v,$(firstword $(XCHECK_SOURCES)))
 XCHECK_NAME          ?= $(LEVEL)_$(XCHECK_FROM)
 
+# The top is also run under its bench through a few packets each way
+XCHECK_BENCH_link_top    = $(shell cat tb/link_top_tb.f)
+XCHECK_TRAFFIC_link_top  = +test=traffic +seed=1 +period_ns=1
+XCHECK_BENCH            ?= $(XCHECK_BENCH_$(LEVEL))
+
 xcheck:
 	@mkdir -p $(CHECKS_WORK)/xcheck
 	python3 scripts/xcheck.py --level $(LEVEL) --ports $(XCHECK_PORTS) \
 	  --sources $(XCHECK_SOURCES) $(if $(BLACKBOXES),$(CHECK_MODELS)) \
 	  --libraries $(call check_cells,SS) --simulator '$(CHECK_SIMULATOR)' \
+	  $(if $(XCHECK_BENCH),--bench $(XCHECK_BENCH) --bench-top $(LEVEL)_tb --plusargs '$(XCHECK_TRAFFIC_$(LEVEL))') \
 	  --out $(CHECKS_WORK)/xcheck/$(XCHECK_NAME) 2>&1 | tee $(CHECKS_WORK)/xcheck/$(XCHECK_NAME).log
 
 # The top with every partition copy flat, at SS and FF; the partition alone, marked

@@ -147,6 +147,118 @@ def write_bench(path, top, ports, kinds):
         bench.write("\n".join(lines))
 
 
+def write_monitor(path, top, ports, kinds):
+    """Checker bound into the level under a project bench: it samples every output
+    from the settle time after the last reset release to the end of the run."""
+    inputs = [name for name, (direction, _) in ports.items() if direction == "input"]
+    resets = [name for name in inputs if name.endswith("_rst_n")]
+    if "core_clk" not in inputs or "ref_clk" not in inputs:
+        raise Unparsed(f"{top} has no core_clk or ref_clk to time the samples")
+    outputs = [name for name, (direction, _) in ports.items() if direction == "output"]
+    lines = ["`timescale 1ns/1ps", "", "module xcheck_monitor ("]
+    connections = [f"  input wire [{len(ports[name][1]) - 1}:0] {name}" for name in inputs + outputs]
+    lines += [",\n".join(connections), ");", ""]
+    for name in outputs:
+        lines += [f"  integer unknown_{name} = 0;",
+                  f"  integer qualified_{name} = 0;",
+                  f"  real first_{name} = -1.0;"]
+    released = " && ".join(f"{name} === 1'b1" for name in resets) or "1'b1"
+    lines += ["  integer settled = 0;", "  reg sampling = 1'b0;", "",
+              "  // Start after every reset has been released for the settle time",
+              "  always @(posedge ref_clk) begin",
+              f"    if (!({released}))",
+              "      settled = 0;",
+              f"    else if (settled < {SETTLE_REFERENCE_CYCLES})",
+              "      settled = settled + 1;",
+              f"    if (settled == {SETTLE_REFERENCE_CYCLES} && !sampling) begin",
+              "      sampling = 1'b1;",
+              '      $display("xcheck: sampling from %0.3f ns", $realtime);',
+              "    end",
+              "  end", "",
+              "  always @(negedge core_clk) begin",
+              "    if (sampling) begin"]
+    for name in outputs:
+        qualifier = kinds[name]
+        width = len(ports[name][1])
+        count = name[:-len("_data")] + "_bytes" if name.endswith("_data") else None
+        # Judge only the bytes that PREFIX_bytes counts as valid (count minus one) in a qualified beat
+        if qualifier not in (None, "test") and count in ports and width % 8 == 0:
+            lines += [f"      if ({qualifier} !== 1'b0 && (^({name} & ~({{{width}{{1'b1}}}} << (8 * ({count} + 1))))) === 1'bx)",
+                      f"        qualified_{name} = qualified_{name} + 1;",
+                      f"      if ((^{name}) === 1'bx) begin",
+                      f"        unknown_{name} = unknown_{name} + 1;",
+                      f"        if (first_{name} < 0.0)",
+                      f"          first_{name} = $realtime;",
+                      "      end"]
+            continue
+        lines += [f"      if ((^{name}) === 1'bx) begin",
+                  f"        unknown_{name} = unknown_{name} + 1;",
+                  f"        if (first_{name} < 0.0)",
+                  f"          first_{name} = $realtime;"]
+        if qualifier not in (None, "test"):
+            lines += [f"        if ({qualifier} !== 1'b0)",
+                      f"          qualified_{name} = qualified_{name} + 1;"]
+        lines.append("      end")
+    lines += ["    end", "  end", "", "  final begin"]
+    for name in outputs:
+        lines.append(f'    $display("output {name} %0d %0d %0.3f %b", unknown_{name}, qualified_{name}, '
+                     f"first_{name}, {name});")
+    lines += ['    $display("xcheck: done at %0.3f ns", $realtime);', "  end", "", "endmodule", "",
+              f"bind {top} xcheck_monitor u_xcheck_monitor ("]
+    lines += [",\n".join(f"  .{name}({name})" for name in inputs + outputs), ");", ""]
+    with open(path, "w") as monitor:
+        monitor.write("\n".join(lines))
+
+
+def simulate(command, out, name, may_fail=False):
+    """Run one bench; returns its output lines and the parsed output records. A
+    bench that may fail must still reach the monitor's report."""
+    with open(os.path.join(out, f"{name}_command.txt"), "w") as text:
+        text.write(" ".join(shlex.quote(word) for word in command) + "\n")
+    result = subprocess.run(command, cwd=out, capture_output=True, text=True)
+    with open(os.path.join(out, f"{name}.log"), "w") as log:
+        log.write(result.stdout + result.stderr)
+    for line in result.stdout.splitlines():
+        if line.startswith("xcheck: "):
+            print(line, flush=True)
+    if (result.returncode and not may_fail) or "xcheck: done" not in result.stdout:
+        raise Unparsed(f"the simulation stopped (exit {result.returncode}); see {out}/{name}.log")
+    seen = {}
+    for line in result.stdout.splitlines():
+        match = re.fullmatch(r"output (\S+) (\d+) (\d+) (\S+) (\S+)", line.strip())
+        if match:
+            output, unknown, qualified, first, value = match.groups()
+            seen[output] = (int(unknown), int(qualified), float(first), value)
+    return result.stdout.splitlines(), seen
+
+
+def judge(phase, outputs, kinds, seen):
+    """Print every output that was ever unknown; returns the failing and reported names."""
+    failed = []
+    reported = []
+    print(f"{phase}:")
+    print(f"{'output':<24} {'kind':<22} {'unknown':>8} {'while valid':>11} {'first ns':>10}  result")
+    for name in outputs:
+        unknown, qualified, first, value = seen[name]
+        kind = kinds[name]
+        if kind is None:
+            label = "control"
+            bad = unknown > 0
+        elif kind == "test":
+            label = "test"
+            bad = False
+        else:
+            label = f"data ({kind})"
+            bad = qualified > 0
+        if unknown == 0:
+            continue
+        result = "FAIL" if bad else "reported"
+        print(f"{name:<24} {label:<22} {unknown:>8} {qualified if kind not in (None, 'test') else '-':>11} "
+              f"{first:>10.3f}  {result}")
+        (failed if bad else reported).append(name)
+    return failed, reported
+
+
 def main():
     parser = argparse.ArgumentParser(description="Four-state simulation of a level after reset")
     parser.add_argument("--level", required=True)
@@ -154,8 +266,14 @@ def main():
     parser.add_argument("--sources", nargs="+", required=True, help="RTL or netlists, macro models")
     parser.add_argument("--libraries", nargs="*", default=[], help="Liberty of the standard cells")
     parser.add_argument("--simulator", required=True, help="command that compiles and runs a bench")
+    parser.add_argument("--bench", nargs="*", default=[],
+                        help="testbench files that run traffic after the reset sequence")
+    parser.add_argument("--bench-top", help="top module of the traffic bench")
+    parser.add_argument("--plusargs", default="", help="plusargs of the traffic run")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if args.bench and not args.bench_top:
+        parser.error("--bench needs --bench-top")
     os.makedirs(args.out, exist_ok=True)
 
     try:
@@ -180,31 +298,40 @@ def main():
             models, _ = cell_models(args.libraries, os.path.join(args.out, "models"), needed)
             sources.append(models)
 
-        # Simulate
+        # Reset alone, with the inputs held
         bench = os.path.join(args.out, "xcheck_tb.v")
         write_bench(bench, args.level, ports, kinds)
         files = [os.path.abspath(path) for path in [bench] + sources]
         command = shlex.split(args.simulator) + files + ["--top", "xcheck_tb"]
-        with open(os.path.join(args.out, "command.txt"), "w") as text:
-            text.write(" ".join(shlex.quote(word) for word in command) + "\n")
-        say(f"simulating {args.level} from {len(args.sources)} files in four states")
-        result = subprocess.run(command, cwd=args.out, capture_output=True, text=True)
-        with open(os.path.join(args.out, "simulation.log"), "w") as log:
-            log.write(result.stdout + result.stderr)
-        for line in result.stdout.splitlines():
-            if line.startswith("xcheck: "):
-                print(line, flush=True)
-        if result.returncode or "xcheck: done" not in result.stdout:
-            raise Unparsed(f"the simulation stopped (exit {result.returncode}); see {args.out}/simulation.log")
-        seen = {}
-        for line in result.stdout.splitlines():
-            match = re.fullmatch(r"output (\S+) (\d+) (\d+) (\S+) (\S+)", line.strip())
-            if match:
-                name, unknown, qualified, first, value = match.groups()
-                seen[name] = (int(unknown), int(qualified), float(first), value)
+        say(f"simulating {args.level} from {len(args.sources)} files in four states, reset alone")
+        _, seen = simulate(command, args.out, "simulation")
         missing = sorted(set(outputs) - set(seen))
         if missing:
             raise Unparsed(f"no result for {len(missing)} outputs, for example {missing[0]}")
+        phases = [("after reset, inputs held", seen)]
+
+        # Reset sequence and traffic from the project's bench
+        if args.bench:
+            monitor = os.path.join(args.out, "xcheck_monitor.sv")
+            write_monitor(monitor, args.level, ports, kinds)
+            files = [os.path.abspath(path) for path in sources + args.bench + [monitor]]
+            command = (shlex.split(args.simulator) + files + ["--top", args.bench_top]
+                       + shlex.split(args.plusargs))
+            say(f"simulating {args.level} under {args.bench_top} {args.plusargs} in four states")
+            lines, seen = simulate(command, args.out, "traffic", may_fail=True)
+            missing = sorted(set(outputs) - set(seen))
+            if missing:
+                raise Unparsed(f"no result for {len(missing)} outputs in the traffic run, for example {missing[0]}")
+            verdicts = [line for line in lines if line.startswith("BENCH ")]
+            for line in lines:
+                if line.startswith("ERROR at ") or line.startswith("BENCH "):
+                    print(f"traffic run: {line}", flush=True)
+            if not any(line.startswith("BENCH PASS") for line in verdicts):
+                say(f"the traffic run ended {verdicts[-1] if verdicts else 'without a verdict'}")
+            phases.append((f"after reset, with traffic ({args.plusargs})", seen))
+            traffic_passed = any(line.startswith("BENCH PASS") for line in verdicts)
+        else:
+            traffic_passed = True
     except Unparsed as error:
         say(f"FAIL {error}")
         print("FIGURE xcheck_unknown_control unparsed")
@@ -213,25 +340,11 @@ def main():
     # Report every output that was ever unknown, and judge the control outputs
     failed = []
     reported = []
-    print(f"{'output':<24} {'kind':<22} {'unknown':>8} {'while valid':>11} {'first ns':>10}  result")
-    for name in outputs:
-        unknown, qualified, first, value = seen[name]
-        kind = kinds[name]
-        if kind is None:
-            label = "control"
-            bad = unknown > 0
-        elif kind == "test":
-            label = "test"
-            bad = False
-        else:
-            label = f"data ({kind})"
-            bad = qualified > 0
-        if unknown == 0:
-            continue
-        result = "FAIL" if bad else "reported"
-        print(f"{name:<24} {label:<22} {unknown:>8} {qualified if kind not in (None, 'test') else '-':>11} "
-              f"{first:>10.3f}  {result}")
-        (failed if bad else reported).append(name)
+    for phase, seen in phases:
+        phase_failed, phase_reported = judge(phase, outputs, kinds, seen)
+        failed += [name for name in phase_failed if name not in failed]
+        reported += [name for name in phase_reported if name not in reported and name not in failed]
+    reported = [name for name in reported if name not in failed]
     control = [name for name in outputs if kinds[name] is None]
     say(f"{len(outputs)} outputs, {len(control)} of them control; "
         f"{len(failed)} fail, {len(reported)} reported without failing")
@@ -240,7 +353,11 @@ def main():
     if failed:
         say(f"FAIL unknown after reset: {' '.join(failed)}")
         return 1
-    say(f"PASS no control output of {args.level} is unknown after reset")
+    if not traffic_passed:
+        say("FAIL the traffic run did not pass, so its outputs are not judged")
+        return 1
+    say(f"PASS no control output of {args.level} is unknown after reset"
+        + (" or through the traffic run" if args.bench else ""))
     return 0
 
 
