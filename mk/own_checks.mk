@@ -124,14 +124,19 @@ lock-loop:
 	  $(CHECK_STA) scripts/lock_loop.tcl 2>&1 | tee $(CHECKS_WORK)/lock_loop/port_link.log
 
 # Receive tolerance: the partition bench's SKP run over runs of valid-low
-# cycles and lane skew. SKP_EXPECT lists run:skew pairs that must pass at
-# both offsets; the defaults are the limits that doc/plan.rst gives.
-SKP_EXPECT ?= 1:7,4:6,6:4,8:2
+# cycles and lane skew, at ELASTIC_DEPTH SKP_DEPTH. SKP_RUN_PHASES gives
+# lane 1 its own runs, in percent of the period (-1 keeps lane 0's runs).
+# SKP_EXPECT lists run:skew pairs that must pass at both offsets; the
+# defaults are the limits that doc/plan.rst gives.
+SKP_EXPECT     ?= 1:7,4:6,6:4,8:2
+SKP_DEPTH      ?= 16
+SKP_RUN_PHASES ?= -1
 skp-envelope:
-	@mkdir -p $(CHECKS_WORK)/skp_envelope
+	@mkdir -p $(CHECKS_WORK)/skp_envelope_$(SKP_DEPTH)
 	python3 scripts/skp_envelope.py --sources $(RTL_port_link) $(shell cat tb/port_link_tb.f) \
 	  --top port_link_tb --libraries $(call check_cells,SS) --simulator '$(CHECK_SIMULATOR)' \
-	  --expect '$(SKP_EXPECT)' --out $(CHECKS_WORK)/skp_envelope 2>&1 | tee $(CHECKS_WORK)/skp_envelope.log
+	  --depth $(SKP_DEPTH) --run-phases=$(SKP_RUN_PHASES) --expect '$(SKP_EXPECT)' \
+	  --out $(CHECKS_WORK)/skp_envelope_$(SKP_DEPTH) 2>&1 | tee $(CHECKS_WORK)/skp_envelope_$(SKP_DEPTH).log
 
 # Each level's bench with the white-box checkers bound by module name, which
 # the sign-off bench never compiles; PROBE_RUNS limits the runs by name

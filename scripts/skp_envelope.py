@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Receive tolerance of the partition: its bench's SKP run over runs of
-# valid-low cycles and lane skew, at both ends of the clock offset
+# valid-low cycles, lane skew and the phase of lane 1's own runs, at both
+# ends of the clock offset
 
 import argparse
 import os
@@ -28,6 +29,10 @@ def main():
     parser.add_argument("--skews", default="0,1,2,3,4,5,6,7", help="lane skews in words")
     parser.add_argument("--ppm", default="300,-300", help="clock offsets")
     parser.add_argument("--phase-ps", default="1700")
+    parser.add_argument("--run-phases", default="-1",
+                        help="percent of the period by which lane 1's own runs lead lane 0's; -1 keeps lane 0's "
+                             "runs on both lanes")
+    parser.add_argument("--depth", type=int, default=16, help="ELASTIC_DEPTH of the partition")
     parser.add_argument("--seed", default="21")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--expect", default="", help="cluster:skew pairs that must pass at every offset")
@@ -38,6 +43,8 @@ def main():
     clusters = [int(value) for value in args.clusters.split(",")]
     skews = [int(value) for value in args.skews.split(",")]
     offsets = [int(value) for value in args.ppm.split(",")]
+    phases = [int(value) for value in args.run_phases.split(",")]
+    say(f"depth {args.depth}, runs {clusters}, skews {skews}, offsets {offsets}, lane 1 run phases {phases}")
 
     try:
         sources = [os.path.abspath(path) for path in args.sources]
@@ -53,34 +60,43 @@ def main():
         return 1
 
     def one(point):
-        cluster, skew, ppm = point
-        name = f"cluster{cluster}_skew{skew}_ppm{ppm}"
+        cluster, skew, ppm, phase = point
+        name = f"depth{args.depth}_cluster{cluster}_skew{skew}_ppm{ppm}_phase{phase}"
+        cycles = -1 if phase < 0 else round(phase * 33 * cluster / 100) % (33 * cluster)
         plusargs = ["+test=skp", f"+ppm={ppm}", f"+skew={skew}", f"+phase_ps={args.phase_ps}",
-                    f"+cluster={cluster}", f"+seed={args.seed}"]
-        command = shlex.split(args.simulator) + sources + ["--top", args.top] + plusargs
+                    f"+cluster={cluster}", f"+lane1_run_phase={cycles}", f"+seed={args.seed}"]
+        command = (shlex.split(args.simulator) + sources + ["--top", args.top, "-G", f"ELASTIC_DEPTH={args.depth}"]
+                   + plusargs)
         result = subprocess.run(command, cwd=args.out, capture_output=True, text=True)
         with open(os.path.join(args.out, name + ".log"), "w") as log:
             log.write(" ".join(shlex.quote(word) for word in command) + "\n")
             log.write(result.stdout + result.stderr)
         if "BENCH PASS" in result.stdout and result.returncode == 0:
-            return point, "pass"
-        if "BENCH FAIL" in result.stdout:
-            return point, "fail"
-        return point, "error"
+            verdict = "pass"
+        elif "BENCH FAIL" in result.stdout:
+            verdict = "fail"
+        else:
+            verdict = "error"
+        say(f"{name}: {verdict}")
+        return point, verdict
 
-    points = [(cluster, skew, ppm) for cluster in clusters for skew in skews for ppm in offsets]
+    points = [(cluster, skew, ppm, phase) for cluster in clusters for skew in skews for ppm in offsets
+              for phase in phases]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = dict(pool.map(one, points))
 
-    # One row per run length, one column per skew; P or F for each offset
-    print(f"{'run':>4}  " + "  ".join(f"skew {skew:<{len(offsets)}}" for skew in skews))
+    # One row per run length, one column per skew; P or F for each offset and phase
+    width = len(offsets) * len(phases)
+    print(f"depth {args.depth}")
+    print(f"{'run':>4}  " + "  ".join(f"skew {skew:<{width}}" for skew in skews))
     for cluster in clusters:
         cells = []
         for skew in skews:
-            cells.append("".join({"pass": "P", "fail": "F", "error": "E"}[results[(cluster, skew, ppm)]]
-                                 for ppm in offsets).ljust(len(offsets) + 5))
+            cells.append("".join({"pass": "P", "fail": "F", "error": "E"}[results[(cluster, skew, ppm, phase)]]
+                                 for ppm in offsets for phase in phases).ljust(width + 5))
         print(f"{cluster:>4}  " + "  ".join(cells))
-    print("offsets in each column: " + ", ".join(f"{ppm:+d} ppm" for ppm in offsets))
+    print("in each column: " + ", ".join(f"{ppm:+d} ppm " + ("lane 0's runs" if phase < 0 else f"own runs at {phase}%")
+                                         for ppm in offsets for phase in phases))
 
     errors = [point for point, result in results.items() if result == "error"]
     if errors:
@@ -90,8 +106,9 @@ def main():
     for pair in filter(None, args.expect.split(",")):
         cluster, skew = (int(value) for value in pair.split(":"))
         for ppm in offsets:
-            if results.get((cluster, skew, ppm)) != "pass":
-                missed.append(f"run {cluster}, skew {skew}, {ppm:+d} ppm")
+            for phase in phases:
+                if results.get((cluster, skew, ppm, phase)) != "pass":
+                    missed.append(f"run {cluster}, skew {skew}, {ppm:+d} ppm, lane 1 run phase {phase}%")
     if missed:
         say("FAIL expected to pass: " + "; ".join(missed))
         return 1

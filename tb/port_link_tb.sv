@@ -17,7 +17,9 @@ package port_probe_pkg;
   int  restarts[2] = '{0, 0};
 endpackage
 
-module port_link_tb;
+module port_link_tb #(
+  parameter int ELASTIC_DEPTH = 16
+);
 
   import link_pkg::*;
   import partner_pkg::*;
@@ -116,7 +118,9 @@ module port_link_tb;
   logic         wake_clock_on;
   logic [3:0]   scan_out;
 
-  port_link dut (
+  port_link #(
+    .ELASTIC_DEPTH (ELASTIC_DEPTH)
+  ) dut (
     .core_clk            (core_clk),
     .pipe_rx0_clk        (pipe_rx0_clk),
     .pipe_rx1_clk        (pipe_rx1_clk),
@@ -246,6 +250,7 @@ module port_link_tb;
   int          skew = 1;
   int          phase_ps = 900;
   int          cluster = 1;
+  int          lane1_run_phase = -1;
   int          retry_latency = 6;
   int          watchdog_us = 60;
   link_random  random;
@@ -1533,6 +1538,7 @@ module port_link_tb;
     void'($value$plusargs("skew=%d", skew));
     void'($value$plusargs("phase_ps=%d", phase_ps));
     void'($value$plusargs("cluster=%d", cluster));
+    void'($value$plusargs("lane1_run_phase=%d", lane1_run_phase));
     void'($value$plusargs("retry_latency=%d", retry_latency));
     random = new(seed);
     $display("port_link_tb: test %s, seed %0d", test, seed);
@@ -1542,8 +1548,17 @@ module port_link_tb;
     phy.partner.rx_period_ps = int'(3200.0 / (1.0 + ppm * 1.0e-6));
     phy.partner.random = new(seed + 5);
     phy.partner.valid_cluster = cluster;
+    if (lane1_run_phase >= 0) begin
+      // Each lane takes its own runs, so the partner makes words one cycle in 33 short
+      phy.partner.valid_cluster = 1;
+      phy.lane_run_length = cluster;
+      phy.lane1_run_phase = lane1_run_phase;
+    end
     phy.partner.trace = $test$plusargs("trace");
     $display("lane clocks %0d ps, lane 1 %0d ps and %0d words behind lane 0", phy.partner.rx_period_ps, phase_ps, skew);
+    if (lane1_run_phase >= 0)
+      $display("lane 1 runs its valid-low cycles %0d cycles into each period, elastic depth %0d", lane1_run_phase,
+               ELASTIC_DEPTH);
     engine.to_engine = phy.partner.to_dut;
     engine.from_engine = phy.partner.from_dut;
     apply_reset();

@@ -98,6 +98,38 @@ module usb_port_model #(
     end
   end
 
+  // Lanes with valid-low runs of their own, each at its own phase. The transmitter makes words one cycle in
+  // 33 short, and each lane sends them no earlier than a fixed delay after they were made, plus the skew on
+  // lane 1, so a run only delays the lane's words behind it. Off while lane_run_length is 0.
+  int          lane_run_length = 0;
+  int          lane1_run_phase = 0;
+  longint      made_cycles;
+  longint      lane_cycles[2];
+  logic [3:0]  own_header[2][$];
+  logic [31:0] own_data[2][$];
+  longint      own_stamp[2][$];
+
+  function automatic bit own_run_low(input int lane);
+    if (!partner.tx_enabled)
+      return 0;
+    lane_cycles[lane]++;
+    return ((lane_cycles[lane] + (lane == 1 ? lane1_run_phase : 0)) % (33 * lane_run_length)) < lane_run_length;
+  endfunction
+
+  task automatic own_send(input int lane, output logic valid, output logic [3:0] header, output logic [31:0] data);
+    longint delay;
+    delay = lane_run_length + 1 + (lane == 1 ? partner.lane1_skew : 0);
+    valid = 0;
+    header = 0;
+    data = 0;
+    if (!own_run_low(lane) && own_stamp[lane].size() > 0 && own_stamp[lane][0] + delay <= made_cycles) begin
+      valid = 1;
+      header = own_header[lane].pop_front();
+      data = own_data[lane].pop_front();
+      void'(own_stamp[lane].pop_front());
+    end
+  endtask
+
   // Send toward the port
   always @(posedge rx0_clk) begin
     logic valid;
@@ -114,29 +146,52 @@ module usb_port_model #(
       data0 = 0;
       data1 = 0;
     end
+    if (lane_run_length > 0) begin
+      made_cycles++;
+      if (partner.phy_enabled && valid) begin
+        own_header[0].push_back(header0);
+        own_data[0].push_back(data0);
+        own_stamp[0].push_back(made_cycles);
+        own_header[1].push_back(header1);
+        own_data[1].push_back(data1);
+        own_stamp[1].push_back(made_cycles);
+      end
+      own_send(0, valid, header0, data0);
+    end
     rx0_valid <= valid;
     rx0_header <= valid ? header0 : 4'd0;
     rx0_data <= data0;
-    if (partner.phy_enabled) begin
+    if (partner.phy_enabled && lane_run_length == 0) begin
       lane1_valid.push_back(valid);
       lane1_header.push_back(valid ? header1 : 4'd0);
       lane1_data.push_back(data1);
     end
   end
 
-  // A lane 1 that trails by more than the skew skips its valid-low cycles and sends the next word in their place
+  // Lane 1 trails lane 0 by the skew
   always @(posedge rx1_clk) begin
-    while (lane1_valid.size() > partner.lane1_skew + 1 && lane1_valid[0] === 1'b0) begin
-      void'(lane1_valid.pop_front());
-      void'(lane1_header.pop_front());
-      void'(lane1_data.pop_front());
+    logic        valid;
+    logic [3:0]  header;
+    logic [31:0] data;
+    if (lane_run_length > 0) begin
+      own_send(1, valid, header, data);
+      rx1_valid <= valid;
+      rx1_header <= header;
+      rx1_data <= data;
+    end else begin
+      // A lane 1 that trails by more than the skew skips its valid-low cycles and sends the next word in their place
+      while (lane1_valid.size() > partner.lane1_skew + 1 && lane1_valid[0] === 1'b0) begin
+        void'(lane1_valid.pop_front());
+        void'(lane1_header.pop_front());
+        void'(lane1_data.pop_front());
+      end
+      if (lane1_valid.size() > partner.lane1_skew) begin
+        rx1_valid <= lane1_valid.pop_front();
+        rx1_header <= lane1_header.pop_front();
+        rx1_data <= lane1_data.pop_front();
+      end else
+        rx1_valid <= 0;
     end
-    if (lane1_valid.size() > partner.lane1_skew) begin
-      rx1_valid <= lane1_valid.pop_front();
-      rx1_header <= lane1_header.pop_front();
-      rx1_data <= lane1_data.pop_front();
-    end else
-      rx1_valid <= 0;
   end
 
   // Receive from the port
