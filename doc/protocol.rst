@@ -268,5 +268,7 @@ other header needs a class 0 credit. After link reset, each side starts with
 no credits for the other and advertises every free buffer with ``LCRD``.
 Because an ``LCRD`` carries a count, the receiver of one adds the difference
 from the last count it saw, so up to three lost ``LCRD`` of a class are made
-up by the next. The full rules are in the retry and credit tracker
+up by the next. After three lost class 0 ``LCRD`` the next one repeats the
+last index seen, and it gives four credits unless the receiver has sent
+``LRTY`` and awaits the repeat of that index. The full rules are in the retry and credit tracker
 specification.

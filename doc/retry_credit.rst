@@ -51,6 +51,11 @@ the port is in link reset.
      - 2
      - 3
      - index of the last ``LCRD`` of class *c* received
+   * - ``repeat_expected``
+     - 1
+     - 0
+     - the port's own ``LRTY`` has been sent and the partner's repeat of
+       its class 0 index has not yet arrived
    * - ``expected_seq``
      - 3
      - 0
@@ -133,8 +138,11 @@ Received link commands
    * - ``LCRD`` class *c*, index *i*
      - always
      - ``credits[c]`` += (*i* - ``lcrd_seen[c]``) modulo 4, then
-       ``lcrd_seen[c]`` = *i*. A gain of 0 is a repeat, and a gain of 2 or
-       3 makes up for lost ``LCRD``
+       ``lcrd_seen[c]`` = *i*. A gain of 2 or 3 makes up for lost ``LCRD``.
+       In class 0 an index equal to ``lcrd_seen[0]`` gives 4, for three
+       lost ``LCRD`` and this one, unless ``repeat_expected`` is 1, when it
+       is a repeat and gives 0. Every class 0 ``LCRD`` clears
+       ``repeat_expected``
    * - ``LRTY``
      - always
      - ``waiting`` = 0, ``lcrd_repeat[0]`` = ``lcrd_repeat[1]`` = 1

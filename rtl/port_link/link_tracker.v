@@ -192,7 +192,9 @@ module link_tracker (
     end
 
     always @(posedge clock) begin
-        if (read_now) begin
+        if (clear) begin
+            retry_read_entry <= 2'd0;
+        end else if (read_now) begin
             retry_read_entry <= read_pointer[1:0];
         end
     end
@@ -233,14 +235,22 @@ module link_tracker (
     reg  [1:0]  credits1;
     reg  [1:0]  credit_seen0;
     reg  [1:0]  credit_seen1;
+    reg         repeat_expected0;
 
-    // A lost LCRD shows as a jump in the running count
-    wire [1:0]  credit_gain0;
+    // A lost LCRD shows as a jump in the running count. In class 0 an index
+    // equal to the last one is three lost LCRD and the fourth, unless it is
+    // the repeat that follows the port's own LRTY. Class 1 has two buffers,
+    // so its index never comes round unless repeated.
+    wire [1:0]  credit_step0;
+    wire [2:0]  credit_gain0;
     wire [1:0]  credit_gain1;
     wire        take0;
     wire        take1;
 
-    assign credit_gain0 = (received_lcrd && !received_argument[2]) ? received_argument[1:0] - credit_seen0 : 2'd0;
+    assign credit_step0 = received_argument[1:0] - credit_seen0;
+    assign credit_gain0 = !received_lcrd || received_argument[2] ? 3'd0
+                        : credit_step0 != 2'd0 ? {1'b0, credit_step0}
+                        : repeat_expected0 ? 3'd0 : 3'd4;
     assign credit_gain1 = (received_lcrd && received_argument[2]) ? received_argument[1:0] - credit_seen1 : 2'd0;
     assign take0 = header_taken && !header_taken_class;
     assign take1 = header_taken && header_taken_class;
@@ -251,14 +261,22 @@ module link_tracker (
             credits1 <= 2'd0;
             credit_seen0 <= 2'd3;
             credit_seen1 <= 2'd3;
+            repeat_expected0 <= 1'b0;
         end else begin
-            credits0 <= credits0 + {2'd0, credit_gain0} - {3'd0, take0};
+            credits0 <= credits0 + {1'b0, credit_gain0} - {3'd0, take0};
             credits1 <= credits1 + credit_gain1 - {1'b0, take1};
             if (received_lcrd && !received_argument[2]) begin
                 credit_seen0 <= received_argument[1:0];
             end
             if (received_lcrd && received_argument[2]) begin
                 credit_seen1 <= received_argument[1:0];
+            end
+
+            // Expect one repeat of the index after each LRTY sent
+            if (lrty_taken) begin
+                repeat_expected0 <= 1'b1;
+            end else if (received_lcrd && !received_argument[2]) begin
+                repeat_expected0 <= 1'b0;
             end
         end
     end
@@ -291,7 +309,7 @@ module link_tracker (
     wire        credit_gained;
 
     assign credit_missing = header_waiting && (header_waiting_class ? credits1 == 2'd0 : credits0 == 4'd0);
-    assign credit_gained = header_waiting_class ? credit_gain1 != 2'd0 : credit_gain0 != 2'd0;
+    assign credit_gained = header_waiting_class ? credit_gain1 != 2'd0 : credit_gain0 != 3'd0;
 
     always @(posedge clock) begin
         if (clear || credit_gained || header_taken || credit_timeout) begin
