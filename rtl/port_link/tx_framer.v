@@ -169,13 +169,13 @@ module tx_framer (
     always @(posedge clock) begin
         if (framer_reset) begin
             header_waiting <= 1'b0;
+            header_waiting_class <= 1'b0;
         end else begin
             header_waiting <= tx_word_valid && intake == INTAKE_DW0 && !take;
+            if (tx_word_valid) begin
+                header_waiting_class <= offered_payload_class;
+            end
         end
-    end
-
-    always @(posedge clock) begin
-        header_waiting_class <= offered_payload_class;
     end
 
     // A taken header goes out before a replay's LRTY
