@@ -40,9 +40,10 @@ module elastic_buffer #(
     localparam WIDTH       = width_of(LENGTH);
     localparam INDEX_WIDTH = width_of(ELASTIC_DEPTH);
     localparam OFFSET      = ((1 << WIDTH) - LENGTH) / 2;
-    localparam START_FILL  = 2;
+    localparam START_FILL  = 1;
 
-    localparam [1:0] KIND_SKP = 2'd2;
+    localparam [1:0] KIND_SKP     = 2'd2;
+    localparam [1:0] KIND_SKP_END = 2'd3;
 
     function [WIDTH-1:0] gray_of;
         input [WIDTH-1:0] position;
@@ -94,14 +95,15 @@ module elastic_buffer #(
     localparam integer           LAST_ENTRY = ELASTIC_DEPTH - 1;
     localparam [INDEX_WIDTH-1:0] LAST_INDEX = LAST_ENTRY[INDEX_WIDTH-1:0];
 
-    reg [33:0] entries [0:ELASTIC_DEPTH-1];
+    // Each entry holds its word, its kind and the lap in which it was
+    // written
+    reg [34:0] entries [0:ELASTIC_DEPTH-1];
 
     // Write side
 
-    // The lane cannot be stalled, so a full flag here would only choose
-    // which word to lose, and the delay of the read pointer behind it would
-    // cost about three entries of margin. The read side keeps the fill in
-    // range instead, and the read pointer stays in its own domain.
+    // The lane cannot be stalled, and a full flag would see the read pointer
+    // late and refuse words below the depth. Writes always go in, and the
+    // read side finds an overwritten entry by its lap.
     reg [INDEX_WIDTH-1:0] write_index;
     reg                   write_lap;
     reg [WIDTH-1:0]       write_gray;
@@ -126,7 +128,7 @@ module elastic_buffer #(
 
     always @(posedge write_clock) begin
         if (write_valid) begin
-            entries[write_index] <= {write_kind, write_data};
+            entries[write_index] <= {write_lap, write_kind, write_data};
         end
     end
 
@@ -172,7 +174,7 @@ module elastic_buffer #(
     wire [WIDTH-1:0] read_position = position_from(read_lap, read_index);
     wire [WIDTH-1:0] read_fill     = distance(position_of(write_gray_seen), read_position);
     wire             fill_empty    = (read_fill == {WIDTH{1'b0}});
-    wire             fill_sane     = (read_fill <= ELASTIC_DEPTH[WIDTH-1:0]);
+    wire             fill_in_range = (read_fill <= ELASTIC_DEPTH[WIDTH-1:0]);
 
     always @(*) begin
         fill = 5'd0;
@@ -180,11 +182,11 @@ module elastic_buffer #(
     end
 
     // Select the oldest entry
-    reg [33:0] head;
+    reg [34:0] head;
     integer    entry;
 
     always @(*) begin
-        head = 34'd0;
+        head = 35'd0;
         for (entry = 0; entry < ELASTIC_DEPTH; entry = entry + 1) begin
             if (read_index == entry[INDEX_WIDTH-1:0]) begin
                 head = entries[entry];
@@ -192,8 +194,16 @@ module elastic_buffer #(
         end
     end
 
+    // Check that the oldest entry was written in the reader's lap. An entry
+    // from the next lap was overwritten before it was read, and counts as a
+    // fill out of range. An empty buffer's entry is not looked at, because
+    // it may be in flight.
+    wire        head_written = (head[34] == read_lap);
+    wire        fill_sane    = fill_in_range & (fill_empty | head_written);
+
     // Decide the read
     wire        head_skp = (head[33:32] == KIND_SKP);
+    wire        head_end = (head[33:32] == KIND_SKP_END);
     wire        slot     = read_enable | slot_owed;
     wire        do_read  = running & slot & read_allow & ~read_hold & ~fill_empty & fill_sane;
     wire        repeat_skp = do_read & head_skp & add_armed;
@@ -203,10 +213,12 @@ module elastic_buffer #(
 
     // Start at the start level. An empty buffer only skips the slot, and the
     // other lane skips it too through read_allow, so the lanes stay paired
-    // across a run of valid-low cycles on the lane; a fill out of range
-    // stops the reads until the start level comes back.
+    // across a run of valid-low cycles on the lane. A fill out of range or
+    // an overwritten entry stops the reads until the start level comes back,
+    // so the words lost show as a damaged packet.
     wire start     = ~running & fill_sane & (read_fill >= START_FILL[WIDTH-1:0]);
     wire underflow = running & read_enable & ~read_hold & ~fill_sane;
+    wire set_over  = (do_read & head_end) | underflow;
 
     // Step the read pointer
     wire                   read_wrap       = (read_index == LAST_INDEX);
@@ -237,15 +249,18 @@ module elastic_buffer #(
                 running <= 1'b0;
             end
 
+            // Carry out a command in the next ordered set's SKP words or not
+            // at all, so that an armed lane never acts after the deskew has
+            // aligned the lanes again at a SKPEND
             if (skp_add) begin
                 add_armed <= 1'b1;
-            end else if (skp_drop || repeat_skp) begin
+            end else if (skp_drop || repeat_skp || set_over) begin
                 add_armed <= 1'b0;
             end
 
             if (skp_drop) begin
                 drop_armed <= 1'b1;
-            end else if (skp_add || skip_skp) begin
+            end else if (skp_add || skip_skp || set_over) begin
                 drop_armed <= 1'b0;
             end
 

@@ -15,18 +15,17 @@ module skp_control #(
     output reg        skp_drop
 );
 
-    // The fill that matters is its peak: an empty buffer only skips a read
-    // slot on both lanes, but a full one loses words. The lane may bunch its
-    // valid-low cycles, so the fill rises and falls by up to that many words
-    // between ordered sets, on each lane at its own phase. The peak of both
-    // fills between two ordered sets is held between the two limits: a drop
-    // when it is over HIGH_PEAK, an add when it is under LOW_PEAK. The read
-    // side sees the write pointer about two words late, and the peak leaves
-    // three more entries for the words that arrive while a drop is pending.
-    localparam integer HIGH_LIMIT = ELASTIC_DEPTH - 5;
-    localparam integer LOW_LIMIT  = ELASTIC_DEPTH / 2 - 1;
-    localparam [4:0]   HIGH_PEAK  = HIGH_LIMIT[4:0];
-    localparam [4:0]   LOW_PEAK   = LOW_LIMIT[4:0];
+    // Hold the lowest fill near empty. An empty buffer only skips a read
+    // slot on both lanes, while a full one loses words. The swing of a
+    // lane's fill comes from its runs of valid-low cycles, the lane skew and
+    // the pointer delay, and no command lowers it, so the level is set by
+    // the trough and the whole depth is left for the swing above it. A drop
+    // follows a window whose lowest fill of both lanes stayed at DROP_TROUGH
+    // or more; an add follows a window in which both buffers ran empty and
+    // never held more than ADD_PEAK words. Neither command can undo the
+    // other's window, so the level does not oscillate without runs.
+    localparam [4:0] DROP_TROUGH = 5'd2;
+    localparam [4:0] ADD_PEAK    = 5'd1;
 
     // Read 32 of every 33 cycles, as the lanes deliver
     reg [5:0] slot_count;
@@ -43,11 +42,23 @@ module skp_control #(
 
     assign read_enable = (slot_count != 6'd32);
 
-    // Peak of both fills since the last ordered set
+    // Lowest and highest fill of both lanes since the last ordered set
+    reg        [4:0] trough;
     reg        [4:0] peak;
     reg              window_ready;
     reg              cooling;
-    wire       [4:0] lane_peak = (lane0_fill > lane1_fill) ? lane0_fill : lane1_fill;
+    wire       [4:0] lane_trough = (lane0_fill < lane1_fill) ? lane0_fill : lane1_fill;
+    wire       [4:0] lane_peak   = (lane0_fill > lane1_fill) ? lane0_fill : lane1_fill;
+
+    always @(posedge clock) begin
+        if (reset) begin
+            trough <= 5'd0;
+        end else if (ordered_set_end) begin
+            trough <= lane_trough;
+        end else if (lane_trough < trough) begin
+            trough <= lane_trough;
+        end
+    end
 
     always @(posedge clock) begin
         if (reset) begin
@@ -65,8 +76,8 @@ module skp_control #(
     // words just ahead of that set's end, after its window was taken, so
     // the decision that follows a command is skipped.
     wire decide = ordered_set_end & window_ready & ~cooling;
-    wire too_full  = (peak > HIGH_PEAK);
-    wire too_empty = (peak < LOW_PEAK);
+    wire too_full  = (trough >= DROP_TROUGH);
+    wire too_empty = (trough == 5'd0) & (peak <= ADD_PEAK);
 
     always @(posedge clock) begin
         if (reset) begin
