@@ -56,6 +56,7 @@
       "+test=skp +ppm=300 +skew=1 +phase_ps=1500 +cluster=3 +seed=4 +scan_clk",
       "+test=skp +ppm=-300 +skew=3 +phase_ps=300 +seed=5 +scan_clk",
       "+test=skp +ppm=-300 +skew=2 +phase_ps=2100 +cluster=8 +seed=9 +scan_clk",
+      "+test=skp +ppm=-300 +skew=2 +phase_ps=1700 +cluster=8 +lane1_run_phase=238 +seed=21 +scan_clk",
       "+test=resets +seed=6 +scan_clk",
       "+test=power +seed=7 +scan_clk",
       "+test=skpend +ppm=300 +skew=7 +phase_ps=2700 +seed=10 +scan_clk",
