@@ -130,12 +130,16 @@ lock-loop:
 # defaults are the limits that doc/plan.rst gives.
 SKP_EXPECT     ?= 1:7,4:6,6:4,8:2
 SKP_DEPTH      ?= 16
+SKP_RUNS       ?= 1,4,6,8
+SKP_SKEWS      ?= 0,1,2,3,4,5,6,7
 SKP_RUN_PHASES ?= -1
+SKP_JOBS       ?= 4
 skp-envelope:
 	@mkdir -p $(CHECKS_WORK)/skp_envelope_$(SKP_DEPTH)
 	python3 scripts/skp_envelope.py --sources $(RTL_port_link) $(shell cat tb/port_link_tb.f) \
 	  --top port_link_tb --libraries $(call check_cells,SS) --simulator '$(CHECK_SIMULATOR)' \
-	  --depth $(SKP_DEPTH) --run-phases=$(SKP_RUN_PHASES) --expect '$(SKP_EXPECT)' \
+	  --depth $(SKP_DEPTH) --clusters $(SKP_RUNS) --skews $(SKP_SKEWS) --run-phases=$(SKP_RUN_PHASES) \
+	  --jobs $(SKP_JOBS) --expect '$(SKP_EXPECT)' \
 	  --out $(CHECKS_WORK)/skp_envelope_$(SKP_DEPTH) 2>&1 | tee $(CHECKS_WORK)/skp_envelope_$(SKP_DEPTH).log
 
 # Each level's bench with the white-box checkers bound by module name, which

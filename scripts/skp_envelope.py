@@ -98,6 +98,23 @@ def main():
     print("in each column: " + ", ".join(f"{ppm:+d} ppm " + ("lane 0's runs" if phase < 0 else f"own runs at {phase}%")
                                          for ppm in offsets for phase in phases))
 
+    # Largest skew of each run length up to which every skew passes, at every offset and phase
+    limits = {}
+    for cluster in clusters:
+        limit = None
+        for skew in sorted(skews):
+            if any(results[(cluster, skew, ppm, phase)] != "pass" for ppm in offsets for phase in phases):
+                break
+            limit = skew
+        limits[cluster] = limit
+        if limit is None:
+            say(f"depth {args.depth}, run {cluster}: fails at skew {min(skews)}")
+        else:
+            say(f"depth {args.depth}, run {cluster}: passes up to skew {limit}, run + skew {cluster + limit}")
+    if all(limit is not None for limit in limits.values()):
+        say(f"depth {args.depth}: run + skew up to {min(cluster + limit for cluster, limit in limits.items())} "
+            f"for every run measured")
+
     errors = [point for point, result in results.items() if result == "error"]
     if errors:
         say(f"FAIL {len(errors)} runs stopped without a verdict, for example {errors[0]}")
