@@ -74,8 +74,9 @@ Receive lanes, one set per lane:
        SKPEND) into the elastic buffer
    * - ``elastic_buffer``
      - lane write, transmit read
-     - ``ELASTIC_DEPTH`` entries of flops, each a word and its 2-bit kind;
-       add or drop of one SKP word on command
+     - ``ELASTIC_DEPTH`` entries of flops, each a word, its 2-bit kind and
+       the lap in which it was written; add or drop of one SKP word on
+       command
    * - ``scrambler_lfsr``
      - none
      - one word's step of the 23-bit LFSR: 32 keystream bits and the next
@@ -85,13 +86,18 @@ The elastic buffer's write pointer crosses to the transmit clock in a cyclic
 Gray code of 2 x ``ELASTIC_DEPTH`` steps, one ``sync_bit`` per bit, and an
 assertion checks that every step changes one bit. The read pointer stays on
 the transmit clock and is binary. The lane cannot be stalled, so the buffer
-has no full check, and the read side keeps the fill in range instead. Reads
-start once two words are in. Both lanes read in the same slots: a lane reads
-only while the other has a word or is held by deskew, so an empty buffer
-skips a slot on both lanes and the bonded pairs stay aligned across a run of
-valid-low cycles on one lane. A fill out of range stops the reads until the
-start level returns. An add repeats a SKP word. A drop skips one, and the
-lane makes up the lost read in the next empty slot.
+has no full check. Instead the read side compares the lap stored with the
+entry at its read index with its own lap, and an entry from the next lap
+has been overwritten. Reads start once one word is in. Both lanes read in
+the same slots: a lane reads only while the other has a word or is held by
+deskew, so an empty buffer skips a slot on both lanes and the bonded pairs
+stay aligned across a run of valid-low cycles on one lane. A fill out of
+range or an overwritten entry is not read, and it stops the reads until the
+start level returns, so the words lost reach the framer as a damaged
+packet. An add repeats a SKP word. A drop skips one, and the lane makes up
+the lost read in the next empty slot. A command is carried out in the SKP
+words of the next ordered set, and it lapses at that set's SKPEND or when
+the reads stop.
 
 Transmit clock side of the receive path, one per port:
 
@@ -103,11 +109,11 @@ Transmit clock side of the receive path, one per port:
      - function
    * - ``skp_control``
      - transmit
-     - reads both buffers 32 cycles in 33; keeps the peak of both fills
-       between two ordered sets and, at the second, sends one drop to both
-       lanes when the peak is over ``ELASTIC_DEPTH`` - 5, or one add when it
-       is under ``ELASTIC_DEPTH``/2 - 1; skips the decision that follows a
-       command
+     - reads both buffers 32 cycles in 33; keeps the lowest and the highest
+       fill of both lanes between two ordered sets and, at the second, sends
+       one drop to both lanes when the lowest stayed at 2 or more, or one
+       add when both buffers ran empty and neither held more than one word;
+       skips the decision that follows a command
    * - ``rx_deskew_bond``
      - transmit
      - holds the earlier lane at its SKPEND until the other lane reaches
@@ -178,10 +184,9 @@ because only data words advance it. The deskew handles this as follows.
 
 The case of release 1.1 does not depend on the lane skew or the clock
 offset, because bonded lanes read each slot together and the skew stays in
-the fills. It holds at the largest skew that the receive tolerance accepts
-(seven words with single valid-low cycles) at both ends of ±300 ppm, and
-with a run of valid-low cycles inside the ordered set, which skips the same
-slots on both lanes.
+the fills. It holds at seven words of skew with single valid-low cycles at
+both ends of ±300 ppm, and with a run of valid-low cycles inside the ordered
+set, which skips the same slots on both lanes.
 
 Core path, on the gated ``core_clk``:
 

@@ -98,7 +98,8 @@ def main():
     print("in each column: " + ", ".join(f"{ppm:+d} ppm " + ("lane 0's runs" if phase < 0 else f"own runs at {phase}%")
                                          for ppm in offsets for phase in phases))
 
-    # Largest skew of each run length up to which every skew passes, at every offset and phase
+    # Largest skew of each run length up to which every skew passes, at every offset and phase; a run
+    # length that passes the largest skew measured may take more
     limits = {}
     for cluster in clusters:
         limit = None
@@ -109,11 +110,14 @@ def main():
         limits[cluster] = limit
         if limit is None:
             say(f"depth {args.depth}, run {cluster}: fails at skew {min(skews)}")
+        elif limit == max(skews):
+            say(f"depth {args.depth}, run {cluster}: passes every skew up to {limit}, run + skew at least {cluster + limit}")
         else:
             say(f"depth {args.depth}, run {cluster}: passes up to skew {limit}, run + skew {cluster + limit}")
-    if all(limit is not None for limit in limits.values()):
-        say(f"depth {args.depth}: run + skew up to {min(cluster + limit for cluster, limit in limits.items())} "
-            f"for every run measured")
+    bounded = [cluster + limit for limit, cluster in ((limits[c], c) for c in clusters)
+               if limit is not None and limit < max(skews)]
+    if all(limit is not None for limit in limits.values()) and bounded:
+        say(f"depth {args.depth}: run + skew up to {min(bounded)} at every run length whose limit was found")
 
     errors = [point for point, result in results.items() if result == "error"]
     if errors:

@@ -95,8 +95,7 @@ module elastic_buffer #(
     localparam integer           LAST_ENTRY = ELASTIC_DEPTH - 1;
     localparam [INDEX_WIDTH-1:0] LAST_INDEX = LAST_ENTRY[INDEX_WIDTH-1:0];
 
-    // Each entry holds its word, its kind and the lap in which it was
-    // written
+    // Entries: write lap, kind, word
     reg [34:0] entries [0:ELASTIC_DEPTH-1];
 
     // Write side
@@ -213,9 +212,11 @@ module elastic_buffer #(
 
     // Start at the start level. An empty buffer only skips the slot, and the
     // other lane skips it too through read_allow, so the lanes stay paired
-    // across a run of valid-low cycles on the lane. A fill out of range or
-    // an overwritten entry stops the reads until the start level comes back,
-    // so the words lost show as a damaged packet.
+    // across a run of valid-low cycles on the lane. The start level is one
+    // word, because a lane that held a word without running would let the
+    // other lane read alone. A fill out of range or an overwritten entry
+    // stops the reads until the start level comes back, so the words lost
+    // show as a damaged packet.
     wire start     = ~running & fill_sane & (read_fill >= START_FILL[WIDTH-1:0]);
     wire underflow = running & read_enable & ~read_hold & ~fill_sane;
     wire set_over  = (do_read & head_end) | underflow;

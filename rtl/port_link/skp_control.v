@@ -15,15 +15,11 @@ module skp_control #(
     output reg        skp_drop
 );
 
-    // Hold the lowest fill near empty. An empty buffer only skips a read
-    // slot on both lanes, while a full one loses words. The swing of a
-    // lane's fill comes from its runs of valid-low cycles, the lane skew and
-    // the pointer delay, and no command lowers it, so the level is set by
-    // the trough and the whole depth is left for the swing above it. A drop
-    // follows a window whose lowest fill of both lanes stayed at DROP_TROUGH
-    // or more; an add follows a window in which both buffers ran empty and
-    // never held more than ADD_PEAK words. Neither command can undo the
-    // other's window, so the level does not oscillate without runs.
+    // Steer by the lowest fill, not the highest. An empty buffer only skips
+    // a slot on both lanes, and the swing above the trough comes from the
+    // runs, the skew and the pointer delay, which no command lowers. An add
+    // needs a window that ran empty with a low peak, so that an add and a
+    // drop never follow each other without runs.
     localparam [4:0] DROP_TROUGH = 5'd2;
     localparam [4:0] ADD_PEAK    = 5'd1;
 
