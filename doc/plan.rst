@@ -112,22 +112,108 @@ Elastic depth
 The plan set ``ELASTIC_DEPTH`` to 12 and accepted 8 to 16 after the first
 synthesis. At depth 12 the partition synthesized to 14,999 cells, well
 under the 24,000 planned, and depth 16 gave 16,964 on the RTL of that
-time (run 8). Depth 16 tolerates about seven words of skew between the
-lanes, against about four at depth 12, so the partition uses 16 and stays
+time (run 8). Depth 16 takes at least four words more of valid-low runs
+and lane skew than depth 12 (table below), so the partition uses 16 and stays
 well under its planned size. The signed-off partition synthesizes to
 16,606 cells and has 19,852 cells placed after the clock tree and repairs
 (run 38).
 
 A PHY may bunch its valid-low cycles, one in 33 on average, into runs of
-several. Each run lowers the fill by as many words on that lane alone, so
-the depth has to hold the run, the skew and the two words by which the read
-side sees the write pointer late. With both lanes reading in the same slots
-and the SKP decision taken from the peak fill, the partition's bench passes
-at ±300 ppm with runs of N valid-low cycles and up to 10 - N words of skew
-(runs of 1 to at least 7 words, 4 to 6, 6 to 4, 8 to 2; ``make
-skp-envelope``, recorded in runs/receive_valid_gaps.rst). Runs of 8 with 3
-words of skew pass at -300 ppm and lose a payload at +300 ppm: that is the
-depth's limit, and no bench run asks for it.
+several, on each lane at its own phase. Each run lowers the fill of that
+lane alone. An empty buffer only skips a read slot on both lanes, so the
+SKP control holds the lowest fill of the two lanes near empty, and the lane
+that holds the skew then peaks at about the run, the skew and the three
+words by which the read side sees the write pointer late. A lane whose
+fill passes the depth loses words, which reach the framer as a damaged
+packet.
+
+The table gives, for each depth and run length, the largest lane skew at
+which the partition's bench passes at +300 and -300 ppm with lane 1's runs
+at 0, 25, 50, 75 and 90% of the run period (``make skp-envelope
+SKP_DEPTH=16 SKP_RUNS=1,2,4,6,8 SKP_SKEWS=0,1,2,3,4,5,6,7,8,9,10
+SKP_RUN_PHASES=0,25,50,75,90 SKP_EXPECT=`` for depth 16, and the skews
+up to the depth minus 5 for the others). A dash marks a run length that fails without skew, and
+a skew marked "at least" is the largest that was run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - depth
+     - run 1
+     - run 2
+     - run 4
+     - run 6
+     - run 8
+     - run + skew
+   * - 16
+     - at least 10
+     - at least 10
+     - 8
+     - 6
+     - 4
+     - 12
+   * - 15
+     - at least 10
+     - 9
+     - 7
+     - 5
+     - 2
+     - 10
+   * - 14
+     - 8
+     - 8
+     - 6
+     - 4
+     - 1
+     - 9
+   * - 13
+     - 7
+     - 7
+     - 5
+     - 3
+     - 1
+     - 8
+   * - 12
+     - 6
+     - 5
+     - 4
+     - 2
+     - 0
+     - 7
+   * - 11
+     - 5
+     - 4
+     - 3
+     - 1
+     - -
+     - 6, runs up to 6
+   * - 10
+     - 4
+     - 3
+     - 1
+     - 0
+     - -
+     - 5, runs up to 6
+   * - 9
+     - 3
+     - 2
+     - 0
+     - -
+     - -
+     - 4, runs up to 4
+   * - 8
+     - 2
+     - 1
+     - -
+     - -
+     - -
+     - 3, runs up to 2
+
+Depth 16 therefore takes runs of N valid-low cycles with up to 12 - N words
+of skew for runs of 2 to 8, two words more than the target of 10 - N. With
+the runs at the same phase on both lanes (``SKP_RUN_PHASES=-1``) it takes
+up to 11 - N. The last column is the smallest run plus skew over the run
+lengths whose limit was found.
 
 Size of the top
 ~~~~~~~~~~~~~~~

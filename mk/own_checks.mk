@@ -126,13 +126,14 @@ lock-loop:
 # Receive tolerance: the partition bench's SKP run over runs of valid-low
 # cycles and lane skew, at ELASTIC_DEPTH SKP_DEPTH. SKP_RUN_PHASES gives
 # lane 1 its own runs, in percent of the period (-1 keeps lane 0's runs).
-# SKP_EXPECT lists run:skew pairs that must pass at both offsets; the
-# defaults are the limits that doc/plan.rst gives.
-SKP_EXPECT     ?= 1:7,4:6,6:4,8:2
+# SKP_EXPECT lists run:skew pairs that must pass at both offsets and every
+# phase; the defaults hold depth 16 to the target of run plus skew up to 10
+# that Design plan, Elastic depth gives.
+SKP_EXPECT     ?= 1:9,2:8,4:6,6:4,8:2
 SKP_DEPTH      ?= 16
-SKP_RUNS       ?= 1,4,6,8
-SKP_SKEWS      ?= 0,1,2,3,4,5,6,7
-SKP_RUN_PHASES ?= -1
+SKP_RUNS       ?= 1,2,4,6,8
+SKP_SKEWS      ?= 0,1,2,3,4,5,6,7,8,9,10
+SKP_RUN_PHASES ?= -1,0,25,50,75,90
 SKP_JOBS       ?= 4
 skp-envelope:
 	@mkdir -p $(CHECKS_WORK)/skp_envelope_$(SKP_DEPTH)
