@@ -2,7 +2,7 @@
 
 `timescale 1ns/1ps
 
-// SKP decisions against the fill bounds, bound into the SKP control
+// SKP decisions against the lowest and highest fill of each window, bound into the SKP control
 module skp_decision_check #(
   parameter int ELASTIC_DEPTH = 16
 ) (
@@ -12,13 +12,15 @@ module skp_decision_check #(
   input logic [4:0] lane1_fill,
   input logic       ordered_set_end,
   input logic       skp_add,
-  input logic       skp_drop
+  input logic       skp_drop,
+  input logic       window_ready
 );
   import link_pkg::*;
 
-  localparam int HIGH_BOUND = ELASTIC_DEPTH - 5;
-  localparam int LOW_BOUND = ELASTIC_DEPTH / 2 - 1;
+  localparam int DROP_TROUGH = 2;
+  localparam int ADD_PEAK = 1;
 
+  int trough = 0;
   int peak = 0;
   bit window_started = 0;
   bit after_command = 0;
@@ -28,20 +30,27 @@ module skp_decision_check #(
   initial port_probe_pkg::bound++;
 
   always @(posedge clock) begin
+    int lane_trough;
     int lane_peak;
+    lane_trough = lane0_fill < lane1_fill ? int'(lane0_fill) : int'(lane1_fill);
     lane_peak = lane0_fill > lane1_fill ? int'(lane0_fill) : int'(lane1_fill);
     port_probe_pkg::lane0_fill = int'(lane0_fill);
     if (reset !== 1'b0) begin
+      trough = 0;
       peak = 0;
       window_started = 0;
       after_command = 0;
       want_add = 0;
       want_drop = 0;
     end else begin
+      // Check that the fills since reset are not taken for a whole window
+      if (!window_started && window_ready === 1'b1)
+        fail("SKP control: a window counts as whole before the first ordered set");
+
       // Compare the command with the decision of the last ordered set
       if (skp_add !== want_add || skp_drop !== want_drop)
-        fail($sformatf("SKP control: add %b drop %b, expected add %b drop %b (peak fill %0d, bounds %0d to %0d)",
-                       skp_add, skp_drop, want_add, want_drop, peak, LOW_BOUND, HIGH_BOUND));
+        fail($sformatf("SKP control: add %b drop %b, expected add %b drop %b (fill %0d to %0d)",
+                       skp_add, skp_drop, want_add, want_drop, trough, peak));
       if (skp_add === 1'b1)
         port_probe_pkg::skp_adds++;
       if (skp_drop === 1'b1)
@@ -53,14 +62,18 @@ module skp_decision_check #(
       if (ordered_set_end === 1'b1) begin
         if (window_started && !after_command) begin
           port_probe_pkg::skp_decisions++;
-          want_drop = peak > HIGH_BOUND;
-          want_add = peak < LOW_BOUND;
+          want_drop = trough >= DROP_TROUGH;
+          want_add = trough == 0 && peak <= ADD_PEAK;
         end
         after_command = want_add | want_drop;
         window_started = 1;
+        trough = lane_trough;
         peak = lane_peak;
-      end else if (lane_peak > peak) begin
-        peak = lane_peak;
+      end else begin
+        if (lane_trough < trough)
+          trough = lane_trough;
+        if (lane_peak > peak)
+          peak = lane_peak;
       end
     end
   end
@@ -73,15 +86,18 @@ module elastic_start_check #(
   input logic       read_clock,
   input logic       read_reset,
   input logic       read_enable,
+  input logic       read_hold,
+  input logic       running,
   input logic       do_read,
   input logic [4:0] fill
 );
   import link_pkg::*;
 
-  localparam int START_LEVEL = 2;
+  localparam int START_LEVEL = 1;
 
   int    lane;
   bit    stopped = 1;
+  bit    stop_due = 0;
   string path;
 
   // Tell the lanes apart by the buffer's instance name
@@ -95,6 +111,12 @@ module elastic_start_check #(
   end
 
   always @(posedge read_clock) begin
+    // Check that a fill out of range in a read slot without hold stops the reads
+    if (read_reset === 1'b0 && stop_due)
+      check(running !== 1'b1, $sformatf("%s: reads go on after a fill out of range", path));
+    stop_due = read_reset === 1'b0 && running === 1'b1 && read_enable === 1'b1 && read_hold === 1'b0 &&
+               fill > ELASTIC_DEPTH;
+
     if (read_reset !== 1'b0) begin
       stopped = 1;
     end else if (fill > ELASTIC_DEPTH) begin
@@ -233,13 +255,16 @@ bind skp_control skp_decision_check #(.ELASTIC_DEPTH(ELASTIC_DEPTH)) u_skp_check
   .lane1_fill      (lane1_fill),
   .ordered_set_end (ordered_set_end),
   .skp_add         (skp_add),
-  .skp_drop        (skp_drop)
+  .skp_drop        (skp_drop),
+  .window_ready    (window_ready)
 );
 
 bind elastic_buffer elastic_start_check #(.ELASTIC_DEPTH(ELASTIC_DEPTH)) u_start_check (
   .read_clock  (read_clock),
   .read_reset  (read_reset),
   .read_enable (read_enable),
+  .read_hold   (read_hold),
+  .running     (running),
   .do_read     (do_read),
   .fill        (fill)
 );
