@@ -70,7 +70,8 @@
       "+test=inactivity +seed=26 +scan_clk",
       "+test=inactivity +credit +seed=27 +scan_clk",
       "+test=lost_credits +seed=28 +scan_clk",
-      "+test=double_lgo +seed=29 +scan_clk"
+      "+test=double_lgo +seed=29 +scan_clk",
+      "+test=unknowns +seed=30 +scan_clk"
     ]
   },
   "spec": "doc/plan.rst",

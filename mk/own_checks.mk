@@ -155,8 +155,8 @@ skp-envelope:
 PROBES_WORK      ?= build/probes
 PROBES_port_link  = tb/port_link_probes.sv
 PROBES_link_top   = tb/port_link_probes.sv tb/link_top_probes.sv
-PROBES_BOUND_port_link = 4
-PROBES_BOUND_link_top  = 57
+PROBES_BOUND_port_link = 5
+PROBES_BOUND_link_top  = 65
 MUTANT_CASES     ?= tests/cases/mutants
 PROBE_RUNS       ?=
 PROBE_JOBS       ?= 2

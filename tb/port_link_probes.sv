@@ -246,6 +246,28 @@ module deskew_check #(
   end
 endmodule
 
+// Selects that must stay known after reset, bound into the tracker. In a
+// four-state run the engine may offer unknown data while its valid is low.
+module known_select_check (
+  input logic clock,
+  input logic reset,
+  input logic header_waiting_class,
+  input logic credit_gained
+);
+  import link_pkg::*;
+
+  bit reported = 0;
+
+  initial port_probe_pkg::bound++;
+
+  always @(posedge clock)
+    if (reset === 1'b0 && !reported && $isunknown({header_waiting_class, credit_gained})) begin
+      reported = 1;
+      fail($sformatf("tracker: header_waiting_class %b and credit_gained %b after reset, unknown", header_waiting_class,
+                     credit_gained));
+    end
+endmodule
+
 // Checkers inside the partition. The binds name modules rather than instances, so a design whose
 // hierarchy was flattened still builds, with these checks left out.
 bind skp_control skp_decision_check #(.ELASTIC_DEPTH(ELASTIC_DEPTH)) u_skp_check (
@@ -280,4 +302,11 @@ bind rx_deskew_bond deskew_check #(.ELASTIC_DEPTH(ELASTIC_DEPTH)) u_deskew_check
   .lane1_hold      (lane1_hold),
   .ordered_set_end (ordered_set_end),
   .bond_valid      (bond_valid)
+);
+
+bind link_tracker known_select_check u_known_select_check (
+  .clock                (clock),
+  .reset                (reset),
+  .header_waiting_class (header_waiting_class),
+  .credit_gained        (credit_gained)
 );

@@ -511,18 +511,32 @@ module tx_framer (
     end
 
     // Report the words of each new header for its retry entry
+    wire new_header_word;
+
+    assign new_header_word = step && !source_replay && (send == SEND_HEADER0 || send == SEND_HEADER1 || send == SEND_HEADER2 || send == SEND_HEADER3);
+
     always @(posedge clock) begin
         if (framer_reset) begin
             header_word_valid <= 1'b0;
         end else begin
-            header_word_valid <= step && !source_replay && (send == SEND_HEADER0 || send == SEND_HEADER1 || send == SEND_HEADER2 || send == SEND_HEADER3);
+            header_word_valid <= new_header_word;
+        end
+    end
+
+    // The entry and word numbers address the top's header store in every
+    // cycle, so they start from a defined value and change only with a word
+    always @(posedge clock) begin
+        if (framer_reset) begin
+            header_word_entry <= 2'd0;
+            header_word_index <= 2'd0;
+        end else if (new_header_word) begin
+            header_word_entry <= buffer_sequence[1:0];
+            header_word_index <= send[1:0] - 2'd2;
         end
     end
 
     always @(posedge clock) begin
         if (step) begin
-            header_word_entry <= buffer_sequence[1:0];
-            header_word_index <= send[1:0] - 2'd2;
             header_word_data <= unit_data;
         end
     end
