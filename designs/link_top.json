@@ -101,7 +101,6 @@
       "+test=power +seed=8",
       "+test=contention +seed=9",
       "+test=stall +seed=10",
-      "+test=pool_load +seed=11",
       "+test=u1_work +seed=12",
       "+test=core_pulse +seed=13"
     ]

@@ -56,22 +56,11 @@
       "+test=skp +ppm=300 +skew=1 +phase_ps=1500 +cluster=3 +seed=4 +scan_clk",
       "+test=skp +ppm=-300 +skew=3 +phase_ps=300 +seed=5 +scan_clk",
       "+test=skp +ppm=-300 +skew=2 +phase_ps=2100 +cluster=8 +seed=9 +scan_clk",
-      "+test=skp +ppm=-300 +skew=2 +phase_ps=1700 +cluster=8 +lane1_run_phase=238 +seed=21 +scan_clk",
       "+test=resets +seed=6 +scan_clk",
       "+test=power +seed=7 +scan_clk",
       "+test=skpend +ppm=300 +skew=7 +phase_ps=2700 +seed=10 +scan_clk",
       "+test=skpend +ppm=-300 +skew=7 +phase_ps=1200 +seed=11 +scan_clk",
-      "+test=skpend +ppm=300 +skew=6 +phase_ps=600 +cluster=4 +seed=12 +scan_clk",
-      "+test=u1_work +seed=21 +scan_clk",
-      "+test=u1_work +credit +seed=22 +scan_clk",
-      "+test=lost_lau +wake=device +seed=23 +scan_clk",
-      "+test=lost_lau +wake=port +seed=24 +scan_clk",
-      "+test=resume_u3 +seed=25 +scan_clk",
-      "+test=inactivity +seed=26 +scan_clk",
-      "+test=inactivity +credit +seed=27 +scan_clk",
-      "+test=lost_credits +seed=28 +scan_clk",
-      "+test=double_lgo +seed=29 +scan_clk",
-      "+test=unknowns +seed=30 +scan_clk"
+      "+test=skpend +ppm=300 +skew=6 +phase_ps=600 +cluster=4 +seed=12 +scan_clk"
     ]
   },
   "spec": "doc/plan.rst",

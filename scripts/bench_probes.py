@@ -40,6 +40,15 @@ def bench_setup(design_path, runs_path):
     # Keep the run list and the design's plusargs in step
     if runs != design["bench"]["plusargs"]:
         raise Unparsed(f"{runs_path} differs from the plusargs of {design_path}")
+
+    # The sign-off bench takes twelve runs; the directed runs beyond them
+    # stand beside the list and run only here
+    project_path = runs_path[:-len(".runs")] + ".project.runs" if runs_path.endswith(".runs") else ""
+    if project_path and os.path.exists(project_path):
+        extra = read_runs(project_path)
+        if not extra or set(extra) & set(runs) or len(set(extra)) != len(extra):
+            raise Unparsed(f"{project_path} is empty, repeats a run or repeats a run of {runs_path}")
+        runs = runs + extra
     period = design["clocks"][0]["period_ns"]
     return design, runs, period
 

@@ -48,6 +48,21 @@ def main():
 
     try:
         sources = [os.path.abspath(path) for path in args.sources]
+
+        # Build another depth from a copy of the partition's top with that default
+        if args.depth != 16:
+            tops = [path for path in sources if os.path.basename(path) == "port_link.v"]
+            if len(tops) != 1:
+                raise Unparsed(f"{len(tops)} copies of port_link.v among the sources, expected one")
+            with open(tops[0]) as text:
+                top_text, count = re.subn(r"parameter ELASTIC_DEPTH = 16\b", f"parameter ELASTIC_DEPTH = {args.depth}",
+                                          text.read())
+            if count != 1:
+                raise Unparsed(f"{tops[0]} does not set ELASTIC_DEPTH = 16 once")
+            copy = os.path.join(args.out, f"port_link_depth{args.depth}.v")
+            with open(copy, "w") as text:
+                text.write(top_text)
+            sources[sources.index(tops[0])] = copy
         if args.libraries:
             needed = set()
             for source in args.sources:
@@ -65,8 +80,7 @@ def main():
         cycles = -1 if phase < 0 else round(phase * 33 * cluster / 100) % (33 * cluster)
         plusargs = ["+test=skp", f"+ppm={ppm}", f"+skew={skew}", f"+phase_ps={args.phase_ps}",
                     f"+cluster={cluster}", f"+lane1_run_phase={cycles}", f"+seed={args.seed}"]
-        command = (shlex.split(args.simulator) + sources + ["--top", args.top, "-G", f"ELASTIC_DEPTH={args.depth}"]
-                   + plusargs)
+        command = shlex.split(args.simulator) + sources + ["--top", args.top] + plusargs
         result = subprocess.run(command, cwd=args.out, capture_output=True, text=True)
         with open(os.path.join(args.out, name + ".log"), "w") as log:
             log.write(" ".join(shlex.quote(word) for word in command) + "\n")

@@ -144,8 +144,8 @@ module pool_wait_check (
   input logic        reset,
   input logic [3:0]  beat_write,
   input logic [31:0] request_pair,
-  input logic [7:0]  request_write,
-  input logic [7:0]  grant,
+  input logic [31:0] request_write,
+  input logic [31:0] grant,
   input logic [7:0]  write_pending,
   input logic [47:0] write_line,
   input logic [7:0]  write_grant,
@@ -156,10 +156,14 @@ module pool_wait_check (
 );
   import link_pkg::*;
 
+  // Seven other urgent grants, the request's own and the request register.
+  // A read whose own engine's write takes its pair first waits that twice.
   localparam int WAIT_LIMIT = 9;
+  localparam int SHARED_WAIT_LIMIT = 2 * WAIT_LIMIT;
 
   int write_wait[8];
   int read_wait[8];
+  bit read_shared[8];
   logic [3:0] asked_pair[8];
 
   initial top_probe_pkg::bound++;
@@ -171,19 +175,18 @@ module pool_wait_check (
       if (reset !== 1'b0) begin
         write_wait[engine] = 0;
         read_wait[engine] = 0;
+        read_shared[engine] = 0;
         asked_pair[engine] = '0;
         continue;
       end
 
       // Check that a requested line write is asked for again until granted
-      if (asked_pair[engine] != '0 && (request_write[engine] !== 1'b1 ||
-                                       request_pair[engine*4 +: 4] !== asked_pair[engine])) begin
+      if (asked_pair[engine] != '0 && request_write[engine*4 +: 4] !== asked_pair[engine]) begin
         top_probe_pkg::withdrawn_writes++;
-        check(0, $sformatf("%m: engine %0d withdrew its receive line write at pair mask %b before the grant (now %s at %b)",
-                           engine, asked_pair[engine], request_write[engine] === 1'b1 ? "write" : "read",
-                           request_pair[engine*4 +: 4]));
+        check(0, $sformatf("%m: engine %0d withdrew its receive line write at pair mask %b before the grant (now write at %b, any request at %b)",
+                           engine, asked_pair[engine], request_write[engine*4 +: 4], request_pair[engine*4 +: 4]));
       end
-      asked_pair[engine] = request_write[engine] === 1'b1 && grant[engine] !== 1'b1 ? request_pair[engine*4 +: 4] : '0;
+      asked_pair[engine] = (grant[engine*4 +: 4] & request_write[engine*4 +: 4]) == '0 ? request_write[engine*4 +: 4] : '0;
 
       pair = (int'(write_line[engine*6 +: 2]) + engine) % 4;
       if (write_pending[engine] === 1'b1 && beat_write[pair] !== 1'b1)
@@ -199,13 +202,17 @@ module pool_wait_check (
       pair = (int'(read_line[engine*6 +: 2]) + engine) % 4;
       if (read_want[engine] === 1'b1 && read_urgent[engine] === 1'b1 && beat_write[pair] !== 1'b1)
         read_wait[engine]++;
+      if (read_wait[engine] > 0 && grant[engine*4 + pair] === 1'b1 && request_write[engine*4 + pair] === 1'b1)
+        read_shared[engine] = 1;
       if (read_wait[engine] > top_probe_pkg::longest_read_wait)
         top_probe_pkg::longest_read_wait = read_wait[engine];
-      check(read_wait[engine] <= WAIT_LIMIT,
+      check(read_wait[engine] <= (read_shared[engine] ? SHARED_WAIT_LIMIT : WAIT_LIMIT),
             $sformatf("%m: engine %0d urgent transmit line read at pair %0d waiting %0d cycles without a beat write there, at most %0d",
-                      engine, pair, read_wait[engine], WAIT_LIMIT));
-      if (read_want[engine] !== 1'b1 || read_urgent[engine] !== 1'b1 || read_grant[engine] === 1'b1)
+                      engine, pair, read_wait[engine], read_shared[engine] ? SHARED_WAIT_LIMIT : WAIT_LIMIT));
+      if (read_want[engine] !== 1'b1 || read_urgent[engine] !== 1'b1 || read_grant[engine] === 1'b1) begin
         read_wait[engine] = 0;
+        read_shared[engine] = 0;
+      end
     end
   end
 endmodule

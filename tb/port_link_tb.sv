@@ -17,9 +17,7 @@ package port_probe_pkg;
   int  restarts[2] = '{0, 0};
 endpackage
 
-module port_link_tb #(
-  parameter int ELASTIC_DEPTH = 16
-);
+module port_link_tb;
 
   import link_pkg::*;
   import partner_pkg::*;
@@ -118,9 +116,7 @@ module port_link_tb #(
   logic         wake_clock_on;
   logic [3:0]   scan_out;
 
-  port_link #(
-    .ELASTIC_DEPTH (ELASTIC_DEPTH)
-  ) dut (
+  port_link dut (
     .core_clk            (core_clk),
     .pipe_rx0_clk        (pipe_rx0_clk),
     .pipe_rx1_clk        (pipe_rx1_clk),
@@ -1914,8 +1910,7 @@ module port_link_tb #(
     $display("lane clocks %0d ps, lane 1 %0d ps and %0d words behind lane 0", phy.partner.rx_period_ps, phase_ps, skew);
     engine.unknown_idle_data = test == "unknowns";
     if (lane1_run_phase >= 0)
-      $display("lane 1 runs its valid-low cycles %0d cycles into each period, elastic depth %0d", lane1_run_phase,
-               ELASTIC_DEPTH);
+      $display("lane 1 runs its valid-low cycles %0d cycles into each period", lane1_run_phase);
     engine.to_engine = phy.partner.to_dut;
     engine.from_engine = phy.partner.from_dut;
     apply_reset();
