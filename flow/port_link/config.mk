@@ -23,3 +23,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
 export PLACE_DENSITY       = 0.62
+
+# Global route
+# Repair the test mode and scan enable trees, whose slew case analysis hides
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/case_net_repair.tcl
