@@ -27,6 +27,7 @@ global_route -start_incremental
 # string go in any order, since each joins its neighbours' nets.
 set touched {}
 set removed 0
+set kept 0
 foreach name $names {
   set inst [$block findInst $name]
   if { $inst eq "NULL" } {
@@ -47,8 +48,11 @@ foreach name $names {
   if { $input eq {} || $output eq {} } {
     error "hold_trim: $name is not a buffer between two nets"
   }
-  if { [llength [$output getBTerms]] > 0 && [llength [$input getBTerms]] > 0 } {
-    error "hold_trim: $name joins two ports"
+  # Keep a cell next to a port, which would otherwise meet logic with no
+  # buffer between them
+  if { [llength [$output getBTerms]] > 0 || [llength [$input getBTerms]] > 0 } {
+    incr kept
+    continue
   }
   foreach iterm [$inst getITerms] {
     if { [$iterm getNet] ne "NULL" } {
@@ -70,6 +74,7 @@ foreach name $names {
   incr removed
 }
 say "hold cells taken out: $removed"
+say "hold cells kept next to a port: $kept"
 
 # Route the nets that took the loads again
 set touched [lsort -unique $touched]
