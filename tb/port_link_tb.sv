@@ -1701,6 +1701,25 @@ module port_link_tb;
       phy.partner.refuse_count = 0;
       wait_core(300);
     end
+
+    // A resume taken in U0 leaves nothing pending: the next U1 entry holds
+    engine.config_write(REG_CONTROL, CONTROL_RESUME);
+    wait_core(300);
+    engine.config_write(REG_U1_LIMIT, 24'd10);
+    engine.config_write(REG_CONTROL, CONTROL_U1);
+    wait_state(STATE_U1, 20000, "U1 after the resumes");
+    for (int cycle = 0; cycle < 2000; cycle++) begin
+      @(posedge core_clk);
+      if (status_link_state !== STATE_U1 && status_link_state !== STATE_U2) begin
+        fail($sformatf("link left U1 %0d cycles after entering it with nothing to send (state %0d)", cycle,
+                       status_link_state));
+        break;
+      end
+    end
+    engine.config_write(REG_CONTROL, CONTROL_RESUME);
+    wait_state(STATE_U0, 20000, "U0 after the resume from U1");
+    engine.config_write(REG_CONTROL, 24'd0);
+
     partner_sends(3, 0, 300);
     engine_sends(3, 0, 300);
     drain(20000);
