@@ -97,17 +97,27 @@ def main():
             verdict, detail = "survived", f"all {len(results)} runs pass"
             if "note" in mutant:
                 detail += f"; {mutant['note']}"
+
+        # A survivor that no run reaches yet stays listed as a miss, with its reason
+        if "listed_miss" in mutant:
+            if verdict == "survived":
+                verdict, detail = "listed", f"{detail}; listed miss: {mutant['listed_miss']}"
+            elif verdict == "caught":
+                verdict, detail = "stale", f"{detail}; caught, but listed as a miss"
         rows.append((name, mutant["signoff_id"], verdict, detail, time.time() - start))
 
     # Print one row a mutant
     say("results:")
     for name, number, verdict, detail, seconds in rows:
         print(f"  {name:<20} {str(number):>4}  {verdict:<8} {seconds:5.0f} s  {detail}", flush=True)
-    missed = [row[0] for row in rows if row[2] != "caught"]
+    listed = [row[0] for row in rows if row[2] == "listed"]
+    missed = [row[0] for row in rows if row[2] not in ("caught", "listed")]
     if missed:
-        say(f"FAIL not caught: {' '.join(missed)}")
+        say(f"FAIL not caught, or caught and still listed as a miss: {' '.join(missed)}")
         return 1
-    say(f"done, {len(rows)} mutants caught")
+    if listed:
+        say(f"listed misses, which no run catches: {' '.join(listed)}")
+    say(f"done, {len(rows) - len(listed)} mutants caught, {len(listed)} listed misses")
     return 0
 
 
