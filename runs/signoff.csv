@@ -97,3 +97,42 @@ port_link_eco1,setup_slack_ns,0.057332
 port_link_eco1,synth_cells,16572
 port_link_eco1,timed_endpoints,17990
 port_link_eco1,wire_length_um,92400.6
+port_link_1v3,bench_idle_end_ns,10604
+port_link_1v3,bench_idle_start_ns,9104
+port_link_1v3,bench_line_rate_pct,99.83
+port_link_1v3,bench_load_end_ns,6042
+port_link_1v3,bench_load_start_ns,2042
+port_link_1v3,bench_wake_ns,88
+port_link_1v3,cell_area_um2,3260.88
+port_link_1v3,core_area_um2,4959.77
+port_link_1v3,die_area_um2,5288.34
+port_link_1v3,excepted_endpoints,762
+port_link_1v3,exceptions,24
+port_link_1v3,hold_slack_ns,0.00954
+port_link_1v3,max_delays_ns,4.199
+port_link_1v3,period_ns,1
+port_link_1v3,power_mw,6.76325
+port_link_1v3,setup_slack_ns,0.053133
+port_link_1v3,synth_cells,16961
+port_link_1v3,timed_endpoints,18206
+port_link_1v3,wire_length_um,88952.3
+link_top_1v3,bench_idle_end_ns,17979
+link_top_1v3,bench_idle_start_ns,15979
+link_top_1v3,bench_line_rate_pct,100
+link_top_1v3,bench_load_end_ns,11285
+link_top_1v3,bench_load_start_ns,6285
+link_top_1v3,bench_retry_return_cycles,4
+link_top_1v3,bench_wake_ns,108
+link_top_1v3,cell_area_um2,13411.8
+link_top_1v3,core_area_um2,141297
+link_top_1v3,die_area_um2,143003
+link_top_1v3,excepted_endpoints,4000
+link_top_1v3,exceptions,14
+link_top_1v3,hold_slack_ns,0.005512
+link_top_1v3,max_delays_ns,1
+link_top_1v3,period_ns,1
+link_top_1v3,power_mw,135.505
+link_top_1v3,setup_slack_ns,0.037475
+link_top_1v3,synth_cells,55383
+link_top_1v3,timed_endpoints,97787
+link_top_1v3,wire_length_um,1.44069e+06
