@@ -10,7 +10,9 @@ Its supply pins are its M8 and M9 straps.
 
 Every figure on this page names the run it was measured in, as listed in
 ``runs/runs.csv``. Run 38 is the partition and run 39 the top of one
-``make signoff`` from a clean checkout.
+``make signoff`` from a clean checkout. Release 1.3 keeps that outline,
+its pins and their order (sign-off ``frozen``, run 71), and its hand-off
+views come from runs 70 and 71 (``runs/release_1_3.rst``).
 
 Outline and pins
 ----------------

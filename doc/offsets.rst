@@ -217,6 +217,19 @@ The arbiter path meets setup into the bank inputs at SS by 88.0 ps, and
 hold into them at FF by 12.1 ps. From the bank outputs, setup has
 242.2 ps at SS and hold 130.7 ps at FF.
 
+Release 1.3's top
+-----------------
+
+Release 1.3 keeps the same settings on its repaired RTL, whose engines ask
+for a line write and a line read at their own pairs, so the early group
+holds 104 registers. From ``top_clocks_final.txt`` of run 71, against the
+mean arrival of the top's other core registers (394.4 ps at SS), the
+early registers come 99.2 ps early at SS on average (51.0 ps at FF), 66.0
+to 125.5 ps by register, the bank read captures 3.6 ps and the memory
+clock pins 12.2 ps. The arbiter path meets setup into the bank inputs at
+SS by 25.8 ps and hold into them at FF by 10.7 ps. From the bank outputs,
+setup has 266.9 ps at SS and hold 144.1 ps at FF.
+
 Settings
 --------
 

@@ -87,15 +87,15 @@ Main sizes and margins
      - 16 entries a lane
      - the largest accepted depth; see `Elastic depth`_
    * - partition
-     - 16,606 cells at synthesis, 19,852 placed (run 38)
+     - 16,961 cells at synthesis, 20,427 placed (run 70)
      - planned at 24,000 instances; the die follows from the synthesized
        area, see `Floorplan`
    * - top's own logic
-     - 54,978 cells at synthesis, 21,686 of them registers (run 39)
+     - 55,383 cells at synthesis, 21,760 of them registers (run 71)
      - planned at 56,000 synthesized cells; see `Size of the top`_
    * - whole block, placed
-     - 228,520 standard cells and 12 SRAMs, taps, fill and decaps apart
-       (release 1.2, run 66)
+     - 234,511 standard cells and 12 SRAMs, taps, fill and decaps apart
+       (release 1.3, run 71)
      - about 207,000 placed instances in the requirements; see `Placed
        size of the block`_
    * - core insertion
@@ -114,9 +114,9 @@ synthesis. At depth 12 the partition synthesized to 14,999 cells, well
 under the 24,000 planned, and depth 16 gave 16,964 on the RTL of that
 time (run 8). Depth 16 takes at least four words more of valid-low runs
 and lane skew than depth 12 (table below), so the partition uses 16 and stays
-well under its planned size. The signed-off partition synthesizes to
-16,606 cells and has 19,852 cells placed after the clock tree and repairs
-(run 38).
+well under its planned size. Release 1.3's partition synthesizes to
+16,961 cells and has 20,427 cells placed after the clock tree and repairs
+(run 70).
 
 A PHY may bunch its valid-low cycles, one in 33 on average, into runs of
 several, on each lane at its own phase. Each run lowers the fill of that
@@ -399,26 +399,26 @@ total are still those of the frozen RTL, whose four retry entries took
 7,575 cells and 4,336 registers. The reduction takes 1,316 cells and 984
 registers off the top's synthesis. With the later changes to the port
 registers (the ready-bit warning and the retry latency monitor, 17 flops a
-port), the signed-off top synthesizes to 54,978 cells, 21,686 of them
-registers (run 39), against the planned 56,000.
+port), and release 1.3's repairs (nine registers an engine for its second
+pool request, two for the core reset's APB synchronizer), the top
+synthesizes to 55,383 cells, 21,760 of them registers (run 71), against
+the planned 56,000.
 
 Placed size of the block
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Placement, the clock tree and the repairs add cells to what synthesis
-gives. The partition grows 1.20 times, from 16,606 to 19,793 cells with
-ECO 1. In release 1.2 the top grows 1.28 times, from 54,978 to 70,176
-cells, against 2.02 times in release 1.1, whose repairs spent 24,465
-buffers against switching neighbours and padded hold on estimated wires
-(``runs/link_top_buffer_causes.rst``). Eight partitions and the top come
-to 228,520 placed standard cells and 12 SRAMs, taps, fill and decaps
-apart (``make block-size``). That is 10% over the 207,000 of the
-requirements. The partitions hold 158,344 of them, under the 192,000 that
-eight partitions of 24,000 planned instances allow, and the top the rest,
-against the 15,000 of the first estimate, which left out the ports'
-staging (see `Size of the top`_). The top's 70,176 cells include 13,704 buffers, inverters used as
-repeaters and delay cells, of which 1,365 build its clock tree
-(``runs/link_top_1v2.rst``).
+gives. In release 1.3 the partition grows 1.20 times, from 16,961 to
+20,427 cells (run 70), and the top 1.28 times, from 55,383 to 71,095
+(run 71), as in release 1.2, against 2.02 times for the top of release
+1.1, whose repairs spent 24,465 buffers against switching neighbours and
+padded hold on estimated wires (``runs/link_top_buffer_causes.rst``).
+Eight partitions and the top come to 234,511 placed standard cells and 12
+SRAMs, taps, fill and decaps apart (``make block-size``). That is 13% over
+the 207,000 of the requirements. The partitions hold 163,416 of them,
+under the 192,000 that eight partitions of 24,000 planned instances allow,
+and the top the rest, against the 15,000 of the first estimate, which left
+out the ports' staging (see `Size of the top`_).
 
 Throughput
 ----------

@@ -64,6 +64,24 @@ block's full load at SS (0.63 V, 100 C).
      - 4.17%
      -
      - 65 and 66
+   * - ``port_link``, release 1.3
+     - 22.46 mW
+     - 0.316 mW
+     - 1.41%
+     - 0.050 / 0.064 mW
+     - 70
+   * - ``link_top``, release 1.3's own cells
+     - 22.08 mW
+     - 6.59 mW
+     - 29.86%
+     - 1.26 / 1.43 mW
+     - 71
+   * - the block, release 1.3
+     - 201.75 mW
+     - 9.12 mW
+     - 4.52%
+     -
+     - 70 and 71
 
 The limit applies to the whole block, which idles at 5.34% of its full
 load. The top alone idles at 30.88% of its own full load. Of its 8.85 mW,
@@ -117,8 +135,8 @@ The sign-off command measures another figure: total power of the
 workload at TT, memories included, from its own trace. It gives 6.68 mW for
 the partition (run 38). The top's sign-off, which counts the eight
 partitions' views, gives 142.0 mW for the block in release 1.1 (run 47)
-against 141.9 mW in release 1.0 (run 39), and 135.6 mW in release 1.2
-(run 66). These figures are not part of the idle ratio.
+against 141.9 mW in release 1.0 (run 39), 135.6 mW in release 1.2
+(run 66) and 135.5 mW in release 1.3 (run 71). These figures are not part of the idle ratio.
 
 Not measured: idle and full-load power at TT and FF, the memories' power
 at any corner beyond their planning figures, and idle power in U1 and U3.
@@ -192,7 +210,9 @@ planned from the idle budget and not from the ceiling:
 As built, SLVT is 0.68% of the partition's cells (run 38) and 14.43% of
 the top's own cells, 6.35% over the block (run 39). The block's idle
 leakage is 3.58 mW (runs 38 and 39). In release 1.2 SLVT is 6.38% of the
-top's cells and 2.43% over the block (run 66). No recovery pass by slack
+top's cells and 2.43% over the block (run 66), and in release 1.3 7.47%
+of the top's cells, 0.32% of the partition's and 2.49% over the block
+(runs 70 and 71). No recovery pass by slack
 has run on either level, since the repairs' own choice met the idle
 budget with room.
 

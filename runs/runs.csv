@@ -68,3 +68,8 @@ run,level,rtl,stage,cells,synth_area_um2,utilization_pct,core_wns_ps,core_tns_ps
 67,port_link,98ca5cc with ECO 1 (build of runs 63 and 64),release bars (make release) on port_link_eco1,19793,2583,64.8,57.3,0,,+8.7,0,0,0.68,link_top_1v2.rst
 68,link_top,98ca5cc with ECO 1 (build of runs 63 and 64),release bars on link_top_1v2: SIGNOFF FAIL on record alone (block power against run 64's),70176,22209,,61.3,0,,+5.4 shift FF,0,0,6.38,link_top_1v2.rst
 69,link_top,98ca5cc with ECO 1 (build of runs 63 and 64; checkout of 7d991c4),release bars (make release) on link_top_1v2,70176,22209,,61.3,0,,+5.4 shift FF,0,0,6.38,link_top_1v2.rst
+70,port_link,release 1.3 (66d6124),whole sign-off of port_link_1v3 in make signoff from a clean checkout of 66d6124,20427,2630,66.3,53.1,0,,+9.5,0,0,0.32,release_1_3.rst
+71,link_top,release 1.3 (66d6124),whole sign-off of link_top_1v3 in make signoff from a clean checkout of 66d6124,71095,22255,,37.5,0,,+5.5 shift FF,0,0,7.47 (2.49 over the block),release_1_3.rst
+72,port_link,release 1.3 (66d6124),release bars on port_link_1v3 on the build of runs 70 and 71,20427,2630,66.3,53.1,0,,+9.5,0,0,0.32,release_1_3.rst
+73,port_link,release 1.3 (66d6124),release bars (make release) on port_link_1v3 from a checkout of 64e50e8 on the build of runs 70 and 71,20427,2630,66.3,53.1,0,,+9.5,0,0,0.32,release_1_3.rst
+74,link_top,release 1.3 (66d6124),release bars (make release) on link_top_1v3 from a checkout of 64e50e8 on the build of runs 70 and 71,71095,22255,,37.5,0,,+5.5 shift FF,0,0,7.47,release_1_3.rst
