@@ -64,8 +64,11 @@ Sign-off
        in the same checkout
      - SIGNOFF PASS, 28 passed (the record held to run 70's figures)
    * - 73, 74
-     - ``make release`` on the same build, from a checkout of 64e50e8
-     - RELEASE_RESULT
+     - ``make release SIGNOFF_JOBS=6`` on the same build, from a checkout
+       of 64e50e8, in 4,459 s
+     - ``port_link_1v3``: SIGNOFF PASS, 28 passed (run 73);
+       ``link_top_1v3``: SIGNOFF PASS, 31 passed (run 74), each record held
+       to its sign-off's figures
 
 Every own check of both levels passed in the same ``make signoff`` but
 one: the top's hold cells take 2.04% of its standard-cell area, over
@@ -111,7 +114,8 @@ The verdicts of run 71, from its log::
 The layouts of ``make signoff`` took 792 s: 71 s for the partition, 25 s
 for its views, 351 s for release 1.0's top and 345 s for the new top. The
 partition's sign-off took 535 s and the top's 4,324 s beside the own
-checks.
+checks. ``make ci`` passed 9 of 9 steps in 1,593 s on a fresh clone of
+9496c8d with four flow threads and three sign-off jobs.
 
 Figures
 -------

@@ -80,8 +80,9 @@ every own check of both levels and writes the hand-off views
 (`doc/integration.rst`). `make release` applies the release bars on that
 build. From a clean checkout of 66d6124, `make signoff SIGNOFF_JOBS=4
 FLOW_THREADS=8` took 6,059 s here and failed only the top's hold-cell
-target of release 1.2 (`runs/release_1_3.rst`); `make ci` took 1,498 s
-on a fresh clone of 66d6124 with four flow threads.
+target of release 1.2, and `make release` on that build passed both
+levels (runs 73 and 74, `runs/release_1_3.rst`); `make ci` took 1,593 s
+on a fresh clone of 9496c8d with four flow threads.
 A top sign-off takes about 18 GB plus up to 7 GB a tool, so on a 47 GB
 machine run top sign-offs one at a time or with swap
 (`runs/eco1_signoff_clean.rst`). `make help` lists the flow's stages.
