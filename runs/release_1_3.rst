@@ -43,6 +43,14 @@ found by a quick sign-off of slack and electrical checks:
        (ODB-0370)
      - ``make hold-needs`` lists no select pad as removable
 
+The routed partition of run 70 (``make routed-image LEVEL=port_link`` on
+that build):
+
+.. image:: port_link_1v3_routed.png
+   :alt: Release 1.3's routed partition
+
+The routed top of run 71 is ``runs/link_top_1v3_routed.png``.
+
 Sign-off
 --------
 
