@@ -73,6 +73,7 @@ module link_tracker (
     localparam [13:0] PENDING_LIMIT = 14'd3000;
     localparam [13:0] CREDIT_LIMIT  = 14'd5000;
     localparam [13:0] ALIVE_LIMIT   = 14'd10000;
+    localparam [12:0] REPEAT_WINDOW = 13'd8191;
 
     wire clear;
 
@@ -235,22 +236,26 @@ module link_tracker (
     reg  [1:0]  credits1;
     reg  [1:0]  credit_seen0;
     reg  [1:0]  credit_seen1;
-    reg         repeat_expected0;
+    reg  [12:0] repeat_window;
 
     // A lost LCRD shows as a jump in the running count. In class 0 an index
-    // equal to the last one is three lost LCRD and the fourth, unless it is
-    // the repeat that follows the port's own LRTY. Class 1 has two buffers,
-    // so its index never comes round unless repeated.
+    // equal to the last one is three lost LCRD and the fourth, except in the
+    // window after each LRTY that the port sends, where it is the partner's
+    // repeat. An LCRD sent before the partner saw the LRTY can arrive first,
+    // so no LCRD closes the window. Class 1 has two buffers, so its index
+    // never comes round unless repeated.
+    wire        repeat_open;
     wire [1:0]  credit_step0;
     wire [2:0]  credit_gain0;
     wire [1:0]  credit_gain1;
     wire        take0;
     wire        take1;
 
+    assign repeat_open = repeat_window != REPEAT_WINDOW;
     assign credit_step0 = received_argument[1:0] - credit_seen0;
     assign credit_gain0 = !received_lcrd || received_argument[2] ? 3'd0
                         : credit_step0 != 2'd0 ? {1'b0, credit_step0}
-                        : repeat_expected0 ? 3'd0 : 3'd4;
+                        : repeat_open ? 3'd0 : 3'd4;
     assign credit_gain1 = (received_lcrd && received_argument[2]) ? received_argument[1:0] - credit_seen1 : 2'd0;
     assign take0 = header_taken && !header_taken_class;
     assign take1 = header_taken && header_taken_class;
@@ -261,7 +266,6 @@ module link_tracker (
             credits1 <= 2'd0;
             credit_seen0 <= 2'd3;
             credit_seen1 <= 2'd3;
-            repeat_expected0 <= 1'b0;
         end else begin
             credits0 <= credits0 + {1'b0, credit_gain0} - {3'd0, take0};
             credits1 <= credits1 + credit_gain1 - {1'b0, take1};
@@ -271,13 +275,17 @@ module link_tracker (
             if (received_lcrd && received_argument[2]) begin
                 credit_seen1 <= received_argument[1:0];
             end
+        end
+    end
 
-            // Expect one repeat of the index after each LRTY sent
-            if (lrty_taken) begin
-                repeat_expected0 <= 1'b1;
-            end else if (received_lcrd && !received_argument[2]) begin
-                repeat_expected0 <= 1'b0;
-            end
+    // Restart the repeat window at each LRTY sent; it counts like the timers
+    always @(posedge clock) begin
+        if (clear) begin
+            repeat_window <= REPEAT_WINDOW;
+        end else if (lrty_taken) begin
+            repeat_window <= 13'd0;
+        end else if (link_active && repeat_open) begin
+            repeat_window <= repeat_window + 13'd1;
         end
     end
 
@@ -341,13 +349,17 @@ module link_tracker (
         end
     end
 
-    assign header_accept = !waiting;
-
     // Queue the answers in the order of the headers: LGOOD for a good or
     // repeated header, LBAD for a bad one
     reg  [3:0]  answer_queue [0:3];
     reg  [2:0]  answer_write;
     reg  [2:0]  answer_read;
+    reg         answer_full;
+
+    // Drop a header that has no room for its answer, as if it were lost on
+    // the wire. Verdicts come at least five cycles apart, so the registered
+    // flag already holds the previous header's answer.
+    assign header_accept = !waiting && !answer_full;
 
     wire        answer_waiting;
     wire [3:0]  answer_head;
@@ -445,6 +457,14 @@ module link_tracker (
             if (load_answer) begin
                 answer_read <= answer_read + 3'd1;
             end
+        end
+    end
+
+    always @(posedge clock) begin
+        if (clear) begin
+            answer_full <= 1'b0;
+        end else begin
+            answer_full <= answer_write - answer_read + {2'd0, header_event_valid} - {2'd0, load_answer} == 3'd4;
         end
     end
 
