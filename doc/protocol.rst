@@ -270,7 +270,11 @@ other header needs a class 0 credit. After link reset, each side starts with
 no credits for the other and advertises every free buffer with ``LCRD``.
 Because an ``LCRD`` carries a count, the receiver of one adds the difference
 from the last count it saw, so up to three lost ``LCRD`` of a class are made
-up by the next. After three lost class 0 ``LCRD`` the next one repeats the
-last index seen, and it gives four credits unless the receiver has sent
-``LRTY`` and awaits the repeat of that index. The full rules are in the retry and credit tracker
-specification.
+up by the next. A port answers each ``LRTY`` that it receives with an
+``LCRD`` of each class, which repeats its last count unless a buffer was
+freed in the meantime. A repeat never adds credits. In class 0 an ``LCRD``
+with the last index seen is taken as a repeat within 8,191 core cycles in U0
+after each ``LRTY`` that the receiver sends, and outside that window as
+three lost ``LCRD`` and this one, which gives four credits. The full rules,
+the derivation of the window and its weaknesses are in the retry and credit
+tracker specification.

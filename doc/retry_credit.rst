@@ -51,11 +51,11 @@ the port is in link reset.
      - 2
      - 3
      - index of the last ``LCRD`` of class *c* received
-   * - ``repeat_expected``
-     - 1
-     - 0
-     - the port's own ``LRTY`` has been sent and the partner's repeat of
-       its class 0 index has not yet arrived
+   * - ``repeat_window``
+     - 13
+     - 8,191
+     - active core cycles since the port's last ``LRTY`` was sent, held at
+       8,191 (see `Timers`_)
    * - ``expected_seq``
      - 3
      - 0
@@ -80,7 +80,7 @@ the port is in link reset.
      - 4 x 4
      - empty
      - ``LGOOD`` (with its sequence number) and ``LBAD`` in the order of
-       the received headers
+       the received headers, never written when full
 
 Retry entry *e* holds the header whose sequence number is *e* modulo 4.
 An entry is owned from the cycle its header takes a sequence number until
@@ -139,10 +139,11 @@ Received link commands
      - always
      - ``credits[c]`` += (*i* - ``lcrd_seen[c]``) modulo 4, then
        ``lcrd_seen[c]`` = *i*. A gain of 2 or 3 makes up for lost ``LCRD``.
-       In class 0 an index equal to ``lcrd_seen[0]`` gives 4, for three
-       lost ``LCRD`` and this one, unless ``repeat_expected`` is 1, when it
-       is a repeat and gives 0. Every class 0 ``LCRD`` clears
-       ``repeat_expected``
+       In class 0 an index equal to ``lcrd_seen[0]`` gives 0 while
+       ``repeat_window`` is below 8,191, because it is the partner's repeat
+       after an ``LRTY`` of the port, and 4 otherwise, for three lost
+       ``LCRD`` and this one. A received ``LCRD`` does not change
+       ``repeat_window``
    * - ``LRTY``
      - always
      - ``waiting`` = 0, ``lcrd_repeat[0]`` = ``lcrd_repeat[1]`` = 1
@@ -162,7 +163,7 @@ and its sequence number *s*. The tracker decides in this order:
    * - case
      - header
      - answer
-   * - ``waiting`` is 1
+   * - ``waiting`` is 1, or four answers are queued
      - dropped
      - none
    * - CRC-16 or CRC-5 failed
@@ -183,6 +184,14 @@ and its sequence number *s*. The tracker decides in this order:
      - ``LBAD``, then ``waiting`` = 1
 
 The payload that follows a dropped data packet header is dropped as well.
+A header dropped without an answer is treated exactly as a header lost on
+the wire: it is not passed to the top, ``expected_seq`` does not move and no
+``LBAD`` is sent. The partner's pending timer, or the ``LBAD`` that answers
+its next header, makes it send the header again. The receive framer takes
+``header_accept``, which is low in the table's first case, with the last
+word of the header, before any word of it is passed on. Both conditions
+are registers, and header verdicts come at least five cycles apart, so each
+verdict sees the answer of the header before it.
 A header is passed on only if the engine has a free buffer of its class,
 which the credits guarantee; the models check that this always holds.
 
@@ -207,9 +216,16 @@ owed, the ``LCRD`` carries ``lcrd_sent[c]`` unchanged. Both clear
 ``lcrd_repeat[c]``. The index is therefore the number of buffers of the
 class freed since link reset, modulo 4.
 
-The answer queue holds four entries. That is enough because the partner can
-have at most four headers unacknowledged, and after ``LBAD`` the tracker
-answers nothing until ``LRTY``.
+The answer queue holds four entries. In U0 that is enough, because the
+partner keeps at most four headers unacknowledged, the answers wait at most
+for one packet in progress, and after ``LBAD`` the tracker answers nothing
+until ``LRTY``. It is not enough while the port's own ``LGO_U`` waits for
+its answer, for up to 4,096 core cycles, since the port then sends no
+answer and the partner's 3 us pending timer can replay its headers, whose
+duplicates need answers of their own. A header that arrives with four
+answers queued is therefore dropped unanswered (see `Received headers`_),
+so no answer is ever overwritten and the answers go out once each, in the
+order of the headers.
 
 Replay
 ------
@@ -300,6 +316,11 @@ value otherwise.
      - any packet sent
      - 10,000 (10 us)
      - send ``LUP``
+   * - repeat window (``repeat_window``)
+     - below its limit
+     - each ``LRTY`` that the framer takes from the tracker
+     - 8,191
+     - an equal class 0 index gives 4 again
 
 An answer from the partner is late by at most one maximum packet (a
 1,024-byte payload takes about 430 ns at the line rate) plus both
@@ -311,6 +332,31 @@ early expiry is still safe: it only causes duplicates, which are
 acknowledged and dropped. The credit
 timer also expires while the partner's top legitimately holds every
 buffer; the replay then repeats every 5 us and costs a few link commands.
+
+The partner answers every ``LRTY`` with an ``LCRD`` of each class. It
+repeats its last index unless a buffer was freed in the meantime, and two
+``LRTY`` that arrive before that ``LCRD`` goes out get one. An ``LCRD`` that
+the partner sent before it saw the ``LRTY`` can arrive after the port sent
+it, so the repeat is not the first ``LCRD`` after the ``LRTY``. The repeat
+window must therefore last until the latest repeat can arrive, and it is
+restarted by every ``LRTY``, which covers two in flight. That latest
+arrival, in active core cycles after the ``LRTY`` leaves the tracker, is
+the sum of:
+
+- both partitions' pipelines and the PHYs, both ways, with one packet in
+  progress at the partner (a 1,024-byte payload and its header, about
+  450 ns) and its queued answers ahead of the ``LCRD``, under 1,000 cycles
+  as for the pending timer,
+- the partner's wait for the answer to its own ``LGO_U``, up to 4,096 of
+  its core cycles, in which it sends no ``LCRD``.
+
+That is at most about 5,100 cycles. The window holds outside U0 and during
+the port's own ``LGO_U`` wait, as the timers do. Its limit of 8,191 leaves
+about 3 us for the case in which the partner's ``LGO_U`` was lost. The
+partner then starts an exit at the end of its wait, and the port counts on
+until it sees the LFPS and leaves U0. After the exit the window counts again
+from the port's return to U0 until the partner, back in U0 as well, has
+sent the repeat.
 
 Link reset
 ----------
@@ -443,6 +489,17 @@ What the models leave out
   cumulative index wrap; the credits of that class then stay four short
   until link reset. This needs both copies of four commands corrupted and
   can occur only in class 0, since class 1 has two buffers.
+- Three class 0 ``LCRD`` lost in a row with the fourth arriving inside the
+  repeat window. The fourth is taken as a repeat, and class 0 then stays
+  four credits short until link reset, as above. The window is longer than
+  the credit timer, so it stays open for as long as the credit timer
+  replays, for example while the partner's top holds every class 0 buffer.
+  With a partner of four class 0 buffers, class 0 headers then stop until
+  link reset.
+- The repeat window, because with two class 0 credits an equal index is
+  always a repeat, and the drop of a header with no room for its answer,
+  because the queue fills only while the port's own ``LGO_U`` waits. The
+  window rests on the bound derived in `Timers`_ and not on a model.
 - Faults: at most 3 in one direction and 1 when both directions carry
   headers; the pipeline model with headers both ways and a fault runs only
   2 headers each way.
