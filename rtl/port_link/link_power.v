@@ -10,6 +10,8 @@ module link_power (
     input  wire        u1_enable,
     input  wire        u2_enable,
     input  wire        link_idle,
+    input  wire        traffic_idle,
+    input  wire        alive_pending,
 
     // link commands
     input  wire        lc_received_valid,
@@ -58,6 +60,8 @@ module link_power (
     wire        partner_busy;
     wire        partner_allowed;
     wire        own_start;
+    wire        own_ready;
+    wire        own_go;
     wire        own_sent;
     wire        answer_sent;
     wire        answer_leaving;
@@ -109,7 +113,7 @@ module link_power (
 
     // Accept a partner's U1 or U2 request only when enabled and idle
     assign partner_busy = answer_valid | answer_leaving | partner_entry | partner_ack_sync;
-    assign partner_allowed = (own_state == IDLE) & link_active & link_idle &
+    assign partner_allowed = (own_state == IDLE) & link_active & link_idle & ~alive_pending &
                              (((received_target == 2'd1) & u1_enable) | ((received_target == 2'd2) & u2_enable));
 
     // Share the command channel, answers first
@@ -160,8 +164,13 @@ module link_power (
         end
     end
 
-    // Run the controller's own entry requests
+    // Run the controller's own entry requests. Start one only on a link that
+    // has stayed quiet since the controller decided, as it decides on
+    // link_quiet as its synchronizer saw it. An LUP in flight goes first: it
+    // leaves the link quiet, but must not stay in the send register through U1.
     assign own_start = (own_state == IDLE) & entry_request_sync & ~entry_done & ~received_lgo & ~answer_valid;
+    assign own_ready = link_active & link_quiet & ~quiet_missed & traffic_idle;
+    assign own_go = own_start & own_ready & link_idle & ~alive_pending;
     assign answer_timeout = &answer_timer;
 
     always @(posedge clock) begin
@@ -175,10 +184,10 @@ module link_power (
         end else begin
             case (own_state)
                 IDLE: begin
-                    if (own_start & link_active & link_idle) begin
+                    if (own_go) begin
                         own_state <= SEND;
                         own_target <= entry_target;
-                    end else if (own_start) begin
+                    end else if (own_start & ~own_ready) begin
                         own_state <= REPORT;
                         entry_done <= 1'b1;
                         entry_accepted <= 1'b0;
@@ -229,7 +238,7 @@ module link_power (
     always @* begin
         if (clear | ~in_u0) begin
             packets_held_next = 1'b0;
-        end else if ((own_state == IDLE) & own_start & link_active & link_idle) begin
+        end else if ((own_state == IDLE) & own_go) begin
             packets_held_next = 1'b1;
         end else if (received_lgo & ~partner_busy & partner_allowed) begin
             packets_held_next = 1'b1;
@@ -253,7 +262,7 @@ module link_power (
     // Hold each not-quiet interval until the reference controller has seen
     // it, however short. Activity that comes before the controller has seen
     // the last quiet edge waits in quiet_missed, as the handshake is four-phase.
-    assign quiet_now = link_idle & link_active & (own_state == IDLE) & ~answer_valid;
+    assign quiet_now = traffic_idle & link_active & (own_state == IDLE) & ~answer_valid;
 
     always @(posedge clock) begin
         if (reset) begin

@@ -56,7 +56,11 @@ module link_tracker (
     input  wire         tx_word_valid,
     input  wire         tx_idle,
     input  wire         rx_idle,
-    output reg          link_idle
+    input  wire         tx_traffic_idle,
+    input  wire         rx_traffic_idle,
+    output reg          link_idle,
+    output reg          traffic_idle,
+    output wire         alive_pending
 );
 
     localparam [2:0] COMMAND_LGOOD = 3'd0;
@@ -518,13 +522,19 @@ module link_tracker (
         end
     end
 
-    // Report idle
+    // Report idle, and for the inactivity timer idle but for LUP
+    wire        alive_loaded;
+
+    assign alive_loaded = lc_send_valid && lc_send_command[10:8] == COMMAND_LUP;
+    assign alive_pending = alive_wanted || alive_loaded;
 
     always @(posedge clock) begin
         if (clear) begin
             link_idle <= 1'b0;
+            traffic_idle <= 1'b0;
         end else begin
             link_idle <= unacked == 3'd0 && replay_state == REPLAY_IDLE && !lc_send_valid && !answer_waiting && !lcrd_wanted0 && !lcrd_wanted1 && !credit_return_valid && !tx_word_valid && tx_idle && rx_idle;
+            traffic_idle <= unacked == 3'd0 && replay_state == REPLAY_IDLE && !(lc_send_valid && !alive_loaded) && !answer_waiting && !lcrd_wanted0 && !lcrd_wanted1 && !credit_return_valid && !tx_word_valid && tx_traffic_idle && rx_traffic_idle;
         end
     end
 

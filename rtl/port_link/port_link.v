@@ -160,9 +160,13 @@ module port_link #(
     wire         lc_received_valid;
     wire [10:0]  lc_received_command;
     wire         link_idle;
+    wire         traffic_idle;
+    wire         alive_pending;
     wire [2:0]   framer_events;
     wire         rx_idle;
     wire         tx_idle;
+    wire         rx_traffic_idle;
+    wire         tx_traffic_idle;
     wire         lc_send_valid;
     wire [10:0]  lc_send_command;
     wire         lc_send_ready;
@@ -373,6 +377,8 @@ module port_link #(
         .u1_enable           (u1_enable),
         .u2_enable           (u2_enable),
         .link_idle           (link_idle),
+        .traffic_idle        (traffic_idle),
+        .alive_pending       (alive_pending),
         .lc_received_valid   (lc_received_valid),
         .lc_received_command (lc_received_command),
         .pm_send_valid       (pm_send_valid),
@@ -568,7 +574,8 @@ module port_link #(
         .header_event_duplicate   (header_event_duplicate),
         .header_event_sequence    (header_event_sequence),
         .status_event             (framer_events),
-        .rx_idle                  (rx_idle)
+        .rx_idle                  (rx_idle),
+        .rx_traffic_idle          (rx_traffic_idle)
     );
 
     // Transmit framer
@@ -606,7 +613,8 @@ module port_link #(
         .tx_stream_data     (tx_stream_data),
         .tx_stream_ready    (tx_stream_ready),
         .tx_packet_start    (tx_packet_start),
-        .tx_idle            (tx_idle)
+        .tx_idle            (tx_idle),
+        .tx_traffic_idle    (tx_traffic_idle)
     );
 
     // Retry and credit tracker
@@ -652,7 +660,11 @@ module port_link #(
         .tx_word_valid            (tx_word_valid),
         .tx_idle                  (tx_idle),
         .rx_idle                  (rx_idle),
-        .link_idle                (link_idle)
+        .tx_traffic_idle          (tx_traffic_idle),
+        .rx_traffic_idle          (rx_traffic_idle),
+        .link_idle                (link_idle),
+        .traffic_idle             (traffic_idle),
+        .alive_pending            (alive_pending)
     );
 
     // Replay the returned entry without its delayed bit and CRC-5, which the

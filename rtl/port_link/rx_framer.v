@@ -31,7 +31,8 @@ module rx_framer (
 
     // status
     output reg  [2:0]   status_event,
-    output wire         rx_idle
+    output wire         rx_idle,
+    output wire         rx_traffic_idle
 );
 
     localparam [1:0] KIND_HEADER  = 2'd0;
@@ -706,5 +707,13 @@ module rx_framer (
     end
 
     assign rx_idle = state_between && !payload_required && !owed && (read_pointer == write_pointer) && !out_valid;
+
+    // Count a link command as traffic once it is known not to be an LUP
+    wire        a_alive;
+
+    assign a_alive = (a_crc5_low_ok ? a_word[10:8] : a_word[26:24]) == 3'd7 && (a_crc5_low_ok || a_crc5_high_ok);
+
+    assign rx_traffic_idle = (state_between || state_command) && !payload_required && !owed &&
+                             (read_pointer == write_pointer) && !out_valid && !(a_command && !a_alive);
 
 endmodule

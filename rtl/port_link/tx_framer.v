@@ -48,7 +48,8 @@ module tx_framer (
 
     // activity
     output wire         tx_packet_start,
-    output wire         tx_idle
+    output wire         tx_idle,
+    output wire         tx_traffic_idle
 );
 
     localparam [31:0] TOKEN_HPSTART  = 32'hF75C_5C5C;
@@ -588,5 +589,19 @@ module tx_framer (
     end
 
     assign tx_idle = (send == SEND_SLOT) && !buffer_full && !replay_full && (intake == INTAKE_DW0) && (residual_idle || rotation == 2'd0);
+
+    // Note an LUP as the last unit taken, which leaves the link quiet
+    reg         alive_unit;
+
+    always @(posedge clock) begin
+        if (framer_reset) begin
+            alive_unit <= 1'b0;
+        end else if (slot_step) begin
+            alive_unit <= choose_command && !want_pm && alive_only;
+        end
+    end
+
+    assign tx_traffic_idle = !buffer_full && !replay_full && (intake == INTAKE_DW0) &&
+                             (alive_unit || ((send == SEND_SLOT) && (residual_idle || rotation == 2'd0)));
 
 endmodule
