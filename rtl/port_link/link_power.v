@@ -48,6 +48,9 @@ module link_power (
     localparam COMMAND_LAU   = 3'd5;
     localparam COMMAND_LXU   = 3'd6;
 
+    // Longest transit of an answer from the framer to the pins, core cycles
+    localparam [5:0] ANSWER_TRANSIT = 6'd48;
+
     wire        clear;
     wire        entry_request_sync;
     wire        partner_ack_sync;
@@ -137,13 +140,17 @@ module link_power (
         end
     end
 
-    // Count an answer as unsent for 63 cycles after the framer takes it,
-    // longer than the transmit path takes to bring it to the pins
+    // Count an answer as unsent until it has left the transmit pins. In U0
+    // the FIFO is full, so at most ten pair reads, a SKP block, an empty
+    // slot and one edge's phase follow the framer's take: 15 pipe_tx_clk
+    // cycles, 48 ns.
     always @(posedge clock) begin
         if (clear) begin
             answer_age <= 6'd0;
         end else if (answer_sent) begin
             answer_age <= 6'd1;
+        end else if (answer_age == ANSWER_TRANSIT) begin
+            answer_age <= 6'd0;
         end else if (answer_leaving) begin
             answer_age <= answer_age + 6'd1;
         end
