@@ -693,10 +693,14 @@ Packets sent earlier can be lost. Each timer counts reference cycles from the
 entry to its state, except the U0 inactivity timer. That timer restarts on
 every interval in which the link is not quiet, however short, and counts
 from the end of the interval as the reference controller sees it. The link
-is quiet in U0 when no header is
-unacknowledged, no link command, credit return or power command is pending,
-nothing is offered on ``tx_word_*`` and the receive framer is between
-packets.
+is quiet in U0 when no header is unacknowledged, no link command other than
+``LUP``, no credit return and no power command is pending, nothing is
+offered on ``tx_word_*`` and the receive framer is between packets or
+receiving an ``LUP``. An ``LUP`` sent or received therefore leaves the link
+quiet, and the ``LUP`` that each end sends after 10 us without another
+packet does not hold off U1 or U2. The port's own ``LGO_U`` waits until an ``LUP`` in flight has been sent
+or received. It is not sent at all if the link has not stayed quiet since the
+reference controller decided on the entry, and the timer then starts again.
 
 .. list-table::
    :header-rows: 1
@@ -732,7 +736,8 @@ packets.
    * - U0
      - the partner's ``LGO_U`` for U1 or U2
      - ``LAU`` and that state, if the state is enabled, the link is quiet
-       and no own request is pending; ``LXU`` otherwise
+       with no ``LUP`` in flight or due, and no own request is pending;
+       ``LXU`` otherwise
    * - U0
      - the partner's ``LGO_U`` for U3
      - ``LXU``
@@ -829,7 +834,9 @@ high and it has nothing to send, and lowers it only once ``wake_clock_on`` is
 high and ``wake_stop_request`` is low. The gate closes only while the
 reference controller withdraws its request, the partition is idle, no
 configuration write is pending, ``wake_request`` is low and
-``wake_engine_quiet`` is high. Any wake source opens it again.
+``wake_engine_quiet`` is high. Any wake source opens it again. The
+partition is not idle while a link command is loaded, sent or received,
+``LUP`` included, although an ``LUP`` leaves the link quiet.
 
 The partition holds a ``wake_request`` until the link is back in U0, so the
 engine may lower it as soon as the clock runs. In U1, U2 and U3 it starts an
@@ -947,7 +954,11 @@ what the loser sees. Wherever a case is not listed, requests cannot meet.
        partner's ``LGO_U`` that arrives before the answer to its previous
        one has left the port, or while an accepted entry is still passing
        to the reference controller, gets no answer. An answer counts as not
-       yet gone until 63 core cycles after the transmit framer takes it
+       yet gone for 48 core cycles after the transmit framer takes it, the
+       longest that it takes to reach the transmit pins and less than the
+       round trip to a partner that answers at once. Two ``LGO_U`` sent back
+       to back therefore get one answer, and one sent after the answer
+       arrived gets its own
    * - link power state
      - a resume, and an entry under way (an own ``LGO_U`` or its result,
        or an accepted partner entry passing to the reference controller)

@@ -354,10 +354,18 @@ Link commands, core:
      - ``link_power`` to ``tx_framer`` and ``link_tracker``
      - the link is in U0; packets are sent only then
    * - ``link_idle``
-     - ``link_tracker`` to ``link_power``
+     - ``link_tracker`` to ``link_power`` and ``port_clocking``
      - no header unacknowledged, no link command or credit return pending,
        nothing offered on ``tx_word_*``, and the receive framer between
        packets
+   * - ``traffic_idle``
+     - ``link_tracker`` to ``link_power``
+     - as ``link_idle``, except that an ``LUP`` loaded, sent or received
+       does not count; ``link_quiet`` follows it
+   * - ``alive_pending``
+     - ``link_tracker`` to ``link_power``
+     - the alive timer has expired and the framer has not yet taken its
+       ``LUP``
 
 The remaining signals between ``rx_framer``, ``tx_framer`` and
 ``link_tracker`` are internal to those three units.
@@ -398,7 +406,9 @@ acknowledge falls.
      - ``entry_done``, ``entry_accepted``, ``entry_unanswered``
      - ``ref_controller`` to ``link_power``
      - the controller asks for U1, U2 or U3. ``link_power`` sends
-       ``LGO_U``, or refuses at once when the link is not quiet, and
+       ``LGO_U`` once no ``LUP`` is in flight or due, or refuses at once when
+       ``link_quiet`` is low or a not-quiet interval waits for the next
+       handshake, since the controller decided on an older view. It
        answers accepted on ``LAU``, refused on ``LXU`` or when the link
        leaves U0, and unanswered after 4,096 cycles. The controller acts
        on the result only if the link has stayed in U0 since its request
