@@ -597,7 +597,7 @@ module tx_framer (
         if (framer_reset) begin
             alive_unit <= 1'b0;
         end else if (slot_step) begin
-            alive_unit <= choose_command && !want_pm && alive_only;
+            alive_unit <= lc_send_ready && alive_only;
         end
     end
 
