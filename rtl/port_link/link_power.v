@@ -10,6 +10,8 @@ module link_power (
     input  wire        u1_enable,
     input  wire        u2_enable,
     input  wire        link_idle,
+    input  wire        traffic_idle,
+    input  wire        alive_pending,
 
     // link commands
     input  wire        lc_received_valid,
@@ -46,6 +48,9 @@ module link_power (
     localparam COMMAND_LAU   = 3'd5;
     localparam COMMAND_LXU   = 3'd6;
 
+    // Longest transit of an answer from the framer to the pins, core cycles
+    localparam [5:0] ANSWER_TRANSIT = 6'd48;
+
     wire        clear;
     wire        entry_request_sync;
     wire        partner_ack_sync;
@@ -58,6 +63,8 @@ module link_power (
     wire        partner_busy;
     wire        partner_allowed;
     wire        own_start;
+    wire        own_ready;
+    wire        own_go;
     wire        own_sent;
     wire        answer_sent;
     wire        answer_leaving;
@@ -109,7 +116,7 @@ module link_power (
 
     // Accept a partner's U1 or U2 request only when enabled and idle
     assign partner_busy = answer_valid | answer_leaving | partner_entry | partner_ack_sync;
-    assign partner_allowed = (own_state == IDLE) & link_active & link_idle &
+    assign partner_allowed = (own_state == IDLE) & link_active & link_idle & ~alive_pending &
                              (((received_target == 2'd1) & u1_enable) | ((received_target == 2'd2) & u2_enable));
 
     // Share the command channel, answers first
@@ -133,13 +140,17 @@ module link_power (
         end
     end
 
-    // Count an answer as unsent for 63 cycles after the framer takes it,
-    // longer than the transmit path takes to bring it to the pins
+    // Count an answer as unsent until it has left the transmit pins. In U0
+    // the FIFO is full, so at most ten pair reads, a SKP block, an empty
+    // slot and one edge's phase follow the framer's take: 15 pipe_tx_clk
+    // cycles, 48 ns.
     always @(posedge clock) begin
         if (clear) begin
             answer_age <= 6'd0;
         end else if (answer_sent) begin
             answer_age <= 6'd1;
+        end else if (answer_age == ANSWER_TRANSIT) begin
+            answer_age <= 6'd0;
         end else if (answer_leaving) begin
             answer_age <= answer_age + 6'd1;
         end
@@ -160,8 +171,13 @@ module link_power (
         end
     end
 
-    // Run the controller's own entry requests
+    // Run the controller's own entry requests. Start one only on a link that
+    // has stayed quiet since the controller decided, as it decides on
+    // link_quiet as its synchronizer saw it. An LUP in flight goes first: it
+    // leaves the link quiet, but must not stay in the send register through U1.
     assign own_start = (own_state == IDLE) & entry_request_sync & ~entry_done & ~received_lgo & ~answer_valid;
+    assign own_ready = link_active & link_quiet & ~quiet_missed & traffic_idle;
+    assign own_go = own_start & own_ready & link_idle & ~alive_pending;
     assign answer_timeout = &answer_timer;
 
     always @(posedge clock) begin
@@ -175,10 +191,10 @@ module link_power (
         end else begin
             case (own_state)
                 IDLE: begin
-                    if (own_start & link_active & link_idle) begin
+                    if (own_go) begin
                         own_state <= SEND;
                         own_target <= entry_target;
-                    end else if (own_start) begin
+                    end else if (own_start & ~own_ready) begin
                         own_state <= REPORT;
                         entry_done <= 1'b1;
                         entry_accepted <= 1'b0;
@@ -229,7 +245,7 @@ module link_power (
     always @* begin
         if (clear | ~in_u0) begin
             packets_held_next = 1'b0;
-        end else if ((own_state == IDLE) & own_start & link_active & link_idle) begin
+        end else if ((own_state == IDLE) & own_go) begin
             packets_held_next = 1'b1;
         end else if (received_lgo & ~partner_busy & partner_allowed) begin
             packets_held_next = 1'b1;
@@ -253,7 +269,7 @@ module link_power (
     // Hold each not-quiet interval until the reference controller has seen
     // it, however short. Activity that comes before the controller has seen
     // the last quiet edge waits in quiet_missed, as the handshake is four-phase.
-    assign quiet_now = link_idle & link_active & (own_state == IDLE) & ~answer_valid;
+    assign quiet_now = traffic_idle & link_active & (own_state == IDLE) & ~answer_valid;
 
     always @(posedge clock) begin
         if (reset) begin
