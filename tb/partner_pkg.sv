@@ -203,6 +203,12 @@ package partner_pkg;
     logic [2:0]       ignore_code;
     link_packet       acked[$];
     link_packet       forced[$];
+    int               pending_limit_ns;
+    realtime          progress_at;
+    int               pending_replays;
+    int               lup_interval_ns;
+    realtime          lup_sent_at;
+    int               lup_sent;
 
     // Link layer, the port's headers to us
     logic [2:0]       rx_seq;
@@ -211,6 +217,7 @@ package partner_pkg;
     int               local_buffers[2];
     logic [1:0]       local_last[2];
     int               free_delay;
+    int               free_delay_max;
     int               free_timer[$];
     bit               free_class[$];
     int               expect_payload;
@@ -235,6 +242,13 @@ package partner_pkg;
     int               lau_received;
     int               lxu_received;
     int               lup_received;
+    int               lgo_repeats;
+    realtime          ignored_at;
+    realtime          activity_at;
+    realtime          lgo_activity_at;
+    bit               log_answers;
+    int               answer_log[$];
+    int               header_log[$];
 
     // PHY settings and observations, shared with the port model
     int               rx_period_ps;
@@ -424,11 +438,16 @@ package partner_pkg;
         out.push_command(command, corrupt);
         if (command[10:8] == LC_LCRD)
           lcrd_sent_at = $realtime;
+        if (command[10:8] != LC_LUP)
+          activity_at = $realtime;
         return;
       end
       if (power != POWER_U0)
         return;
       if (forced.size() > 0) begin
+        if (log_answers)
+          header_log.push_back(int'(forced[0].seq));
+        activity_at = $realtime;
         out.push_header(forced.pop_front());
         return;
       end
@@ -438,6 +457,9 @@ package partner_pkg;
         packet.replayed = 1;
         packet.corrupt_crc16 = 0;
         packet.corrupt_lcw = 0;
+        if (log_answers)
+          header_log.push_back(int'(packet.seq));
+        activity_at = $realtime;
         out.push_header(packet);
         return;
       end
@@ -451,6 +473,11 @@ package partner_pkg;
       packet.seq = tx_seq;
       tx_seq++;
       packet.sent_at = $realtime;
+      activity_at = $realtime;
+      if (unacked.size() == 0)
+        progress_at = $realtime;
+      if (log_answers && !drop_next_header)
+        header_log.push_back(int'(packet.seq));
       if (drop_next_header) begin
         drop_next_header = 0;
         $display("%0.3f ns: %s drops %s on the wire", $realtime, name, packet.describe());
@@ -481,6 +508,7 @@ package partner_pkg;
       if (!tx_enabled)
         return;
       tx_cycles++;
+      link_timers();
       // A run of valid-low cycles that the bench asks for, on both lanes
       if (valid_low_run > 0) begin
         valid_low_run--;
@@ -561,6 +589,35 @@ package partner_pkg;
       end
       tx_position = (tx_position + 1) % 4;
       tick_buffers();
+    endfunction
+
+    // Pending timer, which replays every unacknowledged header, and the partner's own LUP
+    function void link_timers();
+      if (power != POWER_U0 || asleep)
+        return;
+      if (pending_limit_ns > 0 && unacked.size() > 0 && replay.size() == 0 &&
+          $realtime - progress_at >= pending_limit_ns) begin
+        progress_at = $realtime;
+        pending_replays++;
+        $display("%0.3f ns: %s pending timer expired, replays %0d headers", $realtime, name, unacked.size());
+        foreach (unacked[i])
+          replay.push_back(unacked[i]);
+        queue_command(make_command(LC_LRTY, 3'd0), 2'b00);
+      end
+      if (lup_interval_ns > 0 && $realtime - lup_sent_at >= lup_interval_ns) begin
+        lup_sent_at = $realtime;
+        lup_sent++;
+        queue_command(make_command(LC_LUP, 3'd0), 2'b00);
+      end
+    endfunction
+
+    // Free one held buffer at once, as a buffer freed at a chosen time
+    function void release_buffer();
+      if (free_timer.size() == 0)
+        return;
+      void'(free_timer.pop_front());
+      local_free[free_class[0]]++;
+      advertise(free_class.pop_front());
     endfunction
 
     // Move the next run of valid-low cycles to just before the last word of this SKP ordered set. Only a
@@ -676,15 +733,23 @@ package partner_pkg;
         $display("%0.3f ns: %s received %s", $realtime, name, command_name(command));
       if (ignore_armed > 0 && command[10:8] == ignore_code) begin
         ignore_armed--;
+        ignored_at = $realtime;
         $display("%0.3f ns: %s loses %s", $realtime, name, command_name(command));
         return;
       end
+      if (command[10:8] == LC_LGO_U)
+        lgo_activity_at = activity_at;
+      if (command[10:8] != LC_LUP)
+        activity_at = $realtime;
       check(command[7:3] == 0, $sformatf("%s: link command %03h has bits 7:3 set", name, command));
       case (command[10:8])
         LC_LGOOD: begin
           logic [2:0] behind;
           behind = tx_seq - command[2:0];
+          if (log_answers)
+            answer_log.push_back(int'(command[2:0]));
           if (unacked.size() > 0 && command[2:0] == unacked[0].seq) begin
+            progress_at = $realtime;
             for (int i = 0; i < replay.size(); i++)
               if (replay[i] == unacked[0]) begin
                 replay.delete(i);
@@ -725,6 +790,8 @@ package partner_pkg;
         end
         LC_LBAD: begin
           lbad_received++;
+          if (log_answers)
+            answer_log.push_back(-1);
           if (unacked.size() == 0)
             fail($sformatf("%s: LBAD with no header outstanding", name));
           replay.delete();
@@ -756,7 +823,12 @@ package partner_pkg;
             fail($sformatf("%s: %s received without an LGO_U", name, command_name(command)));
           else if (command[10:8] == LC_LAU)
             power = POWER_ENTRY;
-          asked_state = 0;
+          // Ask again at once after a refusal while repeats are left
+          if (command[10:8] == LC_LXU && asked_state != 0 && lgo_repeats > 0) begin
+            lgo_repeats--;
+            request_low_power(asked_state);
+          end else
+            asked_state = 0;
         end
         default:
           lup_received++;
@@ -768,6 +840,7 @@ package partner_pkg;
       bit packet_class;
       bit follows;
       id = item.entry[63:32];
+      activity_at = $realtime;
       if (trace)
         $display("%0.3f ns: %s received header %08h sequence %0d%s%s%s", $realtime, name, id, item.entry[114:112],
                  item.entry[115] ? " delayed" : "", waiting_lrty ? " while waiting" : "",
@@ -834,7 +907,7 @@ package partner_pkg;
         local_free[packet_class]--;
       queue_command(make_command(LC_LGOOD, rx_seq), 2'b00);
       rx_seq++;
-      free_timer.push_back(free_delay);
+      free_timer.push_back(free_delay_max > free_delay ? int'(random.range(free_delay, free_delay_max)) : free_delay);
       free_class.push_back(packet_class);
       if (follows) begin
         expect_payload = 1;
@@ -846,6 +919,7 @@ package partner_pkg;
     endfunction
 
     function void handle_payload(input link_event item);
+      activity_at = $realtime;
       if (expect_payload == 0)
         fail($sformatf("%s: data payload without a header", name));
       else if (expect_payload == 1) begin
