@@ -246,6 +246,7 @@ module port_link_tb;
   int          skew = 1;
   int          phase_ps = 900;
   int          cluster = 1;
+  int          lane0_run_phase = 0;
   int          lane1_run_phase = -1;
   int          retry_latency = 6;
   int          watchdog_us = 60;
@@ -1092,6 +1093,18 @@ module port_link_tb;
     feeding = 0;
     drain(30000);
     check_credits_settled("after SKP run");
+
+    // Within the receive tolerance nothing may be refused, damaged or lost
+    if ($test$plusargs("clean")) begin
+      $display("%0.3f ns: %0d LBAD from the port, %0d header and %0d payload CRC errors, %0d LRTY from the port",
+               $realtime, phy.partner.lbad_received, engine.event_count[0], engine.event_count[1],
+               phy.partner.lrty_received);
+      check(phy.partner.lbad_received == 0 && engine.event_count[0] == 0 && engine.event_count[1] == 0,
+            $sformatf("within the receive tolerance the port sent %0d LBAD and saw %0d header and %0d payload CRC errors",
+                      phy.partner.lbad_received, engine.event_count[0], engine.event_count[1]));
+      check(phy.partner.lrty_received == 0,
+            $sformatf("within the receive tolerance the port replayed %0d times", phy.partner.lrty_received));
+    end
   endtask
 
   // Lane skew far beyond the receive tolerance, on a quiet link. Lane 1 stops for 24 words, so lane 0's buffer
@@ -1836,6 +1849,363 @@ module port_link_tb;
     check_credits_settled("after back-to-back LGO_U");
   endtask
 
+  // Class 0 credits across the port's LRTY, with four class 0 buffers at the device. With +case=random each
+  // buffer is freed 0.2 to 1.5 us after use while the engine offers class 0 headers all the time and the
+  // device refuses one now and then. With +case=cross the device frees one buffer a swept time after its
+  // LBAD, so that its LCRD crosses the port's LRTY; +case=double refuses the first replayed header as well,
+  // which puts two LRTY in flight. The device fails any header that finds no free buffer of its class.
+  task automatic four_class0_buffers();
+    wait_link_up("after reset");
+    engine.config_write(REG_CONTROL, 24'd0);
+    while (phy.partner.commands.size() > 0)
+      @(posedge core_clk);
+    wait_core(50);
+    phy.partner.local_buffers[0] = 4;
+    engine.config_write(REG_CONTROL, CONTROL_LINK_RESET);
+    wait_core(100);
+    engine.config_write(REG_CONTROL, 24'd0);
+    wait_link_up("link reset with four class 0 buffers at the device");
+  endtask
+
+  task automatic run_credit_replay();
+    string mode;
+    int lrty;
+    int delivered;
+    mode = "random";
+    void'($value$plusargs("case=%s", mode));
+    four_class0_buffers();
+    lrty = phy.partner.lrty_received;
+    delivered = phy.partner.from_dut.delivered_count;
+    if (mode == "random") begin
+      int refused;
+      int next_refusal;
+      phy.partner.free_delay = 63;
+      phy.partner.free_delay_max = 469;
+      refused = 0;
+      next_refusal = int'(random.range(200, 900));
+      for (int cycle = 0; cycle < 25000; cycle++) begin
+        @(posedge core_clk);
+        if (engine.tx_queue.size() < 3)
+          engine_sends(1, -1, -1);
+        if (cycle == next_refusal) begin
+          if (!phy.partner.waiting_lrty && !phy.partner.corrupt_next_header) begin
+            phy.partner.corrupt_next_header = 1;
+            refused++;
+          end
+          next_refusal = cycle + int'(random.range(200, 900));
+        end
+      end
+      $display("%0.3f ns: %0d class 0 headers sent, %0d refused by the device, %0d LRTY", $realtime,
+               phy.partner.from_dut.delivered_count - delivered, phy.partner.lbad_sent,
+               phy.partner.lrty_received - lrty);
+    end else begin
+      for (int round = 0; round < 16; round++) begin
+        int lbad;
+        int waited;
+        realtime delay_ns;
+        delay_ns = (mode == "double" ? 10.0 : 6.0) * round;
+        phy.partner.hold_buffers = 1;
+        delivered = phy.partner.from_dut.delivered_count;
+        engine_sends(3, -1, -1);
+        wait_delivered(phy.partner.from_dut, delivered + 3, 4000, waited);
+        check(phy.partner.from_dut.delivered_count == delivered + 3, $sformatf("round %0d: first three headers not sent",
+                                                                                round));
+        lbad = phy.partner.lbad_sent;
+        phy.partner.corrupt_next_header = 1;
+        if (mode == "double")
+          phy.partner.corrupt_replayed = 0;
+        engine_sends(6, -1, -1);
+        waited = 0;
+        while (phy.partner.lbad_sent == lbad && waited < 4000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        check(phy.partner.lbad_sent > lbad, $sformatf("round %0d: the device refused no header", round));
+
+        // Free one buffer as the LRTY comes back
+        #(delay_ns);
+        phy.partner.release_buffer();
+        $display("%0.3f ns: round %0d: LCRD for one freed buffer %0.1f ns after the device's LBAD", $realtime, round,
+                 delay_ns);
+        wait_core(1500);
+        phy.partner.hold_buffers = 0;
+        phy.partner.corrupt_replayed = -1;
+        drain(20000);
+
+        // Start the next round with every buffer free and advertised
+        waited = 0;
+        while ((phy.partner.free_timer.size() > 0 || phy.partner.commands.size() > 0) && waited < 4000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        wait_core(200);
+        if (mode == "double")
+          check(phy.partner.lbad_sent == lbad + 2, $sformatf("round %0d: %0d LBAD from the device, expected 2", round,
+                                                             phy.partner.lbad_sent - lbad));
+      end
+    end
+    phy.partner.hold_buffers = 0;
+    phy.partner.free_delay_max = 0;
+    drain(30000);
+    wait_core(2000);
+    check(phy.partner.lrty_received > lrty, "the port never replayed");
+    check(phy.partner.remote_credit[0] == 4 && phy.partner.local_free[0] == 4,
+          $sformatf("after the replays the device holds %0d class 0 credits and %0d of 4 class 0 buffers are free",
+                    phy.partner.remote_credit[0], phy.partner.local_free[0]));
+    $display("%0.3f ns: %0d LRTY from the port, %0d headers delivered", $realtime, phy.partner.lrty_received - lrty,
+             phy.partner.from_dut.delivered_count);
+  endtask
+
+  // U1 entry by the inactivity timer while LUP keep the link alive: U1 enabled after a short burst, with
+  // +limit the U1 limit in reference cycles (0 keeps the partition's reset limit of 240) and with +lup=both
+  // the device sending LUP every 10 us as well (+lup=port for the port's alone). The LGO_U for U1 must
+  // come once the link has been quiet for the limit, from the last activity that is not an LUP, and at
+  // most UP_TO_LIMIT_SLACK reference cycles later for the synchronizers and both transmit paths.
+  localparam int UP_TO_LIMIT_SLACK = 12;
+
+  task automatic run_lup_idle();
+    int limit;
+    string lup;
+    realtime limit_ns;
+    realtime gap;
+    realtime started;
+    int waited;
+    limit = 0;
+    lup = "both";
+    void'($value$plusargs("limit=%d", limit));
+    void'($value$plusargs("lup=%s", lup));
+    wait_link_up("after reset");
+
+    // Short exits as in the other power tests; the U1 limit stays at its reset value unless +limit
+    engine.config_write(REG_LFPS_LIMIT, 24'd40);
+    engine.config_write(REG_EXIT_LIMIT, 24'd80);
+    engine.config_write(REG_LFPS_BURST, 24'd3);
+    if (limit > 0)
+      engine.config_write(REG_U1_LIMIT, 24'(limit));
+    else
+      limit = 240;
+    limit_ns = limit * 41.667;
+    if (lup == "both")
+      phy.partner.lup_interval_ns = 10000;
+    engine.config_write(REG_CONTROL, CONTROL_U1);
+    partner_sends(3, -1, 300);
+    engine_sends(3, -1, 300);
+    drain(20000);
+    $display("%0.3f ns: burst over, U1 limit %0d reference cycles (%0.1f ns), LUP from %s", $realtime, limit, limit_ns,
+             lup == "both" ? "both ends" : "the port only");
+
+    // Wait for the port's LGO_U for up to twice the limit and 10 us
+    started = $realtime;
+    waited = 0;
+    while (phy.partner.low_power_requests == 0 && $realtime < started + 2 * limit_ns + 10000.0)
+      @(posedge core_clk);
+    check(phy.partner.low_power_requests > 0,
+          $sformatf("no LGO_U for U1 in %0.1f us of quiet link with a U1 limit of %0.1f us; %0d LUP from the port, %0d from the device",
+                    ($realtime - phy.partner.activity_at) / 1000.0, limit_ns / 1000.0, phy.partner.lup_received,
+                    phy.partner.lup_sent));
+    if (phy.partner.low_power_requests > 0) begin
+      gap = phy.partner.lgo_received_at - phy.partner.lgo_activity_at;
+      $display("%0.3f ns: LGO_U for U1 %0.1f ns after the last activity that is not an LUP (%0d LUP from the port, %0d from the device)",
+               $realtime, gap, phy.partner.lup_received, phy.partner.lup_sent);
+      check(gap >= limit_ns && gap <= limit_ns + UP_TO_LIMIT_SLACK * 41.667,
+            $sformatf("LGO_U for U1 %0.1f ns after the last activity that is not an LUP, expected %0.1f to %0.1f ns",
+                      gap, limit_ns, limit_ns + UP_TO_LIMIT_SLACK * 41.667));
+      wait_state(STATE_U1, 5000, "U1 by the inactivity timer");
+    end
+    phy.partner.lup_interval_ns = 0;
+    if (status_link_state === STATE_U1) begin
+      wait_core(200);
+      phy.partner.wake_requested = 1;
+      wait_state(STATE_U0, 20000, "device wake from U1");
+    end
+    engine.config_write(REG_CONTROL, 24'd0);
+    drain(20000);
+  endtask
+
+  // U0 inactivity timer against activity just before it expires, at U1_LIMIT 12 (500 ns). The device refuses
+  // the first LGO_U of each round and frees its buffer late, then sends a header a swept 520 to 710 ns after the
+  // last activity at its pins, which is about 80 ns before the port's restarted timer expires once the
+  // synchronizers and both receive paths are counted. The port answers it at once. Every LGO_U must follow at least the limit of quiet link.
+  task automatic run_late_activity();
+    realtime limit_ns;
+    engine.wake_at_stop = 1;
+    wait_link_up("after reset");
+    configure_timers();
+    engine.config_write(REG_U1_LIMIT, 24'd12);
+    engine.config_write(REG_U2_LIMIT, 24'd100000);
+    limit_ns = 12 * 41.667;
+    engine.config_write(REG_CONTROL, CONTROL_U1);
+    for (int round = 0; round < 14; round++) begin
+      int requests;
+      int accepted;
+      realtime offset_ns;
+      realtime last;
+      int jitter;
+      wait_state(STATE_U0, 20000, $sformatf("U0 before round %0d", round));
+      wait_core(300 + 11 * round);
+      requests = phy.partner.low_power_requests;
+      accepted = phy.partner.low_power_accepted;
+      phy.partner.refuse_count = 1;
+      phy.partner.free_delay = 60 + int'(random.below(60));
+      engine_sends(1, -1, -1);
+      wait_lgo(requests, 20000, $sformatf("round %0d, refused LGO_U", round));
+      requests = phy.partner.low_power_requests;
+
+      // A header from the device about 80 ns before the restarted timer expires
+      jitter = int'(random.below(13));
+      offset_ns = 520.0 + (round * 13 + jitter) % 190;
+      last = phy.partner.activity_at;
+      while ($realtime < phy.partner.activity_at + offset_ns || last != phy.partner.activity_at) begin
+        last = phy.partner.activity_at;
+        @(posedge core_clk);
+      end
+      partner_sends(1, -1, -1);
+      $display("%0.3f ns: round %0d: header from the device %0.1f ns after the last activity", $realtime, round,
+               offset_ns);
+
+      // Every LGO_U until one is accepted
+      while (phy.partner.low_power_accepted == accepted) begin
+        realtime gap;
+        wait_lgo(requests, 20000, $sformatf("round %0d", round));
+        if (phy.partner.low_power_requests == requests)
+          break;
+        requests = phy.partner.low_power_requests;
+        gap = phy.partner.lgo_received_at - phy.partner.lgo_activity_at;
+        $display("%0.3f ns: round %0d: LGO_U for U1 %0.1f ns after the last activity", $realtime, round, gap);
+        check(gap >= limit_ns, $sformatf("round %0d: LGO_U for U1 %0.1f ns after the last activity at the pins, the U1 limit is %0.1f ns",
+                                         round, gap, limit_ns));
+      end
+      wait_state(STATE_U1, 5000, $sformatf("U1 in round %0d", round));
+      wait_core(200);
+      phy.partner.wake_requested = 1;
+    end
+    wait_state(STATE_U0, 20000, "after the last round");
+    engine.config_write(REG_CONTROL, 24'd0);
+    phy.partner.free_delay = 4;
+    drain(20000);
+    check_credits_settled("after late activity");
+  endtask
+
+  // Answers held while the port's own LGO_U waits: the device loses the port's LGO_U for U1, sends three
+  // headers 0.6 us later, and its 3 us pending timer replays all three. Every answer must go out once, in the
+  // order of the received headers, and the first after the exit must be LGOOD for the first header.
+  task automatic run_held_answers();
+    int waited;
+    realtime lost_at;
+    int matched;
+    engine.wake_at_stop = 1;
+    wait_link_up("after reset");
+    configure_timers();
+    engine.config_write(REG_U1_LIMIT, 24'd12);
+    engine.config_write(REG_U2_LIMIT, 24'd100000);
+    phy.partner.pending_limit_ns = 3000;
+    phy.partner.ignore_code = LC_LGO_U;
+    phy.partner.ignore_armed = 1;
+    engine.config_write(REG_CONTROL, CONTROL_U1);
+    waited = 0;
+    while (phy.partner.ignore_armed > 0 && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check(phy.partner.ignore_armed == 0, "the port sent no LGO_U to lose");
+    lost_at = phy.partner.ignored_at;
+    phy.partner.answer_log.delete();
+    phy.partner.header_log.delete();
+    phy.partner.log_answers = 1;
+    while ($realtime < lost_at + 600.0)
+      @(posedge core_clk);
+    partner_sends(3, -1, -1);
+    $display("%0.3f ns: three headers from the device 0.6 us after its lost LGO_U", $realtime);
+
+    // Wait until every header is acknowledged
+    waited = 0;
+    while ((phy.partner.unacked.size() > 0 || phy.partner.send_queue.size() > 0) && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_core(500);
+    phy.partner.log_answers = 0;
+    check(phy.partner.unacked.size() == 0, $sformatf("%0d headers of the device never acknowledged",
+                                                    phy.partner.unacked.size()));
+    check(phy.partner.pending_replays > 0, "the device's pending timer never replayed");
+    begin
+      string answers;
+      string headers;
+      answers = "";
+      headers = "";
+      foreach (phy.partner.answer_log[i])
+        answers = {answers, phy.partner.answer_log[i] < 0 ? " LBAD" : $sformatf(" LGOOD %0d", phy.partner.answer_log[i])};
+      foreach (phy.partner.header_log[i])
+        headers = {headers, $sformatf(" %0d", phy.partner.header_log[i])};
+      $display("%0.3f ns: headers sent by the device:%s; answers from the port:%s", $realtime, headers, answers);
+
+      check(phy.partner.answer_log.size() > 0 && phy.partner.answer_log[0] == phy.partner.header_log[0],
+            $sformatf("first answer after the unanswered LGO_U is%s, expected LGOOD %0d",
+                      phy.partner.answer_log.size() > 0 ? answers.substr(0, phy.partner.answer_log[0] < 0 ? 4 : 7) : " none",
+                      phy.partner.header_log.size() > 0 ? phy.partner.header_log[0] : 0));
+
+      // Each answer belongs to a later received header than the answer before it
+      matched = 0;
+      foreach (phy.partner.answer_log[i]) begin
+        while (matched < phy.partner.header_log.size() && phy.partner.header_log[matched] != phy.partner.answer_log[i])
+          matched++;
+        if (matched >= phy.partner.header_log.size()) begin
+          fail($sformatf("answer %0d of the port is %s, out of the order of the received headers (headers%s, answers%s)",
+                         i, phy.partner.answer_log[i] < 0 ? "LBAD" : $sformatf("LGOOD %0d", phy.partner.answer_log[i]),
+                         headers, answers));
+          break;
+        end
+        matched++;
+      end
+    end
+    phy.partner.pending_limit_ns = 0;
+    engine.config_write(REG_CONTROL, 24'd0);
+    if (status_link_state !== STATE_U0)
+      phy.partner.wake_requested = 1;
+    wait_state(STATE_U0, 20000, "after the held answers");
+    drain(20000);
+    check_credits_settled("after the held answers");
+  endtask
+
+  // The device asks for U2 (U2 disabled) or U3 and asks again as soon as each LXU arrives, eight requests a
+  // round; every one must be answered
+  task automatic run_lgo_after_lxu();
+    wait_link_up("after reset");
+    configure_timers();
+    engine.config_write(REG_U1_LIMIT, 24'd400);
+    engine.config_write(REG_CONTROL, CONTROL_U1);
+    for (int round = 0; round < 12; round++) begin
+      int target;
+      int refused;
+      int accepted;
+      int waited;
+      target = round % 3 == 2 ? 3 : 2;
+      refused = phy.partner.lxu_received;
+      accepted = phy.partner.lau_received;
+      phy.partner.lgo_repeats = 7;
+      phy.partner.request_low_power(target);
+      waited = 0;
+      while (phy.partner.lxu_received - refused < 8 && waited < 3000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      check(phy.partner.lxu_received - refused == 8 && phy.partner.lau_received == accepted,
+            $sformatf("round %0d: %0d LXU and %0d LAU for 8 LGO_U for U%0d, each sent as the previous answer arrived; the device waits on its own timeout",
+                      round, phy.partner.lxu_received - refused, phy.partner.lau_received - accepted, target));
+      $display("%0.3f ns: round %0d: %0d of 8 LGO_U for U%0d answered in %0d cycles", $realtime, round,
+               phy.partner.lxu_received - refused, target, waited);
+      phy.partner.lgo_repeats = 0;
+      phy.partner.asked_state = 0;
+      check(status_link_state === STATE_U0, $sformatf("link state %0d after refused LGO_U", status_link_state));
+      wait_core(150 + 17 * round);
+    end
+    engine.config_write(REG_CONTROL, 24'd0);
+    partner_sends(3, 0, 300);
+    engine_sends(3, 0, 300);
+    drain(20000);
+    check_credits_settled("after repeated LGO_U");
+  endtask
+
   // Control outputs in a four-state run from unknown state. Data outputs count only while their valid is high;
   // the retry store's entry and word numbers select at the top, so they count in every cycle.
   bit watch_unknowns = 0;
@@ -1909,6 +2279,7 @@ module port_link_tb;
     void'($value$plusargs("skew=%d", skew));
     void'($value$plusargs("phase_ps=%d", phase_ps));
     void'($value$plusargs("cluster=%d", cluster));
+    void'($value$plusargs("lane0_run_phase=%d", lane0_run_phase));
     void'($value$plusargs("lane1_run_phase=%d", lane1_run_phase));
     void'($value$plusargs("retry_latency=%d", retry_latency));
     random = new(seed);
@@ -1923,13 +2294,15 @@ module port_link_tb;
       // Each lane takes its own runs, so the partner makes words one cycle in 33 short
       phy.partner.valid_cluster = 1;
       phy.lane_run_length = cluster;
+      phy.lane0_run_phase = lane0_run_phase;
       phy.lane1_run_phase = lane1_run_phase;
     end
     phy.partner.trace = $test$plusargs("trace");
     $display("lane clocks %0d ps, lane 1 %0d ps and %0d words behind lane 0", phy.partner.rx_period_ps, phase_ps, skew);
     engine.unknown_idle_data = test == "unknowns";
     if (lane1_run_phase >= 0)
-      $display("lane 1 runs its valid-low cycles %0d cycles into each period", lane1_run_phase);
+      $display("lane 0 runs its valid-low cycles at phase %0d, lane 1 at phase %0d of each period", lane0_run_phase,
+               lane1_run_phase);
     engine.to_engine = phy.partner.to_dut;
     engine.from_engine = phy.partner.from_dut;
     apply_reset();
@@ -1948,6 +2321,11 @@ module port_link_tb;
       "inactivity": run_inactivity();
       "lost_credits": run_lost_credits();
       "double_lgo": run_double_lgo();
+      "credit_replay": run_credit_replay();
+      "lup_idle": run_lup_idle();
+      "late_activity": run_late_activity();
+      "held_answers": run_held_answers();
+      "lgo_after_lxu": run_lgo_after_lxu();
       "unknowns": run_unknowns();
       default: fail($sformatf("unknown test %s", test));
     endcase
@@ -1968,7 +2346,7 @@ module port_link_tb;
     #1;
     watchdog_us = test == "skp" ? 150 : test == "timers" || test == "resets" || test == "power" ? 60
                 : test == "skpend" ? 40 : test == "resume_u3" || test == "u1_work" || test == "lost_lau" ? 150
-                : test == "inactivity" ? 80 : 30;
+                : test == "inactivity" || test == "late_activity" || test == "lup_idle" || test == "credit_replay" ? 80 : 30;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: test %s still running after %0d us", test, watchdog_us));
