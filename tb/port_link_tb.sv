@@ -1949,9 +1949,9 @@ module port_link_tb;
     drain(30000);
     wait_core(2000);
     check(phy.partner.lrty_received > lrty, "the port never replayed");
-    check(phy.partner.remote_credit[0] == 4 && phy.partner.local_free[0] == 4,
-          $sformatf("after the replays the device holds %0d class 0 credits and %0d of 4 class 0 buffers are free",
-                    phy.partner.remote_credit[0], phy.partner.local_free[0]));
+    check(phy.partner.remote_credit[0] == CLASS0_BUFFERS && phy.partner.local_free[0] == 4,
+          $sformatf("after the replays the device holds %0d of %0d class 0 credits and %0d of 4 class 0 buffers are free",
+                    phy.partner.remote_credit[0], CLASS0_BUFFERS, phy.partner.local_free[0]));
     $display("%0.3f ns: %0d LRTY from the port, %0d headers delivered", $realtime, phy.partner.lrty_received - lrty,
              phy.partner.from_dut.delivered_count);
   endtask
