@@ -14,9 +14,20 @@ package partner_pkg;
     bit         rejected_ids[int unsigned];
     int         delivered_count;
     int         lost_count;
+    bit         damage_allowed;
+    int         damaged_count;
 
     function new(input string scoreboard_name);
       name = scoreboard_name;
+    endfunction
+
+    // Count a lost or damaged packet while the bench allows it, else fail
+    function void damaged(input string message);
+      if (damage_allowed) begin
+        damaged_count++;
+        $display("%0.3f ns: %s (allowed)", $realtime, message);
+      end else
+        fail(message);
     endfunction
 
     function void add(input link_packet packet);
@@ -79,7 +90,7 @@ package partner_pkg;
         // Report what was skipped once, then go on from the delivered packet
         for (int i = 0; i < position; i++)
           if (!expected[i].optional)
-            fail($sformatf("%s: %s lost, packet %08h delivered after it", name, expected[i].describe(), id));
+            damaged($sformatf("%s: %s lost, packet %08h delivered after it", name, expected[i].describe(), id));
         lost_count += position;
         for (int i = 0; i < position; i++)
           void'(expected.pop_front());
@@ -112,22 +123,22 @@ package partner_pkg;
         int expected_length;
         expected_length = packet.corrupt_dppend ? aborted_length : packet.length();
         if (!with_payload) begin
-          fail($sformatf("%s: %s delivered without its payload", name, packet.describe()));
+          damaged($sformatf("%s: %s delivered without its payload", name, packet.describe()));
           return;
         end
         if (payload.size() != expected_length) begin
-          fail($sformatf("%s: %s delivered with %0d payload bytes", name, packet.describe(), payload.size()));
+          damaged($sformatf("%s: %s delivered with %0d payload bytes", name, packet.describe(), payload.size()));
           return;
         end
         for (int i = 0; i < payload.size(); i++)
           if (payload[i] !== packet.payload_byte(i)) begin
-            fail($sformatf("%s: %s payload byte %0d is %02h, expected %02h", name, packet.describe(), i,
-                           payload[i], packet.payload_byte(i)));
-            break;
+            damaged($sformatf("%s: %s payload byte %0d is %02h, expected %02h", name, packet.describe(), i,
+                              payload[i], packet.payload_byte(i)));
+            return;
           end
-        check(payload_error == (packet.corrupt_crc32 || packet.corrupt_dppend),
-              $sformatf("%s: %s payload error flag %0d, expected %0d", name, packet.describe(), payload_error,
-                        packet.corrupt_crc32 || packet.corrupt_dppend));
+        if (payload_error != (packet.corrupt_crc32 || packet.corrupt_dppend))
+          damaged($sformatf("%s: %s payload error flag %0d, expected %0d", name, packet.describe(), payload_error,
+                            packet.corrupt_crc32 || packet.corrupt_dppend));
       end else if (with_payload)
         fail($sformatf("%s: %s delivered with a payload", name, packet.describe()));
       else

@@ -1107,6 +1107,107 @@ module port_link_tb;
     end
   endtask
 
+  // Recovery from one excursion beyond the receive tolerance, in full traffic both ways. The lanes take their
+  // own runs as in the skp test. After +settle core cycles of clean traffic, the next run of lane +stretch_lane
+  // is stretched by +stretch cycles and made up in its later runs, so that lane falls behind past the depth for
+  // a while and then keeps its skew again. Lost words, LBAD and replays are allowed until RECOVERY_NS after the lane has made up
+  // its lag, which covers two ordered sets, the device's 3 us pending timer and its replay. From then on the port
+  // must receive cleanly for RECOVERY_CLEAN_NS and every header must be acknowledged.
+  localparam realtime RECOVERY_NS = 5000.0;
+  localparam realtime RECOVERY_CLEAN_NS = 20000.0;
+
+  task automatic run_recovery();
+    int stretch;
+    int stretch_lane;
+    int settle;
+    int start_counts[RECOVERY_COUNTS];
+    int counts[RECOVERY_COUNTS];
+    int restarts_before;
+    int damaged_before;
+    int pending_before;
+    int to_host;
+    realtime made_up;
+    realtime clean_from;
+    stretch = 16;
+    stretch_lane = 1;
+    settle = 4000;
+    void'($value$plusargs("settle=%d", settle));
+    void'($value$plusargs("stretch=%d", stretch));
+    void'($value$plusargs("stretch_lane=%d", stretch_lane));
+    if (phy.lane_run_length == 0)
+      fail("the recovery test needs the lanes' own runs (+lane1_run_phase)");
+    wait_link_up("after reset");
+    engine.config_write(REG_CONTROL, 24'd0);
+    phy.partner.pending_limit_ns = 3000;
+    feeding = 1;
+
+    // Settle inside the tolerance, where nothing may go wrong
+    wait_core(1500);
+    watch_u0 = 1;
+    recovery_snapshot(start_counts);
+    wait_core(settle);
+    check_no_recovery("inside the receive tolerance before the stretch", start_counts, 0, RECOVERY_COUNTS - 1);
+    check(phy.partner.to_dut.damaged_count == 0 && phy.partner.pending_replays == 0,
+          "inside the receive tolerance before the stretch: packets damaged or replayed");
+
+    // Stretch one run and wait until the lane has made it up
+    recovery_snapshot(counts);
+    restarts_before = port_probe_pkg::restarts[0] + port_probe_pkg::restarts[1];
+    phy.partner.to_dut.damage_allowed = 1;
+    phy.stretch_armed[stretch_lane] = stretch;
+    while (phy.stretch_armed[stretch_lane] > 0 || phy.stretch_left[stretch_lane] > 0 ||
+           phy.waive_left[stretch_lane] > 0)
+      @(posedge core_clk);
+    made_up = phy.made_up_at[stretch_lane];
+    $display("%0.3f ns: lane %0d ran %0d valid-low cycles from %0.3f ns and made them up by %0.3f ns", $realtime,
+             stretch_lane, cluster + stretch, phy.stretch_at[stretch_lane], made_up);
+    while ($realtime < made_up + RECOVERY_NS)
+      @(posedge core_clk);
+    clean_from = $realtime;
+    $display("%0.3f ns: after the stretch: %0d packets lost or damaged, %0d LBAD from the port, %0d LRTY from the port, %0d replays by the pending timer, %0d read restarts",
+             $realtime, phy.partner.to_dut.damaged_count, phy.partner.lbad_received - counts[2],
+             phy.partner.lrty_received - counts[4], phy.partner.pending_replays,
+             port_probe_pkg::restarts[0] + port_probe_pkg::restarts[1] - restarts_before);
+    if (port_probe_pkg::bound > 0)
+      check(port_probe_pkg::restarts[0] + port_probe_pkg::restarts[1] > restarts_before,
+            $sformatf("a run of %0d on lane %0d pushed no lane beyond the depth", cluster + stretch, stretch_lane));
+    check_no_recovery("stretched run", counts, 0, 1);
+
+    // Receive cleanly from here to the end
+    phy.partner.to_dut.damage_allowed = 0;
+    recovery_snapshot(counts);
+    damaged_before = phy.partner.to_dut.damaged_count;
+    pending_before = phy.partner.pending_replays;
+    to_host = phy.partner.to_dut.delivered_count;
+    while ($realtime < clean_from + RECOVERY_CLEAN_NS) begin
+      wait_core(5000);
+      $display("%0.3f ns: %0.1f us after recovery: %0d LBAD from the port, %0d header and %0d payload CRC errors, %0d replays by the pending timer, %0d read restarts, %0d packets to the host",
+               $realtime, ($realtime - clean_from) / 1000.0, phy.partner.lbad_received - counts[2],
+               engine.event_count[0] - counts[6], engine.event_count[1] - counts[7],
+               phy.partner.pending_replays - pending_before,
+               port_probe_pkg::restarts[0] + port_probe_pkg::restarts[1] - counts[10],
+               phy.partner.to_dut.delivered_count - to_host);
+    end
+    check_no_recovery($sformatf("from %0.1f us after the stretch was made up", RECOVERY_NS / 1000.0), counts, 0,
+                      RECOVERY_COUNTS - 1);
+    check(phy.partner.pending_replays == pending_before,
+          $sformatf("%0d headers of the device went unacknowledged for 3 us after recovery",
+                    phy.partner.pending_replays - pending_before));
+    check(phy.partner.to_dut.delivered_count - to_host >= 20,
+          $sformatf("only %0d packets to the host in %0.1f us after recovery", phy.partner.to_dut.delivered_count - to_host,
+                    RECOVERY_CLEAN_NS / 1000.0));
+    feeding = 0;
+    drain(30000);
+    check(phy.partner.unacked.size() == 0,
+          $sformatf("%0d headers of the device unacknowledged at the end", phy.partner.unacked.size()));
+    check(phy.partner.to_dut.damaged_count == damaged_before,
+          $sformatf("%0d packets to the host lost or damaged after recovery",
+                    phy.partner.to_dut.damaged_count - damaged_before));
+    check_no_recovery("at the end", start_counts, 0, 1);
+    watch_u0 = 0;
+    check_credits_settled("after recovery");
+  endtask
+
   // Lane skew far beyond the receive tolerance, on a quiet link. Lane 1 stops for 24 words, so lane 0's buffer
   // fills past its depth and stops its reads. Lane 0 then stops for 26 words, of which lane 1 skips 24 to make up
   // its lag, so lane 1 reads on while lane 0's buffer comes round to its start level. The lanes end within reach
@@ -2313,6 +2414,7 @@ module port_link_tb;
       "crc": run_crc();
       "skp": run_skp();
       "skpend": run_skpend();
+      "recovery": run_recovery();
       "resets": run_resets();
       "power": run_power();
       "u1_work": run_u1_work();
@@ -2346,7 +2448,8 @@ module port_link_tb;
     #1;
     watchdog_us = test == "skp" ? 150 : test == "timers" || test == "resets" || test == "power" ? 60
                 : test == "skpend" ? 40 : test == "resume_u3" || test == "u1_work" || test == "lost_lau" ? 150
-                : test == "inactivity" || test == "late_activity" || test == "lup_idle" || test == "credit_replay" ? 80 : 30;
+                : test == "inactivity" || test == "late_activity" || test == "lup_idle" || test == "credit_replay" ||
+                  test == "recovery" ? 80 : 30;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: test %s still running after %0d us", test, watchdog_us));

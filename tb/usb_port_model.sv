@@ -111,12 +111,46 @@ module usb_port_model #(
   logic [31:0] own_data[2][$];
   longint      own_stamp[2][$];
 
+  // A lane's next run can be stretched once by stretch_armed cycles. The lane then sends in as many of its
+  // later run cycles, so it falls that many words further behind for a while and then keeps its skew again.
+  int          stretch_armed[2] = '{0, 0};
+  int          stretch_left[2] = '{0, 0};
+  int          waive_left[2] = '{0, 0};
+  bit          run_before[2] = '{0, 0};
+  realtime     stretch_at[2];
+  realtime     made_up_at[2];
+
   function automatic bit own_run_low(input int lane);
+    bit low;
+    bit ended;
     if (!partner.tx_enabled)
       return 0;
     lane_cycles[lane]++;
-    return ((lane_cycles[lane] + (lane == 1 ? lane1_run_phase : lane0_run_phase)) % (33 * lane_run_length)) <
-           lane_run_length;
+    low = ((lane_cycles[lane] + (lane == 1 ? lane1_run_phase : lane0_run_phase)) % (33 * lane_run_length)) <
+          lane_run_length;
+    ended = run_before[lane] && !low;
+    run_before[lane] = low;
+
+    // Stretch the run that just ended
+    if (ended && stretch_armed[lane] > 0) begin
+      stretch_left[lane] = stretch_armed[lane];
+      waive_left[lane] = stretch_armed[lane];
+      stretch_armed[lane] = 0;
+      stretch_at[lane] = $realtime;
+    end
+    if (stretch_left[lane] > 0) begin
+      stretch_left[lane]--;
+      return 1;
+    end
+
+    // Make up for it in later runs
+    if (low && waive_left[lane] > 0) begin
+      waive_left[lane]--;
+      if (waive_left[lane] == 0)
+        made_up_at[lane] = $realtime;
+      return 0;
+    end
+    return low;
   endfunction
 
   task automatic own_send(input int lane, output logic valid, output logic [3:0] header, output logic [31:0] data);
