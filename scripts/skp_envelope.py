@@ -28,12 +28,15 @@ def main():
     parser.add_argument("--clusters", default="1,4,6,8", help="lengths of the valid-low runs")
     parser.add_argument("--skews", default="0,1,2,3,4,5,6,7", help="lane skews in words")
     parser.add_argument("--ppm", default="300,-300", help="clock offsets")
-    parser.add_argument("--phase-ps", default="1700")
+    parser.add_argument("--phase-ps", default="1700", help="lane 1's clock phases in ps")
     parser.add_argument("--run-phases", default="-1",
                         help="percent of the period by which lane 1's own runs lead lane 0's; -1 keeps lane 0's "
                              "runs on both lanes")
+    parser.add_argument("--phase-steps", type=int, default=0,
+                        help="also run lane 1's own runs at every 1/N of the period")
     parser.add_argument("--depth", type=int, default=16, help="ELASTIC_DEPTH of the partition")
-    parser.add_argument("--seed", default="21")
+    parser.add_argument("--seeds", default="21", help="bench seeds, which move the traffic and so lane 0's runs "
+                                                         "against the ordered sets")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--expect", default="", help="cluster:skew pairs that must pass at every offset")
     parser.add_argument("--out", required=True)
@@ -43,8 +46,14 @@ def main():
     clusters = [int(value) for value in args.clusters.split(",")]
     skews = [int(value) for value in args.skews.split(",")]
     offsets = [int(value) for value in args.ppm.split(",")]
-    phases = [int(value) for value in args.run_phases.split(",")]
-    say(f"depth {args.depth}, runs {clusters}, skews {skews}, offsets {offsets}, lane 1 run phases {phases}")
+    phases = [float(value) for value in args.run_phases.split(",")]
+    phases += [100.0 * step / args.phase_steps for step in range(args.phase_steps)
+               if 100.0 * step / args.phase_steps not in phases]
+    clock_phases = [int(value) for value in args.phase_ps.split(",")]
+    seeds = [int(value) for value in args.seeds.split(",")]
+    variants = [(phase, clock_phase, seed) for phase in phases for clock_phase in clock_phases for seed in seeds]
+    say(f"depth {args.depth}, runs {clusters}, skews {skews}, offsets {offsets}, lane 1 run phases "
+        f"{', '.join(f'{phase:g}' for phase in phases)}, lane 1 clock phases {clock_phases} ps, seeds {seeds}")
 
     try:
         sources = [os.path.abspath(path) for path in args.sources]
@@ -75,11 +84,12 @@ def main():
         return 1
 
     def one(point):
-        cluster, skew, ppm, phase = point
-        name = f"depth{args.depth}_cluster{cluster}_skew{skew}_ppm{ppm}_phase{phase}"
+        cluster, skew, ppm, (phase, clock_phase, seed) = point
         cycles = -1 if phase < 0 else round(phase * 33 * cluster / 100) % (33 * cluster)
-        plusargs = ["+test=skp", f"+ppm={ppm}", f"+skew={skew}", f"+phase_ps={args.phase_ps}",
-                    f"+cluster={cluster}", f"+lane1_run_phase={cycles}", f"+seed={args.seed}"]
+        name = (f"depth{args.depth}_cluster{cluster}_skew{skew}_ppm{ppm}_runphase{cycles}_clock{clock_phase}"
+                f"_seed{seed}")
+        plusargs = ["+test=skp", f"+ppm={ppm}", f"+skew={skew}", f"+phase_ps={clock_phase}",
+                    f"+cluster={cluster}", f"+lane1_run_phase={cycles}", f"+seed={seed}"]
         command = shlex.split(args.simulator) + sources + ["--top", args.top] + plusargs
         result = subprocess.run(command, cwd=args.out, capture_output=True, text=True)
         with open(os.path.join(args.out, name + ".log"), "w") as log:
@@ -94,31 +104,38 @@ def main():
         say(f"{name}: {verdict}")
         return point, verdict
 
-    points = [(cluster, skew, ppm, phase) for cluster in clusters for skew in skews for ppm in offsets
-              for phase in phases]
+    points = [(cluster, skew, ppm, variant) for cluster in clusters for skew in skews for ppm in offsets
+              for variant in variants]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = dict(pool.map(one, points))
 
-    # One row per run length, one column per skew; P or F for each offset and phase
-    width = len(offsets) * len(phases)
-    print(f"depth {args.depth}")
-    print(f"{'run':>4}  " + "  ".join(f"skew {skew:<{width}}" for skew in skews))
-    for cluster in clusters:
-        cells = []
-        for skew in skews:
-            cells.append("".join({"pass": "P", "fail": "F", "error": "E"}[results[(cluster, skew, ppm, phase)]]
-                                 for ppm in offsets for phase in phases).ljust(width + 5))
-        print(f"{cluster:>4}  " + "  ".join(cells))
-    print("in each column: " + ", ".join(f"{ppm:+d} ppm " + ("lane 0's runs" if phase < 0 else f"own runs at {phase}%")
-                                         for ppm in offsets for phase in phases))
+    # One row per run length, one column per skew and offset; P where every variant passed, else the
+    # number of variants that failed or stopped
+    def cell(cluster, skew, ppm):
+        bad = sum(results[(cluster, skew, ppm, variant)] != "pass" for variant in variants)
+        return "P" if bad == 0 else str(bad)
 
-    # Largest skew of each run length up to which every skew passes, at every offset and phase; a run
+    print(f"depth {args.depth}, {len(variants)} variants in each cell "
+          f"(lane 1 run phase x clock phase x seed), by offset {', '.join(f'{ppm:+d}' for ppm in offsets)} ppm")
+    print(f"{'run':>4}  " + "  ".join(f"skew {skew:<{6 * len(offsets)}}" for skew in skews))
+    for cluster in clusters:
+        cells = ["/".join(cell(cluster, skew, ppm) for ppm in offsets).ljust(6 * len(offsets) + 5) for skew in skews]
+        print(f"{cluster:>4}  " + "  ".join(cells))
+
+    # List the phases that failed, for the record
+    for (cluster, skew, ppm, (phase, clock_phase, seed)), verdict in sorted(results.items()):
+        if verdict != "pass":
+            cycles = "lane 0's runs" if phase < 0 else f"lane 1 runs at {phase:g}%"
+            say(f"{verdict}: run {cluster}, skew {skew}, {ppm:+d} ppm, {cycles}, clock phase {clock_phase} ps, "
+                f"seed {seed}")
+
+    # Largest skew of each run length up to which every skew passes, at every offset and variant; a run
     # length that passes the largest skew measured may take more
     limits = {}
     for cluster in clusters:
         limit = None
         for skew in sorted(skews):
-            if any(results[(cluster, skew, ppm, phase)] != "pass" for ppm in offsets for phase in phases):
+            if any(results[(cluster, skew, ppm, variant)] != "pass" for ppm in offsets for variant in variants):
                 break
             limit = skew
         limits[cluster] = limit
@@ -141,9 +158,11 @@ def main():
     for pair in filter(None, args.expect.split(",")):
         cluster, skew = (int(value) for value in pair.split(":"))
         for ppm in offsets:
-            for phase in phases:
-                if results.get((cluster, skew, ppm, phase)) != "pass":
-                    missed.append(f"run {cluster}, skew {skew}, {ppm:+d} ppm, lane 1 run phase {phase}%")
+            for variant in variants:
+                if results.get((cluster, skew, ppm, variant)) != "pass":
+                    phase, clock_phase, seed = variant
+                    missed.append(f"run {cluster}, skew {skew}, {ppm:+d} ppm, lane 1 run phase {phase:g}%, "
+                                  f"clock phase {clock_phase} ps, seed {seed}")
     if missed:
         say("FAIL expected to pass: " + "; ".join(missed))
         return 1

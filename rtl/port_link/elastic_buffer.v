@@ -175,10 +175,6 @@ module elastic_buffer #(
     wire             fill_empty    = (read_fill == {WIDTH{1'b0}});
     wire             fill_in_range = (read_fill <= ELASTIC_DEPTH[WIDTH-1:0]);
 
-    always @(*) begin
-        fill = 5'd0;
-        fill[WIDTH-1:0] = read_fill;
-    end
 
     // Select the oldest entry
     reg [34:0] head;
@@ -200,6 +196,13 @@ module elastic_buffer #(
     wire        head_written = (head[34] == read_lap);
     wire        fill_sane    = fill_in_range & (fill_empty | head_written);
 
+    // Report a fill out of range or an overwritten entry as all ones, above
+    // every depth, so the SKP control restarts both lanes
+    always @(*) begin
+        fill = 5'd0;
+        fill[WIDTH-1:0] = fill_sane ? read_fill : {WIDTH{1'b1}};
+    end
+
     // Decide the read
     wire        head_skp = (head[33:32] == KIND_SKP);
     wire        head_end = (head[33:32] == KIND_SKP_END);
@@ -215,11 +218,24 @@ module elastic_buffer #(
     // across a run of valid-low cycles on the lane. The start level is one
     // word, because a lane that held a word without running would let the
     // other lane read alone. A fill out of range or an overwritten entry
-    // stops the reads until the start level comes back, so the words lost
-    // show as a damaged packet.
+    // stops the reads, so the words lost show as a damaged packet.
     wire start     = ~running & fill_sane & (read_fill >= START_FILL[WIDTH-1:0]);
     wire underflow = running & read_enable & ~read_hold & ~fill_sane;
-    wire set_over  = (do_read & head_end) | underflow;
+
+    // An add and a drop together restart the reads on both lanes at once.
+    // The read pointer moves up to the start level below the write pointer
+    // seen, so the fill comes back to the bottom of its range, and the
+    // deskew pairs the lanes again at the next SKPEND.
+    wire restart  = skp_add & skp_drop;
+    wire set_over = (do_read & head_end) | underflow | restart;
+
+    wire [WIDTH-1:0] write_position  = position_of(write_gray_seen);
+    wire [WIDTH-1:0] restart_above   = write_position - START_FILL[WIDTH-1:0];
+    wire [WIDTH-1:0] restart_below   = write_position + (LENGTH[WIDTH-1:0] - START_FILL[WIDTH-1:0]);
+    wire [WIDTH-1:0] restart_position = (write_position >= START_FILL[WIDTH-1:0]) ? restart_above : restart_below;
+    wire             restart_lap      = (restart_position >= ELASTIC_DEPTH[WIDTH-1:0]);
+    wire [WIDTH-1:0] restart_offset   = restart_position - ELASTIC_DEPTH[WIDTH-1:0];
+    wire [WIDTH-1:0] restart_entry    = restart_lap ? restart_offset : restart_position;
 
     // Step the read pointer
     wire                   read_wrap       = (read_index == LAST_INDEX);
@@ -230,6 +246,9 @@ module elastic_buffer #(
         if (read_reset) begin
             read_index <= {INDEX_WIDTH{1'b0}};
             read_lap <= 1'b0;
+        end else if (restart) begin
+            read_index <= restart_entry[INDEX_WIDTH-1:0];
+            read_lap <= restart_lap;
         end else if (advance) begin
             read_index <= read_index_next;
             read_lap <= read_lap_next;
@@ -244,22 +263,22 @@ module elastic_buffer #(
             drop_armed <= 1'b0;
             slot_owed <= 1'b0;
         end else begin
-            if (start) begin
-                running <= 1'b1;
-            end else if (underflow) begin
+            if (restart || underflow) begin
                 running <= 1'b0;
+            end else if (start) begin
+                running <= 1'b1;
             end
 
             // Carry out a command in the next ordered set's SKP words or not
             // at all, so that an armed lane never acts after the deskew has
             // aligned the lanes again at a SKPEND
-            if (skp_add) begin
+            if (skp_add && !skp_drop) begin
                 add_armed <= 1'b1;
             end else if (skp_drop || repeat_skp || set_over) begin
                 add_armed <= 1'b0;
             end
 
-            if (skp_drop) begin
+            if (skp_drop && !skp_add) begin
                 drop_armed <= 1'b1;
             end else if (skp_add || skip_skp || set_over) begin
                 drop_armed <= 1'b0;
@@ -268,7 +287,7 @@ module elastic_buffer #(
             // A dropped SKP word is made up by a read in the next idle slot
             if (skip_skp) begin
                 slot_owed <= 1'b1;
-            end else if (do_read && !read_enable) begin
+            end else if (restart || (do_read && !read_enable)) begin
                 slot_owed <= 1'b0;
             end
         end

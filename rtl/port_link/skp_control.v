@@ -17,10 +17,12 @@ module skp_control #(
 
     // Steer by the lowest fill, not the highest. An empty buffer only skips
     // a slot on both lanes, and the swing above the trough comes from the
-    // runs, the skew and the pointer delay, which no command lowers. An add
-    // needs a window that ran empty with a low peak, so that an add and a
-    // drop never follow each other without runs.
-    localparam [4:0] DROP_TROUGH = 5'd2;
+    // runs, the skew and the pointer delay, which no command lowers. A drop
+    // is due as soon as the trough leaves empty, because a drop too many
+    // costs only an empty slot later. An add needs a window that ran empty
+    // with a low peak on both lanes, so that an add and a drop never follow
+    // each other without runs.
+    localparam [4:0] DROP_TROUGH = 5'd1;
     localparam [4:0] ADD_PEAK    = 5'd1;
 
     // Read 32 of every 33 cycles, as the lanes deliver
@@ -57,7 +59,7 @@ module skp_control #(
     end
 
     always @(posedge clock) begin
-        if (reset) begin
+        if (reset || restart) begin
             peak <= 5'd0;
             window_ready <= 1'b0;
         end else if (ordered_set_end) begin
@@ -75,14 +77,20 @@ module skp_control #(
     wire too_full  = (trough >= DROP_TROUGH);
     wire too_empty = (trough == 5'd0) & (peak <= ADD_PEAK);
 
+    // Restart both lanes at once on a fill out of range, which no command
+    // brings back. An add and a drop together carry the restart, and the
+    // window that holds it is not decided on.
+    wire out_of_range = (lane0_fill > ELASTIC_DEPTH[4:0]) | (lane1_fill > ELASTIC_DEPTH[4:0]);
+    wire restart      = out_of_range & ~(skp_add & skp_drop);
+
     always @(posedge clock) begin
         if (reset) begin
             skp_add <= 1'b0;
             skp_drop <= 1'b0;
             cooling <= 1'b0;
         end else begin
-            skp_add <= decide & too_empty;
-            skp_drop <= decide & too_full;
+            skp_add <= (decide & too_empty) | restart;
+            skp_drop <= (decide & too_full) | restart;
             if (ordered_set_end) begin
                 cooling <= decide & (too_empty | too_full);
             end
