@@ -34,6 +34,10 @@ def main():
                              "runs on both lanes")
     parser.add_argument("--phase-steps", type=int, default=0,
                         help="also run lane 1's own runs at every 1/N of the period")
+    parser.add_argument("--lane0-run-phases", default="0", help="percent of the period by which lane 0's own runs "
+                                                                "move against the read slots and the ordered sets")
+    parser.add_argument("--lane0-phase-steps", type=int, default=0,
+                        help="also run lane 0's own runs at every 1/N of the period")
     parser.add_argument("--depth", type=int, default=16, help="ELASTIC_DEPTH of the partition")
     parser.add_argument("--seeds", default="21", help="bench seeds, which move the traffic and so lane 0's runs "
                                                          "against the ordered sets")
@@ -51,9 +55,14 @@ def main():
                if 100.0 * step / args.phase_steps not in phases]
     clock_phases = [int(value) for value in args.phase_ps.split(",")]
     seeds = [int(value) for value in args.seeds.split(",")]
-    variants = [(phase, clock_phase, seed) for phase in phases for clock_phase in clock_phases for seed in seeds]
+    lane0_phases = [float(value) for value in args.lane0_run_phases.split(",")]
+    lane0_phases += [100.0 * step / args.lane0_phase_steps for step in range(args.lane0_phase_steps)
+                     if 100.0 * step / args.lane0_phase_steps not in lane0_phases]
+    variants = [(phase, lane0_phase, clock_phase, seed) for phase in phases for lane0_phase in lane0_phases
+                for clock_phase in clock_phases for seed in seeds]
     say(f"depth {args.depth}, runs {clusters}, skews {skews}, offsets {offsets}, lane 1 run phases "
-        f"{', '.join(f'{phase:g}' for phase in phases)}, lane 1 clock phases {clock_phases} ps, seeds {seeds}")
+        f"{', '.join(f'{phase:g}' for phase in phases)}, lane 0 run phases "
+        f"{', '.join(f'{phase:g}' for phase in lane0_phases)}, lane 1 clock phases {clock_phases} ps, seeds {seeds}")
 
     try:
         sources = [os.path.abspath(path) for path in args.sources]
@@ -84,12 +93,15 @@ def main():
         return 1
 
     def one(point):
-        cluster, skew, ppm, (phase, clock_phase, seed) = point
-        cycles = -1 if phase < 0 else round(phase * 33 * cluster / 100) % (33 * cluster)
-        name = (f"depth{args.depth}_cluster{cluster}_skew{skew}_ppm{ppm}_runphase{cycles}_clock{clock_phase}"
-                f"_seed{seed}")
+        cluster, skew, ppm, (phase, lane0_phase, clock_phase, seed) = point
+        period = 33 * cluster
+        cycles = -1 if phase < 0 else round(phase * period / 100) % period
+        lane0_cycles = round(lane0_phase * period / 100) % period
+        name = (f"depth{args.depth}_cluster{cluster}_skew{skew}_ppm{ppm}_runphase{cycles}_lane0{lane0_cycles}"
+                f"_clock{clock_phase}_seed{seed}")
         plusargs = ["+test=skp", f"+ppm={ppm}", f"+skew={skew}", f"+phase_ps={clock_phase}",
-                    f"+cluster={cluster}", f"+lane1_run_phase={cycles}", f"+seed={seed}"]
+                    f"+cluster={cluster}", f"+lane1_run_phase={cycles}", f"+lane0_run_phase={lane0_cycles}",
+                    f"+seed={seed}"]
         command = shlex.split(args.simulator) + sources + ["--top", args.top] + plusargs
         result = subprocess.run(command, cwd=args.out, capture_output=True, text=True)
         with open(os.path.join(args.out, name + ".log"), "w") as log:
@@ -116,18 +128,18 @@ def main():
         return "P" if bad == 0 else str(bad)
 
     print(f"depth {args.depth}, {len(variants)} variants in each cell "
-          f"(lane 1 run phase x clock phase x seed), by offset {', '.join(f'{ppm:+d}' for ppm in offsets)} ppm")
+          f"(lane 1 run phase x lane 0 run phase x clock phase x seed), by offset {', '.join(f'{ppm:+d}' for ppm in offsets)} ppm")
     print(f"{'run':>4}  " + "  ".join(f"skew {skew:<{6 * len(offsets)}}" for skew in skews))
     for cluster in clusters:
         cells = ["/".join(cell(cluster, skew, ppm) for ppm in offsets).ljust(6 * len(offsets) + 5) for skew in skews]
         print(f"{cluster:>4}  " + "  ".join(cells))
 
     # List the phases that failed, for the record
-    for (cluster, skew, ppm, (phase, clock_phase, seed)), verdict in sorted(results.items()):
+    for (cluster, skew, ppm, (phase, lane0_phase, clock_phase, seed)), verdict in sorted(results.items()):
         if verdict != "pass":
-            cycles = "lane 0's runs" if phase < 0 else f"lane 1 runs at {phase:g}%"
-            say(f"{verdict}: run {cluster}, skew {skew}, {ppm:+d} ppm, {cycles}, clock phase {clock_phase} ps, "
-                f"seed {seed}")
+            cycles = "lane 0's runs on both lanes" if phase < 0 else f"lane 1 runs at {phase:g}%"
+            say(f"{verdict}: run {cluster}, skew {skew}, {ppm:+d} ppm, {cycles}, lane 0 runs at {lane0_phase:g}%, "
+                f"clock phase {clock_phase} ps, seed {seed}")
 
     # Largest skew of each run length up to which every skew passes, at every offset and variant; a run
     # length that passes the largest skew measured may take more
@@ -160,9 +172,9 @@ def main():
         for ppm in offsets:
             for variant in variants:
                 if results.get((cluster, skew, ppm, variant)) != "pass":
-                    phase, clock_phase, seed = variant
+                    phase, lane0_phase, clock_phase, seed = variant
                     missed.append(f"run {cluster}, skew {skew}, {ppm:+d} ppm, lane 1 run phase {phase:g}%, "
-                                  f"clock phase {clock_phase} ps, seed {seed}")
+                                  f"lane 0 run phase {lane0_phase:g}%, clock phase {clock_phase} ps, seed {seed}")
     if missed:
         say("FAIL expected to pass: " + "; ".join(missed))
         return 1

@@ -40,6 +40,12 @@ module skp_control #(
 
     assign read_enable = (slot_count != 6'd32);
 
+    // Restart both lanes at once on a fill out of range, which no command
+    // brings back. An add and a drop together carry the restart, and the
+    // window that holds it is not decided on.
+    wire out_of_range = (lane0_fill > ELASTIC_DEPTH[4:0]) | (lane1_fill > ELASTIC_DEPTH[4:0]);
+    wire restart      = out_of_range & ~(skp_add & skp_drop);
+
     // Lowest and highest fill of both lanes since the last ordered set
     reg        [4:0] trough;
     reg        [4:0] peak;
@@ -76,12 +82,6 @@ module skp_control #(
     wire decide = ordered_set_end & window_ready & ~cooling;
     wire too_full  = (trough >= DROP_TROUGH);
     wire too_empty = (trough == 5'd0) & (peak <= ADD_PEAK);
-
-    // Restart both lanes at once on a fill out of range, which no command
-    // brings back. An add and a drop together carry the restart, and the
-    // window that holds it is not decided on.
-    wire out_of_range = (lane0_fill > ELASTIC_DEPTH[4:0]) | (lane1_fill > ELASTIC_DEPTH[4:0]);
-    wire restart      = out_of_range & ~(skp_add & skp_drop);
 
     always @(posedge clock) begin
         if (reset) begin
