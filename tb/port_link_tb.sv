@@ -247,6 +247,7 @@ module port_link_tb;
   int          phase_ps = 900;
   int          cluster = 1;
   int          lane1_run_phase = -1;
+  int          lane0_run_phase = 0;
   int          retry_latency = 6;
   int          watchdog_us = 60;
   link_random  random;
@@ -1910,6 +1911,7 @@ module port_link_tb;
     void'($value$plusargs("phase_ps=%d", phase_ps));
     void'($value$plusargs("cluster=%d", cluster));
     void'($value$plusargs("lane1_run_phase=%d", lane1_run_phase));
+    void'($value$plusargs("lane0_run_phase=%d", lane0_run_phase));
     void'($value$plusargs("retry_latency=%d", retry_latency));
     random = new(seed);
     $display("port_link_tb: test %s, seed %0d", test, seed);
@@ -1924,12 +1926,14 @@ module port_link_tb;
       phy.partner.valid_cluster = 1;
       phy.lane_run_length = cluster;
       phy.lane1_run_phase = lane1_run_phase;
+      phy.lane0_run_phase = lane0_run_phase;
     end
     phy.partner.trace = $test$plusargs("trace");
     $display("lane clocks %0d ps, lane 1 %0d ps and %0d words behind lane 0", phy.partner.rx_period_ps, phase_ps, skew);
     engine.unknown_idle_data = test == "unknowns";
     if (lane1_run_phase >= 0)
-      $display("lane 1 runs its valid-low cycles %0d cycles into each period", lane1_run_phase);
+      $display("lane 1 runs its valid-low cycles %0d cycles into each period, lane 0 %0d", lane1_run_phase,
+               lane0_run_phase);
     engine.to_engine = phy.partner.to_dut;
     engine.from_engine = phy.partner.from_dut;
     apply_reset();

@@ -103,6 +103,7 @@ module usb_port_model #(
   // 33 short, and each lane sends them no earlier than a fixed delay after they were made, plus the skew on
   // lane 1, so a run only delays the lane's words behind it. Off while lane_run_length is 0.
   int          lane_run_length = 0;
+  int          lane0_run_phase = 0;
   int          lane1_run_phase = 0;
   longint      made_cycles;
   longint      lane_cycles[2];
@@ -114,7 +115,8 @@ module usb_port_model #(
     if (!partner.tx_enabled)
       return 0;
     lane_cycles[lane]++;
-    return ((lane_cycles[lane] + (lane == 1 ? lane1_run_phase : 0)) % (33 * lane_run_length)) < lane_run_length;
+    return ((lane_cycles[lane] + (lane == 1 ? lane1_run_phase : lane0_run_phase)) % (33 * lane_run_length)) <
+           lane_run_length;
   endfunction
 
   task automatic own_send(input int lane, output logic valid, output logic [3:0] header, output logic [31:0] data);
