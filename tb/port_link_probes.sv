@@ -17,7 +17,7 @@ module skp_decision_check #(
 );
   import link_pkg::*;
 
-  localparam int DROP_TROUGH = 2;
+  localparam int DROP_TROUGH = 1;
   localparam int ADD_PEAK = 1;
 
   int trough = 0;
@@ -26,6 +26,7 @@ module skp_decision_check #(
   bit after_command = 0;
   bit want_add = 0;
   bit want_drop = 0;
+  bit want_restart = 0;
 
   initial port_probe_pkg::bound++;
 
@@ -42,18 +43,19 @@ module skp_decision_check #(
       after_command = 0;
       want_add = 0;
       want_drop = 0;
+      want_restart = 0;
     end else begin
       // Check that the fills since reset are not taken for a whole window
       if (!window_started && window_ready === 1'b1)
         fail("SKP control: a window counts as whole before the first ordered set");
 
       // Compare the command with the decision of the last ordered set
-      if (skp_add !== want_add || skp_drop !== want_drop)
+      if (skp_add !== (want_add | want_restart) || skp_drop !== (want_drop | want_restart))
         fail($sformatf("SKP control: add %b drop %b, expected add %b drop %b (fill %0d to %0d)",
-                       skp_add, skp_drop, want_add, want_drop, trough, peak));
-      if (skp_add === 1'b1)
+                       skp_add, skp_drop, want_add | want_restart, want_drop | want_restart, trough, peak));
+      if (skp_add === 1'b1 && skp_drop !== 1'b1)
         port_probe_pkg::skp_adds++;
-      if (skp_drop === 1'b1)
+      if (skp_drop === 1'b1 && skp_add !== 1'b1)
         port_probe_pkg::skp_drops++;
       want_add = 0;
       want_drop = 0;
@@ -75,6 +77,11 @@ module skp_decision_check #(
         if (lane_peak > peak)
           peak = lane_peak;
       end
+
+      // Restart both lanes, once, on a fill out of range; the window that holds it is not decided on
+      want_restart = (lane0_fill > ELASTIC_DEPTH || lane1_fill > ELASTIC_DEPTH) && !(skp_add === 1'b1 && skp_drop === 1'b1);
+      if (want_restart)
+        window_started = 0;
     end
   end
 endmodule
