@@ -92,12 +92,15 @@ has been overwritten. Reads start once one word is in. Both lanes read in
 the same slots: a lane reads only while the other has a word or is held by
 deskew, so an empty buffer skips a slot on both lanes and the bonded pairs
 stay aligned across a run of valid-low cycles on one lane. A fill out of
-range or an overwritten entry is not read, and it stops the reads until the
-start level returns, so the words lost reach the framer as a damaged
-packet. An add repeats a SKP word. A drop skips one, and the lane makes up
-the lost read in the next empty slot. A command is carried out in the SKP
-words of the next ordered set, and it lapses at that set's SKPEND or when
-the reads stop.
+range or an overwritten entry is not read and stops the reads, and the
+buffer reports it as a fill of all ones. The SKP control then restarts
+both buffers in the same cycle: each moves its read pointer to one word
+below the write pointer that it sees, so both fills are back at the bottom
+of their range, and the deskew pairs the lanes again at the next SKPEND.
+The words lost reach the framer as a damaged packet. An add repeats a SKP
+word. A drop skips one, and the lane makes up the lost read in the next
+empty slot. A command is carried out in the SKP words of the next ordered
+set, and it lapses at that set's SKPEND or when the reads stop.
 
 Transmit clock side of the receive path, one per port:
 
@@ -111,9 +114,11 @@ Transmit clock side of the receive path, one per port:
      - transmit
      - reads both buffers 32 cycles in 33; keeps the lowest and the highest
        fill of both lanes between two ordered sets and, at the second, sends
-       one drop to both lanes when the lowest stayed at 2 or more, or one
+       one drop to both lanes when the lowest stayed at 1 or more, or one
        add when both buffers ran empty and neither held more than one word;
-       skips the decision that follows a command
+       skips the decision that follows a command, whose window was measured
+       before the command was carried out; sends an add and a drop together,
+       the restart, when either fill is out of range
    * - ``rx_deskew_bond``
      - transmit
      - holds the earlier lane at its SKPEND until the other lane reaches
