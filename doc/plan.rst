@@ -112,8 +112,8 @@ Elastic depth
 The plan set ``ELASTIC_DEPTH`` to 12 and accepted 8 to 16 after the first
 synthesis. At depth 12 the partition synthesized to 14,999 cells, well
 under the 24,000 planned, and depth 16 gave 16,964 on the RTL of that
-time (run 8). Depth 16 takes at least four words more of valid-low runs
-and lane skew than depth 12 (table below), so the partition uses 16 and stays
+time (run 8). Depth 16 takes more valid-low runs and lane skew than the smaller depths
+(table below), so the partition uses 16 and stays
 well under its planned size. Release 1.3's partition synthesizes to
 16,961 cells and has 20,427 cells placed after the clock tree and repairs
 (run 70).
@@ -121,19 +121,20 @@ well under its planned size. Release 1.3's partition synthesizes to
 A PHY may bunch its valid-low cycles, one in 33 on average, into runs of
 several, on each lane at its own phase. Each run lowers the fill of that
 lane alone. An empty buffer only skips a read slot on both lanes, so the
-SKP control holds the lowest fill of the two lanes near empty, and the lane
-that holds the skew then peaks at about the run, the skew and the three
-words by which the read side sees the write pointer late. A lane whose
-fill passes the depth loses words, which reach the framer as a damaged
-packet.
+SKP control holds the lowest fill of the two lanes at 0 to 1 word, and the
+lane that holds the skew then peaks at about the run, the skew and the
+three words by which the read side sees the write pointer late. A lane
+whose fill passes the depth loses words, which reach the framer as a
+damaged packet, and both buffers restart at one word.
 
 The table gives, for each depth and run length, the largest lane skew at
-which the partition's bench passes at +300 and -300 ppm with lane 1's runs
-at 0, 25, 50, 75 and 90% of the run period (``make skp-envelope
-SKP_DEPTH=16 SKP_RUNS=1,2,4,6,8 SKP_SKEWS=0,1,2,3,4,5,6,7,8,9,10
-SKP_RUN_PHASES=0,25,50,75,90 SKP_EXPECT=`` for depth 16, and the skews
-up to the depth minus 5 for the others). A dash marks a run length that fails without skew, and
-a skew marked "at least" is the largest that was run.
+which the partition's bench passes at +300 and -300 ppm, with lane 1's runs
+at every 1/16 of the run period for depth 16 and every 1/8 for the others,
+and with lane 0's runs on both lanes. Depth 16 was measured with ``make
+skp-envelope SKP_EXPECT=`` and the skews around each limit, the others with
+``SKP_DEPTH`` set and ``SKP_PHASE_STEPS=8``. Depths 12 and 14 were not
+measured. A dash marks a run length that fails without skew, and "below"
+marks a limit under the smallest skew run.
 
 .. list-table::
    :header-rows: 1
@@ -144,63 +145,24 @@ a skew marked "at least" is the largest that was run.
      - run 4
      - run 6
      - run 8
-     - run + skew
+     - run + skew, own phases
+     - run + skew, same phase
    * - 16
-     - at least 10
-     - at least 10
-     - 8
-     - 6
-     - 4
-     - 12
-   * - 15
-     - at least 10
-     - 9
-     - 7
-     - 5
-     - 2
      - 10
-   * - 14
-     - 8
+     - 10
      - 8
      - 6
      - 4
-     - 1
-     - 9
-   * - 13
-     - 7
-     - 7
-     - 5
-     - 3
-     - 1
-     - 8
-   * - 12
-     - 6
-     - 5
-     - 4
-     - 2
-     - 0
-     - 7
-   * - 11
-     - 5
-     - 4
-     - 3
-     - 1
-     - -
-     - 6, runs up to 6
+     - 11 (12 for runs 2 to 8)
+     - 11
    * - 10
-     - 4
+     - below 4
      - 3
      - 1
-     - 0
-     - -
-     - 5, runs up to 6
-   * - 9
-     - 3
-     - 2
-     - 0
-     - -
-     - -
-     - 4, runs up to 4
+     - not run
+     - not run
+     - 5 for runs 2 and 4
+     - 5 for runs 2 and 4
    * - 8
      - 2
      - 1
@@ -208,12 +170,16 @@ a skew marked "at least" is the largest that was run.
      - -
      - -
      - 3, runs up to 2
+     - 3, runs up to 2
 
-Depth 16 therefore takes runs of N valid-low cycles with up to 12 - N words
-of skew for runs of 2 to 8, two words more than the target of 10 - N. With
-the runs at the same phase on both lanes (``SKP_RUN_PHASES=-1``) it takes
-up to 11 - N. The last column is the smallest run plus skew over the run
-lengths whose limit was found.
+Depth 16 therefore takes runs of N valid-low cycles with up to 11 - N words
+of skew at any phase of the two lanes' runs, and up to 12 - N for runs of
+2 to 8 at their own phases. With the runs at the same phase on both lanes
+the limit is 11 - N at every run length. A run of 1 with 11 words of skew
+fails at +300 ppm with lane 1's runs at 3/16 of the period. Depth 8 with
+runs of 2 and 1 word of skew also fails at link start for some phases of
+lane 0's runs against the read slots (``SKP_LANE0_STEPS=11``, lane 1 at
+48 of 66 cycles, +300 ppm), after which the port receives no packet.
 
 Size of the top
 ~~~~~~~~~~~~~~~

@@ -132,21 +132,28 @@ lock-loop:
 
 # Receive tolerance: the partition bench's SKP run over runs of valid-low
 # cycles and lane skew, at ELASTIC_DEPTH SKP_DEPTH. SKP_RUN_PHASES gives
-# lane 1 its own runs, in percent of the period (-1 keeps lane 0's runs).
+# lane 1 its own runs, in percent of the period (-1 keeps lane 0's runs),
+# and SKP_PHASE_STEPS adds lane 1's runs at every 1/N of the period.
+# SKP_LANE0_PHASES and SKP_LANE0_STEPS move lane 0's runs the same way.
 # SKP_EXPECT lists run:skew pairs that must pass at both offsets and every
-# phase; the defaults hold depth 16 to the target of run plus skew up to 10
-# that Design plan, Elastic depth gives.
-SKP_EXPECT     ?= 1:9,2:8,4:6,6:4,8:2
-SKP_DEPTH      ?= 16
-SKP_RUNS       ?= 1,2,4,6,8
-SKP_SKEWS      ?= 0,1,2,3,4,5,6,7,8,9,10
-SKP_RUN_PHASES ?= -1,0,25,50,75,90
-SKP_JOBS       ?= 4
+# phase; the defaults hold depth 16 to the run plus skew of 11 that Design
+# plan, Elastic depth gives for every phase. SKP_PHASE_STEPS=64
+# SKP_LANE0_STEPS=8 is the fuller sweep.
+SKP_EXPECT       ?= 1:10,2:9,4:7,6:5,8:3
+SKP_DEPTH        ?= 16
+SKP_RUNS         ?= 1,2,4,6,8
+SKP_SKEWS        ?= 0,1,2,3,4,5,6,7,8,9,10
+SKP_RUN_PHASES   ?= -1
+SKP_PHASE_STEPS  ?= 16
+SKP_LANE0_PHASES ?= 0
+SKP_LANE0_STEPS  ?= 0
+SKP_JOBS         ?= 4
 skp-envelope:
 	@mkdir -p $(CHECKS_WORK)/skp_envelope_$(SKP_DEPTH)
 	python3 scripts/skp_envelope.py --sources $(RTL_port_link) $(shell cat tb/port_link_tb.f) \
 	  --top port_link_tb --libraries $(call check_cells,SS) --simulator '$(CHECK_SIMULATOR)' \
 	  --depth $(SKP_DEPTH) --clusters $(SKP_RUNS) --skews $(SKP_SKEWS) --run-phases=$(SKP_RUN_PHASES) \
+	  --phase-steps $(SKP_PHASE_STEPS) --lane0-run-phases $(SKP_LANE0_PHASES) --lane0-phase-steps $(SKP_LANE0_STEPS) \
 	  --jobs $(SKP_JOBS) --expect '$(SKP_EXPECT)' \
 	  --out $(CHECKS_WORK)/skp_envelope_$(SKP_DEPTH) 2>&1 | tee $(CHECKS_WORK)/skp_envelope_$(SKP_DEPTH).log
 

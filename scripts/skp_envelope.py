@@ -39,7 +39,7 @@ def main():
     parser.add_argument("--lane0-phase-steps", type=int, default=0,
                         help="also run lane 0's own runs at every 1/N of the period")
     parser.add_argument("--depth", type=int, default=16, help="ELASTIC_DEPTH of the partition")
-    parser.add_argument("--seeds", default="21", help="bench seeds, which move the traffic and so lane 0's runs "
+    parser.add_argument("--seeds", default="1", help="bench seeds, which move the traffic and so lane 0's runs "
                                                          "against the ordered sets")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--expect", default="", help="cluster:skew pairs that must pass at every offset")
