@@ -77,7 +77,7 @@ def main():
                                           text.read())
             if count != 1:
                 raise Unparsed(f"{tops[0]} does not set ELASTIC_DEPTH = 16 once")
-            copy = os.path.join(args.out, f"port_link_depth{args.depth}.v")
+            copy = os.path.abspath(os.path.join(args.out, f"port_link_depth{args.depth}.v"))
             with open(copy, "w") as text:
                 text.write(top_text)
             sources[sources.index(tops[0])] = copy
