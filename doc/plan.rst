@@ -124,17 +124,23 @@ lane alone. An empty buffer only skips a read slot on both lanes, so the
 SKP control holds the lowest fill of the two lanes at 0 to 1 word, and the
 lane that holds the skew then peaks at about the run, the skew and the
 three words by which the read side sees the write pointer late. A lane
-whose fill passes the depth loses words, which reach the framer as a
-damaged packet, and both buffers restart at one word.
+whose fill passes the depth loses words, and both buffers restart at one
+word. The deskew pairs the lanes again at the next SKPEND, so the words of
+up to one SKP interval are lost. A packet that the gap cuts reaches the
+framer damaged, and a packet inside it is lost whole, as on the wire. The
+port receives again from that SKPEND on, and a header lost whole comes
+back with the partner's replay on its pending timer (see `Retry and
+credit tracker`, Timers).
 
 The table gives, for each depth and run length, the largest lane skew at
-which the partition's bench passes at +300 and -300 ppm, with lane 1's runs
-at every 1/16 of the run period for depth 16 and every 1/8 for the others,
-and with lane 0's runs on both lanes. Depth 16 was measured with ``make
-skp-envelope SKP_EXPECT=`` and the skews around each limit, the others with
-``SKP_DEPTH`` set and ``SKP_PHASE_STEPS=8``. Depths 12 and 14 were not
-measured. A dash marks a run length that fails without skew, and "below"
-marks a limit under the smallest skew run.
+which the partition's bench passes at +300 and -300 ppm at every point of
+a grid of phases, with lane 1's runs at every 1/8 and lane 0's runs at
+every 1/4 of the run period. Lane 0's phase moves both lanes' runs against
+the read slots and the ordered sets, and lane 1's phase sets the phase
+between the lanes. Each figure comes from ``make skp-envelope SKP_DEPTH=D
+SKP_RUNS=N SKP_SKEWS=S SKP_RUN_PHASES=0 SKP_PHASE_STEPS=8 SKP_LANE0_STEPS=4
+SKP_EXPECT=``, with the skews from one below to one above the limit. A dash
+marks a run length that fails without skew.
 
 .. list-table::
    :header-rows: 1
@@ -145,24 +151,35 @@ marks a limit under the smallest skew run.
      - run 4
      - run 6
      - run 8
-     - run + skew, own phases
-     - run + skew, same phase
+     - run + skew at every run length
    * - 16
      - 10
      - 10
      - 8
      - 6
      - 4
-     - 11 (12 for runs 2 to 8)
-     - 11
+     - 11 (12 for runs of 2 to 8)
+   * - 14
+     - 8
+     - 7
+     - 6
+     - 3
+     - 2
+     - 9
+   * - 12
+     - 6
+     - 5
+     - 4
+     - 1
+     - 0
+     - 7
    * - 10
-     - below 4
+     - 3
      - 3
      - 1
-     - not run
-     - not run
-     - 5 for runs 2 and 4
-     - 5 for runs 2 and 4
+     - -
+     - -
+     - 4, runs up to 4
    * - 8
      - 2
      - 1
@@ -170,16 +187,25 @@ marks a limit under the smallest skew run.
      - -
      - -
      - 3, runs up to 2
-     - 3, runs up to 2
 
 Depth 16 therefore takes runs of N valid-low cycles with up to 11 - N words
-of skew at any phase of the two lanes' runs, and up to 12 - N for runs of
-2 to 8 at their own phases. With the runs at the same phase on both lanes
-the limit is 11 - N at every run length. A run of 1 with 11 words of skew
-fails at +300 ppm with lane 1's runs at 3/16 of the period. Depth 8 with
-runs of 2 and 1 word of skew also fails at link start for some phases of
-lane 0's runs against the read slots (``SKP_LANE0_STEPS=11``, lane 1 at
-48 of 66 cycles, +300 ppm), after which the port receives no packet.
+of skew, and up to 12 - N for runs of 2 to 8. A run of 1 with 11 words of
+skew at depth 16 fails at +300 ppm with lane 1's runs at 1/8 and lane 0's
+at 3/4 of the period.
+
+Phases between the grid points can fail at a skew that the grid passes.
+At depth 8, runs of 2 with 1 word of skew fail at +300 ppm with lane 1's
+runs at 47 or 48 of 66 cycles and lane 0's at 0 (``SKP_PHASE_STEPS=66``),
+and with lane 1's runs at 48 and lane 0's at 0, 18 to 36, 54 or 60 cycles
+(``SKP_RUN_PHASES=72.7273 SKP_PHASE_STEPS=0 SKP_LANE0_STEPS=11``). Lane 0
+there overflows 54 to 160 ns after link up, before the first SKP decision.
+Without skew, runs of 2 at depth 8 pass with lane 1's runs at each of the
+66 cycles and lane 0's at 0, so depth 8 takes runs of 2 only without skew.
+
+``make skp-envelope`` without settings runs depth 16 with lane 1's runs
+at every 1/16 of the period and lane 0's at 0 (1,870 runs), and
+``SKP_EXPECT`` holds it to run + skew 11. With ``SKP_JOBS=4`` it took
+4 min 46 s and passed.
 
 Size of the top
 ~~~~~~~~~~~~~~~

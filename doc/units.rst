@@ -97,9 +97,10 @@ buffer reports it as a fill of all ones. The SKP control then restarts
 both buffers in the same cycle: each moves its read pointer to one word
 below the write pointer that it sees, so both fills are back at the bottom
 of their range, and the deskew pairs the lanes again at the next SKPEND.
-The words lost reach the framer as a damaged packet. An add repeats a SKP
-word. A drop skips one, and the lane makes up the lost read in the next
-empty slot. A command is carried out in the SKP words of the next ordered
+The deskew passes no pair until then, so a packet that the gap cuts
+reaches the framer damaged, and a packet inside it is lost whole. An add
+repeats a SKP word. A drop skips one, and the lane makes up the lost read
+in the next empty slot. A command is carried out in the SKP words of the next ordered
 set, and it lapses at that set's SKPEND or when the reads stop.
 
 Transmit clock side of the receive path, one per port:
@@ -126,7 +127,8 @@ Transmit clock side of the receive path, one per port:
        at the next ordered set; ends the set in place when bonded lanes
        meet a SKPEND on one lane and a lost one on the other (release 1.1);
        pairs data words only while both lanes carry data, lane 0 in bits
-       31:0 of 64
+       31:0 of 64, and only while bonded, from an aligned SKPEND until the
+       lanes differ in valid or in kind
    * - ``rx_cdc_fifo``
      - transmit write, core read
      - eight 64-bit entries with Gray pointers, read as 32-bit words, at
