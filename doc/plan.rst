@@ -139,8 +139,10 @@ every 1/4 of the run period. Lane 0's phase moves both lanes' runs against
 the read slots and the ordered sets, and lane 1's phase sets the phase
 between the lanes. Each figure comes from ``make skp-envelope SKP_DEPTH=D
 SKP_RUNS=N SKP_SKEWS=S SKP_RUN_PHASES=0 SKP_PHASE_STEPS=8 SKP_LANE0_STEPS=4
-SKP_EXPECT=``, with the skews from one below to one above the limit. A dash
-marks a run length that fails without skew.
+SKP_EXPECT=``, with the skews from one below to one above the limit.
+Depth 8 was also run with lane 1's runs at every cycle of the period
+(``SKP_PHASE_STEPS=33`` for runs of 1, 66 for runs of 2), and its row gives
+those figures. A dash marks a run length that fails without skew.
 
 .. list-table::
    :header-rows: 1
@@ -181,12 +183,12 @@ marks a run length that fails without skew.
      - -
      - 4, runs up to 4
    * - 8
-     - 2
      - 1
+     - 0
      - -
      - -
      - -
-     - 3, runs up to 2
+     - 2, runs up to 2
 
 Depth 16 therefore takes runs of N valid-low cycles with up to 11 - N words
 of skew, and up to 12 - N for runs of 2 to 8. A run of 1 with 11 words of
@@ -194,13 +196,16 @@ skew at depth 16 fails at +300 ppm with lane 1's runs at 1/8 and lane 0's
 at 3/4 of the period.
 
 Phases between the grid points can fail at a skew that the grid passes.
-At depth 8, runs of 2 with 1 word of skew fail at +300 ppm with lane 1's
-runs at 47 or 48 of 66 cycles and lane 0's at 0 (``SKP_PHASE_STEPS=66``),
-and with lane 1's runs at 48 and lane 0's at 0, 18 to 36, 54 or 60 cycles
+At depth 8 the grid passes runs of 1 with 2 words of skew and runs of 2
+with 1, but runs of 1 with 2 words fail at +300 ppm with lane 1's runs at
+14 or 15 of 33 cycles, and runs of 2 with 1 word fail at +300 ppm with
+lane 1's runs at 47 or 48 of 66 cycles and lane 0's at 0. With lane 1's
+runs at 48, runs of
+2 fail for lane 0's runs at 0, 18 to 36, 54 or 60 cycles
 (``SKP_RUN_PHASES=72.7273 SKP_PHASE_STEPS=0 SKP_LANE0_STEPS=11``). Lane 0
 there overflows 54 to 160 ns after link up, before the first SKP decision.
-Without skew, runs of 2 at depth 8 pass with lane 1's runs at each of the
-66 cycles and lane 0's at 0, so depth 8 takes runs of 2 only without skew.
+The figures of depths 10 to 16 therefore hold at the grid's points, and a
+phase between them may fail at a smaller skew.
 
 ``make skp-envelope`` without settings runs depth 16 with lane 1's runs
 at every 1/16 of the period and lane 0's at 0 (1,870 runs), and
