@@ -112,8 +112,8 @@ Elastic depth
 The plan set ``ELASTIC_DEPTH`` to 12 and accepted 8 to 16 after the first
 synthesis. At depth 12 the partition synthesized to 14,999 cells, well
 under the 24,000 planned, and depth 16 gave 16,964 on the RTL of that
-time (run 8). Depth 16 takes at least four words more of valid-low runs
-and lane skew than depth 12 (table below), so the partition uses 16 and stays
+time (run 8). Depth 16 takes more valid-low runs and lane skew than the smaller depths
+(table below), so the partition uses 16 and stays
 well under its planned size. Release 1.3's partition synthesizes to
 16,961 cells and has 20,427 cells placed after the clock tree and repairs
 (run 70).
@@ -121,19 +121,28 @@ well under its planned size. Release 1.3's partition synthesizes to
 A PHY may bunch its valid-low cycles, one in 33 on average, into runs of
 several, on each lane at its own phase. Each run lowers the fill of that
 lane alone. An empty buffer only skips a read slot on both lanes, so the
-SKP control holds the lowest fill of the two lanes near empty, and the lane
-that holds the skew then peaks at about the run, the skew and the three
-words by which the read side sees the write pointer late. A lane whose
-fill passes the depth loses words, which reach the framer as a damaged
-packet.
+SKP control holds the lowest fill of the two lanes at 0 to 1 word, and the
+lane that holds the skew then peaks at about the run, the skew and the
+three words by which the read side sees the write pointer late. A lane
+whose fill passes the depth loses words, and both buffers restart at one
+word. The deskew pairs the lanes again at the next SKPEND, so the words of
+up to one SKP interval are lost. A packet that the gap cuts reaches the
+framer damaged, and a packet inside it is lost whole, as on the wire. The
+port receives again from that SKPEND on, and a header lost whole comes
+back with the partner's replay on its pending timer (see `Retry and
+credit tracker`, Timers).
 
 The table gives, for each depth and run length, the largest lane skew at
-which the partition's bench passes at +300 and -300 ppm with lane 1's runs
-at 0, 25, 50, 75 and 90% of the run period (``make skp-envelope
-SKP_DEPTH=16 SKP_RUNS=1,2,4,6,8 SKP_SKEWS=0,1,2,3,4,5,6,7,8,9,10
-SKP_RUN_PHASES=0,25,50,75,90 SKP_EXPECT=`` for depth 16, and the skews
-up to the depth minus 5 for the others). A dash marks a run length that fails without skew, and
-a skew marked "at least" is the largest that was run.
+which the partition's bench passes at +300 and -300 ppm at every point of
+a grid of phases, with lane 1's runs at every 1/8 and lane 0's runs at
+every 1/4 of the run period. Lane 0's phase moves both lanes' runs against
+the read slots and the ordered sets, and lane 1's phase sets the phase
+between the lanes. Each figure comes from ``make skp-envelope SKP_DEPTH=D
+SKP_RUNS=N SKP_SKEWS=S SKP_RUN_PHASES=0 SKP_PHASE_STEPS=8 SKP_LANE0_STEPS=4
+SKP_EXPECT=``, with the skews from one below to one above the limit.
+Depth 8 was also run with lane 1's runs at every cycle of the period
+(``SKP_PHASE_STEPS=33`` for runs of 1, 66 for runs of 2), and its row gives
+those figures. A dash marks a run length that fails without skew.
 
 .. list-table::
    :header-rows: 1
@@ -144,76 +153,64 @@ a skew marked "at least" is the largest that was run.
      - run 4
      - run 6
      - run 8
-     - run + skew
+     - run + skew at every run length
    * - 16
-     - at least 10
-     - at least 10
+     - 10
+     - 10
      - 8
      - 6
      - 4
-     - 12
-   * - 15
-     - at least 10
-     - 9
-     - 7
-     - 5
-     - 2
-     - 10
+     - 11 (12 for runs of 2 to 8)
    * - 14
      - 8
-     - 8
+     - 7
      - 6
-     - 4
-     - 1
-     - 9
-   * - 13
-     - 7
-     - 7
-     - 5
      - 3
-     - 1
-     - 8
+     - 2
+     - 9
    * - 12
      - 6
      - 5
      - 4
-     - 2
+     - 1
      - 0
      - 7
-   * - 11
-     - 5
-     - 4
-     - 3
-     - 1
-     - -
-     - 6, runs up to 6
    * - 10
-     - 4
+     - 3
      - 3
      - 1
-     - 0
-     - -
-     - 5, runs up to 6
-   * - 9
-     - 3
-     - 2
-     - 0
      - -
      - -
      - 4, runs up to 4
    * - 8
-     - 2
      - 1
+     - 0
      - -
      - -
      - -
-     - 3, runs up to 2
+     - 2, runs up to 2
 
-Depth 16 therefore takes runs of N valid-low cycles with up to 12 - N words
-of skew for runs of 2 to 8, two words more than the target of 10 - N. With
-the runs at the same phase on both lanes (``SKP_RUN_PHASES=-1``) it takes
-up to 11 - N. The last column is the smallest run plus skew over the run
-lengths whose limit was found.
+Depth 16 therefore takes runs of N valid-low cycles with up to 11 - N words
+of skew, and up to 12 - N for runs of 2 to 8. A run of 1 with 11 words of
+skew at depth 16 fails at +300 ppm with lane 1's runs at 1/8 and lane 0's
+at 3/4 of the period.
+
+Phases between the grid points can fail at a skew that the grid passes.
+At depth 8 the grid passes runs of 1 with 2 words of skew and runs of 2
+with 1, but runs of 1 with 2 words fail at +300 ppm with lane 1's runs at
+14 or 15 of 33 cycles, and runs of 2 with 1 word fail at +300 ppm with
+lane 1's runs at 47 or 48 of 66 cycles and lane 0's at 0. With lane 1's
+runs at 48, runs of
+2 fail for lane 0's runs at 0, 18 to 36, 54 or 60 cycles
+(``SKP_RUN_PHASES=72.7273 SKP_PHASE_STEPS=0 SKP_LANE0_STEPS=11``). Lane 0
+there overflows 54 to 160 ns after link up, before the first SKP decision.
+The figures of depths 10 to 16 therefore hold at the grid's points, and a
+phase between them may fail at a smaller skew.
+
+``make skp-envelope`` without settings runs depth 16 with lane 1's runs
+at every 1/16 of the period and lane 0's at 0 (1,870 runs), and
+``SKP_EXPECT`` holds it to run + skew 11. With ``SKP_JOBS=4`` it took
+4 min 46 s and passed.
 
 Size of the top
 ~~~~~~~~~~~~~~~
