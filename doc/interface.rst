@@ -698,9 +698,10 @@ is quiet in U0 when no header is unacknowledged, no link command other than
 offered on ``tx_word_*`` and the receive framer is between packets or
 receiving an ``LUP``. An ``LUP`` sent or received therefore leaves the link
 quiet, and the ``LUP`` that each end sends after 10 us without another
-packet does not hold off U1 or U2. The port's own ``LGO_U`` waits until an ``LUP`` in flight has been sent
-or received. It is not sent at all if the link has not stayed quiet since the
-reference controller decided on the entry, and the timer then starts again.
+packet does not hold off U1 or U2. The port's own ``LGO_U`` waits until
+an ``LUP`` in flight has been sent or received. It is not sent at all if
+the link has not stayed quiet since the reference controller decided on
+the entry, and the timer then starts again.
 
 .. list-table::
    :header-rows: 1

@@ -112,9 +112,9 @@ Elastic depth
 The plan set ``ELASTIC_DEPTH`` to 12 and accepted 8 to 16 after the first
 synthesis. At depth 12 the partition synthesized to 14,999 cells, well
 under the 24,000 planned, and depth 16 gave 16,964 on the RTL of that
-time (run 8). Depth 16 takes more valid-low runs and lane skew than the smaller depths
-(table below), so the partition uses 16 and stays
-well under its planned size. Release 1.3's partition synthesizes to
+time (run 8). Depth 16 takes more valid-low runs and lane skew than the
+smaller depths (table below), so the partition uses 16 and stays well
+under its planned size. Release 1.3's partition synthesizes to
 16,961 cells and has 20,427 cells placed after the clock tree and repairs
 (run 70).
 
@@ -191,9 +191,11 @@ those figures. A dash marks a run length that fails without skew.
      - 2, runs up to 2
 
 Depth 16 therefore takes runs of N valid-low cycles with up to 11 - N words
-of skew, and up to 12 - N for runs of 2 to 8. A run of 1 with 11 words of
-skew at depth 16 fails at +300 ppm with lane 1's runs at 1/8 and lane 0's
-at 3/4 of the period.
+of skew, and up to 12 - N for runs of 2 to 8 when the two lanes' runs are
+at independent phases. A run of 1 with 11 words of skew fails at +300 ppm
+with lane 1's runs at 1/8 and lane 0's at 3/4 of the period. With the runs
+at the same phase on both lanes (``SKP_RUN_PHASES=-1``), every run length
+takes 11 - N.
 
 Phases between the grid points can fail at a skew that the grid passes.
 At depth 8 the grid passes runs of 1 with 2 words of skew and runs of 2

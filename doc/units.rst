@@ -100,8 +100,9 @@ of their range, and the deskew pairs the lanes again at the next SKPEND.
 The deskew passes no pair until then, so a packet that the gap cuts
 reaches the framer damaged, and a packet inside it is lost whole. An add
 repeats a SKP word. A drop skips one, and the lane makes up the lost read
-in the next empty slot. A command is carried out in the SKP words of the next ordered
-set, and it lapses at that set's SKPEND or when the reads stop.
+in the next empty slot. A command is carried out in the SKP words of the
+next ordered set, and it lapses at that set's SKPEND or when the reads
+stop.
 
 Transmit clock side of the receive path, one per port:
 
