@@ -44,35 +44,59 @@ foreach inst [$block getInsts] {
 }
 
 # A chain of delay cells before each end: the large cell while the need is
-# over the small one's delay, then the small one
+# over the small one's delay, then the small one. Where the end's setup
+# slack at every corner cannot carry that chain's delay at SS, a chain of
+# plain buffers, which cost far less at SS for each ps at FF
+proc pad_chain { need } {
+  set cells {}
+  set slow 0
+  set remaining $need
+  while { $remaining > 0 } {
+    if { $remaining > $::env(TOP_PAD_SMALL_DELAY) } {
+      lappend cells $::env(TOP_PAD_CELL_LARGE)
+      set slow [expr { $slow + $::env(TOP_PAD_LARGE_SLOW_DELAY) }]
+      set remaining [expr { $remaining - $::env(TOP_PAD_LARGE_DELAY) }]
+    } else {
+      lappend cells $::env(TOP_PAD_CELL_SMALL)
+      set slow [expr { $slow + $::env(TOP_PAD_SMALL_SLOW_DELAY) }]
+      set remaining [expr { $remaining - $::env(TOP_PAD_SMALL_DELAY) }]
+    }
+  }
+  return [list $cells $slow]
+}
+proc fast_chain { need } {
+  set count [expr { int(ceil(double($need) / $::env(TOP_PAD_FAST_DELAY))) }]
+  return [list [lrepeat $count $::env(TOP_PAD_CELL_FAST)] [expr { $count * $::env(TOP_PAD_FAST_SLOW_DELAY) }]]
+}
+
 set touched {}
 set pads 0
+set fast_ends 0
 foreach end $ends {
   lassign $end name need setup scene
-  if { $setup < $need + $::env(TOP_PAD_SETUP_MARGIN) } {
-    error "hold_pads: $name needs $need ps of hold ($scene) and has only $setup ps of setup"
+  lassign [pad_chain $need] cells slow
+  if { $setup < $slow + $::env(TOP_PAD_SETUP_MARGIN) } {
+    lassign [fast_chain $need] cells slow
+    incr fast_ends
+  }
+  if { $setup < $slow + $::env(TOP_PAD_SETUP_MARGIN) } {
+    error "hold_pads: $name needs $need ps of hold ($scene) and has only $setup ps of setup for $slow ps of pads at SS"
   }
   if { [string first / $name] >= 0 } {
     set pin [get_pins $name]
   } else {
     set pin [get_ports $name]
   }
-  set remaining $need
-  while { $remaining > 0 } {
-    set cell $::env(TOP_PAD_CELL_SMALL)
-    set delay $::env(TOP_PAD_SMALL_DELAY)
-    if { $remaining > $::env(TOP_PAD_SMALL_DELAY) } {
-      set cell $::env(TOP_PAD_CELL_LARGE)
-      set delay $::env(TOP_PAD_LARGE_DELAY)
-    }
+  foreach cell $cells {
     set net [get_nets -of_objects $pin]
     lappend touched [get_full_name $net]
     insert_buffer -net $net -load_pins [list $pin] -buffer_cell $cell -buffer_name hold_pad -net_name hold_pad
-    set remaining [expr { $remaining - $delay }]
     incr pads
   }
-  say [format "%s: %.1f ps (%s)" $name $need $scene]
+  say [format "%s: %.1f ps (%s), %d cells, %.0f ps at SS against %.1f ps of setup" $name $need $scene \
+    [llength $cells] $slow $setup]
 }
+say "$fast_ends ends padded with plain buffers for their setup at SS"
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED

@@ -12,13 +12,14 @@ TOP_1V2_ARGS           = LEVEL=link_top FLOW_CONFIG=flow/link_top_1v2/config.mk 
 TOP_1V2_MAKE           = $(MAKE) --no-print-directory $(TOP_1V2_ARGS) BUILD=$(TOP_1V2_BUILD)
 TOP_1V2_STAGE         ?= finish
 
-.PHONY: top-1v2 top-1v2-layout top-1v2-trim top-1v2-trim-stages top-1v2-pads top-1v2-pad-stages top-1v2-needs
+.PHONY: top-1v2-eco top-1v2-eco-stages top-1v2 top-1v2-layout top-1v2-trim top-1v2-trim-stages top-1v2-pads top-1v2-pad-stages top-1v2-needs
 
 # The layout to GDS, then the hold strings that its routed wires do not
 # need taken out, and pads where that or routing left an end short of hold
 top-1v2: top-1v2-layout
 	$(MAKE) --no-print-directory top-1v2-trim
 	$(MAKE) --no-print-directory top-1v2-pads
+	$(MAKE) --no-print-directory top-1v2-eco
 
 top-1v2-layout:
 	$(MAKE) --no-print-directory $(TOP_1V2_ARGS) BUILD=$(TOP_1V2_LAYOUT) $(TOP_1V2_STAGE)
@@ -55,6 +56,9 @@ HOLD_ENDS_MARGIN ?= 10
 # The pads aim at that margin, and the layout must then keep more than the
 # gap at every end; a pad moves other ends by up to a picosecond
 HOLD_ENDS_CHECK_MARGIN ?= 7
+# Each run also lists the ends under this much setup slack, so that the
+# pads see an end's setup at SS where only its hold at FF is short
+HOLD_ENDS_SETUP_BOUND ?= 400
 HOLD_ENDS_OUT     = $(TOP_1V2_TRIM)/ends_$(HOLD_ENDS_ROUND)
 HOLD_ENDS_MODES   = func shift
 HOLD_ENDS_CORNERS = SS TT FF
@@ -62,7 +66,7 @@ hold_ends_libs = $(call check_cells,$(1)) $(CHECK_MACRO_LIBS) \
   $(abspath $(TOP_PARTITION))/views/port_link_$(shell echo $(1) | tr A-Z a-z).lib
 hold_ends_run = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_ends.tcl RUN_LOG_NAME_STEM=hold_ends_$(1) NUM_CORES=2 \
   HOLD_ENDS_DB=$(abspath $(RESULTS))/6_final.odb HOLD_ENDS_SPEF=$(HOLD_ENDS_OUT)/routed.spef \
-  HOLD_ENDS_MARGIN=$(HOLD_ENDS_MARGIN) HOLD_ENDS_SCENE=$(1) HOLD_ENDS_OUT=$(HOLD_ENDS_OUT)/$(1).tsv $(2) \
+  HOLD_ENDS_MARGIN=$(HOLD_ENDS_MARGIN) HOLD_ENDS_SETUP_BOUND=$(HOLD_ENDS_SETUP_BOUND) HOLD_ENDS_SCENE=$(1) HOLD_ENDS_OUT=$(HOLD_ENDS_OUT)/$(1).tsv $(2) \
   > $(HOLD_ENDS_OUT)/$(1).log 2>&1
 
 .PHONY: hold-ends
@@ -83,19 +87,44 @@ hold-ends:
 	  --tables $(foreach mode,$(HOLD_ENDS_MODES),$(foreach corner,$(HOLD_ENDS_CORNERS),$(HOLD_ENDS_OUT)/$(mode)_$(corner).tsv))
 
 # Pads before the ends that the trimmed top leaves short of hold, routed in
-# a stage of their own, then every end timed again
+# a stage of their own, then every end timed again. A pad of plain buffers,
+# taken where setup at SS is short, gives less than its delay at some ends,
+# so a second round pads what the first left short, and the third checks
 top-1v2-pads:
 	$(TOP_1V2_MAKE) HOLD_ENDS_ROUND=1 hold-ends
-	@if [ -s $(TOP_1V2_TRIM)/ends_1/ends.txt ]; then \
+	$(MAKE) --no-print-directory top-1v2-pad-round PAD_ROUND=1
+	$(TOP_1V2_MAKE) HOLD_ENDS_ROUND=2 hold-ends
+	$(MAKE) --no-print-directory top-1v2-pad-round PAD_ROUND=2
+	$(TOP_1V2_MAKE) HOLD_ENDS_ROUND=3 HOLD_ENDS_MARGIN=$(HOLD_ENDS_CHECK_MARGIN) HOLD_ENDS_EXPECT_NONE=1 hold-ends
+
+.PHONY: top-1v2-pad-round
+top-1v2-pad-round:
+	@if [ -s $(TOP_1V2_TRIM)/ends_$(PAD_ROUND)/ends.txt ]; then \
 	  cp $(TOP_1V2_RESULTS)/6_final.odb $(TOP_1V2_RESULTS)/6_pad_start.odb && \
 	  cp $(TOP_1V2_RESULTS)/6_final.sdc $(TOP_1V2_RESULTS)/6_1_fill.sdc && \
-	  $(TOP_1V2_MAKE) top-1v2-pad-stages || exit 1; \
+	  $(TOP_1V2_MAKE) PAD_ROUND=$(PAD_ROUND) top-1v2-pad-stages || exit 1; \
 	fi
-	$(TOP_1V2_MAKE) HOLD_ENDS_ROUND=2 HOLD_ENDS_MARGIN=$(HOLD_ENDS_CHECK_MARGIN) HOLD_ENDS_EXPECT_NONE=1 hold-ends
 
 top-1v2-pad-stages:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top_hold_pad_stage.tcl RUN_LOG_NAME_STEM=6_pads \
-	  PAD_LIST=$(TOP_1V2_TRIM)/ends_1/ends.txt PAD_REPORT=$(TOP_1V2_TRIM)/pads.txt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top_hold_pad_stage.tcl RUN_LOG_NAME_STEM=6_pads_$(PAD_ROUND) \
+	  PAD_LIST=$(TOP_1V2_TRIM)/ends_$(PAD_ROUND)/ends.txt PAD_REPORT=$(TOP_1V2_TRIM)/pads_$(PAD_ROUND).txt
+	$(ORFS) do-6_report
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) do-gds
+
+# The last setup misses at SS, where an end short of hold at FF has too
+# little setup for any pad, mended by threshold swaps on the routed top,
+# then every end's hold timed again
+ECO_SETUP_MARGIN ?= 10
+top-1v2-eco:
+	cp $(TOP_1V2_RESULTS)/6_final.odb $(TOP_1V2_RESULTS)/6_eco_start.odb
+	cp $(TOP_1V2_RESULTS)/6_final.sdc $(TOP_1V2_RESULTS)/6_1_fill.sdc
+	$(TOP_1V2_MAKE) top-1v2-eco-stages
+	$(TOP_1V2_MAKE) HOLD_ENDS_ROUND=4 HOLD_ENDS_MARGIN=$(HOLD_ENDS_CHECK_MARGIN) HOLD_ENDS_EXPECT_NONE=1 hold-ends
+
+top-1v2-eco-stages:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top_setup_eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SDC=$(abspath constraints/link_top.func.sdc) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	$(ORFS) do-6_report
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 	$(ORFS) do-gds

@@ -42,6 +42,26 @@ def main():
             worst = ends.get(pin, (float("-inf"), float("inf"), ""))
             ends[pin] = (max(worst[0], need), min(worst[1], setup), scene if need > worst[0] else worst[2])
 
+    # Least setup slack of each end over every mode and corner, also where its hold is met; an end under
+    # none of the setup bounds keeps the slack of the tables above
+    for path in args.tables:
+        setup_path = path + ".setup"
+        try:
+            with open(setup_path) as table:
+                lines = table.read().splitlines()
+        except OSError as error:
+            fail(f"cannot read {setup_path}: {error}")
+        if not lines or lines[0].split("\t") != ["pin", "setup_slack", "scene"]:
+            fail(f"{setup_path} has no header")
+        for line in lines[1:]:
+            fields = line.split("\t")
+            if len(fields) != 3:
+                fail(f"unparsed line in {setup_path}: {line}")
+            pin, setup, _ = fields
+            if pin in ends:
+                need, least, scene = ends[pin]
+                ends[pin] = (need, min(least, float(setup)), scene)
+
     with open(args.out, "w") as output:
         for pin, (need, setup, scene) in sorted(ends.items()):
             output.write(f"{pin}\t{need:.2f}\t{setup:.2f}\t{scene}\n")

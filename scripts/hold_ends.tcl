@@ -63,3 +63,18 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
 close $output
 file rename -force $::env(HOLD_ENDS_OUT).part $::env(HOLD_ENDS_OUT)
 say "$scene: $count ends short of $margin ps of hold"
+
+# Every end under the setup bound at this corner, so that a pad is judged
+# by its setup slack at every corner and not only where hold is short
+set bound $::env(HOLD_ENDS_SETUP_BOUND)
+set output [open $::env(HOLD_ENDS_OUT).setup.part w]
+puts $output [join { pin setup_slack scene } \t]
+set count 0
+foreach path [find_timing_paths -path_delay max -slack_max $bound -group_path_count 1000000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  puts $output [join [list [get_full_name $pin] [format %.2f [get_property $path slack]] $scene] \t]
+  incr count
+}
+close $output
+file rename -force $::env(HOLD_ENDS_OUT).setup.part $::env(HOLD_ENDS_OUT).setup
+say "$scene: $count ends under $bound ps of setup"

@@ -30,5 +30,14 @@ export TOP_PAD_CELL_LARGE    = HB4xp67_ASAP7_75t_R
 export TOP_PAD_SMALL_DELAY   = 20
 export TOP_PAD_LARGE_DELAY   = 33
 # A pad stage after the hold trim takes no pad where the end's setup slack
-# at any corner is under its need and this much more
-export TOP_PAD_SETUP_MARGIN  = 10
+# at any corner is under the pads' delay at SS and this much more. At SS an
+# HB3 or HB4 pad takes up to about 120 ps on the loads of these ends, and
+# BUFx2 about 29 ps for 11 ps at FF, so an end without setup for the HB
+# cells gets plain buffers. The delays are the largest that sign-off gave
+# these cells on the top's pad loads, so the margin is small
+export TOP_PAD_SETUP_MARGIN     = 4
+export TOP_PAD_SMALL_SLOW_DELAY = 180
+export TOP_PAD_LARGE_SLOW_DELAY = 180
+export TOP_PAD_CELL_FAST        = BUFx2_ASAP7_75t_R
+export TOP_PAD_FAST_DELAY       = 11
+export TOP_PAD_FAST_SLOW_DELAY  = 29
