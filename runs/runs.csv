@@ -73,3 +73,10 @@ run,level,rtl,stage,cells,synth_area_um2,utilization_pct,core_wns_ps,core_tns_ps
 72,port_link,release 1.3 (66d6124),release bars on port_link_1v3 on the build of runs 70 and 71,20427,2630,66.3,53.1,0,,+9.5,0,0,0.32,release_1_3.rst
 73,port_link,release 1.3 (66d6124),release bars (make release) on port_link_1v3 from a checkout of 64e50e8 on the build of runs 70 and 71,20427,2630,66.3,53.1,0,,+9.5,0,0,0.32,release_1_3.rst
 74,link_top,release 1.3 (66d6124),release bars (make release) on link_top_1v3 from a checkout of 64e50e8 on the build of runs 70 and 71,71095,22255,,37.5,0,,+5.5 shift FF,0,0,7.47,release_1_3.rst
+75,port_link,release 1.4 (da66173),whole sign-off of port_link_1v4 in make signoff from a clean checkout of da66173,20579,,66.6,85.1,0,,+10.0,0,0,0.20,release_1_4.rst
+76,link_top,release 1.4 (da66173),sign-off of link_top_1v4 in the same make signoff; failed setup at SS by 83 ps on 109 ends and was stopped in its DRC,,,,-83.2,,,,0,,,release_1_4.rst
+77,port_link,release 1.4 (da66173),release bars on port_link_1v4 on the build of run 75,20579,,66.6,85.1,0,,+10.0,0,0,0.20,release_1_4.rst
+78,port_link,release 1.4 (8e5d879),whole sign-off of port_link_1v4 in make signoff from a clean checkout of 8e5d879,20579,,66.6,85.1,0,,+10.0,0,0,0.20,release_1_4.rst
+79,link_top,release 1.4 (8e5d879),whole sign-off of link_top_1v4 in the same make signoff,73922,,,21.6,0,,+1.4 shift FF,0,0,8.44 (2.76 over the block),release_1_4.rst
+80,port_link,release 1.4 (8e5d879),release bars on port_link_1v4 on the build of runs 78 and 79,20579,,66.6,85.1,0,,+10.0,0,0,0.20,release_1_4.rst
+81,link_top,release 1.4 (8e5d879),release bars on link_top_1v4 on the build of runs 78 and 79,73922,,,21.6,0,,+1.4 shift FF,0,0,8.44,release_1_4.rst
