@@ -107,8 +107,8 @@ SIGNOFF_RECORD ?= --record
 # 52, 9,088 s at 4 in run 47)
 SIGNOFF_TOP_JOBS ?= 6
 SIGNOFF_LOGS    = build/signoff-logs
-SIGNOFF_PARTITION = port_link_1v4
-SIGNOFF_TOP     = link_top_1v4
+SIGNOFF_PARTITION = port_link_1v5
+SIGNOFF_TOP     = link_top_1v5
 OWN_CHECKS_$(PARTITION) = scan-shift xcheck xcheck-traffic utilization vt-share hold-buffers clock-tree lock-loop power-ratio skp-envelope bench-probes probe-mutants
 OWN_CHECKS_$(TOP)       = scan-shift xcheck hold-buffers clock-tree clock-path flat-timing bench-probes probe-mutants vt-share power-ratio block-size
 ROUTED_DEF              = build/$(1)/results/asap7/$(1)/base/6_final.def
