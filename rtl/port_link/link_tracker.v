@@ -240,36 +240,25 @@ module link_tracker (
     reg  [1:0]  credits1;
     reg  [1:0]  credit_seen0;
     reg  [1:0]  credit_seen1;
-    reg  [12:0] repeat_slot0;
-    reg  [12:0] repeat_slot1;
-    reg         repeat_newest;
+    reg  [2:0]  repeat_due;
+    reg  [12:0] repeat_age;
 
     // A lost LCRD shows as a jump in the running count. In class 0 an index
     // equal to the last one is three lost LCRD and the fourth, unless a
-    // repeat slot is open. Each LRTY sent opens a slot, and the first equal
-    // index after it is the partner's repeat, which closes the oldest slot.
-    // A new index closes none, because an LCRD sent before the partner saw
-    // the LRTY can arrive after it. Class 1 has two buffers, so its index
-    // never comes round unless repeated.
-    wire        slot_open0;
-    wire        slot_open1;
+    // repeat is due. Each LRTY sent makes one due, and each equal index
+    // takes one off. A new index takes none off, because an LCRD sent
+    // before the partner saw the LRTY can arrive after it. Class 1 has two
+    // buffers, so its index never comes round unless repeated.
     wire        repeat_open;
-    wire        repeat_oldest;
     wire        repeat_seen;
-    wire        close0;
-    wire        close1;
-    wire        slot_free0;
-    wire        slot_free1;
-    wire        repeat_target;
+    wire        repeat_expired;
     wire [1:0]  credit_step0;
     wire [2:0]  credit_gain0;
     wire [1:0]  credit_gain1;
     wire        take0;
     wire        take1;
 
-    assign slot_open0 = repeat_slot0 != REPEAT_LIMIT;
-    assign slot_open1 = repeat_slot1 != REPEAT_LIMIT;
-    assign repeat_open = slot_open0 || slot_open1;
+    assign repeat_open = repeat_due != 3'd0;
     assign credit_step0 = received_argument[1:0] - credit_seen0;
     assign credit_gain0 = !received_lcrd || received_argument[2] ? 3'd0
                         : credit_step0 != 2'd0 ? {1'b0, credit_step0}
@@ -296,47 +285,32 @@ module link_tracker (
         end
     end
 
-    // Close the oldest open slot on a repeat
-    assign repeat_oldest = (slot_open0 && slot_open1) ? !repeat_newest : slot_open1;
+    // Count the repeats due. The count stops at seven rather than wrap,
+    // because a count that is low gives a false gain.
     assign repeat_seen = received_lcrd && !received_argument[2] && credit_step0 == 2'd0 && repeat_open;
-    assign close0 = repeat_seen && !repeat_oldest;
-    assign close1 = repeat_seen && repeat_oldest;
-
-    // Open a free slot at each LRTY sent; with both open, restart the oldest
-    assign slot_free0 = !slot_open0 || close0;
-    assign slot_free1 = !slot_open1 || close1;
-    assign repeat_target = slot_free0 ? 1'b0 : slot_free1 ? 1'b1 : repeat_oldest;
-
-    // Count open slots like the timers, up to the limit that closes them
-    always @(posedge clock) begin
-        if (clear) begin
-            repeat_slot0 <= REPEAT_LIMIT;
-        end else if (lrty_taken && !repeat_target) begin
-            repeat_slot0 <= 13'd0;
-        end else if (close0) begin
-            repeat_slot0 <= REPEAT_LIMIT;
-        end else if (link_active && slot_open0) begin
-            repeat_slot0 <= repeat_slot0 + 13'd1;
-        end
-    end
+    assign repeat_expired = link_active && repeat_age == REPEAT_LIMIT - 13'd1;
 
     always @(posedge clock) begin
         if (clear) begin
-            repeat_slot1 <= REPEAT_LIMIT;
-        end else if (lrty_taken && repeat_target) begin
-            repeat_slot1 <= 13'd0;
-        end else if (close1) begin
-            repeat_slot1 <= REPEAT_LIMIT;
-        end else if (link_active && slot_open1) begin
-            repeat_slot1 <= repeat_slot1 + 13'd1;
-        end
-    end
-
-    always @(posedge clock) begin
-        if (clear) begin
-            repeat_newest <= 1'b0;
+            repeat_due <= 3'd0;
         end else if (lrty_taken) begin
-            repeat_newest <= repeat_target;
+            if (!repeat_seen && repeat_due != 3'd7) begin
+                repeat_due <= repeat_due + 3'd1;
+            end
+        end else if (repeat_seen) begin
+            repeat_due <= repeat_due - 3'd1;
+        end else if (repeat_expired) begin
+            repeat_due <= 3'd0;
+        end
+    end
+
+    // Restart the age at each LRTY sent; it counts like the timers while a
+    // repeat is due, and at the limit every repeat due is dropped
+    always @(posedge clock) begin
+        if (clear || lrty_taken) begin
+            repeat_age <= 13'd0;
+        end else if (link_active && repeat_open) begin
+            repeat_age <= repeat_age + 13'd1;
         end
     end
 
