@@ -273,8 +273,8 @@ from the last count it saw, so up to three lost ``LCRD`` of a class are made
 up by the next. A port answers each ``LRTY`` that it receives with an
 ``LCRD`` of each class, which repeats its last count unless a buffer was
 freed in the meantime. A repeat never adds credits. In class 0 an ``LCRD``
-with the last index seen is taken as a repeat within 8,191 core cycles in U0
-after each ``LRTY`` that the receiver sends, and outside that window as
-three lost ``LCRD`` and this one, which gives four credits. The full rules,
-the derivation of the window and its weaknesses are in the retry and credit
-tracker specification.
+with the last index seen is taken as a repeat while one is due for an
+``LRTY`` that the receiver sent, at most 8,191 core cycles in U0 after its
+last ``LRTY``, and otherwise as three lost ``LCRD`` and this one, which
+gives four credits. The full rules, the derivation of that bound and its
+weaknesses are in Retry and credit tracker, Timers.

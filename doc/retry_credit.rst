@@ -51,11 +51,16 @@ the port is in link reset.
      - 2
      - 3
      - index of the last ``LCRD`` of class *c* received
-   * - ``repeat_window``
+   * - ``repeat_due``
+     - 3
+     - 0
+     - class 0 repeats that the partner still owes for the port's ``LRTY``,
+       0 to 7
+   * - ``repeat_age``
      - 13
-     - 8,191
-     - active core cycles since the port's last ``LRTY`` was sent, held at
-       8,191 (see `Timers`_)
+     - 0
+     - active core cycles since the port's last ``LRTY`` was sent, counted
+       while ``repeat_due`` > 0 (see `Timers`_)
    * - ``expected_seq``
      - 3
      - 0
@@ -139,11 +144,10 @@ Received link commands
      - always
      - ``credits[c]`` += (*i* - ``lcrd_seen[c]``) modulo 4, then
        ``lcrd_seen[c]`` = *i*. A gain of 2 or 3 makes up for lost ``LCRD``.
-       In class 0 an index equal to ``lcrd_seen[0]`` gives 0 while
-       ``repeat_window`` is below 8,191, because it is the partner's repeat
-       after an ``LRTY`` of the port, and 4 otherwise, for three lost
-       ``LCRD`` and this one. A received ``LCRD`` does not change
-       ``repeat_window``
+       In class 0 an index equal to ``lcrd_seen[0]`` is the partner's
+       repeat while ``repeat_due`` > 0. It gives 0 and ``repeat_due`` - 1.
+       With ``repeat_due`` = 0 it gives 4, for three lost ``LCRD`` and this
+       one. A new index leaves ``repeat_due`` unchanged
    * - ``LRTY``
      - always
      - ``waiting`` = 0, ``lcrd_repeat[0]`` = ``lcrd_repeat[1]`` = 1
@@ -316,11 +320,12 @@ value otherwise.
      - any packet sent
      - 10,000 (10 us)
      - send ``LUP``
-   * - repeat window (``repeat_window``)
-     - below its limit
-     - each ``LRTY`` that the framer takes from the tracker
+   * - repeat age (``repeat_age``)
+     - ``repeat_due`` > 0
+     - each ``LRTY`` that the framer takes from the tracker, which also
+       adds one to ``repeat_due`` up to 7
      - 8,191
-     - an equal class 0 index gives 4 again
+     - ``repeat_due`` = 0
 
 An answer from the partner is late by at most one maximum packet (a
 1,024-byte payload takes about 430 ns at the line rate) plus both
@@ -335,13 +340,26 @@ buffer; the replay then repeats every 5 us and costs a few link commands.
 
 The partner answers every ``LRTY`` with an ``LCRD`` of each class. It
 repeats its last index unless a buffer was freed in the meantime, and two
-``LRTY`` that arrive before that ``LCRD`` goes out get one. An ``LCRD`` that
-the partner sent before it saw the ``LRTY`` can arrive after the port sent
-it, so the repeat is not the first ``LCRD`` after the ``LRTY``. The repeat
-window must therefore last until the latest repeat can arrive, and it is
-restarted by every ``LRTY``, which covers two in flight. That latest
-arrival, in active core cycles after the ``LRTY`` leaves the tracker, is
-the sum of:
+``LRTY`` that arrive before that ``LCRD`` goes out get one. The tracker
+therefore counts the repeats due in ``repeat_due``: each ``LRTY`` sent
+adds one, and each class 0 ``LCRD`` with the index last seen takes one off
+without a gain. An ``LCRD`` that the partner sent before it saw the
+``LRTY`` can arrive after the port sent it. Its index is new, so it leaves
+the count alone, and the repeat that follows carries the same index.
+
+Normally at most two ``LRTY`` are in flight, since the port sends the next
+one only after the partner's ``LBAD`` or a timer of at least 3,000 cycles.
+More can be in flight when the partner's ``LBAD`` for a damaged replayed
+header overtakes its ``LCRD`` answer, because answers are sent ahead of
+``LCRD``. The count stops at 7 rather than wrap, because a count below
+the repeats still to come gives a false gain of four credits, which can
+overflow the partner's buffers.
+
+A repeat that never comes, because the partner merged two answers or its
+answer carried a new index, leaves the count too high. The count is
+therefore dropped once the latest repeat can have arrived, timed from the
+last ``LRTY``, whose repeat is the latest due. That latest arrival, in
+active core cycles after the ``LRTY`` leaves the tracker, is the sum of:
 
 - both partitions' pipelines and the PHYs, both ways, with one packet in
   progress at the partner (a 1,024-byte payload and its header, about
@@ -350,13 +368,13 @@ the sum of:
 - the partner's wait for the answer to its own ``LGO_U``, up to 4,096 of
   its core cycles, in which it sends no ``LCRD``.
 
-That is at most about 5,100 cycles. The window holds outside U0 and during
-the port's own ``LGO_U`` wait, as the timers do. Its limit of 8,191 leaves
-about 3 us for the case in which the partner's ``LGO_U`` was lost. The
-partner then starts an exit at the end of its wait, and the port counts on
-until it sees the LFPS and leaves U0. After the exit the window counts again
-from the port's return to U0 until the partner, back in U0 as well, has
-sent the repeat.
+That is at most about 5,100 cycles. The repeat age holds outside U0 and
+during the port's own ``LGO_U`` wait, as the timers do. Its limit of 8,191
+leaves about 3 us for the case in which the partner's ``LGO_U`` was lost.
+The partner then starts an exit at the end of its wait, and the port counts
+on until it sees the LFPS and leaves U0. After the exit the age counts
+again from the port's return to U0 until the partner, back in U0 as well,
+has sent the repeat.
 
 Link reset
 ----------
@@ -489,17 +507,22 @@ What the models leave out
   cumulative index wrap; the credits of that class then stay four short
   until link reset. This needs both copies of four commands corrupted and
   can occur only in class 0, since class 1 has two buffers.
-- Three class 0 ``LCRD`` lost in a row with the fourth arriving inside the
-  repeat window. The fourth is taken as a repeat, and class 0 then stays
-  four credits short until link reset, as above. The window is longer than
-  the credit timer, so it stays open for as long as the credit timer
-  replays, for example while the partner's top holds every class 0 buffer.
-  With a partner of four class 0 buffers, class 0 headers then stop until
-  link reset.
-- The repeat window, because with two class 0 credits an equal index is
+- A repeat counted as due that never comes. The partner answers two
+  ``LRTY`` with one ``LCRD`` when both arrive before it sends, and an
+  answer sent after a buffer was freed carries a new index. ``repeat_due``
+  then stays above 0 until 8,191 cycles after the last ``LRTY``, so it stays
+  up for as long as the port sends each ``LRTY`` within 8,191 cycles of the
+  one before, for example while the credit timer replays every 5 us. Three
+  class 0 ``LCRD`` lost in a row with the fourth arriving in that time are
+  taken as a repeat, and class 0 then stays four credits short until link
+  reset, as above. With a partner of four class 0 buffers, class 0 headers
+  then stop until link reset.
+- More than seven ``LRTY`` in flight, each answered on its own. The count
+  stops at 7, so the eighth repeat gives a false gain of four credits.
+- The repeat count, because with two class 0 credits an equal index is
   always a repeat, and the drop of a header with no room for its answer,
   because the queue fills only while the port's own ``LGO_U`` waits. The
-  window rests on the bound derived in `Timers`_ and not on a model.
+  count rests on the bound derived in `Timers`_ and not on a model.
 - Faults: at most 3 in one direction and 1 when both directions carry
   headers; the pipeline model with headers both ways and a fault runs only
   2 headers each way.
