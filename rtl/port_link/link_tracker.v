@@ -77,7 +77,7 @@ module link_tracker (
     localparam [13:0] PENDING_LIMIT = 14'd3000;
     localparam [13:0] CREDIT_LIMIT  = 14'd5000;
     localparam [13:0] ALIVE_LIMIT   = 14'd10000;
-    localparam [12:0] REPEAT_WINDOW = 13'd8191;
+    localparam [12:0] REPEAT_LIMIT  = 13'd8191;
 
     wire clear;
 
@@ -240,22 +240,25 @@ module link_tracker (
     reg  [1:0]  credits1;
     reg  [1:0]  credit_seen0;
     reg  [1:0]  credit_seen1;
-    reg  [12:0] repeat_window;
+    reg  [2:0]  repeat_due;
+    reg  [12:0] repeat_age;
 
     // A lost LCRD shows as a jump in the running count. In class 0 an index
-    // equal to the last one is three lost LCRD and the fourth, except in the
-    // window after each LRTY that the port sends, where it is the partner's
-    // repeat. An LCRD sent before the partner saw the LRTY can arrive first,
-    // so no LCRD closes the window. Class 1 has two buffers, so its index
-    // never comes round unless repeated.
+    // equal to the last one is three lost LCRD and the fourth, unless a
+    // repeat is due. Each LRTY sent makes one due, and each equal index
+    // takes one off. A new index takes none off, because an LCRD sent
+    // before the partner saw the LRTY can arrive after it. Class 1 has two
+    // buffers, so its index never comes round unless repeated.
     wire        repeat_open;
+    wire        repeat_seen;
+    wire        repeat_expired;
     wire [1:0]  credit_step0;
     wire [2:0]  credit_gain0;
     wire [1:0]  credit_gain1;
     wire        take0;
     wire        take1;
 
-    assign repeat_open = repeat_window != REPEAT_WINDOW;
+    assign repeat_open = repeat_due != 3'd0;
     assign credit_step0 = received_argument[1:0] - credit_seen0;
     assign credit_gain0 = !received_lcrd || received_argument[2] ? 3'd0
                         : credit_step0 != 2'd0 ? {1'b0, credit_step0}
@@ -282,14 +285,32 @@ module link_tracker (
         end
     end
 
-    // Restart the repeat window at each LRTY sent; it counts like the timers
+    // Count the repeats due. The count stops at seven rather than wrap,
+    // because a count that is low gives a false gain.
+    assign repeat_seen = received_lcrd && !received_argument[2] && credit_step0 == 2'd0 && repeat_open;
+    assign repeat_expired = link_active && repeat_age == REPEAT_LIMIT - 13'd1;
+
     always @(posedge clock) begin
         if (clear) begin
-            repeat_window <= REPEAT_WINDOW;
+            repeat_due <= 3'd0;
         end else if (lrty_taken) begin
-            repeat_window <= 13'd0;
+            if (!repeat_seen && repeat_due != 3'd7) begin
+                repeat_due <= repeat_due + 3'd1;
+            end
+        end else if (repeat_seen) begin
+            repeat_due <= repeat_due - 3'd1;
+        end else if (repeat_expired) begin
+            repeat_due <= 3'd0;
+        end
+    end
+
+    // Restart the age at each LRTY sent; it counts like the timers while a
+    // repeat is due, and at the limit every repeat due is dropped
+    always @(posedge clock) begin
+        if (clear || lrty_taken) begin
+            repeat_age <= 13'd0;
         end else if (link_active && repeat_open) begin
-            repeat_window <= repeat_window + 13'd1;
+            repeat_age <= repeat_age + 13'd1;
         end
     end
 
