@@ -175,6 +175,8 @@ package partner_pkg;
     bit               tx_block_data;
     int               tx_data_blocks;
     int               tx_warmup;
+    int               warmup_blocks;
+    int               warmup_since_skp;
     bit               tx_force_skp;
     int               extra_warmup_sets;
     bit               tx_rewarm;
@@ -236,6 +238,8 @@ package partner_pkg;
     bit               corrupt_next_header;
     int               corrupt_replayed;
     int               replayed_since_lrty;
+    bit               hold_lrty_answers;
+    int               held_lrty_answers;
 
     // Power management
     partner_power     power;
@@ -263,6 +267,7 @@ package partner_pkg;
 
     // PHY settings and observations, shared with the port model
     int               rx_period_ps;
+    int               rx_period_fs;
     int               tx_period_ps;
     int               lane1_phase_ps;
     int               lane1_skew;
@@ -314,6 +319,7 @@ package partner_pkg;
       corrupt_replayed = -1;
       skpend_lost_lane = -1;
       rx_period_ps = 3199;
+      warmup_blocks = 8;
       tx_period_ps = 3200;
       lane1_phase_ps = 900;
       lane1_skew = 1;
@@ -379,7 +385,8 @@ package partner_pkg;
       tx_lfsr[1] = SCRAMBLER_SEED;
       tx_position = 0;
       tx_data_blocks = 0;
-      tx_warmup = 8;
+      tx_warmup = warmup_blocks;
+      warmup_since_skp = 0;
       tx_force_skp = 0;
       tx_rewarm = 0;
     endfunction
@@ -537,11 +544,17 @@ package partner_pkg;
           tx_rewarm = 0;
           tx_warmup = 4;
         end
-        if (tx_warmup > 0) begin
+        if (tx_warmup > 0 && warmup_since_skp < SKP_INTERVAL) begin
           tx_warmup--;
+          warmup_since_skp++;
           tx_block_data = 1;
           if (tx_warmup == 0)
             tx_force_skp = 1;
+        end else if (tx_warmup > 0) begin
+          // A long warm-up keeps the SKP interval of the idle blocks
+          warmup_since_skp = 0;
+          tx_block_data = 0;
+          tx_block_other = 0;
         end else if (tx_force_skp || tx_data_blocks >= SKP_INTERVAL) begin
           // Four more idle blocks and another SKP ordered set before the first link traffic
           if (tx_force_skp && extra_warmup_sets > 0) begin
@@ -552,6 +565,7 @@ package partner_pkg;
           tx_block_other = 0;
           tx_force_skp = 0;
           tx_data_blocks = 0;
+          warmup_since_skp = 0;
           if (skpend_lost_armed > 0 && skpend_lost_in_run && valid_cluster > 1)
             place_run_in_set();
         end else if (other_control_blocks > 0 && tx_data_blocks % 8 == 5) begin
@@ -620,6 +634,20 @@ package partner_pkg;
         lup_sent++;
         queue_command(make_command(LC_LUP, 3'd0), 2'b00);
       end
+    endfunction
+
+    // Repeat both classes' counts, which a freed buffer may have moved on since the LRTY
+    function void answer_lrty();
+      queue_command(make_command(LC_LCRD, {1'b0, local_last[0]}), 2'b00);
+      queue_command(make_command(LC_LCRD, {1'b1, local_last[1]}), 2'b00);
+    endfunction
+
+    // Send the answers held back, as many as asked for, and drop the rest
+    function void release_lrty_answers(input int count);
+      for (int i = 0; i < count && i < held_lrty_answers; i++)
+        answer_lrty();
+      held_lrty_answers = 0;
+      hold_lrty_answers = 0;
     endfunction
 
     // Free one held buffer at once, as a buffer freed at a chosen time
@@ -796,8 +824,10 @@ package partner_pkg;
           waiting_lrty = 0;
           replayed_since_lrty = 0;
           // Answer a replay with both classes' counts, so a lost LCRD is made good
-          queue_command(make_command(LC_LCRD, {1'b0, local_last[0]}), 2'b00);
-          queue_command(make_command(LC_LCRD, {1'b1, local_last[1]}), 2'b00);
+          if (hold_lrty_answers)
+            held_lrty_answers++;
+          else
+            answer_lrty();
         end
         LC_LBAD: begin
           lbad_received++;

@@ -1332,6 +1332,80 @@ module port_link_tb;
     watch_u0 = 0;
   endtask
 
+  // Watch the counts that a clean receiver leaves alone, and fail at the first that moves. Until
+  // damage_ns, packets lost before the watch may still be found and replayed by the device. Both lanes'
+  // reads may start first_starts times in all before a start counts as a restart.
+  task automatic watch_clean(input string when, input realtime length_ns, input realtime damage_ns,
+                             input int first_starts = 0);
+    int      start[RECOVERY_COUNTS];
+    int      now[RECOVERY_COUNTS];
+    int      pending;
+    bit      moved;
+    realtime from;
+    from = $realtime;
+    recovery_snapshot(start);
+    if (start[RECOVERY_COUNTS - 2] < first_starts)
+      start[RECOVERY_COUNTS - 2] = first_starts;
+    pending = phy.partner.pending_replays;
+    $display("%0.3f ns: %s: watching the receiver for %0.1f us", $realtime, when, length_ns / 1000.0);
+    while ($realtime < from + length_ns) begin
+      @(posedge core_clk);
+      if (phy.partner.to_dut.damage_allowed && $realtime >= from + damage_ns) begin
+        phy.partner.to_dut.damage_allowed = 0;
+        pending = phy.partner.pending_replays;
+      end
+      recovery_snapshot(now);
+      moved = phy.partner.pending_replays != pending && !phy.partner.to_dut.damage_allowed;
+      for (int i = 0; i < RECOVERY_COUNTS; i++)
+        if (now[i] != start[i] && (port_probe_pkg::bound > 0 || i < RECOVERY_COUNTS - 2))
+          moved = 1;
+      if (moved) begin
+        $display("%0.3f ns: %s: first failure %0.3f us into the watch", $realtime, when,
+                 ($realtime - from) / 1000.0);
+        check_no_recovery(when, start, 0, RECOVERY_COUNTS - 1);
+        check(phy.partner.pending_replays == pending,
+              $sformatf("%s: a header of the device went unacknowledged for %0d ns", when,
+                        phy.partner.pending_limit_ns));
+        return;
+      end
+    end
+  endtask
+
+  // Receive tolerance in full traffic both ways, with the device's packets of up to 1,024 bytes back to
+  // back and its buffers freed within 50 ns. From link up on, nothing the device sends may be refused, damaged or lost, and no elastic buffer may start its reads
+  // again. Run the traffic for +traffic_us, then drain.
+  task automatic run_tolerance();
+    int      traffic_us;
+    int      to_host;
+    traffic_us = 20;
+    void'($value$plusargs("traffic_us=%d", traffic_us));
+    phy.partner.pending_limit_ns = 3000;
+    phy.partner.free_delay = 1;
+    phy.partner.free_delay_max = 15;
+    wait_link_up("after reset");
+    engine.config_write(REG_CONTROL, 24'd0);
+    feed_length_min = 0;
+    feed_length_max = 1024;
+    feeding = 1;
+    watch_u0 = 1;
+
+    // Watch from link up, where each lane's reads may start once
+    to_host = phy.partner.to_dut.delivered_count;
+    watch_clean("inside the receive tolerance", traffic_us * 1000.0, 0.0, 2);
+    $display("%0.3f ns: %0d packets to the host, %0d LBAD and %0d LRTY from the port, %0d replays by the pending timer",
+             $realtime, phy.partner.to_dut.delivered_count - to_host, phy.partner.lbad_received,
+             phy.partner.lrty_received, phy.partner.pending_replays);
+    check(phy.partner.to_dut.delivered_count - to_host >= traffic_us * 2,
+          $sformatf("only %0d packets to the host in %0d us", phy.partner.to_dut.delivered_count - to_host,
+                    traffic_us));
+    feeding = 0;
+    drain(30000);
+    check(phy.partner.unacked.size() == 0,
+          $sformatf("%0d headers of the device unacknowledged at the end", phy.partner.unacked.size()));
+    watch_u0 = 0;
+    check_credits_settled("after the tolerance run");
+  endtask
+
   // Resets alone in mid-traffic, each followed at once by an access
   task automatic run_resets();
     int starts;
@@ -2398,8 +2472,23 @@ module port_link_tb;
       phy.lane0_run_phase = lane0_run_phase;
       phy.lane1_run_phase = lane1_run_phase;
     end
+    if ($test$plusargs("strict_runs")) begin
+      if (lane1_run_phase < 0)
+        fail("+strict_runs needs the lanes' own runs (+lane1_run_phase)");
+      phy.strict_runs = 1;
+      phy.partner.valid_low_slot = -1;
+    end
+    void'($value$plusargs("idle_blocks=%d", phy.partner.warmup_blocks));
+    if ($test$plusargs("exact_ppm"))
+      phy.partner.rx_period_fs = int'(3.2e6 / (1.0 + ppm * 1.0e-6));
     phy.partner.trace = $test$plusargs("trace");
     $display("lane clocks %0d ps, lane 1 %0d ps and %0d words behind lane 0", phy.partner.rx_period_ps, phase_ps, skew);
+    if (phy.partner.rx_period_fs > 0)
+      $display("lane clocks %0d fs on average", phy.partner.rx_period_fs);
+    if (phy.strict_runs)
+      $display("each lane's valid low in its own runs only, lane 1 starting %0d valid cycles after lane 0", skew);
+    if (phy.partner.warmup_blocks != 8)
+      $display("device sends %0d idle data blocks after each link start", phy.partner.warmup_blocks);
     engine.unknown_idle_data = test == "unknowns";
     if (lane1_run_phase >= 0)
       $display("lane 0 runs its valid-low cycles at phase %0d, lane 1 at phase %0d of each period", lane0_run_phase,
@@ -2415,6 +2504,7 @@ module port_link_tb;
       "skp": run_skp();
       "skpend": run_skpend();
       "recovery": run_recovery();
+      "tolerance": run_tolerance();
       "resets": run_resets();
       "power": run_power();
       "u1_work": run_u1_work();
@@ -2449,7 +2539,7 @@ module port_link_tb;
     watchdog_us = test == "skp" ? 150 : test == "timers" || test == "resets" || test == "power" ? 60
                 : test == "skpend" ? 40 : test == "resume_u3" || test == "u1_work" || test == "lost_lau" ? 150
                 : test == "inactivity" || test == "late_activity" || test == "lup_idle" || test == "credit_replay" ||
-                  test == "recovery" ? 80 : 30;
+                  test == "recovery" || test == "tolerance" ? 80 : 30;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: test %s still running after %0d us", test, watchdog_us));

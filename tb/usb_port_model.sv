@@ -39,14 +39,29 @@ module usb_port_model #(
   int  entry_settle = 24;
   bit  clocks_on = 1;
 
+  // With rx_period_fs set, each receive clock's half periods are rounded to whole picoseconds from a
+  // running count, so that the mean period is exact where a whole-picosecond period is off by 12 ppm
+  longint rx_elapsed_fs[2] = '{0, 0};
+  longint rx_elapsed_ps[2] = '{0, 0};
+
+  function automatic int rx_half_ps(input int lane, input bit second);
+    int step;
+    if (partner.rx_period_fs == 0)
+      return second ? partner.rx_period_ps - partner.rx_period_ps / 2 : partner.rx_period_ps / 2;
+    rx_elapsed_fs[lane] += second ? partner.rx_period_fs - partner.rx_period_fs / 2 : partner.rx_period_fs / 2;
+    step = int'((rx_elapsed_fs[lane] + 500) / 1000 - rx_elapsed_ps[lane]);
+    rx_elapsed_ps[lane] += step;
+    return step;
+  endfunction
+
   // Lane 0 receive clock
   initial begin
     rx0_clk = 0;
     forever begin
       wait (clocks_on);
-      #((partner.rx_period_ps / 2) * 1ps);
+      #(rx_half_ps(0, 0) * 1ps);
       rx0_clk = 1;
-      #((partner.rx_period_ps - partner.rx_period_ps / 2) * 1ps);
+      #(rx_half_ps(0, 1) * 1ps);
       rx0_clk = 0;
     end
   end
@@ -60,9 +75,9 @@ module usb_port_model #(
         wait (clocks_on);
         #(partner.lane1_phase_ps * 1ps);
       end
-      #((partner.rx_period_ps / 2) * 1ps);
+      #(rx_half_ps(1, 0) * 1ps);
       rx1_clk = 1;
-      #((partner.rx_period_ps - partner.rx_period_ps / 2) * 1ps);
+      #(rx_half_ps(1, 1) * 1ps);
       rx1_clk = 0;
     end
   end
@@ -167,6 +182,60 @@ module usb_port_model #(
     end
   endtask
 
+  // With strict_runs set, each lane's valid is low in its own runs only and lane k's n-th valid cycle
+  // carries word n of lane k. The transmitter makes a pair of words whenever the lane that runs ahead
+  // needs one, and lane 1 starts lane1_skew valid cycles after lane 0. Lane 1 then trails by the skew
+  // plus the run length times the runs that it has had less lane 0's.
+  bit          strict_runs = 0;
+  logic [3:0]  strict_header[2][$];
+  logic [31:0] strict_data[2][$];
+  bit          strict_started[2] = '{0, 0};
+  longint      strict_sent[2] = '{0, 0};
+  int          strict_starved[2] = '{0, 0};
+
+  task automatic strict_send(input int lane, output logic valid, output logic [3:0] header,
+                             output logic [31:0] data);
+    logic made;
+    logic [3:0] made_header[2];
+    logic [31:0] made_data[2];
+    valid = 0;
+    header = 0;
+    data = 0;
+
+    // Start again with the transmitter
+    if (!partner.phy_enabled || !partner.tx_enabled) begin
+      strict_header[lane].delete();
+      strict_data[lane].delete();
+      strict_started[lane] = 0;
+      strict_sent[lane] = 0;
+      return;
+    end
+    if (own_run_low(lane))
+      return;
+    if (!strict_started[lane]) begin
+      if (lane == 1 && strict_sent[0] <= partner.lane1_skew)
+        return;
+      strict_started[lane] = 1;
+    end
+
+    // Make the next pair when this lane has none left
+    if (strict_header[lane].size() == 0) begin
+      partner.tx_cycle(made, made_header[0], made_data[0], made_header[1], made_data[1]);
+      if (!made) begin
+        strict_starved[lane]++;
+        return;
+      end
+      for (int i = 0; i < 2; i++) begin
+        strict_header[i].push_back(made_header[i]);
+        strict_data[i].push_back(made_data[i]);
+      end
+    end
+    valid = 1;
+    header = strict_header[lane].pop_front();
+    data = strict_data[lane].pop_front();
+    strict_sent[lane]++;
+  endtask
+
   // Send toward the port
   always @(posedge rx0_clk) begin
     logic valid;
@@ -174,34 +243,41 @@ module usb_port_model #(
     logic [3:0] header1;
     logic [31:0] data0;
     logic [31:0] data1;
-    if (partner.phy_enabled)
-      partner.tx_cycle(valid, header0, data0, header1, data1);
-    else begin
-      valid = 0;
-      header0 = 0;
-      header1 = 0;
-      data0 = 0;
-      data1 = 0;
-    end
-    if (lane_run_length > 0) begin
-      made_cycles++;
-      if (partner.phy_enabled && valid) begin
-        own_header[0].push_back(header0);
-        own_data[0].push_back(data0);
-        own_stamp[0].push_back(made_cycles);
-        own_header[1].push_back(header1);
-        own_data[1].push_back(data1);
-        own_stamp[1].push_back(made_cycles);
+    if (strict_runs) begin
+      strict_send(0, valid, header0, data0);
+      rx0_valid <= valid;
+      rx0_header <= header0;
+      rx0_data <= data0;
+    end else begin
+      if (partner.phy_enabled)
+        partner.tx_cycle(valid, header0, data0, header1, data1);
+      else begin
+        valid = 0;
+        header0 = 0;
+        header1 = 0;
+        data0 = 0;
+        data1 = 0;
       end
-      own_send(0, valid, header0, data0);
-    end
-    rx0_valid <= valid;
-    rx0_header <= valid ? header0 : 4'd0;
-    rx0_data <= data0;
-    if (partner.phy_enabled && lane_run_length == 0) begin
-      lane1_valid.push_back(valid);
-      lane1_header.push_back(valid ? header1 : 4'd0);
-      lane1_data.push_back(data1);
+      if (lane_run_length > 0) begin
+        made_cycles++;
+        if (partner.phy_enabled && valid) begin
+          own_header[0].push_back(header0);
+          own_data[0].push_back(data0);
+          own_stamp[0].push_back(made_cycles);
+          own_header[1].push_back(header1);
+          own_data[1].push_back(data1);
+          own_stamp[1].push_back(made_cycles);
+        end
+        own_send(0, valid, header0, data0);
+      end
+      rx0_valid <= valid;
+      rx0_header <= valid ? header0 : 4'd0;
+      rx0_data <= data0;
+      if (partner.phy_enabled && lane_run_length == 0) begin
+        lane1_valid.push_back(valid);
+        lane1_header.push_back(valid ? header1 : 4'd0);
+        lane1_data.push_back(data1);
+      end
     end
   end
 
@@ -210,7 +286,12 @@ module usb_port_model #(
     logic        valid;
     logic [3:0]  header;
     logic [31:0] data;
-    if (lane_run_length > 0) begin
+    if (strict_runs) begin
+      strict_send(1, valid, header, data);
+      rx1_valid <= valid;
+      rx1_header <= header;
+      rx1_data <= data;
+    end else if (lane_run_length > 0) begin
       own_send(1, valid, header, data);
       rx1_valid <= valid;
       rx1_header <= header;
