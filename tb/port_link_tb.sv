@@ -1112,14 +1112,24 @@ module port_link_tb;
   // is stretched by +stretch cycles and made up in its later runs, so that lane falls behind past the depth for
   // a while and then keeps its skew again. Lost words, LBAD and replays are allowed until RECOVERY_NS after the lane has made up
   // its lag, which covers two ordered sets, the device's 3 us pending timer and its replay. From then on the port
-  // must receive cleanly for RECOVERY_CLEAN_NS and every header must be acknowledged.
+  // must receive cleanly for RECOVERY_CLEAN_NS and every header must be acknowledged. With +clean_sets the
+  // port must receive cleanly from that many SKP intervals after the lane has made up its lag, and the
+  // device's pending timer may only replay what was lost before.
   localparam realtime RECOVERY_NS = 5000.0;
   localparam realtime RECOVERY_CLEAN_NS = 20000.0;
+
+  // Time from one SKP ordered set to the next on the receive lanes, valid-low cycles included
+  function automatic realtime skp_interval_ns();
+    realtime words_per_cycle;
+    words_per_cycle = phy.lane_run_length > 0 || cluster > 1 ? 32.0 / 33.0 : 1.0;
+    return (SKP_INTERVAL + 1) * 4 * phy.partner.rx_period_ps / 1000.0 / words_per_cycle;
+  endfunction
 
   task automatic run_recovery();
     int stretch;
     int stretch_lane;
     int settle;
+    int clean_sets;
     int start_counts[RECOVERY_COUNTS];
     int counts[RECOVERY_COUNTS];
     int restarts_before;
@@ -1131,7 +1141,9 @@ module port_link_tb;
     stretch = 16;
     stretch_lane = 1;
     settle = 4000;
+    clean_sets = 0;
     void'($value$plusargs("settle=%d", settle));
+    void'($value$plusargs("clean_sets=%d", clean_sets));
     void'($value$plusargs("stretch=%d", stretch));
     void'($value$plusargs("stretch_lane=%d", stretch_lane));
     if (phy.lane_run_length == 0)
@@ -1161,6 +1173,10 @@ module port_link_tb;
     made_up = phy.made_up_at[stretch_lane];
     $display("%0.3f ns: lane %0d ran %0d valid-low cycles from %0.3f ns and made them up by %0.3f ns", $realtime,
              stretch_lane, cluster + stretch, phy.stretch_at[stretch_lane], made_up);
+    if (clean_sets > 0) begin
+      recovery_clean_sets(made_up, clean_sets, start_counts);
+      return;
+    end
     while ($realtime < made_up + RECOVERY_NS)
       @(posedge core_clk);
     clean_from = $realtime;
@@ -1203,6 +1219,30 @@ module port_link_tb;
     check(phy.partner.to_dut.damaged_count == damaged_before,
           $sformatf("%0d packets to the host lost or damaged after recovery",
                     phy.partner.to_dut.damaged_count - damaged_before));
+    check_no_recovery("at the end", start_counts, 0, 1);
+    watch_u0 = 0;
+    check_credits_settled("after recovery");
+  endtask
+
+  // Receive cleanly from clean_sets SKP intervals after the lane made up its lag, while the device's pending
+  // timer replays what was lost before; then drain with nothing lost
+  task automatic recovery_clean_sets(input realtime made_up, input int clean_sets, input int start_counts[RECOVERY_COUNTS]);
+    realtime clean_from;
+    int      to_host;
+    clean_from = made_up + clean_sets * skp_interval_ns();
+    while ($realtime < clean_from)
+      @(posedge core_clk);
+    $display("%0.3f ns: %0d SKP intervals of %0.1f ns after the lane made up its lag: %0d packets lost or damaged so far",
+             $realtime, clean_sets, skp_interval_ns(), phy.partner.to_dut.damaged_count);
+    to_host = phy.partner.to_dut.delivered_count;
+    watch_clean("after recovery", RECOVERY_CLEAN_NS, phy.partner.pending_limit_ns + 1000.0);
+    check(phy.partner.to_dut.delivered_count - to_host >= 20,
+          $sformatf("only %0d packets to the host in %0.1f us after recovery", phy.partner.to_dut.delivered_count - to_host,
+                    RECOVERY_CLEAN_NS / 1000.0));
+    feeding = 0;
+    drain(30000);
+    check(phy.partner.unacked.size() == 0,
+          $sformatf("%0d headers of the device unacknowledged at the end", phy.partner.unacked.size()));
     check_no_recovery("at the end", start_counts, 0, 1);
     watch_u0 = 0;
     check_credits_settled("after recovery");
@@ -1333,8 +1373,9 @@ module port_link_tb;
   endtask
 
   // Watch the counts that a clean receiver leaves alone, and fail at the first that moves. Until
-  // damage_ns, packets lost before the watch may still be found and replayed by the device. Both lanes'
-  // reads may start first_starts times in all before a start counts as a restart.
+  // damage_ns, packets lost before the watch may still be found and replayed by the device, and link
+  // commands lost before may still make either side replay. Both lanes' reads may start first_starts times
+  // in all before a start counts as a restart.
   task automatic watch_clean(input string when, input realtime length_ns, input realtime damage_ns,
                              input int first_starts = 0);
     int      start[RECOVERY_COUNTS];
@@ -1353,8 +1394,14 @@ module port_link_tb;
       if (phy.partner.to_dut.damage_allowed && $realtime >= from + damage_ns) begin
         phy.partner.to_dut.damage_allowed = 0;
         pending = phy.partner.pending_replays;
+        recovery_snapshot(now);
+        for (int i = 3; i <= 5; i++)
+          start[i] = now[i];
       end
       recovery_snapshot(now);
+      if (phy.partner.to_dut.damage_allowed)
+        for (int i = 3; i <= 5; i++)
+          now[i] = start[i];
       moved = phy.partner.pending_replays != pending && !phy.partner.to_dut.damage_allowed;
       for (int i = 0; i < RECOVERY_COUNTS; i++)
         if (now[i] != start[i] && (port_probe_pkg::bound > 0 || i < RECOVERY_COUNTS - 2))
@@ -1362,7 +1409,11 @@ module port_link_tb;
       if (moved) begin
         $display("%0.3f ns: %s: first failure %0.3f us into the watch", $realtime, when,
                  ($realtime - from) / 1000.0);
-        check_no_recovery(when, start, 0, RECOVERY_COUNTS - 1);
+        if (phy.partner.to_dut.damage_allowed) begin
+          check_no_recovery(when, start, 0, 2);
+          check_no_recovery(when, start, 6, RECOVERY_COUNTS - 1);
+        end else
+          check_no_recovery(when, start, 0, RECOVERY_COUNTS - 1);
         check(phy.partner.pending_replays == pending,
               $sformatf("%s: a header of the device went unacknowledged for %0d ns", when,
                         phy.partner.pending_limit_ns));
@@ -2028,7 +2079,9 @@ module port_link_tb;
   // buffer is freed 0.2 to 1.5 us after use while the engine offers class 0 headers all the time and the
   // device refuses one now and then. With +case=cross the device frees one buffer a swept time after its
   // LBAD, so that its LCRD crosses the port's LRTY; +case=double refuses the first replayed header as well,
-  // which puts two LRTY in flight. The device fails any header that finds no free buffer of its class.
+  // which puts two LRTY in flight. With +held the device holds its answers until both LRTY have arrived and
+  // then answers each, or with +answers=one both with one LCRD. +case=lost loses three class 0 LCRD after
+  // the repeat that answers an LRTY. The device fails any header that finds no free buffer of its class.
   task automatic four_class0_buffers();
     wait_link_up("after reset");
     engine.config_write(REG_CONTROL, 24'd0);
@@ -2042,16 +2095,88 @@ module port_link_tb;
     wait_link_up("link reset with four class 0 buffers at the device");
   endtask
 
+  // Times after the LRTY reaches the device at which it frees its buffers, the first three LCRD lost
+  localparam realtime LOST_LCRD_NS[4] = '{390.0, 590.0, 610.0, 900.0};
+  localparam realtime LOST_LCRD_LIMIT_NS = 2000.0;
+
+  // The device refuses the first of 8 class 0 headers, and the three LCRD that follow the repeat of its
+  // answer to the port's LRTY lose both copies. The fourth carries the index that the port saw last, so
+  // it must give four credits, and the last four headers must go out within LOST_LCRD_LIMIT_NS of it.
+  task automatic credit_lost();
+    int      delivered;
+    int      command_errors;
+    int      lrty;
+    int      waited;
+    realtime lrty_at;
+    realtime fourth_at;
+    delivered = phy.partner.from_dut.delivered_count;
+    command_errors = engine.event_count[2];
+    lrty = phy.partner.lrty_received;
+    phy.partner.hold_buffers = 1;
+    phy.partner.corrupt_next_header = 1;
+    engine_sends(8, -1, -1);
+
+    // Wait for the port's LRTY at the device
+    waited = 0;
+    while (phy.partner.lrty_received == lrty && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check(phy.partner.lrty_received > lrty, "no LRTY from the port after the device's LBAD");
+    lrty_at = $realtime;
+    $display("%0.3f ns: LRTY at the device, which answers with class 0 index %0d", $realtime,
+             phy.partner.local_last[0]);
+
+    // Free the four buffers, losing the first three LCRD
+    for (int i = 0; i < 4; i++) begin
+      while ($realtime < lrty_at + LOST_LCRD_NS[i])
+        @(posedge core_clk);
+      check(phy.partner.free_timer.size() > 0, $sformatf("no class 0 buffer in use %0.0f ns after the LRTY",
+                                                         LOST_LCRD_NS[i]));
+      if (i < 3) begin
+        phy.partner.corrupt_code = LC_LCRD;
+        phy.partner.corrupt_class = 0;
+        phy.partner.corrupt_mask = 2'b11;
+        phy.partner.corrupt_armed = 1;
+      end
+      phy.partner.release_buffer();
+      $display("%0.3f ns: device frees a class 0 buffer, LCRD index %0d%s", $realtime, phy.partner.local_last[0],
+               i < 3 ? " with both copies damaged" : "");
+    end
+    fourth_at = $realtime;
+    phy.partner.hold_buffers = 0;
+
+    // The fourth LCRD makes up the three lost ones
+    wait_delivered(phy.partner.from_dut, delivered + 8, int'(LOST_LCRD_LIMIT_NS / core_period_ns), waited);
+    $display("%0.3f ns: %0d of 8 headers at the device, %0d link command errors at the port", $realtime,
+             phy.partner.from_dut.delivered_count - delivered, engine.event_count[2] - command_errors);
+    check(engine.event_count[2] - command_errors == 3,
+          $sformatf("%0d link command errors for three LCRD with both copies damaged",
+                    engine.event_count[2] - command_errors));
+    check(phy.partner.from_dut.delivered_count == delivered + 8,
+          $sformatf("%0d of 8 class 0 headers sent %0.1f us after the LCRD that makes up three lost ones",
+                    phy.partner.from_dut.delivered_count - delivered, LOST_LCRD_LIMIT_NS / 1000.0));
+    phy.partner.corrupt_armed = 0;
+  endtask
+
   task automatic run_credit_replay();
     string mode;
     int lrty;
     int delivered;
+    bit held;
+    int answers;
     mode = "random";
     void'($value$plusargs("case=%s", mode));
+    held = $test$plusargs("held");
+    answers = $test$plusargs("answers=one") ? 1 : 2;
     four_class0_buffers();
     lrty = phy.partner.lrty_received;
     delivered = phy.partner.from_dut.delivered_count;
-    if (mode == "random") begin
+    if (mode == "lost") begin
+      phy.partner.free_delay = 94;
+      phy.partner.free_delay_max = 188;
+      credit_lost();
+    end else if (mode == "random") begin
       int refused;
       int next_refusal;
       phy.partner.free_delay = 63;
@@ -2097,11 +2222,29 @@ module port_link_tb;
         end
         check(phy.partner.lbad_sent > lbad, $sformatf("round %0d: the device refused no header", round));
 
-        // Free one buffer as the LRTY comes back
+        // Hold the answers until both LRTY have arrived
+        if (held) begin
+          int lrty_round;
+          lrty_round = phy.partner.lrty_received;
+          phy.partner.hold_lrty_answers = 1;
+          waited = 0;
+          while (phy.partner.held_lrty_answers < (mode == "double" ? 2 : 1) && waited < 4000) begin
+            @(posedge core_clk);
+            waited++;
+          end
+          check(phy.partner.held_lrty_answers == (mode == "double" ? 2 : 1),
+                $sformatf("round %0d: %0d LRTY held at the device", round, phy.partner.held_lrty_answers));
+        end
+
+        // Free one buffer as the LRTY comes back, with the held answers before or after its LCRD
+        if (held && round % 2 == 1)
+          phy.partner.release_lrty_answers(answers);
         #(delay_ns);
         phy.partner.release_buffer();
         $display("%0.3f ns: round %0d: LCRD for one freed buffer %0.1f ns after the device's LBAD", $realtime, round,
                  delay_ns);
+        if (held && round % 2 == 0)
+          phy.partner.release_lrty_answers(answers);
         wait_core(1500);
         phy.partner.hold_buffers = 0;
         phy.partner.corrupt_replayed = -1;
