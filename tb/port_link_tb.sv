@@ -1423,14 +1423,16 @@ module port_link_tb;
   endtask
 
   // Receive tolerance in full traffic both ways, with the device's packets of up to 1,024 bytes back to
-  // back and its buffers freed within 50 ns. From link up on, nothing the device sends may be refused, damaged or lost, and no elastic buffer may start its reads
-  // again. Run the traffic for +traffic_us, then drain.
+  // back and its buffers freed within 50 ns. From link up on, nothing the device sends may be refused,
+  // damaged or lost, and no elastic buffer may start its reads again. The traffic runs for +traffic_us.
   task automatic run_tolerance();
     int      traffic_us;
     int      to_host;
     traffic_us = 20;
     void'($value$plusargs("traffic_us=%d", traffic_us));
     phy.partner.pending_limit_ns = 3000;
+
+    // Free each buffer 1 to 15 lane cycles after use, under 50 ns
     phy.partner.free_delay = 1;
     phy.partner.free_delay_max = 15;
     wait_link_up("after reset");
@@ -2108,7 +2110,6 @@ module port_link_tb;
     int      lrty;
     int      waited;
     realtime lrty_at;
-    realtime fourth_at;
     delivered = phy.partner.from_dut.delivered_count;
     command_errors = engine.event_count[2];
     lrty = phy.partner.lrty_received;
@@ -2143,7 +2144,6 @@ module port_link_tb;
       $display("%0.3f ns: device frees a class 0 buffer, LCRD index %0d%s", $realtime, phy.partner.local_last[0],
                i < 3 ? " with both copies damaged" : "");
     end
-    fourth_at = $realtime;
     phy.partner.hold_buffers = 0;
 
     // The fourth LCRD makes up the three lost ones
@@ -2173,6 +2173,7 @@ module port_link_tb;
     lrty = phy.partner.lrty_received;
     delivered = phy.partner.from_dut.delivered_count;
     if (mode == "lost") begin
+      // Free each buffer 0.3 to 0.6 us after use, once the chosen frees are done
       phy.partner.free_delay = 94;
       phy.partner.free_delay_max = 188;
       credit_lost();
@@ -2211,6 +2212,7 @@ module port_link_tb;
         check(phy.partner.from_dut.delivered_count == delivered + 3, $sformatf("round %0d: first three headers not sent",
                                                                                 round));
         lbad = phy.partner.lbad_sent;
+        phy.partner.hold_lrty_answers = held;
         phy.partner.corrupt_next_header = 1;
         if (mode == "double")
           phy.partner.corrupt_replayed = 0;
@@ -2224,9 +2226,6 @@ module port_link_tb;
 
         // Hold the answers until both LRTY have arrived
         if (held) begin
-          int lrty_round;
-          lrty_round = phy.partner.lrty_received;
-          phy.partner.hold_lrty_answers = 1;
           waited = 0;
           while (phy.partner.held_lrty_answers < (mode == "double" ? 2 : 1) && waited < 4000) begin
             @(posedge core_clk);

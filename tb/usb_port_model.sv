@@ -40,7 +40,7 @@ module usb_port_model #(
   bit  clocks_on = 1;
 
   // With rx_period_fs set, each receive clock's half periods are rounded to whole picoseconds from a
-  // running count, so that the mean period is exact where a whole-picosecond period is off by 12 ppm
+  // running count, so that the mean period is exact; a whole-picosecond period can be up to 156 ppm off
   longint rx_elapsed_fs[2] = '{0, 0};
   longint rx_elapsed_ps[2] = '{0, 0};
 
@@ -191,7 +191,6 @@ module usb_port_model #(
   logic [31:0] strict_data[2][$];
   bit          strict_started[2] = '{0, 0};
   longint      strict_sent[2] = '{0, 0};
-  int          strict_starved[2] = '{0, 0};
 
   task automatic strict_send(input int lane, output logic valid, output logic [3:0] header,
                              output logic [31:0] data);
@@ -221,10 +220,8 @@ module usb_port_model #(
     // Make the next pair when this lane has none left
     if (strict_header[lane].size() == 0) begin
       partner.tx_cycle(made, made_header[0], made_data[0], made_header[1], made_data[1]);
-      if (!made) begin
-        strict_starved[lane]++;
+      if (!made)
         return;
-      end
       for (int i = 0; i < 2; i++) begin
         strict_header[i].push_back(made_header[i]);
         strict_data[i].push_back(made_data[i]);
