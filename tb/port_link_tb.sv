@@ -2083,7 +2083,7 @@ module port_link_tb;
   // LBAD, so that its LCRD crosses the port's LRTY; +case=double refuses the first replayed header as well,
   // which puts two LRTY in flight. With +held the device holds its answers until both LRTY have arrived and
   // then answers each, or with +answers=one both with one LCRD. +case=lost loses three class 0 LCRD after
-  // the repeat that answers an LRTY. The device fails any header that finds no free buffer of its class.
+  // the repeat that answers an LRTY, or with +held the repeats that answer two. The device fails any header that finds no free buffer of its class.
   task automatic four_class0_buffers();
     wait_link_up("after reset");
     engine.config_write(REG_CONTROL, 24'd0);
@@ -2104,7 +2104,9 @@ module port_link_tb;
   // The device refuses the first of 8 class 0 headers, and the three LCRD that follow the repeat of its
   // answer to the port's LRTY lose both copies. The fourth carries the index that the port saw last, so
   // it must give four credits, and the last four headers must go out within LOST_LCRD_LIMIT_NS of it.
-  task automatic credit_lost();
+  // With held set the device refuses the first replayed header as well and holds its answers until both
+  // LRTY have arrived, then sends answers of them.
+  task automatic credit_lost(input bit held, input int answers);
     int      delivered;
     int      command_errors;
     int      lrty;
@@ -2114,16 +2116,22 @@ module port_link_tb;
     command_errors = engine.event_count[2];
     lrty = phy.partner.lrty_received;
     phy.partner.hold_buffers = 1;
+    phy.partner.hold_lrty_answers = held;
     phy.partner.corrupt_next_header = 1;
+    if (held)
+      phy.partner.corrupt_replayed = 0;
     engine_sends(8, -1, -1);
 
     // Wait for the port's LRTY at the device
     waited = 0;
-    while (phy.partner.lrty_received == lrty && waited < 4000) begin
+    while (phy.partner.lrty_received < lrty + (held ? 2 : 1) && waited < 4000) begin
       @(posedge core_clk);
       waited++;
     end
-    check(phy.partner.lrty_received > lrty, "no LRTY from the port after the device's LBAD");
+    check(phy.partner.lrty_received == lrty + (held ? 2 : 1),
+          $sformatf("%0d LRTY from the port after the device's LBAD", phy.partner.lrty_received - lrty));
+    if (held)
+      phy.partner.release_lrty_answers(answers);
     lrty_at = $realtime;
     $display("%0.3f ns: LRTY at the device, which answers with class 0 index %0d", $realtime,
              phy.partner.local_last[0]);
@@ -2176,7 +2184,7 @@ module port_link_tb;
       // Free each buffer 0.3 to 0.6 us after use, once the chosen frees are done
       phy.partner.free_delay = 94;
       phy.partner.free_delay_max = 188;
-      credit_lost();
+      credit_lost(held, answers);
     end else if (mode == "random") begin
       int refused;
       int next_refusal;
