@@ -650,6 +650,18 @@ package partner_pkg;
       hold_lrty_answers = 0;
     endfunction
 
+    // Free one held buffer and let the held answers carry its LCRD, as when the buffer was freed
+    // before the answers went out
+    function void release_buffer_in_answer();
+      if (free_timer.size() == 0)
+        return;
+      void'(free_timer.pop_front());
+      local_free[free_class[0]]++;
+      local_last[free_class[0]]++;
+      void'(free_class.pop_front());
+      release_lrty_answers(1);
+    endfunction
+
     // Free one held buffer at once, as a buffer freed at a chosen time
     function void release_buffer();
       if (free_timer.size() == 0)

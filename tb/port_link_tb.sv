@@ -2083,7 +2083,8 @@ module port_link_tb;
   // LBAD, so that its LCRD crosses the port's LRTY; +case=double refuses the first replayed header as well,
   // which puts two LRTY in flight. With +held the device holds its answers until both LRTY have arrived and
   // then answers each, or with +answers=one both with one LCRD. +case=lost loses three class 0 LCRD after
-  // the repeat that answers an LRTY, or with +held the repeats that answer two. The device fails any header that finds no free buffer of its class.
+  // the repeat that answers an LRTY, or with +held the repeats that answer two; with +answers=new the
+  // device answers with the index of a buffer freed after the LRTY. The device fails any header that finds no free buffer of its class.
   task automatic four_class0_buffers();
     wait_link_up("after reset");
     engine.config_write(REG_CONTROL, 24'd0);
@@ -2105,7 +2106,8 @@ module port_link_tb;
   // answer to the port's LRTY lose both copies. The fourth carries the index that the port saw last, so
   // it must give four credits, and the last four headers must go out within LOST_LCRD_LIMIT_NS of it.
   // With held set the device refuses the first replayed header as well and holds its answers until both
-  // LRTY have arrived, then sends answers of them.
+  // LRTY have arrived, then sends answers of them. With answers at 0 the answer waits for the first buffer
+  // freed after the replay, so that it carries a new index.
   task automatic credit_lost(input bit held, input int answers);
     int      delivered;
     int      command_errors;
@@ -2116,7 +2118,7 @@ module port_link_tb;
     command_errors = engine.event_count[2];
     lrty = phy.partner.lrty_received;
     phy.partner.hold_buffers = 1;
-    phy.partner.hold_lrty_answers = held;
+    phy.partner.hold_lrty_answers = held || answers == 0;
     phy.partner.corrupt_next_header = 1;
     if (held)
       phy.partner.corrupt_replayed = 0;
@@ -2130,9 +2132,15 @@ module port_link_tb;
     end
     check(phy.partner.lrty_received == lrty + (held ? 2 : 1),
           $sformatf("%0d LRTY from the port after the device's LBAD", phy.partner.lrty_received - lrty));
-    if (held)
-      phy.partner.release_lrty_answers(answers);
     lrty_at = $realtime;
+    if (answers == 0) begin
+      while (phy.partner.free_timer.size() == 0 && $realtime < lrty_at + LOST_LCRD_NS[0])
+        @(posedge core_clk);
+      phy.partner.release_buffer_in_answer();
+      $display("%0.3f ns: device answers with a freed buffer's class 0 index %0d", $realtime,
+               phy.partner.local_last[0]);
+    end else if (held)
+      phy.partner.release_lrty_answers(answers);
     $display("%0.3f ns: LRTY at the device, which answers with class 0 index %0d", $realtime,
              phy.partner.local_last[0]);
 
@@ -2176,7 +2184,7 @@ module port_link_tb;
     mode = "random";
     void'($value$plusargs("case=%s", mode));
     held = $test$plusargs("held");
-    answers = $test$plusargs("answers=one") ? 1 : 2;
+    answers = $test$plusargs("answers=one") ? 1 : $test$plusargs("answers=new") ? 0 : 2;
     four_class0_buffers();
     lrty = phy.partner.lrty_received;
     delivered = phy.partner.from_dut.delivered_count;
