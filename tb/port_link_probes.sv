@@ -27,6 +27,8 @@ module skp_decision_check #(
   bit want_add = 0;
   bit want_drop = 0;
   bit want_restart = 0;
+  bit restart_in_window = 0;
+  bit either = 0;
 
   initial port_probe_pkg::bound++;
 
@@ -44,21 +46,27 @@ module skp_decision_check #(
       want_add = 0;
       want_drop = 0;
       want_restart = 0;
+      restart_in_window = 0;
+      either = 0;
     end else begin
       // Check that the fills since reset are not taken for a whole window
       if (!window_started && window_ready === 1'b1)
         fail("SKP control: a window counts as whole before the first ordered set");
 
       // Compare the command with the decision of the last ordered set
-      if (skp_add !== (want_add | want_restart) || skp_drop !== (want_drop | want_restart))
+      if ((skp_add !== (want_add | want_restart) || skp_drop !== (want_drop | want_restart)) &&
+          !(either && skp_add === 1'b0 && skp_drop === 1'b0))
         fail($sformatf("SKP control: add %b drop %b, expected add %b drop %b (fill %0d to %0d)",
                        skp_add, skp_drop, want_add | want_restart, want_drop | want_restart, trough, peak));
       if (skp_add === 1'b1 && skp_drop !== 1'b1)
         port_probe_pkg::skp_adds++;
       if (skp_drop === 1'b1 && skp_add !== 1'b1)
         port_probe_pkg::skp_drops++;
+      if (either && skp_add === 1'b0 && skp_drop === 1'b0)
+        after_command = 0;
       want_add = 0;
       want_drop = 0;
+      either = 0;
 
       // Decide at every ordered set that closes a whole window, except the one after a command
       if (ordered_set_end === 1'b1) begin
@@ -66,7 +74,9 @@ module skp_decision_check #(
           port_probe_pkg::skp_decisions++;
           want_drop = trough >= DROP_TROUGH;
           want_add = trough == 0 && peak <= ADD_PEAK;
+          either = restart_in_window;
         end
+        restart_in_window = 0;
         after_command = want_add | want_drop;
         window_started = 1;
         trough = lane_trough;
@@ -78,10 +88,11 @@ module skp_decision_check #(
           peak = lane_peak;
       end
 
-      // Restart both lanes, once, on a fill out of range; the window that holds it is not decided on
+      // Restart both lanes, once, on a fill out of range. The window that holds it may go on or be
+      // dropped, so its ordered set may decide on the fills across the restart or take no decision.
       want_restart = (lane0_fill > ELASTIC_DEPTH || lane1_fill > ELASTIC_DEPTH) && !(skp_add === 1'b1 && skp_drop === 1'b1);
       if (want_restart)
-        window_started = 0;
+        restart_in_window = 1;
     end
   end
 endmodule
