@@ -1112,14 +1112,24 @@ module port_link_tb;
   // is stretched by +stretch cycles and made up in its later runs, so that lane falls behind past the depth for
   // a while and then keeps its skew again. Lost words, LBAD and replays are allowed until RECOVERY_NS after the lane has made up
   // its lag, which covers two ordered sets, the device's 3 us pending timer and its replay. From then on the port
-  // must receive cleanly for RECOVERY_CLEAN_NS and every header must be acknowledged.
+  // must receive cleanly for RECOVERY_CLEAN_NS and every header must be acknowledged. With +clean_sets the
+  // port must receive cleanly from that many SKP intervals after the lane has made up its lag, and the
+  // device's pending timer may only replay what was lost before.
   localparam realtime RECOVERY_NS = 5000.0;
   localparam realtime RECOVERY_CLEAN_NS = 20000.0;
+
+  // Time from one SKP ordered set to the next on the receive lanes, valid-low cycles included
+  function automatic realtime skp_interval_ns();
+    realtime words_per_cycle;
+    words_per_cycle = phy.lane_run_length > 0 || cluster > 1 ? 32.0 / 33.0 : 1.0;
+    return (SKP_INTERVAL + 1) * 4 * phy.partner.rx_period_ps / 1000.0 / words_per_cycle;
+  endfunction
 
   task automatic run_recovery();
     int stretch;
     int stretch_lane;
     int settle;
+    int clean_sets;
     int start_counts[RECOVERY_COUNTS];
     int counts[RECOVERY_COUNTS];
     int restarts_before;
@@ -1131,7 +1141,9 @@ module port_link_tb;
     stretch = 16;
     stretch_lane = 1;
     settle = 4000;
+    clean_sets = 0;
     void'($value$plusargs("settle=%d", settle));
+    void'($value$plusargs("clean_sets=%d", clean_sets));
     void'($value$plusargs("stretch=%d", stretch));
     void'($value$plusargs("stretch_lane=%d", stretch_lane));
     if (phy.lane_run_length == 0)
@@ -1161,6 +1173,10 @@ module port_link_tb;
     made_up = phy.made_up_at[stretch_lane];
     $display("%0.3f ns: lane %0d ran %0d valid-low cycles from %0.3f ns and made them up by %0.3f ns", $realtime,
              stretch_lane, cluster + stretch, phy.stretch_at[stretch_lane], made_up);
+    if (clean_sets > 0) begin
+      recovery_clean_sets(made_up, clean_sets, start_counts);
+      return;
+    end
     while ($realtime < made_up + RECOVERY_NS)
       @(posedge core_clk);
     clean_from = $realtime;
@@ -1203,6 +1219,30 @@ module port_link_tb;
     check(phy.partner.to_dut.damaged_count == damaged_before,
           $sformatf("%0d packets to the host lost or damaged after recovery",
                     phy.partner.to_dut.damaged_count - damaged_before));
+    check_no_recovery("at the end", start_counts, 0, 1);
+    watch_u0 = 0;
+    check_credits_settled("after recovery");
+  endtask
+
+  // Receive cleanly from clean_sets SKP intervals after the lane made up its lag, while the device's pending
+  // timer replays what was lost before; then drain with nothing lost
+  task automatic recovery_clean_sets(input realtime made_up, input int clean_sets, input int start_counts[RECOVERY_COUNTS]);
+    realtime clean_from;
+    int      to_host;
+    clean_from = made_up + clean_sets * skp_interval_ns();
+    while ($realtime < clean_from)
+      @(posedge core_clk);
+    $display("%0.3f ns: %0d SKP intervals of %0.1f ns after the lane made up its lag: %0d packets lost or damaged so far",
+             $realtime, clean_sets, skp_interval_ns(), phy.partner.to_dut.damaged_count);
+    to_host = phy.partner.to_dut.delivered_count;
+    watch_clean("after recovery", RECOVERY_CLEAN_NS, phy.partner.pending_limit_ns + 1000.0);
+    check(phy.partner.to_dut.delivered_count - to_host >= 20,
+          $sformatf("only %0d packets to the host in %0.1f us after recovery", phy.partner.to_dut.delivered_count - to_host,
+                    RECOVERY_CLEAN_NS / 1000.0));
+    feeding = 0;
+    drain(30000);
+    check(phy.partner.unacked.size() == 0,
+          $sformatf("%0d headers of the device unacknowledged at the end", phy.partner.unacked.size()));
     check_no_recovery("at the end", start_counts, 0, 1);
     watch_u0 = 0;
     check_credits_settled("after recovery");
@@ -1330,6 +1370,93 @@ module port_link_tb;
 
     elastic_out_of_range();
     watch_u0 = 0;
+  endtask
+
+  // Watch the counts that a clean receiver leaves alone, and fail at the first that moves. Until
+  // damage_ns, packets lost before the watch may still be found and replayed by the device, and link
+  // commands lost before may still make either side replay. Both lanes' reads may start first_starts times
+  // in all before a start counts as a restart.
+  task automatic watch_clean(input string when, input realtime length_ns, input realtime damage_ns,
+                             input int first_starts = 0);
+    int      start[RECOVERY_COUNTS];
+    int      now[RECOVERY_COUNTS];
+    int      pending;
+    bit      moved;
+    realtime from;
+    from = $realtime;
+    recovery_snapshot(start);
+    if (start[RECOVERY_COUNTS - 2] < first_starts)
+      start[RECOVERY_COUNTS - 2] = first_starts;
+    pending = phy.partner.pending_replays;
+    $display("%0.3f ns: %s: watching the receiver for %0.1f us", $realtime, when, length_ns / 1000.0);
+    while ($realtime < from + length_ns) begin
+      @(posedge core_clk);
+      if (phy.partner.to_dut.damage_allowed && $realtime >= from + damage_ns) begin
+        phy.partner.to_dut.damage_allowed = 0;
+        pending = phy.partner.pending_replays;
+        recovery_snapshot(now);
+        for (int i = 3; i <= 5; i++)
+          start[i] = now[i];
+      end
+      recovery_snapshot(now);
+      if (phy.partner.to_dut.damage_allowed)
+        for (int i = 3; i <= 5; i++)
+          now[i] = start[i];
+      moved = phy.partner.pending_replays != pending && !phy.partner.to_dut.damage_allowed;
+      for (int i = 0; i < RECOVERY_COUNTS; i++)
+        if (now[i] != start[i] && (port_probe_pkg::bound > 0 || i < RECOVERY_COUNTS - 2))
+          moved = 1;
+      if (moved) begin
+        $display("%0.3f ns: %s: first failure %0.3f us into the watch", $realtime, when,
+                 ($realtime - from) / 1000.0);
+        if (phy.partner.to_dut.damage_allowed) begin
+          check_no_recovery(when, start, 0, 2);
+          check_no_recovery(when, start, 6, RECOVERY_COUNTS - 1);
+        end else
+          check_no_recovery(when, start, 0, RECOVERY_COUNTS - 1);
+        check(phy.partner.pending_replays == pending,
+              $sformatf("%s: a header of the device went unacknowledged for %0d ns", when,
+                        phy.partner.pending_limit_ns));
+        return;
+      end
+    end
+  endtask
+
+  // Receive tolerance in full traffic both ways, with the device's packets of up to 1,024 bytes back to
+  // back and its buffers freed within 50 ns. From link up on, nothing the device sends may be refused,
+  // damaged or lost, and no elastic buffer may start its reads again. The traffic runs for +traffic_us.
+  task automatic run_tolerance();
+    int      traffic_us;
+    int      to_host;
+    traffic_us = 20;
+    void'($value$plusargs("traffic_us=%d", traffic_us));
+    phy.partner.pending_limit_ns = 3000;
+
+    // Free each buffer 1 to 15 lane cycles after use, under 50 ns
+    phy.partner.free_delay = 1;
+    phy.partner.free_delay_max = 15;
+    wait_link_up("after reset");
+    engine.config_write(REG_CONTROL, 24'd0);
+    feed_length_min = 0;
+    feed_length_max = 1024;
+    feeding = 1;
+    watch_u0 = 1;
+
+    // Watch from link up, where each lane's reads may start once
+    to_host = phy.partner.to_dut.delivered_count;
+    watch_clean("inside the receive tolerance", traffic_us * 1000.0, 0.0, 2);
+    $display("%0.3f ns: %0d packets to the host, %0d LBAD and %0d LRTY from the port, %0d replays by the pending timer",
+             $realtime, phy.partner.to_dut.delivered_count - to_host, phy.partner.lbad_received,
+             phy.partner.lrty_received, phy.partner.pending_replays);
+    check(phy.partner.to_dut.delivered_count - to_host >= traffic_us * 2,
+          $sformatf("only %0d packets to the host in %0d us", phy.partner.to_dut.delivered_count - to_host,
+                    traffic_us));
+    feeding = 0;
+    drain(30000);
+    check(phy.partner.unacked.size() == 0,
+          $sformatf("%0d headers of the device unacknowledged at the end", phy.partner.unacked.size()));
+    watch_u0 = 0;
+    check_credits_settled("after the tolerance run");
   endtask
 
   // Resets alone in mid-traffic, each followed at once by an access
@@ -1954,7 +2081,10 @@ module port_link_tb;
   // buffer is freed 0.2 to 1.5 us after use while the engine offers class 0 headers all the time and the
   // device refuses one now and then. With +case=cross the device frees one buffer a swept time after its
   // LBAD, so that its LCRD crosses the port's LRTY; +case=double refuses the first replayed header as well,
-  // which puts two LRTY in flight. The device fails any header that finds no free buffer of its class.
+  // which puts two LRTY in flight. With +held the device holds its answers until both LRTY have arrived and
+  // then answers each, or with +answers=one both with one LCRD. +case=lost loses three class 0 LCRD after
+  // the repeat that answers an LRTY, or with +held the repeats that answer two; with +answers=new the
+  // device answers with the index of a buffer freed after the LRTY. The device fails any header that finds no free buffer of its class.
   task automatic four_class0_buffers();
     wait_link_up("after reset");
     engine.config_write(REG_CONTROL, 24'd0);
@@ -1968,16 +2098,102 @@ module port_link_tb;
     wait_link_up("link reset with four class 0 buffers at the device");
   endtask
 
+  // Times after the LRTY reaches the device at which it frees its buffers, the first three LCRD lost
+  localparam realtime LOST_LCRD_NS[4] = '{390.0, 590.0, 610.0, 900.0};
+  localparam realtime LOST_LCRD_LIMIT_NS = 2000.0;
+
+  // The device refuses the first of 8 class 0 headers, and the three LCRD that follow the repeat of its
+  // answer to the port's LRTY lose both copies. The fourth carries the index that the port saw last, so
+  // it must give four credits, and the last four headers must go out within LOST_LCRD_LIMIT_NS of it.
+  // With held set the device refuses the first replayed header as well and holds its answers until both
+  // LRTY have arrived, then sends answers of them. With answers at 0 the answer waits for the first buffer
+  // freed after the replay, so that it carries a new index.
+  task automatic credit_lost(input bit held, input int answers);
+    int      delivered;
+    int      command_errors;
+    int      lrty;
+    int      waited;
+    realtime lrty_at;
+    delivered = phy.partner.from_dut.delivered_count;
+    command_errors = engine.event_count[2];
+    lrty = phy.partner.lrty_received;
+    phy.partner.hold_buffers = 1;
+    phy.partner.hold_lrty_answers = held || answers == 0;
+    phy.partner.corrupt_next_header = 1;
+    if (held)
+      phy.partner.corrupt_replayed = 0;
+    engine_sends(8, -1, -1);
+
+    // Wait for the port's LRTY at the device
+    waited = 0;
+    while (phy.partner.lrty_received < lrty + (held ? 2 : 1) && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check(phy.partner.lrty_received == lrty + (held ? 2 : 1),
+          $sformatf("%0d LRTY from the port after the device's LBAD", phy.partner.lrty_received - lrty));
+    lrty_at = $realtime;
+    if (answers == 0) begin
+      while (phy.partner.free_timer.size() == 0 && $realtime < lrty_at + LOST_LCRD_NS[0])
+        @(posedge core_clk);
+      phy.partner.release_buffer_in_answer();
+      $display("%0.3f ns: device answers with a freed buffer's class 0 index %0d", $realtime,
+               phy.partner.local_last[0]);
+    end else if (held)
+      phy.partner.release_lrty_answers(answers);
+    $display("%0.3f ns: LRTY at the device, which answers with class 0 index %0d", $realtime,
+             phy.partner.local_last[0]);
+
+    // Free the four buffers, losing the first three LCRD
+    for (int i = 0; i < 4; i++) begin
+      while ($realtime < lrty_at + LOST_LCRD_NS[i])
+        @(posedge core_clk);
+      check(phy.partner.free_timer.size() > 0, $sformatf("no class 0 buffer in use %0.0f ns after the LRTY",
+                                                         LOST_LCRD_NS[i]));
+      if (i < 3) begin
+        phy.partner.corrupt_code = LC_LCRD;
+        phy.partner.corrupt_class = 0;
+        phy.partner.corrupt_mask = 2'b11;
+        phy.partner.corrupt_armed = 1;
+      end
+      phy.partner.release_buffer();
+      $display("%0.3f ns: device frees a class 0 buffer, LCRD index %0d%s", $realtime, phy.partner.local_last[0],
+               i < 3 ? " with both copies damaged" : "");
+    end
+    phy.partner.hold_buffers = 0;
+
+    // The fourth LCRD makes up the three lost ones
+    wait_delivered(phy.partner.from_dut, delivered + 8, int'(LOST_LCRD_LIMIT_NS / core_period_ns), waited);
+    $display("%0.3f ns: %0d of 8 headers at the device, %0d link command errors at the port", $realtime,
+             phy.partner.from_dut.delivered_count - delivered, engine.event_count[2] - command_errors);
+    check(engine.event_count[2] - command_errors == 3,
+          $sformatf("%0d link command errors for three LCRD with both copies damaged",
+                    engine.event_count[2] - command_errors));
+    check(phy.partner.from_dut.delivered_count == delivered + 8,
+          $sformatf("%0d of 8 class 0 headers sent %0.1f us after the LCRD that makes up three lost ones",
+                    phy.partner.from_dut.delivered_count - delivered, LOST_LCRD_LIMIT_NS / 1000.0));
+    phy.partner.corrupt_armed = 0;
+  endtask
+
   task automatic run_credit_replay();
     string mode;
     int lrty;
     int delivered;
+    bit held;
+    int answers;
     mode = "random";
     void'($value$plusargs("case=%s", mode));
+    held = $test$plusargs("held");
+    answers = $test$plusargs("answers=one") ? 1 : $test$plusargs("answers=new") ? 0 : 2;
     four_class0_buffers();
     lrty = phy.partner.lrty_received;
     delivered = phy.partner.from_dut.delivered_count;
-    if (mode == "random") begin
+    if (mode == "lost") begin
+      // Free each buffer 0.3 to 0.6 us after use, once the chosen frees are done
+      phy.partner.free_delay = 94;
+      phy.partner.free_delay_max = 188;
+      credit_lost(held, answers);
+    end else if (mode == "random") begin
       int refused;
       int next_refusal;
       phy.partner.free_delay = 63;
@@ -2012,6 +2228,7 @@ module port_link_tb;
         check(phy.partner.from_dut.delivered_count == delivered + 3, $sformatf("round %0d: first three headers not sent",
                                                                                 round));
         lbad = phy.partner.lbad_sent;
+        phy.partner.hold_lrty_answers = held;
         phy.partner.corrupt_next_header = 1;
         if (mode == "double")
           phy.partner.corrupt_replayed = 0;
@@ -2023,11 +2240,26 @@ module port_link_tb;
         end
         check(phy.partner.lbad_sent > lbad, $sformatf("round %0d: the device refused no header", round));
 
-        // Free one buffer as the LRTY comes back
+        // Hold the answers until both LRTY have arrived
+        if (held) begin
+          waited = 0;
+          while (phy.partner.held_lrty_answers < (mode == "double" ? 2 : 1) && waited < 4000) begin
+            @(posedge core_clk);
+            waited++;
+          end
+          check(phy.partner.held_lrty_answers == (mode == "double" ? 2 : 1),
+                $sformatf("round %0d: %0d LRTY held at the device", round, phy.partner.held_lrty_answers));
+        end
+
+        // Free one buffer as the LRTY comes back, with the held answers before or after its LCRD
+        if (held && round % 2 == 1)
+          phy.partner.release_lrty_answers(answers);
         #(delay_ns);
         phy.partner.release_buffer();
         $display("%0.3f ns: round %0d: LCRD for one freed buffer %0.1f ns after the device's LBAD", $realtime, round,
                  delay_ns);
+        if (held && round % 2 == 0)
+          phy.partner.release_lrty_answers(answers);
         wait_core(1500);
         phy.partner.hold_buffers = 0;
         phy.partner.corrupt_replayed = -1;
@@ -2398,8 +2630,23 @@ module port_link_tb;
       phy.lane0_run_phase = lane0_run_phase;
       phy.lane1_run_phase = lane1_run_phase;
     end
+    if ($test$plusargs("strict_runs")) begin
+      if (lane1_run_phase < 0)
+        fail("+strict_runs needs the lanes' own runs (+lane1_run_phase)");
+      phy.strict_runs = 1;
+      phy.partner.valid_low_slot = -1;
+    end
+    void'($value$plusargs("idle_blocks=%d", phy.partner.warmup_blocks));
+    if ($test$plusargs("exact_ppm"))
+      phy.partner.rx_period_fs = int'(3.2e6 / (1.0 + ppm * 1.0e-6));
     phy.partner.trace = $test$plusargs("trace");
     $display("lane clocks %0d ps, lane 1 %0d ps and %0d words behind lane 0", phy.partner.rx_period_ps, phase_ps, skew);
+    if (phy.partner.rx_period_fs > 0)
+      $display("lane clocks %0d fs on average", phy.partner.rx_period_fs);
+    if (phy.strict_runs)
+      $display("each lane's valid low in its own runs only, lane 1 starting %0d valid cycles after lane 0", skew);
+    if (phy.partner.warmup_blocks != 8)
+      $display("device sends %0d idle data blocks after each link start", phy.partner.warmup_blocks);
     engine.unknown_idle_data = test == "unknowns";
     if (lane1_run_phase >= 0)
       $display("lane 0 runs its valid-low cycles at phase %0d, lane 1 at phase %0d of each period", lane0_run_phase,
@@ -2415,6 +2662,7 @@ module port_link_tb;
       "skp": run_skp();
       "skpend": run_skpend();
       "recovery": run_recovery();
+      "tolerance": run_tolerance();
       "resets": run_resets();
       "power": run_power();
       "u1_work": run_u1_work();
@@ -2449,7 +2697,7 @@ module port_link_tb;
     watchdog_us = test == "skp" ? 150 : test == "timers" || test == "resets" || test == "power" ? 60
                 : test == "skpend" ? 40 : test == "resume_u3" || test == "u1_work" || test == "lost_lau" ? 150
                 : test == "inactivity" || test == "late_activity" || test == "lup_idle" || test == "credit_replay" ||
-                  test == "recovery" ? 80 : 30;
+                  test == "recovery" || test == "tolerance" ? 80 : 30;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: test %s still running after %0d us", test, watchdog_us));
