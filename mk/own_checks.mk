@@ -130,31 +130,33 @@ lock-loop:
 	LOOP_SPEF=$(PARTITION_RESULTS)/6_final.spef LOOP_SDC=constraints/port_link.func.sdc \
 	  $(CHECK_STA) scripts/lock_loop.tcl 2>&1 | tee $(CHECKS_WORK)/lock_loop/port_link.log
 
-# Receive tolerance: the partition bench's SKP run over runs of valid-low
-# cycles and lane skew, at ELASTIC_DEPTH SKP_DEPTH. SKP_RUN_PHASES gives
-# lane 1 its own runs, in percent of the period (-1 keeps lane 0's runs),
-# and SKP_PHASE_STEPS adds lane 1's runs at every 1/N of the period.
-# SKP_LANE0_PHASES and SKP_LANE0_STEPS move lane 0's runs the same way.
-# SKP_EXPECT lists run:skew pairs that must pass at both offsets and every
-# phase; the defaults hold depth 16 to the run plus skew of 11 that Design
-# plan, Elastic depth gives for every phase. SKP_PHASE_STEPS=64
-# SKP_LANE0_STEPS=8 is the fuller sweep.
+# Receive tolerance at ELASTIC_DEPTH SKP_DEPTH: the receive path (lane
+# receivers, elastic buffers, SKP control, deskew) in its own harness over
+# runs of valid-low cycles and lane skew, with lane 1's runs at every cycle of
+# the period after lane 0's (SKP_LANE1_STEPS=N: every 1/N) and lane 0's at
+# SKP_LANE0_COUNT phases, at +300 and -300 ppm. The skews of a run length
+# go upward until one fails. SKP_EXPECT lists run:skew pairs that must pass
+# at every offset and phase, the figures of Design plan, Elastic depth.
+# SKP_BENCH=1 runs the partition bench instead of the harness.
 SKP_EXPECT       ?= 1:10,2:9,4:7,6:5,8:3
 SKP_DEPTH        ?= 16
 SKP_RUNS         ?= 1,2,4,6,8
-SKP_SKEWS        ?= 0,1,2,3,4,5,6,7,8,9,10
-SKP_RUN_PHASES   ?= -1
-SKP_PHASE_STEPS  ?= 16
-SKP_LANE0_PHASES ?= 0
-SKP_LANE0_STEPS  ?= 0
+SKP_SKEWS        ?= 0,1,2,3,4,5,6,7,8,9,10,11,12
+SKP_LANE1_STEPS  ?= 0
+SKP_LANE0_COUNT  ?= 4
+SKP_RUN_US       ?= 40
 SKP_JOBS         ?= 4
+SKP_BENCH        ?=
+SKP_HARNESS       = rtl/port_link/lane_receiver.v rtl/port_link/scrambler_lfsr.v rtl/port_link/elastic_buffer.v \
+                    rtl/port_link/skp_control.v rtl/port_link/rx_deskew_bond.v rtl/common/sync_bit.v \
+                    scripts/skp_envelope_tb.sv
+skp_sources       = $(if $(SKP_BENCH),$(RTL_port_link) $(shell cat tb/port_link_tb.f) --top port_link_tb \
+                      --libraries $(call check_cells,SS),$(SKP_HARNESS) --top skp_envelope_tb --harness)
 skp-envelope:
 	@mkdir -p $(CHECKS_WORK)/skp_envelope_$(SKP_DEPTH)
-	python3 scripts/skp_envelope.py --sources $(RTL_port_link) $(shell cat tb/port_link_tb.f) \
-	  --top port_link_tb --libraries $(call check_cells,SS) --simulator '$(CHECK_SIMULATOR)' \
-	  --depth $(SKP_DEPTH) --clusters $(SKP_RUNS) --skews $(SKP_SKEWS) --run-phases=$(SKP_RUN_PHASES) \
-	  --phase-steps $(SKP_PHASE_STEPS) --lane0-run-phases $(SKP_LANE0_PHASES) --lane0-phase-steps $(SKP_LANE0_STEPS) \
-	  --jobs $(SKP_JOBS) --expect '$(SKP_EXPECT)' \
+	python3 scripts/skp_envelope.py --sources $(skp_sources) --simulator '$(CHECK_SIMULATOR)' \
+	  --depth $(SKP_DEPTH) --clusters $(SKP_RUNS) --skews $(SKP_SKEWS) --lane1-steps $(SKP_LANE1_STEPS) \
+	  --lane0-count $(SKP_LANE0_COUNT) --run-us $(SKP_RUN_US) --stop-above --jobs $(SKP_JOBS) --expect '$(SKP_EXPECT)' \
 	  --out $(CHECKS_WORK)/skp_envelope_$(SKP_DEPTH) 2>&1 | tee $(CHECKS_WORK)/skp_envelope_$(SKP_DEPTH).log
 
 # Each level's bench with the white-box checkers bound by module name, which

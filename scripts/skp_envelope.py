@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
-# Receive tolerance of the partition: its bench's SKP run over runs of
-# valid-low cycles, lane skew and the phase of lane 1's own runs, at both
-# ends of the clock offset
+# Receive tolerance of the partition over runs of valid-low cycles, lane
+# skew and the phases of both lanes' runs, at both ends of the clock offset
 
 import argparse
 import os
@@ -19,56 +18,70 @@ def say(message):
     print(f"skp_envelope: {message}", flush=True)
 
 
+def lane0_phases(period, count):
+    # Spread lane 0's runs over the period and, by the extra 33 cycles, over the read slots' own period
+    return sorted({round(step * (period + 33) / count) % period for step in range(count)})
+
+
+def lane1_phases(period, lane0, steps):
+    # Lane 1's runs at every cycle of the period after lane 0's, or at every 1/steps of it
+    if steps <= 0 or steps >= period:
+        offsets = range(period)
+    else:
+        offsets = sorted({round(step * period / steps) % period for step in range(steps)})
+    return [(lane0 - offset) % period for offset in offsets]
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Bench SKP runs over valid-low runs and lane skew")
+    parser = argparse.ArgumentParser(description="SKP runs over valid-low runs, lane skew and run phases")
     parser.add_argument("--sources", nargs="+", required=True, help="RTL and bench files, in order")
-    parser.add_argument("--top", required=True, help="the bench's module")
+    parser.add_argument("--top", required=True, help="the bench's or the harness's module")
+    parser.add_argument("--harness", action="store_true",
+                        help="the top is the receive path harness, which takes its depth as a parameter")
     parser.add_argument("--libraries", nargs="*", default=[], help="Liberty of the standard cells")
     parser.add_argument("--simulator", required=True, help="command that compiles and runs a bench")
-    parser.add_argument("--clusters", default="1,4,6,8", help="lengths of the valid-low runs")
-    parser.add_argument("--skews", default="0,1,2,3,4,5,6,7", help="lane skews in words")
+    parser.add_argument("--clusters", default="1,2,4,6,8", help="lengths of the valid-low runs")
+    parser.add_argument("--skews", default="0,1,2,3,4,5,6,7,8,9,10,11", help="lane skews in words")
     parser.add_argument("--ppm", default="300,-300", help="clock offsets")
     parser.add_argument("--phase-ps", default="1700", help="lane 1's clock phases in ps")
-    parser.add_argument("--run-phases", default="-1",
-                        help="percent of the period by which lane 1's own runs lead lane 0's; -1 keeps lane 0's "
-                             "runs on both lanes")
-    parser.add_argument("--phase-steps", type=int, default=0,
-                        help="also run lane 1's own runs at every 1/N of the period")
-    parser.add_argument("--lane0-run-phases", default="0", help="percent of the period by which lane 0's own runs "
-                                                                "move against the read slots and the ordered sets")
-    parser.add_argument("--lane0-phase-steps", type=int, default=0,
-                        help="also run lane 0's own runs at every 1/N of the period")
+    parser.add_argument("--lane1-steps", type=int, default=0,
+                        help="lane 1's runs at every 1/N of the period after lane 0's; 0 is every cycle")
+    parser.add_argument("--lane0-count", type=int, default=4,
+                        help="phases of lane 0's runs against the link start, the read slots and the ordered sets")
+    parser.add_argument("--stop-above", action="store_true",
+                        help="run the skews of a run length upward and stop after the first that fails")
+    parser.add_argument("--run-us", type=int, default=40, help="length of a harness run")
     parser.add_argument("--depth", type=int, default=16, help="ELASTIC_DEPTH of the partition")
-    parser.add_argument("--seeds", default="1", help="bench seeds, which move the traffic and so lane 0's runs "
-                                                         "against the ordered sets")
+    parser.add_argument("--seeds", default="1", help="bench seeds")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--expect", default="", help="cluster:skew pairs that must pass at every offset")
+    parser.add_argument("--expect", default="", help="cluster:skew pairs that must pass at every offset and phase")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
     clusters = [int(value) for value in args.clusters.split(",")]
-    skews = [int(value) for value in args.skews.split(",")]
+    skews = sorted(int(value) for value in args.skews.split(","))
     offsets = [int(value) for value in args.ppm.split(",")]
-    phases = [float(value) for value in args.run_phases.split(",")]
-    phases += [100.0 * step / args.phase_steps for step in range(args.phase_steps)
-               if 100.0 * step / args.phase_steps not in phases]
     clock_phases = [int(value) for value in args.phase_ps.split(",")]
     seeds = [int(value) for value in args.seeds.split(",")]
-    lane0_phases = [float(value) for value in args.lane0_run_phases.split(",")]
-    lane0_phases += [100.0 * step / args.lane0_phase_steps for step in range(args.lane0_phase_steps)
-                     if 100.0 * step / args.lane0_phase_steps not in lane0_phases]
-    variants = [(phase, lane0_phase, clock_phase, seed) for phase in phases for lane0_phase in lane0_phases
-                for clock_phase in clock_phases for seed in seeds]
-    say(f"depth {args.depth}, runs {clusters}, skews {skews}, offsets {offsets}, lane 1 run phases "
-        f"{', '.join(f'{phase:g}' for phase in phases)}, lane 0 run phases "
-        f"{', '.join(f'{phase:g}' for phase in lane0_phases)}, lane 1 clock phases {clock_phases} ps, seeds {seeds}")
+    variants = {}
+    for cluster in clusters:
+        period = 33 * cluster
+        variants[cluster] = [(lane1, lane0, clock_phase, seed)
+                             for lane0 in lane0_phases(period, args.lane0_count)
+                             for lane1 in lane1_phases(period, lane0, args.lane1_steps)
+                             for clock_phase in clock_phases for seed in seeds]
+    say(f"depth {args.depth}, runs {clusters}, skews {skews}, offsets {offsets}, "
+        f"{'the receive path harness' if args.harness else 'the partition bench'}, lane 1's runs at "
+        f"{'every cycle' if args.lane1_steps <= 0 else f'every 1/{args.lane1_steps}'} of the period after lane 0's, "
+        f"lane 0's at {args.lane0_count} phases, lane 1 clock phases {clock_phases} ps, seeds {seeds}")
+    say("variants by run length: " + ", ".join(f"{cluster}: {len(variants[cluster])}" for cluster in clusters))
 
     try:
         sources = [os.path.abspath(path) for path in args.sources]
 
-        # Build another depth from a copy of the partition's top with that default
-        if args.depth != 16:
+        # Build another depth of the bench from a copy of the partition's top with that default
+        if args.depth != 16 and not args.harness:
             tops = [path for path in sources if os.path.basename(path) == "port_link.v"]
             if len(tops) != 1:
                 raise Unparsed(f"{len(tops)} copies of port_link.v among the sources, expected one")
@@ -86,81 +99,93 @@ def main():
             for source in args.sources:
                 with open(source, errors="replace") as text:
                     needed |= set(re.findall(r"\b(\w+_ASAP7_75t_[A-Z]+)\b", text.read()))
-            models, _ = cell_models(args.libraries, os.path.join(args.out, "models"), needed)
-            sources.insert(0, os.path.abspath(models))
+            if needed:
+                models, _ = cell_models(args.libraries, os.path.join(args.out, "models"), needed)
+                sources.insert(0, os.path.abspath(models))
     except Unparsed as error:
         say(f"FAIL {error}")
         return 1
 
     def one(point):
-        cluster, skew, ppm, (phase, lane0_phase, clock_phase, seed) = point
-        period = 33 * cluster
-        cycles = -1 if phase < 0 else round(phase * period / 100) % period
-        lane0_cycles = round(lane0_phase * period / 100) % period
-        name = (f"depth{args.depth}_cluster{cluster}_skew{skew}_ppm{ppm}_runphase{cycles}_lane0{lane0_cycles}"
+        cluster, skew, ppm, (lane1, lane0, clock_phase, seed) = point
+        name = (f"depth{args.depth}_cluster{cluster}_skew{skew}_ppm{ppm}_lane1{lane1}_lane0{lane0}"
                 f"_clock{clock_phase}_seed{seed}")
         plusargs = ["+test=skp", f"+ppm={ppm}", f"+skew={skew}", f"+phase_ps={clock_phase}",
-                    f"+cluster={cluster}", f"+lane1_run_phase={cycles}", f"+lane0_run_phase={lane0_cycles}",
+                    f"+cluster={cluster}", f"+lane1_run_phase={lane1}", f"+lane0_run_phase={lane0}",
                     f"+seed={seed}"]
         command = shlex.split(args.simulator) + sources + ["--top", args.top] + plusargs
+        if args.harness:
+            command += ["-G", f"DEPTH={args.depth}", f"+run_us={args.run_us}"]
+        else:
+            command += ["+clean"]
         result = subprocess.run(command, cwd=args.out, capture_output=True, text=True)
-        with open(os.path.join(args.out, name + ".log"), "w") as log:
-            log.write(" ".join(shlex.quote(word) for word in command) + "\n")
-            log.write(result.stdout + result.stderr)
-        if "BENCH PASS" in result.stdout and result.returncode == 0:
+        passed = "HARNESS PASS" if args.harness else "BENCH PASS"
+        failed = "HARNESS FAIL" if args.harness else "BENCH FAIL"
+        if passed in result.stdout and result.returncode == 0:
             verdict = "pass"
-        elif "BENCH FAIL" in result.stdout:
+        elif failed in result.stdout:
             verdict = "fail"
         else:
             verdict = "error"
-        say(f"{name}: {verdict}")
+        if verdict != "pass":
+            with open(os.path.join(args.out, name + ".log"), "w") as log:
+                log.write(" ".join(shlex.quote(word) for word in command) + "\n")
+                log.write(result.stdout + result.stderr)
         return point, verdict
 
-    points = [(cluster, skew, ppm, variant) for cluster in clusters for skew in skews for ppm in offsets
-              for variant in variants]
+    # Run the skews upward, one level for every run length at a time
+    results = {}
+    open_clusters = list(clusters)
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = dict(pool.map(one, points))
+        for skew in skews:
+            points = [(cluster, skew, ppm, variant) for cluster in open_clusters for ppm in offsets
+                      for variant in variants[cluster]]
+            if not points:
+                break
+            level = dict(pool.map(one, points))
+            results.update(level)
+            for cluster in list(open_clusters):
+                bad = sum(verdict != "pass" for (c, _, _, _), verdict in level.items() if c == cluster)
+                say(f"run {cluster}, skew {skew}: {'pass' if bad == 0 else f'{bad} of {2 * len(variants[cluster])} fail'}")
+                if bad and args.stop_above:
+                    open_clusters.remove(cluster)
 
     # One row per run length, one column per skew and offset; P where every variant passed, else the
-    # number of variants that failed or stopped
+    # number of variants that failed or stopped, a dash where the skew was not run
     def cell(cluster, skew, ppm):
-        bad = sum(results[(cluster, skew, ppm, variant)] != "pass" for variant in variants)
+        if (cluster, skew, ppm, variants[cluster][0]) not in results:
+            return "-"
+        bad = sum(results[(cluster, skew, ppm, variant)] != "pass" for variant in variants[cluster])
         return "P" if bad == 0 else str(bad)
 
-    print(f"depth {args.depth}, {len(variants)} variants in each cell "
-          f"(lane 1 run phase x lane 0 run phase x clock phase x seed), by offset {', '.join(f'{ppm:+d}' for ppm in offsets)} ppm")
+    print(f"depth {args.depth}, by offset {', '.join(f'{ppm:+d}' for ppm in offsets)} ppm")
     print(f"{'run':>4}  " + "  ".join(f"skew {skew:<{6 * len(offsets)}}" for skew in skews))
     for cluster in clusters:
         cells = ["/".join(cell(cluster, skew, ppm) for ppm in offsets).ljust(6 * len(offsets) + 5) for skew in skews]
         print(f"{cluster:>4}  " + "  ".join(cells))
 
-    # List the phases that failed, for the record
-    for (cluster, skew, ppm, (phase, lane0_phase, clock_phase, seed)), verdict in sorted(results.items()):
-        if verdict != "pass":
-            cycles = "lane 0's runs on both lanes" if phase < 0 else f"lane 1 runs at {phase:g}%"
-            say(f"{verdict}: run {cluster}, skew {skew}, {ppm:+d} ppm, {cycles}, lane 0 runs at {lane0_phase:g}%, "
-                f"clock phase {clock_phase} ps, seed {seed}")
+    # List the first failing phases of each run length and skew, for the record
+    listed = {}
+    for (cluster, skew, ppm, (lane1, lane0, clock_phase, seed)), verdict in sorted(results.items()):
+        if verdict != "pass" and listed.get((cluster, skew), 0) < 6:
+            listed[(cluster, skew)] = listed.get((cluster, skew), 0) + 1
+            say(f"{verdict}: run {cluster}, skew {skew}, {ppm:+d} ppm, lane 1's runs {(lane0 - lane1) % (33 * cluster)} "
+                f"cycles after lane 0's, lane 0 at phase {lane0}, clock phase {clock_phase} ps, seed {seed}")
 
-    # Largest skew of each run length up to which every skew passes, at every offset and variant; a run
-    # length that passes the largest skew measured may take more
-    limits = {}
+    # Largest skew of each run length up to which every skew passes at every offset and phase
     for cluster in clusters:
         limit = None
-        for skew in sorted(skews):
-            if any(results[(cluster, skew, ppm, variant)] != "pass" for ppm in offsets for variant in variants):
+        for skew in skews:
+            if any(results.get((cluster, skew, ppm, variant)) != "pass" for ppm in offsets
+                   for variant in variants[cluster]):
                 break
             limit = skew
-        limits[cluster] = limit
         if limit is None:
-            say(f"depth {args.depth}, run {cluster}: fails at skew {min(skews)}")
-        elif limit == max(skews):
+            say(f"depth {args.depth}, run {cluster}: fails at skew {skews[0]}")
+        elif limit == skews[-1]:
             say(f"depth {args.depth}, run {cluster}: passes every skew up to {limit}, run + skew at least {cluster + limit}")
         else:
             say(f"depth {args.depth}, run {cluster}: passes up to skew {limit}, run + skew {cluster + limit}")
-    bounded = [cluster + limit for limit, cluster in ((limits[c], c) for c in clusters)
-               if limit is not None and limit < max(skews)]
-    if all(limit is not None for limit in limits.values()) and bounded:
-        say(f"depth {args.depth}: run + skew up to {min(bounded)} at every run length whose limit was found")
 
     errors = [point for point, result in results.items() if result == "error"]
     if errors:
@@ -169,14 +194,17 @@ def main():
     missed = []
     for pair in filter(None, args.expect.split(",")):
         cluster, skew = (int(value) for value in pair.split(":"))
+        if cluster not in variants:
+            say(f"FAIL run {cluster} is expected but not swept")
+            return 1
         for ppm in offsets:
-            for variant in variants:
+            for variant in variants[cluster]:
                 if results.get((cluster, skew, ppm, variant)) != "pass":
-                    phase, lane0_phase, clock_phase, seed = variant
-                    missed.append(f"run {cluster}, skew {skew}, {ppm:+d} ppm, lane 1 run phase {phase:g}%, "
-                                  f"lane 0 run phase {lane0_phase:g}%, clock phase {clock_phase} ps, seed {seed}")
+                    lane1, lane0, clock_phase, seed = variant
+                    missed.append(f"run {cluster}, skew {skew}, {ppm:+d} ppm, lane 1 phase {lane1}, "
+                                  f"lane 0 phase {lane0}, clock phase {clock_phase} ps, seed {seed}")
     if missed:
-        say("FAIL expected to pass: " + "; ".join(missed))
+        say(f"FAIL {len(missed)} expected runs did not pass, for example: " + "; ".join(missed[:10]))
         return 1
     say("done")
     return 0

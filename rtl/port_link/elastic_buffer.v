@@ -18,6 +18,7 @@ module elastic_buffer #(
     input  wire        read_allow,
     input  wire        skp_add,
     input  wire        skp_drop,
+    input  wire [4:0]  restart_skip,
     output reg         read_valid,
     output reg  [31:0] read_data,
     output reg  [1:0]  read_kind,
@@ -41,6 +42,7 @@ module elastic_buffer #(
     localparam INDEX_WIDTH = width_of(ELASTIC_DEPTH);
     localparam OFFSET      = ((1 << WIDTH) - LENGTH) / 2;
     localparam START_FILL  = 1;
+    localparam IN_FLIGHT   = 3;
 
     localparam [1:0] KIND_SKP     = 2'd2;
     localparam [1:0] KIND_SKP_END = 2'd3;
@@ -149,7 +151,6 @@ module elastic_buffer #(
     reg [INDEX_WIDTH-1:0] read_index;
     reg                   read_lap;
     wire [WIDTH-1:0]      write_gray_seen;
-    reg                   running;
     reg                   add_armed;
     reg                   drop_armed;
     reg                   slot_owed;
@@ -203,36 +204,44 @@ module elastic_buffer #(
         fill[WIDTH-1:0] = fill_sane ? read_fill : {WIDTH{1'b1}};
     end
 
-    // Decide the read
+    // Decide the read. Both lanes read in the same slots, and a lane reads
+    // as soon as it holds a word, so the lanes start together after a reset
+    // or a restart and stay paired. A fill out of range or an overwritten
+    // entry stops the reads on both lanes through the other lane's
+    // read_allow, and the words lost show as a damaged packet.
+    wire        running  = fill_sane;
     wire        head_skp = (head[33:32] == KIND_SKP);
     wire        head_end = (head[33:32] == KIND_SKP_END);
     wire        slot     = read_enable | slot_owed;
-    wire        do_read  = running & slot & read_allow & ~read_hold & ~fill_empty & fill_sane;
+    wire        do_read  = running & slot & read_allow & ~read_hold & ~fill_empty;
     wire        repeat_skp = do_read & head_skp & add_armed;
     wire        skip_skp   = do_read & head_skp & drop_armed;
     wire        advance    = do_read & ~repeat_skp;
     wire        emit       = do_read & ~skip_skp;
-
-    // Start at the start level. An empty buffer only skips the slot, and the
-    // other lane skips it too through read_allow, so the lanes stay paired
-    // across a run of valid-low cycles on the lane. The start level is one
-    // word, because a lane that held a word without running would let the
-    // other lane read alone. A fill out of range or an overwritten entry
-    // stops the reads, so the words lost show as a damaged packet.
-    wire start     = ~running & fill_sane & (read_fill >= START_FILL[WIDTH-1:0]);
-    wire underflow = running & read_enable & ~read_hold & ~fill_sane;
+    wire        underflow  = read_enable & ~read_hold & ~fill_sane;
 
     // An add and a drop together restart the reads on both lanes at once.
-    // The read pointer moves up to the start level below the write pointer
-    // seen, so the fill comes back to the bottom of its range, and the
+    // Both read pointers skip the same number of words, the fill of the
+    // emptier lane, so the pairs that the deskew aligned stay paired and the
+    // fuller lane comes down by that much. A lane that would still hold more
+    // than the depth less the words in flight, or that restarts again before
+    // it has read, starts one word below its write pointer instead, and the
     // deskew pairs the lanes again at the next SKPEND.
     wire restart  = skp_add & skp_drop;
     wire set_over = (do_read & head_end) | underflow | restart;
+    reg  skipped_unread;
+
+    wire [WIDTH-1:0] skip_words    = (restart_skip[WIDTH-1:0] < read_fill) ? restart_skip[WIDTH-1:0] : read_fill;
+    wire [WIDTH-1:0] skipped_fill  = read_fill - skip_words;
+    wire             skip_keeps    = ~skipped_unread & (skipped_fill <= (ELASTIC_DEPTH - IN_FLIGHT));
+    wire [WIDTH-1:0] skip_target   = read_position + skip_words;
+    wire [WIDTH-1:0] skip_position = (skip_target >= LENGTH[WIDTH-1:0]) ? skip_target - LENGTH[WIDTH-1:0] : skip_target;
 
     wire [WIDTH-1:0] write_position  = position_of(write_gray_seen);
     wire [WIDTH-1:0] restart_above   = write_position - START_FILL[WIDTH-1:0];
     wire [WIDTH-1:0] restart_below   = write_position + (LENGTH[WIDTH-1:0] - START_FILL[WIDTH-1:0]);
-    wire [WIDTH-1:0] restart_position = (write_position >= START_FILL[WIDTH-1:0]) ? restart_above : restart_below;
+    wire [WIDTH-1:0] jump_position   = (write_position >= START_FILL[WIDTH-1:0]) ? restart_above : restart_below;
+    wire [WIDTH-1:0] restart_position = skip_keeps ? skip_position : jump_position;
     wire             restart_lap      = (restart_position >= ELASTIC_DEPTH[WIDTH-1:0]);
     wire [WIDTH-1:0] restart_offset   = restart_position - ELASTIC_DEPTH[WIDTH-1:0];
     wire [WIDTH-1:0] restart_entry    = restart_lap ? restart_offset : restart_position;
@@ -255,18 +264,18 @@ module elastic_buffer #(
         end
     end
 
-    // Track running, SKP commands and the owed slot
+    // Track the skipping restart, SKP commands and the owed slot
     always @(posedge read_clock) begin
         if (read_reset) begin
-            running <= 1'b0;
+            skipped_unread <= 1'b0;
             add_armed <= 1'b0;
             drop_armed <= 1'b0;
             slot_owed <= 1'b0;
         end else begin
-            if (restart || underflow) begin
-                running <= 1'b0;
-            end else if (start) begin
-                running <= 1'b1;
+            if (restart) begin
+                skipped_unread <= skip_keeps;
+            end else if (do_read) begin
+                skipped_unread <= 1'b0;
             end
 
             // Carry out a command in the next ordered set's SKP words or not

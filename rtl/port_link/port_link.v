@@ -214,6 +214,7 @@ module port_link #(
     wire         elastic_read_enable;
     wire         skp_add;
     wire         skp_drop;
+    wire [4:0]   restart_skip;
     wire         ordered_set_end;
     wire         bond_valid;
     wire [63:0]  bond_data;
@@ -424,11 +425,11 @@ module port_link #(
     );
 
     // Elastic buffers, read on the transmit clock. A lane reads only while
-    // the other lane has a word or is held by deskew, so a run of valid-low
-    // cycles on one lane skips the same slot on both and the bonded pairs
-    // stay aligned.
-    wire         lane0_ready = (lane0_fill != 5'd0) | lane0_hold;
-    wire         lane1_ready = (lane1_fill != 5'd0) | lane1_hold;
+    // the other lane has a word in range or is held by deskew, so a run of
+    // valid-low cycles on one lane skips the same slot on both and the
+    // bonded pairs stay aligned, also up to a restart.
+    wire         lane0_ready = ((lane0_fill != 5'd0) & (lane0_fill <= ELASTIC_DEPTH)) | lane0_hold;
+    wire         lane1_ready = ((lane1_fill != 5'd0) & (lane1_fill <= ELASTIC_DEPTH)) | lane1_hold;
     wire         elastic_read_allow = lane0_ready & lane1_ready;
 
     elastic_buffer #(
@@ -446,6 +447,7 @@ module port_link #(
         .read_allow  (elastic_read_allow),
         .skp_add     (skp_add),
         .skp_drop    (skp_drop),
+        .restart_skip(restart_skip),
         .read_valid  (lane0_read_valid),
         .read_data   (lane0_read_data),
         .read_kind   (lane0_read_kind),
@@ -467,6 +469,7 @@ module port_link #(
         .read_allow  (elastic_read_allow),
         .skp_add     (skp_add),
         .skp_drop    (skp_drop),
+        .restart_skip(restart_skip),
         .read_valid  (lane1_read_valid),
         .read_data   (lane1_read_data),
         .read_kind   (lane1_read_kind),
@@ -484,7 +487,8 @@ module port_link #(
         .ordered_set_end (ordered_set_end),
         .read_enable     (elastic_read_enable),
         .skp_add         (skp_add),
-        .skp_drop        (skp_drop)
+        .skp_drop        (skp_drop),
+        .restart_skip    (restart_skip)
     );
 
     // Deskew and bonding

@@ -12,7 +12,8 @@ module skp_control #(
     input  wire       ordered_set_end,
     output wire       read_enable,
     output reg        skp_add,
-    output reg        skp_drop
+    output reg        skp_drop,
+    output reg  [4:0] restart_skip
 );
 
     // Steer by the lowest fill, not the highest. An empty buffer only skips
@@ -41,8 +42,9 @@ module skp_control #(
     assign read_enable = (slot_count != 6'd32);
 
     // Restart both lanes at once on a fill out of range, which no command
-    // brings back. An add and a drop together carry the restart, and the
-    // window that holds it is not decided on.
+    // brings back. An add and a drop together carry the restart, and both
+    // lanes skip as many words as the emptier lane holds. The window goes
+    // on across a restart, so the next ordered set is decided on.
     wire out_of_range = (lane0_fill > ELASTIC_DEPTH[4:0]) | (lane1_fill > ELASTIC_DEPTH[4:0]);
     wire restart      = out_of_range & ~(skp_add & skp_drop);
 
@@ -65,7 +67,7 @@ module skp_control #(
     end
 
     always @(posedge clock) begin
-        if (reset || restart) begin
+        if (reset) begin
             peak <= 5'd0;
             window_ready <= 1'b0;
         end else if (ordered_set_end) begin
@@ -82,6 +84,10 @@ module skp_control #(
     wire decide = ordered_set_end & window_ready & ~cooling;
     wire too_full  = (trough >= DROP_TROUGH);
     wire too_empty = (trough == 5'd0) & (peak <= ADD_PEAK);
+
+    always @(posedge clock) begin
+        restart_skip <= lane_trough;
+    end
 
     always @(posedge clock) begin
         if (reset) begin
