@@ -142,6 +142,7 @@ SKP_EXPECT       ?= 1:10,2:9,4:7,6:5,8:3
 SKP_DEPTH        ?= 16
 SKP_RUNS         ?= 1,2,4,6,8
 SKP_SKEWS        ?= 0,1,2,3,4,5,6,7,8,9,10,11,12
+SKP_FROM         ?=
 SKP_LANE1_STEPS  ?= 0
 SKP_LANE0_COUNT  ?= 4
 SKP_RUN_US       ?= 40
@@ -156,7 +157,7 @@ skp-envelope:
 	@mkdir -p $(CHECKS_WORK)/skp_envelope_$(SKP_DEPTH)
 	python3 scripts/skp_envelope.py --sources $(skp_sources) --simulator '$(CHECK_SIMULATOR)' \
 	  --depth $(SKP_DEPTH) --clusters $(SKP_RUNS) --skews $(SKP_SKEWS) --lane1-steps $(SKP_LANE1_STEPS) \
-	  --lane0-count $(SKP_LANE0_COUNT) --run-us $(SKP_RUN_US) --stop-above --jobs $(SKP_JOBS) --expect '$(SKP_EXPECT)' \
+	  --lane0-count $(SKP_LANE0_COUNT) --run-us $(SKP_RUN_US) --from '$(SKP_FROM)' --stop-above --jobs $(SKP_JOBS) --expect '$(SKP_EXPECT)' \
 	  --out $(CHECKS_WORK)/skp_envelope_$(SKP_DEPTH) 2>&1 | tee $(CHECKS_WORK)/skp_envelope_$(SKP_DEPTH).log
 
 # Each level's bench with the white-box checkers bound by module name, which

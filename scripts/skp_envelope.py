@@ -50,6 +50,8 @@ def main():
                         help="phases of lane 0's runs against the link start, the read slots and the ordered sets")
     parser.add_argument("--stop-above", action="store_true",
                         help="run the skews of a run length upward and stop after the first that fails")
+    parser.add_argument("--from", dest="start", default="",
+                        help="cluster:skew pairs, the skew at which a run length starts; lower skews are not run")
     parser.add_argument("--run-us", type=int, default=40, help="length of a harness run")
     parser.add_argument("--depth", type=int, default=16, help="ELASTIC_DEPTH of the partition")
     parser.add_argument("--seeds", default="1", help="bench seeds")
@@ -63,6 +65,7 @@ def main():
     skews = sorted(int(value) for value in args.skews.split(","))
     offsets = [int(value) for value in args.ppm.split(",")]
     clock_phases = [int(value) for value in args.phase_ps.split(",")]
+    start = {int(cluster): int(skew) for cluster, skew in (pair.split(":") for pair in filter(None, args.start.split(",")))}
     seeds = [int(value) for value in args.seeds.split(",")]
     variants = {}
     for cluster in clusters:
@@ -138,15 +141,16 @@ def main():
     open_clusters = list(clusters)
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for skew in skews:
-            points = [(cluster, skew, ppm, variant) for cluster in open_clusters for ppm in offsets
+            running = [cluster for cluster in open_clusters if skew >= start.get(cluster, 0)]
+            points = [(cluster, skew, ppm, variant) for cluster in running for ppm in offsets
                       for variant in variants[cluster]]
-            if not points:
+            if not open_clusters:
                 break
             level = dict(pool.map(one, points))
             results.update(level)
-            for cluster in list(open_clusters):
+            for cluster in running:
                 bad = sum(verdict != "pass" for (c, _, _, _), verdict in level.items() if c == cluster)
-                say(f"run {cluster}, skew {skew}: {'pass' if bad == 0 else f'{bad} of {2 * len(variants[cluster])} fail'}")
+                say(f"run {cluster}, skew {skew}: {'pass' if bad == 0 else f'{bad} of {len(offsets) * len(variants[cluster])} fail'}")
                 if bad and args.stop_above:
                     open_clusters.remove(cluster)
 
@@ -172,20 +176,25 @@ def main():
             say(f"{verdict}: run {cluster}, skew {skew}, {ppm:+d} ppm, lane 1's runs {(lane0 - lane1) % (33 * cluster)} "
                 f"cycles after lane 0's, lane 0 at phase {lane0}, clock phase {clock_phase} ps, seed {seed}")
 
-    # Largest skew of each run length up to which every skew passes at every offset and phase
+    # Largest skew of each run length up to which every skew run passes at every offset and phase
     for cluster in clusters:
+        first = max(start.get(cluster, 0), skews[0])
         limit = None
         for skew in skews:
+            if skew < first:
+                continue
             if any(results.get((cluster, skew, ppm, variant)) != "pass" for ppm in offsets
                    for variant in variants[cluster]):
                 break
             limit = skew
+        above = f" from skew {first}" if first > skews[0] else ""
         if limit is None:
-            say(f"depth {args.depth}, run {cluster}: fails at skew {skews[0]}")
+            say(f"depth {args.depth}, run {cluster}: fails at skew {first}")
         elif limit == skews[-1]:
-            say(f"depth {args.depth}, run {cluster}: passes every skew up to {limit}, run + skew at least {cluster + limit}")
+            say(f"depth {args.depth}, run {cluster}: passes every skew{above} up to {limit}, run + skew at least "
+                f"{cluster + limit}")
         else:
-            say(f"depth {args.depth}, run {cluster}: passes up to skew {limit}, run + skew {cluster + limit}")
+            say(f"depth {args.depth}, run {cluster}: passes{above} up to skew {limit}, run + skew {cluster + limit}")
 
     errors = [point for point, result in results.items() if result == "error"]
     if errors:
