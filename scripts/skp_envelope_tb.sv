@@ -193,6 +193,7 @@ module skp_envelope_tb #(
   wire        skp_drop;
   wire [4:0]  restart_skip;
   wire        ordered_set_end;
+  wire        lanes_bonded;
   wire        bond_valid;
   wire [63:0] bond_data;
 
@@ -270,6 +271,7 @@ module skp_envelope_tb #(
       .lane0_fill      (lane0_fill),
       .lane1_fill      (lane1_fill),
       .ordered_set_end (ordered_set_end),
+      .bonded          (lanes_bonded),
       .read_enable     (read_enable),
       .skp_add         (skp_add),
       .skp_drop        (skp_drop),
@@ -288,6 +290,7 @@ module skp_envelope_tb #(
       .lane1_kind      (lane1_read_kind),
       .lane1_hold      (lane1_hold),
       .ordered_set_end (ordered_set_end),
+      .bonded          (lanes_bonded),
       .bond_valid      (bond_valid),
       .bond_data       (bond_data)
   );

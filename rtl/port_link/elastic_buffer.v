@@ -42,7 +42,6 @@ module elastic_buffer #(
     localparam INDEX_WIDTH = width_of(ELASTIC_DEPTH);
     localparam OFFSET      = ((1 << WIDTH) - LENGTH) / 2;
     localparam START_FILL  = 1;
-    localparam IN_FLIGHT   = 3;
 
     localparam [1:0] KIND_SKP     = 2'd2;
     localparam [1:0] KIND_SKP_END = 2'd3;
@@ -151,6 +150,7 @@ module elastic_buffer #(
     reg [INDEX_WIDTH-1:0] read_index;
     reg                   read_lap;
     wire [WIDTH-1:0]      write_gray_seen;
+    reg                   running;
     reg                   add_armed;
     reg                   drop_armed;
     reg                   slot_owed;
@@ -197,43 +197,47 @@ module elastic_buffer #(
     wire        head_written = (head[34] == read_lap);
     wire        fill_sane    = fill_in_range & (fill_empty | head_written);
 
-    // Report a fill out of range or an overwritten entry as all ones, above
-    // every depth, so the SKP control restarts both lanes
+    // Report an overwritten entry within the depth as all ones, above every
+    // depth, and a fill out of range as it is, so the SKP control restarts
+    // both lanes and knows whether a skip brings the lane back in range
     always @(*) begin
         fill = 5'd0;
-        fill[WIDTH-1:0] = fill_sane ? read_fill : {WIDTH{1'b1}};
+        fill[WIDTH-1:0] = (fill_sane | ~fill_in_range) ? read_fill : {WIDTH{1'b1}};
     end
 
-    // Decide the read. Both lanes read in the same slots, and a lane reads
-    // as soon as it holds a word, so the lanes start together after a reset
-    // or a restart and stay paired. A fill out of range or an overwritten
-    // entry stops the reads on both lanes through the other lane's
-    // read_allow, and the words lost show as a damaged packet.
-    wire        running  = fill_sane;
+    // Decide the read
     wire        head_skp = (head[33:32] == KIND_SKP);
     wire        head_end = (head[33:32] == KIND_SKP_END);
     wire        slot     = read_enable | slot_owed;
-    wire        do_read  = running & slot & read_allow & ~read_hold & ~fill_empty;
+    wire        do_read  = running & slot & read_allow & ~read_hold & ~fill_empty & fill_sane;
     wire        repeat_skp = do_read & head_skp & add_armed;
     wire        skip_skp   = do_read & head_skp & drop_armed;
     wire        advance    = do_read & ~repeat_skp;
     wire        emit       = do_read & ~skip_skp;
-    wire        underflow  = read_enable & ~read_hold & ~fill_sane;
+
+    // Start at the start level. An empty buffer only skips the slot, and the
+    // other lane skips it too through read_allow, so the lanes stay paired
+    // across a run of valid-low cycles on the lane. The start level is one
+    // word, because a lane that held a word without running would let the
+    // other lane read alone. A fill out of range or an overwritten entry
+    // stops the reads on both lanes, so the words lost show as a damaged
+    // packet.
+    wire start     = ~running & fill_sane & (read_fill >= START_FILL[WIDTH-1:0]);
+    wire underflow = running & read_enable & ~read_hold & ~fill_sane;
 
     // An add and a drop together restart the reads on both lanes at once.
-    // Both read pointers skip the same number of words, the fill of the
-    // emptier lane, so the pairs that the deskew aligned stay paired and the
-    // fuller lane comes down by that much. A lane that would still hold more
-    // than the depth less the words in flight, or that restarts again before
-    // it has read, starts one word below its write pointer instead, and the
-    // deskew pairs the lanes again at the next SKPEND.
+    // While the SKP control gives a skip within the depth, both read
+    // pointers skip that many words, the fill of the emptier lane, and run
+    // on, so the pairs that the deskew aligned stay paired and the fuller
+    // lane comes down by that much. Otherwise, or on a second restart before
+    // a read, each lane starts again one word below the write pointer that
+    // it sees, and the deskew pairs the lanes again at the next SKPEND.
     wire restart  = skp_add & skp_drop;
     wire set_over = (do_read & head_end) | underflow | restart;
     reg  skipped_unread;
 
     wire [WIDTH-1:0] skip_words    = (restart_skip[WIDTH-1:0] < read_fill) ? restart_skip[WIDTH-1:0] : read_fill;
-    wire [WIDTH-1:0] skipped_fill  = read_fill - skip_words;
-    wire             skip_keeps    = ~skipped_unread & (skipped_fill <= (ELASTIC_DEPTH - IN_FLIGHT));
+    wire             skip_keeps    = ~skipped_unread & (restart_skip <= ELASTIC_DEPTH);
     wire [WIDTH-1:0] skip_target   = read_position + skip_words;
     wire [WIDTH-1:0] skip_position = (skip_target >= LENGTH[WIDTH-1:0]) ? skip_target - LENGTH[WIDTH-1:0] : skip_target;
 
@@ -264,14 +268,23 @@ module elastic_buffer #(
         end
     end
 
-    // Track the skipping restart, SKP commands and the owed slot
+    // Track running, the skipping restart, SKP commands and the owed slot
     always @(posedge read_clock) begin
         if (read_reset) begin
+            running <= 1'b0;
             skipped_unread <= 1'b0;
             add_armed <= 1'b0;
             drop_armed <= 1'b0;
             slot_owed <= 1'b0;
         end else begin
+            if (restart) begin
+                running <= skip_keeps;
+            end else if (underflow) begin
+                running <= 1'b0;
+            end else if (start) begin
+                running <= 1'b1;
+            end
+
             if (restart) begin
                 skipped_unread <= skip_keeps;
             end else if (do_read) begin

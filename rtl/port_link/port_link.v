@@ -216,6 +216,7 @@ module port_link #(
     wire         skp_drop;
     wire [4:0]   restart_skip;
     wire         ordered_set_end;
+    wire         lanes_bonded;
     wire         bond_valid;
     wire [63:0]  bond_data;
     wire         pair_valid;
@@ -485,6 +486,7 @@ module port_link #(
         .lane0_fill      (lane0_fill),
         .lane1_fill      (lane1_fill),
         .ordered_set_end (ordered_set_end),
+        .bonded          (lanes_bonded),
         .read_enable     (elastic_read_enable),
         .skp_add         (skp_add),
         .skp_drop        (skp_drop),
@@ -506,6 +508,7 @@ module port_link #(
         .lane1_kind      (lane1_read_kind),
         .lane1_hold      (lane1_hold),
         .ordered_set_end (ordered_set_end),
+        .bonded          (lanes_bonded),
         .bond_valid      (bond_valid),
         .bond_data       (bond_data)
     );

@@ -22,6 +22,7 @@ module rx_deskew_bond #(
     output wire        ordered_set_end,
 
     // bonded pairs, lane 0 in bits 31:0
+    output reg         bonded,
     output wire        bond_valid,
     output wire [63:0] bond_data
 );
@@ -34,7 +35,6 @@ module rx_deskew_bond #(
     reg       lane0_waiting;
     reg       lane1_waiting;
     reg [3:0] wait_count;
-    reg       bonded;
 
     // Find the SKPEND word on each lane
     wire lane0_end  = lane0_valid & (lane0_kind == KIND_SKP_END);

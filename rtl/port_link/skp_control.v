@@ -10,6 +10,7 @@ module skp_control #(
     input  wire [4:0] lane0_fill,
     input  wire [4:0] lane1_fill,
     input  wire       ordered_set_end,
+    input  wire       bonded,
     output wire       read_enable,
     output reg        skp_add,
     output reg        skp_drop,
@@ -42,9 +43,15 @@ module skp_control #(
     assign read_enable = (slot_count != 6'd32);
 
     // Restart both lanes at once on a fill out of range, which no command
-    // brings back. An add and a drop together carry the restart, and both
-    // lanes skip as many words as the emptier lane holds. The window goes
-    // on across a restart, so the next ordered set is decided on.
+    // brings back. An add and a drop together carry the restart. Bonded
+    // lanes whose fills differ by no more than the depth less three words
+    // (the words in flight through the write pointer's synchronizer) both
+    // skip as many words as the emptier lane holds, so they stay paired.
+    // Other lanes each restart at the write pointer that they see. The
+    // window goes on across a restart, so the next ordered set is decided
+    // on.
+    localparam [4:0] SKIP_REACH = ELASTIC_DEPTH - 3;
+
     wire out_of_range = (lane0_fill > ELASTIC_DEPTH[4:0]) | (lane1_fill > ELASTIC_DEPTH[4:0]);
     wire restart      = out_of_range & ~(skp_add & skp_drop);
 
@@ -86,7 +93,7 @@ module skp_control #(
     wire too_empty = (trough == 5'd0) & (peak <= ADD_PEAK);
 
     always @(posedge clock) begin
-        restart_skip <= lane_trough;
+        restart_skip <= (bonded && (lane_peak - lane_trough <= SKIP_REACH)) ? lane_trough : 5'h1F;
     end
 
     always @(posedge clock) begin
