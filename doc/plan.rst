@@ -119,30 +119,37 @@ under its planned size. Release 1.4's partition synthesizes to
 (run 78).
 
 A PHY may bunch its valid-low cycles, one in 33 on average, into runs of
-several, on each lane at its own phase. Each run lowers the fill of that
-lane alone. An empty buffer only skips a read slot on both lanes, so the
-SKP control holds the lowest fill of the two lanes at 0 to 1 word, and the
-lane that holds the skew then peaks at about the run, the skew and the
-three words by which the read side sees the write pointer late. A lane
-whose fill passes the depth loses words, and both buffers restart at one
-word. The deskew pairs the lanes again at the next SKPEND, so the words of
-up to one SKP interval are lost. A packet that the gap cuts reaches the
-framer damaged, and a packet inside it is lost whole, as on the wire. The
-port receives again from that SKPEND on, and a header lost whole comes
-back with the partner's replay on its pending timer (see `Retry and
-credit tracker`, Timers).
+several, on each lane at its own phase. Both lanes are read in the same
+slots, 32 in 33, so a run of N takes that lane's fill down by up to N, and
+the fill climbs back over the rest of the run period. An empty buffer only
+skips a read slot on both lanes, and the SKP control drops a SKP word after
+a window in which neither lane ran empty, so the emptier lane touches empty
+about once a run period. The fuller lane holds the emptier lane's fill plus
+the words by which the lanes stand apart, so it peaks near the run plus the
+skew and a word, with up to three more words in flight through the write
+pointer's synchronizer. A buffer whose fill passes the depth loses words,
+and both buffers restart. While the lanes are bonded and within reach of
+each other, both skip the emptier lane's fill and stay paired, so the port
+receives again from the next word on. Otherwise each buffer restarts at its
+own write pointer and the deskew pairs the lanes again at the next SKPEND.
+A packet that the gap cuts reaches the framer damaged and a packet inside
+it is lost whole, as on the wire, and a header lost whole comes back with
+the partner's replay on its pending timer (see `Retry and credit
+tracker`, Timers).
 
 The table gives, for each depth and run length, the largest lane skew at
-which the partition's bench passes at +300 and -300 ppm at every point of
-a grid of phases, with lane 1's runs at every 1/8 and lane 0's runs at
-every 1/4 of the run period. Lane 0's phase moves both lanes' runs against
-the read slots and the ordered sets, and lane 1's phase sets the phase
-between the lanes. Each figure comes from ``make skp-envelope SKP_DEPTH=D
-SKP_RUNS=N SKP_SKEWS=S SKP_RUN_PHASES=0 SKP_PHASE_STEPS=8 SKP_LANE0_STEPS=4
-SKP_EXPECT=``, with the skews from one below to one above the limit.
-Depth 8 was also run with lane 1's runs at every cycle of the period
-(``SKP_PHASE_STEPS=33`` for runs of 1, 66 for runs of 2), and its row gives
-those figures. A dash marks a run length that fails without skew.
+which nothing is damaged or lost at +300 and -300 ppm at every phase of
+both lanes' runs. Lane 1's runs are placed at every cycle of the run period
+after lane 0's, and lane 0's runs at four phases against the link start,
+the read slots and the ordered sets. Each run starts at reset, locks on 240
+idle blocks with a SKP ordered set after every 40 data blocks, and runs for
+40 us. A run fails on a damaged or lost word, a restart, a deskew give-up or
+a stalled stream, also during the idle blocks. The figures come from ``make
+skp-envelope SKP_DEPTH=D SKP_EXPECT= SKP_FROM=...``, which runs the receive
+path in its own harness with the RTL unchanged. The skews of a run length
+were run upward from the skew given in ``SKP_FROM`` (at most two below the
+figure) until one failed. A dash marks a run length that fails without
+skew.
 
 .. list-table::
    :header-rows: 1
@@ -153,66 +160,53 @@ those figures. A dash marks a run length that fails without skew.
      - run 4
      - run 6
      - run 8
-     - run + skew at every run length
+     - run + skew at every phase
    * - 16
      - 10
-     - 10
-     - 8
-     - 6
-     - 4
-     - 11 (12 for runs of 2 to 8)
+     - 9
+     - 7
+     - 5
+     - 3
+     - 11
    * - 14
      - 8
      - 7
-     - 6
+     - 5
      - 3
-     - 2
-     - 9
+     - -
+     - 9, runs up to 6
    * - 12
      - 6
      - 5
-     - 4
-     - 1
-     - 0
-     - 7
+     - 3
+     - -
+     - -
+     - 7, runs up to 4
    * - 10
-     - 3
+     - 4
      - 3
      - 1
      - -
      - -
-     - 4, runs up to 4
+     - 5, runs up to 4
    * - 8
+     - 2
      - 1
-     - 0
      - -
      - -
      - -
-     - 2, runs up to 2
+     - 3, runs up to 2
 
 Depth 16 therefore takes runs of N valid-low cycles with up to 11 - N words
-of skew, and up to 12 - N for runs of 2 to 8 when the two lanes' runs are
-at independent phases. A run of 1 with 11 words of skew fails at +300 ppm
-with lane 1's runs at 1/8 and lane 0's at 3/4 of the period. With the runs
-at the same phase on both lanes (``SKP_RUN_PHASES=-1``), every run length
-takes 11 - N.
+of lane skew, at any phase of either lane's runs. One more word of skew
+fails at a few phases only, by a restart while the link starts, before the
+SKP control has decided on a whole window.
 
-Phases between the grid points can fail at a skew that the grid passes.
-At depth 8 the grid passes runs of 1 with 2 words of skew and runs of 2
-with 1, but runs of 1 with 2 words fail at +300 ppm with lane 1's runs at
-14 or 15 of 33 cycles, and runs of 2 with 1 word fail at +300 ppm with
-lane 1's runs at 47 or 48 of 66 cycles and lane 0's at 0. With lane 1's
-runs at 48, runs of
-2 fail for lane 0's runs at 0, 18 to 36, 54 or 60 cycles
-(``SKP_RUN_PHASES=72.7273 SKP_PHASE_STEPS=0 SKP_LANE0_STEPS=11``). Lane 0
-there overflows 54 to 160 ns after link up, before the first SKP decision.
-The figures of depths 10 to 16 therefore hold at the grid's points, and a
-phase between them may fail at a smaller skew.
-
-``make skp-envelope`` without settings runs depth 16 with lane 1's runs
-at every 1/16 of the period and lane 0's at 0 (1,870 runs), and
-``SKP_EXPECT`` holds it to run + skew 11. With ``SKP_JOBS=4`` it took
-4 min 46 s and passed.
+``make skp-envelope`` without settings runs depth 16 at the skews of the
+table and the skew above each, with lane 1's runs at every cycle and lane
+0's at four phases, and ``SKP_EXPECT`` holds it to the table's row.
+``SKP_BENCH=1`` runs the partition's bench instead of the harness, one
+simulation a point.
 
 Size of the top
 ~~~~~~~~~~~~~~~

@@ -88,26 +88,26 @@ assertion checks that every step changes one bit. The read pointer stays on
 the transmit clock and is binary. The lane cannot be stalled, so the buffer
 has no full check. Instead the read side compares the lap stored with the
 entry at its read index with its own lap, and an entry from the next lap
-has been overwritten. Both lanes read in the same slots: a lane reads
-only while the other holds a word within the depth or is held by deskew,
-so an empty buffer skips a slot on both lanes and the bonded pairs stay
-aligned across a run of valid-low cycles on one lane. A lane reads as soon
-as it holds a word, so the two lanes start in the same slot. A fill out of
-range or an overwritten entry is not read, holds the other lane's reads,
-and is reported as a fill of all ones.
+has been overwritten. Reads start once one word is in. Both lanes read in
+the same slots: a lane reads only while the other holds a word within the
+depth or is held by deskew, so an empty buffer skips a slot on both lanes
+and the bonded pairs stay aligned across a run of valid-low cycles on one
+lane. A fill out of range or an overwritten entry is not read, stops the
+reads of both lanes, and is reported as a fill above the depth: a fill out
+of range as it is, an overwritten entry within the depth as all ones.
 
-The SKP control then restarts both buffers in the same cycle. Each read
-pointer skips the same number of words, the fill of the emptier lane, so
-the pairs that the deskew aligned stay paired, the emptier lane comes to
-empty and the fuller lane comes down to the skew between the lanes. The
-words skipped are lost on both lanes, so a packet that the gap cuts reaches
-the framer damaged and a packet inside it is lost whole. A lane that would
-still hold more than ``ELASTIC_DEPTH`` - 3 words (three words can be in
-flight through the pointer's synchronizer), or that restarts again before
-it has read, moves its read pointer to one word below the write pointer
-that it sees instead. The lanes are then no longer paired, the pairs read
-until the next SKPEND reach the framer as damaged words, and the deskew
-aligns the lanes there again.
+The SKP control then restarts both buffers in the same cycle. While the
+lanes are bonded and their fills differ by no more than ``ELASTIC_DEPTH`` -
+3 words (three words can be in flight through the pointer's synchronizer),
+both read pointers skip the same number of words, the fill of the emptier
+lane, and the reads run on. The pairs that the deskew aligned stay paired,
+the emptier lane comes to empty and the fuller lane comes down to the skew
+between the lanes. The words skipped are lost on both lanes, so a packet
+that the gap cuts reaches the framer damaged and a packet inside it is lost
+whole. Otherwise, and on a second restart before a read, each buffer moves
+its read pointer to one word below the write pointer that it sees, the
+pairs read until the next SKPEND reach the framer as damaged words, and the
+deskew pairs the lanes again there.
 
 An add repeats a SKP word. A drop skips one, and the lane makes up the lost
 read in the next empty slot. A command is carried out in the SKP words of
@@ -131,8 +131,9 @@ Transmit clock side of the receive path, one per port:
        skips the decision that follows a command, whose window was measured
        before the command was carried out; sends an add and a drop together,
        the restart, when either fill is out of range, with the emptier
-       lane's fill as the words that both lanes skip, and decides the
-       window that holds a restart as any other
+       lane's fill as the words that both lanes skip while the lanes are
+       bonded and within reach; decides the window that holds a restart as
+       any other
    * - ``rx_deskew_bond``
      - transmit
      - holds the earlier lane at its SKPEND until the other lane reaches
