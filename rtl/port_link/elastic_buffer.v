@@ -18,6 +18,7 @@ module elastic_buffer #(
     input  wire        read_allow,
     input  wire        skp_add,
     input  wire        skp_drop,
+    input  wire [4:0]  restart_skip,
     output reg         read_valid,
     output reg  [31:0] read_data,
     output reg  [1:0]  read_kind,
@@ -196,11 +197,12 @@ module elastic_buffer #(
     wire        head_written = (head[34] == read_lap);
     wire        fill_sane    = fill_in_range & (fill_empty | head_written);
 
-    // Report a fill out of range or an overwritten entry as all ones, above
-    // every depth, so the SKP control restarts both lanes
+    // Report an overwritten entry within the depth as all ones, above every
+    // depth, and a fill out of range as it is, so the SKP control restarts
+    // both lanes and knows whether a skip brings the lane back in range
     always @(*) begin
         fill = 5'd0;
-        fill[WIDTH-1:0] = fill_sane ? read_fill : {WIDTH{1'b1}};
+        fill[WIDTH-1:0] = (fill_sane | ~fill_in_range) ? read_fill : {WIDTH{1'b1}};
     end
 
     // Decide the read
@@ -218,21 +220,32 @@ module elastic_buffer #(
     // across a run of valid-low cycles on the lane. The start level is one
     // word, because a lane that held a word without running would let the
     // other lane read alone. A fill out of range or an overwritten entry
-    // stops the reads, so the words lost show as a damaged packet.
+    // stops the reads on both lanes, so the words lost show as a damaged
+    // packet.
     wire start     = ~running & fill_sane & (read_fill >= START_FILL[WIDTH-1:0]);
     wire underflow = running & read_enable & ~read_hold & ~fill_sane;
 
     // An add and a drop together restart the reads on both lanes at once.
-    // The read pointer moves up to the start level below the write pointer
-    // seen, so the fill comes back to the bottom of its range, and the
-    // deskew pairs the lanes again at the next SKPEND.
+    // While the SKP control gives a skip within the depth, both read
+    // pointers skip that many words, the fill of the emptier lane, and run
+    // on, so the pairs that the deskew aligned stay paired and the fuller
+    // lane comes down by that much. Otherwise, or on a second restart before
+    // a read, each lane starts again one word below the write pointer that
+    // it sees, and the deskew pairs the lanes again at the next SKPEND.
     wire restart  = skp_add & skp_drop;
     wire set_over = (do_read & head_end) | underflow | restart;
+    reg  skipped_unread;
+
+    wire [WIDTH-1:0] skip_words    = (restart_skip[WIDTH-1:0] < read_fill) ? restart_skip[WIDTH-1:0] : read_fill;
+    wire             skip_keeps    = ~skipped_unread & (restart_skip <= ELASTIC_DEPTH);
+    wire [WIDTH-1:0] skip_target   = read_position + skip_words;
+    wire [WIDTH-1:0] skip_position = (skip_target >= LENGTH[WIDTH-1:0]) ? skip_target - LENGTH[WIDTH-1:0] : skip_target;
 
     wire [WIDTH-1:0] write_position  = position_of(write_gray_seen);
     wire [WIDTH-1:0] restart_above   = write_position - START_FILL[WIDTH-1:0];
     wire [WIDTH-1:0] restart_below   = write_position + (LENGTH[WIDTH-1:0] - START_FILL[WIDTH-1:0]);
-    wire [WIDTH-1:0] restart_position = (write_position >= START_FILL[WIDTH-1:0]) ? restart_above : restart_below;
+    wire [WIDTH-1:0] jump_position   = (write_position >= START_FILL[WIDTH-1:0]) ? restart_above : restart_below;
+    wire [WIDTH-1:0] restart_position = skip_keeps ? skip_position : jump_position;
     wire             restart_lap      = (restart_position >= ELASTIC_DEPTH[WIDTH-1:0]);
     wire [WIDTH-1:0] restart_offset   = restart_position - ELASTIC_DEPTH[WIDTH-1:0];
     wire [WIDTH-1:0] restart_entry    = restart_lap ? restart_offset : restart_position;
@@ -255,18 +268,27 @@ module elastic_buffer #(
         end
     end
 
-    // Track running, SKP commands and the owed slot
+    // Track running, the skipping restart, SKP commands and the owed slot
     always @(posedge read_clock) begin
         if (read_reset) begin
             running <= 1'b0;
+            skipped_unread <= 1'b0;
             add_armed <= 1'b0;
             drop_armed <= 1'b0;
             slot_owed <= 1'b0;
         end else begin
-            if (restart || underflow) begin
+            if (restart) begin
+                running <= skip_keeps;
+            end else if (underflow) begin
                 running <= 1'b0;
             end else if (start) begin
                 running <= 1'b1;
+            end
+
+            if (restart) begin
+                skipped_unread <= skip_keeps;
+            end else if (do_read) begin
+                skipped_unread <= 1'b0;
             end
 
             // Carry out a command in the next ordered set's SKP words or not

@@ -214,7 +214,9 @@ module port_link #(
     wire         elastic_read_enable;
     wire         skp_add;
     wire         skp_drop;
+    wire [4:0]   restart_skip;
     wire         ordered_set_end;
+    wire         lanes_bonded;
     wire         bond_valid;
     wire [63:0]  bond_data;
     wire         pair_valid;
@@ -424,11 +426,11 @@ module port_link #(
     );
 
     // Elastic buffers, read on the transmit clock. A lane reads only while
-    // the other lane has a word or is held by deskew, so a run of valid-low
-    // cycles on one lane skips the same slot on both and the bonded pairs
-    // stay aligned.
-    wire         lane0_ready = (lane0_fill != 5'd0) | lane0_hold;
-    wire         lane1_ready = (lane1_fill != 5'd0) | lane1_hold;
+    // the other lane has a word in range or is held by deskew, so a run of
+    // valid-low cycles on one lane skips the same slot on both and the
+    // bonded pairs stay aligned, also up to a restart.
+    wire         lane0_ready = ((lane0_fill != 5'd0) & (lane0_fill <= ELASTIC_DEPTH)) | lane0_hold;
+    wire         lane1_ready = ((lane1_fill != 5'd0) & (lane1_fill <= ELASTIC_DEPTH)) | lane1_hold;
     wire         elastic_read_allow = lane0_ready & lane1_ready;
 
     elastic_buffer #(
@@ -446,6 +448,7 @@ module port_link #(
         .read_allow  (elastic_read_allow),
         .skp_add     (skp_add),
         .skp_drop    (skp_drop),
+        .restart_skip(restart_skip),
         .read_valid  (lane0_read_valid),
         .read_data   (lane0_read_data),
         .read_kind   (lane0_read_kind),
@@ -467,6 +470,7 @@ module port_link #(
         .read_allow  (elastic_read_allow),
         .skp_add     (skp_add),
         .skp_drop    (skp_drop),
+        .restart_skip(restart_skip),
         .read_valid  (lane1_read_valid),
         .read_data   (lane1_read_data),
         .read_kind   (lane1_read_kind),
@@ -482,9 +486,11 @@ module port_link #(
         .lane0_fill      (lane0_fill),
         .lane1_fill      (lane1_fill),
         .ordered_set_end (ordered_set_end),
+        .bonded          (lanes_bonded),
         .read_enable     (elastic_read_enable),
         .skp_add         (skp_add),
-        .skp_drop        (skp_drop)
+        .skp_drop        (skp_drop),
+        .restart_skip    (restart_skip)
     );
 
     // Deskew and bonding
@@ -502,6 +508,7 @@ module port_link #(
         .lane1_kind      (lane1_read_kind),
         .lane1_hold      (lane1_hold),
         .ordered_set_end (ordered_set_end),
+        .bonded          (lanes_bonded),
         .bond_valid      (bond_valid),
         .bond_data       (bond_data)
     );

@@ -10,9 +10,11 @@ module skp_control #(
     input  wire [4:0] lane0_fill,
     input  wire [4:0] lane1_fill,
     input  wire       ordered_set_end,
+    input  wire       bonded,
     output wire       read_enable,
     output reg        skp_add,
-    output reg        skp_drop
+    output reg        skp_drop,
+    output reg  [4:0] restart_skip
 );
 
     // Steer by the lowest fill, not the highest. An empty buffer only skips
@@ -41,8 +43,15 @@ module skp_control #(
     assign read_enable = (slot_count != 6'd32);
 
     // Restart both lanes at once on a fill out of range, which no command
-    // brings back. An add and a drop together carry the restart, and the
-    // window that holds it is not decided on.
+    // brings back. An add and a drop together carry the restart. Bonded
+    // lanes whose fills differ by no more than the depth less three words
+    // (the words in flight through the write pointer's synchronizer) both
+    // skip as many words as the emptier lane holds, so they stay paired.
+    // Other lanes each restart at the write pointer that they see. The
+    // window goes on across a restart, so the next ordered set is decided
+    // on.
+    localparam [4:0] SKIP_REACH = ELASTIC_DEPTH - 3;
+
     wire out_of_range = (lane0_fill > ELASTIC_DEPTH[4:0]) | (lane1_fill > ELASTIC_DEPTH[4:0]);
     wire restart      = out_of_range & ~(skp_add & skp_drop);
 
@@ -65,7 +74,7 @@ module skp_control #(
     end
 
     always @(posedge clock) begin
-        if (reset || restart) begin
+        if (reset) begin
             peak <= 5'd0;
             window_ready <= 1'b0;
         end else if (ordered_set_end) begin
@@ -82,6 +91,10 @@ module skp_control #(
     wire decide = ordered_set_end & window_ready & ~cooling;
     wire too_full  = (trough >= DROP_TROUGH);
     wire too_empty = (trough == 5'd0) & (peak <= ADD_PEAK);
+
+    always @(posedge clock) begin
+        restart_skip <= (bonded && (lane_peak - lane_trough <= SKIP_REACH)) ? lane_trough : 5'h1F;
+    end
 
     always @(posedge clock) begin
         if (reset) begin
