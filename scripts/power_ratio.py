@@ -99,12 +99,19 @@ class Trace:
         self.bits = {}
 
 
-def read_vcd(path, scope):
+# Hand the router's VCD reader the design's nets alone, since it takes no
+# real values: it reads the code after a bench's real value as a time mark
+# where the code begins with #. A design variable of another kind fails.
+DESIGN_VARIABLES = ("wire", "reg")
+
+
+def read_vcd(path, scope, design_path):
     trace = Trace()
     variables = {}
     scopes = []
+    written = []
     inside = scope.split(".")
-    with open(path) as vcd:
+    with open(path) as vcd, open(design_path, "w") as design:
 
         # Read the design's declarations
         for line in vcd:
@@ -113,9 +120,19 @@ def read_vcd(path, scope):
                 continue
             if words[0] == "$scope":
                 scopes.append(words[2])
+                depth = min(len(scopes), len(inside))
+                written.append(scopes[:depth] == inside[:depth])
+                if written[-1]:
+                    design.write(line)
             elif words[0] == "$upscope":
                 scopes.pop()
+                if written.pop():
+                    design.write(line)
             elif words[0] == "$var" and scopes[:len(inside)] == inside:
+                if words[1] not in DESIGN_VARIABLES:
+                    fail(f"{path}: the design's {'.'.join(scopes + [words[4]])} is a {words[1]} variable, "
+                         f"which the power analysis cannot read")
+                design.write(line)
                 width = int(words[2])
                 name = ".".join(scopes[len(inside):] + [words[4]])
                 lsb = 0
@@ -124,7 +141,10 @@ def read_vcd(path, scope):
                     lsb = min(msb, lsb)
                 variables.setdefault(words[3], []).append((name, width, lsb))
             elif words[0] == "$enddefinitions":
+                design.write(line)
                 break
+            elif not scopes and words[0] != "$var":
+                design.write(line)
 
         # Value, toggles, high time, last rise
         state = {}
@@ -141,6 +161,7 @@ def read_vcd(path, scope):
                 if trace.start is None:
                     trace.start = now
                 trace.end = now
+                design.write(line)
                 continue
             if first in ("0", "1", "x", "z", "X", "Z"):
                 code = line[1:].strip()
@@ -153,6 +174,7 @@ def read_vcd(path, scope):
             entry = state.get(code)
             if entry is None:
                 continue
+            design.write(line)
             toggles, high, rose = entry[1], entry[2], entry[3]
             difference = entry[0] ^ value
             if now == trace.start:
@@ -294,11 +316,13 @@ def main():
     setup = {}
     for name, vcd in vcds.items():
         say(f"reading {vcd} ({os.path.getsize(vcd) / 1e6:.1f} MB)")
-        trace = read_vcd(vcd, args.scope)
+        design_vcd = os.path.join(os.path.abspath(args.out), f"{name}.design.vcd")
+        trace = read_vcd(vcd, args.scope, design_vcd)
         table = os.path.join(args.out, f"{name}.activity")
         span = write_activity(trace, table, 1e-12)
-        say(f"window {name}: {span * 1e9:.0f} ns traced, {len(trace.bits)} bits")
-        setup[name] = {"vcd": vcd, "activity": table}
+        say(f"window {name}: {span * 1e9:.0f} ns traced, {len(trace.bits)} bits, "
+            f"the design's nets alone in {design_vcd}")
+        setup[name] = {"vcd": design_vcd, "activity": table}
 
     # Analyse power at the slow corner
     result = os.path.join(args.out, "power.json")
