@@ -43,30 +43,45 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A chain of delay cells before each end: the large cell while the need is
-# over the small one's delay, then the small one. Where the end's setup
-# slack at every corner cannot carry that chain's delay at SS, a chain of
-# plain buffers, which cost far less at SS for each ps at FF
-proc pad_chain { need } {
-  set cells {}
-  set slow 0
-  set remaining $need
-  while { $remaining > 0 } {
-    if { $remaining > $::env(TOP_PAD_SMALL_DELAY) } {
-      lappend cells $::env(TOP_PAD_CELL_LARGE)
-      set slow [expr { $slow + $::env(TOP_PAD_LARGE_SLOW_DELAY) }]
-      set remaining [expr { $remaining - $::env(TOP_PAD_LARGE_DELAY) }]
-    } else {
-      lappend cells $::env(TOP_PAD_CELL_SMALL)
-      set slow [expr { $slow + $::env(TOP_PAD_SMALL_SLOW_DELAY) }]
-      set remaining [expr { $remaining - $::env(TOP_PAD_SMALL_DELAY) }]
-    }
-  }
-  return [list $cells $slow]
+# The delay cells that a chain takes, with each one's least delay at FF and
+# largest at SS on the top's pad loads, and its area
+set hold_cells {}
+foreach cell $::env(TOP_PAD_HOLD_CELLS) fast $::env(TOP_PAD_HOLD_FAST) slow $::env(TOP_PAD_HOLD_SLOW) {
+  set master [[ord::get_db] findMaster $cell]
+  set area [expr { double([$master getWidth]) * [$master getHeight] }]
+  lappend hold_cells [list $cell $fast $slow $area]
 }
-proc fast_chain { need } {
+
+# The chain of fewest delay cells that covers the need at FF and leaves the
+# setup margin at SS, the smallest area among those. An end without setup
+# for any such chain takes plain buffers, which cost far less at SS for
+# each ps at FF.
+proc pad_chain { need setup } {
+  set chains [list [list {} 0 0 0]]
+  for { set length 1 } { $length <= $::env(TOP_PAD_MAX_CHAIN) } { incr length } {
+    set longer {}
+    set best {}
+    foreach chain $chains {
+      lassign $chain cells fast slow area
+      set first [expr { [llength $cells] ? [lsearch -exact -index 0 $::hold_cells [lindex $cells end]] : 0 }]
+      foreach hold_cell [lrange $::hold_cells $first end] {
+        lassign $hold_cell cell cell_fast cell_slow cell_area
+        set next [list [concat $cells $cell] [expr { $fast + $cell_fast }] [expr { $slow + $cell_slow }] \
+          [expr { $area + $cell_area }]]
+        lappend longer $next
+        if { [lindex $next 1] >= $need && $setup >= [lindex $next 2] + $::env(TOP_PAD_SETUP_MARGIN)
+             && ($best eq {} || [lindex $next 3] < [lindex $best 3]) } {
+          set best $next
+        }
+      }
+    }
+    if { $best ne {} } {
+      return [list [lindex $best 0] [lindex $best 2] 0]
+    }
+    set chains $longer
+  }
   set count [expr { int(ceil(double($need) / $::env(TOP_PAD_FAST_DELAY))) }]
-  return [list [lrepeat $count $::env(TOP_PAD_CELL_FAST)] [expr { $count * $::env(TOP_PAD_FAST_SLOW_DELAY) }]]
+  return [list [lrepeat $count $::env(TOP_PAD_CELL_FAST)] [expr { $count * $::env(TOP_PAD_FAST_SLOW_DELAY) }] 1]
 }
 
 set touched {}
@@ -74,11 +89,8 @@ set pads 0
 set fast_ends 0
 foreach end $ends {
   lassign $end name need setup scene
-  lassign [pad_chain $need] cells slow
-  if { $setup < $slow + $::env(TOP_PAD_SETUP_MARGIN) } {
-    lassign [fast_chain $need] cells slow
-    incr fast_ends
-  }
+  lassign [pad_chain $need $setup] cells slow fast
+  incr fast_ends $fast
   if { $setup < $slow + $::env(TOP_PAD_SETUP_MARGIN) } {
     error "hold_pads: $name needs $need ps of hold ($scene) and has only $setup ps of setup for $slow ps of pads at SS"
   }

@@ -56,6 +56,9 @@ HOLD_ENDS_MARGIN ?= 10
 # The pads aim at that margin, and the layout must then keep more than the
 # gap at every end; a pad moves other ends by up to a picosecond
 HOLD_ENDS_CHECK_MARGIN ?= 7
+# Pad only the ends under the check's margin and that picosecond, since an
+# end above them passes the check without a pad
+HOLD_ENDS_PAD_BELOW ?= 8
 # Each run also lists the ends under this much setup slack, so that the
 # pads see an end's setup at SS where only its hold at FF is short
 HOLD_ENDS_SETUP_BOUND ?= 400
@@ -83,7 +86,7 @@ hold-ends:
 	grep -h "^hold_ends:" $(HOLD_ENDS_OUT)/*_*.log; \
 	if [ $$status -ne 0 ]; then echo "hold_ends: FAIL timing, see the logs in $(HOLD_ENDS_OUT)"; exit 1; fi; \
 	python3 scripts/hold_ends.py --margin $(HOLD_ENDS_MARGIN) --out $(HOLD_ENDS_OUT)/ends.txt \
-	  $(if $(HOLD_ENDS_EXPECT_NONE),--expect-none) \
+	  $(if $(HOLD_ENDS_EXPECT_NONE),--expect-none) $(if $(HOLD_ENDS_PADS),--pad-below $(HOLD_ENDS_PAD_BELOW)) \
 	  --tables $(foreach mode,$(HOLD_ENDS_MODES),$(foreach corner,$(HOLD_ENDS_CORNERS),$(HOLD_ENDS_OUT)/$(mode)_$(corner).tsv))
 
 # Pads before the ends that the trimmed top leaves short of hold, routed in
@@ -91,9 +94,9 @@ hold-ends:
 # taken where setup at SS is short, gives less than its delay at some ends,
 # so a second round pads what the first left short, and the third checks
 top-1v2-pads:
-	$(TOP_1V2_MAKE) HOLD_ENDS_ROUND=1 hold-ends
+	$(TOP_1V2_MAKE) HOLD_ENDS_ROUND=1 HOLD_ENDS_PADS=1 hold-ends
 	$(MAKE) --no-print-directory top-1v2-pad-round PAD_ROUND=1
-	$(TOP_1V2_MAKE) HOLD_ENDS_ROUND=2 hold-ends
+	$(TOP_1V2_MAKE) HOLD_ENDS_ROUND=2 HOLD_ENDS_PADS=1 hold-ends
 	$(MAKE) --no-print-directory top-1v2-pad-round PAD_ROUND=2
 	$(TOP_1V2_MAKE) HOLD_ENDS_ROUND=3 HOLD_ENDS_MARGIN=$(HOLD_ENDS_CHECK_MARGIN) HOLD_ENDS_EXPECT_NONE=1 hold-ends
 

@@ -19,6 +19,8 @@ def main():
     parser.add_argument("--tables", nargs="+", required=True)
     parser.add_argument("--margin", type=float, required=True, help="hold to reach at every end, ps")
     parser.add_argument("--out", required=True, help="list of ends with their need, one a line")
+    parser.add_argument("--pad-below", type=float,
+                        help="list only the ends under this much hold, each with its need up to the margin")
     parser.add_argument("--expect-none", action="store_true", help="fail when any end is short")
     args = parser.parse_args()
 
@@ -61,6 +63,12 @@ def main():
             if pin in ends:
                 need, least, scene = ends[pin]
                 ends[pin] = (need, min(least, float(setup)), scene)
+
+    # Leave out the ends that keep enough hold to pass the check after other ends' pads
+    if args.pad_below is not None:
+        kept = {pin: end for pin, end in ends.items() if end[0] > args.margin - args.pad_below}
+        say(f"{len(ends) - len(kept)} ends keep {args.pad_below:g} ps of hold or more and get no pad")
+        ends = kept
 
     with open(args.out, "w") as output:
         for pin, (need, setup, scene) in sorted(ends.items()):

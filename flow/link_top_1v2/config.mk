@@ -30,14 +30,17 @@ export TOP_PAD_CELL_LARGE    = HB4xp67_ASAP7_75t_R
 export TOP_PAD_SMALL_DELAY   = 20
 export TOP_PAD_LARGE_DELAY   = 33
 # A pad stage after the hold trim takes no pad where the end's setup slack
-# at any corner is under the pads' delay at SS and this much more. At SS an
-# HB3 or HB4 pad takes up to about 120 ps on the loads of these ends, and
-# BUFx2 about 29 ps for 11 ps at FF, so an end without setup for the HB
-# cells gets plain buffers. The delays are the largest that sign-off gave
-# these cells on the top's pad loads, so the margin is small
+# at any corner is under the pads' delay at SS and this much more. A chain
+# of up to four HB cells takes the fewest cells and then the least area
+# that cover the need, each cell counted at its least delay at FF and its
+# largest at SS on the top's pad loads (HB1 12 to 90, HB2 19 to 111, HB3 25
+# to 116, HB4 33 to 136 ps on release 1.4's top). An end without setup for
+# the HB cells gets plain buffers, BUFx2 about 29 ps at SS for 11 ps at FF.
 export TOP_PAD_SETUP_MARGIN     = 4
-export TOP_PAD_SMALL_SLOW_DELAY = 180
-export TOP_PAD_LARGE_SLOW_DELAY = 180
+export TOP_PAD_HOLD_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export TOP_PAD_HOLD_FAST        = 12 18 24 33
+export TOP_PAD_HOLD_SLOW        = 120 150 180 180
+export TOP_PAD_MAX_CHAIN        = 4
 export TOP_PAD_CELL_FAST        = BUFx2_ASAP7_75t_R
 export TOP_PAD_FAST_DELAY       = 11
 export TOP_PAD_FAST_SLOW_DELAY  = 29
