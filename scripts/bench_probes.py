@@ -32,6 +32,23 @@ def read_runs(path):
         return [line.strip() for line in text if line.strip() and not line.lstrip().startswith("#")]
 
 
+def read_misses(path):
+    """Runs marked by a '# listed miss: REASON' line just above them"""
+    misses, reason = {}, None
+    with open(path) as text:
+        for line in text:
+            line = line.strip()
+            if line.startswith("# listed miss:"):
+                reason = line[len("# listed miss:"):].strip()
+                if not reason:
+                    raise Unparsed(f"{path}: a listed miss without its reason")
+            elif line and not line.startswith("#"):
+                if reason:
+                    misses[run_name(line)] = reason
+                reason = None
+    return misses
+
+
 def bench_setup(design_path, runs_path):
     with open(design_path) as text:
         design = json.load(text)
@@ -44,13 +61,15 @@ def bench_setup(design_path, runs_path):
     # The sign-off bench takes twelve runs; the directed runs beyond them
     # stand beside the list and run only here
     project_path = runs_path[:-len(".runs")] + ".project.runs" if runs_path.endswith(".runs") else ""
+    misses = {}
     if project_path and os.path.exists(project_path):
         extra = read_runs(project_path)
         if not extra or set(extra) & set(runs) or len(set(extra)) != len(extra):
             raise Unparsed(f"{project_path} is empty, repeats a run or repeats a run of {runs_path}")
         runs = runs + extra
+        misses = read_misses(project_path)
     period = design["clocks"][0]["period_ns"]
-    return design, runs, period
+    return design, runs, period, misses
 
 
 def models_for(sources, libraries, folder):
@@ -88,9 +107,9 @@ def verdict(output, returncode, expect_bound):
 
 
 def run_bench(design_path, runs_path, probes, libraries, simulator, out, rtl_root=ROOT,
-              jobs=2, only=(), expect_bound=0, tag=""):
-    """Run every selected run; returns {run name: (result, detail)}"""
-    design, runs, period = bench_setup(design_path, runs_path)
+              jobs=2, only=(), expect_bound=0, tag="", skip_misses=False):
+    """Run every selected run; returns {run name: (result, detail)} and the listed misses"""
+    design, runs, period, misses = bench_setup(design_path, runs_path)
     os.makedirs(out, exist_ok=True)
     rtl = [os.path.join(rtl_root, path) for path in design["files"]]
     bench = [os.path.join(ROOT, path) for path in design["bench"]["files"]]
@@ -104,6 +123,10 @@ def run_bench(design_path, runs_path, probes, libraries, simulator, out, rtl_roo
         runs = [run for run in runs if run_name(run) in only]
         if len(runs) != len(set(only)):
             raise Unparsed(f"unknown runs among {' '.join(only)}")
+
+    # A listed miss fails on the RTL as it stands, so it catches no mutant
+    if skip_misses:
+        runs = [run for run in runs if run_name(run) not in misses]
 
     def one(plusargs):
         name = run_name(plusargs)
@@ -123,7 +146,7 @@ def run_bench(design_path, runs_path, probes, libraries, simulator, out, rtl_roo
         return name, result
 
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        return dict(pool.map(one, runs))
+        return dict(pool.map(one, runs)), misses
 
 
 def main():
@@ -140,19 +163,31 @@ def main():
     args = parser.parse_args()
 
     try:
-        results = run_bench(args.design, args.runs, args.probes, args.libraries, args.simulator, args.out,
-                            jobs=args.jobs, only=args.only, expect_bound=args.expect_bound)
+        results, misses = run_bench(args.design, args.runs, args.probes, args.libraries, args.simulator, args.out,
+                                    jobs=args.jobs, only=args.only, expect_bound=args.expect_bound)
     except Unparsed as error:
         say(f"FAIL {error}")
         return 2
 
+    # Sort the listed misses out. One that passes is no longer a miss and
+    # must leave the list.
+    listed = [name for name, (result, _) in results.items() if name in misses and result == "fail"]
+    stale = [name for name, (result, _) in results.items() if name in misses and result == "pass"]
+    for name in listed:
+        say(f"{name}: listed miss, {misses[name]}")
+    for name in stale:
+        say(f"{name}: passes, but is listed as a miss")
+
     # Report every run; a run without a verdict fails like a failing one
-    counts = {kind: sum(1 for result, _ in results.values() if result == kind) for kind in ("pass", "fail", "error")}
-    say(f"{counts['pass']} passed, {counts['fail']} failed, {counts['error']} without a verdict, of {len(results)} runs")
+    counts = {kind: sum(1 for name, (result, _) in results.items() if result == kind and name not in misses)
+              for kind in ("pass", "fail", "error")}
+    counts["error"] += sum(1 for name, (result, _) in results.items() if result == "error" and name in misses)
+    say(f"{counts['pass']} passed, {counts['fail']} failed, {counts['error']} without a verdict, "
+        f"{len(listed)} listed misses failing as listed, of {len(results)} runs")
     if counts["error"]:
         say("FAIL runs without a verdict")
         return 2
-    if counts["fail"]:
+    if counts["fail"] or stale:
         say("FAIL")
         return 1
     if not results:

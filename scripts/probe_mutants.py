@@ -79,9 +79,10 @@ def main():
             say(f"{name}: signoff mutant {mutant['signoff_id']}, {mutant['description']}")
             folder = os.path.abspath(os.path.join(args.out, name))
             apply_mutant(mutant, name, folder)
-            results = run_bench(args.design, args.runs, args.probes, args.libraries, args.simulator,
-                                os.path.join(folder, "runs"), rtl_root=folder, jobs=args.jobs,
-                                only=args.only, expect_bound=args.expect_bound, tag=f"{name}: ")
+            results, _ = run_bench(args.design, args.runs, args.probes, args.libraries, args.simulator,
+                                   os.path.join(folder, "runs"), rtl_root=folder, jobs=args.jobs,
+                                   only=args.only, expect_bound=args.expect_bound, tag=f"{name}: ",
+                                   skip_misses=True)
         except Unparsed as error:
             say(f"{name}: ERROR {error}")
             rows.append((name, "?", "error", str(error), time.time() - start))
