@@ -30,7 +30,11 @@ module rx_deskew_bond #(
     localparam [1:0] KIND_DATA    = 2'd0;
     localparam [1:0] KIND_CONTROL = 2'd1;
     localparam [1:0] KIND_SKP_END = 2'd3;
-    localparam [3:0] WAIT_LIMIT   = ELASTIC_DEPTH / 2;
+
+    // Hold a lane for up to the depth less the words in flight and one
+    // more, so that the skew of a run inside the receive tolerance is
+    // taken up again after a restart
+    localparam [3:0] WAIT_LIMIT   = ELASTIC_DEPTH - 4;
 
     reg       lane0_waiting;
     reg       lane1_waiting;

@@ -27,7 +27,11 @@ module skp_control #(
     localparam [4:0] DROP_TROUGH = 5'd1;
     localparam [4:0] ADD_PEAK    = 5'd1;
 
-    // Read 32 of every 33 cycles, as the lanes deliver
+    // Read 32 of every 33 cycles, as the lanes deliver, and in the 33rd as
+    // well while both lanes hold two words or more. A lane's writes come in
+    // bunches between its runs of valid-low cycles, and at a fixed pace the
+    // lagging lane's fill would climb by up to a run before its next run,
+    // on top of the skew that the leading lane holds.
     reg [5:0] slot_count;
 
     always @(posedge clock) begin
@@ -39,8 +43,6 @@ module skp_control #(
             slot_count <= slot_count + 6'd1;
         end
     end
-
-    assign read_enable = (slot_count != 6'd32);
 
     // Restart both lanes at once on a fill out of range, which no command
     // brings back. An add and a drop together carry the restart. Bonded
@@ -62,6 +64,9 @@ module skp_control #(
     reg              cooling;
     wire       [4:0] lane_trough = (lane0_fill < lane1_fill) ? lane0_fill : lane1_fill;
     wire       [4:0] lane_peak   = (lane0_fill > lane1_fill) ? lane0_fill : lane1_fill;
+
+    // Catch up in the idle slot
+    assign read_enable = (slot_count != 6'd32) | ((lane_trough >= 5'd2) & (lane_peak <= ELASTIC_DEPTH[4:0]));
 
     always @(posedge clock) begin
         if (reset) begin
