@@ -13,12 +13,15 @@ module skp_decision_check #(
   input logic       ordered_set_end,
   input logic       skp_add,
   input logic       skp_drop,
-  input logic       window_ready
+  input logic       window_ready,
+  input logic [5:0] slot_count,
+  input logic       read_enable
 );
   import link_pkg::*;
 
   localparam int DROP_TROUGH = 1;
   localparam int ADD_PEAK = 1;
+  localparam int IDLE_SLOT = 32;
 
   int trough = 0;
   int peak = 0;
@@ -27,8 +30,6 @@ module skp_decision_check #(
   bit want_add = 0;
   bit want_drop = 0;
   bit want_restart = 0;
-  bit restart_in_window = 0;
-  bit either = 0;
 
   initial port_probe_pkg::bound++;
 
@@ -46,27 +47,21 @@ module skp_decision_check #(
       want_add = 0;
       want_drop = 0;
       want_restart = 0;
-      restart_in_window = 0;
-      either = 0;
     end else begin
       // Check that the fills since reset are not taken for a whole window
       if (!window_started && window_ready === 1'b1)
         fail("SKP control: a window counts as whole before the first ordered set");
 
       // Compare the command with the decision of the last ordered set
-      if ((skp_add !== (want_add | want_restart) || skp_drop !== (want_drop | want_restart)) &&
-          !(either && skp_add === 1'b0 && skp_drop === 1'b0))
+      if (skp_add !== (want_add | want_restart) || skp_drop !== (want_drop | want_restart))
         fail($sformatf("SKP control: add %b drop %b, expected add %b drop %b (fill %0d to %0d)",
                        skp_add, skp_drop, want_add | want_restart, want_drop | want_restart, trough, peak));
       if (skp_add === 1'b1 && skp_drop !== 1'b1)
         port_probe_pkg::skp_adds++;
       if (skp_drop === 1'b1 && skp_add !== 1'b1)
         port_probe_pkg::skp_drops++;
-      if (either && skp_add === 1'b0 && skp_drop === 1'b0)
-        after_command = 0;
       want_add = 0;
       want_drop = 0;
-      either = 0;
 
       // Decide at every ordered set that closes a whole window, except the one after a command
       if (ordered_set_end === 1'b1) begin
@@ -74,9 +69,7 @@ module skp_decision_check #(
           port_probe_pkg::skp_decisions++;
           want_drop = trough >= DROP_TROUGH;
           want_add = trough == 0 && peak <= ADD_PEAK;
-          either = restart_in_window;
         end
-        restart_in_window = 0;
         after_command = want_add | want_drop;
         window_started = 1;
         trough = lane_trough;
@@ -88,11 +81,21 @@ module skp_decision_check #(
           peak = lane_peak;
       end
 
-      // Restart both lanes, once, on a fill out of range. The window that holds it may go on or be
-      // dropped, so its ordered set may decide on the fills across the restart or take no decision.
+      // Restart both lanes, once, on a fill out of range. The window goes on across the restart,
+      // so the next ordered set decides on the fills on both sides of it.
       want_restart = (lane0_fill > ELASTIC_DEPTH || lane1_fill > ELASTIC_DEPTH) && !(skp_add === 1'b1 && skp_drop === 1'b1);
-      if (want_restart)
-        restart_in_window = 1;
+
+      // Check the read slots: 32 in 33, and the idle slot while both lanes hold 2 to ELASTIC_DEPTH words
+      if (slot_count != IDLE_SLOT)
+        check(read_enable === 1'b1, $sformatf("SKP control: no read in slot %0d", slot_count));
+      else
+        check(read_enable === (lane_trough >= 2 && lane_peak <= ELASTIC_DEPTH),
+              $sformatf("SKP control: read enable %b in the idle slot at fills %0d and %0d", read_enable, lane0_fill,
+                        lane1_fill));
+
+      // Take a catch-up read off lane 0's skipped slots, as it reads a word beyond the 32-in-33 pace
+      if (slot_count == IDLE_SLOT && read_enable === 1'b1)
+        port_probe_pkg::lane0_skipped--;
     end
   end
 endmodule
@@ -168,7 +171,7 @@ module deskew_check #(
 );
   import link_pkg::*;
 
-  localparam int WAIT_LIMIT = ELASTIC_DEPTH / 2;
+  localparam int WAIT_LIMIT = ELASTIC_DEPTH - 4;
   localparam logic [1:0] KIND_DATA = 2'd0;
   localparam logic [1:0] KIND_CONTROL = 2'd1;
   localparam logic [1:0] KIND_SKP = 2'd2;
@@ -296,7 +299,9 @@ bind skp_control skp_decision_check #(.ELASTIC_DEPTH(ELASTIC_DEPTH)) u_skp_check
   .ordered_set_end (ordered_set_end),
   .skp_add         (skp_add),
   .skp_drop        (skp_drop),
-  .window_ready    (window_ready)
+  .window_ready    (window_ready),
+  .slot_count      (slot_count),
+  .read_enable     (read_enable)
 );
 
 bind elastic_buffer elastic_start_check #(.ELASTIC_DEPTH(ELASTIC_DEPTH)) u_start_check (

@@ -1033,9 +1033,12 @@ module port_link_tb;
   endtask
 
   // SKP balance over a window. Lane and transmit clocks both carry 32 words in 33 cycles, so the
-  // lane gains (1/rx - 1/tx) * 32/33 words a nanosecond. Drops less adds, less the read slots that an
-  // empty buffer skips, must match that drift less the fill's own change, within the read side's late
-  // view of the write pointer and the PHY's run of valid-low cycles.
+  // lane gains (1/rx - 1/tx) * 32/33 words a nanosecond. The buffers also read in the idle slot while
+  // both lanes hold two words or more, and the checkers take each such catch-up read off lane 0's
+  // skipped read slots, so that count goes negative when the catch-up reads outnumber the slots that
+  // an empty buffer skips. Drops less adds less that net count must match the drift less the fill's
+  // own change, within the read side's late view of the write pointer and the PHY's run of valid-low
+  // cycles.
   realtime skp_window_start;
   int      skp_window_adds;
   int      skp_window_drops;
@@ -1068,11 +1071,11 @@ module port_link_tb;
     fill_change = port_probe_pkg::lane0_fill - skp_window_fill;
     skipped = port_probe_pkg::lane0_skipped - skp_window_skipped;
     tolerance = 3 + cluster;
-    $display("%0.3f ns: lanes at %0d ppm, %0.1f words of drift, %0d SKP drops, %0d adds, %0d read slots skipped, lane 0 fill %0d to %0d",
+    $display("%0.3f ns: lanes at %0d ppm, %0.1f words of drift, %0d SKP drops, %0d adds, %0d read slots skipped less catch-up reads, lane 0 fill %0d to %0d",
              $realtime, ppm, drift, drops, adds, skipped, skp_window_fill, port_probe_pkg::lane0_fill);
     check(drops - adds - skipped >= drift - fill_change - tolerance &&
           drops - adds - skipped <= drift - fill_change + tolerance,
-          $sformatf("%0d SKP drops, %0d adds and %0d skipped slots against %0.1f words of drift and a fill change of %0d",
+          $sformatf("%0d SKP drops, %0d adds and %0d skipped slots less catch-up reads against %0.1f words of drift and a fill change of %0d",
                     drops, adds, skipped, drift, fill_change));
   endtask
 
