@@ -15,13 +15,17 @@ module skp_decision_check #(
   input logic       skp_drop,
   input logic       window_ready,
   input logic [5:0] slot_count,
-  input logic       read_enable
+  input logic       read_enable,
+  input logic       bonded,
+  input logic [4:0] restart_skip
 );
   import link_pkg::*;
 
   localparam int DROP_TROUGH = 1;
   localparam int ADD_PEAK = 1;
   localparam int IDLE_SLOT = 32;
+  localparam int SKIP_REACH = ELASTIC_DEPTH - 3;
+  localparam int NO_SKIP = 31;
 
   int trough = 0;
   int peak = 0;
@@ -30,6 +34,7 @@ module skp_decision_check #(
   bit want_add = 0;
   bit want_drop = 0;
   bit want_restart = 0;
+  int want_skip = -1;
 
   initial port_probe_pkg::bound++;
 
@@ -47,6 +52,7 @@ module skp_decision_check #(
       want_add = 0;
       want_drop = 0;
       want_restart = 0;
+      want_skip = -1;
     end else begin
       // Check that the fills since reset are not taken for a whole window
       if (!window_started && window_ready === 1'b1)
@@ -85,6 +91,12 @@ module skp_decision_check #(
       // so the next ordered set decides on the fills on both sides of it.
       want_restart = (lane0_fill > ELASTIC_DEPTH || lane1_fill > ELASTIC_DEPTH) && !(skp_add === 1'b1 && skp_drop === 1'b1);
 
+      // Check the skip offered for a restart: the emptier lane's fill while bonded lanes are within reach
+      if (want_skip >= 0)
+        check(restart_skip === want_skip[4:0],
+              $sformatf("SKP control: restart skip %0d, expected %0d", restart_skip, want_skip));
+      want_skip = bonded === 1'b1 && lane_peak - lane_trough <= SKIP_REACH ? lane_trough : NO_SKIP;
+
       // Check the read slots: 32 in 33, and the idle slot while both lanes hold 2 to ELASTIC_DEPTH words
       if (slot_count != IDLE_SLOT)
         check(read_enable === 1'b1, $sformatf("SKP control: no read in slot %0d", slot_count));
@@ -110,15 +122,25 @@ module elastic_start_check #(
   input logic       read_hold,
   input logic       running,
   input logic       do_read,
-  input logic [4:0] fill
+  input logic [4:0] fill,
+  input logic       skp_add,
+  input logic       skp_drop,
+  input logic [4:0] restart_skip,
+  input logic [5:0] read_position,
+  input logic [5:0] write_position,
+  input logic [5:0] read_fill
 );
   import link_pkg::*;
 
   localparam int START_LEVEL = 1;
+  localparam int LENGTH = 2 * ELASTIC_DEPTH;
 
   int    lane;
   bit    stopped = 1;
   bit    stop_due = 0;
+  bit    skipped_unread = 0;
+  int    restart_to = -1;
+  bit    restart_keeps = 0;
   string path;
 
   // Tell the lanes apart by the buffer's instance name
@@ -146,6 +168,32 @@ module elastic_start_check #(
       check(fill >= START_LEVEL, $sformatf("%s: reads started at fill %0d, the start level is %0d", path, fill, START_LEVEL));
       port_probe_pkg::restarts[lane]++;
       stopped = 0;
+    end
+
+    // Check where a restart took the read pointer
+    if (read_reset === 1'b0 && restart_to >= 0) begin
+      check(read_position == restart_to,
+            $sformatf("%s: restart took the read pointer to %0d, expected %0d (%s)", path, read_position, restart_to,
+                      restart_keeps ? "skip" : "one below the write pointer"));
+      check(running === restart_keeps, $sformatf("%s: running %b after a restart that %s the lanes paired", path,
+                                                 running, restart_keeps ? "keeps" : "does not keep"));
+    end
+    restart_to = -1;
+
+    // Skip the emptier lane's fill while the SKP control offers a skip, else go one word below the write
+    // pointer seen. A second restart before a read also goes to the write pointer.
+    if (read_reset !== 1'b0) begin
+      skipped_unread = 0;
+    end else if (skp_add === 1'b1 && skp_drop === 1'b1) begin
+      restart_keeps = !skipped_unread && restart_skip <= ELASTIC_DEPTH;
+      if (restart_keeps)
+        restart_to = (int'(read_position) + (int'(restart_skip) < int'(read_fill) ? int'(restart_skip) : int'(read_fill)))
+                     % LENGTH;
+      else
+        restart_to = (int'(write_position) + LENGTH - START_LEVEL) % LENGTH;
+      skipped_unread = restart_keeps;
+    end else if (do_read === 1'b1) begin
+      skipped_unread = 0;
     end
 
     // Count the read slots that lane 0 leaves unused, since each keeps a word in the buffer
@@ -301,17 +349,25 @@ bind skp_control skp_decision_check #(.ELASTIC_DEPTH(ELASTIC_DEPTH)) u_skp_check
   .skp_drop        (skp_drop),
   .window_ready    (window_ready),
   .slot_count      (slot_count),
-  .read_enable     (read_enable)
+  .read_enable     (read_enable),
+  .bonded          (bonded),
+  .restart_skip    (restart_skip)
 );
 
 bind elastic_buffer elastic_start_check #(.ELASTIC_DEPTH(ELASTIC_DEPTH)) u_start_check (
-  .read_clock  (read_clock),
-  .read_reset  (read_reset),
-  .read_enable (read_enable),
-  .read_hold   (read_hold),
-  .running     (running),
-  .do_read     (do_read),
-  .fill        (fill)
+  .read_clock     (read_clock),
+  .read_reset     (read_reset),
+  .read_enable    (read_enable),
+  .read_hold      (read_hold),
+  .running        (running),
+  .do_read        (do_read),
+  .fill           (fill),
+  .skp_add        (skp_add),
+  .skp_drop       (skp_drop),
+  .restart_skip   (restart_skip),
+  .read_position  (read_position),
+  .write_position (write_position),
+  .read_fill      (read_fill)
 );
 
 bind rx_deskew_bond deskew_check #(.ELASTIC_DEPTH(ELASTIC_DEPTH)) u_deskew_check (
