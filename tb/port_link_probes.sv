@@ -14,6 +14,8 @@ module skp_decision_check #(
   input logic       skp_add,
   input logic       skp_drop,
   input logic       window_ready,
+  input logic [4:0] window_trough,
+  input logic [4:0] window_peak,
   input logic [5:0] slot_count,
   input logic       read_enable,
   input logic       bonded,
@@ -57,6 +59,11 @@ module skp_decision_check #(
       // Check that the fills since reset are not taken for a whole window
       if (!window_started && window_ready === 1'b1)
         fail("SKP control: a window counts as whole before the first ordered set");
+
+      // Check the window's trough and peak, which go on across a restart
+      if (window_started && (window_ready !== 1'b1 || window_trough !== trough[4:0] || window_peak !== peak[4:0]))
+        fail($sformatf("SKP control: window ready %b, fill %0d to %0d, expected fill %0d to %0d", window_ready,
+                       window_trough, window_peak, trough, peak));
 
       // Compare the command with the decision of the last ordered set
       if (skp_add !== (want_add | want_restart) || skp_drop !== (want_drop | want_restart))
@@ -348,6 +355,8 @@ bind skp_control skp_decision_check #(.ELASTIC_DEPTH(ELASTIC_DEPTH)) u_skp_check
   .skp_add         (skp_add),
   .skp_drop        (skp_drop),
   .window_ready    (window_ready),
+  .window_trough   (trough),
+  .window_peak     (peak),
   .slot_count      (slot_count),
   .read_enable     (read_enable),
   .bonded          (bonded),
