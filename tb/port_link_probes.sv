@@ -112,7 +112,7 @@ module skp_decision_check #(
               $sformatf("SKP control: read enable %b in the idle slot at fills %0d and %0d", read_enable, lane0_fill,
                         lane1_fill));
 
-      // Take a catch-up read off lane 0's skipped slots, as it reads a word beyond the 32-in-33 pace
+      // Take each catch-up slot off lane 0's skipped slots, since a read in it is beyond the 32-in-33 pace
       if (slot_count == IDLE_SLOT && read_enable === 1'b1)
         port_probe_pkg::lane0_skipped--;
     end
