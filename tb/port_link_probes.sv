@@ -13,12 +13,21 @@ module skp_decision_check #(
   input logic       ordered_set_end,
   input logic       skp_add,
   input logic       skp_drop,
-  input logic       window_ready
+  input logic       window_ready,
+  input logic [4:0] window_trough,
+  input logic [4:0] window_peak,
+  input logic [5:0] slot_count,
+  input logic       read_enable,
+  input logic       bonded,
+  input logic [4:0] restart_skip
 );
   import link_pkg::*;
 
   localparam int DROP_TROUGH = 1;
   localparam int ADD_PEAK = 1;
+  localparam int IDLE_SLOT = 32;
+  localparam int SKIP_REACH = ELASTIC_DEPTH - 3;
+  localparam int NO_SKIP = 31;
 
   int trough = 0;
   int peak = 0;
@@ -27,8 +36,7 @@ module skp_decision_check #(
   bit want_add = 0;
   bit want_drop = 0;
   bit want_restart = 0;
-  bit restart_in_window = 0;
-  bit either = 0;
+  int want_skip = -1;
 
   initial port_probe_pkg::bound++;
 
@@ -46,27 +54,27 @@ module skp_decision_check #(
       want_add = 0;
       want_drop = 0;
       want_restart = 0;
-      restart_in_window = 0;
-      either = 0;
+      want_skip = -1;
     end else begin
       // Check that the fills since reset are not taken for a whole window
       if (!window_started && window_ready === 1'b1)
         fail("SKP control: a window counts as whole before the first ordered set");
 
+      // Check the window's trough and peak, which go on across a restart
+      if (window_started && (window_ready !== 1'b1 || window_trough !== trough[4:0] || window_peak !== peak[4:0]))
+        fail($sformatf("SKP control: window ready %b, fill %0d to %0d, expected fill %0d to %0d", window_ready,
+                       window_trough, window_peak, trough, peak));
+
       // Compare the command with the decision of the last ordered set
-      if ((skp_add !== (want_add | want_restart) || skp_drop !== (want_drop | want_restart)) &&
-          !(either && skp_add === 1'b0 && skp_drop === 1'b0))
+      if (skp_add !== (want_add | want_restart) || skp_drop !== (want_drop | want_restart))
         fail($sformatf("SKP control: add %b drop %b, expected add %b drop %b (fill %0d to %0d)",
                        skp_add, skp_drop, want_add | want_restart, want_drop | want_restart, trough, peak));
       if (skp_add === 1'b1 && skp_drop !== 1'b1)
         port_probe_pkg::skp_adds++;
       if (skp_drop === 1'b1 && skp_add !== 1'b1)
         port_probe_pkg::skp_drops++;
-      if (either && skp_add === 1'b0 && skp_drop === 1'b0)
-        after_command = 0;
       want_add = 0;
       want_drop = 0;
-      either = 0;
 
       // Decide at every ordered set that closes a whole window, except the one after a command
       if (ordered_set_end === 1'b1) begin
@@ -74,9 +82,7 @@ module skp_decision_check #(
           port_probe_pkg::skp_decisions++;
           want_drop = trough >= DROP_TROUGH;
           want_add = trough == 0 && peak <= ADD_PEAK;
-          either = restart_in_window;
         end
-        restart_in_window = 0;
         after_command = want_add | want_drop;
         window_started = 1;
         trough = lane_trough;
@@ -88,11 +94,27 @@ module skp_decision_check #(
           peak = lane_peak;
       end
 
-      // Restart both lanes, once, on a fill out of range. The window that holds it may go on or be
-      // dropped, so its ordered set may decide on the fills across the restart or take no decision.
+      // Restart both lanes, once, on a fill out of range. The window goes on across the restart,
+      // so the next ordered set decides on the fills on both sides of it.
       want_restart = (lane0_fill > ELASTIC_DEPTH || lane1_fill > ELASTIC_DEPTH) && !(skp_add === 1'b1 && skp_drop === 1'b1);
-      if (want_restart)
-        restart_in_window = 1;
+
+      // Check the skip offered for a restart: the emptier lane's fill while bonded lanes are within reach
+      if (want_skip >= 0)
+        check(restart_skip === want_skip[4:0],
+              $sformatf("SKP control: restart skip %0d, expected %0d", restart_skip, want_skip));
+      want_skip = bonded === 1'b1 && lane_peak - lane_trough <= SKIP_REACH ? lane_trough : NO_SKIP;
+
+      // Check the read slots: 32 in 33, and the idle slot while both lanes hold 2 to ELASTIC_DEPTH words
+      if (slot_count != IDLE_SLOT)
+        check(read_enable === 1'b1, $sformatf("SKP control: no read in slot %0d", slot_count));
+      else
+        check(read_enable === (lane_trough >= 2 && lane_peak <= ELASTIC_DEPTH),
+              $sformatf("SKP control: read enable %b in the idle slot at fills %0d and %0d", read_enable, lane0_fill,
+                        lane1_fill));
+
+      // Take each catch-up slot off lane 0's skipped slots, since a read in it is beyond the 32-in-33 pace
+      if (slot_count == IDLE_SLOT && read_enable === 1'b1)
+        port_probe_pkg::lane0_skipped--;
     end
   end
 endmodule
@@ -107,15 +129,25 @@ module elastic_start_check #(
   input logic       read_hold,
   input logic       running,
   input logic       do_read,
-  input logic [4:0] fill
+  input logic [4:0] fill,
+  input logic       skp_add,
+  input logic       skp_drop,
+  input logic [4:0] restart_skip,
+  input logic [5:0] read_position,
+  input logic [5:0] write_position,
+  input logic [5:0] read_fill
 );
   import link_pkg::*;
 
   localparam int START_LEVEL = 1;
+  localparam int LENGTH = 2 * ELASTIC_DEPTH;
 
   int    lane;
   bit    stopped = 1;
   bit    stop_due = 0;
+  bit    skipped_unread = 0;
+  int    restart_to = -1;
+  bit    restart_keeps = 0;
   string path;
 
   // Tell the lanes apart by the buffer's instance name
@@ -145,6 +177,32 @@ module elastic_start_check #(
       stopped = 0;
     end
 
+    // Check where a restart took the read pointer
+    if (read_reset === 1'b0 && restart_to >= 0) begin
+      check(read_position == restart_to,
+            $sformatf("%s: restart took the read pointer to %0d, expected %0d (%s)", path, read_position, restart_to,
+                      restart_keeps ? "skip" : "one below the write pointer"));
+      check(running === restart_keeps, $sformatf("%s: running %b after a restart that %s the lanes paired", path,
+                                                 running, restart_keeps ? "keeps" : "does not keep"));
+    end
+    restart_to = -1;
+
+    // Skip the emptier lane's fill while the SKP control offers a skip, else go one word below the write
+    // pointer seen. A second restart before a read also goes to the write pointer.
+    if (read_reset !== 1'b0) begin
+      skipped_unread = 0;
+    end else if (skp_add === 1'b1 && skp_drop === 1'b1) begin
+      restart_keeps = !skipped_unread && restart_skip <= ELASTIC_DEPTH;
+      if (restart_keeps)
+        restart_to = (int'(read_position) + (int'(restart_skip) < int'(read_fill) ? int'(restart_skip) : int'(read_fill)))
+                     % LENGTH;
+      else
+        restart_to = (int'(write_position) + LENGTH - START_LEVEL) % LENGTH;
+      skipped_unread = restart_keeps;
+    end else if (do_read === 1'b1) begin
+      skipped_unread = 0;
+    end
+
     // Count the read slots that lane 0 leaves unused, since each keeps a word in the buffer
     if (lane == 0 && read_reset === 1'b0 && read_enable === 1'b1 && do_read !== 1'b1)
       port_probe_pkg::lane0_skipped++;
@@ -168,7 +226,7 @@ module deskew_check #(
 );
   import link_pkg::*;
 
-  localparam int WAIT_LIMIT = ELASTIC_DEPTH / 2;
+  localparam int WAIT_LIMIT = ELASTIC_DEPTH - 4;
   localparam logic [1:0] KIND_DATA = 2'd0;
   localparam logic [1:0] KIND_CONTROL = 2'd1;
   localparam logic [1:0] KIND_SKP = 2'd2;
@@ -296,17 +354,29 @@ bind skp_control skp_decision_check #(.ELASTIC_DEPTH(ELASTIC_DEPTH)) u_skp_check
   .ordered_set_end (ordered_set_end),
   .skp_add         (skp_add),
   .skp_drop        (skp_drop),
-  .window_ready    (window_ready)
+  .window_ready    (window_ready),
+  .window_trough   (trough),
+  .window_peak     (peak),
+  .slot_count      (slot_count),
+  .read_enable     (read_enable),
+  .bonded          (bonded),
+  .restart_skip    (restart_skip)
 );
 
 bind elastic_buffer elastic_start_check #(.ELASTIC_DEPTH(ELASTIC_DEPTH)) u_start_check (
-  .read_clock  (read_clock),
-  .read_reset  (read_reset),
-  .read_enable (read_enable),
-  .read_hold   (read_hold),
-  .running     (running),
-  .do_read     (do_read),
-  .fill        (fill)
+  .read_clock     (read_clock),
+  .read_reset     (read_reset),
+  .read_enable    (read_enable),
+  .read_hold      (read_hold),
+  .running        (running),
+  .do_read        (do_read),
+  .fill           (fill),
+  .skp_add        (skp_add),
+  .skp_drop       (skp_drop),
+  .restart_skip   (restart_skip),
+  .read_position  (read_position),
+  .write_position (write_position),
+  .read_fill      (read_fill)
 );
 
 bind rx_deskew_bond deskew_check #(.ELASTIC_DEPTH(ELASTIC_DEPTH)) u_deskew_check (
