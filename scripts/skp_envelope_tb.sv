@@ -16,7 +16,7 @@ module skp_envelope_tb #(
   int idle_blocks = 240;
   int run_us = 60;
   bit trace = 0;
-  int rx_period_ps;
+  longint rx_period_fs;
   int tx_period_ps = 3200;
 
   logic tx_clock = 0;
@@ -37,8 +37,8 @@ module skp_envelope_tb #(
     void'($value$plusargs("idle_blocks=%d", idle_blocks));
     void'($value$plusargs("run_us=%d", run_us));
     trace = $test$plusargs("trace");
-    rx_period_ps = int'(3200.0 / (1.0 + ppm * 1.0e-6));
-    $display("skp harness: depth %0d, %0d ppm, runs of %0d, skew %0d, lane 0 run phase %0d, lane 1 run phase %0d",
+    rx_period_fs = longint'(3.2e6 / (1.0 + ppm * 1.0e-6));
+    $display("skp harness: depth %0d, %0d ppm, runs of %0d, lane 1 starting %0d valid cycles after lane 0, lane 0 run phase %0d, lane 1 run phase %0d",
              DEPTH, ppm, cluster, skew, lane0_run_phase, lane1_run_phase);
   end
 
@@ -51,11 +51,23 @@ module skp_envelope_tb #(
     end
   end
 
+  // Round each half period to whole picoseconds from a running count, so the mean period is exact
+  longint elapsed_fs[2] = '{0, 0};
+  longint elapsed_ps[2] = '{0, 0};
+
+  function automatic longint half_ps(input int lane, input bit second);
+    longint step;
+    elapsed_fs[lane] += second ? rx_period_fs - rx_period_fs / 2 : rx_period_fs / 2;
+    step = (elapsed_fs[lane] + 500) / 1000 - elapsed_ps[lane];
+    elapsed_ps[lane] += step;
+    return step;
+  endfunction
+
   initial begin
     #1;
     forever begin
-      #((rx_period_ps / 2) * 1ps) rx0_clock = 1;
-      #((rx_period_ps - rx_period_ps / 2) * 1ps) rx0_clock = 0;
+      #(half_ps(0, 0) * 1ps) rx0_clock = 1;
+      #(half_ps(0, 1) * 1ps) rx0_clock = 0;
     end
   end
 
@@ -63,8 +75,8 @@ module skp_envelope_tb #(
     #1;
     #(phase_ps * 1ps);
     forever begin
-      #((rx_period_ps / 2) * 1ps) rx1_clock = 1;
-      #((rx_period_ps - rx_period_ps / 2) * 1ps) rx1_clock = 0;
+      #(half_ps(1, 0) * 1ps) rx1_clock = 1;
+      #(half_ps(1, 1) * 1ps) rx1_clock = 0;
     end
   end
 
@@ -89,10 +101,8 @@ module skp_envelope_tb #(
     return result;
   endfunction
 
-  // Transmitter: a word pair in 32 of every 33 cycles, idle blocks first, a SKP
-  // ordered set after every 40 data blocks. Data words carry their index.
+  // Transmitter: idle blocks first, a SKP ordered set after every 40 data blocks; data words carry their index
   localparam logic [31:0] SKP_WORD = 32'hCCCC_CCCC;
-  longint      made_cycles = 0;
   longint      word_index = 0;
   int          position = 0;
   int          data_blocks = 0;
@@ -101,69 +111,67 @@ module skp_envelope_tb #(
   logic [22:0] lfsr[2] = '{23'h1DBFBC, 23'h1DBFBC};
   logic [3:0]  queue_header[2][$];
   logic [31:0] queue_data[2][$];
-  longint      queue_stamp[2][$];
   longint      first_counted = -1;
 
-  always @(posedge rx0_clock) begin
+  task automatic make_pair();
     logic [3:0]  header;
-    logic [31:0] data[2];
-    if (sending) begin
-      made_cycles++;
-      if (made_cycles % 33 != 0) begin
-        if (position == 0) begin
-          block_skp = data_blocks >= 40;
-          if (block_skp)
-            data_blocks = 0;
-          else
-            data_blocks++;
-          blocks++;
-        end
-        header = position != 0 ? 4'd0 : block_skp ? 4'b0011 : 4'b1100;
-        for (int lane = 0; lane < 2; lane++) begin
-          if (!block_skp) begin
-            data[lane] = scramble(lfsr[lane], {lane[0], word_index[30:0]});
-          end else if (position == 3) begin
-            data[lane] = {1'b0, lfsr[lane], 8'h33};
-          end else begin
-            data[lane] = SKP_WORD;
-          end
-          queue_header[lane].push_back(header);
-          queue_data[lane].push_back(data[lane]);
-          queue_stamp[lane].push_back(made_cycles);
-        end
-        if (!block_skp) begin
-          if (blocks > idle_blocks && first_counted < 0)
-            first_counted = word_index;
-          word_index++;
-        end
-        position = (position + 1) % 4;
-      end
+    logic [31:0] data;
+    if (position == 0) begin
+      block_skp = data_blocks >= 40;
+      if (block_skp)
+        data_blocks = 0;
+      else
+        data_blocks++;
+      blocks++;
     end
-  end
+    header = position != 0 ? 4'd0 : block_skp ? 4'b0011 : 4'b1100;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (!block_skp)
+        data = scramble(lfsr[lane], {lane[0], word_index[30:0]});
+      else if (position == 3)
+        data = {1'b0, lfsr[lane], 8'h33};
+      else
+        data = SKP_WORD;
+      queue_header[lane].push_back(header);
+      queue_data[lane].push_back(data);
+    end
+    if (!block_skp) begin
+      if (blocks > idle_blocks && first_counted < 0)
+        first_counted = word_index;
+      word_index++;
+    end
+    position = (position + 1) % 4;
+  endtask
 
-  // Lanes: each sends its words no earlier than a fixed delay after they were
-  // made, plus the skew on lane 1, and is low in a run once a period
-  longint lane_cycles[2] = '{0, 0};
+  // Lanes: valid is low only in the lane's own runs of cluster cycles, one every 33 * cluster cycles. Lane
+  // k's n-th valid cycle carries its word n, and lane 1 starts once lane 0 has sent skew + 1 words. A pair is
+  // made whenever the lane that runs ahead has no word left.
+  longint      lane_cycles[2] = '{0, 0};
+  longint      lane_sent[2] = '{0, 0};
+  bit          lane_started[2] = '{0, 0};
   logic [31:0] pipe_data[2];
   logic [3:0]  pipe_header[2];
   logic        pipe_valid[2] = '{0, 0};
 
   task automatic lane_send(input int lane);
-    int     period;
-    longint delay;
-    bit     low;
-    period = 33 * cluster;
+    bit low;
     lane_cycles[lane]++;
-    low = ((lane_cycles[lane] + (lane == 1 ? lane1_run_phase : lane0_run_phase)) % period) < cluster;
-    delay = cluster + 1 + (lane == 1 ? skew : 0);
+    low = ((lane_cycles[lane] + (lane == 1 ? lane1_run_phase : lane0_run_phase)) % (33 * cluster)) < cluster;
     pipe_valid[lane] <= 0;
     pipe_header[lane] <= 0;
-    if (!low && queue_stamp[lane].size() > 0 && queue_stamp[lane][0] + delay <= made_cycles) begin
-      pipe_valid[lane] <= 1;
-      pipe_header[lane] <= queue_header[lane].pop_front();
-      pipe_data[lane] <= queue_data[lane].pop_front();
-      void'(queue_stamp[lane].pop_front());
+    if (low)
+      return;
+    if (!lane_started[lane]) begin
+      if (lane == 1 && lane_sent[0] <= skew)
+        return;
+      lane_started[lane] = 1;
     end
+    if (queue_header[lane].size() == 0)
+      make_pair();
+    pipe_valid[lane] <= 1;
+    pipe_header[lane] <= queue_header[lane].pop_front();
+    pipe_data[lane] <= queue_data[lane].pop_front();
+    lane_sent[lane]++;
   endtask
 
   always @(posedge rx0_clock) if (sending) lane_send(0);
