@@ -124,7 +124,9 @@ Transmit clock side of the receive path, one per port:
      - function
    * - ``skp_control``
      - transmit
-     - reads both buffers 32 cycles in 33; keeps the lowest and the highest
+     - reads both buffers in 32 cycles of every 33, and in the 33rd as well
+       while both lanes hold two words or more and neither fill is above the
+       depth; keeps the lowest and the highest
        fill of both lanes between two ordered sets and, at the second, sends
        one drop to both lanes when the lowest stayed at 1 or more, or one
        add when both buffers ran empty and neither held more than one word;
@@ -132,14 +134,14 @@ Transmit clock side of the receive path, one per port:
        before the command was carried out; sends an add and a drop together,
        the restart, when either fill is out of range, with the emptier
        lane's fill as the words that both lanes skip while the lanes are
-       bonded and within reach; decides the window that holds a restart as
-       any other
+       bonded and within reach; keeps the window across a restart and
+       decides it at the next ordered set as any other
    * - ``rx_deskew_bond``
      - transmit
      - holds the earlier lane at its SKPEND until the other lane reaches
-       its own, gives up after ``ELASTIC_DEPTH``/2 cycles and tries again
+       its own, gives up after ``ELASTIC_DEPTH`` - 4 cycles and tries again
        at the next ordered set; ends the set in place when bonded lanes
-       meet a SKPEND on one lane and a lost one on the other (release 1.1);
+       meet a SKPEND on one lane and a lost one on the other;
        pairs data words only while both lanes carry data, lane 0 in bits
        31:0 of 64, and only while bonded, from an aligned SKPEND until the
        lanes differ in valid or in kind
@@ -163,8 +165,11 @@ paired with word N of the other, so the difference between the words read
 on the two lanes stays constant. Bonding is dropped when the lanes differ
 in one slot: a word on one lane and none on the other, or a data word on
 one lane and another kind on the other. A lane held for
-``ELASTIC_DEPTH``/2 cycles is let go without an alignment, and the next
-ordered set tries again.
+``ELASTIC_DEPTH`` - 4 cycles (12 at depth 16) is let go without an
+alignment, and the next ordered set tries again. The limit is the depth
+less the three words in flight through the write pointer's synchronizer
+and one more, so a hold after a restart can take up a run plus the skew
+inside the receive tolerance (see `Design plan`, Elastic depth).
 
 A lane can lose its SKPEND to a bit error. Its receiver then closes the
 ordered set on the word that should have been the SKPEND and passes it on as
@@ -175,39 +180,25 @@ because only data words advance it. The deskew handles this as follows.
    :header-rows: 1
 
    * - case
-     - release 1.0
-     - release 1.1
+     - behaviour
    * - lanes bonded, SKPEND on one lane, in the same slot a control word
        that closes the other lane's ordered set
-     - the SKPEND lane is held for ``ELASTIC_DEPTH``/2 cycles (8) and let
-       go, which leaves the lanes eight words apart, more than depth 16
-       holds; at one word of skew the lane that was held overflows at the
-       next ordered set and the lanes align again at the third (about
-       1.1 us later); at seven words of skew both lanes overflow and the
-       lanes align again only at the fourth (about 1.7 us later); the link
-       recovers through a replay
      - the set ends in that slot as if both SKPENDs had been read: no lane
        is held, ``ordered_set_end`` is raised so that the SKP decision is
        taken as usual, the lanes stay bonded with the alignment that they
        had, and no word is lost
    * - lanes not bonded (the first ordered set after lock, or after a
        mismatch), one SKPEND lost
-     - hold and give up as above; at three words of skew the next
-       ordered set aligns the lanes, but at five to seven words both
-       buffers go out of range once and the lanes align only after four or
-       five give-ups, about 1.3 us after the link starts, so words sent in
-       that time are lost (see the known weaknesses in the README)
-     - unchanged from release 1.0
+     - the lane with the SKPEND is held up to the limit and let go, and
+       the next ordered set aligns the lanes
    * - both lanes lose the SKPEND of one set
      - no lane is held, the lanes stay bonded, and that set's SKP decision
        is not taken
-     - unchanged from release 1.0
 
-The case of release 1.1 does not depend on the lane skew or the clock
-offset, because bonded lanes read each slot together and the skew stays in
-the fills. It holds at seven words of skew with single valid-low cycles at
-both ends of ±300 ppm, and with a run of valid-low cycles inside the ordered
-set, which skips the same slots on both lanes.
+The bonded case does not depend on the lane skew or the clock offset,
+because bonded lanes read each slot together and the skew stays in the
+fills. It also holds with a run of valid-low cycles inside the ordered set,
+which skips the same slots on both lanes.
 
 Core path, on the gated ``core_clk``:
 
