@@ -120,36 +120,46 @@ under its planned size. Release 1.4's partition synthesizes to
 
 A PHY may bunch its valid-low cycles, one in 33 on average, into runs of
 several, on each lane at its own phase. Both lanes are read in the same
-slots, 32 in 33, so a run of N takes that lane's fill down by up to N, and
-the fill climbs back over the rest of the run period. An empty buffer only
-skips a read slot on both lanes, and the SKP control drops a SKP word after
-a window in which neither lane ran empty, so the emptier lane touches empty
-about once a run period. The fuller lane holds the emptier lane's fill plus
-the words by which the lanes stand apart, so it peaks near the run plus the
-skew and a word, with up to three more words in flight through the write
-pointer's synchronizer. A buffer whose fill passes the depth loses words,
-and both buffers restart. While the lanes are bonded and within reach of
-each other, both skip the emptier lane's fill and stay paired, so the port
-receives again from the next word on. Otherwise each buffer restarts at its
-own write pointer and the deskew pairs the lanes again at the next SKPEND.
-A packet that the gap cuts reaches the framer damaged and a packet inside
-it is lost whole, as on the wire, and a header lost whole comes back with
-the partner's replay on its pending timer (see `Retry and credit
-tracker`, Timers).
+slots, 32 in every 33, and in the 33rd as well while both lanes hold two
+words or more and neither fill is above the depth. A run of N takes that
+lane's fill down by up to N while the reads stop on both lanes. The extra
+read lets the lagging lane's fill come down again after each of the
+leading lane's runs, so it does not climb by a run between its own runs.
+The SKP control drops a SKP word after a window in which neither lane ran
+empty. The fuller lane holds the emptier lane's fill plus the words by
+which the lanes stand apart, so it peaks near the run plus the skew and a
+word, with up to three more words in flight through the write pointer's
+synchronizer.
+
+A buffer whose fill passes the depth loses words, and both buffers
+restart. While the lanes are bonded and within reach of each other, both
+skip the emptier lane's fill and stay paired, so the port receives again
+from the next word on. Otherwise each buffer restarts at its own write
+pointer and the deskew pairs the lanes again at the next SKPEND, holding
+the earlier lane for up to ``ELASTIC_DEPTH`` - 4 cycles. The SKP control's
+window is kept across a restart. A packet that the gap cuts reaches the
+framer damaged and a packet inside it is lost whole, as on the wire, and a
+header lost whole comes back with the partner's replay on its pending
+timer (see `Retry and credit tracker`, Timers).
 
 The table gives, for each depth and run length, the largest lane skew at
-which nothing is damaged or lost at +300 and -300 ppm at every phase of
-both lanes' runs. Lane 1's runs are placed at every cycle of the run period
-after lane 0's, and lane 0's runs at four phases against the link start,
-the read slots and the ordered sets. Each run starts at reset, locks on 240
-idle blocks with a SKP ordered set after every 40 data blocks, and runs for
-40 us. A run fails on a damaged or lost word, a restart, a deskew give-up or
-a stalled stream, also during the idle blocks. The figures come from ``make
-skp-envelope SKP_DEPTH=D SKP_EXPECT= SKP_FROM=...``, which runs the receive
-path in its own harness with the RTL unchanged. The skews of a run length
-were run upward from the skew given in ``SKP_FROM`` (at most two below the
-figure) until one failed. A dash marks a run length that fails without
-skew.
+which nothing is damaged or lost and no buffer restarts at +300 and -300
+ppm, at every phase of both lanes' runs. Each lane's valid is low only in
+its own runs of N cycles, one run every 33 x N cycles, and lane 1 starts
+the given number of valid cycles after lane 0. Lane 1's runs are placed at
+every cycle of the run period after lane 0's, and lane 0's runs at four
+phases against the link start, the read slots and the ordered sets. Each
+run starts at reset, locks on 240 idle blocks with a SKP ordered set after
+every 40 data blocks, and runs for 40 us. A run fails on a damaged or lost
+word, a restart, a deskew give-up or a stalled stream, also during the idle
+blocks. The figures come from ``make skp-envelope SKP_DEPTH=D SKP_EXPECT=
+SKP_RUNS=1,2,4,6,8,10``, which runs the receive path in its own harness
+with the RTL unchanged. Every figure passes at every phase, and the skew
+above it fails at some phase. At depth 16 every skew from 0 up was run at
+every phase. At the smaller depths the skews below a figure were run with
+lane 1's runs at every eleventh of the period and lane 0's at two phases
+(``SKP_LANE1_STEPS=11 SKP_LANE0_COUNT=2``). A dash marks a run length that
+fails without skew, and runs of 12 fail without skew at every depth.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +170,7 @@ skew.
      - run 4
      - run 6
      - run 8
+     - run 10
      - run + skew at every phase
    * - 16
      - 10
@@ -167,44 +178,49 @@ skew.
      - 7
      - 5
      - 3
+     - 1
      - 11
    * - 14
      - 8
      - 7
      - 5
      - 3
+     - 1
      - -
-     - 9, runs up to 6
+     - 9
    * - 12
      - 6
      - 5
      - 3
+     - 1
      - -
      - -
-     - 7, runs up to 4
+     - 7
    * - 10
      - 4
      - 3
      - 1
      - -
      - -
-     - 5, runs up to 4
+     - -
+     - 5
    * - 8
      - 2
      - 1
      - -
      - -
      - -
-     - 3, runs up to 2
+     - -
+     - 3
 
-Depth 16 therefore takes runs of N valid-low cycles with up to 11 - N words
-of lane skew, at any phase of either lane's runs. One more word of skew
-fails at a few phases only, by a restart while the link starts, before the
-SKP control has decided on a whole window.
+A buffer of depth D therefore takes runs of N valid-low cycles on each lane
+with up to D - 5 - N words of lane skew, at every phase of either lane's
+runs and at both ends of ±300 ppm. At depth 16 that is a run plus skew of
+11 words, within the deskew's hold of 12 cycles.
 
-``make skp-envelope`` without settings runs depth 16 at the skews of the
-table and the skew above each, with lane 1's runs at every cycle and lane
-0's at four phases, and ``SKP_EXPECT`` holds it to the table's row.
+``make skp-envelope`` without settings runs depth 16 at every skew from 0
+to one above each figure of the table's row, with lane 1's runs at every
+cycle and lane 0's at four phases, and ``SKP_EXPECT`` holds it to that row.
 ``SKP_BENCH=1`` runs the partition's bench instead of the harness, one
 simulation a point.
 

@@ -131,19 +131,20 @@ lock-loop:
 	  $(CHECK_STA) scripts/lock_loop.tcl 2>&1 | tee $(CHECKS_WORK)/lock_loop/port_link.log
 
 # Receive tolerance at ELASTIC_DEPTH SKP_DEPTH: the receive path (lane
-# receivers, elastic buffers, SKP control, deskew) in its own harness over
-# runs of valid-low cycles and lane skew, with lane 1's runs at every cycle of
-# the period after lane 0's (SKP_LANE1_STEPS=N: every 1/N) and lane 0's at
+# receivers, elastic buffers, SKP control, deskew) in its own harness, each
+# lane's valid low only in its own runs and lane 1 starting the skew in
+# valid cycles after lane 0. Lane 1's runs go at every cycle of the period
+# after lane 0's (SKP_LANE1_STEPS=N: every 1/N) and lane 0's at
 # SKP_LANE0_COUNT phases, at +300 and -300 ppm. The skews of a run length
-# go upward from SKP_FROM until one fails. SKP_EXPECT lists run:skew pairs
-# that must pass at every offset and phase, the figures of Design plan,
-# Elastic depth; by default each run length starts at its figure, so the
-# skew above it is run too. SKP_BENCH=1 runs the partition bench instead.
-SKP_EXPECT       ?= 1:10,2:9,4:7,6:5,8:3
+# go upward from SKP_FROM, or from 0, until one fails. SKP_EXPECT lists
+# run:skew pairs that must pass at every offset and phase, the depth-16 row
+# of Design plan, Elastic depth. SKP_BENCH=1 runs the partition bench
+# instead.
+SKP_EXPECT       ?= 1:10,2:9,4:7,6:5,8:3,10:1
 SKP_DEPTH        ?= 16
-SKP_RUNS         ?= 1,2,4,6,8
+SKP_RUNS         ?= 1,2,4,6,8,10
 SKP_SKEWS        ?= 0,1,2,3,4,5,6,7,8,9,10,11,12
-SKP_FROM         ?= $(SKP_EXPECT)
+SKP_FROM         ?=
 SKP_LANE1_STEPS  ?= 0
 SKP_LANE0_COUNT  ?= 4
 SKP_RUN_US       ?= 40
