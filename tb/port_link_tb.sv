@@ -429,6 +429,25 @@ module port_link_tb;
     clock_on_before = {clock_on_before[0], wake_clock_on === 1'b1};
   end
 
+  // Exits from U1 or U2 while the power test holds the link there
+  bit   hold_low_power = 0;
+  int   low_power_exits = 0;
+  logic [2:0] held_state = STATE_U0;
+
+  always @(posedge core_clk) begin
+    if (hold_low_power) begin
+      if ((held_state === STATE_U1 || held_state === STATE_U2) && status_link_state !== STATE_U1 &&
+          status_link_state !== STATE_U2) begin
+        low_power_exits++;
+        $display("%0.3f ns: link left state %0d for %0d while held in U1 or U2", $realtime, held_state,
+                 status_link_state);
+      end
+      held_state = status_link_state;
+    end else begin
+      held_state = STATE_U0;
+    end
+  end
+
   // Line rate over a window, both directions
   longint window_rx_busy;
   longint window_rx_idle;
@@ -1759,8 +1778,32 @@ module port_link_tb;
     engine_sends(3, 0, 1024);
     drain(20000);
 
-    // Device wake from U2
+    // Resume written in U0 with no entry under way
+    engine.config_write(REG_CONTROL, 24'd0);
+    wait_core(400);
+    begin
+      int requests;
+      requests = phy.partner.low_power_requests;
+      check(status_link_state === STATE_U0, $sformatf("link state %0d before the resume written in U0",
+                                                      status_link_state));
+      engine.config_write(REG_CONTROL, CONTROL_RESUME);
+      wait_core(1000);
+      check(status_link_state === STATE_U0 && phy.partner.low_power_requests == requests,
+            $sformatf("link state %0d and %0d LGO_U after a resume written in U0, expected U0 and none",
+                      status_link_state, phy.partner.low_power_requests - requests));
+      $display("%0.3f ns: resume written in U0 with no entry under way", $realtime);
+    end
+
+    // Device wake from U2, the resume in U0 dropped: no exit from U1 or U2 until the device's LFPS
+    low_power_exits = 0;
+    hold_low_power = 1;
     enter_u2("U2 before device wake");
+    wait_core(1500);
+    hold_low_power = 0;
+    check(low_power_exits == 0 && status_link_state === STATE_U2,
+          $sformatf("link left U1 or U2 %0d times before the device's wake and is in state %0d: the resume written in U0 with no entry under way was kept",
+                    low_power_exits, status_link_state));
+    $display("%0.3f ns: U2 held 1500 cycles after a resume in U0, %0d exits", $realtime, low_power_exits);
     device_wake(wake_ns);
     $display("FIGURE wake_ns %0d", int'(wake_ns + 0.5));
     wait_state(STATE_U0, 20000, "device wake");
