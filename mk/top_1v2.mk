@@ -12,7 +12,7 @@ TOP_1V2_ARGS           = LEVEL=link_top FLOW_CONFIG=flow/link_top_1v2/config.mk 
 TOP_1V2_MAKE           = $(MAKE) --no-print-directory $(TOP_1V2_ARGS) BUILD=$(TOP_1V2_BUILD)
 TOP_1V2_STAGE         ?= finish
 
-.PHONY: top-1v2-eco top-1v2-eco-stages top-1v2 top-1v2-layout top-1v2-trim top-1v2-trim-stages top-1v2-pads top-1v2-pad-stages top-1v2-needs
+.PHONY: top-1v2-clock top-1v2-clock-stages top-1v2-eco top-1v2-eco-stages top-1v2 top-1v2-layout top-1v2-trim top-1v2-trim-stages top-1v2-pads top-1v2-pad-stages top-1v2-needs
 
 # The layout to GDS, then the hold strings that its routed wires do not
 # need taken out, and pads where that or routing left an end short of hold
@@ -20,6 +20,7 @@ top-1v2: top-1v2-layout
 	$(MAKE) --no-print-directory top-1v2-trim
 	$(MAKE) --no-print-directory top-1v2-pads
 	$(MAKE) --no-print-directory top-1v2-eco
+	$(MAKE) --no-print-directory top-1v2-clock
 
 top-1v2-layout:
 	$(MAKE) --no-print-directory $(TOP_1V2_ARGS) BUILD=$(TOP_1V2_LAYOUT) $(TOP_1V2_STAGE)
@@ -128,6 +129,28 @@ top-1v2-eco:
 top-1v2-eco-stages:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top_setup_eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SDC=$(abspath constraints/link_top.func.sdc) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	$(ORFS) do-6_report
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) do-gds
+
+# Leaf clock nets with a register clock pin near the slew limit at TT,
+# mended on the routed top by moving their buffer to the middle of the
+# sinks in a larger cell. The move shifts the clock at those sinks, so the
+# ends that it leaves short of hold get pads, and every end is timed again.
+CLOCK_ECO_SLEW ?= 55
+CLOCK_ECO_CELL ?= BUFx16f_ASAP7_75t_SL
+top-1v2-clock:
+	cp $(TOP_1V2_RESULTS)/6_final.odb $(TOP_1V2_RESULTS)/6_clock_start.odb
+	cp $(TOP_1V2_RESULTS)/6_final.sdc $(TOP_1V2_RESULTS)/6_1_fill.sdc
+	$(TOP_1V2_MAKE) top-1v2-clock-stages
+	$(TOP_1V2_MAKE) HOLD_ENDS_ROUND=5 HOLD_ENDS_PADS=1 hold-ends
+	$(MAKE) --no-print-directory top-1v2-pad-round PAD_ROUND=5
+	$(TOP_1V2_MAKE) HOLD_ENDS_ROUND=6 HOLD_ENDS_MARGIN=$(HOLD_ENDS_CHECK_MARGIN) HOLD_ENDS_EXPECT_NONE=1 hold-ends
+
+top-1v2-clock-stages:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top_clock_eco.tcl RUN_LOG_NAME_STEM=6_clock \
+	  CLOCK_ECO_SDC=$(abspath constraints/link_top.func.sdc) CLOCK_ECO_SLEW=$(CLOCK_ECO_SLEW) \
+	  CLOCK_ECO_CELL=$(CLOCK_ECO_CELL) CLOCK_ECO_LIBS='$(call hold_ends_libs,TT)'
 	$(ORFS) do-6_report
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 	$(ORFS) do-gds
