@@ -87,15 +87,15 @@ Main sizes and margins
      - 16 entries a lane
      - the largest accepted depth; see `Elastic depth`_
    * - partition
-     - 16,961 cells at synthesis, 20,579 placed (run 78)
+     - 17,112 cells at synthesis, 20,639 placed (run 84)
      - planned at 24,000 instances; the die follows from the synthesized
        area, see `Floorplan`
    * - top's own logic
      - 55,383 cells at synthesis, 21,760 of them registers (run 71)
      - planned at 56,000 synthesized cells; see `Size of the top`_
    * - whole block, placed
-     - 238,554 standard cells and 12 SRAMs, taps, fill and decaps apart
-       (release 1.4, run 79)
+     - 237,270 standard cells and 12 SRAMs, taps, fill and decaps apart
+       (release 1.5, run 85)
      - about 207,000 placed instances in the requirements; see `Placed
        size of the block`_
    * - core insertion
@@ -114,9 +114,9 @@ synthesis. At depth 12 the partition synthesized to 14,999 cells, well
 under the 24,000 planned, and depth 16 gave 16,964 on the RTL of that
 time (run 8). Depth 16 takes more valid-low runs and lane skew than the
 smaller depths (table below), so the partition uses 16 and stays well
-under its planned size. Release 1.4's partition synthesizes to
-16,961 cells and has 20,579 cells placed after the clock tree and repairs
-(run 78).
+under its planned size. Release 1.5's partition synthesizes to
+17,112 cells and has 20,639 cells placed after the clock tree and repairs
+(run 84).
 
 A PHY may bunch its valid-low cycles, one in 33 on average, into runs of
 several, on each lane at its own phase. Both lanes are read in the same

@@ -77,11 +77,9 @@ of each lane. Other control blocks are received and discarded.
 A receiver that finds no SKPEND where word N-1 of a SKP ordered set should
 be closes the set on that word and takes it as a control word. A set that
 lost its SKPEND on one lane only still marks the block slot of the other
-lane's SKPEND. From release 1.1 on, bonded lanes take that slot as the end
-of the set on both lanes and keep their alignment. Release 1.0 held the
-lane with the SKPEND and gave up after ``ELASTIC_DEPTH``/2 cycles, which
-misaligned the lanes until the third ordered set after it (see the deskew
-section of the units page).
+lane's SKPEND. Bonded lanes take that slot as the end of the set on both
+lanes and keep their alignment (see the deskew section of the units
+page).
 
 Scrambling
 ~~~~~~~~~~

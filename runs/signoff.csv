@@ -156,6 +156,25 @@ port_link_1v4,setup_slack_ns,0.08514
 port_link_1v4,synth_cells,16961
 port_link_1v4,timed_endpoints,18266
 port_link_1v4,wire_length_um,89286.4
+port_link_1v5,bench_idle_end_ns,10729
+port_link_1v5,bench_idle_start_ns,9229
+port_link_1v5,bench_line_rate_pct,100
+port_link_1v5,bench_load_end_ns,6042
+port_link_1v5,bench_load_start_ns,2042
+port_link_1v5,bench_wake_ns,88
+port_link_1v5,cell_area_um2,3288.78
+port_link_1v5,core_area_um2,4959.77
+port_link_1v5,die_area_um2,5288.34
+port_link_1v5,excepted_endpoints,800
+port_link_1v5,exceptions,24
+port_link_1v5,hold_slack_ns,0.00888
+port_link_1v5,max_delays_ns,4.199
+port_link_1v5,period_ns,1
+port_link_1v5,power_mw,6.78426
+port_link_1v5,setup_slack_ns,0.087193
+port_link_1v5,synth_cells,17112
+port_link_1v5,timed_endpoints,18306
+port_link_1v5,wire_length_um,89057.2
 port_link_eco1,bench_idle_end_ns,10646
 port_link_eco1,bench_idle_start_ns,9146
 port_link_eco1,bench_line_rate_pct,99.83
