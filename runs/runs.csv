@@ -80,3 +80,8 @@ run,level,rtl,stage,cells,synth_area_um2,utilization_pct,core_wns_ps,core_tns_ps
 79,link_top,release 1.4 (8e5d879),whole sign-off of link_top_1v4 in the same make signoff,73922,,,21.6,0,,+1.4 shift FF,0,0,8.44 (2.76 over the block),release_1_4.rst
 80,port_link,release 1.4 (8e5d879),release bars on port_link_1v4 on the build of runs 78 and 79,20579,,66.6,85.1,0,,+10.0,0,0,0.20,release_1_4.rst
 81,link_top,release 1.4 (8e5d879),release bars on link_top_1v4 on the build of runs 78 and 79,73922,,,21.6,0,,+1.4 shift FF,0,0,8.44,release_1_4.rst
+82,port_link,release 1.5 (d218967),whole sign-off of port_link_1v5 in make signoff from a clean checkout of d218967; mutants 25 of 30 failed,20639,,66.9,87.2,0,,+8.9,0,0,0.37,release_1_5.rst
+83,link_top,release 1.5 (d218967),whole sign-off of link_top_1v5 in the same make signoff; register clock slew 85.6 ps failed and the run was stopped,,,,,,,,,,,release_1_5.rst
+84,port_link,release 1.5 (eba6517),whole sign-off of port_link_1v5 with --record from a clean checkout of eba6517 on the build of run 82,20639,,66.9,87.2,0,,+8.9,0,0,0.37,release_1_5.rst
+85,link_top,release 1.5 (8210ecd),whole sign-off of link_top_1v5 with --record from a clean checkout of 8210ecd after the clock stage on the build of run 83,72158,,,74.6,0,,+3.0 FF,0,0,7.32 (2.48 over the block),release_1_5.rst
+86,port_link,release 1.5 (8210ecd),release bars on port_link_1v5 on the build of run 84,20639,,66.9,87.2,0,,+8.9,0,0,0.37,release_1_5.rst

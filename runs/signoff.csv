@@ -79,6 +79,26 @@ link_top_1v4,setup_slack_ns,0.021595
 link_top_1v4,synth_cells,55383
 link_top_1v4,timed_endpoints,97819
 link_top_1v4,wire_length_um,1.45311e+06
+link_top_1v5,bench_idle_end_ns,17979
+link_top_1v5,bench_idle_start_ns,15979
+link_top_1v5,bench_line_rate_pct,100
+link_top_1v5,bench_load_end_ns,11285
+link_top_1v5,bench_load_start_ns,6285
+link_top_1v5,bench_retry_return_cycles,4
+link_top_1v5,bench_wake_ns,108
+link_top_1v5,cell_area_um2,13494.3
+link_top_1v5,core_area_um2,141297
+link_top_1v5,die_area_um2,143003
+link_top_1v5,excepted_endpoints,3992
+link_top_1v5,exceptions,14
+link_top_1v5,hold_slack_ns,0.002955
+link_top_1v5,max_delays_ns,1
+link_top_1v5,period_ns,1
+link_top_1v5,power_mw,136.121
+link_top_1v5,setup_slack_ns,0.074574
+link_top_1v5,synth_cells,55383
+link_top_1v5,timed_endpoints,97817
+link_top_1v5,wire_length_um,1.45574e+06
 link_top_eco1,bench_idle_end_ns,17979
 link_top_eco1,bench_idle_start_ns,15979
 link_top_eco1,bench_line_rate_pct,100

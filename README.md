@@ -7,57 +7,65 @@ eight times. The top, `link_top`, holds what the ports share: the header stores,
 the 32 KB payload pool with its bank arbiters, the 256-bit fabric link and the
 APB registers.
 
-![Release 1.4's routed top without its wires: the eight partitions along the south edge, the eight payload banks in the north band and the four header-store regfiles in pairs at its west and east ends](runs/link_top_1v4_blocks.png)
+![Release 1.5's routed top without its wires: the eight partitions along the south edge, the eight payload banks in the north band and the four header-store regfiles in pairs at its west and east ends](runs/link_top_1v5_blocks.png)
 
-This is release 1.4: release 1.3's design with six functional repairs in
-the partition's RTL (`runs/release_1_4_repairs.rst`). The partition is
-laid out again with its own flow, and the top, whose RTL is release
-1.3's, is laid out again around it with release 1.2's flow, on the same
-die, pins and floorplan (`runs/release_1_4.rst`). `RELEASE_NOTES.rst`
-names the releases.
+This is release 1.5: release 1.4's design with two functional repairs in
+the partition's RTL, to the receive path and to the credit tracker
+(`runs/release_1_5.rst`). The partition is laid out again with its own
+flow, and the top, whose RTL is release 1.3's, is laid out again around
+it with release 1.2's flow, on the same die, pins and floorplan.
+`RELEASE_NOTES.rst` names the releases.
+
+Release 1.5 is not signed off. Both levels pass sign-off (SIGNOFF PASS in
+runs 84 and 85) and the partition its release bars (run 86), but the
+top's hold cells take 2.10% of its area against release 1.2's own target
+of 2.0%, and that item stands in `signoff/pending`. The top's release
+bars (run 87) had not ended at this commit.
 
 ## Targets
 
 The last column names each figure's run (`runs/runs.csv` and its
-records). Runs 78 and 79 are release 1.4's sign-off of the partition and
-the top, with the own checks of both levels in the same `make signoff`.
-A row that names run 70 or 71 was not measured again. Bank and regfile
-figures rest on typical-only models and are estimates.
-`runs/link_top_1v4_routed.png` shows the routed top with wires.
+records). Runs 84 and 85 are release 1.5's sign-off of the partition and
+the top. Run 82 is the `make signoff` that laid both out, with the
+partition's own checks; the top's own checks ran again on its layout
+after the clock stage, as run 85's. A row that names run 71 was not
+measured again. Bank and regfile figures rest on typical-only models and
+are estimates. `runs/link_top_1v5_routed.png` shows the routed top with
+wires.
 
 | target | limit | measured | state | run |
 |---|---|---|---|---|
-| functional repairs | each fault found in release 1.3 mended, with a test that fails on release 1.3's RTL | six of six mended; five with a failing test, none found for fault 1 | test of fault 1 missed | `runs/release_1_4_repairs.rst` |
-| core insertion, flat, from the `core_clk` pin to every core register and memory | ≤ 600 ps | 307.6 to 396.2 ps | met | 79, `make clock-tree` |
-| core insertion, to each partition's `core_clk` pin | ≤ 200 ps | 172.5 to 196.7 ps | met | 79, `make clock-tree` |
-| core insertion inside the partition | ≤ 250 ps | 198.7 to 199.7 ps in the top; 227.4 ps alone | met | 79 and 78, `make clock-tree` |
-| lane and transmit insertion | ≤ 350 ps | at most 110.2 ps | met | 79, `make clock-tree` |
-| skew, core, flat over the block | ≤ 100 ps | 88.6 ps | met | 79, `make clock-tree` |
-| skew, lane and transmit | ≤ 80 ps | at most 5.8 ps | met | 79, `make clock-tree` |
+| functional repairs | each fault found in release 1.4 mended, with a test that fails on release 1.4's RTL | two of two mended, each with runs that fail on release 1.4's RTL; three lost-`LCRD` cases and two recovery phases are listed misses | met, with listed misses | `runs/release_1_5.rst` |
+| core insertion, flat, from the `core_clk` pin to every core register and memory | ≤ 600 ps | 317.6 to 373.8 ps | met | 85, `make clock-tree` |
+| core insertion, to each partition's `core_clk` pin | ≤ 200 ps | 163.4 to 171.6 ps | met | 85, `make clock-tree` |
+| core insertion inside the partition | ≤ 250 ps | 194.8 to 197.1 ps in the top; 223.2 ps alone | met | 85 and 82, `make clock-tree` |
+| lane and transmit insertion | ≤ 350 ps | at most 106.4 ps in the top; 132.6 ps alone | met | 85 and 82, `make clock-tree` |
+| skew, core, flat over the block | ≤ 100 ps | 56.2 ps | met | 85, `make clock-tree` |
+| skew, lane and transmit | ≤ 80 ps | at most 5.3 ps | met | 85, `make clock-tree` |
 | scheduled offsets | ≤ 150 ps each | release 1.3: bank requests 66.0 to 125.5 ps early; memories 12.2 ps early; no late offset | met in release 1.3 | 71, `doc/offsets.rst` |
-| framer lock loop | one cycle at SS, offsets only on its legs | no offset; at least +454.9 ps in a loop, +299.5 ps on an entry leg | met | 78, `make lock-loop` |
-| hold buffers, partition | ≤ 8% of cell area | 4.89% | met | 78, `make hold-buffers` |
-| hold buffers, top | ≤ 10% of cell area; release 1.2's target ≤ 2.0% | 3.28% (2.04% in release 1.3) | limit met, release 1.2's target missed | 79, `make hold-buffers` |
-| SLVT share | ≤ 32% of cells | partition 0.20%, top 8.44% of its own cells, 2.76% over the whole block | met | 78 and 79, `make vt-share` |
-| partition utilization | 58 to 70% | 66.62% | met | 78, `make utilization` |
-| idle power against full load, at SS | ≤ 15% of the whole block | partition alone 1.29%; the top's run stopped (`make power-ratio`, see below) | not measured for the block | 78 and 79, `make power-ratio` |
-| static IR drop | ≤ 1% partition, ≤ 2% top | partition 0.34%; top 1.31% | met | 78 and 79, sign-off `ir` |
-| line rate | ≥ 99.5% | partition bench 99.83%, top bench 100% | met | 78 and 79, sign-off `bench` |
-| wake from U2 | ≤ 500 ns | 88 ns partition, top 108 ns | met | 78 and 79, sign-off `goals` |
-| setup at SS, hold at FF, both modes | ≥ 0 | partition +85.1 / +10.0 ps; top +21.6 / +1.4 ps (functional hold +6.8 ps, shift setup +4,609 ps) | met | 78 and 79, sign-off `slack` |
-| setup and hold, flat over the block | ≥ 0 | setup +13.9 ps at SS, hold +9.9 ps at FF | met | 79, `make flat-timing` |
-| register clock slew at TT | ≤ 60 ps | partition 39.2 ps, top 41.5 ps | met | 78 and 79, sign-off `clocks` |
-| outline | partition ≤ 5,300 um2, top ≤ 143,100 um2 | 5,288 and 143,003 um2 | met | 78 and 79, sign-off `goals` |
-| size, top | ≤ 56,000 cells planned | 55,383 cells at synthesis (21,760 registers) | met | 79, sign-off `size` |
-| size, whole block | about 207,000 placed instances and 12 SRAMs | 238,554 placed standard cells, 12 SRAMs; taps, fill and decaps apart | over by 15% | 78 and 79, `make block-size` |
-| top's pins | pins, pin order and outline of release 1.0 | equal to release 1.0's top, rebuilt in the same run | met | 79, sign-off `frozen` |
-| top's placed cells, release bound | ≤ 90,000, taps, fill and decaps apart | 73,922 | met | 79, sign-off `goals` |
-| block power at TT, release bound | ≤ 142.0 mW | 136.3 mW | met | 79, sign-off `goals` |
-| receive tolerance at depth 16 | no bench run asks for more | run length plus lane skew up to 11 words at ±300 ppm at every grid point of both lanes' run phases, 12 for runs of 2 to 8 at independent phases | met at the grid's points | `make skp-envelope`, `doc/plan.rst` |
-| four-state outputs | none unknown after reset, also through traffic | no control output unknown on either routed netlist | met | 78 and 79, `make xcheck`, `make xcheck-traffic` |
-| scan shift | every bit through every chain | partition 4 chains; top 36 chains, 57,562 scan flops | met | 78 and 79, `make scan-shift` |
-| coverage, lines and branches | ≥ 90% | partition 98.4 / 98.6%; top 98.5 / 98.1% | met | 78 and 79, sign-off `coverage` |
-| mutants caught | ≥ 85% (control ≥ 70%) | partition 28 / 30 (17 / 20); top 28 / 30 (17 / 20); every survivor caught by the white-box checkers but the two listed misses | met | 78 and 79, sign-off `mutants`, `make probe-mutants` |
+| framer lock loop | one cycle at SS, offsets only on its legs | no offset; at least +435.1 ps in a loop, +199.9 ps on an entry leg | met | 82, `make lock-loop` |
+| hold buffers, partition | ≤ 8% of cell area | 4.98% | met | 82, `make hold-buffers` |
+| hold buffers, top | ≤ 10% of cell area; release 1.2's target ≤ 2.0% | 2.10% (3.28% in release 1.4) | limit met, release 1.2's target missed, in `signoff/pending` | 85, `make hold-buffers` |
+| SLVT share | ≤ 32% of cells | partition 0.37%, top 7.32% of its own cells, 2.48% over the whole block | met | 82 and 85, `make vt-share` |
+| partition utilization | 58 to 70% | 66.86% | met | 82, `make utilization` |
+| idle power against full load, at SS | ≤ 15% of the whole block | partition alone 1.36%; whole block 4.25% | met | 82 and 85, `make power-ratio` |
+| static IR drop | ≤ 1% partition, ≤ 2% top | partition 0.30%; top 1.48% | met | 84 and 85, sign-off `ir` |
+| line rate | ≥ 99.5% | partition bench 100%, top bench 100% | met | 84 and 85, sign-off `bench` |
+| wake from U2 | ≤ 500 ns | 88 ns partition, top 108 ns | met | 84 and 85, sign-off `goals` |
+| setup at SS, hold at FF, both modes | ≥ 0 | partition +87.2 / +8.9 ps; top +74.6 / +3.0 ps (shift hold +3.0 ps, shift setup +4,617.8 ps) | met | 84 and 85, sign-off `slack` |
+| setup and hold, flat over the block | ≥ 0 | setup +54.1 ps at SS, hold +7.1 ps at FF | met | 85, `make flat-timing` |
+| register clock slew at TT | ≤ 60 ps | partition 37.9 ps, top 49.7 ps | met | 84 and 85, sign-off `clocks` |
+| outline | partition ≤ 5,300 um2, top ≤ 143,100 um2 | 5,288 and 143,003 um2 | met | 84 and 85, sign-off `goals` |
+| size, top | ≤ 56,000 cells planned | 55,383 cells at synthesis (21,760 registers) | met | 85, sign-off `size` |
+| size, whole block | about 207,000 placed instances and 12 SRAMs | 237,270 placed standard cells, 12 SRAMs; taps, fill and decaps apart | over by 15% | 84 and 85, `make block-size` |
+| top's pins | pins, pin order and outline of release 1.0 | equal to release 1.0's top, rebuilt in the same run | met | 85, sign-off `frozen` |
+| top's placed cells, release bound | ≤ 90,000, taps, fill and decaps apart | 72,158 | met | 85, sign-off `goals` |
+| block power at TT, release bound | ≤ 142.0 mW | 136.1 mW | met | 85, sign-off `goals` |
+| receive tolerance at depth 16 | no bench run asks for more | runs of N valid-low cycles on each lane with up to 11 - N words of lane skew (run plus skew up to 11 words, runs up to 10) at ±300 ppm, at every phase of both lanes' runs | met | `make skp-envelope`, `doc/plan.rst` |
+| four-state outputs | none unknown after reset, also through traffic | no control output unknown on either routed netlist | met | 82 and 85, `make xcheck`, `make xcheck-traffic` |
+| scan shift | every bit through every chain | partition 4 chains; top 36 chains, 57,642 scan flops | met | 82 and 85, `make scan-shift` |
+| coverage, lines and branches | ≥ 90% | partition 98.5 / 98.5%; top 98.3 / 97.8% | met | 84 and 85, sign-off `coverage` |
+| mutants caught | ≥ 85% (control ≥ 70%) | partition 26 / 30 (16 / 20); top 28 / 30 (17 / 20); the white-box checkers catch every hand-written mutant but the two listed misses | met | 84 and 85, sign-off `mutants`, `make probe-mutants` |
 
 ## Using the repository
 
@@ -71,29 +79,32 @@ beyond the sign-off bench's twelve (`tests/cases/*.project.runs`), places
 the partition, proves it equal to the RTL, holds it to its floorplan and
 scan targets, and runs the early sign-off checks.
 
-`make signoff` is release 1.4's whole sign-off. From a clean checkout it
+`make signoff` is release 1.5's whole sign-off. From a clean checkout it
 lays out the partition (`make finish LEVEL=port_link`) and writes its
 views, builds release 1.0's top for the pins and outline that the new top
 keeps, and lays out the top with release 1.2's flow (`make top-1v2`: the
-layout, the hold trim, two rounds of hold pads judged by setup at SS, and
-a threshold-swap stage on the routed top). It judges
-`signoff/port_link_1v4.toml` and `signoff/link_top_1v4.toml`, runs every
-own check of both levels and writes the hand-off views
-(`doc/integration.rst`). `make release` applies the release bars on that
-build. On a clean checkout of 8e5d879, `make signoff SIGNOFF_JOBS=4
-FLOW_THREADS=8` took 5,680 s here: both levels SIGNOFF PASS (runs 78 and
-79), and two own checks of the top failed, its hold-cell target and its
-power run. The release bars on that build passed both levels (runs 80 and
-81, `runs/release_1_4.rst`). `make ci` passed 9 of 9 in 1,686 s on a fresh
-clone of da66173 with four flow threads.
+layout, the hold trim, two rounds of hold pads judged by setup at SS, a
+threshold-swap stage and a clock stage on the routed top, the latter with
+a pad round of its own). It judges `signoff/port_link_1v5.toml` and
+`signoff/link_top_1v5.toml`, runs every own check of both levels and
+writes the hand-off views (`doc/integration.rst`). `make release` applies
+the release bars on that build. Release 1.5's layouts come from `make
+signoff SIGNOFF_JOBS=4 FLOW_THREADS=8` on a clean checkout of d218967
+(runs 82 and 83), with the clock stage run after it on that build as
+`make top-1v2-clock`; the commits after d218967 change no RTL. Runs 84 to
+86 judged that build from clean checkouts of later commits
+(`runs/release_1_5.rst`). `make ci` passed 9 of 9 in 1,422 s on a fresh
+clone of 85d788e with four flow threads.
 A top sign-off takes about 18 GB plus up to 7 GB a tool, so on a 47 GB
 machine run top sign-offs one at a time or with swap
 (`runs/eco1_signoff_clean.rst`). `make help` lists the flow's stages.
 `make model` runs the protocol models outside CI.
 
-Release 1.3 is built and judged from commit 53924a1 with
-`signoff/port_link_1v3.toml` and `signoff/link_top_1v3.toml`, which stay
-in the tree. Releases 1.1 and 1.2 are built and judged from commit 25a2416, where ECO
+Release 1.4 is built and judged from commit 8e5d879 with
+`signoff/port_link_1v4.toml` and `signoff/link_top_1v4.toml`, and release
+1.3 from commit 53924a1 with `signoff/port_link_1v3.toml` and
+`signoff/link_top_1v3.toml`; these stay in the tree outside the build and
+CI. Releases 1.1 and 1.2 are built and judged from commit 25a2416, where ECO
 1's patches (`eco/eco1`), its make rules (now `eco/eco.mk`), its scripts
 (`scripts/eco_patch.py`, `scripts/eco_frozen.py`,
 `flow/eco_partition.tcl`, `flow/eco_top_database.tcl`) and the
@@ -123,26 +134,22 @@ repeated here.
 
 ## Open items and known weaknesses
 
-Nothing is open in `signoff/pending`. `RELEASE_NOTES.rst` details each
+`signoff/pending` holds one item, so release 1.5 is not signed off: the
+top's hold cells take 2.10% of its area, over release 1.2's own target of
+2.0% (the limit is 10%, run 85). `RELEASE_NOTES.rst` details each
 weakness.
 
-- No run fails on release 1.3's RTL for fault 1 (received packets damaged
-  inside the lane tolerance): neither bench reproduces the report, so its
-  repair rests on the cause reasoned from the RTL
-  (`runs/release_1_4_repairs.rst`).
-- The top's own power run (`make power-ratio LEVEL=link_top`) stopped in
-  the power analysis with `stoll` after reading the layout, so the top's
-  own power and the block's idle ratio were not measured for release
-  1.4; `make signoff` fails that own check. Block power at TT comes from
-  sign-off (136.3 mW, run 79).
-- The top's hold cells take 3.28% of its area, over release 1.2's own
-  target of 2.0% (the limit is 10%): the trim took out 1,935 hold cells
-  and the pads put back 2,255 (`runs/release_1_4.rst`).
-- The receive tolerance is measured on a grid of phases, and phases between
-  the points can fail at less skew; at depth 8 runs of 2 with 1 word of
-  skew fail at some phases (`doc/plan.rst`).
-- Three lost class 0 `LCRD` and the fourth inside the repeat window leave
-  class 0 four credits short until link reset (`doc/retry_credit.rst`).
+- Five directed runs are listed misses of `make bench-probes`, marked in
+  `tests/cases/port_link_tb.project.runs`. In three, the partner answers
+  two `LRTY` with one `LCRD` or answers with a new index, a repeat stays
+  due, and the fourth `LCRD` after three lost ones is taken for it
+  (`doc/retry_credit.rst`). In two, one run beyond the depth is made up,
+  the buffers restart once more, and a header in flight is damaged inside
+  the window that the run holds clean (`runs/release_1_5.rst`).
+- No run makes a bonded restart that skips words, so that rule of the
+  elastic buffers is checked but not exercised.
+- With the catch-up read, the SKP control decides drops that the clock
+  offset does not need, each made up by an empty read slot.
 - The partition bench's partner sends one SKP ordered set before its first
   packet where Interface asks for two, and replays on its pending timer
   only in the runs that ask for it.
