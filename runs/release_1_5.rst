@@ -234,7 +234,9 @@ again from the clean checkout of eba6517 for those that read the bench
 top's own checks ran again on the layout after the clock stage. All
 passed but ``hold-buffers``: the top's hold cells take 2.10% of its area
 against release 1.2's own target of 2.0%, and the item stands in
-``signoff/pending``.
+``signoff/pending``. The hand-off views were not written for this build,
+since the ``make signoff`` was stopped before its last step and the clock
+stage changed the top after it.
 
 Figures
 -------

@@ -146,6 +146,9 @@ weakness.
   (`doc/retry_credit.rst`). In two, one run beyond the depth is made up,
   the buffers restart once more, and a header in flight is damaged inside
   the window that the run holds clean (`runs/release_1_5.rst`).
+- The hand-off views of release 1.5 were not written or read back: the
+  `make signoff` that laid out both levels was stopped before its last
+  step, and the clock stage changed the top after it.
 - No run makes a bonded restart that skips words, so that rule of the
   elastic buffers is checked but not exercised.
 - With the catch-up read, the SKP control decides drops that the clock
