@@ -63,6 +63,14 @@ hold-buffers:
 	@MEASURE_DEF=$(MEASURE_DEF) MEASURE_LEFS='$(MEASURE_LEFS)' MEASURE_LEVEL=$(LEVEL) MEASURE_HOLD_TARGET=$(MEASURE_HOLD_TARGET) \
 	  $(MEASURE_VIEWER) scripts/hold_buffers.tcl 2>&1 | tee $(MEASURE_OUT)/hold_buffers.log | grep -v '^\[INFO'
 
+# Hold cells by the end of their strings: pins of partitions and memories
+# by name, ports and standard cells
+.PHONY: hold-sinks
+hold-sinks:
+	@mkdir -p $(MEASURE_OUT)
+	@MEASURE_DEF=$(MEASURE_DEF) MEASURE_LEFS='$(MEASURE_LEFS)' \
+	  $(MEASURE_VIEWER) scripts/hold_sinks.tcl 2>&1 | tee $(MEASURE_OUT)/hold_sinks.log | grep -v '^\[INFO'
+
 # Hold need of each string of hold cells on the routed layout, in every mode
 # at SS and FF, each in a router session of its own with the parasitics that
 # it extracts for the corner. HOLD_NEEDS_RESULTS names another routed build.
