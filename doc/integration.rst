@@ -9,10 +9,12 @@ fabric from the north, and APB, sideband, resets and test from the west.
 Its supply pins are its M8 and M9 straps.
 
 Every figure on this page names the run it was measured in, as listed in
-``runs/runs.csv``. Run 38 is the partition and run 39 the top of one
-``make signoff`` from a clean checkout. Release 1.3 keeps that outline,
-its pins and their order (sign-off ``frozen``, run 71), and its hand-off
-views come from runs 70 and 71 (``runs/release_1_3.rst``).
+``runs/runs.csv``. Runs 38 and 39 are release 1.0's partition and top,
+whose outline, pins and pin order every later release keeps (sign-off
+``frozen``, run 89); a figure that names them was not measured again.
+Release 1.5's hand-off views come from runs 88 and 89, the partition and
+the top of one ``make signoff`` from a clean checkout
+(``runs/release_1_5.rst``).
 
 Outline and pins
 ----------------
@@ -116,7 +118,7 @@ is joined to each M9 strap that crosses it, so a grid that reaches every
 M9 strap reaches them as well.
 
 Static IR drop is allowed 3% per rail for the block, 1% inside a partition
-and 2% at the top. The block uses 1.73% of it, with every M9 strap held at
+and 2% at the top. The block uses 1.78% of it, with every M9 strap held at
 the supply over its whole length:
 
 .. list-table::
@@ -128,12 +130,12 @@ the supply over its whole length:
      - run
    * - partition, M1 to M6
      - 1%
-     - 0.31%
-     - 38
+     - 0.30%
+     - 88
    * - top, from its rails up to the M9 straps
      - 2%
-     - 1.42% (``VDD``)
-     - 39
+     - 1.48%
+     - 89
 
 The drop in your grid and bumps up to the M9 straps comes on top of these
 figures. The memories are counted at 4 mW a bank and 1.5 mW a regfile
@@ -198,28 +200,30 @@ partitions' flops.
      - run
    * - ``core_clk`` pin to every core register and memory, flat
      - 600 ps
-     - 321.1 to 397.2 ps
-     - 39, ``make clock-tree``
+     - 317.6 to 373.8 ps
+     - 89, ``make clock-tree``
    * - ``core_clk`` pin to each partition's ``core_clk`` pin
      - 200 ps
-     - 150.8 to 187.9 ps
-     - 39, ``make clock-tree``
+     - 163.4 to 171.6 ps
+     - 89, ``make clock-tree``
    * - inside the partition, latest register of each copy
      - 250 ps
-     - 189.8 to 192.3 ps
-     - 39, ``make clock-tree``
+     - 194.8 to 197.1 ps
+     - 89, ``make clock-tree``
    * - late scheduled offsets
      - 150 ps
-     - none used; the bank requests are clocked 103.0 ps early on average
-     - 39, `Scheduled clock offsets`
+     - none used; the bank requests are clocked 66.0 to 125.5 ps early
+     - 71, `Scheduled clock offsets`
    * - core skew over the whole block, flat
      - 100 ps
-     - 76.1 ps
-     - 39, ``make clock-tree``
-   * - lane and transmit insertion from the partition pin
+     - 56.2 ps
+     - 89, ``make clock-tree``
+   * - lane and transmit insertion
      - 350 ps
-     - at most 130.2 ps, skew at most 11.6 ps
-     - 39, ``make clock-tree``
+     - at most 106.4 ps from the block's pin, flat; 132.6 ps in the
+       partition alone, behind the driver that its constraints set;
+       skew at most 5.3 ps
+     - 89 and 88, ``make clock-tree``
 
 The fabric budgets count from the mean clock arrival at the block's
 registers, so you balance the ``core_clk`` branch of your fabric registers
@@ -393,8 +397,9 @@ the routed files and run that it came from, and a ``readback.log``.
 
 The standard cells that both levels use stand in both merged layouts, so
 the top's GDS holds their shapes twice, exactly on top of one another. The
-sign-off's LVS of the top passed on a GDS merged this way (run 39). Its DRC
-on that GDS had not ended when this page was written.
+sign-off's LVS of the top passed on a GDS merged this way (run 39), and
+its LVS and DRC passed with the partition's layout merged in (runs 89 and
+91).
 
 The mode constraints are written out rather than copied. The committed
 files take each port budget against the register at the mean clock

@@ -208,7 +208,21 @@ Sign-off
        configuration as ``make release`` runs them, on the build of runs
        84 and 85, from the same checkout with run 84's records
      - ``port_link_1v5``: SIGNOFF PASS, 28 passed (run 86);
-       ``link_top_1v5`` (run 87): not ended at this commit
+       ``link_top_1v5`` (run 87): stopped without a verdict when the
+       machine shut down, with the build of runs 82 to 86
+   * - 88, 89
+     - ``make signoff SIGNOFF_JOBS=4 FLOW_THREADS=8`` from a clean
+       checkout of 68213d7 with an empty environment, on a new machine
+     - ``port_link_1v5``: SIGNOFF PASS, 26 passed (run 88);
+       ``link_top_1v5``: SIGNOFF PASS, 29 passed (run 89); every own check
+       passing but the top's ``hold-buffers``; hand-off views written and
+       read back
+   * - 90, 91
+     - the release bars, ``make release SIGNOFF_JOBS=4`` on the build of
+       runs 88 and 89, from the same checkout
+     - ``port_link_1v5``: SIGNOFF PASS, 27 passed (run 90);
+       ``link_top_1v5``: SIGNOFF PASS, 30 passed (run 91), each record
+       held to its sign-off's figures, in 7,569 s
 
 A first attempt of run 85 ran beside the top's release bars, the top's
 own checks and ``make ci``, and the out-of-memory killer stopped it after
@@ -238,11 +252,58 @@ against release 1.2's own target of 2.0%, and the item stands in
 since the ``make signoff`` was stopped before its last step and the clock
 stage changed the top after it.
 
+The machine that held the build of runs 82 to 87 was shut down while
+run 87 ran, and the build was lost with it. ``make signoff`` from a
+clean checkout of 68213d7, whose RTL is d218967's and whose flow holds
+the clock stage, laid out both levels again on a new machine, judged
+them, ran every own check of both levels and wrote the hand-off views,
+in 7,991 s, and failed only the top's own ``hold-buffers`` check. The
+hand-off views took 533 s of it. Each sign-off wrote its figures to
+``runs/signoff.csv`` (19 of the partition, 20 of the top), and every one
+equalled run 84's and run 85's record, so the file did not change; the
+own checks gave the figures of runs 82 and 85 again. Runs 88 and 89 have
+one passed item fewer than runs 84 and 85: the ``lock`` item, which
+compares the locked limits with the specification's copy, found no copy
+beside that checkout and did not apply. The last verdicts of run 89::
+
+    PASS  mutants      2 of 2 items passed, 4689 s
+    PASS  drc          3 of 3 items passed, 5595 s
+    SIGNOFF PASS link_top_1v5: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Every own check of both levels passed but the top's ``hold-buffers``
+(2.10% against release 1.2's target of 2.0%), which stands in
+``signoff/pending``. ``bench-probes`` of the partition passed with its
+five listed misses failing as listed. ``make ci`` passed 9 of 9 in 2,008
+s on a fresh clone of 68213d7 with four flow threads and three sign-off
+jobs, beside that ``make signoff``. ``make top-1v2-image`` on run 89's
+build drew pictures byte for byte equal to ``runs/link_top_1v5_routed.png``
+and ``runs/link_top_1v5_blocks.png``.
+
+The top's hold cells
+--------------------
+
+``make hold-sinks LEVEL=link_top`` sorts the top's hold cells by the end
+of their strings. On run 89's layout 1,500 of the 3,661 cells (123.7
+um2, 0.92% of the top's standard-cell area) end at the partitions' lane
+inputs ``pipe_rx0_*`` and ``pipe_rx1_*``, 2,055 (151.0 um2) at standard
+cells, 65 at other partition pins, 10 at memory pins and 31 at ports.
+The hold trim's tables name the shift mode at FF as the need of all 592
+strings of the global-route repair that end at lane inputs, and the
+first pad round padded 592 lane-input ends, all in the shift mode. In
+that mode the tester drives the lane inputs at the mean arrival of
+``scan_clk``, and the partitions' receive registers take ``scan_clk``
+later, through the partition's clock muxes and tree. The kit's scan
+flop keeps a hold check on its data pin whatever ``SE`` is, beside the
+two that ``SE`` switches off: a timer in the partition's shift mode
+reports ``CLK -> D hold`` on ``u_lane1.in_header[3]`` with ``scan_en``
+held at 1. Sign-off times that check, so the pads stay. The top's own
+hold cells would take 1.18% of its area without them.
+
 Figures
 -------
 
-Release 1.4 from runs 78 and 79, release 1.5 from runs 84 and 85 and the
-own checks:
+Release 1.4 from runs 78 and 79, release 1.5 from runs 88 and 89 and
+their own checks, equal to runs 84 and 85:
 
 .. list-table::
    :header-rows: 1

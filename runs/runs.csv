@@ -85,3 +85,8 @@ run,level,rtl,stage,cells,synth_area_um2,utilization_pct,core_wns_ps,core_tns_ps
 84,port_link,release 1.5 (eba6517),whole sign-off of port_link_1v5 with --record from a clean checkout of eba6517 on the build of run 82,20639,,66.9,87.2,0,,+8.9,0,0,0.37,release_1_5.rst
 85,link_top,release 1.5 (8210ecd),whole sign-off of link_top_1v5 with --record from a clean checkout of 8210ecd after the clock stage on the build of run 83,72158,,,74.6,0,,+3.0 FF,0,0,7.32 (2.48 over the block),release_1_5.rst
 86,port_link,release 1.5 (8210ecd),release bars on port_link_1v5 on the build of run 84,20639,,66.9,87.2,0,,+8.9,0,0,0.37,release_1_5.rst
+87,link_top,release 1.5 (8210ecd),release bars on link_top_1v5 on the build of runs 84 and 85; stopped without a verdict when the machine shut down,,,,,,,,,,,release_1_5.rst
+88,port_link,release 1.5 (68213d7),whole sign-off of port_link_1v5 in make signoff from a clean checkout of 68213d7 (RTL of d218967) on a new machine; figures equal to run 84's,20639,,66.9,87.2,0,,+8.9,0,0,0.37,release_1_5.rst
+89,link_top,release 1.5 (68213d7),whole sign-off of link_top_1v5 in the same make signoff; figures equal to run 85's,72158,,,74.6,0,,+3.0 FF,0,0,7.32 (2.48 over the block),release_1_5.rst
+90,port_link,release 1.5 (68213d7),release bars on port_link_1v5 on the build of runs 88 and 89,20639,,66.9,87.2,0,,+8.9,0,0,0.37,release_1_5.rst
+91,link_top,release 1.5 (68213d7),release bars on link_top_1v5 on the build of runs 88 and 89,72158,,,74.6,0,,+3.0 FF,0,0,7.32,release_1_5.rst
