@@ -50,7 +50,7 @@ run,level,rtl,stage,cells,synth_area_um2,utilization_pct,core_wns_ps,core_tns_ps
 49,link_top,98ca5cc (release 1.0 rebuilt in the clean checkout of c4a2905),whole sign-off of link_top from make signoff-1.0: killed twice for memory beside run 47; a third attempt at -j 2 stopped by hand in DRC,111311,22209,51.1,,,,,,,,eco1_signoff_clean.rst
 50,link_top,98ca5cc (release 1.0 rebuilt in the clean checkout of c4a2905),whole sign-off of link_top (make signoff-1.0's top run at -j 6),111311,22209,51.1,20.1,0,,+7.1 FF,0,0,14.43 (6.35 over the block),eco1_signoff_clean.rst
 51,port_link,98ca5cc with ECO 1 (build and checkout of run 46),release bars (make release) on port_link_eco1,19793,2583,64.8,57.3,0,,+8.7,0,0,0.68,eco1_signoff_clean.rst
-52,link_top,98ca5cc with ECO 1 (build of run 47; checkout of beac94a, which adds run 47's record),release bars (make release) on link_top_eco1,111311,22209,51.1,20.1,0,,+7.1 FF,0,0,14.43 (6.36 over the block),eco1_signoff_clean.rst
+52,link_top,98ca5cc with ECO 1 (build of run 47; checkout of beac94a that adds run 47's record),release bars (make release) on link_top_eco1,111311,22209,51.1,20.1,0,,+7.1 FF,0,0,14.43 (6.36 over the block),eco1_signoff_clean.rst
 53,link_top,98ca5cc (release 1.1's top: release 1.0's layout rebuilt from eba3924),routed; make buffer-causes and make hold-needs,111311,22209,51.1,,,,,,,,link_top_buffer_causes.rst
 54,link_top,98ca5cc,trial placement: release 1.1's flow with the repair against switching neighbours left out (setting on the command line),67545,22209,,,,,,,,,link_top_buffer_causes.rst
 55,link_top,98ca5cc,trial placement: run 54 with signal wires estimated on M4 and M5,65766,22209,,,,,,,,,link_top_buffer_causes.rst
